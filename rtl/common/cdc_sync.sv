@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module cdc_sync #(
+    parameter int WIDTH = 1,
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+    input  logic             clk,
+    input  logic             rst,
+    input  logic [WIDTH-1:0] data_in,
+    output logic [WIDTH-1:0] data_out
+);
+
+    (* keep *) logic [WIDTH-1:0] meta;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            meta     <= RESET_VALUE;
+            data_out <= RESET_VALUE;
+        end else begin
+            meta     <= data_in;
+            data_out <= meta;
+        end
+    end
+
+endmodule
