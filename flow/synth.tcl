@@ -1,0 +1,23 @@
+# Synthesis of detector_top
+
+yosys -import
+
+set sources [split [string trim $::env(RTL_SOURCES)]]
+set width $::env(FRAME_WIDTH)
+set height $::env(FRAME_HEIGHT)
+set json $::env(SYNTH_JSON)
+set report [file join [file dirname $json] utilization.txt]
+
+# Read the design, keeping vendor cells as black boxes
+read_slang --top detector_top -G FRAME_WIDTH=$width -G FRAME_HEIGHT=$height \
+    -v flow/ecp5_cells.sv \
+    --blackboxed-module EHXPLLL --blackboxed-module ODDRX1F \
+    --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX \
+    --blackboxed-module IFS1P3DX --blackboxed-module BB \
+    {*}$sources
+
+# Map to the device
+synth_ecp5 -top detector_top -json $json
+
+# Report the cells
+tee -q -o $report stat

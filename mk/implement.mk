@@ -1,0 +1,48 @@
+# Synthesis, place and route, packing
+
+.PHONY: synth pnr pnr-seeds pack timing-report
+
+SYNTH_JSON := $(BUILD)/detector.json
+SEED_DIR = $(BUILD)/seed$(SEED)
+LPF := constraints/detector.lpf
+STAGE := $(PYTHON) flow/stage.py
+
+synth: | $(BUILD)
+	FRAME_WIDTH=$(FRAME_WIDTH) FRAME_HEIGHT=$(FRAME_HEIGHT) SYNTH_JSON=$(SYNTH_JSON) \
+	RTL_SOURCES="$(RTL_SOURCES)" \
+	$(STAGE) --stamp $(BUILD)/synth.sha256 --log $(BUILD)/synth.log \
+	    --environment FRAME_WIDTH --environment FRAME_HEIGHT --environment SYNTH_JSON \
+	    $(addprefix --input ,$(RTL_SOURCES) $(RTL_DATA) flow/synth.tcl flow/ecp5_cells.sv) \
+	    --output $(SYNTH_JSON) --output $(BUILD)/utilization.txt \
+	    -- yosys -c flow/synth.tcl
+	@grep -A3 "Number of cells\|cells$$" $(BUILD)/utilization.txt | head -4 || true
+
+# Place and route one seed; the Make variable SEED picks it
+pnr: synth
+	mkdir -p $(SEED_DIR)
+	$(STAGE) --stamp $(SEED_DIR)/pnr.sha256 --log $(SEED_DIR)/nextpnr.log \
+	    --input $(SYNTH_JSON) --input $(LPF) \
+	    --output $(SEED_DIR)/detector.config --output $(SEED_DIR)/report.json \
+	    -- nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) \
+	    --json $(SYNTH_JSON) --textcfg $(SEED_DIR)/detector.config \
+	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json \
+	    --placer static --seed $(SEED)
+	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
+
+# Run the four seeds two at a time, because nextpnr runs on one core
+PNR_JOBS ?= 2
+pnr-seeds: synth
+	$(MAKE) -j$(PNR_JOBS) pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	$(PYTHON) flow/timing_report.py --summary $(foreach s,1 2 3 4,$(BUILD)/seed$(s)/report.json)
+
+pnr-seed-%:
+	-$(MAKE) pnr SEED=$*
+
+timing-report:
+	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
+
+pack: pnr
+	$(STAGE) --stamp $(SEED_DIR)/pack.sha256 --log $(SEED_DIR)/ecppack.log \
+	    --input $(SEED_DIR)/detector.config --output $(SEED_DIR)/detector.bit \
+	    -- ecppack --compress $(SEED_DIR)/detector.config $(SEED_DIR)/detector.bit
+	@ls -l $(SEED_DIR)/detector.bit

@@ -1,0 +1,205 @@
+// Detector top level
+
+// Inputs and parameters of units not yet integrated stay unread
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
+
+module detector_top #(
+    parameter int FRAME_WIDTH = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic        clk_osc,
+    input  logic        reset_n,
+
+    // Cameras
+    input  logic        cam0_pclk,
+    input  logic [7:0]  cam0_data,
+    input  logic        cam0_href,
+    input  logic        cam0_vsync,
+    output logic        cam0_reset_n,
+    output logic        cam0_pwdn,
+    input  logic        cam1_pclk,
+    input  logic [7:0]  cam1_data,
+    input  logic        cam1_href,
+    input  logic        cam1_vsync,
+    output logic        cam1_reset_n,
+    output logic        cam1_pwdn,
+
+    // Host port
+    input  logic        spi_cs_n,
+    input  logic        spi_sclk,
+    input  logic        spi_mosi,
+    output logic        spi_miso,
+    output logic        spi_irq_n,
+
+    // Monitor
+    output logic        mon_pclk,
+    output logic [7:0]  mon_r,
+    output logic [7:0]  mon_g,
+    output logic [7:0]  mon_b,
+    output logic        mon_hsync,
+    output logic        mon_vsync,
+    output logic        mon_de,
+
+    output logic [3:0]  led,
+
+    // SDRAM A
+    output logic        sdram_a_clk,
+    output logic        sdram_a_cke,
+    output logic        sdram_a_cs_n,
+    output logic        sdram_a_ras_n,
+    output logic        sdram_a_cas_n,
+    output logic        sdram_a_we_n,
+    output logic [1:0]  sdram_a_ba,
+    output logic [12:0] sdram_a_addr,
+    inout  wire  [31:0] sdram_a_dq,
+    output logic [3:0]  sdram_a_dqm,
+
+    // SDRAM B
+    output logic        sdram_b_clk,
+    output logic        sdram_b_cke,
+    output logic        sdram_b_cs_n,
+    output logic        sdram_b_ras_n,
+    output logic        sdram_b_cas_n,
+    output logic        sdram_b_we_n,
+    output logic [1:0]  sdram_b_ba,
+    output logic [12:0] sdram_b_addr,
+    inout  wire  [31:0] sdram_b_dq,
+    output logic [3:0]  sdram_b_dqm
+);
+
+    // Clocks
+    logic clk_sys;
+    logic clk_core;
+    logic clk_pix;
+    logic clk_sdram_shift;
+    logic pll_locked;
+
+    clock_generator clocks (
+        .clk_osc(clk_osc),
+        .clk_sys(clk_sys),
+        .clk_core(clk_core),
+        .clk_pix(clk_pix),
+        .clk_sdram_shift(clk_sdram_shift),
+        .locked(pll_locked)
+    );
+
+    // Resets
+    logic       rst_sys;
+    logic       rst_core;
+    logic       rst_pix;
+    logic [1:0] rst_camera;
+    logic [3:0] reset_request;
+    logic [3:0] reset_busy;
+    logic [3:0] ports_idle;
+    logic [3:0] ports_closed;
+    logic [3:0] sys_half_reset;
+    logic [1:0] camera_lost;
+
+    reset_control resets (
+        .clk_sys(clk_sys),
+        .clk_core(clk_core),
+        .clk_pix(clk_pix),
+        .clk_camera({cam1_pclk, cam0_pclk}),
+        .reset_n(reset_n),
+        .pll_locked(pll_locked),
+        .reset_request(reset_request),
+        .camera_lost(camera_lost),
+        .ports_idle(ports_idle),
+        .ports_closed(ports_closed),
+        .reset_busy(reset_busy),
+        .sys_half_reset(sys_half_reset),
+        .rst_sys(rst_sys),
+        .rst_core(rst_core),
+        .rst_pix(rst_pix),
+        .rst_camera(rst_camera)
+    );
+
+    // Host port, not yet integrated
+    assign reset_request = '0;
+    assign spi_miso = 1'b0;
+    assign spi_irq_n = 1'b1;
+
+    // Camera capture, not yet integrated
+    assign camera_lost = '0;
+
+    // SDRAM arbiter, not yet integrated
+    assign ports_idle = '1;
+
+    // Camera pins
+    logic [7:0] camera0_data;
+    logic       camera0_href;
+    logic       camera0_vsync;
+    logic [7:0] camera1_data;
+    logic       camera1_href;
+    logic       camera1_vsync;
+
+    camera_pads camera0_pads (
+        .pclk(cam0_pclk), .data_pin(cam0_data), .href_pin(cam0_href), .vsync_pin(cam0_vsync),
+        .data(camera0_data), .href(camera0_href), .vsync(camera0_vsync)
+    );
+
+    camera_pads camera1_pads (
+        .pclk(cam1_pclk), .data_pin(cam1_data), .href_pin(cam1_href), .vsync_pin(cam1_vsync),
+        .data(camera1_data), .href(camera1_href), .vsync(camera1_vsync)
+    );
+
+    // Release the cameras with the system and power them up
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            cam0_reset_n <= 1'b0;
+            cam1_reset_n <= 1'b0;
+        end else begin
+            cam0_reset_n <= 1'b1;
+            cam1_reset_n <= 1'b1;
+        end
+    end
+
+    assign cam0_pwdn = 1'b0;
+    assign cam1_pwdn = 1'b0;
+
+    // SDRAM pins, idle until the controllers are integrated
+    logic [31:0] sdram_a_read;
+    logic [31:0] sdram_b_read;
+
+    sdram_pads sdram_a_pads (
+        .clk_sys(clk_sys), .clk_sdram_shift(clk_sdram_shift), .rst_sys(rst_sys),
+        .cke(1'b0), .cs_n(1'b1), .ras_n(1'b1), .cas_n(1'b1), .we_n(1'b1),
+        .ba(2'b00), .addr(13'd0), .dqm(4'hF), .dq_out(32'd0), .dq_drive(1'b0),
+        .dq_in(sdram_a_read),
+        .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
+        .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
+        .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm),
+        .sdram_dq(sdram_a_dq)
+    );
+
+    sdram_pads sdram_b_pads (
+        .clk_sys(clk_sys), .clk_sdram_shift(clk_sdram_shift), .rst_sys(rst_sys),
+        .cke(1'b0), .cs_n(1'b1), .ras_n(1'b1), .cas_n(1'b1), .we_n(1'b1),
+        .ba(2'b00), .addr(13'd0), .dqm(4'hF), .dq_out(32'd0), .dq_drive(1'b0),
+        .dq_in(sdram_b_read),
+        .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
+        .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
+        .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dqm(sdram_b_dqm),
+        .sdram_dq(sdram_b_dq)
+    );
+
+    // Monitor, not yet integrated
+    assign mon_pclk = 1'b0;
+    assign mon_r = '0;
+    assign mon_g = '0;
+    assign mon_b = '0;
+    assign mon_hsync = 1'b1;
+    assign mon_vsync = 1'b1;
+    assign mon_de = 1'b0;
+
+    // Status LEDs
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) led <= '0;
+        else         led <= {1'b0, !reset_busy[1], !reset_busy[0], 1'b1};
+    end
+
+endmodule
+
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */

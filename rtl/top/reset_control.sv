@@ -1,0 +1,128 @@
+// Reset synchronizers and sequencer
+
+module reset_control #(
+    parameter int HOLD_CYCLES = 16
+) (
+    input  logic       clk_sys,
+    input  logic       clk_core,
+    input  logic       clk_pix,
+    input  logic [1:0] clk_camera,
+    input  logic       reset_n,
+    input  logic       pll_locked,
+
+    // Requests and handshakes on clk_sys
+    input  logic [3:0] reset_request,
+    input  logic [1:0] camera_lost,
+    input  logic [3:0] ports_idle,
+    output logic [3:0] ports_closed,
+    output logic [3:0] reset_busy,
+    output logic [3:0] sys_half_reset,
+
+    // Domain resets, asserted at once and released on their own clock
+    output logic       rst_sys,
+    output logic       rst_core,
+    output logic       rst_pix,
+    output logic [1:0] rst_camera
+);
+
+    // Domain order in every 4-bit vector: camera 0, camera 1, core, pix
+    localparam int CORE = 2;
+    localparam int PIX = 3;
+
+    typedef enum logic [2:0] {RUN, CLOSE, HOLD, RELEASE, OPEN} state_t;
+
+    logic       global_reset;
+    logic [3:0] domain_hold;
+    logic [3:0] domain_reset;
+    logic [3:0] domain_reset_seen;
+    logic [3:0] hold_request;
+
+    assign global_reset = !reset_n || !pll_locked;
+
+    // Synchronize the system reset
+    reset_sync sys_reset (.clk(clk_sys), .rst_in(global_reset), .rst_out(rst_sys));
+
+    // Synchronize every domain reset
+    reset_sync camera0_reset (
+        .clk(clk_camera[0]), .rst_in(global_reset || domain_hold[0]), .rst_out(domain_reset[0])
+    );
+    reset_sync camera1_reset (
+        .clk(clk_camera[1]), .rst_in(global_reset || domain_hold[1]), .rst_out(domain_reset[1])
+    );
+    reset_sync core_reset (
+        .clk(clk_core), .rst_in(global_reset || domain_hold[CORE]), .rst_out(domain_reset[CORE])
+    );
+    reset_sync pix_reset (
+        .clk(clk_pix), .rst_in(global_reset || domain_hold[PIX]), .rst_out(domain_reset[PIX])
+    );
+
+    assign rst_camera = domain_reset[1:0];
+    assign rst_core = domain_reset[CORE];
+    assign rst_pix = domain_reset[PIX];
+
+    // Bring each domain reset back to clk_sys
+    cdc_sync #(.WIDTH(4), .RESET_VALUE(4'hF)) reset_seen_sync (
+        .clk(clk_sys), .rst(rst_sys), .data_in(domain_reset), .data_out(domain_reset_seen)
+    );
+
+    // Hold a camera while its clock is lost
+    assign hold_request = {2'b00, camera_lost};
+
+    // Sequence each domain alone
+    for (genvar d = 0; d < 4; d++) begin : sequencers
+        state_t state;
+        logic [$clog2(HOLD_CYCLES+1)-1:0] hold_count;
+
+        always_ff @(posedge clk_sys or posedge rst_sys) begin
+            // Start by waiting for the domain itself to leave reset, because slow clocks release last
+            if (rst_sys) begin
+                state <= RELEASE;
+                hold_count <= '0;
+            end else begin
+                case (state)
+                    RUN: if (reset_request[d] || hold_request[d]) state <= CLOSE;
+
+                    // Let bursts already in flight finish
+                    CLOSE: if (ports_idle[d]) begin
+                        state <= HOLD;
+                        hold_count <= '0;
+                    end
+
+                    HOLD: begin
+                        if (hold_count != HOLD_CYCLES[$bits(hold_count)-1:0])
+                            hold_count <= hold_count + 1'b1;
+                        else if (domain_reset_seen[d] && !hold_request[d])
+                            state <= RELEASE;
+                    end
+
+                    RELEASE: begin
+                        if (hold_request[d]) begin
+                            state <= HOLD;
+                            hold_count <= '0;
+                        end else if (!domain_reset_seen[d]) begin
+                            state <= OPEN;
+                        end
+                    end
+
+                    default: state <= RUN;
+                endcase
+            end
+        end
+
+        // Decode the outputs from registers
+        always_ff @(posedge clk_sys or posedge rst_sys) begin
+            if (rst_sys) begin
+                ports_closed[d] <= 1'b1;
+                domain_hold[d] <= 1'b0;
+                sys_half_reset[d] <= 1'b1;
+                reset_busy[d] <= 1'b1;
+            end else begin
+                ports_closed[d] <= (state != RUN) && (state != OPEN);
+                domain_hold[d] <= (state == HOLD);
+                sys_half_reset[d] <= (state == HOLD) || (state == RELEASE);
+                reset_busy[d] <= (state != RUN) || reset_request[d];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,151 @@
+// Reset sequencer testbench
+
+`timescale 1ns / 1ps
+
+module reset_control_tb;
+
+    logic       clk_sys = 0;
+    logic       clk_core = 0;
+    logic       clk_pix = 0;
+    logic [1:0] clk_camera = '0;
+    logic       reset_n = 0;
+    logic       pll_locked = 0;
+    logic [3:0] reset_request = '0;
+    logic [1:0] camera_lost = '0;
+    logic [3:0] ports_idle = '1;
+    logic [3:0] ports_closed;
+    logic [3:0] reset_busy;
+    logic [3:0] sys_half_reset;
+    logic       rst_sys;
+    logic       rst_core;
+    logic       rst_pix;
+    logic [1:0] rst_camera;
+    logic [1:0] camera_running = 2'b11;
+    int         errors = 0;
+
+    reset_control dut (.*);
+
+    // Run the clocks, letting the cameras stop
+    always #5.0 clk_sys = !clk_sys;
+    always #4.0 clk_core = !clk_core;
+    always #20.0 clk_pix = !clk_pix;
+    always #20.8 if (camera_running[0]) clk_camera[0] = !clk_camera[0];
+    always #20.4 if (camera_running[1]) clk_camera[1] = !clk_camera[1];
+
+    logic [3:0] domain_reset;
+    assign domain_reset = {rst_pix, rst_core, rst_camera};
+
+    task automatic fail(input string message);
+        $display("FAIL %0t: %s", $time, message);
+        errors++;
+    endtask
+
+    // Check that a domain never accepts traffic while its sys half is open and it is in reset
+    always @(posedge clk_sys) begin
+        if (!rst_sys) begin
+            for (int d = 0; d < 4; d++) begin
+                if (!reset_busy[d] && sys_half_reset[d]) fail($sformatf("domain %0d idle with its sys half in reset", d));
+                if (!ports_closed[d] && domain_reset[d] && !reset_busy[d])
+                    fail($sformatf("domain %0d open while in reset", d));
+            end
+        end
+    end
+
+    task automatic wait_sys(input int cycles);
+        repeat (cycles) @(posedge clk_sys);
+    endtask
+
+    // Reset one domain with a burst in flight and follow every step
+    task automatic sequence_domain(input int d);
+        logic [3:0] others_before;
+        int closed_seen;
+        $display("reset_control: domain %0d reset with a burst in flight", d);
+        ports_idle[d] = 1'b0;
+        @(posedge clk_sys);
+        reset_request[d] <= 1'b1;
+        @(posedge clk_sys);
+        reset_request[d] <= 1'b0;
+
+        // Ports close first, and the domain stays up while the burst drains
+        wait_sys(3);
+        if (!ports_closed[d]) fail("ports not closed after the request");
+        if (!reset_busy[d]) fail("busy not shown after the request");
+        closed_seen = 0;
+        repeat (20) begin
+            @(posedge clk_sys);
+            if (domain_reset[d] || sys_half_reset[d]) fail("domain reset before the burst drained");
+            closed_seen++;
+        end
+        ports_idle[d] = 1'b1;
+
+        // Both halves go into reset together
+        wait_sys(4);
+        if (!domain_reset[d]) fail("domain not in reset after the drain");
+        if (!sys_half_reset[d]) fail("sys half not in reset after the drain");
+        if (domain_reset & ~(4'b1 << d)) fail("another domain was reset");
+
+        // The domain is released first, then the sys half
+        wait (!domain_reset[d]);
+        @(posedge clk_sys);
+        if (!sys_half_reset[d]) fail("sys half released with the domain or before it");
+        wait (!reset_busy[d]);
+        if (sys_half_reset[d] || ports_closed[d]) fail("busy cleared before the sys half opened");
+        if (domain_reset[d]) fail("busy cleared with the domain in reset");
+        if (closed_seen != 20) fail("drain not observed");
+    endtask
+
+    initial begin
+        $display("reset_control: power-up");
+        #100;
+        reset_n = 1;
+        #200;
+        if (!rst_sys || !rst_core || !rst_pix || rst_camera != 2'b11) fail("domains left reset before PLL lock");
+        pll_locked = 1;
+        #500;
+        if (rst_sys || rst_core || rst_pix || rst_camera != 2'b00) fail("domains still in reset after lock");
+        wait_sys(4);
+        if (reset_busy != 4'b0000 || ports_closed != 4'b0000 || sys_half_reset != 4'b0000)
+            fail("sequencer not idle after power-up");
+
+        for (int d = 0; d < 4; d++) begin
+            sequence_domain(d);
+            wait_sys(10);
+        end
+
+        // Hold camera 0 while its clock is lost
+        $display("reset_control: camera 0 clock lost and back");
+        camera_running[0] = 1'b0;
+        camera_lost[0] = 1'b1;
+        wait_sys(100);
+        if (!rst_camera[0]) fail("lost camera not held in reset");
+        if (!reset_busy[0]) fail("lost camera not shown busy");
+        if (rst_camera[1] || rst_core || rst_pix) fail("a running domain was reset by the loss");
+        camera_running[0] = 1'b1;
+        wait_sys(50);
+        if (!rst_camera[0]) fail("camera released before its clock was steady");
+        camera_lost[0] = 1'b0;
+        wait (!reset_busy[0]);
+        if (rst_camera[0]) fail("camera still in reset after the sequence");
+
+        // Reset all domains again through the pin
+        $display("reset_control: board reset");
+        reset_n = 0;
+        #50;
+        if (!rst_sys || !rst_core || !rst_pix || rst_camera != 2'b11) fail("board reset missed a domain");
+        reset_n = 1;
+        #1000;
+        if (rst_sys || rst_core || rst_pix || rst_camera != 2'b00) fail("domains stuck after board reset");
+
+        if (errors == 0) $display("reset_control: PASS");
+        else $display("reset_control: FAIL with %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #200000;
+        fail("time-out");
+        $display("reset_control: FAIL with %0d errors", errors);
+        $finish;
+    end
+
+endmodule
