@@ -241,7 +241,7 @@ def check():
             for command in checks_for(row["file"]):
                 result = subprocess.run(command, cwd=copy, capture_output=True, text=True)
                 if result.returncode != 0:
-                    failed_by = " ".join(command[-2:] if command[0] == sys.executable else command)
+                    failed_by = command[1] if command[0] == sys.executable else " ".join(command)
                     break
             if failed_by:
                 caught.append(row)

@@ -38,6 +38,8 @@ def checks():
 
     listed += [
         ("synthesis 640x480", ["make", "--no-print-directory", "synth"], {}),
+        ("constraints", [python, "flow/check_constraints.py", "build/top/detector.json",
+                         "constraints/detector.lpf"], {}),
         ("place, route, timing and pack", ["make", "--no-print-directory", "pack"], {}),
         ("planted faults", [python, "flow/mutate.py", "--check"], {}),
     ]

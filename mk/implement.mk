@@ -23,11 +23,13 @@ pnr: synth
 	$(STAGE) --stamp $(SEED_DIR)/pnr.sha256 --log $(SEED_DIR)/nextpnr.log \
 	    --input $(SYNTH_JSON) --input $(LPF) \
 	    --output $(SEED_DIR)/detector.config --output $(SEED_DIR)/report.json \
+	    --output $(SEED_DIR)/routed.json \
 	    -- nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) \
 	    --json $(SYNTH_JSON) --textcfg $(SEED_DIR)/detector.config \
 	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json \
 	    --placer static --seed $(SEED)
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
+	$(PYTHON) flow/check_io.py $(SEED_DIR)/routed.json
 
 # Run the four seeds two at a time, because nextpnr runs on one core
 PNR_JOBS ?= 2
