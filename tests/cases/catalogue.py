@@ -1,0 +1,218 @@
+# Test case catalogue
+
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
+
+import frames  # noqa: E402
+import models  # noqa: E402
+from model import detector, pyramid, records, trees  # noqa: E402
+
+GRADIENT_EXPONENT = 0.1105
+UNIFORM_FRAMES = ("gradient", "noise", "shapes", "figures")
+
+
+def power_law(marker_factors=None):
+    # Scale the gradient channels by ratio ** -0.1105 and keep the colour channels.
+    factors = np.full((8, 10), 4096, dtype=np.int64)
+    for row, level in enumerate(pyramid.RESAMPLED_LEVELS):
+        ratio = pyramid.LEVELS[level][2]
+        factors[row, 3:] = round(4096 * float(ratio) ** -GRADIENT_EXPONENT)
+        if marker_factors is not None:
+            factors[row, models.MARKER_CHANNEL] = marker_factors.get(level, 0)
+    return factors
+
+
+def config(tree_count, detect_threshold=0, factors=None, number=1):
+    return {
+        "tree_count": tree_count,
+        "detect_threshold": detect_threshold,
+        "deadline_us": detector.DEFAULT_DEADLINE_US,
+        "power_law": (power_law() if factors is None else factors).tolist(),
+        "config_number": number,
+    }
+
+
+def uniform_case(name):
+    def build(width, height):
+        seed = UNIFORM_FRAMES.index(name)
+        frame = frames.make(name, width, height, seed=seed)
+        levels = pyramid.pyramid(frame, power_law())
+        return {
+            "frame": frame,
+            "model": models.uniform([levels], target=31.5, seed=seed + 1),
+            "config": config(2048),
+            "note": f"uniform model calibrated on the {name} frame to about 31.5 trees per window",
+        }
+    return build
+
+
+def marker_background(width, height):
+    y, x = np.mgrid[0:height, 0:width]
+    return frames.pack565(40 + 60 * x / width, 50 + 40 * y / height, 60)
+
+
+def expected_counts(width, height, heavy_windows, heavy_trees, light_trees):
+    counts = []
+    for entry in pyramid.level_table(width, height):
+        level = np.full((entry["windows_y"], entry["windows_x"]), light_trees, dtype=np.int64)
+        for column, row in heavy_windows.get(entry["level"], ()):
+            level[row, column] = heavy_trees
+        counts.append(level)
+    return counts
+
+
+def blocks_windows(blocks):
+    return [(column, row) for first_column, last_column, first_row, last_row in blocks
+            for column in range(first_column, last_column + 1) for row in range(first_row, last_row + 1)]
+
+
+def level0_marker_case(width, height, blocks, note):
+    frame = marker_background(width, height)
+    for block in blocks:
+        left, right, top, bottom = models.window_region(block, 5, 11)
+        models.texture(frame, left, right, top, bottom, frames.grey(255), frames.grey(0))
+    rng = np.random.default_rng(7)
+    return {
+        "frame": frame,
+        "model": models.marked_windows(rng, 2048, marker_index=0, heavy_index=None),
+        "config": config(2048, detect_threshold=0, factors=power_law({})),
+        "note": note,
+        "expect": expected_counts(width, height, {0: blocks_windows(blocks)}, 2048, 1),
+    }
+
+
+# marked level-0 blocks (first column, last column, first row, last row), about 1.5% of the windows
+SKEWED_BLOCKS = {
+    (640, 480): [(3, 12, 5, 15), (30, 39, 60, 70), (60, 69, 20, 30), (90, 99, 80, 90),
+                 (120, 129, 40, 50), (140, 149, 90, 100), (50, 59, 95, 105)],
+    (320, 240): [(5, 12, 5, 14), (50, 57, 30, 39)],
+    (160, 120): [(2, 5, 2, 4), (28, 31, 14, 16)],
+}
+
+# level-0 strip and number of its windows that run every tree, for an average just below 32
+STRIP_CASES = {
+    (640, 480): (7, 785),
+    (320, 240): (3, 156),
+    (160, 120): (2, 22),
+}
+
+# level-2 strip, its trees per window and the trees of every other window
+LEVEL2_CASES = {
+    (640, 480): (4, 1100, 10),
+    (320, 240): (3, 600, 10),
+}
+
+
+def sized(table, width, height, name):
+    if (width, height) not in table:
+        sizes = ", ".join(f"{w}x{h}" for w, h in table)
+        raise ValueError(f"the {name} case is defined on {sizes}")
+    return table[(width, height)]
+
+
+def skewed(width, height):
+    blocks = sized(SKEWED_BLOCKS, width, height, "skewed")
+    return level0_marker_case(width, height, blocks,
+                              "skewed: marked level-0 blocks run every tree, all other windows reject at tree 0")
+
+
+def strip(width, height):
+    number, count = sized(STRIP_CASES, width, height, "strip")
+    first = 11 * number
+    full_rows, remainder = divmod(count, 11)
+    blocks = [(first, first + 10, 0, full_rows - 1)]
+    if remainder:
+        blocks.append((first, first + remainder - 1, full_rows, full_rows))
+    return level0_marker_case(width, height, blocks,
+                              f"concentrated: {count} windows of level-0 strip {number} run every tree, "
+                              f"all others reject at tree 0")
+
+
+def level2_strip(width, height):
+    number, heavy_trees, light_trees = sized(LEVEL2_CASES, width, height, "level2")
+    entry = pyramid.level_table(width, height)[2]
+    first = 11 * number
+    last = min(first + 10, entry["windows_x"] - 1)
+
+    # paint a dim texture that only the doubled factor of level 2 lifts over the threshold
+    frame = np.full((height, width), frames.grey(0), dtype=np.uint16)
+    left, right = models.level_region(entry, 2 * first + 5, 2 * last + 5)
+    models.texture(frame, left, right, 0, height, frames.grey(150), frames.grey(0))
+    rng = np.random.default_rng(8)
+    heavy = [(column, row) for column in range(first, last + 1) for row in range(entry["windows_y"])]
+    return {
+        "frame": frame,
+        "model": models.marked_windows(rng, 2048, marker_index=light_trees - 1, heavy_index=heavy_trees - 1),
+        "config": config(2048, detect_threshold=0, factors=power_law({2: 8192})),
+        "note": f"concentrated: level-2 strip {number} runs {heavy_trees} trees per window, all others {light_trees}",
+        "expect": expected_counts(width, height, {2: heavy}, heavy_trees, light_trees),
+    }
+
+
+def detections(width, height):
+    frame = frames.figures(width, height, seed=3, count=max(2, width * height // 38400))
+    return {
+        "frame": frame,
+        "model": models.detections(),
+        "config": config(16, detect_threshold=1185),
+        "note": "detections: figure templates with overlapping hits for suppression",
+    }
+
+
+def overflow(width, height):
+    rng = np.random.default_rng(9)
+    model = models.pack_all([models.filler_tree(rng) for _ in range(8)])
+    return {
+        "frame": frames.noise(width, height, seed=9),
+        "model": model,
+        "config": config(8, detect_threshold=models.NEVER_REJECT),
+        "note": "overflow: every window is a hit, so both the hit list and the records overflow",
+    }
+
+
+CASES = {
+    "uniform-gradient": uniform_case("gradient"),
+    "uniform-noise": uniform_case("noise"),
+    "uniform-shapes": uniform_case("shapes"),
+    "uniform-figures": uniform_case("figures"),
+    "skewed": skewed,
+    "strip": strip,
+    "level2": level2_strip,
+    "detections": detections,
+    "overflow": overflow,
+}
+
+
+def build(name, width=640, height=480):
+    return CASES[name](width, height)
+
+
+def run(case):
+    descriptors = case["model"]
+    result = detector.run_frame(case["frame"], descriptors, case["config"])
+    if "expect" in case:
+        for level, (got, wanted) in enumerate(zip(result["evaluated"], case["expect"])):
+            if not np.array_equal(got, wanted):
+                differ = int(np.count_nonzero(got != wanted))
+                raise AssertionError(f"level {level}: {differ} windows differ from the intended tree counts")
+    return result
+
+
+def write(case, directory):
+    directory = pathlib.Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    detector.write_frame(directory / "frame.rgb565", case["frame"])
+    (directory / "model.trees").write_bytes(trees.save_model(case["model"]))
+    (directory / "config.json").write_text(json.dumps(case["config"], indent=1) + "\n")
+
+
+def summary(result):
+    header = result["header"]
+    return (f"{result['average_trees']:8.3f} trees/window, {len(result['hits'])} hits, "
+            f"{header['record_count']} records, flags {' '.join(records.flag_names(header['flags']))}")
