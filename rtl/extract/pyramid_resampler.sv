@@ -1,0 +1,443 @@
+// Pyramid resampler
+
+module pyramid_resampler #(
+    parameter int FRAME_WIDTH  = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              frame_start,
+    // Keep the specification's signal name, which is also a C library function
+    /* verilator lint_off SYMRSVDWORD */
+    input  logic              abort,
+    /* verilator lint_on SYMRSVDWORD */
+    input  logic [79:0][15:0] power_law,
+
+    input  logic              source_valid,
+    output logic              source_ready,
+    // Only levels 0, 4 and 8 arrive here, so bits 1:0 are always zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [3:0]        source_level,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [8:0]        source_cell_x,
+    input  logic [7:0]        source_cell_y,
+    input  logic [79:0]       source_cells,
+
+    output logic              resampled_valid,
+    input  logic              resampled_ready,
+    output logic [3:0]        resampled_level,
+    output logic [8:0]        resampled_cell_x,
+    output logic [7:0]        resampled_cell_y,
+    output logic [79:0]       resampled_cells
+);
+
+    // Level geometry
+    typedef int table_t [8];
+
+    localparam int SOURCE_WIDTH  = FRAME_WIDTH / 2;
+    localparam int SOURCE_HEIGHT = FRAME_HEIGHT / 2;
+    localparam int ROW_DEPTH     = SOURCE_WIDTH + SOURCE_WIDTH / 2 + SOURCE_WIDTH / 4;
+    localparam int ROW_ADDRESS_BITS = $clog2(ROW_DEPTH);
+    localparam int FIFO_DEPTH    = 16;
+    localparam int POSITION_BITS = 18;
+
+    localparam table_t RATIO_N = '{17, 7, 3, 4, 7, 3, 4, 3};
+    localparam table_t RATIO_D = '{20, 10, 5, 5, 10, 5, 5, 5};
+    localparam table_t GROUP   = '{0, 0, 0, 1, 1, 1, 2, 2};
+    localparam table_t LEVEL   = '{1, 2, 3, 5, 6, 7, 9, 10};
+
+    function automatic table_t destination_size(int source_size);
+        table_t size;
+        for (int k = 0; k < 8; k++)
+            size[k] = (source_size >> GROUP[k]) * RATIO_N[k] / RATIO_D[k];
+        return size;
+    endfunction
+
+    // Positions are kept as X8 + 256, so that bits above 8 give the right-hand source index
+    function automatic table_t start_quotient();
+        table_t value;
+        for (int k = 0; k < 8; k++)
+            value[k] = (RATIO_D[k] - RATIO_N[k]) * 128 / RATIO_N[k] + 256;
+        return value;
+    endfunction
+
+    function automatic table_t start_remainder();
+        table_t value;
+        for (int k = 0; k < 8; k++)
+            value[k] = (RATIO_D[k] - RATIO_N[k]) * 128 % RATIO_N[k];
+        return value;
+    endfunction
+
+    function automatic table_t step_quotient();
+        table_t value;
+        for (int k = 0; k < 8; k++)
+            value[k] = 256 * RATIO_D[k] / RATIO_N[k];
+        return value;
+    endfunction
+
+    function automatic table_t step_remainder();
+        table_t value;
+        for (int k = 0; k < 8; k++)
+            value[k] = 256 * RATIO_D[k] % RATIO_N[k];
+        return value;
+    endfunction
+
+    localparam table_t DESTINATION_WIDTH  = destination_size(SOURCE_WIDTH);
+    localparam table_t DESTINATION_HEIGHT = destination_size(SOURCE_HEIGHT);
+    localparam table_t START_QUOTIENT     = start_quotient();
+    localparam table_t START_REMAINDER    = start_remainder();
+    localparam table_t STEP_QUOTIENT      = step_quotient();
+    localparam table_t STEP_REMAINDER     = step_remainder();
+
+    function automatic logic [ROW_ADDRESS_BITS-1:0] row_offset(logic [1:0] group);
+        case (group)
+            2'd0:    return '0;
+            2'd1:    return ROW_ADDRESS_BITS'(SOURCE_WIDTH);
+            default: return ROW_ADDRESS_BITS'(SOURCE_WIDTH + SOURCE_WIDTH / 2);
+        endcase
+    endfunction
+
+    // Power-law factors of the frame
+    logic [7:0][9:0][15:0] factor;
+
+    always_ff @(posedge clk) begin
+        if (frame_start)
+            factor <= power_law;
+    end
+
+    // Stage A: accept a source cell and read the row above
+    logic                        a_valid;
+    logic [1:0]                  a_group;
+    logic [8:0]                  a_x;
+    logic [7:0]                  a_y;
+    logic [79:0]                 a_cells;
+    logic                        a_move;
+    logic [79:0]                 row_above;
+    logic                        accept;
+    logic [1:0]                  source_group;
+
+    (* no_rw_check *)
+    logic [79:0] row_memory [ROW_DEPTH];
+
+    assign source_group = source_level[3:2];
+    assign source_ready = !rst && (!a_valid || a_move);
+    assign accept       = source_valid && source_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst || abort)
+            a_valid <= 1'b0;
+        else if (source_ready)
+            a_valid <= source_valid;
+
+        if (accept) begin
+            a_group <= source_group;
+            a_x     <= source_cell_x;
+            a_y     <= source_cell_y;
+            a_cells <= source_cells;
+        end
+    end
+
+    // Write a cell one cycle after its read, when no read can hit its address
+    always_ff @(posedge clk) begin
+        if (accept)
+            row_above <= row_memory[row_offset(source_group) + ROW_ADDRESS_BITS'(source_cell_x)];
+        if (a_move)
+            row_memory[row_offset(a_group) + ROW_ADDRESS_BITS'(a_x)] <= a_cells;
+    end
+
+    // Stage B: hold the four corners while the dependent levels take them
+    logic        b_valid;
+    logic        b_done;
+    logic [1:0]  b_group;
+    logic [8:0]  b_x;
+    logic [7:0]  b_y;
+    logic [79:0] b_top_left;
+    logic [79:0] b_top_right;
+    logic [79:0] b_bottom_left;
+    logic [79:0] b_bottom_right;
+    logic [79:0] previous_top [3];
+    logic [79:0] previous_bottom [3];
+
+    assign a_move = a_valid && (!b_valid || b_done);
+
+    always_ff @(posedge clk) begin
+        if (rst || abort)
+            b_valid <= 1'b0;
+        else if (!b_valid || b_done)
+            b_valid <= a_valid;
+
+        if (a_move) begin
+            b_group        <= a_group;
+            b_x            <= a_x;
+            b_y            <= a_y;
+            b_top_left     <= previous_top[a_group];
+            b_top_right    <= row_above;
+            b_bottom_left  <= previous_bottom[a_group];
+            b_bottom_right <= a_cells;
+            previous_top[a_group]    <= row_above;
+            previous_bottom[a_group] <= a_cells;
+        end
+    end
+
+    // Destination position of each resampled level
+    logic                     active [8];
+    logic [8:0]               column [8];
+    logic [7:0]               row [8];
+    logic [POSITION_BITS-1:0] column_quotient [8];
+    logic [4:0]               column_remainder [8];
+    logic [POSITION_BITS-1:0] row_quotient [8];
+    logic [4:0]               row_remainder [8];
+
+    logic [7:0]               match;
+    logic [7:0]               issue;
+    logic [2:0]               issue_index;
+    logic                     credit;
+    logic [$clog2(FIFO_DEPTH):0] occupancy;
+
+    // Find the levels whose next cell has this cell as its bottom-right corner
+    always_comb begin
+        for (int k = 0; k < 8; k++)
+            match[k] = b_valid && active[k] && (b_group == 2'(GROUP[k]))
+                    && (POSITION_BITS'(b_x) == (column_quotient[k] >> 8))
+                    && (POSITION_BITS'(b_y) == (row_quotient[k] >> 8));
+    end
+
+    assign credit = (occupancy < ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH));
+
+    always_comb begin
+        issue       = '0;
+        issue_index = '0;
+        for (int k = 7; k >= 0; k--)
+            if (match[k]) begin
+                issue       = '0;
+                issue[k]    = credit;
+                issue_index = 3'(k);
+            end
+        b_done = ((match & ~issue) == '0);
+    end
+
+    // Step the positions
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 8; k++) begin
+            if (issue[k]) begin
+                if (column[k] == 9'(DESTINATION_WIDTH[k] - 1)) begin
+                    column[k]           <= '0;
+                    column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
+                    column_remainder[k] <= 5'(START_REMAINDER[k]);
+                    row[k] <= row[k] + 1'b1;
+                    if (row[k] == 8'(DESTINATION_HEIGHT[k] - 1))
+                        active[k] <= 1'b0;
+                    if (row_remainder[k] + 5'(STEP_REMAINDER[k]) >= 5'(RATIO_N[k])) begin
+                        row_remainder[k] <= row_remainder[k] + 5'(STEP_REMAINDER[k]) - 5'(RATIO_N[k]);
+                        row_quotient[k]  <= row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
+                    end else begin
+                        row_remainder[k] <= row_remainder[k] + 5'(STEP_REMAINDER[k]);
+                        row_quotient[k]  <= row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
+                    end
+                end else begin
+                    column[k] <= column[k] + 1'b1;
+                    if (column_remainder[k] + 5'(STEP_REMAINDER[k]) >= 5'(RATIO_N[k])) begin
+                        column_remainder[k] <= column_remainder[k] + 5'(STEP_REMAINDER[k]) - 5'(RATIO_N[k]);
+                        column_quotient[k]  <= column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
+                    end else begin
+                        column_remainder[k] <= column_remainder[k] + 5'(STEP_REMAINDER[k]);
+                        column_quotient[k]  <= column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
+                    end
+                end
+            end
+
+            // Restart the levels of a source at its first cell
+            if (a_move && a_x == '0 && a_y == '0 && a_group == 2'(GROUP[k])) begin
+                active[k]           <= 1'b1;
+                column[k]           <= '0;
+                row[k]              <= '0;
+                column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
+                column_remainder[k] <= 5'(START_REMAINDER[k]);
+                row_quotient[k]     <= POSITION_BITS'(START_QUOTIENT[k]);
+                row_remainder[k]    <= 5'(START_REMAINDER[k]);
+            end
+
+            if (rst || abort)
+                active[k] <= 1'b0;
+        end
+    end
+
+    // Job pipeline, one channel lane per cell byte
+    localparam int STAGES = 9;
+
+    logic [STAGES-1:0] stage_valid;
+    logic [2:0]        stage_index [STAGES];
+    logic [8:0]        stage_x [STAGES];
+    logic [7:0]        stage_y [STAGES];
+    logic [79:0]       interpolated;
+    logic              fifo_pop;
+    logic              fifo_empty;
+
+    always_ff @(posedge clk) begin
+        if (rst || abort)
+            stage_valid <= '0;
+        else
+            stage_valid <= {stage_valid[STAGES-2:0], issue != '0};
+
+        stage_index[0] <= issue_index;
+        stage_x[0]     <= column[issue_index];
+        stage_y[0]     <= row[issue_index];
+        for (int s = 1; s < STAGES; s++) begin
+            stage_index[s] <= stage_index[s-1];
+            stage_x[s]     <= stage_x[s-1];
+            stage_y[s]     <= stage_y[s-1];
+        end
+    end
+
+    // Issue registers shared by the lanes
+    logic [79:0] job_top_left;
+    logic [79:0] job_top_right;
+    logic [79:0] job_bottom_left;
+    logic [79:0] job_bottom_right;
+    logic [7:0]  job_fraction_x;
+    logic [7:0]  job_fraction_y;
+
+    always_ff @(posedge clk) begin
+        job_top_left     <= b_top_left;
+        job_top_right    <= b_top_right;
+        job_bottom_left  <= b_bottom_left;
+        job_bottom_right <= b_bottom_right;
+        job_fraction_x   <= column_quotient[issue_index][7:0];
+        job_fraction_y   <= row_quotient[issue_index][7:0];
+    end
+
+    // Shared fractions of the vertical step
+    logic [7:0] fraction_x;
+    logic [7:0] fraction_y [4];
+
+    always_ff @(posedge clk) begin
+        fraction_x    <= job_fraction_x;
+        fraction_y[0] <= job_fraction_y;
+        for (int s = 1; s < 4; s++)
+            fraction_y[s] <= fraction_y[s-1];
+    end
+
+    for (genvar channel = 0; channel < 10; channel++) begin : lane
+        logic signed [8:0]  top_difference;
+        logic signed [8:0]  bottom_difference;
+        logic        [7:0]  top_left [2];
+        logic        [7:0]  bottom_left [2];
+        logic        [15:0] top_product;
+        logic        [15:0] bottom_product;
+        logic        [15:0] top [3];
+        logic        [15:0] bottom;
+        logic signed [16:0] vertical_difference;
+        logic        [15:0] vertical_product;
+        logic signed [25:0] vertical_full;
+        logic        [15:0] vertical_sum;
+        logic        [23:0] scaled_full;
+        logic        [7:0]  value;
+        logic        [15:0] power;
+        logic        [12:0] scaled;
+        logic        [7:0]  result;
+
+        // Stage 1: differences along both rows
+        always_ff @(posedge clk) begin
+            top_left[0]       <= job_top_left[8*channel +: 8];
+            bottom_left[0]    <= job_bottom_left[8*channel +: 8];
+            top_difference    <= $signed({1'b0, job_top_right[8*channel +: 8]}) - $signed({1'b0, job_top_left[8*channel +: 8]});
+            bottom_difference <= $signed({1'b0, job_bottom_right[8*channel +: 8]}) - $signed({1'b0, job_bottom_left[8*channel +: 8]});
+        end
+
+        // Stage 2: horizontal products
+        always_ff @(posedge clk) begin
+            top_product    <= 16'(top_difference * $signed({1'b0, fraction_x}));
+            bottom_product <= 16'(bottom_difference * $signed({1'b0, fraction_x}));
+            top_left[1]    <= top_left[0];
+            bottom_left[1] <= bottom_left[0];
+        end
+
+        // Stage 3: both rows plus half of the final step, so that 128 need not be added later
+        always_ff @(posedge clk) begin
+            top[0] <= {8'(top_left[1] + top_product[15:8] + 8'(top_product[7])), !top_product[7], top_product[6:0]};
+            bottom <= {8'(bottom_left[1] + bottom_product[15:8] + 8'(bottom_product[7])), !bottom_product[7], bottom_product[6:0]};
+        end
+
+        // Stage 4: vertical difference
+        always_ff @(posedge clk) begin
+            vertical_difference <= $signed({1'b0, bottom}) - $signed({1'b0, top[0]});
+            top[1]              <= top[0];
+        end
+
+        // Stage 5: vertical product
+        assign vertical_full = vertical_difference * $signed({1'b0, fraction_y[3]});
+
+        always_ff @(posedge clk) begin
+            vertical_product <= 16'(vertical_full >>> 8);
+            top[2]           <= top[1];
+        end
+
+        // Stage 6: round the interpolated value and fetch the factor
+        assign vertical_sum = top[2] + vertical_product;
+
+        always_ff @(posedge clk) begin
+            value <= 8'(vertical_sum >> 8);
+            power <= factor[stage_index[5]][channel];
+        end
+
+        // Stage 7: power-law product
+        assign scaled_full = value * power;
+
+        always_ff @(posedge clk)
+            scaled <= 13'(scaled_full >> 11);
+
+        // Stage 8: round and saturate
+        always_ff @(posedge clk)
+            if (scaled[12:9] != '0 || (&scaled[8:0]))
+                result <= 8'd255;
+            else
+                result <= scaled[8:1] + 8'(scaled[0]);
+
+        assign interpolated[8*channel +: 8] = result;
+    end
+
+    // Output queue, with room reserved for every job in flight
+    logic [100:0] fifo_in;
+    logic [100:0] fifo_out;
+    logic [3:0]   output_level;
+
+    always_comb begin
+        output_level = '0;
+        for (int k = 0; k < 8; k++)
+            if (stage_index[STAGES-1] == 3'(k))
+                output_level = 4'(LEVEL[k]);
+    end
+
+    assign fifo_in = {output_level, stage_x[STAGES-1], stage_y[STAGES-1], interpolated};
+
+    pyramid_fifo #(
+        .WIDTH (101),
+        .DEPTH (FIFO_DEPTH)
+    ) output_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (abort),
+        .push      (stage_valid[STAGES-1]),
+        .push_data (fifo_in),
+        .pop       (fifo_pop),
+        .pop_data  (fifo_out),
+        .empty     (fifo_empty),
+        // Leave the status open because the credit count already bounds the queue
+        /* verilator lint_off PINCONNECTEMPTY */
+        .full      (),
+        .count     ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    assign resampled_valid = !fifo_empty;
+    assign fifo_pop        = resampled_valid && resampled_ready;
+    assign {resampled_level, resampled_cell_x, resampled_cell_y, resampled_cells} = fifo_out;
+
+    always_ff @(posedge clk) begin
+        if (rst || abort)
+            occupancy <= '0;
+        else
+            occupancy <= occupancy + ($clog2(FIFO_DEPTH)+1)'(issue != '0) - ($clog2(FIFO_DEPTH)+1)'(fifo_pop);
+    end
+
+endmodule
