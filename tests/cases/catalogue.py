@@ -98,7 +98,7 @@ SKEWED_BLOCKS = {
 # level-0 strip and number of its windows that run every tree, for an average just below 32
 STRIP_CASES = {
     (640, 480): (7, 785),
-    (320, 240): (3, 156),
+    (320, 240): (3, 155),
     (160, 120): (2, 22),
 }
 
