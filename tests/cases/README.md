@@ -1,0 +1,29 @@
+# Generated test cases
+
+The cases here are generated at test time from fixed seeds, so only the generators are kept in the repository. A case is a frame, a tree model and a configuration set, in the file formats of `model/README.md`. Every generator first runs the bit-exact model on its case, and a case whose windows do not evaluate the intended number of trees is an error.
+
+To list the cases and write one, run:
+
+    python3 tests/cases/generate.py --list
+    python3 tests/cases/generate.py strip --width 640 --height 480 --out build/cases/strip
+
+The directory then holds `frame.rgb565`, `model.trees` and `config.json`.
+
+## Cases
+
+| Case | Sizes | Trees per window |
+|---|---|---|
+| `uniform-gradient`, `-noise`, `-shapes`, `-figures` | any | about 31.4, model calibrated on its own frame |
+| `skewed` | 640x480, 320x240, 160x120 | marked level-0 blocks (1.5% of the windows) run all 2,048, the others 1 |
+| `strip` | 640x480, 320x240, 160x120 | 785 windows of level-0 strip 7 run all 2,048, the others 1 (31.997 at 640x480) |
+| `level2` | 640x480, 320x240 | level-2 strip 4 runs 1,100, the others 10 (26.884 at 640x480) |
+| `detections` | any | 16, with tens of overlapping hits on standing figures |
+| `overflow` | any | 8, every window a hit, so both overflow flags are set |
+
+The uniform models are random trees whose reject values are set, tree by tree, from the running scores of the surviving windows. Each reject value keeps as many windows as the remaining budget of trees can carry, so the average lands just under 32 whatever the frame. The finalists, a few windows per frame, run every tree and give some hits.
+
+The marked cases choose their windows exactly. A marker tree tests one cell of the gradient magnitude channel at a fixed offset in the window, and the frame carries a texture of black and white stripes, two pixels wide, over the marker cells of the chosen windows only. The stripes give a gradient magnitude of 255 on every pixel at level 0, while the halved image sees a stripe one pixel wide, whose central difference is zero, so levels 4 and 8 stay below the threshold. The configuration sets the gradient factor of the resampled levels to 0, so only level 0 is marked. The level-2 case uses a dimmer texture, below the threshold at level 0, and a factor of 2.0 at level 2 alone.
+
+To print the average trees per window of every case, run:
+
+    python3 tests/cases/report_trees.py --size 640x480 --size 320x240
