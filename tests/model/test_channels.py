@@ -197,9 +197,16 @@ def test_computed_cells_shapes():
     assert levels[8].shape == (10, 15, 20)
 
 
+ANGLES = [1536, 907, 479, 243, 122, 61, 31, 15, 8, 4, 2, 1]
+
+
+def test_cordic_angles():
+    assert ANGLES == [round(math.atan(2.0**-step) * 6144 / math.pi) for step in range(12)]
+
+
 def cordic_scalar(a, b):
     x, y, z = a << 6, b << 6, 0
-    for step, angle in enumerate(channels.CORDIC_ANGLES):
+    for step, angle in enumerate(ANGLES):
         if y >= 0:
             x, y, z = x + (y >> step), y - (x >> step), z + angle
         else:
