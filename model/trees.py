@@ -129,6 +129,16 @@ def band_rect_sum(band, start_row, x0, x1, y0, y1):
     return int(total % (1 << INTEGRAL_BITS))
 
 
+def band_memory(plane, strip, start_row, last_row):
+    # Hold rows start_row + 1 to last_row of the band at (y mod 32) * 32 + (x - 1), as one channel EBR does.
+    band = integral_band(plane, strip, start_row)
+    memory = np.zeros(1024, dtype=np.int64)
+    width = band.shape[1] - 1
+    for y in range(max(start_row + 1, last_row - 31), last_row + 1):
+        memory[(y % 32) * 32:(y % 32) * 32 + width] = band[y - start_row, 1:]
+    return memory
+
+
 def tree_arrays(descriptors):
     count = len(descriptors)
     nodes = np.zeros((count, 3, 6), dtype=np.int64)

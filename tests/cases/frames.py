@@ -60,7 +60,7 @@ def draw_figure(frame, left, top, width, height, colour):
     frame[head | torso | legs] = colour
 
 
-# window sizes in pixels of level 0 for levels 0, 2, 4 and 6
+# figure scales that fill a window of level 0, 2, 4 or 6
 FIGURE_SCALES = (1.0, 10 / 7, 2.0, 20 / 7)
 
 

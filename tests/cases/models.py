@@ -105,7 +105,6 @@ def uniform(levels_list, target=31.0, count=2048, seed=0, leaf_limit=1000, final
                 score[alive] += leaves[2 * root + child]
         pooled = np.concatenate([score[alive] for score, alive in zip(scores, active)])
 
-        # choose the reject value nearest the survivor target
         # keep as many windows as the remaining budget can carry at the target lifetime
         spent += pooled.size
         wanted = max(finalists, int(round((budget - spent) / target)))

@@ -124,6 +124,19 @@ def test_band_wraps():
     assert trees.band_rect_sum(band, 0, 0, 12, 200, 224) == 73440
 
 
+def test_band_memory_addresses():
+    rng = np.random.default_rng(8)
+    plane = rng.integers(0, 256, (120, 160))
+    memory = trees.band_memory(plane, 1, 10, 50)
+    strip_cells = plane[10:, 22:54]
+    # row 50 sits in slot 18, and row 19 is the oldest row held
+    assert memory[18 * 32 + 31] == strip_cells[:40].sum() % 2**18
+    assert memory[19 * 32 + 0] == strip_cells[:9, :1].sum() % 2**18
+    assert memory[(50 % 32) * 32 + 5] == strip_cells[:40, :6].sum() % 2**18
+    # rows before the start row + 1 are never written
+    assert np.all(trees.band_memory(plane, 1, 10, 12)[:10 * 32] == 0)
+
+
 def cascade_scalar(levels, descriptors, tree_count, threshold):
     hits = []
     counts = []

@@ -49,7 +49,7 @@ A dump directory holds the following files.
 | File | Content |
 |---|---|
 | `cells_LL.npy`, `cells_LL.bin` | cells of level `LL` as uint8 `[10, Hc, Wc]`, channel-planar and row-major in the raw file |
-| `slot.bin` | the pyramid slot as little-endian 32-bit words at their word addresses |
+| `slot.bin` | the pyramid slot as little-endian 32-bit words at their word addresses, with zeros in the gaps that the writer never writes |
 | `pixels_LL.npy` | pixel channels of a computed level as int16 `[10, H, W]` (with `--pixels`) |
 | `hits.txt` | every hit in hit order, one `score level i j` per line |
 | `trees_LL.npy` | trees evaluated per window of level `LL`, `[rows, columns]` |
@@ -72,7 +72,7 @@ The modules can be imported by testbench scripts. The main entry points are list
 | `pyramid.slot_layout(W, H)`, `pyramid.strips(Wc)` | plane base addresses, strips of a level |
 | `trees.pack(fields)`, `trees.unpack(desc)`, `trees.to_bytes(desc)`, `trees.check(desc)` | descriptor layout and refusal rule |
 | `trees.evaluate(levels, descriptors, N, threshold)` | hits and trees evaluated per window |
-| `trees.integral_band(plane, strip, r0)` | the strip integral modulo 2^18 from start row `r0` |
+| `trees.integral_band(plane, strip, r0)`, `trees.band_memory(...)` | the strip integral modulo 2^18 from start row `r0`, and one channel EBR of it |
 | `records.frame_records(hits, ...)`, `records.memory_image(header, records)` | header and records, the 1,040-byte image |
 | `detector.run_frame(img, descriptors, config)` | every stage of one frame |
 
