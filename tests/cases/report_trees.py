@@ -10,12 +10,13 @@ import catalogue
 def main():
     parser = argparse.ArgumentParser(description="Print the average trees per window of every generated case.")
     parser.add_argument("--size", action="append", help="frame size such as 320x240, repeatable")
+    parser.add_argument("--case", action="append", choices=sorted(catalogue.CASES), help="case, repeatable")
     arguments = parser.parse_args()
     sizes = [tuple(int(v) for v in text.split("x")) for text in arguments.size] if arguments.size else [(640, 480)]
 
     failures = 0
     print(f"{'case':18s} {'frame':>8s}  {'trees/window':>12s}  result", flush=True)
-    for name in catalogue.CASES:
+    for name in arguments.case or catalogue.CASES:
         for width, height in sizes:
             start = time.monotonic()
             try:
