@@ -1,0 +1,586 @@
+// Suppression and records
+
+module records (
+    input  logic        clk_core,
+    input  logic        core_rst,
+
+    input  logic        hit_valid,
+    output logic        hit_ready,
+    input  logic        hit_list,
+    input  logic [26:0] hit_score,
+    input  logic [3:0]  hit_level,
+    input  logic [7:0]  hit_column,
+    input  logic [6:0]  hit_row,
+
+    input  logic        end_valid,
+    output logic        end_ready,
+    input  logic        end_list,
+    input  logic [31:0] end_frame_number,
+    input  logic [7:0]  end_config_set,
+    input  logic [31:0] end_unfinished,
+    input  logic        end_aborted,
+    input  logic [1:0]  end_drop_reason,
+    input  logic        end_long,
+
+    output logic        box_valid,
+    input  logic        box_ready,
+    output logic        box_frame,
+    output logic        box_last,
+    output logic        box_empty,
+    output logic [63:0] box_data,
+
+    input  logic        clk_sys,
+    input  logic        sys_rst,
+    input  logic        host_read,
+    input  logic        host_hold,
+    input  logic [8:0]  host_word,
+    output logic [31:0] host_data,
+    input  logic        host_release,
+    output logic        published,
+    output logic        published_unfinished
+);
+
+    localparam int RECORD_LIMIT = 64;
+    localparam int BOX_SHIFT = 13;
+
+    typedef enum logic [4:0] {
+        S_IDLE,
+        S_SORT,
+        S_FETCH,
+        S_FETCH_WAIT,
+        S_DECODE,
+        S_BOX,
+        S_COMPARE,
+        S_DECIDE,
+        S_WRITE,
+        S_RELEASE_LIST,
+        S_ZERO,
+        S_HEADER,
+        S_PUBLISH,
+        S_PUBLISH_END,
+        S_BOX_FRAME,
+        S_BOX_RECORD,
+        S_BOX_EMPTY
+    } state_t;
+
+    state_t state;
+
+    // Hit key, greater is earlier in hit order
+    logic [45:0] hit_key;
+    assign hit_key = {~hit_score[26], hit_score[25:0], ~hit_level, ~hit_row, ~hit_column};
+
+    // Two hit lists
+    logic [1:0]  locked;
+    logic [1:0]  insert_valid;
+    logic [1:0]  insert_ready;
+    logic [1:0]  sort_start;
+    logic [1:0]  sort_done;
+    logic [1:0]  list_clear;
+    logic [45:0] list_key [2];
+    logic [8:0]  list_count [2];
+    logic [15:0] list_offered [2];
+    logic [1:0]  list_overflow;
+    logic        active_list;
+    logic [8:0]  candidate;
+
+    for (genvar list = 0; list < 2; list++) begin : g_list
+        assign insert_valid[list] = hit_valid && (hit_list == list) && !locked[list];
+        assign sort_start[list]   = (state == S_IDLE) && end_valid && end_ready && (end_list == list)
+                                    && (end_drop_reason == 2'd0);
+        assign list_clear[list]   = (state == S_RELEASE_LIST) && (active_list == list);
+
+        hit_heap u_heap (
+            .clk(clk_core),
+            .rst(core_rst),
+            .insert_valid(insert_valid[list]),
+            .insert_ready(insert_ready[list]),
+            .insert_key(hit_key),
+            .sort_start(sort_start[list]),
+            .sort_done(sort_done[list]),
+            .clear(list_clear[list]),
+            .read_index(candidate[7:0]),
+            .read_key(list_key[list]),
+            .count(list_count[list]),
+            .offered(list_offered[list]),
+            .overflow(list_overflow[list])
+        );
+    end
+
+    assign hit_ready = insert_ready[hit_list] && !locked[hit_list];
+    assign end_ready = (state == S_IDLE) && insert_ready[end_list] && !(hit_valid && hit_list == end_list) && !core_rst;
+
+    // Frame being suppressed
+    logic [31:0] frame_number;
+    logic [7:0]  config_set;
+    logic [31:0] unfinished;
+    logic        aborted;
+    logic [1:0]  drop_reason;
+    logic        long_lines;
+    logic [15:0] hit_count;
+    logic        hit_overflow;
+    logic        record_overflow;
+    logic [8:0]  candidate_limit;
+
+    // Candidate hit
+    logic [26:0] score;
+    logic [3:0]  level;
+    logic [6:0]  row;
+    logic [7:0]  column;
+    logic [13:0] x0, y0, x1, y1;
+    logic [15:0] area;
+    logic        suppressed;
+
+    // Box scale per level, coordinate = (k * scale) >> 13 equals (4 * k * q) // p for k < 512
+    function automatic logic [17:0] box_scale(input logic [3:0] value);
+        case (value)
+            4'd0:    return 18'd32768;
+            4'd1:    return 18'd38551;
+            4'd2:    return 18'd46812;
+            4'd3:    return 18'd54614;
+            4'd4:    return 18'd65536;
+            4'd5:    return 18'd81920;
+            4'd6:    return 18'd93623;
+            4'd7:    return 18'd109227;
+            4'd8:    return 18'd131072;
+            4'd9:    return 18'd163840;
+            4'd10:   return 18'd218454;
+            default: return 18'd0;
+        endcase
+    endfunction
+
+    logic [2:0]  box_step;
+    logic [8:0]  scale_operand;
+    logic [17:0] scale;
+    logic [13:0] scale_product;
+    logic [8:0]  box_width;
+    logic [8:0]  box_height;
+
+    always_ff @(posedge clk_core) begin
+        scale_product <= 14'(({18'd0, scale_operand} * {9'd0, scale}) >> BOX_SHIFT);
+    end
+
+    // Kept records
+    logic [71:0] kept_memory [RECORD_LIMIT];
+    logic [6:0]  kept;
+    logic [5:0]  kept_read;
+    logic [71:0] kept_entry;
+
+    always_ff @(posedge clk_core) begin
+        if (state == S_DECIDE && !suppressed && kept != 7'd64) kept_memory[kept[5:0]] <= {area, y1, x1, y0, x0};
+    end
+
+    assign kept_entry = kept_memory[kept_read];
+
+    // Overlap pipeline
+    logic        stage1_valid, stage2_valid, stage3_valid;
+    logic [71:0] stage1_entry;
+    logic [8:0]  overlap_width;
+    logic [8:0]  overlap_height;
+    logic [16:0] stage2_area_sum;
+    logic [17:0] stage3_inter;
+    logic [16:0] stage3_area_sum;
+    logic [6:0]  issued;
+
+    logic signed [14:0] width_span;
+    logic signed [14:0] height_span;
+    logic [13:0] kept_x0, kept_y0, kept_x1, kept_y1;
+    logic [15:0] kept_area;
+
+    assign {kept_area, kept_y1, kept_x1, kept_y0, kept_x0} = stage1_entry;
+    assign width_span  = $signed({1'b0, (x1 < kept_x1) ? x1 : kept_x1}) - $signed({1'b0, (x0 > kept_x0) ? x0 : kept_x0});
+    assign height_span = $signed({1'b0, (y1 < kept_y1) ? y1 : kept_y1}) - $signed({1'b0, (y0 > kept_y0) ? y0 : kept_y0});
+
+    always_ff @(posedge clk_core) begin
+        stage1_entry    <= kept_entry;
+        overlap_width   <= (width_span <= 0) ? 9'd0 : width_span[8:0];
+        overlap_height  <= (height_span <= 0) ? 9'd0 : height_span[8:0];
+        stage2_area_sum <= {1'b0, area} + {1'b0, kept_area};
+        stage3_inter    <= overlap_width * overlap_height;
+        stage3_area_sum <= stage2_area_sum;
+    end
+
+    // Record memory, three sets written on the core clock and read on the system clock
+    logic [31:0] record_memory [1024];
+    logic        record_write;
+    logic [9:0]  record_address;
+    logic [31:0] record_data;
+    logic [1:0]  writing_set;
+    logic [1:0]  word;
+    logic [7:0]  fill;
+
+    always_ff @(posedge clk_core) begin
+        if (record_write) record_memory[record_address] <= record_data;
+    end
+
+    logic [15:0] flags;
+    assign flags = {7'd0, long_lines, drop_reason, 1'b0, aborted, (unfinished != 32'd0),
+                    record_overflow, hit_overflow, (drop_reason == 2'd0)};
+
+    always_comb begin
+        record_write   = 1'b0;
+        record_address = {writing_set, kept[5:0], word};
+        record_data    = '0;
+        case (state)
+            S_WRITE: begin
+                record_write = 1'b1;
+                case (word)
+                    2'd0:    record_data = {2'b0, y0, 2'b0, x0};
+                    2'd1:    record_data = {2'b0, y1, 2'b0, x1};
+                    2'd2:    record_data = {{5{score[26]}}, score};
+                    default: record_data = {8'd0, 1'b0, row, column, 4'd0, level};
+                endcase
+            end
+            S_ZERO: begin
+                record_write   = 1'b1;
+                record_address = {writing_set, fill};
+            end
+            S_HEADER: begin
+                record_write   = 1'b1;
+                record_address = {2'b11, 4'd0, writing_set, word};
+                case (word)
+                    2'd0:    record_data = frame_number;
+                    2'd1:    record_data = {config_set, 1'b0, kept, flags};
+                    2'd2:    record_data = unfinished;
+                    default: record_data = {16'd0, hit_count};
+                endcase
+            end
+            default: ;
+        endcase
+    end
+
+    // Publication handshake with the system clock side
+    logic publish_request;
+    logic publish_acknowledge;
+    logic acknowledge_core;
+    logic [1:0] writing_set_sys;
+
+    cdc_sync u_acknowledge (
+        .clk(clk_core), .rst(core_rst), .data_in(publish_acknowledge), .data_out(acknowledge_core)
+    );
+
+    cdc_sync #(.WIDTH(2)) u_writing_set (
+        .clk(clk_core), .rst(core_rst), .data_in(writing_set_sys), .data_out(writing_set)
+    );
+
+    // Suppression sequence
+    always_ff @(posedge clk_core or posedge core_rst) begin
+        if (core_rst) begin
+            state           <= S_IDLE;
+            locked          <= '0;
+            active_list     <= 1'b0;
+            candidate       <= '0;
+            candidate_limit <= '0;
+            frame_number    <= '0;
+            config_set      <= '0;
+            unfinished      <= '0;
+            aborted         <= 1'b0;
+            drop_reason     <= '0;
+            long_lines      <= 1'b0;
+            hit_count       <= '0;
+            hit_overflow    <= 1'b0;
+            record_overflow <= 1'b0;
+            score           <= '0;
+            level           <= '0;
+            row             <= '0;
+            column          <= '0;
+            x0              <= '0;
+            y0              <= '0;
+            x1              <= '0;
+            y1              <= '0;
+            area            <= '0;
+            box_width       <= '0;
+            box_height      <= '0;
+            box_step        <= '0;
+            scale_operand   <= '0;
+            scale           <= '0;
+            suppressed      <= 1'b0;
+            kept            <= '0;
+            kept_read       <= '0;
+            issued          <= '0;
+            stage1_valid    <= 1'b0;
+            stage2_valid    <= 1'b0;
+            stage3_valid    <= 1'b0;
+            word            <= '0;
+            fill            <= '0;
+            publish_request <= 1'b0;
+        end else begin
+            stage1_valid <= 1'b0;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+
+            case (state)
+                S_IDLE: begin
+                    if (end_valid && end_ready) begin
+                        locked[end_list] <= 1'b1;
+                        active_list      <= end_list;
+                        frame_number     <= end_frame_number;
+                        config_set       <= end_config_set;
+                        unfinished       <= end_unfinished;
+                        aborted          <= end_aborted;
+                        drop_reason      <= end_drop_reason;
+                        long_lines       <= end_long;
+                        kept             <= '0;
+                        record_overflow  <= 1'b0;
+                        candidate        <= '0;
+                        if (end_drop_reason != 2'd0) begin
+                            hit_count    <= '0;
+                            hit_overflow <= 1'b0;
+                            state        <= S_RELEASE_LIST;
+                        end else begin
+                            hit_count       <= list_offered[end_list];
+                            hit_overflow    <= list_overflow[end_list];
+                            candidate_limit <= list_count[end_list];
+                            state           <= S_SORT;
+                        end
+                    end
+                end
+
+                S_SORT: begin
+                    if (sort_done[active_list]) state <= S_FETCH;
+                end
+
+                // Read the next candidate in hit order
+                S_FETCH: begin
+                    if (candidate == candidate_limit) state <= S_RELEASE_LIST;
+                    else state <= S_FETCH_WAIT;
+                end
+                S_FETCH_WAIT: state <= S_DECODE;
+                S_DECODE: begin
+                    score         <= {~list_key[active_list][45], list_key[active_list][44:19]};
+                    level         <= ~list_key[active_list][18:15];
+                    row           <= ~list_key[active_list][14:8];
+                    column        <= ~list_key[active_list][7:0];
+                    scale         <= box_scale(~list_key[active_list][18:15]);
+                    scale_operand <= {1'b0, ~list_key[active_list][7:0]};
+                    box_step      <= '0;
+                    state         <= S_BOX;
+                end
+
+                // Scale the window corners to level 0 pixels
+                S_BOX: begin
+                    box_step <= box_step + 3'd1;
+                    case (box_step)
+                        3'd0: scale_operand <= {1'b0, column} + 9'd6;
+                        3'd1: begin
+                            scale_operand <= {2'b0, row};
+                            x0            <= scale_product;
+                        end
+                        3'd2: begin
+                            scale_operand <= {2'b0, row} + 9'd12;
+                            x1            <= scale_product;
+                        end
+                        3'd3: y0 <= scale_product;
+                        3'd4: begin
+                            y1         <= scale_product;
+                            box_width  <= x1[8:0] - x0[8:0];
+                            box_height <= scale_product[8:0] - y0[8:0];
+                        end
+                        default: begin
+                            area       <= 16'(box_width * box_height);
+                            suppressed <= 1'b0;
+                            kept_read  <= '0;
+                            issued     <= '0;
+                            state      <= S_COMPARE;
+                        end
+                    endcase
+                end
+
+                // Compare with every kept record
+                S_COMPARE: begin
+                    if (issued != kept) begin
+                        stage1_valid <= 1'b1;
+                        issued       <= issued + 7'd1;
+                        kept_read    <= kept_read + 6'd1;
+                    end else if (!stage1_valid && !stage2_valid && !stage3_valid) begin
+                        state <= S_DECIDE;
+                    end
+                    if (stage3_valid && {stage3_inter, 1'b0} + {1'b0, stage3_inter} >= {3'd0, stage3_area_sum})
+                        suppressed <= 1'b1;
+                end
+
+                S_DECIDE: begin
+                    if (suppressed) begin
+                        candidate <= candidate + 9'd1;
+                        state     <= S_FETCH;
+                    end else if (kept == 7'd64) begin
+                        record_overflow <= 1'b1;
+                        state           <= S_RELEASE_LIST;
+                    end else begin
+                        word  <= '0;
+                        state <= S_WRITE;
+                    end
+                end
+
+                S_WRITE: begin
+                    word <= word + 2'd1;
+                    if (word == 2'd3) begin
+                        kept      <= kept + 7'd1;
+                        candidate <= candidate + 9'd1;
+                        state     <= S_FETCH;
+                    end
+                end
+
+                // Free the hit list and clear the unused record slots
+                S_RELEASE_LIST: begin
+                    locked[active_list] <= 1'b0;
+                    fill                <= {kept[5:0], 2'b00};
+                    state               <= (kept == 7'd64) ? S_HEADER : S_ZERO;
+                    word                <= '0;
+                end
+                S_ZERO: begin
+                    fill <= fill + 8'd1;
+                    if (fill == 8'd255) state <= S_HEADER;
+                end
+
+                S_HEADER: begin
+                    word <= word + 2'd1;
+                    if (word == 2'd3) begin
+                        publish_request <= 1'b1;
+                        state           <= S_PUBLISH;
+                    end
+                end
+
+                S_PUBLISH: begin
+                    if (acknowledge_core) begin
+                        publish_request <= 1'b0;
+                        state           <= S_PUBLISH_END;
+                    end
+                end
+                S_PUBLISH_END: begin
+                    if (!acknowledge_core) begin
+                        kept_read <= '0;
+                        state     <= S_BOX_FRAME;
+                    end
+                end
+
+                // Send the boxes to the monitor
+                S_BOX_FRAME: begin
+                    if (box_ready) state <= (kept == 7'd0) ? S_BOX_EMPTY : S_BOX_RECORD;
+                end
+                S_BOX_RECORD: begin
+                    if (box_ready) begin
+                        kept_read <= kept_read + 6'd1;
+                        if ({1'b0, kept_read} == kept - 7'd1) state <= S_IDLE;
+                    end
+                end
+                S_BOX_EMPTY: begin
+                    if (box_ready) state <= S_IDLE;
+                end
+
+                default: state <= S_IDLE;
+            endcase
+        end
+    end
+
+    // Box stream
+    assign box_valid = (state == S_BOX_FRAME) || (state == S_BOX_RECORD) || (state == S_BOX_EMPTY);
+    assign box_frame = (state == S_BOX_FRAME);
+    assign box_empty = (state == S_BOX_EMPTY);
+    assign box_last  = (state == S_BOX_EMPTY) || ((state == S_BOX_RECORD) && ({1'b0, kept_read} == kept - 7'd1));
+
+    always_comb begin
+        if (state == S_BOX_FRAME) box_data = {31'd0, drop_reason == 2'd0, frame_number};
+        else if (state == S_BOX_RECORD)
+            box_data = {2'b0, kept_entry[55:42], 2'b0, kept_entry[41:28], 2'b0, kept_entry[27:14], 2'b0, kept_entry[13:0]};
+        else box_data = '0;
+    end
+
+    // Record sets on the system clock: writing, newest and held
+    logic       request_sys;
+    logic       unfinished_core;
+    logic [1:0] newest;
+    logic       newest_valid;
+    logic [1:0] held;
+    logic       held_valid;
+    logic [1:0] free_set;
+
+    assign unfinished_core = unfinished != 32'd0;
+
+    cdc_sync u_request (
+        .clk(clk_sys), .rst(sys_rst), .data_in(publish_request), .data_out(request_sys)
+    );
+
+    always_comb begin
+        if (held_valid && held != writing_set_sys) free_set = 2'd3 - writing_set_sys - held;
+        else if (newest_valid)                       free_set = newest;
+        else                                         free_set = (writing_set_sys == 2'd2) ? 2'd0 : writing_set_sys + 2'd1;
+    end
+
+    logic       read_pending;
+    logic       read_fetch;
+    logic [8:0] read_word;
+    logic       read_set_valid;
+    logic [1:0] read_set;
+    logic [9:0] read_address;
+    logic [31:0] read_data;
+    logic       fetch_valid;
+
+    always_ff @(posedge clk_sys or posedge sys_rst) begin
+        if (sys_rst) begin
+            writing_set_sys     <= 2'd0;
+            newest               <= 2'd0;
+            newest_valid         <= 1'b0;
+            held                 <= 2'd0;
+            held_valid           <= 1'b0;
+            publish_acknowledge  <= 1'b0;
+            published            <= 1'b0;
+            published_unfinished <= 1'b0;
+            read_pending         <= 1'b0;
+            read_word            <= '0;
+        end else begin
+            published            <= 1'b0;
+            published_unfinished <= 1'b0;
+
+            // Publish the written set and pick the next one to write
+            if (request_sys && !publish_acknowledge) begin
+                publish_acknowledge  <= 1'b1;
+                published            <= 1'b1;
+                published_unfinished <= unfinished_core;
+                newest               <= writing_set_sys;
+                newest_valid         <= 1'b1;
+                writing_set_sys     <= free_set;
+            end else if (!request_sys && publish_acknowledge) begin
+                publish_acknowledge <= 1'b0;
+            end
+
+            // Hold the newest set at a header read, release on request
+            if (host_read && host_hold) begin
+                if (request_sys && !publish_acknowledge) begin
+                    held       <= writing_set_sys;
+                    held_valid <= 1'b1;
+                end else begin
+                    held       <= newest;
+                    held_valid <= newest_valid;
+                end
+            end else if (host_release) begin
+                held_valid <= 1'b0;
+            end
+
+            read_pending <= host_read;
+            if (host_read) read_word <= host_word;
+        end
+    end
+
+    // Read the held set, or the newest when none is held
+    assign read_set_valid = held_valid || newest_valid;
+    assign read_set       = held_valid ? held : newest;
+    assign read_fetch     = read_pending;
+    assign read_address   = (read_word < 9'd4) ? {2'b11, 4'd0, read_set, read_word[1:0]}
+                                               : {read_set, read_word[7:0] - 8'd4};
+
+    always_ff @(posedge clk_sys) begin
+        if (read_fetch) read_data <= record_memory[read_address];
+    end
+
+    always_ff @(posedge clk_sys or posedge sys_rst) begin
+        if (sys_rst) begin
+            fetch_valid <= 1'b0;
+            host_data   <= '0;
+        end else begin
+            fetch_valid <= read_fetch && read_set_valid && (read_word < 9'd260);
+            if (read_pending) host_data <= '0;
+            else if (fetch_valid) host_data <= read_data;
+        end
+    end
+
+endmodule

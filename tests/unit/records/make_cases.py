@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# Records testbench cases
+
+import argparse
+import random
+import struct
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
+
+from model import records  # noqa: E402
+from model.pyramid import LEVELS, window_span  # noqa: E402
+
+WIDTH, HEIGHT = 640, 480
+
+
+def windows(level):
+    ratio = LEVELS[level][3]
+    columns = window_span(WIDTH // 2 * ratio.numerator // ratio.denominator, 12)
+    rows = window_span(HEIGHT // 2 * ratio.numerator // ratio.denominator, 24)
+    return columns, rows
+
+
+def random_hits(rng, count, score_low, score_high):
+    seen = set()
+    hits = []
+    while len(hits) < count:
+        level = rng.randrange(11)
+        columns, rows = windows(level)
+        i, j = rng.randrange(columns), rng.randrange(rows)
+        if (level, i, j) in seen:
+            continue
+        seen.add((level, i, j))
+        hits.append((rng.randint(score_low, score_high), level, i, j))
+    return hits
+
+
+def spread_hits(rng, step_i, step_j):
+    columns, rows = windows(0)
+    hits = [(rng.randint(-1000, 1000), 0, i, j) for i in range(0, columns, step_i) for j in range(0, rows, step_j)]
+    rng.shuffle(hits)
+    return hits
+
+
+class Cases:
+    def __init__(self):
+        self.commands = []
+        self.expected = []
+        self.frame = 0
+
+    def frame_end(self, hits, drop=0, aborted=False, long_lines=False, unfinished=0, config=0, wait=True,
+                  send=True):
+        frame_list = self.frame & 1
+        if send:
+            self.commands.extend(self.hit_lines(hits, frame_list))
+        self.commands.append(f"E {frame_list} {self.frame:x} {config:x} {unfinished:x} {int(aborted)} {drop} {int(long_lines)}")
+        if drop:
+            header = {"frame_number": self.frame, "flags": (drop << records.DROP_SHIFT) | (records.LONG if long_lines else 0),
+                      "record_count": 0, "config_number": config, "unfinished": unfinished, "hit_count": 0}
+            kept = []
+        else:
+            header, kept = records.frame_records(hits, self.frame, config, unfinished, aborted, long_lines)
+        image = records.memory_image(header, kept)
+        words = struct.unpack("<260I", image)
+        self.expected.append(f"X {self.frame:x} " + " ".join(f"{word:x}" for word in words))
+        boxes = " ".join(f"{x0:x} {y0:x} {x1:x} {y1:x}" for x0, y0, x1, y1 in (record["box"] for record in kept))
+        self.expected.append(f"B {self.frame:x} {int(drop == 0)} {len(kept)} {boxes}".rstrip())
+        if wait:
+            self.commands.append(f"P {self.frame:x}")
+        self.frame += 1
+        return frame_list
+
+    def hit_lines(self, hits, frame_list):
+        return [f"H {frame_list} {score & 0x7FFFFFF:x} {level} {i} {j}" for score, level, i, j in hits]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("directory")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    rng = random.Random(arguments.seed)
+    cases = Cases()
+
+    # Ordinary frames
+    cases.frame_end(random_hits(rng, 12, -5000, 5000))
+    cases.frame_end([])
+    cases.frame_end(random_hits(rng, 1, 0, 0), config=7, unfinished=3)
+
+    # More than 256 hits, in rising score order and with ties
+    hits = random_hits(rng, 700, -40, 40)
+    cases.frame_end(hits, long_lines=True)
+    hits = sorted(random_hits(rng, 600, -(1 << 26), (1 << 26) - 1))
+    cases.frame_end(hits)
+    hits = [(17, level, i, j) for score, level, i, j in random_hits(rng, 400, 0, 0)]
+    cases.frame_end(hits, aborted=True)
+
+    # More than 64 records
+    cases.frame_end(spread_hits(rng, 6, 12))
+    cases.frame_end(spread_hits(rng, 5, 10)[:300])
+
+    # Longest suppression: 64 records, each later candidate compared with all of them
+    anchors = [(2000 + n, 0, i, j) for n, (i, j) in enumerate((i, j) for i in range(0, 150, 7) for j in range(0, 100, 13))][:64]
+    neighbours = [(500 - n, 0, i + di, j + dj) for n, (score, level, i, j) in enumerate(anchors)
+                  for di, dj in ((1, 0), (0, 1), (1, 1))]
+    fillers = random_hits(rng, 400, -5000, -1000)
+    taken = {(level, i, j) for score, level, i, j in anchors + neighbours}
+    fillers = [hit for hit in fillers if hit[1:] not in taken]
+    hits = anchors + neighbours + fillers
+    rng.shuffle(hits)
+    cases.frame_end(hits)
+
+    # Dropped frames, alone and behind a frame in suppression
+    cases.frame_end([], drop=1)
+    cases.frame_end([], drop=2, long_lines=True)
+    cases.frame_end(random_hits(rng, 256, -3, 3), wait=False)
+    cases.frame_end([], drop=3)
+
+    # Hits of the next frame during suppression
+    first = random_hits(rng, 300, -100, 100)
+    second = random_hits(rng, 300, -100, 100)
+    cases.frame_end(first, wait=False)
+    cases.commands.extend(cases.hit_lines(second, cases.frame & 1))
+    cases.commands.append(f"P {cases.frame - 1:x}")
+    cases.frame_end(second, send=False)
+
+    # Random frames at random back-pressure
+    for _ in range(6):
+        count = rng.choice([0, 5, 64, 200, 257, 900])
+        cases.frame_end(random_hits(rng, count, -rng.randint(1, 1 << 20), rng.randint(1, 1 << 20)),
+                        config=rng.randrange(256), unfinished=rng.choice([0, 0, 9]))
+
+    directory = Path(arguments.directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "commands.txt").write_text("\n".join(cases.commands) + "\nQ\n")
+    (directory / "expected.txt").write_text("\n".join(cases.expected) + "\n")
+    print(f"records cases: {cases.frame} frames, {len(cases.commands)} commands")
+
+
+if __name__ == "__main__":
+    main()
