@@ -31,6 +31,7 @@ module camera_model #(
     bit      plugged = 1'b1;
     bit      drifting = 1'b1;
     bit      busy = 1'b0;
+    bit      abort = 1'b0;
     int      frames_sent = 0;
     real     period_now = NOMINAL_PERIOD;
     real     period_low = NOMINAL_PERIOD;
@@ -67,8 +68,10 @@ module camera_model #(
         $readmemh(path, pixels);
     endtask
 
+    // Stop the clock and abandon the frame being sent
     task automatic unplug();
         plugged = 1'b0;
+        if (busy) abort = 1'b1;
         $display("%s: %0.1f us: unplugged", NAME, $realtime / 1000.0);
     endtask
 
@@ -79,19 +82,20 @@ module camera_model #(
 
     // Hold the outputs for a number of PCLK periods
     task automatic clocks(input int count);
-        repeat (count) @(negedge pclk);
+        for (int index = 0; index < count && !abort; index++) @(negedge pclk);
     endtask
 
     task automatic line_of(input int row, input int bytes);
         logic [15:0] pixel;
+        if (abort) return;
         @(negedge pclk);
         href = 1'b1;
-        for (int index = 0; index < bytes; index++) begin
+        for (int index = 0; index < bytes && !abort; index++) begin
             pixel = pixels[(row < HEIGHT ? row : HEIGHT - 1) * WIDTH + (index / 2 < WIDTH ? index / 2 : WIDTH - 1)];
             data = index % 2 == 0 ? pixel[15:8] : pixel[7:0];
             if (index + 1 < bytes) @(negedge pclk);
         end
-        @(negedge pclk);
+        if (!abort) @(negedge pclk);
         href = 1'b0;
         data = '0;
         clocks(line_blank - 1);
@@ -110,8 +114,15 @@ module camera_model #(
         clocks(vsync_lines * line_total);
         vsync = 1'b0;
         clocks((first_line - vsync_lines) * line_total);
-        for (int row = 0; row < lines; row++) line_of(row, row == short_row ? short_bytes : 2 * WIDTH);
+        for (int row = 0; row < lines && !abort; row++) line_of(row, row == short_row ? short_bytes : 2 * WIDTH);
         clocks(tail_lines * line_total);
+        if (abort) begin
+            href = 1'b0;
+            vsync = 1'b0;
+            data = '0;
+            $display("%s: %0.1f us: frame %0d abandoned", NAME, $realtime / 1000.0, frames_sent);
+        end
+        abort = 1'b0;
         frames_sent++;
         busy = 1'b0;
     endtask

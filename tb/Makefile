@@ -1,0 +1,37 @@
+# Testbench targets
+
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/tb
+PYTHON ?= python3
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal
+TOP := $(PYTHON) $(ROOT)/tests/top/run_top.py
+SELFTESTS := sdram camera spi monitor
+
+MODEL_sdram := models/sdram_model.sv
+MODEL_camera := models/camera_model.sv
+MODEL_spi := models/spi_host.sv
+MODEL_monitor := models/monitor_checker.sv
+
+.PHONY: selftest top top-320 full $(SELFTESTS:%=selftest-%)
+
+# Check each model against planted faults
+selftest: $(SELFTESTS:%=selftest-%)
+
+$(SELFTESTS:%=selftest-%): selftest-%:
+	@echo "selftest: building the $* test"
+	@mkdir -p $(BUILD)
+	@$(VERILATOR) --top-module $*_selftest -Mdir $(BUILD)/$*_selftest -o $*_selftest \
+	    $(MODEL_$*) selftest/$*_selftest.sv > $(BUILD)/$*_selftest.build.log 2>&1 \
+	    || { grep -i error $(BUILD)/$*_selftest.build.log; exit 1; }
+	$(BUILD)/$*_selftest/$*_selftest
+
+# Run every scenario on short frames
+top:
+	$(TOP) --width 160 --height 120
+
+top-320:
+	$(TOP) --width 320 --height 240
+
+# Run full frames of both cameras with a 2,048-tree model
+full:
+	$(TOP) --width 640 --height 480 --case uniform-figures --tests smoke,drift,bandread --limit-ms 600

@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+# Top-level testbench runner
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import pathlib
+import shutil
+import struct
+import subprocess
+import sys
+import time
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "cases"))
+sys.path.insert(0, str(ROOT))
+
+import catalogue  # noqa: E402
+import frames  # noqa: E402
+import models  # noqa: E402
+from model import trees  # noqa: E402
+
+BUILD = ROOT / "build" / "tb"
+TESTS = ["smoke", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets", "hold",
+         "bandread"]
+HEADER_BYTES = 16
+RECORD_BYTES = 16
+LONG = 1 << 8
+ABORTED = 1 << 4
+GREEN = 0x00FF00
+
+
+def log(message):
+    print(message, flush=True)
+
+
+# Inputs
+
+def write_frame(directory, index, image):
+    image = np.asarray(image, dtype=np.uint16)
+    image.astype("<u2").tofile(directory / f"frame_{index}.rgb565")
+    (directory / f"frame_{index}.hex").write_text("".join(f"{value:04x}\n" for value in image.ravel()))
+
+
+def write_model(directory, index, descriptors):
+    data = b"".join(int(desc).to_bytes(26, "little") for desc in descriptors)
+    (directory / f"model_{index}.trees").write_bytes(data)
+    (directory / f"model_{index}.hex").write_text("".join(f"{byte:02x}\n" for byte in data))
+
+
+def write_config(directory, index, config):
+    (directory / f"config_{index}.json").write_text(json.dumps(config, indent=1) + "\n")
+    words = [config["tree_count"], config["detect_threshold"] & 0xFFFFFFFF, config["deadline_us"]]
+    words += [int(value) for row in config["power_law"] for value in row]
+    (directory / f"config_{index}.hex").write_text("".join(f"{word:08x}\n" for word in words))
+
+
+def node(ch=0, x0=0, x1=1, y0=0, y1=1, thr=0):
+    return {"ch": ch, "x0": x0, "x1": x1, "y0": y0, "y1": y1, "thr": thr}
+
+
+def pack_raw(nodes, leaves, reject):
+    # Pack without range checks so that refused fields can be written
+    desc = 0
+    for index, fields in enumerate(nodes):
+        word = (fields["ch"] | fields["x0"] << 4 | fields["x1"] << 8 | fields["y0"] << 12 | fields["y1"] << 17
+                | fields["thr"] << 22)
+        desc |= word << (39 * index)
+    for index, leaf in enumerate(leaves):
+        desc |= (leaf & 0xFFFF) << (117 + 16 * index)
+    desc |= (reject & ((1 << 27) - 1)) << 181
+    return desc
+
+
+def bad_descriptors():
+    fields = [
+        (0, dict(ch=10)), (1, dict(x0=13, x1=13)), (2, dict(x1=13)), (0, dict(y0=25, y1=25)), (1, dict(y1=25)),
+        (2, dict(x0=5, x1=4)), (0, dict(y0=9, y1=8)), (2, dict(ch=15)), (0, dict(y1=31)),
+    ]
+    result = []
+    for position, change in fields:
+        nodes = [node(), node(), node()]
+        nodes[position] = {**nodes[position], **change}
+        result.append(pack_raw(nodes, [100, -100, 200, -200], trees.NEVER_REJECT))
+    return result
+
+
+def prepare(test, directory, width, height, trees_wanted):
+    if directory.exists():
+        shutil.rmtree(directory)
+    directory.mkdir(parents=True)
+    plus = {}
+    case = catalogue.detections(width, height)
+    model = list(case["model"])
+    config = dict(case["config"])
+    rng = np.random.default_rng(11)
+
+    # Grow the model to the wanted tree count with never-rejecting fillers
+    if test == "model_refused":
+        trees_wanted = max(trees_wanted, 64)
+    while len(model) < trees_wanted:
+        model.append(trees.pack(models.filler_tree(rng, leaf_limit=20)))
+    config["tree_count"] = len(model)
+    write_model(directory, 0, model)
+    write_config(directory, 1, config)
+    plus["model_trees"] = len(model)
+
+    # Frames with figures, a different one for every send
+    for index in range(12):
+        write_frame(directory, index, frames.figures(width, height, seed=20 + index,
+                                                     count=max(2, width * height // 38400)))
+
+    if test == "commit":
+        other = dict(config)
+        other["detect_threshold"] = config["detect_threshold"] - 300
+        factors = np.asarray(config["power_law"])
+        factors[:, 0:3] = 4096 + 512
+        other["power_law"] = factors.tolist()
+        write_config(directory, 2, other)
+    if test == "model_refused":
+        write_model(directory, 1, [trees.pack(models.filler_tree(np.random.default_rng(5), leaf_limit=30000))])
+    if test == "descriptor_range":
+        bad = bad_descriptors()
+        write_model(directory, 2, bad)
+        plus["bad_descriptors"] = len(bad)
+    return plus
+
+
+# Simulator
+
+def sources():
+    packages = sorted(ROOT.glob("rtl/*/*_pkg.sv"))
+    rtl = packages + [path for path in sorted(ROOT.glob("rtl/*/*.sv")) if path not in packages]
+    models_list = [ROOT / "tb" / "primitives" / "ecp5_models.sv"] + sorted((ROOT / "tb" / "models").glob("*.sv"))
+    return models_list + rtl + [ROOT / "tb" / "detector_tb.sv"]
+
+
+def build(width, height, jobs):
+    directory = BUILD / f"top_{width}x{height}"
+    files = sources() + [ROOT / "tb" / "detector_tests.svh"]
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}", f"-GFRAME_HEIGHT={height}",
+               f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
+    command += [str(path) for path in sources()]
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in files:
+        digest.update(path.read_bytes())
+    stamp = directory / "build.sha256"
+    binary = directory / "detector_tb"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        log(f"build: {width}x{height} up to date")
+        return binary, None
+    log(f"build: verilating detector_tb at {width}x{height}")
+    directory.mkdir(parents=True, exist_ok=True)
+    began = time.time()
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (directory / "build.log").write_text(result.stdout)
+    if result.returncode != 0:
+        return None, "\n".join([line for line in result.stdout.splitlines() if "Error" in line][:20])
+    stamp.write_text(digest.hexdigest())
+    log(f"build: done in {time.time() - began:.0f} s")
+    return binary, None
+
+
+# Comparison
+
+def parse_header(data):
+    number, flags, count, set_number, unfinished, hits, zero = struct.unpack_from("<IHBBIHH", data, 0)
+    return {"number": number, "flags": flags, "count": count, "set": set_number, "unfinished": unfinished,
+            "hits": hits, "zero": zero}
+
+
+class Checker:
+    def __init__(self, directory, width, height):
+        self.directory = directory
+        self.width = width
+        self.height = height
+        self.problems = []
+        self.notes = []
+        self.cache = {}
+        self.sets = {}
+
+    def model_memory(self, frame_file, config_file, set_number, number):
+        key = (frame_file, config_file, set_number, number)
+        if key in self.cache:
+            return self.cache[key]
+        config = json.loads((self.directory / f"config_{config_file}.json").read_text())
+        config["config_number"] = set_number
+        config_path = self.directory / f"expect_config_{config_file}_{set_number}.json"
+        config_path.write_text(json.dumps(config))
+        output = self.directory / f"expect_{frame_file}_{config_file}_{set_number}_{number}.bin"
+        command = [sys.executable, "-m", "model.run", str(self.directory / f"frame_{frame_file}.rgb565"),
+                   str(self.directory / "model_0.trees"), str(config_path), "--width", str(self.width),
+                   "--height", str(self.height), "--frame-number", str(number), "--records", str(output)]
+        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0 or not output.exists():
+            self.problems.append(f"model run failed: {result.stdout.strip().splitlines()[-1:]}")
+            self.cache[key] = None
+        else:
+            self.cache[key] = output.read_bytes()
+        return self.cache[key]
+
+    def expected_drop(self, number, reason, set_number, long_flag):
+        flags = reason << 6 | (LONG if long_flag else 0)
+        return struct.pack("<IHBBIHH", number, flags, 0, set_number & 0xFF, 0, 0, 0)
+
+    def compare(self, camera, frame, data):
+        header = parse_header(data)
+        label = f"camera {camera} frame {frame['number']}"
+        if len(data) != HEADER_BYTES + RECORD_BYTES * min(header["count"], 64):
+            self.problems.append(f"{label}: {len(data)} bytes read for {header['count']} records")
+            return
+        if header["set"] != frame["set"] & 0xFF:
+            self.problems.append(f"{label}: header shows configuration set {header['set']}, expected {frame['set']}")
+        if frame["aborted"]:
+            if not header["flags"] & ABORTED:
+                self.problems.append(f"{label}: ABORTED flag not set after the core reset (flags 0x{header['flags']:04x})")
+            return
+        if frame["drop"]:
+            expected = self.expected_drop(frame["number"], frame["drop"], frame["set"], frame["long"])
+        else:
+            memory = self.model_memory(frame["file"], self.config_of(frame["set"]), frame["set"], frame["number"])
+            if memory is None:
+                return
+            expected_header = parse_header(memory)
+            flags = expected_header["flags"] | (LONG if frame["long"] else 0)
+            memory = memory[:4] + struct.pack("<H", flags) + memory[6:]
+            expected = memory[:HEADER_BYTES + RECORD_BYTES * expected_header["count"]]
+        if data != expected:
+            self.problems.append(f"{label}: record set differs from the model")
+            self.describe(label, data, expected)
+        else:
+            self.notes.append(f"{label}: {header['count']} records, flags 0x{header['flags']:04x}, bit-exact")
+
+    def describe(self, label, data, expected):
+        got, want = parse_header(data), parse_header(expected)
+        for name in want:
+            if got[name] != want[name]:
+                self.problems.append(f"{label}: header {name} is {got[name]}, model gives {want[name]}")
+        for index in range(max(got["count"], want["count"])):
+            offset = HEADER_BYTES + RECORD_BYTES * index
+            if data[offset:offset + 16] != expected[offset:offset + 16]:
+                self.problems.append(f"{label}: record {index} is {data[offset:offset + 16].hex()}, "
+                                     f"model gives {expected[offset:offset + 16].hex()}")
+                break
+
+    def config_of(self, set_number):
+        return self.commits.get(set_number, 1)
+
+    def monitor(self, camera, number, frame):
+        path = self.directory / "monitor.hex"
+        if not path.exists():
+            self.problems.append("monitor capture missing")
+            return
+        captured = np.array([int(line, 16) for line in path.read_text().split()], dtype=np.int64)
+        image = np.fromfile(self.directory / f"frame_{frame['file']}.rgb565", dtype="<u2").astype(np.int64)
+        red, green, blue = image >> 11 & 31, image >> 5 & 63, image & 31
+        expected = ((red << 3 | red >> 2) << 16) | ((green << 2 | green >> 4) << 8) | (blue << 3 | blue >> 2)
+        expected = expected.reshape(self.height, self.width)
+        data = self.sets.get((camera, number))
+        if data is not None:
+            for index in range(parse_header(data)["count"]):
+                x0, y0, x1, y1 = struct.unpack_from("<HHHH", data, HEADER_BYTES + RECORD_BYTES * index)
+                for x in range(x0, min(x1, self.width)):
+                    for y in (y0, y1 - 1):
+                        if 0 <= y < self.height:
+                            expected[y, x] = GREEN
+                for y in range(y0, min(y1, self.height)):
+                    for x in (x0, x1 - 1):
+                        if 0 <= x < self.width:
+                            expected[y, x] = GREEN
+        differ = np.argwhere(captured.reshape(self.height, self.width) != expected)
+        if differ.size:
+            y, x = differ[0]
+            self.problems.append(f"monitor: {len(differ)} pixels differ, first ({x}, {y}) shows "
+                                 f"{captured[y * self.width + x]:06x}, expected {expected[y, x]:06x}")
+        else:
+            self.notes.append(f"monitor: camera {camera} frame {number} shown with its boxes, pixel-exact")
+
+    def check(self, events_text):
+        self.commits = {0: 1}
+        frames_sent = []
+        annotations = {}
+        ended = False
+        bandread = None
+        for line in events_text.splitlines():
+            words = line.split()
+            if not words:
+                continue
+            kind = words[0]
+            if kind == "commit":
+                self.commits[int(words[1])] = int(words[2])
+            elif kind in ("skip", "aborted"):
+                annotations[(int(words[1]), int(words[2]))] = kind
+            elif kind == "frame":
+                camera, number, file, set_number, drop, long_flag = map(int, words[1:7])
+                frame = {"camera": camera, "number": number, "file": file, "set": set_number, "drop": drop,
+                         "long": long_flag, "read": False,
+                         "skip": annotations.get((camera, number)) == "skip",
+                         "aborted": annotations.get((camera, number)) == "aborted"}
+                annotations.pop((camera, number), None)
+                frames_sent.append(frame)
+            elif kind == "set":
+                camera = int(words[1])
+                data = bytes.fromhex(words[2])
+                number = parse_header(data)["number"]
+                matches = [f for f in frames_sent if f["camera"] == camera and f["number"] == number]
+                if not matches:
+                    self.problems.append(f"camera {camera}: set of frame {number}, which was never sent")
+                    continue
+                frame = matches[-1]
+                frame["read"] = True
+                self.sets[(camera, number)] = data
+                if not frame["skip"]:
+                    self.compare(camera, frame, data)
+            elif kind == "monitor":
+                camera, number = int(words[1]), int(words[2])
+                matches = [f for f in frames_sent if f["camera"] == camera and f["number"] == number]
+                if matches:
+                    self.monitor(camera, number, matches[-1])
+                else:
+                    self.problems.append(f"monitor: camera {camera} frame {number} was never read")
+            elif kind == "bandread":
+                bandread = [int(word) for word in words[1:5]]
+            elif kind == "error":
+                self.problems.append("testbench: " + " ".join(words[1:]))
+            elif kind == "end":
+                ended = True
+        for frame in frames_sent:
+            if not frame["read"] and not frame["skip"]:
+                self.problems.append(f"camera {frame['camera']} frame {frame['number']}: no record set read")
+        if not ended:
+            self.problems.append("the simulation did not reach its end")
+        return bandread
+
+
+def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit):
+    directory = BUILD / f"{width}x{height}" / test
+    began = time.time()
+    try:
+        plus = prepare(test, directory, width, height, trees_wanted)
+    except (ValueError, OSError) as error:
+        return test, [f"cannot prepare the inputs: {error}"], [], None, 0.0
+    command = [str(binary), f"+test={test}", f"+cases={directory}", f"+limit_ms={limit_ms}"]
+    command += [f"+{name}={value}" for name, value in plus.items()]
+    try:
+        with open(directory / "sim.log", "w") as output:
+            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=wall_limit)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = None
+    checker = Checker(directory, width, height)
+    events = directory / "events.txt"
+    bandread = checker.check(events.read_text() if events.exists() else "")
+    if code is None:
+        checker.problems.append(f"wall-clock limit of {wall_limit} s reached")
+    elif code != 0:
+        checker.problems.append(f"simulator exit code {code}")
+    return test, checker.problems, checker.notes, bandread, time.time() - began
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the top-level testbench scenarios.")
+    parser.add_argument("--width", type=int, default=int(os.environ.get("FRAME_WIDTH", 160)))
+    parser.add_argument("--height", type=int, default=int(os.environ.get("FRAME_HEIGHT", 120)))
+    parser.add_argument("--tests", default=",".join(TESTS), help="comma-separated scenario names")
+    parser.add_argument("--trees", type=int, default=16, help="tree count of the model")
+    parser.add_argument("--limit-ms", type=float, default=400.0, help="simulated time limit per scenario")
+    parser.add_argument("--wall-limit", type=int, default=1800, help="wall-clock limit per scenario in seconds")
+    parser.add_argument("--parallel", type=int, default=2)
+    arguments = parser.parse_args()
+
+    tests = [name for name in arguments.tests.split(",") if name]
+    unknown = [name for name in tests if name not in TESTS]
+    if unknown:
+        log(f"unknown scenarios: {', '.join(unknown)}")
+        return 2
+    for tool in ("verilator",):
+        if shutil.which(tool) is None:
+            log(f"{tool} is missing")
+            log(f"0 passed, {len(tests)} failed")
+            return 1
+
+    log(f"top testbench: {len(tests)} scenarios at {arguments.width}x{arguments.height}")
+    binary, error = build(arguments.width, arguments.height, 8)
+    if binary is None:
+        log(f"build failed:\n{error}")
+        log(f"0 passed, {len(tests)} failed")
+        return 1
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
+        futures = [pool.submit(run_test, binary, name, arguments.width, arguments.height, arguments.trees,
+                               arguments.limit_ms, arguments.wall_limit) for name in tests]
+        for future in concurrent.futures.as_completed(futures):
+            name, problems, notes, bandread, seconds = future.result()
+            for line in notes:
+                log(f"  {name}: {line}")
+            if bandread and bandread[1] and bandread[3]:
+                log(f"  {name}: band-read factor {bandread[0] / bandread[1]:.3f} on SDRAM A, "
+                    f"{bandread[2] / bandread[3]:.3f} on SDRAM B")
+            elif name == "bandread":
+                problems.append("no pyramid words were written, so the band-read factor is undefined")
+            if problems:
+                failed += 1
+                log(f"FAIL {name} ({seconds:.0f} s)")
+                for problem in problems[:30]:
+                    log(f"     {problem}")
+            else:
+                passed += 1
+                log(f"PASS {name} ({seconds:.0f} s)")
+    log(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
