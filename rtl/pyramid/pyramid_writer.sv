@@ -1,0 +1,469 @@
+// Pyramid writer
+
+module pyramid_writer #(
+    parameter int FRAME_WIDTH  = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              frame_start,
+    input  logic [1:0]        frame_slot,
+    // Keep the specification's signal name, which is also a C library function
+    /* verilator lint_off SYMRSVDWORD */
+    input  logic              abort,
+    /* verilator lint_on SYMRSVDWORD */
+
+    input  logic              computed_valid,
+    output logic              computed_ready,
+    input  logic [3:0]        computed_level,
+    input  logic [8:0]        computed_cell_x,
+    input  logic [7:0]        computed_cell_y,
+    input  logic [79:0]       computed_cells,
+
+    input  logic              resampled_valid,
+    output logic              resampled_ready,
+    input  logic [3:0]        resampled_level,
+    input  logic [8:0]        resampled_cell_x,
+    input  logic [7:0]        resampled_cell_y,
+    input  logic [79:0]       resampled_cells,
+
+    output logic              cmd_valid,
+    input  logic              cmd_ready,
+    output logic              cmd_write,
+    output logic [22:0]       cmd_address,
+    output logic [5:0]        cmd_length,
+    output logic [7:0]        cmd_tag,
+    output logic [31:0]       write_data,
+    output logic              write_valid,
+    input  logic              write_ready,
+    input  logic              write_done,
+
+    output logic [10:0][7:0]  rows_readable,
+    output logic [10:0]       rows_changed,
+    output logic              idle
+);
+
+    // Slot layout
+    typedef int table_t [11];
+
+    localparam table_t IMAGE_P = '{1, 17, 7, 3, 1, 2, 7, 3, 1, 1, 3};
+    localparam table_t IMAGE_Q = '{1, 20, 10, 5, 2, 5, 20, 10, 4, 5, 20};
+    localparam int     PLANE_ALIGNMENT = 512;
+    localparam int     DATA_DEPTH      = 16;
+    localparam int     PENDING_DEPTH   = 32;
+
+    function automatic table_t cell_width();
+        table_t value;
+        for (int l = 0; l < 11; l++)
+            value[l] = FRAME_WIDTH / 2 * IMAGE_P[l] / IMAGE_Q[l];
+        return value;
+    endfunction
+
+    function automatic table_t plane_stride();
+        table_t value;
+        for (int l = 0; l < 11; l++) begin
+            value[l] = (FRAME_WIDTH / 2 * IMAGE_P[l] / IMAGE_Q[l]) / 4 * (FRAME_HEIGHT / 2 * IMAGE_P[l] / IMAGE_Q[l]);
+            value[l] = (value[l] + PLANE_ALIGNMENT - 1) / PLANE_ALIGNMENT * PLANE_ALIGNMENT;
+        end
+        return value;
+    endfunction
+
+    function automatic table_t level_base();
+        table_t value;
+        table_t stride;
+        stride = plane_stride();
+        value[0] = 0;
+        for (int l = 1; l < 11; l++)
+            value[l] = value[l-1] + 10 * stride[l-1];
+        return value;
+    endfunction
+
+    localparam table_t CELL_WIDTH   = cell_width();
+    localparam table_t PLANE_STRIDE = plane_stride();
+    localparam table_t LEVEL_BASE   = level_base();
+
+    function automatic logic [22:0] slot_base(logic [1:0] slot);
+        case (slot)
+            2'd1:    return 23'h0B0000;
+            2'd2:    return 23'h160000;
+            default: return 23'h000000;
+        endcase
+    endfunction
+
+    // Frame state
+    logic [1:0] slot;
+    logic [2:0] epoch;
+    logic       aborting;
+    logic       drained;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot     <= '0;
+            epoch    <= '0;
+            aborting <= 1'b0;
+        end else begin
+            if (frame_start)
+                slot <= frame_slot;
+            if (frame_start || abort)
+                epoch <= epoch + 1'b1;
+            if (abort)
+                aborting <= 1'b1;
+            else if (drained)
+                aborting <= 1'b0;
+        end
+    end
+
+    // Gather position of each level
+    logic [14:0] word_count [11];
+    logic [2:0]  block_first [11];
+    logic        buffer [11];
+    logic [1:0]  busy [11];
+    logic        clear_busy;
+    logic [3:0]  clear_level;
+    logic        clear_buffer;
+
+    // Pick a stream whose gather buffer is free
+    logic        take;
+    logic        computed_free;
+    logic        resampled_free;
+    logic        pick_resampled;
+    logic        prefer_resampled;
+    logic        entry_valid;
+    logic        entry_phase;
+
+    assign take           = !rst && !aborting && !abort && (!entry_valid || entry_phase);
+    assign computed_free  = !busy[computed_level][buffer[computed_level]];
+    assign resampled_free = !busy[resampled_level][buffer[resampled_level]];
+    assign pick_resampled = resampled_valid && resampled_free
+                         && (prefer_resampled || !(computed_valid && computed_free));
+    assign computed_ready  = take && computed_free && !pick_resampled;
+    assign resampled_ready = take && resampled_free && pick_resampled;
+
+    logic        accept;
+    logic [3:0]  pick_level;
+    logic [8:0]  pick_x;
+    logic [7:0]  pick_y;
+    logic [79:0] pick_cells;
+
+    assign accept     = (computed_valid && computed_ready) || (resampled_valid && resampled_ready);
+    assign pick_level = pick_resampled ? resampled_level  : computed_level;
+    assign pick_x     = pick_resampled ? resampled_cell_x : computed_cell_x;
+    assign pick_y     = pick_resampled ? resampled_cell_y : computed_cell_y;
+    assign pick_cells = pick_resampled ? resampled_cells  : computed_cells;
+
+    // Entry stage, which writes even channels then odd channels
+    logic [3:0]  entry_level;
+    logic [1:0]  entry_lane;
+    logic [2:0]  entry_word;
+    logic        entry_buffer;
+    logic [79:0] entry_cells;
+    logic        entry_block_end;
+    logic [11:0] entry_block;
+    logic [2:0]  entry_first;
+    logic        entry_row_end;
+    logic [7:0]  entry_row;
+    logic [1:0]  entry_slot;
+    logic        pick_row_end;
+    logic        pick_block_end;
+    logic [2:0]  pick_word;
+
+    assign pick_word      = word_count[pick_level][2:0];
+    assign pick_row_end   = (pick_x == 9'(CELL_WIDTH[pick_level] - 1));
+    assign pick_block_end = (pick_x[1:0] == 2'd3) && (pick_word == 3'd7 || pick_row_end);
+
+    always_ff @(posedge clk) begin
+        if (rst || abort || drained)
+            entry_valid <= 1'b0;
+        else if (accept)
+            entry_valid <= 1'b1;
+        else if (entry_phase)
+            entry_valid <= 1'b0;
+
+        if (rst || abort || drained)
+            entry_phase <= 1'b0;
+        else if (entry_valid)
+            entry_phase <= !entry_phase;
+
+        if (rst)
+            prefer_resampled <= 1'b0;
+        else if (accept)
+            prefer_resampled <= !pick_resampled;
+
+        if (accept) begin
+            entry_level     <= pick_level;
+            entry_lane      <= pick_x[1:0];
+            entry_word      <= pick_word;
+            entry_buffer    <= buffer[pick_level];
+            entry_cells     <= pick_cells;
+            entry_block_end <= pick_block_end;
+            entry_block     <= word_count[pick_level][14:3];
+            entry_first     <= block_first[pick_level];
+            entry_row_end   <= pick_row_end;
+            entry_row       <= pick_y;
+            entry_slot      <= slot;
+        end
+    end
+
+    // Advance the gather position and mark a closed block busy
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < 11; l++) begin
+            if (accept && pick_level == 4'(l)) begin
+                if (pick_x[1:0] == 2'd3)
+                    word_count[l] <= word_count[l] + 1'b1;
+                if (pick_block_end) begin
+                    buffer[l]              <= !buffer[l];
+                    busy[l][buffer[l]]     <= 1'b1;
+                    block_first[l]         <= pick_word + 1'b1;
+                end
+            end
+
+            if (clear_busy && clear_level == 4'(l))
+                busy[l][clear_buffer] <= 1'b0;
+
+            if (rst || frame_start || drained) begin
+                word_count[l]  <= '0;
+                block_first[l] <= '0;
+                buffer[l]      <= 1'b0;
+            end
+            if (rst || drained)
+                busy[l] <= '0;
+        end
+    end
+
+    // Gather buffers, two channels in each
+    logic [8:0]  store_write_address;
+    logic [8:0]  store_read_address;
+    logic        store_read;
+    logic [4:0][31:0] store_out;
+
+    assign store_write_address = {entry_phase, entry_level, entry_buffer, entry_word};
+
+    for (genvar m = 0; m < 5; m++) begin : store
+        logic [31:0] memory [512];
+        logic [7:0]  byte_in;
+        logic [31:0] read_word;
+
+        assign byte_in = entry_phase ? entry_cells[16*m + 8 +: 8] : entry_cells[16*m +: 8];
+
+        always_ff @(posedge clk) begin
+            if (entry_valid)
+                for (int lane = 0; lane < 4; lane++)
+                    if (entry_lane == 2'(lane))
+                        memory[store_write_address][8*lane +: 8] <= byte_in;
+            if (store_read)
+                read_word <= memory[store_read_address];
+        end
+
+        assign store_out[m] = read_word;
+    end
+
+    // Queue of closed blocks
+    localparam int BLOCK_BITS = 2 + 4 + 1 + 12 + 3 + 3 + 1 + 8;
+
+    logic                  block_push;
+    logic                  block_pop;
+    logic                  block_empty;
+    logic [BLOCK_BITS-1:0] block_in;
+    logic [BLOCK_BITS-1:0] block_out;
+
+    assign block_push = entry_valid && entry_phase && entry_block_end;
+    assign block_in   = {entry_slot, entry_level, entry_buffer, entry_block, entry_first, entry_word,
+                         entry_row_end, entry_row};
+
+    pyramid_fifo #(
+        .WIDTH (BLOCK_BITS),
+        .DEPTH (32)
+    ) block_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (drained),
+        .push      (block_push),
+        .push_data (block_in),
+        .pop       (block_pop),
+        .pop_data  (block_out),
+        .empty     (block_empty),
+        // Leave the status open because two blocks per level can never fill 32 entries
+        /* verilator lint_off PINCONNECTEMPTY */
+        .full      (),
+        .count     ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    // Command sequencer, one command per channel of a block
+    typedef enum logic [1:0] {IDLE, READ, COMMAND} state_t;
+
+    state_t      state;
+    logic [1:0]  block_slot;
+    logic [3:0]  block_level;
+    logic        block_buffer;
+    logic [11:0] block_index;
+    logic [2:0]  block_start;
+    logic [2:0]  block_last;
+    logic        block_row_end;
+    logic [7:0]  block_row;
+    logic [3:0]  channel;
+    logic [2:0]  word;
+    logic [22:0] address;
+    logic        data_room;
+    logic        pending_full;
+    logic        read_pending;
+    logic [2:0]  read_select;
+    logic [$clog2(DATA_DEPTH):0] data_count;
+    logic [8:0]  owed;
+
+    assign {block_slot, block_level, block_buffer, block_index, block_start, block_last,
+            block_row_end, block_row} = block_out;
+
+    logic [3:0]  current_level;
+    logic        current_buffer;
+    logic [2:0]  current_first;
+    logic [2:0]  current_last;
+    logic        current_row_end;
+    logic [7:0]  current_row;
+
+    assign block_pop  = (state == IDLE) && !block_empty && !aborting;
+    assign data_room  = (data_count + ($clog2(DATA_DEPTH)+1)'(read_pending)) < ($clog2(DATA_DEPTH)+1)'(DATA_DEPTH);
+    assign store_read = (state == READ) && data_room && !pending_full && !aborting;
+    assign store_read_address = {channel[0], current_level, current_buffer, word};
+    assign clear_busy   = store_read && (word == current_last) && (channel == 4'd9);
+    assign clear_level  = current_level;
+    assign clear_buffer = current_buffer;
+
+    assign cmd_valid   = (state == COMMAND);
+    assign cmd_write   = 1'b1;
+    assign cmd_address = address;
+    assign cmd_length  = 6'(current_last - current_first) + 6'd1;
+    assign cmd_tag     = '0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state <= IDLE;
+        end else begin
+            case (state)
+                IDLE:
+                    if (block_pop) begin
+                        current_level   <= block_level;
+                        current_buffer  <= block_buffer;
+                        current_first   <= block_start;
+                        current_last    <= block_last;
+                        current_row_end <= block_row_end;
+                        current_row     <= block_row;
+                        channel         <= '0;
+                        word            <= block_start;
+                        address         <= slot_base(block_slot) + 23'(LEVEL_BASE[block_level])
+                                         + 23'({block_index, block_start});
+                        state           <= READ;
+                    end
+                READ:
+                    if (aborting)
+                        state <= IDLE;
+                    else if (store_read) begin
+                        word <= word + 1'b1;
+                        if (word == current_last)
+                            state <= COMMAND;
+                    end
+                COMMAND:
+                    if (cmd_ready) begin
+                        word    <= current_first;
+                        channel <= channel + 1'b1;
+                        address <= address + 23'(PLANE_STRIDE[current_level]);
+                        state   <= (channel == 4'd9) ? IDLE : READ;
+                    end
+                default:
+                    state <= IDLE;
+            endcase
+        end
+    end
+
+    // Write data queue
+    logic        data_empty;
+    logic        data_pop;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= store_read;
+        end
+        if (store_read)
+            read_select <= channel[3:1];
+    end
+
+    pyramid_fifo #(
+        .WIDTH (32),
+        .DEPTH (DATA_DEPTH)
+    ) data_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (drained),
+        .push      (read_pending),
+        .push_data (store_out[read_select]),
+        .pop       (data_pop),
+        .pop_data  (write_data),
+        .empty     (data_empty),
+        // Leave full open because a read is issued only with room for its word
+        /* verilator lint_off PINCONNECTEMPTY */
+        .full      (),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .count     (data_count)
+    );
+
+    // Send only the words that accepted commands are owed, so that an abort leaves no half command
+    assign write_valid = !data_empty && (owed != '0);
+    assign data_pop    = write_valid && write_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            owed <= '0;
+        else
+            owed <= owed + ((cmd_valid && cmd_ready) ? 9'(cmd_length) : 9'd0) - 9'(data_pop);
+    end
+
+    assign drained = aborting && (state == IDLE) && !read_pending && (owed == '0);
+
+    // Commands waiting for write_done, which returns in command order
+    logic        pending_empty;
+    logic [15:0] pending_in;
+    logic [15:0] pending_out;
+    logic        pending_row_end;
+    logic [2:0]  pending_epoch;
+    logic [3:0]  pending_level;
+    logic [7:0]  pending_row;
+
+    assign pending_in = {epoch, current_row_end && (channel == 4'd9), current_level, current_row};
+    assign {pending_epoch, pending_row_end, pending_level, pending_row} = pending_out;
+
+    pyramid_fifo #(
+        .WIDTH (16),
+        .DEPTH (PENDING_DEPTH)
+    ) pending_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (1'b0),
+        .push      (cmd_valid && cmd_ready),
+        .push_data (pending_in),
+        .pop       (write_done),
+        .pop_data  (pending_out),
+        .empty     (pending_empty),
+        .full      (pending_full),
+        // Leave the count open because only full and empty are needed
+        /* verilator lint_off PINCONNECTEMPTY */
+        .count     ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    // Report a row once every channel of it is in the SDRAM
+    always_ff @(posedge clk) begin
+        rows_changed <= '0;
+        if (rst || frame_start) begin
+            rows_readable <= '0;
+        end else if (write_done && !pending_empty && pending_row_end && pending_epoch == epoch) begin
+            rows_readable[pending_level] <= pending_row + 1'b1;
+            rows_changed[pending_level]  <= 1'b1;
+        end
+    end
+
+    assign idle = !entry_valid && block_empty && (state == IDLE) && !read_pending
+               && data_empty && (owed == '0) && pending_empty && !aborting;
+
+endmodule
