@@ -19,7 +19,8 @@ import catalogue  # noqa: E402
     ("skewed", 640, 480, 31.0, 32.0),
     ("strip", 320, 240, 31.7, 32.0),
     ("level2", 320, 240, 29.0, 30.0),
-    ("skewed", 160, 120, 30.0, 34.0),
+    ("skewed", 320, 240, 31.0, 32.0),
+    ("skewed", 160, 120, 29.0, 32.0),
 ])
 def test_marked_cases_hit_their_tree_counts(name, width, height, low, high):
     case = catalogue.build(name, width, height)
