@@ -1,0 +1,618 @@
+// Channel extraction of one camera
+
+module channel_extract #(
+    parameter int FRAME_WIDTH  = 640,
+    parameter int FRAME_HEIGHT = 480,
+    parameter string TABLE_DIRECTORY = "rtl/tables"
+) (
+    input  logic        clk,
+    input  logic        rst,
+    // Keep the specification's signal name, which is also a C library function
+    /* verilator lint_off SYMRSVDWORD */
+    input  logic        abort,
+    /* verilator lint_on SYMRSVDWORD */
+
+    input  logic        pixel_valid,
+    output logic        pixel_ready,
+    input  logic [15:0] pixel,
+    input  logic        pixel_first,
+    // Rows are counted from FRAME_WIDTH, so the line marker is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        pixel_line_end,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic        cell_valid,
+    input  logic        cell_ready,
+    output logic [3:0]  cell_level,
+    output logic [8:0]  cell_x,
+    output logic [7:0]  cell_y,
+    output logic [79:0] cells
+);
+
+    localparam int LUV_DEPTH      = 3 * (FRAME_WIDTH + FRAME_WIDTH / 2 + FRAME_WIDTH / 4);
+    localparam int GRADIENT_DEPTH = 2 * (FRAME_WIDTH + FRAME_WIDTH / 2);
+    localparam int PAIR_DEPTH     = 3 * (FRAME_WIDTH / 2 + FRAME_WIDTH / 4 + FRAME_WIDTH / 8);
+    localparam int CELL_DEPTH     = PAIR_DEPTH + 2 * (FRAME_WIDTH / 4);
+    localparam int LUV_BITS       = $clog2(LUV_DEPTH);
+    localparam int GRADIENT_BITS  = $clog2(GRADIENT_DEPTH);
+    localparam int CELL_BITS      = $clog2(CELL_DEPTH);
+    localparam int OUTPUT_LOG2    = 4;
+    localparam int LAST_STAGE     = 14;
+
+    if (FRAME_WIDTH % 160 != 0 || FRAME_WIDTH > 1000 || FRAME_HEIGHT % 40 != 0 || FRAME_HEIGHT > 500)
+        $error("channel_extract needs a width that is a multiple of 160 and a height that is a multiple of 40");
+
+    // Level geometry, index 0, 1 and 2 for levels 0, 4 and 8
+    function automatic logic [9:0] width_of(input logic [1:0] level);
+        return 10'(FRAME_WIDTH >> level);
+    endfunction
+
+    function automatic logic [8:0] height_of(input logic [1:0] level);
+        return 9'(FRAME_HEIGHT >> level);
+    endfunction
+
+    function automatic int luv_base(input logic [1:0] level);
+        case (level)
+            2'd0: return 0;
+            2'd1: return 3 * FRAME_WIDTH;
+            default: return 3 * FRAME_WIDTH + 3 * FRAME_WIDTH / 2;
+        endcase
+    endfunction
+
+    function automatic int pair_base(input logic [1:0] level);
+        case (level)
+            2'd0: return 0;
+            2'd1: return 3 * FRAME_WIDTH / 2;
+            default: return 3 * FRAME_WIDTH / 2 + 3 * FRAME_WIDTH / 4;
+        endcase
+    endfunction
+
+    function automatic logic [1:0] next_slot(input logic [1:0] slot);
+        return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    endfunction
+
+    function automatic logic [1:0] previous_slot(input logic [1:0] slot);
+        return (slot == 2'd0) ? 2'd2 : slot - 2'd1;
+    endfunction
+
+    typedef struct packed {
+        logic       valid;
+        logic [1:0] level;
+        logic       parity;
+        logic [9:0] column;
+        logic [8:0] row;
+        logic [1:0] slot;
+        logic       has_pixel;
+        logic       makes_cell;
+    } operation_t;
+
+    // Beat of four cycles, stages advance at its end
+    logic [1:0] phase;
+    logic beat_end;
+    assign beat_end = phase == 2'd3;
+
+    always_ff @(posedge clk) begin
+        if (rst) phase <= 2'd0;
+        else phase <= phase + 2'd1;
+    end
+
+    // Pixel sources of the three levels
+    logic        source_valid [3];
+    logic        source_first [3];
+    logic        source_parity [3];
+    logic [15:0] source_pixel [3];
+    logic        queue_empty [1:2];
+    logic [17:0] queue_head [1:2];
+    logic        queue_pop [1:2];
+    logic        queue_push [1:2];
+    logic [17:0] queue_data [1:2];
+    logic        frame_parity;
+
+    always_comb begin
+        source_valid[0]  = pixel_valid;
+        source_first[0]  = pixel_first;
+        source_parity[0] = !frame_parity;
+        source_pixel[0]  = pixel;
+        for (int level = 1; level < 3; level++) begin
+            source_valid[level]  = !queue_empty[level];
+            source_first[level]  = queue_head[level][17];
+            source_parity[level] = queue_head[level][16];
+            source_pixel[level]  = queue_head[level][15:0];
+        end
+    end
+
+    // Level generators
+    logic       level_active [3];
+    logic [9:0] level_column [3];
+    logic [8:0] level_row [3];
+    logic [1:0] level_slot [3];
+    logic       level_parity [3];
+    logic       can_issue [3];
+    logic       consumes [3];
+    logic       discard [3];
+
+    logic       issue;
+    logic [1:0] chosen;
+    logic [4:0] inflight;
+    logic [OUTPUT_LOG2:0] output_count;
+    logic       credit;
+    logic       aborting;
+    operation_t issued;
+
+    always_comb begin
+        for (int level = 0; level < 3; level++) begin
+            consumes[level] = !level_active[level] || (level_row[level] < height_of(2'(level))
+                                                   && level_column[level] < width_of(2'(level)));
+            can_issue[level] = level_active[level] ? (!consumes[level] || source_valid[level])
+                                                   : (source_valid[level] && source_first[level]);
+            discard[level] = !level_active[level] && source_valid[level] && !source_first[level];
+        end
+    end
+
+    assign credit   = 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
+    assign aborting = abort && level_active[0] && level_row[0] < 9'(FRAME_HEIGHT);
+
+    always_comb begin
+        chosen = 2'd0;
+        if (can_issue[2]) chosen = 2'd2;
+        else if (can_issue[1]) chosen = 2'd1;
+        issue = beat_end && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2]);
+
+        issued.valid      = issue;
+        issued.level      = chosen;
+        issued.parity     = level_active[chosen] ? level_parity[chosen] : source_parity[chosen];
+        issued.column     = level_active[chosen] ? level_column[chosen] : 10'd0;
+        issued.row        = level_active[chosen] ? level_row[chosen] : 9'd0;
+        issued.slot       = level_active[chosen] ? level_slot[chosen] : 2'd0;
+        issued.has_pixel  = consumes[chosen];
+        issued.makes_cell = issued.row[0] && issued.row >= 9'd3 && issued.column[0] && issued.column >= 10'd3;
+    end
+
+    assign pixel_ready  = beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
+    assign queue_pop[1] = (issue && chosen == 2'd1 && consumes[1]) || discard[1];
+    assign queue_pop[2] = (issue && chosen == 2'd2 && consumes[2]) || discard[2];
+
+    logic dead [2];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int level = 0; level < 3; level++) level_active[level] <= 1'b0;
+            frame_parity <= 1'b0;
+            dead[0] <= 1'b0;
+            dead[1] <= 1'b0;
+        end else if (aborting) begin
+            // Drop the frame whose pixels are arriving, keep the flush of an earlier one
+            dead[level_parity[0]] <= 1'b1;
+            level_active[0] <= 1'b0;
+            for (int level = 1; level < 3; level++)
+                if (level_parity[level] == level_parity[0]) level_active[level] <= 1'b0;
+        end else if (issue) begin
+            if (!level_active[chosen]) begin
+                level_active[chosen] <= 1'b1;
+                level_column[chosen] <= 10'd1;
+                level_row[chosen]    <= 9'd0;
+                level_slot[chosen]   <= 2'd0;
+                level_parity[chosen] <= source_parity[chosen];
+                if (chosen == 2'd0) begin
+                    frame_parity <= !frame_parity;
+                    dead[!frame_parity] <= 1'b0;
+                end
+            end else if (level_column[chosen] == width_of(chosen) + 10'd1) begin
+                level_column[chosen] <= 10'd0;
+                level_row[chosen]    <= level_row[chosen] + 9'd1;
+                level_slot[chosen]   <= next_slot(level_slot[chosen]);
+                if (level_row[chosen] == height_of(chosen) + 9'd1) level_active[chosen] <= 1'b0;
+            end else begin
+                level_column[chosen] <= level_column[chosen] + 10'd1;
+            end
+        end
+    end
+
+    // Halved and quartered images feed the level 4 and 8 queues
+    logic        half_valid, half_first, quarter_valid, quarter_first;
+    logic [15:0] half_pixel, quarter_pixel;
+
+    extract_halve #(.FRAME_WIDTH(FRAME_WIDTH)) halve (
+        .clk, .phase,
+        .accept(issue && chosen == 2'd0 && consumes[0]),
+        .pixel, .column(issued.column), .row(issued.row),
+        .half_valid, .half_pixel, .half_first,
+        .quarter_valid, .quarter_pixel, .quarter_first
+    );
+
+    assign queue_push[1] = half_valid;
+    assign queue_data[1] = {half_first, level_parity[0], half_pixel};
+    assign queue_push[2] = quarter_valid;
+    assign queue_data[2] = {quarter_first, level_parity[0], quarter_pixel};
+
+    for (genvar level = 1; level < 3; level++) begin : g_queue
+        extract_fifo #(.WIDTH(18), .DEPTH_LOG2(2)) queue (
+            .clk, .rst, .flush(aborting),
+            .push(queue_push[level]), .push_data(queue_data[level]),
+            .pop(queue_pop[level]), .empty(queue_empty[level]), .head(queue_head[level]),
+            .count()
+        );
+    end
+
+    // Operation pipeline
+    operation_t stage [LAST_STAGE + 1];
+    logic [15:0] issued_pixel;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int index = 0; index <= LAST_STAGE; index++) stage[index].valid <= 1'b0;
+        end else if (beat_end) begin
+            stage[0] <= issued;
+            for (int index = 1; index <= LAST_STAGE; index++) stage[index] <= stage[index-1];
+        end
+        if (issue) issued_pixel <= source_pixel[chosen];
+    end
+
+    // Stages 0 to 5: colour conversion
+    logic [7:0] lightness, u_value, v_value;
+
+    luv_convert #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) convert (
+        .clk, .phase, .pixel(issued_pixel), .lightness, .u_value, .v_value
+    );
+
+    // Stage 4: read rows t-3, t-2 and t-1 of the LUV store
+    operation_t read_operation;
+    logic [9:0] read_width, read_column;
+    logic [1:0] slot_oldest, slot_middle, slot_newest, read_slot;
+    logic [LUV_BITS-1:0] luv_read_address, luv_write_address;
+    logic [23:0] luv_data, luv_value, luv_write_data;
+    logic luv_write_enable;
+
+    always_comb begin
+        read_operation = stage[4];
+        read_width  = width_of(read_operation.level);
+        read_column = (read_operation.column >= read_width) ? read_width - 10'd1 : read_operation.column;
+        slot_oldest = (read_operation.row < 9'd3) ? 2'd0 : read_operation.slot;
+        slot_middle = (read_operation.row < 9'd2) ? 2'd0 : next_slot(read_operation.slot);
+        if (read_operation.row < 9'd1) slot_newest = 2'd0;
+        else if (read_operation.row == height_of(read_operation.level) + 9'd1) slot_newest = slot_middle;
+        else slot_newest = previous_slot(read_operation.slot);
+        case (phase)
+            2'd1: read_slot = slot_oldest;
+            2'd2: read_slot = slot_middle;
+            default: read_slot = slot_newest;
+        endcase
+        luv_read_address = LUV_BITS'(luv_base(read_operation.level) + int'(read_slot) * int'(read_width)
+                                    + int'(read_column));
+    end
+
+    extract_memory #(.WIDTH(24), .DEPTH(LUV_DEPTH)) luv_store (
+        .clk,
+        .write_enable(luv_write_enable), .write_address(luv_write_address), .write_data(luv_write_data),
+        .read_address(luv_read_address), .read_data(luv_data)
+    );
+
+    logic [23:0] read_oldest5, read_middle5, read_newest5;
+    logic [23:0] read_oldest6, read_middle6, read_newest6;
+
+    always_ff @(posedge clk) begin
+        luv_value <= luv_data;
+        if (beat_end) read_oldest5 <= luv_value;
+        if (phase == 2'd0) read_middle5 <= luv_value;
+        if (phase == 2'd1) read_newest5 <= luv_value;
+        if (beat_end) begin
+            read_oldest6 <= read_oldest5;
+            read_middle6 <= read_middle5;
+            read_newest6 <= read_newest5;
+        end
+    end
+
+    // Stage 6: store the new row and form the gradients of column c-1
+    operation_t gradient_operation;
+    logic [23:0] fresh, down;
+    logic [23:0] context_left [3], context_centre [3], context_up [3], context_oldest [3], context_down [3];
+    logic [23:0] left, centre, up, oldest, below;
+    logic signed [8:0] gradient_x [3], gradient_y [3];
+    logic signed [8:0] next_gradient_x [3], next_gradient_y [3];
+    logic [9:0] colour_sum [3];
+
+    assign gradient_operation = stage[6];
+    assign fresh = {lightness, u_value, v_value};
+    assign down  = gradient_operation.has_pixel ? fresh : read_newest6;
+
+    assign luv_write_enable  = phase == 2'd0 && gradient_operation.valid && gradient_operation.has_pixel;
+    assign luv_write_address = LUV_BITS'(luv_base(gradient_operation.level)
+                                         + int'(gradient_operation.slot) * int'(width_of(gradient_operation.level))
+                                         + int'(gradient_operation.column));
+    assign luv_write_data    = fresh;
+
+    always_comb begin
+        left   = context_left[gradient_operation.level];
+        centre = context_centre[gradient_operation.level];
+        up     = context_up[gradient_operation.level];
+        oldest = context_oldest[gradient_operation.level];
+        below  = context_down[gradient_operation.level];
+        for (int channel = 0; channel < 3; channel++) begin
+            next_gradient_x[channel] = $signed({1'b0, read_newest6[8*(2-channel) +: 8]})
+                                     - $signed({1'b0, left[8*(2-channel) +: 8]});
+            next_gradient_y[channel] = $signed({1'b0, below[8*(2-channel) +: 8]})
+                                     - $signed({1'b0, up[8*(2-channel) +: 8]});
+            colour_sum[channel] = 10'(oldest[8*(2-channel) +: 8]) + 10'(up[8*(2-channel) +: 8]) * 10'd2
+                                + 10'(centre[8*(2-channel) +: 8]);
+        end
+    end
+
+    logic [9:0] colour_pipe [7:12][3];
+
+    always_ff @(posedge clk) begin
+        if (beat_end) begin
+            gradient_x <= next_gradient_x;
+            gradient_y <= next_gradient_y;
+            colour_pipe[7] <= colour_sum;
+            for (int index = 8; index <= 12; index++) colour_pipe[index] <= colour_pipe[index-1];
+            if (gradient_operation.valid) begin
+                context_left[gradient_operation.level]   <= (gradient_operation.column == 10'd0) ? read_newest6 : centre;
+                context_centre[gradient_operation.level] <= read_newest6;
+                context_up[gradient_operation.level]     <= read_middle6;
+                context_oldest[gradient_operation.level] <= read_oldest6;
+                context_down[gradient_operation.level]   <= down;
+            end
+        end
+    end
+
+    // Stages 7 to 11: magnitude and orientation
+    logic [8:0] magnitude, theta;
+
+    extract_gradient gradient (
+        .clk, .phase, .gradient_x, .gradient_y, .magnitude, .theta
+    );
+
+    // Stage 11: read the stored gradients of rows t-3 and t-2
+    operation_t fetch_operation;
+    logic [9:0] fetch_width, fetch_column;
+    logic fetch_slot;
+    logic [GRADIENT_BITS-1:0] gradient_read_address, gradient_write_address;
+    logic [17:0] gradient_data, gradient_value, gradient_write_data;
+    logic gradient_write_enable;
+    logic [CELL_BITS-1:0] cell_read_address, cell_write_address;
+    logic [35:0] cell_data, cell_value, cell_write_data;
+    logic cell_write_enable;
+    logic [17:0] fetched_value;
+    logic [17:0] stored_oldest11, stored_oldest12, stored_middle12;
+
+    always_comb begin
+        fetch_operation = stage[11];
+        fetch_width  = width_of(fetch_operation.level);
+        fetch_column = (fetch_operation.column == 10'd0) ? 10'd0
+                     : (fetch_operation.column > fetch_width) ? fetch_width - 10'd1
+                     : fetch_operation.column - 10'd1;
+        if (phase == 2'd0) fetch_slot = (fetch_operation.row < 9'd3) ? 1'b0 : !fetch_operation.row[0];
+        else fetch_slot = (fetch_operation.row < 9'd2) ? 1'b0 : fetch_operation.row[0];
+        gradient_read_address = GRADIENT_BITS'((fetch_operation.level == 2'd1 ? 2 * FRAME_WIDTH : 0)
+                                               + int'(fetch_slot) * int'(fetch_width) + int'(fetch_column));
+    end
+
+    extract_memory #(.WIDTH(18), .DEPTH(GRADIENT_DEPTH)) gradient_store (
+        .clk,
+        .write_enable(gradient_write_enable), .write_address(gradient_write_address),
+        .write_data(gradient_write_data),
+        .read_address(gradient_read_address), .read_data(gradient_data)
+    );
+
+    assign fetched_value = (fetch_operation.level == 2'd2) ? cell_value[17:0] : gradient_value;
+
+    always_ff @(posedge clk) begin
+        gradient_value <= gradient_data;
+        cell_value     <= cell_data;
+        if (phase == 2'd2) stored_oldest11 <= fetched_value;
+        if (beat_end) begin
+            stored_oldest12 <= stored_oldest11;
+            stored_middle12 <= fetched_value;
+        end
+    end
+
+    // Stage 12: store the new gradient, expand bins and sum three rows
+    operation_t bin_operation;
+    logic [17:0] newest_gradient, bin_source;
+    logic bin_store;
+    logic [9:0] bin_column;
+    logic [15:0] bin_product;
+    logic [2:0]  bin_sector;
+    logic [8:0]  bin_magnitude;
+    logic        bin_double;
+    logic [8:0]  bin_low, bin_high;
+    logic [10:0] weighted_low, weighted_high, weighted_magnitude;
+    logic [10:0] bin_sum [6], next_bin_sum [6];
+    logic [10:0] magnitude_sum, next_magnitude_sum;
+
+    assign bin_operation   = stage[12];
+    assign newest_gradient = (bin_operation.row == height_of(bin_operation.level) + 9'd1)
+                           ? stored_middle12 : {magnitude, theta};
+    assign bin_store  = bin_operation.valid && bin_operation.row >= 9'd1
+                     && bin_operation.row <= height_of(bin_operation.level)
+                     && bin_operation.column >= 10'd1 && bin_operation.column <= width_of(bin_operation.level);
+    assign bin_column = bin_operation.column - 10'd1;
+
+    assign gradient_write_enable  = phase == 2'd0 && bin_store && bin_operation.level != 2'd2;
+    assign gradient_write_address = GRADIENT_BITS'((bin_operation.level == 2'd1 ? 2 * FRAME_WIDTH : 0)
+                                                   + int'(!bin_operation.row[0]) * int'(width_of(bin_operation.level))
+                                                   + int'(bin_column));
+    assign gradient_write_data    = {magnitude, theta};
+
+    always_comb begin
+        case (phase)
+            2'd0: bin_source = stored_oldest12;
+            2'd1: bin_source = stored_middle12;
+            default: bin_source = newest_gradient;
+        endcase
+        bin_low  = 9'((bin_product + 16'd32) >> 6);
+        bin_high = bin_magnitude - bin_low;
+        weighted_low       = bin_double ? {1'b0, bin_low, 1'b0} : 11'(bin_low);
+        weighted_high      = bin_double ? {1'b0, bin_high, 1'b0} : 11'(bin_high);
+        weighted_magnitude = bin_double ? {1'b0, bin_magnitude, 1'b0} : 11'(bin_magnitude);
+        for (int bin = 0; bin < 6; bin++) begin
+            next_bin_sum[bin] = (phase == 2'd1) ? 11'd0 : bin_sum[bin];
+            if (int'(bin_sector) == bin) next_bin_sum[bin] += weighted_low;
+            if ((bin_sector == 3'd5 ? 0 : int'(bin_sector) + 1) == bin) next_bin_sum[bin] += weighted_high;
+        end
+        next_magnitude_sum = ((phase == 2'd1) ? 11'd0 : magnitude_sum) + weighted_magnitude;
+    end
+
+    always_ff @(posedge clk) begin
+        bin_product   <= bin_source[17:9] * (7'd64 - 7'(bin_source[5:0]));
+        bin_sector    <= bin_source[8:6];
+        bin_magnitude <= bin_source[17:9];
+        bin_double    <= phase == 2'd1;
+        bin_sum       <= next_bin_sum;
+        magnitude_sum <= next_magnitude_sum;
+    end
+
+    // Stage 13: horizontal smoothing of column c-2
+    logic [10:0] vertical [10];
+    logic [10:0] context_before [3][10], context_previous [3][10];
+    logic [10:0] current_vertical [10];
+    logic [8:0]  smoothed [10], smoothed14 [10];
+    logic [12:0] weighted_sum;
+    operation_t smooth_operation;
+
+    always_ff @(posedge clk) begin
+        if (beat_end) begin
+            for (int channel = 0; channel < 3; channel++) vertical[channel] <= 11'(colour_pipe[12][channel]);
+            vertical[3] <= next_magnitude_sum;
+            for (int bin = 0; bin < 6; bin++) vertical[4 + bin] <= next_bin_sum[bin];
+        end
+    end
+
+    assign smooth_operation = stage[13];
+
+    always_comb begin
+        for (int channel = 0; channel < 10; channel++) begin
+            current_vertical[channel] = (smooth_operation.column == width_of(smooth_operation.level) + 10'd1)
+                                      ? context_previous[smooth_operation.level][channel] : vertical[channel];
+            weighted_sum = 13'(context_before[smooth_operation.level][channel])
+                         + 13'(context_previous[smooth_operation.level][channel]) * 13'd2
+                         + 13'(current_vertical[channel]) + 13'd8;
+            smoothed[channel] = 9'(weighted_sum >> 4);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_end) begin
+            smoothed14 <= smoothed;
+            if (smooth_operation.valid) begin
+                context_previous[smooth_operation.level] <= current_vertical;
+                context_before[smooth_operation.level] <= (smooth_operation.column == 10'd1)
+                                                        ? current_vertical : context_previous[smooth_operation.level];
+            end
+        end
+    end
+
+    // Stage 13: fetch the upper pair sums of an odd row
+    logic [9:0] smooth_width;
+    logic [9:0] smooth_cell;
+    logic [1:0] pair_entry;
+    logic pair_fetch;
+
+    always_comb begin
+        smooth_width = width_of(smooth_operation.level);
+        smooth_cell  = (smooth_operation.column - 10'd2) >> 1;
+        pair_entry   = (smooth_operation.column[0] && phase == 2'd3) ? 2'd2 : {1'b0, smooth_operation.column[0]};
+        pair_fetch   = phase >= 2'd2;
+        if (pair_fetch)
+            cell_read_address = CELL_BITS'(pair_base(smooth_operation.level)
+                                           + int'(pair_entry) * int'(smooth_width >> 1) + int'(smooth_cell));
+        else
+            cell_read_address = CELL_BITS'(PAIR_DEPTH + int'(fetch_slot) * (FRAME_WIDTH / 4) + int'(fetch_column));
+    end
+
+    // Stage 14: pair sums and cells
+    operation_t cell_operation;
+    logic [8:0]  context_first [3][10];
+    logic [35:0] context_top [3];
+    logic [35:0] top_middle;
+    logic [9:0]  pair_sum [10];
+    logic [99:0] pair_bits, top_bits;
+    logic [7:0]  cell_value_byte [10];
+    logic        aggregate_valid;
+    logic        output_push;
+    logic [99:0] output_data, output_head;
+    logic        output_empty, output_pop;
+
+    assign cell_operation  = stage[LAST_STAGE];
+    assign aggregate_valid = cell_operation.valid && cell_operation.row >= 9'd2 && cell_operation.column >= 10'd2;
+
+    logic [10:0] cell_total;
+
+    always_comb begin
+        for (int channel = 0; channel < 10; channel++) begin
+            pair_sum[channel] = 10'(context_first[cell_operation.level][channel]) + 10'(smoothed14[channel]);
+            pair_bits[10*channel +: 10] = pair_sum[channel];
+        end
+        top_bits = {cell_value[27:0], top_middle, context_top[cell_operation.level]};
+        for (int channel = 0; channel < 10; channel++) begin
+            cell_total = 11'(top_bits[10*channel +: 10]) + 11'(pair_sum[channel]);
+            cell_value_byte[channel] = (cell_total >= 11'd1020) ? 8'd255 : cell_total[9:2];
+        end
+    end
+
+    assign cell_write_enable = (phase == 2'd0 && bin_store && bin_operation.level == 2'd2)
+                            || (phase != 2'd0 && aggregate_valid && cell_operation.column[0] && !cell_operation.row[0]);
+
+    always_comb begin
+        if (phase == 2'd0) begin
+            cell_write_address = CELL_BITS'(PAIR_DEPTH + int'(!bin_operation.row[0]) * (FRAME_WIDTH / 4)
+                                            + int'(bin_column));
+            cell_write_data    = {18'd0, magnitude, theta};
+        end else begin
+            cell_write_address = CELL_BITS'(pair_base(cell_operation.level)
+                                            + (int'(phase) - 1) * int'(width_of(cell_operation.level) >> 1)
+                                            + int'((cell_operation.column - 10'd2) >> 1));
+            case (phase)
+                2'd1: cell_write_data = pair_bits[35:0];
+                2'd2: cell_write_data = pair_bits[71:36];
+                default: cell_write_data = {8'd0, pair_bits[99:72]};
+            endcase
+        end
+    end
+
+    extract_memory #(.WIDTH(36), .DEPTH(CELL_DEPTH)) cell_store (
+        .clk,
+        .write_enable(cell_write_enable), .write_address(cell_write_address), .write_data(cell_write_data),
+        .read_address(cell_read_address), .read_data(cell_data)
+    );
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd0 && aggregate_valid && cell_operation.row[0]) begin
+            if (cell_operation.column[0]) top_middle <= cell_value;
+            else context_top[cell_operation.level] <= cell_value;
+        end
+        if (beat_end && aggregate_valid && !cell_operation.column[0])
+            context_first[cell_operation.level] <= smoothed14;
+    end
+
+    always_comb begin
+        for (int channel = 0; channel < 10; channel++) output_data[8*channel +: 8] = cell_value_byte[channel];
+        output_data[80 +: 8]  = 8'((cell_operation.row - 9'd2) >> 1);
+        output_data[88 +: 9]  = 9'((cell_operation.column - 10'd2) >> 1);
+        output_data[97 +: 2]  = cell_operation.level;
+        output_data[99]       = cell_operation.parity;
+    end
+
+    assign output_push = phase == 2'd1 && cell_operation.valid && cell_operation.makes_cell;
+
+    // Cells in flight hold a place in the output FIFO
+    always_ff @(posedge clk) begin
+        if (rst) inflight <= '0;
+        else inflight <= inflight + 5'(issue && issued.makes_cell) - 5'(output_push);
+    end
+
+    extract_fifo #(.WIDTH(100), .DEPTH_LOG2(OUTPUT_LOG2)) output_queue (
+        .clk, .rst, .flush(1'b0),
+        .push(output_push), .push_data(output_data),
+        .pop(output_pop), .empty(output_empty), .head(output_head), .count(output_count)
+    );
+
+    // Discard cells of a dropped frame at the head
+    assign cell_valid = !output_empty && !dead[output_head[99]];
+    assign output_pop = !output_empty && (dead[output_head[99]] || cell_ready);
+    assign cell_level = {output_head[98:97], 2'b00};
+    assign cell_x     = output_head[96:88];
+    assign cell_y     = output_head[87:80];
+    assign cells      = output_head[79:0];
+
+endmodule

@@ -1,0 +1,152 @@
+// Gradient magnitude and orientation
+
+module extract_gradient (
+    input  logic              clk,
+    input  logic [1:0]        phase,
+    input  logic signed [8:0] gradient_x [3],
+    input  logic signed [8:0] gradient_y [3],
+    output logic [8:0]        magnitude,
+    output logic [8:0]        theta
+);
+
+    // Beat 0: square one channel per phase and keep the largest
+    logic signed [8:0] current_x, current_y, delayed_x, delayed_y;
+    logic [16:0] square_x, square_y;
+    logic [17:0] energy;
+    logic [17:0] best_energy;
+    logic signed [8:0] best_x, best_y;
+
+    assign current_x = gradient_x[(phase == 2'd3) ? 0 : phase];
+    assign current_y = gradient_y[(phase == 2'd3) ? 0 : phase];
+    assign energy = {1'b0, square_x} + {1'b0, square_y};
+
+    always_ff @(posedge clk) begin
+        square_x  <= 17'(current_x * current_x);
+        square_y  <= 17'(current_y * current_y);
+        delayed_x <= current_x;
+        delayed_y <= current_y;
+
+        // Replace only on a strictly larger energy, so the lowest channel wins a tie
+        if (phase == 2'd1 || (phase != 2'd0 && energy > best_energy)) begin
+            best_energy <= energy;
+            best_x      <= delayed_x;
+            best_y      <= delayed_y;
+        end
+    end
+
+    // Fold into the upper half plane
+    logic flip;
+    logic signed [8:0] folded_x, folded_y;
+    assign flip     = best_y < 0 || (best_y == 0 && best_x < 0);
+    assign folded_x = flip ? -best_x : best_x;
+    assign folded_y = flip ? -best_y : best_y;
+
+    // Beats 1 to 3: four CORDIC and square-root steps per beat
+    logic signed [17:0] cordic_x [3], cordic_y [3];
+    logic signed [13:0] cordic_z [3];
+    logic [17:0] remainder [3];
+    logic [17:0] root [3];
+    logic left [3];
+
+    function automatic logic [10:0] angle(input int step);
+        case (step)
+            0: angle = 11'd1536;  1: angle = 11'd907;  2: angle = 11'd479;  3: angle = 11'd243;
+            4: angle = 11'd122;   5: angle = 11'd61;   6: angle = 11'd31;   7: angle = 11'd15;
+            8: angle = 11'd8;     9: angle = 11'd4;    10: angle = 11'd2;   11: angle = 11'd1;
+            default: angle = 11'd0;
+        endcase
+    endfunction
+
+    for (genvar unit = 0; unit < 3; unit++) begin : g_unit
+        logic signed [17:0] source_x, source_y;
+        logic signed [13:0] source_z;
+        logic [17:0] source_remainder, source_root, trial, bit_value;
+        logic source_left;
+        int step;
+
+        assign step = 4 * unit + int'(phase);
+
+        always_comb begin
+            if (phase != 2'd0) begin
+                source_x         = cordic_x[unit];
+                source_y         = cordic_y[unit];
+                source_z         = cordic_z[unit];
+                source_remainder = remainder[unit];
+                source_root      = root[unit];
+                source_left      = left[unit];
+            end else if (unit == 0) begin
+                source_x         = 18'(folded_x < 0 ? -folded_x : folded_x) <<< 6;
+                source_y         = 18'(folded_y) <<< 6;
+                source_z         = '0;
+                source_remainder = best_energy;
+                source_root      = '0;
+                source_left      = folded_x < 0;
+            end else begin
+                source_x         = cordic_x[unit-1];
+                source_y         = cordic_y[unit-1];
+                source_z         = cordic_z[unit-1];
+                source_remainder = remainder[unit-1];
+                source_root      = root[unit-1];
+                source_left      = left[unit-1];
+            end
+        end
+
+        assign bit_value = (step < 9) ? 18'(1) << (16 - 2 * step) : '0;
+        assign trial     = source_root + bit_value;
+
+        always_ff @(posedge clk) begin
+            left[unit] <= source_left;
+
+            // Vectoring step, both updates from the values before the step
+            if (source_y >= 0) begin
+                cordic_x[unit] <= source_x + (source_y >>> step);
+                cordic_y[unit] <= source_y - (source_x >>> step);
+                cordic_z[unit] <= source_z + 14'(angle(step));
+            end else begin
+                cordic_x[unit] <= source_x - (source_y >>> step);
+                cordic_y[unit] <= source_y + (source_x >>> step);
+                cordic_z[unit] <= source_z - 14'(angle(step));
+            end
+
+            // Square-root step, idle after the ninth
+            if (step >= 9) begin
+                remainder[unit] <= source_remainder;
+                root[unit]      <= source_root;
+            end else if (source_remainder >= trial) begin
+                remainder[unit] <= source_remainder - trial;
+                root[unit]      <= (source_root >> 1) + bit_value;
+            end else begin
+                remainder[unit] <= source_remainder;
+                root[unit]      <= source_root >> 1;
+            end
+        end
+    end
+
+    // Beat 4: angle from the CORDIC sum
+    logic signed [13:0] rounded;
+    logic [8:0] phi, angle_value;
+    logic [8:0] magnitude_held, theta_held;
+
+    assign rounded = (cordic_z[2] + 14'sd8) >>> 4;
+
+    always_comb begin
+        if (rounded < 0) phi = 9'd0;
+        else if (rounded > 192) phi = 9'd192;
+        else phi = 9'(rounded);
+        if (!left[2]) angle_value = phi;
+        else if (phi == 0) angle_value = 9'd0;
+        else angle_value = 9'd384 - phi;
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd0) begin
+            magnitude_held <= root[2][8:0];
+            theta_held     <= angle_value;
+        end
+        if (phase == 2'd3) begin
+            magnitude <= magnitude_held;
+            theta     <= theta_held;
+        end
+    end
+
+endmodule

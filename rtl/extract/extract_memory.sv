@@ -1,0 +1,22 @@
+// Line store RAM
+
+module extract_memory #(
+    parameter int WIDTH = 24,
+    parameter int DEPTH = 3360
+) (
+    input  logic                     clk,
+    input  logic                     write_enable,
+    input  logic [$clog2(DEPTH)-1:0] write_address,
+    input  logic [WIDTH-1:0]         write_data,
+    input  logic [$clog2(DEPTH)-1:0] read_address,
+    output logic [WIDTH-1:0]         read_data
+);
+
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    always_ff @(posedge clk) begin
+        if (write_enable) storage[write_address] <= write_data;
+        read_data <= storage[read_address];
+    end
+
+endmodule

@@ -1,0 +1,189 @@
+// LUV conversion
+
+module luv_convert #(
+    parameter string TABLE_DIRECTORY = "rtl/tables"
+) (
+    input  logic        clk,
+    input  logic [1:0]  phase,
+    input  logic [15:0] pixel,
+    output logic [7:0]  lightness,
+    output logic [7:0]  u_value,
+    output logic [7:0]  v_value
+);
+
+    // Expand RGB565
+    logic [7:0] red, green, blue;
+    assign red   = {pixel[15:11], pixel[15:13]};
+    assign green = {pixel[10:5], pixel[10:9]};
+    assign blue  = {pixel[4:0], pixel[4:2]};
+
+    // Share one ROM between lin (0-255) and recip (256-511)
+    logic [17:0] table_rom [512];
+    logic [7:0]  lstar_rom [4096];
+    initial begin
+        $readmemh({TABLE_DIRECTORY, "/lin.hex"}, table_rom, 0, 255);
+        $readmemh({TABLE_DIRECTORY, "/recip.hex"}, table_rom, 256, 511);
+        $readmemh({TABLE_DIRECTORY, "/lstar.hex"}, lstar_rom);
+    end
+
+    logic [8:0]  mantissa;
+    logic [8:0]  table_address;
+    logic [17:0] table_data, table_value;
+
+    always_comb begin
+        case (phase)
+            2'd0: table_address = {1'b0, red};
+            2'd1: table_address = {1'b0, green};
+            2'd2: table_address = {1'b0, blue};
+            default: table_address = {1'b1, mantissa[7:0]};
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        table_data  <= table_rom[table_address];
+        table_value <= table_data;
+    end
+
+    // Multiply lin values by the XYZ matrix, one component per phase
+    logic [11:0] coefficient_x, coefficient_y, coefficient_z;
+    logic [23:0] product_x, product_y, product_z;
+    logic [24:0] sum_x, sum_y, sum_z;
+
+    always_comb begin
+        case (phase)
+            2'd2: {coefficient_x, coefficient_y, coefficient_z} = {12'd1689, 12'd871, 12'd79};
+            2'd3: {coefficient_x, coefficient_y, coefficient_z} = {12'd1465, 12'd2929, 12'd488};
+            2'd0: {coefficient_x, coefficient_y, coefficient_z} = {12'd739, 12'd296, 12'd3893};
+            default: {coefficient_x, coefficient_y, coefficient_z} = '0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        product_x <= table_value[11:0] * coefficient_x;
+        product_y <= table_value[11:0] * coefficient_y;
+        product_z <= table_value[11:0] * coefficient_z;
+        case (phase)
+            2'd3: begin
+                sum_x <= product_x;
+                sum_y <= product_y;
+                sum_z <= product_z;
+            end
+            2'd0, 2'd1: begin
+                sum_x <= sum_x + product_x;
+                sum_y <= sum_y + product_y;
+                sum_z <= sum_z + product_z;
+            end
+            default: ;
+        endcase
+    end
+
+    // Beat 2: denominator, lightness and mantissa
+    logic [11:0] x2, y2;
+    logic [12:0] z2;
+    logic [16:0] denominator;
+    logic [4:0]  length;
+    logic [7:0]  lstar_data, lstar_value;
+    logic [11:0] x3, y3;
+    logic [4:0]  length3;
+    logic [7:0]  lightness3;
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd3) begin
+            x2 <= sum_x[23:12];
+            y2 <= sum_y[23:12];
+            z2 <= sum_z[24:12];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lstar_data  <= lstar_rom[y2];
+        lstar_value <= lstar_data;
+    end
+
+    function automatic logic [4:0] bit_length(input logic [16:0] value);
+        bit_length = 5'd0;
+        for (int i = 0; i < 17; i++) if (value[i]) bit_length = 5'(i + 1);
+    endfunction
+
+    // Normalize so that the mantissa holds the top nine bits
+    logic [4:0]  next_length;
+    logic [24:0] aligned;
+    assign next_length = bit_length(denominator);
+    assign aligned     = {denominator, 8'd0} >> (next_length - 5'd1);
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd0) denominator <= 17'(x2 + 15 * y2 + 3 * z2);
+        if (phase == 2'd1) begin
+            length   <= next_length;
+            mantissa <= 9'(aligned);
+        end
+        if (phase == 2'd3) begin
+            x3         <= x2;
+            y3         <= y2;
+            length3    <= length;
+            lightness3 <= lstar_value;
+        end
+    end
+
+    // Beat 3: u' and v' through the reciprocal
+    logic [17:0] recip_held;
+    logic [17:0] recip_operand;
+    logic [15:0] scale_operand;
+    logic [33:0] product_uv;
+    logic [33:0] shifted;
+    logic signed [17:0] u_offset3, u_offset4, v_offset4;
+    logic [7:0]  lightness4, lightness5;
+
+    assign recip_operand = (phase == 2'd1) ? table_value : recip_held;
+    assign scale_operand = (phase == 2'd1) ? 16'(4 * x3) : 16'(9 * y3);
+    assign shifted = product_uv >> (length3 + 5'd2);
+
+    always_ff @(posedge clk) begin
+        product_uv <= 34'(scale_operand * recip_operand);
+        if (phase == 2'd1) recip_held <= table_value;
+        if (phase == 2'd2) u_offset3 <= (length3 == 0) ? -18'sd3241 : $signed({1'b0, shifted[16:0]}) - 18'sd3241;
+        if (phase == 2'd3) begin
+            u_offset4  <= u_offset3;
+            v_offset4  <= (length3 == 0) ? -18'sd7673 : $signed({1'b0, shifted[16:0]}) - 18'sd7673;
+            lightness4 <= lightness3;
+        end
+    end
+
+    // Beat 4: scale u* and v* onto bytes, U one phase ahead of V
+    logic signed [26:0] weighted;
+    logic signed [38:0] partial_high, partial_low, partial_offset;
+    logic signed [38:0] partial_sum, partial_offset2, total;
+    logic signed [38:0] offset;
+    logic [7:0]  clamped;
+    logic [7:0]  u_held, v_held;
+
+    assign offset = (phase == 2'd1) ? 39'sd350690418 : 39'sd532909625;
+
+    always_ff @(posedge clk) begin
+        weighted        <= $signed({1'b0, lightness4}) * ((phase == 2'd0) ? u_offset4 : v_offset4);
+        partial_high    <= (39'(weighted) <<< 10) + (39'(weighted) <<< 7);
+        partial_low     <= (39'(weighted) <<< 6) + (39'(weighted) <<< 4);
+        partial_offset  <= 39'(weighted) + offset;
+        partial_sum     <= partial_high + partial_low;
+        partial_offset2 <= partial_offset;
+        total           <= partial_sum + partial_offset2;
+    end
+
+    always_comb begin
+        if (total < 0) clamped = 8'd0;
+        else if ((total >>> 22) > 255) clamped = 8'd255;
+        else clamped = total[29:22];
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd3) lightness5 <= lightness4;
+        if (phase == 2'd0) u_held <= clamped;
+        if (phase == 2'd1) v_held <= clamped;
+        if (phase == 2'd3) begin
+            lightness <= lightness5;
+            u_value   <= u_held;
+            v_value   <= v_held;
+        end
+    end
+
+endmodule

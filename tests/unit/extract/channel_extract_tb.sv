@@ -1,0 +1,187 @@
+// Channel extraction testbench
+
+`timescale 1ns / 1ps
+
+module channel_extract_tb #(
+    parameter int FRAME_WIDTH    = 160,
+    parameter int FRAME_HEIGHT   = 120,
+    parameter int FRAMES         = 4,
+    parameter string CASES       = "build/extract/cases160",
+    // 0: random gaps at up to one pixel a cycle, 1: camera timing through a capture FIFO
+    parameter int CAMERA         = 0,
+    parameter int READY_PERCENT  = 70,
+    parameter int LONG_STALLS    = 1,
+    parameter int SEED           = 1
+);
+
+    localparam int PIXELS = FRAMES * FRAME_WIDTH * FRAME_HEIGHT;
+    localparam int CELLS0 = FRAMES * FRAME_WIDTH * FRAME_HEIGHT / 4;
+
+    logic clk = 1'b0;
+    logic rst = 1'b1;
+    logic abort_frame = 1'b0;
+    always #5 clk = !clk;
+
+    logic        pixel_valid, pixel_ready, pixel_first, pixel_line_end;
+    logic [15:0] pixel;
+    logic        cell_valid, cell_ready;
+    logic [3:0]  cell_level;
+    logic [8:0]  cell_x;
+    logic [7:0]  cell_y;
+    logic [79:0] cells;
+
+    channel_extract #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) dut (
+        .clk, .rst, .abort(abort_frame),
+        .pixel_valid, .pixel_ready, .pixel, .pixel_first, .pixel_line_end,
+        .cell_valid, .cell_ready, .cell_level, .cell_x, .cell_y, .cells
+    );
+
+    // Input frames and the model's cells
+    logic [15:0] frame_pixels [PIXELS];
+    logic [99:0] expected0 [CELLS0];
+    logic [99:0] expected4 [CELLS0 / 4];
+    logic [99:0] expected8 [CELLS0 / 16];
+
+    initial begin
+        $readmemh({CASES, "/pixels.hex"}, frame_pixels);
+        $readmemh({CASES, "/cells0.hex"}, expected0);
+        $readmemh({CASES, "/cells4.hex"}, expected4);
+        $readmemh({CASES, "/cells8.hex"}, expected8);
+    end
+
+    // Pixel source and capture FIFO model
+    int unsigned random_state = SEED;
+    function automatic int unsigned next_random();
+        random_state = random_state * 1103515245 + 12345;
+        return random_state >> 8;
+    endfunction
+
+    int sent = 0;
+    int produced = 0;
+    int fifo_level = 0;
+    int fifo_peak = 0;
+    int camera_credit = 0;
+    int camera_slot = 0;
+    int line_total = FRAME_WIDTH + FRAME_WIDTH / 80;
+    int frame_lines = FRAME_HEIGHT + 30;
+
+    always_comb begin
+        pixel          = frame_pixels[sent % PIXELS];
+        pixel_first    = sent % (FRAME_WIDTH * FRAME_HEIGHT) == 0;
+        pixel_line_end = sent % FRAME_WIDTH == FRAME_WIDTH - 1;
+    end
+
+    logic random_valid;
+    assign pixel_valid = !rst && sent < PIXELS && (CAMERA != 0 ? sent < produced : random_valid);
+
+    always_ff @(posedge clk) begin
+        random_valid <= (next_random() % 100) < 85;
+        if (!rst && pixel_valid && pixel_ready) sent <= sent + 1;
+
+        // Camera at 13 Mpixel/s: 26 MHz PCLK, 16 PCLK between lines, 30 blank lines
+        if (!rst && CAMERA != 0) begin
+            camera_credit = camera_credit + 13;
+            if (camera_credit >= 100) begin
+                camera_credit = camera_credit - 100;
+                if (camera_slot % line_total < FRAME_WIDTH
+                    && camera_slot / line_total % frame_lines < FRAME_HEIGHT && produced < PIXELS)
+                    produced <= produced + 1;
+                camera_slot = camera_slot + 1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fifo_level <= produced - sent;
+        if (produced - sent > fifo_peak) fifo_peak <= produced - sent;
+    end
+
+    // Output back-pressure with occasional long stalls
+    int stall = 0;
+    always_ff @(posedge clk) begin
+        if (stall > 0) stall <= stall - 1;
+        else if (LONG_STALLS != 0 && next_random() % 5000 == 0) stall <= 200 + int'(next_random() % 400);
+        cell_ready <= stall == 0 && (next_random() % 100) < READY_PERCENT;
+    end
+
+    // Compare every cell with the model
+    int index0 = 0, index4 = 0, index8 = 0;
+    int passed = 0, failed = 0, reported = 0;
+    int last_cell_cycle = 0;
+    int cycle = 0;
+
+    task automatic check(input string name, input logic [99:0] expected);
+        if (expected[79:0] === cells && expected[99:88] === 12'(cell_x) && expected[87:80] === cell_y) begin
+            passed++;
+        end else begin
+            failed++;
+            if (reported < 20) begin
+                reported++;
+                $display("MISMATCH %s cell (%0d,%0d): got %020x, expected (%0d,%0d) %020x", name,
+                         cell_x, cell_y, cells, expected[99:88], expected[87:80], expected[79:0]);
+            end
+        end
+    endtask
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cell_valid && cell_ready) begin
+            last_cell_cycle <= cycle;
+            case (cell_level)
+                4'd0: begin
+                    if (index0 < CELLS0) check("level 0", expected0[index0]);
+                    else failed++;
+                    index0 <= index0 + 1;
+                end
+                4'd4: begin
+                    if (index4 < CELLS0 / 4) check("level 4", expected4[index4]);
+                    else failed++;
+                    index4 <= index4 + 1;
+                end
+                4'd8: begin
+                    if (index8 < CELLS0 / 16) check("level 8", expected8[index8]);
+                    else failed++;
+                    index8 <= index8 + 1;
+                end
+                default: begin
+                    failed++;
+                    $display("MISMATCH unexpected level %0d", cell_level);
+                end
+            endcase
+        end
+    end
+
+    // Progress and the closing line
+    int last_frame_reported = 0;
+    always_ff @(posedge clk) begin
+        if (index0 / (FRAME_WIDTH * FRAME_HEIGHT / 4) > last_frame_reported) begin
+            last_frame_reported <= last_frame_reported + 1;
+            $display("frame %0d: level 0 complete at cycle %0d, %0d passed, %0d failed",
+                     last_frame_reported, cycle, passed, failed);
+        end
+    end
+
+    int last_pixel_cycle = 0;
+    always_ff @(posedge clk) if (pixel_valid && pixel_ready && sent == PIXELS - 1) last_pixel_cycle <= cycle;
+
+    initial begin
+        repeat (8) @(posedge clk);
+        rst <= 1'b0;
+        wait (index0 == CELLS0 && index4 == CELLS0 / 4 && index8 == CELLS0 / 16);
+        repeat (2000) @(posedge clk);
+        $display("%0dx%0d, %0d frames, camera %0d, ready %0d%%: last pixel at cycle %0d, last cell at cycle %0d",
+                 FRAME_WIDTH, FRAME_HEIGHT, FRAMES, CAMERA, READY_PERCENT, last_pixel_cycle, last_cell_cycle);
+        if (CAMERA != 0) $display("capture FIFO peak %0d pixels", fifo_peak);
+        if (index0 != CELLS0 || index4 != CELLS0 / 4 || index8 != CELLS0 / 16) failed++;
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #(64'd400 * PIXELS);
+        $display("TIMEOUT after %0d cells of level 0, %0d of level 4, %0d of level 8", index0, index4, index8);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
