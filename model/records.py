@@ -92,6 +92,19 @@ def frame_records(hits, frame_number=0, config_number=0, unfinished=0, aborted=F
     return header, records
 
 
+def dropped_header(frame_number, reason, config_number=0, long_lines=False):
+    if reason not in (1, 2, 3):
+        raise ValueError(f"drop reason {reason} is not 1, 2 or 3")
+    return {
+        "frame_number": frame_number,
+        "flags": (reason << DROP_SHIFT) | (LONG if long_lines else 0),
+        "record_count": 0,
+        "config_number": config_number,
+        "unfinished": 0,
+        "hit_count": 0,
+    }
+
+
 def header_bytes(fields):
     return struct.pack("<IHBBIHH", fields["frame_number"] & 0xFFFFFFFF, fields["flags"], fields["record_count"],
                        fields["config_number"] & 0xFF, fields["unfinished"], fields["hit_count"], 0)

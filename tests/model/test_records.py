@@ -107,3 +107,12 @@ def test_memory_image():
     assert len(image) == 1040 and image[48:] == bytes(992)
     assert records.parse_memory(image) == (header, kept)
     assert image[40:44] == (-(2**26)).to_bytes(4, "little", signed=True)
+
+
+def test_dropped_header():
+    header = records.dropped_header(9, 3, config_number=4, long_lines=True)
+    image = records.memory_image(header, [])
+    assert image[:16] == bytes([9, 0, 0, 0, 0xC0, 0x01, 0, 4, 0, 0, 0, 0, 0, 0, 0, 0])
+    assert records.flag_names(header["flags"]) == ["LONG", "DROP_LOST"]
+    with pytest.raises(ValueError):
+        records.dropped_header(9, 0)

@@ -74,6 +74,7 @@ The modules can be imported by testbench scripts. The main entry points are list
 | `trees.evaluate(levels, descriptors, N, threshold)` | hits and trees evaluated per window |
 | `trees.integral_band(plane, strip, r0)`, `trees.band_memory(...)` | the strip integral modulo 2^18 from start row `r0`, and one channel EBR of it |
 | `records.frame_records(hits, ...)`, `records.memory_image(header, records)` | header and records, the 1,040-byte image |
+| `records.dropped_header(frame_number, reason, ...)` | the header of a dropped frame, published alone |
 | `detector.run_frame(img, descriptors, config)` | every stage of one frame |
 
 ## Tables
