@@ -78,7 +78,7 @@ def pack_all(tree_fields):
 
 
 def uniform(levels_list, target=31.0, count=2048, seed=0, leaf_limit=1000, finalists=8):
-    """Random trees whose reject values make the survivors decay geometrically over the given pyramids.
+    """Random trees whose reject values spend target trees per window, on average, over the given pyramids.
 
     The last few windows (finalists) are kept to the end, so the model also yields some hits.
     """
@@ -87,6 +87,7 @@ def uniform(levels_list, target=31.0, count=2048, seed=0, leaf_limit=1000, final
     total = sum(len(windows) for windows in window_sets)
     scores = [np.zeros(len(windows), dtype=np.int64) for windows in window_sets]
     active = [np.arange(len(windows)) for windows in window_sets]
+
     # leave room in the average for the finalists, which run every tree
     finalists = min(finalists, max(1, total // 5000))
     budget = target * total - finalists * count
