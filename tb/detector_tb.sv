@@ -346,10 +346,14 @@ module detector_tb #(
     `include "detector_tests.svh"
 
     initial begin
+        real spi_high;
         if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
         if (!$value$plusargs("cases=%s", cases)) cases = ".";
+        if (!$value$plusargs("spi_high=%f", spi_high)) spi_high = 0.4;
+        host.high_fraction = spi_high;
         events = $fopen($sformatf("%s/events.txt", cases), "w");
-        note($sformatf("test %s at %0dx%0d", test_name, FRAME_WIDTH, FRAME_HEIGHT));
+        note($sformatf("test %s at %0dx%0d, SPI at %0.1f MHz with SCLK high %0.0f%% of the period", test_name,
+                       FRAME_WIDTH, FRAME_HEIGHT, 1000.0 / host.period, 100.0 * host.high_fraction));
         use_short_blanking();
         run_test(test_name);
         finish();

@@ -6,6 +6,8 @@ module sdram_model #(
     parameter string NAME = "sdram",
     parameter real ACCESS_TIME = 5.4,
     parameter real HOLD_TIME = 2.5,
+    parameter real INPUT_SETUP = 1.5,
+    parameter real INPUT_HOLD = 0.8,
     parameter bit VERBOSE = 1'b0
 ) (
     input  logic        power_on,
@@ -51,7 +53,8 @@ module sdram_model #(
     localparam int R_STATE = 11;
     localparam int R_MODE = 12;
     localparam int R_BUS = 13;
-    localparam int RULES = 14;
+    localparam int R_INPUT = 14;
+    localparam int RULES = 15;
 
     // Command codes as {ras_n, cas_n, we_n}
     localparam logic [2:0] C_NOP = 3'b111;
@@ -81,7 +84,8 @@ module sdram_model #(
             R_INIT: return "initialization";
             R_STATE: return "bank state";
             R_MODE: return "mode";
-            default: return "bus contention";
+            R_BUS: return "bus contention";
+            default: return "input setup and hold";
         endcase
     endfunction
 
@@ -158,7 +162,8 @@ module sdram_model #(
     task automatic violate(input int rule, input string message);
         violations[rule]++;
         errors++;
-        $display("%s: %0.1f ns: %s violation: %s", NAME, now, rule_name(rule), message);
+        if (violations[rule] <= 10)
+            $display("%s: %0.1f ns: %s violation: %s", NAME, now, rule_name(rule), message);
     endtask
 
     task automatic power_reset();
@@ -380,17 +385,17 @@ module sdram_model #(
     endtask
 
     task automatic command_access(input bit is_write);
-        int bank;
+        int    bank;
+        string name;
         bank = int'(ba);
-        check_common(is_write ? "WRITE" : "READ");
+        name = is_write ? string'("WRITE") : string'("READ");
+        check_common(name);
         if (!bank_active[bank] || bank_closing[bank]) begin
-            violate(R_STATE, $sformatf("%s to bank %0d, which is not open", is_write ? "WRITE" : "READ",
-                                       bank));
+            violate(R_STATE, $sformatf("%s to bank %0d, which is not open", name, bank));
             return;
         end
         if (now - activate_time[bank] < T_RCD - SLOP)
-            violate(R_TRCD, $sformatf("%s bank %0d %0.1f ns after ACTIVE", is_write ? "WRITE" : "READ",
-                                      bank, now - activate_time[bank]));
+            violate(R_TRCD, $sformatf("%s bank %0d %0.1f ns after ACTIVE", name, bank, now - activate_time[bank]));
         if (burst_length == 0 && addr[10]) violate(R_MODE, "auto precharge with a full-page burst");
         burst_bank = bank;
         burst_column = addr[8:0];
@@ -454,6 +459,20 @@ module sdram_model #(
         end
     endtask
 
+    // Time the input changes against the clock edges
+    realtime input_change = -1.0e9;
+    realtime edge_time = -1.0e9;
+
+    always @(cke or cs_n or ras_n or cas_n or we_n or ba or addr or dqm or dq) begin
+        if (drive_enable == 4'h0) begin
+            input_change = $realtime;
+            if (power_on && started && input_change - edge_time < INPUT_HOLD - SLOP) begin
+                now = $realtime;
+                violate(R_INPUT, $sformatf("inputs changed %0.2f ns after the clock edge", input_change - edge_time));
+            end
+        end
+    end
+
     // Handle one clock edge
     always @(posedge clk) begin
         logic [2:0] command;
@@ -467,6 +486,9 @@ module sdram_model #(
                 clocked = 1'b1;
                 first_edge_time = now;
             end
+            edge_time = now;
+            if (started && now - input_change < INPUT_SETUP - SLOP)
+                violate(R_INPUT, $sformatf("inputs changed %0.2f ns before the clock edge", now - input_change));
             command = {ras_n, cas_n, we_n};
             selected = cke && !cs_n && command != C_NOP;
             if (started && !cke) violate(R_MODE, "CKE low after initialization started");

@@ -91,7 +91,7 @@ module sdram_selftest;
     endtask
 
     // Expect exactly one rule to be caught by a planted sequence
-    int counts_before [14];
+    int counts_before [15];
 
     task automatic snapshot();
         for (int rule = 0; rule < memory.RULES; rule++) counts_before[rule] = memory.violations[rule];
@@ -238,6 +238,18 @@ module sdram_selftest;
         idle(2);
         expect_caught(memory.R_MODE);
         set_mode(MODE_BURST8);
+        snapshot();
+        @(posedge clk);
+        #0.3;
+        addr = 13'h1;
+        idle(1);
+        expect_caught(memory.R_INPUT);
+        snapshot();
+        @(negedge clk);
+        #4.5;
+        addr = 13'h2;
+        idle(1);
+        expect_caught(memory.R_INPUT);
 
         // Hold a row past tRAS max while refreshing on time elsewhere
         refresh(7);

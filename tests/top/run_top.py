@@ -33,6 +33,9 @@ LONG = 1 << 8
 ABORTED = 1 << 4
 GREEN = 0x00FF00
 
+# SCLK high fraction per scenario, so that both 40/60 and 60/40 duty cycles run at 10 MHz
+SPI_HIGH = {name: 0.4 if index % 2 == 0 else 0.6 for index, name in enumerate(TESTS)}
+
 
 def log(message):
     print(message, flush=True)
@@ -89,11 +92,22 @@ def bad_descriptors():
     return result
 
 
-def prepare(test, directory, width, height, trees_wanted):
+def prepare(test, directory, width, height, trees_wanted, case_name=None):
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
     plus = {}
+
+    # Take a catalogue case whole, its frame sent for every frame of the run
+    if case_name:
+        case = catalogue.build(case_name, width, height)
+        write_model(directory, 0, case["model"])
+        write_config(directory, 1, case["config"])
+        for index in range(12):
+            write_frame(directory, index, case["frame"])
+        plus["model_trees"] = len(case["model"])
+        return plus
+
     case = catalogue.detections(width, height)
     model = list(case["model"])
     config = dict(case["config"])
@@ -338,15 +352,16 @@ class Checker:
         return bandread
 
 
-def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit):
+def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high):
     directory = BUILD / f"{width}x{height}" / test
     began = time.time()
     try:
-        plus = prepare(test, directory, width, height, trees_wanted)
+        plus = prepare(test, directory, width, height, trees_wanted, case_name)
     except (ValueError, OSError) as error:
         return test, [f"cannot prepare the inputs: {error}"], [], None, 0.0
     command = [str(binary), f"+test={test}", f"+cases={directory}", f"+limit_ms={limit_ms}"]
     command += [f"+{name}={value}" for name, value in plus.items()]
+    command.append(f"+spi_high={spi_high[test] if isinstance(spi_high, dict) else spi_high}")
     try:
         with open(directory / "sim.log", "w") as output:
             result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=wall_limit)
@@ -372,6 +387,7 @@ def main():
     parser.add_argument("--limit-ms", type=float, default=400.0, help="simulated time limit per scenario")
     parser.add_argument("--wall-limit", type=int, default=1800, help="wall-clock limit per scenario in seconds")
     parser.add_argument("--parallel", type=int, default=2)
+    parser.add_argument("--case", help="catalogue case whose frame, model and configuration every scenario uses")
     arguments = parser.parse_args()
 
     tests = [name for name in arguments.tests.split(",") if name]
@@ -395,7 +411,8 @@ def main():
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         futures = [pool.submit(run_test, binary, name, arguments.width, arguments.height, arguments.trees,
-                               arguments.limit_ms, arguments.wall_limit) for name in tests]
+                               arguments.limit_ms, arguments.wall_limit, arguments.case, SPI_HIGH)
+                   for name in tests]
         for future in concurrent.futures.as_completed(futures):
             name, problems, notes, bandread, seconds = future.result()
             for line in notes:
