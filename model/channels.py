@@ -31,7 +31,7 @@ def bit_length(values):
     return np.where(values > 0, exponent, 0).astype(np.int64)
 
 
-def luv(img):
+def luv_stages(img):
     red, green, blue = expand565(img)
     lin = table("lin")
     lr, lg, lb = lin[red], lin[green], lin[blue]
@@ -55,7 +55,14 @@ def luv(img):
     # scale u* and v* onto bytes
     u8 = np.clip((lightness * (up - 3241) * 1233 + 348593266 + 2**21) >> 22, 0, 255)
     v8 = np.clip((lightness * (vp - 7673) * 1233 + 530812473 + 2**21) >> 22, 0, 255)
-    return lightness.astype(np.int32), u8.astype(np.int32), v8.astype(np.int32)
+    return {"R8": red, "G8": green, "B8": blue, "X": x, "Y": y, "Z": z, "D": denominator,
+            "e": np.where(denominator > 0, exponent, 0), "m": np.where(denominator > 0, mantissa, 0),
+            "UP": up, "VP": vp, "L8": lightness, "U8": u8, "V8": v8}
+
+
+def luv(img):
+    stages = luv_stages(img)
+    return tuple(stages[name].astype(np.int32) for name in ("L8", "U8", "V8"))
 
 
 def isqrt(values):
@@ -121,8 +128,9 @@ def orientation_bins(magnitude, theta):
     return bins
 
 
-def pixel_channels(img):
-    colour = luv(img)
+def extraction_stages(img):
+    stages = luv_stages(img)
+    colour = [stages[name] for name in ("L8", "U8", "V8")]
 
     # select the strongest gradient, lowest channel on a tie
     best_q = best_gx = best_gy = None
@@ -138,8 +146,15 @@ def pixel_channels(img):
             best_gy = np.where(stronger, gy, best_gy)
 
     magnitude = isqrt(best_q)
-    bins = orientation_bins(magnitude, orientation(best_gx, best_gy))
-    return np.concatenate([np.stack(colour), magnitude[None], bins]).astype(np.int32)
+    theta = orientation(best_gx, best_gy)
+    bins = orientation_bins(magnitude, theta)
+    stages.update({"gx": best_gx, "gy": best_gy, "q": best_q, "M": magnitude, "theta": theta})
+    stages["channels"] = np.concatenate([np.stack(colour), magnitude[None], bins]).astype(np.int32)
+    return stages
+
+
+def pixel_channels(img):
+    return extraction_stages(img)["channels"]
 
 
 def smooth(F):

@@ -273,3 +273,12 @@ def test_smooth_and_aggregate_against_scalar():
     for c, y, x in np.ndindex(cells.shape):
         total = smoothed[c, 2 * y:2 * y + 2, 2 * x:2 * x + 2].sum()
         assert cells[c, y, x] == min(255, total >> 2)
+
+
+def test_extraction_stages():
+    stages = channels.extraction_stages(np.array([[rgb565(31, 0, 0), rgb565(0, 0, 0)]], dtype=np.uint16))
+    assert [int(stages[name][0, 0]) for name in ("X", "Y", "Z", "D", "e", "m", "UP", "VP")] == \
+        [1688, 870, 78, 14972, 5, 467, 7402, 8584]
+    # red to black is a step of 136 in L and 166 in U, so U is chosen
+    assert int(stages["gx"][0, 0]) == 83 - 249 and int(stages["M"][0, 0]) == 166
+    assert int(stages["theta"][0, 0]) == 0

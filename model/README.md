@@ -63,6 +63,7 @@ The modules can be imported by testbench scripts. The main entry points are list
 |---|---|
 | `channels.luv(img)` | `L8`, `U8`, `V8` as int32 `[H, W]` |
 | `channels.pixel_channels(img)` | int32 `[10, H, W]` |
+| `channels.extraction_stages(img)` | every intermediate per pixel (`X`, `Y`, `Z`, `D`, `e`, `m`, `UP`, `VP`, the selected `gx`, `gy`, `q`, `M`, `theta`) |
 | `channels.smooth(F)`, `channels.aggregate(S)` | smoothed pixel channels, uint8 cells |
 | `channels.halve(img)`, `channels.computed_cells(img)` | halved RGB565 image, cells of levels 0, 4 and 8 |
 | `channels.orientation(gx, gy)`, `channels.cordic_phi(a, b)` | angle in 1/384 of 180 degrees, first-quadrant CORDIC angle |
