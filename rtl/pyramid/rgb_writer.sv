@@ -1,0 +1,193 @@
+// RGB frame writer
+
+module rgb_writer #(
+    parameter int FRAME_WIDTH  = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        frame_start,
+    input  logic [1:0]  frame_buffer,
+    // Keep the specification's signal name, which is also a C library function
+    /* verilator lint_off SYMRSVDWORD */
+    input  logic        abort,
+    /* verilator lint_on SYMRSVDWORD */
+
+    input  logic        pixel_valid,
+    output logic        pixel_ready,
+    input  logic [15:0] pixel,
+    input  logic        pixel_first,
+    // Lines need no marker because the buffer holds the frame row after row
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        pixel_line_end,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic        cmd_valid,
+    input  logic        cmd_ready,
+    output logic        cmd_write,
+    output logic [22:0] cmd_address,
+    output logic [5:0]  cmd_length,
+    output logic [7:0]  cmd_tag,
+    output logic [31:0] write_data,
+    output logic        write_valid,
+    input  logic        write_ready,
+    input  logic        write_done,
+
+    output logic        frame_written,
+    output logic        frame_aborted,
+    output logic        idle
+);
+
+    localparam int FRAME_WORDS = FRAME_WIDTH * FRAME_HEIGHT / 2;
+    localparam int WORD_BITS   = $clog2(FRAME_WORDS + 1);
+    localparam int RUN         = 8;
+    localparam int DEPTH       = 32;
+
+    // Frame state
+    logic [1:0]           buffer;
+    logic                 active;
+    logic                 aborting;
+    logic                 drained;
+    logic [WORD_BITS-1:0] packed_words;
+    logic [WORD_BITS-1:0] issued_words;
+    logic [WORD_BITS-1:0] done_words;
+    logic                 half;
+    logic [15:0]          left_pixel;
+
+    // Pack two pixels into a word, the left pixel in the low half
+    logic                 accept;
+    logic                 word_push;
+    logic [31:0]          word_in;
+    logic                 fifo_full;
+    logic                 fifo_empty;
+
+    assign pixel_ready = !rst && !aborting && !abort && !fifo_full;
+    assign accept      = pixel_valid && pixel_ready;
+    assign word_push   = accept && active && half && !pixel_first && (packed_words != WORD_BITS'(FRAME_WORDS));
+    assign word_in     = {pixel, left_pixel};
+
+    always_ff @(posedge clk) begin
+        if (rst || frame_start || drained) begin
+            half         <= 1'b0;
+            packed_words <= '0;
+        end else if (accept) begin
+            if (pixel_first) begin
+                half       <= 1'b1;
+                left_pixel <= pixel;
+            end else begin
+                half <= !half;
+                if (!half)
+                    left_pixel <= pixel;
+            end
+            if (word_push)
+                packed_words <= packed_words + 1'b1;
+        end
+    end
+
+    // Word queue
+    logic        issue;
+    logic [5:0]  pending;
+    logic [8:0]  owed;
+    logic        data_pop;
+
+    pyramid_fifo #(
+        .WIDTH (32),
+        .DEPTH (DEPTH)
+    ) word_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (drained),
+        .push      (word_push),
+        .push_data (word_in),
+        .pop       (data_pop),
+        .pop_data  (write_data),
+        .empty     (fifo_empty),
+        .full      (fifo_full),
+        // Leave the count open because the run test uses the words not yet issued
+        /* verilator lint_off PINCONNECTEMPTY */
+        .count     ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    // Issue a run once its words are queued
+    logic [WORD_BITS-1:0] queued_words;
+
+    assign queued_words = packed_words - issued_words;
+    assign issue        = !cmd_valid && active && !aborting && !abort && (queued_words >= WORD_BITS'(RUN))
+                       && (pending < 6'd32);
+    assign cmd_write    = 1'b1;
+    assign cmd_length   = 6'(RUN);
+    assign cmd_tag      = '0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cmd_valid <= 1'b0;
+        end else if (issue) begin
+            cmd_valid   <= 1'b1;
+            cmd_address <= 23'h240000 + 23'({buffer, 18'd0}) + 23'(issued_words);
+        end else if (cmd_ready) begin
+            cmd_valid <= 1'b0;
+        end
+
+        if (rst || frame_start || drained)
+            issued_words <= '0;
+        else if (issue)
+            issued_words <= issued_words + WORD_BITS'(RUN);
+    end
+
+    // Send only the words of accepted commands
+    assign write_valid = !fifo_empty && (owed != '0);
+    assign data_pop    = write_valid && write_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            owed <= '0;
+        else
+            owed <= owed + ((cmd_valid && cmd_ready) ? 9'(RUN) : 9'd0) - 9'(data_pop);
+    end
+
+    // Count completed words and report the frame
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            pending <= '0;
+        else
+            pending <= pending + 6'(cmd_valid && cmd_ready) - 6'(write_done && pending != '0);
+
+        if (rst || frame_start || drained)
+            done_words <= '0;
+        else if (write_done && pending != '0 && active)
+            done_words <= done_words + WORD_BITS'(RUN);
+    end
+
+    assign drained = aborting && !cmd_valid && (owed == '0) && (pending == '0);
+
+    always_ff @(posedge clk) begin
+        frame_written <= 1'b0;
+        frame_aborted <= 1'b0;
+        if (rst) begin
+            active   <= 1'b0;
+            aborting <= 1'b0;
+            buffer   <= '0;
+        end else begin
+            if (frame_start) begin
+                active <= 1'b1;
+                buffer <= frame_buffer;
+            end else if (active && done_words == WORD_BITS'(FRAME_WORDS)) begin
+                active        <= 1'b0;
+                frame_written <= 1'b1;
+            end
+
+            if (abort) begin
+                aborting <= 1'b1;
+                active   <= 1'b0;
+            end else if (drained) begin
+                aborting      <= 1'b0;
+                frame_aborted <= 1'b1;
+            end
+        end
+    end
+
+    assign idle = !active && !aborting && !cmd_valid && (owed == '0) && (pending == '0) && fifo_empty;
+
+endmodule
