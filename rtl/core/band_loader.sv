@@ -1,0 +1,473 @@
+// Band loader
+
+module band_loader
+    import core_pkg::*;
+#(
+    parameter int FRAME_WIDTH = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic        clk_core,
+    input  logic        rst_core,
+
+    // Strip control
+    input  logic        start,
+    input  logic        stop,
+    input  logic [1:0]  slot,
+    input  logic [3:0]  level,
+    input  logic [3:0]  strip,
+    input  logic [6:0]  first_row,
+    input  logic [6:0]  end_row,
+    input  logic [7:0]  readable_rows,
+    input  logic [6:0]  done_row,
+    output logic [7:0]  ready_row,
+
+    // Band writes
+    output logic        write_valid,
+    output logic [3:0]  write_channel,
+    output logic [9:0]  write_address,
+    output logic [17:0] write_data,
+    input  logic        write_accept,
+
+    // Memory port
+    input  logic        clk_sys,
+    input  logic        rst_sys,
+    output logic        cmd_valid,
+    input  logic        cmd_ready,
+    output logic        cmd_write,
+    output logic [22:0] cmd_address,
+    output logic [5:0]  cmd_length,
+    output logic [7:0]  cmd_tag,
+    input  logic [31:0] read_data,
+    input  logic        read_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]  read_tag
+    /* verilator lint_on UNUSEDSIGNAL */
+);
+
+    localparam int RETURN_DEPTH_LOG2 = 6;
+    localparam int RETURN_DEPTH = 1 << RETURN_DEPTH_LOG2;
+
+    // Keep eight words of margin because the read pointer reaches clk_sys through its own synchronizer
+    localparam int RETURN_CREDIT = RETURN_DEPTH - 8;
+
+    // Level tables
+    logic [8:0]  level_width [LEVELS];
+    logic [7:0]  level_height [LEVELS];
+    logic [22:0] plane_offset [LEVELS][CHANNELS];
+
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        assign level_width[l]  = 9'(cells_x(FRAME_WIDTH, l));
+        assign level_height[l] = 8'(cells_y(FRAME_HEIGHT, l));
+        for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+            assign plane_offset[l][c] = 23'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, c));
+        end
+    end
+
+    // Strip geometry
+    logic [3:0]  strip_level;
+    logic [1:0]  strip_slot;
+    logic [8:0]  byte_start;
+    logic [6:0]  word_start;
+    logic [1:0]  byte_offset;
+    logic [5:0]  strip_width;
+    logic [3:0]  row_words;
+    logic [6:0]  stride;
+    logic [7:0]  first_cell_row;
+    logic [7:0]  height;
+    logic [3:0]  sequence_number;
+
+    logic [8:0]  remaining_width;
+    logic [8:0]  last_byte;
+
+    assign remaining_width = level_width[level] - strip_byte(strip);
+    assign last_byte = byte_start + 9'(strip_width) - 9'd1;
+
+    // Fetch state
+    typedef enum logic [1:0] {FETCH_IDLE, FETCH_SEEK, FETCH_RUN, FETCH_SPLIT} fetch_state_t;
+    fetch_state_t fetch_state;
+
+    logic [3:0]  base_channel;
+    logic [22:0] channel_base [CHANNELS];
+    logic [7:0]  fetch_row;
+    logic [3:0]  fetch_channel;
+    logic [13:0] row_offset;
+    logic [22:0] command_address;
+    logic [22:0] push_address;
+    logic [5:0]  push_length;
+    logic [22:0] split_address;
+    logic [5:0]  split_length;
+    logic [RETURN_DEPTH_LOG2:0] outstanding;
+    logic        command_push;
+    logic        command_ready;
+    logic        drained;
+    logic [9:0]  page_room;
+    logic        row_allowed;
+    logic        credit_ok;
+    logic        issue_row;
+    logic        word_pop;
+
+    assign page_room = 10'd512 - {1'b0, command_address[8:0]};
+
+    assign row_allowed = (fetch_row < height)
+                      && (fetch_row < readable_rows)
+                      && ({1'b0, fetch_row} <= {1'b0, end_row, 1'b0} + 9'd21)
+                      && ({1'b0, fetch_row} <= {1'b0, done_row, 1'b0} + 9'd30);
+
+    assign credit_ok = (outstanding + (RETURN_DEPTH_LOG2+1)'(row_words))
+                    <= (RETURN_DEPTH_LOG2+1)'(RETURN_CREDIT);
+
+    assign issue_row = (fetch_state == FETCH_RUN) && !command_push && row_allowed && credit_ok
+                    && drained && !start && !stop;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            fetch_state     <= FETCH_IDLE;
+            sequence_number <= '0;
+            command_push    <= 1'b0;
+            base_channel    <= '0;
+            fetch_row       <= '0;
+            fetch_channel   <= '0;
+            row_offset      <= '0;
+            strip_level     <= '0;
+            strip_slot      <= '0;
+            byte_start      <= '0;
+            word_start      <= '0;
+            byte_offset     <= '0;
+            strip_width     <= '0;
+            row_words       <= '0;
+            stride          <= '0;
+            first_cell_row  <= '0;
+            height          <= '0;
+            command_address <= '0;
+            push_address    <= '0;
+            push_length     <= '0;
+            split_address   <= '0;
+            split_length    <= '0;
+        end else begin
+            if (command_push && command_ready) command_push <= 1'b0;
+
+            if (stop) begin
+                fetch_state <= FETCH_IDLE;
+            end else if (start) begin
+                sequence_number <= sequence_number + 1'b1;
+                strip_level     <= level;
+                strip_slot      <= slot;
+                byte_start      <= strip_byte(strip);
+                word_start      <= 7'(strip_byte(strip) >> 2);
+                byte_offset     <= strip[0] ? 2'd2 : 2'd0;
+                strip_width     <= (remaining_width > 9'd32) ? 6'd32 : 6'(remaining_width);
+                stride          <= 7'(level_width[level] >> 2);
+                height          <= level_height[level];
+                first_cell_row  <= {first_row, 1'b0};
+                fetch_row       <= '0;
+                fetch_channel   <= '0;
+                row_offset      <= '0;
+                base_channel    <= '0;
+                fetch_state     <= FETCH_SEEK;
+            end else begin
+                case (fetch_state)
+                    FETCH_SEEK: begin
+                        // Step to the first row and look up the channel bases
+                        row_words <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
+                        if (fetch_row != first_cell_row) begin
+                            fetch_row  <= fetch_row + 1'b1;
+                            row_offset <= row_offset + 14'(stride);
+                        end
+                        if (base_channel != 4'(CHANNELS)) begin
+                            channel_base[base_channel] <= plane_offset[strip_level][base_channel]
+                                                        + slot_base(strip_slot)
+                                                        + 23'(word_start);
+                            base_channel <= base_channel + 1'b1;
+                        end
+                        if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS)) begin
+                            fetch_state     <= FETCH_RUN;
+                            command_address <= channel_base[0] + 23'(row_offset);
+                        end
+                    end
+
+                    FETCH_RUN: begin
+                        // Request one plane row of one channel, split at the page end
+                        if (issue_row) begin
+                            push_address <= command_address;
+                            command_push <= 1'b1;
+                            if ({6'b0, row_words} > page_room) begin
+                                push_length   <= page_room[5:0];
+                                split_address <= command_address + 23'(page_room);
+                                split_length  <= 6'(row_words) - page_room[5:0];
+                                fetch_state   <= FETCH_SPLIT;
+                            end else begin
+                                push_length   <= 6'(row_words);
+                            end
+                            if (fetch_channel == 4'(CHANNELS - 1)) begin
+                                fetch_channel   <= '0;
+                                fetch_row       <= fetch_row + 1'b1;
+                                row_offset      <= row_offset + 14'(stride);
+                                command_address <= channel_base[0] + 23'(row_offset) + 23'(stride);
+                            end else begin
+                                fetch_channel   <= fetch_channel + 1'b1;
+                                command_address <= channel_base[fetch_channel + 1'b1] + 23'(row_offset);
+                            end
+                        end
+                    end
+
+                    FETCH_SPLIT: begin
+                        if (!command_push) begin
+                            push_address <= split_address;
+                            push_length  <= split_length;
+                            command_push <= 1'b1;
+                            fetch_state  <= FETCH_RUN;
+                        end
+                    end
+
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Count words pushed and not yet popped
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) outstanding <= '0;
+        else          outstanding <= outstanding
+                                     + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(push_length) : '0)
+                                     - (RETURN_DEPTH_LOG2+1)'(word_pop);
+    end
+
+    // Hold a new strip's requests until the old strip's returns are drained
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)               drained <= 1'b1;
+        else if (start)             drained <= (outstanding == '0);
+        else if (outstanding == '0) drained <= 1'b1;
+    end
+
+    // Cross commands to the memory port
+    logic [36:0] command_at_sys;
+
+    // Leave the FIFO status open because credits bound both FIFOs, and the top tag bits are unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]  command_level;
+    logic        return_room;
+    logic [RETURN_DEPTH_LOG2:0] return_level;
+    logic [3:0]  tag_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign tag_unused = read_tag[7:4];
+
+    async_fifo #(.WIDTH(37), .DEPTH_LOG2(3)) u_command_fifo (
+        .write_clk(clk_core), .write_rst(rst_core),
+        .write_valid(command_push), .write_ready(command_ready),
+        .write_data({push_address, push_length, 4'b0, sequence_number}), .write_level(command_level),
+        .read_clk(clk_sys), .read_rst(rst_sys),
+        .read_valid(cmd_valid), .read_ready(cmd_ready), .read_data(command_at_sys)
+    );
+
+    assign cmd_write   = 1'b0;
+    assign cmd_address = command_at_sys[36:14];
+    assign cmd_length  = command_at_sys[13:8];
+    assign cmd_tag     = command_at_sys[7:0];
+
+    // Cross returns to the core
+    logic        return_valid;
+    logic [35:0] return_word;
+
+    async_fifo #(.WIDTH(36), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) u_return_fifo (
+        .write_clk(clk_sys), .write_rst(rst_sys),
+        .write_valid(read_valid), .write_ready(return_room),
+        .write_data({read_tag[3:0], read_data}), .write_level(return_level),
+        .read_clk(clk_core), .read_rst(rst_core),
+        .read_valid(return_valid), .read_ready(word_pop), .read_data(return_word)
+    );
+
+    // Integrator state
+    typedef enum logic [1:0] {INTEGRATE_IDLE, INTEGRATE_ZERO, INTEGRATE_RUN} integrate_state_t;
+    integrate_state_t integrate_state;
+
+    logic [31:0] word;
+    logic        word_loaded;
+    logic [1:0]  word_byte;
+    logic [3:0]  word_index;
+    logic [3:0]  integrate_channel;
+    logic [7:0]  integrate_row;
+    logic        first_integral;
+    logic [4:0]  zero_column;
+    logic [3:0]  zero_channel;
+    logic [17:0] prefix;
+    logic [3:0]  queue_count;
+    logic        queue_room;
+    logic        word_fresh;
+    logic        step;
+    logic signed [7:0] cell_column;
+    logic        cell_inside;
+    logic [7:0]  cell_value;
+
+    assign queue_room  = queue_count < 4'd6;
+    assign word_fresh  = return_word[35:32] == sequence_number;
+    assign step        = (integrate_state == INTEGRATE_RUN) && word_loaded && queue_room;
+    assign cell_column = 8'(signed'({1'b0, word_index, word_byte})) - 8'(signed'({1'b0, byte_offset}));
+    assign cell_inside = (cell_column >= 0) && (cell_column < 8'(signed'({2'b0, strip_width})));
+    assign cell_value  = word[8*word_byte +: 8];
+
+    // Drop stale and idle returns, load a word when the last byte is taken
+    assign word_pop = return_valid
+                   && ((integrate_state == INTEGRATE_IDLE) || !word_fresh
+                       || (integrate_state == INTEGRATE_RUN && (!word_loaded || (step && word_byte == 2'd3))));
+
+    // Accumulator of the previous integral row, one per channel and column
+    (* no_rw_check *) logic [17:0] accumulator [512];
+    logic [17:0] previous;
+    logic        stage_valid;
+    logic [3:0]  stage_channel;
+    logic [4:0]  stage_column;
+    logic [4:0]  stage_ring_row;
+    logic        stage_first;
+    logic        stage_last;
+    logic [17:0] stage_prefix;
+    logic [17:0] integral;
+
+    always_ff @(posedge clk_core) begin
+        previous <= accumulator[{integrate_channel, cell_column[4:0]}];
+        if (stage_valid) accumulator[{stage_channel, stage_column}] <= integral;
+    end
+
+    assign integral = (stage_first ? 18'd0 : previous) + stage_prefix;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            integrate_state   <= INTEGRATE_IDLE;
+            word              <= '0;
+            word_loaded       <= 1'b0;
+            word_byte         <= '0;
+            word_index        <= '0;
+            integrate_channel <= '0;
+            integrate_row     <= '0;
+            first_integral    <= 1'b0;
+            zero_column       <= '0;
+            zero_channel      <= '0;
+            prefix            <= '0;
+            stage_valid       <= 1'b0;
+            stage_channel     <= '0;
+            stage_column      <= '0;
+            stage_ring_row    <= '0;
+            stage_first       <= 1'b0;
+            stage_last        <= 1'b0;
+            stage_prefix      <= '0;
+        end else begin
+            stage_valid <= 1'b0;
+
+            if (stop) begin
+                integrate_state <= INTEGRATE_IDLE;
+                word_loaded     <= 1'b0;
+            end else if (start) begin
+                integrate_state   <= INTEGRATE_ZERO;
+                word_loaded       <= 1'b0;
+                word_byte         <= '0;
+                word_index        <= '0;
+                integrate_channel <= '0;
+                integrate_row     <= {first_row, 1'b0};
+                first_integral    <= 1'b1;
+                zero_column       <= '0;
+                zero_channel      <= '0;
+            end else begin
+                if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) begin
+                    word        <= return_word[31:0];
+                    word_loaded <= 1'b1;
+                end else if (step && word_byte == 2'd3) begin
+                    word_loaded <= 1'b0;
+                end
+
+                case (integrate_state)
+                    INTEGRATE_ZERO: begin
+                        // Clear the first integral row of every channel
+                        if (queue_room) begin
+                            stage_valid    <= 1'b1;
+                            stage_channel  <= zero_channel;
+                            stage_column   <= zero_column;
+                            stage_ring_row <= integrate_row[4:0];
+                            stage_first    <= 1'b1;
+                            stage_prefix   <= '0;
+                            stage_last     <= (zero_channel == 4'(CHANNELS - 1)) && (zero_column == 5'd31);
+                            zero_column    <= zero_column + 1'b1;
+                            if (zero_column == 5'd31) begin
+                                zero_channel <= zero_channel + 1'b1;
+                                if (zero_channel == 4'(CHANNELS - 1)) integrate_state <= INTEGRATE_RUN;
+                            end
+                        end
+                    end
+
+                    INTEGRATE_RUN: begin
+                        // Add one cell to the row prefix and the previous integral
+                        if (step) begin
+                            if (cell_inside) begin
+                                stage_valid    <= 1'b1;
+                                stage_channel  <= integrate_channel;
+                                stage_column   <= cell_column[4:0];
+                                stage_ring_row <= 5'(integrate_row + 1'b1);
+                                stage_first    <= first_integral;
+                                stage_last     <= (integrate_channel == 4'(CHANNELS - 1))
+                                               && (cell_column == 8'(signed'({2'b0, strip_width})) - 8'sd1);
+                                stage_prefix   <= ((cell_column == 0) ? 18'd0 : prefix) + 18'(cell_value);
+                                prefix         <= ((cell_column == 0) ? 18'd0 : prefix) + 18'(cell_value);
+                            end
+                            word_byte <= word_byte + 1'b1;
+                            if (word_byte == 2'd3) begin
+                                if (word_index == row_words - 1'b1) begin
+                                    word_index <= '0;
+                                    if (integrate_channel == 4'(CHANNELS - 1)) begin
+                                        integrate_channel <= '0;
+                                        integrate_row     <= integrate_row + 1'b1;
+                                        first_integral    <= 1'b0;
+                                    end else begin
+                                        integrate_channel <= integrate_channel + 1'b1;
+                                    end
+                                end else begin
+                                    word_index <= word_index + 1'b1;
+                                end
+                            end
+                        end
+                    end
+
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Queue band writes until the engine leaves the channel free
+    logic [32:0] queue [8];
+    logic [2:0]  queue_head, queue_tail;
+    logic        queue_push;
+    logic        queue_last;
+
+    assign queue_push = stage_valid && !stop && !start;
+
+    always_ff @(posedge clk_core) begin
+        if (queue_push) queue[queue_tail] <= {stage_last, stage_channel, stage_ring_row, stage_column, integral};
+    end
+
+    assign write_valid   = (queue_count != '0);
+    assign queue_last    = queue[queue_head][32];
+    assign write_channel = queue[queue_head][31:28];
+    assign write_address = queue[queue_head][27:18];
+    assign write_data    = queue[queue_head][17:0];
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            queue_head  <= '0;
+            queue_tail  <= '0;
+            queue_count <= '0;
+            ready_row   <= '0;
+        end else if (start || stop) begin
+            queue_head  <= '0;
+            queue_tail  <= '0;
+            queue_count <= '0;
+            ready_row   <= {first_row, 1'b0};
+        end else begin
+            if (queue_push) queue_tail <= queue_tail + 1'b1;
+            if (write_valid && write_accept) begin
+                queue_head <= queue_head + 1'b1;
+                if (queue_last) ready_row <= ready_row + 1'b1;
+            end
+            queue_count <= queue_count + 4'(queue_push) - 4'(write_valid && write_accept);
+        end
+    end
+
+endmodule

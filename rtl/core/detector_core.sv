@@ -1,0 +1,181 @@
+// Detector core of one camera
+
+module detector_core
+    import core_pkg::*;
+#(
+    parameter int FRAME_WIDTH = 640,
+    parameter int FRAME_HEIGHT = 480,
+    parameter int ENGINES = 3
+) (
+    // System side
+    input  logic                        clk_sys,
+    input  logic                        rst_sys,
+    input  logic                        message_valid,
+    output logic                        message_ready,
+    input  frame_message_t              message,
+    output logic                        slot_free_valid,
+    input  logic                        slot_free_ready,
+    output logic [1:0]                  slot_free,
+    input  logic                        host_write_valid,
+    input  logic [10:0]                 host_write_index,
+    input  logic [DESCRIPTOR_BITS-1:0]  host_write_descriptor,
+    output logic [ENGINES-1:0]          cmd_valid,
+    input  logic [ENGINES-1:0]          cmd_ready,
+    output logic [ENGINES-1:0]          cmd_write,
+    output logic [ENGINES-1:0][22:0]    cmd_address,
+    output logic [ENGINES-1:0][5:0]     cmd_length,
+    output logic [ENGINES-1:0][7:0]     cmd_tag,
+    input  logic [ENGINES-1:0][31:0]    read_data,
+    input  logic [ENGINES-1:0]          read_valid,
+    input  logic [ENGINES-1:0][7:0]     read_tag,
+
+    // Core side
+    input  logic                        clk_core,
+    input  logic                        rst_core,
+    output logic                        hit_valid,
+    input  logic                        hit_ready,
+    output hit_t                        hit,
+    output logic                        frame_end_valid,
+    input  logic                        frame_end_ready,
+    output frame_end_t                  frame_end,
+    output logic                        idle
+);
+
+    // Cross the frame messages and slot releases
+    logic           core_message_valid, core_message_ready;
+    frame_message_t core_message;
+    logic           core_free_valid, core_free_ready;
+    logic [1:0]     core_free;
+    // Leave the FIFO levels open because the ready flags already carry the back-pressure
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0]     message_level;
+    logic [2:0]     free_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    async_fifo #(.WIDTH($bits(frame_message_t)), .DEPTH_LOG2(4)) u_message_fifo (
+        .write_clk(clk_sys), .write_rst(rst_sys),
+        .write_valid(message_valid), .write_ready(message_ready),
+        .write_data(message), .write_level(message_level),
+        .read_clk(clk_core), .read_rst(rst_core),
+        .read_valid(core_message_valid), .read_ready(core_message_ready), .read_data(core_message)
+    );
+
+    async_fifo #(.WIDTH(2), .DEPTH_LOG2(2)) u_slot_free_fifo (
+        .write_clk(clk_core), .write_rst(rst_core),
+        .write_valid(core_free_valid), .write_ready(core_free_ready),
+        .write_data(core_free), .write_level(free_level),
+        .read_clk(clk_sys), .read_rst(rst_sys),
+        .read_valid(slot_free_valid), .read_ready(slot_free_ready), .read_data(slot_free)
+    );
+
+    // Model store
+    logic [ENGINES-1:0]        fetch_valid, fetch_taken, return_valid;
+    logic [ENGINES-1:0][10:0]  fetch_index;
+    logic [10:0]               return_index;
+    logic [DESCRIPTOR_BITS-1:0] return_descriptor;
+
+    model_store #(.ENGINES(ENGINES)) u_model_store (
+        .clk_sys, .host_write_valid, .host_write_index, .host_write_descriptor,
+        .clk_core, .rst_core,
+        .fetch_valid, .fetch_index, .fetch_taken,
+        .return_valid, .return_index, .return_descriptor
+    );
+
+    // Dispatcher
+    logic [ENGINES-1:0]      engine_start, engine_stop, engine_split, engine_busy, engine_window_done;
+    assignment_t             engine_assignment;
+    logic [6:0]              engine_split_row;
+    logic [ENGINES-1:0][7:0] engine_readable_rows;
+    logic [ENGINES-1:0][6:0] engine_issue_row, engine_end_row;
+    logic [1:0]              hits_pending;
+
+    strip_dispatcher #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT), .ENGINES(ENGINES)) u_dispatcher (
+        .clk_core, .rst_core,
+        .message_valid(core_message_valid), .message_ready(core_message_ready), .message(core_message),
+        .slot_free_valid(core_free_valid), .slot_free_ready(core_free_ready), .slot_free(core_free),
+        .frame_end_valid, .frame_end_ready, .frame_end, .hits_pending,
+        .engine_start, .engine_assignment, .engine_stop, .engine_split, .engine_split_row,
+        .engine_readable_rows, .engine_busy, .engine_issue_row, .engine_end_row, .engine_window_done,
+        .idle
+    );
+
+    // Engines
+    logic [ENGINES-1:0] engine_hit_valid, engine_hit_ready, engine_hit_push, engine_hit_list;
+    hit_t               engine_hit [ENGINES];
+
+    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+        tree_engine #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) u_engine (
+            .clk_core, .rst_core,
+            .start(engine_start[e]), .assignment(engine_assignment), .stop(engine_stop[e]),
+            .split(engine_split[e]), .split_row(engine_split_row),
+            .readable_rows(engine_readable_rows[e]),
+            .busy(engine_busy[e]), .issue_row(engine_issue_row[e]), .end_row(engine_end_row[e]),
+            .window_done(engine_window_done[e]),
+            .fetch_valid(fetch_valid[e]), .fetch_index(fetch_index[e]), .fetch_taken(fetch_taken[e]),
+            .return_valid(return_valid[e]), .return_index, .return_descriptor,
+            .hit_valid(engine_hit_valid[e]), .hit(engine_hit[e]), .hit_ready(engine_hit_ready[e]),
+            .hit_push(engine_hit_push[e]), .hit_push_list(engine_hit_list[e]),
+            .clk_sys, .rst_sys,
+            .cmd_valid(cmd_valid[e]), .cmd_ready(cmd_ready[e]), .cmd_write(cmd_write[e]),
+            .cmd_address(cmd_address[e]), .cmd_length(cmd_length[e]), .cmd_tag(cmd_tag[e]),
+            .read_data(read_data[e]), .read_valid(read_valid[e]), .read_tag(read_tag[e])
+        );
+    end
+
+    // Merge the engines' hits in turn
+    logic [1:0] turn;
+    logic       take;
+    logic [1:0] chosen;
+
+    always_comb begin
+        take = 1'b0;
+        chosen = turn;
+        for (int step = 0; step < ENGINES; step++) begin
+            logic [1:0] candidate;
+            candidate = 2'((32'(turn) + step) % ENGINES);
+            if (!take && engine_hit_valid[candidate]) begin
+                take = 1'b1;
+                chosen = candidate;
+            end
+        end
+        if (hit_valid && !hit_ready) take = 1'b0;
+        engine_hit_ready = '0;
+        engine_hit_ready[chosen] = take;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            hit_valid <= 1'b0;
+            hit       <= '0;
+            turn      <= '0;
+        end else begin
+            if (hit_valid && hit_ready) hit_valid <= 1'b0;
+            if (take) begin
+                hit_valid <= 1'b1;
+                hit       <= engine_hit[chosen];
+                turn      <= (chosen == 2'(ENGINES - 1)) ? 2'd0 : chosen + 1'b1;
+            end
+        end
+    end
+
+    // Count hits of each list not yet handed to suppression
+    logic [5:0] pending [2];
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            pending <= '{default: '0};
+        end else begin
+            for (int list = 0; list < 2; list++) begin
+                logic [1:0] pushed;
+                pushed = '0;
+                for (int e = 0; e < ENGINES; e++)
+                    if (engine_hit_push[e] && engine_hit_list[e] == 1'(list)) pushed = pushed + 1'b1;
+                pending[list] <= pending[list] + 6'(pushed)
+                               - 6'(hit_valid && hit_ready && hit.hit_list == 1'(list));
+            end
+        end
+    end
+
+    assign hits_pending = {pending[1] != '0, pending[0] != '0};
+
+endmodule

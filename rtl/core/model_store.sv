@@ -1,0 +1,69 @@
+// Tree model store
+
+module model_store
+    import core_pkg::*;
+#(
+    parameter int ENGINES = 3
+) (
+    input  logic                        clk_sys,
+    input  logic                        host_write_valid,
+    input  logic [10:0]                 host_write_index,
+    input  logic [DESCRIPTOR_BITS-1:0]  host_write_descriptor,
+
+    input  logic                        clk_core,
+    input  logic                        rst_core,
+    input  logic [ENGINES-1:0]          fetch_valid,
+    input  logic [ENGINES-1:0][10:0]    fetch_index,
+    output logic [ENGINES-1:0]          fetch_taken,
+    output logic [ENGINES-1:0]          return_valid,
+    output logic [10:0]                 return_index,
+    output logic [DESCRIPTOR_BITS-1:0]  return_descriptor
+);
+
+    (* no_rw_check *) logic [DESCRIPTOR_BITS-1:0] memory [2048];
+
+    // Write on the host side
+    always_ff @(posedge clk_sys) begin
+        if (host_write_valid) memory[host_write_index] <= host_write_descriptor;
+    end
+
+    // Rotate the read slot over the engines
+    logic [$clog2(ENGINES)-1:0] slot;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)                 slot <= '0;
+        else if (32'(slot) == ENGINES - 1) slot <= '0;
+        else                          slot <= slot + 1'b1;
+    end
+
+    always_comb begin
+        fetch_taken = '0;
+        fetch_taken[slot] = fetch_valid[slot];
+    end
+
+    // Read in the slot, register the word twice
+    logic [DESCRIPTOR_BITS-1:0] read_word;
+    logic [ENGINES-1:0]         read_owner;
+    logic [10:0]                read_index;
+
+    always_ff @(posedge clk_core) begin
+        read_word <= memory[fetch_index[slot]];
+        return_descriptor <= read_word;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            read_owner   <= '0;
+            return_valid <= '0;
+        end else begin
+            read_owner   <= fetch_taken;
+            return_valid <= read_owner;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        read_index   <= fetch_index[slot];
+        return_index <= read_index;
+    end
+
+endmodule

@@ -1,0 +1,622 @@
+// Tree engine
+
+module tree_engine
+    import core_pkg::*;
+#(
+    parameter int FRAME_WIDTH = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic        clk_core,
+    input  logic        rst_core,
+
+    // Strip control
+    input  logic        start,
+    input  assignment_t assignment,
+    input  logic        stop,
+    input  logic        split,
+    input  logic [6:0]  split_row,
+    input  logic [7:0]  readable_rows,
+    output logic        busy,
+    output logic [6:0]  issue_row,
+    output logic [6:0]  end_row,
+    output logic        window_done,
+
+    // Descriptor fetch
+    output logic        fetch_valid,
+    output logic [10:0] fetch_index,
+    input  logic        fetch_taken,
+    input  logic        return_valid,
+    input  logic [10:0] return_index,
+    input  logic [DESCRIPTOR_BITS-1:0] return_descriptor,
+
+    // Hits
+    output logic        hit_valid,
+    output hit_t        hit,
+    input  logic        hit_ready,
+    output logic        hit_push,
+    output logic        hit_push_list,
+
+    // Memory port
+    input  logic        clk_sys,
+    input  logic        rst_sys,
+    output logic        cmd_valid,
+    input  logic        cmd_ready,
+    output logic        cmd_write,
+    output logic [22:0] cmd_address,
+    output logic [5:0]  cmd_length,
+    output logic [7:0]  cmd_tag,
+    input  logic [31:0] read_data,
+    input  logic        read_valid,
+    input  logic [7:0]  read_tag
+);
+
+    typedef struct packed {
+        logic [3:0] channel;
+        logic [4:0] row0;
+        logic [4:0] row1;
+        logic [4:0] column0;
+        logic [4:0] column1;
+        logic       zero0;
+        logic       zero1;
+    } corners_t;
+
+    // Place a node's rectangle on the ring and the band columns
+    // Take the whole node although the threshold is not placed
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic corners_t place(input node_t node, input logic [3:0] column, input logic [6:0] row);
+        corners_t result;
+        logic [5:0] left, right;
+        left  = {1'b0, column, 1'b0} + 6'(node.x0);
+        right = {1'b0, column, 1'b0} + 6'(node.x1);
+        result.channel = node.channel;
+        result.row0    = 5'({row, 1'b0} + 8'(node.y0));
+        result.row1    = 5'({row, 1'b0} + 8'(node.y1));
+        result.column0 = 5'(left - 6'd1);
+        result.column1 = 5'(right - 6'd1);
+        result.zero0   = (left == '0);
+        result.zero1   = (right == '0);
+        return result;
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Strip registers
+    logic [3:0]  strip_level;
+    logic [6:0]  strip_end;
+    logic [11:0] tree_count;
+    logic [26:0] detect_threshold;
+    logic        hit_list;
+    logic [3:0]  last_column;
+    logic [7:0]  column_base;
+
+    logic [7:0]  level_columns [LEVELS];
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        assign level_columns[l] = 8'(windows_x(FRAME_WIDTH, l));
+    end
+
+    logic [7:0] columns_left;
+    assign columns_left = level_columns[assignment.level] - strip_column(assignment.strip);
+
+    // Beat phase, four cycles per tree
+    logic [1:0] phase;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) phase <= '0;
+        else          phase <= phase + 1'b1;
+    end
+
+    // Pipeline entries
+    typedef struct packed {
+        logic        valid;
+        logic        empty;
+        logic [2:0]  serial;
+        logic [10:0] tree;
+        logic        last;
+        logic [3:0]  column;
+        logic [6:0]  row;
+    } tag_t;
+
+    tag_t        issue_tag, stage0_tag, stage1_tag, stage2_tag;
+
+    // Carry the whole tag to the score stage although its position fields are unused there
+    /* verilator lint_off UNUSEDSIGNAL */
+    tag_t        stage3_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
+    descriptor_t stage0_descriptor, stage1_descriptor;
+    corners_t    stage0_corners, stage1_false, stage1_true;
+    logic        stage1_test;
+    logic [16:0] stage2_threshold;
+    logic [31:0] stage2_leaves;
+    logic [26:0] stage2_reject, stage3_reject;
+    logic        stage3_test;
+    logic [31:0] stage3_leaves;
+
+    // Issue pointer
+    logic [3:0]  issue_column;
+    logic [10:0] issue_tree;
+    logic [2:0]  issue_serial;
+    logic        issue_open;
+    logic [7:0]  ready_row;
+    logic        row_ready;
+    logic        descriptor_ready;
+    descriptor_t issue_descriptor;
+    logic        hits_room;
+    logic        starved;
+    logic        issue_fire;
+
+    assign row_ready  = {1'b0, ready_row} > ({1'b0, issue_row, 1'b0} + 9'd24);
+    assign issue_open = busy && (issue_row < strip_end);
+
+    // Descriptor cache and buffer
+    logic                 cache_valid [2];
+    logic                 cache_asked [2];
+    descriptor_t          cache [2];
+    descriptor_t          buffer [2];
+    logic [10:0]          buffer_tag [2];
+    logic                 buffer_valid [2];
+    logic [10:0]          next_tree;
+    logic [10:0]          last_tree;
+    logic                 many_trees;
+    logic                 current_fetch, next_fetch, issue_last;
+    logic [10:0]          want;
+    logic                 want_valid;
+
+    always_comb begin
+        if (issue_tree < 11'd2) begin
+            descriptor_ready = cache_valid[issue_tree[0]];
+            issue_descriptor = cache[issue_tree[0]];
+        end else begin
+            descriptor_ready = buffer_valid[issue_tree[0]] && buffer_tag[issue_tree[0]] == issue_tree;
+            issue_descriptor = buffer[issue_tree[0]];
+        end
+        if (tree_count == '0) descriptor_ready = 1'b1;
+    end
+
+    assign issue_fire = issue_open && row_ready && descriptor_ready && hits_room && !starved;
+
+    always_comb begin
+        issue_tag.valid  = issue_fire;
+        issue_tag.empty  = (tree_count == '0);
+        issue_tag.serial = issue_serial;
+        issue_tag.tree   = issue_tree;
+        issue_tag.last   = issue_last;
+        issue_tag.column = issue_column;
+        issue_tag.row    = issue_row;
+    end
+
+    // Pick the next descriptor to fetch
+    logic want_cache;
+    logic current_buffered, next_buffered;
+
+    assign current_buffered = issue_tree[0] ? (buffer_tag[1] == issue_tree) : (buffer_tag[0] == issue_tree);
+    assign next_buffered    = next_tree[0] ? (buffer_tag[1] == next_tree) : (buffer_tag[0] == next_tree);
+
+    always_comb begin
+        want_valid = 1'b0;
+        want_cache = 1'b0;
+        want = '0;
+        if (busy) begin
+            if (!cache_asked[0]) begin
+                want_valid = tree_count != '0;
+                want_cache = 1'b1;
+                want = 11'd0;
+            end else if (!cache_asked[1]) begin
+                want_valid = many_trees;
+                want_cache = 1'b1;
+                want = 11'd1;
+            end else if (current_fetch && !current_buffered) begin
+                want_valid = 1'b1;
+                want = issue_tree;
+            end else if (next_fetch && !next_buffered) begin
+                want_valid = 1'b1;
+                want = next_tree;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            fetch_valid  <= 1'b0;
+            fetch_index  <= '0;
+            cache_valid  <= '{default: 1'b0};
+            cache_asked  <= '{default: 1'b0};
+            buffer_valid <= '{default: 1'b0};
+            buffer_tag   <= '{default: '1};
+        end else if (start) begin
+            fetch_valid  <= 1'b0;
+            cache_valid  <= '{default: 1'b0};
+            cache_asked  <= '{default: 1'b0};
+            buffer_valid <= '{default: 1'b0};
+            buffer_tag   <= '{default: '1};
+        end else begin
+            if (fetch_valid && fetch_taken) fetch_valid <= 1'b0;
+            if ((!fetch_valid || fetch_taken) && want_valid) begin
+                fetch_valid <= 1'b1;
+                fetch_index <= want;
+                if (want_cache) begin
+                    cache_asked[want[0]] <= 1'b1;
+                end else begin
+                    buffer_tag[want[0]]   <= want;
+                    buffer_valid[want[0]] <= 1'b0;
+                end
+            end
+            if (return_valid) begin
+                if (return_index < 11'd2 && cache_asked[return_index[0]]) begin
+                    cache_valid[return_index[0]] <= 1'b1;
+                end else if (buffer_tag[return_index[0]] == return_index) begin
+                    buffer_valid[return_index[0]] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Register the model fan-out
+    always_ff @(posedge clk_core) begin
+        if (return_valid) begin
+            if (return_index < 11'd2) cache[return_index[0]] <= return_descriptor;
+            else                      buffer[return_index[0]] <= return_descriptor;
+        end
+    end
+
+    // Score stage
+    logic [26:0] score, score_sum;
+    logic        rejected, passed;
+    logic        squash;
+    logic [2:0]  squash_serial;
+    logic [15:0] leaf;
+
+    assign leaf = stage3_test ? stage3_leaves[31:16] : stage3_leaves[15:0];
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            score     <= '0;
+            score_sum <= '0;
+            rejected  <= 1'b0;
+            passed    <= 1'b0;
+        end else begin
+            if (phase == 2'd0) begin
+                score_sum <= (stage3_tag.empty ? 27'd0 : ((stage3_tag.tree == '0) ? 27'd0 : score)
+                                                          + {{11{leaf[15]}}, leaf});
+            end
+            if (phase == 2'd1) begin
+                rejected <= !stage3_tag.empty && ($signed(score_sum) < $signed(stage3_reject));
+                passed   <= $signed(score_sum) >= $signed(detect_threshold);
+                if (stage3_tag.valid) score <= score_sum;
+            end
+        end
+    end
+
+    // Finish windows, redirect the issue and squash younger trees
+    logic complete;
+    assign complete = (phase == 2'd2) && stage3_tag.valid && (rejected || stage3_tag.last);
+
+    logic [3:0] done_column;
+    logic [6:0] done_row;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            squash        <= 1'b0;
+            squash_serial <= '0;
+            window_done   <= 1'b0;
+            hit_push      <= 1'b0;
+            hit_push_list <= 1'b0;
+        end else begin
+            window_done <= complete && busy && !stop;
+            hit_push    <= complete && busy && !stop && !rejected && passed;
+            hit_push_list <= hit_list;
+            if (phase == 2'd2) begin
+                squash        <= complete && rejected;
+                squash_serial <= stage3_tag.serial;
+            end
+        end
+    end
+
+    // Keep the hits of this engine
+    hit_t       hit_queue [8];
+    logic [2:0] hit_head, hit_tail;
+    logic [3:0] hit_count;
+    hit_t       hit_new;
+
+    always_comb begin
+        hit_new.hit_list = hit_list;
+        hit_new.score    = score;
+        hit_new.level    = strip_level;
+        hit_new.column   = column_base + 8'(done_column);
+        hit_new.row      = done_row;
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (hit_push) hit_queue[hit_tail] <= hit_new;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            hit_head  <= '0;
+            hit_tail  <= '0;
+            hit_count <= '0;
+        end else begin
+            if (hit_push) hit_tail <= hit_tail + 1'b1;
+            if (hit_valid && hit_ready) hit_head <= hit_head + 1'b1;
+            hit_count <= hit_count + 4'(hit_push) - 4'(hit_valid && hit_ready);
+        end
+    end
+
+    assign hit_valid = hit_count != '0;
+    assign hit       = hit_queue[hit_head];
+    assign hits_room = hit_count < 4'd4;
+
+    // Strip and issue pointer
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            busy             <= 1'b0;
+            strip_level      <= '0;
+            strip_end        <= '0;
+            tree_count       <= '0;
+            detect_threshold <= '0;
+            hit_list         <= 1'b0;
+            last_column      <= '0;
+            column_base      <= '0;
+            issue_column     <= '0;
+            issue_row        <= '0;
+            issue_tree       <= '0;
+            next_tree        <= 11'd1;
+            last_tree        <= '0;
+            many_trees       <= 1'b0;
+            issue_last       <= 1'b1;
+            current_fetch    <= 1'b0;
+            next_fetch       <= 1'b0;
+            issue_serial     <= '0;
+            done_column      <= '0;
+            done_row         <= '0;
+        end else if (stop) begin
+            busy <= 1'b0;
+        end else if (start) begin
+            busy             <= 1'b1;
+            strip_level      <= assignment.level;
+            strip_end        <= assignment.end_row;
+            tree_count       <= assignment.tree_count;
+            detect_threshold <= assignment.detect_threshold;
+            hit_list         <= assignment.hit_list;
+            last_column      <= (columns_left > 8'(STRIP_COLUMNS)) ? 4'(STRIP_COLUMNS - 1) : 4'(columns_left - 8'd1);
+            column_base      <= strip_column(assignment.strip);
+            issue_column     <= '0;
+            issue_row        <= assignment.first_row;
+            issue_tree       <= '0;
+            next_tree        <= 11'd1;
+            last_tree        <= 11'(assignment.tree_count - 12'd1);
+            many_trees       <= assignment.tree_count > 12'd1;
+            issue_last       <= assignment.tree_count <= 12'd1;
+            current_fetch    <= 1'b0;
+            next_fetch       <= 1'b0;
+            issue_serial     <= issue_serial + 1'b1;
+            done_column      <= '0;
+            done_row         <= assignment.first_row;
+        end else begin
+            if (split) strip_end <= split_row;
+
+            // Advance the issue pointer, or move on after a reject
+            if (phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial) begin
+                issue_tree    <= '0;
+                next_tree     <= 11'd1;
+                issue_last    <= tree_count <= 12'd1;
+                current_fetch <= 1'b0;
+                next_fetch    <= 1'b0;
+                issue_serial  <= issue_serial + 1'b1;
+                if (issue_column == last_column) begin
+                    issue_column <= '0;
+                    issue_row    <= issue_row + 1'b1;
+                end else begin
+                    issue_column <= issue_column + 1'b1;
+                end
+            end else if (phase == 2'd3 && issue_fire) begin
+                if (issue_tag.last) begin
+                    issue_tree    <= '0;
+                    next_tree     <= 11'd1;
+                    issue_last    <= tree_count <= 12'd1;
+                    current_fetch <= 1'b0;
+                    next_fetch    <= 1'b0;
+                    issue_serial  <= issue_serial + 1'b1;
+                    if (issue_column == last_column) begin
+                        issue_column <= '0;
+                        issue_row    <= issue_row + 1'b1;
+                    end else begin
+                        issue_column <= issue_column + 1'b1;
+                    end
+                end else begin
+                    // Track the flags of the following tree instead of comparing the pointer each cycle
+                    issue_tree    <= next_tree;
+                    next_tree     <= next_tree + 11'd1;
+                    issue_last    <= next_tree == last_tree;
+                    current_fetch <= next_tree >= 11'd2;
+                    next_fetch    <= next_tree >= 11'd1 && next_tree < last_tree;
+                end
+            end
+
+            // Count finished windows in order
+            if (window_done) begin
+                if (done_column == last_column) begin
+                    done_column <= '0;
+                    done_row    <= done_row + 1'b1;
+                    if (done_row + 1'b1 == strip_end) busy <= 1'b0;
+                end else begin
+                    done_column <= done_column + 1'b1;
+                end
+            end
+        end
+    end
+
+    assign end_row = strip_end;
+
+    // Shift the pipeline at the end of each beat
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            stage0_tag <= '0;
+            stage1_tag <= '0;
+            stage2_tag <= '0;
+            stage3_tag <= '0;
+        end else if (stop || start) begin
+            stage0_tag <= '0;
+            stage1_tag <= '0;
+            stage2_tag <= '0;
+            stage3_tag <= '0;
+        end else if (phase == 2'd3) begin
+            stage0_tag <= issue_tag;
+            stage1_tag <= stage0_tag;
+            stage2_tag <= stage1_tag;
+            stage3_tag <= stage2_tag;
+            if (squash && stage0_tag.serial == squash_serial) stage1_tag.valid <= 1'b0;
+            if (squash && stage1_tag.serial == squash_serial) stage2_tag.valid <= 1'b0;
+            if (squash && stage2_tag.serial == squash_serial) stage3_tag.valid <= 1'b0;
+        end
+    end
+
+    logic [16:0] node_sum;
+    logic        node_test;
+    corners_t    child;
+
+    assign child = stage1_test ? stage1_true : stage1_false;
+
+    always_ff @(posedge clk_core) begin
+        if (phase == 2'd3) begin
+            stage0_descriptor <= issue_descriptor;
+            stage0_corners    <= place(issue_descriptor.node0, issue_column, issue_row);
+            stage1_descriptor <= stage0_descriptor;
+            stage1_false      <= place(stage0_descriptor.node1, stage0_tag.column, stage0_tag.row);
+            stage1_true       <= place(stage0_descriptor.node2, stage0_tag.column, stage0_tag.row);
+            stage2_threshold  <= stage1_test ? stage1_descriptor.node2.threshold : stage1_descriptor.node1.threshold;
+            stage2_leaves     <= stage1_test ? {stage1_descriptor.leaf3, stage1_descriptor.leaf2}
+                                             : {stage1_descriptor.leaf1, stage1_descriptor.leaf0};
+            stage2_reject     <= stage1_descriptor.reject;
+            stage3_leaves     <= stage2_leaves;
+            stage3_reject     <= stage2_reject;
+            stage3_test       <= node_test;
+        end
+        if (phase == 2'd1) stage1_test <= node_test;
+    end
+
+    // Band write and corner read ports
+    logic        port_active;
+    logic [3:0]  port_channel;
+    logic [9:0]  port_address_a, port_address_b;
+    logic        port_zero_a, port_zero_b;
+    logic [3:0]  data_channel;
+    logic        data_zero_a, data_zero_b;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            port_active    <= 1'b0;
+            port_channel   <= '0;
+            port_address_a <= '0;
+            port_address_b <= '0;
+            port_zero_a    <= 1'b0;
+            port_zero_b    <= 1'b0;
+        end else begin
+            case (phase)
+                2'd0: begin
+                    port_active    <= stage0_tag.valid && !stage0_tag.empty;
+                    port_channel   <= stage0_corners.channel;
+                    port_address_a <= {stage0_corners.row0, stage0_corners.column0};
+                    port_address_b <= {stage0_corners.row0, stage0_corners.column1};
+                    port_zero_a    <= stage0_corners.zero0;
+                    port_zero_b    <= stage0_corners.zero1;
+                end
+                2'd1: begin
+                    port_address_a <= {stage0_corners.row1, stage0_corners.column0};
+                    port_address_b <= {stage0_corners.row1, stage0_corners.column1};
+                end
+                2'd2: begin
+                    port_active    <= stage1_tag.valid && !stage1_tag.empty;
+                    port_channel   <= child.channel;
+                    port_address_a <= {child.row0, child.column0};
+                    port_address_b <= {child.row0, child.column1};
+                    port_zero_a    <= child.zero0;
+                    port_zero_b    <= child.zero1;
+                end
+                default: begin
+                    port_address_a <= {child.row1, child.column0};
+                    port_address_b <= {child.row1, child.column1};
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        data_channel <= port_channel;
+        data_zero_a  <= port_zero_a;
+        data_zero_b  <= port_zero_b;
+    end
+
+    // Band loader
+    logic        write_valid, write_accept;
+    logic [3:0]  write_channel;
+    logic [9:0]  write_address;
+    logic [17:0] write_data;
+
+    band_loader #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) u_loader (
+        .clk_core, .rst_core,
+        .start, .stop,
+        .slot(assignment.slot), .level(assignment.level), .strip(assignment.strip),
+        .first_row(assignment.first_row), .end_row(strip_end),
+        .readable_rows, .done_row, .ready_row,
+        .write_valid, .write_channel, .write_address, .write_data, .write_accept,
+        .clk_sys, .rst_sys,
+        .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length, .cmd_tag,
+        .read_data, .read_valid, .read_tag
+    );
+
+    assign write_accept = write_valid && !(port_active && port_channel == write_channel);
+
+    // Bubble a root when a band write has waited a whole beat
+    logic [2:0] wait_cycles;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)                          wait_cycles <= '0;
+        else if (!write_valid || write_accept) wait_cycles <= '0;
+        else if (wait_cycles != 3'd7)          wait_cycles <= wait_cycles + 1'b1;
+    end
+
+    assign starved = wait_cycles >= 3'd3;
+
+    // Band memories, one per channel
+    logic [17:0] read_a [CHANNELS];
+    logic [17:0] read_b [CHANNELS];
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_band
+        logic engine_owns;
+
+        assign engine_owns = port_active && port_channel == 4'(c);
+
+        band_ram u_band (
+            .clk(clk_core),
+            .address_a(engine_owns ? port_address_a : write_address),
+            .write_enable(write_valid && !engine_owns && write_channel == 4'(c)),
+            .write_data,
+            .read_data_a(read_a[c]),
+            .address_b(port_address_b),
+            .read_data_b(read_b[c])
+        );
+    end
+
+    // Select the channel and sum the corners
+    logic [17:0] corner_a, corner_b, corner_c, corner_d;
+    logic [17:0] value_a, value_b;
+    logic [17:0] rectangle;
+
+    assign value_a = data_zero_a ? 18'd0 : read_a[data_channel];
+    assign value_b = data_zero_b ? 18'd0 : read_b[data_channel];
+
+    always_ff @(posedge clk_core) begin
+        if (phase == 2'd2 || phase == 2'd0) begin
+            corner_a <= value_a;
+            corner_b <= value_b;
+        end else begin
+            corner_c <= value_a;
+            corner_d <= value_b;
+        end
+        if (phase == 2'd0 || phase == 2'd2) rectangle <= corner_d - corner_c - corner_b + corner_a;
+    end
+
+    assign node_sum  = rectangle[16:0];
+    assign node_test = (rectangle[17] == 1'b0) &&
+                       (node_sum >= ((phase == 2'd1) ? stage1_descriptor.node0.threshold : stage2_threshold));
+
+endmodule

@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+"""Detector core tests against the window evaluation reference."""
+
+import argparse
+import bisect
+import os
+import subprocess
+import sys
+import time
+
+import numpy as np
+
+import reference
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
+BUILD = os.path.join(ROOT, 'build', 'core')
+SOURCES = ['rtl/core/core_pkg.sv', 'rtl/common/cdc_sync.sv', 'rtl/common/async_fifo.sv',
+           'rtl/core/band_ram.sv', 'rtl/core/model_store.sv', 'rtl/core/band_loader.sv',
+           'rtl/core/tree_engine.sv', 'rtl/core/strip_dispatcher.sv', 'rtl/core/detector_core.sv']
+CYCLES_PER_MICROSECOND = 125
+
+
+def build(width, height):
+    """Build the testbench for one frame geometry and return the binary."""
+    directory = os.path.join(BUILD, 'sim_%dx%d' % (width, height))
+    binary = os.path.join(directory, 'Vdetector_core')
+    print('building %dx%d testbench' % (width, height), flush=True)
+    command = ['verilator', '--cc', '--exe', '--build', '-O2', '-j', '4', '--x-assign', 'unique',
+               '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', 'detector_core',
+               '-GFRAME_WIDTH=%d' % width, '-GFRAME_HEIGHT=%d' % height,
+               '-CFLAGS', '-O2', '--Mdir', directory, '-o', 'Vdetector_core']
+    command += [os.path.join(ROOT, s) for s in SOURCES] + [os.path.join(HERE, 'core_tb.cpp')]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-4000:], result.stderr[-4000:])
+        raise RuntimeError('testbench build failed')
+    return binary
+
+
+class Log:
+    """Parsed testbench log."""
+
+    def __init__(self, path):
+        self.hits, self.ends, self.frees, self.commands, self.marks = [], [], [], [], {}
+        self.cycles = None
+        with open(path) as log:
+            for line in log:
+                fields = line.split()
+                if not fields:
+                    continue
+                kind, values = fields[0], fields[1:]
+                if kind == 'hit':
+                    self.hits.append(tuple(int(v) for v in values))
+                elif kind == 'end':
+                    self.ends.append(tuple(int(v) for v in values))
+                elif kind == 'free':
+                    self.frees.append(tuple(int(v) for v in values))
+                elif kind == 'cmd':
+                    self.commands.append(tuple(int(v) for v in values))
+                elif kind == 'mark':
+                    self.marks[values[1]] = int(values[0])
+                elif kind == 'cycles':
+                    self.cycles = int(values[0])
+                else:
+                    raise ValueError('unparsed log line: ' + line)
+        if self.cycles is None:
+            raise ValueError('log has no closing cycle count')
+
+    def frame_hits(self):
+        """Split the hits by frame, in the order of the frame ends."""
+        result = []
+        taken = [0] * len(self.hits)
+        for end in self.ends:
+            time_end, hit_list = end[0], end[1]
+            frame = []
+            for index, hit in enumerate(self.hits):
+                if not taken[index] and hit[1] == hit_list and hit[0] <= time_end:
+                    taken[index] = 1
+                    frame.append((hit[2], hit[3], hit[4], hit[5]))
+            result.append(sorted(frame))
+        if not all(taken):
+            raise ValueError('hits after the last frame end')
+        return result
+
+
+class Case:
+    """One testbench run."""
+
+    def __init__(self, name, width, height, binary):
+        self.name, self.width, self.height, self.binary = name, width, height, binary
+        self.directory = os.path.join(BUILD, 'cases', name)
+        os.makedirs(self.directory, exist_ok=True)
+        self.lines = []
+
+    def path(self, name):
+        return os.path.join(self.directory, name)
+
+    def model(self, trees):
+        with open(self.path('model.hex'), 'w') as out:
+            out.write(reference.model_hex(trees))
+        self.lines.append('model ' + self.path('model.hex'))
+
+    def load(self, slot, pyramid):
+        name = self.path('slot%d.bin' % slot)
+        reference.slot_image(pyramid, self.width, self.height).tofile(name)
+        self.lines.append('load %d %s' % (slot, name))
+
+    def frame(self, slot, number, trees, threshold, deadline=30000, complete=True, rows=True):
+        self.lines.append('start %d %d %d %d %d %d' % (slot, number, trees, threshold & ((1 << 27) - 1),
+                                                       deadline, number & 255))
+        if rows:
+            for level, geometry in enumerate(reference.levels(self.width, self.height)):
+                self.lines.append('rows %d %d %d' % (slot, level, geometry[1]))
+        if complete:
+            self.lines.append('complete %d 0' % slot)
+
+    def run(self):
+        self.lines.append('end')
+        with open(self.path('script.txt'), 'w') as out:
+            out.write('\n'.join(self.lines) + '\n')
+        started = time.time()
+        result = subprocess.run([self.binary, self.path('script.txt'), self.path('log.txt')],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError('testbench failed: ' + result.stderr.strip()[-500:])
+        self.seconds = time.time() - started
+        return Log(self.path('log.txt'))
+
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def compare_hits(actual, expected, what):
+    check(actual == expected, '%s: %d hits, expected %d, first difference %s' % (
+        what, len(actual), len(expected),
+        next(((a, e) for a, e in zip(actual, expected) if a != e), None)))
+
+
+def check_commands(log, width, height, slot=None):
+    """Check that every plane row request covers exactly the strip's words, and count them."""
+    bases = reference.plane_bases(width, height)
+    table = reference.levels(width, height)
+    starts = []
+    for (level, channel), base in bases.items():
+        for s in range(3):
+            starts.append((s * reference.SLOT_WORDS + base, s, level, channel))
+    starts.sort()
+    keys = [start[0] for start in starts]
+    groups = {}
+    order = []
+    for time_cycle, port, address, length, tag in log.commands:
+        start, s, level, channel = starts[bisect.bisect_right(keys, address) - 1]
+        stride = table[level][0] // 4
+        row, word = divmod(address - start, stride)
+        key = (port, s, level, channel, row, tag)
+        if key in groups and groups[key][1] == word:
+            groups[key] = (groups[key][0], word + length, groups[key][2] + 1)
+        else:
+            if key in groups:
+                order.append((key, groups[key]))
+            groups[key] = (word, word + length, 1)
+    order += list(groups.items())
+    counts = {}
+    for (port, s, level, channel, row, tag), (first, last, pieces) in order:
+        strip = next((k for k in range(table[level][4]) if (22 * k) >> 2 == first), None)
+        check(strip is not None, 'request at word %d of level %d starts no strip' % (first, level))
+        width_cells = min(32, table[level][0] - 22 * strip)
+        expected = ((22 * strip + width_cells - 1) >> 2) - ((22 * strip) >> 2) + 1
+        check(last - first == expected, 'level %d strip %d row %d fetched %d words, expected %d' % (
+            level, strip, row, last - first, expected))
+        counts.setdefault((level, strip), set()).add(last - first)
+    return counts
+
+
+def standard_pyramid(width, height, seed):
+    return reference.random_pyramid(width, height, np.random.default_rng(seed))
+
+
+def shaped_model(pyramid, width, height, count, shaped, mean, seed):
+    rng = np.random.default_rng(seed)
+    trees = reference.random_trees(count, rng)
+    return reference.shape_rejects(pyramid, trees, shaped, width, height, mean, rng)
+
+
+# Tests
+
+def test_frames(binary, width, height):
+    """Two evaluated frames with memory stalls and hit back-pressure are bit-exact."""
+    pyramids = [standard_pyramid(width, height, 10), standard_pyramid(width, height, 11)]
+    trees = shaped_model(pyramids[0], width, height, 64, 64, 12, 12)
+    case = Case('frames', width, height, binary)
+    case.lines += ['memory 40 25', 'hitstall 30']
+    case.model(trees)
+    case.load(0, pyramids[0])
+    case.load(1, pyramids[1])
+    case.frame(0, 5, 64, -3000)
+    case.frame(1, 6, 64, -3000)
+    case.lines += ['waitend 2', 'waitfree 2', 'waitidle']
+    log = case.run()
+    check(len(log.ends) == 2, 'expected two frame ends, got %d' % len(log.ends))
+    check(sorted(f[1] for f in log.frees) == [0, 1], 'slot releases %s' % log.frees)
+    frames = log.frame_hits()
+    for index, (pyramid, end) in enumerate(zip(pyramids, log.ends)):
+        expected, counts = reference.evaluate(pyramid, trees, 64, -3000, width, height)
+        check(end[2] == 5 + index and end[5] == 0 and end[6] == 1 and end[7] == 0,
+              'frame end fields %s' % (end,))
+        check(end[1] == index % 2, 'hit list %d for frame %d' % (end[1], index))
+        compare_hits(frames[index], expected, 'frame %d' % index)
+    print('  %d and %d hits, %.1f trees per window, %d core cycles' % (
+        len(frames[0]), len(frames[1]), counts.mean(), log.cycles))
+    return log
+
+
+def test_unaligned(binary, width, height, log):
+    """Odd strips fetch nine words per plane row and no request rounds to an aligned burst."""
+    counts = check_commands(log, width, height)
+    table = reference.levels(width, height)
+    for (level, strip), words in sorted(counts.items()):
+        full = 22 * strip + 32 <= table[level][0]
+        if full:
+            check(words == {9 if strip % 2 else 8}, 'level %d strip %d fetched %s words' % (level, strip, words))
+    odd = sorted(w for (l, s), w in counts.items() if s % 2 and 22 * s + 32 <= table[l][0])
+    print('  %d requests checked, full odd strips fetch %s words, full even strips %s' % (
+        len(log.commands), sorted(set().union(*odd)) if odd else [],
+        sorted(set().union(*[w for (l, s), w in counts.items() if s % 2 == 0 and 22 * s + 32 <= table[l][0]]))))
+
+
+def test_abort_stale(binary, width, height):
+    """An abort with many reads in flight leaves no stale data for the next frame."""
+    pyramid_a = standard_pyramid(width, height, 20)
+    pyramid_b = standard_pyramid(width, height, 21)
+    trees = shaped_model(pyramid_b, width, height, 512, 32, 8, 22)
+    case = Case('abort_stale', width, height, binary)
+    latency = 400
+    case.lines += ['memory %d 0' % latency]
+    case.model(trees)
+    case.load(0, pyramid_a)
+    case.load(1, pyramid_b)
+    case.frame(0, 1, 512, 0)
+    case.lines += ['wait 12000', 'mark abort', 'abort 0', 'scramble 0', 'waitend 1']
+    case.frame(1, 2, 32, -2000)
+    case.lines += ['waitend 2', 'waitidle']
+    log = case.run()
+    check(len(log.ends) == 2, 'expected two frame ends')
+    aborted, complete = log.ends
+    check(aborted[7] == 1 and aborted[5] > 0, 'aborted frame end %s' % (aborted,))
+    abort_time = log.marks['abort']
+    window = latency * 10 // 8 + 50
+    in_flight = sum(c[3] for c in log.commands if abort_time - window <= c[0] <= abort_time)
+    check(in_flight > 0, 'no reads were in flight at the abort')
+    expected, _ = reference.evaluate(pyramid_b, trees, 32, -2000, width, height)
+    compare_hits(log.frame_hits()[1], expected, 'frame after abort')
+    check(complete[5] == 0 and complete[7] == 0, 'complete frame end %s' % (complete,))
+    print('  %d words in flight at the abort, %d windows unfinished, next frame %d hits exact' % (
+        in_flight, aborted[5], len(expected)))
+
+
+def test_deadline(binary, width, height):
+    """A frame cut by its deadline counts unfinished windows, and the next frame is bit-exact."""
+    pyramid_a = standard_pyramid(width, height, 30)
+    pyramid_b = standard_pyramid(width, height, 31)
+    trees = shaped_model(pyramid_b, width, height, 1024, 24, 6, 32)
+    case = Case('deadline', width, height, binary)
+    case.lines += ['memory 30 10']
+    case.model(trees)
+    case.load(0, pyramid_a)
+    case.load(2, pyramid_b)
+    deadline = 150
+    case.frame(0, 7, 1024, 0, deadline=deadline)
+    case.lines += ['waitend 1']
+    case.frame(2, 8, 24, -1000)
+    case.lines += ['waitend 2', 'waitidle']
+    log = case.run()
+    cut, complete = log.ends
+    total = sum(g[2] * g[3] for g in reference.levels(width, height))
+    check(cut[5] > 0 and cut[7] == 0 and cut[6] == 1, 'deadline frame end %s' % (cut,))
+    check(log.ends[0][0] - min(c[0] for c in log.commands) < deadline * CYCLES_PER_MICROSECOND + 2000,
+          'deadline frame ended late')
+    check(cut[5] < total, 'no window finished before the deadline')
+    full, _ = reference.evaluate(pyramid_a, trees, 1024, 0, width, height)
+    check(set(log.frame_hits()[0]) <= set(full), 'deadline frame has a hit the reference lacks')
+    expected, _ = reference.evaluate(pyramid_b, trees, 24, -1000, width, height)
+    compare_hits(log.frame_hits()[1], expected, 'frame after deadline')
+    check(complete[5] == 0, 'unfinished windows in the complete frame')
+    print('  %d of %d windows unfinished at the deadline, next frame %d hits exact' % (
+        cut[5], total, len(expected)))
+
+
+def test_split(binary, width, height):
+    """Idle engines split a heavy strip and the frame stays bit-exact."""
+    rng = np.random.default_rng(40)
+    pyramid = standard_pyramid(width, height, 41)
+    table = reference.levels(width, height)
+    windows_x, windows_y = table[0][2], table[0][3]
+    selected = [j * windows_x + i for j in range(windows_y) for i in range(11, min(22, windows_x))]
+    trees = reference.random_trees(256, rng)
+    pyramid, trees = reference.mark_windows(pyramid, trees, width, height, selected, 256)
+    case = Case('split', width, height, binary)
+    case.lines += ['memory 20 0']
+    case.model(trees)
+    case.load(1, pyramid)
+    case.frame(1, 3, 256, 0)
+    case.lines += ['waitend 1', 'waitidle']
+    log = case.run()
+    expected, counts = reference.evaluate(pyramid, trees, 256, 0, width, height)
+    compare_hits(log.frame_hits()[0], expected, 'split frame')
+    check(log.ends[0][5] == 0, 'unfinished windows')
+    bases = reference.plane_bases(width, height)
+    stride = table[0][0] // 4
+    first_rows = {}
+    for c in log.commands:
+        offset = c[2] - reference.SLOT_WORDS - bases[0, 0]
+        if 0 <= offset < table[0][1] * stride and offset % stride == (22 * 1) >> 2:
+            first_rows.setdefault(c[1], []).append(offset // stride)
+    starts = sorted({rows[0] for rows in first_rows.values()} | {
+        r for rows in first_rows.values() for a, r in zip(rows, rows[1:]) if r < a})
+    check(any(s > 0 for s in starts), 'strip 1 was never split (row starts %s)' % starts)
+    print('  strip 1 loaded from rows %s, %d hits exact, %d core cycles' % (starts, len(expected), log.cycles))
+
+
+def test_drop(binary, width, height):
+    """A dropped frame ends without evaluation and the next frame is bit-exact."""
+    pyramid = standard_pyramid(width, height, 50)
+    trees = shaped_model(pyramid, width, height, 48, 48, 10, 51)
+    case = Case('drop', width, height, binary)
+    case.lines += ['memory 25 20']
+    case.model(trees)
+    case.load(0, pyramid)
+    case.load(1, pyramid)
+    case.frame(0, 9, 48, -2000, complete=False)
+    case.lines += ['wait 2000', 'drop 0 9 2', 'waitend 1']
+    case.frame(1, 10, 48, -2000)
+    case.lines += ['waitend 2', 'waitfree 2', 'waitidle']
+    log = case.run()
+    dropped, complete = log.ends
+    check(dropped[6] == 0 and dropped[8] == 2 and dropped[2] == 9, 'dropped frame end %s' % (dropped,))
+    check(sorted(f[1] for f in log.frees) == [0, 1], 'slot releases %s' % log.frees)
+    expected, _ = reference.evaluate(pyramid, trees, 48, -2000, width, height)
+    compare_hits(log.frame_hits()[1], expected, 'frame after drop')
+    print('  dropped frame ended with reason %d, next frame %d hits exact' % (dropped[8], len(expected)))
+
+
+def test_empty_model(binary, width, height):
+    """A tree count of 0 makes every window a hit with score 0."""
+    pyramid = standard_pyramid(width, height, 60)
+    trees = reference.random_trees(4, np.random.default_rng(61))
+    case = Case('empty_model', width, height, binary)
+    case.lines += ['memory 10 0', 'hitstall 50']
+    case.model(trees)
+    case.load(2, pyramid)
+    case.frame(2, 11, 0, 0)
+    case.lines += ['waitend 1', 'waitidle']
+    log = case.run()
+    expected, _ = reference.evaluate(pyramid, trees, 0, 0, width, height)
+    compare_hits(log.frame_hits()[0], expected, 'empty model')
+    print('  %d windows, all hits' % len(expected))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--width', type=int, default=160)
+    parser.add_argument('--height', type=int, default=120)
+    parser.add_argument('tests', nargs='*')
+    arguments = parser.parse_args()
+    width, height = arguments.width, arguments.height
+    binary = build(width, height)
+    tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
+             ('deadline', test_deadline), ('split', test_split), ('drop', test_drop),
+             ('empty_model', test_empty_model)]
+    passed = failed = 0
+    frames_log = None
+    for name, function in tests:
+        if arguments.tests and name not in arguments.tests:
+            continue
+        print('running %s' % name, flush=True)
+        try:
+            if name == 'frames':
+                frames_log = test_frames(binary, width, height)
+            elif name == 'unaligned':
+                if frames_log is None:
+                    frames_log = test_frames(binary, width, height)
+                test_unaligned(binary, width, height, frames_log)
+            else:
+                function(binary, width, height)
+            print('PASS %s' % name, flush=True)
+            passed += 1
+        except Exception as error:
+            print('FAIL %s: %s' % (name, error), flush=True)
+            failed += 1
+    print('%d passed, %d failed' % (passed, failed))
+    return 1 if failed or passed == 0 else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
