@@ -127,6 +127,7 @@ module tree_engine
     logic [16:0] stage2_threshold;
     logic [31:0] stage2_leaves;
     logic [26:0] stage2_reject, stage3_reject;
+    logic [16:0] stage3_threshold;
     logic        stage3_test;
     logic [31:0] stage3_leaves;
 
@@ -264,24 +265,31 @@ module tree_engine
     logic [2:0]  squash_serial;
     logic [15:0] leaf;
 
-    assign leaf = stage3_test ? stage3_leaves[31:16] : stage3_leaves[15:0];
+    logic [26:0] score_base;
+    logic [27:0] reject_margin;
 
+    assign leaf = stage3_tag.empty ? 16'd0 : (stage3_test ? stage3_leaves[31:16] : stage3_leaves[15:0]);
+    assign passed = $signed(score_sum) >= $signed(detect_threshold);
+
+    // Compare the leaf with the reject value less the score, so the add and the compare run side by side
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            score     <= '0;
-            score_sum <= '0;
-            rejected  <= 1'b0;
-            passed    <= 1'b0;
+            score         <= '0;
+            score_sum     <= '0;
+            score_base    <= '0;
+            reject_margin <= '0;
+            rejected      <= 1'b0;
         end else begin
             if (phase == 2'd0) begin
-                score_sum <= (stage3_tag.empty ? 27'd0 : ((stage3_tag.tree == '0) ? 27'd0 : score)
-                                                          + {{11{leaf[15]}}, leaf});
+                score_base    <= (stage3_tag.empty || stage3_tag.tree == '0) ? 27'd0 : score;
+                reject_margin <= {stage3_reject[26], stage3_reject}
+                               - ((stage3_tag.empty || stage3_tag.tree == '0) ? 28'd0 : {score[26], score});
             end
             if (phase == 2'd1) begin
-                rejected <= !stage3_tag.empty && ($signed(score_sum) < $signed(stage3_reject));
-                passed   <= $signed(score_sum) >= $signed(detect_threshold);
-                if (stage3_tag.valid) score <= score_sum;
+                score_sum <= score_base + {{11{leaf[15]}}, leaf};
+                rejected  <= !stage3_tag.empty && ($signed({{12{leaf[15]}}, leaf}) < $signed(reject_margin));
             end
+            if (phase == 2'd2 && stage3_tag.valid) score <= score_sum;
         end
     end
 
@@ -473,7 +481,8 @@ module tree_engine
     logic        node_test;
     corners_t    child;
 
-    assign child = stage1_test ? stage1_true : stage1_false;
+    // Select the child with the root test of this cycle to save a beat
+    assign child = ((phase == 2'd2) ? node_test : stage1_test) ? stage1_true : stage1_false;
 
     always_ff @(posedge clk_core) begin
         if (phase == 2'd3) begin
@@ -488,9 +497,10 @@ module tree_engine
             stage2_reject     <= stage1_descriptor.reject;
             stage3_leaves     <= stage2_leaves;
             stage3_reject     <= stage2_reject;
-            stage3_test       <= node_test;
+            stage3_threshold  <= stage2_threshold;
         end
-        if (phase == 2'd1) stage1_test <= node_test;
+        if (phase == 2'd2) stage1_test <= node_test;
+        if (phase == 2'd0) stage3_test <= node_test;
     end
 
     // Band write and corner read ports
@@ -539,10 +549,16 @@ module tree_engine
         end
     end
 
+    logic [3:0] read_channel;
+    logic       read_zero_a, read_zero_b;
+
     always_ff @(posedge clk_core) begin
-        data_channel <= port_channel;
-        data_zero_a  <= port_zero_a;
-        data_zero_b  <= port_zero_b;
+        read_channel <= port_channel;
+        read_zero_a  <= port_zero_a;
+        read_zero_b  <= port_zero_b;
+        data_channel <= read_channel;
+        data_zero_a  <= read_zero_a;
+        data_zero_b  <= read_zero_b;
     end
 
     // Band loader
@@ -601,22 +617,31 @@ module tree_engine
     logic [17:0] value_a, value_b;
     logic [17:0] rectangle;
 
-    assign value_a = data_zero_a ? 18'd0 : read_a[data_channel];
-    assign value_b = data_zero_b ? 18'd0 : read_b[data_channel];
+    // Register the band outputs because the block RAM output is slow without its own register
+    logic [17:0] band_a [CHANNELS];
+    logic [17:0] band_b [CHANNELS];
 
     always_ff @(posedge clk_core) begin
-        if (phase == 2'd2 || phase == 2'd0) begin
+        band_a <= read_a;
+        band_b <= read_b;
+    end
+
+    assign value_a = data_zero_a ? 18'd0 : band_a[data_channel];
+    assign value_b = data_zero_b ? 18'd0 : band_b[data_channel];
+
+    always_ff @(posedge clk_core) begin
+        if (phase[0]) begin
             corner_a <= value_a;
             corner_b <= value_b;
         end else begin
             corner_c <= value_a;
             corner_d <= value_b;
         end
-        if (phase == 2'd0 || phase == 2'd2) rectangle <= corner_d - corner_c - corner_b + corner_a;
+        if (phase[0]) rectangle <= corner_d - corner_c - corner_b + corner_a;
     end
 
     assign node_sum  = rectangle[16:0];
     assign node_test = (rectangle[17] == 1'b0) &&
-                       (node_sum >= ((phase == 2'd1) ? stage1_descriptor.node0.threshold : stage2_threshold));
+                       (node_sum >= ((phase == 2'd2) ? stage1_descriptor.node0.threshold : stage3_threshold));
 
 endmodule
