@@ -1,0 +1,153 @@
+// Box store for the overlay
+
+module box_store (
+    input  logic        clk_core,
+    input  logic        rst,
+
+    // Box streams of both cameras
+    input  logic [1:0]  box_valid,
+    output logic [1:0]  box_ready,
+    input  logic [1:0]  box_frame,
+    input  logic [1:0]  box_last,
+    input  logic [1:0]  box_empty,
+    input  logic [63:0] box_data [2],
+
+    // Bank request from the pix side, four-phase
+    input  logic        request,
+    input  logic        request_camera,
+    input  logic [31:0] request_frame,
+    output logic        acknowledge,
+    output logic        reply_found,
+    output logic [1:0]  reply_bank,
+    output logic [6:0]  reply_count,
+
+    // Box memory read port on clk_pix
+    input  logic        clk_pix,
+    input  logic [8:0]  read_address,
+    output logic [37:0] read_box
+);
+
+    // Three banks per camera: the newest set, the set shown and the set being filled
+    logic [37:0] box_table [512];
+
+    logic        request_seen;
+    logic        grant;
+    logic [1:0]  newest [2];
+    logic [1:0]  fill [2];
+    logic [6:0]  count [2];
+    logic        held_valid;
+    logic        held_camera;
+    logic [1:0]  held_bank;
+    logic [31:0] tag_frame [2][3];
+    logic        tag_valid [2][3];
+    logic [6:0]  tag_count [2][3];
+    logic [31:0] set_frame [2];
+    logic        set_evaluated [2];
+
+    logic        take;
+    logic        answering;
+    logic [1:0]  next_fill;
+    // Keep only the coordinate bits, because boxes never leave the 640x480 image
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] beat;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [37:0] packed_box;
+
+    cdc_sync request_sync (.clk(clk_core), .rst(rst), .data_in(request), .data_out(request_seen));
+
+    // Serve the two streams on alternate cycles, pausing while a request is answered
+    assign answering = request_seen && !acknowledge;
+    assign box_ready = answering ? 2'b00 : (grant ? 2'b10 : 2'b01);
+    assign take = box_valid[grant] && !answering;
+    assign beat = box_data[grant];
+    assign packed_box = {beat[56:48], beat[41:32], beat[24:16], beat[9:0]};
+
+    // Pick a bank that is neither the newest nor held
+    function automatic logic [1:0] free_bank(input logic [1:0] newest_bank,
+                                             input logic held, input logic [1:0] held_bank_now);
+        for (int b = 0; b < 3; b++) begin
+            if (2'(b) != newest_bank && !(held && held_bank_now == 2'(b))) return 2'(b);
+        end
+        return 2'd0;
+    endfunction
+
+    assign next_fill = free_bank(newest[grant], held_valid && held_camera == grant, held_bank);
+
+    always_ff @(posedge clk_core or posedge rst) begin
+        if (rst) begin
+            grant <= 1'b0;
+            for (int c = 0; c < 2; c++) begin
+                newest[c] <= 2'd0;
+                fill[c] <= 2'd1;
+                count[c] <= '0;
+                set_frame[c] <= '0;
+                set_evaluated[c] <= 1'b0;
+                for (int b = 0; b < 3; b++) begin
+                    tag_valid[c][b] <= 1'b0;
+                    tag_frame[c][b] <= '0;
+                    tag_count[c][b] <= '0;
+                end
+            end
+        end else begin
+            grant <= !grant;
+
+            // Open a set at its frame beat, close it at its last beat
+            if (take && box_frame[grant]) begin
+                set_frame[grant] <= beat[31:0];
+                set_evaluated[grant] <= beat[32];
+                count[grant] <= '0;
+                fill[grant] <= next_fill;
+                tag_valid[grant][next_fill] <= 1'b0;
+            end else if (take) begin
+                if (!box_empty[grant] && count[grant] != 7'd64) count[grant] <= count[grant] + 1'b1;
+                if (box_last[grant]) begin
+                    tag_valid[grant][fill[grant]] <= set_evaluated[grant];
+                    tag_frame[grant][fill[grant]] <= set_frame[grant];
+                    tag_count[grant][fill[grant]] <= count[grant] + ((box_empty[grant] || count[grant] == 7'd64) ? 7'd0 : 7'd1);
+                    newest[grant] <= fill[grant];
+                end
+            end
+        end
+    end
+
+    // Write each record into the bank being filled
+    always_ff @(posedge clk_core) begin
+        if (take && !box_frame[grant] && !box_empty[grant] && count[grant] != 7'd64)
+            box_table[{grant, fill[grant], count[grant][5:0]}] <= packed_box;
+    end
+
+    // Answer the pix side with the bank whose set matches the frame shown
+    always_ff @(posedge clk_core or posedge rst) begin
+        if (rst) begin
+            acknowledge <= 1'b0;
+            reply_found <= 1'b0;
+            reply_bank <= '0;
+            reply_count <= '0;
+            held_valid <= 1'b0;
+            held_camera <= 1'b0;
+            held_bank <= '0;
+        end else if (request_seen && !acknowledge) begin
+            acknowledge <= 1'b1;
+            reply_found <= 1'b0;
+            held_valid <= 1'b0;
+            for (int b = 0; b < 3; b++) begin
+                if (tag_valid[request_camera][b] && tag_frame[request_camera][b] == request_frame) begin
+                    reply_found <= 1'b1;
+                    reply_bank <= 2'(b);
+                    reply_count <= tag_count[request_camera][b];
+                    held_valid <= 1'b1;
+                    held_camera <= request_camera;
+                    held_bank <= 2'(b);
+                end
+            end
+        end else if (!request_seen) begin
+            acknowledge <= 1'b0;
+        end
+    end
+
+    // Read for the line builder
+    always_ff @(posedge clk_pix) begin
+        read_box <= box_table[read_address];
+    end
+
+endmodule
