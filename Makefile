@@ -10,10 +10,13 @@ FRAME_WIDTH ?= 640
 FRAME_HEIGHT ?= 480
 PYTHON ?= python3
 
+# Take the design files git knows, so files still being written elsewhere stay out
+RTL_FILES := $(sort $(shell git ls-files 'rtl/*' 2>/dev/null || find rtl -type f))
+
 # Read packages ahead of the units that import them
-RTL_PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))
-RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
-RTL_DATA := $(sort $(wildcard rtl/*/*.hex rtl/*/*.svh))
+RTL_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
+RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(filter %.sv,$(RTL_FILES)))
+RTL_DATA := $(filter %.hex %.svh,$(RTL_FILES))
 PRIMITIVE_MODELS := tb/primitives/ecp5_models.sv
 
 $(BUILD):

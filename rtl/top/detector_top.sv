@@ -123,9 +123,6 @@ module detector_top #(
     // Camera capture, not yet integrated
     assign camera_lost = '0;
 
-    // SDRAM arbiter, not yet integrated
-    assign ports_idle = '1;
-
     // Camera pins
     logic [7:0] camera0_data;
     logic       camera0_href;
@@ -184,14 +181,66 @@ module detector_top #(
         .sdram_dq(sdram_b_dq)
     );
 
-    // Monitor, not yet integrated
-    assign mon_pclk = 1'b0;
-    assign mon_r = '0;
-    assign mon_g = '0;
-    assign mon_b = '0;
-    assign mon_hsync = 1'b1;
-    assign mon_vsync = 1'b1;
-    assign mon_de = 1'b0;
+    // Monitor
+    logic [1:0]  display_select;
+    logic [1:0]  newest_valid;
+    logic [1:0]  newest_buffer [2];
+    logic [31:0] newest_frame [2];
+    logic        monitor_hold_valid;
+    logic        monitor_hold_camera;
+    logic [1:0]  monitor_hold_buffer;
+    logic [1:0]  monitor_cmd_valid;
+    logic [1:0]  monitor_cmd_ready;
+    logic [22:0] monitor_cmd_address;
+    logic [5:0]  monitor_cmd_length;
+    logic [1:0]  monitor_read_valid;
+    logic [31:0] monitor_read_data [2];
+    logic        monitor_port_idle;
+    logic [1:0]  box_valid;
+    logic [1:0]  box_ready;
+    logic [1:0]  box_frame;
+    logic [1:0]  box_last;
+    logic [1:0]  box_empty;
+    logic [63:0] box_data [2];
+
+    monitor #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) display (
+        .clk_pix(clk_pix), .rst_pix(rst_pix),
+        .clk_sys(clk_sys), .rst_sys_half(sys_half_reset[3]),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .ports_closed(ports_closed[3]), .display_select(display_select),
+        .newest_valid(newest_valid), .newest_buffer(newest_buffer), .newest_frame(newest_frame),
+        .hold_valid(monitor_hold_valid), .hold_camera(monitor_hold_camera), .hold_buffer(monitor_hold_buffer),
+        .cmd_valid(monitor_cmd_valid), .cmd_ready(monitor_cmd_ready), .cmd_address(monitor_cmd_address),
+        .cmd_length(monitor_cmd_length), .read_valid(monitor_read_valid), .read_data(monitor_read_data),
+        .port_idle(monitor_port_idle),
+        .box_valid(box_valid), .box_ready(box_ready), .box_frame(box_frame), .box_last(box_last),
+        .box_empty(box_empty), .box_data(box_data),
+        .red(mon_r), .green(mon_g), .blue(mon_b), .hsync(mon_hsync), .vsync(mon_vsync), .data_enable(mon_de)
+    );
+
+    // Forward the pixel clock inverted, so the monitor samples in the middle of each pixel
+    ODDRX1F monitor_clock (.SCLK(clk_pix), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(mon_pclk));
+
+    // Host port, frame control and suppression, not yet integrated
+    assign display_select = 2'b10;
+    assign newest_valid = 2'b00;
+    assign newest_buffer[0] = 2'd0;
+    assign newest_buffer[1] = 2'd0;
+    assign newest_frame[0] = '0;
+    assign newest_frame[1] = '0;
+    assign box_valid = 2'b00;
+    assign box_frame = 2'b00;
+    assign box_last = 2'b00;
+    assign box_empty = 2'b00;
+    assign box_data[0] = '0;
+    assign box_data[1] = '0;
+
+    // SDRAM arbiter, not yet integrated, so only the monitor port reports its bursts
+    assign ports_idle = {monitor_port_idle, 3'b111};
+    assign monitor_cmd_ready = 2'b00;
+    assign monitor_read_valid = 2'b00;
+    assign monitor_read_data[0] = '0;
+    assign monitor_read_data[1] = '0;
 
     // Status LEDs
     always_ff @(posedge clk_sys or posedge rst_sys) begin
