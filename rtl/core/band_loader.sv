@@ -299,7 +299,7 @@ module band_loader
     logic        cell_inside;
     logic [7:0]  cell_value;
 
-    assign queue_room  = queue_count < 4'd6;
+    assign queue_room  = queue_count < 4'd5;
     assign word_fresh  = return_word[35:32] == sequence_number;
     assign step        = (integrate_state == INTEGRATE_RUN) && word_loaded && queue_room;
     assign cell_column = 8'(signed'({1'b0, word_index, word_byte})) - 8'(signed'({1'b0, byte_offset}));
@@ -323,12 +323,37 @@ module band_loader
     logic [17:0] stage_prefix;
     logic [17:0] integral;
 
+    logic        late_valid;
+    logic [3:0]  late_channel;
+    logic [4:0]  late_column;
+    logic [4:0]  late_ring_row;
+    logic        late_first;
+    logic        late_last;
+    logic [17:0] late_prefix;
+    logic [17:0] late_previous;
+
     always_ff @(posedge clk_core) begin
         previous <= accumulator[{integrate_channel, cell_column[4:0]}];
-        if (stage_valid) accumulator[{stage_channel, stage_column}] <= integral;
+        if (late_valid) accumulator[{late_channel, late_column}] <= integral;
     end
 
-    assign integral = (stage_first ? 18'd0 : previous) + stage_prefix;
+    // Register the accumulator output before the add because the block RAM output is slow
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) late_valid <= 1'b0;
+        else          late_valid <= stage_valid && !stop && !start;
+    end
+
+    always_ff @(posedge clk_core) begin
+        late_channel  <= stage_channel;
+        late_column   <= stage_column;
+        late_ring_row <= stage_ring_row;
+        late_first    <= stage_first;
+        late_last     <= stage_last;
+        late_prefix   <= stage_prefix;
+        late_previous <= previous;
+    end
+
+    assign integral = (late_first ? 18'd0 : late_previous) + late_prefix;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -437,10 +462,10 @@ module band_loader
     logic        queue_push;
     logic        queue_last;
 
-    assign queue_push = stage_valid && !stop && !start;
+    assign queue_push = late_valid && !stop && !start;
 
     always_ff @(posedge clk_core) begin
-        if (queue_push) queue[queue_tail] <= {stage_last, stage_channel, stage_ring_row, stage_column, integral};
+        if (queue_push) queue[queue_tail] <= {late_last, late_channel, late_ring_row, late_column, integral};
     end
 
     assign write_valid   = (queue_count != '0);

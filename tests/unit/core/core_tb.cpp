@@ -79,7 +79,7 @@ int main(int argc, char** argv) {
 
     uint64_t time_ps = 0, sys_cycles = 0, core_cycles = 0;
     uint64_t next_sys = 5000, next_core = 4000;
-    uint32_t latency = 20, stall_percent = 0, hit_stall_percent = 0;
+    uint32_t latency = 20, stall_percent = 0, hit_stall_percent = 0, words_per_cycle = ENGINES, turn = 0;
     uint64_t ends = 0, frees = 0, hits = 0;
     uint64_t wait_until = 0;
     int wait_kind = 0;
@@ -152,10 +152,13 @@ int main(int argc, char** argv) {
                         command.address, command.length, command.tag);
             }
 
-            // Return one word per port and cycle
-            uint32_t valid = 0;
-            for (int p = 0; p < ENGINES; p++) {
+            // Return one word per port and cycle, within the shared word budget
+            uint32_t valid = 0, returned = 0;
+            turn = (turn + 1) % ENGINES;
+            for (int step = 0; step < ENGINES; step++) {
+                int p = (turn + step) % ENGINES;
                 Port& port = ports[p];
+                if (returned == words_per_cycle) break;
                 if (!port.commands.empty() && port.commands.front().ready_cycle <= sys_cycles
                     && (stall_percent == 0 || (uint32_t)(rand() % 100) >= stall_percent)) {
                     Command& command = port.commands.front();
@@ -163,6 +166,7 @@ int main(int argc, char** argv) {
                     top->read_data[p] = memory[address];
                     top->read_tag = (top->read_tag & ~(0xFFu << (8 * p))) | (command.tag << (8 * p));
                     valid |= 1u << p;
+                    returned++;
                     if (++port.sent == command.length) {
                         port.sent = 0;
                         port.commands.pop_front();
@@ -218,6 +222,7 @@ int main(int argc, char** argv) {
                 if (verb.empty() || verb[0] == '#') continue;
                 if (verb == "memory") {
                     words >> latency >> stall_percent;
+                    if (!(words >> words_per_cycle)) words_per_cycle = ENGINES;
                 } else if (verb == "hitstall") {
                     words >> hit_stall_percent;
                 } else if (verb == "load") {

@@ -113,6 +113,7 @@ class Case:
             for level, geometry in enumerate(reference.levels(self.width, self.height)):
                 self.lines.append('rows %d %d %d' % (slot, level, geometry[1]))
         if complete:
+            self.lines.append('mark complete%d' % number)
             self.lines.append('complete %d 0' % slot)
 
     def run(self):
@@ -359,17 +360,86 @@ def test_empty_model(binary, width, height):
     print('  %d windows, all hits' % len(expected))
 
 
+def test_throughput(binary, width, height):
+    """Every window runs every tree, so the engines issue at full rate."""
+    pyramid = standard_pyramid(width, height, 70)
+    trees = reference.random_trees(512, np.random.default_rng(71))
+    case = Case('throughput', width, height, binary)
+    case.lines += ['memory 20 0']
+    case.model(trees)
+    case.load(0, pyramid)
+    case.frame(0, 12, 512, 0)
+    case.lines += ['waitend 1', 'waitidle']
+    log = case.run()
+    expected, counts = reference.evaluate(pyramid, trees, 512, 0, width, height)
+    compare_hits(log.frame_hits()[0], expected, 'full issue frame')
+    cycles = log.ends[0][0] - log.marks['complete12']
+    per_tree = 3 * cycles / counts.sum()
+    check(per_tree < 4.4, '%.2f engine cycles per window-tree' % per_tree)
+    print('  %d window-trees in %d cycles on three engines, %.3f engine cycles per window-tree' % (
+        counts.sum(), cycles, per_tree))
+
+
+def performance(binary, width, height, memory):
+    """Measure whole frames under the three tree distributions."""
+    budget = 30000 * CYCLES_PER_MICROSECOND
+    table = reference.levels(width, height)
+    results = []
+    for name in ('uniform', 'skewed', 'concentrated'):
+        rng = np.random.default_rng(80)
+        pyramid = standard_pyramid(width, height, 81)
+        trees = reference.random_trees(2048, rng)
+        total = sum(g[2] * g[3] for g in table)
+        if name == 'uniform':
+            trees = reference.shape_rejects(pyramid, trees, 2048, width, height, 32, rng)
+        elif name == 'skewed':
+            selected = sorted(rng.choice(total, size=int(round(0.015 * total)), replace=False))
+            pyramid, trees = reference.mark_windows(pyramid, trees, width, height, selected, 2048)
+        else:
+            windows_x = table[0][2]
+            strip = min(7, table[0][4] - 1)
+            columns = list(range(11 * strip, min(11 * strip + 11, windows_x)))
+            selected = [j * windows_x + i for j in range(table[0][3]) for i in columns][:785]
+            pyramid, trees = reference.mark_windows(pyramid, trees, width, height, selected, 2048)
+        print('  %s: evaluating the reference' % name, flush=True)
+        expected, counts = reference.evaluate(pyramid, trees, 2048, 0, width, height)
+        case = Case('performance_%s_%s' % (name, memory.replace(' ', '_')), width, height, binary)
+        case.lines += ['memory ' + memory, 'limit 20000000']
+        case.model(trees)
+        case.load(0, pyramid)
+        case.frame(0, 1, 2048, 0)
+        case.lines += ['waitend 1', 'waitidle']
+        log = case.run()
+        end = log.ends[0]
+        cycles = end[0] - log.marks['complete1']
+        exact = log.frame_hits()[0] == expected
+        words = sum(c[3] for c in log.commands)
+        results.append((name, counts.mean(), cycles, end[5], exact, words))
+        print('  %s: %.2f trees per window, %d cycles from complete to end (%.1f%% of %d), '
+              '%d unfinished, hits %s, %d words read, %.0f s' % (
+                  name, counts.mean(), cycles, 100.0 * cycles / budget, budget, end[5],
+                  'exact' if exact else 'DIFFERENT', words, case.seconds), flush=True)
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--width', type=int, default=160)
     parser.add_argument('--height', type=int, default=120)
+    parser.add_argument('--performance', action='store_true', help='measure whole frames instead of testing')
+    parser.add_argument('--memory', default='20 0', help='latency, stall percent and words per cycle')
     parser.add_argument('tests', nargs='*')
     arguments = parser.parse_args()
     width, height = arguments.width, arguments.height
     binary = build(width, height)
+    if arguments.performance:
+        results = performance(binary, width, height, arguments.memory)
+        failed = [r for r in results if r[3] != 0 or not r[4] or r[2] > 30000 * CYCLES_PER_MICROSECOND]
+        print('%d frames within the deadline and exact, %d not' % (len(results) - len(failed), len(failed)))
+        return 1 if failed else 0
     tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
              ('deadline', test_deadline), ('split', test_split), ('drop', test_drop),
-             ('empty_model', test_empty_model)]
+             ('empty_model', test_empty_model), ('throughput', test_throughput)]
     passed = failed = 0
     frames_log = None
     for name, function in tests:
