@@ -10,7 +10,11 @@ import time
 
 import numpy as np
 
-import reference
+import generate as reference
+
+sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..')))
+from model import pyramid as model_pyramid  # noqa: E402
+from model import trees as model_trees  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
@@ -36,6 +40,22 @@ def build(width, height):
         print(result.stdout[-4000:], result.stderr[-4000:])
         raise RuntimeError('testbench build failed')
     return binary
+
+
+def evaluate(pyramid, trees, tree_count, detect_threshold):
+    """Return the model's sorted hits and the trees evaluated per window."""
+    descriptors = [reference.descriptor(trees, k) for k in range(len(trees['reject']))]
+    hits, per_level = model_trees.evaluate(pyramid, descriptors, tree_count, detect_threshold)
+    counts = np.concatenate([level.reshape(-1) for level in per_level])
+    return sorted(hits), counts
+
+
+def slot_image(pyramid, width, height):
+    """Lay out a pyramid in one slot with the model's layout."""
+    image = np.zeros(reference.SLOT_WORDS, dtype=np.uint32)
+    words = model_pyramid.slot_image(pyramid, width, height)
+    image[:words.size] = words
+    return image
 
 
 class Log:
@@ -103,7 +123,7 @@ class Case:
 
     def load(self, slot, pyramid):
         name = self.path('slot%d.bin' % slot)
-        reference.slot_image(pyramid, self.width, self.height).tofile(name)
+        slot_image(pyramid, self.width, self.height).tofile(name)
         self.lines.append('load %d %s' % (slot, name))
 
     def frame(self, slot, number, trees, threshold, deadline=30000, complete=True, rows=True):
@@ -205,7 +225,7 @@ def test_frames(binary, width, height):
     check(sorted(f[1] for f in log.frees) == [0, 1], 'slot releases %s' % log.frees)
     frames = log.frame_hits()
     for index, (pyramid, end) in enumerate(zip(pyramids, log.ends)):
-        expected, counts = reference.evaluate(pyramid, trees, 64, -3000, width, height)
+        expected, counts = evaluate(pyramid, trees, 64, -3000)
         check(end[2] == 5 + index and end[5] == 0 and end[6] == 1 and end[7] == 0,
               'frame end fields %s' % (end,))
         check(end[1] == index % 2, 'hit list %d for frame %d' % (end[1], index))
@@ -252,7 +272,7 @@ def test_abort_stale(binary, width, height):
     window = latency * 10 // 8 + 50
     in_flight = sum(c[3] for c in log.commands if abort_time - window <= c[0] <= abort_time)
     check(in_flight > 0, 'no reads were in flight at the abort')
-    expected, _ = reference.evaluate(pyramid_b, trees, 32, -2000, width, height)
+    expected, _ = evaluate(pyramid_b, trees, 32, -2000)
     compare_hits(log.frame_hits()[1], expected, 'frame after abort')
     check(complete[5] == 0 and complete[7] == 0, 'complete frame end %s' % (complete,))
     print('  %d words in flight at the abort, %d windows unfinished, next frame %d hits exact' % (
@@ -281,9 +301,9 @@ def test_deadline(binary, width, height):
     check(log.ends[0][0] - min(c[0] for c in log.commands) < deadline * CYCLES_PER_MICROSECOND + 2000,
           'deadline frame ended late')
     check(cut[5] < total, 'no window finished before the deadline')
-    full, _ = reference.evaluate(pyramid_a, trees, 1024, 0, width, height)
+    full, _ = evaluate(pyramid_a, trees, 1024, 0)
     check(set(log.frame_hits()[0]) <= set(full), 'deadline frame has a hit the reference lacks')
-    expected, _ = reference.evaluate(pyramid_b, trees, 24, -1000, width, height)
+    expected, _ = evaluate(pyramid_b, trees, 24, -1000)
     compare_hits(log.frame_hits()[1], expected, 'frame after deadline')
     check(complete[5] == 0, 'unfinished windows in the complete frame')
     print('  %d of %d windows unfinished at the deadline, next frame %d hits exact' % (
@@ -306,7 +326,7 @@ def test_split(binary, width, height):
     case.frame(1, 3, 256, 0)
     case.lines += ['waitend 1', 'waitidle']
     log = case.run()
-    expected, counts = reference.evaluate(pyramid, trees, 256, 0, width, height)
+    expected, counts = evaluate(pyramid, trees, 256, 0)
     compare_hits(log.frame_hits()[0], expected, 'split frame')
     check(log.ends[0][5] == 0, 'unfinished windows')
     bases = reference.plane_bases(width, height)
@@ -339,7 +359,7 @@ def test_drop(binary, width, height):
     dropped, complete = log.ends
     check(dropped[6] == 0 and dropped[8] == 2 and dropped[2] == 9, 'dropped frame end %s' % (dropped,))
     check(sorted(f[1] for f in log.frees) == [0, 1], 'slot releases %s' % log.frees)
-    expected, _ = reference.evaluate(pyramid, trees, 48, -2000, width, height)
+    expected, _ = evaluate(pyramid, trees, 48, -2000)
     compare_hits(log.frame_hits()[1], expected, 'frame after drop')
     print('  dropped frame ended with reason %d, next frame %d hits exact' % (dropped[8], len(expected)))
 
@@ -355,7 +375,7 @@ def test_empty_model(binary, width, height):
     case.frame(2, 11, 0, 0)
     case.lines += ['waitend 1', 'waitidle']
     log = case.run()
-    expected, _ = reference.evaluate(pyramid, trees, 0, 0, width, height)
+    expected, _ = evaluate(pyramid, trees, 0, 0)
     compare_hits(log.frame_hits()[0], expected, 'empty model')
     print('  %d windows, all hits' % len(expected))
 
@@ -371,7 +391,7 @@ def test_throughput(binary, width, height):
     case.frame(0, 12, 512, 0)
     case.lines += ['waitend 1', 'waitidle']
     log = case.run()
-    expected, counts = reference.evaluate(pyramid, trees, 512, 0, width, height)
+    expected, counts = evaluate(pyramid, trees, 512, 0)
     compare_hits(log.frame_hits()[0], expected, 'full issue frame')
     cycles = log.ends[0][0] - log.marks['complete12']
     per_tree = 3 * cycles / counts.sum()
@@ -402,7 +422,7 @@ def performance(binary, width, height, memory):
             selected = [j * windows_x + i for j in range(table[0][3]) for i in columns][:785]
             pyramid, trees = reference.mark_windows(pyramid, trees, width, height, selected, 2048)
         print('  %s: evaluating the reference' % name, flush=True)
-        expected, counts = reference.evaluate(pyramid, trees, 2048, 0, width, height)
+        expected, counts = evaluate(pyramid, trees, 2048, 0)
         case = Case('performance_%s_%s' % (name, memory.replace(' ', '_')), width, height, binary)
         case.lines += ['memory ' + memory, 'limit 20000000']
         case.model(trees)

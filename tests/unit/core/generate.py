@@ -1,4 +1,4 @@
-"""Window evaluation reference for the core testbench."""
+"""Pyramids and tree models for the core testbench."""
 
 import numpy as np
 
@@ -38,18 +38,6 @@ def plane_bases(width, height):
 def random_pyramid(width, height, rng):
     return [rng.integers(0, 256, size=(CHANNELS, cy, cx), dtype=np.uint8)
             for cx, cy, _, _, _ in levels(width, height)]
-
-
-def slot_image(pyramid, width, height):
-    """Lay out a pyramid as the words of one slot."""
-    image = np.zeros(SLOT_WORDS, dtype=np.uint32)
-    bases = plane_bases(width, height)
-    for level, cells in enumerate(pyramid):
-        for channel in range(CHANNELS):
-            words = cells[channel].reshape(-1).view('<u4')
-            base = bases[level, channel]
-            image[base:base + words.size] = words
-    return image
 
 
 def random_trees(count, rng):
@@ -126,23 +114,6 @@ class Windows:
         root = self.node_test(trees, k, 0, select)
         child = np.where(root, self.node_test(trees, k, 2, select), self.node_test(trees, k, 1, select))
         return trees['leaf'][k][2 * root.astype(int) + child.astype(int)]
-
-
-def evaluate(pyramid, trees, tree_count, detect_threshold, width, height):
-    """Return the hits (score, level, i, j) and the trees evaluated per window."""
-    windows = Windows(pyramid, width, height)
-    score = np.zeros(windows.count, dtype=np.int64)
-    counts = np.zeros(windows.count, dtype=np.int64)
-    alive = np.arange(windows.count)
-    for k in range(tree_count):
-        if alive.size == 0:
-            break
-        score[alive] += windows.leaves(trees, k, alive)
-        counts[alive] += 1
-        alive = alive[score[alive] >= trees['reject'][k]]
-    hits = [(int(score[w]), int(windows.level[w]), int(windows.column[w]), int(windows.row[w]))
-            for w in alive if score[w] >= detect_threshold]
-    return sorted(hits), counts
 
 
 def shape_rejects(pyramid, trees, tree_count, width, height, mean_trees, rng):
