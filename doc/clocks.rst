@@ -1,0 +1,85 @@
+Clock and reset plan
+====================
+
+The detector runs on six clocks. One PLL (EHXPLLL, lower-left corner) makes the four internal clocks from the 25 MHz oscillator on pin W2, the PLL's own input pin, and each camera brings its pixel clock on a primary clock pin of bank 7. Logic is kept to one clock per unit wherever possible, and every path between clocks goes through one of the crossings listed below.
+
+Clocks
+------
+
+=====================  =========  ========================  ===========  ============================================
+Clock                  Frequency  Source                    Constrained  Logic
+=====================  =========  ========================  ===========  ============================================
+``cam0_pclk``          24 MHz     pin N6 (PCLKT7_0)         26 MHz       camera 0 input registers and capture
+``cam1_pclk``          24 MHz     pin K4 (PCLKT7_1)         26 MHz       camera 1 input registers and capture
+``clk_sys``            100 MHz    PLL CLKOP                 100 MHz      SDRAM, arbiter, extraction, resampler, writers, frame control, host port
+``clk_core``           125 MHz    PLL CLKOS                 125 MHz      band loaders, engines, dispatchers, model store, suppression, box store
+``clk_pix``            25 MHz     PLL CLKOS2                25 MHz       monitor timing and overlay
+``clk_sdram_shift``    100 MHz    PLL CLKOS3                100 MHz      SDRAM clock output cells only
+=====================  =========  ========================  ===========  ============================================
+
+The camera clocks are constrained at 26 MHz, the top of the range that the specification allows for a drifting camera, so that a camera running fast still meets timing.
+
+PLL settings
+~~~~~~~~~~~~
+
+The VCO runs at 500 MHz: the 25 MHz reference is divided by 1 (``CLKI_DIV``) and compared with CLKOP divided by 4 (``CLKFB_DIV``), and CLKOP itself is the VCO divided by 5.
+
+============  =======  =========  =============================
+Output        Divider  Frequency  Phase
+============  =======  =========  =============================
+CLKOP         5        100 MHz    reference
+CLKOS         4        125 MHz    aligned with CLKOP
+CLKOS2        20       25 MHz     aligned with CLKOP
+CLKOS3        5        100 MHz    ``SDRAM_SHIFT_STEPS`` x 0.25 ns after CLKOP
+============  =======  =========  =============================
+
+The shift of CLKOS3 is the parameter ``SDRAM_SHIFT_STEPS`` of ``clock_generator``, in eighths of the 2 ns VCO period. Its default of 20 steps (5.0 ns, half a period) places the SDRAM clock edge in the middle of the command and data window launched by the I/O registers on ``clk_sys``. The SDRAM timing budget sets the final value.
+
+Although ``clk_sys``, ``clk_core`` and ``clk_pix`` come from one VCO, the design treats them as unrelated, so every path between them is a crossing.
+
+Crossings
+---------
+
+Every crossing uses one of four forms: an asynchronous FIFO with Gray pointers (``async_fifo``), a two-flop synchronizer (``cdc_sync``) on a level or on a request and acknowledge, a pulse carried as a toggle (``cdc_pulse``), or a dual-clock block RAM whose banks change hands through a handshake. Multi-bit data that is not in a FIFO is held stable by its sender from before the request until the acknowledge is seen, so it is never sampled while changing.
+
+=============================  ================  ================  ====================================  ============================
+Crossing                       From              To                Form                                  Place
+=============================  ================  ================  ====================================  ============================
+Frame messages                 ``clk_sys``       ``clk_core``      async FIFO, 16 entries                ``detector_core``
+Freed slots                    ``clk_core``      ``clk_sys``       async FIFO, 4 entries                 ``detector_core``
+Band read commands             ``clk_core``      ``clk_sys``       async FIFO, 8 entries                 ``band_loader``
+Band read data                 ``clk_sys``       ``clk_core``      async FIFO                            ``band_loader``
+Record publication             ``clk_core``      ``clk_sys``       request and acknowledge               ``records``
+Set being written              ``clk_sys``       ``clk_core``      two-flop synchronizer, 2 bits         ``records``
+Monitor pixels                 ``clk_sys``       ``clk_pix``       async FIFO, 128 words                 ``monitor``
+Monitor frame request          ``clk_pix``       ``clk_sys``       four-phase handshake                  ``monitor``, ``monitor_reader``
+Monitor box bank request       ``clk_pix``       ``clk_core``      four-phase handshake                  ``monitor``, ``box_store``
+Box table                      ``clk_core``      ``clk_pix``       dual-clock block RAM, banks held      ``box_store``
+Domain resets                  ``clk_sys``       every domain      reset synchronizer, 3 stages          ``reset_control``
+Domain reset state             every domain      ``clk_sys``       two-flop synchronizer                 ``reset_control``
+=============================  ================  ================  ====================================  ============================
+
+The constraint file blocks asynchronous and reset paths (``BLOCK ASYNCPATHS``, ``BLOCK RESETPATHS``). The routed delay of every crossing must stay below one period of the faster clock, which the place-and-route records in ``runs/`` check from the cross-domain path report.
+
+Resets
+------
+
+The reset pin and PLL lock reset every domain at once. Each reset is asserted asynchronously and released through a three-stage synchronizer on its own clock, so every domain leaves reset on a clock edge of its own. The sequencer on ``clk_sys`` waits for each domain to leave reset before it opens that domain's ports, because the slower clocks release last.
+
+A domain can also be reset alone. The sequencer in ``reset_control`` runs these steps for it:
+
+#. It closes the domain's arbiter ports and shows the domain busy to the host port.
+#. It waits until the bursts already in flight on those ports have finished.
+#. It holds the domain and the ``clk_sys`` halves of its crossings in reset for at least 16 cycles.
+#. It releases the domain and waits until the release is seen on ``clk_sys``.
+#. It releases the ``clk_sys`` halves and opens the ports.
+
+============  ====================================  ======================================================
+Domain        Reset alone by                        Held until
+============  ====================================  ======================================================
+cam0, cam1    clock loss or ``CONTROL.RESET_CAMn``  the camera clock is present again and 16 cycles passed
+core          ``CONTROL.RESET_CORE``                16 cycles passed
+pix           ``CONTROL.RESET_PIX``                 16 cycles passed
+============  ====================================  ======================================================
+
+A camera without a clock stays in reset, because its synchronizer cannot release without clock edges, so the sequencer keeps the camera busy until the clock returns.
