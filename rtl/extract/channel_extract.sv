@@ -39,8 +39,9 @@ module channel_extract #(
     localparam int OUTPUT_LOG2    = 4;
     localparam int LAST_STAGE     = 14;
 
-    if (FRAME_WIDTH % 160 != 0 || FRAME_WIDTH > 1000 || FRAME_HEIGHT % 40 != 0 || FRAME_HEIGHT > 500)
+    if (FRAME_WIDTH % 160 != 0 || FRAME_WIDTH > 1000 || FRAME_HEIGHT % 40 != 0 || FRAME_HEIGHT > 500) begin : g_geometry
         $error("channel_extract needs a width that is a multiple of 160 and a height that is a multiple of 40");
+    end
 
     // Level geometry, index 0, 1 and 2 for levels 0, 4 and 8
     function automatic logic [9:0] width_of(input logic [1:0] level);
@@ -64,6 +65,15 @@ module channel_extract #(
             2'd0: return 0;
             2'd1: return 3 * FRAME_WIDTH / 2;
             default: return 3 * FRAME_WIDTH / 2 + 3 * FRAME_WIDTH / 4;
+        endcase
+    endfunction
+
+    // Multiply a row slot by a width without a multiplier
+    function automatic int slot_offset(input logic [1:0] slot, input logic [9:0] width);
+        case (slot)
+            2'd0: return 0;
+            2'd1: return int'(width);
+            default: return int'(width) << 1;
         endcase
     endfunction
 
@@ -150,7 +160,9 @@ module channel_extract #(
     end
 
     assign credit   = 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
-    assign aborting = abort && level_active[0] && level_row[0] < 9'(FRAME_HEIGHT);
+    // A frame is open at the input until its last pixel is taken
+    assign aborting = abort && level_active[0] && (level_row[0] < 9'(FRAME_HEIGHT - 1)
+                      || (level_row[0] == 9'(FRAME_HEIGHT - 1) && level_column[0] < 10'(FRAME_WIDTH)));
 
     always_comb begin
         chosen = 2'd0;
@@ -226,12 +238,15 @@ module channel_extract #(
     assign queue_data[2] = {quarter_first, level_parity[0], quarter_pixel};
 
     for (genvar level = 1; level < 3; level++) begin : g_queue
+        // The queues need no fill level
+        /* verilator lint_off PINCONNECTEMPTY */
         extract_fifo #(.WIDTH(18), .DEPTH_LOG2(2)) queue (
             .clk, .rst, .flush(aborting),
             .push(queue_push[level]), .push_data(queue_data[level]),
             .pop(queue_pop[level]), .empty(queue_empty[level]), .head(queue_head[level]),
             .count()
         );
+        /* verilator lint_on PINCONNECTEMPTY */
     end
 
     // Operation pipeline
@@ -256,7 +271,11 @@ module channel_extract #(
     );
 
     // Stage 4: read rows t-3, t-2 and t-1 of the LUV store
+    // Every RAM address below is registered, so it is formed one cycle before its access
+    // A stage reads only some fields of its operation
+    /* verilator lint_off UNUSEDSIGNAL */
     operation_t read_operation;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [9:0] read_width, read_column;
     logic [1:0] slot_oldest, slot_middle, slot_newest, read_slot;
     logic [LUV_BITS-1:0] luv_read_address, luv_write_address;
@@ -273,12 +292,18 @@ module channel_extract #(
         else if (read_operation.row == height_of(read_operation.level) + 9'd1) slot_newest = slot_middle;
         else slot_newest = previous_slot(read_operation.slot);
         case (phase)
-            2'd1: read_slot = slot_oldest;
-            2'd2: read_slot = slot_middle;
+            2'd0: read_slot = slot_oldest;
+            2'd1: read_slot = slot_middle;
             default: read_slot = slot_newest;
         endcase
-        luv_read_address = LUV_BITS'(luv_base(read_operation.level) + int'(read_slot) * int'(read_width)
-                                    + int'(read_column));
+    end
+
+    always_ff @(posedge clk) begin
+        luv_read_address <= LUV_BITS'(luv_base(read_operation.level) + slot_offset(read_slot, read_width)
+                                      + int'(read_column));
+        luv_write_enable  <= beat_end && stage[5].valid && stage[5].has_pixel;
+        luv_write_address <= LUV_BITS'(luv_base(stage[5].level) + slot_offset(stage[5].slot, width_of(stage[5].level))
+                                       + int'(stage[5].column));
     end
 
     extract_memory #(.WIDTH(24), .DEPTH(LUV_DEPTH)) luv_store (
@@ -303,7 +328,10 @@ module channel_extract #(
     end
 
     // Stage 6: store the new row and form the gradients of column c-1
+    // A stage reads only some fields of its operation
+    /* verilator lint_off UNUSEDSIGNAL */
     operation_t gradient_operation;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [23:0] fresh, down;
     logic [23:0] context_left [3], context_centre [3], context_up [3], context_oldest [3], context_down [3];
     logic [23:0] left, centre, up, oldest, below;
@@ -315,11 +343,7 @@ module channel_extract #(
     assign fresh = {lightness, u_value, v_value};
     assign down  = gradient_operation.has_pixel ? fresh : read_newest6;
 
-    assign luv_write_enable  = phase == 2'd0 && gradient_operation.valid && gradient_operation.has_pixel;
-    assign luv_write_address = LUV_BITS'(luv_base(gradient_operation.level)
-                                         + int'(gradient_operation.slot) * int'(width_of(gradient_operation.level))
-                                         + int'(gradient_operation.column));
-    assign luv_write_data    = fresh;
+    assign luv_write_data = fresh;
 
     always_comb begin
         left   = context_left[gradient_operation.level];
@@ -332,7 +356,7 @@ module channel_extract #(
                                      - $signed({1'b0, left[8*(2-channel) +: 8]});
             next_gradient_y[channel] = $signed({1'b0, below[8*(2-channel) +: 8]})
                                      - $signed({1'b0, up[8*(2-channel) +: 8]});
-            colour_sum[channel] = 10'(oldest[8*(2-channel) +: 8]) + 10'(up[8*(2-channel) +: 8]) * 10'd2
+            colour_sum[channel] = 10'(oldest[8*(2-channel) +: 8]) + (10'(up[8*(2-channel) +: 8]) << 1)
                                 + 10'(centre[8*(2-channel) +: 8]);
         end
     end
@@ -363,9 +387,10 @@ module channel_extract #(
     );
 
     // Stage 11: read the stored gradients of rows t-3 and t-2
+    // A stage reads only some fields of its operation
+    /* verilator lint_off UNUSEDSIGNAL */
     operation_t fetch_operation;
-    logic [9:0] fetch_width, fetch_column;
-    logic fetch_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [GRADIENT_BITS-1:0] gradient_read_address, gradient_write_address;
     logic [17:0] gradient_data, gradient_value, gradient_write_data;
     logic gradient_write_enable;
@@ -375,16 +400,48 @@ module channel_extract #(
     logic [17:0] fetched_value;
     logic [17:0] stored_oldest11, stored_oldest12, stored_middle12;
 
-    always_comb begin
-        fetch_operation = stage[11];
-        fetch_width  = width_of(fetch_operation.level);
-        fetch_column = (fetch_operation.column == 10'd0) ? 10'd0
-                     : (fetch_operation.column > fetch_width) ? fetch_width - 10'd1
-                     : fetch_operation.column - 10'd1;
-        if (phase == 2'd0) fetch_slot = (fetch_operation.row < 9'd3) ? 1'b0 : !fetch_operation.row[0];
-        else fetch_slot = (fetch_operation.row < 9'd2) ? 1'b0 : fetch_operation.row[0];
-        gradient_read_address = GRADIENT_BITS'((fetch_operation.level == 2'd1 ? 2 * FRAME_WIDTH : 0)
-                                               + int'(fetch_slot) * int'(fetch_width) + int'(fetch_column));
+    // Gradients of levels 0 and 4 have their own RAM, level 8 sits above the pair sums
+    function automatic int gradient_address(input logic [1:0] level, input logic slot, input logic [9:0] column);
+        case (level)
+            2'd0: return (slot ? FRAME_WIDTH : 0) + int'(column);
+            2'd1: return 2 * FRAME_WIDTH + (slot ? FRAME_WIDTH / 2 : 0) + int'(column);
+            default: return PAIR_DEPTH + (slot ? FRAME_WIDTH / 4 : 0) + int'(column);
+        endcase
+    endfunction
+
+    // Address functions read only some fields of an operation
+    /* verilator lint_off UNUSEDSIGNAL */
+
+    // Row t-3 (middle low) or t-2 (middle high), column c-1
+    function automatic int fetch_address(input operation_t operation, input logic middle);
+        logic [9:0] width, column;
+        logic slot;
+        width  = width_of(operation.level);
+        column = (operation.column == 10'd0) ? 10'd0
+               : (operation.column > width) ? width - 10'd1 : operation.column - 10'd1;
+        if (middle) slot = (operation.row < 9'd2) ? 1'b0 : operation.row[0];
+        else slot = (operation.row < 9'd3) ? 1'b0 : !operation.row[0];
+        return gradient_address(operation.level, slot, column);
+    endfunction
+
+    // Row t-1, column c-1, written while rows and columns are inside the level
+    function automatic logic stores_gradient(input operation_t operation);
+        return operation.valid && operation.row >= 9'd1 && operation.row <= height_of(operation.level)
+            && operation.column >= 10'd1 && operation.column <= width_of(operation.level);
+    endfunction
+
+    function automatic int store_address(input operation_t operation);
+        return gradient_address(operation.level, !operation.row[0], operation.column - 10'd1);
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign fetch_operation = stage[11];
+
+    always_ff @(posedge clk) begin
+        gradient_read_address  <= GRADIENT_BITS'(beat_end ? fetch_address(stage[10], 1'b0)
+                                                          : fetch_address(stage[11], 1'b1));
+        gradient_write_enable  <= beat_end && stores_gradient(stage[11]) && stage[11].level != 2'd2;
+        gradient_write_address <= GRADIENT_BITS'(store_address(stage[11]));
     end
 
     extract_memory #(.WIDTH(18), .DEPTH(GRADIENT_DEPTH)) gradient_store (
@@ -407,10 +464,11 @@ module channel_extract #(
     end
 
     // Stage 12: store the new gradient, expand bins and sum three rows
+    // A stage reads only some fields of its operation
+    /* verilator lint_off UNUSEDSIGNAL */
     operation_t bin_operation;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [17:0] newest_gradient, bin_source;
-    logic bin_store;
-    logic [9:0] bin_column;
     logic [15:0] bin_product;
     logic [2:0]  bin_sector;
     logic [8:0]  bin_magnitude;
@@ -423,16 +481,7 @@ module channel_extract #(
     assign bin_operation   = stage[12];
     assign newest_gradient = (bin_operation.row == height_of(bin_operation.level) + 9'd1)
                            ? stored_middle12 : {magnitude, theta};
-    assign bin_store  = bin_operation.valid && bin_operation.row >= 9'd1
-                     && bin_operation.row <= height_of(bin_operation.level)
-                     && bin_operation.column >= 10'd1 && bin_operation.column <= width_of(bin_operation.level);
-    assign bin_column = bin_operation.column - 10'd1;
-
-    assign gradient_write_enable  = phase == 2'd0 && bin_store && bin_operation.level != 2'd2;
-    assign gradient_write_address = GRADIENT_BITS'((bin_operation.level == 2'd1 ? 2 * FRAME_WIDTH : 0)
-                                                   + int'(!bin_operation.row[0]) * int'(width_of(bin_operation.level))
-                                                   + int'(bin_column));
-    assign gradient_write_data    = {magnitude, theta};
+    assign gradient_write_data = {magnitude, theta};
 
     always_comb begin
         case (phase)
@@ -454,7 +503,7 @@ module channel_extract #(
     end
 
     always_ff @(posedge clk) begin
-        bin_product   <= bin_source[17:9] * (7'd64 - 7'(bin_source[5:0]));
+        bin_product   <= {7'd0, bin_source[17:9]} * {9'd0, 7'd64 - {1'b0, bin_source[5:0]}};
         bin_sector    <= bin_source[8:6];
         bin_magnitude <= bin_source[17:9];
         bin_double    <= phase == 2'd1;
@@ -468,7 +517,10 @@ module channel_extract #(
     logic [10:0] current_vertical [10];
     logic [8:0]  smoothed [10], smoothed14 [10];
     logic [12:0] weighted_sum;
+    // A stage reads only some fields of its operation
+    /* verilator lint_off UNUSEDSIGNAL */
     operation_t smooth_operation;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
         if (beat_end) begin
@@ -485,7 +537,7 @@ module channel_extract #(
             current_vertical[channel] = (smooth_operation.column == width_of(smooth_operation.level) + 10'd1)
                                       ? context_previous[smooth_operation.level][channel] : vertical[channel];
             weighted_sum = 13'(context_before[smooth_operation.level][channel])
-                         + 13'(context_previous[smooth_operation.level][channel]) * 13'd2
+                         + (13'(context_previous[smooth_operation.level][channel]) << 1)
                          + 13'(current_vertical[channel]) + 13'd8;
             smoothed[channel] = 9'(weighted_sum >> 4);
         end
@@ -502,26 +554,33 @@ module channel_extract #(
         end
     end
 
-    // Stage 13: fetch the upper pair sums of an odd row
-    logic [9:0] smooth_width;
-    logic [9:0] smooth_cell;
-    logic [1:0] pair_entry;
-    logic pair_fetch;
+    // Pair sums of cell column x/2 are three words, one per entry
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic int pair_address(input operation_t operation, input logic [1:0] entry);
+        logic [9:0] cell_index;
+        cell_index = (operation.column - 10'd2) >> 1;
+        return pair_base(operation.level) + slot_offset(entry, width_of(operation.level) >> 1) + int'(cell_index);
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_comb begin
-        smooth_width = width_of(smooth_operation.level);
-        smooth_cell  = (smooth_operation.column - 10'd2) >> 1;
-        pair_entry   = (smooth_operation.column[0] && phase == 2'd3) ? 2'd2 : {1'b0, smooth_operation.column[0]};
-        pair_fetch   = phase >= 2'd2;
-        if (pair_fetch)
-            cell_read_address = CELL_BITS'(pair_base(smooth_operation.level)
-                                           + int'(pair_entry) * int'(smooth_width >> 1) + int'(smooth_cell));
-        else
-            cell_read_address = CELL_BITS'(PAIR_DEPTH + int'(fetch_slot) * (FRAME_WIDTH / 4) + int'(fetch_column));
+    // Stage 13: fetch the upper pair sums of an odd row, entry 0 at an even column and 1, 2 at an odd one
+    logic [1:0] pair_entry;
+    assign pair_entry = (smooth_operation.column[0] && phase == 2'd2) ? 2'd2 : {1'b0, smooth_operation.column[0]};
+
+    always_ff @(posedge clk) begin
+        case (phase)
+            2'd3: cell_read_address <= CELL_BITS'(fetch_address(stage[10], 1'b0));
+            2'd0: cell_read_address <= CELL_BITS'(fetch_address(stage[11], 1'b1));
+            default: cell_read_address <= CELL_BITS'(pair_address(smooth_operation, pair_entry));
+        endcase
     end
 
     // Stage 14: pair sums and cells
+    // A stage reads only some fields of its operation
+    /* verilator lint_off UNUSEDSIGNAL */
     operation_t cell_operation;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [8:0]  cell_column;
     logic [8:0]  context_first [3][10];
     logic [35:0] context_top [3];
     logic [35:0] top_middle;
@@ -534,6 +593,7 @@ module channel_extract #(
     logic        output_empty, output_pop;
 
     assign cell_operation  = stage[LAST_STAGE];
+    assign cell_column     = 9'((cell_operation.column - 10'd2) >> 1);
     assign aggregate_valid = cell_operation.valid && cell_operation.row >= 9'd2 && cell_operation.column >= 10'd2;
 
     logic [10:0] cell_total;
@@ -550,24 +610,24 @@ module channel_extract #(
         end
     end
 
-    assign cell_write_enable = (phase == 2'd0 && bin_store && bin_operation.level == 2'd2)
-                            || (phase != 2'd0 && aggregate_valid && cell_operation.column[0] && !cell_operation.row[0]);
+    // Phase 0 stores a level 8 gradient, phases 1 to 3 the pair sums of an even row
+    always_ff @(posedge clk) begin
+        if (beat_end) begin
+            cell_write_enable  <= stores_gradient(stage[11]) && stage[11].level == 2'd2;
+            cell_write_address <= CELL_BITS'(store_address(stage[11]));
+        end else begin
+            cell_write_enable  <= aggregate_valid && cell_operation.column[0] && !cell_operation.row[0];
+            cell_write_address <= CELL_BITS'(pair_address(cell_operation, phase));
+        end
+    end
 
     always_comb begin
-        if (phase == 2'd0) begin
-            cell_write_address = CELL_BITS'(PAIR_DEPTH + int'(!bin_operation.row[0]) * (FRAME_WIDTH / 4)
-                                            + int'(bin_column));
-            cell_write_data    = {18'd0, magnitude, theta};
-        end else begin
-            cell_write_address = CELL_BITS'(pair_base(cell_operation.level)
-                                            + (int'(phase) - 1) * int'(width_of(cell_operation.level) >> 1)
-                                            + int'((cell_operation.column - 10'd2) >> 1));
-            case (phase)
-                2'd1: cell_write_data = pair_bits[35:0];
-                2'd2: cell_write_data = pair_bits[71:36];
-                default: cell_write_data = {8'd0, pair_bits[99:72]};
-            endcase
-        end
+        case (phase)
+            2'd0: cell_write_data = {18'd0, magnitude, theta};
+            2'd1: cell_write_data = pair_bits[35:0];
+            2'd2: cell_write_data = pair_bits[71:36];
+            default: cell_write_data = {8'd0, pair_bits[99:72]};
+        endcase
     end
 
     extract_memory #(.WIDTH(36), .DEPTH(CELL_DEPTH)) cell_store (
@@ -588,7 +648,7 @@ module channel_extract #(
     always_comb begin
         for (int channel = 0; channel < 10; channel++) output_data[8*channel +: 8] = cell_value_byte[channel];
         output_data[80 +: 8]  = 8'((cell_operation.row - 9'd2) >> 1);
-        output_data[88 +: 9]  = 9'((cell_operation.column - 10'd2) >> 1);
+        output_data[88 +: 9]  = cell_column;
         output_data[97 +: 2]  = cell_operation.level;
         output_data[99]       = cell_operation.parity;
     end

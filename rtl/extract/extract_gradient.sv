@@ -37,9 +37,11 @@ module extract_gradient (
     // Fold into the upper half plane
     logic flip;
     logic signed [8:0] folded_x, folded_y;
+    logic [7:0] absolute_x;
     assign flip     = best_y < 0 || (best_y == 0 && best_x < 0);
     assign folded_x = flip ? -best_x : best_x;
     assign folded_y = flip ? -best_y : best_y;
+    assign absolute_x = (folded_x < 0) ? 8'(-folded_x) : 8'(folded_x);
 
     // Beats 1 to 3: four CORDIC and square-root steps per beat
     logic signed [17:0] cordic_x [3], cordic_y [3];
@@ -75,7 +77,7 @@ module extract_gradient (
                 source_root      = root[unit];
                 source_left      = left[unit];
             end else if (unit == 0) begin
-                source_x         = 18'(folded_x < 0 ? -folded_x : folded_x) <<< 6;
+                source_x         = {4'd0, absolute_x, 6'd0};
                 source_y         = 18'(folded_y) <<< 6;
                 source_z         = '0;
                 source_remainder = best_energy;

@@ -37,13 +37,9 @@ module extract_halve #(
     endfunction
 
     function automatic logic [15:0] round_pairs(input pair_t top, input pair_t bottom);
-        logic [6:0] red;
-        logic [7:0] green;
-        logic [6:0] blue;
-        red   = 7'(top.red) + 7'(bottom.red) + 7'd2;
-        green = 8'(top.green) + 8'(bottom.green) + 8'd2;
-        blue  = 7'(top.blue) + 7'(bottom.blue) + 7'd2;
-        return {red[6:2], green[7:2], blue[6:2]};
+        round_pairs[15:11] = 5'((7'(top.red) + 7'(bottom.red) + 7'd2) >> 2);
+        round_pairs[10:5]  = 6'((8'(top.green) + 8'(bottom.green) + 8'd2) >> 2);
+        round_pairs[4:0]   = 5'((7'(top.blue) + 7'(bottom.blue) + 7'd2) >> 2);
     endfunction
 
     // Pair store, half rows below QUARTER_BASE
@@ -92,12 +88,12 @@ module extract_halve #(
         write_enable  = 1'b0;
         write_data    = half_pair;
         if (phase == 2'd0) begin
-            read_address  = $clog2(DEPTH)'(input_column >> 1);
-            write_address = $clog2(DEPTH)'(input_column >> 1);
+            read_address  = $clog2(DEPTH)'(input_column[9:1]);
+            write_address = $clog2(DEPTH)'(input_column[9:1]);
             write_enable  = active && input_column[0] && !input_row[0];
         end else if (phase == 2'd1) begin
-            read_address  = $clog2(DEPTH)'(QUARTER_BASE + (half_column >> 1));
-            write_address = $clog2(DEPTH)'(QUARTER_BASE + (half_column >> 1));
+            read_address  = $clog2(DEPTH)'(QUARTER_BASE + int'(half_column[8:1]));
+            write_address = $clog2(DEPTH)'(QUARTER_BASE + int'(half_column[8:1]));
             write_enable  = half_valid && half_column[0] && !half_row[0];
             write_data    = quarter_pair;
         end

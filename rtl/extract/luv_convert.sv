@@ -26,7 +26,7 @@ module luv_convert #(
         $readmemh({TABLE_DIRECTORY, "/lstar.hex"}, lstar_rom);
     end
 
-    logic [8:0]  mantissa;
+    logic [7:0]  mantissa;
     logic [8:0]  table_address;
     logic [17:0] table_data, table_value;
 
@@ -35,7 +35,7 @@ module luv_convert #(
             2'd0: table_address = {1'b0, red};
             2'd1: table_address = {1'b0, green};
             2'd2: table_address = {1'b0, blue};
-            default: table_address = {1'b1, mantissa[7:0]};
+            default: table_address = {1'b1, mantissa};
         endcase
     end
 
@@ -64,9 +64,9 @@ module luv_convert #(
         product_z <= table_value[11:0] * coefficient_z;
         case (phase)
             2'd3: begin
-                sum_x <= product_x;
-                sum_y <= product_y;
-                sum_z <= product_z;
+                sum_x <= {1'b0, product_x};
+                sum_y <= {1'b0, product_y};
+                sum_z <= {1'b0, product_z};
             end
             2'd0, 2'd1: begin
                 sum_x <= sum_x + product_x;
@@ -106,16 +106,15 @@ module luv_convert #(
     endfunction
 
     // Normalize so that the mantissa holds the top nine bits
+    // The mantissa always has bit 8 set, so only its low byte indexes recip
     logic [4:0]  next_length;
-    logic [24:0] aligned;
     assign next_length = bit_length(denominator);
-    assign aligned     = {denominator, 8'd0} >> (next_length - 5'd1);
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd0) denominator <= 17'(x2 + 15 * y2 + 3 * z2);
+        if (phase == 2'd0) denominator <= 17'(x2) + (17'(y2) << 4) - 17'(y2) + (17'(z2) << 1) + 17'(z2);
         if (phase == 2'd1) begin
             length   <= next_length;
-            mantissa <= 9'(aligned);
+            mantissa <= 8'({denominator, 8'd0} >> (next_length - 5'd1));
         end
         if (phase == 2'd3) begin
             x3         <= x2;
@@ -130,37 +129,40 @@ module luv_convert #(
     logic [17:0] recip_operand;
     logic [15:0] scale_operand;
     logic [33:0] product_uv;
-    logic [33:0] shifted;
+    logic [16:0] shifted;
     logic signed [17:0] u_offset3, u_offset4, v_offset4;
     logic [7:0]  lightness4, lightness5;
 
     assign recip_operand = (phase == 2'd1) ? table_value : recip_held;
-    assign scale_operand = (phase == 2'd1) ? 16'(4 * x3) : 16'(9 * y3);
-    assign shifted = product_uv >> (length3 + 5'd2);
+    assign scale_operand = (phase == 2'd1) ? {2'b0, x3, 2'b0} : (16'(y3) << 3) + 16'(y3);
+    // u' and v' stay below 2^17 for any pixel
+    assign shifted = 17'(product_uv >> (length3 + 5'd2));
 
     always_ff @(posedge clk) begin
         product_uv <= 34'(scale_operand * recip_operand);
         if (phase == 2'd1) recip_held <= table_value;
-        if (phase == 2'd2) u_offset3 <= (length3 == 0) ? -18'sd3241 : $signed({1'b0, shifted[16:0]}) - 18'sd3241;
+        if (phase == 2'd2) u_offset3 <= (length3 == 0) ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
         if (phase == 2'd3) begin
             u_offset4  <= u_offset3;
-            v_offset4  <= (length3 == 0) ? -18'sd7673 : $signed({1'b0, shifted[16:0]}) - 18'sd7673;
+            v_offset4  <= (length3 == 0) ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
             lightness4 <= lightness3;
         end
     end
 
     // Beat 4: scale u* and v* onto bytes, U one phase ahead of V
     logic signed [26:0] weighted;
+    logic signed [17:0] offset_pick;
     logic signed [38:0] partial_high, partial_low, partial_offset;
     logic signed [38:0] partial_sum, partial_offset2, total;
     logic signed [38:0] offset;
     logic [7:0]  clamped;
     logic [7:0]  u_held, v_held;
 
+    assign offset_pick = (phase == 2'd0) ? u_offset4 : v_offset4;
     assign offset = (phase == 2'd1) ? 39'sd350690418 : 39'sd532909625;
 
     always_ff @(posedge clk) begin
-        weighted        <= $signed({1'b0, lightness4}) * ((phase == 2'd0) ? u_offset4 : v_offset4);
+        weighted        <= $signed({1'b0, lightness4}) * offset_pick;
         partial_high    <= (39'(weighted) <<< 10) + (39'(weighted) <<< 7);
         partial_low     <= (39'(weighted) <<< 6) + (39'(weighted) <<< 4);
         partial_offset  <= 39'(weighted) + offset;

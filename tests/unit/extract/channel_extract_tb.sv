@@ -6,20 +6,38 @@ module channel_extract_tb #(
     parameter int FRAME_WIDTH    = 160,
     parameter int FRAME_HEIGHT   = 120,
     parameter int FRAMES         = 4,
-    parameter string CASES       = "build/extract/cases160",
-    // 0: random gaps at up to one pixel a cycle, 1: camera timing through a capture FIFO
-    parameter int CAMERA         = 0,
-    parameter int READY_PERCENT  = 70,
-    parameter int LONG_STALLS    = 1,
-    parameter int SEED           = 1
+    parameter string CASES       = "build/extract/cases160"
 );
+
+    // Traffic knobs: +camera=1 paces pixels like a camera through a capture FIFO
+    int CAMERA = 0;
+    int READY_PERCENT = 70;
+    int LONG_STALLS = 1;
+    int SEED = 1;
+    // +abort_frame=k +abort_pixel=p drops frame k after p pixels, +idle_abort=1 aborts between frames
+    int ABORT_FRAME = -1;
+    int ABORT_PIXEL = 0;
+    int IDLE_ABORT = 0;
+    int unsigned random_state;
+    initial begin
+        void'($value$plusargs("abort_frame=%d", ABORT_FRAME));
+        void'($value$plusargs("abort_pixel=%d", ABORT_PIXEL));
+        void'($value$plusargs("idle_abort=%d", IDLE_ABORT));
+        void'($value$plusargs("camera=%d", CAMERA));
+        void'($value$plusargs("ready=%d", READY_PERCENT));
+        void'($value$plusargs("stalls=%d", LONG_STALLS));
+        void'($value$plusargs("seed=%d", SEED));
+        random_state = SEED;
+    end
 
     localparam int PIXELS = FRAMES * FRAME_WIDTH * FRAME_HEIGHT;
     localparam int CELLS0 = FRAMES * FRAME_WIDTH * FRAME_HEIGHT / 4;
 
+    localparam int FRAME_PIXELS = FRAME_WIDTH * FRAME_HEIGHT;
+
     logic clk = 1'b0;
     logic rst = 1'b1;
-    logic abort_frame = 1'b0;
+    logic abort_frame;
     always #5 clk = !clk;
 
     logic        pixel_valid, pixel_ready, pixel_first, pixel_line_end;
@@ -50,7 +68,6 @@ module channel_extract_tb #(
     end
 
     // Pixel source and capture FIFO model
-    int unsigned random_state = SEED;
     function automatic int unsigned next_random();
         random_state = random_state * 1103515245 + 12345;
         return random_state >> 8;
@@ -74,9 +91,16 @@ module channel_extract_tb #(
     logic random_valid;
     assign pixel_valid = !rst && sent < PIXELS && (CAMERA != 0 ? sent < produced : random_valid);
 
+    // Abort a frame in mid-stream and skip the rest of its pixels
+    logic idle_pending = 1'b1;
+    assign abort_frame = !rst && ((sent == ABORT_FRAME * FRAME_PIXELS + ABORT_PIXEL && ABORT_FRAME >= 0)
+                                  || (IDLE_ABORT != 0 && sent == FRAME_PIXELS && idle_pending));
+
     always_ff @(posedge clk) begin
         random_valid <= (next_random() % 100) < 85;
-        if (!rst && pixel_valid && pixel_ready) sent <= sent + 1;
+        if (abort_frame && IDLE_ABORT != 0) idle_pending <= 1'b0;
+        if (abort_frame && ABORT_FRAME >= 0) sent <= (ABORT_FRAME + 1) * FRAME_PIXELS;
+        else if (!rst && pixel_valid && pixel_ready) sent <= sent + 1;
 
         // Camera at 13 Mpixel/s: 26 MHz PCLK, 16 PCLK between lines, 30 blank lines
         if (!rst && CAMERA != 0) begin
@@ -106,9 +130,18 @@ module channel_extract_tb #(
 
     // Compare every cell with the model
     int index0 = 0, index4 = 0, index8 = 0;
+    logic skip_pending = 1'b0;
     int passed = 0, failed = 0, reported = 0;
     int last_cell_cycle = 0;
     int cycle = 0;
+
+    // Cells of an aborted frame that left before the abort match it, the rest never come
+    int position;
+    function automatic int skipped(input int index, input int per_frame);
+        if (skip_pending && index >= ABORT_FRAME * per_frame && index < (ABORT_FRAME + 1) * per_frame)
+            return (ABORT_FRAME + 1) * per_frame;
+        return index;
+    endfunction
 
     task automatic check(input string name, input logic [99:0] expected);
         if (expected[79:0] === cells && expected[99:88] === 12'(cell_x) && expected[87:80] === cell_y) begin
@@ -125,23 +158,31 @@ module channel_extract_tb #(
 
     always_ff @(posedge clk) begin
         cycle <= cycle + 1;
+        if (abort_frame && ABORT_FRAME >= 0) begin
+            $display("abort of frame %0d after %0d pixels at cycle %0d", ABORT_FRAME, ABORT_PIXEL, cycle);
+            skip_pending <= 1'b1;
+        end
+
         if (cell_valid && cell_ready) begin
             last_cell_cycle <= cycle;
             case (cell_level)
                 4'd0: begin
-                    if (index0 < CELLS0) check("level 0", expected0[index0]);
+                    position = skipped(index0, FRAME_PIXELS / 4);
+                    if (position < CELLS0) check("level 0", expected0[position]);
                     else failed++;
-                    index0 <= index0 + 1;
+                    index0 <= position + 1;
                 end
                 4'd4: begin
-                    if (index4 < CELLS0 / 4) check("level 4", expected4[index4]);
+                    position = skipped(index4, FRAME_PIXELS / 16);
+                    if (position < CELLS0 / 4) check("level 4", expected4[position]);
                     else failed++;
-                    index4 <= index4 + 1;
+                    index4 <= position + 1;
                 end
                 4'd8: begin
-                    if (index8 < CELLS0 / 16) check("level 8", expected8[index8]);
+                    position = skipped(index8, FRAME_PIXELS / 64);
+                    if (position < CELLS0 / 16) check("level 8", expected8[position]);
                     else failed++;
-                    index8 <= index8 + 1;
+                    index8 <= position + 1;
                 end
                 default: begin
                     failed++;
@@ -167,12 +208,15 @@ module channel_extract_tb #(
     initial begin
         repeat (8) @(posedge clk);
         rst <= 1'b0;
-        wait (index0 == CELLS0 && index4 == CELLS0 / 4 && index8 == CELLS0 / 16);
+        wait ((index0 == CELLS0 && index4 == CELLS0 / 4 && index8 == CELLS0 / 16)
+              || (ABORT_FRAME == FRAMES - 1 && sent == PIXELS));
+        repeat (20000) @(posedge clk);
         repeat (2000) @(posedge clk);
         $display("%0dx%0d, %0d frames, camera %0d, ready %0d%%: last pixel at cycle %0d, last cell at cycle %0d",
                  FRAME_WIDTH, FRAME_HEIGHT, FRAMES, CAMERA, READY_PERCENT, last_pixel_cycle, last_cell_cycle);
         if (CAMERA != 0) $display("capture FIFO peak %0d pixels", fifo_peak);
-        if (index0 != CELLS0 || index4 != CELLS0 / 4 || index8 != CELLS0 / 16) failed++;
+        if (skipped(index0, FRAME_PIXELS / 4) != CELLS0 || skipped(index4, FRAME_PIXELS / 16) != CELLS0 / 4
+            || skipped(index8, FRAME_PIXELS / 64) != CELLS0 / 16) failed++;
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
