@@ -61,23 +61,51 @@ module EHXPLLL #(
         end
     end
 
-    task automatic run(input int divider, input int cphase, input int fphase, output logic clock);
-        longint half;
+    // Run each output from the VCO period once it is known. The loops drive the ports directly, because a
+    // task output argument is only copied out when the task returns, which a free-running clock never does.
+    initial begin
         wait (vco_period != 0);
-        half = vco_period * divider / 2;
-        #(vco_period * cphase + vco_period * fphase / 8);
+        #(vco_period * CLKOP_CPHASE + vco_period * CLKOP_FPHASE / 8);
         forever begin
-            clock = 1'b1;
-            #(half);
-            clock = 1'b0;
-            #(vco_period * divider - half);
+            CLKOP = 1'b1;
+            #(vco_period * CLKOP_DIV / 2);
+            CLKOP = 1'b0;
+            #(vco_period * CLKOP_DIV - vco_period * CLKOP_DIV / 2);
         end
-    endtask
+    end
 
-    initial run(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, CLKOP);
-    initial if (CLKOS_ENABLE == "ENABLED") run(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, CLKOS);
-    initial if (CLKOS2_ENABLE == "ENABLED") run(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2);
-    initial if (CLKOS3_ENABLE == "ENABLED") run(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3);
+    initial if (CLKOS_ENABLE == "ENABLED") begin
+        wait (vco_period != 0);
+        #(vco_period * CLKOS_CPHASE + vco_period * CLKOS_FPHASE / 8);
+        forever begin
+            CLKOS = 1'b1;
+            #(vco_period * CLKOS_DIV / 2);
+            CLKOS = 1'b0;
+            #(vco_period * CLKOS_DIV - vco_period * CLKOS_DIV / 2);
+        end
+    end
+
+    initial if (CLKOS2_ENABLE == "ENABLED") begin
+        wait (vco_period != 0);
+        #(vco_period * CLKOS2_CPHASE + vco_period * CLKOS2_FPHASE / 8);
+        forever begin
+            CLKOS2 = 1'b1;
+            #(vco_period * CLKOS2_DIV / 2);
+            CLKOS2 = 1'b0;
+            #(vco_period * CLKOS2_DIV - vco_period * CLKOS2_DIV / 2);
+        end
+    end
+
+    initial if (CLKOS3_ENABLE == "ENABLED") begin
+        wait (vco_period != 0);
+        #(vco_period * CLKOS3_CPHASE + vco_period * CLKOS3_FPHASE / 8);
+        forever begin
+            CLKOS3 = 1'b1;
+            #(vco_period * CLKOS3_DIV / 2);
+            CLKOS3 = 1'b0;
+            #(vco_period * CLKOS3_DIV - vco_period * CLKOS3_DIV / 2);
+        end
+    end
 
 endmodule
 

@@ -1,0 +1,70 @@
+# Gate-level and four-state runs
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/tb/gate
+PYTHON ?= python3
+FRAME_WIDTH ?= 160
+FRAME_HEIGHT ?= 120
+CELLS = $(shell yosys-config --datdir)/ecp5
+RTL_PACKAGES := $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
+RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))
+READ_DESIGN := read_slang --top detector_top -G FRAME_WIDTH=$(FRAME_WIDTH) -G FRAME_HEIGHT=$(FRAME_HEIGHT) \
+    -v $(ROOT)/flow/ecp5_cells.sv --blackboxed-module EHXPLLL --blackboxed-module ODDRX1F \
+    --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX --blackboxed-module IFS1P3DX --blackboxed-module BB \
+    $(RTL_SOURCES)
+NETLIST := $(BUILD)/detector_top_$(FRAME_WIDTH)x$(FRAME_HEIGHT).v
+CELL_MODELS = -DNO_INCLUDES -I$(CELLS) $(BUILD)/cells_sim_nobram.v $(CELLS)/cells_ff.vh $(CELLS)/cells_io.vh \
+    $(ROOT)/tests/gate/ecp5_gate_models.sv
+
+.PHONY: all primitives netlist gate-smoke four-state
+
+all: primitives four-state gate-smoke
+
+$(BUILD):
+	mkdir -p $@
+
+# Take the cell library without its empty block RAM, which ecp5_gate_models.sv replaces
+$(BUILD)/cells_sim_nobram.v: | $(BUILD)
+	awk '/^module DP16KD/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' $(CELLS)/cells_sim.v > $@
+
+# Take the PLL and output DDR models, which the cell library lacks
+$(BUILD)/pll_models.sv: $(ROOT)/tb/primitives/ecp5_models.sv | $(BUILD)
+	echo '`timescale 1ps / 1ps' > $@
+	awk '/^module (EHXPLLL|ODDRX1F)/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< >> $@
+
+# Check the block RAM and multiplier models against RTL
+primitives: $(BUILD)/cells_sim_nobram.v
+	@echo "gate: primitive models against RTL"
+	cd $(BUILD) && yosys -q -l primitives.log -p "read_slang $(ROOT)/tests/gate/primitive_mix.sv \
+	    --top primitive_mix --unroll-limit=100000; synth_ecp5 -top primitive_mix; \
+	    rename primitive_mix primitive_mix_gate; write_verilog -noattr primitive_mix_gate.v"
+	iverilog -g2012 -o $(BUILD)/primitives.vvp $(CELL_MODELS) $(BUILD)/primitive_mix_gate.v \
+	    $(ROOT)/tests/gate/primitive_mix.sv $(ROOT)/tests/gate/primitive_check_tb.sv
+	vvp -n $(BUILD)/primitives.vvp | grep primitives
+
+# Synthesize the short-frame geometry as in production and write it as Verilog
+netlist: | $(BUILD)
+	@echo "gate: synthesizing detector_top at $(FRAME_WIDTH)x$(FRAME_HEIGHT)"
+	yosys -q -l $(BUILD)/netlist.log -p "$(READ_DESIGN); synth_ecp5 -top detector_top; \
+	    write_verilog -noattr $(NETLIST)"
+
+# Run the smoke scenario on the netlist
+gate-smoke: netlist $(BUILD)/cells_sim_nobram.v $(BUILD)/pll_models.sv
+	@echo "gate: smoke scenario on the netlist"
+	$(PYTHON) $(ROOT)/tests/top/run_top.py --width $(FRAME_WIDTH) --height $(FRAME_HEIGHT) --tests smoke \
+	    --gate $(NETLIST)
+
+# Elaborate the RTL without mapping, so that registers start unknown, and check the control outputs
+four-state: | $(BUILD)
+	@echo "gate: four-state run of the elaborated RTL"
+	yosys -q -l $(BUILD)/elaborate.log -p "$(READ_DESIGN); hierarchy -top detector_top; proc; bwmuxmap; opt_clean; \
+	    write_verilog -noattr $(BUILD)/detector_top_rtl.v"
+	iverilog -g2012 -o $(BUILD)/four_state.vvp $(ROOT)/tb/primitives/ecp5_models.sv \
+	    $(BUILD)/detector_top_rtl.v $(ROOT)/tests/gate/four_state_tb.sv
+	vvp -n $(BUILD)/four_state.vvp
+	@echo "gate: planted unknown on spi_irq_n must be caught"
+	if vvp -n $(BUILD)/four_state.vvp +plant; then echo "gate: planted unknown was missed"; exit 1; fi
+	@echo "gate: four-state check passed and caught the planted unknown"
