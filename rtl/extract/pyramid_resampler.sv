@@ -145,9 +145,9 @@ module pyramid_resampler #(
             row_memory[row_offset(a_group) + ROW_ADDRESS_BITS'(a_x)] <= a_cells;
     end
 
-    // Stage B: hold the four corners while the dependent levels take them
+    // Stage B: find the levels whose next cell has this cell as its bottom-right corner
     logic        b_valid;
-    logic        b_done;
+    logic        b_advance;
     logic [1:0]  b_group;
     logic [8:0]  b_x;
     logic [7:0]  b_y;
@@ -158,12 +158,12 @@ module pyramid_resampler #(
     logic [79:0] previous_top [3];
     logic [79:0] previous_bottom [3];
 
-    assign a_move = a_valid && (!b_valid || b_done);
+    assign a_move = a_valid && (!b_valid || b_advance);
 
     always_ff @(posedge clk) begin
         if (rst || abort)
             b_valid <= 1'b0;
-        else if (!b_valid || b_done)
+        else if (!b_valid || b_advance)
             b_valid <= a_valid;
 
         if (a_move) begin
@@ -187,39 +187,23 @@ module pyramid_resampler #(
     logic [4:0]               column_remainder [8];
     logic [POSITION_BITS-1:0] row_quotient [8];
     logic [4:0]               row_remainder [8];
-
     logic [7:0]               match;
-    logic [7:0]               issue;
-    logic [2:0]               issue_index;
-    logic                     credit;
-    logic [$clog2(FIFO_DEPTH):0] occupancy;
+    logic [1:0]               match_count;
 
-    // Find the levels whose next cell has this cell as its bottom-right corner
     always_comb begin
-        for (int k = 0; k < 8; k++)
-            match[k] = b_valid && active[k] && (b_group == 2'(GROUP[k]))
+        match_count = '0;
+        for (int k = 0; k < 8; k++) begin
+            match[k] = active[k] && (b_group == 2'(GROUP[k]))
                     && (POSITION_BITS'(b_x) == (column_quotient[k] >> 8))
                     && (POSITION_BITS'(b_y) == (row_quotient[k] >> 8));
+            match_count = match_count + 2'(match[k]);
+        end
     end
 
-    assign credit = (occupancy < ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH));
-
-    always_comb begin
-        issue       = '0;
-        issue_index = '0;
-        for (int k = 7; k >= 0; k--)
-            if (match[k]) begin
-                issue       = '0;
-                issue[k]    = credit;
-                issue_index = 3'(k);
-            end
-        b_done = ((match & ~issue) == '0);
-    end
-
-    // Step the positions
+    // Step the positions of the matched levels as the cell leaves stage B
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
-            if (issue[k]) begin
+            if (b_advance && match[k]) begin
                 if (column[k] == 9'(DESTINATION_WIDTH[k] - 1)) begin
                     column[k]           <= '0;
                     column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
@@ -247,7 +231,7 @@ module pyramid_resampler #(
             end
 
             // Restart the levels of a source at its first cell
-            if (a_move && a_x == '0 && a_y == '0 && a_group == 2'(GROUP[k])) begin
+            if (b_advance && b_x == '0 && b_y == '0 && b_group == 2'(GROUP[k])) begin
                 active[k]           <= 1'b1;
                 column[k]           <= '0;
                 row[k]              <= '0;
@@ -260,6 +244,64 @@ module pyramid_resampler #(
             if (rst || abort)
                 active[k] <= 1'b0;
         end
+    end
+
+    // Stage C: issue the matched levels one per cycle
+    logic [7:0]  pending;
+    logic [1:0]  pending_count;
+    logic [7:0]  issue;
+    logic [2:0]  issue_index;
+    logic        credit;
+    logic        issue_any;
+    logic [$clog2(FIFO_DEPTH):0] occupancy;
+    logic [79:0] c_top_left;
+    logic [79:0] c_top_right;
+    logic [79:0] c_bottom_left;
+    logic [79:0] c_bottom_right;
+    logic [7:0]  c_fraction_x [8];
+    logic [7:0]  c_fraction_y [8];
+    logic [8:0]  c_x [8];
+    logic [7:0]  c_y [8];
+
+    always_comb begin
+        issue       = '0;
+        issue_index = '0;
+        for (int k = 7; k >= 0; k--)
+            if (pending[k]) begin
+                issue       = '0;
+                issue[k]    = credit;
+                issue_index = 3'(k);
+            end
+    end
+
+    assign issue_any = credit && (pending_count != '0);
+    assign b_advance = b_valid && (pending_count == '0 || (pending_count == 2'd1 && credit));
+
+    always_ff @(posedge clk) begin
+        if (rst || abort) begin
+            pending       <= '0;
+            pending_count <= '0;
+        end else if (b_advance) begin
+            pending       <= match;
+            pending_count <= match_count;
+        end else if (issue_any) begin
+            pending       <= pending & ~issue;
+            pending_count <= pending_count - 1'b1;
+        end
+
+        if (b_advance) begin
+            c_top_left     <= b_top_left;
+            c_top_right    <= b_top_right;
+            c_bottom_left  <= b_bottom_left;
+            c_bottom_right <= b_bottom_right;
+        end
+        for (int k = 0; k < 8; k++)
+            if (b_advance && match[k]) begin
+                c_fraction_x[k] <= column_quotient[k][7:0];
+                c_fraction_y[k] <= row_quotient[k][7:0];
+                c_x[k]          <= column[k];
+                c_y[k]          <= row[k];
+            end
     end
 
     // Job pipeline, one channel lane per cell byte
@@ -277,11 +319,11 @@ module pyramid_resampler #(
         if (rst || abort)
             stage_valid <= '0;
         else
-            stage_valid <= {stage_valid[STAGES-2:0], issue != '0};
+            stage_valid <= {stage_valid[STAGES-2:0], issue_any};
 
         stage_index[0] <= issue_index;
-        stage_x[0]     <= column[issue_index];
-        stage_y[0]     <= row[issue_index];
+        stage_x[0]     <= c_x[issue_index];
+        stage_y[0]     <= c_y[issue_index];
         for (int s = 1; s < STAGES; s++) begin
             stage_index[s] <= stage_index[s-1];
             stage_x[s]     <= stage_x[s-1];
@@ -298,12 +340,12 @@ module pyramid_resampler #(
     logic [7:0]  job_fraction_y;
 
     always_ff @(posedge clk) begin
-        job_top_left     <= b_top_left;
-        job_top_right    <= b_top_right;
-        job_bottom_left  <= b_bottom_left;
-        job_bottom_right <= b_bottom_right;
-        job_fraction_x   <= column_quotient[issue_index][7:0];
-        job_fraction_y   <= row_quotient[issue_index][7:0];
+        job_top_left     <= c_top_left;
+        job_top_right    <= c_top_right;
+        job_bottom_left  <= c_bottom_left;
+        job_bottom_right <= c_bottom_right;
+        job_fraction_x   <= c_fraction_x[issue_index];
+        job_fraction_y   <= c_fraction_y[issue_index];
     end
 
     // Shared fractions of the vertical step
@@ -433,11 +475,15 @@ module pyramid_resampler #(
     assign fifo_pop        = resampled_valid && resampled_ready;
     assign {resampled_level, resampled_cell_x, resampled_cell_y, resampled_cells} = fifo_out;
 
+    // Count jobs in flight and queued, and grant a credit one cycle late with one entry spare
     always_ff @(posedge clk) begin
-        if (rst || abort)
+        if (rst || abort) begin
             occupancy <= '0;
-        else
-            occupancy <= occupancy + ($clog2(FIFO_DEPTH)+1)'(issue != '0) - ($clog2(FIFO_DEPTH)+1)'(fifo_pop);
+            credit    <= 1'b0;
+        end else begin
+            occupancy <= occupancy + ($clog2(FIFO_DEPTH)+1)'(issue_any) - ($clog2(FIFO_DEPTH)+1)'(fifo_pop);
+            credit    <= (occupancy < ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH - 1));
+        end
     end
 
 endmodule

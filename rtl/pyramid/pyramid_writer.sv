@@ -122,34 +122,74 @@ module pyramid_writer #(
     logic [3:0]  clear_level;
     logic        clear_buffer;
 
-    // Pick a stream whose gather buffer is free
+    // Stage S: take a cell from either stream in turn
     logic        take;
-    logic        computed_free;
-    logic        resampled_free;
+    logic        s_load;
+    logic        s_valid;
+    logic        s_go;
+    logic        s_move;
     logic        pick_resampled;
     logic        prefer_resampled;
     logic        entry_valid;
     logic        entry_phase;
-
-    assign take           = !rst && !aborting && !abort && (!entry_valid || entry_phase);
-    assign computed_free  = !busy[computed_level][buffer[computed_level]];
-    assign resampled_free = !busy[resampled_level][buffer[resampled_level]];
-    assign pick_resampled = resampled_valid && resampled_free
-                         && (prefer_resampled || !(computed_valid && computed_free));
-    assign computed_ready  = take && computed_free && !pick_resampled;
-    assign resampled_ready = take && resampled_free && pick_resampled;
-
     logic        accept;
-    logic [3:0]  pick_level;
-    logic [8:0]  pick_x;
-    logic [7:0]  pick_y;
-    logic [79:0] pick_cells;
+    logic [3:0]  s_level;
+    logic [8:0]  s_x;
+    logic [7:0]  s_y;
+    logic [79:0] s_cells;
 
-    assign accept     = (computed_valid && computed_ready) || (resampled_valid && resampled_ready);
-    assign pick_level = pick_resampled ? resampled_level  : computed_level;
-    assign pick_x     = pick_resampled ? resampled_cell_x : computed_cell_x;
-    assign pick_y     = pick_resampled ? resampled_cell_y : computed_cell_y;
-    assign pick_cells = pick_resampled ? resampled_cells  : computed_cells;
+    assign take            = !entry_valid || entry_phase;
+    assign s_move          = s_go && take;
+    assign s_load          = !rst && !aborting && !abort && (!s_valid || s_move);
+    assign pick_resampled  = resampled_valid && (prefer_resampled || !computed_valid);
+    assign computed_ready  = s_load && !pick_resampled;
+    assign resampled_ready = s_load && pick_resampled;
+    assign accept          = s_load && (computed_valid || resampled_valid);
+
+    always_ff @(posedge clk) begin
+        if (rst || abort || drained)
+            s_valid <= 1'b0;
+        else if (s_load)
+            s_valid <= computed_valid || resampled_valid;
+
+        if (rst)
+            prefer_resampled <= 1'b0;
+        else if (accept)
+            prefer_resampled <= !pick_resampled;
+
+        if (accept) begin
+            s_level <= pick_resampled ? resampled_level  : computed_level;
+            s_x     <= pick_resampled ? resampled_cell_x : computed_cell_x;
+            s_y     <= pick_resampled ? resampled_cell_y : computed_cell_y;
+            s_cells <= pick_resampled ? resampled_cells  : computed_cells;
+        end
+    end
+
+    // Look up the level one cycle ahead, which is safe because its state changes only when a cell moves on
+    logic        s_buffer;
+    logic [14:0] s_position;
+    logic [14:0] s_next_position;
+    logic [2:0]  s_first;
+    logic        s_row_end;
+    logic        s_block_end;
+    logic        lookup_row_end;
+
+    assign lookup_row_end = (s_x == 9'(CELL_WIDTH[s_level] - 1));
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            s_go <= 1'b0;
+        else
+            s_go <= s_valid && !s_move && !aborting && !abort && !frame_start && !drained
+                 && !busy[s_level][buffer[s_level]];
+
+        s_buffer        <= buffer[s_level];
+        s_position      <= word_count[s_level];
+        s_next_position <= word_count[s_level] + 1'b1;
+        s_first         <= block_first[s_level];
+        s_row_end       <= lookup_row_end;
+        s_block_end     <= (s_x[1:0] == 2'd3) && (word_count[s_level][2:0] == 3'd7 || lookup_row_end);
+    end
 
     // Entry stage, which writes even channels then odd channels
     logic [3:0]  entry_level;
@@ -163,18 +203,11 @@ module pyramid_writer #(
     logic        entry_row_end;
     logic [7:0]  entry_row;
     logic [1:0]  entry_slot;
-    logic        pick_row_end;
-    logic        pick_block_end;
-    logic [2:0]  pick_word;
-
-    assign pick_word      = word_count[pick_level][2:0];
-    assign pick_row_end   = (pick_x == 9'(CELL_WIDTH[pick_level] - 1));
-    assign pick_block_end = (pick_x[1:0] == 2'd3) && (pick_word == 3'd7 || pick_row_end);
 
     always_ff @(posedge clk) begin
         if (rst || abort || drained)
             entry_valid <= 1'b0;
-        else if (accept)
+        else if (s_move)
             entry_valid <= 1'b1;
         else if (entry_phase)
             entry_valid <= 1'b0;
@@ -184,22 +217,17 @@ module pyramid_writer #(
         else if (entry_valid)
             entry_phase <= !entry_phase;
 
-        if (rst)
-            prefer_resampled <= 1'b0;
-        else if (accept)
-            prefer_resampled <= !pick_resampled;
-
-        if (accept) begin
-            entry_level     <= pick_level;
-            entry_lane      <= pick_x[1:0];
-            entry_word      <= pick_word;
-            entry_buffer    <= buffer[pick_level];
-            entry_cells     <= pick_cells;
-            entry_block_end <= pick_block_end;
-            entry_block     <= word_count[pick_level][14:3];
-            entry_first     <= block_first[pick_level];
-            entry_row_end   <= pick_row_end;
-            entry_row       <= pick_y;
+        if (s_move) begin
+            entry_level     <= s_level;
+            entry_lane      <= s_x[1:0];
+            entry_word      <= s_position[2:0];
+            entry_buffer    <= s_buffer;
+            entry_cells     <= s_cells;
+            entry_block_end <= s_block_end;
+            entry_block     <= s_position[14:3];
+            entry_first     <= s_first;
+            entry_row_end   <= s_row_end;
+            entry_row       <= s_y;
             entry_slot      <= slot;
         end
     end
@@ -207,13 +235,13 @@ module pyramid_writer #(
     // Advance the gather position and mark a closed block busy
     always_ff @(posedge clk) begin
         for (int l = 0; l < 11; l++) begin
-            if (accept && pick_level == 4'(l)) begin
-                if (pick_x[1:0] == 2'd3)
-                    word_count[l] <= word_count[l] + 1'b1;
-                if (pick_block_end) begin
-                    buffer[l]              <= !buffer[l];
-                    busy[l][buffer[l]]     <= 1'b1;
-                    block_first[l]         <= pick_word + 1'b1;
+            if (s_move && s_level == 4'(l)) begin
+                if (s_x[1:0] == 2'd3)
+                    word_count[l] <= s_next_position;
+                if (s_block_end) begin
+                    buffer[l]          <= !s_buffer;
+                    busy[l][s_buffer]  <= 1'b1;
+                    block_first[l]     <= s_next_position[2:0];
                 end
             end
 
