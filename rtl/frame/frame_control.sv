@@ -1,0 +1,401 @@
+// Frame control
+
+module frame_control
+    import core_pkg::*;
+(
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              core_in_reset,
+
+    // Frame events from capture
+    input  logic              frame_start,
+    input  logic [31:0]       frame_number,
+    input  logic              frame_complete,
+    input  logic              frame_long,
+    input  logic              frame_drop,
+    input  logic [1:0]        drop_reason,
+
+    // Committed configuration set from the host port
+    input  logic [11:0]       config_tree_count,
+    input  logic [26:0]       config_threshold,
+    input  logic [15:0]       config_deadline,
+    input  logic [7:0]        config_set_number,
+    input  logic [79:0][15:0] config_power_law,
+    output logic [79:0][15:0] power_law,
+
+    // Pipeline and writers
+    output logic              pipeline_start,
+    output logic              pipeline_abort,
+    output logic              writer_start,
+    output logic [1:0]        writer_slot,
+    input  logic [10:0][7:0]  rows_readable,
+    input  logic [10:0]       rows_changed,
+    output logic              rgb_start,
+    output logic [1:0]        rgb_buffer,
+    input  logic              rgb_written,
+
+    // Detector core
+    output logic              message_valid,
+    input  logic              message_ready,
+    output frame_message_t    message,
+    input  logic              slot_free_valid,
+    output logic              slot_free_ready,
+    input  logic [1:0]        slot_free,
+    input  logic              published,
+
+    // Monitor
+    input  logic              hold_valid,
+    input  logic [1:0]        hold_buffer,
+    output logic              newest_valid,
+    output logic [1:0]        newest_buffer,
+    output logic [31:0]       newest_frame,
+
+    output logic              evaluating
+);
+
+    typedef enum logic [1:0] {SLOT_FREE, SLOT_CAPTURE, SLOT_EVALUATE, SLOT_DRAIN} slot_state_t;
+    typedef enum logic [1:0] {WRITER_IDLE, WRITER_WAIT, WRITER_CAPTURE} writer_state_t;
+
+    // A FRAME_DROP without a slot names slot 3, which does not exist
+    localparam logic [1:0] NO_SLOT = 2'd3;
+    localparam int QUEUE_DEPTH = 4;
+
+    slot_state_t   slot_state [3];
+    logic [31:0]   slot_sequence [3];
+    writer_state_t writer_state;
+    logic [1:0]    capture_slot;
+    logic [31:0]   capture_frame;
+    logic [31:0]   capture_sequence;
+    logic [31:0]   next_sequence;
+    logic [31:0]   publish_sequence;
+    logic [11:0]   frame_tree_count;
+    logic [26:0]   frame_threshold;
+    logic [15:0]   frame_deadline;
+    logic [7:0]    frame_set_number;
+
+    // RGB buffers: owner frame, image complete, records published
+    logic [3:0]    buffer_owned;
+    logic [3:0]    buffer_written;
+    logic [3:0]    buffer_published;
+    logic [31:0]   buffer_sequence [4];
+    logic [31:0]   buffer_frame [4];
+    logic [1:0]    capture_buffer;
+    logic          capture_has_buffer;
+
+    // Control messages wait in order, readable rows are sent behind them
+    frame_message_t queue [QUEUE_DEPTH];
+    logic [2:0]    queue_count;
+    logic [10:0]   rows_pending;
+    logic          pending_start;
+    logic          queue_pop;
+    logic          rows_pop;
+    logic [3:0]    rows_level;
+    logic          core_reset_seen;
+    logic          core_reset_begins;
+
+    // Find the lowest free slot
+    logic          slot_found;
+    logic [1:0]    free_slot;
+    logic          drain_found;
+    logic          evaluate_found;
+    logic [1:0]    oldest_slot;
+
+    always_comb begin
+        slot_found = 1'b0;
+        free_slot = '0;
+        drain_found = 1'b0;
+        evaluate_found = 1'b0;
+        oldest_slot = '0;
+        for (int s = 2; s >= 0; s--) begin
+            if (slot_state[s] == SLOT_FREE) begin
+                slot_found = 1'b1;
+                free_slot = 2'(s);
+            end
+            if (slot_state[s] == SLOT_DRAIN) drain_found = 1'b1;
+        end
+        for (int s = 0; s < 3; s++) begin
+            if (slot_state[s] == SLOT_EVALUATE
+                && (!evaluate_found || slot_sequence[s] < slot_sequence[oldest_slot])) begin
+                evaluate_found = 1'b1;
+                oldest_slot = 2'(s);
+            end
+        end
+    end
+
+    // Choose the buffer for a new image: a free one, else the oldest unpublished image
+    logic [3:0]    buffer_held;
+    logic [3:0]    buffer_free;
+    logic          newest_found;
+    logic [1:0]    newest_index;
+    logic [1:0]    take_buffer;
+    logic          victim_found;
+    logic [1:0]    victim;
+
+    always_comb begin
+        newest_found = 1'b0;
+        newest_index = '0;
+        for (int b = 0; b < 4; b++) begin
+            if (buffer_owned[b] && buffer_written[b] && buffer_published[b]
+                && (!newest_found || buffer_sequence[b] > buffer_sequence[newest_index])) begin
+                newest_found = 1'b1;
+                newest_index = 2'(b);
+            end
+        end
+        for (int b = 0; b < 4; b++) begin
+            buffer_held[b] = hold_valid && hold_buffer == 2'(b);
+            buffer_free[b] = !buffer_owned[b]
+                             || (!buffer_held[b] && buffer_written[b] && buffer_published[b]
+                                 && !(newest_found && newest_index == 2'(b)));
+        end
+        victim_found = 1'b0;
+        victim = '0;
+        for (int b = 0; b < 4; b++) begin
+            if (buffer_owned[b] && !buffer_published[b] && !buffer_held[b]
+                && (!victim_found || buffer_sequence[b] < buffer_sequence[victim])) begin
+                victim_found = 1'b1;
+                victim = 2'(b);
+            end
+        end
+        take_buffer = victim;
+        for (int b = 3; b >= 0; b--) begin
+            if (buffer_free[b]) take_buffer = 2'(b);
+        end
+    end
+
+    function automatic frame_message_t make_message(input message_kind_t kind, input logic [1:0] slot,
+                                                    input logic [31:0] number, input logic [1:0] reason,
+                                                    input logic long_flag);
+        frame_message_t result;
+        result = '0;
+        result.kind = kind;
+        result.slot = slot;
+        result.frame_number = number;
+        result.drop_reason = reason;
+        result.long_flag = long_flag;
+        return result;
+    endfunction
+
+    // Send the queue head first, then the lowest level with new readable rows
+    always_comb begin
+        rows_level = '0;
+        for (int l = 10; l >= 0; l--) if (rows_pending[l]) rows_level = 4'(l);
+    end
+
+    assign message_valid = !core_in_reset && (queue_count != 0 || rows_pending != 0);
+    assign queue_pop = message_ready && message_valid && queue_count != 0;
+    assign rows_pop = message_ready && message_valid && queue_count == 0;
+
+    always_comb begin
+        if (queue_count != 0) begin
+            message = queue[0];
+        end else begin
+            message = make_message(MESSAGE_ROWS, writer_slot, capture_frame, 2'd0, 1'b0);
+            message.level = rows_level;
+            message.rows = rows_readable[rows_level];
+        end
+    end
+
+    assign slot_free_ready = 1'b1;
+
+    // Act once when the core reset begins; messages wait in the queue until it ends
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) core_reset_seen <= 1'b0;
+        else     core_reset_seen <= core_in_reset;
+    end
+
+    assign core_reset_begins = core_in_reset && !core_reset_seen;
+
+    // Frame bookkeeping
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int s = 0; s < 3; s++) begin
+                slot_state[s] <= SLOT_FREE;
+                slot_sequence[s] <= '0;
+            end
+            writer_state <= WRITER_IDLE;
+            capture_slot <= '0;
+            capture_frame <= '0;
+            capture_sequence <= '0;
+            next_sequence <= '0;
+            publish_sequence <= '0;
+            frame_tree_count <= '0;
+            frame_threshold <= '0;
+            frame_deadline <= '0;
+            frame_set_number <= '0;
+            power_law <= '0;
+            buffer_owned <= '0;
+            buffer_written <= '0;
+            buffer_published <= '0;
+            for (int b = 0; b < 4; b++) begin
+                buffer_sequence[b] <= '0;
+                buffer_frame[b] <= '0;
+            end
+            capture_buffer <= '0;
+            capture_has_buffer <= 1'b0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= '0;
+            queue_count <= '0;
+            rows_pending <= '0;
+            pending_start <= 1'b0;
+            writer_start <= 1'b0;
+            writer_slot <= '0;
+            pipeline_start <= 1'b0;
+            pipeline_abort <= 1'b0;
+            rgb_start <= 1'b0;
+            rgb_buffer <= '0;
+        end else begin
+            frame_message_t push_message;
+            logic push;
+            logic [1:0] grant_slot;
+            logic grant;
+
+            push = 1'b0;
+            push_message = '0;
+            grant = 1'b0;
+            grant_slot = free_slot;
+            writer_start <= 1'b0;
+            pipeline_start <= 1'b0;
+            pipeline_abort <= 1'b0;
+            rgb_start <= 1'b0;
+
+            // Take the rows the writer has completed, and send them in turn
+            if (rows_pop) rows_pending[rows_level] <= 1'b0;
+            for (int l = 0; l < 11; l++) if (rows_changed[l]) rows_pending[l] <= 1'b1;
+
+            // Free a slot whose evaluation has ended; frees from before a core reset are stale
+            if (slot_free_valid && !core_in_reset
+                && (slot_state[slot_free] == SLOT_EVALUATE || slot_state[slot_free] == SLOT_DRAIN))
+                slot_state[slot_free] <= SLOT_FREE;
+
+            // Mark the next frame in order as published
+            if (published && !core_in_reset) begin
+                for (int b = 0; b < 4; b++)
+                    if (buffer_owned[b] && buffer_sequence[b] == publish_sequence) buffer_published[b] <= 1'b1;
+                publish_sequence <= publish_sequence + 1'b1;
+            end
+
+            // Mark the image complete when its last word is in the SDRAM
+            if (rgb_written && capture_has_buffer && buffer_sequence[capture_buffer] == capture_sequence)
+                buffer_written[capture_buffer] <= 1'b1;
+
+            if (core_reset_begins) begin
+                // Forget every frame the core held and drop the one in capture, because the core loses them
+                for (int s = 0; s < 3; s++) slot_state[s] <= SLOT_FREE;
+                if (writer_state != WRITER_IDLE) pipeline_abort <= 1'b1;
+                writer_state <= WRITER_IDLE;
+                rows_pending <= '0;
+                pending_start <= 1'b0;
+                for (int b = 0; b < 4; b++) if (!buffer_published[b]) buffer_owned[b] <= 1'b0;
+                capture_has_buffer <= 1'b0;
+                publish_sequence <= next_sequence;
+            end
+
+            if (core_reset_begins) begin
+                // Lose this cycle's events with the frames of the core
+            end else if (frame_start) begin
+                // Copy the committed set, take an RGB buffer and look for a slot
+                capture_frame <= frame_number;
+                capture_sequence <= next_sequence;
+                next_sequence <= next_sequence + 1'b1;
+                frame_tree_count <= config_tree_count;
+                frame_threshold <= config_threshold;
+                frame_deadline <= config_deadline;
+                frame_set_number <= config_set_number;
+                power_law <= config_power_law;
+                pipeline_start <= 1'b1;
+
+                buffer_owned[take_buffer] <= 1'b1;
+                buffer_written[take_buffer] <= 1'b0;
+                buffer_published[take_buffer] <= 1'b0;
+                buffer_sequence[take_buffer] <= next_sequence;
+                buffer_frame[take_buffer] <= frame_number;
+                capture_buffer <= take_buffer;
+                capture_has_buffer <= 1'b1;
+                rgb_start <= 1'b1;
+                rgb_buffer <= take_buffer;
+
+                if (slot_found) begin
+                    grant = 1'b1;
+                end else if (drain_found) begin
+                    writer_state <= WRITER_WAIT;
+                end else begin
+                    // Preempt the oldest frame in evaluation and wait for its slot
+                    slot_state[oldest_slot] <= SLOT_DRAIN;
+                    push = 1'b1;
+                    push_message = make_message(MESSAGE_ABORT, oldest_slot, 32'd0, 2'd0, 1'b0);
+                    writer_state <= WRITER_WAIT;
+                end
+            end else if (writer_state == WRITER_WAIT && slot_found) begin
+                grant = 1'b1;
+            end else if (frame_complete && writer_state == WRITER_CAPTURE) begin
+                slot_state[capture_slot] <= SLOT_EVALUATE;
+                push = 1'b1;
+                push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, frame_long);
+                writer_state <= WRITER_IDLE;
+            end else if (frame_drop || (frame_complete && writer_state == WRITER_WAIT)) begin
+                // Drop the frame, with its slot if it has one, and free its image
+                if (writer_state != WRITER_IDLE) begin
+                    push = 1'b1;
+                    push_message = make_message(MESSAGE_FRAME_DROP,
+                                                writer_state == WRITER_CAPTURE ? capture_slot : NO_SLOT,
+                                                capture_frame, frame_drop ? drop_reason : 2'd2, 1'b0);
+                    if (writer_state == WRITER_CAPTURE) slot_state[capture_slot] <= SLOT_DRAIN;
+                    pipeline_abort <= 1'b1;
+                    rows_pending <= '0;
+                    pending_start <= 1'b0;
+                end
+                if (capture_has_buffer && buffer_sequence[capture_buffer] == capture_sequence && !buffer_written[capture_buffer])
+                    buffer_owned[capture_buffer] <= 1'b0;
+                capture_has_buffer <= 1'b0;
+                writer_state <= WRITER_IDLE;
+            end
+
+            // Start a granted frame once the rows of the previous one are sent
+            if (grant) begin
+                slot_state[grant_slot] <= SLOT_CAPTURE;
+                slot_sequence[grant_slot] <= frame_start ? next_sequence : capture_sequence;
+                capture_slot <= grant_slot;
+                writer_state <= WRITER_CAPTURE;
+                pending_start <= 1'b1;
+                push = 1'b1;
+                push_message = make_message(MESSAGE_FRAME_START, grant_slot,
+                                            frame_start ? frame_number : capture_frame, 2'd0, 1'b0);
+                push_message.tree_count = frame_start ? config_tree_count : frame_tree_count;
+                push_message.detect_threshold = frame_start ? config_threshold : frame_threshold;
+                push_message.deadline = frame_start ? config_deadline : frame_deadline;
+                push_message.set_number = frame_start ? config_set_number : frame_set_number;
+            end
+            if (pending_start && rows_pending == 0 && rows_changed == 0) begin
+                pending_start <= 1'b0;
+                writer_start <= 1'b1;
+                writer_slot <= capture_slot;
+            end
+
+            // Update the queue, emptying it when the core reset begins
+            if (queue_pop) begin
+                for (int i = 0; i < QUEUE_DEPTH - 1; i++) queue[i] <= queue[i + 1];
+            end
+            if (push) queue[2'(queue_count - (queue_pop ? 3'd1 : 3'd0))] <= push_message;
+            if (core_reset_begins) queue_count <= push ? 3'd1 : 3'd0;
+            else queue_count <= queue_count + (push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
+        end
+    end
+
+    // Show the newest published image
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            newest_valid <= 1'b0;
+            newest_buffer <= '0;
+            newest_frame <= '0;
+        end else begin
+            newest_valid <= newest_found;
+            newest_buffer <= newest_index;
+            newest_frame <= buffer_frame[newest_index];
+        end
+    end
+
+    always_comb begin
+        evaluating = 1'b0;
+        for (int s = 0; s < 3; s++) if (slot_state[s] != SLOT_FREE) evaluating = 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,254 @@
+// Frame control testbench
+
+`timescale 1ns / 1ps
+
+module frame_control_tb;
+
+    import core_pkg::*;
+
+    logic              clk = 0;
+    logic              rst = 1;
+    logic              core_in_reset = 0;
+    logic              frame_start = 0;
+    logic [31:0]       frame_number = 0;
+    logic              frame_complete = 0;
+    logic              frame_long = 0;
+    logic              frame_drop = 0;
+    logic [1:0]        drop_reason = 0;
+    logic [11:0]       config_tree_count = 12'd32;
+    logic [26:0]       config_threshold = 27'd100;
+    logic [15:0]       config_deadline = 16'd30000;
+    logic [7:0]        config_set_number = 8'd1;
+    logic [79:0][15:0] config_power_law;
+    logic [79:0][15:0] power_law;
+    logic              pipeline_start;
+    logic              pipeline_abort;
+    logic              writer_start;
+    logic [1:0]        writer_slot;
+    logic [10:0][7:0]  rows_readable = '0;
+    logic [10:0]       rows_changed = '0;
+    logic              rgb_start;
+    logic [1:0]        rgb_buffer;
+    logic              rgb_written = 0;
+    logic              message_valid;
+    logic              message_ready = 1;
+    frame_message_t    message;
+    logic              slot_free_valid = 0;
+    logic              slot_free_ready;
+    logic [1:0]        slot_free = 0;
+    logic              published = 0;
+    logic              hold_valid = 0;
+    logic [1:0]        hold_buffer = 0;
+    logic              newest_valid;
+    logic [1:0]        newest_buffer;
+    logic [31:0]       newest_frame;
+    logic              evaluating;
+
+    int errors = 0;
+
+    frame_control dut (.*);
+
+    always #5 clk = !clk;
+
+    task automatic fail(input string text);
+        $display("FAIL %0t: %s", $time, text);
+        errors++;
+    endtask
+
+    // Core model: the state of each slot as the core sees it from the messages
+    typedef enum {CORE_NONE, CORE_ACTIVE, CORE_COMPLETE, CORE_ENDED} core_t;
+    core_t       core_slot [3];
+    int          core_frame [3];
+    int          started = 0;
+    int          ended_order [$];
+    int          buffer_of_frame [int];
+    int          drops = 0;
+    int          aborts = 0;
+    int          abort_pending [$];
+
+    // End an aborted frame soon, as the core does, and publish it in order
+    initial forever begin
+        @(posedge clk);
+        if (abort_pending.size() > 0) begin
+            int slot;
+            slot = abort_pending.pop_front();
+            repeat (5) @(posedge clk);
+            finish(slot, 1);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (message_valid && message_ready) begin
+            case (message.kind)
+                MESSAGE_FRAME_START: begin
+                    if (core_slot[message.slot] != CORE_NONE) fail($sformatf("FRAME_START on busy slot %0d", message.slot));
+                    if (message.set_number != config_set_number) fail("FRAME_START without the committed set");
+                    core_slot[message.slot] = CORE_ACTIVE;
+                    core_frame[message.slot] = message.frame_number;
+                    started++;
+                end
+                MESSAGE_ROWS: begin
+                    if (core_slot[message.slot] != CORE_ACTIVE && core_slot[message.slot] != CORE_COMPLETE)
+                        fail($sformatf("ROWS for idle slot %0d", message.slot));
+                end
+                MESSAGE_FRAME_COMPLETE: begin
+                    if (core_slot[message.slot] != CORE_ACTIVE) fail("FRAME_COMPLETE for a slot not capturing");
+                    core_slot[message.slot] = CORE_COMPLETE;
+                end
+                MESSAGE_FRAME_DROP: begin
+                    drops++;
+                    if (message.slot != 2'd3) begin
+                        if (core_slot[message.slot] != CORE_ACTIVE) fail("FRAME_DROP for a slot not capturing");
+                        core_slot[message.slot] = CORE_ENDED;
+                    end
+                end
+                MESSAGE_ABORT: begin
+                    aborts++;
+                    if (core_slot[message.slot] != CORE_COMPLETE) fail("ABORT of a slot not in evaluation");
+                    core_slot[message.slot] = CORE_ENDED;
+                    abort_pending.push_back(message.slot);
+                end
+                default: fail("unknown message");
+            endcase
+        end
+    end
+
+    // Check the buffer given to each new image against the hold and the newest image
+    always @(posedge clk) begin
+        if (rgb_start) begin
+            if (hold_valid && rgb_buffer == hold_buffer) fail("image written into the buffer the monitor holds");
+            if (newest_valid && rgb_buffer == newest_buffer) fail("image written into the newest shown buffer");
+        end
+    end
+
+    task automatic tick(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic pulse(ref logic signal);
+        @(negedge clk);
+        signal = 1;
+        @(negedge clk);
+        signal = 0;
+    endtask
+
+    // Capture one frame: start, a few readable rows per level, then complete or drop
+    task automatic capture(input int number, input logic drop);
+        @(negedge clk);
+        frame_number = number;
+        frame_start = 1;
+        @(negedge clk);
+        frame_start = 0;
+        tick(4);
+        for (int row = 1; row <= 3; row++) begin
+            @(negedge clk);
+            rows_readable[0] = 8'(row);
+            rows_readable[4] = 8'(row);
+            rows_changed = 11'b000_0001_0001;
+            @(negedge clk);
+            rows_changed = '0;
+            tick(2);
+        end
+        if (drop) begin
+            @(negedge clk);
+            drop_reason = 2'd1;
+            frame_drop = 1;
+            @(negedge clk);
+            frame_drop = 0;
+        end else begin
+            pulse(frame_complete);
+            tick(3);
+            pulse(rgb_written);
+        end
+        tick(10);
+    endtask
+
+    // Core side: end the evaluation of a slot, free it and publish its records
+    task automatic finish(input int slot, input logic publish);
+        @(negedge clk);
+        core_slot[slot] = CORE_NONE;
+        slot_free = 2'(slot);
+        slot_free_valid = 1;
+        @(negedge clk);
+        slot_free_valid = 0;
+        if (publish) pulse(published);
+        tick(3);
+    endtask
+
+    function automatic int slot_of(input int number);
+        for (int s = 0; s < 3; s++)
+            if (core_slot[s] != CORE_NONE && core_frame[s] == number) return s;
+        return -1;
+    endfunction
+
+    initial begin
+        for (int i = 0; i < 80; i++) config_power_law[i] = 16'(4096 + i);
+        for (int s = 0; s < 3; s++) core_slot[s] = CORE_NONE;
+        tick(3);
+        rst = 0;
+        tick(3);
+
+        // Normal frames, each evaluated and published before the next
+        $display("frame_control: three frames in turn");
+        for (int f = 0; f < 3; f++) begin
+            capture(f, 0);
+            if (power_law[5] != 16'(4096 + 5)) fail("power-law factors not copied at frame start");
+            finish(slot_of(f), 1);
+            if (!newest_valid || newest_frame != 32'(f)) fail($sformatf("newest frame %0d, expected %0d", newest_frame, f));
+        end
+
+        // A dropped frame frees its slot and never becomes the newest image
+        $display("frame_control: dropped frame");
+        capture(3, 1);
+        if (!pipeline_abort && drops == 0) fail("drop not sent");
+        finish(slot_of(3) < 0 ? 0 : slot_of(3), 1);
+        for (int s = 0; s < 3; s++) if (core_slot[s] == CORE_ENDED) begin
+            finish(s, 0);
+        end
+        if (newest_frame != 32'd2) fail("a dropped frame became the newest image");
+
+        // Three frames left in evaluation force the fourth to preempt the oldest
+        $display("frame_control: preemption with the monitor holding a buffer");
+        hold_valid = 1;
+        hold_buffer = newest_buffer;
+        capture(10, 0);
+        capture(11, 0);
+        capture(12, 0);
+        capture(13, 0);
+        if (aborts != 1) fail($sformatf("%0d aborts, expected 1", aborts));
+        tick(10);
+        if (slot_of(13) < 0) fail("frame 13 never got a slot");
+        for (int f = 11; f <= 13; f++) if (slot_of(f) >= 0) finish(slot_of(f), 1);
+        if (newest_frame != 32'd13) fail($sformatf("newest frame %0d after preemption, expected 13", newest_frame));
+        hold_valid = 0;
+
+        // A core reset forgets the frames in evaluation and ignores stale frees
+        $display("frame_control: core reset");
+        capture(20, 0);
+        @(negedge clk);
+        core_in_reset = 1;
+        for (int s = 0; s < 3; s++) core_slot[s] = CORE_NONE;
+        tick(5);
+        finish(0, 0);
+        tick(20);
+        if (evaluating) fail("slots still busy after the core reset");
+        core_in_reset = 0;
+        tick(5);
+        capture(21, 0);
+        if (slot_of(21) < 0) fail("no frame start after the core reset");
+        finish(slot_of(21), 1);
+        if (newest_frame != 32'd21) fail($sformatf("newest frame %0d after the core reset, expected 21", newest_frame));
+
+        $display("frame_control: %0d frames started, %0d drops, %0d aborts", started, drops, aborts);
+        if (errors == 0) $display("frame_control: PASS");
+        else $display("frame_control: FAIL with %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #1000000;
+        fail("time-out");
+        $finish;
+    end
+
+endmodule
