@@ -144,8 +144,12 @@ module tree_engine
     logic        starved;
     logic        issue_fire;
 
-    assign row_ready  = {1'b0, ready_row} > ({1'b0, issue_row, 1'b0} + 9'd24);
-    assign issue_open = busy && (issue_row < strip_end);
+    // Keep the issue row's needs in registers, so the issue decision has no adder
+    logic [7:0] issue_need;
+    logic       rows_left;
+
+    assign row_ready  = ready_row >= issue_need;
+    assign issue_open = busy && rows_left;
 
     // Descriptor cache and buffer
     logic                 cache_valid [2];
@@ -365,6 +369,8 @@ module tree_engine
             column_base      <= '0;
             issue_column     <= '0;
             issue_row        <= '0;
+            issue_need       <= 8'd25;
+            rows_left        <= 1'b0;
             issue_tree       <= '0;
             next_tree        <= 11'd1;
             last_tree        <= '0;
@@ -388,6 +394,8 @@ module tree_engine
             column_base      <= strip_column(assignment.strip);
             issue_column     <= '0;
             issue_row        <= assignment.first_row;
+            issue_need       <= {assignment.first_row, 1'b0} + 8'd25;
+            rows_left        <= 1'b1;
             issue_tree       <= '0;
             next_tree        <= 11'd1;
             last_tree        <= 11'(assignment.tree_count - 12'd1);
@@ -412,6 +420,8 @@ module tree_engine
                 if (issue_column == last_column) begin
                     issue_column <= '0;
                     issue_row    <= issue_row + 1'b1;
+                    issue_need   <= issue_need + 8'd2;
+                    rows_left    <= issue_row + 1'b1 != strip_end;
                 end else begin
                     issue_column <= issue_column + 1'b1;
                 end
@@ -426,6 +436,8 @@ module tree_engine
                     if (issue_column == last_column) begin
                         issue_column <= '0;
                         issue_row    <= issue_row + 1'b1;
+                        issue_need   <= issue_need + 8'd2;
+                        rows_left    <= issue_row + 1'b1 != strip_end;
                     end else begin
                         issue_column <= issue_column + 1'b1;
                     end

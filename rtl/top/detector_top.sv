@@ -221,19 +221,112 @@ module detector_top #(
     // Forward the pixel clock inverted, so the monitor samples in the middle of each pixel
     ODDRX1F monitor_clock (.SCLK(clk_pix), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(mon_pclk));
 
-    // Host port, frame control and suppression, not yet integrated
+    // Camera chains
+    logic [1:0]        pixel_valid;
+    logic [1:0]        pixel_ready;
+    logic [15:0]       pixel [2];
+    logic [1:0]        pixel_first;
+    logic [1:0]        pixel_line_end;
+    logic [1:0]        frame_start;
+    logic [31:0]       frame_number [2];
+    logic [1:0]        frame_complete;
+    logic [1:0]        frame_long;
+    logic [1:0]        frame_drop;
+    logic [1:0]        drop_reason [2];
+    logic [11:0]       config_tree_count;
+    logic [26:0]       config_threshold;
+    logic [15:0]       config_deadline;
+    logic [7:0]        config_set_number;
+    logic [79:0][15:0] config_power_law;
+    logic              model_write_valid;
+    logic [10:0]       model_write_index;
+    logic [207:0]      model_write_descriptor;
+    logic [1:0]        record_read;
+    logic [1:0]        record_hold;
+    logic [8:0]        record_word;
+    logic [1:0]        record_release;
+    logic [31:0]       record_data [2];
+    logic [1:0]        published;
+    logic [1:0]        published_unfinished;
+    logic [1:0]        evaluating;
+    logic [4:0]        chain_cmd_valid [2];
+    logic [4:0]        chain_cmd_ready [2];
+    logic [4:0]        chain_cmd_write [2];
+    logic [4:0][22:0]  chain_cmd_address [2];
+    logic [4:0][5:0]   chain_cmd_length [2];
+    logic [4:0][7:0]   chain_cmd_tag [2];
+    logic [1:0][31:0]  chain_write_data [2];
+    logic [1:0]        chain_write_valid [2];
+    logic [1:0]        chain_write_ready [2];
+    logic [1:0]        chain_write_done [2];
+    logic [2:0][31:0]  chain_read_data [2];
+    logic [2:0]        chain_read_valid [2];
+    logic [2:0][7:0]   chain_read_tag [2];
+
+    for (genvar c = 0; c < 2; c++) begin : cameras
+        camera_chain #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) chain (
+            .clk_sys(clk_sys), .rst_sys(rst_sys), .core_sys_reset(sys_half_reset[2]),
+            .core_in_reset(reset_busy[2]), .clk_core(clk_core), .rst_core(rst_core),
+            .pixel_valid(pixel_valid[c]), .pixel_ready(pixel_ready[c]), .pixel(pixel[c]),
+            .pixel_first(pixel_first[c]), .pixel_line_end(pixel_line_end[c]),
+            .frame_start(frame_start[c]), .frame_number(frame_number[c]),
+            .frame_complete(frame_complete[c]), .frame_long(frame_long[c]),
+            .frame_drop(frame_drop[c]), .drop_reason(drop_reason[c]),
+            .config_tree_count(config_tree_count), .config_threshold(config_threshold),
+            .config_deadline(config_deadline), .config_set_number(config_set_number),
+            .config_power_law(config_power_law),
+            .model_write_valid(model_write_valid), .model_write_index(model_write_index),
+            .model_write_descriptor(model_write_descriptor),
+            .record_read(record_read[c]), .record_hold(record_hold[c]), .record_word(record_word),
+            .record_release(record_release[c]), .record_data(record_data[c]),
+            .published(published[c]), .published_unfinished(published_unfinished[c]),
+            .evaluating(evaluating[c]),
+            .cmd_valid(chain_cmd_valid[c]), .cmd_ready(chain_cmd_ready[c]), .cmd_write(chain_cmd_write[c]),
+            .cmd_address(chain_cmd_address[c]), .cmd_length(chain_cmd_length[c]), .cmd_tag(chain_cmd_tag[c]),
+            .write_data(chain_write_data[c]), .write_valid(chain_write_valid[c]),
+            .write_ready(chain_write_ready[c]), .write_done(chain_write_done[c]),
+            .read_data(chain_read_data[c]), .read_valid(chain_read_valid[c]), .read_tag(chain_read_tag[c]),
+            .hold_valid(monitor_hold_valid && monitor_hold_camera == c[0]), .hold_buffer(monitor_hold_buffer),
+            .newest_valid(newest_valid[c]), .newest_buffer(newest_buffer[c]), .newest_frame(newest_frame[c]),
+            .box_valid(box_valid[c]), .box_ready(box_ready[c]), .box_frame(box_frame[c]),
+            .box_last(box_last[c]), .box_empty(box_empty[c]), .box_data(box_data[c])
+        );
+
+        // Camera capture, not yet integrated
+        assign pixel_valid[c] = 1'b0;
+        assign pixel[c] = '0;
+        assign pixel_first[c] = 1'b0;
+        assign pixel_line_end[c] = 1'b0;
+        assign frame_start[c] = 1'b0;
+        assign frame_number[c] = '0;
+        assign frame_complete[c] = 1'b0;
+        assign frame_long[c] = 1'b0;
+        assign frame_drop[c] = 1'b0;
+        assign drop_reason[c] = '0;
+
+        // SDRAM arbiter, not yet integrated
+        assign chain_cmd_ready[c] = '0;
+        assign chain_write_ready[c] = '0;
+        assign chain_write_done[c] = '0;
+        assign chain_read_data[c] = '0;
+        assign chain_read_valid[c] = '0;
+        assign chain_read_tag[c] = '0;
+    end
+
+    // Host port, not yet integrated, so the register reset values apply
     assign display_select = 2'b10;
-    assign newest_valid = 2'b00;
-    assign newest_buffer[0] = 2'd0;
-    assign newest_buffer[1] = 2'd0;
-    assign newest_frame[0] = '0;
-    assign newest_frame[1] = '0;
-    assign box_valid = 2'b00;
-    assign box_frame = 2'b00;
-    assign box_last = 2'b00;
-    assign box_empty = 2'b00;
-    assign box_data[0] = '0;
-    assign box_data[1] = '0;
+    assign config_tree_count = '0;
+    assign config_threshold = '0;
+    assign config_deadline = 16'd30000;
+    assign config_set_number = '0;
+    assign config_power_law = {80{16'h1000}};
+    assign model_write_valid = 1'b0;
+    assign model_write_index = '0;
+    assign model_write_descriptor = '0;
+    assign record_read = '0;
+    assign record_hold = '0;
+    assign record_word = '0;
+    assign record_release = '0;
 
     // SDRAM arbiter, not yet integrated, so only the monitor port reports its bursts
     assign ports_idle = {monitor_port_idle, 3'b111};

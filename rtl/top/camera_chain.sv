@@ -1,0 +1,231 @@
+// Camera processing chain
+
+module camera_chain
+    import core_pkg::*;
+#(
+    parameter int FRAME_WIDTH = 640,
+    parameter int FRAME_HEIGHT = 480
+) (
+    input  logic              clk_sys,
+    input  logic              rst_sys,
+    input  logic              core_sys_reset,
+    input  logic              core_in_reset,
+    input  logic              clk_core,
+    input  logic              rst_core,
+
+    // Pixels and frame events from capture
+    input  logic              pixel_valid,
+    output logic              pixel_ready,
+    input  logic [15:0]       pixel,
+    input  logic              pixel_first,
+    input  logic              pixel_line_end,
+    input  logic              frame_start,
+    input  logic [31:0]       frame_number,
+    input  logic              frame_complete,
+    input  logic              frame_long,
+    input  logic              frame_drop,
+    input  logic [1:0]        drop_reason,
+
+    // Host port
+    input  logic [11:0]       config_tree_count,
+    input  logic [26:0]       config_threshold,
+    input  logic [15:0]       config_deadline,
+    input  logic [7:0]        config_set_number,
+    input  logic [79:0][15:0] config_power_law,
+    input  logic              model_write_valid,
+    input  logic [10:0]       model_write_index,
+    input  logic [207:0]      model_write_descriptor,
+    input  logic              record_read,
+    input  logic              record_hold,
+    input  logic [8:0]        record_word,
+    input  logic              record_release,
+    output logic [31:0]       record_data,
+    output logic              published,
+    output logic              published_unfinished,
+    output logic              evaluating,
+
+    // Memory ports: 0 pyramid writes, 1 RGB writes, 2 to 4 band reads
+    output logic [4:0]        cmd_valid,
+    input  logic [4:0]        cmd_ready,
+    output logic [4:0]        cmd_write,
+    output logic [4:0][22:0]  cmd_address,
+    output logic [4:0][5:0]   cmd_length,
+    output logic [4:0][7:0]   cmd_tag,
+    output logic [1:0][31:0]  write_data,
+    output logic [1:0]        write_valid,
+    input  logic [1:0]        write_ready,
+    input  logic [1:0]        write_done,
+    input  logic [2:0][31:0]  read_data,
+    input  logic [2:0]        read_valid,
+    input  logic [2:0][7:0]   read_tag,
+
+    // Monitor
+    input  logic              hold_valid,
+    input  logic [1:0]        hold_buffer,
+    output logic              newest_valid,
+    output logic [1:0]        newest_buffer,
+    output logic [31:0]       newest_frame,
+    output logic              box_valid,
+    input  logic              box_ready,
+    output logic              box_frame,
+    output logic              box_last,
+    output logic              box_empty,
+    output logic [63:0]       box_data
+);
+
+    // Frame control
+    logic [79:0][15:0] power_law;
+    logic              pipeline_start;
+    logic              pipeline_abort;
+    logic              writer_start;
+    logic [1:0]        writer_slot;
+    logic [10:0][7:0]  rows_readable;
+    logic [10:0]       rows_changed;
+    logic              rgb_start;
+    logic [1:0]        rgb_buffer;
+    logic              rgb_written;
+    logic              message_valid;
+    logic              message_ready;
+    frame_message_t    message;
+    logic              slot_free_valid;
+    logic              slot_free_ready;
+    logic [1:0]        slot_free;
+
+    frame_control control (
+        .clk(clk_sys), .rst(rst_sys), .core_in_reset(core_in_reset),
+        .frame_start(frame_start), .frame_number(frame_number), .frame_complete(frame_complete),
+        .frame_long(frame_long), .frame_drop(frame_drop), .drop_reason(drop_reason),
+        .config_tree_count(config_tree_count), .config_threshold(config_threshold),
+        .config_deadline(config_deadline), .config_set_number(config_set_number),
+        .config_power_law(config_power_law), .power_law(power_law),
+        .pipeline_start(pipeline_start), .pipeline_abort(pipeline_abort),
+        .writer_start(writer_start), .writer_slot(writer_slot),
+        .rows_readable(rows_readable), .rows_changed(rows_changed),
+        .rgb_start(rgb_start), .rgb_buffer(rgb_buffer), .rgb_written(rgb_written),
+        .message_valid(message_valid), .message_ready(message_ready), .message(message),
+        .slot_free_valid(slot_free_valid), .slot_free_ready(slot_free_ready), .slot_free(slot_free),
+        .published(published),
+        .hold_valid(hold_valid), .hold_buffer(hold_buffer),
+        .newest_valid(newest_valid), .newest_buffer(newest_buffer), .newest_frame(newest_frame),
+        .evaluating(evaluating)
+    );
+
+    // Fork the pixel stream to extraction and the RGB writer
+    logic extract_pixel_ready;
+    logic rgb_pixel_ready;
+
+    assign pixel_ready = extract_pixel_ready && rgb_pixel_ready;
+
+    // Extraction of levels 0, 4 and 8
+    logic        cell_valid;
+    logic        cell_ready;
+    logic [3:0]  cell_level;
+    logic [8:0]  cell_x;
+    logic [7:0]  cell_y;
+    logic [79:0] cells;
+
+    channel_extract #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) extract (
+        .clk(clk_sys), .rst(rst_sys), .abort(pipeline_abort),
+        .pixel_valid(pixel_valid && rgb_pixel_ready), .pixel_ready(extract_pixel_ready),
+        .pixel(pixel), .pixel_first(pixel_first), .pixel_line_end(pixel_line_end),
+        .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_level(cell_level),
+        .cell_x(cell_x), .cell_y(cell_y), .cells(cells)
+    );
+
+    // Fork the computed cells to the writer and the resampler
+    logic computed_ready;
+    logic source_ready;
+
+    assign cell_ready = computed_ready && source_ready;
+
+    logic        resampled_valid;
+    logic        resampled_ready;
+    logic [3:0]  resampled_level;
+    logic [8:0]  resampled_cell_x;
+    logic [7:0]  resampled_cell_y;
+    logic [79:0] resampled_cells;
+
+    pyramid_resampler #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) resampler (
+        .clk(clk_sys), .rst(rst_sys), .frame_start(pipeline_start), .abort(pipeline_abort),
+        .power_law(power_law),
+        .source_valid(cell_valid && computed_ready), .source_ready(source_ready),
+        .source_level(cell_level), .source_cell_x(cell_x), .source_cell_y(cell_y), .source_cells(cells),
+        .resampled_valid(resampled_valid), .resampled_ready(resampled_ready),
+        .resampled_level(resampled_level), .resampled_cell_x(resampled_cell_x),
+        .resampled_cell_y(resampled_cell_y), .resampled_cells(resampled_cells)
+    );
+
+    // Pyramid and RGB writers
+    /* verilator lint_off PINCONNECTEMPTY */
+    pyramid_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) pyramid (
+        .clk(clk_sys), .rst(rst_sys), .frame_start(writer_start), .frame_slot(writer_slot),
+        .abort(pipeline_abort),
+        .computed_valid(cell_valid && source_ready), .computed_ready(computed_ready),
+        .computed_level(cell_level), .computed_cell_x(cell_x), .computed_cell_y(cell_y),
+        .computed_cells(cells),
+        .resampled_valid(resampled_valid), .resampled_ready(resampled_ready),
+        .resampled_level(resampled_level), .resampled_cell_x(resampled_cell_x),
+        .resampled_cell_y(resampled_cell_y), .resampled_cells(resampled_cells),
+        .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd_write(cmd_write[0]),
+        .cmd_address(cmd_address[0]), .cmd_length(cmd_length[0]), .cmd_tag(cmd_tag[0]),
+        .write_data(write_data[0]), .write_valid(write_valid[0]), .write_ready(write_ready[0]),
+        .write_done(write_done[0]),
+        .rows_readable(rows_readable), .rows_changed(rows_changed), .idle()
+    );
+
+    rgb_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) rgb (
+        .clk(clk_sys), .rst(rst_sys), .frame_start(rgb_start), .frame_buffer(rgb_buffer),
+        .abort(pipeline_abort),
+        .pixel_valid(pixel_valid && extract_pixel_ready), .pixel_ready(rgb_pixel_ready),
+        .pixel(pixel), .pixel_first(pixel_first), .pixel_line_end(pixel_line_end),
+        .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd_write(cmd_write[1]),
+        .cmd_address(cmd_address[1]), .cmd_length(cmd_length[1]), .cmd_tag(cmd_tag[1]),
+        .write_data(write_data[1]), .write_valid(write_valid[1]), .write_ready(write_ready[1]),
+        .write_done(write_done[1]),
+        .frame_written(rgb_written), .frame_aborted(), .idle()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Detector core
+    logic       hit_valid;
+    logic       hit_ready;
+    hit_t       hit;
+    logic       frame_end_valid;
+    logic       frame_end_ready;
+    frame_end_t frame_end;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    detector_core #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) core (
+        .clk_sys(clk_sys), .rst_sys(core_sys_reset),
+        .message_valid(message_valid), .message_ready(message_ready), .message(message),
+        .slot_free_valid(slot_free_valid), .slot_free_ready(slot_free_ready), .slot_free(slot_free),
+        .host_write_valid(model_write_valid), .host_write_index(model_write_index),
+        .host_write_descriptor(model_write_descriptor),
+        .cmd_valid(cmd_valid[4:2]), .cmd_ready(cmd_ready[4:2]), .cmd_write(cmd_write[4:2]),
+        .cmd_address(cmd_address[4:2]), .cmd_length(cmd_length[4:2]), .cmd_tag(cmd_tag[4:2]),
+        .read_data(read_data), .read_valid(read_valid), .read_tag(read_tag),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .hit_valid(hit_valid), .hit_ready(hit_ready), .hit(hit),
+        .frame_end_valid(frame_end_valid), .frame_end_ready(frame_end_ready), .frame_end(frame_end),
+        .idle()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Suppression and records
+    records suppression (
+        .clk_core(clk_core), .core_rst(rst_core),
+        .hit_valid(hit_valid), .hit_ready(hit_ready), .hit_list(hit.hit_list), .hit_score(hit.score),
+        .hit_level(hit.level), .hit_column(hit.column), .hit_row(hit.row),
+        .end_valid(frame_end_valid), .end_ready(frame_end_ready), .end_list(frame_end.hit_list),
+        .end_frame_number(frame_end.frame_number), .end_config_set(frame_end.set_number),
+        .end_unfinished({15'd0, frame_end.unfinished}), .end_aborted(frame_end.aborted),
+        .end_drop_reason(frame_end.drop_reason), .end_long(frame_end.long_flag),
+        .box_valid(box_valid), .box_ready(box_ready), .box_frame(box_frame), .box_last(box_last),
+        .box_empty(box_empty), .box_data(box_data),
+        .clk_sys(clk_sys), .sys_rst(core_sys_reset),
+        .host_read(record_read), .host_hold(record_hold), .host_word(record_word),
+        .host_data(record_data), .host_release(record_release),
+        .published(published), .published_unfinished(published_unfinished)
+    );
+
+endmodule
