@@ -108,6 +108,7 @@
                 // The camera's reset restarts its frame number
                 frame_number[1] = 0;
                 long_pending[1] = 1'b0;
+                last_frame_read[1] = -1;
                 #(real'(frame_time_us) * 1000.0);
                 cam1.replug();
                 #150000;
@@ -268,6 +269,7 @@
                 reset_domain(0, "CAM0");
                 frame_number[0] = 0;
                 long_pending[0] = 1'b0;
+                last_frame_read[0] = -1;
             end
         join
         send_normal(0, 2);
@@ -284,19 +286,23 @@
                 reset_domain(1, "CAM1");
                 frame_number[1] = 0;
                 long_pending[1] = 1'b0;
+                last_frame_read[1] = -1;
             end
         join
         send_normal(1, 3);
         wait_sets(sets_read[0], sets_read[1] + 1, 40000.0);
 
-        // Core during evaluation of both cameras
+        // Core in the middle of both cameras' frames, whose strips are already in evaluation
         $fdisplay(events, "aborted 0 %0d", frame_number[0]);
         $fdisplay(events, "aborted 1 %0d", frame_number[1]);
         fork
             send_normal(0, 0);
             send_normal(1, 1);
+            begin
+                #(real'(frame_time_us) * 600.0);
+                reset_domain(2, "CORE");
+            end
         join
-        reset_domain(2, "CORE");
         fork
             send_normal(0, 2);
             send_normal(1, 3);

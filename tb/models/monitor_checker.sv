@@ -37,6 +37,7 @@ module monitor_checker #(
     int      frames_checked = 0;
     int      black_errors = 0;
     realtime last_edge = 0.0;
+    bit      gap_allowed = 1'b0;
 
     // Line and frame state
     bit      line_locked = 1'b0;
@@ -73,7 +74,7 @@ module monitor_checker #(
         line_locked = 1'b0;
         frame_locked = 1'b0;
         capturing = 1'b0;
-        last_edge = 0.0;
+        gap_allowed = 1'b1;
     endtask
 
     task automatic capture_next_frame();
@@ -176,8 +177,11 @@ module monitor_checker #(
     always @(posedge pclk) begin
         realtime now;
         now = $realtime;
-        if (last_edge > 0.0 && (now - last_edge < PERIOD * (1.0 - PERIOD_TOLERANCE) ||
-                                now - last_edge > PERIOD * (1.0 + PERIOD_TOLERANCE)))
+        // Allow the clock to pause once while the pix domain is reset
+        if (gap_allowed && frame_locked) gap_allowed = 1'b0;
+        if (last_edge > 0.0 && now - last_edge < PERIOD * (1.0 - PERIOD_TOLERANCE))
+            fail($sformatf("pixel clock period %0.3f ns", now - last_edge));
+        if (last_edge > 0.0 && !gap_allowed && now - last_edge > PERIOD * (1.0 + PERIOD_TOLERANCE))
             fail($sformatf("pixel clock period %0.3f ns", now - last_edge));
         last_edge = now;
         #(PERIOD / 4.0);

@@ -12,7 +12,12 @@ module monitor_selftest;
     int         failures = 0;
     int         checks = 0;
 
-    always #20 pclk = ~pclk;
+    real half_period = 20.0;
+
+    always begin
+        #(half_period);
+        pclk = ~pclk;
+    end
 
     monitor_checker #(.NAME("monitor"), .IMAGE_WIDTH(160), .IMAGE_HEIGHT(120)) monitor (
         .pclk(pclk), .hsync_n(hsync_n), .vsync_n(vsync_n), .de(de), .red(red), .green(8'h00), .blue(8'h00)
@@ -70,6 +75,11 @@ module monitor_selftest;
         errors_before = monitor.errors;
         frame(.bright_pixel(10));
         expect_caught(errors_before, "lit pixel outside the image");
+        errors_before = monitor.errors;
+        half_period = 25.0;
+        @(posedge pclk);
+        half_period = 20.0;
+        expect_caught(errors_before, "pixel clock period of 45 ns");
         $display("selftest: monitor %0d checks, %0d failed", checks, failures);
         if (failures != 0) $fatal(1, "monitor monitor self-test failed");
         $finish;

@@ -146,20 +146,30 @@ def prepare(test, directory, width, height, trees_wanted, case_name=None):
 
 # Simulator
 
-def sources():
+def sources(netlist=None):
+    testbench = sorted((ROOT / "tb" / "models").glob("*.sv")) + [ROOT / "tb" / "detector_tb.sv"]
+    if netlist:
+        # Simulate the netlist with the cell library found at run time and the models it lacks
+        cells = pathlib.Path(subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE, text=True,
+                                            check=True).stdout.strip()) / "ecp5"
+        gate = BUILD / "gate"
+        design = [gate / "cells_sim_nobram.v", cells / "cells_ff.vh", cells / "cells_io.vh",
+                  ROOT / "tests" / "gate" / "ecp5_gate_models.sv", gate / "pll_models.sv", pathlib.Path(netlist)]
+        return design + testbench
     packages = sorted(ROOT.glob("rtl/*/*_pkg.sv"))
     rtl = packages + [path for path in sorted(ROOT.glob("rtl/*/*.sv")) if path not in packages]
-    models_list = [ROOT / "tb" / "primitives" / "ecp5_models.sv"] + sorted((ROOT / "tb" / "models").glob("*.sv"))
-    return models_list + rtl + [ROOT / "tb" / "detector_tb.sv"]
+    return [ROOT / "tb" / "primitives" / "ecp5_models.sv"] + rtl + testbench
 
 
-def build(width, height, jobs):
-    directory = BUILD / f"top_{width}x{height}"
-    files = sources() + [ROOT / "tb" / "detector_tests.svh"]
+def build(width, height, jobs, netlist=None):
+    directory = BUILD / (f"top_gate_{width}x{height}" if netlist else f"top_{width}x{height}")
+    files = sources(netlist) + [ROOT / "tb" / "detector_tests.svh"]
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}", f"-GFRAME_HEIGHT={height}",
-               f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
-    command += [str(path) for path in sources()]
+               "--timescale", "1ns/1ps", "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}",
+               f"-GFRAME_HEIGHT={height}", f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
+    if netlist:
+        command += ["-DNO_INCLUDES", f"-I{files[1].parent}"]
+    command += [str(path) for path in sources(netlist)]
     digest = hashlib.sha256(" ".join(command).encode())
     for path in files:
         digest.update(path.read_bytes())
@@ -388,6 +398,7 @@ def main():
     parser.add_argument("--wall-limit", type=int, default=1800, help="wall-clock limit per scenario in seconds")
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--case", help="catalogue case whose frame, model and configuration every scenario uses")
+    parser.add_argument("--gate", help="simulate this synthesized netlist instead of the RTL")
     arguments = parser.parse_args()
 
     tests = [name for name in arguments.tests.split(",") if name]
@@ -402,7 +413,7 @@ def main():
             return 1
 
     log(f"top testbench: {len(tests)} scenarios at {arguments.width}x{arguments.height}")
-    binary, error = build(arguments.width, arguments.height, 8)
+    binary, error = build(arguments.width, arguments.height, 8, arguments.gate)
     if binary is None:
         log(f"build failed:\n{error}")
         log(f"0 passed, {len(tests)} failed")

@@ -1,0 +1,62 @@
+# Top-level testbench
+
+The testbench drives `detector_top` through its pins only. Two camera models send RGB565 frames on their own drifting pixel clocks, two SDRAM models hold the pyramid and check every timing rule of the part, an SPI host loads the model and reads the record sets, and a checker watches the monitor timing. A Python runner generates the inputs of each scenario, runs the simulation, and compares every record set that the host read with the record set of the bit-exact model (`python3 -m model.run`), byte for byte.
+
+## Running it
+
+You run every scenario on 160x120 frames with:
+
+    tests/top/run
+
+The script first builds and runs the self-tests of the models, then the scenarios at `FRAME_WIDTH` by `FRAME_HEIGHT` (160x120 unless the environment says otherwise). It prints one `PASS` or `FAIL` line per scenario with the reasons, and ends with `N passed, M failed`. It exits non-zero if any scenario fails or cannot run. The test command of the repository runs it at 160x120 and at 320x240.
+
+The targets of `tb/Makefile` are:
+
+| Target | What it runs |
+|---|---|
+| `make -C tb selftest` | the four model self-tests, each with planted faults |
+| `make -C tb top` | every scenario at 160x120 |
+| `make -C tb top-320` | every scenario at 320x240 |
+| `make -C tb full` | smoke, drift and band-read at 640x480 with the 2,048-tree `uniform-figures` case, outside CI |
+| `make -C tests/gate primitives` | the block RAM and multiplier models of the netlist against RTL |
+| `make -C tests/gate four-state` | the four-state run in Icarus, and the same run with a planted unknown |
+| `make -C tests/gate gate-smoke` | the smoke scenario on the synthesized 160x120 netlist |
+
+You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,hold`. Each scenario leaves its inputs, `sim.log` and `events.txt` in `build/tb/<W>x<H>/<scenario>/`.
+
+## Scenarios
+
+| Scenario | What it does and checks |
+|---|---|
+| `smoke` | one frame per camera, records bit-exact, then one monitor frame compared pixel for pixel with the frame and its boxes |
+| `drift` | three frames per camera at once, with both pixel clocks drifting |
+| `malformed` | a frame of H-1 lines, one of H+1 lines and one with a line of 2W-2 bytes, each followed by a normal frame, with `DROP0` and `LONG0` checked and the `LONG` flag expected in the next header |
+| `unplug` | camera 1 loses its clock mid-frame while camera 0 carries on, and resumes after the replug with `LOST1` set |
+| `commit` | a second configuration is committed in the middle of a frame, which must still show the first set number |
+| `model_refused` | model writes with `DETECT_EN` set and during an evaluation must set `MODEL_ERR` and `HOST_ERR`, and later frames must match the old model |
+| `descriptor_range` | nine descriptors with one field out of range each, and a partial descriptor, must change nothing |
+| `resets` | `RESET_CAM0`, `RESET_CAM1`, `RESET_CORE` and `RESET_PIX` in mid-traffic, with accesses to the domain until the sequence ends and one at once after it, then bit-exact frames |
+| `hold` | a header read holds a set while the next frame is published, and the rest of the held set must not change |
+| `bandread` | one frame per camera, reporting fetched pyramid words over written pyramid words for each SDRAM |
+
+Every scenario also fails on any SDRAM timing violation, any monitor timing error, a capture FIFO overflow, an SDRAM that was never clocked, a monitor that never drew a line, a time-out, or a simulation that stops before its end. The SPI host runs at 10 MHz and samples MISO 5 ns before each rising edge of SCLK, with SCLK high for 40% of the period in half of the scenarios and 60% in the others.
+
+## Models
+
+| File | Model |
+|---|---|
+| `models/camera_model.sv` | camera with a PCLK drifting sinusoidally by up to 2% around 24 MHz, frames from `$readmemh` files, any line count, one short line, and `unplug` and `replug` |
+| `models/sdram_model.sv` | 4 banks x 4,096 rows x 512 columns x 32 bits, CAS latency 2, bursts of 1, 2, 4, 8 and full page, auto precharge, byte masks and fetched-word counts |
+| `models/spi_host.sv` | SPI mode 0 host with a set SCLK period and duty cycle |
+| `models/monitor_checker.sv` | 800x521 timing with the specification's porches and syncs, black outside the image, and the capture of one frame |
+| `primitives/ecp5_models.sv` | `EHXPLLL`, `ODDRX1F`, the I/O registers and `BB` |
+
+The SDRAM model checks tRCD, tRP, tRAS minimum and maximum, tRC, tRRD, tWR, tRFC, tMRD, the initialization sequence, the bank state of every command, bus contention at a WRITE, and the refresh rate. The refresh check allows at most 8 refreshes to be owed against one per 15.625 us since initialization, because a short run cannot observe the full 64 ms window. The input setup and hold times (1.5 ns and 0.8 ns) and the read data timing (tAC 5.4 ns, tOH 2.5 ns) are assumed figures of a -6 part, since the specification does not give them. Between tOH and tAC the model drives inverted data, so a controller that samples there reads wrong words.
+
+The monitor checker samples a quarter of a pixel period after each rising edge of `mon_pclk`, so it does not check which edge a monitor would use.
+
+## Netlist runs
+
+Yosys's ECP5 cell library holds no behaviour for `DP16KD` and none at all for `MULT18X18D`, `EHXPLLL` and `ODDRX1F`. The netlist runs therefore take `cells_sim.v` from `yosys-config --datdir` at run time without its empty `DP16KD`, add `tests/gate/ecp5_gate_models.sv` for the block RAM and the multiplier, and take the PLL and output DDR models from `tb/primitives/ecp5_models.sv`. The `primitives` target checks the block RAM model at every width, with initial contents and writes, and the multiplier, against the same memories in RTL.
+
+The four-state run elaborates the RTL in Yosys without mapping it (`proc`), so every register starts unknown, and simulates it in Icarus with the board inputs idle and two SPI reads. It fails if any camera reset or power-down, `spi_miso`, `spi_irq_n`, monitor sync, `mon_de`, `mon_pclk`, or SDRAM `cke`, `cs_n`, `ras_n`, `cas_n` or `we_n` is unknown or floating from 2 us after the reset is released to 300 us. The SDRAM data pins are pulled low, because a floating bus would make every captured read unknown.
