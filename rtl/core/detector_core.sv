@@ -84,7 +84,8 @@ module detector_core
     // Dispatcher
     logic [ENGINES-1:0]      engine_start, engine_stop, engine_split, engine_busy, engine_window_done;
     assignment_t             engine_assignment;
-    logic [6:0]              engine_split_row;
+    logic [ENGINES-1:0]      engine_split_answer, engine_split_granted;
+    logic [ENGINES-1:0][6:0] engine_split_first, engine_split_end;
     logic [ENGINES-1:0][7:0] engine_readable_rows;
     logic [ENGINES-1:0][6:0] engine_issue_row, engine_end_row;
     logic [1:0]              hits_pending;
@@ -94,7 +95,8 @@ module detector_core
         .message_valid(core_message_valid), .message_ready(core_message_ready), .message(core_message),
         .slot_free_valid(core_free_valid), .slot_free_ready(core_free_ready), .slot_free(core_free),
         .frame_end_valid, .frame_end_ready, .frame_end, .hits_pending,
-        .engine_start, .engine_assignment, .engine_stop, .engine_split, .engine_split_row,
+        .engine_start, .engine_assignment, .engine_stop, .engine_split,
+        .engine_split_answer, .engine_split_granted, .engine_split_first, .engine_split_end,
         .engine_readable_rows, .engine_busy, .engine_issue_row, .engine_end_row, .engine_window_done,
         .idle
     );
@@ -107,7 +109,9 @@ module detector_core
         tree_engine #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) u_engine (
             .clk_core, .rst_core,
             .start(engine_start[e]), .assignment(engine_assignment), .stop(engine_stop[e]),
-            .split(engine_split[e]), .split_row(engine_split_row),
+            .split(engine_split[e]), .split_answer(engine_split_answer[e]),
+            .split_granted(engine_split_granted[e]), .split_first(engine_split_first[e]),
+            .split_end(engine_split_end[e]),
             .readable_rows(engine_readable_rows[e]),
             .busy(engine_busy[e]), .issue_row(engine_issue_row[e]), .end_row(engine_end_row[e]),
             .window_done(engine_window_done[e]),

@@ -31,7 +31,10 @@ module strip_dispatcher
     output assignment_t              engine_assignment,
     output logic [ENGINES-1:0]       engine_stop,
     output logic [ENGINES-1:0]       engine_split,
-    output logic [6:0]               engine_split_row,
+    input  logic [ENGINES-1:0]       engine_split_answer,
+    input  logic [ENGINES-1:0]       engine_split_granted,
+    input  logic [ENGINES-1:0][6:0]  engine_split_first,
+    input  logic [ENGINES-1:0][6:0]  engine_split_end,
     output logic [ENGINES-1:0][7:0]  engine_readable_rows,
     input  logic [ENGINES-1:0]       engine_busy,
     input  logic [ENGINES-1:0][6:0]  engine_issue_row,
@@ -102,9 +105,19 @@ module strip_dispatcher
     logic [ENGINES-1:0][3:0] engine_level;
     logic [ENGINES-1:0][3:0] engine_strip;
     logic [ENGINES-1:0]      engine_holdoff;
-    logic [1:0]              cooldown;
+    logic [2:0]              settle;
+    logic                    split_wait;
+    logic [1:0]              split_victim;
+    logic [1:0]              split_engine;
+    logic [1:0]              split_entry;
 
-    // Find the running entry of a message's slot
+    // Hold one frame message
+    frame_message_t held;
+    logic           held_valid;
+
+    assign message_ready = !held_valid;
+
+    // Find the running entry of the held message's slot
     logic       message_hit;
     logic [1:0] message_entry;
 
@@ -112,103 +125,113 @@ module strip_dispatcher
         message_hit = 1'b0;
         message_entry = '0;
         for (int x = 0; x < ENTRIES; x++) begin
-            if (entry_state[x] == ENTRY_RUNNING && entry_slot[x] == message.slot && !message_hit) begin
+            if (entry_state[x] == ENTRY_RUNNING && entry_slot[x] == held.slot && !message_hit) begin
                 message_hit = 1'b1;
                 message_entry = 2'(x);
             end
         end
     end
 
-    // Find an entry whose evaluation ends
-    logic       ending;
+    // Search for work into registers, so that every action starts from flops
+    logic       ending, ending_cut;
     logic [1:0] ending_entry;
-    logic       ending_cut;
-
-    always_comb begin
-        ending = 1'b0;
-        ending_entry = '0;
-        ending_cut = 1'b0;
-        for (int x = 0; x < ENTRIES; x++) begin
-            if (!ending && entry_state[x] == ENTRY_RUNNING
-                && (entry_kill[x] || (entry_complete[x]
-                    && (entry_done[x] == 17'(TOTAL_WINDOWS) || entry_deadline[x] == '0)))) begin
-                ending = 1'b1;
-                ending_entry = 2'(x);
-                ending_cut = entry_kill[x] || entry_done[x] != 17'(TOTAL_WINDOWS);
-            end
-        end
-    end
-
-    // Choose work for one idle engine, waiting between assignments until the engines show them
+    logic       emit;
     logic       engine_free;
     logic [1:0] free_engine;
+    logic       assign_new, assign_split;
+    logic [1:0] assign_entry;
+    logic [1:0] victim;
+    logic [ENGINES-1:0][6:0] remaining;
+    logic [ENGINES-1:0]      splittable;
 
-    always_comb begin
-        engine_free = 1'b0;
-        free_engine = '0;
-        for (int e = 0; e < ENGINES; e++) begin
-            if (!engine_running[e] && !engine_free) begin
-                engine_free = 1'b1;
-                free_engine = 2'(e);
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            ending       <= 1'b0;
+            ending_cut   <= 1'b0;
+            ending_entry <= '0;
+            emit         <= 1'b0;
+            engine_free  <= 1'b0;
+            free_engine  <= '0;
+            remaining    <= '0;
+            splittable   <= '0;
+            assign_new   <= 1'b0;
+            assign_split <= 1'b0;
+            assign_entry <= '0;
+            victim       <= '0;
+        end else begin
+            // Find an entry whose evaluation ends
+            ending <= 1'b0;
+            for (int x = ENTRIES - 1; x >= 0; x--) begin
+                if (entry_state[x] == ENTRY_RUNNING
+                    && (entry_kill[x] || (entry_complete[x]
+                        && (entry_done[x] == 17'(TOTAL_WINDOWS) || entry_deadline[x] == '0)))) begin
+                    ending       <= 1'b1;
+                    ending_entry <= 2'(x);
+                    ending_cut   <= entry_kill[x] || entry_done[x] != 17'(TOTAL_WINDOWS);
+                end
             end
-        end
-    end
 
-    logic        assign_new;
-    logic        assign_split;
-    logic [1:0]  assign_entry;
-    logic [1:0]  victim;
-    logic [6:0]  victim_remaining;
+            // Emit the oldest ended frame once its hits have left
+            emit <= count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]];
 
-    always_comb begin
-        logic done_search;
-        logic [1:0] x;
-        logic [6:0] remaining;
-        assign_new = 1'b0;
-        assign_split = 1'b0;
-        assign_entry = '0;
-        victim = '0;
-        victim_remaining = '0;
-        remaining = '0;
-        x = '0;
-        done_search = !engine_free || cooldown != '0;
-        for (int p = 0; p < 2; p++) begin
-            x = head + 2'(p);
-            if (!done_search && 3'(p) < count && entry_state[x] == ENTRY_RUNNING && !entry_kill[x]) begin
-                if (!entry_assigned[x]) begin
-                    // Start the next strip once its first window row is readable
-                    done_search = 1'b1;
-                    if (entry_rows[x][entry_level[x]] >= 8'(WINDOW_HEIGHT)) begin
-                        assign_new = 1'b1;
-                        assign_entry = x;
-                    end
-                end else begin
-                    // Split the running strip with the most rows left
-                    for (int e = 0; e < ENGINES; e++) begin
-                        remaining = engine_end_row[e] - engine_issue_row[e] - 7'd1;
-                        if (engine_running[e] && !engine_holdoff[e] && engine_busy[e] && engine_entry[e] == x
-                            && engine_end_row[e] > engine_issue_row[e] + 7'd2
-                            && (!assign_split || remaining > victim_remaining
-                                || (remaining == victim_remaining
-                                    && {engine_level[e], engine_strip[e]} < {engine_level[victim], engine_strip[victim]}))) begin
-                            assign_split = 1'b1;
-                            assign_entry = x;
-                            victim = 2'(e);
-                            victim_remaining = remaining;
+            // Find an idle engine
+            engine_free <= 1'b0;
+            for (int e = ENGINES - 1; e >= 0; e--) begin
+                if (!engine_running[e]) begin
+                    engine_free <= 1'b1;
+                    free_engine <= 2'(e);
+                end
+            end
+
+            // Measure the rows each running strip has left
+            for (int e = 0; e < ENGINES; e++) begin
+                remaining[e]  <= engine_end_row[e] - engine_issue_row[e] - 7'd1;
+                splittable[e] <= engine_running[e] && engine_busy[e] && !engine_holdoff[e]
+                              && engine_end_row[e] > engine_issue_row[e] + 7'd2;
+            end
+
+            // Start the next strip once its first window row is readable, else split the strip with most rows left
+            begin
+                logic done_search;
+                logic found;
+                logic [1:0] x;
+                logic [1:0] best;
+                done_search = 1'b0;
+                found = 1'b0;
+                best = '0;
+                assign_new   <= 1'b0;
+                assign_split <= 1'b0;
+                for (int p = 0; p < 2; p++) begin
+                    x = head + 2'(p);
+                    if (!done_search && 3'(p) < count && entry_state[x] == ENTRY_RUNNING && !entry_kill[x]) begin
+                        if (!entry_assigned[x]) begin
+                            done_search = 1'b1;
+                            if (entry_rows[x][entry_level[x]] >= 8'(WINDOW_HEIGHT)) begin
+                                assign_new   <= 1'b1;
+                                assign_entry <= x;
+                            end
+                        end else begin
+                            for (int e = 0; e < ENGINES; e++) begin
+                                if (splittable[e] && engine_entry[e] == x
+                                    && (!found || remaining[e] > remaining[best]
+                                        || (remaining[e] == remaining[best]
+                                            && {engine_level[e], engine_strip[e]} < {engine_level[best], engine_strip[best]}))) begin
+                                    found = 1'b1;
+                                    best = 2'(e);
+                                end
+                            end
+                            if (found) begin
+                                done_search  = 1'b1;
+                                assign_split <= 1'b1;
+                                assign_entry <= x;
+                                victim       <= best;
+                            end
                         end
                     end
-                    if (assign_split) done_search = 1'b1;
                 end
             end
         end
     end
-
-    // Emit the oldest ended frame once its hits have left
-    logic emit;
-    assign emit = count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]]
-               && (!frame_end_valid || frame_end_ready);
-
-    assign message_ready = message_valid && (message.kind != MESSAGE_FRAME_START || count != 3'(ENTRIES));
 
     logic [1:0] tail;
     assign tail = head + count[1:0];
@@ -244,11 +267,16 @@ module strip_dispatcher
             engine_level      <= '0;
             engine_strip      <= '0;
             engine_holdoff    <= '0;
-            cooldown          <= '0;
+            settle            <= '0;
+            split_wait        <= 1'b0;
+            split_victim      <= '0;
+            split_engine      <= '0;
+            split_entry       <= '0;
+            held              <= '0;
+            held_valid        <= 1'b0;
             engine_start      <= '0;
             engine_stop       <= '0;
             engine_split      <= '0;
-            engine_split_row  <= '0;
             engine_assignment <= '0;
             slot_free_valid   <= 1'b0;
             slot_free         <= '0;
@@ -259,7 +287,11 @@ module strip_dispatcher
             engine_stop    <= '0;
             engine_split   <= '0;
             engine_holdoff <= '0;
-            if (cooldown != '0) cooldown <= cooldown - 1'b1;
+            if (settle != '0) settle <= settle - 1'b1;
+            if (message_valid && message_ready) begin
+                held       <= message;
+                held_valid <= 1'b1;
+            end
             if (slot_free_valid && slot_free_ready) slot_free_valid <= 1'b0;
             if (frame_end_valid && frame_end_ready) frame_end_valid <= 1'b0;
 
@@ -278,17 +310,43 @@ module strip_dispatcher
                 if (engine_running[e] && !engine_holdoff[e] && !engine_busy[e] && !engine_start[e])
                     engine_running[e] <= 1'b0;
 
-            if (message_ready) begin
+            if (split_wait) begin
+                // Start the idle engine on the rows the owner gave up
+                if (engine_split_answer[split_victim]) begin
+                    split_wait <= 1'b0;
+                    settle     <= 3'd4;
+                    if (engine_split_granted[split_victim]) begin
+                        engine_start[split_engine]   <= 1'b1;
+                        engine_running[split_engine] <= 1'b1;
+                        engine_holdoff[split_engine] <= 1'b1;
+                        engine_entry[split_engine]   <= split_entry;
+                        engine_level[split_engine]   <= engine_level[split_victim];
+                        engine_strip[split_engine]   <= engine_strip[split_victim];
+                        engine_assignment.slot             <= entry_slot[split_entry];
+                        engine_assignment.tree_count       <= entry_trees[split_entry];
+                        engine_assignment.detect_threshold <= entry_threshold[split_entry];
+                        engine_assignment.hit_list         <= entry_list[split_entry];
+                        engine_assignment.level            <= engine_level[split_victim];
+                        engine_assignment.strip            <= engine_strip[split_victim];
+                        engine_assignment.first_row        <= engine_split_first[split_victim];
+                        engine_assignment.end_row          <= engine_split_end[split_victim];
+                    end
+                end
+            end else if (settle != '0) begin
+                // Let the searches see the last action
+            end else if (held_valid && !(held.kind == MESSAGE_FRAME_START && count == 3'(ENTRIES))) begin
                 // Take one frame message
-                case (message.kind)
+                held_valid <= 1'b0;
+                settle     <= 3'd3;
+                case (held.kind)
                     MESSAGE_FRAME_START: begin
                         entry_state[tail]      <= ENTRY_RUNNING;
-                        entry_slot[tail]       <= message.slot;
-                        entry_frame[tail]      <= message.frame_number;
-                        entry_trees[tail]      <= message.tree_count;
-                        entry_threshold[tail]  <= message.detect_threshold;
-                        entry_set[tail]        <= message.set_number;
-                        entry_deadline[tail]   <= microseconds_to_cycles(message.deadline);
+                        entry_slot[tail]       <= held.slot;
+                        entry_frame[tail]      <= held.frame_number;
+                        entry_trees[tail]      <= held.tree_count;
+                        entry_threshold[tail]  <= held.detect_threshold;
+                        entry_set[tail]        <= held.set_number;
+                        entry_deadline[tail]   <= microseconds_to_cycles(held.deadline);
                         entry_complete[tail]   <= 1'b0;
                         entry_long[tail]       <= 1'b0;
                         entry_list[tail]       <= list_toggle;
@@ -305,18 +363,18 @@ module strip_dispatcher
                         count <= count + 1'b1;
                     end
                     MESSAGE_ROWS: begin
-                        if (message_hit) entry_rows[message_entry][message.level] <= message.rows;
+                        if (message_hit) entry_rows[message_entry][held.level] <= held.rows;
                     end
                     MESSAGE_FRAME_COMPLETE: begin
                         if (message_hit) begin
                             entry_complete[message_entry] <= 1'b1;
-                            entry_long[message_entry]     <= message.long_flag;
+                            entry_long[message_entry]     <= held.long_flag;
                         end
                     end
                     MESSAGE_FRAME_DROP: begin
                         if (message_hit) begin
                             entry_kill[message_entry]   <= 1'b1;
-                            entry_reason[message_entry] <= message.drop_reason;
+                            entry_reason[message_entry] <= held.drop_reason;
                         end
                     end
                     MESSAGE_ABORT: begin
@@ -329,6 +387,7 @@ module strip_dispatcher
                 endcase
             end else if (ending && !slot_free_valid) begin
                 // End a frame, stop its engines and free its slot
+                settle <= 3'd3;
                 entry_state[ending_entry] <= ENTRY_ENDED;
                 entry_unfinished[ending_entry] <= (entry_reason[ending_entry] != '0) ? 17'd0
                                                 : 17'(TOTAL_WINDOWS) - entry_done[ending_entry];
@@ -342,8 +401,9 @@ module strip_dispatcher
                         end
                     end
                 end
-            end else if (emit) begin
+            end else if (emit && !frame_end_valid) begin
                 // Publish the end of the oldest frame
+                settle <= 3'd3;
                 frame_end_valid              <= 1'b1;
                 frame_end.hit_list           <= entry_list[head];
                 frame_end.frame_number       <= entry_frame[head];
@@ -357,9 +417,9 @@ module strip_dispatcher
                 entry_state[head] <= ENTRY_FREE;
                 head  <= head + 1'b1;
                 count <= count - 1'b1;
-            end else if (assign_new || assign_split) begin
-                // Hand a strip or the lower rows of a strip to the idle engine
-                cooldown <= 2'd3;
+            end else if (engine_free && assign_new) begin
+                // Hand the next strip to the idle engine
+                settle <= 3'd4;
                 engine_start[free_engine]   <= 1'b1;
                 engine_running[free_engine] <= 1'b1;
                 engine_holdoff[free_engine] <= 1'b1;
@@ -368,7 +428,7 @@ module strip_dispatcher
                 engine_assignment.tree_count       <= entry_trees[assign_entry];
                 engine_assignment.detect_threshold <= entry_threshold[assign_entry];
                 engine_assignment.hit_list         <= entry_list[assign_entry];
-                if (assign_new) begin
+                begin
                     engine_level[free_engine] <= entry_level[assign_entry];
                     engine_strip[free_engine] <= entry_strip[assign_entry];
                     engine_assignment.level     <= entry_level[assign_entry];
@@ -383,17 +443,15 @@ module strip_dispatcher
                     end else begin
                         entry_assigned[assign_entry] <= 1'b1;
                     end
-                end else begin
-                    engine_level[free_engine] <= engine_level[victim];
-                    engine_strip[free_engine] <= engine_strip[victim];
-                    engine_assignment.level     <= engine_level[victim];
-                    engine_assignment.strip     <= engine_strip[victim];
-                    engine_assignment.first_row <= engine_end_row[victim] - (victim_remaining >> 1);
-                    engine_assignment.end_row   <= engine_end_row[victim];
-                    engine_split[victim] <= 1'b1;
-                    engine_split_row     <= engine_end_row[victim] - (victim_remaining >> 1);
-                    engine_holdoff[victim] <= 1'b1;
                 end
+            end else if (engine_free && assign_split) begin
+                // Ask the owner of the busiest strip to give up its lower rows
+                split_wait   <= 1'b1;
+                split_victim <= victim;
+                split_engine <= free_engine;
+                split_entry  <= assign_entry;
+                engine_split[victim]   <= 1'b1;
+                engine_holdoff[victim] <= 1'b1;
             end
         end
     end

@@ -14,7 +14,10 @@ module tree_engine
     input  assignment_t assignment,
     input  logic        stop,
     input  logic        split,
-    input  logic [6:0]  split_row,
+    output logic        split_answer,
+    output logic        split_granted,
+    output logic [6:0]  split_first,
+    output logic [6:0]  split_end,
     input  logic [7:0]  readable_rows,
     output logic        busy,
     output logic [6:0]  issue_row,
@@ -381,10 +384,17 @@ module tree_engine
             issue_serial     <= '0;
             done_column      <= '0;
             done_row         <= '0;
+            split_answer     <= 1'b0;
+            split_granted    <= 1'b0;
+            split_first      <= '0;
+            split_end        <= '0;
         end else if (stop) begin
             busy <= 1'b0;
+            split_answer <= split;
+            split_granted <= 1'b0;
         end else if (start) begin
             busy             <= 1'b1;
+            split_answer     <= 1'b0;
             strip_level      <= assignment.level;
             strip_end        <= assignment.end_row;
             tree_count       <= assignment.tree_count;
@@ -407,7 +417,16 @@ module tree_engine
             done_column      <= '0;
             done_row         <= assignment.first_row;
         end else begin
-            if (split) strip_end <= split_row;
+            // Give up the lower half of the rows not yet started, against the issue row of this cycle
+            split_answer <= split;
+            if (split) begin
+                split_granted <= strip_end > issue_row + 7'd2;
+                split_end     <= strip_end;
+                if (strip_end > issue_row + 7'd2) begin
+                    strip_end   <= strip_end - ((strip_end - issue_row - 7'd1) >> 1);
+                    split_first <= strip_end - ((strip_end - issue_row - 7'd1) >> 1);
+                end
+            end
 
             // Advance the issue pointer, or move on after a reject
             if (phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial) begin
