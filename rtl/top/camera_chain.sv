@@ -8,6 +8,7 @@ module camera_chain
 ) (
     input  logic              clk_sys,
     input  logic              rst_sys,
+    input  logic              rst_sys_sync,
     input  logic              core_sys_reset,
     input  logic              core_in_reset,
     input  logic              clk_core,
@@ -125,7 +126,7 @@ module camera_chain
     logic [79:0] cells;
 
     channel_extract #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) extract (
-        .clk(clk_sys), .rst(rst_sys), .abort(pipeline_abort),
+        .clk(clk_sys), .rst(rst_sys_sync), .abort(pipeline_abort),
         .pixel_valid(pixel_valid && rgb_pixel_ready), .pixel_ready(extract_pixel_ready),
         .pixel(pixel), .pixel_first(pixel_first), .pixel_line_end(pixel_line_end),
         .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_level(cell_level),
@@ -146,7 +147,7 @@ module camera_chain
     logic [79:0] resampled_cells;
 
     pyramid_resampler #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) resampler (
-        .clk(clk_sys), .rst(rst_sys), .frame_start(pipeline_start), .abort(pipeline_abort),
+        .clk(clk_sys), .rst(rst_sys_sync), .frame_start(pipeline_start), .abort(pipeline_abort),
         .power_law(power_law),
         .source_valid(cell_valid && computed_ready), .source_ready(source_ready),
         .source_level(cell_level), .source_cell_x(cell_x), .source_cell_y(cell_y), .source_cells(cells),
@@ -158,7 +159,7 @@ module camera_chain
     // Pyramid and RGB writers
     /* verilator lint_off PINCONNECTEMPTY */
     pyramid_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) pyramid (
-        .clk(clk_sys), .rst(rst_sys), .frame_start(writer_start), .frame_slot(writer_slot),
+        .clk(clk_sys), .rst(rst_sys_sync), .frame_start(writer_start), .frame_slot(writer_slot),
         .abort(pipeline_abort),
         .computed_valid(cell_valid && source_ready), .computed_ready(computed_ready),
         .computed_level(cell_level), .computed_cell_x(cell_x), .computed_cell_y(cell_y),
@@ -174,7 +175,7 @@ module camera_chain
     );
 
     rgb_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) rgb (
-        .clk(clk_sys), .rst(rst_sys), .frame_start(rgb_start), .frame_buffer(rgb_buffer),
+        .clk(clk_sys), .rst(rst_sys_sync), .frame_start(rgb_start), .frame_buffer(rgb_buffer),
         .abort(pipeline_abort),
         .pixel_valid(pixel_valid && extract_pixel_ready), .pixel_ready(rgb_pixel_ready),
         .pixel(pixel), .pixel_first(pixel_first), .pixel_line_end(pixel_line_end),
@@ -192,7 +193,10 @@ module camera_chain
     hit_t       hit;
     logic       frame_end_valid;
     logic       frame_end_ready;
+    // Leave the end record's threshold and dropped flag unread, because suppression derives both
+    /* verilator lint_off UNUSEDSIGNAL */
     frame_end_t frame_end;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     /* verilator lint_off PINCONNECTEMPTY */
     detector_core #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) core (

@@ -86,6 +86,7 @@ module detector_top #(
 
     // Resets
     logic       rst_sys;
+    logic       rst_sys_sync;
     logic       rst_core;
     logic       rst_pix;
     logic [1:0] rst_camera;
@@ -110,6 +111,7 @@ module detector_top #(
         .reset_busy(reset_busy),
         .sys_half_reset(sys_half_reset),
         .rst_sys(rst_sys),
+        .rst_sys_sync(rst_sys_sync),
         .rst_core(rst_core),
         .rst_pix(rst_pix),
         .rst_camera(rst_camera)
@@ -265,7 +267,8 @@ module detector_top #(
 
     for (genvar c = 0; c < 2; c++) begin : cameras
         camera_chain #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) chain (
-            .clk_sys(clk_sys), .rst_sys(rst_sys), .core_sys_reset(sys_half_reset[2]),
+            .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_sync(rst_sys_sync),
+            .core_sys_reset(sys_half_reset[2]),
             .core_in_reset(reset_busy[2]), .clk_core(clk_core), .rst_core(rst_core),
             .pixel_valid(pixel_valid[c]), .pixel_ready(pixel_ready[c]), .pixel(pixel[c]),
             .pixel_first(pixel_first[c]), .pixel_line_end(pixel_line_end[c]),

@@ -20,6 +20,7 @@ module reset_control #(
 
     // Domain resets, asserted at once and released on their own clock
     output logic       rst_sys,
+    output logic       rst_sys_sync,
     output logic       rst_core,
     output logic       rst_pix,
     output logic [1:0] rst_camera
@@ -39,8 +40,9 @@ module reset_control #(
 
     assign global_reset = !reset_n || !pll_locked;
 
-    // Synchronize the system reset
+    // Synchronize the system reset, with a second copy for units that reset synchronously
     reset_sync sys_reset (.clk(clk_sys), .rst_in(global_reset), .rst_out(rst_sys));
+    reset_sync sys_sync_reset (.clk(clk_sys), .rst_in(global_reset), .rst_out(rst_sys_sync));
 
     // Synchronize every domain reset
     reset_sync camera0_reset (

@@ -17,6 +17,7 @@ module reset_control_tb;
     logic [3:0] reset_busy;
     logic [3:0] sys_half_reset;
     logic       rst_sys;
+    logic       rst_sys_sync;
     logic       rst_core;
     logic       rst_pix;
     logic [1:0] rst_camera;
