@@ -268,14 +268,31 @@ module band_loader
     // Cross returns to the core
     logic        return_valid;
     logic [35:0] return_word;
+    logic        fifo_valid, fifo_take;
+    logic [35:0] fifo_word;
 
     async_fifo #(.WIDTH(36), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) u_return_fifo (
         .write_clk(clk_sys), .write_rst(rst_sys),
         .write_valid(read_valid), .write_ready(return_room),
         .write_data({read_tag[3:0], read_data}), .write_level(return_level),
         .read_clk(clk_core), .read_rst(rst_core),
-        .read_valid(return_valid), .read_ready(word_pop), .read_data(return_word)
+        .read_valid(fifo_valid), .read_ready(fifo_take), .read_data(fifo_word)
     );
+
+    // Register the FIFO output because its distributed RAM read is slow
+    assign fifo_take = fifo_valid && (!return_valid || word_pop);
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            return_valid <= 1'b0;
+            return_word  <= '0;
+        end else if (fifo_take) begin
+            return_valid <= 1'b1;
+            return_word  <= fifo_word;
+        end else if (word_pop) begin
+            return_valid <= 1'b0;
+        end
+    end
 
     // Integrator state
     typedef enum logic [1:0] {INTEGRATE_IDLE, INTEGRATE_ZERO, INTEGRATE_RUN} integrate_state_t;
