@@ -1,0 +1,85 @@
+# Tree-count maps
+
+import pathlib
+import sys
+
+import numpy as np
+
+from .. import pyramid
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CACHE = ROOT / "build" / "throughput" / "cases"
+
+GENERATED = {
+    "uniform": "uniform-figures",
+    "skewed": "skewed",
+    "strip": "strip",
+    "level2": "level2",
+}
+
+SYNTHETIC = ("ones", "flat32", "clustered", "clustered-first")
+
+CLUSTER_WINDOWS = 780
+CLUSTER_TREES = 2048
+
+
+def constant(width, height, trees):
+    return [np.full((entry["windows_y"], entry["windows_x"]), trees, dtype=np.int64)
+            for entry in pyramid.level_table(width, height)]
+
+
+def dispatch_windows(width, height, reverse_levels=False):
+    # List windows in evaluation order: level, strip, window row, column.
+    table = pyramid.level_table(width, height)
+    levels = [entry for entry in table if entry["windows"]]
+    if reverse_levels:
+        levels = levels[::-1]
+    order = []
+    for entry in levels:
+        for strip in pyramid.strips(entry["cells_w"]):
+            first = strip["first_window"]
+            for row in range(entry["windows_y"]):
+                for column in range(first, first + strip["window_columns"]):
+                    order.append((entry["level"], row, column))
+    return order
+
+
+def clustered(width, height, reverse_levels=False, count=CLUSTER_WINDOWS, heavy=CLUSTER_TREES):
+    # Give the last windows of the dispatch order every tree and the others one.
+    counts = constant(width, height, 1)
+    for level, row, column in dispatch_windows(width, height, reverse_levels)[-count:]:
+        counts[level][row, column] = heavy
+    return counts
+
+
+def generated(name, width, height):
+    # Run the bit-exact model once and keep its tree counts under build/.
+    path = CACHE / f"{name}-{width}x{height}.npz"
+    if path.exists():
+        stored = np.load(path)
+        return [stored[f"level{level}"] for level in range(len(stored.files))]
+    sys.path.insert(0, str(ROOT / "tests" / "cases"))
+    import catalogue
+    case = catalogue.build(GENERATED[name], width, height)
+    result = catalogue.run(case)
+    CACHE.mkdir(parents=True, exist_ok=True)
+    np.savez(path, **{f"level{level}": counts for level, counts in enumerate(result["evaluated"])})
+    return [np.asarray(counts, dtype=np.int64) for counts in result["evaluated"]]
+
+
+def tree_counts(name, width=640, height=480):
+    if name == "ones":
+        return constant(width, height, 1)
+    if name == "flat32":
+        return constant(width, height, 32)
+    if name == "clustered":
+        return clustered(width, height)
+    if name == "clustered-first":
+        return clustered(width, height, reverse_levels=True)
+    if name in GENERATED:
+        return generated(name, width, height)
+    raise ValueError(f"unknown case {name}")
+
+
+def average(counts):
+    return sum(int(level.sum()) for level in counts) / sum(level.size for level in counts)
