@@ -145,9 +145,12 @@ module pyramid_resampler #(
             row_memory[row_offset(a_group) + ROW_ADDRESS_BITS'(a_x)] <= a_cells;
     end
 
-    // Stage B: find the levels whose next cell has this cell as its bottom-right corner
+    // Stage B: find the levels whose next cell has this cell as its bottom-right corner, over two cycles
     logic        b_valid;
+    logic        b_phase;
     logic        b_advance;
+    logic [7:0]  b_match;
+    logic [1:0]  b_match_count;
     logic [1:0]  b_group;
     logic [8:0]  b_x;
     logic [7:0]  b_y;
@@ -165,6 +168,16 @@ module pyramid_resampler #(
             b_valid <= 1'b0;
         else if (!b_valid || b_advance)
             b_valid <= a_valid;
+
+        if (rst || abort || a_move)
+            b_phase <= 1'b0;
+        else if (b_valid)
+            b_phase <= 1'b1;
+
+        if (!b_phase) begin
+            b_match       <= match;
+            b_match_count <= match_count;
+        end
 
         if (a_move) begin
             b_group        <= a_group;
@@ -203,7 +216,7 @@ module pyramid_resampler #(
     // Step the positions of the matched levels as the cell leaves stage B
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
-            if (b_advance && match[k]) begin
+            if (b_advance && b_match[k]) begin
                 if (column[k] == 9'(DESTINATION_WIDTH[k] - 1)) begin
                     column[k]           <= '0;
                     column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
@@ -275,15 +288,15 @@ module pyramid_resampler #(
     end
 
     assign issue_any = credit && (pending_count != '0);
-    assign b_advance = b_valid && (pending_count == '0 || (pending_count == 2'd1 && credit));
+    assign b_advance = b_valid && b_phase && (pending_count == '0 || (pending_count == 2'd1 && credit));
 
     always_ff @(posedge clk) begin
         if (rst || abort) begin
             pending       <= '0;
             pending_count <= '0;
         end else if (b_advance) begin
-            pending       <= match;
-            pending_count <= match_count;
+            pending       <= b_match;
+            pending_count <= b_match_count;
         end else if (issue_any) begin
             pending       <= pending & ~issue;
             pending_count <= pending_count - 1'b1;
@@ -296,7 +309,7 @@ module pyramid_resampler #(
             c_bottom_right <= b_bottom_right;
         end
         for (int k = 0; k < 8; k++)
-            if (b_advance && match[k]) begin
+            if (b_advance && b_match[k]) begin
                 c_fraction_x[k] <= column_quotient[k][7:0];
                 c_fraction_y[k] <= row_quotient[k][7:0];
                 c_x[k]          <= column[k];

@@ -270,6 +270,7 @@ module pyramid_writer #(
         logic [31:0] memory [512];
         logic [7:0]  byte_in;
         logic [31:0] read_word;
+        logic [31:0] read_register;
 
         assign byte_in = entry_phase ? entry_cells[16*m + 8 +: 8] : entry_cells[16*m +: 8];
 
@@ -280,9 +281,11 @@ module pyramid_writer #(
                         memory[store_write_address][8*lane +: 8] <= byte_in;
             if (store_read)
                 read_word <= memory[store_read_address];
+            read_register <= read_word;
         end
 
-        assign store_out[m] = read_word;
+        // Register the block RAM output, whose clock-to-output delay is half the cycle
+        assign store_out[m] = read_register;
     end
 
     // Queue of closed blocks
@@ -334,8 +337,8 @@ module pyramid_writer #(
     logic [22:0] address;
     logic        data_room;
     logic        pending_full;
-    logic        read_pending;
-    logic [2:0]  read_select;
+    logic [1:0]  read_pending;
+    logic [2:0]  read_select [2];
     logic [$clog2(DATA_DEPTH):0] data_count;
     logic [8:0]  owed;
 
@@ -350,7 +353,8 @@ module pyramid_writer #(
     logic [7:0]  current_row;
 
     assign block_pop  = (state == IDLE) && !block_empty && !aborting;
-    assign data_room  = (data_count + ($clog2(DATA_DEPTH)+1)'(read_pending)) < ($clog2(DATA_DEPTH)+1)'(DATA_DEPTH);
+    assign data_room  = (data_count + ($clog2(DATA_DEPTH)+1)'(read_pending[0]) + ($clog2(DATA_DEPTH)+1)'(read_pending[1]))
+                      < ($clog2(DATA_DEPTH)+1)'(DATA_DEPTH);
     assign store_read = (state == READ) && data_room && !pending_full && !aborting;
     assign store_read_address = {channel[0], current_level, current_buffer, word};
     assign clear_busy   = store_read && (word == current_last) && (channel == 4'd9);
@@ -409,12 +413,13 @@ module pyramid_writer #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            read_pending <= 1'b0;
+            read_pending <= '0;
         end else begin
-            read_pending <= store_read;
+            read_pending <= {read_pending[0], store_read};
         end
         if (store_read)
-            read_select <= channel[3:1];
+            read_select[0] <= channel[3:1];
+        read_select[1] <= read_select[0];
     end
 
     pyramid_fifo #(
@@ -424,8 +429,8 @@ module pyramid_writer #(
         .clk       (clk),
         .rst       (rst),
         .flush     (drained),
-        .push      (read_pending),
-        .push_data (store_out[read_select]),
+        .push      (read_pending[1]),
+        .push_data (store_out[read_select[1]]),
         .pop       (data_pop),
         .pop_data  (write_data),
         .empty     (data_empty),
@@ -447,7 +452,7 @@ module pyramid_writer #(
             owed <= owed + ((cmd_valid && cmd_ready) ? 9'(cmd_length) : 9'd0) - 9'(data_pop);
     end
 
-    assign drained = aborting && (state == IDLE) && !read_pending && (owed == '0);
+    assign drained = aborting && (state == IDLE) && (read_pending == '0) && (owed == '0);
 
     // Commands waiting for write_done, which returns in command order
     logic        pending_empty;
@@ -491,7 +496,7 @@ module pyramid_writer #(
         end
     end
 
-    assign idle = !entry_valid && block_empty && (state == IDLE) && !read_pending
+    assign idle = !entry_valid && block_empty && (state == IDLE) && (read_pending == '0)
                && data_empty && (owed == '0) && pending_empty && !aborting;
 
 endmodule
