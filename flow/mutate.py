@@ -171,14 +171,21 @@ def draw(count, seed, pool_name):
             print(f"mutate: drew {row['id']} {row['file']}:{row['line']} {row['operator']}")
 
 
+# The testbench that covers each planted file, besides lint
+UNIT_TESTS = {
+    "rtl/top/reset_control.sv": "tests/reset_control/run",
+    "rtl/monitor/": "tests/monitor/run",
+    "rtl/frame/": "tests/frame_control/run",
+}
+
+
 def checks_for(path):
     python = sys.executable
     if path.startswith("rtl/"):
-        listed = [["make", "--no-print-directory", "lint"]]
-        listed += [[script] for script in sorted(os.path.relpath(p, ROOT) for p in
-                   __import__("glob").glob(os.path.join(ROOT, "tests", "*", "run")))
-                   if script != os.path.join("tests", "top", "run")]
-        return listed
+        tests = [test for prefix, test in UNIT_TESTS.items() if path.startswith(prefix)]
+        if not tests:
+            sys.exit(f"mutate: no testbench is listed for {path}")
+        return [["make", "--no-print-directory", "lint"]] + [[test] for test in tests]
     regenerate = [[python, "flow/pins.py"]] if path == "flow/pins.py" else []
     return regenerate + [[python, "flow/check_constraints.py", NETLIST, "constraints/detector.lpf"]]
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test runner
 
+import concurrent.futures
 import glob
 import os
 import subprocess
@@ -10,6 +11,12 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOG_DIR = os.path.join(ROOT, "build", "top", "tests")
 TOP_GEOMETRIES = [(160, 120), (320, 240)]
+JOBS = int(os.environ.get("TEST_JOBS", "4"))
+
+
+def has_test_target(makefile):
+    with open(makefile) as handle:
+        return any(line.startswith("test:") for line in handle)
 
 
 def checks():
@@ -25,16 +32,24 @@ def checks():
     for folder in python_folders:
         listed.append((f"python {folder}", [python, "-m", "pytest", "-q", folder], {}))
 
-    # Run every unit testbench that provides a run script
-    for script in sorted(glob.glob("tests/*/run")):
-        if script == "tests/top/run":
+    # Run every unit testbench: a run script in its folder, or else a Makefile with a test target
+    folders = sorted(glob.glob("tests/*/") + glob.glob("tests/unit/*/"))
+    for folder in folders:
+        folder = folder.rstrip("/")
+        if folder in ("tests/top", "tests/unit"):
             continue
-        listed.append((f"testbench {os.path.dirname(script)}", [script], {}))
+        scripts = [os.path.join(folder, name) for name in ("run", "run.sh", "run_tests.sh")]
+        script = next((path for path in scripts if os.access(path, os.X_OK)), None)
+        if script:
+            listed.append((f"testbench {folder}", [script], {}))
+        elif os.path.exists(os.path.join(folder, "Makefile")) and has_test_target(os.path.join(folder, "Makefile")):
+            listed.append((f"testbench {folder}", ["make", "--no-print-directory", "-C", folder, "test"], {}))
 
-    # Run the top-level testbench on the short frames
-    for width, height in TOP_GEOMETRIES:
-        environment = {"FRAME_WIDTH": str(width), "FRAME_HEIGHT": str(height)}
-        listed.append((f"top testbench {width}x{height}", ["tests/top/run"], environment))
+    # Run the top-level testbench on the short frames, one geometry after the other in one build folder
+    sizes = " ".join(f"{width}x{height}" for width, height in TOP_GEOMETRIES)
+    sequence = " && ".join(f"FRAME_WIDTH={width} FRAME_HEIGHT={height} tests/top/run"
+                           for width, height in TOP_GEOMETRIES)
+    listed.append((f"top testbench {sizes}", ["tests/top/run", "bash", "-c", sequence], {}))
 
     listed += [
         ("synthesis 640x480", ["make", "--no-print-directory", "synth"], {}),
@@ -46,42 +61,80 @@ def checks():
     return listed
 
 
+def run_check(name, command, environment):
+    log_name = name.replace(" ", "_").replace("/", "_").replace(",", "") + ".log"
+    log_path = os.path.join(LOG_DIR, log_name)
+
+    # Report a part that is not written yet apart from the checks
+    if command[0].startswith("tests/") and not os.path.exists(command[0]):
+        return name, None, 0.0, log_path
+
+    # Run a guarded sequence after the script it names has been found
+    if command[0].startswith("tests/") and len(command) > 1:
+        command = command[1:]
+
+    began = time.time()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                    env={**os.environ, **environment})
+            code = result.returncode
+        except OSError as error:
+            log.write(f"cannot run {command[0]}: {error}\n")
+            code = 127
+    return name, code, time.time() - began, log_path
+
+
 def main():
     os.chdir(ROOT)
     os.makedirs(LOG_DIR, exist_ok=True)
     passed, failed, absent = [], [], []
     start = time.time()
-    for name, command, environment in checks():
-        log_name = name.replace(" ", "_").replace("/", "_").replace(",", "") + ".log"
-        log_path = os.path.join(LOG_DIR, log_name)
+    listed = checks()
 
-        # Report a part that is not written yet apart from the checks
-        if not os.path.exists(command[0]) and command[0].startswith("tests/"):
-            print(f"ABSENT {name}: {command[0]} is not written yet", flush=True)
+    # Checks that need the synthesized netlist wait for it; the rest run four at a time
+    after_synthesis = {"constraints", "place, route, timing and pack", "planted faults"}
+    first = [c for c in listed if c[0] not in after_synthesis]
+    second = [c for c in listed if c[0] in after_synthesis]
+    first.sort(key=lambda c: c[0] != "synthesis 640x480")
+
+    def report(outcome):
+        name, code, seconds, log_path = outcome
+        if code is None:
+            print(f"ABSENT {name}: its script is not written yet", flush=True)
             absent.append(name)
-            continue
-
-        print(f"RUN    {name}", flush=True)
-        began = time.time()
-        with open(log_path, "w") as log:
-            try:
-                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                        env={**os.environ, **environment})
-                code = result.returncode
-            except OSError as error:
-                log.write(f"cannot run {command[0]}: {error}\n")
-                code = 127
-        seconds = time.time() - began
-        if code == 0:
+        elif code == 0:
             print(f"PASS   {name} ({seconds:.0f} s)", flush=True)
             passed.append(name)
         else:
-            print(f"FAIL   {name} ({seconds:.0f} s, exit {code}), last lines of {os.path.relpath(log_path, ROOT)}:",
-                  flush=True)
+            print(f"FAIL   {name} ({seconds:.0f} s, exit {code}), last lines of "
+                  f"{os.path.relpath(log_path, ROOT)}:", flush=True)
             with open(log_path, errors="replace") as log:
                 for line in log.readlines()[-25:]:
                     print(f"       {line.rstrip()}")
             failed.append(name)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
+        futures = {}
+        for name, command, environment in first:
+            print(f"RUN    {name}", flush=True)
+            futures[pool.submit(run_check, name, command, environment)] = name
+        synthesis_done = False
+        pending = set(futures)
+        while pending:
+            done, pending = concurrent.futures.wait(pending, return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in done:
+                outcome = future.result()
+                report(outcome)
+                if outcome[0] == "synthesis 640x480":
+                    synthesis_done = outcome[1] == 0
+                    for name, command, environment in second:
+                        if not synthesis_done:
+                            print(f"FAIL   {name}: synthesis failed, so it cannot run", flush=True)
+                            failed.append(name)
+                            continue
+                        print(f"RUN    {name}", flush=True)
+                        pending.add(pool.submit(run_check, name, command, environment))
 
     print(f"tests: {time.time() - start:.0f} s in all")
     if absent:
