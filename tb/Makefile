@@ -3,7 +3,9 @@
 ROOT := $(abspath ..)
 BUILD := $(ROOT)/build/tb
 PYTHON ?= python3
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal
+# Turn the life optimization off, because with --timing it drops writes to module variables that a timed
+# task call in the same process reads later (seen in Verilator 5.046)
+VERILATOR := verilator --binary --timing -fno-life -j 4 -Wno-fatal
 TOP := $(PYTHON) $(ROOT)/tests/top/run_top.py
 SELFTESTS := sdram camera spi monitor
 

@@ -164,7 +164,9 @@ def sources(netlist=None):
 def build(width, height, jobs, netlist=None):
     directory = BUILD / (f"top_gate_{width}x{height}" if netlist else f"top_{width}x{height}")
     files = sources(netlist) + [ROOT / "tb" / "detector_tests.svh"]
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # Turn the life optimization off, because with --timing it drops writes to module variables that a timed
+    # task call in the same process reads later (seen in Verilator 5.046)
+    command = ["verilator", "--binary", "--timing", "-fno-life", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}",
                f"-GFRAME_HEIGHT={height}", f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
     if netlist:
