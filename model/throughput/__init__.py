@@ -1,6 +1,6 @@
 # Frame throughput model
 
-from .simulate import Settings, simulate, steady
+from .simulation import Settings, simulate, steady
 
 PRESETS = {
     "baseline": Settings(),

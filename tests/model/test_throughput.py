@@ -1,0 +1,77 @@
+# Throughput model tests
+
+import pytest
+
+from model import pyramid
+from model.throughput import PRESETS, Settings, cases, simulate, steady
+from model.throughput import simulation
+
+# bytes of all ten planes fetched per frame with strip-wide word reads, summed by hand from the strip table
+LEVEL0_ROW_BYTES = (7 * 8 + 7 * 9 + 3) * 4 * 10
+FRAME_BAND_BYTES = 3_789_600
+CELL_BYTES = 2_549_760
+
+
+def single_frame(**changes):
+    return Settings(preloaded=True, monitor=False, frames=1, **changes)
+
+
+def test_level0_strip_fetch():
+    entry = pyramid.level_table(640, 480)[0]
+    _, sizes = simulation.strip_row_bytes(Settings(), entry)
+    print(f"level 0: {sum(sizes)} bytes per cell row over {len(sizes)} strips")
+    assert sum(sizes) == LEVEL0_ROW_BYTES == 4_880
+
+
+def test_light_frame_is_bandwidth_bound():
+    # Expect every band byte once at 70% of 400 MB/s, with no split rereading rows.
+    frame = simulate(cases.tree_counts("ones"), single_frame(split=False))[0]
+    expected_ms = FRAME_BAND_BYTES / (400 * 0.70) / 1000
+    print(f"all 1-tree windows: {frame['end_ms']:.3f} ms, expected {expected_ms:.3f} ms")
+    assert frame["unfinished"] == 0
+    assert frame["read_factor"] == pytest.approx(FRAME_BAND_BYTES / CELL_BYTES, rel=1e-6)
+    assert expected_ms <= frame["end_ms"] <= expected_ms * 1.01
+
+
+def test_flat_frame_is_compute_bound():
+    # Expect 51,841 x 32 trees x 4 cycles over three engines at 125 MHz when memory and overheads are free.
+    settings = single_frame(sdram_mhz=10_000, band_write_cycles=0, switch_cycles=0, start_cycles=0)
+    frame = simulate(cases.tree_counts("flat32"), settings)[0]
+    expected_ms = 51_841 * 32 * 4 / 3 / 125 / 1000
+    print(f"uniform 32 trees: {frame['end_ms']:.3f} ms, expected {expected_ms:.3f} ms")
+    assert frame["unfinished"] == 0
+    assert expected_ms <= frame["end_ms"] <= expected_ms * 1.01
+
+
+def test_clustered_case_map():
+    counts = cases.tree_counts("clustered")
+    heavy = {level: int((counts[level] == 2048).sum()) for level in range(len(counts))}
+    print(f"clustered: {cases.average(counts):.3f} trees per window, heavy windows per level {heavy}")
+    assert sum(heavy.values()) == 780
+    assert heavy[10] == 133 and heavy[9] == 351 and heavy[8] == 296
+    assert cases.average(counts) == pytest.approx(31.80, abs=0.005)
+
+
+def test_clustered_case_misses_deadline_on_baseline():
+    frame = steady(simulate(cases.tree_counts("clustered"), PRESETS["baseline"].with_changes(frames=3)))
+    print(f"baseline clustered: {frame['end_ms']:.2f} ms, {frame['unfinished']} unfinished")
+    assert frame["unfinished"] > 0
+
+
+def test_clustered_case_finishes_with_recommended_settings():
+    frame = steady(simulate(cases.tree_counts("clustered"), PRESETS["recommended"].with_changes(frames=3)))
+    print(f"recommended clustered: {frame['end_ms']:.2f} ms, {frame['unfinished']} unfinished")
+    assert frame["unfinished"] == 0
+    assert frame["end_ms"] < 29.0
+
+
+def test_ring_lookahead():
+    # Let the loader run to cell row 2j + 30 while window row j is the oldest unfinished one.
+    entry = pyramid.level_table(640, 480)[0]
+    item = simulation.Item(None, 0, 0, 0, 0, entry["windows_y"], 320, [[1]], (0, 32))
+    item.row = 5
+    print(f"window row 5: loader limit {item.load_limit(Settings(), 240)} rows")
+    assert item.load_limit(Settings(), 240) == 41
+    assert item.load_limit(Settings(), 30) == 30
+    item.row = 108
+    assert item.load_limit(Settings(), 240) == 240
