@@ -141,8 +141,12 @@ module strip_dispatcher
     logic       assign_new, assign_split;
     logic [1:0] assign_entry;
     logic [1:0] victim;
-    logic [ENGINES-1:0][6:0] remaining;
-    logic [ENGINES-1:0]      splittable;
+    logic [ENGINES-1:0][16:0] sort_key;
+    logic [ENGINES-1:0]       splittable, on_head, on_next;
+    logic [ENGINES-1:0][ENGINES-1:0] longer;
+    logic [1:0][ENGINES-1:0]  eligible;
+    logic [1:0]               position_live, position_unassigned, position_readable;
+    logic [1:0]               live_late, unassigned_late, readable_late;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -152,8 +156,18 @@ module strip_dispatcher
             emit         <= 1'b0;
             engine_free  <= 1'b0;
             free_engine  <= '0;
-            remaining    <= '0;
+            sort_key     <= '0;
             splittable   <= '0;
+            on_head      <= '0;
+            on_next      <= '0;
+            longer       <= '0;
+            eligible     <= '0;
+            position_live       <= '0;
+            position_unassigned <= '0;
+            position_readable   <= '0;
+            live_late       <= '0;
+            unassigned_late <= '0;
+            readable_late   <= '0;
             assign_new   <= 1'b0;
             assign_split <= 1'b0;
             assign_entry <= '0;
@@ -183,51 +197,58 @@ module strip_dispatcher
                 end
             end
 
-            // Measure the rows each running strip has left
+            // Measure the rows each running strip has left, ties going to the lower level, strip and engine
             for (int e = 0; e < ENGINES; e++) begin
-                remaining[e]  <= engine_end_row[e] - engine_issue_row[e] - 7'd1;
+                sort_key[e]   <= {engine_end_row[e] - engine_issue_row[e] - 7'd1,
+                                  ~engine_level[e], ~engine_strip[e], ~2'(e)};
                 splittable[e] <= engine_running[e] && engine_busy[e] && !engine_holdoff[e]
                               && engine_end_row[e] > engine_issue_row[e] + 7'd2;
+                on_head[e]    <= engine_entry[e] == head;
+                on_next[e]    <= engine_entry[e] == head + 2'd1;
             end
+            for (int p = 0; p < 2; p++) begin
+                position_live[p]       <= 3'(p) < count && entry_state[head + 2'(p)] == ENTRY_RUNNING
+                                       && !entry_kill[head + 2'(p)];
+                position_unassigned[p] <= !entry_assigned[head + 2'(p)];
+                position_readable[p]   <= entry_rows[head + 2'(p)][entry_level[head + 2'(p)]] >= 8'(WINDOW_HEIGHT);
+            end
+
+            // Compare the strips pairwise
+            for (int e = 0; e < ENGINES; e++) begin
+                for (int f = 0; f < ENGINES; f++) longer[e][f] <= sort_key[e] > sort_key[f];
+                eligible[0][e] <= splittable[e] && on_head[e];
+                eligible[1][e] <= splittable[e] && on_next[e];
+            end
+            live_late       <= position_live;
+            unassigned_late <= position_unassigned;
+            readable_late   <= position_readable;
 
             // Start the next strip once its first window row is readable, else split the strip with most rows left
             begin
-                logic done_search;
-                logic found;
-                logic [1:0] x;
-                logic [1:0] best;
-                done_search = 1'b0;
-                found = 1'b0;
-                best = '0;
+                logic [1:0][ENGINES-1:0] best;
+                for (int p = 0; p < 2; p++) begin
+                    for (int e = 0; e < ENGINES; e++) begin
+                        best[p][e] = eligible[p][e];
+                        for (int f = 0; f < ENGINES; f++)
+                            if (f != e && eligible[p][f] && !longer[e][f]) best[p][e] = 1'b0;
+                    end
+                end
                 assign_new   <= 1'b0;
                 assign_split <= 1'b0;
-                for (int p = 0; p < 2; p++) begin
-                    x = head + 2'(p);
-                    if (!done_search && 3'(p) < count && entry_state[x] == ENTRY_RUNNING && !entry_kill[x]) begin
-                        if (!entry_assigned[x]) begin
-                            done_search = 1'b1;
-                            if (entry_rows[x][entry_level[x]] >= 8'(WINDOW_HEIGHT)) begin
-                                assign_new   <= 1'b1;
-                                assign_entry <= x;
-                            end
-                        end else begin
-                            for (int e = 0; e < ENGINES; e++) begin
-                                if (splittable[e] && engine_entry[e] == x
-                                    && (!found || remaining[e] > remaining[best]
-                                        || (remaining[e] == remaining[best]
-                                            && {engine_level[e], engine_strip[e]} < {engine_level[best], engine_strip[best]}))) begin
-                                    found = 1'b1;
-                                    best = 2'(e);
-                                end
-                            end
-                            if (found) begin
-                                done_search  = 1'b1;
-                                assign_split <= 1'b1;
-                                assign_entry <= x;
-                                victim       <= best;
-                            end
-                        end
-                    end
+                if (live_late[0] && unassigned_late[0]) begin
+                    assign_new   <= readable_late[0];
+                    assign_entry <= head;
+                end else if (live_late[0] && best[0] != '0) begin
+                    assign_split <= 1'b1;
+                    assign_entry <= head;
+                    victim       <= best[0][0] ? 2'd0 : best[0][1] ? 2'd1 : 2'd2;
+                end else if (live_late[1] && unassigned_late[1]) begin
+                    assign_new   <= readable_late[1];
+                    assign_entry <= head + 2'd1;
+                end else if (live_late[1] && best[1] != '0) begin
+                    assign_split <= 1'b1;
+                    assign_entry <= head + 2'd1;
+                    victim       <= best[1][0] ? 2'd0 : best[1][1] ? 2'd1 : 2'd2;
                 end
             end
         end
@@ -314,7 +335,7 @@ module strip_dispatcher
                 // Start the idle engine on the rows the owner gave up
                 if (engine_split_answer[split_victim]) begin
                     split_wait <= 1'b0;
-                    settle     <= 3'd4;
+                    settle     <= 3'd6;
                     if (engine_split_granted[split_victim]) begin
                         engine_start[split_engine]   <= 1'b1;
                         engine_running[split_engine] <= 1'b1;
@@ -337,7 +358,7 @@ module strip_dispatcher
             end else if (held_valid && !(held.kind == MESSAGE_FRAME_START && count == 3'(ENTRIES))) begin
                 // Take one frame message
                 held_valid <= 1'b0;
-                settle     <= 3'd3;
+                settle     <= 3'd6;
                 case (held.kind)
                     MESSAGE_FRAME_START: begin
                         entry_state[tail]      <= ENTRY_RUNNING;
@@ -387,7 +408,7 @@ module strip_dispatcher
                 endcase
             end else if (ending && !slot_free_valid) begin
                 // End a frame, stop its engines and free its slot
-                settle <= 3'd3;
+                settle <= 3'd6;
                 entry_state[ending_entry] <= ENTRY_ENDED;
                 entry_unfinished[ending_entry] <= (entry_reason[ending_entry] != '0) ? 17'd0
                                                 : 17'(TOTAL_WINDOWS) - entry_done[ending_entry];
@@ -403,7 +424,7 @@ module strip_dispatcher
                 end
             end else if (emit && !frame_end_valid) begin
                 // Publish the end of the oldest frame
-                settle <= 3'd3;
+                settle <= 3'd6;
                 frame_end_valid              <= 1'b1;
                 frame_end.hit_list           <= entry_list[head];
                 frame_end.frame_number       <= entry_frame[head];
@@ -419,7 +440,7 @@ module strip_dispatcher
                 count <= count - 1'b1;
             end else if (engine_free && assign_new) begin
                 // Hand the next strip to the idle engine
-                settle <= 3'd4;
+                settle <= 3'd6;
                 engine_start[free_engine]   <= 1'b1;
                 engine_running[free_engine] <= 1'b1;
                 engine_holdoff[free_engine] <= 1'b1;
