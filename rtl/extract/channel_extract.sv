@@ -149,20 +149,33 @@ module channel_extract #(
     logic       aborting;
     operation_t issued;
 
+    // Describe each level's next operation during the beat, so that phase 3 only chooses
+    logic in_level [3], makes_cell [3], row_done [3], level_done [3];
+    logic input_open, last_pixel;
+
+    always_ff @(posedge clk) begin
+        for (int level = 0; level < 3; level++) begin
+            in_level[level]     <= level_row[level] < height_of(2'(level)) && level_column[level] < width_of(2'(level));
+            makes_cell[level] <= level_row[level][0] && level_row[level] >= 9'd3
+                              && level_column[level][0] && level_column[level] >= 10'd3;
+            row_done[level]   <= level_column[level] == width_of(2'(level)) + 10'd1;
+            level_done[level] <= level_row[level] == height_of(2'(level)) + 9'd1;
+        end
+
+        last_pixel <= level_row[0] == 9'(FRAME_HEIGHT - 1) && level_column[0] == 10'(FRAME_WIDTH - 1);
+        credit     <= 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
+    end
+
     always_comb begin
         for (int level = 0; level < 3; level++) begin
-            consumes[level] = !level_active[level] || (level_row[level] < height_of(2'(level))
-                                                   && level_column[level] < width_of(2'(level)));
-            can_issue[level] = level_active[level] ? (!consumes[level] || source_valid[level])
+            consumes[level]  = !level_active[level] || in_level[level];
+            can_issue[level] = level_active[level] ? (!in_level[level] || source_valid[level])
                                                    : (source_valid[level] && source_first[level]);
-            discard[level] = !level_active[level] && source_valid[level] && !source_first[level];
+            discard[level]   = !level_active[level] && source_valid[level] && !source_first[level];
         end
     end
 
-    assign credit   = 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
-    // A frame is open at the input until its last pixel is taken
-    assign aborting = abort && level_active[0] && (level_row[0] < 9'(FRAME_HEIGHT - 1)
-                      || (level_row[0] == 9'(FRAME_HEIGHT - 1) && level_column[0] < 10'(FRAME_WIDTH)));
+    assign aborting = abort && input_open;
 
     always_comb begin
         chosen = 2'd0;
@@ -177,7 +190,7 @@ module channel_extract #(
         issued.row        = level_active[chosen] ? level_row[chosen] : 9'd0;
         issued.slot       = level_active[chosen] ? level_slot[chosen] : 2'd0;
         issued.has_pixel  = consumes[chosen];
-        issued.makes_cell = issued.row[0] && issued.row >= 9'd3 && issued.column[0] && issued.column >= 10'd3;
+        issued.makes_cell = level_active[chosen] && makes_cell[chosen];
     end
 
     assign pixel_ready  = beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
@@ -190,15 +203,20 @@ module channel_extract #(
         if (rst) begin
             for (int level = 0; level < 3; level++) level_active[level] <= 1'b0;
             frame_parity <= 1'b0;
+            input_open <= 1'b0;
             dead[0] <= 1'b0;
             dead[1] <= 1'b0;
         end else if (aborting) begin
             // Drop the frame whose pixels are arriving, keep the flush of an earlier one
             dead[level_parity[0]] <= 1'b1;
             level_active[0] <= 1'b0;
+            input_open <= 1'b0;
             for (int level = 1; level < 3; level++)
                 if (level_parity[level] == level_parity[0]) level_active[level] <= 1'b0;
         end else if (issue) begin
+            // A frame is open at the input until its last pixel is taken
+            if (chosen == 2'd0 && level_active[0] && last_pixel) input_open <= 1'b0;
+
             if (!level_active[chosen]) begin
                 level_active[chosen] <= 1'b1;
                 level_column[chosen] <= 10'd1;
@@ -206,14 +224,15 @@ module channel_extract #(
                 level_slot[chosen]   <= 2'd0;
                 level_parity[chosen] <= source_parity[chosen];
                 if (chosen == 2'd0) begin
+                    input_open <= 1'b1;
                     frame_parity <= !frame_parity;
                     dead[!frame_parity] <= 1'b0;
                 end
-            end else if (level_column[chosen] == width_of(chosen) + 10'd1) begin
+            end else if (row_done[chosen]) begin
                 level_column[chosen] <= 10'd0;
                 level_row[chosen]    <= level_row[chosen] + 9'd1;
                 level_slot[chosen]   <= next_slot(level_slot[chosen]);
-                if (level_row[chosen] == height_of(chosen) + 9'd1) level_active[chosen] <= 1'b0;
+                if (level_done[chosen]) level_active[chosen] <= 1'b0;
             end else begin
                 level_column[chosen] <= level_column[chosen] + 10'd1;
             end
@@ -398,7 +417,7 @@ module channel_extract #(
     logic [35:0] cell_data, cell_value, cell_write_data;
     logic cell_write_enable;
     logic [17:0] fetched_value;
-    logic [17:0] stored_oldest11, stored_oldest12, stored_middle12;
+    logic [17:0] stored_oldest11, stored_middle12;
 
     // Gradients of levels 0 and 4 have their own RAM, level 8 sits above the pair sums
     function automatic int gradient_address(input logic [1:0] level, input logic slot, input logic [9:0] column);
@@ -457,10 +476,7 @@ module channel_extract #(
         gradient_value <= gradient_data;
         cell_value     <= cell_data;
         if (phase == 2'd2) stored_oldest11 <= fetched_value;
-        if (beat_end) begin
-            stored_oldest12 <= stored_oldest11;
-            stored_middle12 <= fetched_value;
-        end
+        if (beat_end) stored_middle12 <= fetched_value;
     end
 
     // Stage 12: store the new gradient, expand bins and sum three rows
@@ -469,6 +485,10 @@ module channel_extract #(
     operation_t bin_operation;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [17:0] newest_gradient, bin_source;
+    logic [8:0]  operand_magnitude;
+    logic [6:0]  operand_weight;
+    logic [2:0]  operand_sector;
+    logic        operand_double;
     logic [15:0] bin_product;
     logic [2:0]  bin_sector;
     logic [8:0]  bin_magnitude;
@@ -483,10 +503,11 @@ module channel_extract #(
                            ? stored_middle12 : {magnitude, theta};
     assign gradient_write_data = {magnitude, theta};
 
+    // Pick the multiplier operands one cycle ahead: rows t-3, t-2, t-1 in phases 0, 1, 2
     always_comb begin
         case (phase)
-            2'd0: bin_source = stored_oldest12;
-            2'd1: bin_source = stored_middle12;
+            2'd3: bin_source = stored_oldest11;
+            2'd0: bin_source = stored_middle12;
             default: bin_source = newest_gradient;
         endcase
         bin_low  = 9'((bin_product + 16'd32) >> 6);
@@ -503,10 +524,14 @@ module channel_extract #(
     end
 
     always_ff @(posedge clk) begin
-        bin_product   <= {7'd0, bin_source[17:9]} * {9'd0, 7'd64 - {1'b0, bin_source[5:0]}};
-        bin_sector    <= bin_source[8:6];
-        bin_magnitude <= bin_source[17:9];
-        bin_double    <= phase == 2'd1;
+        operand_magnitude <= bin_source[17:9];
+        operand_weight    <= 7'd64 - {1'b0, bin_source[5:0]};
+        operand_sector    <= bin_source[8:6];
+        operand_double    <= phase == 2'd0;
+        bin_product   <= {7'd0, operand_magnitude} * {9'd0, operand_weight};
+        bin_sector    <= operand_sector;
+        bin_magnitude <= operand_magnitude;
+        bin_double    <= operand_double;
         bin_sum       <= next_bin_sum;
         magnitude_sum <= next_magnitude_sum;
     end

@@ -83,7 +83,8 @@ module luv_convert #(
     logic [16:0] denominator;
     logic [4:0]  length;
     logic [7:0]  lstar_data, lstar_value;
-    logic [11:0] x3, y3;
+    logic [11:0] x3;
+    logic [15:0] nine_y3;
     logic [4:0]  length3;
     logic [7:0]  lightness3;
 
@@ -118,7 +119,7 @@ module luv_convert #(
         end
         if (phase == 2'd3) begin
             x3         <= x2;
-            y3         <= y2;
+            nine_y3    <= (16'(y2) << 3) + 16'(y2);
             length3    <= length;
             lightness3 <= lstar_value;
         end
@@ -134,7 +135,7 @@ module luv_convert #(
     logic [7:0]  lightness4, lightness5;
 
     assign recip_operand = (phase == 2'd1) ? table_value : recip_held;
-    assign scale_operand = (phase == 2'd1) ? {2'b0, x3, 2'b0} : (16'(y3) << 3) + 16'(y3);
+    assign scale_operand = (phase == 2'd1) ? {2'b0, x3, 2'b0} : nine_y3;
     // u' and v' stay below 2^17 for any pixel
     assign shifted = 17'(product_uv >> (length3 + 5'd2));
 

@@ -18,11 +18,16 @@ module channel_extract_tb #(
     int ABORT_FRAME = -1;
     int ABORT_PIXEL = 0;
     int IDLE_ABORT = 0;
+    // +hold=n holds the output not ready for n cycles once, when pixel +hold_at=p is taken
+    int HOLD = 0;
+    int HOLD_AT = FRAME_WIDTH * FRAME_HEIGHT / 2;
     int unsigned random_state;
     initial begin
         void'($value$plusargs("abort_frame=%d", ABORT_FRAME));
         void'($value$plusargs("abort_pixel=%d", ABORT_PIXEL));
         void'($value$plusargs("idle_abort=%d", IDLE_ABORT));
+        void'($value$plusargs("hold=%d", HOLD));
+        void'($value$plusargs("hold_at=%d", HOLD_AT));
         void'($value$plusargs("camera=%d", CAMERA));
         void'($value$plusargs("ready=%d", READY_PERCENT));
         void'($value$plusargs("stalls=%d", LONG_STALLS));
@@ -122,8 +127,13 @@ module channel_extract_tb #(
 
     // Output back-pressure with occasional long stalls
     int stall = 0;
+    logic hold_done = 1'b0;
     always_ff @(posedge clk) begin
-        if (stall > 0) stall <= stall - 1;
+        if (HOLD > 0 && sent == HOLD_AT && !hold_done) begin
+            stall <= HOLD;
+            $display("output held not ready for %0d cycles from cycle %0d", HOLD, cycle);
+            hold_done <= 1'b1;
+        end else if (stall > 0) stall <= stall - 1;
         else if (LONG_STALLS != 0 && next_random() % 5000 == 0) stall <= 200 + int'(next_random() % 400);
         cell_ready <= stall == 0 && (next_random() % 100) < READY_PERCENT;
     end

@@ -19,7 +19,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 --seed "$seed" \
     --json "$out/channel_extract.json" --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
-grep -A20 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D"
+grep -A40 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D"
 grep "Max frequency for clock" "$out/nextpnr.log" | tail -1
 if [ "$status" -ne 0 ]; then
     echo "nextpnr failed with status $status, see $out/nextpnr.log"
