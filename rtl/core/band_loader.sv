@@ -279,19 +279,28 @@ module band_loader
         .read_valid(fifo_valid), .read_ready(fifo_take), .read_data(fifo_word)
     );
 
-    // Register the FIFO output because its distributed RAM read is slow
-    assign fifo_take = fifo_valid && (!return_valid || word_pop);
+    // Register the FIFO output twice, so the sequence check never waits on a slow RAM output
+    logic        staged_valid, stage_move;
+    logic [35:0] staged_word;
+
+    assign stage_move = staged_valid && (!return_valid || word_pop);
+    assign fifo_take  = fifo_valid && (!staged_valid || stage_move);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
+            staged_valid <= 1'b0;
             return_valid <= 1'b0;
-            return_word  <= '0;
-        end else if (fifo_take) begin
-            return_valid <= 1'b1;
-            return_word  <= fifo_word;
-        end else if (word_pop) begin
-            return_valid <= 1'b0;
+        end else begin
+            if (fifo_take)       staged_valid <= 1'b1;
+            else if (stage_move) staged_valid <= 1'b0;
+            if (stage_move)      return_valid <= 1'b1;
+            else if (word_pop)   return_valid <= 1'b0;
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (fifo_take)  staged_word <= fifo_word;
+        if (stage_move) return_word <= staged_word;
     end
 
     // Integrator state
