@@ -69,6 +69,86 @@ module records (
     logic [45:0] hit_key;
     assign hit_key = {~hit_score[26], hit_score[25:0], ~hit_level, ~hit_row, ~hit_column};
 
+    // Buffer two hits and the end of frame so that both streams see a registered ready
+    logic [46:0] hit_entry [2];
+    logic [1:0]  hit_entries;
+    logic        head_list;
+    logic [45:0] head_key;
+    logic        hit_take;
+    logic        list_waiting [2];
+
+    assign {head_list, head_key} = hit_entry[0];
+    assign hit_ready = (hit_entries != 2'd2) && !core_rst;
+
+    logic        end_held;
+    logic        held_list;
+    logic [31:0] held_frame_number;
+    logic [7:0]  held_config_set;
+    logic [31:0] held_unfinished;
+    logic        held_aborted;
+    logic [1:0]  held_drop_reason;
+    logic        held_long;
+    logic        end_take;
+
+    assign end_ready = !end_held && !core_rst;
+
+    always_ff @(posedge clk_core or posedge core_rst) begin
+        if (core_rst) begin
+            hit_entry[0]      <= '0;
+            hit_entry[1]      <= '0;
+            hit_entries       <= '0;
+            end_held          <= 1'b0;
+            held_list         <= 1'b0;
+            held_frame_number <= '0;
+            held_config_set   <= '0;
+            held_unfinished   <= '0;
+            held_aborted      <= 1'b0;
+            held_drop_reason  <= '0;
+            held_long         <= 1'b0;
+        end else begin
+            case ({hit_valid && hit_ready, hit_take})
+                2'b10: begin
+                    hit_entry[hit_entries[0]] <= {hit_list, hit_key};
+                    hit_entries               <= hit_entries + 2'd1;
+                end
+                2'b01: begin
+                    hit_entry[0] <= hit_entry[1];
+                    hit_entries  <= hit_entries - 2'd1;
+                end
+                2'b11: begin
+                    if (hit_entries == 2'd1) begin
+                        hit_entry[0] <= {hit_list, hit_key};
+                    end else begin
+                        hit_entry[0] <= hit_entry[1];
+                        hit_entry[1] <= {hit_list, hit_key};
+                    end
+                end
+                default: ;
+            endcase
+
+            if (end_valid && end_ready) begin
+                end_held          <= 1'b1;
+                held_list         <= end_list;
+                held_frame_number <= end_frame_number;
+                held_config_set   <= end_config_set;
+                held_unfinished   <= end_unfinished;
+                held_aborted      <= end_aborted;
+                held_drop_reason  <= end_drop_reason;
+                held_long         <= end_long;
+            end else if (end_take) begin
+                end_held <= 1'b0;
+            end
+        end
+    end
+
+    // Take the end of frame once every hit of its list is in the list
+    for (genvar list = 0; list < 2; list++) begin : g_waiting
+        assign list_waiting[list] = (hit_entries != 2'd0 && hit_entry[0][46] == list)
+                                    || (hit_entries == 2'd2 && hit_entry[1][46] == list);
+    end
+
+    assign end_take = (state == S_IDLE) && end_held && insert_ready[held_list] && !list_waiting[held_list];
+
     // Two hit lists
     logic [1:0]  locked;
     logic [1:0]  insert_valid;
@@ -84,9 +164,8 @@ module records (
     logic [8:0]  candidate;
 
     for (genvar list = 0; list < 2; list++) begin : g_list
-        assign insert_valid[list] = hit_valid && (hit_list == list) && !locked[list];
-        assign sort_start[list]   = (state == S_IDLE) && end_valid && end_ready && (end_list == list)
-                                    && (end_drop_reason == 2'd0);
+        assign insert_valid[list] = (hit_entries != 2'd0) && (head_list == list) && !locked[list];
+        assign sort_start[list]   = end_take && (held_list == list) && (held_drop_reason == 2'd0);
         assign list_clear[list]   = (state == S_RELEASE_LIST) && (active_list == list);
 
         hit_heap u_heap (
@@ -94,7 +173,7 @@ module records (
             .rst(core_rst),
             .insert_valid(insert_valid[list]),
             .insert_ready(insert_ready[list]),
-            .insert_key(hit_key),
+            .insert_key(head_key),
             .sort_start(sort_start[list]),
             .sort_done(sort_done[list]),
             .clear(list_clear[list]),
@@ -106,8 +185,7 @@ module records (
         );
     end
 
-    assign hit_ready = insert_ready[hit_list] && !locked[hit_list];
-    assign end_ready = (state == S_IDLE) && insert_ready[end_list] && !(hit_valid && hit_list == end_list) && !core_rst;
+    assign hit_take = insert_valid[head_list] && insert_ready[head_list];
 
     // Frame being suppressed
     logic [31:0] frame_number;
@@ -310,26 +388,26 @@ module records (
 
             case (state)
                 S_IDLE: begin
-                    if (end_valid && end_ready) begin
-                        locked[end_list] <= 1'b1;
-                        active_list      <= end_list;
-                        frame_number     <= end_frame_number;
-                        config_set       <= end_config_set;
-                        unfinished       <= end_unfinished;
-                        aborted          <= end_aborted;
-                        drop_reason      <= end_drop_reason;
-                        long_lines       <= end_long;
+                    if (end_take) begin
+                        locked[held_list] <= 1'b1;
+                        active_list       <= held_list;
+                        frame_number      <= held_frame_number;
+                        config_set        <= held_config_set;
+                        unfinished        <= held_unfinished;
+                        aborted           <= held_aborted;
+                        drop_reason       <= held_drop_reason;
+                        long_lines        <= held_long;
                         kept             <= '0;
                         record_overflow  <= 1'b0;
                         candidate        <= '0;
-                        if (end_drop_reason != 2'd0) begin
+                        if (held_drop_reason != 2'd0) begin
                             hit_count    <= '0;
                             hit_overflow <= 1'b0;
                             state        <= S_RELEASE_LIST;
                         end else begin
-                            hit_count       <= list_offered[end_list];
-                            hit_overflow    <= list_overflow[end_list];
-                            candidate_limit <= list_count[end_list];
+                            hit_count       <= list_offered[held_list];
+                            hit_overflow    <= list_overflow[held_list];
+                            candidate_limit <= list_count[held_list];
                             state           <= S_SORT;
                         end
                     end
