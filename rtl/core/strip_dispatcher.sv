@@ -147,6 +147,7 @@ module strip_dispatcher
     logic [1:0][ENGINES-1:0]  eligible;
     logic [1:0]               position_live, position_unassigned, position_readable;
     logic [1:0]               live_late, unassigned_late, readable_late;
+    logic [ENTRIES-1:0]       entry_readable;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -166,6 +167,7 @@ module strip_dispatcher
             position_unassigned <= '0;
             position_readable   <= '0;
             live_late       <= '0;
+            entry_readable  <= '0;
             unassigned_late <= '0;
             readable_late   <= '0;
             assign_new   <= 1'b0;
@@ -197,6 +199,10 @@ module strip_dispatcher
                 end
             end
 
+            // Check whether each frame's next strip can start
+            for (int x = 0; x < ENTRIES; x++)
+                entry_readable[x] <= entry_rows[x][entry_level[x]] >= 8'(WINDOW_HEIGHT);
+
             // Measure the rows each running strip has left, ties going to the lower level, strip and engine
             for (int e = 0; e < ENGINES; e++) begin
                 sort_key[e]   <= {engine_end_row[e] - engine_issue_row[e] - 7'd1,
@@ -210,7 +216,7 @@ module strip_dispatcher
                 position_live[p]       <= 3'(p) < count && entry_state[head + 2'(p)] == ENTRY_RUNNING
                                        && !entry_kill[head + 2'(p)];
                 position_unassigned[p] <= !entry_assigned[head + 2'(p)];
-                position_readable[p]   <= entry_rows[head + 2'(p)][entry_level[head + 2'(p)]] >= 8'(WINDOW_HEIGHT);
+                position_readable[p]   <= entry_readable[head + 2'(p)];
             end
 
             // Compare the strips pairwise
