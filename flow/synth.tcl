@@ -8,8 +8,9 @@ set height $::env(FRAME_HEIGHT)
 set json $::env(SYNTH_JSON)
 set report [file join [file dirname $json] utilization.txt]
 
-# Read the design, keeping vendor cells as black boxes
-read_slang --top detector_top -G FRAME_WIDTH=$width -G FRAME_HEIGHT=$height \
+# Read the design, keeping vendor cells as black boxes. Names used before their declaration are
+# accepted, as Verilator accepts them, because the resampler and the records unit declare some late.
+read_slang --top detector_top -G FRAME_WIDTH=$width -G FRAME_HEIGHT=$height --allow-use-before-declare \
     -v flow/ecp5_cells.sv \
     --blackboxed-module EHXPLLL --blackboxed-module ODDRX1F \
     --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX \
