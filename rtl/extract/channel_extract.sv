@@ -98,12 +98,19 @@ module channel_extract #(
 
     // Beat of four cycles, stages advance at its end
     logic [1:0] phase;
+    logic [3:0] at;
     logic beat_end;
-    assign beat_end = phase == 2'd3;
+    assign beat_end = at[3];
 
+    // Keep a one-hot copy of the phase for the wide multiplexers
     always_ff @(posedge clk) begin
-        if (rst) phase <= 2'd0;
-        else phase <= phase + 2'd1;
+        if (rst) begin
+            phase <= 2'd0;
+            at    <= 4'b0001;
+        end else begin
+            phase <= phase + 2'd1;
+            at    <= {at[2:0], at[3]};
+        end
     end
 
     // Pixel sources of the three levels
@@ -337,8 +344,8 @@ module channel_extract #(
     always_ff @(posedge clk) begin
         luv_value <= luv_data;
         if (beat_end) read_oldest5 <= luv_value;
-        if (phase == 2'd0) read_middle5 <= luv_value;
-        if (phase == 2'd1) read_newest5 <= luv_value;
+        if (at[0]) read_middle5 <= luv_value;
+        if (at[1]) read_newest5 <= luv_value;
         if (beat_end) begin
             read_oldest6 <= read_oldest5;
             read_middle6 <= read_middle5;
@@ -475,7 +482,7 @@ module channel_extract #(
     always_ff @(posedge clk) begin
         gradient_value <= gradient_data;
         cell_value     <= cell_data;
-        if (phase == 2'd2) stored_oldest11 <= fetched_value;
+        if (at[2]) stored_oldest11 <= fetched_value;
         if (beat_end) stored_middle12 <= fetched_value;
     end
 
@@ -516,18 +523,18 @@ module channel_extract #(
         weighted_high      = bin_double ? {1'b0, bin_high, 1'b0} : 11'(bin_high);
         weighted_magnitude = bin_double ? {1'b0, bin_magnitude, 1'b0} : 11'(bin_magnitude);
         for (int bin = 0; bin < 6; bin++) begin
-            next_bin_sum[bin] = (phase == 2'd1) ? 11'd0 : bin_sum[bin];
+            next_bin_sum[bin] = (at[1]) ? 11'd0 : bin_sum[bin];
             if (int'(bin_sector) == bin) next_bin_sum[bin] += weighted_low;
             if ((bin_sector == 3'd5 ? 0 : int'(bin_sector) + 1) == bin) next_bin_sum[bin] += weighted_high;
         end
-        next_magnitude_sum = ((phase == 2'd1) ? 11'd0 : magnitude_sum) + weighted_magnitude;
+        next_magnitude_sum = ((at[1]) ? 11'd0 : magnitude_sum) + weighted_magnitude;
     end
 
     always_ff @(posedge clk) begin
         operand_magnitude <= bin_source[17:9];
         operand_weight    <= 7'd64 - {1'b0, bin_source[5:0]};
         operand_sector    <= bin_source[8:6];
-        operand_double    <= phase == 2'd0;
+        operand_double    <= at[0];
         bin_product   <= {7'd0, operand_magnitude} * {9'd0, operand_weight};
         bin_sector    <= operand_sector;
         bin_magnitude <= operand_magnitude;
@@ -590,7 +597,7 @@ module channel_extract #(
 
     // Stage 13: fetch the upper pair sums of an odd row, entry 0 at an even column and 1, 2 at an odd one
     logic [1:0] pair_entry;
-    assign pair_entry = (smooth_operation.column[0] && phase == 2'd2) ? 2'd2 : {1'b0, smooth_operation.column[0]};
+    assign pair_entry = (smooth_operation.column[0] && at[2]) ? 2'd2 : {1'b0, smooth_operation.column[0]};
 
     always_ff @(posedge clk) begin
         case (phase)
@@ -662,7 +669,7 @@ module channel_extract #(
     );
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd0 && aggregate_valid && cell_operation.row[0]) begin
+        if (at[0] && aggregate_valid && cell_operation.row[0]) begin
             if (cell_operation.column[0]) top_middle <= cell_value;
             else context_top[cell_operation.level] <= cell_value;
         end
@@ -678,7 +685,7 @@ module channel_extract #(
         output_data[99]       = cell_operation.parity;
     end
 
-    assign output_push = phase == 2'd1 && cell_operation.valid && cell_operation.makes_cell;
+    assign output_push = at[1] && cell_operation.valid && cell_operation.makes_cell;
 
     // Cells in flight hold a place in the output FIFO
     always_ff @(posedge clk) begin

@@ -9,6 +9,14 @@ module extract_gradient (
     output logic [8:0]        theta
 );
 
+    // Copy the phase locally to keep its fanout low
+    logic [1:0] step_phase;
+    logic [3:0] at;
+    always_ff @(posedge clk) begin
+        step_phase <= phase + 2'd1;
+        at         <= 4'b0001 << (phase + 2'd1);
+    end
+
     // Beat 0: square one channel per phase and keep the largest
     logic signed [8:0] current_x, current_y, delayed_x, delayed_y;
     logic [16:0] square_x, square_y;
@@ -16,8 +24,8 @@ module extract_gradient (
     logic [17:0] best_energy;
     logic signed [8:0] best_x, best_y;
 
-    assign current_x = gradient_x[(phase == 2'd3) ? 0 : phase];
-    assign current_y = gradient_y[(phase == 2'd3) ? 0 : phase];
+    assign current_x = at[1] ? gradient_x[1] : at[2] ? gradient_x[2] : gradient_x[0];
+    assign current_y = at[1] ? gradient_y[1] : at[2] ? gradient_y[2] : gradient_y[0];
     assign energy = {1'b0, square_x} + {1'b0, square_y};
 
     always_ff @(posedge clk) begin
@@ -27,7 +35,7 @@ module extract_gradient (
         delayed_y <= current_y;
 
         // Replace only on a strictly larger energy, so the lowest channel wins a tie
-        if (phase == 2'd1 || (phase != 2'd0 && energy > best_energy)) begin
+        if (at[1] || (!at[0] && energy > best_energy)) begin
             best_energy <= energy;
             best_x      <= delayed_x;
             best_y      <= delayed_y;
@@ -66,10 +74,10 @@ module extract_gradient (
         logic source_left;
         int step;
 
-        assign step = 4 * unit + int'(phase);
+        assign step = 4 * unit + int'(step_phase);
 
         always_comb begin
-            if (phase != 2'd0) begin
+            if (!at[0]) begin
                 source_x         = cordic_x[unit];
                 source_y         = cordic_y[unit];
                 source_z         = cordic_z[unit];
@@ -141,11 +149,11 @@ module extract_gradient (
     end
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd0) begin
+        if (at[0]) begin
             magnitude_held <= root[2][8:0];
             theta_held     <= angle_value;
         end
-        if (phase == 2'd3) begin
+        if (at[3]) begin
             magnitude <= magnitude_held;
             theta     <= theta_held;
         end

@@ -53,6 +53,10 @@ module extract_halve #(
         read_data <= storage[read_address];
     end
 
+    // Decode the phase locally to keep its fanout low
+    logic [3:0] at;
+    always_ff @(posedge clk) at <= 4'b0001 << (phase + 2'd1);
+
     // Latch the accepted pixel for one beat
     logic        active;
     logic [15:0] input_pixel;
@@ -60,7 +64,7 @@ module extract_halve #(
     logic [8:0]  input_row;
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd3) active <= accept;
+        if (at[3]) active <= accept;
         if (accept) begin
             input_pixel  <= pixel;
             input_column <= column;
@@ -77,7 +81,7 @@ module extract_halve #(
 
     // Remember a quarter-image read issued in phase 1
     logic quarter_read;
-    always_ff @(posedge clk) quarter_read <= phase == 2'd1 && half_valid && !half_column[0] && half_row[0];
+    always_ff @(posedge clk) quarter_read <= at[1] && half_valid && !half_column[0] && half_row[0];
 
     assign half_pair    = add_pixels(half_left, input_pixel);
     assign quarter_pair = add_pixels(quarter_left, half_pixel);
@@ -87,11 +91,11 @@ module extract_halve #(
         write_address = '0;
         write_enable  = 1'b0;
         write_data    = half_pair;
-        if (phase == 2'd0) begin
+        if (at[0]) begin
             read_address  = $clog2(DEPTH)'(input_column[9:1]);
             write_address = $clog2(DEPTH)'(input_column[9:1]);
             write_enable  = active && input_column[0] && !input_row[0];
-        end else if (phase == 2'd1) begin
+        end else if (at[1]) begin
             read_address  = $clog2(DEPTH)'(QUARTER_BASE + int'(half_column[8:1]));
             write_address = $clog2(DEPTH)'(QUARTER_BASE + int'(half_column[8:1]));
             write_enable  = half_valid && half_column[0] && !half_row[0];
@@ -103,7 +107,7 @@ module extract_halve #(
         half_valid    <= 1'b0;
         quarter_valid <= 1'b0;
 
-        if (phase == 2'd0 && active) begin
+        if (at[0] && active) begin
             if (!input_column[0]) half_left <= input_pixel;
             if (input_column[0] && input_row[0]) begin
                 half_valid  <= 1'b1;
@@ -115,9 +119,9 @@ module extract_halve #(
         end
 
         // Read data of a phase-0 read arrives in phase 1
-        if (phase == 2'd1 && active && !input_column[0] && input_row[0]) half_top <= read_data;
+        if (at[1] && active && !input_column[0] && input_row[0]) half_top <= read_data;
 
-        if (phase == 2'd1 && half_valid) begin
+        if (at[1] && half_valid) begin
             if (!half_column[0]) quarter_left <= half_pixel;
             if (half_column[0] && half_row[0]) begin
                 quarter_valid <= 1'b1;
@@ -126,7 +130,7 @@ module extract_halve #(
             end
         end
 
-        if (phase == 2'd2 && quarter_read) quarter_top <= read_data;
+        if (at[2] && quarter_read) quarter_top <= read_data;
     end
 
 endmodule

@@ -11,6 +11,10 @@ module luv_convert #(
     output logic [7:0]  v_value
 );
 
+    // Decode the phase locally to keep its fanout low
+    logic [3:0] at;
+    always_ff @(posedge clk) at <= 4'b0001 << (phase + 2'd1);
+
     // Expand RGB565
     logic [7:0] red, green, blue;
     assign red   = {pixel[15:11], pixel[15:13]};
@@ -49,12 +53,13 @@ module luv_convert #(
     logic [23:0] product_x, product_y, product_z;
     logic [24:0] sum_x, sum_y, sum_z;
 
-    always_comb begin
+    // Load the coefficients of the next phase: red in 2, green in 3, blue in 0
+    always_ff @(posedge clk) begin
         case (phase)
-            2'd2: {coefficient_x, coefficient_y, coefficient_z} = {12'd1689, 12'd871, 12'd79};
-            2'd3: {coefficient_x, coefficient_y, coefficient_z} = {12'd1465, 12'd2929, 12'd488};
-            2'd0: {coefficient_x, coefficient_y, coefficient_z} = {12'd739, 12'd296, 12'd3893};
-            default: {coefficient_x, coefficient_y, coefficient_z} = '0;
+            2'd1: {coefficient_x, coefficient_y, coefficient_z} <= {12'd1689, 12'd871, 12'd79};
+            2'd2: {coefficient_x, coefficient_y, coefficient_z} <= {12'd1465, 12'd2929, 12'd488};
+            2'd3: {coefficient_x, coefficient_y, coefficient_z} <= {12'd739, 12'd296, 12'd3893};
+            default: {coefficient_x, coefficient_y, coefficient_z} <= '0;
         endcase
     end
 
@@ -89,7 +94,7 @@ module luv_convert #(
     logic [7:0]  lightness3;
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd3) begin
+        if (at[3]) begin
             x2 <= sum_x[23:12];
             y2 <= sum_y[23:12];
             z2 <= sum_z[24:12];
@@ -112,12 +117,12 @@ module luv_convert #(
     assign next_length = bit_length(denominator);
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd0) denominator <= 17'(x2) + (17'(y2) << 4) - 17'(y2) + (17'(z2) << 1) + 17'(z2);
-        if (phase == 2'd1) begin
+        if (at[0]) denominator <= 17'(x2) + (17'(y2) << 4) - 17'(y2) + (17'(z2) << 1) + 17'(z2);
+        if (at[1]) begin
             length   <= next_length;
             mantissa <= 8'({denominator, 8'd0} >> (next_length - 5'd1));
         end
-        if (phase == 2'd3) begin
+        if (at[3]) begin
             x3         <= x2;
             nine_y3    <= (16'(y2) << 3) + 16'(y2);
             length3    <= length;
@@ -125,45 +130,49 @@ module luv_convert #(
         end
     end
 
-    // Beat 3: u' and v' through the reciprocal
+    // Beat 3: u' and v' through the reciprocal, U in phase 2 and V in phase 3
     logic [17:0] recip_held;
-    logic [17:0] recip_operand;
     logic [15:0] scale_operand;
     logic [33:0] product_uv;
+    logic [4:0]  length4;
+    logic [4:0]  shift_length;
     logic [16:0] shifted;
-    logic signed [17:0] u_offset3, u_offset4, v_offset4;
-    logic [7:0]  lightness4, lightness5;
+    logic        zero;
+    logic signed [17:0] offset_operand;
+    logic [7:0]  lightness_operand, lightness5;
 
-    assign recip_operand = (phase == 2'd1) ? table_value : recip_held;
-    assign scale_operand = (phase == 2'd1) ? {2'b0, x3, 2'b0} : nine_y3;
     // u' and v' stay below 2^17 for any pixel
-    assign shifted = 17'(product_uv >> (length3 + 5'd2));
+    assign shift_length = at[0] ? length4 : length3;
+    assign zero         = shift_length == 5'd0;
+    assign shifted      = 17'(product_uv >> (shift_length + 5'd2));
 
     always_ff @(posedge clk) begin
-        product_uv <= 34'(scale_operand * recip_operand);
-        if (phase == 2'd1) recip_held <= table_value;
-        if (phase == 2'd2) u_offset3 <= (length3 == 0) ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
-        if (phase == 2'd3) begin
-            u_offset4  <= u_offset3;
-            v_offset4  <= (length3 == 0) ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
-            lightness4 <= lightness3;
+        product_uv <= 34'(scale_operand * recip_held);
+        if (at[1]) begin
+            recip_held    <= table_value;
+            scale_operand <= {2'b0, x3, 2'b0};
         end
+        if (at[2]) scale_operand <= nine_y3;
+        if (at[3]) begin
+            offset_operand    <= zero ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
+            lightness_operand <= lightness3;
+            length4           <= length3;
+        end
+        if (at[0]) offset_operand <= zero ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
     end
 
     // Beat 4: scale u* and v* onto bytes, U one phase ahead of V
     logic signed [26:0] weighted;
-    logic signed [17:0] offset_pick;
     logic signed [38:0] partial_high, partial_low, partial_offset;
     logic signed [38:0] partial_sum, partial_offset2, total;
     logic signed [38:0] offset;
     logic [7:0]  clamped;
     logic [7:0]  u_held, v_held;
 
-    assign offset_pick = (phase == 2'd0) ? u_offset4 : v_offset4;
-    assign offset = (phase == 2'd1) ? 39'sd350690418 : 39'sd532909625;
+    assign offset = at[1] ? 39'sd350690418 : 39'sd532909625;
 
     always_ff @(posedge clk) begin
-        weighted        <= $signed({1'b0, lightness4}) * offset_pick;
+        weighted        <= $signed({1'b0, lightness_operand}) * offset_operand;
         partial_high    <= (39'(weighted) <<< 10) + (39'(weighted) <<< 7);
         partial_low     <= (39'(weighted) <<< 6) + (39'(weighted) <<< 4);
         partial_offset  <= 39'(weighted) + offset;
@@ -179,10 +188,10 @@ module luv_convert #(
     end
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd3) lightness5 <= lightness4;
-        if (phase == 2'd0) u_held <= clamped;
-        if (phase == 2'd1) v_held <= clamped;
-        if (phase == 2'd3) begin
+        if (at[3]) lightness5 <= lightness_operand;
+        if (at[0]) u_held <= clamped;
+        if (at[1]) v_held <= clamped;
+        if (at[3]) begin
             lightness <= lightness5;
             u_value   <= u_held;
             v_value   <= v_held;
