@@ -151,6 +151,8 @@ module pyramid_resampler #(
     logic        b_advance;
     logic [7:0]  b_match;
     logic [1:0]  b_match_count;
+    logic [7:0]  match;
+    logic [1:0]  match_count;
     logic [1:0]  b_group;
     logic [8:0]  b_x;
     logic [7:0]  b_y;
@@ -200,8 +202,6 @@ module pyramid_resampler #(
     logic [4:0]               column_remainder [8];
     logic [POSITION_BITS-1:0] row_quotient [8];
     logic [4:0]               row_remainder [8];
-    logic [7:0]               match;
-    logic [1:0]               match_count;
 
     always_comb begin
         match_count = '0;
@@ -213,49 +213,83 @@ module pyramid_resampler #(
         end
     end
 
-    // Step the positions of the matched levels as the cell leaves stage B
-    always_ff @(posedge clk) begin
+    // Work out the next positions from the state alone, so that the advance only enables the registers
+    logic                     restart [8];
+    logic                     next_active [8];
+    logic [8:0]               next_column [8];
+    logic [7:0]               next_row [8];
+    logic [POSITION_BITS-1:0] next_column_quotient [8];
+    logic [4:0]               next_column_remainder [8];
+    logic [POSITION_BITS-1:0] next_row_quotient [8];
+    logic [4:0]               next_row_remainder [8];
+
+    always_comb begin
         for (int k = 0; k < 8; k++) begin
-            if (b_advance && b_match[k]) begin
-                if (column[k] == 9'(DESTINATION_WIDTH[k] - 1)) begin
-                    column[k]           <= '0;
-                    column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
-                    column_remainder[k] <= 5'(START_REMAINDER[k]);
-                    row[k] <= row[k] + 1'b1;
-                    if (row[k] == 8'(DESTINATION_HEIGHT[k] - 1))
-                        active[k] <= 1'b0;
-                    if (row_remainder[k] + 5'(STEP_REMAINDER[k]) >= 5'(RATIO_N[k])) begin
-                        row_remainder[k] <= row_remainder[k] + 5'(STEP_REMAINDER[k]) - 5'(RATIO_N[k]);
-                        row_quotient[k]  <= row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
-                    end else begin
-                        row_remainder[k] <= row_remainder[k] + 5'(STEP_REMAINDER[k]);
-                        row_quotient[k]  <= row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
-                    end
-                end else begin
-                    column[k] <= column[k] + 1'b1;
-                    if (column_remainder[k] + 5'(STEP_REMAINDER[k]) >= 5'(RATIO_N[k])) begin
-                        column_remainder[k] <= column_remainder[k] + 5'(STEP_REMAINDER[k]) - 5'(RATIO_N[k]);
-                        column_quotient[k]  <= column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
-                    end else begin
-                        column_remainder[k] <= column_remainder[k] + 5'(STEP_REMAINDER[k]);
-                        column_quotient[k]  <= column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
-                    end
+            logic       wrap;
+            logic [4:0] column_sum;
+            logic [4:0] row_sum;
+
+            wrap       = (column[k] == 9'(DESTINATION_WIDTH[k] - 1));
+            column_sum = column_remainder[k] + 5'(STEP_REMAINDER[k]);
+            row_sum    = row_remainder[k] + 5'(STEP_REMAINDER[k]);
+            restart[k] = (b_x == '0) && (b_y == '0) && (b_group == 2'(GROUP[k]));
+
+            // Step along the row, or wrap to the start of the next row
+            next_active[k]           = active[k];
+            next_column[k]           = column[k] + 1'b1;
+            next_row[k]              = row[k];
+            next_column_quotient[k]  = column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
+            next_column_remainder[k] = column_sum;
+            next_row_quotient[k]     = row_quotient[k];
+            next_row_remainder[k]    = row_remainder[k];
+            if (column_sum >= 5'(RATIO_N[k])) begin
+                next_column_quotient[k]  = column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
+                next_column_remainder[k] = column_sum - 5'(RATIO_N[k]);
+            end
+            if (wrap) begin
+                next_column[k]           = '0;
+                next_column_quotient[k]  = POSITION_BITS'(START_QUOTIENT[k]);
+                next_column_remainder[k] = 5'(START_REMAINDER[k]);
+                next_row[k]              = row[k] + 1'b1;
+                next_row_quotient[k]     = row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
+                next_row_remainder[k]    = row_sum;
+                if (row_sum >= 5'(RATIO_N[k])) begin
+                    next_row_quotient[k]  = row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
+                    next_row_remainder[k] = row_sum - 5'(RATIO_N[k]);
                 end
+                if (row[k] == 8'(DESTINATION_HEIGHT[k] - 1))
+                    next_active[k] = 1'b0;
             end
 
             // Restart the levels of a source at its first cell
-            if (b_advance && b_x == '0 && b_y == '0 && b_group == 2'(GROUP[k])) begin
-                active[k]           <= 1'b1;
-                column[k]           <= '0;
-                row[k]              <= '0;
-                column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
-                column_remainder[k] <= 5'(START_REMAINDER[k]);
-                row_quotient[k]     <= POSITION_BITS'(START_QUOTIENT[k]);
-                row_remainder[k]    <= 5'(START_REMAINDER[k]);
+            if (restart[k]) begin
+                next_active[k]           = 1'b1;
+                next_column[k]           = '0;
+                next_row[k]              = '0;
+                next_column_quotient[k]  = POSITION_BITS'(START_QUOTIENT[k]);
+                next_column_remainder[k] = 5'(START_REMAINDER[k]);
+                next_row_quotient[k]     = POSITION_BITS'(START_QUOTIENT[k]);
+                next_row_remainder[k]    = 5'(START_REMAINDER[k]);
+            end
+        end
+    end
+
+    // Step the matched levels as the cell leaves stage B
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 8; k++) begin
+            if (b_advance && (b_match[k] || restart[k])) begin
+                column[k]           <= next_column[k];
+                row[k]              <= next_row[k];
+                column_quotient[k]  <= next_column_quotient[k];
+                column_remainder[k] <= next_column_remainder[k];
+                row_quotient[k]     <= next_row_quotient[k];
+                row_remainder[k]    <= next_row_remainder[k];
             end
 
             if (rst || abort)
                 active[k] <= 1'b0;
+            else if (b_advance && (b_match[k] || restart[k]))
+                active[k] <= next_active[k];
         end
     end
 

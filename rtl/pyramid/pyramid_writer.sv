@@ -336,7 +336,8 @@ module pyramid_writer #(
     logic [2:0]  word;
     logic [22:0] address;
     logic        data_room;
-    logic        pending_full;
+    logic        pending_room;
+    logic [$clog2(PENDING_DEPTH):0] pending_count;
     logic [1:0]  read_pending;
     logic [2:0]  read_select [2];
     logic [$clog2(DATA_DEPTH):0] data_count;
@@ -353,13 +354,8 @@ module pyramid_writer #(
     logic [7:0]  current_row;
 
     assign block_pop  = (state == IDLE) && !block_empty && !aborting;
-    assign data_room  = (data_count + ($clog2(DATA_DEPTH)+1)'(read_pending[0]) + ($clog2(DATA_DEPTH)+1)'(read_pending[1]))
-                      < ($clog2(DATA_DEPTH)+1)'(DATA_DEPTH);
-    assign store_read = (state == READ) && data_room && !pending_full && !aborting;
+    assign store_read = (state == READ) && data_room && pending_room && !aborting;
     assign store_read_address = {channel[0], current_level, current_buffer, word};
-    assign clear_busy   = store_read && (word == current_last) && (channel == 4'd9);
-    assign clear_level  = current_level;
-    assign clear_buffer = current_buffer;
 
     assign cmd_valid   = (state == COMMAND);
     assign cmd_write   = 1'b1;
@@ -410,6 +406,22 @@ module pyramid_writer #(
     // Write data queue
     logic        data_empty;
     logic        data_pop;
+
+    // Grant room one cycle late with one place spare, and free a buffer one cycle after its last read
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            data_room    <= 1'b0;
+            pending_room <= 1'b0;
+            clear_busy   <= 1'b0;
+        end else begin
+            data_room    <= (data_count + ($clog2(DATA_DEPTH)+1)'(read_pending[0]) + ($clog2(DATA_DEPTH)+1)'(read_pending[1]))
+                          < ($clog2(DATA_DEPTH)+1)'(DATA_DEPTH - 1);
+            pending_room <= (pending_count < ($clog2(PENDING_DEPTH)+1)'(PENDING_DEPTH - 1));
+            clear_busy   <= store_read && (word == current_last) && (channel == 4'd9);
+        end
+        clear_level  <= current_level;
+        clear_buffer <= current_buffer;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -478,11 +490,11 @@ module pyramid_writer #(
         .pop       (write_done),
         .pop_data  (pending_out),
         .empty     (pending_empty),
-        .full      (pending_full),
-        // Leave the count open because only full and empty are needed
+        // Leave full open because commands wait for room one cycle ahead
         /* verilator lint_off PINCONNECTEMPTY */
-        .count     ()
+        .full      (),
         /* verilator lint_on PINCONNECTEMPTY */
+        .count     (pending_count)
     );
 
     // Report a row once every channel of it is in the SDRAM
