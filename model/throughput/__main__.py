@@ -7,7 +7,7 @@ from concurrent.futures import ProcessPoolExecutor
 
 from . import PRESETS, cases, simulate, steady
 
-ALL_CASES = ("ones", "flat32", "uniform", "skewed", "strip", "level2", "clustered", "clustered-first")
+ALL_CASES = ("ones", "flat32", "uniform", "skewed", "strip", "level2", "clustered", "clustered-first", "latest")
 OPTIONS = (
     ("efficiency", float, "SDRAM efficiency, fraction of the 400 MB/s peak"),
     ("fetch", str, "band fetch: strip, shared or ideal"),
@@ -24,7 +24,7 @@ OPTIONS = (
 def run_case(job):
     name, settings = job
     start = time.monotonic()
-    counts = cases.tree_counts(name, settings.width, settings.height)
+    counts = cases.tree_counts(name, settings.width, settings.height, settings)
     results = simulate(counts, settings)
     return name, cases.average(counts), steady(results), time.monotonic() - start
 

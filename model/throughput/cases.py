@@ -17,10 +17,13 @@ GENERATED = {
     "level2": "level2",
 }
 
-SYNTHETIC = ("ones", "flat32", "clustered", "clustered-first")
+SYNTHETIC = ("ones", "flat32", "clustered", "clustered-first", "latest")
 
 CLUSTER_WINDOWS = 780
 CLUSTER_TREES = 2048
+
+# most windows that can run every tree while the others run one and the average stays at 32
+BUDGET_WINDOWS = 785
 
 
 def constant(width, height, trees):
@@ -52,6 +55,26 @@ def clustered(width, height, reverse_levels=False, count=CLUSTER_WINDOWS, heavy=
     return counts
 
 
+def latest(width, height, settings, count=BUDGET_WINDOWS, heavy=CLUSTER_TREES):
+    # Give every tree to the windows that a frame of 1-tree windows evaluates last under these settings.
+    from .simulation import simulate, steady
+    counts = constant(width, height, 1)
+    finish = steady(simulate(counts, settings))["row_finish"]
+    table = pyramid.level_table(width, height)
+    rows = sorted(finish, key=lambda key: finish[key], reverse=True)
+    left = count
+    for level, strip, row in rows:
+        entry = table[level]
+        first = pyramid.STRIP_WINDOW_COLUMNS * strip
+        columns = range(first, min(first + pyramid.STRIP_WINDOW_COLUMNS, entry["windows_x"]))
+        for column in list(columns)[::-1][:left]:
+            counts[level][row, column] = heavy
+        left -= min(left, len(columns))
+        if not left:
+            break
+    return counts
+
+
 def generated(name, width, height):
     # Run the bit-exact model once and keep its tree counts under build/.
     path = CACHE / f"{name}-{width}x{height}.npz"
@@ -67,7 +90,7 @@ def generated(name, width, height):
     return [np.asarray(counts, dtype=np.int64) for counts in result["evaluated"]]
 
 
-def tree_counts(name, width=640, height=480):
+def tree_counts(name, width=640, height=480, settings=None):
     if name == "ones":
         return constant(width, height, 1)
     if name == "flat32":
@@ -76,6 +99,9 @@ def tree_counts(name, width=640, height=480):
         return clustered(width, height)
     if name == "clustered-first":
         return clustered(width, height, reverse_levels=True)
+    if name == "latest":
+        from .simulation import Settings
+        return latest(width, height, settings or Settings())
     if name in GENERATED:
         return generated(name, width, height)
     raise ValueError(f"unknown case {name}")

@@ -182,6 +182,7 @@ class Frame:
                                        entry["windows_y"], row_bytes, cycles, span))
                 self.window_total += block.size
         self.running = []
+        self.row_finish = {}
         self.finished_windows = 0
         self.loaded_bytes = 0.0
         self.end_us = None
@@ -375,6 +376,7 @@ def simulate(counts, settings=Settings(), trace=None):
                 budget -= use
                 busy[index] += use
                 if item.spent >= cycles[-1]:
+                    item.frame.row_finish[(item.level, item.strip, item.row)] = now
                     item.row += 1
                     item.spent = 0
 
@@ -407,6 +409,7 @@ def summarize(frames, served, busy, settings):
             "loader_mbps": float(served[window, 2].sum()) / span,
             "engine_use": float(busy[window].sum()) / (cycles * (last - first)),
             "read_factor": frame.loaded_bytes / frame.cell_bytes,
+            "row_finish": frame.row_finish,
         })
     return results
 

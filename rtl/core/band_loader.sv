@@ -90,7 +90,7 @@ module band_loader
     logic [22:0] channel_base [CHANNELS];
     logic [7:0]  fetch_row;
     logic [3:0]  fetch_channel;
-    logic [13:0] row_offset;
+    logic [22:0] row_offset;
     logic [22:0] command_address;
     logic [22:0] push_address;
     logic [5:0]  push_length;
@@ -171,7 +171,7 @@ module band_loader
                         row_words <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
                         if (fetch_row != first_cell_row) begin
                             fetch_row  <= fetch_row + 1'b1;
-                            row_offset <= row_offset + 14'(stride);
+                            row_offset <= row_offset + 23'(stride);
                         end
                         if (base_channel != 4'(CHANNELS)) begin
                             channel_base[base_channel] <= plane_offset[strip_level][base_channel]
@@ -181,7 +181,7 @@ module band_loader
                         end
                         if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS)) begin
                             fetch_state     <= FETCH_RUN;
-                            command_address <= channel_base[0] + 23'(row_offset);
+                            command_address <= channel_base[0] + row_offset;
                         end
                     end
 
@@ -201,11 +201,11 @@ module band_loader
                             if (fetch_channel == 4'(CHANNELS - 1)) begin
                                 fetch_channel   <= '0;
                                 fetch_row       <= fetch_row + 1'b1;
-                                row_offset      <= row_offset + 14'(stride);
-                                command_address <= channel_base[0] + 23'(row_offset) + 23'(stride);
+                                row_offset      <= row_offset + 23'(stride);
+                                command_address <= channel_base[0] + row_offset + 23'(stride);
                             end else begin
                                 fetch_channel   <= fetch_channel + 1'b1;
-                                command_address <= channel_base[fetch_channel + 1'b1] + 23'(row_offset);
+                                command_address <= channel_base[fetch_channel + 1'b1] + row_offset;
                             end
                         end
                     end

@@ -117,21 +117,29 @@ class Windows:
 
 
 def shape_rejects(pyramid, trees, tree_count, width, height, mean_trees, rng):
-    """Set reject values so that about 1/mean_trees of the live windows reject at each tree."""
+    """Set reject values so that the live windows decay geometrically to the given mean tree count."""
     windows = Windows(pyramid, width, height)
     score = np.zeros(windows.count, dtype=np.int64)
     alive = np.arange(windows.count)
+    wanted = 0.0
+    rejected = 0
     for k in range(tree_count):
         if alive.size == 0:
             trees['reject'][k] = NEVER_REJECT
             continue
         score[alive] += windows.leaves(trees, k, alive)
         live = np.sort(score[alive])
-        cut = int(round(live.size / mean_trees + rng.random() - 0.5))
-        trees['reject'][k] = live[min(cut, live.size - 1)] if cut > 0 else NEVER_REJECT
-        if cut >= live.size:
-            trees['reject'][k] = live[-1] + 1
-        alive = alive[score[alive] >= trees['reject'][k]]
+        wanted += live.size / mean_trees
+        target = wanted - rejected
+
+        # Pick the cut whose reject count is nearest the running target, ties in scores included
+        candidates = np.unique(np.concatenate([live, live + 1]))
+        counts = np.searchsorted(live, candidates, side='left')
+        best = int(np.argmin(np.abs(counts - target)))
+        trees['reject'][k] = candidates[best] if counts[best] > 0 else NEVER_REJECT
+        survivors = alive[score[alive] >= trees['reject'][k]]
+        rejected += alive.size - survivors.size
+        alive = survivors
     return trees
 
 
