@@ -322,14 +322,14 @@ module band_loader
     logic        word_fresh;
     logic        step;
     logic signed [7:0] cell_column;
+    logic signed [7:0] last_column;
     logic        cell_inside;
     logic [7:0]  cell_value;
 
     assign queue_room  = queue_count < 4'd5;
     assign word_fresh  = return_word[35:32] == sequence_number;
     assign step        = (integrate_state == INTEGRATE_RUN) && word_loaded && queue_room;
-    assign cell_column = 8'(signed'({1'b0, word_index, word_byte})) - 8'(signed'({1'b0, byte_offset}));
-    assign cell_inside = (cell_column >= 0) && (cell_column < 8'(signed'({2'b0, strip_width})));
+    assign cell_inside = (cell_column >= 0) && (cell_column <= last_column);
     assign cell_value  = word[8*word_byte +: 8];
 
     // Drop stale and idle returns, load a word when the last byte is taken
@@ -401,8 +401,11 @@ module band_loader
             stage_first       <= 1'b0;
             stage_last        <= 1'b0;
             stage_prefix      <= '0;
+            cell_column       <= '0;
+            last_column       <= '0;
         end else begin
             stage_valid <= 1'b0;
+            last_column <= 8'(signed'({2'b0, strip_width})) - 8'sd1;
 
             if (stop) begin
                 integrate_state <= INTEGRATE_IDLE;
@@ -417,6 +420,7 @@ module band_loader
                 first_integral    <= 1'b1;
                 zero_column       <= '0;
                 zero_channel      <= '0;
+                cell_column       <= strip[0] ? -8'sd2 : 8'sd0;
             end else begin
                 if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) begin
                     word        <= return_word[31:0];
@@ -454,14 +458,17 @@ module band_loader
                                 stage_ring_row <= 5'(integrate_row + 1'b1);
                                 stage_first    <= first_integral;
                                 stage_last     <= (integrate_channel == 4'(CHANNELS - 1))
-                                               && (cell_column == 8'(signed'({2'b0, strip_width})) - 8'sd1);
+                                               && (cell_column == last_column);
                                 stage_prefix   <= ((cell_column == 0) ? 18'd0 : prefix) + 18'(cell_value);
                                 prefix         <= ((cell_column == 0) ? 18'd0 : prefix) + 18'(cell_value);
                             end
-                            word_byte <= word_byte + 1'b1;
+                            // Count the cell column along, restarting at each plane row
+                            word_byte   <= word_byte + 1'b1;
+                            cell_column <= cell_column + 8'sd1;
                             if (word_byte == 2'd3) begin
                                 if (word_index == row_words - 1'b1) begin
-                                    word_index <= '0;
+                                    word_index  <= '0;
+                                    cell_column <= -8'(signed'({6'b0, byte_offset}));
                                     if (integrate_channel == 4'(CHANNELS - 1)) begin
                                         integrate_channel <= '0;
                                         integrate_row     <= integrate_row + 1'b1;
