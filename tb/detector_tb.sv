@@ -132,15 +132,50 @@ module detector_tb #(
         $display("tb: %0.1f us: %s", $realtime / 1000.0, message);
     endtask
 
-    // Register access
-    task automatic write_register(input logic [15:0] address, input logic [31:0] value);
-        host.write32(address, value);
+    // Take turns at the host, because the record server and the scenario share it
+    int lock_next = 0;
+    int lock_serving = 0;
+
+    task automatic lock();
+        int ticket;
+        ticket = lock_next;
+        lock_next++;
+        wait (lock_serving == ticket);
     endtask
 
-    task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    task automatic unlock();
+        lock_serving++;
+    endtask
+
+    // Register access
+    task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+        lock();
+        host.write32(address, value);
+        unlock();
+    endtask
+
+    task automatic read_unlocked(input logic [15:0] address, output logic [31:0] value);
         host.read32(address, value);
         if (host.turnaround != ACCEPTED)
             fail($sformatf("read of 0x%04x refused (turnaround 0x%02x)", address, host.turnaround));
+    endtask
+
+    task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+        lock();
+        read_unlocked(address, value);
+        unlock();
+    endtask
+
+    // Read STATUS, keeping every sticky bit seen since the scenario last cleared it
+    task automatic read_sticky(output logic [31:0] value);
+        read_register(STATUS, value);
+        status_seen |= value;
+        value = status_seen | value;
+    endtask
+
+    task automatic clear_sticky(input logic [31:0] mask);
+        write_register(STATUS, mask);
+        status_seen &= ~mask;
     endtask
 
     task automatic set_control(input logic [31:0] value);
@@ -159,7 +194,9 @@ module detector_tb #(
         value = '0;
         while (value != 32'h4643_494E && tries < 400) begin
             #5000;
+            lock();
             host.read32(ID, value);
+            unlock();
             tries++;
         end
         if (value != 32'h4643_494E) begin
@@ -178,7 +215,8 @@ module detector_tb #(
         int         chunk;
         int         sent;
         $readmemh($sformatf("%s/model_%0d.hex", cases, model), bytes);
-        write_register(MODEL_INDEX, 32'(first_tree));
+        lock();
+        host.write32(MODEL_INDEX, 32'(first_tree));
         sent = 0;
         while (sent < trees * 26) begin
             chunk = trees * 26 - sent > 78 * 26 ? 78 * 26 : trees * 26 - sent;
@@ -186,6 +224,7 @@ module detector_tb #(
             host.write_bytes(MODEL_DATA, chunk);
             sent += chunk;
         end
+        unlock();
         note($sformatf("model %0d: trees %0d to %0d written", model, first_tree, first_tree + trees - 1));
     endtask
 
@@ -194,16 +233,18 @@ module detector_tb #(
         logic [31:0] words [0:82];
         logic [31:0] value;
         $readmemh($sformatf("%s/config_%0d.hex", cases, config_file), words);
-        write_register(TREE_COUNT, words[0]);
-        write_register(DETECT_THRESHOLD, words[1]);
-        write_register(DEADLINE, words[2]);
+        lock();
+        host.write32(TREE_COUNT, words[0]);
+        host.write32(DETECT_THRESHOLD, words[1]);
+        host.write32(DEADLINE, words[2]);
         for (int index = 0; index < 80; index++) begin
             host.payload[2 * index] = words[3 + index][7:0];
             host.payload[2 * index + 1] = words[3 + index][15:8];
         end
         host.write_bytes(POWER_LAW, 160);
-        write_register(COMMIT, 32'h1);
-        read_register(COMMIT, value);
+        host.write32(COMMIT, 32'h1);
+        read_unlocked(COMMIT, value);
+        unlock();
         if (value[7:0] != 8'(committed_set + 1))
             fail($sformatf("COMMIT reads set %0d, expected %0d", value[7:0], committed_set + 1));
         committed_set = int'(value[7:0]);
@@ -241,8 +282,10 @@ module detector_tb #(
         string       text;
         longint      number;
         base = camera == 0 ? RECORDS0 : RECORDS1;
+        lock();
         host.read_bytes(base, 16);
         if (host.turnaround != ACCEPTED) begin
+            unlock();
             fail($sformatf("header read of camera %0d refused", camera));
             return;
         end
@@ -257,7 +300,8 @@ module detector_tb #(
             if (host.turnaround != ACCEPTED) fail($sformatf("record read of camera %0d refused", camera));
             for (int index = 0; index < 16 * count; index++) held[16 + index] = host.payload[index];
         end
-        write_register(RECORD_RELEASE, 32'(1 << camera));
+        host.write32(RECORD_RELEASE, 32'(1 << camera));
+        unlock();
         number = longint'({held[3], held[2], held[1], held[0]});
         if (number == last_frame_read[camera]) return;
         last_frame_read[camera] = number;
@@ -274,20 +318,26 @@ module detector_tb #(
         logic [31:0] value;
         read_register(STATUS, value);
         status_seen |= value;
-        if (value[13:2] != '0) write_register(STATUS, value & 32'h0000_3FFC);
         if (value[1:0] != 2'b00) write_register(STATUS, value & 32'h3);
         if (value[0]) read_set(0);
         if (value[1]) read_set(1);
     endtask
 
-    // Serve interrupts until both cameras have the wanted number of sets
+    // Read every published set in the background while serving is set
+    bit serving = 1'b1;
+
+    task automatic serve();
+        forever begin
+            if (serving && !spi_irq_n) service();
+            else #2000;
+        end
+    endtask
+
+    // Wait until both cameras have the wanted number of sets
     task automatic wait_sets(input int wanted0, input int wanted1, input real timeout_us);
         realtime limit;
         limit = $realtime + timeout_us * 1000.0;
-        while ((sets_read[0] < wanted0 || sets_read[1] < wanted1) && $realtime < limit) begin
-            if (!spi_irq_n) service();
-            else #2000;
-        end
+        while ((sets_read[0] < wanted0 || sets_read[1] < wanted1) && $realtime < limit) #2000;
         if (sets_read[0] < wanted0 || sets_read[1] < wanted1)
             fail($sformatf("timed out with %0d and %0d sets read, waiting for %0d and %0d", sets_read[0],
                            sets_read[1], wanted0, wanted1));
@@ -296,13 +346,11 @@ module detector_tb #(
     // Check sticky bits seen since the last clear
     task automatic expect_status(input int bit_index, input bit wanted, input string name);
         logic [31:0] value;
-        read_register(STATUS, value);
-        status_seen |= value;
-        if (status_seen[bit_index] != wanted)
-            fail($sformatf("STATUS.%s is %0d, expected %0d", name, status_seen[bit_index], wanted));
+        read_sticky(value);
+        if (value[bit_index] != wanted)
+            fail($sformatf("STATUS.%s is %0d, expected %0d", name, value[bit_index], wanted));
         else note($sformatf("STATUS.%s is %0d as expected", name, wanted));
-        status_seen[bit_index] = 1'b0;
-        if (bit_index < 16) write_register(STATUS, 32'(1) << bit_index);
+        if (bit_index < 16) clear_sticky(32'(1) << bit_index);
     endtask
 
     task automatic use_short_blanking();
@@ -354,7 +402,7 @@ module detector_tb #(
         events = $fopen($sformatf("%s/events.txt", cases), "w");
         note($sformatf("test %s at %0dx%0d, SPI at %0.1f MHz with SCLK high %0.0f%% of the period", test_name,
                        FRAME_WIDTH, FRAME_HEIGHT, 1000.0 / host.period, 100.0 * host.high_fraction));
-        use_short_blanking();
+        if (!$test$plusargs("nominal_blanking")) use_short_blanking();
         run_test(test_name);
         finish();
     end

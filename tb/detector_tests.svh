@@ -11,6 +11,9 @@
         load_model(0, 0, model_trees);
         commit_config(1);
         set_control(DETECT_EN | cameras);
+        fork
+            serve();
+        join_none
         frame_time_us = (2 * FRAME_WIDTH + cam0.line_blank) *
                         (FRAME_HEIGHT + cam0.first_line + cam0.tail_lines) / 24;
     endtask
@@ -140,13 +143,13 @@
     // Write descriptor k of model 1 at tree 0 and expect a refusal
     task automatic expect_model_refused(input string when);
         logic [31:0] value;
-        write_register(STATUS, 32'h0000_0C00);
+        clear_sticky(32'h0000_0C00);
         load_model(1, 0, 1);
-        read_register(STATUS, value);
+        read_sticky(value);
         if (!value[MODEL_ERR] || !value[HOST_ERR])
             fail($sformatf("model write %s: MODEL_ERR %0d, HOST_ERR %0d", when, value[MODEL_ERR], value[HOST_ERR]));
         else note($sformatf("model write %s refused", when));
-        write_register(STATUS, 32'h0000_0C00);
+        clear_sticky(32'h0000_0C00);
     endtask
 
     task automatic test_model_refused();
@@ -182,23 +185,25 @@
         start(CAM0_EN);
         if (errors != 0) return;
         set_control(CAM0_EN);
-        write_register(STATUS, 32'h0000_0C00);
+        clear_sticky(32'h0000_0C00);
 
         // Write each out-of-range descriptor of model 2 over tree k
         for (int index = 0; index < bad_count; index++) begin
             load_model(2, index, 1);
-            read_register(STATUS, value);
+            read_sticky(value);
             if (!value[MODEL_ERR]) fail($sformatf("out-of-range descriptor %0d accepted", index));
             else note($sformatf("out-of-range descriptor %0d refused", index));
-            write_register(STATUS, 32'h0000_0C00);
+            clear_sticky(32'h0000_0C00);
             read_register(MODEL_INDEX, value);
             if (value != 32'(index + 1)) fail($sformatf("MODEL_INDEX reads %0d after refusal %0d", value, index));
         end
 
         // End a transaction inside a descriptor
         write_register(MODEL_INDEX, 32'h0);
+        lock();
         for (int index = 0; index < 13; index++) host.payload[index] = 8'hFF;
         host.write_bytes(MODEL_DATA, 13);
+        unlock();
         read_register(MODEL_INDEX, value);
         if (value != 32'h0) fail($sformatf("MODEL_INDEX reads %0d after a partial descriptor", value));
 
@@ -217,8 +222,9 @@
         realtime     issued;
         realtime     released;
         address = domain == 0 ? FRAME_COUNT0 : domain == 1 ? FRAME_COUNT0 + 16'd4 : domain == 2 ? RECORDS0 : DISPLAY;
-        write_register(STATUS, 32'h0000_0800);
-        write_register(CONTROL, control_value | (32'(1) << (RESET_SHIFT + domain)));
+        clear_sticky(32'h0000_0800);
+        lock();
+        host.write32(CONTROL, control_value | (32'(1) << (RESET_SHIFT + domain)));
         issued = $realtime;
         if (domain == 3) monitor.resync();
         refused = 0;
@@ -241,10 +247,11 @@
         else host.read_bytes(address, domain == 2 ? 16 : 4);
         if (domain != 3 && host.turnaround != ACCEPTED)
             fail($sformatf("%s access after the reset gave turnaround 0x%02x", name, host.turnaround));
-        if (domain == 2) write_register(RECORD_RELEASE, 32'h1);
-        read_register(STATUS, value);
+        if (domain == 2) host.write32(RECORD_RELEASE, 32'h1);
+        unlock();
+        read_sticky(value);
         if (refused != 0 && !value[HOST_ERR]) fail($sformatf("%s: %0d refusals without HOST_ERR", name, refused));
-        write_register(STATUS, 32'h0000_0800);
+        clear_sticky(32'h0000_0800);
         note($sformatf("reset %s: %0d accesses during the sequence, %0d refused, released within %0.1f us",
                        name, accesses, refused, (released - issued) / 1000.0));
     endtask
@@ -328,12 +335,15 @@
         string       text;
         start(CAM0_EN);
         if (errors != 0) return;
+        serving = 1'b0;
         send_normal(0, 0);
         wait (!spi_irq_n);
         write_register(STATUS, 32'h1);
 
         // Hold the set of frame 0 by reading its header
+        lock();
         host.read_bytes(RECORDS0, 16);
+        unlock();
         for (int index = 0; index < 16; index++) held[index] = host.payload[index];
         count = int'(held[6]);
         note($sformatf("holding the set of frame %0d with %0d records", {held[3], held[2], held[1], held[0]}, count));
@@ -351,8 +361,10 @@
 
         // Read the rest of the held set, which must not have changed
         if (count > 0) begin
+            lock();
             host.read_bytes(RECORDS0 + 16'd16, 16 * count);
             for (int index = 0; index < 16 * count; index++) held[16 + index] = host.payload[index];
+            unlock();
         end
         text = "";
         for (int index = 0; index < 16 + 16 * count; index++) text = {text, $sformatf("%02x", held[index])};
@@ -361,6 +373,7 @@
         sets_read[0]++;
         write_register(RECORD_RELEASE, 32'h1);
         read_set(0);
+        serving = 1'b1;
     endtask
 
     task automatic test_bandread();

@@ -24,8 +24,9 @@ module spi_host #(
     logic [7:0] receive [0:2047];
     logic [7:0] payload [0:2047];
     logic [7:0] turnaround;
-    bit         busy = 1'b0;
     longint     transactions = 0;
+    int         ticket_next = 0;
+    int         ticket_serving = 0;
 
     initial begin
         cs_n = 1'b1;
@@ -37,8 +38,12 @@ module spi_host #(
     task automatic transaction(input int length);
         real low_time;
         real high_time;
-        while (busy) #(period);
-        busy = 1'b1;
+        int  ticket;
+
+        // Take turns in ticket order, because processes share the host
+        ticket = ticket_next;
+        ticket_next++;
+        wait (ticket_serving == ticket);
         low_time = period * (1.0 - high_fraction);
         high_time = period * high_fraction;
         cs_n = 1'b0;
@@ -62,7 +67,7 @@ module spi_host #(
         mosi = 1'b0;
         transactions++;
         #(gap_time);
-        busy = 1'b0;
+        ticket_serving++;
     endtask
 
     task automatic set_header(input logic [7:0] command, input logic [15:0] address);

@@ -27,6 +27,9 @@ from model import trees  # noqa: E402
 BUILD = ROOT / "build" / "tb"
 TESTS = ["smoke", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets", "hold",
          "bandread"]
+
+# Scenarios run by default on frames wider than 160, which take four times as long
+LARGE_FRAME_TESTS = ["smoke", "drift", "bandread"]
 HEADER_BYTES = 16
 RECORD_BYTES = 16
 LONG = 1 << 8
@@ -166,8 +169,8 @@ def build(width, height, jobs, netlist=None):
     files = sources(netlist) + [ROOT / "tb" / "detector_tests.svh"]
     # Turn the life optimization off, because with --timing it drops writes to module variables that a timed
     # task call in the same process reads later (seen in Verilator 5.046)
-    command = ["verilator", "--binary", "--timing", "-fno-life", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}",
+    command = ["verilator", "--binary", "--timing", "-fno-life", "-O3", "--x-assign", "fast", "-CFLAGS", "-O2",
+               "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}",
                f"-GFRAME_HEIGHT={height}", f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
     if netlist:
         command += ["-DNO_INCLUDES", f"-I{files[1].parent}"]
@@ -364,7 +367,7 @@ class Checker:
         return bandread
 
 
-def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high):
+def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal):
     directory = BUILD / f"{width}x{height}" / test
     began = time.time()
     try:
@@ -374,6 +377,8 @@ def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, ca
     command = [str(binary), f"+test={test}", f"+cases={directory}", f"+limit_ms={limit_ms}"]
     command += [f"+{name}={value}" for name, value in plus.items()]
     command.append(f"+spi_high={spi_high[test] if isinstance(spi_high, dict) else spi_high}")
+    if nominal:
+        command.append("+nominal_blanking")
     try:
         with open(directory / "sim.log", "w") as output:
             result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=wall_limit)
@@ -394,15 +399,20 @@ def main():
     parser = argparse.ArgumentParser(description="Run the top-level testbench scenarios.")
     parser.add_argument("--width", type=int, default=int(os.environ.get("FRAME_WIDTH", 160)))
     parser.add_argument("--height", type=int, default=int(os.environ.get("FRAME_HEIGHT", 120)))
-    parser.add_argument("--tests", default=",".join(TESTS), help="comma-separated scenario names")
+    parser.add_argument("--tests", help="comma-separated scenario names, all of them at 160x120 and "
+                        f"{', '.join(LARGE_FRAME_TESTS)} on larger frames by default")
     parser.add_argument("--trees", type=int, default=16, help="tree count of the model")
     parser.add_argument("--limit-ms", type=float, default=400.0, help="simulated time limit per scenario")
     parser.add_argument("--wall-limit", type=int, default=1800, help="wall-clock limit per scenario in seconds")
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--case", help="catalogue case whose frame, model and configuration every scenario uses")
     parser.add_argument("--gate", help="simulate this synthesized netlist instead of the RTL")
+    parser.add_argument("--nominal-blanking", action="store_true",
+                        help="send frames with the nominal camera blanking instead of the shortened one")
     arguments = parser.parse_args()
 
+    if arguments.tests is None:
+        arguments.tests = ",".join(TESTS if arguments.width <= 160 else LARGE_FRAME_TESTS)
     tests = [name for name in arguments.tests.split(",") if name]
     unknown = [name for name in tests if name not in TESTS]
     if unknown:
@@ -424,7 +434,8 @@ def main():
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         futures = [pool.submit(run_test, binary, name, arguments.width, arguments.height, arguments.trees,
-                               arguments.limit_ms, arguments.wall_limit, arguments.case, SPI_HIGH)
+                               arguments.limit_ms, arguments.wall_limit, arguments.case, SPI_HIGH,
+                               arguments.nominal_blanking)
                    for name in tests]
         for future in concurrent.futures.as_completed(futures):
             name, problems, notes, bandread, seconds = future.result()
