@@ -126,6 +126,9 @@ module tree_engine
     /* verilator lint_on UNUSEDSIGNAL */
     descriptor_t stage0_descriptor, stage1_descriptor;
     corners_t    stage0_corners, stage1_false, stage1_true;
+
+    // Place the root from the stage registers in the cycle its addresses are loaded
+    assign stage0_corners = place(stage0_descriptor.node0, stage0_tag.column, stage0_tag.row);
     logic        stage1_test;
     logic [16:0] stage2_threshold;
     logic [31:0] stage2_leaves;
@@ -164,12 +167,12 @@ module tree_engine
     logic [10:0]          next_tree;
     logic [10:0]          last_tree;
     logic                 many_trees;
-    logic                 current_fetch, next_fetch, issue_last;
+    logic                 current_fetch, next_fetch, issue_last, issue_cached;
     logic [10:0]          want;
     logic                 want_valid;
 
     always_comb begin
-        if (issue_tree < 11'd2) begin
+        if (issue_cached) begin
             descriptor_ready = cache_valid[issue_tree[0]];
             issue_descriptor = cache[issue_tree[0]];
         end else begin
@@ -375,6 +378,7 @@ module tree_engine
             issue_need       <= 8'd25;
             rows_left        <= 1'b0;
             issue_tree       <= '0;
+            issue_cached     <= 1'b1;
             next_tree        <= 11'd1;
             last_tree        <= '0;
             many_trees       <= 1'b0;
@@ -407,6 +411,7 @@ module tree_engine
             issue_need       <= {assignment.first_row, 1'b0} + 8'd25;
             rows_left        <= 1'b1;
             issue_tree       <= '0;
+            issue_cached     <= 1'b1;
             next_tree        <= 11'd1;
             last_tree        <= 11'(assignment.tree_count - 12'd1);
             many_trees       <= assignment.tree_count > 12'd1;
@@ -431,6 +436,7 @@ module tree_engine
             // Advance the issue pointer, or move on after a reject
             if (phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial) begin
                 issue_tree    <= '0;
+                issue_cached  <= 1'b1;
                 next_tree     <= 11'd1;
                 issue_last    <= tree_count <= 12'd1;
                 current_fetch <= 1'b0;
@@ -447,6 +453,7 @@ module tree_engine
             end else if (phase == 2'd3 && issue_fire) begin
                 if (issue_tag.last) begin
                     issue_tree    <= '0;
+                    issue_cached  <= 1'b1;
                     next_tree     <= 11'd1;
                     issue_last    <= tree_count <= 12'd1;
                     current_fetch <= 1'b0;
@@ -463,6 +470,7 @@ module tree_engine
                 end else begin
                     // Track the flags of the following tree instead of comparing the pointer each cycle
                     issue_tree    <= next_tree;
+                    issue_cached  <= next_tree == 11'd1;
                     next_tree     <= next_tree + 11'd1;
                     issue_last    <= next_tree == last_tree;
                     current_fetch <= next_tree >= 11'd2;
@@ -518,7 +526,6 @@ module tree_engine
     always_ff @(posedge clk_core) begin
         if (phase == 2'd3) begin
             stage0_descriptor <= issue_descriptor;
-            stage0_corners    <= place(issue_descriptor.node0, issue_column, issue_row);
             stage1_descriptor <= stage0_descriptor;
             stage1_false      <= place(stage0_descriptor.node1, stage0_tag.column, stage0_tag.row);
             stage1_true       <= place(stage0_descriptor.node2, stage0_tag.column, stage0_tag.row);
