@@ -234,4 +234,4 @@ You run the tests with::
 
    python3 -m pytest tests/model/test_throughput.py
 
-They take about 10 s. They check the level-0 fetch of 4,880 bytes per cell row, a preloaded frame of 1-tree windows against 3,789,600 bytes at 280 MB/s (13.53 ms), a preloaded frame of 32-tree windows with free memory against 51,841 x 32 x 4 / 3 cycles at 125 MHz (17.70 ms), the ring lookahead of the specification, the clustered map, and the clustered case on both presets.
+They take about 10 s. They check the level-0 fetch of 4,880 bytes per cell row, a preloaded frame of 1-tree windows against 3,789,600 bytes at 280 MB/s (13.53 ms), a preloaded frame of 32-tree windows with free memory against 51,841 x 32 x 4 / 3 cycles at 125 MHz (17.70 ms), the ring lookahead of the specification, the clustered map, and the clustered case on both presets. They also check that the group loader's subtraction gives exactly the strip integral of ``model/trees.py`` for every level-0 strip and three start rows, with sums that wrap modulo 2^18.

@@ -1,9 +1,10 @@
 # Throughput model tests
 
+import numpy as np
 import pytest
 
-from model import pyramid
-from model.throughput import PRESETS, Settings, cases, simulate, steady
+from model import pyramid, trees
+from model.throughput import PRESETS, Settings, cases, group, simulate, steady
 from model.throughput import simulation
 
 # bytes of all ten planes fetched per frame with strip-wide word reads, summed by hand from the strip table
@@ -75,3 +76,18 @@ def test_ring_lookahead():
     assert item.load_limit(Settings(), 30) == 30
     item.row = 108
     assert item.load_limit(Settings(), 240) == 240
+
+
+def test_group_fetch_gives_strip_integrals():
+    # Check the group loader's subtraction against the strip integral for every strip of level 0.
+    rng = np.random.default_rng(5)
+    plane = rng.integers(200, 256, size=(240, 320))
+    checked = 0
+    for strip in pyramid.strips(320):
+        number, position = divmod(strip["strip"], group.GROUP_STRIPS)
+        for start_row in (0, 37, 216):
+            bands = group.group_bands(plane, number, start_row)
+            assert np.array_equal(bands[position], trees.integral_band(plane, strip["strip"], start_row))
+            checked += 1
+    print(f"{checked} strip bands equal through the group integral")
+    assert checked == 45
