@@ -48,7 +48,7 @@ primitives: $(BUILD)/cells_sim_nobram.v
 # Synthesize the short-frame geometry as in production and write it as Verilog
 netlist: | $(BUILD)
 	@echo "gate: synthesizing detector_top at $(FRAME_WIDTH)x$(FRAME_HEIGHT)"
-	yosys -q -l $(BUILD)/netlist.log -p "$(READ_DESIGN); synth_ecp5 -top detector_top; \
+	cd $(ROOT) && yosys -q -l $(BUILD)/netlist.log -p "$(READ_DESIGN); synth_ecp5 -top detector_top; \
 	    write_verilog -noattr $(NETLIST)"
 
 # Run the smoke scenario on the netlist
@@ -60,7 +60,7 @@ gate-smoke: netlist $(BUILD)/cells_sim_nobram.v $(BUILD)/pll_models.sv
 # Elaborate the RTL without mapping, so that registers start unknown, and check the control outputs
 four-state: | $(BUILD)
 	@echo "gate: four-state run of the elaborated RTL"
-	yosys -q -l $(BUILD)/elaborate.log -p "$(READ_DESIGN); hierarchy -top detector_top; proc; bwmuxmap; opt_clean; \
+	cd $(ROOT) && yosys -q -l $(BUILD)/elaborate.log -p "$(READ_DESIGN); hierarchy -top detector_top; proc; bwmuxmap; opt_clean; \
 	    write_verilog -noattr $(BUILD)/detector_top_rtl.v"
 	iverilog -g2012 -o $(BUILD)/four_state.vvp $(ROOT)/tb/primitives/ecp5_models.sv \
 	    $(BUILD)/detector_top_rtl.v $(ROOT)/tests/gate/four_state_tb.sv

@@ -22,7 +22,7 @@ sys.path.insert(0, str(ROOT))
 import catalogue  # noqa: E402
 import frames  # noqa: E402
 import models  # noqa: E402
-from model import trees  # noqa: E402
+from model import records, trees  # noqa: E402
 
 BUILD = ROOT / "build" / "tb"
 TESTS = ["smoke", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets", "hold",
@@ -234,8 +234,8 @@ class Checker:
         return self.cache[key]
 
     def expected_drop(self, number, reason, set_number, long_flag):
-        flags = reason << 6 | (LONG if long_flag else 0)
-        return struct.pack("<IHBBIHH", number, flags, 0, set_number & 0xFF, 0, 0, 0)
+        header = records.dropped_header(number, reason, config_number=set_number & 0xFF, long_lines=bool(long_flag))
+        return records.header_bytes(header)
 
     def compare(self, camera, frame, data):
         header = parse_header(data)
