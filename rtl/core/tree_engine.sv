@@ -154,7 +154,27 @@ module tree_engine
     logic [7:0] issue_need;
     logic       rows_left;
 
-    assign row_ready  = ready_row >= issue_need;
+    logic       ready_now, ready_next, row_advanced;
+
+    // Compare the ready rows a cycle early, for this row and the next, and pick after a reject moved the pointer
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            ready_now    <= 1'b0;
+            ready_next   <= 1'b0;
+            row_advanced <= 1'b0;
+        end else if (start || stop) begin
+            ready_now    <= 1'b0;
+            ready_next   <= 1'b0;
+            row_advanced <= 1'b0;
+        end else begin
+            ready_now    <= ready_row >= issue_need;
+            ready_next   <= {1'b0, ready_row} >= {1'b0, issue_need} + 9'd2;
+            row_advanced <= phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial
+                         && issue_column == last_column;
+        end
+    end
+
+    assign row_ready  = row_advanced ? ready_next : ready_now;
     assign issue_open = busy && rows_left;
 
     // Descriptor cache and buffer
