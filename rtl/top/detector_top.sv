@@ -95,6 +95,7 @@ module detector_top #(
     logic [3:0] ports_idle;
     logic [3:0] ports_closed;
     logic [3:0] sys_half_reset;
+    logic [3:0] domain_hold;
     logic [1:0] camera_lost;
 
     reset_control resets (
@@ -110,20 +111,13 @@ module detector_top #(
         .ports_closed(ports_closed),
         .reset_busy(reset_busy),
         .sys_half_reset(sys_half_reset),
+        .domain_hold(domain_hold),
         .rst_sys(rst_sys),
         .rst_sys_sync(rst_sys_sync),
         .rst_core(rst_core),
         .rst_pix(rst_pix),
         .rst_camera(rst_camera)
     );
-
-    // Host port, not yet integrated
-    assign reset_request = '0;
-    assign spi_miso = 1'b0;
-    assign spi_irq_n = 1'b1;
-
-    // Camera capture, not yet integrated
-    assign camera_lost = '0;
 
     // Camera pins
     logic [7:0] camera0_data;
@@ -142,20 +136,6 @@ module detector_top #(
         .pclk(cam1_pclk), .data_pin(cam1_data), .href_pin(cam1_href), .vsync_pin(cam1_vsync),
         .data(camera1_data), .href(camera1_href), .vsync(camera1_vsync)
     );
-
-    // Release the cameras with the system and power them up
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys) begin
-            cam0_reset_n <= 1'b0;
-            cam1_reset_n <= 1'b0;
-        end else begin
-            cam0_reset_n <= 1'b1;
-            cam1_reset_n <= 1'b1;
-        end
-    end
-
-    assign cam0_pwdn = 1'b0;
-    assign cam1_pwdn = 1'b0;
 
     // SDRAM pins, idle until the controllers are integrated
     logic [31:0] sdram_a_read;
@@ -295,18 +275,6 @@ module detector_top #(
             .box_last(box_last[c]), .box_empty(box_empty[c]), .box_data(box_data[c])
         );
 
-        // Camera capture, not yet integrated
-        assign pixel_valid[c] = 1'b0;
-        assign pixel[c] = '0;
-        assign pixel_first[c] = 1'b0;
-        assign pixel_line_end[c] = 1'b0;
-        assign frame_start[c] = 1'b0;
-        assign frame_number[c] = '0;
-        assign frame_complete[c] = 1'b0;
-        assign frame_long[c] = 1'b0;
-        assign frame_drop[c] = 1'b0;
-        assign drop_reason[c] = '0;
-
         // SDRAM arbiter, not yet integrated
         assign chain_cmd_ready[c] = '0;
         assign chain_write_ready[c] = '0;
@@ -316,20 +284,66 @@ module detector_top #(
         assign chain_read_tag[c] = '0;
     end
 
-    // Host port, not yet integrated, so the register reset values apply
-    assign display_select = 2'b10;
-    assign config_tree_count = '0;
-    assign config_threshold = '0;
-    assign config_deadline = 16'd30000;
-    assign config_set_number = '0;
-    assign config_power_law = {80{16'h1000}};
-    assign model_write_valid = 1'b0;
-    assign model_write_index = '0;
-    assign model_write_descriptor = '0;
-    assign record_read = '0;
-    assign record_hold = '0;
-    assign record_word = '0;
-    assign record_release = '0;
+    // Camera capture, fed from the I/O-cell registers
+    logic [1:0]  camera_enable;
+    logic [1:0]  sensor_reset;
+    logic [1:0]  sensor_power_down;
+    logic [1:0]  camera_present;
+    logic [1:0]  capture_overflow;
+
+    // Leave capture's own hold output open, because the sequencer tracks the hold itself
+    /* verilator lint_off PINCONNECTEMPTY */
+    cam_capture #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) camera0_capture (
+        .cam_pclk(cam0_pclk), .cam_data(camera0_data), .cam_href(camera0_href), .cam_vsync(camera0_vsync),
+        .cam_reset_n(cam0_reset_n), .cam_pwdn(cam0_pwdn),
+        .clk_sys(clk_sys), .sys_rst(rst_sys), .camera_reset(domain_hold[0]),
+        .capture_enable(camera_enable[0]), .sensor_reset(sensor_reset[0]),
+        .sensor_power_down(sensor_power_down[0]),
+        .pixel_valid(pixel_valid[0]), .pixel_ready(pixel_ready[0]), .pixel(pixel[0]),
+        .pixel_first(pixel_first[0]), .pixel_line_end(pixel_line_end[0]),
+        .frame_start(frame_start[0]), .frame_number(frame_number[0]), .frame_complete(frame_complete[0]),
+        .frame_drop(frame_drop[0]), .frame_drop_reason(drop_reason[0]), .frame_long(frame_long[0]),
+        .capture_overflow(capture_overflow[0]), .camera_present(camera_present[0]),
+        .camera_lost(camera_lost[0]), .camera_held()
+    );
+
+    cam_capture #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) camera1_capture (
+        .cam_pclk(cam1_pclk), .cam_data(camera1_data), .cam_href(camera1_href), .cam_vsync(camera1_vsync),
+        .cam_reset_n(cam1_reset_n), .cam_pwdn(cam1_pwdn),
+        .clk_sys(clk_sys), .sys_rst(rst_sys), .camera_reset(domain_hold[1]),
+        .capture_enable(camera_enable[1]), .sensor_reset(sensor_reset[1]),
+        .sensor_power_down(sensor_power_down[1]),
+        .pixel_valid(pixel_valid[1]), .pixel_ready(pixel_ready[1]), .pixel(pixel[1]),
+        .pixel_first(pixel_first[1]), .pixel_line_end(pixel_line_end[1]),
+        .frame_start(frame_start[1]), .frame_number(frame_number[1]), .frame_complete(frame_complete[1]),
+        .frame_drop(frame_drop[1]), .frame_drop_reason(drop_reason[1]), .frame_long(frame_long[1]),
+        .capture_overflow(capture_overflow[1]), .camera_present(camera_present[1]),
+        .camera_lost(camera_lost[1]), .camera_held()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Host port
+    logic        detect_enable;
+
+    host_port host (
+        .clk_sys(clk_sys), .rst(rst_sys),
+        .spi_cs_n(spi_cs_n), .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+        .spi_irq_n(spi_irq_n),
+        .detect_enable(detect_enable), .camera_enable(camera_enable), .sensor_reset(sensor_reset),
+        .sensor_power_down(sensor_power_down), .reset_request(reset_request), .reset_busy(reset_busy),
+        .display(display_select),
+        .config_tree_count(config_tree_count), .config_detect_threshold(config_threshold),
+        .config_deadline(config_deadline), .config_power_law(config_power_law),
+        .config_number(config_set_number),
+        .model_idle(!(|evaluating)), .model_write_valid(model_write_valid),
+        .model_write_index(model_write_index), .model_write_descriptor(model_write_descriptor),
+        .published(published), .published_unfinished(published_unfinished),
+        .camera_lost(camera_lost), .camera_present(camera_present), .frame_drop(frame_drop),
+        .frame_long(frame_long), .capture_overflow(capture_overflow),
+        .frame_count0(frame_number[0]), .frame_count1(frame_number[1]),
+        .record_read(record_read), .record_hold(record_hold), .record_word(record_word),
+        .record_release(record_release), .record_data0(record_data[0]), .record_data1(record_data[1])
+    );
 
     // SDRAM arbiter, not yet integrated, so only the monitor port reports its bursts
     assign ports_idle = {monitor_port_idle, 3'b111};
@@ -341,7 +355,7 @@ module detector_top #(
     // Status LEDs
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) led <= '0;
-        else         led <= {1'b0, !reset_busy[1], !reset_busy[0], 1'b1};
+        else         led <= {detect_enable, camera_present, 1'b1};
     end
 
 endmodule

@@ -17,6 +17,7 @@ module reset_control #(
     output logic [3:0] ports_closed,
     output logic [3:0] reset_busy,
     output logic [3:0] sys_half_reset,
+    output logic [3:0] domain_hold,
 
     // Domain resets, asserted at once and released on their own clock
     output logic       rst_sys,
@@ -33,7 +34,6 @@ module reset_control #(
     typedef enum logic [2:0] {RUN, CLOSE, HOLD, RELEASE, OPEN} state_t;
 
     logic       global_reset;
-    logic [3:0] domain_hold;
     logic [3:0] domain_reset;
     logic [3:0] domain_reset_seen;
     logic [3:0] hold_request;

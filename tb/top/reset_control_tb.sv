@@ -16,6 +16,7 @@ module reset_control_tb;
     logic [3:0] ports_closed;
     logic [3:0] reset_busy;
     logic [3:0] sys_half_reset;
+    logic [3:0] domain_hold;
     logic       rst_sys;
     logic       rst_sys_sync;
     logic       rst_core;
