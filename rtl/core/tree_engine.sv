@@ -138,6 +138,7 @@ module tree_engine
     logic [31:0] stage3_leaves;
 
     // Issue pointer
+    logic        complete, rejected, passed;
     logic [3:0]  issue_column;
     logic [10:0] issue_tree;
     logic [2:0]  issue_serial;
@@ -290,7 +291,6 @@ module tree_engine
 
     // Score stage
     logic [26:0] score, score_sum;
-    logic        rejected, passed;
     logic        squash;
     logic [2:0]  squash_serial;
     logic [15:0] leaf;
@@ -324,7 +324,6 @@ module tree_engine
     end
 
     // Finish windows, redirect the issue and squash younger trees
-    logic complete;
     assign complete = (phase == 2'd2) && stage3_tag.valid && (rejected || stage3_tag.last);
 
     logic [3:0] done_column;

@@ -1,0 +1,166 @@
+Detector core
+=============
+
+``detector_core`` evaluates the windows of one camera's frames against the tree model. It holds the camera's copy of the model store, three tree engines, each with its band loader and ten band memories, and the strip dispatcher. Frame messages and slot releases cross between ``clk_sys`` and ``clk_core`` inside the unit, and so do the band loaders' memory requests. Two instances are used, one per camera. The arithmetic is that of the specification's section Window evaluation, and the hits equal those of ``model/trees.py`` bit for bit whenever no window is left unfinished.
+
+Structure
+---------
+
+==================  =====================================================================================
+Module              Content
+==================  =====================================================================================
+``core_pkg``        level geometry as constant functions of ``FRAME_WIDTH`` and ``FRAME_HEIGHT``, plane
+                    offsets, message, hit and end-of-frame formats
+``model_store``     2,048 x 208-bit descriptors in 24 block RAMs, written on ``clk_sys``, read on
+                    ``clk_core`` by the engines in turn, one read slot per engine every three cycles
+``band_loader``     plane-row requests, clock crossings, row integration and band writes of one engine
+``band_ram``        one 1,024 x 18 band memory, one read-write port and one read port
+``tree_engine``     ten band memories, descriptor prefetch, the four-cycle tree pipeline and a hit queue
+``strip_dispatcher``  frame table, strip hand-out, split on idle, deadlines, slot release and frame ends
+``detector_core``   the above, the frame-message and slot-release FIFOs and the hit merge
+==================  =====================================================================================
+
+Ports
+-----
+
+``FRAME_WIDTH`` and ``FRAME_HEIGHT`` set the geometry (640 and 480 in production). ``ENGINES`` is 3.
+
+===========================  ======  ==========  =================================================
+Port                         Dir     Clock       Use
+===========================  ======  ==========  =================================================
+``clk_sys``, ``rst_sys``     in      --          system clock and its reset
+``message_valid/ready``      in/out  clk_sys     frame message handshake
+``message``                  in      clk_sys     ``frame_message_t``, 115 bits
+``slot_free_valid/ready``    out/in  clk_sys     slot release handshake
+``slot_free``                out     clk_sys     released pyramid slot, 2 bits
+``host_write_valid``         in      clk_sys     write one checked descriptor
+``host_write_index``         in      clk_sys     tree number, 11 bits
+``host_write_descriptor``    in      clk_sys     208-bit descriptor
+``cmd_valid/ready``          out/in  clk_sys     memory port of each engine, 3 bits each
+``cmd_write``                out     clk_sys     always 0
+``cmd_address``              out     clk_sys     first word, 3 x 23 bits
+``cmd_length``               out     clk_sys     1 to 9 words, 3 x 6 bits
+``cmd_tag``                  out     clk_sys     strip sequence number in bits 3:0, 3 x 8 bits
+``read_data``                in      clk_sys     3 x 32 bits
+``read_valid``               in      clk_sys     no back-pressure
+``read_tag``                 in      clk_sys     3 x 8 bits
+``clk_core``, ``rst_core``   in      --          core clock and its reset
+``hit_valid/ready``          out/in  clk_core    hit handshake
+``hit``                      out     clk_core    ``hit_t``, 47 bits
+``frame_end_valid/ready``    out/in  clk_core    end-of-frame handshake
+``frame_end``                out     clk_core    ``frame_end_t``, 90 bits
+``idle``                     out     clk_core    no frame held and no engine running
+===========================  ======  ==========  =================================================
+
+The memory ports only read. The write signals of the specification's memory port are tied off at the top level. A port never has more than 56 words requested and not yet taken, so the 64-entry return FIFO always has room.
+
+Message formats
+---------------
+
+Fields are listed from the most significant bit. A field that a message does not use is ignored.
+
+======================  =====  ===========================================================
+``frame_message_t``     Bits   Use
+======================  =====  ===========================================================
+``kind``                3      0 ``FRAME_START``, 1 ``ROWS``, 2 ``FRAME_COMPLETE``,
+                               3 ``FRAME_DROP``, 4 ``ABORT``
+``slot``                2      pyramid slot, every message
+``level``               4      ``ROWS``
+``rows``                8      ``ROWS``: plane rows of the level readable in all ten channels
+``frame_number``        32     ``FRAME_START``, ``FRAME_DROP``
+``tree_count``          12     ``FRAME_START``, 0 to 2,048
+``detect_threshold``    27     ``FRAME_START``, signed
+``deadline``            16     ``FRAME_START``, microseconds
+``set_number``          8      ``FRAME_START``
+``drop_reason``         2      ``FRAME_DROP``
+``long_flag``           1      ``FRAME_COMPLETE``
+======================  =====  ===========================================================
+
+======================  =====  ===========================================================
+``frame_end_t``         Bits   Use
+======================  =====  ===========================================================
+``hit_list``            1      list of the frame's hits
+``frame_number``        32
+``set_number``          8
+``detect_threshold``    27
+``unfinished``          17     windows not evaluated, 0 for a dropped frame
+``valid``               1      the frame was not dropped
+``aborted``             1      ended by ``ABORT``
+``drop_reason``         2
+``long_flag``           1
+======================  =====  ===========================================================
+
+``hit_t`` is ``hit_list`` (1), ``score`` (27, signed), ``level`` (4), ``column`` (8) and ``row`` (7), the window being ``(i, j) = (column, row)`` of the level.
+
+Frames
+------
+
+The dispatcher keeps up to four frames in start order. Only the two oldest are evaluated, so the two hit lists are never shared. Each ``FRAME_START`` takes the other hit list from the one before, dropped frames included, and the end of frame names the list. Suppression must clear a list whose end of frame has ``valid`` low, because hits of a frame may leave before the frame is dropped.
+
+Strips are handed out in level then strip order, a strip starting once the first 24 plane rows of its level are readable. When the older frame has no strip left to start, an idle engine asks the engine with the most window rows not yet started (the lowest level, strip and engine number on a tie) for the lower half of them. The owner computes the split from its own issue row in the same cycle, keeps the rows above it and answers, so a split never hands out a row already begun. A strip needs three rows not yet started to be split (the current row and at least two more). Only then does the dispatcher go on to the newer frame.
+
+A frame ends when all its windows are done after ``FRAME_COMPLETE``, at its deadline (``deadline`` x 125 cycles after ``FRAME_COMPLETE``), at ``ABORT`` or at ``FRAME_DROP``. Its engines are stopped, its slot is released at once, and its end of frame follows the last of its hits, in start order. Every ``FRAME_START`` is answered by exactly one ``SLOT_FREE``. A message for a slot that is not being evaluated, such as an ``ABORT`` that crossed the slot's release, is ignored.
+
+Band loading
+------------
+
+The loader requests one plane row of one channel at a time, the 8 or 9 words that cover the strip's 32 cells and no more. A request that would cross a 512-word SDRAM row is split in two. Requests carry the strip's 4-bit sequence number. Returns of an older number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight.
+
+Each returned byte is added to the row prefix and to the integral of the row above, which the loader keeps in its own block RAM, and the sum is written into the ring at ``(y mod 32) * 32 + x``. The first row of a strip or split is written as zeros. The loader requests cell row ``y`` only while ``y <= 2j + 30`` for the oldest unfinished window row ``j``, so no ring row is overwritten while a window needs it. It integrates one cell per cycle and writes the band through port A whenever the engine is not reading that channel. A write that has waited three cycles makes the engine skip its next root.
+
+Tree pipeline
+-------------
+
+The engine works in beats of four cycles and starts one tree per beat. The root's four corners are read in the first two cycles of a beat and the child's in the last two, so both band ports are busy at full issue.
+
+=====  ============================================================================
+Beat   Work on one tree
+=====  ============================================================================
+0      root addresses, root corner reads
+1      root sum and test, child chosen and its addresses loaded, child corner reads
+2      child sum, leaf pair chosen
+3      child test, score and reject compare, window done, hit, squash and redirect
+=====  ============================================================================
+
+A window's trees are issued ahead of its reject decision. When the score stage rejects a window, the three younger trees of that window are squashed and issue moves to the next window at the next beat, so a window that rejects at tree ``k`` costs ``4(k + 4)`` cycles. After a window's last tree, the next window follows in the next beat, so two windows can be in flight. Trees 0 and 1 are kept in registers for every window, and trees from 2 on are fetched two beats ahead from the model store. Band outputs and the loader's RAM outputs are registered before any logic, because the block RAM output without its own register takes 4.3 ns.
+
+Measured figures
+----------------
+
+Engine cycles per window-tree at full issue were measured on a 160x120 frame in which every window runs all 512 trees (``make -C tests/unit/core`` runs it as ``throughput``). The whole-frame figures are for one 640x480 frame with all rows readable at ``FRAME_COMPLETE``, counted from ``FRAME_COMPLETE`` to the end of frame (``make -C tests/unit/core performance``). The memory model answers after 20 ``clk_sys`` cycles with one word per cycle and port. With one word per cycle shared by the three ports and 30% of cycles lost (``performance-shared``), every figure is within 110 cycles of these, because the loaders integrate one cell per cycle and are slower than the memory model.
+
+==================================================  ==============  ==============  ===========  ==========
+Case                                                Trees/window    Cycles          Of 3.75 M    Unfinished
+==================================================  ==============  ==============  ===========  ==========
+Full issue, 160x120, 512 trees                      512             4.18 per tree   --           0
+Uniform, geometric rejection                        32.00           2,653,508       70.8%        0
+Skewed, 1.5% of windows at 2,048 trees              31.72           3,055,248       81.5%        0
+Concentrated, 785 windows of level 0 strip 7        32.00           3,519,360       93.8%        0
+==================================================  ==============  ==============  ===========  ==========
+
+In all three frames the hits equal the model's. A frame of windows that all reject at tree 0 takes 1.32 M cycles, which is the band loading alone: a plane row of a strip takes about 330 cycles to integrate and write, and a frame loads 11,604 strip rows on three engines. Loading is therefore the first limit when work is concentrated, and the concentrated frame has 6% of its cycles to spare.
+
+Timing
+------
+
+Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``.
+
+Tests
+-----
+
+``make -C tests/unit/core`` lints the core and runs the testbench on 160x120 frames against ``model/trees.py``, with slots laid out by ``model/pyramid.py``. It prints one line per test and a closing count.
+
+================  ===================================================================================
+Test              Checks
+================  ===================================================================================
+``frames``        two frames with memory stalls and hit back-pressure, hits, lists, ends, releases
+``unaligned``     every request of those frames covers exactly its strip's words, odd full strips
+                  fetch nine words and even ones eight
+``abort_stale``   an abort with reads in flight, the next frame exact
+``deadline``      a frame cut at 150 us counts its unfinished windows, its hits are the model's,
+                  and the next frame is exact
+``split``         idle engines split a heavy strip, the frame exact
+``drop``          a dropped frame ends without evaluation, the next frame exact
+``empty_model``   a tree count of 0 makes every window a hit of score 0
+``throughput``    every window runs 512 trees, engine cycles per window-tree below 4.4
+================  ===================================================================================
