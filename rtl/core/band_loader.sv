@@ -108,10 +108,14 @@ module band_loader
 
     assign page_room = 10'd512 - {1'b0, command_address[8:0]};
 
-    assign row_allowed = (fetch_row < height)
-                      && (fetch_row < readable_rows)
-                      && ({1'b0, fetch_row} <= {1'b0, end_row, 1'b0} + 9'd21)
-                      && ({1'b0, fetch_row} <= {1'b0, done_row, 1'b0} + 9'd30);
+    // Register the row checks, which only lag safely: the limits grow, and a split only shortens the strip
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) row_allowed <= 1'b0;
+        else          row_allowed <= (fetch_row < height)
+                                  && (fetch_row < readable_rows)
+                                  && ({1'b0, fetch_row} <= {1'b0, end_row, 1'b0} + 9'd21)
+                                  && ({1'b0, fetch_row} <= {1'b0, done_row, 1'b0} + 9'd30);
+    end
 
     assign credit_ok = (outstanding + (RETURN_DEPTH_LOG2+1)'(row_words))
                     <= (RETURN_DEPTH_LOG2+1)'(RETURN_CREDIT);

@@ -96,8 +96,16 @@ module tree_engine
         assign level_columns[l] = 8'(windows_x(FRAME_WIDTH, l));
     end
 
+    logic [3:0] strip_number;
     logic [7:0] columns_left;
-    assign columns_left = level_columns[assignment.level] - strip_column(assignment.strip);
+
+    // Derive the strip's columns from its registers, a cycle after the start, because no window issues that soon
+    assign columns_left = level_columns[strip_level] - strip_column(strip_number);
+
+    always_ff @(posedge clk_core) begin
+        last_column <= (columns_left > 8'(STRIP_COLUMNS)) ? 4'(STRIP_COLUMNS - 1) : 4'(columns_left - 8'd1);
+        column_base <= strip_column(strip_number);
+    end
 
     // Beat phase, four cycles per tree
     logic [1:0] phase;
@@ -390,8 +398,7 @@ module tree_engine
             tree_count       <= '0;
             detect_threshold <= '0;
             hit_list         <= 1'b0;
-            last_column      <= '0;
-            column_base      <= '0;
+            strip_number     <= '0;
             issue_column     <= '0;
             issue_row        <= '0;
             issue_need       <= 8'd25;
@@ -423,8 +430,7 @@ module tree_engine
             tree_count       <= assignment.tree_count;
             detect_threshold <= assignment.detect_threshold;
             hit_list         <= assignment.hit_list;
-            last_column      <= (columns_left > 8'(STRIP_COLUMNS)) ? 4'(STRIP_COLUMNS - 1) : 4'(columns_left - 8'd1);
-            column_base      <= strip_column(assignment.strip);
+            strip_number     <= assignment.strip;
             issue_column     <= '0;
             issue_row        <= assignment.first_row;
             issue_need       <= {assignment.first_row, 1'b0} + 8'd25;
