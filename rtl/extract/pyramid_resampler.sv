@@ -124,11 +124,6 @@ module pyramid_resampler #(
     assign accept       = source_valid && source_ready;
 
     always_ff @(posedge clk) begin
-        if (rst || abort)
-            a_valid <= 1'b0;
-        else if (source_ready)
-            a_valid <= source_valid;
-
         if (accept) begin
             a_group <= source_group;
             a_x     <= source_cell_x;
@@ -147,12 +142,15 @@ module pyramid_resampler #(
 
     // Stage B: find the levels whose next cell has this cell as its bottom-right corner, over two cycles
     logic        b_valid;
-    logic        b_phase;
     logic        b_advance;
+    (* keep *) logic b_advance_state;
+    (* keep *) logic b_advance_corners;
+    (* keep *) logic a_move_corners;
     logic [7:0]  b_match;
     logic [1:0]  b_match_count;
     logic [7:0]  match;
     logic [1:0]  match_count;
+    logic [7:0]  restart;
     logic [1:0]  b_group;
     logic [8:0]  b_x;
     logic [7:0]  b_y;
@@ -163,25 +161,11 @@ module pyramid_resampler #(
     logic [79:0] previous_top [3];
     logic [79:0] previous_bottom [3];
 
-    assign a_move = a_valid && (!b_valid || b_advance);
-
     always_ff @(posedge clk) begin
-        if (rst || abort)
-            b_valid <= 1'b0;
-        else if (!b_valid || b_advance)
-            b_valid <= a_valid;
+        b_match       <= match;
+        b_match_count <= match_count;
 
-        if (rst || abort || a_move)
-            b_phase <= 1'b0;
-        else if (b_valid)
-            b_phase <= 1'b1;
-
-        if (!b_phase) begin
-            b_match       <= match;
-            b_match_count <= match_count;
-        end
-
-        if (a_move) begin
+        if (a_move_corners) begin
             b_group        <= a_group;
             b_x            <= a_x;
             b_y            <= a_y;
@@ -189,6 +173,8 @@ module pyramid_resampler #(
             b_top_right    <= row_above;
             b_bottom_left  <= previous_bottom[a_group];
             b_bottom_right <= a_cells;
+            for (int k = 0; k < 8; k++)
+                restart[k] <= (a_x == '0) && (a_y == '0) && (a_group == 2'(GROUP[k]));
             previous_top[a_group]    <= row_above;
             previous_bottom[a_group] <= a_cells;
         end
@@ -214,7 +200,6 @@ module pyramid_resampler #(
     end
 
     // Work out the next positions from the state alone, so that the advance only enables the registers
-    logic                     restart [8];
     logic                     next_active [8];
     logic [8:0]               next_column [8];
     logic [7:0]               next_row [8];
@@ -232,7 +217,6 @@ module pyramid_resampler #(
             wrap       = (column[k] == 9'(DESTINATION_WIDTH[k] - 1));
             column_sum = column_remainder[k] + 5'(STEP_REMAINDER[k]);
             row_sum    = row_remainder[k] + 5'(STEP_REMAINDER[k]);
-            restart[k] = (b_x == '0) && (b_y == '0) && (b_group == 2'(GROUP[k]));
 
             // Step along the row, or wrap to the start of the next row
             next_active[k]           = active[k];
@@ -277,7 +261,7 @@ module pyramid_resampler #(
     // Step the matched levels as the cell leaves stage B
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
-            if (b_advance && (b_match[k] || restart[k])) begin
+            if (b_advance_state && (b_match[k] || restart[k])) begin
                 column[k]           <= next_column[k];
                 row[k]              <= next_row[k];
                 column_quotient[k]  <= next_column_quotient[k];
@@ -322,7 +306,36 @@ module pyramid_resampler #(
     end
 
     assign issue_any = credit && (pending_count != '0);
-    assign b_advance = b_valid && b_phase && (pending_count == '0 || (pending_count == 2'd1 && credit));
+
+    // Decide the moves between stages a cycle ahead, so that each is a register driving its wide load
+    logic       a_valid_next;
+    logic       b_valid_next;
+    logic       b_advance_next;
+    logic [1:0] pending_after;
+
+    always_comb begin
+        a_valid_next   = source_ready ? source_valid : a_valid;
+        b_valid_next   = (!b_valid || b_advance) ? a_valid : b_valid;
+        pending_after  = pending_count - 2'(issue_any);
+        b_advance_next = b_valid && !b_advance
+                      && (pending_after == '0
+                          || (pending_after == 2'd1 && occupancy < ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH - 1)));
+        if (rst || abort) begin
+            a_valid_next   = 1'b0;
+            b_valid_next   = 1'b0;
+            b_advance_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        a_valid           <= a_valid_next;
+        b_valid           <= b_valid_next;
+        b_advance         <= b_advance_next;
+        b_advance_state   <= b_advance_next;
+        b_advance_corners <= b_advance_next;
+        a_move            <= a_valid_next && (!b_valid_next || b_advance_next);
+        a_move_corners    <= a_valid_next && (!b_valid_next || b_advance_next);
+    end
 
     always_ff @(posedge clk) begin
         if (rst || abort) begin
@@ -336,7 +349,7 @@ module pyramid_resampler #(
             pending_count <= pending_count - 1'b1;
         end
 
-        if (b_advance) begin
+        if (b_advance_corners) begin
             c_top_left     <= b_top_left;
             c_top_right    <= b_top_right;
             c_bottom_left  <= b_bottom_left;
@@ -395,18 +408,19 @@ module pyramid_resampler #(
         job_fraction_y   <= c_fraction_y[issue_index];
     end
 
-    // Shared fractions of the vertical step
-    logic [7:0] fraction_x;
-    logic [7:0] fraction_y [4];
+    // Delay the vertical fraction to the vertical product
+    logic [7:0] fraction_y [3];
 
     always_ff @(posedge clk) begin
-        fraction_x    <= job_fraction_x;
         fraction_y[0] <= job_fraction_y;
-        for (int s = 1; s < 4; s++)
+        for (int s = 1; s < 3; s++)
             fraction_y[s] <= fraction_y[s-1];
     end
 
     for (genvar channel = 0; channel < 10; channel++) begin : lane
+        // Keep a copy of each fraction per lane, because one register cannot reach twenty multipliers in time
+        (* keep *) logic [7:0] fraction_x;
+        (* keep *) logic [7:0] lane_fraction_y;
         logic signed [8:0]  top_difference;
         logic signed [8:0]  bottom_difference;
         logic        [7:0]  top_left [2];
@@ -427,6 +441,7 @@ module pyramid_resampler #(
 
         // Stage 1: differences along both rows
         always_ff @(posedge clk) begin
+            fraction_x        <= job_fraction_x;
             top_left[0]       <= job_top_left[8*channel +: 8];
             bottom_left[0]    <= job_bottom_left[8*channel +: 8];
             top_difference    <= $signed({1'b0, job_top_right[8*channel +: 8]}) - $signed({1'b0, job_top_left[8*channel +: 8]});
@@ -449,12 +464,13 @@ module pyramid_resampler #(
 
         // Stage 4: vertical difference
         always_ff @(posedge clk) begin
+            lane_fraction_y     <= fraction_y[2];
             vertical_difference <= $signed({1'b0, bottom}) - $signed({1'b0, top[0]});
             top[1]              <= top[0];
         end
 
         // Stage 5: vertical product
-        assign vertical_full = vertical_difference * $signed({1'b0, fraction_y[3]});
+        assign vertical_full = vertical_difference * $signed({1'b0, lane_fraction_y});
 
         always_ff @(posedge clk) begin
             vertical_product <= 16'(vertical_full >>> 8);
