@@ -75,7 +75,12 @@ module detector_tb #(
 
     always #20 clk_osc = ~clk_osc;
 
+    // Instantiate the netlist without parameters, since synthesis has fixed them
+`ifdef NETLIST
+    detector_top dut (.*);
+`else
     detector_top #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*);
+`endif
 
     camera_model #(.NAME("cam0"), .WIDTH(FRAME_WIDTH), .HEIGHT(FRAME_HEIGHT),
                    .DRIFT_PERIOD(2.7e6), .DRIFT_PHASE(0.0)) cam0 (
@@ -118,6 +123,8 @@ module detector_tb #(
     int     committed_set = 0;
     int     sets_read [2] = '{0, 0};
     longint last_frame_read [2] = '{-1, -1};
+    longint last_sent [2] = '{-1, -1};
+    bit     skip_next [2] = '{1'b0, 1'b0};
     logic [7:0] held [0:1039];
     logic [31:0] status_seen = '0;
     logic [31:0] control_value = '0;
@@ -266,7 +273,9 @@ module detector_tb #(
         else cam1.load($sformatf("%s/frame_%0d.hex", cases, frame_file));
         $fdisplay(events, "frame %0d %0d %0d %0d %0d %0d", camera, number, frame_file, set_number,
                   expected_drop, long_flag);
-        if (expected_drop == DROP_NONE || expected_drop == DROP_LINE) long_pending[camera] = lines > FRAME_HEIGHT;
+        if (skip_next[camera]) skip_next[camera] = 1'b0;
+        else last_sent[camera] = number;
+        long_pending[camera] = expected_drop == DROP_NONE && lines > FRAME_HEIGHT;
         if (camera == 0) cam0.send_frame(lines, short_row, 2 * FRAME_WIDTH - 2);
         else cam1.send_frame(lines, short_row, 2 * FRAME_WIDTH - 2);
     endtask
@@ -333,14 +342,15 @@ module detector_tb #(
         end
     endtask
 
-    // Wait until both cameras have the wanted number of sets
-    task automatic wait_sets(input int wanted0, input int wanted1, input real timeout_us);
+    // Wait until the set of the last frame sent by each camera has been read
+    task automatic wait_all(input real timeout_us);
         realtime limit;
         limit = $realtime + timeout_us * 1000.0;
-        while ((sets_read[0] < wanted0 || sets_read[1] < wanted1) && $realtime < limit) #2000;
-        if (sets_read[0] < wanted0 || sets_read[1] < wanted1)
-            fail($sformatf("timed out with %0d and %0d sets read, waiting for %0d and %0d", sets_read[0],
-                           sets_read[1], wanted0, wanted1));
+        while ((last_frame_read[0] != last_sent[0] || last_frame_read[1] != last_sent[1]) && $realtime < limit)
+            #2000;
+        if (last_frame_read[0] != last_sent[0] || last_frame_read[1] != last_sent[1])
+            fail($sformatf("timed out waiting for the sets of frames %0d and %0d, last read %0d and %0d",
+                           last_sent[0], last_sent[1], last_frame_read[0], last_frame_read[1]));
     endtask
 
     // Check sticky bits seen since the last clear

@@ -21,6 +21,7 @@
     // Frames whose own set is not compared, because a reset hit them
     task automatic log_skip(input int camera, input int number);
         $fdisplay(events, "skip %0d %0d", camera, number);
+        skip_next[camera] = 1'b1;
     endtask
 
     // Capture one monitor frame of the shown camera and log it for comparison
@@ -49,7 +50,7 @@
             send_normal(0, 0);
             send_normal(1, 1);
         join
-        wait_sets(1, 1, 40000.0);
+        wait_all(40000.0);
         capture_monitor(0);
     endtask
 
@@ -61,8 +62,8 @@
         fork
             for (int index = 0; index < frames; index++) send_normal(0, index);
             for (int index = 0; index < frames; index++) send_normal(1, frames + index);
-        join_none
-        wait_sets(frames, frames, 40000.0 * frames);
+        join
+        wait_all(40000.0 * frames);
         note($sformatf("PCLK periods: camera 0 %0.2f to %0.2f ns, camera 1 %0.2f to %0.2f ns", cam0.period_low,
                        cam0.period_high, cam1.period_low, cam1.period_high));
     endtask
@@ -74,21 +75,21 @@
         // Frame of H-1 lines, dropped at the next VSYNC
         send_frame(0, 0, FRAME_HEIGHT - 1, -1, DROP_SHORT);
         send_normal(0, 1);
-        wait_sets(2, 0, 40000.0);
+        wait_all(40000.0);
         expect_status(DROP_SHIFT, 1'b1, "DROP0");
         expect_status(LONG_SHIFT, 1'b0, "LONG0");
 
         // Frame of H+1 lines, complete at line H, the next header carries LONG
         send_frame(0, 2, FRAME_HEIGHT + 1, -1, DROP_NONE);
         send_normal(0, 1);
-        wait_sets(4, 0, 40000.0);
+        wait_all(40000.0);
         expect_status(LONG_SHIFT, 1'b1, "LONG0");
         expect_status(DROP_SHIFT, 1'b0, "DROP0");
 
         // Frame with one line of 2W-2 bytes
         send_frame(0, 0, FRAME_HEIGHT, FRAME_HEIGHT / 2, DROP_LINE);
         send_normal(0, 1);
-        wait_sets(6, 0, 40000.0);
+        wait_all(40000.0);
         expect_status(DROP_SHIFT, 1'b1, "DROP0");
     endtask
 
@@ -105,6 +106,8 @@
                     begin
                         #(real'(frame_time_us) * 500.0);
                         cam1.unplug();
+                        #(real'(frame_time_us) * 1000.0);
+                        cam1.replug();
                     end
                 join
 
@@ -112,13 +115,11 @@
                 frame_number[1] = 0;
                 long_pending[1] = 1'b0;
                 last_frame_read[1] = -1;
-                #(real'(frame_time_us) * 1000.0);
-                cam1.replug();
                 #150000;
                 send_normal(1, 6);
             end
-        join_none
-        wait_sets(4, 3, 40000.0 * 5);
+        join
+        wait_all(40000.0 * 5);
         expect_status(LOST_SHIFT + 1, 1'b1, "LOST1");
         expect_status(LOST_SHIFT, 1'b0, "LOST0");
         read_register(STATUS, value);
@@ -137,7 +138,7 @@
             end
         join
         send_normal(0, 0);
-        wait_sets(2, 0, 80000.0);
+        wait_all(80000.0);
     endtask
 
     // Write descriptor k of model 1 at tree 0 and expect a refusal
@@ -167,7 +168,7 @@
         read_register(STATUS, value);
         if (value[MODEL_IDLE]) fail("MODEL_IDLE already set after the frame's last line, evaluation not caught");
         else expect_model_refused("during evaluation");
-        wait_sets(1, 0, 40000.0);
+        wait_all(40000.0);
 
         // Accept nothing else and check later frames against the old model
         limit = $realtime + 40.0e6;
@@ -175,7 +176,7 @@
         while (!value[MODEL_IDLE] && $realtime < limit) read_register(STATUS, value);
         set_control(DETECT_EN | CAM0_EN);
         send_normal(0, 1);
-        wait_sets(2, 0, 40000.0);
+        wait_all(40000.0);
     endtask
 
     task automatic test_descriptor_range();
@@ -210,7 +211,7 @@
         // Later frames use the old store
         set_control(DETECT_EN | CAM0_EN);
         send_normal(0, 0);
-        wait_sets(1, 0, 40000.0);
+        wait_all(40000.0);
     endtask
 
     // Reset one domain through CONTROL and access it until the sequence ends
@@ -263,7 +264,7 @@
             send_normal(0, 0);
             send_normal(1, 1);
         join
-        wait_sets(1, 1, 40000.0);
+        wait_all(40000.0);
 
         // Camera 0 mid-frame
         fork
@@ -280,7 +281,7 @@
             end
         join
         send_normal(0, 2);
-        wait_sets(sets_read[0] + 1, 1, 40000.0);
+        wait_all(40000.0);
 
         // Camera 1 mid-frame
         fork
@@ -297,7 +298,7 @@
             end
         join
         send_normal(1, 3);
-        wait_sets(sets_read[0], sets_read[1] + 1, 40000.0);
+        wait_all(40000.0);
 
         // Core in the middle of both cameras' frames, whose strips are already in evaluation
         $fdisplay(events, "aborted 0 %0d", frame_number[0]);
@@ -314,7 +315,7 @@
             send_normal(0, 2);
             send_normal(1, 3);
         join
-        wait_sets(sets_read[0] + 1, sets_read[1] + 1, 40000.0);
+        wait_all(40000.0);
 
         // Pixel domain mid-line while both cameras run
         fork
@@ -325,7 +326,7 @@
                 reset_domain(3, "PIX");
             end
         join
-        wait_sets(sets_read[0] + 1, sets_read[1] + 1, 40000.0);
+        wait_all(40000.0);
     endtask
 
     task automatic test_hold();
@@ -383,7 +384,7 @@
             send_normal(0, 0);
             send_normal(1, 1);
         join
-        wait_sets(1, 1, 40000.0);
+        wait_all(40000.0);
     endtask
 
     task automatic run_test(input string name);

@@ -173,7 +173,7 @@ def build(width, height, jobs, netlist=None):
                "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "detector_tb", f"-GFRAME_WIDTH={width}",
                f"-GFRAME_HEIGHT={height}", f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
     if netlist:
-        command += ["-DNO_INCLUDES", f"-I{files[1].parent}"]
+        command += ["-DNO_INCLUDES", "-DNETLIST", f"-I{files[1].parent}"]
     command += [str(path) for path in sources(netlist)]
     digest = hashlib.sha256(" ".join(command).encode())
     for path in files:
