@@ -56,18 +56,25 @@ module frame_control
     typedef enum logic [1:0] {SLOT_FREE, SLOT_CAPTURE, SLOT_EVALUATE, SLOT_DRAIN} slot_state_t;
     typedef enum logic [1:0] {WRITER_IDLE, WRITER_WAIT, WRITER_CAPTURE} writer_state_t;
 
+    // Number frames modulo 64 and compare them by difference, because fewer than 32 are ever alive
+    typedef logic [5:0] sequence_t;
+
+    function automatic logic older(input sequence_t first, input sequence_t second);
+        return sequence_t'(first - second) >= 6'd32;
+    endfunction
+
     // A FRAME_DROP without a slot names slot 3, which does not exist
     localparam logic [1:0] NO_SLOT = 2'd3;
     localparam int QUEUE_DEPTH = 4;
 
     slot_state_t   slot_state [3];
-    logic [31:0]   slot_sequence [3];
+    sequence_t     slot_sequence [3];
     writer_state_t writer_state;
     logic [1:0]    capture_slot;
     logic [31:0]   capture_frame;
-    logic [31:0]   capture_sequence;
-    logic [31:0]   next_sequence;
-    logic [31:0]   publish_sequence;
+    sequence_t     capture_sequence;
+    sequence_t     next_sequence;
+    sequence_t     publish_sequence;
     logic [11:0]   frame_tree_count;
     logic [26:0]   frame_threshold;
     logic [15:0]   frame_deadline;
@@ -77,7 +84,7 @@ module frame_control
     logic [3:0]    buffer_owned;
     logic [3:0]    buffer_written;
     logic [3:0]    buffer_published;
-    logic [31:0]   buffer_sequence [4];
+    sequence_t     buffer_sequence [4];
     logic [31:0]   buffer_frame [4];
     logic [1:0]    capture_buffer;
     logic          capture_has_buffer;
@@ -115,7 +122,7 @@ module frame_control
         end
         for (int s = 0; s < 3; s++) begin
             if (slot_state[s] == SLOT_EVALUATE
-                && (!evaluate_found || slot_sequence[s] < slot_sequence[oldest_slot])) begin
+                && (!evaluate_found || older(slot_sequence[s], slot_sequence[oldest_slot]))) begin
                 evaluate_found = 1'b1;
                 oldest_slot = 2'(s);
             end
@@ -136,7 +143,7 @@ module frame_control
         newest_index = '0;
         for (int b = 0; b < 4; b++) begin
             if (buffer_owned[b] && buffer_written[b] && buffer_published[b]
-                && (!newest_found || buffer_sequence[b] > buffer_sequence[newest_index])) begin
+                && (!newest_found || older(buffer_sequence[newest_index], buffer_sequence[b]))) begin
                 newest_found = 1'b1;
                 newest_index = 2'(b);
             end
@@ -151,7 +158,7 @@ module frame_control
         victim = '0;
         for (int b = 0; b < 4; b++) begin
             if (buffer_owned[b] && !buffer_published[b] && !buffer_held[b]
-                && (!victim_found || buffer_sequence[b] < buffer_sequence[victim])) begin
+                && (!victim_found || older(buffer_sequence[b], buffer_sequence[victim]))) begin
                 victim_found = 1'b1;
                 victim = 2'(b);
             end
