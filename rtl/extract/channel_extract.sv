@@ -77,6 +77,15 @@ module channel_extract #(
         endcase
     endfunction
 
+    // Start of a row slot in the LUV store, and of a pair-sum entry row in the pair store
+    function automatic int luv_row(input logic [1:0] level, input logic [1:0] slot);
+        return luv_base(level) + slot_offset(slot, width_of(level));
+    endfunction
+
+    function automatic int pair_row(input logic [1:0] level, input logic [1:0] entry);
+        return pair_base(level) + slot_offset(entry, width_of(level) >> 1);
+    endfunction
+
     function automatic logic [1:0] next_slot(input logic [1:0] slot);
         return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
     endfunction
@@ -94,6 +103,11 @@ module channel_extract #(
         logic [1:0] slot;
         logic       has_pixel;
         logic       makes_cell;
+        logic       column_inside;
+        logic       bottom;
+        logic       stores;
+        logic [9:0] back;
+        logic [8:0] pair;
     } operation_t;
 
     // Beat of four cycles, stages advance at its end
@@ -158,6 +172,9 @@ module channel_extract #(
 
     // Describe each level's next operation during the beat, so that phase 3 only chooses
     logic in_level [3], makes_cell [3], row_done [3], level_done [3];
+    logic column_inside [3], stores [3];
+    logic [9:0] back [3];
+    logic [8:0] pair [3];
     logic input_open, last_pixel;
 
     always_ff @(posedge clk) begin
@@ -167,6 +184,15 @@ module channel_extract #(
                               && level_column[level][0] && level_column[level] >= 10'd3;
             row_done[level]   <= level_column[level] == width_of(2'(level)) + 10'd1;
             level_done[level] <= level_row[level] == height_of(2'(level)) + 9'd1;
+
+            // Column c-1 clamped to the level, and the cell column (c-2)/2
+            column_inside[level] <= level_column[level] < width_of(2'(level));
+            stores[level] <= level_row[level] != 9'd0 && level_row[level] <= height_of(2'(level))
+                          && level_column[level] != 10'd0 && level_column[level] <= width_of(2'(level));
+            if (level_column[level] == 10'd0) back[level] <= 10'd0;
+            else if (level_column[level] > width_of(2'(level))) back[level] <= width_of(2'(level)) - 10'd1;
+            else back[level] <= level_column[level] - 10'd1;
+            pair[level] <= 9'((level_column[level] - 10'd2) >> 1);
         end
 
         last_pixel <= level_row[0] == 9'(FRAME_HEIGHT - 1) && level_column[0] == 10'(FRAME_WIDTH - 1);
@@ -198,6 +224,11 @@ module channel_extract #(
         issued.slot       = level_active[chosen] ? level_slot[chosen] : 2'd0;
         issued.has_pixel  = consumes[chosen];
         issued.makes_cell = level_active[chosen] && makes_cell[chosen];
+        issued.column_inside = !level_active[chosen] || column_inside[chosen];
+        issued.bottom     = level_active[chosen] && level_done[chosen];
+        issued.stores     = level_active[chosen] && stores[chosen];
+        issued.back       = level_active[chosen] ? back[chosen] : 10'd0;
+        issued.pair       = pair[chosen];
     end
 
     assign pixel_ready  = beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
@@ -311,11 +342,11 @@ module channel_extract #(
     always_comb begin
         read_operation = stage[4];
         read_width  = width_of(read_operation.level);
-        read_column = (read_operation.column >= read_width) ? read_width - 10'd1 : read_operation.column;
+        read_column = read_operation.column_inside ? read_operation.column : read_width - 10'd1;
         slot_oldest = (read_operation.row < 9'd3) ? 2'd0 : read_operation.slot;
         slot_middle = (read_operation.row < 9'd2) ? 2'd0 : next_slot(read_operation.slot);
         if (read_operation.row < 9'd1) slot_newest = 2'd0;
-        else if (read_operation.row == height_of(read_operation.level) + 9'd1) slot_newest = slot_middle;
+        else if (read_operation.bottom) slot_newest = slot_middle;
         else slot_newest = previous_slot(read_operation.slot);
         case (phase)
             2'd0: read_slot = slot_oldest;
@@ -325,11 +356,9 @@ module channel_extract #(
     end
 
     always_ff @(posedge clk) begin
-        luv_read_address <= LUV_BITS'(luv_base(read_operation.level) + slot_offset(read_slot, read_width)
-                                      + int'(read_column));
+        luv_read_address <= LUV_BITS'(luv_row(read_operation.level, read_slot) + int'(read_column));
         luv_write_enable  <= beat_end && stage[5].valid && stage[5].has_pixel;
-        luv_write_address <= LUV_BITS'(luv_base(stage[5].level) + slot_offset(stage[5].slot, width_of(stage[5].level))
-                                       + int'(stage[5].column));
+        luv_write_address <= LUV_BITS'(luv_row(stage[5].level, stage[5].slot) + int'(stage[5].column));
     end
 
     extract_memory #(.WIDTH(24), .DEPTH(LUV_DEPTH)) luv_store (
@@ -372,11 +401,6 @@ module channel_extract #(
     assign luv_write_data = fresh;
 
     always_comb begin
-        left   = context_left[gradient_operation.level];
-        centre = context_centre[gradient_operation.level];
-        up     = context_up[gradient_operation.level];
-        oldest = context_oldest[gradient_operation.level];
-        below  = context_down[gradient_operation.level];
         for (int channel = 0; channel < 3; channel++) begin
             next_gradient_x[channel] = $signed({1'b0, read_newest6[8*(2-channel) +: 8]})
                                      - $signed({1'b0, left[8*(2-channel) +: 8]});
@@ -388,6 +412,15 @@ module channel_extract #(
     end
 
     logic [9:0] colour_pipe [7:12][3];
+
+    // Read the level's context early in the beat, the results are taken at its end
+    always_ff @(posedge clk) begin
+        left   <= context_left[gradient_operation.level];
+        centre <= context_centre[gradient_operation.level];
+        up     <= context_up[gradient_operation.level];
+        oldest <= context_oldest[gradient_operation.level];
+        below  <= context_down[gradient_operation.level];
+    end
 
     always_ff @(posedge clk) begin
         if (beat_end) begin
@@ -440,24 +473,19 @@ module channel_extract #(
 
     // Row t-3 (middle low) or t-2 (middle high), column c-1
     function automatic int fetch_address(input operation_t operation, input logic middle);
-        logic [9:0] width, column;
         logic slot;
-        width  = width_of(operation.level);
-        column = (operation.column == 10'd0) ? 10'd0
-               : (operation.column > width) ? width - 10'd1 : operation.column - 10'd1;
         if (middle) slot = (operation.row < 9'd2) ? 1'b0 : operation.row[0];
         else slot = (operation.row < 9'd3) ? 1'b0 : !operation.row[0];
-        return gradient_address(operation.level, slot, column);
+        return gradient_address(operation.level, slot, operation.back);
     endfunction
 
     // Row t-1, column c-1, written while rows and columns are inside the level
     function automatic logic stores_gradient(input operation_t operation);
-        return operation.valid && operation.row >= 9'd1 && operation.row <= height_of(operation.level)
-            && operation.column >= 10'd1 && operation.column <= width_of(operation.level);
+        return operation.valid && operation.stores;
     endfunction
 
     function automatic int store_address(input operation_t operation);
-        return gradient_address(operation.level, !operation.row[0], operation.column - 10'd1);
+        return gradient_address(operation.level, !operation.row[0], operation.back);
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -501,12 +529,13 @@ module channel_extract #(
     logic [8:0]  bin_magnitude;
     logic        bin_double;
     logic [8:0]  bin_low, bin_high;
-    logic [10:0] weighted_low, weighted_high, weighted_magnitude;
+    logic [10:0] split_low, split_high, split_magnitude;
+    logic [2:0]  split_sector;
     logic [10:0] bin_sum [6], next_bin_sum [6];
     logic [10:0] magnitude_sum, next_magnitude_sum;
 
     assign bin_operation   = stage[12];
-    assign newest_gradient = (bin_operation.row == height_of(bin_operation.level) + 9'd1)
+    assign newest_gradient = bin_operation.bottom
                            ? stored_middle12 : {magnitude, theta};
     assign gradient_write_data = {magnitude, theta};
 
@@ -519,15 +548,14 @@ module channel_extract #(
         endcase
         bin_low  = 9'((bin_product + 16'd32) >> 6);
         bin_high = bin_magnitude - bin_low;
-        weighted_low       = bin_double ? {1'b0, bin_low, 1'b0} : 11'(bin_low);
-        weighted_high      = bin_double ? {1'b0, bin_high, 1'b0} : 11'(bin_high);
-        weighted_magnitude = bin_double ? {1'b0, bin_magnitude, 1'b0} : 11'(bin_magnitude);
+
+        // Add rows t-3, t-2 (twice) and t-1 in phases 2, 3 and 0
         for (int bin = 0; bin < 6; bin++) begin
-            next_bin_sum[bin] = (at[1]) ? 11'd0 : bin_sum[bin];
-            if (int'(bin_sector) == bin) next_bin_sum[bin] += weighted_low;
-            if ((bin_sector == 3'd5 ? 0 : int'(bin_sector) + 1) == bin) next_bin_sum[bin] += weighted_high;
+            next_bin_sum[bin] = at[2] ? 11'd0 : bin_sum[bin];
+            if (int'(split_sector) == bin) next_bin_sum[bin] += split_low;
+            if ((split_sector == 3'd5 ? 0 : int'(split_sector) + 1) == bin) next_bin_sum[bin] += split_high;
         end
-        next_magnitude_sum = ((at[1]) ? 11'd0 : magnitude_sum) + weighted_magnitude;
+        next_magnitude_sum = (at[2] ? 11'd0 : magnitude_sum) + split_magnitude;
     end
 
     always_ff @(posedge clk) begin
@@ -539,6 +567,10 @@ module channel_extract #(
         bin_sector    <= operand_sector;
         bin_magnitude <= operand_magnitude;
         bin_double    <= operand_double;
+        split_low       <= bin_double ? {1'b0, bin_low, 1'b0} : 11'(bin_low);
+        split_high      <= bin_double ? {1'b0, bin_high, 1'b0} : 11'(bin_high);
+        split_magnitude <= bin_double ? {1'b0, bin_magnitude, 1'b0} : 11'(bin_magnitude);
+        split_sector    <= bin_sector;
         bin_sum       <= next_bin_sum;
         magnitude_sum <= next_magnitude_sum;
     end
@@ -557,6 +589,10 @@ module channel_extract #(
     always_ff @(posedge clk) begin
         if (beat_end) begin
             for (int channel = 0; channel < 3; channel++) vertical[channel] <= 11'(colour_pipe[12][channel]);
+        end
+
+        // The gradient sums complete in phase 0 of stage 13
+        if (at[0]) begin
             vertical[3] <= next_magnitude_sum;
             for (int bin = 0; bin < 6; bin++) vertical[4 + bin] <= next_bin_sum[bin];
         end
@@ -564,12 +600,19 @@ module channel_extract #(
 
     assign smooth_operation = stage[13];
 
+    logic [10:0] before_held [10], previous_held [10];
+    logic last_column;
+
+    always_ff @(posedge clk) begin
+        before_held   <= context_before[smooth_operation.level];
+        previous_held <= context_previous[smooth_operation.level];
+        last_column <= smooth_operation.column == width_of(smooth_operation.level) + 10'd1;
+    end
+
     always_comb begin
         for (int channel = 0; channel < 10; channel++) begin
-            current_vertical[channel] = (smooth_operation.column == width_of(smooth_operation.level) + 10'd1)
-                                      ? context_previous[smooth_operation.level][channel] : vertical[channel];
-            weighted_sum = 13'(context_before[smooth_operation.level][channel])
-                         + (13'(context_previous[smooth_operation.level][channel]) << 1)
+            current_vertical[channel] = last_column ? previous_held[channel] : vertical[channel];
+            weighted_sum = 13'(before_held[channel]) + (13'(previous_held[channel]) << 1)
                          + 13'(current_vertical[channel]) + 13'd8;
             smoothed[channel] = 9'(weighted_sum >> 4);
         end
@@ -581,7 +624,7 @@ module channel_extract #(
             if (smooth_operation.valid) begin
                 context_previous[smooth_operation.level] <= current_vertical;
                 context_before[smooth_operation.level] <= (smooth_operation.column == 10'd1)
-                                                        ? current_vertical : context_previous[smooth_operation.level];
+                                                        ? current_vertical : previous_held;
             end
         end
     end
@@ -589,9 +632,7 @@ module channel_extract #(
     // Pair sums of cell column x/2 are three words, one per entry
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic int pair_address(input operation_t operation, input logic [1:0] entry);
-        logic [9:0] cell_index;
-        cell_index = (operation.column - 10'd2) >> 1;
-        return pair_base(operation.level) + slot_offset(entry, width_of(operation.level) >> 1) + int'(cell_index);
+        return pair_row(operation.level, entry) + int'(operation.pair);
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -625,17 +666,24 @@ module channel_extract #(
     logic        output_empty, output_pop;
 
     assign cell_operation  = stage[LAST_STAGE];
-    assign cell_column     = 9'((cell_operation.column - 10'd2) >> 1);
+    assign cell_column     = cell_operation.pair;
     assign aggregate_valid = cell_operation.valid && cell_operation.row >= 9'd2 && cell_operation.column >= 10'd2;
 
     logic [10:0] cell_total;
+    logic [8:0]  first_held [10];
+    logic [35:0] top_low;
+
+    always_ff @(posedge clk) begin
+        first_held <= context_first[cell_operation.level];
+        top_low    <= context_top[cell_operation.level];
+    end
 
     always_comb begin
         for (int channel = 0; channel < 10; channel++) begin
-            pair_sum[channel] = 10'(context_first[cell_operation.level][channel]) + 10'(smoothed14[channel]);
+            pair_sum[channel] = 10'(first_held[channel]) + 10'(smoothed14[channel]);
             pair_bits[10*channel +: 10] = pair_sum[channel];
         end
-        top_bits = {cell_value[27:0], top_middle, context_top[cell_operation.level]};
+        top_bits = {cell_value[27:0], top_middle, top_low};
         for (int channel = 0; channel < 10; channel++) begin
             cell_total = 11'(top_bits[10*channel +: 10]) + 11'(pair_sum[channel]);
             cell_value_byte[channel] = (cell_total >= 11'd1020) ? 8'd255 : cell_total[9:2];

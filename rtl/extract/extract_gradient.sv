@@ -10,8 +10,8 @@ module extract_gradient (
 );
 
     // Copy the phase locally to keep its fanout low
-    logic [1:0] step_phase;
-    logic [3:0] at;
+    (* keep *) logic [1:0] step_phase;
+    (* keep *) logic [3:0] at;
     always_ff @(posedge clk) begin
         step_phase <= phase + 2'd1;
         at         <= 4'b0001 << (phase + 2'd1);
@@ -22,7 +22,16 @@ module extract_gradient (
     logic [16:0] square_x, square_y;
     logic [17:0] energy;
     logic [17:0] best_energy;
-    logic signed [8:0] best_x, best_y;
+    logic [7:0]  best_across, best_up;
+    logic        best_left;
+
+    // Fold into the upper half plane before keeping a channel
+    logic flip;
+    logic signed [8:0] folded_x;
+    logic [7:0] folded_up;
+    assign flip      = delayed_y < 0 || (delayed_y == 0 && delayed_x < 0);
+    assign folded_x  = flip ? -delayed_x : delayed_x;
+    assign folded_up = flip ? 8'(-delayed_y) : 8'(delayed_y);
 
     assign current_x = at[1] ? gradient_x[1] : at[2] ? gradient_x[2] : gradient_x[0];
     assign current_y = at[1] ? gradient_y[1] : at[2] ? gradient_y[2] : gradient_y[0];
@@ -37,19 +46,11 @@ module extract_gradient (
         // Replace only on a strictly larger energy, so the lowest channel wins a tie
         if (at[1] || (!at[0] && energy > best_energy)) begin
             best_energy <= energy;
-            best_x      <= delayed_x;
-            best_y      <= delayed_y;
+            best_across <= (folded_x < 0) ? 8'(-folded_x) : 8'(folded_x);
+            best_up     <= folded_up;
+            best_left   <= folded_x < 0;
         end
     end
-
-    // Fold into the upper half plane
-    logic flip;
-    logic signed [8:0] folded_x, folded_y;
-    logic [7:0] absolute_x;
-    assign flip     = best_y < 0 || (best_y == 0 && best_x < 0);
-    assign folded_x = flip ? -best_x : best_x;
-    assign folded_y = flip ? -best_y : best_y;
-    assign absolute_x = (folded_x < 0) ? 8'(-folded_x) : 8'(folded_x);
 
     // Beats 1 to 3: four CORDIC and square-root steps per beat
     logic signed [17:0] cordic_x [3], cordic_y [3];
@@ -71,6 +72,7 @@ module extract_gradient (
         logic signed [17:0] source_x, source_y;
         logic signed [13:0] source_z;
         logic [17:0] source_remainder, source_root, trial, bit_value;
+        logic [18:0] difference;
         logic source_left;
         int step;
 
@@ -85,12 +87,12 @@ module extract_gradient (
                 source_root      = root[unit];
                 source_left      = left[unit];
             end else if (unit == 0) begin
-                source_x         = {4'd0, absolute_x, 6'd0};
-                source_y         = 18'(folded_y) <<< 6;
+                source_x         = {4'd0, best_across, 6'd0};
+                source_y         = {4'd0, best_up, 6'd0};
                 source_z         = '0;
                 source_remainder = best_energy;
                 source_root      = '0;
-                source_left      = folded_x < 0;
+                source_left      = best_left;
             end else begin
                 source_x         = cordic_x[unit-1];
                 source_y         = cordic_y[unit-1];
@@ -102,7 +104,9 @@ module extract_gradient (
         end
 
         assign bit_value = (step < 9) ? 18'(1) << (16 - 2 * step) : '0;
-        assign trial     = source_root + bit_value;
+        // The root has no bit at or below the trial bit, so OR replaces the additions
+        assign trial      = source_root | bit_value;
+        assign difference = {1'b0, source_remainder} - {1'b0, trial};
 
         always_ff @(posedge clk) begin
             left[unit] <= source_left;
@@ -122,9 +126,9 @@ module extract_gradient (
             if (step >= 9) begin
                 remainder[unit] <= source_remainder;
                 root[unit]      <= source_root;
-            end else if (source_remainder >= trial) begin
-                remainder[unit] <= source_remainder - trial;
-                root[unit]      <= (source_root >> 1) + bit_value;
+            end else if (!difference[18]) begin
+                remainder[unit] <= difference[17:0];
+                root[unit]      <= (source_root >> 1) | bit_value;
             end else begin
                 remainder[unit] <= source_remainder;
                 root[unit]      <= source_root >> 1;

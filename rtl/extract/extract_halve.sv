@@ -54,7 +54,7 @@ module extract_halve #(
     end
 
     // Decode the phase locally to keep its fanout low
-    logic [3:0] at;
+    (* keep *) logic [3:0] at;
     always_ff @(posedge clk) at <= 4'b0001 << (phase + 2'd1);
 
     // Latch the accepted pixel for one beat

@@ -12,7 +12,7 @@ module luv_convert #(
 );
 
     // Decode the phase locally to keep its fanout low
-    logic [3:0] at;
+    (* keep *) logic [3:0] at;
     always_ff @(posedge clk) at <= 4'b0001 << (phase + 2'd1);
 
     // Expand RGB565
@@ -134,7 +134,6 @@ module luv_convert #(
     logic [17:0] recip_held;
     logic [15:0] scale_operand;
     logic [33:0] product_uv;
-    logic [4:0]  length4;
     logic [4:0]  shift_length;
     logic [16:0] shifted;
     logic        zero;
@@ -142,9 +141,7 @@ module luv_convert #(
     logic [7:0]  lightness_operand, lightness5;
 
     // u' and v' stay below 2^17 for any pixel
-    assign shift_length = at[0] ? length4 : length3;
-    assign zero         = shift_length == 5'd0;
-    assign shifted      = 17'(product_uv >> (shift_length + 5'd2));
+    assign shifted = 17'(product_uv >> shift_length);
 
     always_ff @(posedge clk) begin
         product_uv <= 34'(scale_operand * recip_held);
@@ -153,10 +150,14 @@ module luv_convert #(
             scale_operand <= {2'b0, x3, 2'b0};
         end
         if (at[2]) scale_operand <= nine_y3;
+        // Hold the shift of this pixel through phases 3 and 0
+        if (at[2] || at[3]) begin
+            shift_length <= length3 + 5'd2;
+            zero         <= length3 == 5'd0;
+        end
         if (at[3]) begin
             offset_operand    <= zero ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
             lightness_operand <= lightness3;
-            length4           <= length3;
         end
         if (at[0]) offset_operand <= zero ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
     end

@@ -14,10 +14,12 @@ module channel_extract_tb #(
     int READY_PERCENT = 70;
     int LONG_STALLS = 1;
     int SEED = 1;
-    // +abort_frame=k +abort_pixel=p drops frame k after p pixels, +idle_abort=1 aborts between frames
+    // +abort_frame=k +abort_pixel=p drops frame k after p pixels, +idle_abort=1 aborts between frames,
+    // +reset=1 resets the unit for six cycles there instead of aborting
     int ABORT_FRAME = -1;
     int ABORT_PIXEL = 0;
     int IDLE_ABORT = 0;
+    int RESET_INSTEAD = 0;
     // +hold=n holds the output not ready for n cycles once, when pixel +hold_at=p is taken
     int HOLD = 0;
     int HOLD_AT = FRAME_WIDTH * FRAME_HEIGHT / 2;
@@ -26,6 +28,7 @@ module channel_extract_tb #(
         void'($value$plusargs("abort_frame=%d", ABORT_FRAME));
         void'($value$plusargs("abort_pixel=%d", ABORT_PIXEL));
         void'($value$plusargs("idle_abort=%d", IDLE_ABORT));
+        void'($value$plusargs("reset=%d", RESET_INSTEAD));
         void'($value$plusargs("hold=%d", HOLD));
         void'($value$plusargs("hold_at=%d", HOLD_AT));
         void'($value$plusargs("camera=%d", CAMERA));
@@ -41,8 +44,11 @@ module channel_extract_tb #(
     localparam int FRAME_PIXELS = FRAME_WIDTH * FRAME_HEIGHT;
 
     logic clk = 1'b0;
-    logic rst = 1'b1;
-    logic abort_frame;
+    logic start_reset = 1'b1;
+    logic rst;
+    logic abort_frame, drop_point;
+    int reset_count = 0;
+    assign rst = start_reset || reset_count > 0;
     always #5 clk = !clk;
 
     logic        pixel_valid, pixel_ready, pixel_first, pixel_line_end;
@@ -98,13 +104,16 @@ module channel_extract_tb #(
 
     // Abort a frame in mid-stream and skip the rest of its pixels
     logic idle_pending = 1'b1;
-    assign abort_frame = !rst && ((sent == ABORT_FRAME * FRAME_PIXELS + ABORT_PIXEL && ABORT_FRAME >= 0)
+    assign drop_point  = !rst && ((sent == ABORT_FRAME * FRAME_PIXELS + ABORT_PIXEL && ABORT_FRAME >= 0)
                                   || (IDLE_ABORT != 0 && sent == FRAME_PIXELS && idle_pending));
+    assign abort_frame = drop_point && RESET_INSTEAD == 0;
 
     always_ff @(posedge clk) begin
         random_valid <= (next_random() % 100) < 85;
-        if (abort_frame && IDLE_ABORT != 0) idle_pending <= 1'b0;
-        if (abort_frame && ABORT_FRAME >= 0) sent <= (ABORT_FRAME + 1) * FRAME_PIXELS;
+        if (drop_point && IDLE_ABORT != 0) idle_pending <= 1'b0;
+        if (drop_point && RESET_INSTEAD != 0) reset_count <= 6;
+        else if (reset_count > 0) reset_count <= reset_count - 1;
+        if (drop_point && ABORT_FRAME >= 0) sent <= (ABORT_FRAME + 1) * FRAME_PIXELS;
         else if (!rst && pixel_valid && pixel_ready) sent <= sent + 1;
 
         // Camera at 13 Mpixel/s: 26 MHz PCLK, 16 PCLK between lines, 30 blank lines
@@ -168,8 +177,9 @@ module channel_extract_tb #(
 
     always_ff @(posedge clk) begin
         cycle <= cycle + 1;
-        if (abort_frame && ABORT_FRAME >= 0) begin
-            $display("abort of frame %0d after %0d pixels at cycle %0d", ABORT_FRAME, ABORT_PIXEL, cycle);
+        if (drop_point && ABORT_FRAME >= 0) begin
+            $display("%s of frame %0d after %0d pixels at cycle %0d", RESET_INSTEAD != 0 ? "reset" : "abort",
+                     ABORT_FRAME, ABORT_PIXEL, cycle);
             skip_pending <= 1'b1;
         end
 
@@ -217,7 +227,7 @@ module channel_extract_tb #(
 
     initial begin
         repeat (8) @(posedge clk);
-        rst <= 1'b0;
+        start_reset <= 1'b0;
         wait ((index0 == CELLS0 && index4 == CELLS0 / 4 && index8 == CELLS0 / 16)
               || (ABORT_FRAME == FRAMES - 1 && sent == PIXELS));
         repeat (20000) @(posedge clk);

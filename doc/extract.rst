@@ -1,0 +1,122 @@
+Channel extraction
+==================
+
+``channel_extract`` turns the RGB565 pixel stream of one camera into the cells of the three computed levels (0, 4 and 8) on ``clk_sys``. It builds the halved and quartered images itself and runs all three levels through one arithmetic pipeline, shared in time, with the integer arithmetic of the specification's section Channel extraction. Two instances are used, one per camera.
+
+Structure
+---------
+
+The unit works in beats of four ``clk_sys`` cycles. In every beat a scheduler may issue one operation, which is one column position of one row step of one level. The operation travels through fifteen stages, one beat each, and inside a stage the four cycles of the beat share the RAM ports, the ROM port and the multipliers. At 100 MHz the pipeline can take 25 million operations per second.
+
+A level of ``Wl`` by ``Hl`` pixels is processed in ``Hl + 2`` row steps of ``Wl + 2`` operations. Row step ``t`` takes pixel row ``t`` and computes, at each column ``c``, the LUV values of pixel ``(c, t)``, the gradient of pixel ``(c-1, t-1)``, the smoothed values of pixel ``(c-2, t-2)`` and, on odd rows and columns, cell ``((c-3)/2, (t-3)/2)``. The two extra columns and rows carry no pixel and complete the replicated border at the right and bottom edges. The replicated border at the top and left is formed by clamping row and column indices.
+
+============  =====================================================================
+Stages        Work
+============  =====================================================================
+0 to 5        LUV conversion of the new pixel (``luv_convert``)
+4 to 5        LUV store reads of rows ``t-3``, ``t-2`` and ``t-1``
+6             LUV store write of row ``t``, gradients of the three colour channels
+7 to 11       channel selection, integer square root and CORDIC (``extract_gradient``)
+11            gradient reads of rows ``t-3`` and ``t-2``
+12            gradient write of row ``t-1``, orientation bins, vertical smoothing
+13            horizontal smoothing, read of the upper pair sums
+14            pair sums of the lower row or the cell, push into the output FIFO
+============  =====================================================================
+
+The per-level state that links one column to the next (the 3x3 window, the vertical sums of two columns and the left half of a cell) is kept in small distributed RAMs indexed by level, so operations of different levels can follow each other in any order.
+
+The halved image is formed while level 0 takes its pixels, and the quartered image while the halved pixels are formed (``extract_halve``). Their pixels wait in four-entry queues. The scheduler serves level 8 before level 4 and level 4 before level 0, so the queues never hold more than a few pixels.
+
+Interface
+---------
+
+=====================  ======  ==============================================================
+Port                   Dir     Use
+=====================  ======  ==============================================================
+``clk``, ``rst``       in      ``clk_sys`` and its synchronous reset
+``abort``              in      drops the frame whose pixels are arriving
+``pixel_valid/ready``  in/out  pixel handshake, ready is high only in the last cycle of a beat
+``pixel[15:0]``        in      RGB565
+``pixel_first``        in      first pixel of a frame
+``pixel_line_end``     in      last pixel of a line, not used
+``cell_valid/ready``   out/in  cell handshake
+``cell_level[3:0]``    out     0, 4 or 8
+``cell_x[8:0]``        out     cell column
+``cell_y[7:0]``        out     cell row
+``cells[79:0]``        out     channel ``c`` in bits ``8c+7:8c``
+=====================  ======  ==============================================================
+
+The parameters are ``FRAME_WIDTH`` (a multiple of 160), ``FRAME_HEIGHT`` (a multiple of 40) and ``TABLE_DIRECTORY``, the folder of ``lin.hex``, ``lstar.hex`` and ``recip.hex`` relative to the directory that the tools run in.
+
+Line buffers
+------------
+
+Every store holds the rows of all three levels at different base addresses. An operation touches only its own level, so the levels share the ports without conflict. In the table ``W`` is ``FRAME_WIDTH`` and the sizes are those of the 640-pixel frame.
+
+==================  =================================================================  ============  ==========
+Store               Content                                                            Words x bits  EBR (mode)
+==================  =================================================================  ============  ==========
+LUV store           L8, U8 and V8 of three rows per level, depth ``21W/4``             3,360 x 24    6 (4096x4)
+Gradient store      magnitude and angle of two rows of levels 0 and 4, depth ``3W``    1,920 x 18    2 (2048x9)
+Pair store          upper-row pair sums of every level, three words per cell, and the  2,000 x 36    4 (2048x9)
+                    gradients of level 8, depth ``25W/8``
+Half store          component pair sums of the upper row for halving and quartering    480 x 19      1 (512x36)
+lin and recip ROM   ``lin.hex`` at 0 to 255, ``recip.hex`` at 256 to 511              512 x 18      1
+lstar ROM           ``lstar.hex``                                                      4,096 x 8     2
+==================  =================================================================  ============  ==========
+
+A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits for each of the ten channels. It is written on the upper row of a cell and read back on the lower row.
+
+Resources
+---------
+
+The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``.
+
+================  =======  ==========================================================
+Resource          Used     Note
+================  =======  ==========================================================
+LUT4 (COMB)       6,754    including 153 distributed RAMs of 16x4
+Flip-flops        2,868
+EBR               16       line buffers and tables as above
+MULT18X18D        8        three for XYZ, one for u' and v', one for L x (u' - u'n),
+                           two for the squares, one for the bin weights
+================  =======  ==========================================================
+
+Output ordering
+---------------
+
+Within a level, cells leave in raster order. The levels are interleaved: a row of level 4 cells leaves while level 0 rows are still in progress, and so on. The cell ``(x, y)`` of a level leaves about 60 cycles after the pixel ``(2x+3, 2y+3)`` of that level has been taken, or after the border operation that replaces it.
+
+After the last pixel of a frame, the two border row steps of each level take 2,252 operations, or about 9,000 cycles (90 us) at full output readiness. The unit produces them without waiting for the next frame. The first pixel of the next frame is taken only after level 0 has finished its border rows, so pixels that arrive earlier wait in the capture FIFO.
+
+Back-pressure
+-------------
+
+The cell stream has a 16-entry FIFO. An operation that will produce a cell is issued only while the FIFO has room for it and for every cell still in the pipeline, so the pipeline itself never stalls and no cell is lost. When you hold ``cell_ready`` low, the FIFO fills within a few beats and the unit stops taking pixels at once. The pixels then wait in the capture FIFO.
+
+At 13 Mpixel/s (26 MHz PCLK, 16 PCLK between lines) the unit keeps the capture FIFO at two pixels or fewer while the output is always ready. A hold of ``n`` cycles that starts in a row producing cells adds about ``n/8`` pixels (490 pixels for a hold of 4,000 cycles). With a capture FIFO of ``D`` pixels you can therefore hold the output not ready for about ``8 (D - 10)`` cycles at a time, for example 4,000 cycles (40 us) with 512 pixels. Afterwards the unit needs time to catch up. The pipeline runs at about half of its capacity over a frame, so the backlog of such a hold clears within a few rows.
+
+Frame ends and aborts
+---------------------
+
+A frame is open from its ``pixel_first`` until its last pixel has been taken. ``abort`` drops the open frame: its pixels still in the unit are discarded, the cells of it that are still in the unit are removed from the output, and the unit discards pixels until the next ``pixel_first``. Cells already delivered are not recalled. An ``abort`` while no frame is open is ignored, so the border rows of a complete frame are always finished. The capture unit must not deliver pixels of a frame after its abort.
+
+``pixel_line_end`` is not checked, because the unit counts columns against ``FRAME_WIDTH``. A ``pixel_first`` inside an open frame is treated as an ordinary pixel.
+
+Verification
+------------
+
+The testbenches compare against the bit-exact model in ``model/channels.py``. To run them, type:
+
+::
+
+   tests/unit/extract/run_tests.sh        # lint, LUV and gradient units, 160x120 and 320x240 frames
+   tests/unit/extract/run_tests.sh full   # adds two 640x480 frames, also at camera pace
+
+The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points and aborts between frames. Each run ends with a line ``N passed, M failed``.
+
+To build the unit out of context and place it at 133 MHz, type:
+
+::
+
+   tests/unit/extract/ooc_extract.sh build/extract/ooc 1
