@@ -1,6 +1,14 @@
 # Two-camera pedestrian detector
 
-This repository holds the production FPGA image of a two-camera pedestrian detector on a Lattice LFE5U-85F (CABGA554, speed grade 8). The design is written in SystemVerilog and built with Yosys (read_slang and synth_ecp5), nextpnr-ecp5 and ecppack. The specification is `doc/spec.rst`, the host interface is `doc/interface.rst`, and the pin and bank plan is `doc/pins.rst`.
+This repository holds the production FPGA image of a two-camera pedestrian detector on a Lattice LFE5U-85F (CABGA554, speed grade 8). Each camera's frames are turned into ten feature channels and an eleven-level pyramid, every 24x48-pixel window is evaluated by a soft cascade of depth-2 trees, and the merged detections are read by the vehicle controller over SPI. A 640x480 monitor shows either camera with its boxes. The design is written in SystemVerilog and built with Yosys (`read_slang`, `synth_ecp5`), nextpnr-ecp5 and ecppack.
+
+| Document | Content |
+|---|---|
+| `doc/spec.rst` | data formats, arithmetic, unit interfaces, clocks and resets |
+| `doc/interface.rst` | what the host sees at the pins and registers |
+| `doc/pins.rst` | pin and bank plan (generated) |
+| `doc/clocks.rst` | clock, crossing and reset plan |
+| `doc/design_review.rst` | design review findings and the tests that cover them |
 
 ## Building and testing
 
@@ -10,27 +18,51 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It lints the design, checks the pin plan and the constraints, runs the Python tests of the model and the flow scripts, runs every unit testbench that has a `tests/<unit>/run` script, runs the top-level testbench on 160x120 and 320x240 frames, synthesizes the production geometry (640x480), places and routes it on seed 1, checks every clock, packs the bitstream and plants the faults listed in `tests/mutants.tsv`. It ends with a line `N passed, M failed` and exits non-zero if any check fails or cannot run.
+It checks the pin plan, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and then 320x240 frames, synthesizes the production geometry (640x480), checks the constraints against the netlist, places and routes seed 1, checks every clock and the SDRAM I/O registers, packs the bitstream and plants the faults of `tests/mutants.tsv`. The checks run four at a time (`TEST_JOBS` changes that). The command ends with a line `N passed, M failed` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
+
+A unit testbench joins the test command through an executable `run`, `run.sh` or `run_tests.sh` in its folder under `tests/` or `tests/unit/`, or else a Makefile there with a `test` target. It must print its progress and exit non-zero on failure.
 
 You can run the stages alone:
 
 | Target | What it does |
 |---|---|
-| `make lint` | Verilator `--lint-only -Wall` on the whole design from `detector_top` |
+| `make lint` | Verilator `--lint-only -Wall` on the design from `detector_top` |
 | `make pins` | regenerates `constraints/detector.lpf` and `doc/pins.rst` from `flow/pins.py` |
-| `make pins-check` | checks that the committed pin files match the generator |
+| `make pins-check` | checks that the committed pin files match the generator and the device database |
 | `make synth` | synthesizes `detector_top` at 640x480 into `build/top/detector.json` |
-| `make pnr SEED=n` | places and routes on grade 8 and checks timing (`build/top/seed<n>/`) |
+| `make pnr SEED=n` | places and routes on grade 8 into `build/top/seed<n>/`, then checks timing and I/O registers |
 | `make pnr-seeds` | runs seeds 1 to 4, two at a time, and reports all four |
 | `make timing-report SEED=n` | checks the report of an earlier run again |
 | `make pack` | packs the routed design of seed 1 into `build/top/seed1/detector.bit` |
 | `make model` | runs the Murphi models (needs `rumur`, not part of CI) |
 
-Every stage is keyed by the sha256 of its input files and options, stored in a `.sha256` stamp next to its outputs, so a stage reruns when the content of its inputs changes and never because of file dates.
+Every stage is keyed by the sha256 of its input files and options, stored in a `.sha256` stamp next to its outputs, so a stage reruns when the content of its inputs changes and never because of file dates. The design files are the ones git tracks under `rtl/`.
 
-A unit testbench joins the test command by providing an executable `tests/<unit>/run` that prints its progress and exits non-zero on failure.
+The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N --pool rtl|constraints` and checked by `python3 flow/mutate.py --check`, which plants each one in a copy of the tree and runs lint and the unit's testbench, or the constraint check. Rows are only appended, and a row leaves only when its mutant no longer builds or its line is gone.
+
+## Status
+
+| Item | Target | Figure | Source |
+|---|---|---|---|
+| Pins | 179 ports placed, checked against the database | met | `make pins-check`, commit `cf77c35` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | met, 114 of 114 | `flow/check_io.py`, run `runs/top-pnr-1` |
+| `clk_sys` | 100 MHz | 121.9 MHz | `runs/top-pnr-1`, commit `cd823fe`, partial netlist |
+| `clk_core` | 125 MHz | 36.1 MHz, missed | `runs/top-pnr-1`, commit `cd823fe`, partial netlist |
+| `clk_pix` | 25 MHz | 244.6 MHz | `runs/top-pnr-1` |
+| Camera clocks | 26 MHz | above 1 GHz | `runs/top-pnr-1` |
+| Planted faults | every row caught | 7 of 7 | `flow/mutate.py --check` |
+| Seeds 2 to 4, hold, bitstream | release items | not run | |
 
 ## Known issues
 
-- Only the clocks, resets, pad cells and pin plan are integrated in `detector_top`. The camera capture, extraction, resampler, pyramid writer, SDRAM controllers and arbiter, detector core, suppression, host port, frame control and monitor are not instantiated yet, so their outputs are tied to idle levels.
-- The top-level testbench (`tests/top/run`) is not written yet, so the test command reports it as absent.
+- The SDRAM controllers and arbiter are not written yet. Every memory port of the camera chains and the monitor is tied to an idle arbiter, so no frame reaches the SDRAM, and synthesis removes logic that only the SDRAM data would keep.
+- `clk_core` misses 125 MHz by a wide margin in the first full place and route (36 MHz), on the loop between the strip dispatcher and the tree engines. See `runs/top-pnr-1`.
+- With timing failing, `make pack` cannot produce a bitstream, so the place, route and pack check of the test command fails.
+- A full place and route takes about 11 minutes for the partial netlist and synthesis about 6, which together with the testbenches brings the test command near or past its 20-minute aim.
+- The unit scripts `tests/unit/host/run.sh`, `tests/unit/records/run.sh` and `tests/unit/capture/run.sh` check the last line of the simulation log, which is Verilator's closing report, so they fail although their testbenches report no failure.
+- `tests/unit/core/run_tests.py` asks Verilator to write into `build/core/sim_<w>x<h>` without creating `build/core`, so it fails on a clean checkout.
+- The resampler and the records unit use names before declaring them. Synthesis accepts this through `--allow-use-before-declare`.
+- Frame control follows the slot and buffer rules of the Murphi model draft, which is not yet committed, and the specification's Memory protocol section is still empty.
+- After a core reset alone, the frames that were in evaluation are forgotten rather than published with the `ABORTED` flag, because the records unit is reset with the core.
+- `DETECT_EN` is read by the host port only. Frames are evaluated whether it is set or not.
+- Capture registers the camera inputs again in fabric flops behind the I/O-cell registers of `rtl/top/camera_pads.sv`, which adds one PCLK of latency to every camera input.
