@@ -45,6 +45,13 @@ Every crossing uses one of four forms: an asynchronous FIFO with Gray pointers (
 =============================  ================  ================  ====================================  ============================
 Crossing                       From              To                Form                                  Place
 =============================  ================  ================  ====================================  ============================
+Camera pixels and markers      camera            ``clk_sys``       async FIFO, 32 entries                ``cam_capture``
+Capture enable                 ``clk_sys``       camera            two-flop synchronizer                 ``cam_capture``
+Camera clock toggle            camera            ``clk_sys``       two-flop synchronizer                 ``cam_capture``
+Capture overflow               camera            ``clk_sys``       pulse as toggle                       ``cam_capture``
+Camera domain reset            ``clk_sys``       camera            reset synchronizer, 3 stages          ``cam_capture``
+SPI inputs                     pins              ``clk_sys``       two-flop synchronizer                 ``host_port``
+Model store writes             ``clk_sys``       ``clk_core``      dual-clock block RAM, written idle    ``model_store``
 Frame messages                 ``clk_sys``       ``clk_core``      async FIFO, 16 entries                ``detector_core``
 Freed slots                    ``clk_core``      ``clk_sys``       async FIFO, 4 entries                 ``detector_core``
 Band read commands             ``clk_core``      ``clk_sys``       async FIFO, 8 entries                 ``band_loader``
@@ -58,6 +65,8 @@ Box table                      ``clk_core``      ``clk_pix``       dual-clock bl
 Domain resets                  ``clk_sys``       every domain      reset synchronizer, 3 stages          ``reset_control``
 Domain reset state             every domain      ``clk_sys``       two-flop synchronizer                 ``reset_control``
 =============================  ================  ================  ====================================  ============================
+
+The model store is written only while no frame is in evaluation (``MODEL_IDLE``), so the engines never read a word while it changes. ``flow/check_crossings.py`` fails when a file under ``rtl/`` instantiates a crossing primitive and its module is missing from this table.
 
 The constraint file blocks asynchronous and reset paths (``BLOCK ASYNCPATHS``, ``BLOCK RESETPATHS``). The routed delay of every crossing must stay below one period of the faster clock, which the place-and-route records in ``runs/`` check from the cross-domain path report.
 

@@ -23,6 +23,7 @@ def checks():
     python = sys.executable
     listed = [
         ("pin plan", [python, "flow/pins.py", "--check"], {}),
+        ("crossing inventory", [python, "flow/check_crossings.py"], {}),
         ("lint", ["make", "--no-print-directory", "lint"], {}),
         ("flow scripts", [python, "-m", "pytest", "-q", "tests/flow"], {}),
     ]

@@ -8,7 +8,8 @@ LPF := constraints/detector.lpf
 STAGE := $(PYTHON) flow/stage.py
 
 synth: | $(BUILD)
-	FRAME_WIDTH=$(FRAME_WIDTH) FRAME_HEIGHT=$(FRAME_HEIGHT) SYNTH_JSON=$(SYNTH_JSON) \
+	@echo "synth: detector_top at $(FRAME_WIDTH)x$(FRAME_HEIGHT) from $(words $(RTL_SOURCES)) files"
+	@FRAME_WIDTH=$(FRAME_WIDTH) FRAME_HEIGHT=$(FRAME_HEIGHT) SYNTH_JSON=$(SYNTH_JSON) \
 	RTL_SOURCES="$(RTL_SOURCES)" \
 	$(STAGE) --stamp $(BUILD)/synth.sha256 --log $(BUILD)/synth.log \
 	    --environment FRAME_WIDTH --environment FRAME_HEIGHT --environment SYNTH_JSON \
@@ -19,8 +20,9 @@ synth: | $(BUILD)
 
 # Place and route one seed; the Make variable SEED picks it
 pnr: synth
-	mkdir -p $(SEED_DIR)
-	$(STAGE) --stamp $(SEED_DIR)/pnr.sha256 --log $(SEED_DIR)/nextpnr.log \
+	@echo "pnr: grade 8, seed $(SEED)"
+	@mkdir -p $(SEED_DIR)
+	@$(STAGE) --stamp $(SEED_DIR)/pnr.sha256 --log $(SEED_DIR)/nextpnr.log \
 	    --input $(SYNTH_JSON) --input $(LPF) \
 	    --output $(SEED_DIR)/detector.config --output $(SEED_DIR)/report.json \
 	    --output $(SEED_DIR)/routed.json \
@@ -44,7 +46,7 @@ timing-report:
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
 
 pack: pnr
-	$(STAGE) --stamp $(SEED_DIR)/pack.sha256 --log $(SEED_DIR)/ecppack.log \
+	@$(STAGE) --stamp $(SEED_DIR)/pack.sha256 --log $(SEED_DIR)/ecppack.log \
 	    --input $(SEED_DIR)/detector.config --output $(SEED_DIR)/detector.bit \
 	    -- ecppack --compress $(SEED_DIR)/detector.config $(SEED_DIR)/detector.bit
 	@ls -l $(SEED_DIR)/detector.bit
