@@ -1,8 +1,8 @@
 // Detector top level
 
-// Inputs and parameters of units not yet integrated stay unread
+// Memory ports stay unread until the SDRAM controllers are integrated, and capture keeps the camera
+// resets to itself, so parts of the sequencer outputs are unread
 /* verilator lint_off UNUSEDSIGNAL */
-/* verilator lint_off UNUSEDPARAM */
 
 module detector_top #(
     parameter int FRAME_WIDTH = 640,
@@ -360,5 +360,4 @@ module detector_top #(
 
 endmodule
 
-/* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
