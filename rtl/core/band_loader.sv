@@ -87,6 +87,12 @@ module band_loader
     fetch_state_t fetch_state;
 
     logic [3:0]  base_channel;
+    logic [3:0]  lookup_channel;
+    logic        lookup_valid;
+    logic [22:0] plane_lookup;
+    logic [22:0] strip_offset;
+
+    always_ff @(posedge clk_core) strip_offset <= slot_base(strip_slot) + 23'(word_start);
     logic [22:0] channel_base [CHANNELS];
     logic [7:0]  fetch_row;
     logic [3:0]  fetch_channel;
@@ -129,6 +135,9 @@ module band_loader
             sequence_number <= '0;
             command_push    <= 1'b0;
             base_channel    <= '0;
+            lookup_channel  <= '0;
+            lookup_valid    <= 1'b0;
+            plane_lookup    <= '0;
             fetch_row       <= '0;
             fetch_channel   <= '0;
             row_offset      <= '0;
@@ -167,6 +176,7 @@ module band_loader
                 fetch_channel   <= '0;
                 row_offset      <= '0;
                 base_channel    <= '0;
+                lookup_valid    <= 1'b0;
                 fetch_state     <= FETCH_SEEK;
             end else begin
                 case (fetch_state)
@@ -177,13 +187,16 @@ module band_loader
                             fetch_row  <= fetch_row + 1'b1;
                             row_offset <= row_offset + 23'(stride);
                         end
+                        // Look a plane up in one cycle and add the strip's offset in the next
+                        lookup_valid <= 1'b0;
                         if (base_channel != 4'(CHANNELS)) begin
-                            channel_base[base_channel] <= plane_offset[strip_level][base_channel]
-                                                        + slot_base(strip_slot)
-                                                        + 23'(word_start);
-                            base_channel <= base_channel + 1'b1;
+                            plane_lookup   <= plane_offset[strip_level][base_channel];
+                            lookup_channel <= base_channel;
+                            lookup_valid   <= 1'b1;
+                            base_channel   <= base_channel + 1'b1;
                         end
-                        if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS)) begin
+                        if (lookup_valid) channel_base[lookup_channel] <= plane_lookup + strip_offset;
+                        if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS) && !lookup_valid) begin
                             fetch_state     <= FETCH_RUN;
                             command_address <= channel_base[0] + row_offset;
                         end

@@ -22,7 +22,7 @@ echo "placing and routing $top with the $placer placer, seed $seed"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
     --json "$out/$top.json" --pre-pack "$here/clocks.py" \
     --placer "$placer" --seed "$seed" \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --report "$out/report.json" --write "$out/routed.json" \
     --log "$out/nextpnr.log"
 
 echo "results in $out"
