@@ -186,6 +186,10 @@ module tree_engine
     assign row_ready  = row_advanced ? ready_next : ready_now;
     assign issue_open = busy && rows_left;
 
+    // Check a cycle early whether a row follows the issue row, which a split never changes
+    logic more_rows;
+    always_ff @(posedge clk_core) more_rows <= issue_row + 1'b1 != strip_end;
+
     // Descriptor cache and buffer
     logic                 cache_valid [2];
     logic                 cache_asked [2];
@@ -471,7 +475,7 @@ module tree_engine
                     issue_column <= '0;
                     issue_row    <= issue_row + 1'b1;
                     issue_need   <= issue_need + 8'd2;
-                    rows_left    <= issue_row + 1'b1 != strip_end;
+                    rows_left    <= more_rows;
                 end else begin
                     issue_column <= issue_column + 1'b1;
                 end
@@ -488,7 +492,7 @@ module tree_engine
                         issue_column <= '0;
                         issue_row    <= issue_row + 1'b1;
                         issue_need   <= issue_need + 8'd2;
-                        rows_left    <= issue_row + 1'b1 != strip_end;
+                        rows_left    <= more_rows;
                     end else begin
                         issue_column <= issue_column + 1'b1;
                     end
