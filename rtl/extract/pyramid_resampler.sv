@@ -143,9 +143,9 @@ module pyramid_resampler #(
     // Stage B: find the levels whose next cell has this cell as its bottom-right corner, over two cycles
     logic        b_valid;
     logic        b_advance;
-    (* keep *) logic b_advance_state;
-    (* keep *) logic b_advance_corners;
-    (* keep *) logic a_move_corners;
+    logic        b_advance_state;
+    logic        b_advance_corners;
+    logic        a_move_corners;
     logic [7:0]  b_match;
     logic [1:0]  b_match_count;
     logic [7:0]  match;
@@ -199,81 +199,62 @@ module pyramid_resampler #(
         end
     end
 
-    // Work out the next positions from the state alone, so that the advance only enables the registers
-    logic                     next_active [8];
-    logic [8:0]               next_column [8];
-    logic [7:0]               next_row [8];
-    logic [POSITION_BITS-1:0] next_column_quotient [8];
-    logic [4:0]               next_column_remainder [8];
-    logic [POSITION_BITS-1:0] next_row_quotient [8];
-    logic [4:0]               next_row_remainder [8];
+    // Compare the positions a cycle ahead, which is safe because two advances are never adjacent
+    logic       wrap [8];
+    logic       last_row [8];
+    logic       column_carry [8];
+    logic       row_carry [8];
+    logic [4:0] column_remainder_step [8];
+    logic [4:0] row_remainder_step [8];
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
-            logic       wrap;
             logic [4:0] column_sum;
             logic [4:0] row_sum;
 
-            wrap       = (column[k] == 9'(DESTINATION_WIDTH[k] - 1));
-            column_sum = column_remainder[k] + 5'(STEP_REMAINDER[k]);
-            row_sum    = row_remainder[k] + 5'(STEP_REMAINDER[k]);
-
-            // Step along the row, or wrap to the start of the next row
-            next_active[k]           = active[k];
-            next_column[k]           = column[k] + 1'b1;
-            next_row[k]              = row[k];
-            next_column_quotient[k]  = column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
-            next_column_remainder[k] = column_sum;
-            next_row_quotient[k]     = row_quotient[k];
-            next_row_remainder[k]    = row_remainder[k];
-            if (column_sum >= 5'(RATIO_N[k])) begin
-                next_column_quotient[k]  = column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
-                next_column_remainder[k] = column_sum - 5'(RATIO_N[k]);
-            end
-            if (wrap) begin
-                next_column[k]           = '0;
-                next_column_quotient[k]  = POSITION_BITS'(START_QUOTIENT[k]);
-                next_column_remainder[k] = 5'(START_REMAINDER[k]);
-                next_row[k]              = row[k] + 1'b1;
-                next_row_quotient[k]     = row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]);
-                next_row_remainder[k]    = row_sum;
-                if (row_sum >= 5'(RATIO_N[k])) begin
-                    next_row_quotient[k]  = row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k] + 1);
-                    next_row_remainder[k] = row_sum - 5'(RATIO_N[k]);
-                end
-                if (row[k] == 8'(DESTINATION_HEIGHT[k] - 1))
-                    next_active[k] = 1'b0;
-            end
-
-            // Restart the levels of a source at its first cell
-            if (restart[k]) begin
-                next_active[k]           = 1'b1;
-                next_column[k]           = '0;
-                next_row[k]              = '0;
-                next_column_quotient[k]  = POSITION_BITS'(START_QUOTIENT[k]);
-                next_column_remainder[k] = 5'(START_REMAINDER[k]);
-                next_row_quotient[k]     = POSITION_BITS'(START_QUOTIENT[k]);
-                next_row_remainder[k]    = 5'(START_REMAINDER[k]);
-            end
+            column_sum               = column_remainder[k] + 5'(STEP_REMAINDER[k]);
+            row_sum                  = row_remainder[k] + 5'(STEP_REMAINDER[k]);
+            wrap[k]                  <= (column[k] == 9'(DESTINATION_WIDTH[k] - 1));
+            last_row[k]              <= (row[k] == 8'(DESTINATION_HEIGHT[k] - 1));
+            column_carry[k]          <= (column_sum >= 5'(RATIO_N[k]));
+            row_carry[k]             <= (row_sum >= 5'(RATIO_N[k]));
+            column_remainder_step[k] <= (column_sum >= 5'(RATIO_N[k])) ? column_sum - 5'(RATIO_N[k]) : column_sum;
+            row_remainder_step[k]    <= (row_sum >= 5'(RATIO_N[k])) ? row_sum - 5'(RATIO_N[k]) : row_sum;
         end
     end
 
-    // Step the matched levels as the cell leaves stage B
+    // Step the matched levels as the cell leaves stage B, or restart them at the first cell of their source
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
             if (b_advance_state && (b_match[k] || restart[k])) begin
-                column[k]           <= next_column[k];
-                row[k]              <= next_row[k];
-                column_quotient[k]  <= next_column_quotient[k];
-                column_remainder[k] <= next_column_remainder[k];
-                row_quotient[k]     <= next_row_quotient[k];
-                row_remainder[k]    <= next_row_remainder[k];
+                if (restart[k] || wrap[k]) begin
+                    column[k]           <= '0;
+                    column_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
+                    column_remainder[k] <= 5'(START_REMAINDER[k]);
+                end else begin
+                    column[k]           <= column[k] + 1'b1;
+                    column_quotient[k]  <= column_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k])
+                                         + POSITION_BITS'(column_carry[k]);
+                    column_remainder[k] <= column_remainder_step[k];
+                end
+
+                if (restart[k]) begin
+                    row[k]           <= '0;
+                    row_quotient[k]  <= POSITION_BITS'(START_QUOTIENT[k]);
+                    row_remainder[k] <= 5'(START_REMAINDER[k]);
+                end else if (wrap[k]) begin
+                    row[k]           <= row[k] + 1'b1;
+                    row_quotient[k]  <= row_quotient[k] + POSITION_BITS'(STEP_QUOTIENT[k]) + POSITION_BITS'(row_carry[k]);
+                    row_remainder[k] <= row_remainder_step[k];
+                end
             end
 
             if (rst || abort)
                 active[k] <= 1'b0;
-            else if (b_advance && (b_match[k] || restart[k]))
-                active[k] <= next_active[k];
+            else if (b_advance_state && restart[k])
+                active[k] <= 1'b1;
+            else if (b_advance_state && b_match[k] && wrap[k] && last_row[k])
+                active[k] <= 1'b0;
         end
     end
 
@@ -328,14 +309,19 @@ module pyramid_resampler #(
     end
 
     always_ff @(posedge clk) begin
-        a_valid           <= a_valid_next;
-        b_valid           <= b_valid_next;
-        b_advance         <= b_advance_next;
-        b_advance_state   <= b_advance_next;
-        b_advance_corners <= b_advance_next;
-        a_move            <= a_valid_next && (!b_valid_next || b_advance_next);
-        a_move_corners    <= a_valid_next && (!b_valid_next || b_advance_next);
+        a_valid   <= a_valid_next;
+        b_valid   <= b_valid_next;
+        b_advance <= b_advance_next;
+        a_move    <= a_valid_next && (!b_valid_next || b_advance_next);
     end
+
+    // Keep separate copies for the wide loads, so that synthesis does not merge them back
+    (* keep *) always_ff @(posedge clk)
+        b_advance_state <= b_advance_next;
+    (* keep *) always_ff @(posedge clk)
+        b_advance_corners <= b_advance_next;
+    (* keep *) always_ff @(posedge clk)
+        a_move_corners <= a_valid_next && (!b_valid_next || b_advance_next);
 
     always_ff @(posedge clk) begin
         if (rst || abort) begin
@@ -418,9 +404,14 @@ module pyramid_resampler #(
     end
 
     for (genvar channel = 0; channel < 10; channel++) begin : lane
+        logic        [7:0]  fraction_x;
+        logic        [7:0]  lane_fraction_y;
+
         // Keep a copy of each fraction per lane, because one register cannot reach twenty multipliers in time
-        (* keep *) logic [7:0] fraction_x;
-        (* keep *) logic [7:0] lane_fraction_y;
+        (* keep *) always_ff @(posedge clk)
+            fraction_x <= job_fraction_x;
+        (* keep *) always_ff @(posedge clk)
+            lane_fraction_y <= fraction_y[2];
         logic signed [8:0]  top_difference;
         logic signed [8:0]  bottom_difference;
         logic        [7:0]  top_left [2];
@@ -441,7 +432,6 @@ module pyramid_resampler #(
 
         // Stage 1: differences along both rows
         always_ff @(posedge clk) begin
-            fraction_x        <= job_fraction_x;
             top_left[0]       <= job_top_left[8*channel +: 8];
             bottom_left[0]    <= job_bottom_left[8*channel +: 8];
             top_difference    <= $signed({1'b0, job_top_right[8*channel +: 8]}) - $signed({1'b0, job_top_left[8*channel +: 8]});
@@ -464,7 +454,6 @@ module pyramid_resampler #(
 
         // Stage 4: vertical difference
         always_ff @(posedge clk) begin
-            lane_fraction_y     <= fraction_y[2];
             vertical_difference <= $signed({1'b0, bottom}) - $signed({1'b0, top[0]});
             top[1]              <= top[0];
         end
