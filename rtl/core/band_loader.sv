@@ -65,6 +65,7 @@ module band_loader
 
     // Strip geometry
     logic [3:0]  strip_level;
+    logic [3:0]  strip_number;
     logic [1:0]  strip_slot;
     logic [8:0]  byte_start;
     logic [6:0]  word_start;
@@ -79,7 +80,7 @@ module band_loader
     logic [8:0]  remaining_width;
     logic [8:0]  last_byte;
 
-    assign remaining_width = level_width[level] - strip_byte(strip);
+    assign remaining_width = level_width[strip_level] - strip_byte(strip_number);
     assign last_byte = byte_start + 9'(strip_width) - 9'd1;
 
     // Fetch state
@@ -142,6 +143,7 @@ module band_loader
             fetch_channel   <= '0;
             row_offset      <= '0;
             strip_level     <= '0;
+            strip_number    <= '0;
             strip_slot      <= '0;
             byte_start      <= '0;
             word_start      <= '0;
@@ -165,10 +167,10 @@ module band_loader
                 sequence_number <= sequence_number + 1'b1;
                 strip_level     <= level;
                 strip_slot      <= slot;
+                strip_number    <= strip;
                 byte_start      <= strip_byte(strip);
                 word_start      <= 7'(strip_byte(strip) >> 2);
                 byte_offset     <= strip[0] ? 2'd2 : 2'd0;
-                strip_width     <= (remaining_width > 9'd32) ? 6'd32 : 6'(remaining_width);
                 stride          <= 7'(level_width[level] >> 2);
                 height          <= level_height[level];
                 first_cell_row  <= {first_row, 1'b0};
@@ -181,8 +183,9 @@ module band_loader
             end else begin
                 case (fetch_state)
                     FETCH_SEEK: begin
-                        // Step to the first row and look up the channel bases
-                        row_words <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
+                        // Step to the first row and look up the channel bases, deriving the strip's width on the way
+                        strip_width <= (remaining_width > 9'd32) ? 6'd32 : 6'(remaining_width);
+                        row_words   <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
                         if (fetch_row != first_cell_row) begin
                             fetch_row  <= fetch_row + 1'b1;
                             row_offset <= row_offset + 23'(stride);

@@ -141,7 +141,6 @@ module tree_engine
     logic [16:0] stage2_threshold;
     logic [31:0] stage2_leaves;
     logic [26:0] stage2_reject, stage3_reject;
-    logic [16:0] stage3_threshold;
     logic        stage3_test;
     logic [31:0] stage3_leaves;
 
@@ -545,12 +544,10 @@ module tree_engine
         end
     end
 
-    logic [16:0] node_sum;
     logic        node_test;
     corners_t    child;
 
-    // Select the child with the root test of this cycle to save a beat
-    assign child = ((phase == 2'd2) ? node_test : stage1_test) ? stage1_true : stage1_false;
+    assign child = stage1_test ? stage1_true : stage1_false;
 
     always_ff @(posedge clk_core) begin
         if (phase == 2'd3) begin
@@ -564,10 +561,9 @@ module tree_engine
             stage2_reject     <= stage1_descriptor.reject;
             stage3_leaves     <= stage2_leaves;
             stage3_reject     <= stage2_reject;
-            stage3_threshold  <= stage2_threshold;
         end
-        if (phase == 2'd2) stage1_test <= node_test;
-        if (phase == 2'd0) stage3_test <= node_test;
+        if (phase == 2'd1) stage1_test <= node_test;
+        if (phase == 2'd3) stage3_test <= node_test;
     end
 
     // Band write and corner read ports
@@ -682,7 +678,12 @@ module tree_engine
     // Select the channel and sum the corners
     logic [17:0] corner_a, corner_b, corner_c, corner_d;
     logic [17:0] value_a, value_b;
-    logic [17:0] rectangle;
+    logic [17:0] partial;
+
+    // Keep the whole difference for clarity although only its sign is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Register the band outputs because the block RAM output is slow without its own register
     logic [17:0] band_a [CHANNELS];
@@ -704,11 +705,11 @@ module tree_engine
             corner_c <= value_a;
             corner_d <= value_b;
         end
-        if (phase[0]) rectangle <= corner_d - corner_c - corner_b + corner_a;
+        if (!phase[0]) partial <= corner_a - corner_b - {1'b0, phase[1] ? stage2_threshold : stage1_descriptor.node0.threshold};
     end
 
-    assign node_sum  = rectangle[16:0];
-    assign node_test = (rectangle[17] == 1'b0) &&
-                       (node_sum >= ((phase == 2'd2) ? stage1_descriptor.node0.threshold : stage3_threshold));
+    // Test the sign of the rectangle less the threshold, which is exact in 18 bits because both lie below 2^17
+    assign difference = corner_d - corner_c + partial;
+    assign node_test  = !difference[17];
 
 endmodule
