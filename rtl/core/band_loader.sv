@@ -266,8 +266,6 @@ module band_loader
     // Leave the FIFO status open because credits bound both FIFOs, and the top tag bits are unused
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0]  command_level;
-    logic        return_room;
-    logic [RETURN_DEPTH_LOG2:0] return_level;
     logic [3:0]  tag_unused;
     /* verilator lint_on UNUSEDSIGNAL */
     assign tag_unused = read_tag[7:4];
@@ -291,10 +289,9 @@ module band_loader
     logic        fifo_valid, fifo_take;
     logic [35:0] fifo_word;
 
-    async_fifo #(.WIDTH(36), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) u_return_fifo (
+    return_fifo #(.WIDTH(36), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) u_return_fifo (
         .write_clk(clk_sys), .write_rst(rst_sys),
-        .write_valid(read_valid), .write_ready(return_room),
-        .write_data({read_tag[3:0], read_data}), .write_level(return_level),
+        .write_valid(read_valid), .write_data({read_tag[3:0], read_data}),
         .read_clk(clk_core), .read_rst(rst_core),
         .read_valid(fifo_valid), .read_ready(fifo_take), .read_data(fifo_word)
     );

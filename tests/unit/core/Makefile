@@ -3,7 +3,7 @@
 PYTHON ?= python3
 ROOT := $(abspath ../../..)
 SOURCES := rtl/core/core_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv \
-	rtl/core/band_ram.sv rtl/core/model_store.sv rtl/core/band_loader.sv \
+	rtl/core/band_ram.sv rtl/core/return_fifo.sv rtl/core/model_store.sv rtl/core/band_loader.sv \
 	rtl/core/tree_engine.sv rtl/core/strip_dispatcher.sv rtl/core/detector_core.sv
 
 .PHONY: test lint performance performance-shared ooc
