@@ -144,8 +144,8 @@ module pyramid_resampler #(
     logic        b_valid;
     logic        b_advance;
     logic        b_advance_state;
-    logic        b_advance_corners;
-    logic        a_move_corners;
+    logic [3:0]  b_advance_corners;
+    logic [3:0]  a_move_corners;
     logic [7:0]  b_match;
     logic [1:0]  b_match_count;
     logic [7:0]  match;
@@ -165,14 +165,19 @@ module pyramid_resampler #(
         b_match       <= match;
         b_match_count <= match_count;
 
-        if (a_move_corners) begin
+        if (a_move_corners[0])
+            b_top_left <= previous_top[a_group];
+        if (a_move_corners[1])
+            b_top_right <= row_above;
+        if (a_move_corners[2])
+            b_bottom_left <= previous_bottom[a_group];
+        if (a_move_corners[3])
+            b_bottom_right <= a_cells;
+
+        if (a_move) begin
             b_group        <= a_group;
             b_x            <= a_x;
             b_y            <= a_y;
-            b_top_left     <= previous_top[a_group];
-            b_top_right    <= row_above;
-            b_bottom_left  <= previous_bottom[a_group];
-            b_bottom_right <= a_cells;
             for (int k = 0; k < 8; k++)
                 restart[k] <= (a_x == '0) && (a_y == '0) && (a_group == 2'(GROUP[k]));
             previous_top[a_group]    <= row_above;
@@ -318,10 +323,12 @@ module pyramid_resampler #(
     // Keep separate copies for the wide loads, so that synthesis does not merge them back
     (* keep *) always_ff @(posedge clk)
         b_advance_state <= b_advance_next;
-    (* keep *) always_ff @(posedge clk)
-        b_advance_corners <= b_advance_next;
-    (* keep *) always_ff @(posedge clk)
-        a_move_corners <= a_valid_next && (!b_valid_next || b_advance_next);
+    for (genvar corner = 0; corner < 4; corner++) begin : corner_enable
+        (* keep *) always_ff @(posedge clk)
+            b_advance_corners[corner] <= b_advance_next;
+        (* keep *) always_ff @(posedge clk)
+            a_move_corners[corner] <= a_valid_next && (!b_valid_next || b_advance_next);
+    end
 
     always_ff @(posedge clk) begin
         if (rst || abort) begin
@@ -335,12 +342,14 @@ module pyramid_resampler #(
             pending_count <= pending_count - 1'b1;
         end
 
-        if (b_advance_corners) begin
-            c_top_left     <= b_top_left;
-            c_top_right    <= b_top_right;
-            c_bottom_left  <= b_bottom_left;
+        if (b_advance_corners[0])
+            c_top_left <= b_top_left;
+        if (b_advance_corners[1])
+            c_top_right <= b_top_right;
+        if (b_advance_corners[2])
+            c_bottom_left <= b_bottom_left;
+        if (b_advance_corners[3])
             c_bottom_right <= b_bottom_right;
-        end
         for (int k = 0; k < 8; k++)
             if (b_advance && b_match[k]) begin
                 c_fraction_x[k] <= column_quotient[k][7:0];
@@ -406,12 +415,15 @@ module pyramid_resampler #(
     for (genvar channel = 0; channel < 10; channel++) begin : lane
         logic        [7:0]  fraction_x;
         logic        [7:0]  lane_fraction_y;
+        logic        [2:0]  factor_index;
 
         // Keep a copy of each fraction per lane, because one register cannot reach twenty multipliers in time
         (* keep *) always_ff @(posedge clk)
             fraction_x <= job_fraction_x;
         (* keep *) always_ff @(posedge clk)
             lane_fraction_y <= fraction_y[2];
+        (* keep *) always_ff @(posedge clk)
+            factor_index <= stage_index[4];
         logic signed [8:0]  top_difference;
         logic signed [8:0]  bottom_difference;
         logic        [7:0]  top_left [2];
@@ -471,7 +483,7 @@ module pyramid_resampler #(
 
         always_ff @(posedge clk) begin
             value <= 8'(vertical_sum >> 8);
-            power <= factor[stage_index[5]][channel];
+            power <= factor[factor_index][channel];
         end
 
         // Stage 7: power-law product
