@@ -214,7 +214,21 @@ module tree_engine
         if (tree_count == '0) descriptor_ready = 1'b1;
     end
 
-    assign issue_fire = issue_open && row_ready && descriptor_ready && hits_room && !starved;
+    // Check the descriptor a cycle early; after a reject the next tree is tree 0, whose copy is always held by then
+    logic descriptor_early, redirected;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            descriptor_early <= 1'b0;
+            redirected       <= 1'b0;
+        end else begin
+            descriptor_early <= descriptor_ready && !start;
+            redirected       <= phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial;
+        end
+    end
+
+    assign issue_fire = issue_open && row_ready && (redirected ? cache_valid[0] : descriptor_early)
+                     && hits_room && !starved;
 
     always_comb begin
         issue_tag.valid  = issue_fire;
