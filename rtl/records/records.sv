@@ -48,6 +48,8 @@ module records (
         S_SORT,
         S_FETCH,
         S_FETCH_WAIT,
+        S_FETCH_PAUSE,
+        S_LATCH,
         S_DECODE,
         S_BOX,
         S_COMPARE,
@@ -64,6 +66,20 @@ module records (
     } state_t;
 
     state_t state;
+
+    // Hit list signals
+    logic [1:0]  locked;
+    logic [1:0]  insert_valid;
+    logic [1:0]  insert_ready;
+    logic [1:0]  sort_start;
+    logic [1:0]  sort_done;
+    logic [1:0]  list_clear;
+    logic [45:0] list_key [2];
+    logic [8:0]  list_count [2];
+    logic [15:0] list_offered [2];
+    logic [1:0]  list_overflow;
+    logic        active_list;
+    logic [8:0]  candidate;
 
     // Hit key, greater is earlier in hit order
     logic [45:0] hit_key;
@@ -150,18 +166,6 @@ module records (
     assign end_take = (state == S_IDLE) && end_held && insert_ready[held_list] && !list_waiting[held_list];
 
     // Two hit lists
-    logic [1:0]  locked;
-    logic [1:0]  insert_valid;
-    logic [1:0]  insert_ready;
-    logic [1:0]  sort_start;
-    logic [1:0]  sort_done;
-    logic [1:0]  list_clear;
-    logic [45:0] list_key [2];
-    logic [8:0]  list_count [2];
-    logic [15:0] list_offered [2];
-    logic [1:0]  list_overflow;
-    logic        active_list;
-    logic [8:0]  candidate;
 
     for (genvar list = 0; list < 2; list++) begin : g_list
         assign insert_valid[list] = (hit_entries != 2'd0) && (head_list == list) && !locked[list];
@@ -200,6 +204,7 @@ module records (
     logic [8:0]  candidate_limit;
 
     // Candidate hit
+    logic [45:0] candidate_key;
     logic [26:0] score;
     logic [3:0]  level;
     logic [6:0]  row;
@@ -250,13 +255,15 @@ module records (
     assign kept_entry = kept_memory[kept_read];
 
     // Overlap pipeline
-    logic        stage1_valid, stage2_valid, stage3_valid;
+    logic        stage1_valid, stage2_valid, stage3_valid, stage4_valid;
     logic [71:0] stage1_entry;
+    logic [13:0] inner_x0, inner_y0, inner_x1, inner_y1;
+    logic [16:0] stage2_area_sum;
     logic [8:0]  overlap_width;
     logic [8:0]  overlap_height;
-    logic [16:0] stage2_area_sum;
-    logic [17:0] stage3_inter;
     logic [16:0] stage3_area_sum;
+    logic [17:0] stage4_inter;
+    logic [16:0] stage4_area_sum;
     logic [6:0]  issued;
 
     logic signed [14:0] width_span;
@@ -265,16 +272,21 @@ module records (
     logic [15:0] kept_area;
 
     assign {kept_area, kept_y1, kept_x1, kept_y0, kept_x0} = stage1_entry;
-    assign width_span  = $signed({1'b0, (x1 < kept_x1) ? x1 : kept_x1}) - $signed({1'b0, (x0 > kept_x0) ? x0 : kept_x0});
-    assign height_span = $signed({1'b0, (y1 < kept_y1) ? y1 : kept_y1}) - $signed({1'b0, (y0 > kept_y0) ? y0 : kept_y0});
+    assign width_span  = $signed({1'b0, inner_x1}) - $signed({1'b0, inner_x0});
+    assign height_span = $signed({1'b0, inner_y1}) - $signed({1'b0, inner_y0});
 
     always_ff @(posedge clk_core) begin
         stage1_entry    <= kept_entry;
+        inner_x0        <= (x0 > kept_x0) ? x0 : kept_x0;
+        inner_y0        <= (y0 > kept_y0) ? y0 : kept_y0;
+        inner_x1        <= (x1 < kept_x1) ? x1 : kept_x1;
+        inner_y1        <= (y1 < kept_y1) ? y1 : kept_y1;
+        stage2_area_sum <= {1'b0, area} + {1'b0, kept_area};
         overlap_width   <= (width_span <= 0) ? 9'd0 : width_span[8:0];
         overlap_height  <= (height_span <= 0) ? 9'd0 : height_span[8:0];
-        stage2_area_sum <= {1'b0, area} + {1'b0, kept_area};
-        stage3_inter    <= overlap_width * overlap_height;
         stage3_area_sum <= stage2_area_sum;
+        stage4_inter    <= overlap_width * overlap_height;
+        stage4_area_sum <= stage3_area_sum;
     end
 
     // Record memory, three sets written on the core clock and read on the system clock
@@ -357,6 +369,7 @@ module records (
             hit_count       <= '0;
             hit_overflow    <= 1'b0;
             record_overflow <= 1'b0;
+            candidate_key   <= '0;
             score           <= '0;
             level           <= '0;
             row             <= '0;
@@ -378,6 +391,7 @@ module records (
             stage1_valid    <= 1'b0;
             stage2_valid    <= 1'b0;
             stage3_valid    <= 1'b0;
+            stage4_valid    <= 1'b0;
             word            <= '0;
             fill            <= '0;
             publish_request <= 1'b0;
@@ -385,6 +399,7 @@ module records (
             stage1_valid <= 1'b0;
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
+            stage4_valid <= stage3_valid;
 
             case (state)
                 S_IDLE: begin
@@ -422,14 +437,21 @@ module records (
                     if (candidate == candidate_limit) state <= S_RELEASE_LIST;
                     else state <= S_FETCH_WAIT;
                 end
-                S_FETCH_WAIT: state <= S_DECODE;
+                S_FETCH_WAIT:  state <= S_FETCH_PAUSE;
+                S_FETCH_PAUSE: state <= S_LATCH;
+
+                // Register the block RAM output before decoding it
+                S_LATCH: begin
+                    candidate_key <= list_key[active_list];
+                    state         <= S_DECODE;
+                end
                 S_DECODE: begin
-                    score         <= {~list_key[active_list][45], list_key[active_list][44:19]};
-                    level         <= ~list_key[active_list][18:15];
-                    row           <= ~list_key[active_list][14:8];
-                    column        <= ~list_key[active_list][7:0];
-                    scale         <= box_scale(~list_key[active_list][18:15]);
-                    scale_operand <= {1'b0, ~list_key[active_list][7:0]};
+                    score         <= {~candidate_key[45], candidate_key[44:19]};
+                    level         <= ~candidate_key[18:15];
+                    row           <= ~candidate_key[14:8];
+                    column        <= ~candidate_key[7:0];
+                    scale         <= box_scale(~candidate_key[18:15]);
+                    scale_operand <= {1'b0, ~candidate_key[7:0]};
                     box_step      <= '0;
                     state         <= S_BOX;
                 end
@@ -469,10 +491,10 @@ module records (
                         stage1_valid <= 1'b1;
                         issued       <= issued + 7'd1;
                         kept_read    <= kept_read + 6'd1;
-                    end else if (!stage1_valid && !stage2_valid && !stage3_valid) begin
+                    end else if (!stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid) begin
                         state <= S_DECIDE;
                     end
-                    if (stage3_valid && {stage3_inter, 1'b0} + {1'b0, stage3_inter} >= {3'd0, stage3_area_sum})
+                    if (stage4_valid && {stage4_inter, 1'b0} + {1'b0, stage4_inter} >= {3'd0, stage4_area_sum})
                         suppressed <= 1'b1;
                 end
 
