@@ -99,12 +99,11 @@ module tree_engine
     logic [3:0] strip_number;
     logic [7:0] columns_left;
 
-    // Derive the strip's columns from its registers, a cycle after the start, because no window issues that soon
-    assign columns_left = level_columns[strip_level] - strip_column(strip_number);
-
+    // Derive the strip's columns from its registers over three cycles after the start, because no window issues that soon
     always_ff @(posedge clk_core) begin
-        last_column <= (columns_left > 8'(STRIP_COLUMNS)) ? 4'(STRIP_COLUMNS - 1) : 4'(columns_left - 8'd1);
-        column_base <= strip_column(strip_number);
+        column_base  <= strip_column(strip_number);
+        columns_left <= level_columns[strip_level] - column_base;
+        last_column  <= (columns_left > 8'(STRIP_COLUMNS)) ? 4'(STRIP_COLUMNS - 1) : 4'(columns_left - 8'd1);
     end
 
     // Beat phase, four cycles per tree
