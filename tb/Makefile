@@ -36,4 +36,5 @@ top-320:
 
 # Run full frames of both cameras with a 2,048-tree model
 full:
-	$(TOP) --width 640 --height 480 --case uniform-figures --tests smoke,drift,bandread --limit-ms 600
+	$(TOP) --width 640 --height 480 --case uniform-figures --tests smoke,monitor,drift,bandread --limit-ms 600 \
+	    --nominal-blanking --wall-limit 36000

@@ -388,8 +388,8 @@ module detector_tb #(
         $display("tb: band-read factor %0.3f on SDRAM A, %0.3f on SDRAM B", factor_a, factor_b);
         $fdisplay(events, "bandread %0d %0d %0d %0d", sdram_a.pyramid_read_words, sdram_a.pyramid_write_words,
                   sdram_b.pyramid_read_words, sdram_b.pyramid_write_words);
-        if (sdram_a.edge_count == 0) fail("SDRAM A was never clocked");
-        if (sdram_b.edge_count == 0) fail("SDRAM B was never clocked");
+        if (!sdram_a.ready) fail($sformatf("SDRAM A was never initialized (%0d clock edges)", sdram_a.edge_count));
+        if (!sdram_b.ready) fail($sformatf("SDRAM B was never initialized (%0d clock edges)", sdram_b.edge_count));
         if (monitor.lines_checked == 0) fail("the monitor showed no complete line");
         if (sdram_a.errors != 0) fail($sformatf("%0d SDRAM A timing violations", sdram_a.errors));
         if (sdram_b.errors != 0) fail($sformatf("%0d SDRAM B timing violations", sdram_b.errors));

@@ -51,6 +51,14 @@
             send_normal(1, 1);
         join
         wait_all(40000.0);
+    endtask
+
+    // Show camera 0's frame with its boxes and compare one whole monitor frame
+    task automatic test_monitor();
+        start(CAM0_EN);
+        if (errors != 0) return;
+        send_normal(0, 0);
+        wait_all(40000.0);
         capture_monitor(0);
     endtask
 
@@ -390,6 +398,7 @@
     task automatic run_test(input string name);
         case (name)
             "smoke": test_smoke();
+            "monitor": test_monitor();
             "drift": test_drift();
             "malformed": test_malformed();
             "unplug": test_unplug();

@@ -25,11 +25,13 @@ import models  # noqa: E402
 from model import records, trees  # noqa: E402
 
 BUILD = ROOT / "build" / "tb"
-TESTS = ["smoke", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets", "hold",
-         "bandread"]
+TESTS = ["smoke", "monitor", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets",
+         "hold", "bandread"]
 
-# Scenarios run by default on frames wider than 160, which take four times as long
-LARGE_FRAME_TESTS = ["smoke", "drift", "bandread"]
+# Scenarios run by default: the monitor picture takes two monitor frames, so it runs on 320x240 only, and
+# frames wider than 160 take four times as long, so only three scenarios run on them
+SMALL_FRAME_TESTS = [name for name in TESTS if name != "monitor"]
+LARGE_FRAME_TESTS = ["smoke", "monitor", "drift"]
 HEADER_BYTES = 16
 RECORD_BYTES = 16
 LONG = 1 << 8
@@ -399,7 +401,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the top-level testbench scenarios.")
     parser.add_argument("--width", type=int, default=int(os.environ.get("FRAME_WIDTH", 160)))
     parser.add_argument("--height", type=int, default=int(os.environ.get("FRAME_HEIGHT", 120)))
-    parser.add_argument("--tests", help="comma-separated scenario names, all of them at 160x120 and "
+    parser.add_argument("--tests", help="comma-separated scenario names, all but monitor at 160x120 and "
                         f"{', '.join(LARGE_FRAME_TESTS)} on larger frames by default")
     parser.add_argument("--trees", type=int, default=16, help="tree count of the model")
     parser.add_argument("--limit-ms", type=float, default=400.0, help="simulated time limit per scenario")
@@ -412,7 +414,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.tests is None:
-        arguments.tests = ",".join(TESTS if arguments.width <= 160 else LARGE_FRAME_TESTS)
+        arguments.tests = ",".join(SMALL_FRAME_TESTS if arguments.width <= 160 else LARGE_FRAME_TESTS)
     tests = [name for name in arguments.tests.split(",") if name]
     unknown = [name for name in tests if name not in TESTS]
     if unknown:

@@ -8,7 +8,7 @@ You run every scenario on 160x120 frames with:
 
     tests/top/run
 
-The script first builds and runs the self-tests of the models, then the scenarios at `FRAME_WIDTH` by `FRAME_HEIGHT` (160x120 unless the environment says otherwise). It prints one `PASS` or `FAIL` line per scenario with the reasons, and ends with `N passed, M failed`. It exits non-zero if any scenario fails or cannot run. The test command of the repository runs it at 160x120, where every scenario runs, and at 320x240, where only `smoke`, `drift` and `bandread` run by default because those frames take four times as long.
+The script first builds and runs the self-tests of the models, then the scenarios at `FRAME_WIDTH` by `FRAME_HEIGHT` (160x120 unless the environment says otherwise). It prints one `PASS` or `FAIL` line per scenario with the reasons, and ends with `N passed, M failed`. It exits non-zero if any scenario fails or cannot run. The test command of the repository runs it at 160x120, where every scenario but `monitor` runs, and at 320x240, where `smoke`, `monitor` and `drift` run. Larger frames take four times as long, and the monitor picture needs two monitor frames (33 ms) of simulated time.
 
 The targets of `tb/Makefile` are:
 
@@ -17,7 +17,7 @@ The targets of `tb/Makefile` are:
 | `make -C tb selftest` | the four model self-tests, each with planted faults |
 | `make -C tb top` | every scenario at 160x120 |
 | `make -C tb top-320` | every scenario at 320x240 |
-| `make -C tb full` | smoke, drift and band-read at 640x480 with the nominal camera blanking and the 2,048-tree `uniform-figures` case, outside CI |
+| `make -C tb full` | smoke, monitor, drift and band-read at 640x480 with the nominal camera blanking and the 2,048-tree `uniform-figures` case, outside CI |
 | `make -C tests/gate primitives` | the block RAM and multiplier models of the netlist against RTL |
 | `make -C tests/gate four-state` | the four-state run in Icarus, and the same run with a planted unknown |
 | `make -C tests/gate gate-smoke` | the smoke scenario on the synthesized 160x120 netlist |
@@ -28,7 +28,8 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 
 | Scenario | What it does and checks |
 |---|---|
-| `smoke` | one frame per camera, records bit-exact, then one monitor frame compared pixel for pixel with the frame and its boxes |
+| `smoke` | one frame per camera, records bit-exact |
+| `monitor` | one frame of camera 0, then one whole monitor frame compared pixel for pixel with the frame and its boxes |
 | `drift` | three frames per camera at once, with both pixel clocks drifting |
 | `malformed` | a frame of H-1 lines, one of H+1 lines and one with a line of 2W-2 bytes, each followed by a normal frame, with `DROP0` and `LONG0` checked and the `LONG` flag expected in the next header |
 | `unplug` | camera 1 loses its clock mid-frame while camera 0 carries on, and resumes after the replug with `LOST1` set |
@@ -39,7 +40,7 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `hold` | a header read holds a set while the next frame is published, and the rest of the held set must not change |
 | `bandread` | one frame per camera, reporting fetched pyramid words over written pyramid words for each SDRAM |
 
-The cameras send frames with 64 PCLK between lines, one line of VSYNC and two blank lines after the last line, within the specification's minimum blanking, so that short frames simulate quickly. Every scenario also fails on any SDRAM timing violation, any monitor timing error, a capture FIFO overflow, an SDRAM that was never clocked, a monitor that never drew a line, a time-out, or a simulation that stops before its end. The SPI host runs at 10 MHz and samples MISO 5 ns before each rising edge of SCLK, with SCLK high for 40% of the period in half of the scenarios and 60% in the others.
+The cameras send frames with 64 PCLK between lines, one line of VSYNC and two blank lines after the last line, within the specification's minimum blanking, so that short frames simulate quickly. Every scenario also fails on any SDRAM timing violation, any monitor timing error, a capture FIFO overflow, an SDRAM that was never initialized, a monitor that never drew a line, a time-out, or a simulation that stops before its end. The SPI host runs at 10 MHz and samples MISO 5 ns before each rising edge of SCLK, with SCLK high for 40% of the period in half of the scenarios and 60% in the others.
 
 ## Models
 
