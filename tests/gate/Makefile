@@ -26,9 +26,12 @@ all: primitives four-state gate-smoke
 $(BUILD):
 	mkdir -p $@
 
-# Take the cell library without its empty block RAM, which ecp5_gate_models.sv replaces
+# Take the cell library with its own includes expanded, but without the empty block RAM and the I/O cell,
+# which ecp5_gate_models.sv replaces
 $(BUILD)/cells_sim_nobram.v: | $(BUILD)
-	awk '/^module DP16KD/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' $(CELLS)/cells_sim.v > $@
+	awk '/^`include "(common_sim|ccu2c_sim)\.vh"/ { split($$2, name, "\""); system("cat $(CELLS)/" name[2]); next } \
+	    { print }' $(CELLS)/cells_sim.v \
+	    | awk '/^module (DP16KD|TRELLIS_IO)/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' > $@
 
 # Take the PLL and output DDR models, which the cell library lacks
 $(BUILD)/pll_models.sv: $(ROOT)/tb/primitives/ecp5_models.sv | $(BUILD)

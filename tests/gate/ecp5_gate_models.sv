@@ -280,6 +280,31 @@ module DP16KD #(
 
 endmodule
 
+// I/O cell without the check of T against z, which Verilator takes for a tristate port
+module TRELLIS_IO #(
+    parameter DIR = "INPUT"
+) (
+    inout  B,
+    input  I,
+    input  T,
+    output O
+);
+
+    generate
+        if (DIR == "INPUT") begin : input_cell
+            assign B = 1'bz;
+            assign O = B;
+        end else if (DIR == "OUTPUT") begin : output_cell
+            assign B = T ? 1'bz : I;
+            assign O = 1'b0;
+        end else begin : bidirectional_cell
+            assign B = T ? 1'bz : I;
+            assign O = B;
+        end
+    endgenerate
+
+endmodule
+
 // Multiplier without pipeline registers, the only form that Yosys maps to
 module MULT18X18D #(
     parameter REG_INPUTA_CLK = "NONE",
