@@ -348,9 +348,12 @@ module detector_tb #(
         limit = $realtime + timeout_us * 1000.0;
         while ((last_frame_read[0] != last_sent[0] || last_frame_read[1] != last_sent[1]) && $realtime < limit)
             #2000;
-        if (last_frame_read[0] != last_sent[0] || last_frame_read[1] != last_sent[1])
+        // End the scenario at the first time-out, since every later step depends on the missing sets
+        if (last_frame_read[0] != last_sent[0] || last_frame_read[1] != last_sent[1]) begin
             fail($sformatf("timed out waiting for the sets of frames %0d and %0d, last read %0d and %0d",
                            last_sent[0], last_sent[1], last_frame_read[0], last_frame_read[1]));
+            finish();
+        end
     endtask
 
     // Check sticky bits seen since the last clear

@@ -1,11 +1,13 @@
 // Detector test scenarios
 
-    int model_trees = 16;
-    int frame_time_us = 0;
+    int  model_trees = 16;
+    int  frame_time_us = 0;
+    real set_timeout_us = 10000.0;
 
     // Boot, load model 0, commit configuration 1 and enable the given cameras
     task automatic start(input logic [31:0] cameras);
         void'($value$plusargs("model_trees=%d", model_trees));
+        void'($value$plusargs("set_timeout_us=%f", set_timeout_us));
         boot();
         if (errors != 0) return;
         load_model(0, 0, model_trees);
@@ -50,7 +52,7 @@
             send_normal(0, 0);
             send_normal(1, 1);
         join
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
     endtask
 
     // Show camera 0's frame with its boxes and compare one whole monitor frame
@@ -58,7 +60,7 @@
         start(CAM0_EN);
         if (errors != 0) return;
         send_normal(0, 0);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
         capture_monitor(0);
     endtask
 
@@ -71,7 +73,7 @@
             for (int index = 0; index < frames; index++) send_normal(0, index);
             for (int index = 0; index < frames; index++) send_normal(1, frames + index);
         join
-        wait_all(40000.0 * frames);
+        wait_all(set_timeout_us * frames);
         note($sformatf("PCLK periods: camera 0 %0.2f to %0.2f ns, camera 1 %0.2f to %0.2f ns", cam0.period_low,
                        cam0.period_high, cam1.period_low, cam1.period_high));
     endtask
@@ -83,21 +85,21 @@
         // Frame of H-1 lines, dropped at the next VSYNC
         send_frame(0, 0, FRAME_HEIGHT - 1, -1, DROP_SHORT);
         send_normal(0, 1);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
         expect_status(DROP_SHIFT, 1'b1, "DROP0");
         expect_status(LONG_SHIFT, 1'b0, "LONG0");
 
         // Frame of H+1 lines, complete at line H, the next header carries LONG
         send_frame(0, 2, FRAME_HEIGHT + 1, -1, DROP_NONE);
         send_normal(0, 1);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
         expect_status(LONG_SHIFT, 1'b1, "LONG0");
         expect_status(DROP_SHIFT, 1'b0, "DROP0");
 
         // Frame with one line of 2W-2 bytes
         send_frame(0, 0, FRAME_HEIGHT, FRAME_HEIGHT / 2, DROP_LINE);
         send_normal(0, 1);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
         expect_status(DROP_SHIFT, 1'b1, "DROP0");
     endtask
 
@@ -127,7 +129,7 @@
                 send_normal(1, 6);
             end
         join
-        wait_all(40000.0 * 5);
+        wait_all(set_timeout_us * 5);
         expect_status(LOST_SHIFT + 1, 1'b1, "LOST1");
         expect_status(LOST_SHIFT, 1'b0, "LOST0");
         read_register(STATUS, value);
@@ -146,7 +148,7 @@
             end
         join
         send_normal(0, 0);
-        wait_all(80000.0);
+        wait_all(set_timeout_us * 2);
     endtask
 
     // Write descriptor k of model 1 at tree 0 and expect a refusal
@@ -176,15 +178,15 @@
         read_register(STATUS, value);
         if (value[MODEL_IDLE]) fail("MODEL_IDLE already set after the frame's last line, evaluation not caught");
         else expect_model_refused("during evaluation");
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
 
         // Accept nothing else and check later frames against the old model
-        limit = $realtime + 40.0e6;
+        limit = $realtime + set_timeout_us * 1000.0;
         value = '0;
         while (!value[MODEL_IDLE] && $realtime < limit) read_register(STATUS, value);
         set_control(DETECT_EN | CAM0_EN);
         send_normal(0, 1);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
     endtask
 
     task automatic test_descriptor_range();
@@ -219,7 +221,7 @@
         // Later frames use the old store
         set_control(DETECT_EN | CAM0_EN);
         send_normal(0, 0);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
     endtask
 
     // Reset one domain through CONTROL and access it until the sequence ends
@@ -272,7 +274,7 @@
             send_normal(0, 0);
             send_normal(1, 1);
         join
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
 
         // Camera 0 mid-frame
         fork
@@ -289,7 +291,7 @@
             end
         join
         send_normal(0, 2);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
 
         // Camera 1 mid-frame
         fork
@@ -306,7 +308,7 @@
             end
         join
         send_normal(1, 3);
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
 
         // Core in the middle of both cameras' frames, whose strips are already in evaluation
         $fdisplay(events, "aborted 0 %0d", frame_number[0]);
@@ -323,7 +325,7 @@
             send_normal(0, 2);
             send_normal(1, 3);
         join
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
 
         // Pixel domain mid-line while both cameras run
         fork
@@ -334,7 +336,7 @@
                 reset_domain(3, "PIX");
             end
         join
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
     endtask
 
     task automatic test_hold();
@@ -346,7 +348,12 @@
         if (errors != 0) return;
         serving = 1'b0;
         send_normal(0, 0);
-        wait (!spi_irq_n);
+        limit = $realtime + set_timeout_us * 1000.0;
+        while (spi_irq_n && $realtime < limit) #2000;
+        if (spi_irq_n) begin
+            fail("no publication of frame 0");
+            finish();
+        end
         write_register(STATUS, 32'h1);
 
         // Hold the set of frame 0 by reading its header
@@ -359,13 +366,16 @@
 
         // Publish the next frame while the set is held
         send_normal(0, 1);
-        limit = $realtime + 40.0e6;
+        limit = $realtime + set_timeout_us * 1000.0;
         value = '0;
         while (!value[READY_SHIFT] && $realtime < limit) begin
             #20000;
             read_register(STATUS, value);
         end
-        if (!value[READY_SHIFT]) fail("no publication while the set was held");
+        if (!value[READY_SHIFT]) begin
+            fail("no publication while the set was held");
+            finish();
+        end
         write_register(STATUS, 32'h1);
 
         // Read the rest of the held set, which must not have changed
@@ -392,7 +402,7 @@
             send_normal(0, 0);
             send_normal(1, 1);
         join
-        wait_all(40000.0);
+        wait_all(set_timeout_us);
     endtask
 
     task automatic run_test(input string name);

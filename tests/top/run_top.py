@@ -37,6 +37,7 @@ RECORD_BYTES = 16
 LONG = 1 << 8
 ABORTED = 1 << 4
 GREEN = 0x00FF00
+SHORT_DEADLINE_US = 5000
 
 # SCLK high fraction per scenario, so that both 40/60 and 60/40 duty cycles run at 10 MHz
 SPI_HIGH = {name: 0.4 if index % 2 == 0 else 0.6 for index, name in enumerate(TESTS)}
@@ -111,11 +112,15 @@ def prepare(test, directory, width, height, trees_wanted, case_name=None):
         for index in range(12):
             write_frame(directory, index, case["frame"])
         plus["model_trees"] = len(case["model"])
+        plus["set_timeout_us"] = case["config"]["deadline_us"] + 10000
         return plus
 
     case = catalogue.detections(width, height)
     model = list(case["model"])
     config = dict(case["config"])
+
+    # Bound the evaluation of short frames, so that a broken run ends within the testbench's waits
+    config["deadline_us"] = SHORT_DEADLINE_US
     rng = np.random.default_rng(11)
 
     # Grow the model to the wanted tree count with never-rejecting fillers
@@ -404,7 +409,7 @@ def main():
     parser.add_argument("--tests", help="comma-separated scenario names, all but monitor at 160x120 and "
                         f"{', '.join(LARGE_FRAME_TESTS)} on larger frames by default")
     parser.add_argument("--trees", type=int, default=16, help="tree count of the model")
-    parser.add_argument("--limit-ms", type=float, default=400.0, help="simulated time limit per scenario")
+    parser.add_argument("--limit-ms", type=float, default=150.0, help="simulated time limit per scenario")
     parser.add_argument("--wall-limit", type=int, default=1800, help="wall-clock limit per scenario in seconds")
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--case", help="catalogue case whose frame, model and configuration every scenario uses")
