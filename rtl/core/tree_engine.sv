@@ -320,6 +320,7 @@ module tree_engine
     logic [15:0] leaf;
 
     logic [26:0] score_base;
+    logic [15:0] chosen_leaf;
     logic [27:0] reject_margin;
 
     assign leaf = stage3_tag.empty ? 16'd0 : (stage3_test ? stage3_leaves[31:16] : stage3_leaves[15:0]);
@@ -331,17 +332,19 @@ module tree_engine
             score         <= '0;
             score_sum     <= '0;
             score_base    <= '0;
+            chosen_leaf   <= '0;
             reject_margin <= '0;
             rejected      <= 1'b0;
         end else begin
             if (phase == 2'd0) begin
+                chosen_leaf   <= leaf;
                 score_base    <= (stage3_tag.empty || stage3_tag.tree == '0) ? 27'd0 : score;
                 reject_margin <= {stage3_reject[26], stage3_reject}
                                - ((stage3_tag.empty || stage3_tag.tree == '0) ? 28'd0 : {score[26], score});
             end
             if (phase == 2'd1) begin
-                score_sum <= score_base + {{11{leaf[15]}}, leaf};
-                rejected  <= !stage3_tag.empty && ($signed({{12{leaf[15]}}, leaf}) < $signed(reject_margin));
+                score_sum <= score_base + {{11{chosen_leaf[15]}}, chosen_leaf};
+                rejected  <= !stage3_tag.empty && ($signed({{12{chosen_leaf[15]}}, chosen_leaf}) < $signed(reject_margin));
             end
             if (phase == 2'd2 && stage3_tag.valid) score <= score_sum;
         end
