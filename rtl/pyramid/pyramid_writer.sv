@@ -321,7 +321,7 @@ module pyramid_writer #(
     );
 
     // Command sequencer, one command per channel of a block
-    typedef enum logic [1:0] {IDLE, READ, COMMAND} state_t;
+    typedef enum logic [1:0] {IDLE, START, READ, COMMAND} state_t;
 
     state_t      state;
     logic [1:0]  block_slot;
@@ -346,6 +346,8 @@ module pyramid_writer #(
     assign {block_slot, block_level, block_buffer, block_index, block_start, block_last,
             block_row_end, block_row} = block_out;
 
+    logic [1:0]  current_slot;
+    logic [11:0] current_index;
     logic [3:0]  current_level;
     logic        current_buffer;
     logic [2:0]  current_first;
@@ -370,6 +372,8 @@ module pyramid_writer #(
             case (state)
                 IDLE:
                     if (block_pop) begin
+                        current_slot    <= block_slot;
+                        current_index   <= block_index;
                         current_level   <= block_level;
                         current_buffer  <= block_buffer;
                         current_first   <= block_start;
@@ -378,10 +382,16 @@ module pyramid_writer #(
                         current_row     <= block_row;
                         channel         <= '0;
                         word            <= block_start;
-                        address         <= slot_base(block_slot) + 23'(LEVEL_BASE[block_level])
-                                         + 23'({block_index, block_start});
-                        state           <= READ;
+                        state           <= START;
                     end
+
+                // Form the address from registered fields, because the queue output is slow
+                START: begin
+                    address <= slot_base(current_slot) + 23'(LEVEL_BASE[current_level])
+                             + 23'({current_index, current_first});
+                    state   <= aborting ? IDLE : READ;
+                end
+
                 READ:
                     if (aborting)
                         state <= IDLE;
@@ -464,7 +474,13 @@ module pyramid_writer #(
             owed <= owed + ((cmd_valid && cmd_ready) ? 9'(cmd_length) : 9'd0) - 9'(data_pop);
     end
 
-    assign drained = aborting && (state == IDLE) && (read_pending == '0) && (owed == '0);
+    // Register the end of an abort, because it clears most of the unit
+    always_ff @(posedge clk) begin
+        if (rst)
+            drained <= 1'b0;
+        else
+            drained <= aborting && !drained && (state == IDLE) && (read_pending == '0) && (owed == '0);
+    end
 
     // Commands waiting for write_done, which returns in command order
     logic        pending_empty;

@@ -1,0 +1,145 @@
+Pyramid resampler and writers
+=============================
+
+Each camera has three units on ``clk_sys`` between channel extraction and its SDRAM. ``pyramid_resampler`` makes the eight resampled levels from the cells of levels 0, 4 and 8. ``pyramid_writer`` stores the cells of all eleven levels channel-planar in the frame's pyramid slot and tells frame control how many rows of each level are in the SDRAM. ``rgb_writer`` stores the camera image in the RGB buffer that frame control picks. The two writers have one memory port each.
+
+The cell stream of the extraction goes to both the resampler and the writer's computed input. You fork it with a plain join of the handshakes, so a cell leaves the extraction when both take it (``cell_ready = resampler_ready && writer_ready``, each side seeing ``valid`` gated by the other's ready). The resampler's output goes to the writer's resampled input.
+
+Resampler
+---------
+
+The resampler reads each source cell once. It keeps one row of each source level in a row buffer and reads the cell above before it overwrites it, and it keeps the left-hand neighbours of both rows in registers. When a cell ``(i, j)`` arrives, it therefore has the four corners ``(i-1, j-1)`` to ``(i, j)``. A destination cell of a resampled level needs exactly these corners when its ``i0 = i - 1`` and ``j0 = j - 1``, so every destination cell is made as the bottom-right corner of its source square passes. Because every ratio is below 1, a source cell is the corner of at most one cell of each dependent level, and the destination cells of each level come out in raster order. The interpolator of "Energy-Efficient Pedestrian Detection System: Exploiting Statistical Error Compensation for Lossy Memory Data Compression" (Tang and Verma), Section IV-B, works on the same principle.
+
+The bilinear grid of the specification is followed with one counter pair per level and axis. Each holds ``X8 + 256`` as a quotient and the remainder of the division by ``n``, and steps by ``256 d`` per destination cell, so no divider is needed. The source index ``i1 = i0 + 1`` is bits 17:8 of the quotient and ``fx`` is bits 7:0. At the geometries the specification allows, ``i0`` never exceeds ``Ws - 2``, so the clamp of ``i1`` never acts and the last source column and row are reached as ``i1``.
+
+A cell passes three stages before the arithmetic:
+
+========  ==========================================================================================
+Stage     Work
+========  ==========================================================================================
+A         accept the source cell and read the row buffer at its column
+B         compare the cell with the next destination cell of its dependent levels (two cycles)
+C         issue one destination cell per cycle, lowest level first, and step that level's counters
+========  ==========================================================================================
+
+The arithmetic pipeline has nine stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values in stage 3 saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. The 80 factors are latched from ``power_law`` at ``frame_start``, so the frame keeps its own set even if the port changes during it.
+
+The output queue holds 16 cells. A destination cell is issued only with a credit for it, so the pipeline never stalls and the queue never overflows. When you hold ``resampled_ready`` low, stage C stops within one cycle and the source input within three.
+
+========================  ======  =====================================================================
+Port                      Dir     Use
+========================  ======  =====================================================================
+``clk``, ``rst``          in      ``clk_sys`` and its synchronous reset
+``frame_start``           in      latches ``power_law``
+``abort``                 in      clears every stage, the queue and the level counters
+``power_law[79:0][15:0]`` in      factor ``10r + c`` for resampled level ``r`` (1, 2, 3, 5, 6, 7, 9, 10) and channel ``c``
+``source_valid/ready``    in/out  cell handshake of levels 0, 4 and 8
+``source_level[3:0]``     in      0, 4 or 8
+``source_cell_x[8:0]``    in      cell column
+``source_cell_y[7:0]``    in      cell row
+``source_cells[79:0]``    in      channel ``c`` in bits ``8c+7:8c``
+``resampled_valid/ready`` out/in  cell handshake of levels 1, 2, 3, 5, 6, 7, 9 and 10
+``resampled_level[3:0]``  out     level
+``resampled_cell_x[8:0]`` out     cell column
+``resampled_cell_y[7:0]`` out     cell row
+``resampled_cells[79:0]`` out     channel ``c`` in bits ``8c+7:8c``
+========================  ======  =====================================================================
+
+The level counters of a source restart when its cell ``(0, 0)`` arrives, so you need no frame marker besides ``frame_start``. Levels of one source arrive in raster order, and levels may be interleaved freely.
+
+Pyramid writer
+--------------
+
+A block is a run of cells of one level that fills one aligned 8-word span of a plane, or the part of such a span up to the end of a plane row. Every plane starts on a 512-word SDRAM row, so a block never crosses one. For each block the writer issues ten write commands, one per channel, each as long as the block (8 words, or 1 to 7 at the start or end of a row). A 272-cell row of level 1, for example, is written as eight 8-word runs and one 4-word run per channel.
+
+Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued.
+
+The plane address of a block is the slot base, plus the level base and the channel's plane stride (both fixed by ``FRAME_WIDTH`` and ``FRAME_HEIGHT``), plus the word offset of the block in the plane. The offset is a running count of the level's words, because planes are stored row after row.
+
+``rows_readable[l]`` counts the rows of level ``l`` whose words of all ten channels are in the SDRAM. It is advanced when ``write_done`` returns for the channel-9 command of the block that ends a row. This relies on the memory port completing one port's writes in command order, and then every earlier command of that row, in every channel, has completed too. ``rows_changed[l]`` pulses with each advance. Both are cleared at ``frame_start``.
+
+========================  ======  =====================================================================
+Port                      Dir     Use
+========================  ======  =====================================================================
+``clk``, ``rst``          in      ``clk_sys`` and its synchronous reset
+``frame_start``           in      starts a frame in ``frame_slot`` and clears the row counts
+``frame_slot[1:0]``       in      pyramid slot 0, 1 or 2
+``abort``                 in      drops the frame (below)
+``computed_*``            in/out  cell stream of levels 0, 4 and 8, as the resampler's source
+``resampled_*``           in/out  cell stream of the resampled levels
+``cmd_*``, ``write_*``    out/in  memory port, writes only, ``cmd_tag`` is 0
+``rows_readable[10:0]``   out     8-bit row count per level
+``rows_changed[10:0]``    out     pulse per level when its count advances
+``idle``                  out     no cell, block, command or write outstanding
+========================  ======  =====================================================================
+
+An ``abort`` stops the inputs, lets a presented command be accepted, sends the words that accepted commands are owed, and then clears the gather state and queues. Writes still in flight complete, but their ``write_done`` no longer advances any row count, and no count moves until the next ``frame_start``. Start the next frame only after the writer is ``idle`` or has finished its abort, because the per-level positions are cleared at ``frame_start``.
+
+Service gap and buffer sizes
+----------------------------
+
+The arbiter serves the pyramid and RGB writers first, but it does not preempt a burst it has started. The longest wait of the pyramid writer is one 32-word band read (32 data cycles, with precharge, activate and CAS latency about 40 cycles at 100 MHz), one 8-word RGB run (about 14 cycles), a refresh (``tRP + tRFC``, 8 cycles) and the controller's pipeline, about 75 cycles in all. The buffers are sized for a gap of 2 us (200 cycles), which is more than twice that.
+
+At the camera rate the busiest cell row brings 1,696 cells (a row of levels 0, 4 and 8 with the rows of their dependent levels) within one line time of 65 us. That is 0.065 words per cycle, so a 2 us gap holds back about 13 words, less than one block. The second buffer of a level is needed again only after 32 more cells of that level, at least 5 us at the camera rate for level 0, by which time the backlog of the gap has been written. A longer gap, or an extraction burst after a stall, makes the writer hold ``computed_ready`` or ``resampled_ready`` low, and the cells wait upstream without loss.
+
+The block queue has 32 entries, more than the 22 blocks that can be closed at once. The queue of commands waiting for ``write_done`` also has 32 entries, and reads stop while it is full.
+
+RGB writer
+----------
+
+``rgb_writer`` packs two pixels per word, the left pixel in the low half, into a 32-word queue and writes 8-word runs to ``0x240000 + 0x40000 k`` for the buffer ``k`` given with ``frame_start``. A frame is ``W H / 2`` words, a multiple of 8, so every run is full and aligned. ``frame_written`` pulses when ``write_done`` has returned for the last run. ``abort`` stops new runs, finishes the words owed to accepted commands, waits for their ``write_done`` and then pulses ``frame_aborted``. Pixels before the first ``frame_start`` and beyond ``W H`` are dropped, and ``pixel_first`` restarts the pairing.
+
+======================  ======  =======================================================
+Port                    Dir     Use
+======================  ======  =======================================================
+``clk``, ``rst``        in      ``clk_sys`` and its synchronous reset
+``frame_start``         in      starts a frame in ``frame_buffer``
+``frame_buffer[1:0]``   in      RGB buffer 0 to 3
+``abort``               in      drops the frame
+``pixel_valid/ready``   in/out  pixel handshake
+``pixel[15:0]``         in      RGB565
+``pixel_first``         in      first pixel of a frame
+``pixel_line_end``      in      not used
+``cmd_*``, ``write_*``  out/in  memory port, writes of 8 words
+``frame_written``       out     pulse when the whole frame is in the SDRAM
+``frame_aborted``       out     pulse when an abort has finished
+``idle``                out     nothing queued or outstanding
+======================  ======  =======================================================
+
+Throughput
+----------
+
+The resampler takes a source cell in two cycles, or in one cycle per destination cell if it has three. With every handshake always ready, a 640x480 frame (100,800 source cells, 154,176 resampled cells) passes in 225,614 cycles, 2.3 ms or 7% of the frame period. The extraction delivers at most one cell every eight cycles, so the resampler keeps up with it at any burst.
+
+The writer takes a cell every two cycles, and writes a command's words back to back. The production frame is 637,440 words, 19% of the cycles of a frame period.
+
+Resources
+---------
+
+The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-ecp5 out of context.
+
+=====================  ================  ==========  ======  ===========
+Unit                   LUT4 + carry      Flip-flops  EBR     Multipliers
+=====================  ================  ==========  ======  ===========
+``pyramid_resampler``  4,055             5,943       5       40
+``pyramid_writer``     1,416             see run     5       0
+``rgb_writer``         see run           see run     0       0
+=====================  ================  ==========  ======  ===========
+
+The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8.
+
+Timing
+------
+
+Both units are closed out of context at 133 MHz on the LFE5U-85F, speed grade 8. The results of each run are in ``runs/pyramid-ooc-*``. You can repeat a run with::
+
+   tests/unit/pyramid/ooc pyramid_resampler 1
+
+Verification
+------------
+
+``tests/unit/pyramid/run`` builds the testbenches with Verilator and runs them, printing one line per case and a closing ``N passed, M failed`` line. ``--full`` adds two long 640x480 cases.
+
+- The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked.
+- The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact.
+- The RGB testbench writes four and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
