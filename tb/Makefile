@@ -16,16 +16,18 @@ MODEL_monitor := models/monitor_checker.sv
 
 .PHONY: selftest top top-320 full $(SELFTESTS:%=selftest-%)
 
-# Check each model against planted faults
+# Check each model against planted faults, building a self-test again only when its sources change
 selftest: $(SELFTESTS:%=selftest-%)
 
-$(SELFTESTS:%=selftest-%): selftest-%:
+.SECONDEXPANSION:
+$(BUILD)/%_selftest/selftest: $$(MODEL_$$*) selftest/%_selftest.sv
 	@echo "selftest: building the $* test"
 	@mkdir -p $(BUILD)
-	@$(VERILATOR) --top-module $*_selftest -Mdir $(BUILD)/$*_selftest -o $*_selftest \
-	    $(MODEL_$*) selftest/$*_selftest.sv > $(BUILD)/$*_selftest.build.log 2>&1 \
-	    || { grep -i error $(BUILD)/$*_selftest.build.log; exit 1; }
-	$(BUILD)/$*_selftest/$*_selftest
+	@$(VERILATOR) --top-module $*_selftest -Mdir $(BUILD)/$*_selftest -o selftest \
+	    $^ > $(BUILD)/$*_selftest.build.log 2>&1 || { grep -i error $(BUILD)/$*_selftest.build.log; exit 1; }
+
+$(SELFTESTS:%=selftest-%): selftest-%: $(BUILD)/%_selftest/selftest
+	$<
 
 # Run every scenario on short frames
 top:
