@@ -120,6 +120,7 @@ module tree_engine
         logic        empty;
         logic [2:0]  serial;
         logic [10:0] tree;
+        logic        first;
         logic        last;
         logic [3:0]  column;
         logic [6:0]  row;
@@ -234,6 +235,7 @@ module tree_engine
         issue_tag.empty  = (tree_count == '0);
         issue_tag.serial = issue_serial;
         issue_tag.tree   = issue_tree;
+        issue_tag.first  = issue_tree == '0 || tree_count == '0;
         issue_tag.last   = issue_last;
         issue_tag.column = issue_column;
         issue_tag.row    = issue_row;
@@ -338,9 +340,9 @@ module tree_engine
         end else begin
             if (phase == 2'd0) begin
                 chosen_leaf   <= leaf;
-                score_base    <= (stage3_tag.empty || stage3_tag.tree == '0) ? 27'd0 : score;
+                score_base    <= stage3_tag.first ? 27'd0 : score;
                 reject_margin <= {stage3_reject[26], stage3_reject}
-                               - ((stage3_tag.empty || stage3_tag.tree == '0) ? 28'd0 : {score[26], score});
+                               - (stage3_tag.first ? 28'd0 : {score[26], score});
             end
             if (phase == 2'd1) begin
                 score_sum <= score_base + {{11{chosen_leaf[15]}}, chosen_leaf};
