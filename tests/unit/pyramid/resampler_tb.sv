@@ -84,6 +84,7 @@ module resampler_tb;
         int seed;
         int count;
         int set;
+        logic just_reset;
 
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("stall_in=%d", stall_in)) stall_in = 0;
@@ -100,13 +101,16 @@ module resampler_tb;
         // Release reset
         repeat (4) @(negedge clk);
         rst = 1'b0;
+        just_reset = 1'b0;
 
         // Play the events
         while ($fscanf(stimulus_file, "%h\n", event_word) == 1) begin
             case (event_word[127:124])
                 4'd0: send_cell(event_word);
                 4'd1: begin
-                    wait_drained();
+                    if (!just_reset)
+                        wait_drained();
+                    just_reset = 1'b0;
                     set = int'(event_word[7:0]);
                     for (int k = 0; k < 80; k++)
                         power_law[k] = factor_words[80 * set + k];
@@ -121,6 +125,14 @@ module resampler_tb;
                     abort = 1'b1;
                     @(negedge clk);
                     abort = 1'b0;
+                end
+                4'd3: begin
+                    @(negedge clk);
+                    $fdisplay(output_file, "R %0d", cycle);
+                    rst = 1'b1;
+                    repeat (3) @(negedge clk);
+                    rst = 1'b0;
+                    just_reset = 1'b1;
                 end
                 default: $fatal(1, "bad event %h", event_word);
             endcase

@@ -77,6 +77,19 @@ module rgb_tb;
     logic [31:0] done_data [$];
 
     always @(posedge clk) begin
+        // Drop everything in flight when the writer is reset, as the arbiter would
+        if (rst) begin
+            command_address.delete();
+            command_length.delete();
+            burst.delete();
+            received = 0;
+            done_address.delete();
+            done_length.delete();
+            done_time.delete();
+            done_data.delete();
+            outstanding = 0;
+        end
+
         if (cmd_valid && cmd_ready) begin
             if (!cmd_write || cmd_length != 6'd8)
                 error($sformatf("command write %0d length %0d", cmd_write, cmd_length));
@@ -144,6 +157,7 @@ module rgb_tb;
         int first;
         int count;
         int abort_at;
+        int mode;
         int written_before;
         int aborted_before;
 
@@ -162,7 +176,7 @@ module rgb_tb;
         rst = 1'b0;
         @(negedge clk);
 
-        while ($fscanf(frames_file, "%d %d %d %d\n", buffer, first, count, abort_at) == 4) begin
+        while ($fscanf(frames_file, "%d %d %d %d %d\n", buffer, first, count, abort_at, mode) == 5) begin
             buffer_base    = BUFFER_BASE + buffer * BUFFER_WORDS;
             written_before = written_pulses;
             aborted_before = aborted_pulses;
@@ -174,9 +188,15 @@ module rgb_tb;
             // Send the pixels, two bytes of camera time apart at most
             for (int i = 0; i < count; i++) begin
                 if (abort_at >= 0 && i == abort_at) begin
-                    abort = 1'b1;
-                    @(negedge clk);
-                    abort = 1'b0;
+                    if (mode == 2) begin
+                        rst = 1'b1;
+                        repeat (3) @(negedge clk);
+                        rst = 1'b0;
+                    end else begin
+                        abort = 1'b1;
+                        @(negedge clk);
+                        abort = 1'b0;
+                    end
                     break;
                 end
                 while ($urandom_range(99) < stall)
@@ -194,13 +214,19 @@ module rgb_tb;
                 pixel_valid = 1'b0;
             end
 
-            @(negedge clk);
-            while (!idle)
+            // Wait for the writer, except after a reset, when the next frame starts at once
+            if (mode != 2) begin
                 @(negedge clk);
-            repeat (2) @(negedge clk);
+                while (!idle)
+                    @(negedge clk);
+                repeat (2) @(negedge clk);
+            end
 
             // Check the pulses and the buffer
-            if (abort_at >= 0) begin
+            if (mode == 2) begin
+                if (aborted_pulses != aborted_before || written_pulses != written_before)
+                    error($sformatf("frame %0d: pulses across a reset", frames));
+            end else if (abort_at >= 0) begin
                 if (aborted_pulses != aborted_before + 1 || written_pulses != written_before)
                     error($sformatf("frame %0d: %0d aborted and %0d written pulses", frames,
                                     aborted_pulses - aborted_before, written_pulses - written_before));
@@ -217,7 +243,8 @@ module rgb_tb;
                     error($sformatf("frame %0d buffer %0d word %0d is %h, expected %h", frames, buffer, w,
                                     word, wanted));
             end
-            $display("rgb_tb: frame %0d buffer %0d %s", frames, buffer, abort_at >= 0 ? "aborted" : "written");
+            $display("rgb_tb: frame %0d buffer %0d %0s", frames, buffer,
+                     mode == 2 ? "reset" : abort_at >= 0 ? "aborted" : "written");
             frames++;
         end
 

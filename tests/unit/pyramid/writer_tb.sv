@@ -90,6 +90,18 @@ module writer_tb;
     logic [31:0] done_data [$];
 
     always @(posedge clk) begin
+        // Drop everything in flight when the writer is reset, as the arbiter would
+        if (rst) begin
+            command_address.delete();
+            command_length.delete();
+            burst.delete();
+            received = 0;
+            done_address.delete();
+            done_length.delete();
+            done_time.delete();
+            done_data.delete();
+        end
+
         // Accept commands and check their bounds
         if (cmd_valid && cmd_ready) begin
             if (!cmd_write)
@@ -145,14 +157,19 @@ module writer_tb;
         write_ready <= (gap == 0) && ($urandom_range(99) >= stall);
     end
 
-    // Check every newly readable row against the expected slot
+    // Check every newly readable row against the expected slot. A report in the first cycle after an
+    // abort was decided before the abort, so only later reports are errors.
+    logic aborted_delay [2];
+
     always @(posedge clk) begin
+        aborted_delay[0] <= aborted;
+        aborted_delay[1] <= aborted_delay[0];
         if (!rst && rows_changed != '0) begin
             for (int l = 0; l < 11; l++) begin
                 if (rows_changed[l]) begin
                     int rows;
                     rows = int'(rows_readable[l]);
-                    if (aborted)
+                    if (aborted_delay[1])
                         error($sformatf("level %0d row report after the abort", l));
                     if (rows <= reported[l] || rows > layout[4*l + 3])
                         error($sformatf("level %0d reports %0d rows after %0d", l, rows, reported[l]));
@@ -211,7 +228,7 @@ module writer_tb;
         end
     endtask
 
-    task automatic abort_after(int first, int count);
+    task automatic abort_after(int first, int count, int mode);
         int target;
         target = first + count;
         while (1) begin
@@ -222,10 +239,16 @@ module writer_tb;
             if (first >= target)
                 break;
         end
-        abort   = 1'b1;
         aborted = 1'b1;
-        @(negedge clk);
-        abort = 1'b0;
+        if (mode == 2) begin
+            rst = 1'b1;
+            repeat (3) @(negedge clk);
+            rst = 1'b0;
+        end else begin
+            abort = 1'b1;
+            @(negedge clk);
+            abort = 1'b0;
+        end
     endtask
 
     initial begin
@@ -238,6 +261,7 @@ module writer_tb;
         int resampled_first;
         int resampled_count;
         int abort_at;
+        int mode;
         longint began;
 
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -260,8 +284,8 @@ module writer_tb;
 
         // Run the frames one after another
         frames = 0;
-        while ($fscanf(frames_file, "%d %d %d %d %d %d\n", slot, computed_first, computed_count,
-                       resampled_first, resampled_count, abort_at) == 6) begin
+        while ($fscanf(frames_file, "%d %d %d %d %d %d %d\n", slot, computed_first, computed_count,
+                       resampled_first, resampled_count, abort_at, mode) == 7) begin
             foreach (expected[i])
                 expected[i] = POISON;
             $readmemh($sformatf("%s/expected%0d.hex", case_path, frames), expected);
@@ -281,16 +305,20 @@ module writer_tb;
                 drive_computed(computed_first, computed_count);
                 drive_resampled(resampled_first, resampled_count);
                 if (abort_at >= 0)
-                    abort_after(computed_first, abort_at);
+                    abort_after(computed_first, abort_at, mode);
             join
-            @(negedge clk);
-            while (!idle)
-                @(negedge clk);
 
-            // Let the row check see the last report before the slot changes
-            repeat (2) @(negedge clk);
-            $display("writer_tb: frame %0d slot %0d %s after %0d cycles", frames, slot,
-                     aborted ? "aborted" : "written", cycle - began);
+            // Wait for the writer, except after a reset, when the next frame starts at once
+            if (mode != 2) begin
+                @(negedge clk);
+                while (!idle)
+                    @(negedge clk);
+
+                // Let the row check see the last report before the slot changes
+                repeat (2) @(negedge clk);
+            end
+            $display("writer_tb: frame %0d slot %0d %0s after %0d cycles", frames, slot,
+                     mode == 2 ? "reset" : aborted ? "aborted" : "written", cycle - began);
 
             // Check the whole slot, gaps included
             for (int w = 0; w < SLOT_WORDS; w++) begin
