@@ -36,14 +36,19 @@ module model_store
         else                          slot <= slot + 1'b1;
     end
 
+    // Take the slot's request and acknowledge it a cycle later, before the engine's next slot
+    logic [ENGINES-1:0] slot_take;
+    logic [ENGINES-1:0] read_owner;
+
     always_comb begin
-        fetch_taken = '0;
-        fetch_taken[slot] = fetch_valid[slot];
+        slot_take = '0;
+        slot_take[slot] = fetch_valid[slot];
     end
+
+    assign fetch_taken = read_owner;
 
     // Read in the slot, register the word twice
     logic [DESCRIPTOR_BITS-1:0] read_word;
-    logic [ENGINES-1:0]         read_owner;
     logic [10:0]                read_index;
 
     always_ff @(posedge clk_core) begin
@@ -56,7 +61,7 @@ module model_store
             read_owner   <= '0;
             return_valid <= '0;
         end else begin
-            read_owner   <= fetch_taken;
+            read_owner   <= slot_take;
             return_valid <= read_owner;
         end
     end

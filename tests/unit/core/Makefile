@@ -13,6 +13,7 @@ test: lint
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall --top-module detector_core $(SOURCES)
+	cd $(ROOT) && yosys -q -p "read_slang --top detector_core $(SOURCES); hierarchy -top detector_core"
 	@echo "lint clean"
 
 performance:
