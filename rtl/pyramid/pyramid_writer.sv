@@ -138,7 +138,6 @@ module pyramid_writer #(
     logic [7:0]  s_y;
     logic [79:0] s_cells;
 
-    assign take            = !entry_valid || entry_phase;
     assign s_move          = s_go && take;
     assign s_load          = !rst && !aborting && !abort && (!s_valid || s_move);
     assign pick_resampled  = resampled_valid && (prefer_resampled || !computed_valid);
@@ -157,7 +156,13 @@ module pyramid_writer #(
         else if (accept)
             prefer_resampled <= !pick_resampled;
 
-        if (accept) begin
+        // The entry stage is free in every cycle but the one after a move, because a cell takes two cycles
+        if (rst)
+            take <= 1'b1;
+        else
+            take <= !s_move;
+
+        if (s_load) begin
             s_level <= pick_resampled ? resampled_level  : computed_level;
             s_x     <= pick_resampled ? resampled_cell_x : computed_cell_x;
             s_y     <= pick_resampled ? resampled_cell_y : computed_cell_y;
