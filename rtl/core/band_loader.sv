@@ -115,6 +115,9 @@ module band_loader
 
     assign page_room = 10'd512 - {1'b0, command_address[8:0]};
 
+    // Form the next request's address from registers; it is used no sooner than two cycles after a request
+    always_ff @(posedge clk_core) command_address <= channel_base[fetch_channel] + row_offset;
+
     // Register the row checks, which only lag safely: the limits grow, and a split only shortens the strip
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) row_allowed <= 1'b0;
@@ -153,7 +156,6 @@ module band_loader
             stride          <= '0;
             first_cell_row  <= '0;
             height          <= '0;
-            command_address <= '0;
             push_address    <= '0;
             push_length     <= '0;
             split_address   <= '0;
@@ -201,7 +203,6 @@ module band_loader
                         if (lookup_valid) channel_base[lookup_channel] <= plane_lookup + strip_offset;
                         if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS) && !lookup_valid) begin
                             fetch_state     <= FETCH_RUN;
-                            command_address <= channel_base[0] + row_offset;
                         end
                     end
 
@@ -222,10 +223,8 @@ module band_loader
                                 fetch_channel   <= '0;
                                 fetch_row       <= fetch_row + 1'b1;
                                 row_offset      <= row_offset + 23'(stride);
-                                command_address <= channel_base[0] + row_offset + 23'(stride);
                             end else begin
                                 fetch_channel   <= fetch_channel + 1'b1;
-                                command_address <= channel_base[fetch_channel + 1'b1] + row_offset;
                             end
                         end
                     end
