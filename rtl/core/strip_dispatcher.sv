@@ -106,6 +106,12 @@ module strip_dispatcher
     logic [ENGINES-1:0][3:0] engine_strip;
     logic [ENGINES-1:0]      engine_holdoff;
     logic [2:0]              settle;
+
+    // Choose the next action a cycle before doing it, so no action waits on the whole priority chain
+    typedef enum logic [2:0] {
+        ACTION_NONE, ACTION_MESSAGE, ACTION_ENDING, ACTION_EMIT, ACTION_START, ACTION_SPLIT
+    } action_t;
+    action_t action;
     logic                    split_wait;
     logic [1:0]              split_victim;
     logic [1:0]              split_engine;
@@ -359,9 +365,9 @@ module strip_dispatcher
                         engine_assignment.end_row          <= engine_split_end[split_victim];
                     end
                 end
-            end else if (settle != '0) begin
-                // Let the searches see the last action
-            end else if (held_valid && !(held.kind == MESSAGE_FRAME_START && count == 3'(ENTRIES))) begin
+            end else if (settle != '0 || action == ACTION_NONE) begin
+                // Let the searches see the last action, or wait for the next choice
+            end else if (action == ACTION_MESSAGE) begin
                 // Take one frame message
                 held_valid <= 1'b0;
                 settle     <= 3'd6;
@@ -412,7 +418,7 @@ module strip_dispatcher
                     end
                     default: ;
                 endcase
-            end else if (ending && !slot_free_valid) begin
+            end else if (action == ACTION_ENDING) begin
                 // End a frame, stop its engines and free its slot
                 settle <= 3'd6;
                 entry_state[ending_entry] <= ENTRY_ENDED;
@@ -428,7 +434,7 @@ module strip_dispatcher
                         end
                     end
                 end
-            end else if (emit && !frame_end_valid) begin
+            end else if (action == ACTION_EMIT) begin
                 // Publish the end of the oldest frame
                 settle <= 3'd6;
                 frame_end_valid              <= 1'b1;
@@ -444,7 +450,7 @@ module strip_dispatcher
                 entry_state[head] <= ENTRY_FREE;
                 head  <= head + 1'b1;
                 count <= count - 1'b1;
-            end else if (engine_free && assign_new) begin
+            end else if (action == ACTION_START) begin
                 // Hand the next strip to the idle engine
                 settle <= 3'd6;
                 engine_start[free_engine]   <= 1'b1;
@@ -471,7 +477,7 @@ module strip_dispatcher
                         entry_assigned[assign_entry] <= 1'b1;
                     end
                 end
-            end else if (engine_free && assign_split) begin
+            end else if (action == ACTION_SPLIT && assign_split) begin
                 // Ask the owner of the busiest strip to give up its lower rows
                 split_wait   <= 1'b1;
                 split_victim <= victim;
@@ -480,6 +486,26 @@ module strip_dispatcher
                 engine_split[victim]   <= 1'b1;
                 engine_holdoff[victim] <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            action <= ACTION_NONE;
+        end else if (split_wait || settle != '0 || action != ACTION_NONE) begin
+            action <= ACTION_NONE;
+        end else if (held_valid && !(held.kind == MESSAGE_FRAME_START && count == 3'(ENTRIES))) begin
+            action <= ACTION_MESSAGE;
+        end else if (ending && !slot_free_valid) begin
+            action <= ACTION_ENDING;
+        end else if (emit && !frame_end_valid) begin
+            action <= ACTION_EMIT;
+        end else if (engine_free && assign_new) begin
+            action <= ACTION_START;
+        end else if (engine_free && assign_split) begin
+            action <= ACTION_SPLIT;
+        end else begin
+            action <= ACTION_NONE;
         end
     end
 
