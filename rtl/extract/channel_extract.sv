@@ -52,38 +52,38 @@ module channel_extract #(
         return 9'(FRAME_HEIGHT >> level);
     endfunction
 
-    function automatic int luv_base(input logic [1:0] level);
-        case (level)
-            2'd0: return 0;
-            2'd1: return 3 * FRAME_WIDTH;
-            default: return 3 * FRAME_WIDTH + 3 * FRAME_WIDTH / 2;
-        endcase
-    endfunction
+    // Start of a row slot in the LUV store, and of a pair-sum entry row in the pair store,
+    // spelt out as constants so that only the column is added
+    localparam int LEVEL0_WIDTH = FRAME_WIDTH;
+    localparam int LEVEL4_WIDTH = FRAME_WIDTH / 2;
+    localparam int LEVEL8_WIDTH = FRAME_WIDTH / 4;
 
-    function automatic int pair_base(input logic [1:0] level);
-        case (level)
-            2'd0: return 0;
-            2'd1: return 3 * FRAME_WIDTH / 2;
-            default: return 3 * FRAME_WIDTH / 2 + 3 * FRAME_WIDTH / 4;
-        endcase
-    endfunction
-
-    // Multiply a row slot by a width without a multiplier
-    function automatic int slot_offset(input logic [1:0] slot, input logic [9:0] width);
-        case (slot)
-            2'd0: return 0;
-            2'd1: return int'(width);
-            default: return int'(width) << 1;
-        endcase
-    endfunction
-
-    // Start of a row slot in the LUV store, and of a pair-sum entry row in the pair store
     function automatic int luv_row(input logic [1:0] level, input logic [1:0] slot);
-        return luv_base(level) + slot_offset(slot, width_of(level));
+        case ({level, slot})
+            4'b00_00: return 0;
+            4'b00_01: return LEVEL0_WIDTH;
+            4'b00_10: return 2 * LEVEL0_WIDTH;
+            4'b01_00: return 3 * LEVEL0_WIDTH;
+            4'b01_01: return 3 * LEVEL0_WIDTH + LEVEL4_WIDTH;
+            4'b01_10: return 3 * LEVEL0_WIDTH + 2 * LEVEL4_WIDTH;
+            4'b10_00: return 3 * LEVEL0_WIDTH + 3 * LEVEL4_WIDTH;
+            4'b10_01: return 3 * LEVEL0_WIDTH + 3 * LEVEL4_WIDTH + LEVEL8_WIDTH;
+            default:  return 3 * LEVEL0_WIDTH + 3 * LEVEL4_WIDTH + 2 * LEVEL8_WIDTH;
+        endcase
     endfunction
 
     function automatic int pair_row(input logic [1:0] level, input logic [1:0] entry);
-        return pair_base(level) + slot_offset(entry, width_of(level) >> 1);
+        case ({level, entry})
+            4'b00_00: return 0;
+            4'b00_01: return LEVEL0_WIDTH / 2;
+            4'b00_10: return LEVEL0_WIDTH;
+            4'b01_00: return 3 * LEVEL0_WIDTH / 2;
+            4'b01_01: return 3 * LEVEL0_WIDTH / 2 + LEVEL4_WIDTH / 2;
+            4'b01_10: return 3 * LEVEL0_WIDTH / 2 + LEVEL4_WIDTH;
+            4'b10_00: return 3 * LEVEL0_WIDTH / 2 + 3 * LEVEL4_WIDTH / 2;
+            4'b10_01: return 3 * LEVEL0_WIDTH / 2 + 3 * LEVEL4_WIDTH / 2 + LEVEL8_WIDTH / 2;
+            default:  return 3 * LEVEL0_WIDTH / 2 + 3 * LEVEL4_WIDTH / 2 + LEVEL8_WIDTH;
+        endcase
     endfunction
 
     function automatic logic [1:0] next_slot(input logic [1:0] slot);
@@ -108,6 +108,8 @@ module channel_extract #(
         logic       stores;
         logic [9:0] back;
         logic [8:0] pair;
+        logic [2:0] top;
+        logic       left_edge;
     } operation_t;
 
     // Beat of four cycles, stages advance at its end
@@ -130,6 +132,8 @@ module channel_extract #(
     // Pixel sources of the three levels
     logic        source_valid [3];
     logic        source_first [3];
+    logic        waiting [3];
+    logic        waiting_first [3];
     logic        source_parity [3];
     logic [15:0] source_pixel [3];
     logic        queue_empty [1:2];
@@ -173,8 +177,13 @@ module channel_extract #(
     // Describe each level's next operation during the beat, so that phase 3 only chooses
     logic in_level [3], makes_cell [3], row_done [3], level_done [3];
     logic column_inside [3], stores [3];
+    logic [9:0] column_next [3];
+    logic [8:0] row_next [3];
+    logic [1:0] slot_next [3];
     logic [9:0] back [3];
     logic [8:0] pair [3];
+    logic [2:0] top [3];
+    logic       left_edge [3];
     logic input_open, last_pixel;
 
     always_ff @(posedge clk) begin
@@ -193,18 +202,34 @@ module channel_extract #(
             else if (level_column[level] > width_of(2'(level))) back[level] <= width_of(2'(level)) - 10'd1;
             else back[level] <= level_column[level] - 10'd1;
             pair[level] <= 9'((level_column[level] - 10'd2) >> 1);
+
+            // Rows above t-3, t-2 and t-1 are clamped to row 0, and columns 0 and 1 are not smoothed
+            top[level]       <= {level_row[level] < 9'd3, level_row[level] < 9'd2, level_row[level] == 9'd0};
+            left_edge[level] <= level_column[level] < 10'd2;
+            column_next[level] <= level_column[level] + 10'd1;
+            row_next[level]    <= level_row[level] + 9'd1;
+            slot_next[level]   <= next_slot(level_slot[level]);
         end
 
         last_pixel <= level_row[0] == 9'(FRAME_HEIGHT - 1) && level_column[0] == 10'(FRAME_WIDTH - 1);
         credit     <= 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
     end
 
+    // Sample the sources a cycle before the decision. A valid source holds its pixel until it
+    // is taken and pops happen only at the decision, so a sampled pixel is still there.
+    always_ff @(posedge clk) begin
+        for (int level = 0; level < 3; level++) begin
+            waiting[level]       <= source_valid[level] && !beat_end;
+            waiting_first[level] <= source_first[level];
+        end
+    end
+
     always_comb begin
         for (int level = 0; level < 3; level++) begin
             consumes[level]  = !level_active[level] || in_level[level];
-            can_issue[level] = level_active[level] ? (!in_level[level] || source_valid[level])
-                                                   : (source_valid[level] && source_first[level]);
-            discard[level]   = !level_active[level] && source_valid[level] && !source_first[level];
+            can_issue[level] = level_active[level] ? (!in_level[level] || waiting[level])
+                                                   : (waiting[level] && waiting_first[level]);
+            discard[level]   = !level_active[level] && waiting[level] && !waiting_first[level];
         end
     end
 
@@ -229,11 +254,13 @@ module channel_extract #(
         issued.stores     = level_active[chosen] && stores[chosen];
         issued.back       = level_active[chosen] ? back[chosen] : 10'd0;
         issued.pair       = pair[chosen];
+        issued.top        = level_active[chosen] ? top[chosen] : 3'b111;
+        issued.left_edge  = !level_active[chosen] || left_edge[chosen];
     end
 
     assign pixel_ready  = beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
-    assign queue_pop[1] = (issue && chosen == 2'd1 && consumes[1]) || discard[1];
-    assign queue_pop[2] = (issue && chosen == 2'd2 && consumes[2]) || discard[2];
+    assign queue_pop[1] = beat_end && ((issue && chosen == 2'd1 && consumes[1]) || discard[1]);
+    assign queue_pop[2] = beat_end && ((issue && chosen == 2'd2 && consumes[2]) || discard[2]);
 
     logic dead [2];
 
@@ -268,23 +295,25 @@ module channel_extract #(
                 end
             end else if (row_done[chosen]) begin
                 level_column[chosen] <= 10'd0;
-                level_row[chosen]    <= level_row[chosen] + 9'd1;
-                level_slot[chosen]   <= next_slot(level_slot[chosen]);
+                level_row[chosen]    <= row_next[chosen];
+                level_slot[chosen]   <= slot_next[chosen];
                 if (level_done[chosen]) level_active[chosen] <= 1'b0;
             end else begin
-                level_column[chosen] <= level_column[chosen] + 10'd1;
+                level_column[chosen] <= column_next[chosen];
             end
         end
     end
 
     // Halved and quartered images feed the level 4 and 8 queues
+    operation_t stage [LAST_STAGE + 1];
+    logic [15:0] issued_pixel;
     logic        half_valid, half_first, quarter_valid, quarter_first;
     logic [15:0] half_pixel, quarter_pixel;
 
     extract_halve #(.FRAME_WIDTH(FRAME_WIDTH)) halve (
         .clk, .phase,
-        .accept(issue && chosen == 2'd0 && consumes[0]),
-        .pixel, .column(issued.column), .row(issued.row),
+        .accept(stage[0].valid && stage[0].level == 2'd0 && stage[0].has_pixel),
+        .pixel(issued_pixel), .column(stage[0].column), .row(stage[0].row),
         .half_valid, .half_pixel, .half_first,
         .quarter_valid, .quarter_pixel, .quarter_first
     );
@@ -307,8 +336,6 @@ module channel_extract #(
     end
 
     // Operation pipeline
-    operation_t stage [LAST_STAGE + 1];
-    logic [15:0] issued_pixel;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -343,9 +370,9 @@ module channel_extract #(
         read_operation = stage[4];
         read_width  = width_of(read_operation.level);
         read_column = read_operation.column_inside ? read_operation.column : read_width - 10'd1;
-        slot_oldest = (read_operation.row < 9'd3) ? 2'd0 : read_operation.slot;
-        slot_middle = (read_operation.row < 9'd2) ? 2'd0 : next_slot(read_operation.slot);
-        if (read_operation.row < 9'd1) slot_newest = 2'd0;
+        slot_oldest = read_operation.top[2] ? 2'd0 : read_operation.slot;
+        slot_middle = read_operation.top[1] ? 2'd0 : next_slot(read_operation.slot);
+        if (read_operation.top[0]) slot_newest = 2'd0;
         else if (read_operation.bottom) slot_newest = slot_middle;
         else slot_newest = previous_slot(read_operation.slot);
         case (phase)
@@ -461,11 +488,16 @@ module channel_extract #(
 
     // Gradients of levels 0 and 4 have their own RAM, level 8 sits above the pair sums
     function automatic int gradient_address(input logic [1:0] level, input logic slot, input logic [9:0] column);
-        case (level)
-            2'd0: return (slot ? FRAME_WIDTH : 0) + int'(column);
-            2'd1: return 2 * FRAME_WIDTH + (slot ? FRAME_WIDTH / 2 : 0) + int'(column);
-            default: return PAIR_DEPTH + (slot ? FRAME_WIDTH / 4 : 0) + int'(column);
+        int row_start;
+        case ({level, slot})
+            3'b00_0: row_start = 0;
+            3'b00_1: row_start = LEVEL0_WIDTH;
+            3'b01_0: row_start = 2 * LEVEL0_WIDTH;
+            3'b01_1: row_start = 2 * LEVEL0_WIDTH + LEVEL4_WIDTH;
+            3'b10_0: row_start = PAIR_DEPTH;
+            default: row_start = PAIR_DEPTH + LEVEL8_WIDTH;
         endcase
+        return row_start + int'(column);
     endfunction
 
     // Address functions read only some fields of an operation
@@ -474,8 +506,8 @@ module channel_extract #(
     // Row t-3 (middle low) or t-2 (middle high), column c-1
     function automatic int fetch_address(input operation_t operation, input logic middle);
         logic slot;
-        if (middle) slot = (operation.row < 9'd2) ? 1'b0 : operation.row[0];
-        else slot = (operation.row < 9'd3) ? 1'b0 : !operation.row[0];
+        if (middle) slot = operation.top[1] ? 1'b0 : operation.row[0];
+        else slot = operation.top[2] ? 1'b0 : !operation.row[0];
         return gradient_address(operation.level, slot, operation.back);
     endfunction
 
@@ -667,7 +699,7 @@ module channel_extract #(
 
     assign cell_operation  = stage[LAST_STAGE];
     assign cell_column     = cell_operation.pair;
-    assign aggregate_valid = cell_operation.valid && cell_operation.row >= 9'd2 && cell_operation.column >= 10'd2;
+    assign aggregate_valid = cell_operation.valid && !cell_operation.top[1] && !cell_operation.left_edge;
 
     logic [10:0] cell_total;
     logic [8:0]  first_held [10];

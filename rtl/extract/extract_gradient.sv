@@ -73,6 +73,8 @@ module extract_gradient (
         logic signed [13:0] source_z;
         logic [17:0] source_remainder, source_root, trial, bit_value;
         logic [18:0] difference;
+        logic        root_idle;
+        int          next_step;
         logic source_left;
         int step;
 
@@ -103,7 +105,12 @@ module extract_gradient (
             end
         end
 
-        assign bit_value = (step < 9) ? 18'(1) << (16 - 2 * step) : '0;
+        // Register the square-root bit of the next step, there are nine steps
+        assign next_step = 4 * unit + int'(2'(phase + 2'd1));
+        always_ff @(posedge clk) begin
+            bit_value <= (next_step < 9) ? 18'(1) << (16 - 2 * next_step) : '0;
+            root_idle <= next_step >= 9;
+        end
         // The root has no bit at or below the trial bit, so OR replaces the additions
         assign trial      = source_root | bit_value;
         assign difference = {1'b0, source_remainder} - {1'b0, trial};
@@ -123,7 +130,7 @@ module extract_gradient (
             end
 
             // Square-root step, idle after the ninth
-            if (step >= 9) begin
+            if (root_idle) begin
                 remainder[unit] <= source_remainder;
                 root[unit]      <= source_root;
             end else if (!difference[18]) begin

@@ -6,7 +6,7 @@ module extract_halve #(
     input  logic        clk,
     input  logic [1:0]  phase,
 
-    // Pixel accepted at the end of phase 3
+    // Pixel of level 0, held through the beat
     input  logic        accept,
     input  logic [15:0] pixel,
     input  logic [9:0]  column,
@@ -54,23 +54,18 @@ module extract_halve #(
     end
 
     // Decode the phase locally to keep its fanout low
-    (* keep *) logic [3:0] at;
-    always_ff @(posedge clk) at <= 4'b0001 << (phase + 2'd1);
+    (* keep *) logic [2:0] at;
+    always_ff @(posedge clk) at <= 3'(4'b0001 << (phase + 2'd1));
 
-    // Latch the accepted pixel for one beat
     logic        active;
     logic [15:0] input_pixel;
     logic [9:0]  input_column;
     logic [8:0]  input_row;
 
-    always_ff @(posedge clk) begin
-        if (at[3]) active <= accept;
-        if (accept) begin
-            input_pixel  <= pixel;
-            input_column <= column;
-            input_row    <= row;
-        end
-    end
+    assign active       = accept;
+    assign input_pixel  = pixel;
+    assign input_column = column;
+    assign input_row    = row;
 
     // Phase 0: half image, phase 1: quarter image
     logic [15:0] half_left, quarter_left;

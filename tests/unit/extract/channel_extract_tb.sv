@@ -109,7 +109,8 @@ module channel_extract_tb #(
     assign abort_frame = drop_point && RESET_INSTEAD == 0;
 
     always_ff @(posedge clk) begin
-        random_valid <= (next_random() % 100) < 85;
+        // Hold a presented pixel until it is taken
+        if (!pixel_valid || pixel_ready) random_valid <= (next_random() % 100) < 85;
         if (drop_point && IDLE_ABORT != 0) idle_pending <= 1'b0;
         if (drop_point && RESET_INSTEAD != 0) reset_count <= 6;
         else if (reset_count > 0) reset_count <= reset_count - 1;

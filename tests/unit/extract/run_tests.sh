@@ -37,6 +37,10 @@ echo "verilator lint"
 if verilator --lint-only -Wall --top-module channel_extract $sources; then echo "  lint clean"
 else echo "  lint failed"; total_failed=$((total_failed + 1)); fi
 
+echo "slang elaboration"
+if yosys -q -p "read_slang $(echo $sources) --top channel_extract" > "$out/slang.log" 2>&1; then echo "  elaborates"
+else echo "  elaboration failed, see $out/slang.log"; total_failed=$((total_failed + 1)); fi
+
 python3 tests/unit/extract/make_luv.py "$out/luv" || exit 1
 build luv_convert_tb --top-module luv_convert_tb -GCASES="\"$out/luv\"" \
     tests/unit/extract/luv_convert_tb.sv rtl/extract/luv_convert.sv && run luv_convert_tb
