@@ -179,7 +179,13 @@ module pyramid_writer #(
     logic        s_block_end;
     logic        lookup_row_end;
 
-    assign lookup_row_end = (s_x == 9'(CELL_WIDTH[s_level] - 1));
+    // Compare with every level's last column, which is faster than selecting the width first
+    always_comb begin
+        lookup_row_end = 1'b0;
+        for (int l = 0; l < 11; l++)
+            if (s_level == 4'(l) && s_x == 9'(CELL_WIDTH[l] - 1))
+                lookup_row_end = 1'b1;
+    end
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -193,8 +199,9 @@ module pyramid_writer #(
         s_next_position <= word_count[s_level] + 1'b1;
         s_first         <= block_first[s_level];
         s_row_end       <= lookup_row_end;
-        s_block_end     <= (s_x[1:0] == 2'd3) && (word_count[s_level][2:0] == 3'd7 || lookup_row_end);
     end
+
+    assign s_block_end = (s_x[1:0] == 2'd3) && (s_position[2:0] == 3'd7 || s_row_end);
 
     // Entry stage, which writes even channels then odd channels
     logic [3:0]  entry_level;
