@@ -106,6 +106,7 @@ module band_loader
     logic [RETURN_DEPTH_LOG2:0] outstanding;
     logic        command_push;
     logic        command_ready;
+    logic        command_room;
     logic        drained;
     logic [9:0]  page_room;
     logic        row_allowed;
@@ -262,16 +263,26 @@ module band_loader
     // Cross commands to the memory port
     logic [36:0] command_at_sys;
 
-    // Leave the FIFO status open because credits bound both FIFOs, and the top tag bits are unused
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0]  command_level;
+
+    // Leave the FIFO's ready open and the top tag bits unused, because the registered room below replaces the ready
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        command_fifo_ready;
     logic [3:0]  tag_unused;
     /* verilator lint_on UNUSEDSIGNAL */
     assign tag_unused = read_tag[7:4];
 
+    // Judge room from the level a cycle old, keeping one entry spare for the push that level has not seen
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) command_room <= 1'b0;
+        else          command_room <= command_level <= 4'd6;
+    end
+
+    assign command_ready = command_room;
+
     async_fifo #(.WIDTH(37), .DEPTH_LOG2(3)) u_command_fifo (
         .write_clk(clk_core), .write_rst(rst_core),
-        .write_valid(command_push), .write_ready(command_ready),
+        .write_valid(command_push && command_room), .write_ready(command_fifo_ready),
         .write_data({push_address, push_length, 4'b0, sequence_number}), .write_level(command_level),
         .read_clk(clk_sys), .read_rst(rst_sys),
         .read_valid(cmd_valid), .read_ready(cmd_ready), .read_data(command_at_sys)
