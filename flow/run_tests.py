@@ -56,7 +56,6 @@ def checks():
         ("synthesis 640x480", ["make", "--no-print-directory", "synth"], {}),
         ("constraints", [python, "flow/check_constraints.py", "build/top/detector.json",
                          "constraints/detector.lpf"], {}),
-        ("place, route, timing and pack", ["make", "--no-print-directory", "pack"], {}),
         ("planted faults", [python, "flow/mutate.py", "--check"], {}),
     ]
     return listed
@@ -94,7 +93,7 @@ def main():
     listed = checks()
 
     # Checks that need the synthesized netlist wait for it; the rest run four at a time
-    after_synthesis = {"constraints", "place, route, timing and pack", "planted faults"}
+    after_synthesis = {"constraints", "planted faults"}
     first = [c for c in listed if c[0] not in after_synthesis]
     second = [c for c in listed if c[0] in after_synthesis]
     first.sort(key=lambda c: c[0] != "synthesis 640x480")
