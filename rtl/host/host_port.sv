@@ -159,15 +159,32 @@ module host_port (
     logic         descriptor_complete;
     logic         descriptor_allowed;
 
-    // Register write strobe
+    // Register the write a cycle after its byte, with the staging entry decoded
+    logic        write_now;
     logic        write_strobe;
     logic [15:0] write_address;
     logic [7:0]  write_byte;
+    logic        write_power;
+    logic [6:0]  write_entry;
 
-    assign write_strobe  = byte_done && (byte_index == 2'd3) && (command == COMMAND_WRITE)
-                           && !refused_at(address[15:2], reset_active[2:0]);
-    assign write_address = address;
-    assign write_byte    = byte_in;
+    assign write_now = byte_done && (byte_index == 2'd3) && (command == COMMAND_WRITE)
+                       && !refused_at(address[15:2], reset_active[2:0]);
+
+    always_ff @(posedge clk_sys or posedge rst) begin
+        if (rst) begin
+            write_strobe  <= 1'b0;
+            write_address <= '0;
+            write_byte    <= '0;
+            write_power   <= 1'b0;
+            write_entry   <= '0;
+        end else begin
+            write_strobe  <= write_now;
+            write_address <= address;
+            write_byte    <= byte_in;
+            write_power   <= address >= ADDRESS_POWER && address < ADDRESS_POWER + 16'd160;
+            write_entry   <= address[7:1] - 7'd32;
+        end
+    end
 
     logic write_refused;
     assign write_refused = byte_done && (byte_index == 2'd3) && (command == COMMAND_WRITE)
@@ -268,16 +285,20 @@ module host_port (
             ADDRESS_INDEX:     value = {21'd0, model_index};
             ADDRESS_COUNT0:    value = frame_count0;
             ADDRESS_COUNT1:    value = frame_count1;
-            default: begin
-                if (word_address >= ADDRESS_POWER && word_address < ADDRESS_POWER + 16'd160)
-                    value = {staging_power_law[(word_address - ADDRESS_POWER) / 2 + 1],
-                             staging_power_law[(word_address - ADDRESS_POWER) / 2]};
-            end
+            default: ;
         endcase
         return value;
     endfunction
 
     // Prefetch the next byte to send
+    logic [31:0] control_word;
+    logic [31:0] power_word;
+    logic [5:0]  power_index;
+    logic        fetch_power;
+
+    assign power_index = fetch_address[7:2] - 6'd16;
+    assign fetch_power = fetch_address >= ADDRESS_POWER && fetch_address < ADDRESS_POWER + 16'd160;
+
     assign record_offset = fetch_address - (fetch_address[11] ? ADDRESS_RECORDS1 : ADDRESS_RECORDS0);
 
     always_ff @(posedge clk_sys or posedge rst) begin
@@ -288,6 +309,8 @@ module host_port (
             fetch_camera    <= 1'b0;
             fetch_load      <= 1'b0;
             snapshot        <= '0;
+            control_word    <= '0;
+            power_word      <= '0;
             fetched_byte    <= '0;
             fetched_refused <= 1'b0;
             record_read     <= '0;
@@ -315,12 +338,18 @@ module host_port (
                             record_word               <= record_offset[10:2];
                         end
                     end
+                    // Select the register word in two steps to keep the read multiplexer short
+                    3'd3: begin
+                        control_word <= register_word({fetch_address[15:2], 2'b00});
+                        power_word   <= {staging_power_law[{power_index, 1'b1}], staging_power_law[{power_index, 1'b0}]};
+                    end
                     3'd5: begin
                         if (fetch_load) begin
                             if (fetched_refused)   snapshot <= '0;
                             else if (fetch_record) snapshot <= fetch_camera ? record_data1 : record_data0;
                             else if (fetch_address[15:12] == 4'h1) snapshot <= '0;
-                            else                   snapshot <= register_word({fetch_address[15:2], 2'b00});
+                            else if (fetch_power)  snapshot <= power_word;
+                            else                   snapshot <= control_word;
                         end
                     end
                     3'd6: begin
@@ -458,11 +487,9 @@ module host_port (
                     end
                     ADDRESS_RELEASE:             record_release <= write_byte[1:0];
                     default: begin
-                        if (write_address >= ADDRESS_POWER && write_address < ADDRESS_POWER + 16'd160) begin
-                            if (write_address[0])
-                                staging_power_law[(write_address - ADDRESS_POWER) / 2][15:8] <= write_byte;
-                            else
-                                staging_power_law[(write_address - ADDRESS_POWER) / 2][7:0] <= write_byte;
+                        if (write_power) begin
+                            if (write_address[0]) staging_power_law[write_entry][15:8] <= write_byte;
+                            else                  staging_power_law[write_entry][7:0]  <= write_byte;
                         end
                     end
                 endcase
