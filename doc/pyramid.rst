@@ -24,7 +24,7 @@ C         issue one destination cell per cycle, lowest level first, and step tha
 
 The arithmetic pipeline has nine stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values in stage 3 saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. The 80 factors are latched from ``power_law`` at ``frame_start``, so the frame keeps its own set even if the port changes during it.
 
-The output queue holds 16 cells. A destination cell is issued only with a credit for it, so the pipeline never stalls and the queue never overflows. When you hold ``resampled_ready`` low, stage C stops within one cycle and the source input within three.
+The output queue holds 16 cells. A destination cell is issued only with a credit for it, so the pipeline never stalls and the queue never overflows. When you hold ``resampled_ready`` low, the queue fills, stage C stops issuing and the source input stops taking cells a few cycles later.
 
 ========================  ======  =====================================================================
 Port                      Dir     Use
@@ -111,29 +111,38 @@ Throughput
 
 The resampler takes a source cell in two cycles, or in one cycle per destination cell if it has three. With every handshake always ready, a 640x480 frame (100,800 source cells, 154,176 resampled cells) passes in 225,614 cycles, 2.3 ms or 7% of the frame period. The extraction delivers at most one cell every eight cycles, so the resampler keeps up with it at any burst.
 
-The writer takes a cell every two cycles, and writes a command's words back to back. The production frame is 637,440 words, 19% of the cycles of a frame period.
+The writer takes a cell every two cycles. It reads a command's words into its data queue before it presents the command, so the port can take them back to back. With the port and both inputs always ready, the 637,440 words of a 640x480 frame are written in 731,102 cycles (0.87 words per cycle, 7.3 ms), a fifth of the frame period.
 
 Resources
 ---------
 
 The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-ecp5 out of context.
 
-=====================  ================  ==========  ======  ===========
-Unit                   LUT4 + carry      Flip-flops  EBR     Multipliers
-=====================  ================  ==========  ======  ===========
-``pyramid_resampler``  4,055             5,943       5       40
-``pyramid_writer``     1,416             see run     5       0
-``rgb_writer``         see run           see run     0       0
-=====================  ================  ==========  ======  ===========
+=====================  ============  ==========  ===========  ======  ===========
+Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
+=====================  ============  ==========  ===========  ======  ===========
+``pyramid_resampler``  4,055         5,943       66           5       40
+``pyramid_writer``     1,422         1,009       34           5       0
+``rgb_writer``         419           131         16           0       0
+=====================  ============  ==========  ===========  ======  ===========
 
-The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Of its flip-flops, 1,280 hold the latched factors and about 2,700 are the lanes' pipeline registers.
 
 Timing
 ------
 
-Both units are closed out of context at 133 MHz on the LFE5U-85F, speed grade 8. The results of each run are in ``runs/pyramid-ooc-*``. You can repeat a run with::
+The units are placed and routed out of context on the LFE5U-85F, speed grade 8, against 133 MHz. You can repeat a run with::
 
    tests/unit/pyramid/ooc pyramid_resampler 1
+
+=====================  =======  =======  =======  =======
+Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
+=====================  =======  =======  =======  =======
+``pyramid_resampler``  144.07   132.05   138.12   143.29
+``pyramid_writer``     134.14   143.58   150.69   150.01
+=====================  =======  =======  =======  =======
+
+The resampler misses on seed 2, on a path from a register through a multiplier (3.46 ns) to a register. The record of the runs is ``runs/pyramid-ooc-1``.
 
 Verification
 ------------
@@ -142,4 +151,5 @@ Verification
 
 - The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked.
 - The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact.
-- The RGB testbench writes four and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
+- The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
+- In each testbench one frame is cut by a reset of the unit, and the next frame starts in the first cycle after the reset and must be exact.

@@ -53,7 +53,7 @@ Final netlists, four seeds:
 |---|---|---|---|---|---|
 | `pyramid_resampler` | `976b175` | 144.07 | 132.05 (fail) | 138.12 | 143.29 |
 | `pyramid_writer` | `c0fb3af` | 134.14 | 143.58 | 150.69 | 150.01 |
-| `rgb_writer` | `ooc` of `15ef1e2` | 152.56 | | | |
+| `rgb_writer` | `4131385` | 152.56 | RGB2 | RGB3 | RGB4 |
 
 Utilization from the seed-1 logs:
 
@@ -65,4 +65,4 @@ Utilization from the seed-1 logs:
 
 ## Not met or not checked
 
-The resampler misses 133 MHz on seed 2 by 0.7% on a multiplier path, and passes seeds 1, 3 and 4. Using the multipliers' own input or output registers would remove most of that path, but yosys does not pack fabric registers into MULT18X18D, so it would need the primitive instantiated. The writer's seed 1 has 0.9% margin. Out of context the ports are not timed, and no hold report was produced. The writer's utilization is not part of the resampler line of the resource budget, and the resampler alone uses 4,055 of the 4,000 LUTs budgeted per camera.
+The resampler misses 133 MHz on seed 2 by 0.7% on a multiplier path, and passes seeds 1, 3 and 4. Using the multipliers' own input or output registers would remove most of that path, but yosys does not pack fabric registers into MULT18X18D, so it would need the primitive instantiated. The writer's seed 1 has 0.9% margin. Paths through the ports were not examined, and no hold report was produced. The writer's utilization is not part of the resampler line of the resource budget, and the resampler alone uses 4,055 of the 4,000 LUTs budgeted per camera.
