@@ -432,7 +432,7 @@ def main():
             return 1
 
     log(f"top testbench: {len(tests)} scenarios at {arguments.width}x{arguments.height}")
-    binary, error = build(arguments.width, arguments.height, 8, arguments.gate)
+    binary, error = build(arguments.width, arguments.height, 4, arguments.gate)
     if binary is None:
         log(f"build failed:\n{error}")
         log(f"0 passed, {len(tests)} failed")
