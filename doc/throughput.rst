@@ -1,7 +1,7 @@
 Frame throughput
 ================
 
-The throughput model in ``model/throughput`` follows one camera through four back-to-back frames in steps of 1 us. It holds the camera's line timing, the pyramid writer, one SDRAM shared by the writes, the monitor and the band loaders, three engines with their 32-row rings and the strip dispatcher. It counts bytes and cycles, not values, so it runs a frame in a few seconds and takes its per-window tree counts from a map. You use it to find out whether a frame is fully evaluated by its deadline, and what limits it when it is not.
+The throughput model in ``model/throughput`` follows one camera through eight back-to-back frames in steps of 1 us. It holds the camera's line timing, the pyramid writer, one SDRAM shared by the writes, the monitor and the band loaders, three engines with their 32-row rings and the strip dispatcher. It counts bytes and cycles, not values, so it runs a frame in about two seconds and takes its per-window tree counts from a map. You use it to find out whether a frame is fully evaluated by its deadline, and what limits it when it is not.
 
 The model shows that the clustered-work case of the design review (S1) holds. It also shows that the skewed and strip cases of ``tests/cases`` leave windows unfinished. The cause is the same in all three. Band loading after the last line needs 23.8 ms at 70% SDRAM efficiency, and work that the engines cannot overlap with it is added on top. The recommended fix is a group fetch shared by the three engines, an SDRAM controller that reaches 80% efficiency, and a core clock of 150 MHz.
 
@@ -26,7 +26,7 @@ Dispatcher         Older frame first, level then strip, start when the first win
                    idle as in the specification, deadline 30 ms after the last line
 =================  ==========================================================================================
 
-The figures reported are those of the third frame, which has a frame before it and a frame being captured while it is evaluated. Three pyramid slots suffice at every setting below, so slot preemption is not modelled.
+Each figure below is that of the worst of frames 1 to 6, which have a frame before them and a frame captured while they are evaluated. Three pyramid slots suffice at every setting below, so slot preemption is not modelled.
 
 Running the model
 -----------------
@@ -36,7 +36,7 @@ You run every case with the baseline settings, or a few cases with changed setti
    python3 -m model.throughput
    python3 -m model.throughput clustered latest --preset recommended --efficiency 0.75
 
-The command prints one line per case and takes about 40 s for all nine. With ``--check`` it returns 1 if any case of at most 32 trees per window leaves a window unfinished.
+The command prints one line per case and takes about two minutes for all twelve. With ``--check`` it returns 1 if any case of at most 32 trees per window leaves a window unfinished.
 
 =====================  =====================================================================
 Option                 Meaning
@@ -48,7 +48,9 @@ Option                 Meaning
 ``--core-mhz``         core clock
 ``--engines``          engines per camera
 ``--order``            ``level`` (level then strip) or ``reverse`` (smallest level first)
+``--park-rows``        window rows a strip runs before it may park while it waits for the camera
 ``--pclk-mhz``         camera pixel clock
+``--before``           case of the frames before the measured one, which is then frame 6
 ``--no-monitor``       leaves the monitor reads out
 ``--no-split``         turns split on idle off
 =====================  =====================================================================
@@ -74,6 +76,7 @@ Case                 Tree counts                                                
 ===================  =====================================================================  ============
 ``ones``             every window one tree                                                  1.00
 ``flat32``           every window 32 trees                                                  32.00
+``flat64``           every window 64 trees, beyond the budget                               64.00
 ``uniform``          generated ``uniform-figures``                                          31.42
 ``skewed``           generated ``skewed``, seven level-0 blocks run every tree              31.40
 ``strip``            generated ``strip``, 785 windows of level-0 strip 7 run every tree     32.00
@@ -82,9 +85,11 @@ Case                 Tree counts                                                
 ``clustered-first``  the same with the order reversed, so the heavy windows are in level 0  31.80
 ``latest``           the 785 windows that a frame of 1-tree windows finishes last under     32.00
                      the chosen settings run every tree, the rest 1
+``early``            the first 785 windows of the dispatch order run every tree             32.00
+``bottom``           the 785 windows whose rows the camera delivers last run every tree     32.00
 ===================  =====================================================================  ============
 
-The ``latest`` case is the hardest placement for any settings, because the dispatcher cannot know a window's tree count before it evaluates it. At most 785 windows can run all 2,048 trees while the others run one and the average stays at 32.
+At most 785 windows can run all 2,048 trees while the others run one and the average stays at 32. The ``latest`` case is the hardest placement for the chosen settings, because the dispatcher cannot know a window's tree count before it evaluates it.
 
 Results
 -------
@@ -103,6 +108,8 @@ Case                 End ms  Unfinished  SDRAM  Loads MB/s  Engines  Reads
 ``clustered``        30.00   465         62.1%  117.1       28.6%    1.471
 ``clustered-first``  30.00   90          62.7%  119.2       56.1%    1.495
 ``latest``           30.00   471         62.1%  117.0       28.6%    1.470
+``early``            30.00   115         63.1%  121.1       52.5%    1.493
+``bottom``           30.00   1,962       60.8%  111.5       54.0%    1.406
 ===================  ======  ==========  =====  ==========  =======  =====
 
 Recommended settings (``python3 -m model.throughput --preset recommended``):
@@ -119,9 +126,11 @@ Case                 End ms  Unfinished  SDRAM  Loads MB/s  Engines  Reads
 ``clustered``        28.21   0           57.8%  100.1       55.4%    1.185
 ``clustered-first``  24.90   0           65.8%  133.1       62.8%    1.374
 ``latest``           28.28   0           57.6%  99.1        55.6%    1.178
+``early``            22.98   0           69.7%  149.5       53.6%    1.402
+``bottom``           27.89   0           61.9%  116.3       56.4%    1.342
 ===================  ======  ==========  =====  ==========  =======  =====
 
-The read factor rises in the compute-bound cases because engines that run at different speeds fall out of step and fetch their strips alone. Those cases do not need the bandwidth.
+The ``flat64`` frame is beyond the budget and leaves 9,075 windows unfinished on the baseline and 1,416 with the fix, as it may. The read factor rises in the compute-bound cases because engines that run at different speeds fall out of step and fetch their strips alone. Those cases do not need the bandwidth.
 
 What the clustered case costs
 -----------------------------
@@ -134,7 +143,7 @@ No dispatch order or split rule removes this. Whatever the order, some 785 windo
 
    L + 785 x 2,048 x 4 / (3 f) <= 30.0 ms
 
-At the baseline ``L = 23.84`` ms and the right-hand term is 17.15 ms. Reversing the level order only moves the heavy windows (the reversed order leaves 527 windows of ``clustered-first`` unfinished). Both ``L`` and the compute term must shrink.
+At the baseline ``L = 23.84`` ms and the right-hand term is 17.15 ms. Reversing the level order only moves the heavy windows, and the reversed order leaves 548 windows of its own ``latest`` case unfinished. Both ``L`` and the compute term must shrink.
 
 The skewed and strip cases fail for a related reason. A heavy block holds one or two engines, the others run out of strips, and the memory is idle while the heavy rows are evaluated.
 
@@ -144,7 +153,7 @@ Recommended changes
 Group fetch
 ~~~~~~~~~~~
 
-One band loader per camera serves the three rings. Strips ``3g`` to ``3g+2`` of a level form a group, which covers cells ``66g`` to ``66g+75``. When the engines working on strips of one group wait for the same cell row of the same frame and level, and each has ring room, the loader fetches the group row once (19 or 20 words per plane) and writes each ring. Otherwise it fetches the strip's own 8 or 9 words, as the baseline does. A strip whose group neighbours are not yet started holds its first fetch for up to 50 us (7,500 cycles at 150 MHz), so that the three strips of a group start in step.
+One band loader per camera serves the three rings. Strips ``3g`` to ``3g+2`` of a level form a group, which covers cells ``66g`` to ``66g+75``. When the engines working on strips of one group wait for the same cell row of the same frame and level, and each has ring room, the loader fetches the group row once (19 or 20 words per plane) and writes each ring. Otherwise it fetches the strip's own 8 or 9 words, as the baseline does. A strip whose group neighbours are not yet started holds its first fetch for up to 50 us (7,500 cycles at 150 MHz), so that the three strips of a group start in step. A longer hold idles engines behind a heavy strip, and 500 us already leaves 85 windows of the ``strip`` case unfinished.
 
 The loader keeps one integral ``G`` over the group, modulo 2^18, and writes ring ``k`` (strip ``3g+k``, column offset ``o = 22k``) with::
 
@@ -169,7 +178,7 @@ With the group fetch and 80% efficiency, the 1-tree frame ends at ``L = 14.31`` 
 
    f >= 785 x 2,048 x 4 / 3 / (30.0 ms - 14.31 ms) = 136.6 MHz
 
-The 500 MHz VCO gives 125 or 166.7 MHz. A VCO of 600 MHz (25 MHz x 24) gives ``clk_core`` at 150 MHz by 4 and keeps ``clk_sys`` (divide by 6), ``clk_pix`` (24) and ``clk_sdram_shift`` (6) exact. The tail then takes 14.29 ms and the ``latest`` case ends at 28.28 ms. Core units are then closed out of context at 200 MHz instead of 167 MHz.
+The 500 MHz VCO gives 125 or 166.7 MHz. A VCO of 600 MHz (25 MHz x 24) gives ``clk_core`` at 150 MHz by 4 and keeps ``clk_sys`` (divide by 6), ``clk_pix`` (24) and ``clk_sdram_shift`` (6) exact. The tail then takes 14.29 ms and the ``latest`` case ends at 28.28 ms in every frame. Core units are then closed out of context at 200 MHz instead of 167 MHz.
 
 Cost
 ~~~~
@@ -190,40 +199,48 @@ The group loader adds three 18-bit subtractors and the steering of three ring wr
 Fixes tried
 -----------
 
-Each row changes the baseline as shown. A figure is the end time in ms, or the number of unfinished windows.
+Each row changes the baseline as shown, and ``latest`` is computed for the settings of its row. A figure is the end time in ms, or the number of unfinished windows when it has no decimals.
 
-==========================================  ========  ======  =====  =========  ===============
-Settings                                    ``ones``  skewed  strip  clustered  clustered-first
-==========================================  ========  ======  =====  =========  ===============
-Baseline                                    23.84     5,537   150    465        90
-Smallest level first                        25.39     3,590   600    12,176     527
-Group fetch                                 18.38     5,394   107    220        34
-80% efficiency                              18.61     28.01   2      233        28.52
-Group fetch, 80%                            14.31     28.27   29.16  43         27.76
-80%, 150 MHz                                18.61     26.19   27.21  124        25.89
-Group fetch, 80%, four engines              16.71     22.20   25.57  29.27      23.80
-Group fetch, 90%                            11.72     23.83   27.41  28.62      25.72
-Group fetch, 80%, 150 MHz (recommended)     14.31     24.11   26.67  28.21      24.90
-The same with a perfect group lockstep      14.04     22.45   23.94  28.09      22.32
-==========================================  ========  ======  =====  =========  ===============
+==============================================  ========  ======  =====  =========  ========
+Settings                                        ``ones``  skewed  strip  clustered  latest
+==============================================  ========  ======  =====  =========  ========
+Baseline                                        23.84     5,537   150    465        471
+Smallest level first                            25.43     3,590   600    12,176     548
+Group fetch                                     18.38     5,394   107    220        223
+80% efficiency                                  18.61     28.08   2      233        240
+Group fetch, 80%                                14.31     28.27   29.16  43         52
+80%, 150 MHz                                    18.61     26.19   27.21  124        131
+Group fetch, 80%, four engines                  16.71     22.20   25.57  29.27      29.37
+Group fetch, 90%                                11.72     23.83   27.41  28.62      28.78
+Group fetch, 80%, parking                       5.85      11.67   17.17  39         117
+Group fetch, 80%, 150 MHz (recommended)         14.31     24.11   26.67  28.21      28.28
+Recommended with parking                        5.85      9.40    13.10  23.96      23.57
+Recommended with a perfect group lockstep       14.04     22.45   23.94  28.09      28.07
+==============================================  ========  ======  =====  =========  ========
 
-A fourth engine per camera also passes, with 0.7 ms to spare in the clustered case. It costs 20 EBRs and about 6,000 LUTs and needs a fourth model-store slot. Letting a loader whose engine is on heavy windows fetch for the other engines is what the group loader does. Splitting earlier does not help the clustered case, because the heavy windows are found only when nothing else is left to load.
+Parking lets an engine whose strip waits for the camera stop after at least 32 window rows and take another strip, and the rest of the parked strip is queued in dispatch order. The engines then evaluate much of a frame during its capture, when the previous frame has ended early. The end times wander from frame to frame, because each frame depends on how early the one before it ended. At 125 MHz the ``latest`` case is fully evaluated in the first five frames and then loses windows, 117 in the seventh, so parking does not keep the 125 MHz clock. With the recommended settings it adds margin at 24 MHz, but at 25 MHz it ends the ``latest`` case at 29.99 ms against 28.69 ms without it, and it needs a queue of parked strips in the dispatcher.
+
+A fourth engine per camera also passes, with 0.6 ms to spare. It costs 20 EBRs and about 6,000 LUTs and needs a fourth model-store slot. An efficiency of 90% without the faster clock passes with 1.2 ms to spare, but the arithmetic above does not support that figure. Letting a loader whose engine is on heavy windows fetch for the other engines is what the group loader does.
 
 Residual risk
 -------------
 
-==========================================  =================  ==========
-Recommended settings, changed as shown      ``latest`` end ms  Unfinished
-==========================================  =================  ==========
-Nominal                                     28.28              0
-PCLK 24.48 MHz (+2%, the testbench drift)   28.65              0
-PCLK 26 MHz, the specification's limit      29.91              0
-Efficiency 75%                              30.00              8
-Efficiency 85%                              27.09              0
-PCLK 26 MHz and efficiency 85%              27.65              0
-==========================================  =================  ==========
+========================================================  =================  ==========
+Recommended settings, changed as shown                    ``latest`` end ms  Unfinished
+========================================================  =================  ==========
+Nominal                                                   28.28              0
+PCLK 24.48 MHz (+2%, the testbench drift)                 28.65              0
+PCLK 25.0 MHz                                             28.69              0
+PCLK 25.5 MHz                                             29.00              0
+PCLK 26.0 MHz, the specification's limit                  30.00              129
+Efficiency 75%                                            30.00              8
+Efficiency 85%                                            27.09              0
+Frames of 64 trees per window before the measured frame   28.28              0
+========================================================  =================  ==========
 
-The fix depends on the controller reaching 80%. At 75% the ``latest`` case leaves 8 windows unfinished. At a 26 MHz camera clock the margin is 0.09 ms, because the frames come every 30.76 ms. The specification's 30.0 ms deadline already misses one frame period at that clock, since suppression and the host read add 1.1 ms.
+The fix depends on the controller reaching 80%. At 75% the ``latest`` case leaves 8 windows unfinished.
+
+At a camera clock of 26 MHz the frames come every 30.76 ms, and every other frame of the ``latest`` case loses windows. Each frame period must hold the band reads of one frame at the loaders' bandwidth and the heavy tail, which cannot overlap them. At 26 MHz that is about 3.0 MB at 174 MB/s plus 14.29 ms, 31.6 ms, more than the 30.76 ms period. The deadline of 30.0 ms also misses the period at that clock, because suppression and the host read add 1.1 ms. Up to 25.5 MHz (a period of 31.36 ms) both hold.
 
 The model steps in 1 us and shares the loader bandwidth equally, so the SDRAM's banks, refresh and burst lengths enter only through the efficiency. The group fetch is modelled as merging rows that the engines request at the same time, which depends on the 50 us hold. Closing the engines at 150 MHz, and again on grade 7, is the main new timing risk.
 
@@ -234,4 +251,4 @@ You run the tests with::
 
    python3 -m pytest tests/model/test_throughput.py
 
-They take about 10 s. They check the level-0 fetch of 4,880 bytes per cell row, a preloaded frame of 1-tree windows against 3,789,600 bytes at 280 MB/s (13.53 ms), a preloaded frame of 32-tree windows with free memory against 51,841 x 32 x 4 / 3 cycles at 125 MHz (17.70 ms), the ring lookahead of the specification, the clustered map, and the clustered case on both presets. They also check that the group loader's subtraction gives exactly the strip integral of ``model/trees.py`` for every level-0 strip and three start rows, with sums that wrap modulo 2^18.
+They take about 10 s. They check the level-0 fetch of 4,880 bytes per cell row, a preloaded frame of 1-tree windows against 3,789,600 bytes at 280 MB/s (13.53 ms), a preloaded frame of 32-tree windows with free memory against 51,841 x 32 x 4 / 3 cycles at 125 MHz (17.70 ms), the ring lookahead of the specification, the clustered map, and the clustered case on both presets over three frames. They also check that the group loader's subtraction gives exactly the strip integral of ``model/trees.py`` for every level-0 strip and three start rows, with sums that wrap modulo 2^18.

@@ -7,7 +7,8 @@ from concurrent.futures import ProcessPoolExecutor
 
 from . import PRESETS, cases, simulate, steady
 
-ALL_CASES = ("ones", "flat32", "uniform", "skewed", "strip", "level2", "clustered", "clustered-first", "latest")
+ALL_CASES = ("ones", "flat32", "flat64", "uniform", "skewed", "strip", "level2", "clustered", "clustered-first", "latest", "early",
+             "bottom")
 OPTIONS = (
     ("efficiency", float, "SDRAM efficiency, fraction of the 400 MB/s peak"),
     ("fetch", str, "band fetch: strip, shared or ideal"),
@@ -15,6 +16,7 @@ OPTIONS = (
     ("core_mhz", float, "core clock"),
     ("engines", int, "engines per camera"),
     ("order", str, "dispatch order: level or reverse"),
+    ("park_rows", int, "window rows a strip runs before it may park while waiting for the camera, 0 for never"),
     ("pclk_mhz", float, "camera pixel clock"),
     ("frames", int, "frames captured back to back"),
     ("deadline_us", float, "evaluation deadline after the last line"),
@@ -22,11 +24,13 @@ OPTIONS = (
 
 
 def run_case(job):
-    name, settings = job
+    name, settings, before = job
     start = time.monotonic()
     counts = cases.tree_counts(name, settings.width, settings.height, settings)
-    results = simulate(counts, settings)
-    return name, cases.average(counts), steady(results), time.monotonic() - start
+    earlier = cases.tree_counts(before, settings.width, settings.height, settings) if before else None
+    results = simulate(counts, settings, earlier=earlier)
+    first = settings.frames - 2 if before else 1
+    return name, cases.average(counts), steady(results, first), time.monotonic() - start
 
 
 def main():
@@ -36,6 +40,7 @@ def main():
     parser.add_argument("--preset", choices=sorted(PRESETS), default="baseline")
     for name, kind, text in OPTIONS:
         parser.add_argument("--" + name.replace("_", "-"), type=kind, help=text)
+    parser.add_argument("--before", choices=ALL_CASES, help="case of the frames before the measured one")
     parser.add_argument("--no-monitor", action="store_true", help="leave the monitor reads out")
     parser.add_argument("--no-split", action="store_true", help="turn split on idle off")
     parser.add_argument("--jobs", type=int, default=2, help="parallel cases, at most 2 by default")
@@ -63,7 +68,7 @@ def main():
     print(f"{'case':16s} {'trees':>6s} {'end ms':>7s} {'unfinished':>10s} {'sdram':>6s} {'loads MB/s':>10s} "
           f"{'engines':>7s} {'reads':>6s} {'run s':>6s}", flush=True)
     failures = 0
-    jobs = [(name, settings) for name in arguments.cases]
+    jobs = [(name, settings, arguments.before) for name in arguments.cases]
     with ProcessPoolExecutor(max(1, arguments.jobs)) as pool:
         for name, average, frame, seconds in pool.map(run_case, jobs):
             print(f"{name:16s} {average:6.2f} {frame['end_ms']:7.2f} {frame['unfinished']:10d} "

@@ -17,7 +17,7 @@ GENERATED = {
     "level2": "level2",
 }
 
-SYNTHETIC = ("ones", "flat32", "clustered", "clustered-first", "latest")
+SYNTHETIC = ("ones", "flat32", "flat64", "clustered", "clustered-first", "latest", "early", "bottom")
 
 CLUSTER_WINDOWS = 780
 CLUSTER_TREES = 2048
@@ -51,6 +51,27 @@ def clustered(width, height, reverse_levels=False, count=CLUSTER_WINDOWS, heavy=
     # Give the last windows of the dispatch order every tree and the others one.
     counts = constant(width, height, 1)
     for level, row, column in dispatch_windows(width, height, reverse_levels)[-count:]:
+        counts[level][row, column] = heavy
+    return counts
+
+
+def early(width, height, count=BUDGET_WINDOWS, heavy=CLUSTER_TREES):
+    # Give every tree to the first windows of the dispatch order.
+    counts = constant(width, height, 1)
+    for level, row, column in dispatch_windows(width, height)[:count]:
+        counts[level][row, column] = heavy
+    return counts
+
+
+def bottom(width, height, count=BUDGET_WINDOWS, heavy=CLUSTER_TREES):
+    # Give every tree to the windows whose last cell row the camera delivers last.
+    from .simulation import Settings, ready_lines
+    _, ready = ready_lines(Settings(width=width, height=height))
+    counts = constant(width, height, 1)
+    windows = [(int(ready[level][2 * row + 23]), level, row, column)
+               for level, row, column in dispatch_windows(width, height)]
+    windows.sort(key=lambda window: (-window[0], window[1]))
+    for _, level, row, column in windows[:count]:
         counts[level][row, column] = heavy
     return counts
 
@@ -95,10 +116,16 @@ def tree_counts(name, width=640, height=480, settings=None):
         return constant(width, height, 1)
     if name == "flat32":
         return constant(width, height, 32)
+    if name == "flat64":
+        return constant(width, height, 64)
     if name == "clustered":
         return clustered(width, height)
     if name == "clustered-first":
         return clustered(width, height, reverse_levels=True)
+    if name == "early":
+        return early(width, height)
+    if name == "bottom":
+        return bottom(width, height)
     if name == "latest":
         from .simulation import Settings
         return latest(width, height, settings or Settings())

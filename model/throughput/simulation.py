@@ -40,10 +40,11 @@ class Settings:
     # dispatch
     order: str = "level"
     split: bool = True
+    park_rows: int = 0
     deadline_us: float = 30000.0
 
     # run
-    frames: int = 4
+    frames: int = 8
     step_us: float = 1.0
     preloaded: bool = False
 
@@ -206,7 +207,7 @@ class Frame:
         return self.finished_windows + sum(item.windows_done() for item in self.running)
 
 
-def simulate(counts, settings=Settings(), trace=None):
+def simulate(counts, settings=Settings(), trace=None, earlier=None):
     table, ready = ready_lines(settings)
     step = settings.step_us
     capacity = settings.peak_bytes_per_us * settings.efficiency * step
@@ -217,7 +218,9 @@ def simulate(counts, settings=Settings(), trace=None):
     frames = []
     for number in range(settings.frames):
         start = 0.0 if settings.preloaded else number * settings.period_us
-        frame = Frame(number, settings, table, ready, counts, start)
+        # give the frames before the measured one their own tree counts when asked
+        frame_counts = earlier if earlier is not None and number < settings.frames - 2 else counts
+        frame = Frame(number, settings, table, ready, frame_counts, start)
         if settings.preloaded:
             frame.line_ends[:] = 0.0
             frame.last_line_us = 0.0
@@ -241,7 +244,7 @@ def simulate(counts, settings=Settings(), trace=None):
             waiting = [item for item in frame.items if not item.started]
             if waiting:
                 for item in waiting:
-                    if frame.readable[item.level] >= 2 * item.first_row + 24:
+                    if ready_to_start(frame, item):
                         return start(frame, item, engine)
                 return None
             if not settings.split:
@@ -255,6 +258,25 @@ def simulate(counts, settings=Settings(), trace=None):
                 owner.end_row = split_row
                 return start(frame, piece, engine)
         return None
+
+    def ready_to_start(frame, item):
+        # Ask for park_rows window rows ahead while the camera still delivers, so a parked strip is not resumed at once.
+        need = 2 * item.first_row + 24
+        if settings.park_rows and frame.lines_written < settings.height:
+            need = min(need + 2 * settings.park_rows, 2 * item.end_row + 22)
+        return frame.readable[item.level] >= need
+
+    def park(item, engine):
+        # Stop a strip that waits for the camera and queue its remaining rows in dispatch order.
+        frame = item.frame
+        piece = Item(frame, item.level, item.strip, item.order, item.row, item.end_row,
+                     item.row_bytes, item.row_cycles, item.span)
+        item.end_row = item.row
+        position = next((index for index, other in enumerate(frame.items) if other.order > item.order),
+                        len(frame.items))
+        frame.items.insert(position, piece)
+        retire(frame, item)
+        engine["item"] = None
 
     def start(frame, item, engine):
         item.started = True
@@ -369,6 +391,13 @@ def simulate(counts, settings=Settings(), trace=None):
                         item.frame.end_us = now + (budget_per_step - budget) / settings.core_mhz
                     continue
                 if item.loaded < 2 * item.row + 24:
+                    frame = item.frame
+                    if (settings.park_rows and frame.lines_written < settings.height
+                            and frame.readable[item.level] < 2 * item.row + 24
+                            and item.row - item.first_row >= settings.park_rows
+                            and any(ready_to_start(frame, other) for other in frame.items if not other.started)):
+                        park(item, engine)
+                        continue
                     break
                 cycles = item.row_cycles[item.row]
                 use = min(budget, int(cycles[-1]) - item.spent)
@@ -414,6 +443,7 @@ def summarize(frames, served, busy, settings):
     return results
 
 
-def steady(results):
-    # Take the last frame that had a frame before it and one after it.
-    return results[-2] if len(results) >= 3 else results[-1]
+def steady(results, first=1):
+    # Take the worst frame that had a frame before it and one captured during its evaluation.
+    middle = results[first:-1] or results
+    return max(middle, key=lambda frame: (frame["unfinished"], frame["end_ms"]))
