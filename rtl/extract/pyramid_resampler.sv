@@ -360,7 +360,7 @@ module pyramid_resampler #(
     end
 
     // Job pipeline, one channel lane per cell byte
-    localparam int STAGES = 9;
+    localparam int STAGES = 12;
 
     logic [STAGES-1:0] stage_valid;
     logic [2:0]        stage_index [STAGES];
@@ -404,14 +404,16 @@ module pyramid_resampler #(
     end
 
     // Delay the vertical fraction to the vertical product
-    logic [7:0] fraction_y [3];
+    logic [7:0] fraction_y [4];
 
     always_ff @(posedge clk) begin
         fraction_y[0] <= job_fraction_y;
-        for (int s = 1; s < 3; s++)
+        for (int s = 1; s < 4; s++)
             fraction_y[s] <= fraction_y[s-1];
     end
 
+    // Every product lands in a register of its own before any logic, so that the placer can keep it next to
+    // its multiplier, whose delay takes half the cycle
     for (genvar channel = 0; channel < 10; channel++) begin : lane
         logic        [7:0]  fraction_x;
         logic        [7:0]  lane_fraction_y;
@@ -421,24 +423,29 @@ module pyramid_resampler #(
         (* keep *) always_ff @(posedge clk)
             fraction_x <= job_fraction_x;
         (* keep *) always_ff @(posedge clk)
-            lane_fraction_y <= fraction_y[2];
+            lane_fraction_y <= fraction_y[3];
         (* keep *) always_ff @(posedge clk)
-            factor_index <= stage_index[4];
+            factor_index <= stage_index[6];
+
         logic signed [8:0]  top_difference;
         logic signed [8:0]  bottom_difference;
-        logic        [7:0]  top_left [2];
-        logic        [7:0]  bottom_left [2];
+        logic        [7:0]  top_left [3];
+        logic        [7:0]  bottom_left [3];
+        logic        [15:0] top_landing;
+        logic        [15:0] bottom_landing;
         logic        [15:0] top_product;
         logic        [15:0] bottom_product;
-        logic        [15:0] top [3];
+        logic        [15:0] top [4];
         logic        [15:0] bottom;
         logic signed [16:0] vertical_difference;
-        logic        [15:0] vertical_product;
         logic signed [25:0] vertical_full;
+        logic        [15:0] vertical_landing;
+        logic        [15:0] vertical_product;
         logic        [15:0] vertical_sum;
-        logic        [23:0] scaled_full;
         logic        [7:0]  value;
         logic        [15:0] power;
+        logic        [23:0] scaled_full;
+        logic        [12:0] scaled_landing;
         logic        [12:0] scaled;
         logic        [7:0]  result;
 
@@ -450,49 +457,57 @@ module pyramid_resampler #(
             bottom_difference <= $signed({1'b0, job_bottom_right[8*channel +: 8]}) - $signed({1'b0, job_bottom_left[8*channel +: 8]});
         end
 
-        // Stage 2: horizontal products
+        // Stages 2 and 3: horizontal products
         always_ff @(posedge clk) begin
-            top_product    <= 16'(top_difference * $signed({1'b0, fraction_x}));
-            bottom_product <= 16'(bottom_difference * $signed({1'b0, fraction_x}));
+            top_landing    <= 16'(top_difference * $signed({1'b0, fraction_x}));
+            bottom_landing <= 16'(bottom_difference * $signed({1'b0, fraction_x}));
+            top_product    <= top_landing;
+            bottom_product <= bottom_landing;
             top_left[1]    <= top_left[0];
             bottom_left[1] <= bottom_left[0];
+            top_left[2]    <= top_left[1];
+            bottom_left[2] <= bottom_left[1];
         end
 
-        // Stage 3: both rows plus half of the final step, so that 128 need not be added later
+        // Stage 4: both rows plus half of the final step, so that 128 need not be added later
         always_ff @(posedge clk) begin
-            top[0] <= {8'(top_left[1] + top_product[15:8] + 8'(top_product[7])), !top_product[7], top_product[6:0]};
-            bottom <= {8'(bottom_left[1] + bottom_product[15:8] + 8'(bottom_product[7])), !bottom_product[7], bottom_product[6:0]};
+            top[0] <= {8'(top_left[2] + top_product[15:8] + 8'(top_product[7])), !top_product[7], top_product[6:0]};
+            bottom <= {8'(bottom_left[2] + bottom_product[15:8] + 8'(bottom_product[7])), !bottom_product[7], bottom_product[6:0]};
         end
 
-        // Stage 4: vertical difference
+        // Stage 5: vertical difference
         always_ff @(posedge clk) begin
             vertical_difference <= $signed({1'b0, bottom}) - $signed({1'b0, top[0]});
             top[1]              <= top[0];
         end
 
-        // Stage 5: vertical product
+        // Stages 6 and 7: vertical product
         assign vertical_full = vertical_difference * $signed({1'b0, lane_fraction_y});
 
         always_ff @(posedge clk) begin
-            vertical_product <= 16'(vertical_full >>> 8);
+            vertical_landing <= 16'(vertical_full >>> 8);
+            vertical_product <= vertical_landing;
             top[2]           <= top[1];
+            top[3]           <= top[2];
         end
 
-        // Stage 6: round the interpolated value and fetch the factor
-        assign vertical_sum = top[2] + vertical_product;
+        // Stage 8: round the interpolated value and fetch the factor
+        assign vertical_sum = top[3] + vertical_product;
 
         always_ff @(posedge clk) begin
             value <= 8'(vertical_sum >> 8);
             power <= factor[factor_index][channel];
         end
 
-        // Stage 7: power-law product
+        // Stages 9 and 10: power-law product
         assign scaled_full = value * power;
 
-        always_ff @(posedge clk)
-            scaled <= 13'(scaled_full >> 11);
+        always_ff @(posedge clk) begin
+            scaled_landing <= 13'(scaled_full >> 11);
+            scaled         <= scaled_landing;
+        end
 
-        // Stage 8: round and saturate
+        // Stage 11: round and saturate
         always_ff @(posedge clk)
             if (scaled[12:9] != '0 || (&scaled[8:0]))
                 result <= 8'd255;
