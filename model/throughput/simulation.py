@@ -301,11 +301,11 @@ def simulate(counts, settings=Settings(), trace=None, earlier=None):
                 frame.unfinished = frame.window_total - frame.windows_done()
                 frame.end_us = now
                 for item in list(frame.running):
-                    engines_item = item.engine
+                    owner_engine = item.engine
                     retire(frame, item)
-                    if engines_item is not None:
-                        engines_item["item"] = None
-                        engines_item["debt"] = 0
+                    if owner_engine is not None:
+                        owner_engine["item"] = None
+                        owner_engine["debt"] = 0
 
         # queue camera writes and the monitor
         for frame in frames:
