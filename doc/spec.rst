@@ -30,7 +30,7 @@ First HREF             line 17
 Frame period           33.32 ms (30.01 frames/s)
 =====================  ==============================
 
-The design supports any PCLK between 22 and 26 MHz that drifts slowly, and any blanking that keeps at least 16 PCLK between lines and 1 line between the last HREF and VSYNC. The testbench drifts each camera clock by up to +/-2% around 24 MHz, independently.
+The design supports a PCLK within 2% of 24 MHz that drifts slowly, and any blanking that keeps at least 16 PCLK between lines and 1 line between the last HREF and VSYNC. The testbench drifts each camera clock by up to 2% around 24 MHz, independently. The bound comes from the record deadline. At 24.48 MHz the frame period is 32.67 ms, and the 30.0 ms evaluation deadline, suppression and the host's read (31.1 ms in all) still fit in it.
 
 Frame start is the rising edge of ``VSYNC``. A frame is complete when its 480th line (``H`` in general) of exactly 1,280 bytes (``2W``) has ended, and its records are then produced. A frame is dropped when any of these happens before it is complete:
 
@@ -431,7 +431,107 @@ A single-domain reset is sequenced from ``clk_sys``: the domain's arbiter ports 
 Memory protocol
 ---------------
 
-This section is completed from the model-checked protocol in ``model/murphi``.
+Frame control on ``clk_sys`` owns the table of pyramid slots and RGB buffers, and the detector core owns its strips and loaders. The two sides talk only through the frame messages and ``SLOT_FREE``, and the SDRAM controller executes the arbiter's commands in the order it accepts them. The rules below are the ones checked by the Murphi models in ``model/murphi`` (``make model``).
+
+Pyramid slots
+~~~~~~~~~~~~~
+
+Frame control keeps each slot in one of four states.
+
+============  ==============================================================
+State         Meaning
+============  ==============================================================
+free          no frame, ``SLOT_FREE`` received
+capture       the frame being written, which the core may already read
+evaluate      a complete frame, read by the core until its evaluation ends
+drain         ``FRAME_DROP`` or ``ABORT`` sent, ``SLOT_FREE`` not yet back
+============  ==============================================================
+
+At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer, and it does, because the core answers within the drain of its loaders' outstanding reads, a few microseconds, while the first cell row follows VSYNC by many lines.
+
+The core sends ``SLOT_FREE`` for a slot only when its evaluation has ended and every loader read of that slot has returned, stale returns included. A new frame therefore never writes a slot while a read for the old frame may still be executed. A dropped frame ends at once, but its slot still waits for this drain.
+
+``FRAME_COMPLETE`` is sent when the last line ends, ahead of the writes of the last cell rows, so ``ROWS`` messages may follow it. The writer sends ``ROWS`` from ``write_done``, never from the command, and only while the slot is in capture or evaluate for the frame that issued the write. A write of a dropped or preempted frame that completes later is not counted, and its data land before any write of the slot's next frame, because one port's writes complete in order.
+
+The core ends a frame when all its strips are done after ``FRAME_COMPLETE``, at its deadline (armed by ``FRAME_COMPLETE``), or on ``FRAME_DROP`` or ``ABORT``. It never ends a frame in capture on its own. Messages may cross, so the core ignores ``ROWS`` and ``ABORT`` for a slot whose frame has already ended. Because the FIFO keeps order, such a message always belongs to the ended frame, and no frame number is needed in it. Any other message that does not fit the slot's state (``FRAME_START`` on a busy slot, ``FRAME_COMPLETE`` or ``FRAME_DROP`` on a slot that is not in capture) is a design error.
+
+A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame.
+
+Band loader requests
+~~~~~~~~~~~~~~~~~~~~
+
+A loader requests a plane row only below the readable count of its level. Each strip assignment takes the next 4-bit sequence number, and a loader does not start an assignment whose number still tags one of its outstanding reads, so the number never wraps onto a live request. A return whose number is not the current one is dropped, and it still counts toward the drain of its slot.
+
+RGB buffers
+~~~~~~~~~~~
+
+A buffer is held by the frame being written, by every frame whose records are not yet published, by the newest displayable frame (published, with every RGB write complete), and by the monitor reader while it reads it. Any other buffer is free. At frame start the RGB writer takes a free buffer. If none is free, it takes the buffer of the oldest frame that is neither being read nor the newest displayable frame. That frame's records are still published, but it is never shown. A dropped frame frees its buffer at once.
+
+The monitor reader takes the newest displayable frame at each monitor frame start and keeps showing the previous one until a newer one is displayable. It uses the record set of that same frame number for the boxes. Shown frames therefore go forward in frame order, and a buffer is never written while it is read.
+
+Four buffers cover normal operation with one to spare. One is written, one is read, and one holds the frame in evaluation. The fourth holds a newly published frame while the monitor finishes reading the previous one. A buffer is taken from another frame only when two frames are unpublished at a frame start, which needs a ``DEADLINE`` longer than about one frame period or a slow suppression.
+
+SDRAM command pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller holds one command being executed (current) and one accepted command (next). It issues at most one SDRAM command per cycle, chosen in this order:
+
+#. When a refresh is due and no command is current: PRECHARGE ALL once every open bank allows it, then REFRESH once tRP has passed.
+#. The current command's own PRECHARGE or ACTIVATE, when its row is not open.
+#. The next command's PRECHARGE or ACTIVATE, when it uses another bank than the current one and no refresh is due.
+#. A READ or WRITE of one word of the current command.
+
+The next command moves up when the current one issues its last word, but not while a refresh is due, so a refresh waits for at most one command. The look-ahead only opens banks. It never issues a READ or WRITE out of order, because a read that passed an accepted write to the same word returned the old data in the model. A WRITE waits ``CAS_LATENCY + 2`` cycles after a READ, so that the part has released DQ before the FPGA drives it (see ``doc/sdram.rst``). ``write_done`` is raised tWR cycles after the last WRITE has reached the pins, so any command accepted after it sees the new data. The timers are counted in ``clk_sys`` cycles.
+
+========  ======  ===================================================
+Timer     Cycles  Rule
+========  ======  ===================================================
+tRCD      2       ACTIVATE to READ or WRITE, same bank
+tRP       2       PRECHARGE to ACTIVATE or REFRESH
+tRAS      5       ACTIVATE to PRECHARGE
+tRC       6       ACTIVATE to ACTIVATE, same bank
+tRRD      2       ACTIVATE to ACTIVATE, any bank
+tWR       2       last WRITE to PRECHARGE
+tRFC      6       REFRESH to ACTIVATE
+CL        2       READ to data (the model also checks 3)
+refresh   780     cycles between refreshes (8,205 per 64 ms)
+========  ======  ===================================================
+
+Rows stay open until another row of the bank is needed or a refresh closes every bank, so no row stays open for longer than the refresh interval, well inside the 100 us tRAS limit.
+
+Checked sizes
+~~~~~~~~~~~~~
+
+Each model is run at the smallest size at which requests collide, and ``make model`` fails if a run finds an error, does not finish within 300 s or cannot run.
+
+===================  ===================================================================  ============
+Run                  Size                                                                 States
+===================  ===================================================================  ============
+``frame_buffers``    2 slots, 3 RGB buffers, 4 frames, 1 loader, 1 row                    14,423,440
+``frame_loaders``    2 slots, 3 RGB buffers, 3 frames, 2 loaders, 1 row                   1,880,580
+``sdram_cl2``        2 banks, 2 rows, 2 columns, 1 or 2 words, refresh every 16 cycles    5,414,187
+``sdram_cl3``        the same with CAS latency 3                                          5,901,387
+===================  ===================================================================  ============
+
+The slot and buffer rules do not depend on the counts, and two slots with three buffers reach every case that three slots with four buffers reach: preemption, waiting on a draining slot and taking a buffer from another frame. The production sizes ran past 300 s and were cut. The models leave out the core and single-domain reset sequences, split on idle (one strip per frame), the second camera, display select, write data that arrive late from a requester (the controller then holds the WRITE), and the initialization sequence. The frame messages cross through FIFOs of three entries with back-pressure, so their depth is not checked.
+
+Findings
+~~~~~~~~
+
+The first version of the buffer rule took a buffer only from an unpublished frame. The model found a state with no buffer to take: the monitor read one frame, a second was the newest displayable, and a third was published while its last RGB write was still queued. The rule above replaced it. The top-level testbench must cover this case with a ``DEADLINE`` above one frame period and the monitor showing the camera, so that two frames are unpublished at a frame start while the monitor reads a third, and the records of every frame must still match the model.
+
+Each other rule was confirmed by a copy of the model with the rule removed, which the checker rejected. Each becomes a test.
+
+===================================================  ==============================================  ==============================
+Rule removed                                         Error found                                     Test
+===================================================  ==============================================  ==============================
+``SLOT_FREE`` waits for the slot's reads             slot written while read for another frame       top-level deadline-abort case
+Stale returns dropped by sequence number             loader took a row of another frame              top-level deadline-abort case
+Look-ahead never accesses                            READ returns stale data                         ``sdram_read_after_write``
+The next command waits for a due refresh             refresh starved                                 ``sdram_refresh_under_load``
+WRITE waits ``CAS_LATENCY + 2`` after READ           WRITE while read data is on DQ                  ``sdram_turnaround``
+tRAS counted from the registered ACTIVATE            tRAS violated                                   ``sdram_all_ports``
+===================================================  ==============================================  ==============================
 
 Unit interfaces
 ---------------
