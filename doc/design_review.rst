@@ -45,10 +45,11 @@ A second reading of the plan against the requirements found the cases below.
 ======  ========  ==========================================================  ==========================================================  ==========================================
 Id      Severity  Failing case                                                Fix                                                         Covered by
 ======  ========  ==========================================================  ==========================================================  ==========================================
-S1      serious   780 windows run all 2,048 trees and the rest one (average  Open. See the known issues.                                 Not yet written
-                  31.8), in the last strips dispatched. They hold all three
-                  engines for 17 ms, loading stops, and 3.7 MB must be read
-                  in the remaining 16.3 ms, above the bandwidth left.
+S1      serious   780 windows run all 2,048 trees and the rest one (average  Confirmed by the throughput model (465 windows            ``tests/model/test_throughput.py``;
+                  31.8), in the last strips dispatched. They hold all three  unfinished, and 150 in the R2 strip case). Fix designed    ``python3 -m model.throughput --check``.
+                  engines for 17 ms, loading stops, and 3.7 MB must be read  in ``doc/throughput.rst``: one group fetch shared by the   RTL not built yet, listed in the
+                  in the remaining 16.3 ms, above the bandwidth left.        engines, 80% SDRAM efficiency with odd plane strides, and  known issues
+                                                                              a faster core (150 MHz, or four engines at 125 MHz).
 S2      serious   A configuration copied at frame N+1's start changes the    The copied set travels with the frame's slot, and every    ``tests/top`` ``config_midframe``
                   tree count and threshold of frame N, still in evaluation.  unit uses the set of the frame it processes.
 S3      serious   The host disables the detector and loads a model while a   Model writes are accepted only with ``DETECT_EN`` clear    ``tests/top`` ``model_write_refused``
