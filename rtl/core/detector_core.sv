@@ -108,12 +108,12 @@ module detector_core
     for (genvar e = 0; e < ENGINES; e++) begin : g_engine
         tree_engine #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) u_engine (
             .clk_core, .rst_core,
-            .start(engine_start[e]), .assignment(engine_assignment), .stop(engine_stop[e]),
+            .start_request(engine_start[e]), .assignment_request(engine_assignment), .stop(engine_stop[e]),
             .split(engine_split[e]), .split_answer(engine_split_answer[e]),
             .split_granted(engine_split_granted[e]), .split_first(engine_split_first[e]),
             .split_end(engine_split_end[e]),
             .readable_rows(engine_readable_rows[e]),
-            .busy(engine_busy[e]), .issue_row(engine_issue_row[e]), .end_row(engine_end_row[e]),
+            .busy_or_starting(engine_busy[e]), .issue_row(engine_issue_row[e]), .end_row(engine_end_row[e]),
             .window_done(engine_window_done[e]),
             .fetch_valid(fetch_valid[e]), .fetch_index(fetch_index[e]), .fetch_taken(fetch_taken[e]),
             .return_valid(return_valid[e]), .return_index, .return_descriptor,

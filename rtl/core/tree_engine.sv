@@ -10,8 +10,8 @@ module tree_engine
     input  logic        rst_core,
 
     // Strip control
-    input  logic        start,
-    input  assignment_t assignment,
+    input  logic        start_request,
+    input  assignment_t assignment_request,
     input  logic        stop,
     input  logic        split,
     output logic        split_answer,
@@ -19,7 +19,7 @@ module tree_engine
     output logic [6:0]  split_first,
     output logic [6:0]  split_end,
     input  logic [7:0]  readable_rows,
-    output logic        busy,
+    output logic        busy_or_starting,
     output logic [6:0]  issue_row,
     output logic [6:0]  end_row,
     output logic        window_done,
@@ -81,6 +81,22 @@ module tree_engine
         return result;
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Register the shared assignment bus in each engine, so no start logic is shared between engines
+    logic        start;
+    assignment_t assignment;
+    logic        busy;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) start <= 1'b0;
+        else          start <= start_request;
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (start_request) assignment <= assignment_request;
+    end
+
+    assign busy_or_starting = busy || start;
 
     // Strip registers
     logic [3:0]  strip_level;
