@@ -26,7 +26,7 @@ The remaining critical path is the block RAM clock-to-out into a register, with 
 | cam_capture, `cam_pclk` | 35 MHz | 151.70 | 151.70 | 150.31 | 143.02 | 152.53 |
 | cam_capture, `clk_sys` | 133 MHz | 192.16 | 192.16 | 199.96 | 199.20 | 198.89 |
 
-The host port failed on seed 4 and had little margin on seed 2. It is fixed in the second pass (`runs/periph-ooc-2`). The host port source changed between seeds 2 and 3 of this pass (the first split of its read multiplexer), so its seeds 3 and 4 here are of that intermediate version.
+The host port failed on seed 4 and had little margin on seed 2. It is fixed in the second pass (`runs/periph-ooc-2`). The host port source changed between seeds 3 and 4 of this pass (the first split of its read multiplexer), so its seed 4 here is of that intermediate version, which gives the same 130.82 MHz when routed again.
 
 ## Not checked
 
