@@ -282,8 +282,9 @@ module hit_heap (
 
                 // Sift down from the hole
                 DOWN_LEFT: begin
-                    if (hole_is_leaf) state <= sorting ? POP_READ : IDLE;
-                    else                    state <= DOWN_RIGHT;
+                    if (!hole_is_leaf) state <= DOWN_RIGHT;
+                    else if (sorting)  state <= POP_READ;
+                    else               state <= IDLE;
                 end
                 DOWN_RIGHT: state <= DOWN_PAUSE;
                 DOWN_PAUSE: state <= DOWN_WAIT;
@@ -304,8 +305,10 @@ module hit_heap (
                         hole         <= child_index;
                         hole_is_leaf <= {child_index, 1'b1} >= size;
                         state        <= DOWN_LEFT;
+                    end else if (sorting) begin
+                        state <= POP_READ;
                     end else begin
-                        state <= sorting ? POP_READ : IDLE;
+                        state <= IDLE;
                     end
                 end
 

@@ -524,7 +524,8 @@ module records (
                 S_RELEASE_LIST: begin
                     locked[active_list] <= 1'b0;
                     fill                <= {kept[5:0], 2'b00};
-                    state               <= (kept == 7'd64) ? S_HEADER : S_ZERO;
+                    if (kept == 7'd64) state <= S_HEADER;
+                    else               state <= S_ZERO;
                     word                <= '0;
                 end
                 S_ZERO: begin
@@ -555,7 +556,8 @@ module records (
 
                 // Send the boxes to the monitor
                 S_BOX_FRAME: begin
-                    if (box_ready) state <= (kept == 7'd0) ? S_BOX_EMPTY : S_BOX_RECORD;
+                    if (box_ready && kept == 7'd0) state <= S_BOX_EMPTY;
+                    else if (box_ready)       state <= S_BOX_RECORD;
                 end
                 S_BOX_RECORD: begin
                     if (box_ready) begin
