@@ -42,9 +42,9 @@ Crossings
 
 Every crossing uses one of four forms: an asynchronous FIFO with Gray pointers (``async_fifo``), a two-flop synchronizer (``cdc_sync``) on a level or on a request and acknowledge, a pulse carried as a toggle (``cdc_pulse``), or a dual-clock block RAM whose banks change hands through a handshake. Multi-bit data that is not in a FIFO is held stable by its sender from before the request until the acknowledge is seen, so it is never sampled while changing.
 
-=============================  ================  ================  ====================================  ============================
+=============================  ================  ================  ====================================  ================================
 Crossing                       From              To                Form                                  Place
-=============================  ================  ================  ====================================  ============================
+=============================  ================  ================  ====================================  ================================
 Camera pixels and markers      camera            ``clk_sys``       async FIFO, 32 entries                ``cam_capture``
 Capture enable                 ``clk_sys``       camera            two-flop synchronizer                 ``cam_capture``
 Camera clock toggle            camera            ``clk_sys``       two-flop synchronizer                 ``cam_capture``
@@ -55,7 +55,7 @@ Model store writes             ``clk_sys``       ``clk_core``      dual-clock bl
 Frame messages                 ``clk_sys``       ``clk_core``      async FIFO, 16 entries                ``detector_core``
 Freed slots                    ``clk_core``      ``clk_sys``       async FIFO, 4 entries                 ``detector_core``
 Band read commands             ``clk_core``      ``clk_sys``       async FIFO, 8 entries                 ``band_loader``
-Band read data                 ``clk_sys``       ``clk_core``      async FIFO                            ``band_loader``
+Band read data                 ``clk_sys``       ``clk_core``      Gray-pointer FIFO without full flag   ``band_loader``, ``return_fifo``
 Record publication             ``clk_core``      ``clk_sys``       request and acknowledge               ``records``
 Set being written              ``clk_sys``       ``clk_core``      two-flop synchronizer, 2 bits         ``records``
 Monitor pixels                 ``clk_sys``       ``clk_pix``       async FIFO, 128 words                 ``monitor``
@@ -64,11 +64,11 @@ Monitor box bank request       ``clk_pix``       ``clk_core``      four-phase ha
 Box table                      ``clk_core``      ``clk_pix``       dual-clock block RAM, banks held      ``box_store``
 Domain resets                  ``clk_sys``       every domain      reset synchronizer, 3 stages          ``reset_control``
 Domain reset state             every domain      ``clk_sys``       two-flop synchronizer                 ``reset_control``
-=============================  ================  ================  ====================================  ============================
+=============================  ================  ================  ====================================  ================================
 
 The model store is written only while no frame is in evaluation (``MODEL_IDLE``), so the engines never read a word while it changes. ``flow/check_crossings.py`` fails when a file under ``rtl/`` instantiates a crossing primitive and its module is missing from this table.
 
-The constraint file blocks asynchronous and reset paths (``BLOCK ASYNCPATHS``, ``BLOCK RESETPATHS``). The routed delay of every crossing must stay below one period of the faster clock, which the place-and-route records in ``runs/`` check from the cross-domain path report.
+The constraint file blocks asynchronous and reset paths (``BLOCK ASYNCPATHS``, ``BLOCK RESETPATHS``). The cross-domain path report of each place and route gives the routed delay of every crossing, which must stay below one period of the faster clock.
 
 Resets
 ------
