@@ -509,8 +509,8 @@ Run                  Size                                                       
 ===================  ===================================================================  ============
 ``frame_buffers``    2 slots, 3 RGB buffers, 4 frames, 1 loader, 1 row                    14,423,440
 ``frame_loaders``    2 slots, 3 RGB buffers, 3 frames, 2 loaders, 1 row                   1,880,580
-``sdram_cl2``        2 banks, 2 rows, 2 columns, 1 or 2 words, refresh every 16 cycles    5,414,187
-``sdram_cl3``        the same with CAS latency 3                                          5,901,387
+``sdram_cl2``        2 banks, 2 rows, 2 columns, 1 or 2 words, refresh every 16 cycles    5,901,387
+``sdram_cl3``        the same with CAS latency 3                                          6,650,311
 ===================  ===================================================================  ============
 
 The slot and buffer rules do not depend on the counts, and two slots with three buffers reach every case that three slots with four buffers reach: preemption, waiting on a draining slot and taking a buffer from another frame. The production sizes ran past 300 s and were cut. The models leave out the core and single-domain reset sequences, split on idle (one strip per frame), the second camera, display select, write data that arrive late from a requester (the controller then holds the WRITE), and the initialization sequence. The frame messages cross through FIFOs of three entries with back-pressure, so their depth is not checked.
