@@ -125,6 +125,15 @@ def main():
     cases.commands.append(f"P {cases.frame - 1:x}")
     cases.frame_end(second, send=False)
 
+    # Core reset during suppression, then a frame from the first cycle after it
+    lost = random_hits(rng, 600, -1000, 1000)
+    cases.commands.extend(cases.hit_lines(lost, cases.frame & 1))
+    cases.commands.append(f"E {cases.frame & 1} {cases.frame:x} 0 0 0 0 0")
+    cases.commands.append("S 3000")
+    cases.commands.append("R 20")
+    cases.frame += 1
+    cases.frame_end(random_hits(rng, 40, -1000, 1000))
+
     # Random frames at random back-pressure
     for _ in range(6):
         count = rng.choice([0, 5, 64, 200, 257, 900])

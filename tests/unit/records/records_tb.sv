@@ -226,7 +226,7 @@ module records_tb;
         int file;
         string line;
         string kind;
-        int list, score, level, column, row, frame, config_set, unfinished, aborted, drop, long_lines;
+        int list, score, level, column, row, frame, config_set, unfinished, aborted, drop, long_lines, value;
         repeat (5) @(posedge clk_sys);
         #1;
         sys_rst = 1'b0;
@@ -288,6 +288,19 @@ module records_tb;
                     end
                 join_any
                 disable fork;
+            end else if (kind == "S") begin
+                void'($sscanf(line, "%s %d", kind, value));
+                repeat (value) @(posedge clk_core);
+                #1;
+            end else if (kind == "R") begin
+                // Reset the core domain alone, then go on in the first cycle after it
+                void'($sscanf(line, "%s %d", kind, value));
+                @(posedge clk_core);
+                #1 core_rst = 1'b1;
+                end_times = {};
+                repeat (value) @(posedge clk_core);
+                #1 core_rst = 1'b0;
+                $display("core reset for %0d cycles", value);
             end else if (kind == "Q") begin
                 break;
             end
