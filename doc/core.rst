@@ -15,6 +15,8 @@ Module              Content
                     ``clk_core`` by the engines in turn, one read slot per engine every three cycles
 ``band_loader``     plane-row requests, clock crossings, row integration and band writes of one engine
 ``band_ram``        one 1,024 x 18 band memory, one read-write port and one read port
+``return_fifo``     dual-clock FIFO of a loader's read returns, written without a full check because
+                    the loader's credit never lets it fill
 ``tree_engine``     ten band memories, descriptor prefetch, the four-cycle tree pipeline and a hit queue
 ``strip_dispatcher``  frame table, strip hand-out, split on idle, deadlines, slot release and frame ends
 ``detector_core``   the above, the frame-message and slot-release FIFOs and the hit merge
@@ -117,12 +119,12 @@ The engine works in beats of four cycles and starts one tree per beat. The root'
 Beat   Work on one tree
 =====  ============================================================================
 0      root addresses, root corner reads
-1      root sum and test, child chosen and its addresses loaded, child corner reads
-2      child sum, leaf pair chosen
-3      child test, score and reject compare, window done, hit, squash and redirect
+1      root test, child chosen and its addresses loaded, child corner reads
+2      child test, leaf pair chosen
+3      leaf chosen, score and reject compare, window done, hit, squash and redirect
 =====  ============================================================================
 
-A window's trees are issued ahead of its reject decision. When the score stage rejects a window, the three younger trees of that window are squashed and issue moves to the next window at the next beat, so a window that rejects at tree ``k`` costs ``4(k + 4)`` cycles. After a window's last tree, the next window follows in the next beat, so two windows can be in flight. Trees 0 and 1 are kept in registers for every window, and trees from 2 on are fetched two beats ahead from the model store. Band outputs and the loader's RAM outputs are registered before any logic, because the block RAM output without its own register takes 4.3 ns.
+A window's trees are issued ahead of its reject decision. When the score stage rejects a window, the three younger trees of that window are squashed and issue moves to the next window at the next beat, so a window that rejects at tree ``k`` costs ``4(k + 4)`` cycles. After a window's last tree, the next window follows in the next beat, so two windows can be in flight. Trees 0 and 1 are kept in registers for every window, and trees from 2 on are fetched two beats ahead from the model store. Band outputs and the loader's RAM outputs are registered before any logic, because the block RAM output without its own register takes 4.3 ns. A node test is the sign of the rectangle sum less the threshold, taken in 18 bits: both lie below 2^17, so the difference is exact although the integrals wrap.
 
 Measured figures
 ----------------

@@ -353,7 +353,11 @@ module band_loader
     logic        cell_inside;
     logic [7:0]  cell_value;
 
-    assign queue_room  = queue_count < 4'd5;
+    // Judge queue room from a count a cycle old, leaving space for the two stages and one more step
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) queue_room <= 1'b0;
+        else          queue_room <= queue_count < 4'd4;
+    end
     assign word_fresh  = return_word[35:32] == sequence_number;
     assign step        = (integrate_state == INTEGRATE_RUN) && word_loaded && queue_room;
     assign cell_inside = (cell_column >= 0) && (cell_column <= last_column);
