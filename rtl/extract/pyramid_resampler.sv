@@ -147,9 +147,7 @@ module pyramid_resampler #(
     logic [3:0]  b_advance_corners;
     logic [3:0]  a_move_corners;
     logic [7:0]  b_match;
-    logic [1:0]  b_match_count;
     logic [7:0]  match;
-    logic [1:0]  match_count;
     logic [7:0]  restart;
     logic [1:0]  b_group;
     logic [8:0]  b_x;
@@ -163,7 +161,6 @@ module pyramid_resampler #(
 
     always_ff @(posedge clk) begin
         b_match       <= match;
-        b_match_count <= match_count;
 
         if (a_move_corners[0])
             b_top_left <= previous_top[a_group];
@@ -195,12 +192,10 @@ module pyramid_resampler #(
     logic [4:0]               row_remainder [8];
 
     always_comb begin
-        match_count = '0;
         for (int k = 0; k < 8; k++) begin
             match[k] = active[k] && (b_group == 2'(GROUP[k]))
                     && (POSITION_BITS'(b_x) == (column_quotient[k] >> 8))
                     && (POSITION_BITS'(b_y) == (row_quotient[k] >> 8));
-            match_count = match_count + 2'(match[k]);
         end
     end
 
@@ -292,6 +287,15 @@ module pyramid_resampler #(
     end
 
     assign issue_any = credit && (pending_count != '0);
+
+    // Count the matched levels from the registered match, off the compare path
+    logic [1:0] b_match_count;
+
+    always_comb begin
+        b_match_count = '0;
+        for (int k = 0; k < 8; k++)
+            b_match_count = b_match_count + 2'(b_match[k]);
+    end
 
     // Decide the moves between stages a cycle ahead, so that each is a register driving its wide load
     logic       a_valid_next;
