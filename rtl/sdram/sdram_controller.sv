@@ -1,0 +1,413 @@
+// SDRAM controller
+
+module sdram_controller #(
+    parameter int CAS_LATENCY = 2,
+    parameter int T_RCD = 2,
+    parameter int T_RP = 2,
+    parameter int T_RAS = 5,
+    parameter int T_RC = 6,
+    parameter int T_RRD = 2,
+    parameter int T_WR = 2,
+    parameter int T_RFC = 6,
+    parameter int T_MRD = 2,
+    parameter int REFRESH_INTERVAL = 780,
+    parameter int INIT_WAIT = 10000,
+    parameter int READ_LATENCY = CAS_LATENCY + 3
+) (
+    input  logic        clk,
+    input  logic        reset,
+    output logic        init_done,
+
+    input  logic        cmd_valid,
+    output logic        cmd_ready,
+    input  logic        cmd_write,
+    input  logic [22:0] cmd_address,
+    input  logic [5:0]  cmd_length,
+    input  logic [2:0]  cmd_port,
+    input  logic [7:0]  cmd_tag,
+
+    input  logic [31:0] write_data,
+    input  logic        write_valid,
+    output logic        write_take,
+    output logic [2:0]  write_port,
+
+    output logic        read_valid,
+    output logic [31:0] read_data,
+    output logic [2:0]  read_port,
+    output logic [7:0]  read_tag,
+
+    output logic        write_done,
+    output logic [2:0]  write_done_port,
+
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_addr,
+    output logic [3:0]  sdram_dqm,
+    output logic [31:0] sdram_dq_out,
+    output logic        sdram_dq_oe,
+    input  logic [31:0] sdram_dq_in
+);
+
+    typedef enum logic [2:0] {
+        COMMAND_NOP,
+        COMMAND_ACTIVATE,
+        COMMAND_READ,
+        COMMAND_WRITE,
+        COMMAND_PRECHARGE,
+        COMMAND_PRECHARGE_ALL,
+        COMMAND_REFRESH,
+        COMMAND_MODE
+    } command_t;
+
+    typedef enum logic [2:0] {
+        INIT_POWER_UP,
+        INIT_PRECHARGE,
+        INIT_REFRESH_FIRST,
+        INIT_REFRESH_SECOND,
+        INIT_MODE,
+        INIT_SETTLE,
+        INIT_DONE
+    } init_state_t;
+
+    typedef struct packed {
+        logic        valid;
+        logic        write;
+        logic [1:0]  bank;
+        logic [11:0] row;
+        logic [8:0]  column;
+        logic [5:0]  remaining;
+        logic [2:0]  port;
+        logic [7:0]  tag;
+    } request_t;
+
+    localparam int INIT_BITS = $clog2(INIT_WAIT + 1);
+    localparam int REFRESH_BITS = $clog2(REFRESH_INTERVAL + 1);
+    localparam logic [12:0] MODE_WORD = 13'(CAS_LATENCY << 4);
+
+    // Bank table and timers
+    logic [3:0]       bank_open;
+    logic [11:0]      bank_row [4];
+    logic [3:0]       access_wait [4];
+    logic [3:0]       precharge_wait [4];
+    logic [3:0]       activate_wait [4];
+    logic [3:0]       activate_any_wait;
+    logic [3:0]       write_wait;
+
+    logic [REFRESH_BITS-1:0] refresh_count;
+    logic             refresh_pending;
+
+    init_state_t      init_state;
+    logic [INIT_BITS-1:0] init_count;
+
+    request_t         current, next;
+
+    logic [READ_LATENCY-1:0] read_pipe;
+    logic [10:0]      read_pipe_id [READ_LATENCY];
+    logic [T_WR:0]    done_pipe;
+    logic [2:0]       done_pipe_port [T_WR+1];
+
+    // Decide this cycle's command
+    command_t         command;
+    logic [1:0]       command_bank;
+    logic [11:0]      command_row;
+
+    logic current_hit, next_hit, all_closed, all_precharge_ready, all_activate_ready;
+
+    always_comb begin
+        current_hit = bank_open[current.bank] && bank_row[current.bank] == current.row;
+        next_hit = bank_open[next.bank] && bank_row[next.bank] == next.row;
+        all_closed = bank_open == 4'b0000;
+        all_precharge_ready = 1'b1;
+        all_activate_ready = 1'b1;
+        for (int b = 0; b < 4; b++) begin
+            if (bank_open[b] && precharge_wait[b] != 0) all_precharge_ready = 1'b0;
+            if (activate_wait[b] != 0) all_activate_ready = 1'b0;
+        end
+    end
+
+    always_comb begin
+        command = COMMAND_NOP;
+        command_bank = current.bank;
+        command_row = current.row;
+
+        // Refresh, then the current command's own bank
+        if (init_state != INIT_DONE) begin
+            command = COMMAND_NOP;
+        end else if (refresh_pending && !current.valid) begin
+            if (!all_closed) begin
+                if (all_precharge_ready) command = COMMAND_PRECHARGE_ALL;
+            end else if (all_activate_ready) begin
+                command = COMMAND_REFRESH;
+            end
+        end else if (current.valid && !current_hit) begin
+            if (bank_open[current.bank]) begin
+                if (precharge_wait[current.bank] == 0) command = COMMAND_PRECHARGE;
+            end else if (activate_wait[current.bank] == 0 && activate_any_wait == 0) begin
+                command = COMMAND_ACTIVATE;
+            end
+        end
+
+        // Open the next command's bank ahead of the current stream
+        if (command == COMMAND_NOP && init_state == INIT_DONE && !refresh_pending && next.valid
+                && current.valid && next.bank != current.bank && !next_hit) begin
+            if (bank_open[next.bank]) begin
+                if (precharge_wait[next.bank] == 0) begin
+                    command = COMMAND_PRECHARGE;
+                    command_bank = next.bank;
+                end
+            end else if (activate_wait[next.bank] == 0 && activate_any_wait == 0) begin
+                command = COMMAND_ACTIVATE;
+                command_bank = next.bank;
+                command_row = next.row;
+            end
+        end
+
+        // Access the open row
+        if (command == COMMAND_NOP && init_state == INIT_DONE && current.valid && current_hit
+                && access_wait[current.bank] == 0
+                && (!current.write || (write_wait == 0 && write_valid))) begin
+            command = current.write ? COMMAND_WRITE : COMMAND_READ;
+        end
+    end
+
+    assign write_take = command == COMMAND_WRITE;
+    assign write_port = current.port;
+
+    logic advance, finishing, move_up;
+
+    assign advance = command == COMMAND_READ || command == COMMAND_WRITE;
+    assign finishing = advance && current.remaining == 6'd1;
+    assign move_up = (!current.valid || finishing) && next.valid && !refresh_pending;
+    assign cmd_ready = init_state == INIT_DONE && !next.valid;
+
+    // Count down one timer
+    function automatic logic [3:0] tick(input logic [3:0] value);
+        return value == 0 ? 4'd0 : value - 4'd1;
+    endfunction
+
+    // Raise a timer to at least a value
+    function automatic logic [3:0] raise(input logic [3:0] value, input logic [3:0] limit);
+        return value < limit ? limit : value;
+    endfunction
+
+    // Initialization sequence
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            init_state <= INIT_POWER_UP;
+            init_count <= INIT_BITS'(INIT_WAIT);
+        end else if (init_count != 0) begin
+            init_count <= init_count - 1'b1;
+        end else begin
+            case (init_state)
+                INIT_POWER_UP: begin
+                    init_state <= INIT_PRECHARGE;
+                    init_count <= INIT_BITS'(T_RP);
+                end
+                INIT_PRECHARGE: begin
+                    init_state <= INIT_REFRESH_FIRST;
+                    init_count <= INIT_BITS'(T_RFC);
+                end
+                INIT_REFRESH_FIRST: begin
+                    init_state <= INIT_REFRESH_SECOND;
+                    init_count <= INIT_BITS'(T_RFC);
+                end
+                INIT_REFRESH_SECOND: begin
+                    init_state <= INIT_MODE;
+                    init_count <= INIT_BITS'(T_MRD);
+                end
+                INIT_MODE: init_state <= INIT_SETTLE;
+                INIT_SETTLE: init_state <= INIT_DONE;
+                default: init_state <= INIT_DONE;
+            endcase
+        end
+    end
+
+    assign init_done = init_state == INIT_DONE;
+
+    // Bank table, timers and refresh
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            bank_open <= '0;
+            activate_any_wait <= '0;
+            write_wait <= '0;
+            refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL);
+            refresh_pending <= 1'b0;
+            for (int b = 0; b < 4; b++) begin
+                bank_row[b] <= '0;
+                access_wait[b] <= '0;
+                precharge_wait[b] <= '0;
+                activate_wait[b] <= '0;
+            end
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                access_wait[b] <= tick(access_wait[b]);
+                precharge_wait[b] <= tick(precharge_wait[b]);
+                activate_wait[b] <= tick(activate_wait[b]);
+            end
+            activate_any_wait <= tick(activate_any_wait);
+            write_wait <= tick(write_wait);
+
+            case (command)
+                COMMAND_ACTIVATE: begin
+                    bank_open[command_bank] <= 1'b1;
+                    bank_row[command_bank] <= command_row;
+                    access_wait[command_bank] <= raise(access_wait[command_bank], 4'(T_RCD - 1));
+                    precharge_wait[command_bank] <= raise(precharge_wait[command_bank], 4'(T_RAS - 1));
+                    activate_wait[command_bank] <= raise(activate_wait[command_bank], 4'(T_RC - 1));
+                    activate_any_wait <= 4'(T_RRD - 1);
+                end
+                COMMAND_PRECHARGE: begin
+                    bank_open[command_bank] <= 1'b0;
+                    activate_wait[command_bank] <= raise(activate_wait[command_bank], 4'(T_RP - 1));
+                end
+                COMMAND_PRECHARGE_ALL: begin
+                    bank_open <= '0;
+                    for (int b = 0; b < 4; b++)
+                        if (bank_open[b]) activate_wait[b] <= raise(activate_wait[b], 4'(T_RP - 1));
+                end
+                COMMAND_REFRESH: begin
+                    for (int b = 0; b < 4; b++)
+                        activate_wait[b] <= raise(activate_wait[b], 4'(T_RFC - 1));
+                end
+                COMMAND_WRITE: begin
+                    precharge_wait[command_bank] <= raise(precharge_wait[command_bank], 4'(T_WR - 1));
+                end
+                COMMAND_READ: begin
+                    write_wait <= 4'(CAS_LATENCY + 1);
+                end
+                default: ;
+            endcase
+
+            // Count to the next refresh, 8,192 in 64 ms
+            if (init_state == INIT_DONE) begin
+                if (refresh_count == 0) begin
+                    refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL);
+                    refresh_pending <= 1'b1;
+                end else begin
+                    refresh_count <= refresh_count - 1'b1;
+                end
+            end
+            if (command == COMMAND_REFRESH) refresh_pending <= 1'b0;
+        end
+    end
+
+    // Current and look-ahead commands
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            current <= '0;
+            next <= '0;
+        end else begin
+            if (advance) begin
+                current.remaining <= current.remaining - 1'b1;
+                current.column <= current.column + 1'b1;
+                if (finishing) current.valid <= 1'b0;
+            end
+            if (move_up) begin
+                current <= next;
+                next.valid <= 1'b0;
+            end
+            if (cmd_valid && cmd_ready) begin
+                next.valid <= 1'b1;
+                next.write <= cmd_write;
+                next.column <= cmd_address[8:0];
+                next.bank <= cmd_address[10:9];
+                next.row <= cmd_address[22:11];
+                next.remaining <= cmd_length;
+                next.port <= cmd_port;
+                next.tag <= cmd_tag;
+            end
+        end
+    end
+
+    // Drive the pins, one cycle ahead of the I/O registers
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sdram_cke <= 1'b0;
+            sdram_cs_n <= 1'b1;
+            {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b111;
+            sdram_ba <= '0;
+            sdram_addr <= '0;
+            sdram_dqm <= 4'hF;
+            sdram_dq_out <= '0;
+            sdram_dq_oe <= 1'b0;
+        end else begin
+            sdram_cke <= 1'b1;
+            sdram_cs_n <= 1'b0;
+            {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b111;
+            sdram_ba <= command_bank;
+            sdram_addr <= {1'b0, command_row};
+            sdram_dqm <= init_state == INIT_DONE ? 4'h0 : 4'hF;
+            sdram_dq_out <= write_data;
+            sdram_dq_oe <= command == COMMAND_WRITE;
+
+            // Issue the initialization commands
+            if (init_state != INIT_DONE && init_count == 0) begin
+                case (init_state)
+                    INIT_POWER_UP: begin
+                        {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b010;
+                        sdram_addr <= 13'h0400;
+                    end
+                    INIT_PRECHARGE, INIT_REFRESH_FIRST: {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b001;
+                    INIT_REFRESH_SECOND: begin
+                        {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b000;
+                        sdram_ba <= 2'b00;
+                        sdram_addr <= MODE_WORD;
+                    end
+                    default: ;
+                endcase
+            end
+
+            case (command)
+                COMMAND_ACTIVATE: {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b011;
+                COMMAND_READ: begin
+                    {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b101;
+                    sdram_addr <= {4'b0000, current.column};
+                end
+                COMMAND_WRITE: begin
+                    {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b100;
+                    sdram_addr <= {4'b0000, current.column};
+                end
+                COMMAND_PRECHARGE: begin
+                    {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b010;
+                    sdram_addr <= 13'h0000;
+                end
+                COMMAND_PRECHARGE_ALL: begin
+                    {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b010;
+                    sdram_addr <= 13'h0400;
+                end
+                COMMAND_REFRESH: {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b001;
+                default: ;
+            endcase
+        end
+    end
+
+    // Return read data and write completions
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pipe <= '0;
+            done_pipe <= '0;
+            read_valid <= 1'b0;
+            write_done <= 1'b0;
+        end else begin
+            read_pipe <= {read_pipe[READ_LATENCY-2:0], command == COMMAND_READ};
+            done_pipe <= {done_pipe[T_WR-1:0], finishing && current.write};
+            read_valid <= read_pipe[READ_LATENCY-1];
+            write_done <= done_pipe[T_WR];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_pipe_id[0] <= {current.port, current.tag};
+        for (int i = 1; i < READ_LATENCY; i++) read_pipe_id[i] <= read_pipe_id[i-1];
+        done_pipe_port[0] <= current.port;
+        for (int i = 1; i <= T_WR; i++) done_pipe_port[i] <= done_pipe_port[i-1];
+        read_data <= sdram_dq_in;
+        {read_port, read_tag} <= read_pipe_id[READ_LATENCY-1];
+        write_done_port <= done_pipe_port[T_WR];
+    end
+
+endmodule

@@ -1,0 +1,535 @@
+// SDRAM controller and arbiter testbench
+
+module tb_sdram;
+
+    localparam int CAS_LATENCY = 2;
+    localparam int PORTS = 6;
+
+    logic clk = 1'b0;
+    logic reset = 1'b1;
+    always #5 clk = !clk;
+
+    string test_name;
+    longint cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // Ports
+    logic [5:0]  port_enable = '1;
+    logic [5:0]  cmd_valid, cmd_ready, cmd_write;
+    logic [22:0] cmd_address [6];
+    logic [5:0]  cmd_length [6];
+    logic [7:0]  cmd_tag [6];
+    logic [31:0] write_data [6];
+    logic [5:0]  write_valid, write_ready;
+    logic [31:0] read_data;
+    logic [5:0]  read_valid;
+    logic [7:0]  read_tag;
+    logic [5:0]  write_done;
+
+    // Arbiter to controller
+    logic        controller_cmd_valid, controller_cmd_ready, controller_cmd_write;
+    logic [22:0] controller_cmd_address;
+    logic [5:0]  controller_cmd_length;
+    logic [2:0]  controller_cmd_port;
+    logic [7:0]  controller_cmd_tag;
+    logic [31:0] controller_write_data;
+    logic        controller_write_valid, controller_write_take;
+    logic [2:0]  controller_write_port;
+    logic        controller_read_valid;
+    logic [31:0] controller_read_data;
+    logic [2:0]  controller_read_port;
+    logic [7:0]  controller_read_tag;
+    logic        controller_write_done;
+    logic [2:0]  controller_write_done_port;
+    logic        init_done;
+
+    // Pins before and after the I/O registers
+    logic        cke, cs_n, ras_n, cas_n, we_n, dq_oe;
+    logic [1:0]  ba;
+    logic [12:0] addr;
+    logic [3:0]  dqm;
+    logic [31:0] dq_out, dq_in;
+    logic        pin_cke = 1'b0, pin_cs_n = 1'b1, pin_ras_n = 1'b1, pin_cas_n = 1'b1, pin_we_n = 1'b1;
+    logic        pin_dq_oe = 1'b0;
+    logic [1:0]  pin_ba;
+    logic [12:0] pin_addr;
+    logic [3:0]  pin_dqm;
+    logic [31:0] pin_dq_out, pin_dq_read;
+
+    sdram_arbiter arbiter (
+        .clk, .reset, .port_enable,
+        .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length, .cmd_tag,
+        .write_data, .write_valid, .write_ready,
+        .read_data, .read_valid, .read_tag, .write_done,
+        .controller_cmd_valid, .controller_cmd_ready, .controller_cmd_write,
+        .controller_cmd_address, .controller_cmd_length, .controller_cmd_port, .controller_cmd_tag,
+        .controller_write_data, .controller_write_valid, .controller_write_take, .controller_write_port,
+        .controller_read_valid, .controller_read_data, .controller_read_port, .controller_read_tag,
+        .controller_write_done, .controller_write_done_port
+    );
+
+    sdram_controller #(.CAS_LATENCY(CAS_LATENCY), .INIT_WAIT(100)) controller (
+        .clk, .reset, .init_done,
+        .cmd_valid(controller_cmd_valid), .cmd_ready(controller_cmd_ready),
+        .cmd_write(controller_cmd_write), .cmd_address(controller_cmd_address),
+        .cmd_length(controller_cmd_length), .cmd_port(controller_cmd_port), .cmd_tag(controller_cmd_tag),
+        .write_data(controller_write_data), .write_valid(controller_write_valid),
+        .write_take(controller_write_take), .write_port(controller_write_port),
+        .read_valid(controller_read_valid), .read_data(controller_read_data),
+        .read_port(controller_read_port), .read_tag(controller_read_tag),
+        .write_done(controller_write_done), .write_done_port(controller_write_done_port),
+        .sdram_cke(cke), .sdram_cs_n(cs_n), .sdram_ras_n(ras_n), .sdram_cas_n(cas_n), .sdram_we_n(we_n),
+        .sdram_ba(ba), .sdram_addr(addr), .sdram_dqm(dqm),
+        .sdram_dq_out(dq_out), .sdram_dq_oe(dq_oe), .sdram_dq_in(dq_in)
+    );
+
+    // Stand in for the I/O registers of the top level
+    always @(posedge clk) begin
+        if (reset) begin
+            {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= 5'b01111;
+            pin_dq_oe <= 1'b0;
+        end else begin
+            {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= {cke, cs_n, ras_n, cas_n, we_n};
+            pin_dq_oe <= dq_oe;
+        end
+        pin_ba <= ba;
+        pin_addr <= addr;
+        pin_dqm <= dqm;
+        pin_dq_out <= dq_out;
+        dq_in <= pin_dq_read;
+    end
+
+    sdram_checker #(.CAS_LATENCY(CAS_LATENCY)) part (
+        .clk, .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
+        .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm),
+        .dq_write(pin_dq_out), .dq_write_enable(pin_dq_oe), .dq_read(pin_dq_read)
+    );
+
+    // Requester models
+    typedef struct packed {
+        logic        write;
+        logic [22:0] address;
+        logic [6:0]  length;
+    } request_t;
+
+    // Keep each port's queues as rings, indexed by free-running counts
+    localparam int RING = 8192;
+    request_t    queue [6][RING];
+    logic [31:0] write_words [6][RING];
+    logic [31:0] expected_words [6][RING];
+    logic [7:0]  expected_tags [6][RING];
+    longint      queue_in [6], queue_out [6];
+    longint      write_in [6], write_out [6];
+    longint      expected_in [6], expected_out [6];
+    logic [31:0] shadow [longint];
+    longint      words_read [6], words_written [6], dones [6], writes_accepted [6];
+    int          data_errors = 0;
+    int          serial = 0;
+    longint      command_start [6];
+    longint      longest_wait [6];
+
+    function automatic logic [31:0] shadow_word(input longint address);
+        return shadow.exists(address) ? shadow[address] : 32'hDEAD_0000 | 32'(address[8:0]);
+    endfunction
+
+    // Present each port's head a little after the falling edge, once the stimulus has run
+    always @(negedge clk) begin
+        #1;
+        for (int p = 0; p < PORTS; p++) begin
+            cmd_valid[p] = queue_in[p] != queue_out[p];
+            cmd_write[p] = cmd_valid[p] ? queue[p][queue_out[p] % RING].write : 1'b0;
+            cmd_address[p] = cmd_valid[p] ? queue[p][queue_out[p] % RING].address : '0;
+            cmd_length[p] = cmd_valid[p] ? 6'(queue[p][queue_out[p] % RING].length) : '0;
+            cmd_tag[p] = 8'(p * 16 + (serial & 15));
+            write_valid[p] = write_in[p] != write_out[p];
+            write_data[p] = write_valid[p] ? write_words[p][write_out[p] % RING] : 32'hBAD1_0000;
+        end
+    end
+
+    always @(posedge clk) if (!reset) begin
+        for (int p = 0; p < PORTS; p++) begin
+            // Accept a command and record what its data must be
+            if (cmd_valid[p] && cmd_ready[p]) begin
+                request_t head;
+                head = queue[p][queue_out[p] % RING];
+                queue_out[p]++;
+                for (int i = 0; i < int'(head.length); i++) begin
+                    longint address;
+                    address = longint'(head.address) + i;
+                    if (head.write) begin
+                        logic [31:0] word;
+                        word = {8'(p), 8'(serial), 16'(address)};
+                        shadow[address] = word;
+                        write_words[p][write_in[p] % RING] = word;
+                        write_in[p]++;
+                    end else begin
+                        expected_words[p][expected_in[p] % RING] = shadow_word(address);
+                        expected_tags[p][expected_in[p] % RING] = cmd_tag[p];
+                        expected_in[p]++;
+                    end
+                end
+                if (head.write) writes_accepted[p]++;
+                serial = serial + 1;
+                if (cycle - command_start[p] > longest_wait[p]) longest_wait[p] = cycle - command_start[p];
+                command_start[p] = cycle + 1;
+            end
+            if (!cmd_valid[p]) command_start[p] = cycle + 1;
+
+            if (write_valid[p] && write_ready[p]) begin
+                write_out[p]++;
+                words_written[p]++;
+            end
+
+            // Check read data against the order of acceptance
+            if (read_valid[p]) begin
+                if (expected_in[p] == expected_out[p]) begin
+                    data_errors++;
+                    $display("port %0d: read data without a request", p);
+                end else begin
+                    logic [31:0] expected;
+                    logic [7:0] tag;
+                    expected = expected_words[p][expected_out[p] % RING];
+                    tag = expected_tags[p][expected_out[p] % RING];
+                    expected_out[p]++;
+                    if (read_data !== expected || read_tag !== tag) begin
+                        data_errors++;
+                        if (data_errors <= 10)
+                            $display("port %0d: read %h tag %h, expected %h tag %h", p, read_data, read_tag, expected, tag);
+                    end
+                end
+                words_read[p]++;
+            end
+            if (write_done[p]) dones[p]++;
+        end
+    end
+
+    // Split at SDRAM row ends, as every requester must
+    task automatic request(input int port, input bit write, input longint address, input int length);
+        while (length > 0) begin
+            request_t item;
+            int piece;
+            piece = 512 - int'(address % 512);
+            if (piece > length) piece = length;
+            item.write = write;
+            item.address = 23'(address);
+            item.length = 7'(piece);
+            queue[port][queue_in[port] % RING] = item;
+            queue_in[port]++;
+            address += piece;
+            length -= piece;
+        end
+    endtask
+
+    task automatic wait_idle(input int limit);
+        int waited;
+        waited = 0;
+        while (waited < limit) begin
+            bit busy;
+            busy = 0;
+            for (int p = 0; p < PORTS; p++)
+                if (queue_in[p] != queue_out[p] || write_in[p] != write_out[p] || expected_in[p] != expected_out[p]) busy = 1;
+            if (!busy && dones_complete()) break;
+            @(negedge clk);
+            waited++;
+        end
+        repeat (12) @(negedge clk);
+    endtask
+
+    function automatic bit dones_complete();
+        for (int p = 0; p < PORTS; p++) if (dones[p] != writes_accepted[p]) return 0;
+        return 1;
+    endfunction
+
+    // Results
+    int failures = 0;
+
+    task automatic expect_true(input bit condition, input string message);
+        if (!condition) begin
+            failures++;
+            $display("FAIL %s: %s", test_name, message);
+        end
+    endtask
+
+    function automatic longint total_words();
+        longint total;
+        total = 0;
+        for (int p = 0; p < PORTS; p++) total += words_read[p] + words_written[p];
+        return total;
+    endfunction
+
+    // Level geometry for the traffic mix: cells per row, rows, plane base in words
+    localparam int LEVELS = 11;
+    int level_width [LEVELS] = '{320, 272, 224, 192, 160, 128, 112, 96, 80, 64, 48};
+    int level_height [LEVELS] = '{240, 204, 168, 144, 120, 96, 84, 72, 60, 48, 36};
+    longint plane_base [LEVELS][10];
+
+    initial begin
+        longint base;
+        base = 0;
+        for (int l = 0; l < LEVELS; l++)
+            for (int c = 0; c < 10; c++) begin
+                plane_base[l][c] = base;
+                base += ((level_width[l] * level_height[l] / 4 + 511) / 512) * 512;
+            end
+    end
+
+    // Tests
+
+    task automatic test_unaligned();
+        longint fetched_before;
+        int row_words;
+        row_words = level_width[0] / 4;
+
+        // Fill two plane rows, then read strips 0 to 3 of both
+        for (int row = 0; row < 2; row++)
+            for (int start = 0; start < row_words; start += 32)
+                request(0, 1, plane_base[0][3] + row * row_words + start, (row_words - start) < 32 ? row_words - start : 32);
+        wait_idle(5000);
+
+        for (int strip = 0; strip < 4; strip++) begin
+            int first_word, last_word;
+            first_word = (22 * strip) / 4;
+            last_word = (22 * strip + 31) / 4;
+            fetched_before = part.reads;
+            for (int row = 0; row < 2; row++)
+                request(3 + strip % 3, 0, plane_base[0][3] + row * row_words + first_word, last_word - first_word + 1);
+            wait_idle(5000);
+            $display("  strip %0d starts %0d bytes into word %0d: %0d words per row fetched",
+                     strip, (22 * strip) % 4, first_word, (part.reads - fetched_before) / 2);
+            expect_true(part.reads - fetched_before == 2 * (last_word - first_word + 1), "fetched words differ from the request");
+            if ((22 * strip) % 4 == 2) expect_true(part.reads - fetched_before == 18, "an unaligned strip fetched other than nine words");
+        end
+    endtask
+
+    task automatic test_read_after_write();
+        // Read each word in the cycle its write is accepted and again after write_done
+        for (int trial = 0; trial < 40; trial++) begin
+            longint address;
+            longint done_before, accepted_before;
+            address = longint'(trial % 4) * 512 + longint'(trial) * 2048 + 7;
+            done_before = dones[0];
+            accepted_before = writes_accepted[0];
+            request(0, 1, address, 4);
+            while (writes_accepted[0] == accepted_before) @(negedge clk);
+            request(3 + trial % 3, 0, address, 4);
+            while (dones[0] == done_before) @(negedge clk);
+            request(2, 0, address + 1, 2);
+            wait_idle(2000);
+        end
+    endtask
+
+    task automatic test_turnaround();
+        // Alternate reads and writes in one open row, each accepted before the next is offered
+        for (int trial = 0; trial < 200; trial++) begin
+            longint reads_before, writes_before;
+            reads_before = queue_out[3];
+            request(3, 0, 64 + (trial % 16), 1 + trial % 3);
+            while (queue_out[3] == reads_before) @(negedge clk);
+            writes_before = queue_out[0];
+            request(0, 1, 64 + ((trial + 5) % 16), 1 + (trial / 3) % 2);
+            while (queue_out[0] == writes_before) @(negedge clk);
+        end
+        wait_idle(20000);
+    endtask
+
+    task automatic random_traffic(input int commands, input int rows);
+        for (int k = 0; k < commands; k++) begin
+            int port, length, column;
+            longint address;
+            port = $urandom_range(0, 5);
+            length = $urandom_range(1, 32);
+            column = $urandom_range(0, 511 - length + 1);
+            address = longint'($urandom_range(0, rows - 1)) * 512 + column;
+            request(port, port < 2, address, length);
+        end
+    endtask
+
+    task automatic test_all_ports();
+        random_traffic(3000, 24);
+        wait_idle(400000);
+    endtask
+
+    task automatic test_refresh_under_load();
+        longint refresh_before, start;
+        refresh_before = part.refreshes;
+        start = cycle;
+        random_traffic(6000, 64);
+        wait_idle(800000);
+        $display("  %0d refreshes in %0d cycles under load, longest gap %0d cycles",
+                 part.refreshes - refresh_before, cycle - start, part.longest_refresh_gap);
+        expect_true(part.longest_refresh_gap <= 781 + 64, "refresh gap above the interval and one command");
+        expect_true((part.refreshes - refresh_before) * 790 >= cycle - start - 790, "fewer refreshes than one per 790 cycles");
+    endtask
+
+    task automatic test_reset_mid_traffic();
+        longint accepted_before;
+        int refused;
+        random_traffic(200, 24);
+        repeat (1500) @(negedge clk);
+
+        // Reset in mid-traffic and forget what was in flight
+        reset = 1'b1;
+        refused = 0;
+        repeat (5) begin
+            @(negedge clk);
+            #2;
+            if (cmd_ready != 0) refused++;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            queue_out[p] = queue_in[p];
+            write_out[p] = write_in[p];
+            expected_out[p] = expected_in[p];
+            dones[p] = writes_accepted[p];
+        end
+        expect_true(refused == 0, "a port was ready during reset");
+
+        // Offer an access in the first cycle after reset ends
+        reset = 1'b0;
+        accepted_before = queue_out[0];
+        request(0, 1, 100 * 512 + 3, 5);
+        request(3, 0, 100 * 512 + 3, 5);
+        while (queue_out[0] == accepted_before) @(negedge clk);
+        expect_true(init_done, "a command was accepted before initialization");
+        wait_idle(20000);
+    endtask
+
+    task automatic test_port_closed();
+        longint held;
+        port_enable = 6'b101111;
+        for (int k = 0; k < 20; k++) begin
+            request(3, 0, 512 * k, 8);
+            request(4, 0, 512 * k + 64, 8);
+            request(5, 0, 512 * k + 128, 8);
+        end
+        held = queue_out[4];
+        repeat (3000) @(negedge clk);
+        expect_true(queue_out[4] == held, "a closed port was granted");
+        expect_true(queue_out[3] == queue_in[3] && queue_out[5] == queue_in[5], "open ports stalled behind a closed one");
+        port_enable = '1;
+        wait_idle(20000);
+    endtask
+
+    // Feed the spec's traffic mix in proportion, as fast as the controller takes it
+    task automatic test_efficiency();
+        // Shares of the worst SDRAM in kB/s: pyramid writes, RGB writes, monitor, band reads per loader
+        int share [6] = '{76500, 18400, 36900, 38000, 38000, 38000};
+        longint offered [6];
+        int level [6], channel [6], row [6], column [6], strip [6];
+        longint start_cycle, start_words, cycles, words;
+        int duration;
+        duration = 200000;
+        for (int p = 0; p < PORTS; p++) begin
+            offered[p] = 0;
+            level[p] = p % 3;
+            channel[p] = 0;
+            row[p] = 0;
+            column[p] = 0;
+            strip[p] = p;
+        end
+        start_cycle = cycle;
+        start_words = total_words();
+
+        while (cycle - start_cycle < duration) begin
+            longint total_offered;
+            total_offered = 0;
+            for (int p = 0; p < PORTS; p++) total_offered += offered[p];
+            for (int p = 0; p < PORTS; p++) begin
+                int length;
+                longint address;
+                if (queue_in[p] - queue_out[p] >= 2) continue;
+                if (offered[p] * 245800 > longint'(share[p]) * (total_offered + 64)) continue;
+
+                // Pyramid writer: one cell row of a plane, then the next channel
+                if (p == 0) begin
+                    int row_words;
+                    row_words = level_width[level[p]] / 4;
+                    length = row_words - column[p] < 32 ? row_words - column[p] : 32;
+                    address = plane_base[level[p]][channel[p]] + row[p] * row_words + column[p];
+                    column[p] += length;
+                    if (column[p] >= row_words) begin
+                        column[p] = 0;
+                        channel[p] = (channel[p] + 1) % 10;
+                        if (channel[p] == 0) row[p] = (row[p] + 1) % level_height[level[p]];
+                    end
+                end else if (p == 1 || p == 2) begin
+                    // RGB writer and monitor: 320 words per line in their own buffers
+                    length = 32;
+                    address = 23'h240000 + longint'(p) * 23'h40000 + longint'(row[p]) * 320 + column[p];
+                    column[p] += 32;
+                    if (column[p] >= 320) begin
+                        column[p] = 0;
+                        row[p] = (row[p] + 1) % 480;
+                    end
+                end else begin
+                    // Band loader: one strip row of every channel, then the next row
+                    int first_word, last_word, row_words;
+                    row_words = level_width[level[p]] / 4;
+                    first_word = (22 * strip[p]) / 4;
+                    last_word = (22 * strip[p] + 31) / 4;
+                    if (last_word >= row_words) last_word = row_words - 1;
+                    length = last_word - first_word + 1;
+                    address = plane_base[level[p]][channel[p]] + row[p] * row_words + first_word;
+                    channel[p] = (channel[p] + 1) % 10;
+                    if (channel[p] == 0) row[p] = (row[p] + 1) % level_height[level[p]];
+                end
+                request(p, p < 2, address, length);
+                offered[p] += length;
+            end
+            @(negedge clk);
+        end
+
+        cycles = cycle - start_cycle;
+        words = total_words() - start_words;
+        $display("  mix: %0d words in %0d cycles, %0d MB/s of 400, %0d.%0d%% of peak",
+                 words, cycles, words * 400 / cycles, words * 100 / cycles, (words * 1000 / cycles) % 10);
+        for (int p = 0; p < PORTS; p++)
+            $display("  port %0d: %0d words, longest wait for a grant %0d cycles", p, offered[p], longest_wait[p]);
+        expect_true(words * 100 >= cycles * 70, "efficiency below 70%");
+        wait_idle(20000);
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "all_ports";
+        for (int p = 0; p < PORTS; p++) begin
+            words_read[p] = 0;
+            words_written[p] = 0;
+            dones[p] = 0;
+            writes_accepted[p] = 0;
+            command_start[p] = 0;
+            longest_wait[p] = 0;
+            queue_in[p] = 0;
+            queue_out[p] = 0;
+            write_in[p] = 0;
+            write_out[p] = 0;
+            expected_in[p] = 0;
+            expected_out[p] = 0;
+        end
+        repeat (4) @(negedge clk);
+        reset = 1'b0;
+        while (!init_done) @(negedge clk);
+
+        case (test_name)
+            "unaligned": test_unaligned();
+            "read_after_write": test_read_after_write();
+            "turnaround": test_turnaround();
+            "all_ports": test_all_ports();
+            "refresh_under_load": test_refresh_under_load();
+            "efficiency": test_efficiency();
+            "reset_mid_traffic": test_reset_mid_traffic();
+            "port_closed": test_port_closed();
+            default: expect_true(0, "unknown test");
+        endcase
+
+        expect_true(part.errors == 0, $sformatf("%0d timing or protocol errors at the part", part.errors));
+        expect_true(data_errors == 0, $sformatf("%0d read data errors", data_errors));
+        for (int p = 0; p < PORTS; p++) begin
+            expect_true(dones[p] == writes_accepted[p], $sformatf("port %0d: %0d write_done for %0d writes", p, dones[p], writes_accepted[p]));
+            expect_true(queue_in[p] == queue_out[p] && expected_in[p] == expected_out[p], $sformatf("port %0d: requests left over", p));
+        end
+        $display("%s: %0d reads, %0d writes, %0d activates, %0d refreshes at the part",
+                 test_name, part.reads, part.writes, part.activates, part.refreshes);
+        if (failures == 0) $display("PASS %s", test_name);
+        $finish;
+    end
+
+endmodule
