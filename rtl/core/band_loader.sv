@@ -351,6 +351,7 @@ module band_loader
     logic signed [7:0] cell_column;
     logic signed [7:0] last_column;
     logic        cell_inside;
+    logic        column_zero;
     logic [7:0]  cell_value;
 
     // Judge queue room from a count a cycle old, leaving space for the two stages and one more step
@@ -433,6 +434,7 @@ module band_loader
             stage_last        <= 1'b0;
             stage_prefix      <= '0;
             cell_column       <= '0;
+            column_zero       <= 1'b1;
             last_column       <= '0;
         end else begin
             stage_valid <= 1'b0;
@@ -452,6 +454,7 @@ module band_loader
                 zero_column       <= '0;
                 zero_channel      <= '0;
                 cell_column       <= strip[0] ? -8'sd2 : 8'sd0;
+                column_zero       <= !strip[0];
             end else begin
                 if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) begin
                     word        <= return_word[31:0];
@@ -490,16 +493,18 @@ module band_loader
                                 stage_first    <= first_integral;
                                 stage_last     <= (integrate_channel == 4'(CHANNELS - 1))
                                                && (cell_column == last_column);
-                                stage_prefix   <= ((cell_column == 0) ? 18'd0 : prefix) + 18'(cell_value);
-                                prefix         <= ((cell_column == 0) ? 18'd0 : prefix) + 18'(cell_value);
+                                stage_prefix   <= (column_zero ? 18'd0 : prefix) + 18'(cell_value);
+                                prefix         <= (column_zero ? 18'd0 : prefix) + 18'(cell_value);
                             end
                             // Count the cell column along, restarting at each plane row
                             word_byte   <= word_byte + 1'b1;
                             cell_column <= cell_column + 8'sd1;
+                            column_zero <= cell_column == -8'sd1;
                             if (word_byte == 2'd3) begin
                                 if (word_index == row_words - 1'b1) begin
                                     word_index  <= '0;
                                     cell_column <= -8'(signed'({6'b0, byte_offset}));
+                                    column_zero <= byte_offset == 2'd0;
                                     if (integrate_channel == 4'(CHANNELS - 1)) begin
                                         integrate_channel <= '0;
                                         integrate_row     <= integrate_row + 1'b1;
