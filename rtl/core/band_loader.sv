@@ -311,7 +311,8 @@ module band_loader
     logic [35:0] staged_word;
 
     assign stage_move = staged_valid && (!return_valid || word_pop);
-    assign fifo_take  = fifo_valid && (!staged_valid || stage_move);
+    // Refill the stage only when it or the word after it is empty, so the RAM's read enable never waits on the integrator
+    assign fifo_take  = fifo_valid && (!staged_valid || !return_valid);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
