@@ -14,4 +14,4 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSE
 echo "running testbench"
 cd "$work"
 ./obj/Vrecords_tb | tee run.log
-tail -1 run.log | grep -q " passed, 0 failed$"
+grep -Eq "^[0-9]+ passed, 0 failed$" run.log

@@ -16,10 +16,10 @@ module tb_sdram;
     // Ports
     logic [5:0]  port_enable = '1;
     logic [5:0]  cmd_valid, cmd_ready, cmd_write;
-    logic [22:0] cmd_address [6];
-    logic [5:0]  cmd_length [6];
-    logic [7:0]  cmd_tag [6];
-    logic [31:0] write_data [6];
+    logic [5:0][22:0] cmd_address;
+    logic [5:0][5:0]  cmd_length;
+    logic [5:0][7:0]  cmd_tag;
+    logic [5:0][31:0] write_data;
     logic [5:0]  write_valid, write_ready;
     logic [31:0] read_data;
     logic [5:0]  read_valid;
