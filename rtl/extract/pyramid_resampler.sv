@@ -258,11 +258,16 @@ module pyramid_resampler #(
         end
     end
 
-    // Stage C: issue the matched levels one per cycle
-    logic [7:0]  pending;
+    // Stage C: issue the matched levels one per cycle, lowest level first, from a queue of up to three
+    typedef struct packed {
+        logic [2:0] index;
+        logic [8:0] x;
+        logic [7:0] y;
+        logic [7:0] fraction_x;
+        logic [7:0] fraction_y;
+    } job_t;
+
     logic [1:0]  pending_count;
-    logic [7:0]  issue;
-    logic [2:0]  issue_index;
     logic        credit;
     logic        issue_any;
     logic [$clog2(FIFO_DEPTH):0] occupancy;
@@ -270,31 +275,26 @@ module pyramid_resampler #(
     logic [79:0] c_top_right;
     logic [79:0] c_bottom_left;
     logic [79:0] c_bottom_right;
-    logic [7:0]  c_fraction_x [8];
-    logic [7:0]  c_fraction_y [8];
-    logic [8:0]  c_x [8];
-    logic [7:0]  c_y [8];
-
-    always_comb begin
-        issue       = '0;
-        issue_index = '0;
-        for (int k = 7; k >= 0; k--)
-            if (pending[k]) begin
-                issue       = '0;
-                issue[k]    = credit;
-                issue_index = 3'(k);
-            end
-    end
+    job_t        queue [3];
+    job_t        member [3];
+    logic [2:0]  member_match;
+    logic [1:0]  b_match_count;
 
     assign issue_any = credit && (pending_count != '0);
 
-    // Count the matched levels from the registered match, off the compare path
-    logic [1:0] b_match_count;
-
+    // Take the up to three levels of the cell's source, level 3g + m being member m of group g
     always_comb begin
-        b_match_count = '0;
-        for (int k = 0; k < 8; k++)
-            b_match_count = b_match_count + 2'(b_match[k]);
+        for (int m = 0; m < 3; m++) begin
+            member[m]       = '0;
+            member_match[m] = 1'b0;
+            for (int k = 0; k < 8; k++)
+                if (GROUP[k] * 3 + m == k && b_group == 2'(GROUP[k])) begin
+                    member[m]       = '{index: 3'(k), x: column[k], y: row[k],
+                                        fraction_x: column_quotient[k][7:0], fraction_y: row_quotient[k][7:0]};
+                    member_match[m] = b_match[k];
+                end
+        end
+        b_match_count = 2'(member_match[0]) + 2'(member_match[1]) + 2'(member_match[2]);
     end
 
     // Decide the moves between stages a cycle ahead, so that each is a register driving its wide load
@@ -335,15 +335,21 @@ module pyramid_resampler #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst || abort) begin
-            pending       <= '0;
+        if (rst || abort)
             pending_count <= '0;
-        end else if (b_advance) begin
-            pending       <= b_match;
+        else if (b_advance)
             pending_count <= b_match_count;
-        end else if (issue_any) begin
-            pending       <= pending & ~issue;
+        else if (issue_any)
             pending_count <= pending_count - 1'b1;
+
+        // Load the matched members in level order, or move the queue on after an issue
+        if (b_advance) begin
+            queue[0] <= member_match[0] ? member[0] : member_match[1] ? member[1] : member[2];
+            queue[1] <= (member_match[0] && member_match[1]) ? member[1] : member[2];
+            queue[2] <= member[2];
+        end else if (issue_any) begin
+            queue[0] <= queue[1];
+            queue[1] <= queue[2];
         end
 
         if (b_advance_corners[0])
@@ -354,13 +360,6 @@ module pyramid_resampler #(
             c_bottom_left <= b_bottom_left;
         if (b_advance_corners[3])
             c_bottom_right <= b_bottom_right;
-        for (int k = 0; k < 8; k++)
-            if (b_advance && b_match[k]) begin
-                c_fraction_x[k] <= column_quotient[k][7:0];
-                c_fraction_y[k] <= row_quotient[k][7:0];
-                c_x[k]          <= column[k];
-                c_y[k]          <= row[k];
-            end
     end
 
     // Job pipeline, one channel lane per cell byte
@@ -380,9 +379,9 @@ module pyramid_resampler #(
         else
             stage_valid <= {stage_valid[STAGES-2:0], issue_any};
 
-        stage_index[0] <= issue_index;
-        stage_x[0]     <= c_x[issue_index];
-        stage_y[0]     <= c_y[issue_index];
+        stage_index[0] <= queue[0].index;
+        stage_x[0]     <= queue[0].x;
+        stage_y[0]     <= queue[0].y;
         for (int s = 1; s < STAGES; s++) begin
             stage_index[s] <= stage_index[s-1];
             stage_x[s]     <= stage_x[s-1];
@@ -403,8 +402,8 @@ module pyramid_resampler #(
         job_top_right    <= c_top_right;
         job_bottom_left  <= c_bottom_left;
         job_bottom_right <= c_bottom_right;
-        job_fraction_x   <= c_fraction_x[issue_index];
-        job_fraction_y   <= c_fraction_y[issue_index];
+        job_fraction_x   <= queue[0].fraction_x;
+        job_fraction_y   <= queue[0].fraction_y;
     end
 
     // Delay the vertical fraction to the vertical product
@@ -429,7 +428,7 @@ module pyramid_resampler #(
         (* keep *) always_ff @(posedge clk)
             lane_fraction_y <= fraction_y[3];
         (* keep *) always_ff @(posedge clk)
-            factor_index <= stage_index[6];
+            factor_index <= stage_index[5];
 
         logic signed [8:0]  top_difference;
         logic signed [8:0]  bottom_difference;
@@ -447,6 +446,7 @@ module pyramid_resampler #(
         logic        [15:0] vertical_product;
         logic        [15:0] vertical_sum;
         logic        [7:0]  value;
+        logic        [15:0] power_early;
         logic        [15:0] power;
         logic        [23:0] scaled_full;
         logic        [12:0] scaled_landing;
@@ -499,8 +499,9 @@ module pyramid_resampler #(
         assign vertical_sum = top[3] + vertical_product;
 
         always_ff @(posedge clk) begin
-            value <= 8'(vertical_sum >> 8);
-            power <= factor[factor_index][channel];
+            value       <= 8'(vertical_sum >> 8);
+            power_early <= factor[factor_index][channel];
+            power       <= power_early;
         end
 
         // Stages 9 and 10: power-law product
