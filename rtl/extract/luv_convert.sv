@@ -133,15 +133,16 @@ module luv_convert #(
     // Beat 3: u' and v' through the reciprocal, U in phase 2 and V in phase 3
     logic [17:0] recip_held;
     logic [15:0] scale_operand;
-    logic [33:0] product_uv;
+    logic [33:0] product_uv, coarse;
     logic [4:0]  shift_length;
     logic [16:0] shifted;
     logic        zero;
     logic signed [17:0] offset_operand;
     logic [7:0]  lightness_operand, lightness5;
 
-    // u' and v' stay below 2^17 for any pixel
-    assign shifted = 17'(product_uv >> shift_length);
+    // Shift in two steps, by a multiple of four and then by the rest. u' and v' stay
+    // below 2^17 for any pixel.
+    assign shifted = 17'(coarse >> shift_length[1:0]);
 
     always_ff @(posedge clk) begin
         product_uv <= 34'(scale_operand * recip_held);
@@ -149,20 +150,18 @@ module luv_convert #(
             recip_held    <= table_value;
             scale_operand <= {2'b0, x3, 2'b0};
         end
-        if (at[2]) scale_operand <= nine_y3;
-        // Hold the shift of this pixel through phases 3 and 0
-        if (at[2] || at[3]) begin
-            shift_length <= length3 + 5'd2;
-            zero         <= length3 == 5'd0;
+        if (at[2]) begin
+            scale_operand <= nine_y3;
+            shift_length  <= length3 + 5'd2;
+            zero          <= length3 == 5'd0;
         end
-        if (at[3]) begin
-            offset_operand    <= zero ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
-            lightness_operand <= lightness3;
-        end
-        if (at[0]) offset_operand <= zero ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
+        coarse <= product_uv >> {shift_length[4:2], 2'b00};
+        if (at[3]) lightness_operand <= lightness3;
+        if (at[0]) offset_operand <= zero ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
+        if (at[1]) offset_operand <= zero ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
     end
 
-    // Beat 4: scale u* and v* onto bytes, U one phase ahead of V
+    // Beat 4: scale u* and v* onto bytes, U one phase ahead of V, both done in phases 1 and 2 of beat 5
     logic signed [26:0] weighted;
     logic signed [38:0] partial_high, partial_low, partial_offset;
     logic signed [38:0] partial_sum, partial_offset2, total;
@@ -170,7 +169,7 @@ module luv_convert #(
     logic [7:0]  clamped;
     logic [7:0]  u_held, v_held;
 
-    assign offset = at[1] ? 39'sd350690418 : 39'sd532909625;
+    assign offset = at[2] ? 39'sd350690418 : 39'sd532909625;
 
     always_ff @(posedge clk) begin
         weighted        <= $signed({1'b0, lightness_operand}) * offset_operand;
@@ -190,8 +189,8 @@ module luv_convert #(
 
     always_ff @(posedge clk) begin
         if (at[3]) lightness5 <= lightness_operand;
-        if (at[0]) u_held <= clamped;
-        if (at[1]) v_held <= clamped;
+        if (at[1]) u_held <= clamped;
+        if (at[2]) v_held <= clamped;
         if (at[3]) begin
             lightness <= lightness5;
             u_value   <= u_held;
