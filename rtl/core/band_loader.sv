@@ -362,7 +362,10 @@ module band_loader
     end
     assign word_fresh  = return_word[35:32] == sequence_number;
     assign step        = (integrate_state == INTEGRATE_RUN) && word_loaded && queue_room;
-    assign cell_inside = (cell_column >= 0) && (cell_column <= last_column);
+    // Keep the inside flag of the next column in a register, comparing while the column is counted
+    function automatic logic column_inside(input logic signed [7:0] column, input logic signed [7:0] last);
+        return column >= 0 && column <= last;
+    endfunction
     assign cell_value  = word[8*word_byte +: 8];
 
     // Drop stale and idle returns, load a word when the last byte is taken
@@ -436,6 +439,7 @@ module band_loader
             stage_prefix      <= '0;
             cell_column       <= '0;
             column_zero       <= 1'b1;
+            cell_inside       <= 1'b0;
             last_column       <= '0;
         end else begin
             stage_valid <= 1'b0;
@@ -456,6 +460,7 @@ module band_loader
                 zero_channel      <= '0;
                 cell_column       <= strip[0] ? -8'sd2 : 8'sd0;
                 column_zero       <= !strip[0];
+                cell_inside       <= !strip[0];
             end else begin
                 if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) begin
                     word        <= return_word[31:0];
@@ -501,11 +506,13 @@ module band_loader
                             word_byte   <= word_byte + 1'b1;
                             cell_column <= cell_column + 8'sd1;
                             column_zero <= cell_column == -8'sd1;
+                            cell_inside <= column_inside(cell_column + 8'sd1, last_column);
                             if (word_byte == 2'd3) begin
                                 if (word_index == row_words - 1'b1) begin
                                     word_index  <= '0;
                                     cell_column <= -8'(signed'({6'b0, byte_offset}));
                                     column_zero <= byte_offset == 2'd0;
+                                    cell_inside <= byte_offset == 2'd0;
                                     if (integrate_channel == 4'(CHANNELS - 1)) begin
                                         integrate_channel <= '0;
                                         integrate_row     <= integrate_row + 1'b1;
