@@ -164,5 +164,9 @@ Test              Checks
 ``split``         idle engines split a heavy strip, the frame exact
 ``drop``          a dropped frame ends without evaluation, the next frame exact
 ``empty_model``   a tree count of 0 makes every window a hit of score 0
+``progressive``   rows become readable an eighth at a time, strips start before the frame completes,
+                  and two frames are exact
+``core_reset``    a core reset in mid-frame, with reads in flight dropped as the arbiter does, keeps the
+                  model, and a frame offered in the first cycle after it is exact
 ``throughput``    every window runs 512 trees, engine cycles per window-tree below 4.4
 ================  ===================================================================================

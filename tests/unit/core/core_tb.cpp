@@ -86,6 +86,7 @@ int main(int argc, char** argv) {
     uint64_t wait_count = 0;
     size_t line_index = 0;
     uint64_t limit = 400000000;
+    uint64_t reset_core_until = 0, reset_sys_until = 0;
     srand(1);
 
     // Reset both domains
@@ -132,6 +133,14 @@ int main(int argc, char** argv) {
             top->eval();
             sys_cycles++;
             if (sys_cycles == 8) top->rst_sys = 0;
+
+            // Release a core reset first and the system halves of its FIFOs after
+            if (reset_sys_until && sys_cycles == reset_core_until) top->rst_core = 0;
+            if (reset_sys_until && sys_cycles == reset_sys_until) {
+                top->rst_sys = 0;
+                reset_sys_until = 0;
+                fprintf(log, "mark %llu released\n", (unsigned long long)core_cycles);
+            }
 
             if (message_taken) messages.pop_front();
             if (free_taken) {
@@ -284,6 +293,15 @@ int main(int argc, char** argv) {
                 } else if (verb == "mark") {
                     std::string name; words >> name;
                     fprintf(log, "mark %llu %s\n", (unsigned long long)core_cycles, name.c_str());
+                } else if (verb == "reset") {
+                    // Hold the core and its FIFO halves, dropping reads in flight as the arbiter does
+                    uint64_t cycles; words >> cycles;
+                    top->rst_core = 1;
+                    top->rst_sys = 1;
+                    for (int p = 0; p < ENGINES; p++) { ports[p].commands.clear(); ports[p].sent = 0; }
+                    reset_core_until = sys_cycles + cycles;
+                    reset_sys_until = sys_cycles + cycles + 4;
+                    fprintf(log, "mark %llu reset\n", (unsigned long long)core_cycles);
                 } else if (verb == "limit") {
                     words >> limit;
                 } else if (verb == "end") {
@@ -303,7 +321,7 @@ int main(int argc, char** argv) {
             for (int i = 0; i < 3; i++) end_word[i] = top->frame_end[i];
             top->eval();
             core_cycles++;
-            if (core_cycles == 10) top->rst_core = 0;
+            if (core_cycles == 10 && !reset_sys_until) top->rst_core = 0;
             if (hit_taken) {
                 hits++;
                 fprintf(log, "hit %llu %llu %lld %llu %llu %llu\n", (unsigned long long)core_cycles,

@@ -380,6 +380,60 @@ def test_empty_model(binary, width, height):
     print('  %d windows, all hits' % len(expected))
 
 
+def test_progressive(binary, width, height):
+    """Rows become readable a few at a time while the next frame waits, and both frames are bit-exact."""
+    pyramids = [standard_pyramid(width, height, 90), standard_pyramid(width, height, 91)]
+    trees = shaped_model(pyramids[0], width, height, 40, 40, 8, 92)
+    table = reference.levels(width, height)
+    case = Case('progressive', width, height, binary)
+    case.lines += ['memory 30 20']
+    case.model(trees)
+    case.load(0, pyramids[0])
+    case.load(2, pyramids[1])
+    for slot, number in ((0, 20), (2, 21)):
+        case.frame(slot, number, 40, -2500, complete=False, rows=False)
+        for step in range(1, 9):
+            for level, geometry in enumerate(table):
+                case.lines.append('rows %d %d %d' % (slot, level, geometry[1] * step // 8))
+            case.lines.append('wait 1500')
+        case.lines += ['mark complete%d' % number, 'complete %d 0' % slot]
+    case.lines += ['waitend 2', 'waitfree 2', 'waitidle']
+    log = case.run()
+    check(len(log.ends) == 2, 'expected two frame ends')
+    frames = log.frame_hits()
+    for index, pyramid in enumerate(pyramids):
+        expected, _ = evaluate(pyramid, trees, 40, -2500)
+        compare_hits(frames[index], expected, 'frame %d' % index)
+        check(log.ends[index][5] == 0, 'unfinished windows in frame %d' % index)
+    first_request = min(c[0] for c in log.commands)
+    check(first_request < log.marks['complete20'], 'no strip started before its frame completed')
+    print('  first request at cycle %d, frame complete at %d, %d and %d hits exact' % (
+        first_request, log.marks['complete20'], len(frames[0]), len(frames[1])))
+
+
+def test_core_reset(binary, width, height):
+    """A core reset in mid-frame keeps the model, and a frame offered in the first cycle after it is bit-exact."""
+    pyramids = [standard_pyramid(width, height, 95), standard_pyramid(width, height, 96)]
+    trees = shaped_model(pyramids[1], width, height, 256, 32, 8, 97)
+    case = Case('core_reset', width, height, binary)
+    case.lines += ['memory 60 10']
+    case.model(trees)
+    case.load(0, pyramids[0])
+    case.load(1, pyramids[1])
+    case.frame(0, 30, 256, 0)
+    case.lines += ['wait 9000', 'reset 20']
+    case.frame(1, 31, 32, -1500)
+    case.lines += ['waitend 1', 'waitfree 1', 'waitidle']
+    log = case.run()
+    check(len(log.ends) == 1 and log.ends[0][2] == 31, 'frame ends after the reset %s' % (log.ends,))
+    after = [h for h in log.hits if h[0] > log.marks['released']]
+    expected, _ = evaluate(pyramids[1], trees, 32, -1500)
+    compare_hits(sorted((h[2], h[3], h[4], h[5]) for h in after), expected, 'frame after reset')
+    check(log.ends[0][5] == 0, 'unfinished windows after the reset')
+    print('  reset at cycle %d, released at %d, next frame %d hits exact' % (
+        log.marks['reset'], log.marks['released'], len(expected)))
+
+
 def test_throughput(binary, width, height):
     """Every window runs every tree, so the engines issue at full rate."""
     pyramid = standard_pyramid(width, height, 70)
@@ -459,7 +513,9 @@ def main():
         return 1 if failed else 0
     tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
              ('deadline', test_deadline), ('split', test_split), ('drop', test_drop),
-             ('empty_model', test_empty_model), ('throughput', test_throughput)]
+             ('empty_model', test_empty_model), ('progressive', test_progressive),
+             ('core_reset', test_core_reset),
+             ('throughput', test_throughput)]
     passed = failed = 0
     frames_log = None
     for name, function in tests:
