@@ -408,7 +408,7 @@ module records (
                         active_list       <= held_list;
                         frame_number      <= held_frame_number;
                         config_set        <= held_config_set;
-                        unfinished        <= held_unfinished;
+                        unfinished        <= (held_drop_reason == 2'd0) ? held_unfinished : 32'd0;
                         aborted           <= held_aborted;
                         drop_reason       <= held_drop_reason;
                         long_lines        <= held_long;

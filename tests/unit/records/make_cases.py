@@ -57,7 +57,7 @@ class Cases:
         self.commands.append(f"E {frame_list} {self.frame:x} {config:x} {unfinished:x} {int(aborted)} {drop} {int(long_lines)}")
         if drop:
             header = {"frame_number": self.frame, "flags": (drop << records.DROP_SHIFT) | (records.LONG if long_lines else 0),
-                      "record_count": 0, "config_number": config, "unfinished": unfinished, "hit_count": 0}
+                      "record_count": 0, "config_number": config, "unfinished": 0, "hit_count": 0}
             kept = []
         else:
             header, kept = records.frame_records(hits, self.frame, config, unfinished, aborted, long_lines)
@@ -113,7 +113,7 @@ def main():
 
     # Dropped frames, alone and behind a frame in suppression
     cases.frame_end([], drop=1)
-    cases.frame_end([], drop=2, long_lines=True)
+    cases.frame_end([], drop=2, long_lines=True, unfinished=5, config=9)
     cases.frame_end(random_hits(rng, 256, -3, 3), wait=False)
     cases.frame_end([], drop=3)
 

@@ -20,10 +20,16 @@ With the final sources, `SEED=1 runs/periph-ooc-1/run.sh` gives these figures fo
 
 | Unit | Clock, MHz | LUT4 | Flops | EBR | Multipliers |
 |---|---|---|---|---|---|
-| records | `clk_core` 168.27, `clk_sys` 180.80 | 3,235 | 1,600 | 6 | 3 |
+| records | `clk_core` 172.80, `clk_sys` 185.84 | 3,263 | 1,600 | 6 | 3 |
 | host_port | `clk_sys` 155.79 | 2,587 | 3,193 | 0 | 0 |
 | cam_capture | `cam_pclk` 151.70, `clk_sys` 192.16 | 400 | 202 | 0 | 0 |
 
-The suppression and records unit is used twice and the capture unit twice. Against the estimates of the architecture, two record units take 6,470 LUTs for 3,000 and 12 EBRs for 6, and the host port takes 2,587 LUTs for 1,200. The capture units take 800 LUTs for 1,200 and no EBR, because their FIFO of 32 entries is in distributed RAM. These excesses are open.
+The suppression and records unit is used twice and the capture unit twice. Against the estimates of the architecture, two record units take 6,526 LUTs for 3,000 and 12 EBRs for 6, and the host port takes 2,587 LUTs for 1,200. The capture units take 800 LUTs for 1,200 and no EBR, because their FIFO of 32 entries is in distributed RAM. These excesses are open.
 
-Seeds 2 to 4 were run for the host port alone with the final source; the other units are unchanged since the first pass, whose four seeds stand for them.
+The records unit changed once more after the first pass, to write a zero unfinished count for a dropped frame. It was routed again on all four seeds.
+
+| records, `clk_core` at 167 MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Final source | 172.80 | 167.84 | 168.95 | 168.21 |
+
+Seeds 2 to 4 of the host port were run with its final source. The capture unit is unchanged since the first pass, whose four seeds stand for it.
