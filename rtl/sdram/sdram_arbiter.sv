@@ -8,11 +8,11 @@ module sdram_arbiter (
     input  logic [5:0]  cmd_valid,
     output logic [5:0]  cmd_ready,
     input  logic [5:0]  cmd_write,
-    input  logic [22:0] cmd_address [6],
-    input  logic [5:0]  cmd_length [6],
-    input  logic [7:0]  cmd_tag [6],
+    input  logic [5:0][22:0] cmd_address,
+    input  logic [5:0][5:0] cmd_length,
+    input  logic [5:0][7:0] cmd_tag,
 
-    input  logic [31:0] write_data [6],
+    input  logic [5:0][31:0] write_data,
     input  logic [5:0]  write_valid,
     output logic [5:0]  write_ready,
 

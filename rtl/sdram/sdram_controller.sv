@@ -30,6 +30,7 @@ module sdram_controller #(
     input  logic        write_valid,
     output logic        write_take,
     output logic [2:0]  write_port,
+    output logic        write_underrun,
 
     output logic        read_valid,
     output logic [31:0] read_data,
@@ -75,6 +76,7 @@ module sdram_controller #(
 
     typedef struct packed {
         logic        valid;
+        logic        hit;
         logic        write;
         logic [1:0]  bank;
         logic [11:0] row;
@@ -88,7 +90,12 @@ module sdram_controller #(
     localparam int REFRESH_BITS = $clog2(REFRESH_INTERVAL + 1);
     localparam logic [12:0] MODE_WORD = 13'(CAS_LATENCY << 4);
 
-    // Bank table and timers
+    // Loading tRP at PRECHARGE relies on tRC being covered by tRAS and tRP
+    if (T_RC > T_RAS + T_RP) begin : g_timing_check
+        $error("tRC must not exceed tRAS + tRP");
+    end
+
+    // Bank table, timers and their ready flags
     logic [3:0]       bank_open;
     logic [11:0]      bank_row [4];
     logic [3:0]       access_wait [4];
@@ -96,14 +103,19 @@ module sdram_controller #(
     logic [3:0]       activate_wait [4];
     logic [3:0]       activate_any_wait;
     logic [3:0]       write_wait;
+    logic [3:0]       recovery_wait [4];
+    logic [3:0]       access_ready, precharge_ready, activate_ready, recovery_ready;
+    logic             activate_any_ready, write_turnaround_ready;
 
     logic [REFRESH_BITS-1:0] refresh_count;
     logic             refresh_pending;
 
     init_state_t      init_state;
     logic [INIT_BITS-1:0] init_count;
+    logic             running;
 
-    request_t         current, next;
+    // Staging holds the accepted command a cycle, which keeps the row compare off the arbiter path.
+    request_t         staging, current, next;
 
     logic [READ_LATENCY-1:0] read_pipe;
     logic [10:0]      read_pipe_id [READ_LATENCY];
@@ -112,86 +124,101 @@ module sdram_controller #(
 
     // Decide this cycle's command
     command_t         command;
+    logic             for_next;
     logic [1:0]       command_bank;
     logic [11:0]      command_row;
-
-    logic current_hit, next_hit, all_closed, all_precharge_ready, all_activate_ready;
+    logic             all_precharge_ready, all_activate_ready;
 
     always_comb begin
-        current_hit = bank_open[current.bank] && bank_row[current.bank] == current.row;
-        next_hit = bank_open[next.bank] && bank_row[next.bank] == next.row;
-        all_closed = bank_open == 4'b0000;
         all_precharge_ready = 1'b1;
         all_activate_ready = 1'b1;
         for (int b = 0; b < 4; b++) begin
-            if (bank_open[b] && precharge_wait[b] != 0) all_precharge_ready = 1'b0;
-            if (activate_wait[b] != 0) all_activate_ready = 1'b0;
+            if (bank_open[b] && !(precharge_ready[b] && recovery_ready[b])) all_precharge_ready = 1'b0;
+            if (!activate_ready[b]) all_activate_ready = 1'b0;
         end
     end
 
     always_comb begin
         command = COMMAND_NOP;
-        command_bank = current.bank;
-        command_row = current.row;
+        for_next = 1'b0;
 
         // Refresh, then the current command's own bank
-        if (init_state != INIT_DONE) begin
+        if (!running) begin
             command = COMMAND_NOP;
         end else if (refresh_pending && !current.valid) begin
-            if (!all_closed) begin
+            if (bank_open != 4'b0000) begin
                 if (all_precharge_ready) command = COMMAND_PRECHARGE_ALL;
             end else if (all_activate_ready) begin
                 command = COMMAND_REFRESH;
             end
-        end else if (current.valid && !current_hit) begin
+        end else if (current.valid && !current.hit) begin
             if (bank_open[current.bank]) begin
-                if (precharge_wait[current.bank] == 0) command = COMMAND_PRECHARGE;
-            end else if (activate_wait[current.bank] == 0 && activate_any_wait == 0) begin
+                if (precharge_ready[current.bank] && recovery_ready[current.bank]) command = COMMAND_PRECHARGE;
+            end else if (activate_ready[current.bank] && activate_any_ready) begin
                 command = COMMAND_ACTIVATE;
             end
         end
 
         // Open the next command's bank ahead of the current stream
-        if (command == COMMAND_NOP && init_state == INIT_DONE && !refresh_pending && next.valid
-                && current.valid && next.bank != current.bank && !next_hit) begin
+        if (command == COMMAND_NOP && running && !refresh_pending && next.valid && current.valid
+                && next.bank != current.bank && !next.hit) begin
             if (bank_open[next.bank]) begin
-                if (precharge_wait[next.bank] == 0) begin
+                if (precharge_ready[next.bank] && recovery_ready[next.bank]) begin
                     command = COMMAND_PRECHARGE;
-                    command_bank = next.bank;
+                    for_next = 1'b1;
                 end
-            end else if (activate_wait[next.bank] == 0 && activate_any_wait == 0) begin
+            end else if (activate_ready[next.bank] && activate_any_ready) begin
                 command = COMMAND_ACTIVATE;
-                command_bank = next.bank;
-                command_row = next.row;
+                for_next = 1'b1;
             end
         end
 
         // Access the open row
-        if (command == COMMAND_NOP && init_state == INIT_DONE && current.valid && current_hit
-                && access_wait[current.bank] == 0
-                && (!current.write || (write_wait == 0 && write_valid))) begin
+        if (command == COMMAND_NOP && running && current.valid && current.hit && access_ready[current.bank]
+                && (!current.write || write_turnaround_ready)) begin
             command = current.write ? COMMAND_WRITE : COMMAND_READ;
         end
     end
 
+    assign command_bank = for_next ? next.bank : current.bank;
+    assign command_row = for_next ? next.row : current.row;
     assign write_take = command == COMMAND_WRITE;
+
+    // Flag a WRITE that found no data, which breaks the port rule
+    always_ff @(posedge clk) begin
+        if (reset) write_underrun <= 1'b0;
+        else if (write_take && !write_valid) write_underrun <= 1'b1;
+    end
     assign write_port = current.port;
 
-    logic advance, finishing, move_up;
+    logic advance, finishing, move_up, next_free;
 
     assign advance = command == COMMAND_READ || command == COMMAND_WRITE;
     assign finishing = advance && current.remaining == 6'd1;
     assign move_up = (!current.valid || finishing) && next.valid && !refresh_pending;
-    assign cmd_ready = init_state == INIT_DONE && !next.valid;
+    assign next_free = !next.valid || move_up;
+    assign cmd_ready = running && !staging.valid;
+
+    // Work out whether a command's row is open after this cycle
+    logic staging_table_hit, next_same_row, staging_same_current, staging_same_next;
+
+    assign staging_table_hit = bank_open[staging.bank] && bank_row[staging.bank] == staging.row;
+    assign next_same_row = next.row == current.row;
+    assign staging_same_current = staging.row == current.row;
+    assign staging_same_next = staging.row == next.row;
+
+    function automatic logic hit_after(input logic [1:0] bank, input logic hit,
+                                       input logic same_as_current, input logic same_as_next);
+        if (command == COMMAND_ACTIVATE && command_bank == bank)
+            return for_next ? same_as_next : same_as_current;
+        if ((command == COMMAND_PRECHARGE && command_bank == bank) || command == COMMAND_PRECHARGE_ALL)
+            return 1'b0;
+        return hit;
+    endfunction
 
     // Count down one timer
     function automatic logic [3:0] tick(input logic [3:0] value);
         return value == 0 ? 4'd0 : value - 4'd1;
-    endfunction
-
-    // Raise a timer to at least a value
-    function automatic logic [3:0] raise(input logic [3:0] value, input logic [3:0] limit);
-        return value < limit ? limit : value;
     endfunction
 
     // Initialization sequence
@@ -226,64 +253,105 @@ module sdram_controller #(
         end
     end
 
-    assign init_done = init_state == INIT_DONE;
+    assign init_done = running;
 
-    // Bank table, timers and refresh
+    always_ff @(posedge clk) begin
+        if (reset) running <= 1'b0;
+        else running <= init_state == INIT_DONE;
+    end
+
+    // Count down the timers, or load them from this cycle's command
     always_ff @(posedge clk) begin
         if (reset) begin
             bank_open <= '0;
             activate_any_wait <= '0;
+            activate_any_ready <= 1'b1;
             write_wait <= '0;
+            write_turnaround_ready <= 1'b1;
             refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL);
             refresh_pending <= 1'b0;
+            access_ready <= '1;
+            precharge_ready <= '1;
+            recovery_ready <= '1;
+            activate_ready <= '1;
             for (int b = 0; b < 4; b++) begin
                 bank_row[b] <= '0;
                 access_wait[b] <= '0;
                 precharge_wait[b] <= '0;
+                recovery_wait[b] <= '0;
                 activate_wait[b] <= '0;
             end
         end else begin
             for (int b = 0; b < 4; b++) begin
-                access_wait[b] <= tick(access_wait[b]);
-                precharge_wait[b] <= tick(precharge_wait[b]);
-                activate_wait[b] <= tick(activate_wait[b]);
-            end
-            activate_any_wait <= tick(activate_any_wait);
-            write_wait <= tick(write_wait);
+                logic activate_here, precharge_here, write_here;
+                activate_here = command == COMMAND_ACTIVATE && command_bank == 2'(b);
+                precharge_here = bank_open[b] && ((command == COMMAND_PRECHARGE && command_bank == 2'(b))
+                                                  || command == COMMAND_PRECHARGE_ALL);
+                write_here = command == COMMAND_WRITE && current.bank == 2'(b);
 
-            case (command)
-                COMMAND_ACTIVATE: begin
-                    bank_open[command_bank] <= 1'b1;
-                    bank_row[command_bank] <= command_row;
-                    access_wait[command_bank] <= raise(access_wait[command_bank], 4'(T_RCD - 1));
-                    precharge_wait[command_bank] <= raise(precharge_wait[command_bank], 4'(T_RAS - 1));
-                    activate_wait[command_bank] <= raise(activate_wait[command_bank], 4'(T_RC - 1));
-                    activate_any_wait <= 4'(T_RRD - 1);
+                if (activate_here) begin
+                    bank_open[b] <= 1'b1;
+                    bank_row[b] <= command_row;
                 end
-                COMMAND_PRECHARGE: begin
-                    bank_open[command_bank] <= 1'b0;
-                    activate_wait[command_bank] <= raise(activate_wait[command_bank], 4'(T_RP - 1));
+                if (precharge_here) bank_open[b] <= 1'b0;
+
+                if (activate_here) begin
+                    access_wait[b] <= 4'(T_RCD - 1);
+                    access_ready[b] <= T_RCD <= 1;
+                end else begin
+                    access_wait[b] <= tick(access_wait[b]);
+                    access_ready[b] <= access_wait[b] <= 4'd1;
                 end
-                COMMAND_PRECHARGE_ALL: begin
-                    bank_open <= '0;
-                    for (int b = 0; b < 4; b++)
-                        if (bank_open[b]) activate_wait[b] <= raise(activate_wait[b], 4'(T_RP - 1));
+
+                if (activate_here) begin
+                    precharge_wait[b] <= 4'(T_RAS - 1);
+                    precharge_ready[b] <= T_RAS <= 1;
+                end else begin
+                    precharge_wait[b] <= tick(precharge_wait[b]);
+                    precharge_ready[b] <= precharge_wait[b] <= 4'd1;
                 end
-                COMMAND_REFRESH: begin
-                    for (int b = 0; b < 4; b++)
-                        activate_wait[b] <= raise(activate_wait[b], 4'(T_RFC - 1));
+
+                if (write_here) begin
+                    recovery_wait[b] <= 4'(T_WR - 1);
+                    recovery_ready[b] <= T_WR <= 1;
+                end else begin
+                    recovery_wait[b] <= tick(recovery_wait[b]);
+                    recovery_ready[b] <= recovery_wait[b] <= 4'd1;
                 end
-                COMMAND_WRITE: begin
-                    precharge_wait[command_bank] <= raise(precharge_wait[command_bank], 4'(T_WR - 1));
+
+                if (activate_here) begin
+                    activate_wait[b] <= 4'(T_RC - 1);
+                    activate_ready[b] <= T_RC <= 1;
+                end else if (precharge_here) begin
+                    activate_wait[b] <= 4'(T_RP - 1);
+                    activate_ready[b] <= T_RP <= 1;
+                end else if (command == COMMAND_REFRESH) begin
+                    activate_wait[b] <= 4'(T_RFC - 1);
+                    activate_ready[b] <= T_RFC <= 1;
+                end else begin
+                    activate_wait[b] <= tick(activate_wait[b]);
+                    activate_ready[b] <= activate_wait[b] <= 4'd1;
                 end
-                COMMAND_READ: begin
-                    write_wait <= 4'(CAS_LATENCY + 1);
-                end
-                default: ;
-            endcase
+            end
+
+            if (command == COMMAND_ACTIVATE) begin
+                activate_any_wait <= 4'(T_RRD - 1);
+                activate_any_ready <= T_RRD <= 1;
+            end else begin
+                activate_any_wait <= tick(activate_any_wait);
+                activate_any_ready <= activate_any_wait <= 4'd1;
+            end
+
+            if (command == COMMAND_READ) begin
+                write_wait <= 4'(CAS_LATENCY + 1);
+                write_turnaround_ready <= 1'b0;
+            end else begin
+                write_wait <= tick(write_wait);
+                write_turnaround_ready <= write_wait <= 4'd1;
+            end
 
             // Count to the next refresh, 8,192 in 64 ms
-            if (init_state == INIT_DONE) begin
+            if (running) begin
                 if (refresh_count == 0) begin
                     refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL);
                     refresh_pending <= 1'b1;
@@ -295,12 +363,15 @@ module sdram_controller #(
         end
     end
 
-    // Current and look-ahead commands
+    // Staging, current and look-ahead commands
     always_ff @(posedge clk) begin
         if (reset) begin
+            staging <= '0;
             current <= '0;
             next <= '0;
         end else begin
+            current.hit <= hit_after(current.bank, current.hit, 1'b1, next_same_row);
+            next.hit <= hit_after(next.bank, next.hit, next_same_row, 1'b1);
             if (advance) begin
                 current.remaining <= current.remaining - 1'b1;
                 current.column <= current.column + 1'b1;
@@ -308,17 +379,23 @@ module sdram_controller #(
             end
             if (move_up) begin
                 current <= next;
+                current.hit <= hit_after(next.bank, next.hit, next_same_row, 1'b1);
                 next.valid <= 1'b0;
             end
+            if (next_free && staging.valid) begin
+                next <= staging;
+                next.hit <= hit_after(staging.bank, staging_table_hit, staging_same_current, staging_same_next);
+                staging.valid <= 1'b0;
+            end
             if (cmd_valid && cmd_ready) begin
-                next.valid <= 1'b1;
-                next.write <= cmd_write;
-                next.column <= cmd_address[8:0];
-                next.bank <= cmd_address[10:9];
-                next.row <= cmd_address[22:11];
-                next.remaining <= cmd_length;
-                next.port <= cmd_port;
-                next.tag <= cmd_tag;
+                staging.valid <= 1'b1;
+                staging.write <= cmd_write;
+                staging.column <= cmd_address[8:0];
+                staging.bank <= cmd_address[10:9];
+                staging.row <= cmd_address[22:11];
+                staging.remaining <= cmd_length;
+                staging.port <= cmd_port;
+                staging.tag <= cmd_tag;
             end
         end
     end
@@ -340,7 +417,7 @@ module sdram_controller #(
             {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b111;
             sdram_ba <= command_bank;
             sdram_addr <= {1'b0, command_row};
-            sdram_dqm <= init_state == INIT_DONE ? 4'h0 : 4'hF;
+            sdram_dqm <= running ? 4'h0 : 4'hF;
             sdram_dq_out <= write_data;
             sdram_dq_oe <= command == COMMAND_WRITE;
 

@@ -41,7 +41,7 @@ module tb_sdram;
     logic [7:0]  controller_read_tag;
     logic        controller_write_done;
     logic [2:0]  controller_write_done_port;
-    logic        init_done;
+    logic        init_done, write_underrun;
 
     // Pins before and after the I/O registers
     logic        cke, cs_n, ras_n, cas_n, we_n, dq_oe;
@@ -74,7 +74,7 @@ module tb_sdram;
         .cmd_write(controller_cmd_write), .cmd_address(controller_cmd_address),
         .cmd_length(controller_cmd_length), .cmd_port(controller_cmd_port), .cmd_tag(controller_cmd_tag),
         .write_data(controller_write_data), .write_valid(controller_write_valid),
-        .write_take(controller_write_take), .write_port(controller_write_port),
+        .write_take(controller_write_take), .write_port(controller_write_port), .write_underrun,
         .read_valid(controller_read_valid), .read_data(controller_read_data),
         .read_port(controller_read_port), .read_tag(controller_read_tag),
         .write_done(controller_write_done), .write_done_port(controller_write_done_port),
@@ -522,6 +522,7 @@ module tb_sdram;
 
         expect_true(part.errors == 0, $sformatf("%0d timing or protocol errors at the part", part.errors));
         expect_true(data_errors == 0, $sformatf("%0d read data errors", data_errors));
+        expect_true(!write_underrun, "a WRITE found no write data");
         for (int p = 0; p < PORTS; p++) begin
             expect_true(dones[p] == writes_accepted[p], $sformatf("port %0d: %0d write_done for %0d writes", p, dones[p], writes_accepted[p]));
             expect_true(queue_in[p] == queue_out[p] && expected_in[p] == expected_out[p], $sformatf("port %0d: requests left over", p));
