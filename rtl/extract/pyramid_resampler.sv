@@ -278,11 +278,14 @@ module pyramid_resampler #(
     job_t        queue [3];
     job_t        member [3];
     logic [2:0]  member_match;
+    job_t        b_member [3];
+    logic [2:0]  b_member_match;
     logic [1:0]  b_match_count;
 
     assign issue_any = credit && (pending_count != '0);
 
-    // Take the up to three levels of the cell's source, level 3g + m being member m of group g
+    // Take the up to three levels of the cell's source, level 3g + m being member m of group g, and register
+    // them a cycle before the advance like the match
     always_comb begin
         for (int m = 0; m < 3; m++) begin
             member[m]       = '0;
@@ -291,11 +294,17 @@ module pyramid_resampler #(
                 if (GROUP[k] * 3 + m == k && b_group == 2'(GROUP[k])) begin
                     member[m]       = '{index: 3'(k), x: column[k], y: row[k],
                                         fraction_x: column_quotient[k][7:0], fraction_y: row_quotient[k][7:0]};
-                    member_match[m] = b_match[k];
+                    member_match[m] = match[k];
                 end
         end
-        b_match_count = 2'(member_match[0]) + 2'(member_match[1]) + 2'(member_match[2]);
     end
+
+    always_ff @(posedge clk) begin
+        b_member       <= member;
+        b_member_match <= member_match;
+    end
+
+    assign b_match_count = 2'(b_member_match[0]) + 2'(b_member_match[1]) + 2'(b_member_match[2]);
 
     // Decide the moves between stages a cycle ahead, so that each is a register driving its wide load
     logic       a_valid_next;
@@ -344,9 +353,9 @@ module pyramid_resampler #(
 
         // Load the matched members in level order, or move the queue on after an issue
         if (b_advance) begin
-            queue[0] <= member_match[0] ? member[0] : member_match[1] ? member[1] : member[2];
-            queue[1] <= (member_match[0] && member_match[1]) ? member[1] : member[2];
-            queue[2] <= member[2];
+            queue[0] <= b_member_match[0] ? b_member[0] : b_member_match[1] ? b_member[1] : b_member[2];
+            queue[1] <= (b_member_match[0] && b_member_match[1]) ? b_member[1] : b_member[2];
+            queue[2] <= b_member[2];
         end else if (issue_any) begin
             queue[0] <= queue[1];
             queue[1] <= queue[2];
