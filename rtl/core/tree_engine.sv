@@ -161,7 +161,7 @@ module tree_engine
     logic [31:0] stage3_leaves;
 
     // Issue pointer
-    logic        complete, rejected, passed;
+    logic        complete, rejected, passed, redirect;
     logic [3:0]  issue_column;
     logic [10:0] issue_tree;
     logic [2:0]  issue_serial;
@@ -193,7 +193,7 @@ module tree_engine
         end else begin
             ready_now    <= ready_row >= issue_need;
             ready_next   <= {1'b0, ready_row} >= {1'b0, issue_need} + 9'd2;
-            row_advanced <= phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial
+            row_advanced <= phase == 2'd2 && redirect
                          && issue_column == last_column;
         end
     end
@@ -239,7 +239,7 @@ module tree_engine
             redirected       <= 1'b0;
         end else begin
             descriptor_early <= descriptor_ready && !start;
-            redirected       <= phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial;
+            redirected       <= phase == 2'd2 && redirect;
         end
     end
 
@@ -340,6 +340,10 @@ module tree_engine
     logic [26:0] score_base;
     logic [15:0] chosen_leaf;
     logic [27:0] reject_margin;
+    logic        reject_now;
+
+    // Decide a redirect with the reject itself, so the issue pointer sees one flag in the next cycle
+    assign reject_now = !stage3_tag.empty && ($signed({{12{chosen_leaf[15]}}, chosen_leaf}) < $signed(reject_margin));
 
     assign leaf = stage3_tag.empty ? 16'd0 : (stage3_test ? stage3_leaves[31:16] : stage3_leaves[15:0]);
     assign passed = $signed(score_sum) >= $signed(detect_threshold);
@@ -353,6 +357,7 @@ module tree_engine
             chosen_leaf   <= '0;
             reject_margin <= '0;
             rejected      <= 1'b0;
+            redirect      <= 1'b0;
         end else begin
             if (phase == 2'd0) begin
                 chosen_leaf   <= leaf;
@@ -362,7 +367,8 @@ module tree_engine
             end
             if (phase == 2'd1) begin
                 score_sum <= score_base + {{11{chosen_leaf[15]}}, chosen_leaf};
-                rejected  <= !stage3_tag.empty && ($signed({{12{chosen_leaf[15]}}, chosen_leaf}) < $signed(reject_margin));
+                rejected  <= reject_now;
+                redirect  <= stage3_tag.valid && reject_now && stage3_tag.serial == issue_serial && !start && !stop;
             end
             if (phase == 2'd2 && stage3_tag.valid) score <= score_sum;
         end
@@ -496,7 +502,7 @@ module tree_engine
             end
 
             // Advance the issue pointer, or move on after a reject
-            if (phase == 2'd2 && complete && rejected && stage3_tag.serial == issue_serial) begin
+            if (phase == 2'd2 && redirect) begin
                 issue_tree    <= '0;
                 issue_cached  <= 1'b1;
                 next_tree     <= 11'd1;
