@@ -46,6 +46,8 @@ Port                   Dir     Use
 ``cells[79:0]``        out     channel ``c`` in bits ``8c+7:8c``
 =====================  ======  ==============================================================
 
+The unit samples ``pixel_valid`` one cycle before it decides to take a pixel, so a source must hold ``pixel_valid`` and the pixel until ``pixel_ready`` takes it, as the stream rules require.
+
 The parameters are ``FRAME_WIDTH`` (a multiple of 160), ``FRAME_HEIGHT`` (a multiple of 40) and ``TABLE_DIRECTORY``, the folder of ``lin.hex``, ``lstar.hex`` and ``recip.hex`` relative to the directory that the tools run in.
 
 Line buffers
@@ -70,17 +72,19 @@ A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits
 Resources
 ---------
 
-The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``.
+The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``, which meets 133 MHz (137 MHz on seed 1).
 
 ================  =======  ==========================================================
 Resource          Used     Note
 ================  =======  ==========================================================
-LUT4 (COMB)       6,754    including 153 distributed RAMs of 16x4
-Flip-flops        2,868
+LUT4 (COMB)       6,451    including 153 distributed RAMs of 16x4
+Flip-flops        3,842
 EBR               16       line buffers and tables as above
 MULT18X18D        8        three for XYZ, one for u' and v', one for L x (u' - u'n),
                            two for the squares, one for the bin weights
 ================  =======  ==========================================================
+
+The LUT count is above the 4,500 planned per camera. A beat of four cycles is the longest that keeps up with the pixel rate of the three levels (a beat of eight cycles gives 12.5 million operations per second against about 17 million needed at 13 Mpixel/s), so the arithmetic of one operation cannot be shared further in time.
 
 Output ordering
 ---------------
@@ -94,7 +98,17 @@ Back-pressure
 
 The cell stream has a 16-entry FIFO. An operation that will produce a cell is issued only while the FIFO has room for it and for every cell still in the pipeline, so the pipeline itself never stalls and no cell is lost. When you hold ``cell_ready`` low, the FIFO fills within a few beats and the unit stops taking pixels at once. The pixels then wait in the capture FIFO.
 
-At 13 Mpixel/s (26 MHz PCLK, 16 PCLK between lines) the unit keeps the capture FIFO at two pixels or fewer while the output is always ready. A hold of ``n`` cycles that starts in a row producing cells adds about ``n/8`` pixels (490 pixels for a hold of 4,000 cycles). With a capture FIFO of ``D`` pixels you can therefore hold the output not ready for about ``8 (D - 10)`` cycles at a time, for example 4,000 cycles (40 us) with 512 pixels. Afterwards the unit needs time to catch up. The pipeline runs at about half of its capacity over a frame, so the backlog of such a hold clears within a few rows.
+At 13 Mpixel/s (26 MHz PCLK, 16 PCLK between lines) the unit keeps the capture FIFO at two pixels or fewer while the output is always ready. A hold of ``n`` cycles that starts in a row producing cells adds about ``n/8`` pixels to the capture FIFO:
+
+================  ===================
+Hold (cycles)     Capture FIFO peak
+================  ===================
+none              2 pixels
+4,000 (40 us)     490 pixels
+8,000 (80 us)     1,010 pixels
+================  ===================
+
+With a capture FIFO of ``D`` pixels you can therefore hold the output not ready for about ``8 D`` cycles at a time, for example 4,000 cycles with 512 pixels. A hold that starts in a row without cells is absorbed by the output FIFO for longer. After a hold the unit catches up with its spare capacity, because over a frame the pipeline runs at about half of what it can issue.
 
 Frame ends and aborts
 ---------------------
