@@ -481,7 +481,7 @@ The controller holds one command being executed (current) and one accepted comma
 #. The next command's PRECHARGE or ACTIVATE, when it uses another bank than the current one and no refresh is due.
 #. A READ or WRITE of one word of the current command.
 
-The next command moves up when the current one issues its last word, but not while a refresh is due, so a refresh waits for at most one command. The look-ahead only opens banks. It never issues a READ or WRITE out of order, because a read that passed an accepted write to the same word returned the old data in the model. A WRITE waits ``CAS_LATENCY + 2`` cycles after a READ, so that the part has released DQ before the FPGA drives it (see ``doc/sdram.rst``). ``write_done`` is raised tWR cycles after the last WRITE has reached the pins, so any command accepted after it sees the new data. The timers are counted in ``clk_sys`` cycles.
+An accepted command waits one cycle in a staging register before it becomes the next command, and it takes no part in the choice. The next command moves up when the current one issues its last word, but not while a refresh is due, so a refresh waits for at most one command. A WRITE never waits for its data, so a write requester must hold every word of a command from the cycle the command is accepted, and the controller flags a missing word on ``write_underrun``. The look-ahead only opens banks. It never issues a READ or WRITE out of order, because a read that passed an accepted write to the same word returned the old data in the model. A WRITE waits ``CAS_LATENCY + 2`` cycles after a READ, so that the part has released DQ before the FPGA drives it (see ``doc/sdram.rst``). ``write_done`` is raised tWR cycles after the last WRITE has reached the pins, so any command accepted after it sees the new data. The timers are counted in ``clk_sys`` cycles.
 
 ========  ======  ===================================================
 Timer     Cycles  Rule
@@ -494,7 +494,7 @@ tRRD      2       ACTIVATE to ACTIVATE, any bank
 tWR       2       last WRITE to PRECHARGE
 tRFC      6       REFRESH to ACTIVATE
 CL        2       READ to data (the model also checks 3)
-refresh   780     cycles between refreshes (8,205 per 64 ms)
+refresh   781     cycles between refreshes (8,194 per 64 ms)
 ========  ======  ===================================================
 
 Rows stay open until another row of the bank is needed or a refresh closes every bank, so no row stays open for longer than the refresh interval, well inside the 100 us tRAS limit.
