@@ -90,7 +90,7 @@ module sdram_controller #(
     localparam int REFRESH_BITS = $clog2(REFRESH_INTERVAL + 1);
     localparam logic [12:0] MODE_WORD = 13'(CAS_LATENCY << 4);
 
-    // Loading tRP at PRECHARGE relies on tRC being covered by tRAS and tRP
+    // Check that tRAS and tRP cover tRC, because PRECHARGE loads tRP over what is left of tRC
     if (T_RC > T_RAS + T_RP) begin : g_timing_check
         $error("tRC must not exceed tRAS + tRP");
     end
@@ -114,7 +114,7 @@ module sdram_controller #(
     logic [INIT_BITS-1:0] init_count;
     logic             running;
 
-    // Staging holds the accepted command a cycle, which keeps the row compare off the arbiter path.
+    // Hold each accepted command a cycle in staging, to keep the row compare off the arbiter path
     request_t         staging, current, next;
 
     logic [READ_LATENCY-1:0] read_pipe;
@@ -350,7 +350,7 @@ module sdram_controller #(
                 write_turnaround_ready <= write_wait <= 4'd1;
             end
 
-            // Count to the next refresh, 8,192 in 64 ms
+            // Count to the next refresh, 8,194 in 64 ms
             if (running) begin
                 if (refresh_count == 0) begin
                     refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL);
