@@ -520,7 +520,7 @@ Findings
 
 The first version of the buffer rule took a buffer only from an unpublished frame. The model found a state with no buffer to take: the monitor read one frame, a second was the newest displayable, and a third was published while its last RGB write was still queued. The rule above replaced it. The top-level testbench must cover this case with a ``DEADLINE`` above one frame period and the monitor showing the camera, so that two frames are unpublished at a frame start while the monitor reads a third, and the records of every frame must still match the model.
 
-Each other rule was confirmed by a copy of the model with the rule removed, which the checker rejected. Each becomes a test.
+Each other rule was confirmed by a copy of the model with the rule removed, which the checker rejected. Each becomes a test. The top-level deadline-abort case sets a ``DEADLINE`` short enough that a frame ends while loader reads of its slot are still outstanding, so that a later frame reuses the slot, and every record of the later frame must match the model.
 
 ===================================================  ==============================================  ==============================
 Rule removed                                         Error found                                     Test
