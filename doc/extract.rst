@@ -127,7 +127,7 @@ The testbenches compare against the bit-exact model in ``model/channels.py``. To
    tests/unit/extract/run_tests.sh        # lint, LUV and gradient units, 160x120 and 320x240 frames
    tests/unit/extract/run_tests.sh full   # adds two 640x480 frames, also at camera pace
 
-The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points and aborts between frames. Each run ends with a line ``N passed, M failed``.
+The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points, aborts between frames and resets the unit in mid-frame, and then checks that the following frames are exact. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
 
 To build the unit out of context and place it at 133 MHz, type:
 

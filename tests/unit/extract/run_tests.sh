@@ -15,7 +15,10 @@ total_failed=0
 build() {
     name=$1; shift
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Mdir "$out/obj_$name" "$@" \
-        > "$out/build_$name.log" 2>&1 || { echo "$name: build failed, see $out/build_$name.log"; return 1; }
+        > "$out/build_$name.log" 2>&1 && return 0
+    echo "$name: build failed, see $out/build_$name.log"
+    total_failed=$((total_failed + 1))
+    return 1
 }
 
 # Run a testbench and add its closing line to the totals
