@@ -18,7 +18,8 @@ synth: | $(BUILD)
 	    -- yosys -c flow/synth.tcl
 	@grep -A3 "Number of cells\|cells$$" $(BUILD)/utilization.txt | head -4 || true
 
-# Place and route one seed; the Make variable SEED picks it
+# Place and route one seed; the Make variable SEED picks it. Router2 is used, because router1 stopped
+# converging on the full design with 123,000 arcs left after 26 minutes.
 pnr: synth
 	@echo "pnr: grade 8, seed $(SEED)"
 	@mkdir -p $(SEED_DIR)
@@ -29,7 +30,7 @@ pnr: synth
 	    -- nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) \
 	    --json $(SYNTH_JSON) --textcfg $(SEED_DIR)/detector.config \
 	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json \
-	    --placer static --seed $(SEED)
+	    --placer static --router router2 --seed $(SEED)
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
 	$(PYTHON) flow/check_io.py $(SEED_DIR)/routed.json
 
