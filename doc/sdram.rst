@@ -125,6 +125,8 @@ Test                       Checks
 ``efficiency``             at least 70% of peak under the traffic mix
 =========================  ================================================================
 
+The run script then builds the testbench at CAS latency 3 and runs ``turnaround``, ``all_ports`` and ``read_after_write`` again, and it ends with a line of the form ``11 passed, 0 failed``.
+
 A controller with the tRAS count one cycle short fails ``all_ports`` (tRAS violated), one with the WRITE one cycle early after a READ fails ``turnaround`` (WRITE while the part drives DQ), and one with a refresh interval of 1,700 cycles fails ``refresh_under_load``.
 
 The tests do not model the I/O delays themselves, so the phase and the margins above are checked only by the budget. A reset of ``clk_sys`` alone does not exist, and the single-domain resets of the requesters are seen here only as closed ports.

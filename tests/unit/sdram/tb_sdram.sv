@@ -1,8 +1,9 @@
 // SDRAM controller and arbiter testbench
 
-module tb_sdram;
+module tb_sdram #(
+    parameter int CAS_LATENCY = 2
+);
 
-    localparam int CAS_LATENCY = 2;
     localparam int PORTS = 6;
 
     logic clk = 1'b0;
