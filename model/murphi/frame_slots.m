@@ -131,7 +131,7 @@ var
   monitor_received: count_t;
   monitor_last: frame_t;
 
--- Queue helpers
+-- Queue procedures
 
 procedure send_down(kind: down_kind_t; has_slot: boolean; slot: slot_t; frame: frame_t; rows: count_t);
 begin

@@ -83,7 +83,7 @@ var
   since_refresh: timer_t;
   writes_in_flight: 0..3;
 
--- Timer helpers
+-- Timer functions
 
 function count_down(value: timer_t): timer_t;
 begin
