@@ -156,9 +156,8 @@ module tree_engine
     logic        stage1_test;
     logic [16:0] stage2_threshold;
     logic [31:0] stage2_leaves;
-    logic [26:0] stage2_reject, stage3_reject;
+    logic [26:0] stage2_reject;
     logic        stage3_test;
-    logic [31:0] stage3_leaves;
 
     // Issue pointer
     logic        complete, rejected, passed, redirect;
@@ -335,38 +334,45 @@ module tree_engine
     logic [26:0] score, score_sum;
     logic        squash;
     logic [2:0]  squash_serial;
-    logic [15:0] leaf;
 
-    logic [26:0] score_base;
-    logic [15:0] chosen_leaf;
-    logic [27:0] reject_margin;
+    logic [26:0] base_next;
+    logic [27:0] margin_next;
+    logic        reject_low, reject_high;
+    logic [26:0] sum_low, sum_high;
     logic        reject_now;
 
-    // Decide a redirect with the reject itself, so the issue pointer sees one flag in the next cycle
-    assign reject_now = !stage3_tag.empty && ($signed({{12{chosen_leaf[15]}}, chosen_leaf}) < $signed(reject_margin));
+    // Work out both leaves of the next tree while its child test is still running, then pick one
+    assign base_next  = stage2_tag.first ? 27'd0 : (stage3_tag.valid ? score_sum : score);
+    assign reject_now = stage3_test ? reject_high : reject_low;
+    assign passed     = $signed(score_sum) >= $signed(detect_threshold);
 
-    assign leaf = stage3_tag.empty ? 16'd0 : (stage3_test ? stage3_leaves[31:16] : stage3_leaves[15:0]);
-    assign passed = $signed(score_sum) >= $signed(detect_threshold);
-
-    // Compare the leaf with the reject value less the score, so the add and the compare run side by side
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            score         <= '0;
-            score_sum     <= '0;
-            score_base    <= '0;
-            chosen_leaf   <= '0;
-            reject_margin <= '0;
-            rejected      <= 1'b0;
-            redirect      <= 1'b0;
+            score       <= '0;
+            score_sum   <= '0;
+            margin_next <= '0;
+            reject_low  <= 1'b0;
+            reject_high <= 1'b0;
+            sum_low     <= '0;
+            sum_high    <= '0;
+            rejected    <= 1'b0;
+            redirect    <= 1'b0;
         end else begin
-            if (phase == 2'd0) begin
-                chosen_leaf   <= leaf;
-                score_base    <= stage3_tag.first ? 27'd0 : score;
-                reject_margin <= {stage3_reject[26], stage3_reject}
-                               - (stage3_tag.first ? 28'd0 : {score[26], score});
+            if (phase == 2'd2) begin
+                margin_next <= {stage2_reject[26], stage2_reject} - {base_next[26], base_next};
+                sum_low     <= base_next;
+                sum_high    <= base_next;
             end
-            if (phase == 2'd1) begin
-                score_sum <= score_base + {{11{chosen_leaf[15]}}, chosen_leaf};
+            if (phase == 2'd3) begin
+                reject_low  <= !stage2_tag.empty
+                            && $signed({{12{stage2_leaves[15]}}, stage2_leaves[15:0]}) < $signed(margin_next);
+                reject_high <= !stage2_tag.empty
+                            && $signed({{12{stage2_leaves[31]}}, stage2_leaves[31:16]}) < $signed(margin_next);
+                sum_low     <= sum_low + (stage2_tag.empty ? 27'd0 : {{11{stage2_leaves[15]}}, stage2_leaves[15:0]});
+                sum_high    <= sum_high + (stage2_tag.empty ? 27'd0 : {{11{stage2_leaves[31]}}, stage2_leaves[31:16]});
+            end
+            if (phase == 2'd0) begin
+                score_sum <= stage3_test ? sum_high : sum_low;
                 rejected  <= reject_now;
                 redirect  <= stage3_tag.valid && reject_now && stage3_tag.serial == issue_serial && !start && !stop;
             end
@@ -599,8 +605,6 @@ module tree_engine
             stage2_leaves     <= stage1_test ? {stage1_descriptor.leaf3, stage1_descriptor.leaf2}
                                              : {stage1_descriptor.leaf1, stage1_descriptor.leaf0};
             stage2_reject     <= stage1_descriptor.reject;
-            stage3_leaves     <= stage2_leaves;
-            stage3_reject     <= stage2_reject;
         end
         if (phase == 2'd1) stage1_test <= node_test;
         if (phase == 2'd3) stage3_test <= node_test;
