@@ -297,6 +297,23 @@ module host_port (
     logic        fetch_power;
 
     assign power_index = fetch_address[7:2] - 6'd16;
+
+    // Read the power-law factors back from a distributed RAM copy, because a multiplexer over the
+    // 1,280 staging flops costs about a thousand LUTs. An entry byte never written reads its reset value.
+    logic [7:0]  power_copy_low [80];
+    logic [7:0]  power_copy_high [80];
+    logic [79:0] power_written_low;
+    logic [79:0] power_written_high;
+    logic [6:0]  power_read_entry;
+    logic [15:0] power_entry;
+
+    always_ff @(posedge clk_sys) begin
+        if (write_strobe && write_power && !write_address[0]) power_copy_low[write_entry]  <= write_byte;
+        if (write_strobe && write_power && write_address[0])  power_copy_high[write_entry] <= write_byte;
+    end
+
+    assign power_entry = {power_written_high[power_read_entry] ? power_copy_high[power_read_entry] : 8'h10,
+                          power_written_low[power_read_entry] ? power_copy_low[power_read_entry] : 8'h00};
     assign fetch_power = fetch_address >= ADDRESS_POWER && fetch_address < ADDRESS_POWER + 16'd160;
 
     assign record_offset = fetch_address - (fetch_address[11] ? ADDRESS_RECORDS1 : ADDRESS_RECORDS0);
@@ -311,6 +328,7 @@ module host_port (
             snapshot        <= '0;
             control_word    <= '0;
             power_word      <= '0;
+            power_read_entry <= '0;
             fetched_byte    <= '0;
             fetched_refused <= 1'b0;
             record_read     <= '0;
@@ -339,9 +357,14 @@ module host_port (
                         end
                     end
                     // Select the register word in two steps to keep the read multiplexer short
+                    3'd1: power_read_entry <= {power_index, 1'b0};
+                    3'd2: begin
+                        power_word[15:0] <= power_entry;
+                        power_read_entry <= {power_index, 1'b1};
+                    end
                     3'd3: begin
-                        control_word <= register_word({fetch_address[15:2], 2'b00});
-                        power_word   <= {staging_power_law[{power_index, 1'b1}], staging_power_law[{power_index, 1'b0}]};
+                        control_word      <= register_word({fetch_address[15:2], 2'b00});
+                        power_word[31:16] <= power_entry;
                     end
                     3'd5: begin
                         if (fetch_load) begin
@@ -423,6 +446,8 @@ module host_port (
             model_write_index       <= '0;
             spi_irq_n               <= 1'b1;
             for (int entry = 0; entry < 80; entry++) staging_power_law[entry] <= 16'h1000;
+            power_written_low       <= '0;
+            power_written_high      <= '0;
             config_power_law        <= {80{16'h1000}};
         end else begin
             reset_request       <= '0;
@@ -488,8 +513,13 @@ module host_port (
                     ADDRESS_RELEASE:             record_release <= write_byte[1:0];
                     default: begin
                         if (write_power) begin
-                            if (write_address[0]) staging_power_law[write_entry][15:8] <= write_byte;
-                            else                  staging_power_law[write_entry][7:0]  <= write_byte;
+                            if (write_address[0]) begin
+                                staging_power_law[write_entry][15:8] <= write_byte;
+                                power_written_high[write_entry]      <= 1'b1;
+                            end else begin
+                                staging_power_law[write_entry][7:0] <= write_byte;
+                                power_written_low[write_entry]      <= 1'b1;
+                            end
                         end
                     end
                 endcase

@@ -15,16 +15,19 @@ Info: 1.31 ns logic, 5.11 ns routing
 | First pass | 143.06 | 134.17 | 143.84 | 130.82, fails |
 | Read multiplexer split only | 136.13 | 137.04 | 133.65 | 130.82, fails |
 | Writes registered as well | 155.79 | 143.68 | 163.16 | 159.31 |
+| Power-law read-back from a RAM copy | 139.88 | 143.41 | 153.02 | 150.51 |
 
-With the final sources, `SEED=1 runs/periph-ooc-1/run.sh` gives these figures for all three units.
+The last row reads the power-law factors back from a distributed RAM copy written alongside the staging flops, instead of a multiplexer over the 1,280 flops. That took the port from 2,587 to 1,667 LUTs, and every seed still passes.
+
+With the final sources, the commands of `runs/periph-ooc-1/run.sh` give these figures on seed 1.
 
 | Unit | Clock, MHz | LUT4 | Flops | EBR | Multipliers |
 |---|---|---|---|---|---|
 | records | `clk_core` 172.80, `clk_sys` 185.84 | 3,263 | 1,600 | 6 | 3 |
-| host_port | `clk_sys` 155.79 | 2,587 | 3,193 | 0 | 0 |
+| host_port | `clk_sys` 139.88 | 1,667 | 3,360 | 0 | 0 |
 | cam_capture | `cam_pclk` 151.70, `clk_sys` 192.16 | 400 | 202 | 0 | 0 |
 
-The suppression and records unit is used twice and the capture unit twice. Against the estimates of the architecture, two record units take 6,526 LUTs for 3,000 and 12 EBRs for 6, and the host port takes 2,587 LUTs for 1,200. The capture units take 800 LUTs for 1,200 and no EBR, because their FIFO of 32 entries is in distributed RAM. These excesses are open.
+The suppression and records unit is used twice and the capture unit twice. Against the estimates of the architecture, two record units take 6,526 LUTs for 3,000 and 12 EBRs for 6, and the host port takes 1,667 LUTs for 1,200. The capture units take 800 LUTs for 1,200 and no EBR, because their FIFO of 32 entries is in distributed RAM. These excesses are open.
 
 The records unit changed once more after the first pass, to write a zero unfinished count for a dropped frame. It was routed again on all four seeds.
 
