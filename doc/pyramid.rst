@@ -18,11 +18,11 @@ A cell passes three stages before the arithmetic:
 Stage     Work
 ========  ==========================================================================================
 A         accept the source cell and read the row buffer at its column
-B         compare the cell with the next destination cell of its dependent levels (two cycles)
-C         issue one destination cell per cycle, lowest level first, and step that level's counters
+B         compare the cell with the next destination cell of its dependent levels, two cycles per cell
+C         issue one destination cell per cycle, lowest level first, from a queue of up to three
 ========  ==========================================================================================
 
-The arithmetic pipeline has nine stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values in stage 3 saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. The 80 factors are latched from ``power_law`` at ``frame_start``, so the frame keeps its own set even if the port changes during it.
+The counters of the matched levels step as the cell leaves stage B. The arithmetic pipeline has twelve stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. The 80 factors are latched from ``power_law`` at ``frame_start``, so the frame keeps its own set even if the port changes during it.
 
 The output queue holds 16 cells. A destination cell is issued only with a credit for it, so the pipeline never stalls and the queue never overflows. When you hold ``resampled_ready`` low, the queue fills, stage C stops issuing and the source input stops taking cells a few cycles later.
 
@@ -121,12 +121,12 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 =====================  ============  ==========  ===========  ======  ===========
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
-``pyramid_resampler``  4,055         5,943       66           5       40
+``pyramid_resampler``  4,142         7,045       66           5       40
 ``pyramid_writer``     1,422         1,009       34           5       0
 ``rgb_writer``         419           131         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Of its flip-flops, 1,280 hold the latched factors and about 2,700 are the lanes' pipeline registers.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Of its flip-flops, 1,280 hold the latched factors and about 3,700 are the lanes' pipeline registers.
 
 Timing
 ------
@@ -138,11 +138,11 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 =====================  =======  =======  =======  =======
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
-``pyramid_resampler``  144.07   132.05   138.12   143.29
+``pyramid_resampler``  143.55   151.17   135.70   145.22
 ``pyramid_writer``     134.14   143.58   150.69   150.01
 =====================  =======  =======  =======  =======
 
-The resampler misses on seed 2, on a path from a register through a multiplier (3.46 ns) to a register. The record of the runs is ``runs/pyramid-ooc-1``.
+Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The record of the runs is ``runs/pyramid-ooc-1``.
 
 Verification
 ------------
