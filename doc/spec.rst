@@ -40,7 +40,7 @@ Frame start is the rising edge of ``VSYNC``. A frame is complete when its 480th 
 
 A dropped frame frees its pyramid slot at once, yields no hit and no record, and is published as a header alone with its drop reason. Lines that arrive after the frame is complete and before the next ``VSYNC`` are discarded and set the sticky ``LONG`` status bit. They do not change the records of the completed frame, which holds a whole valid image. Line and pixel counts are clamped in the capture unit so that nothing is written outside the frame's buffers.
 
-Each camera has a 32-bit frame number, which counts frame starts (dropped frames included) from 0 after the camera's reset.
+Each camera has a 32-bit frame number, which counts frame starts (dropped frames included) from 0 after system reset or a requested camera reset. A clock loss does not restart it. A requested camera reset drops the frame in progress as ``DROP_LOST``. ``LOST`` is set only for a clock that has been present, so it is not set at power-up. A ``VSYNC`` already high when capture resumes is not a frame start, and ``CAMn_EN`` is sampled at ``VSYNC``. If the capture FIFO overflows, pixels are lost, the line counts as bad and the frame is dropped with ``DROP_LINE``.
 
 Camera clock loss
 ~~~~~~~~~~~~~~~~~
@@ -319,7 +319,7 @@ Suppression and records
 Hits
 ~~~~
 
-A hit is ``(score, level, i, j)``. Hits are ordered by score descending, then level, ``j`` and ``i`` ascending. This order is total, so the kept set does not depend on the order in which the engines finish. The best 256 hits of a frame are kept. If more than 256 hits occur, the ``HIT_OVERFLOW`` flag is set. Each camera has two hit lists used by alternate frames.
+A hit is ``(score, level, i, j)``. The engines apply the detection threshold, so every hit that reaches suppression counts. The core never sends hits to a list before the end of frame of that list's previous frame, and suppression holds the hit stream of a list while it suppresses it. Hits are ordered by score descending, then level, ``j`` and ``i`` ascending. This order is total, so the kept set does not depend on the order in which the engines finish. The best 256 hits of a frame are kept. If more than 256 hits occur, the ``HIT_OVERFLOW`` flag is set. Each camera has two hit lists used by alternate frames.
 
 Boxes
 ~~~~~
@@ -363,7 +363,7 @@ Flag bit  Name                 Meaning
 2         ``RECORD_OVERFLOW``  more than 64 records
 3         ``UNFINISHED``       unfinished window count is not zero
 4         ``ABORTED``          evaluation ended by slot preemption or core reset
-5:4       reserved             zero
+5         reserved             zero
 7:6       drop reason          0 none, 1 ``DROP_LINE``, 2 ``DROP_SHORT``, 3 ``DROP_LOST``
 8         ``LONG``             lines arrived after the previous frame completed
 15:9      reserved             zero
@@ -385,7 +385,7 @@ Offset  Bytes   Field
 15      1       zero
 ======  ======  =============================
 
-The record memory of a camera holds three sets. One is written by suppression, one is the newest published set, and one can be held by the host while it reads. When suppression finishes, its set becomes the newest, and the previous newest set, if the host does not hold it, becomes the next to be written. The host holds the newest set by reading its header (offset 0 of the camera's record window) and releases it by writing ``RECORD_RELEASE`` or by reading a header again. Sets are published in frame order. A dropped frame is published as a header alone, at once if suppression is idle, otherwise after the frame being suppressed. Its header carries the configuration set number copied at its frame start, and its record, hit and unfinished counts are 0.
+The record memory of a camera holds three sets. One is written by suppression, one is the newest published set, and one can be held by the host while it reads. When suppression finishes, its set becomes the newest, and the previous newest set, if the host does not hold it, becomes the next to be written. Record slots past the record count read as zero. The host holds the newest set by reading its header (offset 0 of the camera's record window) and releases it by writing ``RECORD_RELEASE`` or by reading a header again. Sets are published in frame order. A dropped frame is published as a header alone, at once if suppression is idle, otherwise after the frame being suppressed. Its header carries the configuration set number copied at its frame start, and its record, hit and unfinished counts are 0.
 
 Configuration sets
 ------------------
