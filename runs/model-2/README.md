@@ -16,6 +16,20 @@ PASS sdram_cl3: 6650311 states, 16618447 rules fired in 95s. (wall 95 s)
 | sdram_cl2 | sdram_pipeline.m | 2 banks, 2 rows, 2 columns, CAS latency 2 | 5,901,387 | 14,567,091 | 85 s |
 | sdram_cl3 | sdram_pipeline.m | the same with CAS latency 3 | 6,650,311 | 16,618,447 | 95 s |
 
+The end of each verifier's own output reads the same way, for example `frame_buffers`:
+
+```
+Status:
+
+	No error found.
+
+State Space Explored:
+
+	14423440 states, 62104147 rules fired in 104s.
+```
+
+A second run of `make model` after the last edits (comment labels only) gave the same state counts in 93 s, 12 s, 75 s and 84 s.
+
 The verifiers were built with `rumur --deadlock-detection stuck --threads 2` and `cc -O2 -mcx16`, and run on two threads.
 
 Larger sizes did not finish within 300 s and were cut: 3 slots with 4 buffers and 4 frames, 4 or 5 frames with 2 loaders, and 2 rows per frame with 2 loaders (28,372,892 states in 246 s, too close to the limit). An early version of the SDRAM model that kept an age per command and a liveness property did not finish either. Its ages were replaced by one stall counter, which bounds the cycles without a READ or WRITE while a command waits, and its liveness property by the stuck-state check, because the frame model's state graph has no cycle other than its final state.
