@@ -115,6 +115,8 @@ Frame ends and aborts
 
 A frame is open from its ``pixel_first`` until its last pixel has been taken. ``abort`` drops the open frame: its pixels still in the unit are discarded, the cells of it that are still in the unit are removed from the output, and the unit discards pixels until the next ``pixel_first``. Cells already delivered are not recalled. An ``abort`` while no frame is open is ignored, so the border rows of a complete frame are always finished. The capture unit must not deliver pixels of a frame after its abort.
 
+While ``rst`` is high, ``pixel_ready`` and ``cell_valid`` stay low, and a reset discards every frame in the unit, including the border rows of a complete one. The first pixel after a reset must carry ``pixel_first``.
+
 ``pixel_line_end`` is not checked, because the unit counts columns against ``FRAME_WIDTH``. A ``pixel_first`` inside an open frame is treated as an ordinary pixel.
 
 Verification
@@ -127,7 +129,7 @@ The testbenches compare against the bit-exact model in ``model/channels.py``. To
    tests/unit/extract/run_tests.sh        # lint, LUV and gradient units, 160x120 and 320x240 frames
    tests/unit/extract/run_tests.sh full   # adds two 640x480 frames, also at camera pace
 
-The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points, aborts between frames and resets the unit in mid-frame, and then checks that the following frames are exact. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
+The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points, aborts between frames and resets the unit in mid-frame, and then checks that the following frames are exact. One build starts every register from a random value, so that only the reset decides what the unit does. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
 
 To build the unit out of context and place it at 133 MHz, type:
 

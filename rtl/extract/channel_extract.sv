@@ -239,7 +239,7 @@ module channel_extract #(
         chosen = 2'd0;
         if (can_issue[2]) chosen = 2'd2;
         else if (can_issue[1]) chosen = 2'd1;
-        issue = beat_end && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2]);
+        issue = !rst && beat_end && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2]);
 
         issued.valid      = issue;
         issued.level      = chosen;
@@ -258,7 +258,8 @@ module channel_extract #(
         issued.left_edge  = !level_active[chosen] || left_edge[chosen];
     end
 
-    assign pixel_ready  = beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
+    // Neither port moves a beat while the unit is in reset
+    assign pixel_ready  = !rst && beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
     assign queue_pop[1] = beat_end && ((issue && chosen == 2'd1 && consumes[1]) || discard[1]);
     assign queue_pop[2] = beat_end && ((issue && chosen == 2'd2 && consumes[2]) || discard[2]);
 
@@ -311,7 +312,7 @@ module channel_extract #(
     logic [15:0] half_pixel, quarter_pixel;
 
     extract_halve #(.FRAME_WIDTH(FRAME_WIDTH)) halve (
-        .clk, .phase,
+        .clk, .rst, .phase,
         .accept(stage[0].valid && stage[0].level == 2'd0 && stage[0].has_pixel),
         .pixel(issued_pixel), .column(stage[0].column), .row(stage[0].row),
         .half_valid, .half_pixel, .half_first,
@@ -780,7 +781,7 @@ module channel_extract #(
     );
 
     // Discard cells of a dropped frame at the head
-    assign cell_valid = !output_empty && !dead[output_head[99]];
+    assign cell_valid = !rst && !output_empty && !dead[output_head[99]];
     assign output_pop = !output_empty && (dead[output_head[99]] || cell_ready);
     assign cell_level = {output_head[98:97], 2'b00};
     assign cell_x     = output_head[96:88];

@@ -4,6 +4,7 @@ module extract_halve #(
     parameter int FRAME_WIDTH = 640
 ) (
     input  logic        clk,
+    input  logic        rst,
     input  logic [1:0]  phase,
 
     // Pixel of level 0, held through the beat
@@ -126,6 +127,12 @@ module extract_halve #(
         end
 
         if (at[2] && quarter_read) quarter_top <= read_data;
+
+        // Keep the queues empty through a reset
+        if (rst) begin
+            half_valid    <= 1'b0;
+            quarter_valid <= 1'b0;
+        end
     end
 
 endmodule

@@ -25,7 +25,8 @@ build() {
 run() {
     name=$1; shift
     echo "running $name $*"
-    result=$(timeout 1800 "$out/obj_$name/V$name" "$@" | tee "$out/run_$name.log" | grep -E "^[0-9]+ passed, [0-9]+ failed$" | tail -1)
+    binary=$(find "$out/obj_$name" -maxdepth 1 -type f -perm -u+x -name 'V*' | head -1)
+    result=$(timeout 1800 "${binary:-missing}" "$@" | tee "$out/run_$name.log" | grep -E "^[0-9]+ passed, [0-9]+ failed$" | tail -1)
     if [ -z "$result" ]; then
         echo "$name: no closing line, counted as failed"
         total_failed=$((total_failed + 1))
@@ -74,6 +75,15 @@ frames 160 120 4 random,gradient,shapes,edges && {
     run channel_extract_tb +reset=1 +abort_frame=1 +abort_pixel=5000 +seed=7
     run channel_extract_tb +reset=1 +abort_frame=0 +abort_pixel=7 +seed=8
 }
+# Random initial state: nothing but the reset may decide what the unit does
+build channel_extract_random --top-module channel_extract_tb --x-assign unique --x-initial unique \
+    -GFRAME_WIDTH=160 -GFRAME_HEIGHT=120 -GFRAMES=4 -GCASES="\"$out/cases160\"" \
+    tests/unit/extract/channel_extract_tb.sv $sources && {
+    for seed in 1 2 3 4 5 6; do
+        run channel_extract_random +verilator+rand+reset+2 +verilator+seed+$seed +seed=$seed
+    done
+}
+
 frames 320 240 4 edges,shapes,random,gradient && run channel_extract_tb +ready=70 +stalls=1
 
 if [ "${1:-}" = full ]; then
