@@ -73,7 +73,7 @@ Port                      Dir     Use
 ``idle``                  out     no cell, block, command or write outstanding
 ========================  ======  =====================================================================
 
-An ``abort`` stops the inputs, lets a presented command be accepted, sends the words that accepted commands are owed, and then clears the gather state and queues. Writes still in flight complete, but their ``write_done`` no longer advances any row count, and no count moves until the next ``frame_start``. Start the next frame only after the writer is ``idle`` or has finished its abort, because the per-level positions are cleared at ``frame_start``.
+An ``abort`` stops the inputs, lets a presented command be accepted, sends the words that accepted commands are owed, and then clears the gather state and queues. Writes still in flight complete, but their ``write_done`` no longer advances any row count, and no count moves until the next ``frame_start``. Start the next frame only after the writer is ``idle`` or has begun its abort. A ``frame_start`` clears the per-level positions and the row counts, so a row of the previous frame whose ``write_done`` is still outstanding would never be reported. In normal operation the vertical blanking (2 ms) leaves far more time than the writer needs.
 
 Service gap and buffer sizes
 ----------------------------
@@ -140,6 +140,7 @@ Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
 ``pyramid_resampler``  143.55   151.17   135.70   145.22
 ``pyramid_writer``     134.14   143.58   150.69   150.01
+``rgb_writer``         152.56   165.26   153.78   145.12
 =====================  =======  =======  =======  =======
 
 Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The record of the runs is ``runs/pyramid-ooc-1``.
