@@ -61,3 +61,9 @@ The monitor checker samples a quarter of a pixel period after each rising edge o
 Yosys's ECP5 cell library holds no behaviour for `DP16KD` and none at all for `MULT18X18D`, `EHXPLLL` and `ODDRX1F`. The netlist runs therefore take `cells_sim.v` from `yosys-config --datdir` at run time without its empty `DP16KD`, add `tests/gate/ecp5_gate_models.sv` for the block RAM and the multiplier, and take the PLL and output DDR models from `tb/primitives/ecp5_models.sv`. The `primitives` target checks the block RAM model at every width, with initial contents and writes, and the multiplier, against the same memories in RTL.
 
 The four-state run elaborates the RTL in Yosys without mapping it (`proc`), so every register starts unknown, and simulates it in Icarus with the board inputs idle and two SPI reads. It fails if any camera reset or power-down, `spi_miso`, `spi_irq_n`, monitor sync, `mon_de`, `mon_pclk`, or SDRAM `cke`, `cs_n`, `ras_n`, `cas_n` or `we_n` is unknown or floating from 2 us after the reset is released to 300 us. The SDRAM data pins are pulled low, because a floating bus would make every captured read unknown.
+
+## Limits
+
+An SPI access needs 24 SCLK periods of command and address, so the host cannot reach a domain in the first `clk_sys` cycle after a reset that the host itself requested. The `resets` scenario therefore starts its accesses as soon as the `CONTROL` write ends, repeats them until the reset bit reads 0, and accesses once more at once. The first cycle after the release is reached at the other ports of the domain instead, because every reset is applied while the camera clocks data, the pyramid is written and the monitor reads.
+
+The expected records of a frame follow these readings of the specification. A camera's frame number restarts at 0 after `RESET_CAMn` and after a clock loss, since both reset the camera domain. A dropped frame's header carries the configuration set that the frame copied at its start. A frame whose capture had begun when the core was reset must end with `ABORTED`. Only the header and the `record count` records of a set are compared, because the bytes after them are not part of the set.
