@@ -344,7 +344,7 @@ module tree_engine
     // Work out both leaves of the next tree while its child test is still running, then pick one
     assign base_next  = stage2_tag.first ? 27'd0 : (stage3_tag.valid ? score_sum : score);
     assign reject_now = stage3_test ? reject_high : reject_low;
-    assign passed     = $signed(score_sum) >= $signed(detect_threshold);
+    always_ff @(posedge clk_core) if (phase == 2'd1) passed <= $signed(score_sum) >= $signed(detect_threshold);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
