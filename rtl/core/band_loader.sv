@@ -116,10 +116,10 @@ module band_loader
 
     assign page_room = 10'd512 - {1'b0, command_address[8:0]};
 
-    // Form the next request's address from registers; it is used no sooner than two cycles after a request
+    // Form the next request's address from registers, because it is used two cycles after a request at the earliest
     always_ff @(posedge clk_core) command_address <= channel_base[fetch_channel] + row_offset;
 
-    // Register the row checks, which only lag safely: the limits grow, and a split only shortens the strip
+    // Register the row checks, which may lag because the limits only grow and a split only shortens the strip
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) row_allowed <= 1'b0;
         else          row_allowed <= (fetch_row < height)

@@ -229,7 +229,7 @@ module tree_engine
         if (tree_count == '0) descriptor_ready = 1'b1;
     end
 
-    // Check the descriptor a cycle early; after a reject the next tree is tree 0, whose copy is always held by then
+    // Check the descriptor a cycle early, and after a reject rely on the copy of tree 0, which is held by then
     logic descriptor_early, redirected;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
