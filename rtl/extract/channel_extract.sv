@@ -563,6 +563,7 @@ module channel_extract #(
     logic        bin_double;
     logic [8:0]  bin_low, bin_high;
     logic [10:0] split_low, split_high, split_magnitude;
+    (* keep *) logic bin_start;
     logic [2:0]  split_sector;
     logic [10:0] bin_sum [6], next_bin_sum [6];
     logic [10:0] magnitude_sum, next_magnitude_sum;
@@ -584,11 +585,11 @@ module channel_extract #(
 
         // Add rows t-3, t-2 (twice) and t-1 in phases 2, 3 and 0
         for (int bin = 0; bin < 6; bin++) begin
-            next_bin_sum[bin] = at[2] ? 11'd0 : bin_sum[bin];
+            next_bin_sum[bin] = bin_start ? 11'd0 : bin_sum[bin];
             if (int'(split_sector) == bin) next_bin_sum[bin] += split_low;
             if ((split_sector == 3'd5 ? 0 : int'(split_sector) + 1) == bin) next_bin_sum[bin] += split_high;
         end
-        next_magnitude_sum = (at[2] ? 11'd0 : magnitude_sum) + split_magnitude;
+        next_magnitude_sum = (bin_start ? 11'd0 : magnitude_sum) + split_magnitude;
     end
 
     always_ff @(posedge clk) begin
@@ -604,6 +605,7 @@ module channel_extract #(
         split_high      <= bin_double ? {1'b0, bin_high, 1'b0} : 11'(bin_high);
         split_magnitude <= bin_double ? {1'b0, bin_magnitude, 1'b0} : 11'(bin_magnitude);
         split_sector    <= bin_sector;
+        bin_start       <= at[1];
         bin_sum       <= next_bin_sum;
         magnitude_sum <= next_magnitude_sum;
     end

@@ -111,17 +111,12 @@ module luv_convert #(
         for (int i = 0; i < 17; i++) if (value[i]) bit_length = 5'(i + 1);
     endfunction
 
-    // Normalize so that the mantissa holds the top nine bits
-    // The mantissa always has bit 8 set, so only its low byte indexes recip
-    logic [4:0]  next_length;
-    assign next_length = bit_length(denominator);
-
+    // Normalize so that the mantissa holds the top nine bits: length in phase 1, shift in phase 2.
+    // The mantissa always has bit 8 set, so only its low byte indexes recip.
     always_ff @(posedge clk) begin
         if (at[0]) denominator <= 17'(x2) + (17'(y2) << 4) - 17'(y2) + (17'(z2) << 1) + 17'(z2);
-        if (at[1]) begin
-            length   <= next_length;
-            mantissa <= 8'({denominator, 8'd0} >> (next_length - 5'd1));
-        end
+        if (at[1]) length <= bit_length(denominator);
+        if (at[2]) mantissa <= 8'({denominator, 8'd0} >> (length - 5'd1));
         if (at[3]) begin
             x3         <= x2;
             nine_y3    <= (16'(y2) << 3) + 16'(y2);
