@@ -377,6 +377,7 @@ class Checker:
 def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal):
     directory = BUILD / f"{width}x{height}" / test
     began = time.time()
+    log(f"RUN  {test}")
     try:
         plus = prepare(test, directory, width, height, trees_wanted, case_name)
     except (ValueError, OSError) as error:
