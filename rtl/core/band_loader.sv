@@ -53,15 +53,16 @@ module band_loader
     // Level tables
     logic [8:0]  level_width [LEVELS];
     logic [7:0]  level_height [LEVELS];
-    logic [22:0] plane_offset [LEVELS][CHANNELS];
+    logic [22:0] level_first_plane [LEVELS];
+    logic [22:0] level_plane_size [LEVELS];
 
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
-        assign level_width[l]  = 9'(cells_x(FRAME_WIDTH, l));
-        assign level_height[l] = 8'(cells_y(FRAME_HEIGHT, l));
-        for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-            assign plane_offset[l][c] = 23'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, c));
-        end
+        assign level_width[l]       = 9'(cells_x(FRAME_WIDTH, l));
+        assign level_height[l]      = 8'(cells_y(FRAME_HEIGHT, l));
+        assign level_first_plane[l] = 23'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 0));
+        assign level_plane_size[l]  = 23'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 1) - plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 0));
     end
+
 
     // Strip geometry
     logic [3:0]  strip_level;
@@ -78,6 +79,14 @@ module band_loader
     logic [3:0]  sequence_number;
 
     logic [8:0]  remaining_width;
+
+    // Step through the strip level's planes by adding the plane size, instead of a table of every plane
+    logic [22:0] first_plane, plane_size;
+
+    always_ff @(posedge clk_core) begin
+        first_plane <= level_first_plane[strip_level];
+        plane_size  <= level_plane_size[strip_level];
+    end
     logic [8:0]  last_byte;
 
     assign remaining_width = level_width[strip_level] - strip_byte(strip_number);
@@ -180,7 +189,7 @@ module band_loader
                 fetch_row       <= '0;
                 fetch_channel   <= '0;
                 row_offset      <= '0;
-                base_channel    <= '0;
+                base_channel    <= 4'd15;
                 lookup_valid    <= 1'b0;
                 fetch_state     <= FETCH_SEEK;
             end else begin
@@ -193,10 +202,12 @@ module band_loader
                             fetch_row  <= fetch_row + 1'b1;
                             row_offset <= row_offset + 23'(stride);
                         end
-                        // Look a plane up in one cycle and add the strip's offset in the next
+                        // Step to the next plane in one cycle and add the strip's offset in the next
                         lookup_valid <= 1'b0;
-                        if (base_channel != 4'(CHANNELS)) begin
-                            plane_lookup   <= plane_offset[strip_level][base_channel];
+                        if (base_channel == 4'd15) begin
+                            base_channel   <= '0;
+                        end else if (base_channel != 4'(CHANNELS)) begin
+                            plane_lookup   <= (base_channel == '0) ? first_plane : plane_lookup + plane_size;
                             lookup_channel <= base_channel;
                             lookup_valid   <= 1'b1;
                             base_channel   <= base_channel + 1'b1;
