@@ -29,6 +29,7 @@ def build(width, height):
     """Build the testbench for one frame geometry and return the binary."""
     directory = os.path.join(BUILD, 'sim_%dx%d' % (width, height))
     binary = os.path.join(directory, 'Vdetector_core')
+    os.makedirs(directory, exist_ok=True)
     print('building %dx%d testbench' % (width, height), flush=True)
     command = ['verilator', '--cc', '--exe', '--build', '-O2', '-j', '4', '--x-assign', 'unique',
                '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', 'detector_core',
