@@ -36,7 +36,7 @@ def write_png(path, width, height, pixels):
 
 def group_of(name, depth):
     parts = name.split(".")
-    return ".".join(parts[:depth]) if len(parts) > depth else "top"
+    return ".".join(parts[:min(depth, len(parts) - 1)]) if len(parts) > 1 else "top"
 
 
 def main():

@@ -111,11 +111,20 @@ module camera_chain
         .evaluating(evaluating)
     );
 
-    // Fork the pixel stream to extraction and the RGB writer
-    logic extract_pixel_ready;
-    logic rgb_pixel_ready;
+    // Fork the pixel stream to extraction and the RGB writer through a register
+    logic [1:0]  pixel_fork_valid;
+    logic [1:0]  pixel_fork_ready;
+    logic [17:0] pixel_fork_data;
+    logic        extract_pixel_ready;
+    logic        rgb_pixel_ready;
 
-    assign pixel_ready = extract_pixel_ready && rgb_pixel_ready;
+    stream_fork #(.WIDTH(18)) pixel_fork (
+        .clk(clk_sys), .rst(rst_sys_sync),
+        .in_valid(pixel_valid), .in_ready(pixel_ready), .in_data({pixel_first, pixel_line_end, pixel}),
+        .out_valid(pixel_fork_valid), .out_ready(pixel_fork_ready), .out_data(pixel_fork_data)
+    );
+
+    assign pixel_fork_ready = {rgb_pixel_ready, extract_pixel_ready};
 
     // Extraction of levels 0, 4 and 8
     logic        cell_valid;
@@ -127,17 +136,26 @@ module camera_chain
 
     channel_extract #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) extract (
         .clk(clk_sys), .rst(rst_sys_sync), .abort(pipeline_abort),
-        .pixel_valid(pixel_valid && rgb_pixel_ready), .pixel_ready(extract_pixel_ready),
-        .pixel(pixel), .pixel_first(pixel_first), .pixel_line_end(pixel_line_end),
+        .pixel_valid(pixel_fork_valid[0]), .pixel_ready(extract_pixel_ready),
+        .pixel(pixel_fork_data[15:0]), .pixel_first(pixel_fork_data[17]), .pixel_line_end(pixel_fork_data[16]),
         .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_level(cell_level),
         .cell_x(cell_x), .cell_y(cell_y), .cells(cells)
     );
 
-    // Fork the computed cells to the writer and the resampler
-    logic computed_ready;
-    logic source_ready;
+    // Fork the computed cells to the writer and the resampler through a register
+    logic [1:0]   cell_fork_valid;
+    logic [1:0]   cell_fork_ready;
+    logic [100:0] cell_fork_data;
+    logic         computed_ready;
+    logic         source_ready;
 
-    assign cell_ready = computed_ready && source_ready;
+    stream_fork #(.WIDTH(101)) cell_fork (
+        .clk(clk_sys), .rst(rst_sys_sync),
+        .in_valid(cell_valid), .in_ready(cell_ready), .in_data({cell_level, cell_x, cell_y, cells}),
+        .out_valid(cell_fork_valid), .out_ready(cell_fork_ready), .out_data(cell_fork_data)
+    );
+
+    assign cell_fork_ready = {source_ready, computed_ready};
 
     logic        resampled_valid;
     logic        resampled_ready;
@@ -149,8 +167,9 @@ module camera_chain
     pyramid_resampler #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) resampler (
         .clk(clk_sys), .rst(rst_sys_sync), .frame_start(pipeline_start), .abort(pipeline_abort),
         .power_law(power_law),
-        .source_valid(cell_valid && computed_ready), .source_ready(source_ready),
-        .source_level(cell_level), .source_cell_x(cell_x), .source_cell_y(cell_y), .source_cells(cells),
+        .source_valid(cell_fork_valid[1]), .source_ready(source_ready),
+        .source_level(cell_fork_data[100:97]), .source_cell_x(cell_fork_data[96:88]),
+        .source_cell_y(cell_fork_data[87:80]), .source_cells(cell_fork_data[79:0]),
         .resampled_valid(resampled_valid), .resampled_ready(resampled_ready),
         .resampled_level(resampled_level), .resampled_cell_x(resampled_cell_x),
         .resampled_cell_y(resampled_cell_y), .resampled_cells(resampled_cells)
@@ -161,9 +180,9 @@ module camera_chain
     pyramid_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) pyramid (
         .clk(clk_sys), .rst(rst_sys_sync), .frame_start(writer_start), .frame_slot(writer_slot),
         .abort(pipeline_abort),
-        .computed_valid(cell_valid && source_ready), .computed_ready(computed_ready),
-        .computed_level(cell_level), .computed_cell_x(cell_x), .computed_cell_y(cell_y),
-        .computed_cells(cells),
+        .computed_valid(cell_fork_valid[0]), .computed_ready(computed_ready),
+        .computed_level(cell_fork_data[100:97]), .computed_cell_x(cell_fork_data[96:88]),
+        .computed_cell_y(cell_fork_data[87:80]), .computed_cells(cell_fork_data[79:0]),
         .resampled_valid(resampled_valid), .resampled_ready(resampled_ready),
         .resampled_level(resampled_level), .resampled_cell_x(resampled_cell_x),
         .resampled_cell_y(resampled_cell_y), .resampled_cells(resampled_cells),
@@ -177,8 +196,8 @@ module camera_chain
     rgb_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) rgb (
         .clk(clk_sys), .rst(rst_sys_sync), .frame_start(rgb_start), .frame_buffer(rgb_buffer),
         .abort(pipeline_abort),
-        .pixel_valid(pixel_valid && extract_pixel_ready), .pixel_ready(rgb_pixel_ready),
-        .pixel(pixel), .pixel_first(pixel_first), .pixel_line_end(pixel_line_end),
+        .pixel_valid(pixel_fork_valid[1]), .pixel_ready(rgb_pixel_ready),
+        .pixel(pixel_fork_data[15:0]), .pixel_first(pixel_fork_data[17]), .pixel_line_end(pixel_fork_data[16]),
         .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd_write(cmd_write[1]),
         .cmd_address(cmd_address[1]), .cmd_length(cmd_length[1]), .cmd_tag(cmd_tag[1]),
         .write_data(write_data[1]), .write_valid(write_valid[1]), .write_ready(write_ready[1]),
@@ -186,6 +205,11 @@ module camera_chain
         .frame_written(rgb_written), .frame_aborted(), .idle()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Give the chain its own copy of the core reset, to keep the reset net short
+    logic chain_rst_core;
+
+    reset_sync core_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(chain_rst_core));
 
     // Detector core
     logic       hit_valid;
@@ -208,7 +232,7 @@ module camera_chain
         .cmd_valid(cmd_valid[4:2]), .cmd_ready(cmd_ready[4:2]), .cmd_write(cmd_write[4:2]),
         .cmd_address(cmd_address[4:2]), .cmd_length(cmd_length[4:2]), .cmd_tag(cmd_tag[4:2]),
         .read_data(read_data), .read_valid(read_valid), .read_tag(read_tag),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(chain_rst_core),
         .hit_valid(hit_valid), .hit_ready(hit_ready), .hit(hit),
         .frame_end_valid(frame_end_valid), .frame_end_ready(frame_end_ready), .frame_end(frame_end),
         .idle()
@@ -217,7 +241,7 @@ module camera_chain
 
     // Suppression and records
     records suppression (
-        .clk_core(clk_core), .core_rst(rst_core),
+        .clk_core(clk_core), .core_rst(chain_rst_core),
         .hit_valid(hit_valid), .hit_ready(hit_ready), .hit_list(hit.hit_list), .hit_score(hit.score),
         .hit_level(hit.level), .hit_column(hit.column), .hit_row(hit.row),
         .end_valid(frame_end_valid), .end_ready(frame_end_ready), .end_list(frame_end.hit_list),

@@ -30,6 +30,7 @@ module reset_control #(
     // Domain order in every 4-bit vector: camera 0, camera 1, core, pix
     localparam int CORE = 2;
     localparam int PIX = 3;
+    localparam int COPY_CYCLES = 8;
 
     typedef enum logic [2:0] {RUN, CLOSE, HOLD, RELEASE, OPEN} state_t;
 
@@ -91,17 +92,24 @@ module reset_control #(
                     end
 
                     HOLD: begin
-                        if (hold_count != HOLD_CYCLES[$bits(hold_count)-1:0])
+                        if (hold_count != HOLD_CYCLES[$bits(hold_count)-1:0]) begin
                             hold_count <= hold_count + 1'b1;
-                        else if (domain_reset_seen[d] && !hold_request[d])
+                        end else if (domain_reset_seen[d] && !hold_request[d]) begin
                             state <= RELEASE;
+                            hold_count <= '0;
+                        end
                     end
 
+                    // Wait a few cycles more, because units keep their own copies of the domain reset
                     RELEASE: begin
                         if (hold_request[d]) begin
                             state <= HOLD;
                             hold_count <= '0;
-                        end else if (!domain_reset_seen[d]) begin
+                        end else if (domain_reset_seen[d]) begin
+                            hold_count <= '0;
+                        end else if (hold_count != COPY_CYCLES[$bits(hold_count)-1:0]) begin
+                            hold_count <= hold_count + 1'b1;
+                        end else begin
                             state <= OPEN;
                         end
                     end
