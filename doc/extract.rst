@@ -72,13 +72,13 @@ A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits
 Resources
 ---------
 
-The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``, which meets 133 MHz (137 MHz on seed 1).
+The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``, which meets 133 MHz (139 MHz on seed 1).
 
 ================  =======  ==========================================================
 Resource          Used     Note
 ================  =======  ==========================================================
-LUT4 (COMB)       6,451    including 153 distributed RAMs of 16x4
-Flip-flops        3,842
+LUT4 (COMB)       6,456    including 153 distributed RAMs of 16x4
+Flip-flops        3,843
 EBR               16       line buffers and tables as above
 MULT18X18D        8        three for XYZ, one for u' and v', one for L x (u' - u'n),
                            two for the squares, one for the bin weights
