@@ -55,6 +55,16 @@ module box_store (
 
     cdc_sync request_sync (.clk(clk_core), .rst(rst), .data_in(request), .data_out(request_seen));
 
+    // Copy the request fields every cycle, so the match below starts from core flops; the pix side
+    // holds them steady from before its request rises until the acknowledge returns
+    logic        asked_camera;
+    logic [31:0] asked_frame;
+
+    always_ff @(posedge clk_core) begin
+        asked_camera <= request_camera;
+        asked_frame <= request_frame;
+    end
+
     // Serve the two streams on alternate cycles, pausing while a request is answered
     assign answering = request_seen && !acknowledge;
     assign box_ready = answering ? 2'b00 : (grant ? 2'b10 : 2'b01);
@@ -131,12 +141,12 @@ module box_store (
             reply_found <= 1'b0;
             held_valid <= 1'b0;
             for (int b = 0; b < 3; b++) begin
-                if (tag_valid[request_camera][b] && tag_frame[request_camera][b] == request_frame) begin
+                if (tag_valid[asked_camera][b] && tag_frame[asked_camera][b] == asked_frame) begin
                     reply_found <= 1'b1;
                     reply_bank <= 2'(b);
-                    reply_count <= tag_count[request_camera][b];
+                    reply_count <= tag_count[asked_camera][b];
                     held_valid <= 1'b1;
-                    held_camera <= request_camera;
+                    held_camera <= asked_camera;
                     held_bank <= 2'(b);
                 end
             end
