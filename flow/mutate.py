@@ -16,7 +16,7 @@ NETLIST = os.path.join(ROOT, "build", "top", "detector.json")
 COLUMNS = ["id", "file", "line", "operator", "original", "mutated"]
 
 # Files whose faults the checks are expected to catch, with the checks that run on a copy
-RTL_POOL = ["rtl/top/reset_control.sv", "rtl/monitor/*.sv", "rtl/frame/*.sv"]
+RTL_POOL = ["rtl/top/reset_control.sv", "rtl/top/stream_fork.sv", "rtl/monitor/*.sv", "rtl/frame/*.sv"]
 CONSTRAINT_POOL = ["constraints/detector.lpf"]
 FLOW_POOL = ["flow/pins.py"]
 
@@ -176,6 +176,7 @@ UNIT_TESTS = {
     "rtl/top/reset_control.sv": "tests/reset_control/run",
     "rtl/monitor/": "tests/monitor/run",
     "rtl/frame/": "tests/frame_control/run",
+    "rtl/top/stream_fork.sv": "tests/stream_fork/run",
 }
 
 
