@@ -46,7 +46,7 @@ It was stopped, and the flow now routes with `--router router2`, which finished 
 
 `clk_sys` fails on a 16.5 ns path (3.4 ns logic, 13.1 ns routing) from the read pointer of camera 0's capture FIFO, through the pixel fork in `camera_chain`, into the extraction's issue logic and back into the RGB writer's word FIFO. The fork gave each consumer `valid && ready_of_the_other`, so the ready logic of both units formed one combinational path. Commit `9e88d64` forks pixels and cells through a register (`stream_fork`) that accepts a beat only when empty, which cuts every path between the two consumers and the source. The fork moves at most one beat every two cycles, against one pixel every eight cycles from a camera.
 
-`clk_core` fails on a 16.1 ns path (1.3 ns logic, 14.8 ns routing) whose first net is the core reset, 11.4 ns of routing from the reset synchronizer of `reset_control` to the dispatcher's `take` logic, which reads the reset as data. Commit `9e88d64` gives each camera chain its own synchronized copy of the core reset, and the sequencer waits eight more cycles before it opens the core's ports so that both copies have released. The dispatcher-engine loop of run 1 no longer appears as the worst path, after the core's own changes since run 1.
+`clk_core` fails on a 16.1 ns path (1.3 ns logic, 14.8 ns routing) whose first net is the core reset, 11.4 ns of routing from the reset synchronizer of `reset_control` to the `take` logic of the detector core, which reads the reset as data. Commit `9e88d64` gives each camera chain its own synchronized copy of the core reset, and the sequencer waits eight more cycles before it opens the core's ports so that both copies have released. The dispatcher-engine loop of run 1 no longer appears as the worst path, after the core's own changes since run 1.
 
 ## Crossings
 
