@@ -188,7 +188,11 @@ module frame_control
         for (int l = 10; l >= 0; l--) if (rows_pending[l]) rows_level = 4'(l);
     end
 
-    assign message_valid = !core_in_reset && (queue_count != 0 || rows_pending != 0);
+    // Count rows only for a slot in capture or evaluation, so a late write of a dropped frame is never sent
+    logic writer_owns_slot;
+
+    assign writer_owns_slot = slot_state[writer_slot] == SLOT_CAPTURE || slot_state[writer_slot] == SLOT_EVALUATE;
+    assign message_valid = !core_in_reset && (queue_count != 0 || (rows_pending != 0 && writer_owns_slot));
     assign queue_pop = message_ready && message_valid && queue_count != 0;
     assign rows_pop = message_ready && message_valid && queue_count == 0;
 
@@ -264,9 +268,12 @@ module frame_control
             pipeline_abort <= 1'b0;
             rgb_start <= 1'b0;
 
-            // Take the rows the writer has completed, and send them in turn
+            // Take the rows the writer has completed, only while its slot still holds the frame that wrote them
             if (rows_pop) rows_pending[rows_level] <= 1'b0;
-            for (int l = 0; l < 11; l++) if (rows_changed[l]) rows_pending[l] <= 1'b1;
+            if (writer_owns_slot)
+                for (int l = 0; l < 11; l++) if (rows_changed[l]) rows_pending[l] <= 1'b1;
+            else
+                rows_pending <= '0;
 
             // Free a slot whose evaluation has ended; frees from before a core reset are stale
             if (slot_free_valid && !core_in_reset
@@ -327,6 +334,7 @@ module frame_control
                 end else begin
                     // Preempt the oldest frame in evaluation and wait for its slot
                     slot_state[oldest_slot] <= SLOT_DRAIN;
+                    if (oldest_slot == writer_slot) rows_pending <= '0;
                     push = 1'b1;
                     push_message = make_message(MESSAGE_ABORT, oldest_slot, 32'd0, 2'd0, 1'b0);
                     writer_state <= WRITER_WAIT;
