@@ -129,18 +129,18 @@ A window's trees are issued ahead of its reject decision. When the score stage r
 Measured figures
 ----------------
 
-Engine cycles per window-tree at full issue were measured on a 160x120 frame in which every window runs all 512 trees (``make -C tests/unit/core`` runs it as ``throughput``). The whole-frame figures are for one 640x480 frame with all rows readable at ``FRAME_COMPLETE``, counted from ``FRAME_COMPLETE`` to the end of frame (``make -C tests/unit/core performance``). The memory model answers after 20 ``clk_sys`` cycles with one word per cycle and port. With one word per cycle shared by the three ports and 30% of cycles lost (``performance-shared``), every figure is within 110 cycles of these, because the loaders integrate one cell per cycle and are slower than the memory model.
+Engine cycles per window-tree at full issue were measured on a 160x120 frame in which every window runs all 512 trees (``make -C tests/unit/core`` runs it as ``throughput``). The whole-frame figures are for one 640x480 frame with all rows readable at ``FRAME_COMPLETE``, counted from ``FRAME_COMPLETE`` to the end of frame (``make -C tests/unit/core performance``). The memory model answers after 20 ``clk_sys`` cycles with one word per cycle and port. With one word per cycle shared by the three ports and 30% of cycles lost (``performance-shared``, 280 MB/s), every figure is within 6,000 cycles of these, because the loaders integrate one cell per cycle and are slower than that memory model.
 
 ==================================================  ==============  ==============  ===========  ==========
 Case                                                Trees/window    Cycles          Of 3.75 M    Unfinished
 ==================================================  ==============  ==============  ===========  ==========
 Full issue, 160x120, 512 trees                      512             4.18 per tree   --           0
-Uniform, geometric rejection                        32.00           2,653,508       70.8%        0
-Skewed, 1.5% of windows at 2,048 trees              31.72           3,055,248       81.5%        0
-Concentrated, 785 windows of level 0 strip 7        32.00           3,519,360       93.8%        0
+Uniform, geometric rejection                        32.00           2,653,290       70.8%        0
+Skewed, 1.5% of windows at 2,048 trees              31.72           3,061,418       81.6%        0
+Concentrated, 785 windows of level 0 strip 7        32.00           3,459,266       92.2%        0
 ==================================================  ==============  ==============  ===========  ==========
 
-In all three frames the hits equal the model's. A frame of windows that all reject at tree 0 takes 1.32 M cycles, which is the band loading alone: a plane row of a strip takes about 330 cycles to integrate and write, and a frame loads 11,604 strip rows on three engines. Loading is therefore the first limit when work is concentrated, and the concentrated frame has 6% of its cycles to spare.
+In all three frames the hits equal the model's. A frame of windows that all reject at tree 0 takes 1.32 M cycles, which is the band loading alone: a plane row of a strip takes about 330 cycles to integrate and write, and a frame loads 11,604 strip rows on three engines. Loading is therefore the first limit when work is concentrated, and the concentrated frame has 8% of its cycles to spare. These frames start with every row readable, so they show the core alone. Band reads that must share the SDRAM with pyramid writes after the last line come on top, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
 
 Timing
 ------

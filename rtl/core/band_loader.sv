@@ -66,7 +66,6 @@ module band_loader
 
     // Strip geometry
     logic [3:0]  strip_level;
-    logic [3:0]  strip_number;
     logic [1:0]  strip_slot;
     logic [8:0]  byte_start;
     logic [6:0]  word_start;
@@ -89,7 +88,13 @@ module band_loader
     end
     logic [8:0]  last_byte;
 
-    assign remaining_width = level_width[strip_level] - strip_byte(strip_number);
+    logic [8:0]  strip_level_width;
+
+    // Take the strip's width in registered steps, because it only changes at a start
+    always_ff @(posedge clk_core) begin
+        strip_level_width <= level_width[strip_level];
+        remaining_width   <= strip_level_width - byte_start;
+    end
     assign last_byte = byte_start + 9'(strip_width) - 9'd1;
 
     // Fetch state
@@ -156,7 +161,6 @@ module band_loader
             fetch_channel   <= '0;
             row_offset      <= '0;
             strip_level     <= '0;
-            strip_number    <= '0;
             strip_slot      <= '0;
             byte_start      <= '0;
             word_start      <= '0;
@@ -179,7 +183,6 @@ module band_loader
                 sequence_number <= sequence_number + 1'b1;
                 strip_level     <= level;
                 strip_slot      <= slot;
-                strip_number    <= strip;
                 byte_start      <= strip_byte(strip);
                 word_start      <= 7'(strip_byte(strip) >> 2);
                 byte_offset     <= strip[0] ? 2'd2 : 2'd0;
