@@ -53,21 +53,20 @@ The parameters are ``FRAME_WIDTH`` (a multiple of 160), ``FRAME_HEIGHT`` (a mult
 Line buffers
 ------------
 
-Every store holds the rows of all three levels at different base addresses. An operation touches only its own level, so the levels share the ports without conflict. In the table ``W`` is ``FRAME_WIDTH`` and the sizes are those of the 640-pixel frame.
+Every store holds the rows of all three levels at different base addresses. An operation touches only its own level, so the levels share the ports without conflict. The sizes in the table are those of the 640-pixel frame.
 
-==================  =================================================================  ============  ==========
-Store               Content                                                            Words x bits  EBR (mode)
-==================  =================================================================  ============  ==========
-LUV store           L8, U8 and V8 of three rows per level, depth ``21W/4``             3,360 x 24    6 (4096x4)
-Gradient store      magnitude and angle of two rows of levels 0 and 4, depth ``3W``    1,920 x 18    2 (2048x9)
-Pair store          upper-row pair sums of every level, three words per cell, and the  2,000 x 36    4 (2048x9)
-                    gradients of level 8, depth ``25W/8``
-Half store          component pair sums of the upper row for halving and quartering    480 x 19      1 (512x36)
-lin and recip ROM   ``lin.hex`` at 0 to 255, ``recip.hex`` at 256 to 511              512 x 18      1
-lstar ROM           ``lstar.hex``                                                      4,096 x 8     2
-==================  =================================================================  ============  ==========
+===================  ============================================  ============  ==========
+Store                Content                                       Words x bits  EBR (mode)
+===================  ============================================  ============  ==========
+LUV store            L8, U8, V8 of three rows per level            3,360 x 24    6 (4096x4)
+Gradient store       magnitude, angle of two rows, levels 0 and 4  1,920 x 18    2 (2048x9)
+Pair store           upper-row pair sums, level 8 gradients        2,000 x 36    4 (2048x9)
+Half store           upper-row pair sums for halving               480 x 19      1 (512x36)
+lin and recip ROM    ``lin.hex`` at 0, ``recip.hex`` at 256        512 x 18      1
+lstar ROM            ``lstar.hex``                                 4,096 x 8     2
+===================  ============================================  ============  ==========
 
-A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits for each of the ten channels. It is written on the upper row of a cell and read back on the lower row.
+With ``W`` for ``FRAME_WIDTH``, the depths are ``21W/4`` for the LUV store, ``3W`` for the gradient store, ``25W/8`` for the pair store and ``3W/4`` for the half store. A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits for each of the ten channels. It is written on the upper row of a cell and read back on the lower row.
 
 Resources
 ---------

@@ -137,15 +137,24 @@ module detector_top #(
         .data(camera1_data), .href(camera1_href), .vsync(camera1_vsync)
     );
 
-    // SDRAM pins, idle until the controllers are integrated
-    logic [31:0] sdram_a_read;
-    logic [31:0] sdram_b_read;
+    // SDRAM pins, registered in their I/O cells
+    logic        sdram_cke [2];
+    logic        sdram_cs_n [2];
+    logic        sdram_ras_n [2];
+    logic        sdram_cas_n [2];
+    logic        sdram_we_n [2];
+    logic [1:0]  sdram_ba [2];
+    logic [12:0] sdram_addr [2];
+    logic [3:0]  sdram_dqm [2];
+    logic [31:0] sdram_dq_out [2];
+    logic        sdram_dq_oe [2];
+    logic [31:0] sdram_dq_in [2];
 
     sdram_pads sdram_a_pads (
         .clk_sys(clk_sys), .clk_sdram_shift(clk_sdram_shift), .rst_sys(rst_sys),
-        .cke(1'b0), .cs_n(1'b1), .ras_n(1'b1), .cas_n(1'b1), .we_n(1'b1),
-        .ba(2'b00), .addr(13'd0), .dqm(4'hF), .dq_out(32'd0), .dq_drive(1'b0),
-        .dq_in(sdram_a_read),
+        .cke(sdram_cke[0]), .cs_n(sdram_cs_n[0]), .ras_n(sdram_ras_n[0]), .cas_n(sdram_cas_n[0]),
+        .we_n(sdram_we_n[0]), .ba(sdram_ba[0]), .addr(sdram_addr[0]), .dqm(sdram_dqm[0]),
+        .dq_out(sdram_dq_out[0]), .dq_drive(sdram_dq_oe[0]), .dq_in(sdram_dq_in[0]),
         .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
         .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
         .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm),
@@ -154,9 +163,9 @@ module detector_top #(
 
     sdram_pads sdram_b_pads (
         .clk_sys(clk_sys), .clk_sdram_shift(clk_sdram_shift), .rst_sys(rst_sys),
-        .cke(1'b0), .cs_n(1'b1), .ras_n(1'b1), .cas_n(1'b1), .we_n(1'b1),
-        .ba(2'b00), .addr(13'd0), .dqm(4'hF), .dq_out(32'd0), .dq_drive(1'b0),
-        .dq_in(sdram_b_read),
+        .cke(sdram_cke[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]), .cas_n(sdram_cas_n[1]),
+        .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .addr(sdram_addr[1]), .dqm(sdram_dqm[1]),
+        .dq_out(sdram_dq_out[1]), .dq_drive(sdram_dq_oe[1]), .dq_in(sdram_dq_in[1]),
         .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
         .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
         .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dqm(sdram_b_dqm),
@@ -244,6 +253,7 @@ module detector_top #(
     logic [2:0][31:0]  chain_read_data [2];
     logic [2:0]        chain_read_valid [2];
     logic [2:0][7:0]   chain_read_tag [2];
+    logic [1:0]        band_idle;
 
     for (genvar c = 0; c < 2; c++) begin : cameras
         camera_chain #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) chain (
@@ -275,13 +285,64 @@ module detector_top #(
             .box_last(box_last[c]), .box_empty(box_empty[c]), .box_data(box_data[c])
         );
 
-        // SDRAM arbiter, not yet integrated
-        assign chain_cmd_ready[c] = '0;
-        assign chain_write_ready[c] = '0;
-        assign chain_write_done[c] = '0;
-        assign chain_read_data[c] = '0;
-        assign chain_read_valid[c] = '0;
-        assign chain_read_tag[c] = '0;
+        // SDRAM channel: ports 0 and 1 the writers, 2 the monitor, 3 to 5 the band loaders
+        logic [5:0]  port_enable;
+        logic [5:0]  port_cmd_ready;
+        logic [5:0]  port_read_valid;
+        logic [5:0]  port_write_done;
+        logic [5:0]  port_write_ready;
+        logic [31:0] channel_read_data;
+        logic [7:0]  channel_read_tag;
+        logic [9:0]  band_outstanding;
+        logic [9:0]  band_asked;
+
+        assign port_enable = {{3{!ports_closed[2]}}, !ports_closed[3], 2'b11};
+
+        // Leave the initialization and underrun flags open, because no unit waits on them
+        /* verilator lint_off PINCONNECTEMPTY */
+        sdram_channel channel (
+            .clk(clk_sys), .reset(rst_sys_sync), .init_done(), .port_enable(port_enable),
+            .cmd_valid({chain_cmd_valid[c][4:2], monitor_cmd_valid[c], chain_cmd_valid[c][1:0]}),
+            .cmd_ready(port_cmd_ready),
+            .cmd_write({chain_cmd_write[c][4:2], 1'b0, chain_cmd_write[c][1:0]}),
+            .cmd_address({chain_cmd_address[c][4:2], monitor_cmd_address, chain_cmd_address[c][1:0]}),
+            .cmd_length({chain_cmd_length[c][4:2], monitor_cmd_length, chain_cmd_length[c][1:0]}),
+            .cmd_tag({chain_cmd_tag[c][4:2], 8'd0, chain_cmd_tag[c][1:0]}),
+            .write_data({128'd0, chain_write_data[c]}),
+            .write_valid({4'b0000, chain_write_valid[c]}),
+            .write_ready(port_write_ready),
+            .read_data(channel_read_data), .read_valid(port_read_valid), .read_tag(channel_read_tag),
+            .write_done(port_write_done), .write_underrun(),
+            .sdram_cke(sdram_cke[c]), .sdram_cs_n(sdram_cs_n[c]), .sdram_ras_n(sdram_ras_n[c]),
+            .sdram_cas_n(sdram_cas_n[c]), .sdram_we_n(sdram_we_n[c]), .sdram_ba(sdram_ba[c]),
+            .sdram_addr(sdram_addr[c]), .sdram_dqm(sdram_dqm[c]), .sdram_dq_out(sdram_dq_out[c]),
+            .sdram_dq_oe(sdram_dq_oe[c]), .sdram_dq_in(sdram_dq_in[c])
+        );
+        /* verilator lint_on PINCONNECTEMPTY */
+
+        assign chain_cmd_ready[c] = {port_cmd_ready[5:3], port_cmd_ready[1:0]};
+        assign chain_write_ready[c] = port_write_ready[1:0];
+        assign chain_write_done[c] = port_write_done[1:0];
+        assign chain_read_valid[c] = port_read_valid[5:3];
+        assign chain_read_data[c] = {3{channel_read_data}};
+        assign chain_read_tag[c] = {3{channel_read_tag}};
+        assign monitor_cmd_ready[c] = port_cmd_ready[2];
+        assign monitor_read_valid[c] = port_read_valid[2];
+        assign monitor_read_data[c] = channel_read_data;
+
+        // Count the band reads in flight, so a core reset waits for them
+        always_comb begin
+            band_asked = '0;
+            for (int p = 3; p < 6; p++)
+                if (port_cmd_ready[p] && chain_cmd_valid[c][p - 1]) band_asked += 10'(chain_cmd_length[c][p - 1]);
+        end
+
+        always_ff @(posedge clk_sys) begin
+            if (rst_sys_sync) band_outstanding <= '0;
+            else band_outstanding <= band_outstanding + band_asked - 10'($countones(port_read_valid[5:3]));
+        end
+
+        assign band_idle[c] = (band_outstanding == 0);
     end
 
     // Camera capture, fed from the I/O-cell registers
@@ -345,12 +406,8 @@ module detector_top #(
         .record_release(record_release), .record_data0(record_data[0]), .record_data1(record_data[1])
     );
 
-    // SDRAM arbiter, not yet integrated, so only the monitor port reports its bursts
-    assign ports_idle = {monitor_port_idle, 3'b111};
-    assign monitor_cmd_ready = 2'b00;
-    assign monitor_read_valid = 2'b00;
-    assign monitor_read_data[0] = '0;
-    assign monitor_read_data[1] = '0;
+    // Bursts in flight per domain, for the reset sequencer; capture drains its own camera ports
+    assign ports_idle = {monitor_port_idle, &band_idle, 2'b11};
 
     // Status LEDs
     always_ff @(posedge clk_sys or posedge rst_sys) begin
