@@ -2,7 +2,7 @@
 
 module clock_generator #(
     // Shift of clk_sdram_shift after clk_sys, in eighths of a 2 ns VCO cycle
-    parameter int SDRAM_SHIFT_STEPS = 20
+    parameter int SDRAM_SHIFT_STEPS = 24
 ) (
     input  logic clk_osc,
     output logic clk_sys,

@@ -1,8 +1,5 @@
 // Detector top level
 
-// Memory ports stay unread until the SDRAM controllers are integrated, and capture keeps the camera
-// resets to itself, so parts of the sequencer outputs are unread
-/* verilator lint_off UNUSEDSIGNAL */
 
 module detector_top #(
     parameter int FRAME_WIDTH = 640,
@@ -89,13 +86,17 @@ module detector_top #(
     logic       rst_sys_sync;
     logic       rst_core;
     logic       rst_pix;
-    logic [1:0] rst_camera;
     logic [3:0] reset_request;
     logic [3:0] reset_busy;
     logic [3:0] ports_idle;
+
+    // Capture resets and drains each camera itself, so the sequencer's camera outputs are partly unread
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0] rst_camera;
     logic [3:0] ports_closed;
     logic [3:0] sys_half_reset;
     logic [3:0] domain_hold;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] camera_lost;
 
     reset_control resets (
@@ -288,9 +289,12 @@ module detector_top #(
         // SDRAM channel: ports 0 and 1 the writers, 2 the monitor, 3 to 5 the band loaders
         logic [5:0]  port_enable;
         logic [5:0]  port_cmd_ready;
+        // Only the writers write and only the readers read, so half of each port vector is unread
+        /* verilator lint_off UNUSEDSIGNAL */
         logic [5:0]  port_read_valid;
         logic [5:0]  port_write_done;
         logic [5:0]  port_write_ready;
+        /* verilator lint_on UNUSEDSIGNAL */
         logic [31:0] channel_read_data;
         logic [7:0]  channel_read_tag;
         logic [9:0]  band_outstanding;
@@ -417,4 +421,3 @@ module detector_top #(
 
 endmodule
 
-/* verilator lint_on UNUSEDSIGNAL */
