@@ -68,6 +68,8 @@ module frame_control
     localparam int QUEUE_DEPTH = 4;
 
     slot_state_t   slot_state [3];
+    sequence_t     freed_at [3];
+    sequence_t     free_count;
     sequence_t     slot_sequence [3];
     writer_state_t writer_state;
     logic [1:0]    capture_slot;
@@ -100,7 +102,7 @@ module frame_control
     logic          core_reset_seen;
     logic          core_reset_begins;
 
-    // Find the lowest free slot
+    // Find the slot freed longest ago
     logic          slot_found;
     logic [1:0]    free_slot;
     logic          drain_found;
@@ -113,8 +115,8 @@ module frame_control
         drain_found = 1'b0;
         evaluate_found = 1'b0;
         oldest_slot = '0;
-        for (int s = 2; s >= 0; s--) begin
-            if (slot_state[s] == SLOT_FREE) begin
+        for (int s = 0; s < 3; s++) begin
+            if (slot_state[s] == SLOT_FREE && (!slot_found || older(freed_at[s], freed_at[free_slot]))) begin
                 slot_found = 1'b1;
                 free_slot = 2'(s);
             end
@@ -222,7 +224,9 @@ module frame_control
             for (int s = 0; s < 3; s++) begin
                 slot_state[s] <= SLOT_FREE;
                 slot_sequence[s] <= '0;
+                freed_at[s] <= sequence_t'(s);
             end
+            free_count <= 6'd3;
             writer_state <= WRITER_IDLE;
             capture_slot <= '0;
             capture_frame <= '0;
@@ -277,8 +281,11 @@ module frame_control
 
             // Free a slot whose evaluation has ended; frees from before a core reset are stale
             if (slot_free_valid && !core_in_reset
-                && (slot_state[slot_free] == SLOT_EVALUATE || slot_state[slot_free] == SLOT_DRAIN))
+                && (slot_state[slot_free] == SLOT_EVALUATE || slot_state[slot_free] == SLOT_DRAIN)) begin
                 slot_state[slot_free] <= SLOT_FREE;
+                freed_at[slot_free] <= free_count;
+                free_count <= free_count + 1'b1;
+            end
 
             // Mark the next frame in order as published
             if (published && !core_in_reset) begin

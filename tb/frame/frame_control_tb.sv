@@ -65,6 +65,8 @@ module frame_control_tb;
     int          drops = 0;
     int          aborts = 0;
     int          abort_pending [$];
+    int          free_order [$] = '{0, 1, 2};
+    logic        order_unknown = 0;
 
     // End an aborted frame soon, as the core does, and publish it in order
     initial forever begin
@@ -82,6 +84,12 @@ module frame_control_tb;
             case (message.kind)
                 MESSAGE_FRAME_START: begin
                     if (core_slot[message.slot] != CORE_NONE) fail($sformatf("FRAME_START on busy slot %0d", message.slot));
+                    if (!order_unknown) begin
+                        if (free_order.size() == 0 || free_order[0] != message.slot)
+                            fail($sformatf("FRAME_START on slot %0d, not the slot freed longest ago", message.slot));
+                        else
+                            free_order.pop_front();
+                    end
                     if (message.set_number != config_set_number) fail("FRAME_START without the committed set");
                     core_slot[message.slot] = CORE_ACTIVE;
                     core_frame[message.slot] = message.frame_number;
@@ -166,6 +174,7 @@ module frame_control_tb;
     // Core side: end the evaluation of a slot, free it and publish its records
     task automatic finish(input int slot, input logic publish);
         @(negedge clk);
+        if (core_slot[slot] != CORE_NONE) free_order.push_back(slot);
         core_slot[slot] = CORE_NONE;
         slot_free = 2'(slot);
         slot_free_valid = 1;
@@ -227,6 +236,7 @@ module frame_control_tb;
         capture(20, 0);
         @(negedge clk);
         core_in_reset = 1;
+        order_unknown = 1;
         for (int s = 0; s < 3; s++) core_slot[s] = CORE_NONE;
         tick(5);
         finish(0, 0);
