@@ -57,13 +57,12 @@ The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N 
 
 ## Known issues
 
-- The SDRAM controllers and arbiter are not written yet. Every memory port of the camera chains and the monitor is tied to an idle arbiter, so no frame reaches the SDRAM, and synthesis removes logic that only the SDRAM data would keep.
-- `clk_core` misses 125 MHz by a wide margin in the first full place and route (36 MHz), on the loop between the strip dispatcher and the tree engines. See `runs/top-pnr-1`.
+- `clk_sys` (60.6 MHz) and `clk_core` (62.1 MHz) miss their targets in place and route 2, which predates the SDRAM channels. Its record `runs/top-pnr-2` gives the paths and the fixes made since, which no full place and route has confirmed yet.
+- nextpnr's router1 stopped converging on the full design, so the flow routes with router2.
 - The test command does not pack a bitstream, because place and route does not fit its time aim. With timing failing, `make pack` cannot produce one either.
 - The unit scripts `tests/unit/host/run.sh`, `tests/unit/records/run.sh` and `tests/unit/capture/run.sh` check the last line of the simulation log, which is Verilator's closing report, so they fail although their testbenches report no failure.
-- `tests/unit/core/run_tests.py` asks Verilator to write into `build/core/sim_<w>x<h>` without creating `build/core`, so it fails on a clean checkout.
 - The resampler and the records unit use names before declaring them. Synthesis accepts this through `--allow-use-before-declare`.
-- Frame control follows the slot and buffer rules of the Murphi model draft, which is not yet committed, and the specification's Memory protocol section is still empty.
+- Frame control sends a drop without a slot as slot 3. The detector core ignores a message for slot 3, so such a frame publishes no header and the publication count of frame control falls one frame behind until the next reset.
 - After a core reset alone, the frames that were in evaluation are forgotten rather than published with the `ABORTED` flag, because the records unit is reset with the core.
 - `DETECT_EN` is read by the host port only. Frames are evaluated whether it is set or not.
 - Capture registers the camera inputs again in fabric flops behind the I/O-cell registers of `rtl/top/camera_pads.sv`, which adds one PCLK of latency to every camera input.
