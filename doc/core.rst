@@ -147,6 +147,15 @@ Timing
 
 Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``.
 
+==================  ===============  ===============  ==========================================
+Top                 ``clk_core``     ``clk_sys``      Note
+==================  ===============  ===============  ==========================================
+``tree_engine``     160.4 to 168.9   above 300 MHz    met once in the last four runs
+``detector_core``   127.9 to 135.5   137.6 to 187.1   not met, engines interleaved when placed
+==================  ===============  ===============  ==========================================
+
+The target of 167 MHz is therefore not met for the whole core. The engine's remaining paths are in its descriptor fetch and the loader's request logic, and the whole core loses another 20% because the three engines are placed over each other's band memories. A floorplan that keeps each engine over its own band memories is the next step.
+
 Tests
 -----
 
