@@ -46,7 +46,7 @@ Port                   Dir     Use
 ``cells[79:0]``        out     channel ``c`` in bits ``8c+7:8c``
 =====================  ======  ==============================================================
 
-The unit samples ``pixel_valid`` one cycle before it decides to take a pixel, so a source must hold ``pixel_valid`` and the pixel until ``pixel_ready`` takes it, as the stream rules require.
+The unit samples ``pixel_valid`` one cycle before it decides to take a pixel, so a source must hold ``pixel_valid`` and the pixel until ``pixel_ready`` takes it, as the stream rules require. A source that withdraws its pixel, as a capture FIFO does in reset, loses at most that beat: the operation is cancelled when ``pixel_valid`` is low in the cycle of the decision.
 
 The parameters are ``FRAME_WIDTH`` (a multiple of 160), ``FRAME_HEIGHT`` (a multiple of 40) and ``TABLE_DIRECTORY``, the folder of ``lin.hex``, ``lstar.hex`` and ``recip.hex`` relative to the directory that the tools run in.
 

@@ -216,7 +216,8 @@ module channel_extract #(
     end
 
     // Sample the sources a cycle before the decision. A valid source holds its pixel until it
-    // is taken and pops happen only at the decision, so a sampled pixel is still there.
+    // is taken and pops happen only at the decision, so a sampled pixel is still there, except
+    // for a capture FIFO that is reset, which the decision checks.
     always_ff @(posedge clk) begin
         for (int level = 0; level < 3; level++) begin
             waiting[level]       <= source_valid[level] && !beat_end;
@@ -239,7 +240,9 @@ module channel_extract #(
         chosen = 2'd0;
         if (can_issue[2]) chosen = 2'd2;
         else if (can_issue[1]) chosen = 2'd1;
-        issue = !rst && beat_end && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2]);
+        // Cancel a level 0 operation whose pixel was withdrawn, as a FIFO reset does
+        issue = !rst && beat_end && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2])
+             && !(chosen == 2'd0 && consumes[0] && !pixel_valid);
 
         issued.valid      = issue;
         issued.level      = chosen;

@@ -20,6 +20,8 @@ module channel_extract_tb #(
     int ABORT_PIXEL = 0;
     int IDLE_ABORT = 0;
     int RESET_INSTEAD = 0;
+    // +withdraw=1 lets the source drop a pixel that was not taken, as a capture FIFO in reset does
+    int WITHDRAW = 0;
     // +hold=n holds the output not ready for n cycles once, when pixel +hold_at=p is taken
     int HOLD = 0;
     int HOLD_AT = FRAME_WIDTH * FRAME_HEIGHT / 2;
@@ -29,6 +31,7 @@ module channel_extract_tb #(
         void'($value$plusargs("abort_pixel=%d", ABORT_PIXEL));
         void'($value$plusargs("idle_abort=%d", IDLE_ABORT));
         void'($value$plusargs("reset=%d", RESET_INSTEAD));
+        void'($value$plusargs("withdraw=%d", WITHDRAW));
         void'($value$plusargs("hold=%d", HOLD));
         void'($value$plusargs("hold_at=%d", HOLD_AT));
         void'($value$plusargs("camera=%d", CAMERA));
@@ -110,7 +113,7 @@ module channel_extract_tb #(
 
     always_ff @(posedge clk) begin
         // Hold a presented pixel until it is taken
-        if (!pixel_valid || pixel_ready) random_valid <= (next_random() % 100) < 85;
+        if (!pixel_valid || pixel_ready || WITHDRAW != 0) random_valid <= (next_random() % 100) < 85;
         if (drop_point && IDLE_ABORT != 0) idle_pending <= 1'b0;
         if (drop_point && RESET_INSTEAD != 0) reset_count <= 6;
         else if (reset_count > 0) reset_count <= reset_count - 1;

@@ -72,6 +72,7 @@ frames 160 120 4 random,gradient,shapes,edges && {
     run channel_extract_tb +abort_frame=2 +abort_pixel=1 +seed=4
     run channel_extract_tb +abort_frame=1 +abort_pixel=19199 +seed=5
     run channel_extract_tb +idle_abort=1 +seed=6
+    run channel_extract_tb +withdraw=1 +seed=9
     run channel_extract_tb +reset=1 +abort_frame=1 +abort_pixel=5000 +seed=7
     run channel_extract_tb +reset=1 +abort_frame=0 +abort_pixel=7 +seed=8
 }
