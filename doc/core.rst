@@ -6,21 +6,21 @@ Detector core
 Structure
 ---------
 
-==================  =====================================================================================
-Module              Content
-==================  =====================================================================================
-``core_pkg``        level geometry as constant functions of ``FRAME_WIDTH`` and ``FRAME_HEIGHT``, plane
-                    offsets, message, hit and end-of-frame formats
-``model_store``     2,048 x 208-bit descriptors in 24 block RAMs, written on ``clk_sys``, read on
-                    ``clk_core`` by the engines in turn, one read slot per engine every three cycles
-``band_loader``     plane-row requests, clock crossings, row integration and band writes of one engine
-``band_ram``        one 1,024 x 18 band memory, one read-write port and one read port
-``return_fifo``     dual-clock FIFO of a loader's read returns, written without a full check because
-                    the loader's credit never lets it fill
-``tree_engine``     ten band memories, descriptor prefetch, the four-cycle tree pipeline and a hit queue
+====================  =====================================================================================
+Module                Content
+====================  =====================================================================================
+``core_pkg``          level geometry as constant functions of ``FRAME_WIDTH`` and ``FRAME_HEIGHT``, plane
+                      offsets, message, hit and end-of-frame formats
+``model_store``       2,048 x 208-bit descriptors in 24 block RAMs, written on ``clk_sys``, read on
+                      ``clk_core`` by the engines in turn, one read slot per engine every three cycles
+``band_loader``       plane-row requests, clock crossings, row integration and band writes of one engine
+``band_ram``          one 1,024 x 18 band memory, one read-write port and one read port
+``return_fifo``       dual-clock FIFO of a loader's read returns, written without a full check because
+                      the loader's credit never lets it fill
+``tree_engine``       ten band memories, descriptor prefetch, the four-cycle tree pipeline and a hit queue
 ``strip_dispatcher``  frame table, strip hand-out, split on idle, deadlines, slot release and frame ends
-``detector_core``   the above, the frame-message and slot-release FIFOs and the hit merge
-==================  =====================================================================================
+``detector_core``     the above, the frame-message and slot-release FIFOs and the hit merge
+====================  =====================================================================================
 
 Ports
 -----
