@@ -11,7 +11,7 @@ FRAME_HEIGHT ?= 120
 CELLS = $(shell yosys-config --datdir)/ecp5
 RTL_PACKAGES := $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
 RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))
-READ_DESIGN := read_slang --top detector_top -G FRAME_WIDTH=$(FRAME_WIDTH) -G FRAME_HEIGHT=$(FRAME_HEIGHT) \
+READ_DESIGN := read_slang --top detector_top -G FRAME_WIDTH=$(FRAME_WIDTH) -G FRAME_HEIGHT=$(FRAME_HEIGHT) --allow-use-before-declare \
     -v $(ROOT)/flow/ecp5_cells.sv --blackboxed-module EHXPLLL --blackboxed-module ODDRX1F \
     --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX --blackboxed-module IFS1P3DX --blackboxed-module BB \
     $(RTL_SOURCES)
