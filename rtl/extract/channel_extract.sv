@@ -370,24 +370,43 @@ module channel_extract #(
     logic [23:0] luv_data, luv_value, luv_write_data;
     logic luv_write_enable;
 
+    // Choose the slots and the column in stage 3, so stage 4 only looks them up
+    (* keep *) logic [1:0] read_phase;
+    logic [1:0] read_level;
+
     always_comb begin
-        read_operation = stage[4];
+        read_operation = stage[3];
         read_width  = width_of(read_operation.level);
-        read_column = read_operation.column_inside ? read_operation.column : read_width - 10'd1;
         slot_oldest = read_operation.top[2] ? 2'd0 : read_operation.slot;
         slot_middle = read_operation.top[1] ? 2'd0 : next_slot(read_operation.slot);
         if (read_operation.top[0]) slot_newest = 2'd0;
         else if (read_operation.bottom) slot_newest = slot_middle;
         else slot_newest = previous_slot(read_operation.slot);
-        case (phase)
-            2'd0: read_slot = slot_oldest;
-            2'd1: read_slot = slot_middle;
-            default: read_slot = slot_newest;
+    end
+
+    logic [1:0] held_oldest, held_middle, held_newest;
+
+    always_ff @(posedge clk) begin
+        read_phase <= phase + 2'd1;
+        if (beat_end) begin
+            held_oldest <= slot_oldest;
+            held_middle <= slot_middle;
+            held_newest <= slot_newest;
+            read_level  <= read_operation.level;
+            read_column <= read_operation.column_inside ? read_operation.column : read_width - 10'd1;
+        end
+    end
+
+    always_comb begin
+        case (read_phase)
+            2'd0: read_slot = held_oldest;
+            2'd1: read_slot = held_middle;
+            default: read_slot = held_newest;
         endcase
     end
 
     always_ff @(posedge clk) begin
-        luv_read_address <= LUV_BITS'(luv_row(read_operation.level, read_slot) + int'(read_column));
+        luv_read_address <= LUV_BITS'(luv_row(read_level, read_slot) + int'(read_column));
         luv_write_enable  <= beat_end && stage[5].valid && stage[5].has_pixel;
         luv_write_address <= LUV_BITS'(luv_row(stage[5].level, stage[5].slot) + int'(stage[5].column));
     end
