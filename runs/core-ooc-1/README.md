@@ -35,6 +35,7 @@ The whole core showed faults that the engine alone could not. The dispatcher dec
 | seed 4 | core | model-store acknowledge registered | 133.35 | 153.78 |
 | seed 8 | core | engine redirect registered | 135.52 | 137.55 |
 | seed 10 | core | plane offsets stepped | 127.93 | 154.27 |
+| seed 1, static placer | core | strip width in registered steps | 127.28 | 148.88 |
 | seed 3 | dispatcher | action chosen a cycle ahead | 147.84 | -- |
 
 Lines from the log of the engine run with seed 24:
@@ -76,4 +77,4 @@ The core: red, green and yellow are engines 2, 1 and 0, blue the dispatcher, pur
 
 ## Not met or not checked
 
-`clk_core` does not reach 167 MHz out of context in the whole core (best 135.52 MHz). The engine alone reached it once (seed 24 at commit `88b71b9`), and the runs since then reached 160.38 to 165.32 MHz, seed 24 included, so the engine sits within 4% of the target and depends on the seed. The next step is a floorplan that keeps each engine over its band memories, which the architecture asks for, and a smaller frame table in the dispatcher. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
+`clk_core` does not reach 167 MHz out of context in the whole core (best 135.52 MHz). The static placer cut the estimated wire length by about a quarter but not the delay (127.28 MHz), because its worst path runs from the loader's write queue to band memories placed 20 columns away. The engine alone reached it once (seed 24 at commit `88b71b9`), and the runs since then reached 160.38 to 165.32 MHz, seed 24 included, so the engine sits within 4% of the target and depends on the seed. The next step is a floorplan that keeps each engine over its band memories, which the architecture asks for, and a smaller frame table in the dispatcher. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
