@@ -274,10 +274,13 @@ module frame_control
 
             // Take the rows the writer has completed, only while its slot still holds the frame that wrote them
             if (rows_pop) rows_pending[rows_level] <= 1'b0;
-            if (writer_owns_slot)
-                for (int l = 0; l < 11; l++) if (rows_changed[l]) rows_pending[l] <= 1'b1;
-            else
+            if (writer_owns_slot) begin
+                for (int l = 0; l < 11; l++) begin
+                    if (rows_changed[l]) rows_pending[l] <= 1'b1;
+                end
+            end else begin
                 rows_pending <= '0;
+            end
 
             // Free a slot whose evaluation has ended; frees from before a core reset are stale
             if (slot_free_valid && !core_in_reset

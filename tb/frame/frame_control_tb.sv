@@ -65,6 +65,11 @@ module frame_control_tb;
     int          drops = 0;
     int          aborts = 0;
     int          abort_pending [$];
+    int          rows_seen [3][11];
+    logic        writer_started = 0;
+
+    always @(posedge clk) if (writer_start) writer_started <= 1;
+    int          complete_slots [$];
     int          free_order [$] = '{0, 1, 2};
     logic        order_unknown = 0;
 
@@ -83,6 +88,7 @@ module frame_control_tb;
         if (message_valid && message_ready) begin
             case (message.kind)
                 MESSAGE_FRAME_START: begin
+                    for (int l = 0; l < 11; l++) rows_seen[message.slot][l] = 0;
                     if (core_slot[message.slot] != CORE_NONE) fail($sformatf("FRAME_START on busy slot %0d", message.slot));
                     if (!order_unknown) begin
                         if (free_order.size() == 0 || free_order[0] != message.slot)
@@ -98,9 +104,11 @@ module frame_control_tb;
                 MESSAGE_ROWS: begin
                     if (core_slot[message.slot] != CORE_ACTIVE && core_slot[message.slot] != CORE_COMPLETE)
                         fail($sformatf("ROWS for idle slot %0d", message.slot));
+                    rows_seen[message.slot][message.level] = message.rows;
                 end
                 MESSAGE_FRAME_COMPLETE: begin
                     if (core_slot[message.slot] != CORE_ACTIVE) fail("FRAME_COMPLETE for a slot not capturing");
+                    complete_slots.push_back(message.slot);
                     core_slot[message.slot] = CORE_COMPLETE;
                 end
                 MESSAGE_FRAME_DROP: begin
@@ -147,6 +155,14 @@ module frame_control_tb;
         frame_start = 1;
         @(negedge clk);
         frame_start = 0;
+
+        // The writer writes rows only after frame control has started it
+        fork
+            wait (writer_started);
+            tick(200);
+        join_any
+        disable fork;
+        writer_started = 0;
         tick(4);
         for (int row = 1; row <= 3; row++) begin
             @(negedge clk);
@@ -169,6 +185,15 @@ module frame_control_tb;
             pulse(rgb_written);
         end
         tick(10);
+
+        // Every completed row must reach the core before the frame is evaluated
+        while (complete_slots.size() > 0) begin
+            int slot;
+            slot = complete_slots.pop_front();
+            if (rows_seen[slot][0] != 3 || rows_seen[slot][4] != 3)
+                fail($sformatf("slot %0d got %0d and %0d readable rows, expected 3 and 3",
+                               slot, rows_seen[slot][0], rows_seen[slot][4]));
+        end
     endtask
 
     // Core side: end the evaluation of a slot, free it and publish its records
