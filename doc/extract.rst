@@ -71,13 +71,13 @@ With ``W`` for ``FRAME_WIDTH``, the depths are ``21W/4`` for the LUV store, ``3W
 Resources
 ---------
 
-The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``, which meets 133 MHz (139 MHz on seed 1).
+The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``, which meets 133 MHz on four seeds (141 to 144 MHz).
 
 ================  =======  ==========================================================
 Resource          Used     Note
 ================  =======  ==========================================================
-LUT4 (COMB)       6,456    including 153 distributed RAMs of 16x4
-Flip-flops        3,843
+LUT4 (COMB)       6,443    including 153 distributed RAMs of 16x4
+Flip-flops        3,859
 EBR               16       line buffers and tables as above
 MULT18X18D        8        three for XYZ, one for u' and v', one for L x (u' - u'n),
                            two for the squares, one for the bin weights

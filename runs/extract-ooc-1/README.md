@@ -1,42 +1,42 @@
 # Channel extraction out of context at 133 MHz
 
-`channel_extract` (640x480) was synthesized with Yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 at 133 MHz, a third above `clk_sys`. The command was `tests/unit/extract/ooc_extract.sh build/extract/ooc18 SEED`, which runs:
+`channel_extract` (640x480) was synthesized with Yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 at 133 MHz, a third above `clk_sys`. The command was `tests/unit/extract/ooc_extract.sh build/extract/ooc20 SEED`, which runs:
 
 ```
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 --seed SEED \
-    --json build/extract/ooc18/channel_extract.json --report build/extract/ooc18/report.json
+    --json build/extract/ooc20/channel_extract.json --report build/extract/ooc20/report.json
 ```
 
-The final netlist is that of commit `6d7d42d`. The first netlist reached 68 MHz and used 16 multipliers. The sections below give the final figures, then the path from the first netlist.
+The final netlist is that of commit `e8cbf71`. The first netlist reached 68 MHz and used 16 multipliers. The sections below give the final figures, then the path from the first netlist.
 
 ## Result
 
 | Seed | Fmax (MHz) | Result |
 |---|---|---|
-| 1 | 139.02 | met |
-| 2 | 137.74 | met |
-| 3 | 140.94 | met |
-| 4 | 141.70 | met |
+| 1 | 143.43 | met |
+| 2 | 142.76 | met |
+| 3 | 144.05 | met |
+| 4 | 141.34 | met |
 
 ```
 Info: 	              DP16KD:      16/    208     7%
 Info: 	          MULT18X18D:       8/    156     5%
-Info: 	          TRELLIS_FF:    3843/  83640     4%
-Info: 	        TRELLIS_COMB:    6456/  83640     7%
+Info: 	          TRELLIS_FF:    3859/  83640     4%
+Info: 	        TRELLIS_COMB:    6443/  83640     7%
 Info: 	        TRELLIS_RAMW:     153/  10455     1%
-Info: Max frequency for clock 'clk': 139.02 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 143.43 MHz (PASS at 133.00 MHz)
 ```
 
 | Resource | Used | Budget per camera |
 |---|---|---|
-| LUT4 (TRELLIS_COMB, with distributed RAM) | 6,456 | about 4,500 |
-| Flip-flops | 3,843 | |
+| LUT4 (TRELLIS_COMB, with distributed RAM) | 6,443 | about 4,500 |
+| Flip-flops | 3,859 | |
 | EBR | 16 | 16 |
 | MULT18X18D | 8 | 8 |
 
 The EBR and multiplier budgets are met. The LUT budget is not: the unit needs about 43% more. Most of it is the arithmetic that one operation needs in four cycles (the gradient unit with three CORDIC and square-root slices, about 1,300 LUTs, the LUV unit, about 800, and the ten-channel smoothing and aggregation). A beat of four cycles is the longest that keeps up with the pixel rate of the three levels. A beat of eight cycles gives 12.5 million operations per second against about 17 million needed at 13 Mpixel/s, so the arithmetic cannot be shared further in time.
 
-The critical path of seed 1 runs from the phase counter through the row-slot table to the registered LUV store read address (7.19 ns, 1.99 ns logic and 5.22 ns routing).
+The critical path of seed 1 runs from the gradient unit's phase copy through the channel multiplexer and a multiplier into the squares (6.98 ns, 3.78 ns logic and 3.20 ns routing).
 
 ## Path to closure
 
@@ -61,9 +61,11 @@ Each row is one run at seed 1. The cause is the critical path that run reported,
 | 15 | 137.48 | 6,578 | 8 | u' shifter and subtraction (seeds 2, 3 and 4 gave 136.04, 133.67 and 131.48) | shift split over two cycles |
 | 16 | 137.19 | 6,451 | 8 | phase into the LUV read address (seeds 2, 3 and 4 gave 135.63, 139.86 and 137.87) | ports held idle in reset, halver outputs reset |
 | 17 | 134.39 | 6,452 | 8 | phase copy into the bin sums (seed 2 gave 139.59, seed 3 failed at 132.26 on the LUV normalization) | normalization over two cycles, own start flag for the bin sums |
-| 18 | 139.02 | 6,456 | 8 | phase into the LUV read address | none, final |
+| 18 | 139.02 | 6,456 | 8 | phase into the LUV read address (seeds 2, 3 and 4 gave 137.74, 140.94 and 141.70) | level 0 operation cancelled when its pixel is withdrawn |
+| 19 | 141.56 | 6,451 | 8 | seed 2 failed at 131.58 on the phase into the LUV read address | read slots chosen in stage 3, local phase copy |
+| 20 | 143.43 | 6,443 | 8 | gradient phase copy and channel multiplexer into the squaring multiplier | none, final |
 
-The fix after run 13 also changed the pixel handshake: the unit samples `pixel_valid` one cycle before it asserts `pixel_ready`, so a source must hold `pixel_valid` until its pixel is taken. The testbench's random source broke that rule and was corrected.
+The fix after run 13 also changed the pixel handshake: the unit samples `pixel_valid` one cycle before it asserts `pixel_ready`, so a source must hold `pixel_valid` until its pixel is taken. The testbench's random source broke that rule and was corrected. A capture FIFO in reset also withdraws its pixel, so run 19 onwards cancels a level 0 operation when `pixel_valid` is low in the cycle of the decision, and the testbench checks a withdrawing source (`+withdraw=1`).
 
 ## Not checked
 
