@@ -77,4 +77,10 @@ The core: red, green and yellow are engines 2, 1 and 0, blue the dispatcher, pur
 
 ## Not met or not checked
 
-`clk_core` does not reach 167 MHz out of context in the whole core (best 135.52 MHz). The static placer cut the estimated wire length by about a quarter but not the delay (127.28 MHz), because its worst path runs from the loader's write queue to band memories placed 20 columns away. The engine alone reached it once (seed 24 at commit `88b71b9`), and the runs since then reached 160.38 to 165.32 MHz, seed 24 included, so the engine sits within 4% of the target and depends on the seed. The next step is a floorplan that keeps each engine over its band memories, which the architecture asks for, and a smaller frame table in the dispatcher. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
+`clk_core` does not reach 167 MHz out of context in the whole core (best 135.52 MHz). The static placer cut the estimated wire length by about a quarter but not the delay (127.28 MHz), because its worst path runs from the loader's write queue to band memories placed 20 columns away. The engine alone reached it once (seed 24 at commit `88b71b9`), and the runs since then reached 160.38 to 165.32 MHz, seed 24 included, so the engine sits within 4% of the target and depends on the seed. The next step is a floorplan that keeps each engine over its band memories, which the architecture asks for, and a smaller frame table in the dispatcher. A first try, which constrained the cells of engine `e` to columns `2 + 41e` to `41 + 41e` through a `--pre-place` script, failed in the heap placer:
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_402$CCU2_COMB0' of type 'TRELLIS_COMB' after 70152013 attempts, check constraints and utilisation.
+```
+
+The carry cells that nextpnr creates while packing carry no engine name, so they fell outside every region while the rest of their chain was held inside one. The regions must be drawn on whole carry chains, or the carry cells given the region of their chain, before the placer can use them. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
