@@ -83,4 +83,4 @@ The core: red, green and yellow are engines 2, 1 and 0, blue the dispatcher, pur
 ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_402$CCU2_COMB0' of type 'TRELLIS_COMB' after 70152013 attempts, check constraints and utilisation.
 ```
 
-The carry cells that nextpnr creates while packing carry no engine name, so they fell outside every region while the rest of their chain was held inside one. The regions must be drawn on whole carry chains, or the carry cells given the region of their chain, before the placer can use them. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
+The cell that failed is one that nextpnr creates while packing a carry chain, so it carries no engine name and was left outside every region while the rest of its chain was held inside one. That is the likely cause, not yet confirmed. The next try gives such cells the region of their chain. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
