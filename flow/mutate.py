@@ -15,6 +15,9 @@ TABLE = os.path.join(ROOT, "tests", "mutants.tsv")
 NETLIST = os.path.join(ROOT, "build", "top", "detector.json")
 COLUMNS = ["id", "file", "line", "operator", "original", "mutated"]
 
+# A row may carry a seventh field that records why its fault is equivalent to the design
+EQUIVALENT = "equivalent"
+
 # Files whose faults the checks are expected to catch, with the checks that run on a copy
 RTL_POOL = ["rtl/top/reset_control.sv", "rtl/top/stream_fork.sv", "rtl/monitor/*.sv", "rtl/frame/*.sv"]
 CONSTRAINT_POOL = ["constraints/detector.lpf"]
@@ -109,9 +112,10 @@ def read_table():
             fields = raw.rstrip("\n").split("\t")
             if fields[0] == "id":
                 continue
-            if len(fields) != len(COLUMNS):
+            if len(fields) not in (len(COLUMNS), len(COLUMNS) + 1):
                 sys.exit(f"mutate: row cannot be parsed: {raw.rstrip()}")
             row = dict(zip(COLUMNS, fields))
+            row[EQUIVALENT] = fields[len(COLUMNS)] if len(fields) > len(COLUMNS) else ""
             row["original"] = row["original"].replace("\\t", "\t")
             row["mutated"] = row["mutated"].replace("\\t", "\t")
             rows.append(row)
@@ -216,8 +220,12 @@ def check():
     rows = read_table()
     if not rows:
         sys.exit("mutate: no planted faults in the table")
-    caught, missed, gone, broken = [], [], [], []
+    caught, missed, gone, broken, equivalent = [], [], [], [], []
     for row in rows:
+        if row[EQUIVALENT]:
+            equivalent.append(row)
+            print(f"mutate: {row['id']} listed as equivalent: {row[EQUIVALENT]}")
+            continue
         copy = tempfile.mkdtemp(prefix="mutant-")
         try:
             shutil.copytree(ROOT, copy, dirs_exist_ok=True,
@@ -261,7 +269,8 @@ def check():
             shutil.rmtree(copy, ignore_errors=True)
 
     constraint_caught = [r for r in caught if not r["file"].startswith("rtl/")]
-    print(f"mutate: {len(caught)} caught, {len(missed)} missed, {len(gone)} gone, {len(broken)} not building")
+    print(f"mutate: {len(caught)} caught, {len(missed)} missed, {len(gone)} gone, {len(broken)} not building, "
+          f"{len(equivalent)} equivalent")
     problems = []
     if missed:
         problems.append(f"missed: {', '.join(r['id'] for r in missed)}")
