@@ -551,7 +551,8 @@ module band_loader
     logic [32:0] queue [8];
     logic [2:0]  queue_head, queue_tail;
     logic        queue_push;
-    logic        queue_last;
+    logic        queue_take;
+    logic        write_last;
 
     assign queue_push = late_valid && !stop && !start;
 
@@ -559,11 +560,12 @@ module band_loader
         if (queue_push) queue[queue_tail] <= {late_last, late_channel, late_ring_row, late_column, integral};
     end
 
-    assign write_valid   = (queue_count != '0);
-    assign queue_last    = queue[queue_head][32];
-    assign write_channel = queue[queue_head][31:28];
-    assign write_address = queue[queue_head][27:18];
-    assign write_data    = queue[queue_head][17:0];
+    // Present the head write from a register, so the band memories and the accept see only flops
+    assign queue_take = (queue_count != '0) && (!write_valid || write_accept);
+
+    always_ff @(posedge clk_core) begin
+        if (queue_take) {write_last, write_channel, write_address, write_data} <= queue[queue_head];
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -571,18 +573,20 @@ module band_loader
             queue_tail  <= '0;
             queue_count <= '0;
             ready_row   <= '0;
+            write_valid <= 1'b0;
         end else if (start || stop) begin
             queue_head  <= '0;
             queue_tail  <= '0;
             queue_count <= '0;
             ready_row   <= {first_row, 1'b0};
+            write_valid <= 1'b0;
         end else begin
             if (queue_push) queue_tail <= queue_tail + 1'b1;
-            if (write_valid && write_accept) begin
-                queue_head <= queue_head + 1'b1;
-                if (queue_last) ready_row <= ready_row + 1'b1;
-            end
-            queue_count <= queue_count + 4'(queue_push) - 4'(write_valid && write_accept);
+            if (queue_take) queue_head <= queue_head + 1'b1;
+            if (queue_take)        write_valid <= 1'b1;
+            else if (write_accept) write_valid <= 1'b0;
+            if (write_valid && write_accept && write_last) ready_row <= ready_row + 1'b1;
+            queue_count <= queue_count + 4'(queue_push) - 4'(queue_take);
         end
     end
 
