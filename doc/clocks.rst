@@ -64,7 +64,7 @@ Monitor box bank request       ``clk_pix``       ``clk_core``      four-phase ha
 Box table                      ``clk_core``      ``clk_pix``       dual-clock block RAM, banks held      ``box_store``
 Domain resets                  ``clk_sys``       every domain      reset synchronizer, 3 stages          ``reset_control``
 Domain reset state             every domain      ``clk_sys``       two-flop synchronizer                 ``reset_control``
-Core reset copy                ``clk_core``      ``clk_core``      reset synchronizer per camera chain   ``camera_chain``
+Core reset copies              ``clk_core``      ``clk_core``      reset synchronizers, two per chain    ``camera_chain``
 =============================  ================  ================  ====================================  ================================
 
 The model store is written only while no frame is in evaluation (``MODEL_IDLE``), so the engines never read a word while it changes. ``flow/check_crossings.py`` fails when a file under ``rtl/`` instantiates a crossing primitive and its module is missing from this table.

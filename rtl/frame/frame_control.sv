@@ -131,6 +131,28 @@ module frame_control
         end
     end
 
+    // Take the monitor's hold a cycle late, to keep its path short, and cover the cycles until it is seen
+    // by also holding the newest image shown to the monitor and the one before: the reader latches that
+    // register and raises its hold a cycle later, so the buffer it took stays covered until the hold arrives
+    logic       hold_seen;
+    logic [1:0] hold_seen_buffer;
+    logic       newest_delayed;
+    logic [1:0] newest_delayed_buffer;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            hold_seen <= 1'b0;
+            hold_seen_buffer <= '0;
+            newest_delayed <= 1'b0;
+            newest_delayed_buffer <= '0;
+        end else begin
+            hold_seen <= hold_valid;
+            hold_seen_buffer <= hold_buffer;
+            newest_delayed <= newest_valid;
+            newest_delayed_buffer <= newest_buffer;
+        end
+    end
+
     // Choose the buffer for a new image: a free one, else the oldest unpublished image
     logic [3:0]    buffer_held;
     logic [3:0]    buffer_free;
@@ -151,7 +173,9 @@ module frame_control
             end
         end
         for (int b = 0; b < 4; b++) begin
-            buffer_held[b] = hold_valid && hold_buffer == 2'(b);
+            buffer_held[b] = (hold_seen && hold_seen_buffer == 2'(b))
+                             || (newest_valid && newest_buffer == 2'(b))
+                             || (newest_delayed && newest_delayed_buffer == 2'(b));
             buffer_free[b] = !buffer_owned[b]
                              || (!buffer_held[b] && buffer_written[b] && buffer_published[b]
                                  && !(newest_found && newest_index == 2'(b)));

@@ -206,10 +206,12 @@ module camera_chain
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Give the chain its own copy of the core reset, to keep the reset net short
+    // Give the core and suppression their own copies of the core reset, to keep each reset net short
     logic chain_rst_core;
+    logic records_rst_core;
 
     reset_sync core_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(chain_rst_core));
+    reset_sync records_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(records_rst_core));
 
     // Detector core
     logic       hit_valid;
@@ -241,7 +243,7 @@ module camera_chain
 
     // Suppression and records
     records suppression (
-        .clk_core(clk_core), .core_rst(chain_rst_core),
+        .clk_core(clk_core), .core_rst(records_rst_core),
         .hit_valid(hit_valid), .hit_ready(hit_ready), .hit_list(hit.hit_list), .hit_score(hit.score),
         .hit_level(hit.level), .hit_column(hit.column), .hit_row(hit.row),
         .end_valid(frame_end_valid), .end_ready(frame_end_ready), .end_list(frame_end.hit_list),
