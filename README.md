@@ -44,20 +44,24 @@ The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N 
 
 ## Status
 
+The figures come from the place-and-route records in `runs/`. Each record names the commit it was run from.
+
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Pins | 179 ports placed, checked against the database | met | `make pins-check`, commit `cf77c35` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | met, 114 of 114 | `flow/check_io.py`, run `runs/top-pnr-1` |
-| `clk_sys` | 100 MHz | 121.9 MHz | `runs/top-pnr-1`, commit `cd823fe`, partial netlist |
-| `clk_core` | 125 MHz | 36.1 MHz, missed | `runs/top-pnr-1`, commit `cd823fe`, partial netlist |
-| `clk_pix` | 25 MHz | 244.6 MHz | `runs/top-pnr-1` |
-| Camera clocks | 26 MHz | above 1 GHz | `runs/top-pnr-1` |
-| Planted faults | every row caught | 7 of 7 | `flow/mutate.py --check` |
+| Pins | 179 ports placed, checked against the database | met | `make pins-check` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | met, 114 of 114 | `flow/check_io.py`, runs 1 to 3 |
+| `clk_sys` | 100 MHz | 78.1 MHz, missed | `runs/top-pnr-3`, commit `9e88d64`, no SDRAM channels |
+| `clk_core` | 125 MHz | 70.1 MHz, missed | `runs/top-pnr-3`, commit `9e88d64`, no SDRAM channels |
+| `clk_pix` | 25 MHz | 80.0 MHz | `runs/top-pnr-3` |
+| Camera clocks | 26 MHz | 113.1 and 126.4 MHz | `runs/top-pnr-3` |
+| LUT4 | about 48,000 estimated | 46,620 without SDRAM channels | `runs/top-pnr-3` |
+| EBR | 172 estimated | 130 without SDRAM channels | `runs/top-pnr-3` |
+| Planted faults | every row caught or shown equivalent | see `tests/mutants.tsv` | `flow/mutate.py --check` |
 | Seeds 2 to 4, hold, bitstream | release items | not run | |
 
 ## Known issues
 
-- `clk_sys` (60.6 MHz) and `clk_core` (62.1 MHz) miss their targets in place and route 2, which predates the SDRAM channels. Its record `runs/top-pnr-2` gives the paths and the fixes made since, which no full place and route has confirmed yet.
+- `clk_sys` (78.1 MHz) and `clk_core` (70.1 MHz) miss their targets in place and route 3, which predates the SDRAM channels. Its record `runs/top-pnr-3` gives the paths and the fixes of commit `729f59d`, which no full place and route has confirmed yet. The core reset reaches data inputs inside the detector core and suppression, which only those units can change.
 - nextpnr's router1 stopped converging on the full design, so the flow routes with router2.
 - The test command does not pack a bitstream, because place and route does not fit its time aim. With timing failing, `make pack` cannot produce one either.
 - The unit scripts `tests/unit/host/run.sh`, `tests/unit/records/run.sh` and `tests/unit/capture/run.sh` check the last line of the simulation log, which is Verilator's closing report, so they fail although their testbenches report no failure.
