@@ -30,7 +30,7 @@ First HREF    line 17
 Frame period  33.32 ms (30.01 frames/s)
 ============  =================================
 
-The design supports a PCLK within 2% of 24 MHz that drifts slowly, and any blanking that keeps at least 16 PCLK between lines and 1 line between the last HREF and VSYNC. The testbench drifts each camera clock by up to 2% around 24 MHz, independently. The bound comes from the record deadline. At 24.48 MHz the frame period is 32.67 ms, and the 30.0 ms evaluation deadline, suppression and the host's read (31.1 ms in all) still fit in it.
+The design supports a PCLK within 2% of 24 MHz that drifts slowly, and any blanking that keeps at least 16 PCLK between lines, 1 line between the last HREF and VSYNC, and 4 lines (261 us) between the last HREF of a frame and the first HREF of the next. The extraction delivers a frame's last cell rows up to about 91 us after its last pixel and takes the next frame's first pixel only then. The testbench drifts each camera clock by up to 2% around 24 MHz, independently. The bound comes from the record deadline. At 24.48 MHz the frame period is 32.67 ms, and the 30.0 ms evaluation deadline, suppression and the host's read (31.1 ms in all) still fit in it.
 
 Frame start is the rising edge of ``VSYNC``. A frame is complete when its 480th line (``H`` in general) of exactly 1,280 bytes (``2W``) has ended, and its records are then produced. A frame is dropped when any of these happens before it is complete:
 
@@ -561,7 +561,7 @@ Signal      Bits  Meaning
 ``cells``   80    channel ``c`` in bits ``8c+7:8c``
 ==========  ====  =================================
 
-Within a level, cells arrive in raster order. Levels are interleaved freely. An ``abort`` input clears the unit at a dropped frame.
+Within a level, cells arrive in raster order. Levels are interleaved freely. A stream source holds ``valid`` and its data until the beat is taken. An ``abort`` input clears the unit at a dropped frame: it drops the open frame with its pixels and undelivered cells, and is ignored when no frame is open, so the last rows of a complete frame are always delivered. Cells of a dropped frame delivered before the abort are discarded by the pyramid writer.
 
 Memory port (requesters to arbiter, ``clk_sys``):
 
