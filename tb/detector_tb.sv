@@ -133,10 +133,12 @@ module detector_tb #(
         errors++;
         $display("tb: %0.1f us: ERROR: %s", $realtime / 1000.0, message);
         $fdisplay(events, "error %s", message);
+        $fflush();
     endtask
 
     task automatic note(input string message);
         $display("tb: %0.1f us: %s", $realtime / 1000.0, message);
+        $fflush();
     endtask
 
     // Take turns at the host, because the record server and the scenario share it

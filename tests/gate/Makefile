@@ -58,7 +58,7 @@ netlist: | $(BUILD)
 gate-smoke: netlist $(BUILD)/cells_sim_nobram.v $(BUILD)/pll_models.sv
 	@echo "gate: smoke scenario on the netlist"
 	$(PYTHON) $(ROOT)/tests/top/run_top.py --width $(FRAME_WIDTH) --height $(FRAME_HEIGHT) --tests smoke \
-	    --gate $(NETLIST)
+	    --gate $(NETLIST) --wall-limit 7200
 
 # Elaborate the RTL without mapping, so that registers start unknown, and check the control outputs
 four-state: | $(BUILD)

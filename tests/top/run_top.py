@@ -374,8 +374,8 @@ class Checker:
         return bandread
 
 
-def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal):
-    directory = BUILD / f"{width}x{height}" / test
+def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal, gate):
+    directory = BUILD / (f"gate_{width}x{height}" if gate else f"{width}x{height}") / test
     began = time.time()
     log(f"RUN  {test}")
     try:
@@ -443,7 +443,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         futures = [pool.submit(run_test, binary, name, arguments.width, arguments.height, arguments.trees,
                                arguments.limit_ms, arguments.wall_limit, arguments.case, SPI_HIGH,
-                               arguments.nominal_blanking)
+                               arguments.nominal_blanking, arguments.gate)
                    for name in tests]
         for future in concurrent.futures.as_completed(futures):
             name, problems, notes, bandread, seconds = future.result()
