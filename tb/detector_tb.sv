@@ -368,15 +368,21 @@ module detector_tb #(
         if (bit_index < 16) clear_sticky(32'(1) << bit_index);
     endtask
 
+    // Shorten the blanking to the specification's limits: 64 PCLK between lines and 280 us from the last HREF
+    // of a frame to the first of the next, above the 261 us minimum even with a clock 2% fast
     task automatic use_short_blanking();
+        real line_us;
+        int  gap_lines;
+        line_us = real'(2 * FRAME_WIDTH + 64) / 24.0;
+        gap_lines = int'($ceil(280.0 / line_us));
         cam0.line_blank = 64;
         cam0.vsync_lines = 1;
         cam0.first_line = 3;
-        cam0.tail_lines = 2;
+        cam0.tail_lines = gap_lines - 3 > 2 ? gap_lines - 3 : 2;
         cam1.line_blank = 64;
         cam1.vsync_lines = 1;
         cam1.first_line = 3;
-        cam1.tail_lines = 2;
+        cam1.tail_lines = cam0.tail_lines;
     endtask
 
     // Final checks of every model
