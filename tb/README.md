@@ -15,12 +15,12 @@ The targets of `tb/Makefile` are:
 | Target | What it runs |
 |---|---|
 | `make -C tb selftest` | the four model self-tests, each with planted faults |
-| `make -C tb top` | every scenario at 160x120 |
-| `make -C tb top-320` | every scenario at 320x240 |
+| `make -C tb top` | every scenario but `monitor` at 160x120 |
+| `make -C tb top-320` | `smoke`, `monitor` and `drift` at 320x240 |
 | `make -C tb full` | smoke, monitor, drift and band-read at 640x480 with the nominal camera blanking and the 2,048-tree `uniform-figures` case, outside CI |
 | `make -C tests/gate primitives` | the block RAM and multiplier models of the netlist against RTL |
 | `make -C tests/gate four-state` | the four-state run in Icarus, and the same run with a planted unknown |
-| `make -C tests/gate gate-smoke` | the smoke scenario on the synthesized 160x120 netlist |
+| `make -C tests/gate gate-smoke` | the smoke scenario on the synthesized 160x120 netlist, in `build/tb/gate_160x120/` |
 
 You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,hold`. Each scenario leaves its inputs, `sim.log` and `events.txt` in `build/tb/<W>x<H>/<scenario>/`.
 
