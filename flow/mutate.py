@@ -56,9 +56,13 @@ def off_by_one(line):
 
 
 def drop_assignment(line):
-    if re.match(r"^\s*[A-Za-z_][\w\[\]:.]*\s*(<=|=)\s*[^=].*;\s*$", line) and "begin" not in line:
-        return ""
-    return None
+    # Skip constant assignments, which are mostly reset values and often leave the behaviour unchanged
+    match = re.match(r"^\s*[A-Za-z_][\w\[\]:.]*\s*(<=|=)\s*([^=].*);\s*$", line)
+    if not match or "begin" in line:
+        return None
+    if re.fullmatch(r"\s*('[01]|\d*'[bdh][0-9a-fA-F_]+|\d+|\{.*\})\s*", match.group(2)):
+        return None
+    return ""
 
 
 def change_frequency(line):
