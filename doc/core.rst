@@ -135,9 +135,9 @@ Engine cycles per window-tree at full issue were measured on a 160x120 frame in 
 Case                                                Trees/window    Cycles          Of 3.75 M    Unfinished
 ==================================================  ==============  ==============  ===========  ==========
 Full issue, 160x120, 512 trees                      512             4.18 per tree   --           0
-Uniform, geometric rejection                        32.00           2,653,290       70.8%        0
-Skewed, 1.5% of windows at 2,048 trees              31.72           3,061,418       81.6%        0
-Concentrated, 785 windows of level 0 strip 7        32.00           3,459,266       92.2%        0
+Uniform, geometric rejection                        32.00           2,653,386       70.8%        0
+Skewed, 1.5% of windows at 2,048 trees              31.72           3,061,686       81.6%        0
+Concentrated, 785 windows of level 0 strip 7        32.00           3,459,038       92.2%        0
 ==================================================  ==============  ==============  ===========  ==========
 
 In all three frames the hits equal the model's. A frame of windows that all reject at tree 0 takes 1.32 M cycles, which is the band loading alone: a plane row of a strip takes about 330 cycles to integrate and write, and a frame loads 11,604 strip rows on three engines. Loading is therefore the first limit when work is concentrated, and the concentrated frame has 8% of its cycles to spare. These frames start with every row readable, so they show the core alone. Band reads that must share the SDRAM with pyramid writes after the last line come on top, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
@@ -150,11 +150,11 @@ Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEE
 ==================  ===============  ===============  ==========================================
 Top                 ``clk_core``     ``clk_sys``      Note
 ==================  ===============  ===============  ==========================================
-``tree_engine``     160.4 to 168.9   above 300 MHz    met once in the last four runs
-``detector_core``   127.9 to 135.5   137.6 to 187.1   not met, engines interleaved when placed
+``tree_engine``     170.0 and 170.9  above 300 MHz    met on two seeds
+``detector_core``   135.1            168.4            not met, engines interleaved when placed
 ==================  ===============  ===============  ==========================================
 
-The target of 167 MHz is therefore not met for the whole core. The engine's remaining paths are in its descriptor fetch and the loader's request logic, and the whole core loses another 20% because the three engines are placed over each other's band memories. A floorplan that keeps each engine over its own band memories is the next step.
+The engine, with its loader, band memories and model-store port, meets the target. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step.
 
 Tests
 -----

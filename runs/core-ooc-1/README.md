@@ -31,36 +31,36 @@ The whole core showed faults that the engine alone could not. The dispatcher dec
 | seed 25 | engine | plane offsets stepped | 164.69 | 363.37 |
 | seed 26 | engine | strip width in registered steps | 165.32 | 360.10 |
 | seed 24 | engine | same RTL as seed 26 (commit `8b3ee7b`) | 160.38 | 337.15 |
+| seed 24 | engine | head band write from a register (commit `3d5ab5d`) | **170.85** | 340.95 |
+| seed 25 | engine | same RTL | **170.01** | 335.46 |
 | seed 1 | core | dispatcher searches registered | 128.90 | 143.60 |
 | seed 4 | core | model-store acknowledge registered | 133.35 | 153.78 |
 | seed 8 | core | engine redirect registered | 135.52 | 137.55 |
 | seed 10 | core | plane offsets stepped | 127.93 | 154.27 |
 | seed 1, static placer | core | strip width in registered steps | 127.28 | 148.88 |
+| seed 11 | core | head band write from a register (commit `3d5ab5d`) | 135.08 | 168.38 |
 | seed 3 | dispatcher | action chosen a cycle ahead | 147.84 | -- |
 
-Lines from the log of the engine run with seed 24:
+Lines from the logs of the last engine run (seed 25) and the last core run (seed 11), both at commit `3d5ab5d`:
 
 ```
-Info: Max frequency for clock  'clk_sys': 326.80 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'clk_core': 168.86 MHz (PASS at 167.00 MHz)
-Info:    routing  0.59  5.92 Net return_valid_LUT4_C_2_Z_TRELLIS_FF_CE_1_Q_LUT4_C_Z_LUT4_Z_B_LUT4_C_Z_LUT4_D_Z (57,4) -
+Info: Max frequency for clock  'clk_sys': 335.46 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 170.01 MHz (PASS at 167.00 MHz)
+
+Info: Max frequency for clock  'clk_sys': 168.38 MHz (PASS at 133.01 MHz)
+ERROR: Max frequency for clock 'clk_core': 135.08 MHz (FAIL at 167.00 MHz)
 ```
 
-and from the core run with seed 10:
-
-```
-Info: Max frequency for clock  'clk_sys': 154.27 MHz (PASS at 133.01 MHz)
-ERROR: Max frequency for clock 'clk_core': 127.93 MHz (FAIL at 167.00 MHz)
-```
+The last fix mattered most for the engine. The loader's write queue drove the band memories' write enables and the write accept straight from its distributed RAM, and the accept went back into the queue's pop in the same cycle. The head write now sits in a register, which took the engine from 160 MHz to 170 MHz on two seeds.
 
 ## Utilization
 
-| Resource | Engine (seed 24) | Core (seed 10) | Device |
+| Resource | Engine (seed 24) | Core (seed 11) | Device |
 |---|---|---|---|
-| LUT4, logic | 2,075 | 9,557 | 83,640 |
-| LUT4, carry | 740 | 2,496 | |
+| LUT4, logic | 2,020 | 9,191 | 83,640 |
+| LUT4, carry | 752 | 2,540 | |
 | LUT4, distributed RAM | 560 | 1,800 | |
-| Flip-flops | 1,950 | 7,645 | 83,640 |
+| Flip-flops | 2,017 | 7,846 | 83,640 |
 | DP16KD | 12 | 60 | 208 |
 
 An engine takes 12 block RAMs: ten band memories, the loader's accumulator and its return FIFO. The model store takes 24.
@@ -69,18 +69,18 @@ An engine takes 12 block RAMs: ten band memories, the loader's accumulator and i
 
 ![Engine, seed 24](engine_placement.png)
 
-The engine: red is the engine's own logic, green the band loader, yellow and blue the descriptor buffer and cache. The band memories are the dots in the bottom row.
+The engine: red is the engine's own logic, green the band loader, yellow and blue the descriptor cache and buffer. The band memories are the dots in the bottom row.
 
-![Core, seed 10](core_placement.png)
+![Core, seed 11](core_placement.png)
 
-The core: red, green and yellow are engines 2, 1 and 0, blue the dispatcher, purple the model store. The three engines are interleaved over the same area instead of each sitting over its own band memories, and the dispatcher, at 4,076 cells, is larger than planned. The pictures are drawn by `flow/placement_png.py <routed.json> <png> --depth 1 --scale 6` (engine) and `--scale 4` (core).
+The core: red, green and yellow are engines 0, 2 and 1, blue the dispatcher, purple the model store. The three engines are interleaved over the same area instead of each sitting over its own band memories, and the dispatcher, at 2,839 cells, is larger than planned. The pictures are drawn by `flow/placement_png.py <routed.json> <png> --depth 1 --scale 6` (engine) and `--scale 4` (core).
 
 ## Not met or not checked
 
-`clk_core` does not reach 167 MHz out of context in the whole core (best 135.52 MHz). The static placer cut the estimated wire length by about a quarter but not the delay (127.28 MHz), because its worst path runs from the loader's write queue to band memories placed 20 columns away. The engine alone reached it once (seed 24 at commit `88b71b9`), and the runs since then reached 160.38 to 165.32 MHz, seed 24 included, so the engine sits within 4% of the target and depends on the seed. The next step is a floorplan that keeps each engine over its band memories, which the architecture asks for, and a smaller frame table in the dispatcher. A first try, which constrained the cells of engine `e` to columns `2 + 41e` to `41 + 41e` through a `--pre-place` script, failed in the heap placer:
+The engine with its loader, band memories and model-store port meets 167 MHz on `clk_core` at commit `3d5ab5d` on seeds 24 and 25, and `clk_sys` meets 133 MHz in every run. `clk_core` does not reach 167 MHz out of context in the whole core (best 135.52 MHz, 135.08 MHz at the last commit). The static placer cut the estimated wire length by about a quarter but not the delay (127.28 MHz), because its worst path runs from the loader's write queue to band memories placed 20 columns away. The next step is a floorplan that keeps each engine over its band memories, which the architecture asks for, and a smaller frame table in the dispatcher. A first try, which constrained the cells of engine `e` to columns `2 + 41e` to `41 + 41e` through a `--pre-place` script, failed in the heap placer:
 
 ```
 ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_402$CCU2_COMB0' of type 'TRELLIS_COMB' after 70152013 attempts, check constraints and utilisation.
 ```
 
-The cell that failed is one that nextpnr creates while packing a carry chain, so it carries no engine name and was left outside every region while the rest of its chain was held inside one. That is the likely cause, not yet confirmed. The next try gives such cells the region of their chain. `clk_sys` meets 133 MHz in every run. No run repeated one commit on several seeds, and hold was not reported by this nextpnr.
+The cell that failed is one that nextpnr creates while packing a carry chain, so it carries no engine name and was left outside every region while the rest of its chain was held inside one. That is the likely cause, not yet confirmed. The next try gives such cells the region of their chain. `clk_sys` meets 133 MHz in every run. Only the last engine commit was run on two seeds, and hold was not reported by this nextpnr.
