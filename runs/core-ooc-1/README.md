@@ -83,4 +83,4 @@ The engine with its loader, band memories and model-store port meets 167 MHz on 
 ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_402$CCU2_COMB0' of type 'TRELLIS_COMB' after 70152013 attempts, check constraints and utilisation.
 ```
 
-The cell that failed is one that nextpnr creates while packing a carry chain, so it carries no engine name and was left outside every region while the rest of its chain was held inside one. That is the likely cause, not yet confirmed. The next try gives such cells the region of their chain. `clk_sys` meets 133 MHz in every run. Only the last engine commit was run on two seeds, and hold was not reported by this nextpnr.
+The cell that failed is one that nextpnr creates while packing a carry chain, so it carries no engine name and was left outside every region while the rest of its chain was held inside one. That is the likely cause, not yet confirmed. The next try gives such cells the region of their chain. Only the last engine commit was run on two seeds, and hold was not reported by this nextpnr.
