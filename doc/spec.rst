@@ -306,7 +306,7 @@ An engine issues one node every two cycles. It reads the four corners of a node 
 Evaluation deadline
 ~~~~~~~~~~~~~~~~~~~
 
-The evaluation of a frame ends when all its windows are done or at its deadline, ``DEADLINE`` microseconds after the frame completes (default 30,000). Windows not evaluated by then are counted as unfinished in the header. Records are required within one frame period (33.3 ms) of the last line. The deadline of 30.0 ms, suppression of 256 hits (at most 0.3 ms at 125 MHz) and the host's read of 1,040 bytes at 10 MHz SPI (0.84 ms) add up to 31.1 ms.
+The evaluation of a frame ends when all its windows are done or at its deadline, ``DEADLINE`` microseconds after the frame completes (default 30,000). Windows not evaluated by then are counted as unfinished in the header. The deadline counts 125 ``clk_core`` cycles per microsecond from the arrival of ``FRAME_COMPLETE`` in the core, and a dropped frame has no unfinished window. Records are required within one frame period (33.3 ms) of the last line. The deadline of 30.0 ms, suppression of 256 hits (at most 0.3 ms at 125 MHz) and the host's read of 1,040 bytes at 10 MHz SPI (0.84 ms) add up to 31.1 ms.
 
 Core clock
 ~~~~~~~~~~
@@ -593,7 +593,7 @@ Message             Fields
 ``ABORT``           slot (the writer has preempted it)
 ==================  =============================================================================================
 
-The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
+The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. The hit list alternates at every ``FRAME_START``, dropped frames included, and only the two oldest frames not yet ended are evaluated, so the two hit lists are never shared. ``ROWS``, ``ABORT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
 
 End of frame (detector core to suppression, ``clk_core``): hit list (1 bit), frame number, configuration set number, detection threshold, unfinished window count, flags (``ABORTED``, drop reason, ``LONG``). It follows the last hit of the frame. Frames are ended in frame order, dropped frames included.
 
