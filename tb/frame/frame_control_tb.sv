@@ -129,11 +129,60 @@ module frame_control_tb;
         end
     end
 
-    // Check the buffer given to each new image against the hold and the newest image
+    // Reference of the RGB buffers: owner frame (-1 for none), image complete, records published
+    int   buffer_owner [4] = '{-1, -1, -1, -1};
+    logic buffer_done [4] = '{0, 0, 0, 0};
+    logic buffer_public [4] = '{0, 0, 0, 0};
+    int   started_frames [$];
+    int   current_buffer = -1;
+
+    function automatic int reference_newest();
+        int best = -1;
+        for (int b = 0; b < 4; b++)
+            if (buffer_owner[b] >= 0 && buffer_done[b] && buffer_public[b] && (best < 0 || buffer_owner[b] > buffer_owner[best]))
+                best = b;
+        return best;
+    endfunction
+
+    // Expect the lowest free buffer, else the oldest unpublished image
+    function automatic int reference_choice();
+        int newest = reference_newest();
+        int victim = -1;
+        for (int b = 0; b < 4; b++) begin
+            if (buffer_owner[b] < 0
+                || (buffer_done[b] && buffer_public[b] && b != newest && !(hold_valid && hold_buffer == 2'(b))))
+                return b;
+        end
+        for (int b = 0; b < 4; b++)
+            if (buffer_owner[b] >= 0 && !buffer_public[b] && (victim < 0 || buffer_owner[b] < buffer_owner[victim]))
+                victim = b;
+        return victim;
+    endfunction
+
+    int expected_buffer = -1;
+
     always @(posedge clk) begin
-        if (rgb_start) begin
+        if (frame_start) begin
+            expected_buffer <= reference_choice();
+            started_frames.push_back(int'(frame_number));
+        end
+        if (rgb_start && !order_unknown) begin
+            if (int'(rgb_buffer) != expected_buffer)
+                fail($sformatf("new image in buffer %0d, expected %0d", rgb_buffer, expected_buffer));
             if (hold_valid && rgb_buffer == hold_buffer) fail("image written into the buffer the monitor holds");
-            if (newest_valid && rgb_buffer == newest_buffer) fail("image written into the newest shown buffer");
+        end
+        if (rgb_start) begin
+            buffer_owner[rgb_buffer] = started_frames[$];
+            buffer_done[rgb_buffer] = 0;
+            buffer_public[rgb_buffer] = 0;
+            current_buffer = rgb_buffer;
+        end
+        if (rgb_written && current_buffer >= 0) buffer_done[current_buffer] = 1;
+        if (frame_drop && current_buffer >= 0 && !buffer_done[current_buffer]) buffer_owner[current_buffer] = -1;
+        if (published && started_frames.size() > 0) begin
+            int frame;
+            frame = started_frames.pop_front();
+            for (int b = 0; b < 4; b++) if (buffer_owner[b] == frame) buffer_public[b] = 1;
         end
     end
 
