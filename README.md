@@ -61,10 +61,10 @@ The figures come from the place-and-route records in `runs/`. Each record names 
 
 ## Known issues
 
+- The top-level testbench runs frames end to end through both SDRAM channels at 160x120 (band-read factor about 1.2), but every scenario fails: the record sets differ from the bit-exact model, for example 8 records against 2 for camera 0's first frame in the smoke scenario. The cause is not found yet.
 - `clk_sys` (78.1 MHz) and `clk_core` (70.1 MHz) miss their targets in place and route 3, which predates the SDRAM channels. Its record `runs/top-pnr-3` gives the paths and the fixes of commit `729f59d`, which no full place and route has confirmed yet. The core reset reaches data inputs inside the detector core and suppression, which only those units can change.
 - nextpnr's router1 stopped converging on the full design, so the flow routes with router2.
 - The test command does not pack a bitstream, because place and route does not fit its time aim. With timing failing, `make pack` cannot produce one either.
-- The unit scripts `tests/unit/host/run.sh`, `tests/unit/records/run.sh` and `tests/unit/capture/run.sh` check the last line of the simulation log, which is Verilator's closing report, so they fail although their testbenches report no failure.
 - The resampler and the records unit use names before declaring them. Synthesis accepts this through `--allow-use-before-declare`.
 - Frame control sends a drop without a slot as slot 3. The detector core ignores a message for slot 3, so such a frame publishes no header and the publication count of frame control falls one frame behind until the next reset.
 - After a core reset alone, the frames that were in evaluation are forgotten rather than published with the `ABORTED` flag, because the records unit is reset with the core.
