@@ -406,6 +406,10 @@ module detector_tb #(
         if (sdram_b.errors != 0) fail($sformatf("%0d SDRAM B timing violations", sdram_b.errors));
         if (monitor.errors != 0) fail($sformatf("%0d monitor timing errors", monitor.errors));
         if (status_seen[OVERFLOW_SHIFT +: 2] != 2'b00) fail("capture FIFO overflow");
+        if ($test$plusargs("dump_slot")) begin
+            sdram_a.dump($sformatf("%s/sdram_a_slot0.hex", cases), 0, 32'h0B0000);
+            sdram_b.dump($sformatf("%s/sdram_b_slot0.hex", cases), 0, 32'h0B0000);
+        end
         $fdisplay(events, "end %0d", errors);
         $fclose(events);
         $display("tb: %s finished with %0d errors", test_name, errors);
@@ -421,8 +425,9 @@ module detector_tb #(
         if (!$value$plusargs("spi_high=%f", spi_high)) spi_high = 0.4;
         host.high_fraction = spi_high;
         events = $fopen($sformatf("%s/events.txt", cases), "w");
-        note($sformatf("test %s at %0dx%0d, SPI at %0.1f MHz with SCLK high %0.0f%% of the period", test_name,
-                       FRAME_WIDTH, FRAME_HEIGHT, 1000.0 / host.period, 100.0 * host.high_fraction));
+        note($sformatf("test %s at %0dx%0d, SPI at %0.1f MHz with SCLK high %0.0f%% of the period, SDRAM round trip %0.1f ns",
+                       test_name, FRAME_WIDTH, FRAME_HEIGHT, 1000.0 / host.period, 100.0 * host.high_fraction,
+                       sdram_a.round_trip));
         if (!$test$plusargs("nominal_blanking")) use_short_blanking();
         run_test(test_name);
         finish();

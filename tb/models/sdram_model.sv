@@ -4,7 +4,7 @@
 
 module sdram_model #(
     parameter string NAME = "sdram",
-    parameter real ACCESS_TIME = 5.4,
+    parameter real ACCESS_TIME = 6.0,
     parameter real HOLD_TIME = 2.5,
     parameter real INPUT_SETUP = 1.5,
     parameter real INPUT_HOLD = 0.8,
@@ -536,15 +536,43 @@ module sdram_model #(
         end
     end
 
-    // Drive read data tOH and tAC after the edge
-    always @(posedge clk) begin
-        #(HOLD_TIME);
-        if (drive_enable != 4'h0 && (next_enable != drive_enable || next_data != drive_data))
-            drive_data = ~drive_data ^ 32'hA5A5_A5A5;
-        #(ACCESS_TIME - HOLD_TIME);
-        drive_data = next_data;
-        drive_enable = next_enable;
+    // Take the read data timing and the board's round trip from the plusargs when a run asks for them
+    real access_time = ACCESS_TIME;
+    real hold_time = HOLD_TIME;
+    real round_trip = 0.0;
+
+    initial begin
+        void'($value$plusargs("sdram_access_ns=%f", access_time));
+        void'($value$plusargs("sdram_hold_ns=%f", hold_time));
+        void'($value$plusargs("sdram_round_trip_ns=%f", round_trip));
     end
+
+    // Drive read data tOH and tAC after the edge, later by the round trip from the FPGA's clock pin through
+    // the part and back. Each edge starts its own process, because the two delays can exceed a clock period.
+    always @(posedge clk) begin
+        fork
+            begin : drive_word
+                logic [31:0] word;
+                logic [3:0]  lanes;
+                #(round_trip + hold_time);
+                word = next_data;
+                lanes = next_enable;
+                if (drive_enable != 4'h0 && (lanes != drive_enable || word != drive_data))
+                    drive_data = ~drive_data ^ 32'hA5A5_A5A5;
+                #(access_time - hold_time);
+                drive_data = word;
+                drive_enable = lanes;
+            end
+        join_none
+    end
+
+    // Write count words from a word address as hexadecimal lines
+    task automatic dump(input string path, input int first, input int count);
+        int file;
+        file = $fopen(path, "w");
+        for (int index = 0; index < count; index++) $fdisplay(file, "%08x", memory[first + index]);
+        $fclose(file);
+    endtask
 
     // Report the statistics
     task automatic report();

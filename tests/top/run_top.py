@@ -42,6 +42,10 @@ SHORT_DEADLINE_US = 5000
 # SCLK high fraction per scenario, so that both 40/60 and 60/40 duty cycles run at 10 MHz
 SPI_HIGH = {name: 0.4 if index % 2 == 0 else 0.6 for index, name in enumerate(TESTS)}
 
+# SDRAM round trip from the FPGA's clock pin through the part and back, at the shortest and the longest of the
+# SDRAM timing budget (output register to pad 2.0 to 4.5 ns, board trace 0.5 to 0.8 ns each way)
+ROUND_TRIP_NS = {name: 3.0 if index % 2 == 0 else 6.1 for index, name in enumerate(TESTS)}
+
 
 def log(message):
     print(message, flush=True)
@@ -385,6 +389,7 @@ def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, ca
     command = [str(binary), f"+test={test}", f"+cases={directory}", f"+limit_ms={limit_ms}"]
     command += [f"+{name}={value}" for name, value in plus.items()]
     command.append(f"+spi_high={spi_high[test] if isinstance(spi_high, dict) else spi_high}")
+    command.append(f"+sdram_round_trip_ns={ROUND_TRIP_NS[test]}")
     if nominal:
         command.append("+nominal_blanking")
     try:

@@ -52,7 +52,7 @@ The cameras send frames with 64 PCLK between lines, one line of VSYNC, and 280 u
 | `models/monitor_checker.sv` | 800x521 timing with the specification's porches and syncs, black outside the image, and the capture of one frame |
 | `primitives/ecp5_models.sv` | `EHXPLLL`, `ODDRX1F`, the I/O registers and `BB` |
 
-The SDRAM model checks tRCD, tRP, tRAS minimum and maximum, tRC, tRRD, tWR, tRFC, tMRD, the initialization sequence, the bank state of every command, bus contention at a WRITE, and the refresh rate. The refresh check allows at most 8 refreshes to be owed against one per 15.625 us since initialization, because a short run cannot observe the full 64 ms window. The input setup and hold times (1.5 ns and 0.8 ns) and the read data timing (tAC 5.4 ns, tOH 2.5 ns) are assumed figures of a -6 part, since the specification does not give them. Between tOH and tAC the model drives inverted data, so a controller that samples there reads wrong words.
+The SDRAM model checks tRCD, tRP, tRAS minimum and maximum, tRC, tRRD, tWR, tRFC, tMRD, the initialization sequence, the bank state of every command, bus contention at a WRITE, and the refresh rate. The refresh check allows at most 8 refreshes to be owed against one per 15.625 us since initialization, because a short run cannot observe the full 64 ms window. The input setup and hold times (1.5 ns and 0.8 ns) and the read data timing (tAC 6.0 ns, tOH 2.5 ns) are the assumed figures of a -6 part in `doc/sdram.rst`, since the specification does not give them. Between tOH and tAC the model drives inverted data, so a controller that samples there reads wrong words. The simulation has no wire delays, so the model delays its read data by the round trip from the FPGA's clock pin through the part and back, 3.0 ns in half of the scenarios and 6.1 ns in the others, the two ends of the SDRAM timing budget. Commands and write data need no such delay, because the budget gives them the same delay as the SDRAM clock.
 
 The monitor checker samples a quarter of a pixel period after each rising edge of `mon_pclk`, so it does not check which edge a monitor would use.
 
