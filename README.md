@@ -57,6 +57,7 @@ The figures come from the place-and-route records in `runs/`. Each record names 
 | LUT4 | about 48,000 estimated | 46,620 without SDRAM channels | `runs/top-pnr-3` |
 | EBR | 172 estimated | 130 without SDRAM channels | `runs/top-pnr-3` |
 | Planted faults | every row caught or shown equivalent | see `tests/mutants.tsv` | `flow/mutate.py --check` |
+| Test command on a clean checkout | under 20 minutes | 16 min 46 s, 19 passed, 2 failed | `.ci/run` at commit `a3d8be0` |
 | Seeds 2 to 4, hold, bitstream | release items | not run | |
 
 ## Known issues
