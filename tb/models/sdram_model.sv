@@ -462,9 +462,11 @@ module sdram_model #(
     // Time the input changes against the clock edges
     realtime input_change = -1.0e9;
     realtime edge_time = -1.0e9;
+    realtime own_change = -1.0e9;
 
     always @(cke or cs_n or ras_n or cas_n or we_n or ba or addr or dqm or dq) begin
-        if (drive_enable == 4'h0) begin
+        // Skip the changes of the model's own read data
+        if (drive_enable == 4'h0 && $realtime != own_change) begin
             input_change = $realtime;
             if (power_on && started && input_change - edge_time < INPUT_HOLD - SLOP) begin
                 now = $realtime;
@@ -557,9 +559,11 @@ module sdram_model #(
                 #(round_trip + hold_time);
                 word = next_data;
                 lanes = next_enable;
+                own_change = $realtime;
                 if (drive_enable != 4'h0 && (lanes != drive_enable || word != drive_data))
                     drive_data = ~drive_data ^ 32'hA5A5_A5A5;
                 #(access_time - hold_time);
+                own_change = $realtime;
                 drive_data = word;
                 drive_enable = lanes;
             end
