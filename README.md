@@ -54,14 +54,16 @@ The figures come from the place-and-route records in `runs/`. Each record names 
 | `clk_core` | 125 MHz | 70.1 MHz, missed | `runs/top-pnr-3`, commit `9e88d64`, no SDRAM channels |
 | `clk_pix` | 25 MHz | 80.0 MHz | `runs/top-pnr-3` |
 | Camera clocks | 26 MHz | 113.1 and 126.4 MHz | `runs/top-pnr-3` |
-| LUT4 | about 48,000 estimated | 46,620 without SDRAM channels | `runs/top-pnr-3` |
-| EBR | 172 estimated | 130 without SDRAM channels | `runs/top-pnr-3` |
+| Logic cells | about 48,000 LUTs estimated | 70,527 of 83,640 placed, complete design | `runs/top-pnr-4`, commit `530bf6d` |
+| EBR | 172 estimated | 188 of 208, complete design | `runs/top-pnr-4` |
+| Multipliers | 100 estimated | 102 of 156, complete design | `runs/top-pnr-4` |
 | Planted faults | every row caught or shown equivalent | see `tests/mutants.tsv` | `flow/mutate.py --check` |
 | Test command on a clean checkout | under 20 minutes | 16 min 46 s, 19 passed, 2 failed | `.ci/run` at commit `a3d8be0` |
 | Seeds 2 to 4, hold, bitstream | release items | not run | |
 
 ## Known issues
 
+- The complete design fills 84% of the logic cells and 90% of the block RAMs, well above the estimate, and its first routing (`runs/top-pnr-4`) had not converged when it was recorded. No routed timing exists for the complete design.
 - The top-level testbench runs frames end to end through both SDRAM channels at 160x120 (band-read factor about 1.2), but every scenario fails: the record sets differ from the bit-exact model, for example 8 records against 2 for camera 0's first frame in the smoke scenario. The cause is not found yet.
 - `clk_sys` (78.1 MHz) and `clk_core` (70.1 MHz) miss their targets in place and route 3, which predates the SDRAM channels. Its record `runs/top-pnr-3` gives the paths and the fixes of commit `729f59d`, which no full place and route has confirmed yet. The core reset reaches data inputs inside the detector core and suppression, which only those units can change.
 - nextpnr's router1 stopped converging on the full design, so the flow routes with router2.
