@@ -11,7 +11,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOG_DIR = os.path.join(ROOT, "build", "top", "tests")
 TOP_GEOMETRIES = [(160, 120), (320, 240)]
-JOBS = int(os.environ.get("TEST_JOBS", "4"))
+JOBS = int(os.environ.get("TEST_JOBS", "6"))
 
 
 def has_test_target(makefile):
@@ -46,11 +46,12 @@ def checks():
         elif os.path.exists(os.path.join(folder, "Makefile")) and has_test_target(os.path.join(folder, "Makefile")):
             listed.append((f"testbench {folder}", ["make", "--no-print-directory", "-C", folder, "test"], {}))
 
-    # Run the top-level testbench on the short frames, one geometry after the other in one build folder
-    sizes = " ".join(f"{width}x{height}" for width, height in TOP_GEOMETRIES)
-    sequence = " && ".join(f"FRAME_WIDTH={width} FRAME_HEIGHT={height} tests/top/run"
-                           for width, height in TOP_GEOMETRIES)
-    listed.append((f"top testbench {sizes}", ["tests/top/run", "bash", "-c", sequence], {}))
+    # Run the testbench models' self-tests, then the top-level testbench on each short geometry
+    listed.append(("testbench models", ["make", "--no-print-directory", "-C", "tb", "selftest"], {}))
+    for width, height in TOP_GEOMETRIES:
+        listed.append((f"top testbench {width}x{height}",
+                       ["tests/top/run_top.py", python, "tests/top/run_top.py", "--width", str(width),
+                        "--height", str(height), "--parallel", "4"], {}))
 
     listed += [
         ("synthesis 640x480", ["make", "--no-print-directory", "synth"], {}),
@@ -92,11 +93,13 @@ def main():
     start = time.time()
     listed = checks()
 
-    # Checks that need the synthesized netlist wait for it; the rest run four at a time
+    # Checks that need the synthesized netlist wait for it; the rest run six at a time
     after_synthesis = {"constraints", "planted faults"}
     first = [c for c in listed if c[0] not in after_synthesis]
     second = [c for c in listed if c[0] in after_synthesis]
-    first.sort(key=lambda c: c[0] != "synthesis 640x480")
+    # Start the longest checks first
+    longest = ["synthesis 640x480", "top testbench 160x120", "top testbench 320x240"]
+    first.sort(key=lambda c: longest.index(c[0]) if c[0] in longest else len(longest))
 
     def report(outcome):
         name, code, seconds, log_path = outcome

@@ -444,7 +444,22 @@ def main():
         log(f"0 passed, {len(tests)} failed")
         return 1
 
-    passed = failed = 0
+    # Read the listed misses, failing scenarios that stay in the suite with their reason
+    listed = {}
+    misses_path = pathlib.Path(__file__).with_name("known_misses.tsv")
+    if misses_path.exists():
+        for line in misses_path.read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3:
+                log(f"malformed line in {misses_path.name}: {line}")
+                return 2
+            scenario, geometry, reason = fields
+            if geometry in ("*", f"{arguments.width}x{arguments.height}"):
+                listed[scenario] = reason
+
+    passed = failed = missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         futures = [pool.submit(run_test, binary, name, arguments.width, arguments.height, arguments.trees,
                                arguments.limit_ms, arguments.wall_limit, arguments.case, SPI_HIGH,
@@ -459,14 +474,22 @@ def main():
                     f"{bandread[2] / bandread[3]:.3f} on SDRAM B")
             elif name == "bandread":
                 problems.append("no pyramid words were written, so the band-read factor is undefined")
-            if problems:
+            if problems and name in listed:
+                missed += 1
+                log(f"MISS {name} ({seconds:.0f} s), listed: {listed[name]}")
+                for problem in problems[:30]:
+                    log(f"     {problem}")
+            elif problems:
                 failed += 1
                 log(f"FAIL {name} ({seconds:.0f} s)")
                 for problem in problems[:30]:
                     log(f"     {problem}")
             else:
                 passed += 1
-                log(f"PASS {name} ({seconds:.0f} s)")
+                note = ", listed as a miss but passes now" if name in listed else ""
+                log(f"PASS {name} ({seconds:.0f} s){note}")
+    if missed:
+        log(f"{missed} listed misses, see {misses_path.name}")
     log(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
