@@ -381,7 +381,7 @@ module strip_dispatcher
                         entry_set[tail]        <= held.set_number;
                         entry_deadline[tail]   <= microseconds_to_cycles(held.deadline);
                         entry_complete[tail]   <= 1'b0;
-                        entry_long[tail]       <= 1'b0;
+                        entry_long[tail]       <= held.long_flag;
                         entry_list[tail]       <= list_toggle;
                         entry_level[tail]      <= '0;
                         entry_strip[tail]      <= '0;

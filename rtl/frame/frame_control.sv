@@ -82,6 +82,13 @@ module frame_control
     logic [15:0]   frame_deadline;
     logic [7:0]    frame_set_number;
 
+    // Lines after a complete frame go in the header of the next frame started
+    logic          long_pending;
+    logic          capture_long;
+    logic          start_long;
+
+    assign start_long = long_pending || frame_long;
+
     // RGB buffers: owner frame, image complete, records published
     logic [3:0]    buffer_owned;
     logic [3:0]    buffer_written;
@@ -261,6 +268,8 @@ module frame_control
             frame_threshold <= '0;
             frame_deadline <= '0;
             frame_set_number <= '0;
+            long_pending <= 1'b0;
+            capture_long <= 1'b0;
             power_law <= '0;
             buffer_owned <= '0;
             buffer_written <= '0;
@@ -295,6 +304,9 @@ module frame_control
             pipeline_start <= 1'b0;
             pipeline_abort <= 1'b0;
             rgb_start <= 1'b0;
+
+            // Keep the lines after a complete frame for the next frame start
+            if (frame_long) long_pending <= 1'b1;
 
             // Take the rows the writer has completed, only while its slot still holds the frame that wrote them
             if (rows_pop) rows_pending[rows_level] <= 1'b0;
@@ -348,6 +360,8 @@ module frame_control
                 frame_threshold <= config_threshold;
                 frame_deadline <= config_deadline;
                 frame_set_number <= config_set_number;
+                capture_long <= start_long;
+                long_pending <= 1'b0;
                 power_law <= config_power_law;
                 pipeline_start <= 1'b1;
 
@@ -378,7 +392,7 @@ module frame_control
             end else if (frame_complete && writer_state == WRITER_CAPTURE) begin
                 slot_state[capture_slot] <= SLOT_EVALUATE;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, frame_long);
+                push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, capture_long);
                 writer_state <= WRITER_IDLE;
             end else if (frame_drop || (frame_complete && writer_state == WRITER_WAIT)) begin
                 // Drop the frame, with its slot if it has one, and free its image
@@ -386,7 +400,8 @@ module frame_control
                     push = 1'b1;
                     push_message = make_message(MESSAGE_FRAME_DROP,
                                                 writer_state == WRITER_CAPTURE ? capture_slot : NO_SLOT,
-                                                capture_frame, frame_drop ? drop_reason : 2'd2, 1'b0);
+                                                capture_frame, frame_drop ? drop_reason : 2'd2, capture_long);
+                    push_message.set_number = frame_set_number;
                     if (writer_state == WRITER_CAPTURE) slot_state[capture_slot] <= SLOT_DRAIN;
                     pipeline_abort <= 1'b1;
                     rows_pending <= '0;
@@ -407,7 +422,8 @@ module frame_control
                 pending_start <= 1'b1;
                 push = 1'b1;
                 push_message = make_message(MESSAGE_FRAME_START, grant_slot,
-                                            frame_start ? frame_number : capture_frame, 2'd0, 1'b0);
+                                            frame_start ? frame_number : capture_frame, 2'd0,
+                                            frame_start ? start_long : capture_long);
                 push_message.tree_count = frame_start ? config_tree_count : frame_tree_count;
                 push_message.detect_threshold = frame_start ? config_threshold : frame_threshold;
                 push_message.deadline = frame_start ? config_deadline : frame_deadline;

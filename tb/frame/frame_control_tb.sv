@@ -67,6 +67,8 @@ module frame_control_tb;
     int          abort_pending [$];
     int          rows_seen [3][11];
     logic        writer_started = 0;
+    logic        start_long = 0;
+    logic        end_long = 0;
 
     always @(posedge clk) if (writer_start) writer_started <= 1;
     int          complete_slots [$];
@@ -99,6 +101,7 @@ module frame_control_tb;
                     if (message.set_number != config_set_number) fail("FRAME_START without the committed set");
                     core_slot[message.slot] = CORE_ACTIVE;
                     core_frame[message.slot] = message.frame_number;
+                    start_long = message.long_flag;
                     started++;
                 end
                 MESSAGE_ROWS: begin
@@ -109,10 +112,12 @@ module frame_control_tb;
                 MESSAGE_FRAME_COMPLETE: begin
                     if (core_slot[message.slot] != CORE_ACTIVE) fail("FRAME_COMPLETE for a slot not capturing");
                     complete_slots.push_back(message.slot);
+                    end_long = message.long_flag;
                     core_slot[message.slot] = CORE_COMPLETE;
                 end
                 MESSAGE_FRAME_DROP: begin
                     drops++;
+                    end_long = message.long_flag;
                     if (message.slot != 2'd3) begin
                         if (core_slot[message.slot] != CORE_ACTIVE) fail("FRAME_DROP for a slot not capturing");
                         core_slot[message.slot] = CORE_ENDED;
@@ -289,6 +294,22 @@ module frame_control_tb;
             finish(s, 0);
         end
         if (newest_frame != 32'd2) fail("a dropped frame became the newest image");
+
+        // Lines after a complete frame mark the next frame only, completed or dropped
+        $display("frame_control: lines after a complete frame");
+        pulse(frame_long);
+        capture(4, 0);
+        if (!start_long || !end_long) fail($sformatf("frame 4 carries LONG %0d at start and %0d at its end, expected 1 and 1",
+                                                     start_long, end_long));
+        finish(slot_of(4), 1);
+        capture(5, 0);
+        if (start_long || end_long) fail("LONG carried by a second frame");
+        finish(slot_of(5), 1);
+        pulse(frame_long);
+        capture(6, 1);
+        if (!start_long || !end_long) fail($sformatf("dropped frame 6 carries LONG %0d at start and %0d at its drop, expected 1 and 1",
+                                                     start_long, end_long));
+        finish(slot_of(6), 1);
 
         // Three frames left in evaluation force the fourth to preempt the oldest
         $display("frame_control: preemption with the monitor holding a buffer");
