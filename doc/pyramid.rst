@@ -22,7 +22,7 @@ B         compare the cell with the next destination cell of its dependent level
 C         issue one destination cell per cycle, lowest level first, from a queue of up to three
 ========  ==========================================================================================
 
-The counters of the matched levels step as the cell leaves stage B. The arithmetic pipeline has twelve stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. The 80 factors are latched from ``power_law`` at ``frame_start``, so the frame keeps its own set even if the port changes during it.
+The counters of the matched levels step as the cell leaves stage B. The arithmetic pipeline has twelve stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. Each lane reads its factor from ``power_law`` directly, through an eight-way selection by level. The resampler keeps no copy of the factors, so you must hold ``power_law`` for the whole frame. Frame control does that, because it copies the committed set once at the frame start and keeps it until the next one.
 
 The output queue holds 16 cells. A destination cell is issued only with a credit for it, so the pipeline never stalls and the queue never overflows. When you hold ``resampled_ready`` low, the queue fills, stage C stops issuing and the source input stops taking cells a few cycles later.
 
@@ -30,9 +30,9 @@ The output queue holds 16 cells. A destination cell is issued only with a credit
 Port                      Dir     Use
 ========================  ======  =====================================================================
 ``clk``, ``rst``          in      ``clk_sys`` and its synchronous reset
-``frame_start``           in      latches ``power_law``
+``frame_start``           in      not used
 ``abort``                 in      clears every stage, the queue and the level counters
-``power_law[79:0][15:0]`` in      factor ``10r + c`` for resampled level ``r`` (1, 2, 3, 5, 6, 7, 9, 10) and channel ``c``
+``power_law[79:0][15:0]`` in      factor ``10r + c`` for resampled level ``r`` (1, 2, 3, 5, 6, 7, 9, 10) and channel ``c``, held for the frame
 ``source_valid/ready``    in/out  cell handshake of levels 0, 4 and 8
 ``source_level[3:0]``     in      0, 4 or 8
 ``source_cell_x[8:0]``    in      cell column
@@ -45,7 +45,7 @@ Port                      Dir     Use
 ``resampled_cells[79:0]`` out     channel ``c`` in bits ``8c+7:8c``
 ========================  ======  =====================================================================
 
-The level counters of a source restart when its cell ``(0, 0)`` arrives, so you need no frame marker besides ``frame_start``. Levels of one source arrive in raster order, and levels may be interleaved freely.
+The level counters of a source restart when its cell ``(0, 0)`` arrives, so you need no frame marker. Levels of one source arrive in raster order, and levels may be interleaved freely.
 
 Pyramid writer
 --------------
@@ -121,12 +121,12 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 =====================  ============  ==========  ===========  ======  ===========
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
-``pyramid_resampler``  4,142         7,045       66           5       40
+``pyramid_resampler``  4,116         5,765       66           5       40
 ``pyramid_writer``     1,422         1,009       34           5       0
 ``rgb_writer``         419           131         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Of its flip-flops, 1,280 hold the latched factors and about 3,700 are the lanes' pipeline registers.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. About 3,500 of its flip-flops are the lanes' pipeline registers.
 
 Timing
 ------
@@ -138,12 +138,12 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 =====================  =======  =======  =======  =======
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
-``pyramid_resampler``  143.55   151.17   135.70   145.22
+``pyramid_resampler``  146.89   148.43   129.58   147.36
 ``pyramid_writer``     134.14   143.58   150.69   150.01
 ``rgb_writer``         152.56   165.26   153.78   145.12
 =====================  =======  =======  =======  =======
 
-Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The record of the runs is ``runs/pyramid-ooc-1``.
+Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The resampler misses on seed 3, because the placer put one lane's power-law multiplier 21 rows away from both of its registers. Seeds 5 to 8 pass at 137 to 155 MHz. The multipliers' own input and output registers would remove these paths. The records of the runs are ``runs/pyramid-ooc-1`` and ``runs/area-1``.
 
 Verification
 ------------

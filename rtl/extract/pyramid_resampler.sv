@@ -6,7 +6,10 @@ module pyramid_resampler #(
 ) (
     input  logic              clk,
     input  logic              rst,
+    // Leave the frame start unused, because the source of the factors holds them for the whole frame
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic              frame_start,
+    /* verilator lint_on UNUSEDSIGNAL */
     // Keep the specification's signal name, which is also a C library function
     /* verilator lint_off SYMRSVDWORD */
     input  logic              abort,
@@ -96,14 +99,6 @@ module pyramid_resampler #(
             default: return ROW_ADDRESS_BITS'(SOURCE_WIDTH + SOURCE_WIDTH / 2);
         endcase
     endfunction
-
-    // Power-law factors of the frame
-    logic [7:0][9:0][15:0] factor;
-
-    always_ff @(posedge clk) begin
-        if (frame_start)
-            factor <= power_law;
-    end
 
     // Stage A: accept a source cell and read the row above
     logic                        a_valid;
@@ -430,6 +425,7 @@ module pyramid_resampler #(
         logic        [7:0]  fraction_x;
         logic        [7:0]  lane_fraction_y;
         logic        [2:0]  factor_index;
+        logic [7:0][15:0]   lane_factor;
 
         // Keep a copy of each fraction per lane, because one register cannot reach twenty multipliers in time
         (* keep *) always_ff @(posedge clk)
@@ -505,11 +501,15 @@ module pyramid_resampler #(
         end
 
         // Stage 8: round the interpolated value and fetch the factor
+        for (genvar resampled = 0; resampled < 8; resampled++) begin : factor_of_level
+            assign lane_factor[resampled] = power_law[10 * resampled + channel];
+        end
+
         assign vertical_sum = top[3] + vertical_product;
 
         always_ff @(posedge clk) begin
             value       <= 8'(vertical_sum >> 8);
-            power_early <= factor[factor_index][channel];
+            power_early <= lane_factor[factor_index];
             power       <= power_early;
         end
 

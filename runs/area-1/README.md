@@ -62,6 +62,30 @@ Suppression is twice its LUT budget. Its two hit heaps take 790 LUT equivalents 
 
 The EBR count is above the budget of 172, at 182 in this run and 188 in the flat one. Each engine uses 11 EBRs (ten bands and one in its loader) where 10 were planned, each records unit uses 6 where 3 were planned, and the pyramid writers' gather buffers (5 each) were not planned. The SDRAM controllers, the capture units and the resamplers use 12 fewer than their lines allow. The multipliers (102) are two above the budget, because each records unit uses three instead of two.
 
+## Reductions
+
+The resampler no longer keeps its own copy of the factors. Frame control already copies the committed set at each frame start and holds it until the next one, so each lane now selects its factor from frame control's copy. The resampler took its copy one cycle after frame control took its own, so the two designs differ only for a job that reads its factor in that one cycle. The unit testbench holds `power_law` for the whole frame, as frame control does, and passes bit for bit (`tests/unit/pyramid/run --full --only resampler`, 5 cases).
+
+Out of context (`tests/unit/pyramid/ooc pyramid_resampler SEED`), per camera:
+
+| Resampler | TRELLIS_COMB | TRELLIS_FF | Seeds 1 to 4 (MHz) | Seeds 5 to 8 (MHz) |
+|---|---|---|---|---|
+| before (`59162e2`) | 4,142 | 7,045 | 143.55, 151.17, 135.70, 145.22 | 138.87, 141.58, 145.92, 147.71 |
+| without the copy | 4,116 | 5,765 | 146.89, 148.43, 129.58, 147.36 | 149.08, 147.58, 137.44, 155.23 |
+
+This removes 2,560 flip-flops from the design. The selection of one factor in eight per lane remains, because the factors still arrive as a 1,280-bit bus. Seed 3 now misses 133 MHz. Its path runs from a factor register through its multiplier to the landing register, with the multiplier placed 21 rows away from both registers:
+
+```
+Info:    routing  2.15  2.54 Net lane[1].power[4] (53,13) -> (53,34)
+Info:      logic  3.07  5.61 Source lane[1].scaled_full_MULT18X18D_P9.P14
+Info:    routing  2.11  7.72 Net lane[1].scaled_full[14] (53,34) -> (52,15)
+ERROR: Max frequency for clock 'clk': 129.58 MHz (FAIL at 133.00 MHz)
+```
+
+The other seven seeds pass, and their median rises from 144.6 to 147.5 MHz. Every critical path of these runs goes through a multiplier between two fabric registers, so the multipliers' own registers are the fix for the miss.
+
+Both designs share a hazard at the frame boundary. `VSYNC`, and with it the next frame start, may come one line (about 54 us) after the last pixel, while the extraction delivers the last cell rows up to 91 us after it. The resampled cells of those rows then take the next frame's factors whenever the host has committed new ones in between.
+
 ## Not checked
 
-These figures are from synthesis only. No unit was placed in this run, and the LUT equivalent is an estimate of the logic cells that nextpnr would use.
+The utilization figures are from synthesis only, and the LUT equivalent is an estimate of the logic cells that nextpnr would use. Only the changed units were placed, out of context. The complete design was not placed with the reductions.
