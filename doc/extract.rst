@@ -71,12 +71,12 @@ With ``W`` for ``FRAME_WIDTH``, the depths are ``21W/4`` for the LUV store, ``3W
 Resources
 ---------
 
-The figures come from the out-of-context run recorded in ``runs/extract-ooc-1``, which meets 133 MHz on four seeds (141 to 144 MHz).
+The figures come from the out-of-context runs recorded in ``runs/extract-ooc-1`` and ``runs/area-1``, which meet 133 MHz on four seeds (137 to 153 MHz).
 
 ================  =======  ==========================================================
 Resource          Used     Note
 ================  =======  ==========================================================
-LUT4 (COMB)       6,443    including 153 distributed RAMs of 16x4
+LUT4 (COMB)       6,269    including 153 distributed RAMs of 16x4
 Flip-flops        3,859
 EBR               16       line buffers and tables as above
 MULT18X18D        8        three for XYZ, one for u' and v', one for L x (u' - u'n),

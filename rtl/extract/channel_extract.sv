@@ -587,7 +587,7 @@ module channel_extract #(
     logic [10:0] split_low, split_high, split_magnitude;
     (* keep *) logic bin_start;
     logic [2:0]  split_sector;
-    logic [10:0] bin_sum [6], next_bin_sum [6];
+    logic [10:0] bin_sum [6], next_bin_sum [6], bin_share [6];
     logic [10:0] magnitude_sum, next_magnitude_sum;
 
     assign bin_operation   = stage[12];
@@ -605,11 +605,13 @@ module channel_extract #(
         bin_low  = 9'((bin_product + 16'd32) >> 6);
         bin_high = bin_magnitude - bin_low;
 
-        // Add rows t-3, t-2 (twice) and t-1 in phases 2, 3 and 0
+        // Add rows t-3, t-2 (twice) and t-1 in phases 2, 3 and 0. A bin takes at most one of the two
+        // shares, because a sector's two bins always differ, so one adder per bin is enough.
         for (int bin = 0; bin < 6; bin++) begin
-            next_bin_sum[bin] = bin_start ? 11'd0 : bin_sum[bin];
-            if (int'(split_sector) == bin) next_bin_sum[bin] += split_low;
-            if ((split_sector == 3'd5 ? 0 : int'(split_sector) + 1) == bin) next_bin_sum[bin] += split_high;
+            if (int'(split_sector) == bin) bin_share[bin] = split_low;
+            else if ((split_sector == 3'd5 ? 0 : int'(split_sector) + 1) == bin) bin_share[bin] = split_high;
+            else bin_share[bin] = '0;
+            next_bin_sum[bin] = (bin_start ? 11'd0 : bin_sum[bin]) + bin_share[bin];
         end
         next_magnitude_sum = (bin_start ? 11'd0 : magnitude_sum) + split_magnitude;
     end

@@ -84,6 +84,15 @@ ERROR: Max frequency for clock 'clk': 129.58 MHz (FAIL at 133.00 MHz)
 
 The other seven seeds pass, and their median rises from 144.6 to 147.5 MHz. Every critical path of these runs goes through a multiplier between two fabric registers, so the multipliers' own registers are the fix for the miss.
 
+In the channel extraction, each orientation bin now takes its share from one adder. A magnitude is split between two different bins, so a bin never receives both shares of one sample, and the sum with a selected share equals the sum of both gated shares. The unit tests pass (`tests/unit/extract/run_tests.sh`, 868,148 checks), and out of context (`tests/unit/extract/ooc_extract.sh DIR SEED`):
+
+| Extraction | TRELLIS_COMB | TRELLIS_FF | Seeds 1 to 4 (MHz) |
+|---|---|---|---|
+| before (`59162e2`) | 6,443 | 3,859 | 143.43, 142.76, 144.05, 141.34 |
+| one adder per bin | 6,269 | 3,859 | 146.48, 143.02, 137.01, 152.72 |
+
+That is 174 logic cells per camera. The rest of the unit is the arithmetic of one operation every four cycles, and no other saving of this kind was found in it.
+
 Both designs share a hazard at the frame boundary. `VSYNC`, and with it the next frame start, may come one line (about 54 us) after the last pixel, while the extraction delivers the last cell rows up to 91 us after it. The resampled cells of those rows then take the next frame's factors whenever the host has committed new ones in between.
 
 ## Not checked
