@@ -45,7 +45,7 @@ Every crossing uses one of four forms: an asynchronous FIFO with Gray pointers (
 =============================  ================  ================  ====================================  ================================
 Crossing                       From              To                Form                                  Place
 =============================  ================  ================  ====================================  ================================
-Camera pixels and markers      camera            ``clk_sys``       async FIFO, 32 entries                ``cam_capture``
+Camera pixels and markers      camera            ``clk_sys``       async FIFO in block RAM, 1,024 words  ``cam_capture``
 Capture enable                 ``clk_sys``       camera            two-flop synchronizer                 ``cam_capture``
 Camera clock toggle            camera            ``clk_sys``       two-flop synchronizer                 ``cam_capture``
 Capture overflow               camera            ``clk_sys``       pulse as toggle                       ``cam_capture``

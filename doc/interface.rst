@@ -170,6 +170,23 @@ A frame starts at the rising edge of ``VSYNC`` while its camera is enabled. Fram
 
 A frame that is dropped because its camera clock was lost or its domain was reset on request is reported with ``DROP_LOST``.
 
+Capture FIFO
+~~~~~~~~~~~~
+
+Each camera's pixels cross to ``clk_sys`` through a FIFO of 1,024 words in one block RAM (1,024 x 18 bits), which carries the frame events in order with the pixels. Two words are kept free for events, so 1,022 pixels can wait. If it overflows anyway, the frame is dropped with ``DROP_LINE`` and ``OVERFLOW0`` or ``OVERFLOW1`` is set.
+
+The FIFO fills only while the channel extraction takes no pixels. After a frame's last pixel the extraction finishes the border rows of level 0 for about 91 us before it takes the next frame's first pixel, and the specification's 261 us between the last line of a frame and the first line of the next covers that, so no pixel waits then. While the pyramid writers hold the cell stream, pixels wait at about one per 8 ``clk_sys`` cycles of hold (``doc/extract.rst``). At the fastest camera clock the specification allows (24.48 MHz, 12.24 Mpixel/s) a pixel arrives every 8.2 ``clk_sys`` cycles, so 1,022 pixels last 83 us even if the extraction takes none at all, and they cover a writer hold of about 8,000 cycles.
+
+The longest wait of the pyramid writer on the SDRAM is about 75 cycles (``doc/pyramid.rst``), which holds back about 10 pixels. One block RAM holds 1,024 words of 18 bits, so a smaller depth would save no block RAM. The earlier FIFO of 32 words in LUT RAM overflowed in the first frame at 320x240 with 64 PCLK between lines. The peaks measured with the 1,024-word FIFO are below:
+
+=========================================  ==============
+Run                                        Peak
+=========================================  ==============
+320x240 ``smoke``, 64 PCLK between lines   39 words
+320x240 ``drift``, 64 PCLK between lines   74 words
+640x480 ``smoke``, nominal blanking        below 24 words
+=========================================  ==============
+
 Where requests meet
 -------------------
 

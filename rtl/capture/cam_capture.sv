@@ -3,7 +3,7 @@
 module cam_capture #(
     parameter int FRAME_WIDTH = 640,
     parameter int FRAME_HEIGHT = 480,
-    parameter int FIFO_DEPTH_LOG2 = 5,
+    parameter int FIFO_DEPTH_LOG2 = 10,
     parameter int LOSS_CYCLES = 200,
     parameter int PRESENT_CYCLES = 10000
 ) (
@@ -48,7 +48,8 @@ module cam_capture #(
     localparam logic [1:0] DROP_SHORT = 2'd2;
     localparam logic [1:0] DROP_LOST  = 2'd3;
 
-    // Events travel in the pixel FIFO, in order with the pixels
+    // Events travel in the pixel FIFO, in order with the pixels, marked as a pixel that both starts the
+    // frame and ends a line, which no real pixel does
     localparam logic [2:0] EVENT_START       = 3'd1;
     localparam logic [2:0] EVENT_COMPLETE    = 3'd2;
     localparam logic [2:0] EVENT_DROP_LINE   = 3'd3;
@@ -135,11 +136,11 @@ module cam_capture #(
     // Pixel FIFO to the system clock
     logic                    fifo_write_valid;
     logic                    fifo_write_ready;
-    logic [18:0]             fifo_write_data;
+    logic [17:0]             fifo_write_data;
     logic [FIFO_DEPTH_LOG2:0] fifo_level;
     logic                    fifo_read_valid;
     logic                    fifo_read_ready;
-    logic [18:0]             fifo_read_data;
+    logic [17:0]             fifo_read_data;
     logic                    pixel_room;
 
     // Keep two places for events so that a frame is never left without its end
@@ -148,10 +149,10 @@ module cam_capture #(
     always_comb begin
         if (event_write) begin
             fifo_write_valid = 1'b1;
-            fifo_write_data  = {1'b1, 15'd0, event_kind};
+            fifo_write_data  = {2'b11, 13'd0, event_kind};
         end else begin
             fifo_write_valid = pixel_write && pixel_room;
-            fifo_write_data  = {1'b0, line_count == '0 && pixel_index == '0,
+            fifo_write_data  = {line_count == '0 && pixel_index == '0,
                                 pixel_index == (BYTE_BITS - 1)'(FRAME_WIDTH - 1), high_byte, data};
         end
     end
@@ -159,7 +160,7 @@ module cam_capture #(
     logic overflow_pclk;
     assign overflow_pclk = (event_write && !fifo_write_ready) || (!event_write && pixel_write && !pixel_room);
 
-    async_fifo #(.WIDTH(19), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
+    async_block_fifo #(.WIDTH(18), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
         .write_clk(cam_pclk),
         .write_rst(pclk_rst),
         .write_valid(fifo_write_valid),
@@ -283,7 +284,7 @@ module cam_capture #(
     logic       frame_in_progress;
     logic [31:0] next_number;
 
-    assign fifo_event      = fifo_read_data[18];
+    assign fifo_event      = fifo_read_data[17] && fifo_read_data[16];
     assign fifo_kind       = fifo_read_data[2:0];
     logic short_pending;
 
