@@ -123,6 +123,12 @@ module strip_dispatcher
 
     assign message_ready = !held_valid;
 
+    // Frame control names slot 3 in a drop of a frame that never had a slot
+    localparam logic [1:0] NO_SLOT = 2'd3;
+    logic new_entry;
+
+    assign new_entry = held.kind == MESSAGE_FRAME_START || (held.kind == MESSAGE_FRAME_DROP && held.slot == NO_SLOT);
+
     // Find the running entry of the held message's slot
     logic       message_hit;
     logic [1:0] message_entry;
@@ -405,7 +411,19 @@ module strip_dispatcher
                         end
                     end
                     MESSAGE_FRAME_DROP: begin
-                        if (message_hit) begin
+                        if (held.slot == NO_SLOT) begin
+                            // Queue a frame dropped before it had a slot as already ended
+                            entry_state[tail]      <= ENTRY_ENDED;
+                            entry_frame[tail]      <= held.frame_number;
+                            entry_set[tail]        <= held.set_number;
+                            entry_long[tail]       <= held.long_flag;
+                            entry_list[tail]       <= list_toggle;
+                            entry_aborted[tail]    <= 1'b0;
+                            entry_reason[tail]     <= held.drop_reason;
+                            entry_unfinished[tail] <= '0;
+                            list_toggle <= !list_toggle;
+                            count <= count + 1'b1;
+                        end else if (message_hit) begin
                             entry_kill[message_entry]   <= 1'b1;
                             entry_reason[message_entry] <= held.drop_reason;
                         end
@@ -494,7 +512,7 @@ module strip_dispatcher
             action <= ACTION_NONE;
         end else if (split_wait || settle != '0 || action != ACTION_NONE) begin
             action <= ACTION_NONE;
-        end else if (held_valid && !(held.kind == MESSAGE_FRAME_START && count == 3'(ENTRIES))) begin
+        end else if (held_valid && !(new_entry && count == 3'(ENTRIES))) begin
             action <= ACTION_MESSAGE;
         end else if (ending && !slot_free_valid) begin
             action <= ACTION_ENDING;

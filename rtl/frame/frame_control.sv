@@ -71,6 +71,9 @@ module frame_control
     sequence_t     freed_at [3];
     sequence_t     free_count;
     sequence_t     slot_sequence [3];
+    logic [31:0]   slot_frame [3];
+    logic [7:0]    slot_set [3];
+    logic          slot_long [3];
     writer_state_t writer_state;
     logic [1:0]    capture_slot;
     logic [31:0]   capture_frame;
@@ -109,6 +112,12 @@ module frame_control
     logic          core_reset_seen;
     logic          core_reset_begins;
 
+    // Frames the core lost in its reset, announced again as aborted once it is back
+    logic [2:0]    replay;
+    logic          replay_started;
+    logic [1:0]    replay_slot;
+    logic          replay_pop;
+
     // Find the slot freed longest ago
     logic          slot_found;
     logic [1:0]    free_slot;
@@ -135,6 +144,15 @@ module frame_control
                 evaluate_found = 1'b1;
                 oldest_slot = 2'(s);
             end
+        end
+    end
+
+    // Announce the oldest lost frame first
+    always_comb begin
+        replay_slot = '0;
+        for (int s = 2; s >= 0; s--) begin
+            if (replay[s] && (!replay[replay_slot] || older(slot_sequence[s], slot_sequence[replay_slot])))
+                replay_slot = 2'(s);
         end
     end
 
@@ -225,12 +243,18 @@ module frame_control
     logic writer_owns_slot;
 
     assign writer_owns_slot = slot_state[writer_slot] == SLOT_CAPTURE || slot_state[writer_slot] == SLOT_EVALUATE;
-    assign message_valid = !core_in_reset && (queue_count != 0 || (rows_pending != 0 && writer_owns_slot));
-    assign queue_pop = message_ready && message_valid && queue_count != 0;
-    assign rows_pop = message_ready && message_valid && queue_count == 0;
+    assign message_valid = !core_in_reset
+                           && (replay != 0 || queue_count != 0 || (rows_pending != 0 && writer_owns_slot));
+    assign replay_pop = message_ready && message_valid && replay != 0;
+    assign queue_pop = message_ready && message_valid && replay == 0 && queue_count != 0;
+    assign rows_pop = message_ready && message_valid && replay == 0 && queue_count == 0;
 
     always_comb begin
-        if (queue_count != 0) begin
+        if (replay != 0) begin
+            message = make_message(replay_started ? MESSAGE_ABORT : MESSAGE_FRAME_START, replay_slot,
+                                   slot_frame[replay_slot], 2'd0, slot_long[replay_slot]);
+            message.set_number = slot_set[replay_slot];
+        end else if (queue_count != 0) begin
             message = queue[0];
         end else begin
             message = make_message(MESSAGE_ROWS, writer_slot, capture_frame, 2'd0, 1'b0);
@@ -255,6 +279,9 @@ module frame_control
             for (int s = 0; s < 3; s++) begin
                 slot_state[s] <= SLOT_FREE;
                 slot_sequence[s] <= '0;
+                slot_frame[s] <= '0;
+                slot_set[s] <= '0;
+                slot_long[s] <= 1'b0;
                 freed_at[s] <= sequence_t'(s);
             end
             free_count <= 6'd3;
@@ -290,6 +317,8 @@ module frame_control
             pipeline_abort <= 1'b0;
             rgb_start <= 1'b0;
             rgb_buffer <= '0;
+            replay <= '0;
+            replay_started <= 1'b0;
         end else begin
             frame_message_t push_message;
             logic push;
@@ -337,16 +366,48 @@ module frame_control
             if (rgb_written && capture_has_buffer && buffer_sequence[capture_buffer] == capture_sequence)
                 buffer_written[capture_buffer] <= 1'b1;
 
+            // Step through the lost frames: FRAME_START, then ABORT
+            if (replay_pop) begin
+                replay_started <= !replay_started;
+                if (replay_started) replay[replay_slot] <= 1'b0;
+            end
+
             if (core_reset_begins) begin
-                // Forget every frame the core held and drop the one in capture, because the core loses them
-                for (int s = 0; s < 3; s++) slot_state[s] <= SLOT_FREE;
+                // Keep the slots of frames in capture or evaluation for their second announcement, free the
+                // rest, and drop the frame in capture, because the core loses them all
+                logic [2:0] lost;
+                logic       waiting_placed;
+                lost = '0;
+                waiting_placed = 1'b0;
+                for (int s = 0; s < 3; s++) begin
+                    lost[s] = replay[s] || slot_state[s] == SLOT_CAPTURE || slot_state[s] == SLOT_EVALUATE;
+                    slot_state[s] <= lost[s] ? SLOT_DRAIN : SLOT_FREE;
+                end
+
+                // Give a frame still waiting for a slot one that the core no longer holds
+                for (int s = 0; s < 3; s++) begin
+                    if (writer_state == WRITER_WAIT && !waiting_placed && !lost[s]) begin
+                        waiting_placed = 1'b1;
+                        lost[s] = 1'b1;
+                        slot_state[s] <= SLOT_DRAIN;
+                        slot_sequence[s] <= capture_sequence;
+                        slot_frame[s] <= capture_frame;
+                        slot_set[s] <= frame_set_number;
+                        slot_long[s] <= capture_long;
+                    end
+                end
+                replay <= lost;
+                replay_started <= 1'b0;
+
+                // Count the announced frames as the next ones published
+                publish_sequence <= next_sequence - sequence_t'(lost[0]) - sequence_t'(lost[1])
+                                  - sequence_t'(lost[2]);
                 if (writer_state != WRITER_IDLE) pipeline_abort <= 1'b1;
                 writer_state <= WRITER_IDLE;
                 rows_pending <= '0;
                 pending_start <= 1'b0;
                 for (int b = 0; b < 4; b++) if (!buffer_published[b]) buffer_owned[b] <= 1'b0;
                 capture_has_buffer <= 1'b0;
-                publish_sequence <= next_sequence;
             end
 
             if (core_reset_begins) begin
@@ -417,6 +478,9 @@ module frame_control
             if (grant) begin
                 slot_state[grant_slot] <= SLOT_CAPTURE;
                 slot_sequence[grant_slot] <= frame_start ? next_sequence : capture_sequence;
+                slot_frame[grant_slot] <= frame_start ? frame_number : capture_frame;
+                slot_set[grant_slot] <= frame_start ? config_set_number : frame_set_number;
+                slot_long[grant_slot] <= frame_start ? start_long : capture_long;
                 capture_slot <= grant_slot;
                 writer_state <= WRITER_CAPTURE;
                 pending_start <= 1'b1;

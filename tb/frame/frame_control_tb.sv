@@ -69,6 +69,9 @@ module frame_control_tb;
     logic        writer_started = 0;
     logic        start_long = 0;
     logic        end_long = 0;
+    string       announced [$];
+    int          unslotted_frame = -1;
+    int          unslotted_set = -1;
 
     always @(posedge clk) if (writer_start) writer_started <= 1;
     int          complete_slots [$];
@@ -101,6 +104,7 @@ module frame_control_tb;
                     if (message.set_number != config_set_number) fail("FRAME_START without the committed set");
                     core_slot[message.slot] = CORE_ACTIVE;
                     core_frame[message.slot] = message.frame_number;
+                    announced.push_back($sformatf("start %0d", message.frame_number));
                     start_long = message.long_flag;
                     started++;
                 end
@@ -118,14 +122,20 @@ module frame_control_tb;
                 MESSAGE_FRAME_DROP: begin
                     drops++;
                     end_long = message.long_flag;
-                    if (message.slot != 2'd3) begin
+                    if (message.slot == 2'd3) begin
+                        unslotted_frame = message.frame_number;
+                        unslotted_set = message.set_number;
+                    end else begin
                         if (core_slot[message.slot] != CORE_ACTIVE) fail("FRAME_DROP for a slot not capturing");
                         core_slot[message.slot] = CORE_ENDED;
                     end
                 end
                 MESSAGE_ABORT: begin
                     aborts++;
-                    if (core_slot[message.slot] != CORE_COMPLETE) fail("ABORT of a slot not in evaluation");
+                    announced.push_back($sformatf("abort %0d", core_frame[message.slot]));
+                    // After a core reset a frame still in capture is announced and aborted at once
+                    if (core_slot[message.slot] != CORE_COMPLETE && !(order_unknown && core_slot[message.slot] == CORE_ACTIVE))
+                        fail("ABORT of a slot not in evaluation");
                     core_slot[message.slot] = CORE_ENDED;
                     abort_pending.push_back(message.slot);
                 end
@@ -326,23 +336,56 @@ module frame_control_tb;
         if (newest_frame != 32'd13) fail($sformatf("newest frame %0d after preemption, expected 13", newest_frame));
         hold_valid = 0;
 
-        // A core reset forgets the frames in evaluation and ignores stale frees
+        // A core reset announces the frames in evaluation and in capture again, oldest first, as aborted,
+        // and ignores stale frees
         $display("frame_control: core reset");
         capture(20, 0);
+        @(negedge clk);
+        frame_number = 21;
+        frame_start = 1;
+        @(negedge clk);
+        frame_start = 0;
+        tick(20);
         @(negedge clk);
         core_in_reset = 1;
         order_unknown = 1;
         for (int s = 0; s < 3; s++) core_slot[s] = CORE_NONE;
+        announced.delete();
         tick(5);
         finish(0, 0);
         tick(20);
-        if (evaluating) fail("slots still busy after the core reset");
+        if (!evaluating) fail("frames to announce again left no slot held during the core reset");
+        if (message_valid) fail("message offered while the core is in reset");
         core_in_reset = 0;
+        tick(60);
+        begin
+            string expected [$];
+            expected = '{"start 20", "abort 20", "start 21", "abort 21"};
+            if (announced != expected)
+                fail($sformatf("after the core reset the core got %p, expected start and abort of 20 then 21", announced));
+        end
+        if (evaluating) fail("slots still busy after the aborted frames were freed");
+        capture(22, 0);
+        if (slot_of(22) < 0) fail("no frame start after the core reset");
+        finish(slot_of(22), 1);
+        if (newest_frame != 32'd22) fail($sformatf("newest frame %0d after the core reset, expected 22", newest_frame));
+
+        // A frame dropped while it waits for a draining slot is sent without a slot
+        $display("frame_control: drop while waiting for a slot");
+        capture(30, 0);
+        capture(31, 0);
+        capture(32, 1);
+        capture(33, 1);
+        if (unslotted_frame != 33 || unslotted_set != int'(config_set_number))
+            fail($sformatf("drop without a slot names frame %0d and set %0d, expected 33 and %0d", unslotted_frame,
+                           unslotted_set, config_set_number));
+        finish(slot_of(30), 1);
+        finish(slot_of(31), 1);
+        finish(slot_of(32), 1);
+        pulse(published);
         tick(5);
-        capture(21, 0);
-        if (slot_of(21) < 0) fail("no frame start after the core reset");
-        finish(slot_of(21), 1);
-        if (newest_frame != 32'd21) fail($sformatf("newest frame %0d after the core reset, expected 21", newest_frame));
+        if (evaluating) fail("slots still busy after the drop without a slot");
+        if (newest_frame != 32'd31) fail($sformatf("newest frame %0d after the drops, expected 31", newest_frame));
 
         $display("frame_control: %0d frames started, %0d drops, %0d aborts", started, drops, aborts);
         if (errors == 0) $display("frame_control: PASS");

@@ -264,6 +264,8 @@ int main(int argc, char** argv) {
                     Message m{}; m.kind = 0;
                     words >> m.slot >> m.frame >> m.trees >> m.threshold >> m.deadline >> m.set;
                     m.threshold &= (1u << 27) - 1;
+                    // Take the LONG flag of the previous frame when the script gives it
+                    if (!(words >> m.long_flag)) m.long_flag = 0;
                     messages.push_back(m);
                 } else if (verb == "rows") {
                     Message m{}; m.kind = 1;
@@ -276,6 +278,8 @@ int main(int argc, char** argv) {
                 } else if (verb == "drop") {
                     Message m{}; m.kind = 3;
                     words >> m.slot >> m.frame >> m.reason;
+                    // Take the set number and LONG flag of a drop without a slot when the script gives them
+                    if (!(words >> m.set >> m.long_flag)) { m.set = 0; m.long_flag = 0; }
                     messages.push_back(m);
                 } else if (verb == "abort") {
                     Message m{}; m.kind = 4;

@@ -365,6 +365,35 @@ def test_drop(binary, width, height):
     print('  dropped frame ended with reason %d, next frame %d hits exact' % (dropped[8], len(expected)))
 
 
+def test_drop_without_slot(binary, width, height):
+    """A frame dropped before it had a slot publishes its header in frame order, and LONG follows each frame."""
+    pyramid = standard_pyramid(width, height, 55)
+    trees = shaped_model(pyramid, width, height, 16, 16, 10, 56)
+    case = Case('drop_without_slot', width, height, binary)
+    case.model(trees)
+    case.load(0, pyramid)
+    case.load(1, pyramid)
+    case.frame(0, 20, 16, -2000, complete=False)
+    start = [index for index, line in enumerate(case.lines) if line.startswith('start')][-1]
+    case.lines[start] += ' 1'
+    case.lines += ['mark complete20', 'complete 0 1', 'drop 3 21 1 44 1']
+    case.frame(1, 22, 16, -2000)
+    case.lines += ['waitend 3', 'waitfree 2', 'waitidle']
+    log = case.run()
+    numbers = [end[2] for end in log.ends]
+    check(numbers == [20, 21, 22], 'frames ended in the order %s' % numbers)
+    first, dropped, last = log.ends
+    check(first[6] == 1 and first[9] == 1, 'frame 20 end %s, expected valid with LONG' % (first,))
+    check(dropped[6] == 0 and dropped[8] == 1 and dropped[3] == 44 and dropped[9] == 1 and dropped[5] == 0,
+          'unslotted drop end %s, expected reason 1, set 44, LONG and nothing unfinished' % (dropped,))
+    check(last[9] == 0 and dropped[1] != first[1], 'frame 22 end %s, drop on hit list %d' % (last, dropped[1]))
+    check(sorted(f[1] for f in log.frees) == [0, 1], 'slot releases %s' % log.frees)
+    expected, _ = evaluate(pyramid, trees, 16, -2000)
+    compare_hits(log.frame_hits()[0], expected, 'frame before the drop')
+    compare_hits(log.frame_hits()[2], expected, 'frame after the drop')
+    print('  drop without a slot published between frames 20 and 22, %d hits exact in each' % len(expected))
+
+
 def test_empty_model(binary, width, height):
     """A tree count of 0 makes every window a hit with score 0."""
     pyramid = standard_pyramid(width, height, 60)
@@ -514,6 +543,7 @@ def main():
         return 1 if failed else 0
     tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
              ('deadline', test_deadline), ('split', test_split), ('drop', test_drop),
+             ('drop_without_slot', test_drop_without_slot),
              ('empty_model', test_empty_model), ('progressive', test_progressive),
              ('core_reset', test_core_reset),
              ('throughput', test_throughput)]
