@@ -428,6 +428,8 @@ sys     reset pin or PLL lock only          everything
 
 A core reset loses every frame that the core holds. Once the core is out of reset, frame control announces each frame that was in capture or in evaluation again, oldest first, as ``FRAME_START`` followed at once by ``ABORT``, so the core publishes its header in frame order ahead of every later frame. That header has ``VALID``, ``ABORTED`` and ``UNFINISHED`` set, carries the frame's configuration set number and ``LONG`` flag, and has no record and no hit. Its unfinished count is every window of the frame (51,841 at 640x480), because no result of the frame survives the reset. The frame in capture is dropped from the pyramid and is never shown. A frame that was already dropped or preempted, and whose header suppression had not yet published, is lost with the core and publishes no header.
 
+A pixel domain reset leaves the monitor timing running, so ``mon_hsync``, ``mon_vsync`` and ``mon_de`` keep the 800x521 timing through it and no line is cut. The picture is black from the reset until the monitor's next frame.
+
 A single-domain reset is sequenced from ``clk_sys``: the domain's arbiter ports are closed, bursts in flight are received and discarded, both halves of every crossing FIFO of the domain are held in reset, the domain is released, and then the ``clk_sys`` halves. A port whose logic is in reset refuses transfers: a host access to a unit in reset returns the refused code in the turnaround byte and sets ``HOST_ERR``. The sequence takes at most 64 ``clk_sys`` cycles after the longest burst in flight.
 
 Memory protocol

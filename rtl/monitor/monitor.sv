@@ -6,6 +6,7 @@ module monitor #(
 ) (
     input  logic        clk_pix,
     input  logic        rst_pix,
+    input  logic        rst_raster,
     input  logic        clk_sys,
     input  logic        rst_sys_half,
     input  logic        clk_core,
@@ -124,13 +125,14 @@ module monitor #(
         .clk(clk_pix), .rst(rst_pix), .data_in(core_acknowledge), .data_out(core_acknowledge_seen)
     );
 
-    // Raster counters, restarting at the first blanking line after reset
+    // Raster counters, starting at the first blanking line after the system reset and running on through
+    // a pix domain reset, which only blanks the picture until the next frame
     logic [9:0] h;
     logic [9:0] v;
     logic       line_start;
 
-    always_ff @(posedge clk_pix or posedge rst_pix) begin
-        if (rst_pix) begin
+    always_ff @(posedge clk_pix or posedge rst_raster) begin
+        if (rst_raster) begin
             h <= '0;
             v <= 10'(V_ACTIVE);
         end else if (h == 10'(H_TOTAL - 1)) begin
@@ -392,22 +394,35 @@ module monitor #(
     assign take_word = in_image && !h[0] && fifo_valid && debt == 0;
     assign fifo_read = take_word || (fifo_valid && debt != 0);
 
-    always_ff @(posedge clk_pix or posedge rst_pix) begin
-        if (rst_pix) begin
+    // Delay the syncs and DE with the pixel pipeline
+    always_ff @(posedge clk_pix or posedge rst_raster) begin
+        if (rst_raster) begin
             active_1 <= 1'b0;
-            image_1 <= 1'b0;
             hsync_1 <= 1'b1;
             vsync_1 <= 1'b1;
+            hsync <= 1'b1;
+            vsync <= 1'b1;
+            data_enable <= 1'b0;
+        end else begin
+            active_1 <= h < 10'(H_ACTIVE) && v < 10'(V_ACTIVE);
+            hsync_1 <= !(h >= 10'(H_SYNC_START) && h < 10'(H_SYNC_END));
+            vsync_1 <= !(v >= 10'(V_SYNC_START) && v < 10'(V_SYNC_END));
+            hsync <= hsync_1;
+            vsync <= vsync_1;
+            data_enable <= active_1;
+        end
+    end
+
+    always_ff @(posedge clk_pix or posedge rst_pix) begin
+        if (rst_pix) begin
+            image_1 <= 1'b0;
             x_1 <= '0;
             debt <= '0;
             upper_half <= '0;
             pixel_1 <= '0;
             pixel_valid_1 <= 1'b0;
         end else begin
-            active_1 <= h < 10'(H_ACTIVE) && v < 10'(V_ACTIVE);
             image_1 <= in_image;
-            hsync_1 <= !(h >= 10'(H_SYNC_START) && h < 10'(H_SYNC_END));
-            vsync_1 <= !(v >= 10'(V_SYNC_START) && v < 10'(V_SYNC_END));
             x_1 <= h;
 
             // Keep the word order when the FIFO ran dry: show black and pop the missed word later
@@ -442,14 +457,8 @@ module monitor #(
             red <= '0;
             green <= '0;
             blue <= '0;
-            hsync <= 1'b1;
-            vsync <= 1'b1;
-            data_enable <= 1'b0;
         end else begin
             covered <= (x_1 == 10'(H_TOTAL - 1)) ? 10'd0 : span_end;
-            hsync <= hsync_1;
-            vsync <= vsync_1;
-            data_enable <= active_1;
             if (outline) begin
                 {red, green, blue} <= 24'h00FF00;
             end else if (image_1 && pixel_valid_1) begin

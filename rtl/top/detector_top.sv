@@ -86,6 +86,7 @@ module detector_top #(
     logic       rst_sys_sync;
     logic       rst_core;
     logic       rst_pix;
+    logic       rst_pix_raster;
     logic [3:0] reset_request;
     logic [3:0] reset_busy;
     logic [3:0] ports_idle;
@@ -117,6 +118,7 @@ module detector_top #(
         .rst_sys_sync(rst_sys_sync),
         .rst_core(rst_core),
         .rst_pix(rst_pix),
+        .rst_pix_raster(rst_pix_raster),
         .rst_camera(rst_camera)
     );
 
@@ -196,7 +198,7 @@ module detector_top #(
     logic [63:0] box_data [2];
 
     monitor #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) display (
-        .clk_pix(clk_pix), .rst_pix(rst_pix),
+        .clk_pix(clk_pix), .rst_pix(rst_pix), .rst_raster(rst_pix_raster),
         .clk_sys(clk_sys), .rst_sys_half(sys_half_reset[3]),
         .clk_core(clk_core), .rst_core(rst_core),
         .ports_closed(ports_closed[3]), .display_select(display_select),

@@ -24,6 +24,7 @@ module reset_control #(
     output logic       rst_sys_sync,
     output logic       rst_core,
     output logic       rst_pix,
+    output logic       rst_pix_raster,
     output logic [1:0] rst_camera
 );
 
@@ -58,6 +59,9 @@ module reset_control #(
     reset_sync pix_reset (
         .clk(clk_pix), .rst_in(global_reset || domain_hold[PIX]), .rst_out(domain_reset[PIX])
     );
+
+    // Keep the monitor timing out of the pix domain reset, so that the reset never cuts a line
+    reset_sync pix_raster_reset (.clk(clk_pix), .rst_in(global_reset), .rst_out(rst_pix_raster));
 
     assign rst_camera = domain_reset[1:0];
     assign rst_core = domain_reset[CORE];

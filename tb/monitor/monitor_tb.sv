@@ -13,6 +13,7 @@ module monitor_tb;
     logic        clk_sys = 0;
     logic        clk_core = 0;
     logic        rst_pix = 1;
+    logic        rst_raster = 1;
     logic        rst_sys = 1;
     logic        rst_core = 1;
     logic        ports_closed = 0;
@@ -46,7 +47,7 @@ module monitor_tb;
     int errors = 0;
 
     monitor #(.FRAME_WIDTH(WIDTH), .FRAME_HEIGHT(HEIGHT)) dut (
-        .clk_pix(clk_pix), .rst_pix(rst_pix), .clk_sys(clk_sys), .rst_sys_half(rst_sys),
+        .clk_pix(clk_pix), .rst_pix(rst_pix), .rst_raster(rst_raster), .clk_sys(clk_sys), .rst_sys_half(rst_sys),
         .clk_core(clk_core), .rst_core(rst_core),
         .ports_closed(ports_closed), .display_select(display_select),
         .newest_valid(newest_valid), .newest_buffer(newest_buffer), .newest_frame(newest_frame),
@@ -171,8 +172,9 @@ module monitor_tb;
     int  lines_since_reset = 0;
     int  frames_since_reset = 0;
 
+    // Check the timing across pix domain resets, which must never cut a line
     always @(posedge clk_pix) begin
-        if (rst_pix) begin
+        if (rst_raster) begin
             x = 0;
             y = 0;
             line_length = 0;
@@ -262,6 +264,7 @@ module monitor_tb;
         rst_core = 0;
         #100;
         rst_pix = 0;
+        rst_raster = 0;
 
         // Show black before any publication
         $display("monitor: black before the first publication");
@@ -326,7 +329,8 @@ module monitor_tb;
         rst_sys = 0;
         ports_closed = 0;
         @(posedge clk_pix);
-        if (!hsync || !vsync || data_enable) fail("outputs active right after the pix reset");
+        #1;
+        if (!data_enable || {red, green, blue} != 24'h0) fail("line cut or picture not black right after the pix reset");
         expect_camera = 0;
         expect_buffer = 2;
         expect_boxes = 1;

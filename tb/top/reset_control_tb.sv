@@ -21,6 +21,7 @@ module reset_control_tb;
     logic       rst_sys_sync;
     logic       rst_core;
     logic       rst_pix;
+    logic       rst_pix_raster;
     logic [1:0] rst_camera;
     logic [1:0] camera_running = 2'b11;
     int         errors = 0;
@@ -41,6 +42,13 @@ module reset_control_tb;
         $display("FAIL %0t: %s", $time, message);
         errors++;
     endtask
+
+    // Check that the monitor timing leaves reset only with the system
+    logic raster_after_power_up = 1'b0;
+
+    always @(posedge clk_pix) begin
+        if (raster_after_power_up && !rst_sys && rst_pix_raster) fail("monitor timing reset without a system reset");
+    end
 
     // Check that a domain never accepts traffic while its sys half is open and it is in reset
     always @(posedge clk_sys) begin
@@ -105,6 +113,8 @@ module reset_control_tb;
         pll_locked = 1;
         #500;
         if (rst_sys || rst_core || rst_pix || rst_camera != 2'b00) fail("domains still in reset after lock");
+        if (rst_pix_raster) fail("monitor timing still in reset after lock");
+        raster_after_power_up = 1'b1;
         wait_sys(4);
         if (reset_busy != 4'b0000 || ports_closed != 4'b0000 || sys_half_reset != 4'b0000)
             fail("sequencer not idle after power-up");
@@ -131,9 +141,11 @@ module reset_control_tb;
 
         // Reset all domains again through the pin
         $display("reset_control: board reset");
+        raster_after_power_up = 1'b0;
         reset_n = 0;
         #50;
         if (!rst_sys || !rst_core || !rst_pix || rst_camera != 2'b11) fail("board reset missed a domain");
+        if (!rst_pix_raster) fail("board reset missed the monitor timing");
         reset_n = 1;
         #1000;
         if (rst_sys || rst_core || rst_pix || rst_camera != 2'b00) fail("domains stuck after board reset");
