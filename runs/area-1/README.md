@@ -84,6 +84,8 @@ ERROR: Max frequency for clock 'clk': 129.58 MHz (FAIL at 133.00 MHz)
 
 The other seven seeds pass, and their median rises from 144.6 to 147.5 MHz. Every critical path of these runs goes through a multiplier between two fabric registers, so the multipliers' own registers are the fix for the miss.
 
+The old and the new resampler share a hazard at the frame boundary. `VSYNC`, and with it the next frame start, may come one line (about 54 us) after the last pixel, while the extraction delivers the last cell rows up to 91 us after it. The resampled cells of those rows then take the next frame's factors whenever the host has committed new ones in between.
+
 In the channel extraction, each orientation bin now takes its share from one adder. A magnitude is split between two different bins, so a bin never receives both shares of one sample, and the sum with a selected share equals the sum of both gated shares. The unit tests pass (`tests/unit/extract/run_tests.sh`, 868,148 checks), and out of context (`tests/unit/extract/ooc_extract.sh DIR SEED`):
 
 | Extraction | TRELLIS_COMB | TRELLIS_FF | Seeds 1 to 4 (MHz) |
@@ -93,7 +95,18 @@ In the channel extraction, each orientation bin now takes its share from one add
 
 That is 174 logic cells per camera. The rest of the unit is the arithmetic of one operation every four cycles, and no other saving of this kind was found in it.
 
-Both designs share a hazard at the frame boundary. `VSYNC`, and with it the next frame start, may come one line (about 54 us) after the last pixel, while the extraction delivers the last cell rows up to 91 us after it. The resampled cells of those rows then take the next frame's factors whenever the host has committed new ones in between.
+## Design totals after the reductions
+
+Commit `1a804a0` holds both reductions and the commits of other units made since `59162e2`. It was synthesized the same two ways (`runs/area-1/run.sh 1a804a0 build/area/after`, and `flow/synth.tcl` on an export of the commit):
+
+| Synthesis | LUT4 | CCU2C | FF | EBR | DPRAM | MULT18 | LUT equivalent |
+|---|---|---|---|---|---|---|---|
+| flat, `59162e2` | 40,973 | 7,158 | 52,910 | 188 | 1,686 | 102 | 62,033 |
+| flat, `1a804a0` | 40,812 | 7,085 | 50,594 | 188 | 1,686 | 102 | 61,726 |
+| hierarchy kept, `59162e2` | 45,911 | 7,255 | 53,642 | 182 | 1,908 | 102 | 68,053 |
+| hierarchy kept, `1a804a0` | 45,572 | 7,183 | 51,086 | 182 | 1,908 | 102 | 67,570 |
+
+In the hierarchical runs the two reductions account for 2,560 flip-flops, 140 LUT4 and 72 carry cells. The rest of the change is mostly in frame control, which another commit changed. The flat design is still 29% above the 47,900 of the budget in LUT equivalents. At the ratio of run 4 it would place about 70,200 logic cells, 84% of the device, so the reductions in these units do not by themselves make room for routing.
 
 ## Not checked
 
