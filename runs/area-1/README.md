@@ -73,7 +73,7 @@ Out of context (`tests/unit/pyramid/ooc pyramid_resampler SEED`), per camera:
 | before (`59162e2`) | 4,142 | 7,045 | 143.55, 151.17, 135.70, 145.22 | 138.87, 141.58, 145.92, 147.71 |
 | without the copy | 4,116 | 5,765 | 146.89, 148.43, 129.58, 147.36 | 149.08, 147.58, 137.44, 155.23 |
 
-This removes 2,560 flip-flops from the design. The selection of one factor in eight per lane remains, because the factors still arrive as a 1,280-bit bus. Seed 3 now misses 133 MHz. Its path runs from a factor register through its multiplier to the landing register, with the multiplier placed 21 rows away from both registers:
+This removes 2,560 flip-flops from the design. The selection of one factor in eight per lane remains, because the factors still arrive as a 1,280-bit bus. It is large: with the index held at 0, the resampler alone maps to 908 LUT4 instead of 1,850, so the selection costs 942 LUT4 and 148 PFUMX per camera. A factor memory read by the job's level, which is the same in all ten lanes, would replace it. Seed 3 now misses 133 MHz. Its path runs from a factor register through its multiplier to the landing register, with the multiplier placed 21 rows away from both registers:
 
 ```
 Info:    routing  2.15  2.54 Net lane[1].power[4] (53,13) -> (53,34)
