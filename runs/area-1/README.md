@@ -13,11 +13,11 @@ runs/area-1/tabulate.py build/area/base/stat.json --depth 4
 
 ## Method
 
-A kept hierarchy stops constants and unused outputs from crossing module boundaries, so it maps to more LUTs than the flat flow. The two runs of the same commit compare as follows:
+A kept hierarchy stops constants and unused outputs from crossing module boundaries, so it maps to more LUTs than the flat flow. Without `--keep-hierarchy`, `read_slang` inlines every module but the SDRAM pads, which gives nearly the flow's netlist (run 4 had 40,959 LUT4 and 7,163 CCU2C at `530bf6d`). The two runs of the same commit compare as follows:
 
 | Synthesis of `59162e2` | LUT4 | CCU2C | FF | EBR | DPRAM | MULT18 |
 |---|---|---|---|---|---|---|
-| flat, as `flow/synth.tcl` | 40,973 | 7,158 | 52,910 | 188 | 1,686 | 102 |
+| flat, `hierarchy.tcl` without `--keep-hierarchy` | 40,973 | 7,158 | 52,910 | 188 | 1,686 | 102 |
 | hierarchy kept | 45,911 | 7,255 | 53,642 | 182 | 1,908 | 102 |
 
 The flat run maps some memories differently, to six more EBRs and 222 fewer distributed RAMs. The unit figures below are therefore about 10% high in LUTs, but they rank the units correctly.
@@ -97,7 +97,7 @@ That is 174 logic cells per camera. The rest of the unit is the arithmetic of on
 
 ## Design totals after the reductions
 
-Commit `1a804a0` holds both reductions and the commits of other units made since `59162e2`. It was synthesized the same two ways (`runs/area-1/run.sh 1a804a0 build/area/after`, and `flow/synth.tcl` on an export of the commit):
+Commit `1a804a0` holds both reductions and the commits of other units made since `59162e2`. It was synthesized with `runs/area-1/run.sh 1a804a0 build/area/after` and, flat, with `flow/synth.tcl` on an export of the commit:
 
 | Synthesis | LUT4 | CCU2C | FF | EBR | DPRAM | MULT18 | LUT equivalent |
 |---|---|---|---|---|---|---|---|
