@@ -213,7 +213,7 @@ Pyramid slots in SDRAM
 
 Each camera's SDRAM holds three pyramid slots and four RGB565 frame buffers. The SDRAM is 4 banks x 4,096 rows x 512 columns of 32 bits (32 MB). A word address ``A[22:0]`` maps to column ``A[8:0]``, bank ``A[10:9]`` and row ``A[22:11]``, so successive 2 KB blocks rotate through the four banks.
 
-Cells are stored channel-planar. Plane ``(l, c)`` holds the ``Hc(l)`` rows of ``Wc(l)`` bytes of level ``l`` and channel ``c``, row after row, and byte ``x`` of a row is byte ``x mod 4`` (little-endian) of word ``x // 4``. Every ``Wc(l)`` is a multiple of four, so every plane row starts on a word. The planes of a slot follow each other in the order of level then channel, each starting on a 2 KB boundary. The production slot uses 665,600 words (0x0A2800).
+Cells are stored channel-planar. Plane ``(l, c)`` holds the ``Hc(l)`` rows of ``Wc(l)`` bytes of level ``l`` and channel ``c``, row after row, and byte ``x`` of a row is byte ``x mod 4`` (little-endian) of word ``x // 4``. Every ``Wc(l)`` is a multiple of four, so every plane row starts on a word. The planes of a slot follow each other in the order of level then channel, each starting on a 2 KB boundary. Each plane takes an odd number of 2 KB blocks, its size rounded up to the next odd count, so consecutive planes start in different banks and a change of plane never waits for a precharge of the same bank. The production slot uses 701,440 words (0x0AB400).
 
 ==============  =====================  ==============
 Region          Word address           Size

@@ -126,6 +126,12 @@ def pyramid(img, factors=None):
     return levels
 
 
+def plane_stride(words):
+    # Round up to an odd number of blocks, so consecutive planes start in different banks
+    blocks = -(-words // PLANE_ALIGNMENT)
+    return (blocks | 1) * PLANE_ALIGNMENT
+
+
 def slot_layout(W, H):
     planes = []
     address = 0
@@ -139,7 +145,7 @@ def slot_layout(W, H):
                 "words": words,
                 "row_words": entry["cells_w"] // 4,
             })
-            address += -(-words // PLANE_ALIGNMENT) * PLANE_ALIGNMENT
+            address += plane_stride(words)
     return {"planes": planes, "words": address}
 
 

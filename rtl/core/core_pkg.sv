@@ -62,16 +62,17 @@ package core_pkg;
         return total;
     endfunction
 
-    // Plane offset within a slot, 2 KB aligned, level then channel order
+    // Round a plane up to an odd number of 2 KB blocks, so consecutive planes start in different banks
+    function automatic int plane_stride(input int width, input int height, input int level);
+        int blocks = (cells_x(width, level) * cells_y(height, level) / 4 + PLANE_ALIGN_WORDS - 1) / PLANE_ALIGN_WORDS;
+        return (blocks | 1) * PLANE_ALIGN_WORDS;
+    endfunction
+
+    // Plane offset within a slot, level then channel order
     function automatic int plane_base(input int width, input int height, input int level, input int channel);
         int base = 0;
-        int words;
-        for (int l = 0; l < level; l++) begin
-            words = cells_x(width, l) * cells_y(height, l) / 4;
-            base += CHANNELS * ((words + PLANE_ALIGN_WORDS - 1) / PLANE_ALIGN_WORDS * PLANE_ALIGN_WORDS);
-        end
-        words = cells_x(width, level) * cells_y(height, level) / 4;
-        return base + channel * ((words + PLANE_ALIGN_WORDS - 1) / PLANE_ALIGN_WORDS * PLANE_ALIGN_WORDS);
+        for (int l = 0; l < level; l++) base += CHANNELS * plane_stride(width, height, l);
+        return base + channel * plane_stride(width, height, level);
     endfunction
 
     // First cell and first window column of a strip

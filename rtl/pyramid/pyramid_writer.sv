@@ -63,7 +63,8 @@ module pyramid_writer #(
         table_t value;
         for (int l = 0; l < 11; l++) begin
             value[l] = (FRAME_WIDTH / 2 * IMAGE_P[l] / IMAGE_Q[l]) / 4 * (FRAME_HEIGHT / 2 * IMAGE_P[l] / IMAGE_Q[l]);
-            value[l] = (value[l] + PLANE_ALIGNMENT - 1) / PLANE_ALIGNMENT * PLANE_ALIGNMENT;
+            // Take an odd number of 2 KB blocks, so consecutive planes start in different banks
+            value[l] = ((value[l] + PLANE_ALIGNMENT - 1) / PLANE_ALIGNMENT | 1) * PLANE_ALIGNMENT;
         end
         return value;
     endfunction

@@ -39,12 +39,16 @@ def test_stated_figures():
 
 def test_slot_layout():
     layout = pyramid.slot_layout(640, 480)
-    assert layout["words"] == 0x0A2800
+    assert layout["words"] == 701440 == 0x0AB400
     assert layout["words"] <= 0x0B0000
     planes = layout["planes"]
     assert len(planes) == 110
     assert all(plane["base"] % 512 == 0 for plane in planes)
-    assert planes[0]["base"] == 0 and planes[1]["base"] == 0x4C00
+    assert planes[0]["base"] == 0 and planes[1]["base"] == 39 * 512
+    assert planes[10]["base"] == 390 * 512 and planes[11]["base"] == 419 * 512
+    for first, second in zip(planes, planes[1:]):
+        assert (second["base"] - first["base"]) // 512 % 2 == 1
+        assert (second["base"] >> 9) % 4 != (first["base"] >> 9) % 4
     for first, second in zip(planes, planes[1:]):
         assert second["base"] >= first["base"] + first["words"]
 

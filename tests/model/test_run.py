@@ -41,7 +41,7 @@ def test_command_writes_records_and_dump(tmp_path):
     cells = np.load(tmp_path / "dump" / "cells_02.npy")
     assert np.array_equal(cells, expected["levels"][2])
     assert (tmp_path / "dump" / "cells_02.bin").stat().st_size == cells.size
-    assert (tmp_path / "dump" / "slot.bin").stat().st_size == 4 * 0x2E400
+    assert (tmp_path / "dump" / "slot.bin").stat().st_size == 4 * 0x33400
     hits = (tmp_path / "dump" / "hits.txt").read_text().splitlines()
     assert len(hits) == len(expected["hits"])
 

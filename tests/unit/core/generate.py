@@ -28,7 +28,7 @@ def plane_bases(width, height):
     bases = {}
     base = 0
     for level, (cells_x, cells_y, _, _, _) in enumerate(levels(width, height)):
-        words = -(-(cells_x * cells_y // 4) // 512) * 512
+        words = (-(-(cells_x * cells_y // 4) // 512) | 1) * 512
         for channel in range(CHANNELS):
             bases[level, channel] = base
             base += words
