@@ -1,7 +1,7 @@
 Detector core
 =============
 
-``detector_core`` evaluates the windows of one camera's frames against the tree model. It holds the camera's copy of the model store, three tree engines, each with its band loader and ten band memories, and the strip dispatcher. Frame messages and slot releases cross between ``clk_sys`` and ``clk_core`` inside the unit, and so do the band loaders' memory requests. Two instances are used, one per camera. The arithmetic is that of the specification's section Window evaluation, and the hits equal those of ``model/trees.py`` bit for bit whenever no window is left unfinished.
+``detector_core`` evaluates the windows of one camera's frames against the tree model. It holds the camera's copy of the model store, three tree engines, each with its band loader and ten band memories, the group fetch that serves all loaders through one memory port, and the strip dispatcher. Frame messages and slot releases cross between ``clk_sys`` and ``clk_core`` inside the unit, and so do the band loaders' row requests and returns. Two instances are used, one per camera. The arithmetic is that of the specification's section Window evaluation, and the hits equal those of ``model/trees.py`` bit for bit whenever no window is left unfinished.
 
 Structure
 ---------
@@ -14,9 +14,11 @@ Module                Content
 ``model_store``       2,048 x 208-bit descriptors in 24 block RAMs, written on ``clk_sys``, read on
                       ``clk_core`` by the engines in turn, one read slot per engine every three cycles
 ``band_loader``       plane-row requests, clock crossings, row integration and band writes of one engine
+``group_fetch``       the memory port on ``clk_sys``, which joins the requests of a group's strips into one
+                      fetch and hands each loader the words of its own strip
 ``band_ram``          one 1,024 x 18 band memory, one read-write port and one read port
-``return_fifo``       dual-clock FIFO of a loader's read returns, written without a full check because
-                      the loader's credit never lets it fill
+``return_fifo``       dual-clock FIFO of a loader's returns, written by the group fetch without a full
+                      check because the loader's credit never lets it fill
 ``tree_engine``       ten band memories, descriptor prefetch, the four-cycle tree pipeline and a hit queue
 ``strip_dispatcher``  frame table, strip hand-out, split on idle, deadlines, slot release and frame ends
 ``detector_core``     the above, the frame-message and slot-release FIFOs and the hit merge
@@ -25,7 +27,7 @@ Module                Content
 Ports
 -----
 
-``FRAME_WIDTH`` and ``FRAME_HEIGHT`` set the geometry (640 and 480 in production). ``ENGINES`` is 3.
+``FRAME_WIDTH`` and ``FRAME_HEIGHT`` set the geometry (640 and 480 in production). ``NUM_ENGINES`` sets the engine count, 3 in production, and may be 1 to 4. The model store gives each engine a read slot every ``NUM_ENGINES`` cycles, so four engines cannot issue a tree every beat (4.59 cycles per window-tree measured against 4.23 with three).
 
 ===========================  ======  ==========  =================================================
 Port                         Dir     Clock       Use
@@ -38,14 +40,14 @@ Port                         Dir     Clock       Use
 ``host_write_valid``         in      clk_sys     write one checked descriptor
 ``host_write_index``         in      clk_sys     tree number, 11 bits
 ``host_write_descriptor``    in      clk_sys     208-bit descriptor
-``cmd_valid/ready``          out/in  clk_sys     memory port of each engine, 3 bits each
+``cmd_valid/ready``          out/in  clk_sys     memory port handshake
 ``cmd_write``                out     clk_sys     always 0
-``cmd_address``              out     clk_sys     first word, 3 x 23 bits
-``cmd_length``               out     clk_sys     1 to 9 words, 3 x 6 bits
-``cmd_tag``                  out     clk_sys     strip sequence number in bits 3:0, 3 x 8 bits
-``read_data``                in      clk_sys     3 x 32 bits
+``cmd_address``              out     clk_sys     first word, 23 bits
+``cmd_length``               out     clk_sys     1 to 20 words
+``cmd_tag``                  out     clk_sys     fetch count, the same on both parts of a split fetch
+``read_data``                in      clk_sys     32 bits
 ``read_valid``               in      clk_sys     no back-pressure
-``read_tag``                 in      clk_sys     3 x 8 bits
+``read_tag``                 in      clk_sys     unused, because the fetches return in order
 ``clk_core``, ``rst_core``   in      --          core clock and its reset
 ``hit_valid/ready``          out/in  clk_core    hit handshake
 ``hit``                      out     clk_core    ``hit_t``, 47 bits
@@ -54,7 +56,7 @@ Port                         Dir     Clock       Use
 ``idle``                     out     clk_core    no frame held and no engine running
 ===========================  ======  ==========  =================================================
 
-The memory ports only read. The write signals of the specification's memory port are tied off at the top level. A port never has more than 56 words requested and not yet taken, so the 64-entry return FIFO always has room.
+The memory port only reads. The write signals of the specification's memory port are tied off at the top level, which gives the core band port 3 of its SDRAM channel and leaves ports 4 and 5 closed. A loader never has more than 56 words requested and not yet taken, so its 64-entry return FIFO always has room, and the group fetch holds at most 31 fetches in flight.
 
 Message formats
 ---------------
@@ -101,14 +103,20 @@ The dispatcher keeps up to four frames in start order. Only the two oldest are e
 
 Strips are handed out in level then strip order, a strip starting once the first 24 plane rows of its level are readable. When the older frame has no strip left to start, an idle engine asks the engine with the most window rows not yet started (the lowest level, strip and engine number on a tie) for the lower half of them. The owner computes the split from its own issue row in the same cycle, keeps the rows above it and answers, so a split never hands out a row already begun. A strip needs three rows not yet started to be split (the current row and at least two more). Only then does the dispatcher go on to the newer frame.
 
-A frame ends when all its windows are done after ``FRAME_COMPLETE``, at its deadline (``deadline`` x 125 cycles after ``FRAME_COMPLETE``), at ``ABORT`` or at ``FRAME_DROP``. Its engines are stopped, its slot is released at once, and its end of frame follows the last of its hits, in start order. Every ``FRAME_START`` is answered by exactly one ``SLOT_FREE``. A message for a slot that is not being evaluated, such as an ``ABORT`` that crossed the slot's release, is ignored.
+A frame ends when all its windows are done after ``FRAME_COMPLETE``, at its deadline (``deadline`` x 125 cycles after ``FRAME_COMPLETE``), at ``ABORT`` or at ``FRAME_DROP``. Its engines are stopped, its slot is released once every read that the stopped loaders have asked for has come back, stale ones included, and its end of frame follows the last of its hits, in start order. A frame whose windows are all done has no read left in flight, so its slot is released at once. Every ``FRAME_START`` is answered by exactly one ``SLOT_FREE``. A message for a slot that is not being evaluated, such as an ``ABORT`` that crossed the slot's release, is ignored.
 
 Band loading
 ------------
 
-The loader requests one plane row of one channel at a time, the 8 or 9 words that cover the strip's 32 cells and no more. A request that would cross a 512-word SDRAM row is split in two. Requests carry the strip's 4-bit sequence number. Returns of an older number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight.
+Each loader requests one plane row of one channel at a time, the 8 or 9 words that cover its strip's 32 cells, and passes the request to the group fetch through a dual-clock FIFO. The request names the row's address, the strip's first word and word count, the strip's 4-bit sequence number, and the slot, level, strip, row and channel.
 
-Each returned byte is added to the row prefix and to the integral of the row above, which the loader keeps in its own block RAM, and the sum is written into the ring at ``(y mod 32) * 32 + x``. The first row of a strip or split is written as zeros. The loader requests cell row ``y`` only while ``y <= 2j + 30`` for the oldest unfinished window row ``j``, so no ring row is overwritten while a window needs it. It integrates one cell per cycle and writes the band through port A whenever the engine is not reading that channel. A write that has waited three cycles makes the engine skip its next root.
+Strips ``3g`` to ``3g+2`` of a level form group ``g``, which covers cells ``66g`` to ``66g+75``. The group fetch serves the loaders in turn. When it serves a request, it joins every other loader's waiting request for the same row and channel of the same frame and level from another strip of the group, and it fetches the words from the first strip's start to the last strip's end once (19 words for an even group and 20 for an odd one when all three strips join). A request waits while a partner of its group has an older request waiting, or while a partner's last request was the one just before it and that loader will request again soon. It waits at most 32 ``clk_sys`` cycles, so a strip that falls behind lets its group go on alone. A fetch that would cross a 512-word SDRAM row is split in two. Every fetch is queued with the word range and sequence number of each loader it serves, and each returned word is written into the return FIFO of every loader whose range holds it. A loader therefore receives exactly its own strip's words in request order, whichever fetch brought them.
+
+A strip whose group has later strips not yet started in the same frame and level holds its first request for up to 50 us (6,250 cycles), so that the strips of a group start in step.
+
+Returns of an older sequence number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight.
+
+Each returned byte is added to the row prefix and to the integral of the row above, which the loader keeps in its own block RAM, and the sum is written into the ring at ``(y mod 32) * 32 + x``. The ring therefore holds the strip integral of the specification, which is also what subtracting one group integral at the strip's left edge gives (``model/throughput/group.py``). Each loader integrates its own words because one integrator for the group would have to produce a cell for three rings per cycle, while each ring's write port takes one. The first row of a strip or split is written as zeros. The loader requests cell row ``y`` only while ``y <= 2j + 30`` for the oldest unfinished window row ``j``, so no ring row is overwritten while a window needs it. It integrates one cell per cycle and writes the band through port A whenever the engine is not reading that channel. A write that has waited three cycles makes the engine skip its next root.
 
 Tree pipeline
 -------------
@@ -129,18 +137,18 @@ A window's trees are issued ahead of its reject decision. When the score stage r
 Measured figures
 ----------------
 
-Engine cycles per window-tree at full issue were measured on a 160x120 frame in which every window runs all 512 trees (``make -C tests/unit/core`` runs it as ``throughput``). The whole-frame figures are for one 640x480 frame with all rows readable at ``FRAME_COMPLETE``, counted from ``FRAME_COMPLETE`` to the end of frame (``make -C tests/unit/core performance``). The memory model answers after 20 ``clk_sys`` cycles with one word per cycle and port. With one word per cycle shared by the three ports and 30% of cycles lost (``performance-shared``, 280 MB/s), every figure is within 6,000 cycles of these, because the loaders integrate one cell per cycle and are slower than that memory model.
+Engine cycles per window-tree at full issue were measured on a 160x120 frame in which every window runs all 512 trees (``make -C tests/unit/core`` runs it as ``throughput``). The whole-frame figures are for one 640x480 frame with all rows readable at ``FRAME_COMPLETE``, counted from ``FRAME_COMPLETE`` to the end of frame. The memory model answers after 20 ``clk_sys`` cycles with at most one word per cycle, the SDRAM's peak (``make -C tests/unit/core performance``), or with 30% of its cycles lost (``performance-shared``, 280 MB/s).
 
-==================================================  ==============  ==============  ===========  ==========
-Case                                                Trees/window    Cycles          Of 3.75 M    Unfinished
-==================================================  ==============  ==============  ===========  ==========
-Full issue, 160x120, 512 trees                      512             4.18 per tree   --           0
-Uniform, geometric rejection                        32.00           2,653,386       70.8%        0
-Skewed, 1.5% of windows at 2,048 trees              31.72           3,061,686       81.6%        0
-Concentrated, 785 windows of level 0 strip 7        32.00           3,459,038       92.2%        0
-==================================================  ==============  ==============  ===========  ==========
+============================================  ============  =============  =========  ===========  ==========
+Case                                          Trees/window  Cycles, peak   Of 3.75 M  Cycles, 70%  Unfinished
+============================================  ============  =============  =========  ===========  ==========
+Full issue, 160x120, 512 trees                512           4.23 per tree  --         --           0
+Uniform, geometric rejection                  32.00         2,738,070      73.0%      2,743,982    0
+Skewed, 1.5% of windows at 2,048 trees        31.72         3,153,162      84.1%      3,178,654    0
+Concentrated, 785 windows of level 0 strip 7  32.00         3,632,298      96.9%      3,636,678    0
+============================================  ============  =============  =========  ===========  ==========
 
-In all three frames the hits equal the model's. A frame of windows that all reject at tree 0 takes 1.32 M cycles, which is the band loading alone: a plane row of a strip takes about 330 cycles to integrate and write, and a frame loads 11,604 strip rows on three engines. Loading is therefore the first limit when work is concentrated, and the concentrated frame has 8% of its cycles to spare. These frames start with every row readable, so they show the core alone. Band reads that must share the SDRAM with pyramid writes after the last line come on top, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
+In all six frames the hits equal the model's. The memory is not the limit in these frames, because the loaders integrate one cell per cycle and a plane row of a strip takes about 330 cycles to integrate and write, so both memory models give nearly the same figures. The 50 us hold of a group's first strip costs 80,000 to 110,000 cycles here, where every row is readable from the start and the hold only waits for engines to come free (2,662,898, 3,097,470 and 3,523,050 cycles at 70% with the hold removed). The concentrated frame has 3% of its cycles to spare. These frames show the core alone. In the camera, band reads share the SDRAM with the pyramid writes after the last line, the group fetch saves memory bandwidth and the hold keeps a group in step, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
 
 Timing
 ------
@@ -165,9 +173,11 @@ Tests
 Test              Checks
 ================  ===================================================================================
 ``frames``        two frames with memory stalls and hit back-pressure, hits, lists, ends, releases
-``unaligned``     every request of those frames covers exactly its strip's words, odd full strips
-                  fetch nine words and even ones eight
-``abort_stale``   an abort with reads in flight, the next frame exact
+``unaligned``     every fetch of those frames covers exactly the words of one strip or of neighbouring
+                  strips of one group, full odd strips alone fetch nine words and even ones eight,
+                  and full even groups 19 words and odd ones 20
+``abort_stale``   an abort with reads in flight, the slot released only after its last read has
+                  come back, the next frame exact
 ``deadline``      a frame cut at 150 us counts its unfinished windows, its hits are the model's,
                   and the next frame is exact
 ``split``         idle engines split a heavy strip, the frame exact
@@ -177,5 +187,9 @@ Test              Checks
                   and two frames are exact
 ``core_reset``    a core reset in mid-frame, with reads in flight dropped as the arbiter does, keeps the
                   model, and a frame offered in the first cycle after it is exact
+``group_fetch``   three engines start a level together, at least one plane row of a full group is
+                  fetched once for all three strips in every channel, the frame exact
 ``throughput``    every window runs 512 trees, engine cycles per window-tree below 4.4
 ================  ===================================================================================
+
+The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads.

@@ -299,6 +299,8 @@ Engines, strips and split on idle
 
 Each camera has three engines and a dispatcher on ``clk_core``. The dispatcher serves the older frame before the newer. It hands out strips in the order of level then strip number, starts a strip as soon as the rows of its first window row are readable, and follows the readable-row count of each level. An engine that is idle when no strip of the older frame is left to start takes the lower half of the remaining window rows of the running strip with the most remaining window rows (the lowest level and strip number on a tie), loads its own rows from the split row and starts its integral there (``r0`` at the split row). The owner stops before the split row. A strip needs at least two remaining window rows to be split.
 
+The band loaders of a camera share one memory port. Strips ``3g`` to ``3g+2`` of a level form group ``g``, which covers cells ``66g`` to ``66g+75``. When loaders of different strips of one group ask for the same plane row of the same channel, frame and level, the row is fetched once, from the first strip's first word to the last strip's last word (19 or 20 words when all three strips join), and each loader takes the words of its own strip. Otherwise a strip's own 8 or 9 words are fetched. A strip whose later group neighbours have not started holds its first fetch for up to 50 us, so that a group starts in step. Every band holds the integral defined above, however its words were fetched.
+
 Every band loader request carries the 4-bit sequence number of its strip assignment, and a return with a stale number is dropped, so a strip that ends early (deadline, preemption, loss, reset) never leaves data for the next one.
 
 An engine issues one node every two cycles. It reads the four corners of a node from one channel EBR over both ports in two cycles. Trees of one window are issued ahead of the reject decision of earlier trees, children in tree order, and the score is accumulated and compared in tree order. Trees issued after a rejection are squashed. Two windows are in flight to hide the switch between windows. The order in which windows are evaluated does not change any result.
@@ -460,7 +462,7 @@ A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`
 Band loader requests
 ~~~~~~~~~~~~~~~~~~~~
 
-A loader requests a plane row only below the readable count of its level. Each strip assignment takes the next 4-bit sequence number, and a loader does not start an assignment whose number still tags one of its outstanding reads, so the number never wraps onto a live request. A return whose number is not the current one is dropped, and it still counts toward the drain of its slot.
+A loader requests a plane row only below the readable count of its level. Each strip assignment takes the next 4-bit sequence number, and a loader does not start an assignment whose number still tags one of its outstanding reads, so the number never wraps onto a live request. A return whose number is not the current one is dropped, and it still counts toward the drain of its slot. A joined fetch carries the number of each loader that it serves, and each loader drops only its own stale words.
 
 RGB buffers
 ~~~~~~~~~~~

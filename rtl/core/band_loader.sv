@@ -19,7 +19,10 @@ module band_loader
     input  logic [6:0]  end_row,
     input  logic [7:0]  readable_rows,
     input  logic [6:0]  done_row,
+    input  logic        hold,
     output logic [7:0]  ready_row,
+    output logic        active,
+    output logic        reads_idle,
 
     // Band writes
     output logic        write_valid,
@@ -28,20 +31,14 @@ module band_loader
     output logic [17:0] write_data,
     input  logic        write_accept,
 
-    // Memory port
-    input  logic        clk_sys,
-    input  logic        rst_sys,
-    output logic        cmd_valid,
-    input  logic        cmd_ready,
-    output logic        cmd_write,
-    output logic [22:0] cmd_address,
-    output logic [5:0]  cmd_length,
-    output logic [7:0]  cmd_tag,
-    input  logic [31:0] read_data,
-    input  logic        read_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [7:0]  read_tag
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Row requests and returns on the system clock
+    input  logic         clk_sys,
+    input  logic         rst_sys,
+    output logic         request_valid,
+    input  logic         request_ready,
+    output row_request_t request,
+    input  logic         return_write_valid,
+    input  logic [35:0]  return_write_data
 );
 
     localparam int RETURN_DEPTH_LOG2 = 6;
@@ -49,6 +46,7 @@ module band_loader
 
     // Keep eight words of margin because the read pointer reaches clk_sys through its own synchronizer
     localparam int RETURN_CREDIT = RETURN_DEPTH - 8;
+    localparam int HOLD_CYCLES = GROUP_HOLD_MICROSECONDS * CYCLES_PER_MICROSECOND;
 
     // Level tables
     logic [8:0]  level_width [LEVELS];
@@ -76,6 +74,8 @@ module band_loader
     logic [7:0]  first_cell_row;
     logic [7:0]  height;
     logic [3:0]  sequence_number;
+    logic [3:0]  strip_number;
+    logic [2:0]  strip_group;
 
     logic [8:0]  remaining_width;
 
@@ -98,7 +98,7 @@ module band_loader
     assign last_byte = byte_start + 9'(strip_width) - 9'd1;
 
     // Fetch state
-    typedef enum logic [1:0] {FETCH_IDLE, FETCH_SEEK, FETCH_RUN, FETCH_SPLIT} fetch_state_t;
+    typedef enum logic [1:0] {FETCH_IDLE, FETCH_SEEK, FETCH_RUN} fetch_state_t;
     fetch_state_t fetch_state;
 
     logic [3:0]  base_channel;
@@ -107,28 +107,25 @@ module band_loader
     logic [22:0] plane_lookup;
     logic [22:0] strip_offset;
 
-    always_ff @(posedge clk_core) strip_offset <= slot_base(strip_slot) + 23'(word_start);
+    always_ff @(posedge clk_core) strip_offset <= slot_base(strip_slot);
     logic [22:0] channel_base [CHANNELS];
     logic [7:0]  fetch_row;
     logic [3:0]  fetch_channel;
     logic [22:0] row_offset;
     logic [22:0] command_address;
     logic [22:0] push_address;
-    logic [5:0]  push_length;
-    logic [22:0] split_address;
-    logic [5:0]  split_length;
+    logic [11:0] push_key;
     logic [RETURN_DEPTH_LOG2:0] outstanding;
     logic        command_push;
     logic        command_ready;
     logic        command_room;
     logic        drained;
-    logic [9:0]  page_room;
     logic        row_allowed;
+    logic        holding;
+    logic [12:0] hold_count;
     logic        credit_ok;
     logic        issue_row;
     logic        word_pop;
-
-    assign page_room = 10'd512 - {1'b0, command_address[8:0]};
 
     // Form the next request's address from registers, because it is used two cycles after a request at the earliest
     always_ff @(posedge clk_core) command_address <= channel_base[fetch_channel] + row_offset;
@@ -146,7 +143,27 @@ module band_loader
                     <= (RETURN_DEPTH_LOG2+1)'(RETURN_CREDIT);
 
     assign issue_row = (fetch_state == FETCH_RUN) && !command_push && row_allowed && credit_ok
-                    && drained && !start && !stop;
+                    && drained && !holding && !start && !stop;
+
+    // Hold the first fetch while the group's other strips wait to start, so that the group starts in step
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)                               hold_count <= '0;
+        else if (start)                             hold_count <= '0;
+        else if (hold_count != 13'(HOLD_CYCLES))    hold_count <= hold_count + 1'b1;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)        holding <= 1'b0;
+        else if (start)      holding <= 1'b1;
+        else if (fetch_state == FETCH_RUN && (!hold || hold_count == 13'(HOLD_CYCLES))) holding <= 1'b0;
+    end
+
+    // Tell the group fetch whether a request of this strip is on its way
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) active <= 1'b0;
+        else          active <= (fetch_state == FETCH_SEEK) || command_push
+                             || (fetch_state == FETCH_RUN && row_allowed && !holding);
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -171,9 +188,9 @@ module band_loader
             first_cell_row  <= '0;
             height          <= '0;
             push_address    <= '0;
-            push_length     <= '0;
-            split_address   <= '0;
-            split_length    <= '0;
+            push_key        <= '0;
+            strip_number    <= '0;
+            strip_group     <= '0;
         end else begin
             if (command_push && command_ready) command_push <= 1'b0;
 
@@ -184,6 +201,8 @@ module band_loader
                 strip_level     <= level;
                 strip_slot      <= slot;
                 byte_start      <= strip_byte(strip);
+                strip_number    <= strip;
+                strip_group     <= 3'(strip / 4'd3);
                 word_start      <= 7'(strip_byte(strip) >> 2);
                 byte_offset     <= strip[0] ? 2'd2 : 2'd0;
                 stride          <= 7'(level_width[level] >> 2);
@@ -222,18 +241,11 @@ module band_loader
                     end
 
                     FETCH_RUN: begin
-                        // Request one plane row of one channel, split at the page end
+                        // Request one plane row of one channel
                         if (issue_row) begin
                             push_address <= command_address;
+                            push_key     <= {fetch_row, fetch_channel};
                             command_push <= 1'b1;
-                            if ({6'b0, row_words} > page_room) begin
-                                push_length   <= page_room[5:0];
-                                split_address <= command_address + 23'(page_room);
-                                split_length  <= 6'(row_words) - page_room[5:0];
-                                fetch_state   <= FETCH_SPLIT;
-                            end else begin
-                                push_length   <= 6'(row_words);
-                            end
                             if (fetch_channel == 4'(CHANNELS - 1)) begin
                                 fetch_channel   <= '0;
                                 fetch_row       <= fetch_row + 1'b1;
@@ -241,15 +253,6 @@ module band_loader
                             end else begin
                                 fetch_channel   <= fetch_channel + 1'b1;
                             end
-                        end
-                    end
-
-                    FETCH_SPLIT: begin
-                        if (!command_push) begin
-                            push_address <= split_address;
-                            push_length  <= split_length;
-                            command_push <= 1'b1;
-                            fetch_state  <= FETCH_RUN;
                         end
                     end
 
@@ -263,8 +266,14 @@ module band_loader
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) outstanding <= '0;
         else          outstanding <= outstanding
-                                     + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(push_length) : '0)
+                                     + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(row_words) : '0)
                                      - (RETURN_DEPTH_LOG2+1)'(word_pop);
+    end
+
+    // Report when every requested word has come back, stale ones included
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) reads_idle <= 1'b1;
+        else          reads_idle <= outstanding == '0 && !command_push;
     end
 
     // Hold a new strip's requests until the old strip's returns are drained
@@ -274,17 +283,27 @@ module band_loader
         else if (outstanding == '0) drained <= 1'b1;
     end
 
-    // Cross commands to the memory port
-    logic [36:0] command_at_sys;
+    // Cross row requests to the group fetch
+    row_request_t command;
+    logic [3:0]   command_level;
 
-    logic [3:0]  command_level;
-
-    // Leave the FIFO's ready open and the top tag bits unused, because the registered room below replaces the ready
+    // Leave the FIFO's ready open, because the registered room below replaces it
     /* verilator lint_off UNUSEDSIGNAL */
-    logic        command_fifo_ready;
-    logic [3:0]  tag_unused;
+    logic         command_fifo_ready;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign tag_unused = read_tag[7:4];
+
+    always_comb begin
+        command.row_address     = push_address;
+        command.word_start      = word_start;
+        command.words           = row_words;
+        command.sequence_number = sequence_number;
+        command.slot            = strip_slot;
+        command.level           = strip_level;
+        command.group           = strip_group;
+        command.strip           = strip_number;
+        command.row             = push_key[11:4];
+        command.channel         = push_key[3:0];
+    end
 
     // Judge room from the level a cycle old, keeping one entry spare for the push that level has not seen
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -294,18 +313,13 @@ module band_loader
 
     assign command_ready = command_room;
 
-    async_fifo #(.WIDTH(37), .DEPTH_LOG2(3)) u_command_fifo (
+    async_fifo #(.WIDTH($bits(row_request_t)), .DEPTH_LOG2(3)) u_command_fifo (
         .write_clk(clk_core), .write_rst(rst_core),
         .write_valid(command_push && command_room), .write_ready(command_fifo_ready),
-        .write_data({push_address, push_length, 4'b0, sequence_number}), .write_level(command_level),
+        .write_data(command), .write_level(command_level),
         .read_clk(clk_sys), .read_rst(rst_sys),
-        .read_valid(cmd_valid), .read_ready(cmd_ready), .read_data(command_at_sys)
+        .read_valid(request_valid), .read_ready(request_ready), .read_data(request)
     );
-
-    assign cmd_write   = 1'b0;
-    assign cmd_address = command_at_sys[36:14];
-    assign cmd_length  = command_at_sys[13:8];
-    assign cmd_tag     = command_at_sys[7:0];
 
     // Cross returns to the core
     logic        return_valid;
@@ -315,7 +329,7 @@ module band_loader
 
     return_fifo #(.WIDTH(36), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) u_return_fifo (
         .write_clk(clk_sys), .write_rst(rst_sys),
-        .write_valid(read_valid), .write_data({read_tag[3:0], read_data}),
+        .write_valid(return_write_valid), .write_data(return_write_data),
         .read_clk(clk_core), .read_rst(rst_core),
         .read_valid(fifo_valid), .read_ready(fifo_take), .read_data(fifo_word)
     );

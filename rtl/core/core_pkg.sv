@@ -11,6 +11,8 @@ package core_pkg;
     localparam int PLANE_ALIGN_WORDS = 512;
     localparam int CYCLES_PER_MICROSECOND = 125;
     localparam int DESCRIPTOR_BITS = 208;
+    localparam int GROUP_STRIPS = 3;
+    localparam int GROUP_HOLD_MICROSECONDS = 50;
 
     // Image ratio of each level to level 0
     function automatic int level_numerator(input int level);
@@ -170,5 +172,19 @@ package core_pkg;
         logic [26:0] detect_threshold;
         logic        hit_list;
     } assignment_t;
+
+    // Plane row request from a band loader to the group fetch
+    typedef struct packed {
+        logic [22:0] row_address;
+        logic [6:0]  word_start;
+        logic [3:0]  words;
+        logic [3:0]  sequence_number;
+        logic [1:0]  slot;
+        logic [3:0]  level;
+        logic [2:0]  group;
+        logic [3:0]  strip;
+        logic [7:0]  row;
+        logic [3:0]  channel;
+    } row_request_t;
 
 endpackage

@@ -5,7 +5,7 @@ module detector_core
 #(
     parameter int FRAME_WIDTH = 640,
     parameter int FRAME_HEIGHT = 480,
-    parameter int ENGINES = 3
+    parameter int NUM_ENGINES = 3
 ) (
     // System side
     input  logic                        clk_sys,
@@ -19,15 +19,15 @@ module detector_core
     input  logic                        host_write_valid,
     input  logic [10:0]                 host_write_index,
     input  logic [DESCRIPTOR_BITS-1:0]  host_write_descriptor,
-    output logic [ENGINES-1:0]          cmd_valid,
-    input  logic [ENGINES-1:0]          cmd_ready,
-    output logic [ENGINES-1:0]          cmd_write,
-    output logic [ENGINES-1:0][22:0]    cmd_address,
-    output logic [ENGINES-1:0][5:0]     cmd_length,
-    output logic [ENGINES-1:0][7:0]     cmd_tag,
-    input  logic [ENGINES-1:0][31:0]    read_data,
-    input  logic [ENGINES-1:0]          read_valid,
-    input  logic [ENGINES-1:0][7:0]     read_tag,
+    output logic                        cmd_valid,
+    input  logic                        cmd_ready,
+    output logic                        cmd_write,
+    output logic [22:0]                 cmd_address,
+    output logic [5:0]                  cmd_length,
+    output logic [7:0]                  cmd_tag,
+    input  logic [31:0]                 read_data,
+    input  logic                        read_valid,
+    input  logic [7:0]                  read_tag,
 
     // Core side
     input  logic                        clk_core,
@@ -40,6 +40,11 @@ module detector_core
     output frame_end_t                  frame_end,
     output logic                        idle
 );
+
+    // Keep the engine count within the two-bit engine numbers of the dispatcher and hit merge
+    if (NUM_ENGINES < 1 || NUM_ENGINES > 4) begin : g_engine_count
+        $error("NUM_ENGINES must be 1 to 4");
+    end
 
     // Cross the frame messages and slot releases
     logic           core_message_valid, core_message_ready;
@@ -69,12 +74,12 @@ module detector_core
     );
 
     // Model store
-    logic [ENGINES-1:0]        fetch_valid, fetch_taken, return_valid;
-    logic [ENGINES-1:0][10:0]  fetch_index;
+    logic [NUM_ENGINES-1:0]        fetch_valid, fetch_taken, return_valid;
+    logic [NUM_ENGINES-1:0][10:0]  fetch_index;
     logic [10:0]               return_index;
     logic [DESCRIPTOR_BITS-1:0] return_descriptor;
 
-    model_store #(.ENGINES(ENGINES)) u_model_store (
+    model_store #(.ENGINES(NUM_ENGINES)) u_model_store (
         .clk_sys, .host_write_valid, .host_write_index, .host_write_descriptor,
         .clk_core, .rst_core,
         .fetch_valid, .fetch_index, .fetch_taken,
@@ -82,47 +87,60 @@ module detector_core
     );
 
     // Dispatcher
-    logic [ENGINES-1:0]      engine_start, engine_stop, engine_split, engine_busy, engine_window_done;
+    logic [NUM_ENGINES-1:0]      engine_start, engine_stop, engine_split, engine_busy, engine_window_done;
     assignment_t             engine_assignment;
-    logic [ENGINES-1:0]      engine_split_answer, engine_split_granted;
-    logic [ENGINES-1:0][6:0] engine_split_first, engine_split_end;
-    logic [ENGINES-1:0][7:0] engine_readable_rows;
-    logic [ENGINES-1:0][6:0] engine_issue_row, engine_end_row;
+    logic [NUM_ENGINES-1:0]      engine_split_answer, engine_split_granted;
+    logic [NUM_ENGINES-1:0][6:0] engine_split_first, engine_split_end;
+    logic [NUM_ENGINES-1:0][7:0] engine_readable_rows;
+    logic [NUM_ENGINES-1:0][6:0] engine_issue_row, engine_end_row;
+    logic [NUM_ENGINES-1:0]      engine_hold, engine_drained;
     logic [1:0]              hits_pending;
 
-    strip_dispatcher #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT), .ENGINES(ENGINES)) u_dispatcher (
+    strip_dispatcher #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT), .ENGINES(NUM_ENGINES)) u_dispatcher (
         .clk_core, .rst_core,
         .message_valid(core_message_valid), .message_ready(core_message_ready), .message(core_message),
         .slot_free_valid(core_free_valid), .slot_free_ready(core_free_ready), .slot_free(core_free),
         .frame_end_valid, .frame_end_ready, .frame_end, .hits_pending,
         .engine_start, .engine_assignment, .engine_stop, .engine_split,
         .engine_split_answer, .engine_split_granted, .engine_split_first, .engine_split_end,
-        .engine_readable_rows, .engine_busy, .engine_issue_row, .engine_end_row, .engine_window_done,
+        .engine_readable_rows, .engine_hold, .engine_drained, .engine_busy, .engine_issue_row, .engine_end_row, .engine_window_done,
         .idle
     );
 
-    // Engines
-    logic [ENGINES-1:0] engine_hit_valid, engine_hit_ready, engine_hit_push, engine_hit_list;
-    hit_t               engine_hit [ENGINES];
+    // Group fetch
+    logic [NUM_ENGINES-1:0]             request_valid, request_ready, loader_active, loader_return_valid;
+    row_request_t [NUM_ENGINES-1:0]     request;
+    logic [NUM_ENGINES-1:0][35:0]       loader_return_data;
 
-    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    group_fetch #(.ENGINES(NUM_ENGINES)) u_group_fetch (
+        .clk_sys, .rst_sys,
+        .request_valid, .request_ready, .request, .loader_active,
+        .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length, .cmd_tag,
+        .read_data, .read_valid, .read_tag,
+        .return_valid(loader_return_valid), .return_data(loader_return_data)
+    );
+
+    // Engines
+    logic [NUM_ENGINES-1:0] engine_hit_valid, engine_hit_ready, engine_hit_push, engine_hit_list;
+    hit_t               engine_hit [NUM_ENGINES];
+
+    for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
         tree_engine #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) u_engine (
             .clk_core, .rst_core,
             .start_request(engine_start[e]), .assignment_request(engine_assignment), .stop(engine_stop[e]),
             .split(engine_split[e]), .split_answer(engine_split_answer[e]),
             .split_granted(engine_split_granted[e]), .split_first(engine_split_first[e]),
             .split_end(engine_split_end[e]),
-            .readable_rows(engine_readable_rows[e]),
+            .readable_rows(engine_readable_rows[e]), .hold(engine_hold[e]),
             .busy_or_starting(engine_busy[e]), .issue_row(engine_issue_row[e]), .end_row(engine_end_row[e]),
             .window_done(engine_window_done[e]),
             .fetch_valid(fetch_valid[e]), .fetch_index(fetch_index[e]), .fetch_taken(fetch_taken[e]),
             .return_valid(return_valid[e]), .return_index, .return_descriptor,
             .hit_valid(engine_hit_valid[e]), .hit(engine_hit[e]), .hit_ready(engine_hit_ready[e]),
             .hit_push(engine_hit_push[e]), .hit_push_list(engine_hit_list[e]),
-            .clk_sys, .rst_sys,
-            .cmd_valid(cmd_valid[e]), .cmd_ready(cmd_ready[e]), .cmd_write(cmd_write[e]),
-            .cmd_address(cmd_address[e]), .cmd_length(cmd_length[e]), .cmd_tag(cmd_tag[e]),
-            .read_data(read_data[e]), .read_valid(read_valid[e]), .read_tag(read_tag[e])
+            .loader_active(loader_active[e]), .loader_idle(engine_drained[e]), .clk_sys, .rst_sys,
+            .request_valid(request_valid[e]), .request_ready(request_ready[e]), .request(request[e]),
+            .return_write_valid(loader_return_valid[e]), .return_write_data(loader_return_data[e])
         );
     end
 
@@ -134,9 +152,9 @@ module detector_core
     always_comb begin
         take = 1'b0;
         chosen = turn;
-        for (int step = 0; step < ENGINES; step++) begin
+        for (int step = 0; step < NUM_ENGINES; step++) begin
             logic [1:0] candidate;
-            candidate = 2'((32'(turn) + step) % ENGINES);
+            candidate = 2'((32'(turn) + step) % NUM_ENGINES);
             if (!take && engine_hit_valid[candidate]) begin
                 take = 1'b1;
                 chosen = candidate;
@@ -157,7 +175,7 @@ module detector_core
             if (take) begin
                 hit_valid <= 1'b1;
                 hit       <= engine_hit[chosen];
-                turn      <= (chosen == 2'(ENGINES - 1)) ? 2'd0 : chosen + 1'b1;
+                turn      <= (chosen == 2'(NUM_ENGINES - 1)) ? 2'd0 : chosen + 1'b1;
             end
         end
     end
@@ -170,9 +188,9 @@ module detector_core
             pending <= '{default: '0};
         end else begin
             for (int list = 0; list < 2; list++) begin
-                logic [1:0] pushed;
+                logic [2:0] pushed;
                 pushed = '0;
-                for (int e = 0; e < ENGINES; e++)
+                for (int e = 0; e < NUM_ENGINES; e++)
                     if (engine_hit_push[e] && engine_hit_list[e] == 1'(list)) pushed = pushed + 1'b1;
                 pending[list] <= pending[list] + 6'(pushed)
                                - 6'(hit_valid && hit_ready && hit.hit_list == 1'(list));

@@ -36,6 +36,8 @@ module strip_dispatcher
     input  logic [ENGINES-1:0][6:0]  engine_split_first,
     input  logic [ENGINES-1:0][6:0]  engine_split_end,
     output logic [ENGINES-1:0][7:0]  engine_readable_rows,
+    output logic [ENGINES-1:0]       engine_hold,
+    input  logic [ENGINES-1:0]       engine_drained,
     input  logic [ENGINES-1:0]       engine_busy,
     input  logic [ENGINES-1:0][6:0]  engine_issue_row,
     input  logic [ENGINES-1:0][6:0]  engine_end_row,
@@ -106,6 +108,10 @@ module strip_dispatcher
     logic [ENGINES-1:0][3:0] engine_strip;
     logic [ENGINES-1:0]      engine_holdoff;
     logic [2:0]              settle;
+    logic                    release_pending;
+    logic [1:0]              release_slot;
+    logic [ENGINES-1:0]      release_wait;
+    logic [1:0]              release_age;
 
     // Choose the next action a cycle before doing it, so no action waits on the whole priority chain
     typedef enum logic [2:0] {
@@ -137,6 +143,12 @@ module strip_dispatcher
             end
         end
     end
+
+    // Lowest engine of a set
+    function automatic logic [1:0] first_set(input logic [ENGINES-1:0] engines);
+        for (int e = 0; e < ENGINES; e++) if (engines[e]) return 2'(e);
+        return '0;
+    endfunction
 
     // Search for work into registers, so that every action starts from flops
     logic       ending, ending_cut;
@@ -253,14 +265,14 @@ module strip_dispatcher
                 end else if (live_late[0] && best[0] != '0) begin
                     assign_split <= 1'b1;
                     assign_entry <= head;
-                    victim       <= best[0][0] ? 2'd0 : best[0][1] ? 2'd1 : 2'd2;
+                    victim       <= first_set(best[0]);
                 end else if (live_late[1] && unassigned_late[1]) begin
                     assign_new   <= readable_late[1];
                     assign_entry <= head + 2'd1;
                 end else if (live_late[1] && best[1] != '0) begin
                     assign_split <= 1'b1;
                     assign_entry <= head + 2'd1;
-                    victim       <= best[1][0] ? 2'd0 : best[1][1] ? 2'd1 : 2'd2;
+                    victim       <= first_set(best[1]);
                 end
             end
         end
@@ -301,6 +313,10 @@ module strip_dispatcher
             engine_strip      <= '0;
             engine_holdoff    <= '0;
             settle            <= '0;
+            release_pending   <= 1'b0;
+            release_slot      <= '0;
+            release_wait      <= '0;
+            release_age       <= '0;
             split_wait        <= 1'b0;
             split_victim      <= '0;
             split_engine      <= '0;
@@ -326,11 +342,21 @@ module strip_dispatcher
                 held_valid <= 1'b1;
             end
             if (slot_free_valid && slot_free_ready) slot_free_valid <= 1'b0;
+
+            // Release an ended frame's slot once the loaders it stopped have every read back
+            // Judge the loaders only from the third cycle after the stop, when a request issued before it is counted
+            if (release_age != 2'd3) release_age <= release_age + 1'b1;
+            if (release_age == 2'd3) release_wait <= release_wait & ~engine_drained;
+            if (release_pending && release_age == 2'd3 && (release_wait & ~engine_drained) == '0) begin
+                release_pending <= 1'b0;
+                slot_free_valid <= 1'b1;
+                slot_free       <= release_slot;
+            end
             if (frame_end_valid && frame_end_ready) frame_end_valid <= 1'b0;
 
             // Count finished windows and run the deadlines
             for (int x = 0; x < ENTRIES; x++) begin
-                logic [1:0] finished;
+                logic [2:0] finished;
                 finished = '0;
                 for (int e = 0; e < ENGINES; e++)
                     if (engine_window_done[e] && engine_running[e] && engine_entry[e] == 2'(x)) finished = finished + 1'b1;
@@ -424,13 +450,16 @@ module strip_dispatcher
                 entry_state[ending_entry] <= ENTRY_ENDED;
                 entry_unfinished[ending_entry] <= (entry_reason[ending_entry] != '0) ? 17'd0
                                                 : 17'(TOTAL_WINDOWS) - entry_done[ending_entry];
-                slot_free_valid <= 1'b1;
-                slot_free       <= entry_slot[ending_entry];
+                release_pending <= 1'b1;
+                release_slot    <= entry_slot[ending_entry];
+                release_wait    <= '0;
+                release_age     <= '0;
                 if (ending_cut) begin
                     for (int e = 0; e < ENGINES; e++) begin
                         if (engine_running[e] && engine_entry[e] == ending_entry) begin
                             engine_stop[e]    <= 1'b1;
                             engine_running[e] <= 1'b0;
+                            release_wait[e]   <= 1'b1;
                         end
                     end
                 end
@@ -496,7 +525,7 @@ module strip_dispatcher
             action <= ACTION_NONE;
         end else if (held_valid && !(held.kind == MESSAGE_FRAME_START && count == 3'(ENTRIES))) begin
             action <= ACTION_MESSAGE;
-        end else if (ending && !slot_free_valid) begin
+        end else if (ending && !slot_free_valid && !release_pending) begin
             action <= ACTION_ENDING;
         end else if (emit && !frame_end_valid) begin
             action <= ACTION_EMIT;
@@ -516,6 +545,20 @@ module strip_dispatcher
         end else begin
             for (int e = 0; e < ENGINES; e++)
                 engine_readable_rows[e] <= entry_rows[engine_entry[e]][engine_level[e]];
+        end
+    end
+
+    // Hold a strip's first fetch while later strips of its group wait to start in the same frame and level
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            engine_hold <= '0;
+        end else begin
+            for (int e = 0; e < ENGINES; e++)
+                engine_hold[e] <= engine_running[e] && !entry_assigned[engine_entry[e]]
+                               && entry_level[engine_entry[e]] == engine_level[e]
+                               && entry_strip[engine_entry[e]] > engine_strip[e]
+                               && entry_strip[engine_entry[e]] / 4'(GROUP_STRIPS)
+                                  == engine_strip[e] / 4'(GROUP_STRIPS);
         end
     end
 

@@ -19,6 +19,7 @@ module tree_engine
     output logic [6:0]  split_first,
     output logic [6:0]  split_end,
     input  logic [7:0]  readable_rows,
+    input  logic        hold,
     output logic        busy_or_starting,
     output logic [6:0]  issue_row,
     output logic [6:0]  end_row,
@@ -39,18 +40,16 @@ module tree_engine
     output logic        hit_push,
     output logic        hit_push_list,
 
-    // Memory port
-    input  logic        clk_sys,
-    input  logic        rst_sys,
-    output logic        cmd_valid,
-    input  logic        cmd_ready,
-    output logic        cmd_write,
-    output logic [22:0] cmd_address,
-    output logic [5:0]  cmd_length,
-    output logic [7:0]  cmd_tag,
-    input  logic [31:0] read_data,
-    input  logic        read_valid,
-    input  logic [7:0]  read_tag
+    // Band loader requests and returns
+    output logic         loader_active,
+    output logic         loader_idle,
+    input  logic         clk_sys,
+    input  logic         rst_sys,
+    output logic         request_valid,
+    input  logic         request_ready,
+    output row_request_t request,
+    input  logic         return_write_valid,
+    input  logic [35:0]  return_write_data
 );
 
     typedef struct packed {
@@ -679,11 +678,10 @@ module tree_engine
         .start, .stop,
         .slot(assignment.slot), .level(assignment.level), .strip(assignment.strip),
         .first_row(assignment.first_row), .end_row(strip_end),
-        .readable_rows, .done_row, .ready_row,
+        .readable_rows, .done_row, .hold, .ready_row, .active(loader_active), .reads_idle(loader_idle),
         .write_valid, .write_channel, .write_address, .write_data, .write_accept,
         .clk_sys, .rst_sys,
-        .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length, .cmd_tag,
-        .read_data, .read_valid, .read_tag
+        .request_valid, .request_ready, .request, .return_write_valid, .return_write_data
     );
 
     assign write_accept = write_valid && !(port_active && port_channel == write_channel);

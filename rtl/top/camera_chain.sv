@@ -224,6 +224,23 @@ module camera_chain
     frame_end_t frame_end;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Close band ports 3 and 4, because the core's group fetch reads through port 2 alone
+    assign cmd_valid[4:3]   = '0;
+    assign cmd_write[4:3]   = '0;
+    assign cmd_address[4:3] = '0;
+    assign cmd_length[4:3]  = '0;
+    assign cmd_tag[4:3]     = '0;
+
+    // Leave the closed ports' returns and ready unread
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0] closed_port_ready;
+    logic [1:0] closed_port_valid;
+    logic [1:0][39:0] closed_port_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign closed_port_ready = cmd_ready[4:3];
+    assign closed_port_valid = read_valid[2:1];
+    assign closed_port_data  = {read_tag[2], read_data[2], read_tag[1], read_data[1]};
+
     /* verilator lint_off PINCONNECTEMPTY */
     detector_core #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) core (
         .clk_sys(clk_sys), .rst_sys(core_sys_reset),
@@ -231,9 +248,9 @@ module camera_chain
         .slot_free_valid(slot_free_valid), .slot_free_ready(slot_free_ready), .slot_free(slot_free),
         .host_write_valid(model_write_valid), .host_write_index(model_write_index),
         .host_write_descriptor(model_write_descriptor),
-        .cmd_valid(cmd_valid[4:2]), .cmd_ready(cmd_ready[4:2]), .cmd_write(cmd_write[4:2]),
-        .cmd_address(cmd_address[4:2]), .cmd_length(cmd_length[4:2]), .cmd_tag(cmd_tag[4:2]),
-        .read_data(read_data), .read_valid(read_valid), .read_tag(read_tag),
+        .cmd_valid(cmd_valid[2]), .cmd_ready(cmd_ready[2]), .cmd_write(cmd_write[2]),
+        .cmd_address(cmd_address[2]), .cmd_length(cmd_length[2]), .cmd_tag(cmd_tag[2]),
+        .read_data(read_data[0]), .read_valid(read_valid[0]), .read_tag(read_tag[0]),
         .clk_core(clk_core), .rst_core(chain_rst_core),
         .hit_valid(hit_valid), .hit_ready(hit_ready), .hit(hit),
         .frame_end_valid(frame_end_valid), .frame_end_ready(frame_end_ready), .frame_end(frame_end),

@@ -3,7 +3,7 @@
 PYTHON ?= python3
 ROOT := $(abspath ../../..)
 SOURCES := rtl/core/core_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv \
-	rtl/core/band_ram.sv rtl/core/return_fifo.sv rtl/core/model_store.sv rtl/core/band_loader.sv \
+	rtl/core/band_ram.sv rtl/core/return_fifo.sv rtl/core/model_store.sv rtl/core/band_loader.sv rtl/core/group_fetch.sv \
 	rtl/core/tree_engine.sv rtl/core/strip_dispatcher.sv rtl/core/detector_core.sv
 
 .PHONY: test lint performance performance-shared ooc
@@ -17,10 +17,10 @@ lint:
 	@echo "lint clean"
 
 performance:
-	$(PYTHON) run_tests.py --performance --width 640 --height 480 --memory "20 0 3"
+	$(PYTHON) run_tests.py --performance --width 640 --height 480 --memory "20 0"
 
 performance-shared:
-	$(PYTHON) run_tests.py --performance --width 640 --height 480 --memory "20 30 1"
+	$(PYTHON) run_tests.py --performance --width 640 --height 480 --memory "20 30"
 
 ooc:
 	$(ROOT)/rtl/core/ooc/run.sh detector_core 1

@@ -13,7 +13,6 @@
 #include <string>
 #include <vector>
 
-static const int ENGINES = 3;
 static const uint32_t MEMORY_WORDS = 1u << 23;
 static const uint32_t SLOT_WORDS = 0x0B0000;
 
@@ -73,13 +72,13 @@ int main(int argc, char** argv) {
     for (std::string line; std::getline(script, line);) lines.push_back(line);
 
     auto* top = new Vdetector_core;
-    Port ports[ENGINES];
+    Port port;
     std::deque<Message> messages;
     std::deque<std::pair<uint32_t, std::vector<uint32_t>>> model_writes;
 
     uint64_t time_ps = 0, sys_cycles = 0, core_cycles = 0;
     uint64_t next_sys = 5000, next_core = 4000;
-    uint32_t latency = 20, stall_percent = 0, hit_stall_percent = 0, words_per_cycle = ENGINES, turn = 0;
+    uint32_t latency = 20, stall_percent = 0, hit_stall_percent = 0;
     uint64_t ends = 0, frees = 0, hits = 0;
     uint64_t wait_until = 0;
     int wait_kind = 0;
@@ -118,17 +117,14 @@ int main(int argc, char** argv) {
             bool message_taken = top->message_valid && top->message_ready;
             bool free_taken = top->slot_free_valid && top->slot_free_ready;
             uint32_t free_slot = top->slot_free;
-            bool taken[ENGINES];
-            Command incoming[ENGINES];
-            for (int p = 0; p < ENGINES; p++) {
-                taken[p] = ((top->cmd_valid >> p) & 1) && ((top->cmd_ready >> p) & 1);
-                incoming[p].address = (uint32_t)get_bits(top->cmd_address, 23 * p, 23);
-                incoming[p].length = (uint32_t)((top->cmd_length >> (6 * p)) & 63);
-                incoming[p].tag = (uint32_t)((top->cmd_tag >> (8 * p)) & 255);
-                if (taken[p] && ((top->cmd_write >> p) & 1)) {
-                    fprintf(stderr, "error: write command on port %d\n", p);
-                    return 1;
-                }
+            bool taken = top->cmd_valid && top->cmd_ready;
+            Command incoming;
+            incoming.address = top->cmd_address;
+            incoming.length = top->cmd_length;
+            incoming.tag = top->cmd_tag;
+            if (taken && top->cmd_write) {
+                fprintf(stderr, "error: write command\n");
+                return 1;
             }
             top->eval();
             sys_cycles++;
@@ -147,46 +143,34 @@ int main(int argc, char** argv) {
                 frees++;
                 fprintf(log, "free %llu %u\n", (unsigned long long)core_cycles, free_slot);
             }
-            for (int p = 0; p < ENGINES; p++) {
-                if (!taken[p]) continue;
-                Command& command = incoming[p];
+            if (taken) {
+                Command& command = incoming;
                 if (command.length < 1 || command.length > 32
                     || (command.address & 511) + command.length > 512) {
                     fprintf(stderr, "error: bad command %x length %u\n", command.address, command.length);
                     return 1;
                 }
                 command.ready_cycle = sys_cycles + latency;
-                ports[p].commands.push_back(command);
-                fprintf(log, "cmd %llu %d %u %u %u\n", (unsigned long long)core_cycles, p,
+                port.commands.push_back(command);
+                fprintf(log, "cmd %llu 0 %u %u %u\n", (unsigned long long)core_cycles,
                         command.address, command.length, command.tag);
             }
 
-            // Return one word per port and cycle, within the shared word budget
-            uint32_t valid = 0, returned = 0;
-            turn = (turn + 1) % ENGINES;
-            for (int step = 0; step < ENGINES; step++) {
-                int p = (turn + step) % ENGINES;
-                Port& port = ports[p];
-                if (returned == words_per_cycle) break;
-                if (!port.commands.empty() && port.commands.front().ready_cycle <= sys_cycles
-                    && (stall_percent == 0 || (uint32_t)(rand() % 100) >= stall_percent)) {
-                    Command& command = port.commands.front();
-                    uint32_t address = command.address + port.sent;
-                    top->read_data[p] = memory[address];
-                    top->read_tag = (top->read_tag & ~(0xFFu << (8 * p))) | (command.tag << (8 * p));
-                    valid |= 1u << p;
-                    returned++;
-                    if (++port.sent == command.length) {
-                        port.sent = 0;
-                        port.commands.pop_front();
-                    }
+            // Return at most one word per cycle, the peak of the SDRAM
+            bool valid = false;
+            if (!port.commands.empty() && port.commands.front().ready_cycle <= sys_cycles
+                && (stall_percent == 0 || (uint32_t)(rand() % 100) >= stall_percent)) {
+                Command& command = port.commands.front();
+                top->read_data = memory[command.address + port.sent];
+                top->read_tag = command.tag;
+                valid = true;
+                if (++port.sent == command.length) {
+                    port.sent = 0;
+                    port.commands.pop_front();
                 }
             }
             top->read_valid = valid;
-            uint32_t ready = 0;
-            for (int p = 0; p < ENGINES; p++)
-                if (ports[p].commands.size() < 4) ready |= 1u << p;
-            top->cmd_ready = ready;
+            top->cmd_ready = port.commands.size() < 4;
 
             // Write the model, one descriptor per cycle
             top->host_write_valid = 0;
@@ -231,7 +215,6 @@ int main(int argc, char** argv) {
                 if (verb.empty() || verb[0] == '#') continue;
                 if (verb == "memory") {
                     words >> latency >> stall_percent;
-                    if (!(words >> words_per_cycle)) words_per_cycle = ENGINES;
                 } else if (verb == "hitstall") {
                     words >> hit_stall_percent;
                 } else if (verb == "load") {
@@ -298,7 +281,8 @@ int main(int argc, char** argv) {
                     uint64_t cycles; words >> cycles;
                     top->rst_core = 1;
                     top->rst_sys = 1;
-                    for (int p = 0; p < ENGINES; p++) { ports[p].commands.clear(); ports[p].sent = 0; }
+                    port.commands.clear();
+                    port.sent = 0;
                     reset_core_until = sys_cycles + cycles;
                     reset_sys_until = sys_cycles + cycles + 4;
                     fprintf(log, "mark %llu reset\n", (unsigned long long)core_cycles);

@@ -21,19 +21,20 @@ ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 BUILD = os.path.join(ROOT, 'build', 'core')
 SOURCES = ['rtl/core/core_pkg.sv', 'rtl/common/cdc_sync.sv', 'rtl/common/async_fifo.sv',
            'rtl/core/band_ram.sv', 'rtl/core/return_fifo.sv', 'rtl/core/model_store.sv', 'rtl/core/band_loader.sv',
-           'rtl/core/tree_engine.sv', 'rtl/core/strip_dispatcher.sv', 'rtl/core/detector_core.sv']
+           'rtl/core/group_fetch.sv', 'rtl/core/tree_engine.sv', 'rtl/core/strip_dispatcher.sv', 'rtl/core/detector_core.sv']
 CYCLES_PER_MICROSECOND = 125
+ENGINES = 3
 
 
 def build(width, height):
     """Build the testbench for one frame geometry and return the binary."""
-    directory = os.path.join(BUILD, 'sim_%dx%d' % (width, height))
+    directory = os.path.join(BUILD, 'sim_%dx%d_%d' % (width, height, ENGINES))
     binary = os.path.join(directory, 'Vdetector_core')
     os.makedirs(directory, exist_ok=True)
     print('building %dx%d testbench' % (width, height), flush=True)
     command = ['verilator', '--cc', '--exe', '--build', '-O2', '-j', '4', '--x-assign', 'unique',
                '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', 'detector_core',
-               '-GFRAME_WIDTH=%d' % width, '-GFRAME_HEIGHT=%d' % height,
+               '-GFRAME_WIDTH=%d' % width, '-GFRAME_HEIGHT=%d' % height, '-GNUM_ENGINES=%d' % ENGINES,
                '-CFLAGS', '-O2', '--Mdir', directory, '-o', 'Vdetector_core']
     command += [os.path.join(ROOT, s) for s in SOURCES] + [os.path.join(HERE, 'core_tb.cpp')]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -161,8 +162,14 @@ def compare_hits(actual, expected, what):
         next(((a, e) for a, e in zip(actual, expected) if a != e), None)))
 
 
-def check_commands(log, width, height, slot=None):
-    """Check that every plane row request covers exactly the strip's words, and count them."""
+def strip_words(table, level, strip):
+    """Return the first and end word of a strip's plane row."""
+    width = min(32, table[level][0] - 22 * strip)
+    return (22 * strip) >> 2, ((22 * strip + width - 1) >> 2) + 1
+
+
+def fetches(log, width, height):
+    """Join the pieces of each row fetch and name the strips that it covers."""
     bases = reference.plane_bases(width, height)
     table = reference.levels(width, height)
     starts = []
@@ -171,29 +178,33 @@ def check_commands(log, width, height, slot=None):
             starts.append((s * reference.SLOT_WORDS + base, s, level, channel))
     starts.sort()
     keys = [start[0] for start in starts]
-    groups = {}
-    order = []
+    joined = []
     for time_cycle, port, address, length, tag in log.commands:
-        start, s, level, channel = starts[bisect.bisect_right(keys, address) - 1]
-        stride = table[level][0] // 4
-        row, word = divmod(address - start, stride)
-        key = (port, s, level, channel, row, tag)
-        if key in groups and groups[key][1] == word:
-            groups[key] = (groups[key][0], word + length, groups[key][2] + 1)
+        if joined and joined[-1][4] == tag and joined[-1][2] + joined[-1][3] == address:
+            joined[-1][3] += length
         else:
-            if key in groups:
-                order.append((key, groups[key]))
-            groups[key] = (word, word + length, 1)
-    order += list(groups.items())
+            joined.append([time_cycle, port, address, length, tag])
+    result = []
+    for time_cycle, _, address, length, _ in joined:
+        start, s, level, channel = starts[bisect.bisect_right(keys, address) - 1]
+        row, first = divmod(address - start, table[level][0] // 4)
+        last = first + length
+        covered = None
+        for a in range(table[level][4]):
+            for b in range(a, min(table[level][4], a - a % 3 + 3)):
+                if strip_words(table, level, a)[0] == first and strip_words(table, level, b)[1] == last:
+                    covered = tuple(range(a, b + 1))
+        check(covered is not None, 'level %d row %d fetched words %d to %d, which cover no strips of one group' % (
+            level, row, first, last))
+        result.append((time_cycle, s, level, channel, row, covered, length))
+    return result
+
+
+def check_commands(log, width, height):
+    """Check that every row fetch covers exactly one strip or neighbouring strips of a group, and count words."""
     counts = {}
-    for (port, s, level, channel, row, tag), (first, last, pieces) in order:
-        strip = next((k for k in range(table[level][4]) if (22 * k) >> 2 == first), None)
-        check(strip is not None, 'request at word %d of level %d starts no strip' % (first, level))
-        width_cells = min(32, table[level][0] - 22 * strip)
-        expected = ((22 * strip + width_cells - 1) >> 2) - ((22 * strip) >> 2) + 1
-        check(last - first == expected, 'level %d strip %d row %d fetched %d words, expected %d' % (
-            level, strip, row, last - first, expected))
-        counts.setdefault((level, strip), set()).add(last - first)
+    for _, _, level, _, _, covered, length in fetches(log, width, height):
+        counts.setdefault((level, covered), set()).add(length)
     return counts
 
 
@@ -240,14 +251,22 @@ def test_unaligned(binary, width, height, log):
     """Odd strips fetch nine words per plane row and no request rounds to an aligned burst."""
     counts = check_commands(log, width, height)
     table = reference.levels(width, height)
-    for (level, strip), words in sorted(counts.items()):
-        full = 22 * strip + 32 <= table[level][0]
-        if full:
+    alone = {0: set(), 1: set()}
+    grouped = {0: set(), 1: set()}
+    for (level, covered), words in sorted(counts.items()):
+        if not all(22 * strip + 32 <= table[level][0] for strip in covered):
+            continue
+        if len(covered) == 1:
+            strip = covered[0]
             check(words == {9 if strip % 2 else 8}, 'level %d strip %d fetched %s words' % (level, strip, words))
-    odd = sorted(w for (l, s), w in counts.items() if s % 2 and 22 * s + 32 <= table[l][0])
-    print('  %d requests checked, full odd strips fetch %s words, full even strips %s' % (
-        len(log.commands), sorted(set().union(*odd)) if odd else [],
-        sorted(set().union(*[w for (l, s), w in counts.items() if s % 2 == 0 and 22 * s + 32 <= table[l][0]]))))
+            alone[strip % 2] |= words
+        elif len(covered) == 3:
+            group = covered[0] // 3
+            check(words == {20 if group % 2 else 19}, 'level %d group %d fetched %s words' % (level, group, words))
+            grouped[group % 2] |= words
+    check(alone[0] or alone[1] or grouped[0] or grouped[1], 'no full strip or group was fetched')
+    print('  %d requests checked, full strips alone fetch %s (even) and %s (odd) words, full groups %s and %s' % (
+        len(log.commands), sorted(alone[0]), sorted(alone[1]), sorted(grouped[0]), sorted(grouped[1])))
 
 
 def test_abort_stale(binary, width, height):
@@ -276,8 +295,13 @@ def test_abort_stale(binary, width, height):
     expected, _ = evaluate(pyramid_b, trees, 32, -2000)
     compare_hits(log.frame_hits()[1], expected, 'frame after abort')
     check(complete[5] == 0 and complete[7] == 0, 'complete frame end %s' % (complete,))
-    print('  %d words in flight at the abort, %d windows unfinished, next frame %d hits exact' % (
-        in_flight, aborted[5], len(expected)))
+    released = min(f[0] for f in log.frees if f[1] == 0)
+    last_read = max(c[0] for c in log.commands if c[2] < reference.SLOT_WORDS)
+    returned = last_read + latency * CYCLES_PER_MICROSECOND // 100
+    check(released > returned, 'slot 0 released at cycle %d, before its last read returned at %d' % (
+        released, returned))
+    print('  %d words in flight at the abort, %d windows unfinished, slot released %d cycles after its last read '
+          'returned, next frame %d hits exact' % (in_flight, aborted[5], released - returned, len(expected)))
 
 
 def test_deadline(binary, width, height):
@@ -330,15 +354,9 @@ def test_split(binary, width, height):
     expected, counts = evaluate(pyramid, trees, 256, 0)
     compare_hits(log.frame_hits()[0], expected, 'split frame')
     check(log.ends[0][5] == 0, 'unfinished windows')
-    bases = reference.plane_bases(width, height)
-    stride = table[0][0] // 4
-    first_rows = {}
-    for c in log.commands:
-        offset = c[2] - reference.SLOT_WORDS - bases[0, 0]
-        if 0 <= offset < table[0][1] * stride and offset % stride == (22 * 1) >> 2:
-            first_rows.setdefault(c[1], []).append(offset // stride)
-    starts = sorted({rows[0] for rows in first_rows.values()} | {
-        r for rows in first_rows.values() for a, r in zip(rows, rows[1:]) if r < a})
+    rows = [row for _, slot, level, channel, row, covered, _ in fetches(log, width, height)
+            if slot == 1 and level == 0 and channel == 0 and 1 in covered]
+    starts = sorted({rows[0]} | {r for a, r in zip(rows, rows[1:]) if r < a})
     check(any(s > 0 for s in starts), 'strip 1 was never split (row starts %s)' % starts)
     print('  strip 1 loaded from rows %s, %d hits exact, %d core cycles' % (starts, len(expected), log.cycles))
 
@@ -435,6 +453,39 @@ def test_core_reset(binary, width, height):
         log.marks['reset'], log.marks['released'], len(expected)))
 
 
+def test_group_fetch(binary, width, height):
+    """Engines that start a group together share one fetch per plane row, and the frame is bit-exact."""
+    pyramid = standard_pyramid(width, height, 100)
+    trees = shaped_model(pyramid, width, height, 32, 32, 10, 101)
+    case = Case('group_fetch', width, height, binary)
+    case.lines += ['memory 20 0']
+    case.model(trees)
+    case.load(2, pyramid)
+    case.frame(2, 13, 32, -3000)
+    case.lines += ['waitend 1', 'waitidle']
+    log = case.run()
+    expected, _ = evaluate(pyramid, trees, 32, -3000)
+    compare_hits(log.frame_hits()[0], expected, 'group fetch frame')
+    check(log.ends[0][5] == 0, 'unfinished windows')
+    table = reference.levels(width, height)
+    rows = {}
+    served = total = 0
+    for _, slot, level, channel, row, covered, length in fetches(log, width, height):
+        total += len(covered)
+        if len(covered) == 3:
+            served += 3
+            if all(22 * strip + 32 <= table[level][0] for strip in covered):
+                check(length == (20 if covered[0] // 3 % 2 else 19), 'full group fetch of %d words' % length)
+                rows.setdefault((level, covered, row), set()).add(channel)
+    full = [key for key, channels in rows.items() if len(channels) == reference.CHANNELS]
+    check(full, 'no plane row of a full group was fetched once for all three strips in every channel')
+    words = sum(c[3] for c in log.commands)
+    print('  %d plane rows of full groups fetched once in all ten channels, %.0f%% of strip rows served by '
+          'group fetches, %d words read for %d cell bytes, %d hits exact' % (
+              len(full), 100.0 * served / total, words,
+              sum(g[0] * g[1] for g in table) * reference.CHANNELS, len(expected)))
+
+
 def test_throughput(binary, width, height):
     """Every window runs every tree, so the engines issue at full rate."""
     pyramid = standard_pyramid(width, height, 70)
@@ -449,10 +500,10 @@ def test_throughput(binary, width, height):
     expected, counts = evaluate(pyramid, trees, 512, 0)
     compare_hits(log.frame_hits()[0], expected, 'full issue frame')
     cycles = log.ends[0][0] - log.marks['complete12']
-    per_tree = 3 * cycles / counts.sum()
+    per_tree = ENGINES * cycles / counts.sum()
     check(per_tree < 4.4, '%.2f engine cycles per window-tree' % per_tree)
-    print('  %d window-trees in %d cycles on three engines, %.3f engine cycles per window-tree' % (
-        counts.sum(), cycles, per_tree))
+    print('  %d window-trees in %d cycles on %d engines, %.3f engine cycles per window-tree' % (
+        counts.sum(), cycles, ENGINES, per_tree))
 
 
 def performance(binary, width, height, memory):
@@ -498,14 +549,17 @@ def performance(binary, width, height, memory):
 
 
 def main():
+    global ENGINES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--width', type=int, default=160)
     parser.add_argument('--height', type=int, default=120)
     parser.add_argument('--performance', action='store_true', help='measure whole frames instead of testing')
-    parser.add_argument('--memory', default='20 0', help='latency, stall percent and words per cycle')
+    parser.add_argument('--memory', default='20 0', help='latency in clk_sys cycles and percent of cycles with no word')
+    parser.add_argument('--engines', type=int, default=ENGINES, help='engines per core')
     parser.add_argument('tests', nargs='*')
     arguments = parser.parse_args()
     width, height = arguments.width, arguments.height
+    ENGINES = arguments.engines
     binary = build(width, height)
     if arguments.performance:
         results = performance(binary, width, height, arguments.memory)
@@ -515,7 +569,7 @@ def main():
     tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
              ('deadline', test_deadline), ('split', test_split), ('drop', test_drop),
              ('empty_model', test_empty_model), ('progressive', test_progressive),
-             ('core_reset', test_core_reset),
+             ('core_reset', test_core_reset), ('group_fetch', test_group_fetch),
              ('throughput', test_throughput)]
     passed = failed = 0
     frames_log = None
