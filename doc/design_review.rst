@@ -45,11 +45,13 @@ A second reading of the plan against the requirements found the cases below.
 ======  ========  ==========================================================  ==========================================================  ==========================================
 Id      Severity  Failing case                                                Fix                                                         Covered by
 ======  ========  ==========================================================  ==========================================================  ==========================================
-S1      serious   780 windows run all 2,048 trees and the rest one (average  Confirmed by the throughput model (465 windows            ``tests/model/test_throughput.py``;
-                  31.8), in the last strips dispatched. They hold all three  unfinished, and 150 in the R2 strip case). Fix designed    ``python3 -m model.throughput --check``.
-                  engines for 17 ms, loading stops, and 3.7 MB must be read  in ``doc/throughput.rst``: one group fetch shared by the   RTL not built yet, listed in the
-                  in the remaining 16.3 ms, above the bandwidth left.        engines, 80% SDRAM efficiency with odd plane strides, and  known issues
-                                                                              a faster core (150 MHz, or four engines at 125 MHz).
+S1      serious   780 windows run all 2,048 trees and the rest one (average   Confirmed by the throughput model (465 windows unfinished,  ``tests/model/test_throughput.py``;
+                  31.8), in the last strips dispatched. They hold all three   and 150 in the R2 strip case). Built: one group fetch       ``python3 -m model.throughput --check``;
+                  engines for 17 ms, loading stops, and 3.7 MB must be read   shared by the engines and odd plane strides                 ``tests/unit/core`` ``group_fetch``. Not
+                  in the remaining 16.3 ms, above the bandwidth left.         (``doc/core.rst``). Four engines at 125 MHz still leave 5   closed, listed in the known issues.
+                                                                              and 12 windows unfinished at a PCLK 2% fast, so the rest
+                                                                              of the fix in ``doc/throughput.rst`` is open: 80% SDRAM
+                                                                              efficiency and a 150 MHz core.
 S2      serious   A configuration copied at frame N+1's start changes the    The copied set travels with the frame's slot, and every    ``tests/top`` ``config_midframe``
                   tree count and threshold of frame N, still in evaluation.  unit uses the set of the frame it processes.
 S3      serious   The host disables the detector and loads a model while a   Model writes are accepted only with ``DETECT_EN`` clear    ``tests/top`` ``model_write_refused``

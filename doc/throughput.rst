@@ -220,7 +220,16 @@ Recommended with a perfect group lockstep       14.04     22.45   23.94  28.09  
 
 Parking lets an engine whose strip waits for the camera stop after at least 32 window rows and take another strip, and the rest of the parked strip is queued in dispatch order. The engines then evaluate much of a frame during its capture, when the previous frame has ended early. The end times wander from frame to frame, because each frame depends on how early the one before it ended. At 125 MHz the ``latest`` case is fully evaluated in the first five frames and then loses windows, 117 in the seventh, so parking does not keep the 125 MHz clock. With the recommended settings it adds margin at 24 MHz, but at 25 MHz it ends the ``latest`` case at 29.99 ms against 28.69 ms without it, and it needs a queue of parked strips in the dispatcher.
 
-A fourth engine per camera also passes, with 0.6 ms to spare. It costs 20 EBRs and about 6,000 LUTs and needs a fourth model-store slot. An efficiency of 90% without the faster clock passes with 1.2 ms to spare, but the arithmetic above does not support that figure. Letting a loader whose engine is on heavy windows fetch for the other engines is what the group loader does.
+A fourth engine per camera at 125 MHz passes at 24 MHz, with 0.6 ms to spare, but not at the camera clock that the testbench drifts to. It costs 20 EBRs and about 6,000 LUTs and needs a fourth model-store slot.
+
+==========================================  ========  =========  ========  =========  ========
+Group fetch, 80%, four engines at 125 MHz   ``ones``  ``strip``  skewed    clustered  latest
+==========================================  ========  =========  ========  =========  ========
+PCLK 24.00 MHz                              16.71     25.57      22.20     29.27      29.37
+PCLK 24.48 MHz (+2%)                        17.67     25.60      22.55     5          12
+==========================================  ========  =========  ========  =========  ========
+
+The rows come from ``python3 -m model.throughput --preset recommended --core-mhz 125 --engines 4``, the second with ``--pclk-mhz 24.48``, and read as in the table above. Every other case ends by 25.0 ms in both rows. Four engines at 125 MHz therefore leave windows unfinished within the specification's drift, and the core keeps three engines. The four-engine core also loses issue rate, because the model store gives each engine a read slot every four cycles (4.59 cycles per window-tree in ``tests/unit/core``, against 4.23 with three engines). An efficiency of 90% without the faster clock passes with 1.2 ms to spare, but the arithmetic above does not support that figure. Letting a loader whose engine is on heavy windows fetch for the other engines is what the group loader does.
 
 Residual risk
 -------------
