@@ -3,7 +3,7 @@
 module group_fetch
     import core_pkg::*;
 #(
-    parameter int ENGINES = 4
+    parameter int ENGINES = 3
 ) (
     input  logic                        clk_sys,
     input  logic                        rst_sys,
@@ -46,27 +46,54 @@ module group_fetch
         .clk(clk_sys), .rst(rst_sys), .data_in(loader_active), .data_out(active)
     );
 
-    // Request identity within a frame and level, taking whole requests although only some fields are compared
-    /* verilator lint_off UNUSEDSIGNAL */
-    function automatic logic [8:0] group_of(input row_request_t value);
-        return {value.slot, value.level, value.group};
-    endfunction
+    // Hold each loader's head request in registers, with the fields that the choice compares
+    logic [ENGINES-1:0]       head_valid;
+    logic [ENGINES-1:0][22:0] head_address;
+    logic [ENGINES-1:0][6:0]  head_first;
+    logic [ENGINES-1:0][6:0]  head_end;
+    logic [ENGINES-1:0][3:0]  head_sequence;
+    logic [ENGINES-1:0][8:0]  head_group;
+    logic [ENGINES-1:0][3:0]  head_strip;
+    logic [ENGINES-1:0][11:0] head_key;
+    logic [ENGINES-1:0][11:0] head_before;
+    logic [ENGINES-1:0]       head_take;
 
-    function automatic logic [11:0] key_of(input row_request_t value);
-        return {value.row, value.channel};
-    endfunction
+    assign request_ready = ~head_valid;
 
-    // Find the request that comes before a row key, the last channel of the row above after channel 0
-    function automatic logic [11:0] key_before(input row_request_t value);
-        return (value.channel == '0) ? {value.row - 8'd1, 4'(CHANNELS - 1)} : {value.row, value.channel - 4'd1};
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            head_valid <= '0;
+        end else begin
+            for (int e = 0; e < ENGINES; e++) begin
+                if (head_take[e])                         head_valid[e] <= 1'b0;
+                else if (request_valid[e] && !head_valid[e]) head_valid[e] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_sys) begin
+        for (int e = 0; e < ENGINES; e++) begin
+            if (!head_valid[e]) begin
+                head_address[e]  <= request[e].row_address;
+                head_first[e]    <= request[e].word_start;
+                head_end[e]      <= request[e].word_start + 7'(request[e].words);
+                head_sequence[e] <= request[e].sequence_number;
+                head_group[e]    <= {request[e].slot, request[e].level, request[e].group};
+                head_strip[e]    <= request[e].strip;
+                head_key[e]      <= {request[e].row, request[e].channel};
+                // Name the request before this one, the last channel of the row above after channel 0
+                head_before[e]   <= (request[e].channel == '0) ? {request[e].row - 8'd1, 4'(CHANNELS - 1)}
+                                                               : {request[e].row, request[e].channel - 4'd1};
+            end
+        end
+    end
 
     // Remember each loader's last request and time how long its head has waited
     logic [ENGINES-1:0][8:0]  last_group;
     logic [ENGINES-1:0][3:0]  last_strip;
     logic [ENGINES-1:0][11:0] last_key;
-    logic [ENGINES-1:0][7:0]  waited;
+    logic [ENGINES-1:0]       waited_out;
+    logic [ENGINES-1:0][5:0]  waited;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -74,103 +101,96 @@ module group_fetch
             last_strip <= '0;
             last_key   <= '0;
             waited     <= '0;
+            waited_out <= '0;
         end else begin
             for (int e = 0; e < ENGINES; e++) begin
-                if (request_ready[e]) begin
-                    last_group[e] <= group_of(request[e]);
-                    last_strip[e] <= request[e].strip;
-                    last_key[e]   <= key_of(request[e]);
+                if (head_take[e]) begin
+                    last_group[e] <= head_group[e];
+                    last_strip[e] <= head_strip[e];
+                    last_key[e]   <= head_key[e];
                     waited[e]     <= '0;
-                end else if (request_valid[e] && waited[e] != 8'(PARTNER_WAIT)) begin
-                    waited[e] <= waited[e] + 1'b1;
+                    waited_out[e] <= 1'b0;
+                end else if (head_valid[e] && !waited_out[e]) begin
+                    waited[e]     <= waited[e] + 1'b1;
+                    waited_out[e] <= waited[e] == 6'(PARTNER_WAIT - 1);
                 end
             end
         end
     end
 
-    // Judge each head against its group partners
-    logic [ENGINES-1:0]              ready;
+    // Compare every pair of heads into registers, a snapshot that the choice reads a cycle later
+    logic [ENGINES-1:0]              seen;
     logic [ENGINES-1:0][ENGINES-1:0] joins;
+    logic [ENGINES-1:0]              held_back;
 
-    always_comb begin
-        for (int e = 0; e < ENGINES; e++) begin
-            logic wait_partner;
-            wait_partner = 1'b0;
-            joins[e] = '0;
-            joins[e][e] = 1'b1;
-            for (int f = 0; f < ENGINES; f++) begin
-                if (f != e) begin
-                    if (request_valid[f] && group_of(request[f]) == group_of(request[e])
-                        && request[f].strip != request[e].strip) begin
-                        // Merge a partner at the same row, and let one that is behind go first
-                        if (key_of(request[f]) == key_of(request[e])) joins[e][f] = 1'b1;
-                        else if (key_of(request[f]) < key_of(request[e])) wait_partner = 1'b1;
-                    end else if (!request_valid[f] && active[f] && last_group[f] == group_of(request[e])
-                                 && last_strip[f] != request[e].strip && last_key[f] == key_before(request[e])) begin
-                        // Wait for a partner one request behind, whose next request will join this one
-                        wait_partner = 1'b1;
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            seen      <= '0;
+            joins     <= '0;
+            held_back <= '0;
+        end else begin
+            for (int e = 0; e < ENGINES; e++) begin
+                logic wait_partner;
+                wait_partner = 1'b0;
+                joins[e]     <= '0;
+                joins[e][e]  <= 1'b1;
+                for (int f = 0; f < ENGINES; f++) begin
+                    if (f != e) begin
+                        if (head_valid[f] && head_group[f] == head_group[e] && head_strip[f] != head_strip[e]) begin
+                            // Merge a partner at the same row, and let one that is behind go first
+                            if (head_key[f] == head_key[e]) joins[e][f] <= 1'b1;
+                            else if (head_key[f] < head_key[e]) wait_partner = 1'b1;
+                        end else if (!head_valid[f] && active[f] && last_group[f] == head_group[e]
+                                     && last_strip[f] != head_strip[e] && last_key[f] == head_before[e]) begin
+                            // Wait for a partner one request behind, whose next request will join this one
+                            wait_partner = 1'b1;
+                        end
                     end
                 end
+                seen[e]      <= head_valid[e] && !head_take[e];
+                held_back[e] <= wait_partner && !waited_out[e];
             end
-            ready[e] = request_valid[e] && (!wait_partner || waited[e] == 8'(PARTNER_WAIT));
         end
     end
 
     // Fetch state
-    typedef enum logic [1:0] {FETCH_CHOOSE, FETCH_GATHER, FETCH_SEND, FETCH_SECOND} fetch_state_t;
+    typedef enum logic [2:0] {
+        FETCH_CHOOSE, FETCH_SPAN, FETCH_BUILD, FETCH_PREPARE, FETCH_FIRST, FETCH_SEND
+    } fetch_state_t;
     fetch_state_t fetch_state;
 
     logic [ENGINE_BITS-1:0] turn;
     logic [ENGINES-1:0]     chosen_mask;
     logic [ENGINE_BITS-1:0] chosen;
-    logic [22:0]            second_address;
-    logic [5:0]             second_length;
     logic [QUEUE_DEPTH_LOG2:0] queue_count;
     logic                   queue_push, queue_pop;
 
     // Describe each fetch for the return path
     typedef struct packed {
-        logic [5:0]                 total;
+        logic [5:0]                 last;
         logic [ENGINES-1:0]         mask;
-        logic [ENGINES-1:0][4:0]    offset;
-        logic [ENGINES-1:0][3:0]    words;
+        logic [ENGINES-1:0][5:0]    first;
+        logic [ENGINES-1:0][5:0]    end_word;
         logic [ENGINES-1:0][3:0]    sequence_number;
     } fetch_entry_t;
 
-    fetch_entry_t entry_new;
+    fetch_entry_t entry;
     fetch_entry_t queue [QUEUE_DEPTH];
     logic [QUEUE_DEPTH_LOG2-1:0] queue_head, queue_tail;
 
     // Span the merged strips' words, from the first start to the last end
-    logic [6:0]  span_first;
-    logic [6:0]  span_end;
-    logic [22:0] span_address;
-    logic [9:0]  page_room;
+    logic [6:0]               span_first, span_end;
+    logic [22:0]              span_row;
+    logic [ENGINES-1:0][6:0]  taken_first, taken_end;
+    logic [ENGINES-1:0][3:0]  taken_sequence;
+    logic [5:0]               total;
+    logic [9:0]               page_room;
+    logic [22:0]              second_address;
+    logic [5:0]               second_length;
 
-    always_comb begin
-        span_first = 7'd127;
-        span_end   = '0;
-        for (int e = 0; e < ENGINES; e++) begin
-            if (chosen_mask[e]) begin
-                if (request[e].word_start < span_first) span_first = request[e].word_start;
-                if (request[e].word_start + 7'(request[e].words) > span_end)
-                    span_end = request[e].word_start + 7'(request[e].words);
-            end
-        end
-        span_address = request[chosen].row_address + 23'(span_first);
-        page_room    = 10'd512 - {1'b0, span_address[8:0]};
-        entry_new.total = 6'(span_end - span_first);
-        entry_new.mask  = chosen_mask;
-        for (int e = 0; e < ENGINES; e++) begin
-            entry_new.offset[e]          = 5'(request[e].word_start - span_first);
-            entry_new.words[e]           = request[e].words;
-            entry_new.sequence_number[e] = request[e].sequence_number;
-        end
-    end
-
-    assign queue_push    = fetch_state == FETCH_GATHER;
-    assign request_ready = (fetch_state == FETCH_GATHER) ? chosen_mask : '0;
-    assign cmd_write     = 1'b0;
+    assign head_take  = (fetch_state == FETCH_SPAN) ? chosen_mask : '0;
+    assign queue_push = fetch_state == FETCH_BUILD;
+    assign cmd_write  = 1'b0;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -182,8 +202,6 @@ module group_fetch
             cmd_address    <= '0;
             cmd_length     <= '0;
             cmd_tag        <= '0;
-            second_address <= '0;
-            second_length  <= '0;
         end else begin
             case (fetch_state)
                 FETCH_CHOOSE: begin
@@ -194,34 +212,40 @@ module group_fetch
                         for (int step = 0; step < ENGINES; step++) begin
                             logic [ENGINE_BITS-1:0] candidate;
                             candidate = ENGINE_BITS'((32'(turn) + step) % ENGINES);
-                            if (!found && ready[candidate]) begin
+                            if (!found && seen[candidate] && !held_back[candidate]) begin
                                 found       = 1'b1;
                                 chosen      <= candidate;
-                                chosen_mask <= joins[candidate];
+                                chosen_mask <= joins[candidate] & seen;
                             end
                         end
-                        if (found) fetch_state <= FETCH_GATHER;
+                        if (found) fetch_state <= FETCH_SPAN;
                     end
                 end
 
-                FETCH_GATHER: begin
-                    // Split the span at the end of the SDRAM row
+                FETCH_SPAN: begin
                     turn        <= (32'(chosen) == ENGINES - 1) ? '0 : chosen + 1'b1;
-                    cmd_valid   <= 1'b1;
-                    cmd_address <= span_address;
+                    fetch_state <= FETCH_BUILD;
+                end
+
+                FETCH_BUILD: begin
+                    cmd_address <= span_row + 23'(span_first);
                     cmd_tag     <= cmd_tag + 1'b1;
-                    if (10'(entry_new.total) > page_room) begin
-                        cmd_length     <= page_room[5:0];
-                        second_address <= span_address + 23'(page_room);
-                        second_length  <= entry_new.total - page_room[5:0];
-                        fetch_state    <= FETCH_SECOND;
+                    fetch_state <= FETCH_PREPARE;
+                end
+
+                FETCH_PREPARE: begin
+                    // Split the span at the end of the SDRAM row
+                    cmd_valid <= 1'b1;
+                    if (10'(total) > page_room) begin
+                        cmd_length  <= page_room[5:0];
+                        fetch_state <= FETCH_FIRST;
                     end else begin
-                        cmd_length     <= entry_new.total;
-                        fetch_state    <= FETCH_SEND;
+                        cmd_length  <= total;
+                        fetch_state <= FETCH_SEND;
                     end
                 end
 
-                FETCH_SECOND: begin
+                FETCH_FIRST: begin
                     if (cmd_ready) begin
                         cmd_address <= second_address;
                         cmd_length  <= second_length;
@@ -239,9 +263,44 @@ module group_fetch
         end
     end
 
+    // Take the chosen heads' words and find their span
+    always_ff @(posedge clk_sys) begin
+        if (fetch_state == FETCH_SPAN) begin
+            logic [6:0] low, high;
+            low  = 7'd127;
+            high = '0;
+            for (int e = 0; e < ENGINES; e++) begin
+                if (chosen_mask[e] && head_first[e] < low) low = head_first[e];
+                if (chosen_mask[e] && head_end[e] > high) high = head_end[e];
+            end
+            span_first     <= low;
+            span_end       <= high;
+            span_row       <= head_address[chosen];
+            taken_first    <= head_first;
+            taken_end      <= head_end;
+            taken_sequence <= head_sequence;
+        end
+        if (fetch_state == FETCH_BUILD) total <= 6'(span_end - span_first);
+    end
+
+    assign page_room      = 10'd512 - {1'b0, cmd_address[8:0]};
+    assign second_address = cmd_address + 23'(page_room);
+    assign second_length  = total - page_room[5:0];
+
+    // Place each loader's words within the fetch
+    always_comb begin
+        entry.last = 6'(span_end - span_first - 7'd1);
+        entry.mask = chosen_mask;
+        for (int e = 0; e < ENGINES; e++) begin
+            entry.first[e]           = 6'(taken_first[e] - span_first);
+            entry.end_word[e]        = 6'(taken_end[e] - span_first);
+            entry.sequence_number[e] = taken_sequence[e];
+        end
+    end
+
     // Queue the fetches in order, because the port returns words in request order
     always_ff @(posedge clk_sys) begin
-        if (queue_push) queue[queue_tail] <= entry_new;
+        if (queue_push) queue[queue_tail] <= entry;
     end
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -270,11 +329,11 @@ module group_fetch
     always_ff @(posedge clk_sys) word_data <= read_data;
 
     assign head      = queue[queue_head];
-    assign queue_pop = word_valid && word_index == head.total - 6'd1;
+    assign queue_pop = word_valid && word_index == head.last;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys)        word_index <= '0;
-        else if (queue_pop) word_index <= '0;
+        if (rst_sys)         word_index <= '0;
+        else if (queue_pop)  word_index <= '0;
         else if (word_valid) word_index <= word_index + 1'b1;
     end
 
@@ -285,8 +344,7 @@ module group_fetch
         end else begin
             for (int e = 0; e < ENGINES; e++)
                 return_valid[e] <= word_valid && head.mask[e]
-                                && word_index >= 6'(head.offset[e])
-                                && word_index < 6'(head.offset[e]) + 6'(head.words[e]);
+                                && word_index >= head.first[e] && word_index < head.end_word[e];
         end
     end
 
