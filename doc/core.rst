@@ -153,16 +153,17 @@ In all six frames the hits equal the model's. The memory is not the limit in the
 Timing
 ------
 
-Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``.
+Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1`` and, for the core with the group fetch, ``runs/core-ooc-2``.
 
 ==================  ===============  ===============  ==========================================
 Top                 ``clk_core``     ``clk_sys``      Note
 ==================  ===============  ===============  ==========================================
 ``tree_engine``     170.0 and 170.9  above 300 MHz    met on two seeds
 ``detector_core``   135.1            168.4            not met, engines interleaved when placed
+``detector_core``   119.7 and 113.5  120.7 and 119.3  with the group fetch, seeds 1 and 2, not met
 ==================  ===============  ===============  ==========================================
 
-The engine, with its loader, band memories and model-store port, meets the target. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step.
+The engine, with its loader, band memories and model-store port, meets the target. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step. With the group fetch the core loses 8 to 18 MHz on ``clk_core`` against the previous core on the same seeds (127.9 and 131.2 MHz), and ``clk_sys`` no longer meets 133 MHz, because the group fetch joins loaders that are placed apart.
 
 Tests
 -----

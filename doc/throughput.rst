@@ -183,18 +183,17 @@ The 500 MHz VCO gives 125 or 166.7 MHz. A VCO of 600 MHz (25 MHz x 24) gives ``c
 Cost
 ~~~~
 
-==============================  ===================================================  =======================
-Change                          EBR                                                  LUTs
-==============================  ===================================================  =======================
-Group loader                    one 1,024 x 18 accumulator per camera (760 entries   not yet synthesized
-                                of 10 planes x 76 columns), in place of three
-                                512-entry accumulators
-Odd plane strides               none                                                 none
-Bank-interleaved controller     none                                                 not yet synthesized
-Core clock 150 MHz              none                                                 none, timing only
-==============================  ===================================================  =======================
+==============================  ========================================  ==========================================
+Change                          EBR                                       LUTs and flip-flops
+==============================  ========================================  ==========================================
+Group fetch, as built           none, each loader keeps its accumulator   1,366 more LUT4 cells, 567 more flip-flops
+                                and return FIFO                           and 51 more RAM write cells per core
+Odd plane strides               none                                      none
+Bank-interleaved controller     none                                      not yet synthesized
+Core clock 150 MHz              none                                      none, timing only
+==============================  ========================================  ==========================================
 
-The group loader adds three 18-bit subtractors and the steering of three ring write ports, and it drops two of the three address generators and return FIFOs. It needs one accumulator EBR per camera where the three current loaders have three, so the EBR count does not grow.
+The figures of the group fetch are from ``runs/core-ooc-2``. The group fetch joins the loaders' requests and steers each returned word to the loaders whose strips hold it, so each loader integrates its own strip as before. One group integrator, as first planned here, would have to write a cell into each of three rings per cycle, while each ring's write port takes one. The core with three engines keeps 60 EBRs.
 
 Fixes tried
 -----------

@@ -61,6 +61,7 @@ The figures come from the place-and-route records in `runs/`. Each record names 
 
 ## Known issues
 
+- The clustered-work case of the design review (S1) is not closed. The core has the group fetch and the pyramid has odd plane strides, but the throughput model still leaves windows unfinished at a 125 MHz core clock: 43 and 52 in the clustered and latest cases with three engines at 80% SDRAM efficiency, and 5 and 12 with four engines at a camera clock 2% fast (`doc/throughput.rst`). The rest of the fix is an SDRAM controller that reaches 80% on this traffic and a 150 MHz core clock, which the core does not reach out of context (`runs/core-ooc-2`).
 - The top-level testbench runs frames end to end through both SDRAM channels at 160x120 (band-read factor about 1.2), but every scenario fails: the record sets differ from the bit-exact model, for example 8 records against 2 for camera 0's first frame in the smoke scenario. The cause is not found yet.
 - `clk_sys` (78.1 MHz) and `clk_core` (70.1 MHz) miss their targets in place and route 3, which predates the SDRAM channels. Its record `runs/top-pnr-3` gives the paths and the fixes of commit `729f59d`, which no full place and route has confirmed yet. The core reset reaches data inputs inside the detector core and suppression, which only those units can change.
 - nextpnr's router1 stopped converging on the full design, so the flow routes with router2.
