@@ -143,12 +143,12 @@ Engine cycles per window-tree at full issue were measured on a 160x120 frame in 
 Case                                          Trees/window  Cycles, peak   Of 3.75 M  Cycles, 70%  Unfinished
 ============================================  ============  =============  =========  ===========  ==========
 Full issue, 160x120, 512 trees                512           4.23 per tree  --         --           0
-Uniform, geometric rejection                  32.00         2,738,070      73.0%      2,743,982    0
-Skewed, 1.5% of windows at 2,048 trees        31.72         3,153,162      84.1%      3,178,654    0
-Concentrated, 785 windows of level 0 strip 7  32.00         3,632,298      96.9%      3,636,678    0
+Uniform, geometric rejection                  32.00         2,739,818      73.1%      2,744,206    0
+Skewed, 1.5% of windows at 2,048 trees        31.72         3,160,962      84.3%      3,179,350    0
+Concentrated, 785 windows of level 0 strip 7  32.00         3,632,378      96.9%      3,636,698    0
 ============================================  ============  =============  =========  ===========  ==========
 
-In all six frames the hits equal the model's. The memory is not the limit in these frames, because the loaders integrate one cell per cycle and a plane row of a strip takes about 330 cycles to integrate and write, so both memory models give nearly the same figures. The 50 us hold of a group's first strip costs 80,000 to 110,000 cycles here, where every row is readable from the start and the hold only waits for engines to come free (2,662,898, 3,097,470 and 3,523,050 cycles at 70% with the hold removed). The concentrated frame has 3% of its cycles to spare. These frames show the core alone. In the camera, band reads share the SDRAM with the pyramid writes after the last line, the group fetch saves memory bandwidth and the hold keeps a group in step, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
+In all six frames the hits equal the model's. The memory is not the limit in these frames, because the loaders integrate one cell per cycle and a plane row of a strip takes about 330 cycles to integrate and write, so both memory models give nearly the same figures. The 50 us hold of a group's first strip costs 80,000 to 110,000 cycles here, where every row is readable from the start and the hold only waits for engines to come free (2,664,210, 3,099,574 and 3,522,890 cycles at 70% with the hold removed). The concentrated frame has 3% of its cycles to spare. These frames show the core alone. In the camera, band reads share the SDRAM with the pyramid writes after the last line, the group fetch saves memory bandwidth and the hold keeps a group in step, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
 
 Timing
 ------
