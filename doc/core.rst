@@ -150,6 +150,8 @@ Concentrated, 785 windows of level 0 strip 7  32.00         3,632,378      96.9%
 
 In all six frames the hits equal the model's. The memory is not the limit in these frames, because the loaders integrate one cell per cycle and a plane row of a strip takes about 330 cycles to integrate and write, so both memory models give nearly the same figures. The 50 us hold of a group's first strip costs 80,000 to 110,000 cycles here, where every row is readable from the start and the hold only waits for engines to come free (2,664,210, 3,099,574 and 3,522,890 cycles at 70% with the hold removed). The concentrated frame has 3% of its cycles to spare. These frames show the core alone. In the camera, band reads share the SDRAM with the pyramid writes after the last line, the group fetch saves memory bandwidth and the hold keeps a group in step, and the frame throughput of the whole camera is the subject of ``doc/throughput.rst``.
 
+In the top-level ``smoke`` scenario at 160x120 (``tests/top/run --tests smoke``), the group fetch lowers the band-read factor from 1.22 and 1.25 to 1.06 on the two SDRAMs, with the records bit-exact.
+
 Timing
 ------
 
