@@ -75,8 +75,8 @@ A second reading of the plan against the requirements found the cases below.
    * - S1
      - serious
      - 780 windows run all 2,048 trees and the rest one (average 31.8), in the last strips dispatched. They hold all three engines for 17 ms, loading stops, and 3.7 MB must be read in the remaining 16.3 ms, above the bandwidth left.
-     - Confirmed by the throughput model (465 windows unfinished, and 150 in the R2 strip case). The fix is designed in ``doc/throughput.rst``: one group fetch shared by the engines, 80% SDRAM efficiency with odd plane strides, and a faster core. Not built yet.
-     - ``tests/model/test_throughput.py``; ``python3 -m model.throughput --check``
+     - Confirmed by the throughput model (465 windows unfinished, and 150 in the R2 strip case). Built: one group fetch shared by the engines and odd plane strides (``doc/core.rst``). Four engines at 125 MHz still leave 5 and 12 windows unfinished at a camera clock 2% fast, so the rest of the fix in ``doc/throughput.rst`` is open: 80% SDRAM efficiency and a 150 MHz core. Not closed, listed in the known issues.
+     - ``tests/model/test_throughput.py``; ``python3 -m model.throughput --check``; ``tests/unit/core`` ``group_fetch``
    * - S2
      - serious
      - A configuration copied at frame N+1's start changes the tree count and threshold of frame N, still in evaluation.

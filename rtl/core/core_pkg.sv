@@ -11,6 +11,8 @@ package core_pkg;
     localparam int PLANE_ALIGN_WORDS = 512;
     localparam int CYCLES_PER_MICROSECOND = 125;
     localparam int DESCRIPTOR_BITS = 208;
+    localparam int GROUP_STRIPS = 3;
+    localparam int GROUP_HOLD_MICROSECONDS = 50;
 
     // Image ratio of each level to level 0
     function automatic int level_numerator(input int level);
@@ -62,16 +64,17 @@ package core_pkg;
         return total;
     endfunction
 
-    // Plane offset within a slot, 2 KB aligned, level then channel order
+    // Round a plane up to an odd number of 2 KB blocks, so consecutive planes start in different banks
+    function automatic int plane_stride(input int width, input int height, input int level);
+        int blocks = (cells_x(width, level) * cells_y(height, level) / 4 + PLANE_ALIGN_WORDS - 1) / PLANE_ALIGN_WORDS;
+        return (blocks | 1) * PLANE_ALIGN_WORDS;
+    endfunction
+
+    // Plane offset within a slot, level then channel order
     function automatic int plane_base(input int width, input int height, input int level, input int channel);
         int base = 0;
-        int words;
-        for (int l = 0; l < level; l++) begin
-            words = cells_x(width, l) * cells_y(height, l) / 4;
-            base += CHANNELS * ((words + PLANE_ALIGN_WORDS - 1) / PLANE_ALIGN_WORDS * PLANE_ALIGN_WORDS);
-        end
-        words = cells_x(width, level) * cells_y(height, level) / 4;
-        return base + channel * ((words + PLANE_ALIGN_WORDS - 1) / PLANE_ALIGN_WORDS * PLANE_ALIGN_WORDS);
+        for (int l = 0; l < level; l++) base += CHANNELS * plane_stride(width, height, l);
+        return base + channel * plane_stride(width, height, level);
     endfunction
 
     // First cell and first window column of a strip
@@ -169,5 +172,19 @@ package core_pkg;
         logic [26:0] detect_threshold;
         logic        hit_list;
     } assignment_t;
+
+    // Plane row request from a band loader to the group fetch
+    typedef struct packed {
+        logic [22:0] row_address;
+        logic [6:0]  word_start;
+        logic [3:0]  words;
+        logic [3:0]  sequence_number;
+        logic [1:0]  slot;
+        logic [3:0]  level;
+        logic [2:0]  group;
+        logic [3:0]  strip;
+        logic [7:0]  row;
+        logic [3:0]  channel;
+    } row_request_t;
 
 endpackage
