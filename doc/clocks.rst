@@ -56,6 +56,7 @@ Frame messages                 ``clk_sys``       ``clk_core``      async FIFO, 1
 Freed slots                    ``clk_core``      ``clk_sys``       async FIFO, 4 entries                 ``detector_core``
 Band read commands             ``clk_core``      ``clk_sys``       async FIFO, 8 entries                 ``band_loader``
 Band read data                 ``clk_sys``       ``clk_core``      Gray-pointer FIFO without full flag   ``band_loader``, ``return_fifo``
+Loader activity                ``clk_core``      ``clk_sys``       two-flop synchronizer, one bit each   ``group_fetch``
 Record publication             ``clk_core``      ``clk_sys``       request and acknowledge               ``records``
 Set being written              ``clk_sys``       ``clk_core``      two-flop synchronizer, 2 bits         ``records``
 Monitor pixels                 ``clk_sys``       ``clk_pix``       async FIFO, 128 words                 ``monitor``
@@ -67,7 +68,7 @@ Domain reset state             every domain      ``clk_sys``       two-flop sync
 Core reset copies              ``clk_core``      ``clk_core``      reset synchronizers, two per chain    ``camera_chain``
 =============================  ================  ================  ====================================  ================================
 
-The model store is written only while no frame is in evaluation (``MODEL_IDLE``), so the engines never read a word while it changes. ``flow/check_crossings.py`` fails when a file under ``rtl/`` instantiates a crossing primitive and its module is missing from this table.
+The model store is written only while no frame is in evaluation (``MODEL_IDLE``), so the engines never read a word while it changes. The loader activity bits only steer which group fetch is served first and never select data, so a bit seen one cycle late costs at most one fetch of a strip alone. ``flow/check_crossings.py`` fails when a file under ``rtl/`` instantiates a crossing primitive and its module is missing from this table.
 
 The constraint file blocks asynchronous and reset paths (``BLOCK ASYNCPATHS``, ``BLOCK RESETPATHS``). The cross-domain path report of each place and route gives the routed delay of every crossing, which must stay below one period of the faster clock.
 
