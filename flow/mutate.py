@@ -203,6 +203,9 @@ def builds(copy, path):
     if not path.endswith(".sv"):
         return True
     sources = sorted(os.path.relpath(p, copy) for p in __import__("glob").glob(os.path.join(copy, "rtl", "*", "*.sv")))
+
+    # Read packages ahead of the units that import them, as the lint target does
+    sources = [s for s in sources if s.endswith("_pkg.sv")] + [s for s in sources if not s.endswith("_pkg.sv")]
     command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timing",
                "--top-module", "detector_top", "flow/lint.vlt", "tb/primitives/ecp5_models.sv"] + sources
     return subprocess.run(command, cwd=copy, capture_output=True).returncode == 0
