@@ -589,17 +589,17 @@ A requester accepts read data at any time and must hold room for every word it h
 
 Frame messages (frame control to detector core, ``clk_sys`` to ``clk_core`` through an asynchronous FIFO, one per camera):
 
-==================  =============================================================================================
+==================  =======================================================================================================
 Message             Fields
-==================  =============================================================================================
-``FRAME_START``     slot, frame number, configuration set (tree count, detection threshold, deadline, set number)
+==================  =======================================================================================================
+``FRAME_START``     slot, frame number, configuration set (tree count, detection threshold, deadline, set number), ``LONG``
 ``ROWS``            slot, level, number of plane rows readable (all ten channels written)
-``FRAME_COMPLETE``  slot, ``LONG`` flag of the previous frame
-``FRAME_DROP``      slot or no slot, frame number, reason
+``FRAME_COMPLETE``  slot, ``LONG``
+``FRAME_DROP``      slot or 3 for no slot, frame number, reason, set number, ``LONG``
 ``ABORT``           slot (the writer has preempted it)
-==================  =============================================================================================
+==================  =======================================================================================================
 
-The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. The hit list alternates at every ``FRAME_START``, dropped frames included, and only the two oldest frames not yet ended are evaluated, so the two hit lists are never shared. ``ROWS``, ``ABORT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
+The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. The hit list alternates at every ``FRAME_START``, dropped frames included, and only the two oldest frames not yet ended are evaluated, so the two hit lists are never shared. ``ROWS``, ``ABORT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored, except a ``FRAME_DROP`` without a slot, which the core queues as an ended frame so that its header is published in frame order. ``LONG`` is the flag of lines that arrived after the previous frame completed, and it goes into the header of the next frame started after them, whether that frame completes, is dropped or is aborted. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
 
 End of frame (detector core to suppression, ``clk_core``): hit list (1 bit), frame number, configuration set number, detection threshold, unfinished window count, flags (``ABORTED``, drop reason, ``LONG``). It follows the last hit of the frame. Frames are ended in frame order, dropped frames included.
 
@@ -666,4 +666,4 @@ The top module is ``detector_top`` with parameters ``FRAME_WIDTH`` and ``FRAME_H
 Monitor
 -------
 
-The monitor runs 640x480 at 25.000 MHz with 800 clocks per line and 521 lines per frame (59.98 Hz): horizontal active 640, front porch 16, sync 96, back porch 48; vertical active 480, front porch 10, sync 2, back porch 29. Syncs are active low. The shown camera's image is drawn at the top left, one pixel per pixel, RGB565 expanded as in colour expansion, and black outside it. With boxes enabled, the one-pixel outline of each record box of the shown frame is drawn in green (0x00FF00), clipped to the image. The monitor shows the newest frame of the selected camera whose records are published, with those boxes, and shows black until the camera's first publication.
+``mon_pclk`` is ``clk_pix`` inverted, so the outputs change at its falling edge and a monitor samples them at its rising edge. The monitor runs 640x480 at 25.000 MHz with 800 clocks per line and 521 lines per frame (59.98 Hz): horizontal active 640, front porch 16, sync 96, back porch 48; vertical active 480, front porch 10, sync 2, back porch 29. Syncs are active low. The shown camera's image is drawn at the top left, one pixel per pixel, RGB565 expanded as in colour expansion, and black outside it. With boxes enabled, the one-pixel outline of each record box of the shown frame is drawn in green (0x00FF00), clipped to the image. The monitor shows the newest frame of the selected camera whose records are published, with those boxes, and shows black until the camera's first publication.
