@@ -18,9 +18,9 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and then 320x240 frames, synthesizes the production geometry (640x480), checks the constraints against the netlist and plants the faults of `tests/mutants.tsv`.
+It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist and plants the faults of `tests/mutants.tsv`.
 
-The test command does not place, route or pack. Synthesis of the production geometry takes about 10 minutes and a full place and route about 15 more (see `runs/top-pnr-2`), which cannot fit the 20-minute aim of the test command, and a bitstream cannot be packed without a routed design. Run `make pnr-seeds` and `make pack` for a release instead; they check every clock, the SDRAM I/O registers and pack the bitstream of seed 1. The checks run four at a time (`TEST_JOBS` changes that). The command ends with a line `N passed, M failed` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
+The test command does not place, route or pack. Synthesis of the production geometry takes about 8 minutes, a place and route of the partial design took 11 to 21 minutes more (`runs/top-pnr-2`, `runs/top-pnr-3`), and the complete design does not route yet (`runs/top-pnr-5`), so no bitstream can be packed. For a release, `make pnr-seeds` and `make pack` check every clock and the SDRAM I/O registers and pack the bitstream of seed 1. The checks run six at a time (`TEST_JOBS` changes that). A top-level scenario that fails on the current design stays in the suite as a listed miss in `tests/top/known_misses.tsv`, with its reason, and is reported as `MISS`. The command ends with a line `N passed, M failed` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
 A unit testbench joins the test command through an executable `run`, `run.sh` or `run_tests.sh` in its folder under `tests/` or `tests/unit/`, or else a Makefile there with a `test` target. It must print its progress and exit non-zero on failure.
 
@@ -44,33 +44,75 @@ The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N 
 
 ## Status
 
-The figures come from the place-and-route records in `runs/`. Each record names the commit it was run from.
+Each figure names the run or command that made it and the commit it was made at. Merge commit `3bb596c` brought the group fetch into main.
+
+### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Pins | 179 ports placed, checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | met, 114 of 114 | `flow/check_io.py`, runs 1 to 3 |
-| `clk_sys` | 100 MHz | 78.1 MHz, missed | `runs/top-pnr-3`, commit `9e88d64`, no SDRAM channels |
-| `clk_core` | 125 MHz | 70.1 MHz, missed | `runs/top-pnr-3`, commit `9e88d64`, no SDRAM channels |
-| `clk_pix` | 25 MHz | 80.0 MHz | `runs/top-pnr-3` |
-| Camera clocks | 26 MHz | 113.1 and 126.4 MHz | `runs/top-pnr-3` |
-| Logic cells | about 48,000 LUTs estimated | 70,527 of 83,640 placed, complete design | `runs/top-pnr-4`, commit `530bf6d` |
-| EBR | 172 estimated | 188 of 208, complete design | `runs/top-pnr-4` |
-| Multipliers | 100 estimated | 102 of 156, complete design | `runs/top-pnr-4` |
-| Planted faults | every row caught or shown equivalent | see `tests/mutants.tsv` | `flow/mutate.py --check` |
-| Test command on a clean checkout | under 20 minutes | 16 min 46 s, 19 passed, 2 failed | `.ci/run` at commit `a3d8be0` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `make test` on `e3a5dd5` (the group-fetch merge tested before it reached main) |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | same run |
+| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | not run | `make -C tb full` |
+| Unit testbenches | all pass | 11 of 11 folders pass | same run |
+| Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame, 130 tests pass | `python3 -m pytest tests/model` |
+| Murphi models | finish without error within 5 minutes each | 4 runs pass, 12 to 104 s | `make model`, `runs/model-2` |
+| Band-read factor | at most 1.5 | 1.06 on both SDRAMs with the group fetch (1.22 and 1.25 before) | top-level `smoke` at 160x120, `runs/core-ooc-2` |
+| Engine cycles, 640x480 frame, fast memory | within 3.75 M cycles (30 ms at 125 MHz) | uniform 2.74 M, skewed 3.16 M, concentrated strip 3.63 M, none unfinished | `make -C tests/unit/core performance`, `runs/core-ooc-2` |
+| Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
+| SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
+| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, run before the commit that drew M12 and M13 was made, on its tree |
+| Test command on a clean checkout | under 20 minutes | 16 min, 21 passed, 2 failed (top testbench, fixed since) | `.ci/run` on `c522d96` |
+
+### Implementation
+
+| Item | Target | Figure | Source |
+|---|---|---|---|
+| Pins | 179 ports placed and checked against the database | met | `make pins-check` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, runs 1 to 3 |
+| Logic cells | about 48,000 LUTs estimated | 70,556 of 83,640 placed (84%) | `runs/top-pnr-5`, commit `c522d96` |
+| EBR | 172 estimated | 188 of 208 (90%), about 190 after the capture FIFO | `runs/top-pnr-5`, `runs/area-1` |
+| Multipliers | 100 estimated | 102 of 156 | `runs/top-pnr-5` |
+| Complete design routed | routes | missed, router2 diverges | `runs/top-pnr-4`, `runs/top-pnr-5` |
+| `clk_sys` | 100 MHz | 53.1 MHz placement estimate, missed | `runs/top-pnr-5` |
+| `clk_core` | 125 MHz | 47.7 MHz placement estimate, missed | `runs/top-pnr-5` |
+| `clk_pix`, camera clocks | 25 and 26 MHz | 65.1, 124.2 and 116.8 MHz placement estimates | `runs/top-pnr-5` |
 | Seeds 2 to 4, hold, bitstream | release items | not run | |
+
+### Units out of context
+
+Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` units and 167 MHz for `clk_core` units.
+
+| Unit | Target (MHz) | Seeds 1 to 4 (MHz) | Source |
+|---|---|---|---|
+| Channel extraction | 133 | 146.5, 143.0, 137.0, 152.7 | `runs/area-1`, `runs/extract-ooc-1` |
+| Pyramid resampler | 133 | 146.9, 148.4, 129.6 (missed), 147.4 | `runs/area-1` |
+| Pyramid writer | 133 | 134.1, 143.6, 150.7, 150.0 | `runs/pyramid-ooc-1` |
+| RGB writer | 133 | 152.6, 165.3, 153.8, 145.1 | `runs/pyramid-ooc-1` |
+| SDRAM channel | 133 | 139.1, 136.2, 137.8, 138.0 | `runs/sdram-ooc-1` |
+| Host port | 133 | met on four seeds | `runs/periph-ooc-2` |
+| Camera capture | 133 | 192.2, 200.0, 199.2, 198.9 | `runs/periph-ooc-1` |
+| Suppression and records | 167 | 172.8, 167.8, 169.0, 168.2 | `runs/periph-ooc-1` |
+| Tree engine with loader and bands | 167 | 170.9, 170.0 (seeds 24, 25) | `runs/core-ooc-1` |
+| Detector core, `clk_core` | 167 | 119.7, 113.5 (seeds 1, 2), missed | `runs/core-ooc-2` |
+| Detector core, `clk_sys` side | 133 | 120.7, 119.3 (seeds 1, 2), missed | `runs/core-ooc-2` |
 
 ## Known issues
 
-- The complete design fills 84% of the logic cells and 90% of the block RAMs, well above the estimate, and its first routing (`runs/top-pnr-4`) had not converged when it was recorded. No routed timing exists for the complete design.
-- The clustered-work case of the design review (S1) is not closed. The core has the group fetch and the pyramid has odd plane strides, but the throughput model still leaves windows unfinished at a 125 MHz core clock: 43 and 52 in the clustered and latest cases with three engines at 80% SDRAM efficiency, and 5 and 12 with four engines at a camera clock 2% fast (`doc/throughput.rst`). The rest of the fix is an SDRAM controller that reaches 80% on this traffic and a 150 MHz core clock, which the core does not reach out of context (`runs/core-ooc-2`).
-- The top-level testbench runs frames end to end through both SDRAM channels at 160x120 (band-read factor about 1.2), but every scenario fails: the record sets differ from the bit-exact model, for example 8 records against 2 for camera 0's first frame in the smoke scenario. The cause is not found yet.
-- `clk_sys` (78.1 MHz) and `clk_core` (70.1 MHz) miss their targets in place and route 3, which predates the SDRAM channels. Its record `runs/top-pnr-3` gives the paths and the fixes of commit `729f59d`, which no full place and route has confirmed yet. The core reset reaches data inputs inside the detector core and suppression, which only those units can change.
-- nextpnr's router1 stopped converging on the full design, so the flow routes with router2.
-- The test command does not pack a bitstream, because place and route does not fit its time aim. With timing failing, `make pack` cannot produce one either.
+- The complete design does not route. It fills 84% of the logic cells and 90% of the EBRs, and router2 diverges (`runs/top-pnr-5`). No clock has a routed figure, and the placement estimates miss `clk_sys` and `clk_core` by half. `runs/area-1` shows where the cells go and proposes the first reductions.
+- The detector core misses its out-of-context targets since the group fetch (119.7 MHz on `clk_core` against 167, 120.7 MHz on its `clk_sys` side against 133). The core before the group fetch reached 135.5 MHz on `clk_core`, also below 167 (`runs/core-ooc-1`, `runs/core-ooc-2`).
+- The resampler misses 133 MHz out of context on seed 3 (129.6 MHz) since it reads the factors from frame control. Its paths run from a register through a multiplier placed far away. The multipliers' own registers would remove them (`runs/area-1`).
+- Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
+- The test command does not place, route or pack, because the complete design does not route and a place and route takes longer than the test command's aim. So CI synthesizes the production geometry but does not pack a bitstream.
+- The 640x480 runs of the top-level testbench (`make -C tb full`) and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
+- Line coverage of the testbench was not measured.
+- The engines' EBR count is 11 each (ten bands and one loader FIFO) against 10 planned, each records unit uses 6 EBRs against 3, and the dispatchers, frame control and the writers had no line in the resource estimate.
+- A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
+- The testbench checks only the `ABORTED` bit of the headers that a core reset produces, not their unfinished count or record count.
+- An SPI access cannot land in the first `clk_sys` cycle after a requested reset ends, because a command takes 24 SCLK periods. The scenarios access the port from mid-sequence, so the first access after the release is decided in the cycle the port sees it.
+- The SDRAM I/O timing is on paper (`doc/sdram.rst`), with assumed board and part figures. The testbench delays read data by the budget's round trip, and its model ignores input changes in the instant it releases the bus.
+- The Murphi models run at two slots and three RGB buffers, because the production sizes ran past five minutes. They leave out resets, split on idle, the second camera and display select.
+- nextpnr 0.11 printed no hold report in any run, so hold is unchecked.
 - The resampler and the records unit use names before declaring them. Synthesis accepts this through `--allow-use-before-declare`.
-- Frame control sends a drop without a slot as slot 3. The detector core ignores a message for slot 3, so such a frame publishes no header and the publication count of frame control falls one frame behind until the next reset.
-- After a core reset alone, the frames that were in evaluation are forgotten rather than published with the `ABORTED` flag, because the records unit is reset with the core.
 - `DETECT_EN` is read by the host port only. Frames are evaluated whether it is set or not.
-- Capture registers the camera inputs again in fabric flops behind the I/O-cell registers of `rtl/top/camera_pads.sv`, which adds one PCLK of latency to every camera input.
+- Capture registers the camera inputs again in fabric flops behind the I/O-cell registers, which adds one PCLK of latency.
+- A frame's last cell rows may be resampled with the next frame's factors if the host commits a new set in the one line between a frame's last pixel and the next VSYNC, because frame control replaces its copy at VSYNC while the extraction still delivers the last rows.
