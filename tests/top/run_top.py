@@ -175,7 +175,7 @@ def sources(netlist=None):
     return [ROOT / "tb" / "primitives" / "ecp5_models.sv"] + rtl + testbench
 
 
-def build(width, height, jobs, netlist=None):
+def build(width, height, jobs, netlist=None, coverage=False):
     directory = BUILD / (f"top_gate_{width}x{height}" if netlist else f"top_{width}x{height}")
     files = sources(netlist) + [ROOT / "tb" / "detector_tests.svh"]
     # Turn the life optimization off, because with --timing it drops writes to module variables that a timed
@@ -185,6 +185,8 @@ def build(width, height, jobs, netlist=None):
                f"-GFRAME_HEIGHT={height}", f"-I{ROOT / 'tb'}", "-Mdir", str(directory), "-o", "detector_tb"]
     if netlist:
         command += ["-DNO_INCLUDES", "-DNETLIST", f"-I{files[1].parent}"]
+    if coverage:
+        command.append("--coverage-line")
     command += [str(path) for path in sources(netlist)]
     digest = hashlib.sha256(" ".join(command).encode())
     for path in files:
@@ -378,7 +380,8 @@ class Checker:
         return bandread
 
 
-def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal, gate):
+def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal, gate,
+             coverage=False):
     directory = BUILD / (f"gate_{width}x{height}" if gate else f"{width}x{height}") / test
     began = time.time()
     log(f"RUN  {test}")
@@ -392,6 +395,11 @@ def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, ca
     command.append(f"+sdram_round_trip_ns={ROUND_TRIP_NS[test]}")
     if nominal:
         command.append("+nominal_blanking")
+
+    # Keep each scenario's coverage in its own folder, because the simulator writes logs/coverage.dat by default
+    coverage_file = directory / "coverage.dat"
+    if coverage:
+        command.append(f"+verilator+coverage+file+{coverage_file}")
     try:
         with open(directory / "sim.log", "w") as output:
             result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=wall_limit)
@@ -405,10 +413,13 @@ def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, ca
         checker.problems.append(f"wall-clock limit of {wall_limit} s reached")
     elif code != 0:
         checker.problems.append(f"simulator exit code {code}")
+    if coverage and not coverage_file.exists():
+        checker.problems.append("no coverage data written")
     return test, checker.problems, checker.notes, bandread, time.time() - began
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Run the top-level testbench scenarios.")
     parser.add_argument("--width", type=int, default=int(os.environ.get("FRAME_WIDTH", 160)))
     parser.add_argument("--height", type=int, default=int(os.environ.get("FRAME_HEIGHT", 120)))
@@ -422,7 +433,13 @@ def main():
     parser.add_argument("--gate", help="simulate this synthesized netlist instead of the RTL")
     parser.add_argument("--nominal-blanking", action="store_true",
                         help="send frames with the nominal camera blanking instead of the shortened one")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage and leave coverage.dat in every scenario folder")
+    parser.add_argument("--build-dir", type=pathlib.Path,
+                        help="folder for the simulator build and the scenario folders, build/tb by default")
     arguments = parser.parse_args()
+    if arguments.build_dir:
+        BUILD = arguments.build_dir.absolute()
 
     if arguments.tests is None:
         arguments.tests = ",".join(SMALL_FRAME_TESTS if arguments.width <= 160 else LARGE_FRAME_TESTS)
@@ -438,7 +455,7 @@ def main():
             return 1
 
     log(f"top testbench: {len(tests)} scenarios at {arguments.width}x{arguments.height}")
-    binary, error = build(arguments.width, arguments.height, 4, arguments.gate)
+    binary, error = build(arguments.width, arguments.height, 4, arguments.gate, arguments.coverage)
     if binary is None:
         log(f"build failed:\n{error}")
         log(f"0 passed, {len(tests)} failed")
@@ -463,7 +480,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         futures = [pool.submit(run_test, binary, name, arguments.width, arguments.height, arguments.trees,
                                arguments.limit_ms, arguments.wall_limit, arguments.case, SPI_HIGH,
-                               arguments.nominal_blanking, arguments.gate)
+                               arguments.nominal_blanking, arguments.gate, arguments.coverage)
                    for name in tests]
         for future in concurrent.futures.as_completed(futures):
             name, problems, notes, bandread, seconds = future.result()
