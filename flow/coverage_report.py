@@ -11,6 +11,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 HEADER = "# SystemC::Coverage-3"
 POINT = re.compile(r"^C '(.*)' (\d+)$")
+PROCEDURAL = re.compile(r"\b(always|always_ff|always_comb|always_latch|initial)\b")
 INFO_KEYS = ("TN", "SF", "DA", "BRDA", "BRF", "BRH", "LF", "LH", "FN", "FNDA", "FNF", "FNH")
 
 
@@ -120,12 +121,13 @@ def main():
             total, hit = figures.get(relative, (0, 0))
             figures[relative] = (total + len(counts), hit + sum(1 for count in counts.values() if count))
 
-        # Fail on a design module that left no data, because it was not built into the testbench
+        # Fail on a file with procedural code but no data, because it was not built into the testbench
         listed = subprocess.run(["git", "ls-files", "rtl/*.sv"], cwd=ROOT, stdout=subprocess.PIPE, text=True,
                                 check=True).stdout.split()
-        absent = [name for name in listed if pathlib.Path(name) not in figures and not name.endswith("_pkg.sv")]
-        if absent:
-            raise ReportError(f"no coverage data for {', '.join(absent)}")
+        absent = [name for name in listed if pathlib.Path(name) not in figures]
+        missing = [name for name in absent if PROCEDURAL.search((ROOT / name).read_text())]
+        if missing:
+            raise ReportError(f"no coverage data for {', '.join(missing)}")
     except (ReportError, OSError, subprocess.CalledProcessError) as error:
         log(f"coverage: FAIL, {error}")
         return 2
@@ -135,6 +137,8 @@ def main():
     for relative in sorted(figures):
         total, hit = figures[relative]
         log(f"{str(relative):48} {total:6} {hit:6} {100.0 * hit / total:6.1f}%")
+    for name in absent:
+        log(f"{name:48} no line points, structural or package only")
     log("")
     log(f"least covered {arguments.least}:")
     ranked = sorted(figures, key=lambda name: (figures[name][1] / figures[name][0], str(name)))
