@@ -50,7 +50,7 @@ Each figure names the run or command that made it and the commit it was made at.
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `make test` on `e3a5dd5` (the group-fetch merge tested before it reached main) |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `.ci/run` on `ca0388a` |
 | Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | same run |
 | Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | not run | `make -C tb full` |
 | Unit testbenches | all pass | 11 of 11 folders pass | same run |
@@ -61,7 +61,7 @@ Each figure names the run or command that made it and the commit it was made at.
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
 | SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
 | Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, run before the commit that drew M12 and M13 was made, on its tree |
-| Test command on a clean checkout | under 20 minutes | 16 min, 21 passed, 2 failed (top testbench, fixed since) | `.ci/run` on `c522d96` |
+| Test command on a clean checkout | under 20 minutes | 12 min of tests after the installs, 23 passed, 0 failed | `.ci/run` on `ca0388a` |
 
 ### Implementation
 
