@@ -91,7 +91,7 @@ A second reading of the plan against the requirements found the cases below.
      - moderate
      - Camera 0 is shown and unplugged. A display select carried in the camera sets never reaches the monitor.
      - Display select crosses to the monitor by its own handshake and applies at the monitor's next frame start.
-     - ``tests/monitor``; ``tests/top`` ``unplug``
+     - ``tests/monitor`` (a select written mid-frame applies at the monitor's next frame, whatever the cameras do). The top-level testbench does not yet switch the display while the shown camera is unplugged.
    * - S5
      - moderate
      - A frame start between two host writes copies a half-written set (new tree count, old threshold).
