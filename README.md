@@ -52,11 +52,11 @@ Each figure names the run or command that made it and the commit it was made at.
 |---|---|---|---|
 | Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `.ci/run` on `ca0388a` |
 | Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | same run |
-| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | not run | `make -C tb full` |
+| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact, no unfinished window, header alone (the case gives no record) | `runs/top-sim-1`, commit `bfbc97c` |
 | Unit testbenches | all pass | 11 of 11 folders pass | same run |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame, 130 tests pass | `python3 -m pytest tests/model` |
 | Murphi models | finish without error within 5 minutes each | 4 runs pass, 12 to 104 s | `make model`, `runs/model-2` |
-| Band-read factor | at most 1.5 | 1.06 on both SDRAMs with the group fetch (1.22 and 1.25 before) | top-level `smoke` at 160x120, `runs/core-ooc-2` |
+| Band-read factor | at most 1.5 | 1.455 at 640x480, 1.06 at 160x120 with the group fetch | `runs/top-sim-1`; top-level `smoke` at 160x120, `runs/core-ooc-2` |
 | Engine cycles, 640x480 frame, fast memory | within 3.75 M cycles (30 ms at 125 MHz) | uniform 2.74 M, skewed 3.16 M, concentrated strip 3.63 M, none unfinished | `make -C tests/unit/core performance`, `runs/core-ooc-2` |
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
 | SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
@@ -103,7 +103,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The resampler misses 133 MHz out of context on seed 3 (129.6 MHz) since it reads the factors from frame control. Its paths run from a register through a multiplier placed far away. The multipliers' own registers would remove them (`runs/area-1`).
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
 - The test command does not place, route or pack, because the complete design does not route and a place and route takes longer than the test command's aim. So CI synthesizes the production geometry but does not pack a bitstream.
-- The 640x480 runs of the top-level testbench (`make -C tb full`) and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
+- At 640x480 only the smoke scenario has run, one frame per camera with a case that gives no record (`runs/top-sim-1`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
 - Line coverage of the testbench was not measured.
 - The engines' EBR count is 11 each (ten bands and one loader FIFO) against 10 planned, each records unit uses 6 EBRs against 3, and the dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
