@@ -52,7 +52,7 @@ Each figure names the run or command that made it and the commit it was made at.
 |---|---|---|---|
 | Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `.ci/run` on `ca0388a` |
 | Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | same run |
-| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact, no unfinished window, header alone (the case gives no record) | `runs/top-sim-1`, commit `bfbc97c` |
+| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact, no unfinished window, header alone (the case gives no record) | `runs/top-sim-1`, commit `ca0388a` |
 | Unit testbenches | all pass | 11 of 11 folders pass | same run |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame, 130 tests pass | `python3 -m pytest tests/model` |
 | Murphi models | finish without error within 5 minutes each | 4 runs pass, 12 to 104 s | `make model`, `runs/model-2` |

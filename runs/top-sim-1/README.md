@@ -1,6 +1,6 @@
 # Top-level simulation 1: full 640x480 frames of both cameras
 
-This run sends one full 640x480 frame to each camera of `detector_top` in the Verilator top-level testbench, with the 2,048-tree `uniform-figures` model of `tests/cases` and the nominal camera blanking, and compares both record sets with the bit-exact model. It was run on commit `bfbc97c` with:
+This run sends one full 640x480 frame to each camera of `detector_top` in the Verilator top-level testbench, with the 2,048-tree `uniform-figures` model of `tests/cases` and the nominal camera blanking, and compares both record sets with the bit-exact model. It was run on commit `ca0388a` with:
 
 ```
 python3 tests/top/run_top.py --width 640 --height 480 --case uniform-figures --tests smoke \
