@@ -1,6 +1,6 @@
 # Line coverage of the top-level testbench
 
-The top-level testbench covers 95.8% of the RTL's lines (3,988 of 4,163), against the release target of 90%. The figure merges the ten default scenarios at 160x120 with `smoke`, `monitor` and `drift` at 320x240, all thirteen of which passed with coverage built in.
+The top-level testbench covers 95.8% of the RTL's lines (3,988 of 4,163), against the release target of 90%. The figure merges the ten default scenarios at 160x120 with `smoke`, `monitor` and `drift` at 320x240, all thirteen of which passed with coverage built in. The RTL and the testbench were those of commit ca0388a.
 
 ## How you run it
 
