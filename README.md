@@ -37,6 +37,7 @@ You can run the stages alone:
 | `make timing-report SEED=n` | checks the report of an earlier run again |
 | `make pack` | packs the routed design of seed 1 into `build/top/seed1/detector.bit` |
 | `make model` | runs the Murphi models (needs `rumur`, not part of CI) |
+| `make coverage` | runs the top-level scenarios with line coverage and reports it per RTL file (not part of CI) |
 
 Every stage is keyed by the sha256 of its input files and options, stored in a `.sha256` stamp next to its outputs, so a stage reruns when the content of its inputs changes and never because of file dates. The design files are the ones git tracks under `rtl/`.
 
@@ -52,7 +53,7 @@ Each figure names the run or command that made it and the commit it was made at.
 |---|---|---|---|
 | Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `.ci/run` on `ca0388a` |
 | Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | same run |
-| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact, no unfinished window, header alone (the case gives no record) | `runs/top-sim-1`, commit `ca0388a` |
+| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact with the 2,048-tree case (header alone, no record in that case) and with the `detections` case (11 records per camera) | `runs/top-sim-1`, commit `ca0388a` |
 | Unit testbenches | all pass | 11 of 11 folders pass | same run |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame, 130 tests pass | `python3 -m pytest tests/model` |
 | Murphi models | finish without error within 5 minutes each | 4 runs pass, 12 to 104 s | `make model`, `runs/model-2` |
@@ -60,8 +61,9 @@ Each figure names the run or command that made it and the commit it was made at.
 | Engine cycles, 640x480 frame, fast memory | within 3.75 M cycles (30 ms at 125 MHz) | uniform 2.74 M, skewed 3.16 M, concentrated strip 3.63 M, none unfinished | `make -C tests/unit/core performance`, `runs/core-ooc-2` |
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
 | SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
+| Line coverage of the RTL by the top-level testbench | 90% | 95.8% (3,988 of 4,163 lines) | `make coverage`, `runs/coverage-1`, commit `ca0388a` |
 | Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, run before the commit that drew M12 and M13 was made, on its tree |
-| Test command on a clean checkout | under 20 minutes | 12 min of tests after the installs, 23 passed, 0 failed | `.ci/run` on `ca0388a` |
+| Test command on a clean checkout | under 20 minutes | 15.5 min of tests after the installs, 23 passed, 0 failed | `.ci/run` on `4b0ba04` (12 min on `ca0388a` on a quieter machine) |
 
 ### Implementation
 
@@ -103,8 +105,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The resampler misses 133 MHz out of context on seed 3 (129.6 MHz) since it reads the factors from frame control. Its paths run from a register through a multiplier placed far away. The multipliers' own registers would remove them (`runs/area-1`).
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
 - The test command does not place, route or pack, because the complete design does not route and a place and route takes longer than the test command's aim. So CI synthesizes the production geometry but does not pack a bitstream.
-- At 640x480 only the smoke scenario has run, one frame per camera with a case that gives no record (`runs/top-sim-1`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
-- Line coverage of the testbench was not measured.
+- At 640x480 only the smoke scenario has run, one frame per camera (`runs/top-sim-1`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
 - The engines' EBR count is 11 each (ten bands and one loader FIFO) against 10 planned, each records unit uses 6 EBRs against 3, and the dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
 - The testbench checks only the `ABORTED` bit of the headers that a core reset produces, not their unfinished count or record count.

@@ -30,4 +30,14 @@ PASS smoke (1158 s)
 
 ## Notes
 
-The band-read factor of 1.455 at 640x480, against 1.06 at 160x120, shows that the group fetch rarely finds the three engines of a group in step on full frames, where the strips of one level are many and the engines drift apart. It stays inside the 1.5 allowed. Only one frame per camera was run, with the camera clocks at their nominal rate. A frame with records at 640x480 was started as a second run.
+The band-read factor of 1.455 at 640x480, against 1.06 at 160x120, shows that the group fetch rarely finds the three engines of a group in step on full frames, where the strips of one level are many and the engines drift apart. It stays inside the 1.5 allowed. Only one frame per camera was run, with the camera clocks at their nominal rate.
+
+## Second run, with records
+
+The same command with `--case detections` (figure templates and a 16-tree model that gives overlapping hits) gave 11 records per camera, both sets bit-exact, with a band-read factor of 1.448 and 1.446 and no SDRAM violation. It ran in 699 s on the same commit.
+
+```
+  smoke: camera 1 frame 0: 11 records, flags 0x0001, bit-exact
+  smoke: camera 0 frame 0: 11 records, flags 0x0001, bit-exact
+PASS smoke (699 s)
+```
