@@ -108,6 +108,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - At 640x480 only the smoke scenario has run, one frame per camera (`runs/top-sim-1`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
 - The engines' EBR count is 11 each (ten bands and one loader FIFO) against 10 planned, each records unit uses 6 EBRs against 3, and the dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
+- The top-level scenarios never reject a window early in the tree engine, never overload the slots (slot preemption, a drop with no slot free) and never overflow the hit list or the record set. The unit testbenches cover these, but an error in how the units meet there would go unseen. Coverage counts lines only (`runs/coverage-1`).
 - The testbench checks only the `ABORTED` bit of the headers that a core reset produces, not their unfinished count or record count.
 - An SPI access cannot land in the first `clk_sys` cycle after a requested reset ends, because a command takes 24 SCLK periods. The scenarios access the port from mid-sequence, so the first access after the release is decided in the cycle the port sees it.
 - The SDRAM I/O timing is on paper (`doc/sdram.rst`), with assumed board and part figures. The testbench delays read data by the budget's round trip, and its model ignores input changes in the instant it releases the bus.
