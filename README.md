@@ -71,13 +71,13 @@ Each figure names the run or command that made it and the commit it was made at.
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
 | SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, runs 1 to 3 |
-| Logic cells | about 48,000 LUTs estimated | 70,556 of 83,640 placed (84%) | `runs/top-pnr-5`, commit `c522d96` |
-| EBR | 172 estimated | 188 of 208 (90%), about 190 after the capture FIFO | `runs/top-pnr-5`, `runs/area-1` |
+| Logic cells | about 48,000 LUTs estimated | 74,052 of 83,640 placed (88%) | `runs/top-pnr-6`, commit `a8e34d9` |
+| EBR | 172 estimated | 190 of 208 (91%) | `runs/top-pnr-6` |
 | Multipliers | 100 estimated | 102 of 156 | `runs/top-pnr-5` |
-| Complete design routed | routes | missed, router2 diverges | `runs/top-pnr-4`, `runs/top-pnr-5` |
-| `clk_sys` | 100 MHz | 53.1 MHz placement estimate, missed | `runs/top-pnr-5` |
-| `clk_core` | 125 MHz | 47.7 MHz placement estimate, missed | `runs/top-pnr-5` |
-| `clk_pix`, camera clocks | 25 and 26 MHz | 65.1, 124.2 and 116.8 MHz placement estimates | `runs/top-pnr-5` |
+| Complete design routed | routes | missed, router2 and router1 do not converge | `runs/top-pnr-4` to `runs/top-pnr-6` |
+| `clk_sys` | 100 MHz | 51.4 MHz placement estimate, missed | `runs/top-pnr-6` (HeAP placer) |
+| `clk_core` | 125 MHz | 50.4 MHz placement estimate, missed | `runs/top-pnr-6` (HeAP placer) |
+| `clk_pix`, camera clocks | 25 and 26 MHz | 74.7, 97.2 and 89.8 MHz placement estimates | `runs/top-pnr-6` (HeAP placer) |
 | Seeds 2 to 4, hold, bitstream | release items | not run | |
 
 ### Units out of context
@@ -100,7 +100,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- The complete design does not route. It fills 84% of the logic cells and 90% of the EBRs, and router2 diverges (`runs/top-pnr-5`). No clock has a routed figure, and the placement estimates miss `clk_sys` and `clk_core` by half. `runs/area-1` shows where the cells go and proposes the first reductions.
+- The complete design does not route. It fills 88% of the logic cells and 91% of the EBRs, router2 diverges and router1 makes little progress, after either placer (`runs/top-pnr-5`, `runs/top-pnr-6`). No clock has a routed figure, and the placement estimates miss `clk_sys` and `clk_core` by half. `runs/area-1` shows where the cells go and proposes the first reductions.
 - The detector core misses its out-of-context targets since the group fetch (119.7 MHz on `clk_core` against 167, 120.7 MHz on its `clk_sys` side against 133). The core before the group fetch reached 135.5 MHz on `clk_core`, also below 167 (`runs/core-ooc-1`, `runs/core-ooc-2`).
 - The resampler misses 133 MHz out of context on seed 3 (129.6 MHz) since it reads the factors from frame control. Its paths run from a register through a multiplier placed far away. The multipliers' own registers would remove them (`runs/area-1`).
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
