@@ -1,6 +1,6 @@
 # Place and route 5: the complete design does not route
 
-This run repeated the place and route of the complete design after the integration fixes, to see whether router2 converges when it is given time. It was run with `make pnr SEED=1` on commit `c522d96` at 640x480 on grade 8 (static placer, router2). It was stopped in the router's thirteenth iteration, after about 50 minutes in all.
+This run repeated the place and route of the complete design after the integration fixes, to see whether router2 converges when it is given time. It was run with `make pnr SEED=1` on commit `c522d96` at 640x480 on grade 8 (static placer, router2). It was stopped in the router's eighteenth iteration, after about two hours in all.
 
 ## Utilization
 
@@ -31,6 +31,7 @@ Info:     iter=6 wires=1528734 overused=31681 overuse=32406 archfail=NA
 Info:     iter=7 wires=1537926 overused=30997 overuse=31586 archfail=NA
 Info:     iter=10 wires=1565014 overused=33788 overuse=34521 archfail=NA
 Info:     iter=13 wires=1591955 overused=42104 overuse=43116 archfail=NA
+Info:     iter=18 wires=1639153 overused=60701 overuse=62634 archfail=NA
 ```
 
 ## Cause and fix
