@@ -55,3 +55,7 @@ endmodule
 (* blackbox *)
 module BB (input I, T, output O, inout B);
 endmodule
+
+(* blackbox *)
+module DCCA (input CLKI, CE, output CLKO);
+endmodule

@@ -206,12 +206,17 @@ module camera_chain
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Give the core and suppression their own copies of the core reset, to keep each reset net short
+    // Give the core and suppression their own copies of the core reset
     logic chain_rst_core;
     logic records_rst_core;
 
-    reset_sync core_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(chain_rst_core));
-    reset_sync records_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(records_rst_core));
+    logic chain_rst_core_local;
+    logic records_rst_core_local;
+
+    reset_sync core_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(chain_rst_core_local));
+    reset_sync records_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(records_rst_core_local));
+    reset_buffer core_reset_buffer (.rst_in(chain_rst_core_local), .rst_out(chain_rst_core));
+    reset_buffer records_reset_buffer (.rst_in(records_rst_core_local), .rst_out(records_rst_core));
 
     // Detector core
     logic       hit_valid;

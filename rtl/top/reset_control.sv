@@ -43,7 +43,10 @@ module reset_control #(
     assign global_reset = !reset_n || !pll_locked;
 
     // Synchronize the system reset, with a second copy for units that reset synchronously
-    reset_sync sys_reset (.clk(clk_sys), .rst_in(global_reset), .rst_out(rst_sys));
+    logic rst_sys_local;
+
+    reset_sync sys_reset (.clk(clk_sys), .rst_in(global_reset), .rst_out(rst_sys_local));
+    reset_buffer sys_reset_buffer (.rst_in(rst_sys_local), .rst_out(rst_sys));
     reset_sync sys_sync_reset (.clk(clk_sys), .rst_in(global_reset), .rst_out(rst_sys_sync));
 
     // Synchronize every domain reset

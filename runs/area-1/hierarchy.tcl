@@ -12,7 +12,7 @@ read_slang --keep-hierarchy --top detector_top -G FRAME_WIDTH=$width -G FRAME_HE
     -v flow/ecp5_cells.sv \
     --blackboxed-module EHXPLLL --blackboxed-module ODDRX1F \
     --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX \
-    --blackboxed-module IFS1P3DX --blackboxed-module BB \
+    --blackboxed-module IFS1P3DX --blackboxed-module BB --blackboxed-module DCCA \
     {*}$sources
 
 # Map to the device with every unit kept

@@ -180,3 +180,12 @@ module BB (
     assign O = B;
 
 endmodule
+
+module DCCA (
+    input  logic CLKI, CE,
+    output logic CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule

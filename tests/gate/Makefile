@@ -13,7 +13,7 @@ RTL_PACKAGES := $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
 RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))
 READ_DESIGN := read_slang --top detector_top -G FRAME_WIDTH=$(FRAME_WIDTH) -G FRAME_HEIGHT=$(FRAME_HEIGHT) --allow-use-before-declare \
     -v $(ROOT)/flow/ecp5_cells.sv --blackboxed-module EHXPLLL --blackboxed-module ODDRX1F \
-    --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX --blackboxed-module IFS1P3DX --blackboxed-module BB \
+    --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX --blackboxed-module IFS1P3DX --blackboxed-module BB --blackboxed-module DCCA \
     $(RTL_SOURCES)
 NETLIST := $(BUILD)/detector_top_$(FRAME_WIDTH)x$(FRAME_HEIGHT).v
 CELL_MODELS = -DNO_INCLUDES -I$(CELLS) $(BUILD)/cells_sim_nobram.v $(CELLS)/cells_ff.vh $(CELLS)/cells_io.vh \
@@ -33,10 +33,10 @@ $(BUILD)/cells_sim_nobram.v: | $(BUILD)
 	    { print }' $(CELLS)/cells_sim.v \
 	    | awk '/^module (DP16KD|TRELLIS_IO)/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' > $@
 
-# Take the PLL and output DDR models, which the cell library lacks
+# Take the PLL, output DDR and global buffer models, which the cell library lacks
 $(BUILD)/pll_models.sv: $(ROOT)/tb/primitives/ecp5_models.sv | $(BUILD)
 	echo '`timescale 1ps / 1ps' > $@
-	awk '/^module (EHXPLLL|ODDRX1F)/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< >> $@
+	awk '/^module (EHXPLLL|ODDRX1F|DCCA)/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< >> $@
 
 # Check the block RAM and multiplier models against RTL
 primitives: $(BUILD)/cells_sim_nobram.v
