@@ -1,6 +1,6 @@
 # Synthesis, place and route, packing
 
-.PHONY: synth pnr pnr-seeds pack timing-report
+.PHONY: synth place pnr pnr-seeds pack timing-report
 
 SYNTH_JSON := $(BUILD)/detector.json
 SEED_DIR = $(BUILD)/seed$(SEED)
@@ -18,19 +18,31 @@ synth: | $(BUILD)
 	    -- yosys -c flow/synth.tcl
 	@grep -A3 "Number of cells\|cells$$" $(BUILD)/utilization.txt | head -4 || true
 
-# Place and route one seed; the Make variable SEED picks it. Router2 is used, because router1 stopped
-# converging on the full design with 123,000 arcs left after 26 minutes.
-pnr: synth
-	@echo "pnr: grade 8, seed $(SEED)"
+# Place one seed, then route it from the placed netlist, so a routing run can start again without
+# placing. Router2 is used, because router1 stopped converging on the full design with 123,000 arcs
+# left after 26 minutes; it routes on several threads. The saved settings of the placed netlist
+# name the router, so both stages name it.
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) --router router2
+ROUTE_THREADS ?= 4
+
+place: synth
+	@echo "place: grade 8, seed $(SEED)"
 	@mkdir -p $(SEED_DIR)
+	@$(STAGE) --stamp $(SEED_DIR)/place.sha256 --log $(SEED_DIR)/place.log \
+	    --input $(SYNTH_JSON) --input $(LPF) --output $(SEED_DIR)/placed.json \
+	    -- $(NEXTPNR) --json $(SYNTH_JSON) --write $(SEED_DIR)/placed.json \
+	    --placer static --seed $(SEED) --no-route
+
+pnr: place
+	@echo "pnr: routing seed $(SEED) on $(ROUTE_THREADS) threads"
+	@mkdir -p $(SEED_DIR)/heatmap
 	@$(STAGE) --stamp $(SEED_DIR)/pnr.sha256 --log $(SEED_DIR)/nextpnr.log \
-	    --input $(SYNTH_JSON) --input $(LPF) \
+	    --input $(SEED_DIR)/placed.json \
 	    --output $(SEED_DIR)/detector.config --output $(SEED_DIR)/report.json \
 	    --output $(SEED_DIR)/routed.json \
-	    -- nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) \
-	    --json $(SYNTH_JSON) --textcfg $(SEED_DIR)/detector.config \
-	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json \
-	    --placer static --router router2 --seed $(SEED)
+	    -- $(NEXTPNR) --json $(SEED_DIR)/placed.json --no-place --threads $(ROUTE_THREADS) \
+	    --router2-heatmap $(SEED_DIR)/heatmap/seed$(SEED) --textcfg $(SEED_DIR)/detector.config \
+	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json --seed $(SEED)
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
 	$(PYTHON) flow/check_io.py $(SEED_DIR)/routed.json
 
