@@ -6,7 +6,8 @@ module pyramid_resampler #(
 ) (
     input  logic              clk,
     input  logic              rst,
-    // Leave the frame start unused, because the source of the factors holds them for the whole frame
+    // Leave the frame start unused, because a frame's factors arrive on the write port and the frame's first
+    // cell selects them
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic              frame_start,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -14,7 +15,9 @@ module pyramid_resampler #(
     /* verilator lint_off SYMRSVDWORD */
     input  logic              abort,
     /* verilator lint_on SYMRSVDWORD */
-    input  logic [79:0][15:0] power_law,
+    input  logic              factor_write_valid,
+    input  logic [5:0]        factor_write_pair,
+    input  logic [31:0]       factor_write_data,
 
     input  logic              source_valid,
     output logic              source_ready,
@@ -100,23 +103,47 @@ module pyramid_resampler #(
         endcase
     endfunction
 
+    // Factor sets: a frame's set is written to the bank the current frame does not use, and the frame's
+    // first source cell switches to it
+    logic        write_valid;
+    logic [2:0]  write_level;
+    logic [2:0]  write_lanes;
+    logic [31:0] write_data;
+    logic        write_last;
+    logic        current_bank;
+    logic        set_loading;
+    logic        set_loaded;
+    logic [2:0]  frame_seen;
+
+    always_ff @(posedge clk) begin
+        write_valid <= factor_write_valid && !rst;
+        write_level <= 3'(factor_write_pair / 6'd5);
+        write_lanes <= 3'(factor_write_pair % 6'd5);
+        write_data  <= factor_write_data;
+        write_last  <= factor_write_pair == 6'd39;
+    end
+
     // Stage A: accept a source cell and read the row above
     logic                        a_valid;
     logic [1:0]                  a_group;
     logic [8:0]                  a_x;
     logic [7:0]                  a_y;
     logic [79:0]                 a_cells;
+    logic                        a_bank;
     logic                        a_move;
     logic [79:0]                 row_above;
     logic                        accept;
     logic [1:0]                  source_group;
+    logic                        new_frame;
 
     (* no_rw_check *)
     logic [79:0] row_memory [ROW_DEPTH];
 
+    // Hold the source while a set is written, so that no cell can switch to a half-written bank
     assign source_group = source_level[3:2];
-    assign source_ready = !rst && (!a_valid || a_move);
+    assign source_ready = !rst && !set_loading && (!a_valid || a_move);
     assign accept       = source_valid && source_ready;
+    assign new_frame    = source_cell_x == '0 && source_cell_y == '0 && frame_seen[source_group];
 
     always_ff @(posedge clk) begin
         if (accept) begin
@@ -124,6 +151,39 @@ module pyramid_resampler #(
             a_x     <= source_cell_x;
             a_y     <= source_cell_y;
             a_cells <= source_cells;
+            a_bank  <= (new_frame && set_loaded) ? !current_bank : current_bank;
+        end
+    end
+
+    // Count a second first cell of one source level as the start of the next frame
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            current_bank <= 1'b0;
+            set_loading  <= 1'b0;
+            set_loaded   <= 1'b0;
+            frame_seen   <= '1;
+        end else begin
+            if (factor_write_valid && factor_write_pair == '0) begin
+                set_loading <= 1'b1;
+                set_loaded  <= 1'b0;
+            end else if (write_valid && write_last) begin
+                set_loading <= 1'b0;
+                set_loaded  <= 1'b1;
+            end
+
+            if (abort) begin
+                frame_seen <= '1;
+            end else if (accept && source_cell_x == '0 && source_cell_y == '0) begin
+                if (new_frame) begin
+                    frame_seen <= 3'b001 << source_group;
+                    if (set_loaded) begin
+                        current_bank <= !current_bank;
+                        set_loaded   <= 1'b0;
+                    end
+                end else begin
+                    frame_seen[source_group] <= 1'b1;
+                end
+            end
         end
     end
 
@@ -145,6 +205,7 @@ module pyramid_resampler #(
     logic [7:0]  match;
     logic [7:0]  restart;
     logic [1:0]  b_group;
+    logic        b_bank;
     logic [8:0]  b_x;
     logic [7:0]  b_y;
     logic [79:0] b_top_left;
@@ -168,6 +229,7 @@ module pyramid_resampler #(
 
         if (a_move) begin
             b_group        <= a_group;
+            b_bank         <= a_bank;
             b_x            <= a_x;
             b_y            <= a_y;
             for (int k = 0; k < 8; k++)
@@ -255,6 +317,7 @@ module pyramid_resampler #(
 
     // Stage C: issue the matched levels one per cycle, lowest level first, from a queue of up to three
     typedef struct packed {
+        logic       bank;
         logic [2:0] index;
         logic [8:0] x;
         logic [7:0] y;
@@ -287,7 +350,7 @@ module pyramid_resampler #(
             member_match[m] = 1'b0;
             for (int k = 0; k < 8; k++)
                 if (GROUP[k] * 3 + m == k && b_group == 2'(GROUP[k])) begin
-                    member[m]       = '{index: 3'(k), x: column[k], y: row[k],
+                    member[m]       = '{bank: b_bank, index: 3'(k), x: column[k], y: row[k],
                                         fraction_x: column_quotient[k][7:0], fraction_y: row_quotient[k][7:0]};
                     member_match[m] = match[k];
                 end
@@ -371,6 +434,7 @@ module pyramid_resampler #(
 
     logic [STAGES-1:0] stage_valid;
     logic [2:0]        stage_index [STAGES];
+    logic              stage_bank [6];
     logic [8:0]        stage_x [STAGES];
     logic [7:0]        stage_y [STAGES];
     logic [79:0]       interpolated;
@@ -384,6 +448,7 @@ module pyramid_resampler #(
             stage_valid <= {stage_valid[STAGES-2:0], issue_any};
 
         stage_index[0] <= queue[0].index;
+        stage_bank[0]  <= queue[0].bank;
         stage_x[0]     <= queue[0].x;
         stage_y[0]     <= queue[0].y;
         for (int s = 1; s < STAGES; s++) begin
@@ -391,6 +456,8 @@ module pyramid_resampler #(
             stage_x[s]     <= stage_x[s-1];
             stage_y[s]     <= stage_y[s-1];
         end
+        for (int s = 1; s < 6; s++)
+            stage_bank[s] <= stage_bank[s-1];
     end
 
     // Issue registers shared by the lanes
@@ -419,59 +486,66 @@ module pyramid_resampler #(
             fraction_y[s] <= fraction_y[s-1];
     end
 
-    // Every product lands in a register of its own before any logic, so that the placer can keep it next to
-    // its multiplier, whose delay takes half the cycle
+    // Factor memory, one word per bank and level, read by the job's level for all lanes at once
+    logic [3:0]  factor_address;
+    logic [31:0] factor_word [5];
+
+    always_ff @(posedge clk)
+        factor_address <= {stage_bank[5], stage_index[5]};
+
+    for (genvar pair = 0; pair < 5; pair++) begin : factor_memory
+        logic [31:0] memory [16];
+
+        always_ff @(posedge clk)
+            if (write_valid && write_lanes == 3'(pair))
+                memory[{!current_bank, write_level}] <= write_data;
+
+        assign factor_word[pair] = memory[factor_address];
+    end
+
+    // Every multiplier takes its operands and leaves its product in its own registers, so that no fabric
+    // path runs through it
     for (genvar channel = 0; channel < 10; channel++) begin : lane
-        logic        [7:0]  fraction_x;
-        logic        [7:0]  lane_fraction_y;
-        logic        [2:0]  factor_index;
-        logic [7:0][15:0]   lane_factor;
-
-        // Keep a copy of each fraction per lane, because one register cannot reach twenty multipliers in time
-        (* keep *) always_ff @(posedge clk)
-            fraction_x <= job_fraction_x;
-        (* keep *) always_ff @(posedge clk)
-            lane_fraction_y <= fraction_y[3];
-        (* keep *) always_ff @(posedge clk)
-            factor_index <= stage_index[5];
-
-        logic signed [8:0]  top_difference;
-        logic signed [8:0]  bottom_difference;
         logic        [7:0]  top_left [3];
         logic        [7:0]  bottom_left [3];
-        logic        [15:0] top_landing;
-        logic        [15:0] bottom_landing;
+        // Take only the product bits that the arithmetic keeps
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic        [35:0] top_landing;
+        logic        [35:0] bottom_landing;
+        logic        [35:0] vertical_landing;
+        logic        [35:0] scaled_landing;
+        /* verilator lint_on UNUSEDSIGNAL */
         logic        [15:0] top_product;
         logic        [15:0] bottom_product;
         logic        [15:0] top [4];
         logic        [15:0] bottom;
-        logic signed [16:0] vertical_difference;
-        logic signed [25:0] vertical_full;
-        logic        [15:0] vertical_landing;
         logic        [15:0] vertical_product;
-        logic        [15:0] vertical_sum;
         logic        [7:0]  value;
         logic        [15:0] power_early;
-        logic        [15:0] power;
-        logic        [23:0] scaled_full;
-        logic        [12:0] scaled_landing;
         logic        [12:0] scaled;
         logic        [7:0]  result;
 
         // Stage 1: differences along both rows
         always_ff @(posedge clk) begin
-            top_left[0]       <= job_top_left[8*channel +: 8];
-            bottom_left[0]    <= job_bottom_left[8*channel +: 8];
-            top_difference    <= $signed({1'b0, job_top_right[8*channel +: 8]}) - $signed({1'b0, job_top_left[8*channel +: 8]});
-            bottom_difference <= $signed({1'b0, job_bottom_right[8*channel +: 8]}) - $signed({1'b0, job_bottom_left[8*channel +: 8]});
+            top_left[0]    <= job_top_left[8*channel +: 8];
+            bottom_left[0] <= job_bottom_left[8*channel +: 8];
         end
 
         // Stages 2 and 3: horizontal products
+        resampler_multiplier #(.SIGNED_A(1)) top_multiplier (
+            .clk(clk),
+            .a(18'($signed({1'b0, job_top_right[8*channel +: 8]}) - $signed({1'b0, job_top_left[8*channel +: 8]}))),
+            .b(18'(job_fraction_x)), .product(top_landing)
+        );
+        resampler_multiplier #(.SIGNED_A(1)) bottom_multiplier (
+            .clk(clk),
+            .a(18'($signed({1'b0, job_bottom_right[8*channel +: 8]}) - $signed({1'b0, job_bottom_left[8*channel +: 8]}))),
+            .b(18'(job_fraction_x)), .product(bottom_landing)
+        );
+
         always_ff @(posedge clk) begin
-            top_landing    <= 16'(top_difference * $signed({1'b0, fraction_x}));
-            bottom_landing <= 16'(bottom_difference * $signed({1'b0, fraction_x}));
-            top_product    <= top_landing;
-            bottom_product <= bottom_landing;
+            top_product    <= top_landing[15:0];
+            bottom_product <= bottom_landing[15:0];
             top_left[1]    <= top_left[0];
             bottom_left[1] <= bottom_left[0];
             top_left[2]    <= top_left[1];
@@ -484,42 +558,32 @@ module pyramid_resampler #(
             bottom <= {8'(bottom_left[2] + bottom_product[15:8] + 8'(bottom_product[7])), !bottom_product[7], bottom_product[6:0]};
         end
 
-        // Stage 5: vertical difference
-        always_ff @(posedge clk) begin
-            vertical_difference <= $signed({1'b0, bottom}) - $signed({1'b0, top[0]});
-            top[1]              <= top[0];
-        end
-
-        // Stages 6 and 7: vertical product
-        assign vertical_full = vertical_difference * $signed({1'b0, lane_fraction_y});
+        // Stages 5 to 7: vertical difference and product
+        resampler_multiplier #(.SIGNED_A(1)) vertical_multiplier (
+            .clk(clk), .a(18'($signed({1'b0, bottom}) - $signed({1'b0, top[0]}))),
+            .b(18'(fraction_y[3])), .product(vertical_landing)
+        );
 
         always_ff @(posedge clk) begin
-            vertical_landing <= 16'(vertical_full >>> 8);
-            vertical_product <= vertical_landing;
+            vertical_product <= vertical_landing[23:8];
+            top[1]           <= top[0];
             top[2]           <= top[1];
             top[3]           <= top[2];
         end
 
         // Stage 8: round the interpolated value and fetch the factor
-        for (genvar resampled = 0; resampled < 8; resampled++) begin : factor_of_level
-            assign lane_factor[resampled] = power_law[10 * resampled + channel];
-        end
+        assign value = 8'((top[3] + vertical_product) >> 8);
 
-        assign vertical_sum = top[3] + vertical_product;
-
-        always_ff @(posedge clk) begin
-            value       <= 8'(vertical_sum >> 8);
-            power_early <= lane_factor[factor_index];
-            power       <= power_early;
-        end
+        always_ff @(posedge clk)
+            power_early <= factor_word[channel / 2][16 * (channel % 2) +: 16];
 
         // Stages 9 and 10: power-law product
-        assign scaled_full = value * power;
+        resampler_multiplier #(.SIGNED_A(0)) power_multiplier (
+            .clk(clk), .a(18'(value)), .b(18'(power_early)), .product(scaled_landing)
+        );
 
-        always_ff @(posedge clk) begin
-            scaled_landing <= 13'(scaled_full >> 11);
-            scaled         <= scaled_landing;
-        end
+        always_ff @(posedge clk)
+            scaled <= scaled_landing[23:11];
 
         // Stage 11: round and saturate
         always_ff @(posedge clk)
@@ -580,3 +644,42 @@ module pyramid_resampler #(
     end
 
 endmodule
+
+// Registered multiplier
+
+// Keep the multiplier wrapper beside its only user
+/* verilator lint_off DECLFILENAME */
+module resampler_multiplier #(
+    parameter bit SIGNED_A = 1'b0
+) (
+    input  logic        clk,
+    input  logic [17:0] a,
+    input  logic [17:0] b,
+    output logic [35:0] product
+);
+
+    MULT18X18D #(
+        .REG_INPUTA_CLK ("CLK0"),
+        .REG_INPUTB_CLK ("CLK0"),
+        .REG_OUTPUT_CLK ("CLK0"),
+        .GSR            ("DISABLED")
+    ) multiplier (
+        .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]), .A8(a[8]),
+        .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]), .A15(a[15]), .A16(a[16]),
+        .A17(a[17]),
+        .B0(b[0]), .B1(b[1]), .B2(b[2]), .B3(b[3]), .B4(b[4]), .B5(b[5]), .B6(b[6]), .B7(b[7]), .B8(b[8]),
+        .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]), .B15(b[15]), .B16(b[16]),
+        .B17(b[17]),
+        .SIGNEDA(SIGNED_A), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]), .P4(product[4]), .P5(product[5]),
+        .P6(product[6]), .P7(product[7]), .P8(product[8]), .P9(product[9]), .P10(product[10]),
+        .P11(product[11]), .P12(product[12]), .P13(product[13]), .P14(product[14]), .P15(product[15]),
+        .P16(product[16]), .P17(product[17]), .P18(product[18]), .P19(product[19]), .P20(product[20]),
+        .P21(product[21]), .P22(product[22]), .P23(product[23]), .P24(product[24]), .P25(product[25]),
+        .P26(product[26]), .P27(product[27]), .P28(product[28]), .P29(product[29]), .P30(product[30]),
+        .P31(product[31]), .P32(product[32]), .P33(product[33]), .P34(product[34]), .P35(product[35])
+    );
+
+endmodule
+/* verilator lint_on DECLFILENAME */

@@ -20,8 +20,8 @@ module frame_control
     input  logic [26:0]       config_threshold,
     input  logic [15:0]       config_deadline,
     input  logic [7:0]        config_set_number,
-    input  logic [79:0][15:0] config_power_law,
-    output logic [79:0][15:0] power_law,
+    input  logic              config_factor_bank,
+    output logic              factor_bank,
 
     // Pipeline and writers
     output logic              pipeline_start,
@@ -297,7 +297,7 @@ module frame_control
             frame_set_number <= '0;
             long_pending <= 1'b0;
             capture_long <= 1'b0;
-            power_law <= '0;
+            factor_bank <= 1'b0;
             buffer_owned <= '0;
             buffer_written <= '0;
             buffer_published <= '0;
@@ -423,7 +423,7 @@ module frame_control
                 frame_set_number <= config_set_number;
                 capture_long <= start_long;
                 long_pending <= 1'b0;
-                power_law <= config_power_law;
+                factor_bank <= config_factor_bank;
                 pipeline_start <= 1'b1;
 
                 buffer_owned[take_buffer] <= 1'b1;

@@ -21,8 +21,15 @@ module host_port (
     output logic [11:0]   config_tree_count,
     output logic [26:0]   config_detect_threshold,
     output logic [15:0]   config_deadline,
-    output logic [1279:0] config_power_law,
     output logic [7:0]    config_number,
+    output logic          config_factor_bank,
+
+    // Power-law factor copies to the cameras, two factors per beat
+    input  logic [1:0]    factor_request,
+    input  logic [1:0]    factor_request_bank,
+    output logic [1:0]    factor_write_valid,
+    output logic [5:0]    factor_write_pair,
+    output logic [31:0]   factor_write_data,
 
     input  logic          model_idle,
     output logic          model_write_valid,
@@ -97,7 +104,6 @@ module host_port (
     logic [11:0]  staging_tree_count;
     logic [26:0]  staging_threshold;
     logic [15:0]  staging_deadline;
-    logic [15:0]  staging_power_law [80];
     logic [10:0]  model_index;
     logic [1:0]   camera_lost_last;
     logic [3:0]   reset_active;
@@ -165,7 +171,7 @@ module host_port (
     logic [15:0] write_address;
     logic [7:0]  write_byte;
     logic        write_power;
-    logic [6:0]  write_entry;
+    logic [5:0]  write_pair;
 
     assign write_now = byte_done && (byte_index == 2'd3) && (command == COMMAND_WRITE)
                        && !refused_at(address[15:2], reset_active[2:0]);
@@ -176,13 +182,13 @@ module host_port (
             write_address <= '0;
             write_byte    <= '0;
             write_power   <= 1'b0;
-            write_entry   <= '0;
+            write_pair    <= '0;
         end else begin
             write_strobe  <= write_now;
             write_address <= address;
             write_byte    <= byte_in;
             write_power   <= address >= ADDRESS_POWER && address < ADDRESS_POWER + 16'd160;
-            write_entry   <= address[7:1] - 7'd32;
+            write_pair    <= address[7:2] - 6'd16;
         end
     end
 
@@ -293,28 +299,145 @@ module host_port (
     // Prefetch the next byte to send
     logic [31:0] control_word;
     logic [31:0] power_word;
-    logic [5:0]  power_index;
     logic        fetch_power;
 
-    assign power_index = fetch_address[7:2] - 6'd16;
+    assign fetch_power = fetch_address >= ADDRESS_POWER && fetch_address < ADDRESS_POWER + 16'd160;
 
-    // Read the power-law factors back from a distributed RAM copy, because a multiplexer over the
-    // 1,280 staging flops costs about a thousand LUTs. An entry byte never written reads its reset value.
-    logic [7:0]  power_copy_low [80];
-    logic [7:0]  power_copy_high [80];
-    logic [79:0] power_written_low;
-    logic [79:0] power_written_high;
-    logic [6:0]  power_read_entry;
-    logic [15:0] power_entry;
+    // Power-law factors: the staging set and two committed sets in distributed RAM, two factors per word.
+    // A commit writes the committed set that no camera is copying and switches to it as it starts, so a
+    // camera that takes the new set reads each word after the commit has written it.
+    localparam logic [31:0] FACTOR_RESET = 32'h10001000;
 
-    always_ff @(posedge clk_sys) begin
-        if (write_strobe && write_power && !write_address[0]) power_copy_low[write_entry]  <= write_byte;
-        if (write_strobe && write_power && write_address[0])  power_copy_high[write_entry] <= write_byte;
+    logic [6:0]  initial_count;
+    logic        initialized;
+    logic        commit_request;
+    logic        commit_pending;
+    logic        commit_copying;
+    logic [5:0]  commit_pair;
+    logic        commit_bank;
+    logic [1:0]  copy_pending;
+    logic [1:0]  copy_bank;
+    logic        copy_active;
+    logic        copy_camera;
+    logic        copy_source;
+    logic [5:0]  copy_pair;
+    logic [5:0]  power_read_pair;
+    logic [5:0]  staging_read_pair;
+    logic [31:0] staging_word;
+    logic [31:0] committed_word;
+    logic        commit_blocked;
+
+    assign commit_request = write_strobe && write_address == ADDRESS_COMMIT;
+
+    // Keep the committed sets out of block RAM, which the design has none to spare for
+    (* ram_style = "distributed" *)
+    logic [31:0] committed_power [80];
+
+    for (genvar lane = 0; lane < 4; lane++) begin : staging_power
+        logic [7:0] memory [40];
+
+        always_ff @(posedge clk_sys) begin
+            if (!initialized && !initial_count[6] && initial_count < 7'd40)
+                memory[initial_count[5:0]] <= FACTOR_RESET[8 * lane +: 8];
+            else if (write_strobe && write_power && write_address[1:0] == 2'(lane))
+                memory[write_pair] <= write_byte;
+        end
+
+        assign staging_word[8 * lane +: 8] = memory[staging_read_pair];
     end
 
-    assign power_entry = {power_written_high[power_read_entry] ? power_copy_high[power_read_entry] : 8'h10,
-                          power_written_low[power_read_entry] ? power_copy_low[power_read_entry] : 8'h00};
-    assign fetch_power = fetch_address >= ADDRESS_POWER && fetch_address < ADDRESS_POWER + 16'd160;
+    assign staging_read_pair = commit_copying ? commit_pair : power_read_pair;
+
+    always_ff @(posedge clk_sys) begin
+        if (!initialized)
+            committed_power[initial_count] <= FACTOR_RESET;
+        else if (commit_copying)
+            committed_power[{commit_pair, commit_bank}] <= staging_word;
+    end
+
+    assign committed_word = committed_power[{copy_pair, copy_source}];
+
+    // Start a commit only when no camera copies from the set that it overwrites
+    always_comb begin
+        commit_blocked = copy_active && copy_source == !config_factor_bank;
+        for (int camera = 0; camera < 2; camera++)
+            if (copy_pending[camera] && copy_bank[camera] == !config_factor_bank)
+                commit_blocked = 1'b1;
+    end
+
+    always_ff @(posedge clk_sys or posedge rst) begin
+        if (rst) begin
+            initial_count      <= '0;
+            initialized        <= 1'b0;
+            commit_pending     <= 1'b0;
+            commit_copying     <= 1'b0;
+            commit_pair        <= '0;
+            commit_bank        <= 1'b0;
+            copy_pending       <= '0;
+            copy_bank          <= '0;
+            copy_active        <= 1'b0;
+            copy_camera        <= 1'b0;
+            copy_source        <= 1'b0;
+            copy_pair          <= '0;
+            factor_write_valid <= '0;
+            factor_write_pair  <= '0;
+            factor_write_data  <= '0;
+            config_tree_count       <= '0;
+            config_detect_threshold <= '0;
+            config_deadline         <= 16'd30000;
+            config_number           <= '0;
+            config_factor_bank      <= 1'b0;
+        end else begin
+            // Fill both committed sets and the staging set with 1.0 after reset
+            if (!initialized) begin
+                initial_count <= initial_count + 7'd1;
+                if (initial_count == 7'd79) initialized <= 1'b1;
+            end
+
+            // Copy the staging set into the other committed set
+            if (commit_request) commit_pending <= 1'b1;
+            if (commit_copying) begin
+                commit_pair <= commit_pair + 6'd1;
+                if (commit_pair == 6'd39) commit_copying <= 1'b0;
+            end else if ((commit_request || commit_pending) && initialized && !commit_blocked) begin
+                commit_pending          <= 1'b0;
+                commit_copying          <= 1'b1;
+                commit_pair             <= '0;
+                commit_bank             <= !config_factor_bank;
+                config_factor_bank      <= !config_factor_bank;
+                config_tree_count       <= (staging_tree_count > 12'd2048) ? 12'd2048 : staging_tree_count;
+                config_detect_threshold <= staging_threshold;
+                config_deadline         <= staging_deadline;
+                config_number           <= config_number + 8'd1;
+            end
+
+            // Copy a camera's set at its frame start, one camera at a time
+            for (int camera = 0; camera < 2; camera++) begin
+                if (factor_request[camera]) begin
+                    copy_pending[camera] <= 1'b1;
+                    copy_bank[camera]    <= factor_request_bank[camera];
+                end
+            end
+            factor_write_valid <= '0;
+            if (copy_active) begin
+                factor_write_valid[copy_camera] <= 1'b1;
+                factor_write_pair               <= copy_pair;
+                factor_write_data               <= committed_word;
+                copy_pair                       <= copy_pair + 6'd1;
+                if (copy_pair == 6'd39) copy_active <= 1'b0;
+            end else if (initialized && copy_pending != '0) begin
+                copy_active <= 1'b1;
+                copy_camera <= !copy_pending[0];
+                copy_source <= copy_pending[0] ? copy_bank[0] : copy_bank[1];
+                copy_pair   <= '0;
+                if (copy_pending[0]) begin
+                    if (!factor_request[0]) copy_pending[0] <= 1'b0;
+                end else begin
+                    if (!factor_request[1]) copy_pending[1] <= 1'b0;
+                end
+            end
+        end
+    end
 
     assign record_offset = fetch_address - (fetch_address[11] ? ADDRESS_RECORDS1 : ADDRESS_RECORDS0);
 
@@ -328,7 +451,7 @@ module host_port (
             snapshot        <= '0;
             control_word    <= '0;
             power_word      <= '0;
-            power_read_entry <= '0;
+            power_read_pair <= '0;
             fetched_byte    <= '0;
             fetched_refused <= 1'b0;
             record_read     <= '0;
@@ -357,15 +480,9 @@ module host_port (
                         end
                     end
                     // Select the register word in two steps to keep the read multiplexer short
-                    3'd1: power_read_entry <= {power_index, 1'b0};
-                    3'd2: begin
-                        power_word[15:0] <= power_entry;
-                        power_read_entry <= {power_index, 1'b1};
-                    end
-                    3'd3: begin
-                        control_word      <= register_word({fetch_address[15:2], 2'b00});
-                        power_word[31:16] <= power_entry;
-                    end
+                    3'd1: power_read_pair <= fetch_address[7:2] - 6'd16;
+                    3'd2: power_word <= staging_word;
+                    3'd3: control_word <= register_word({fetch_address[15:2], 2'b00});
                     3'd5: begin
                         if (fetch_load) begin
                             if (fetched_refused)   snapshot <= '0;
@@ -434,10 +551,6 @@ module host_port (
             model_index             <= '0;
             camera_lost_last        <= '0;
             record_release          <= '0;
-            config_tree_count       <= '0;
-            config_detect_threshold <= '0;
-            config_deadline         <= 16'd30000;
-            config_number           <= '0;
             descriptor              <= '0;
             descriptor_count        <= '0;
             descriptor_complete     <= 1'b0;
@@ -445,10 +558,6 @@ module host_port (
             model_write_valid       <= 1'b0;
             model_write_index       <= '0;
             spi_irq_n               <= 1'b1;
-            for (int entry = 0; entry < 80; entry++) staging_power_law[entry] <= 16'h1000;
-            power_written_low       <= '0;
-            power_written_high      <= '0;
-            config_power_law        <= {80{16'h1000}};
         end else begin
             reset_request       <= '0;
             record_release      <= '0;
@@ -476,14 +585,6 @@ module host_port (
                     ADDRESS_IRQ:             irq_enable[7:0]  <= write_byte;
                     ADDRESS_IRQ + 16'd1:     irq_enable[15:8] <= write_byte;
                     ADDRESS_DISPLAY:         display_select   <= write_byte[1:0];
-                    ADDRESS_COMMIT: begin
-                        config_tree_count       <= (staging_tree_count > 12'd2048) ? 12'd2048 : staging_tree_count;
-                        config_detect_threshold <= staging_threshold;
-                        config_deadline         <= staging_deadline;
-                        for (int entry = 0; entry < 80; entry++)
-                            config_power_law[16 * entry +: 16] <= staging_power_law[entry];
-                        config_number <= config_number + 8'd1;
-                    end
                     ADDRESS_TREES:               staging_tree_count[7:0]   <= write_byte;
                     ADDRESS_TREES + 16'd1:       staging_tree_count[11:8]  <= write_byte[3:0];
                     ADDRESS_THRESHOLD:           staging_threshold[7:0]    <= write_byte;
@@ -511,17 +612,7 @@ module host_port (
                         end
                     end
                     ADDRESS_RELEASE:             record_release <= write_byte[1:0];
-                    default: begin
-                        if (write_power) begin
-                            if (write_address[0]) begin
-                                staging_power_law[write_entry][15:8] <= write_byte;
-                                power_written_high[write_entry]      <= 1'b1;
-                            end else begin
-                                staging_power_law[write_entry][7:0] <= write_byte;
-                                power_written_low[write_entry]      <= 1'b1;
-                            end
-                        end
-                    end
+                    default: ;
                 endcase
             end
 

@@ -32,7 +32,12 @@ module camera_chain
     input  logic [26:0]       config_threshold,
     input  logic [15:0]       config_deadline,
     input  logic [7:0]        config_set_number,
-    input  logic [79:0][15:0] config_power_law,
+    input  logic              config_factor_bank,
+    output logic              factor_request,
+    output logic              factor_request_bank,
+    input  logic              factor_write_valid,
+    input  logic [5:0]        factor_write_pair,
+    input  logic [31:0]       factor_write_data,
     input  logic              model_write_valid,
     input  logic [10:0]       model_write_index,
     input  logic [207:0]      model_write_descriptor,
@@ -75,7 +80,6 @@ module camera_chain
 );
 
     // Frame control
-    logic [79:0][15:0] power_law;
     logic              pipeline_start;
     logic              pipeline_abort;
     logic              writer_start;
@@ -98,7 +102,7 @@ module camera_chain
         .frame_long(frame_long), .frame_drop(frame_drop), .drop_reason(drop_reason),
         .config_tree_count(config_tree_count), .config_threshold(config_threshold),
         .config_deadline(config_deadline), .config_set_number(config_set_number),
-        .config_power_law(config_power_law), .power_law(power_law),
+        .config_factor_bank(config_factor_bank), .factor_bank(factor_request_bank),
         .pipeline_start(pipeline_start), .pipeline_abort(pipeline_abort),
         .writer_start(writer_start), .writer_slot(writer_slot),
         .rows_readable(rows_readable), .rows_changed(rows_changed),
@@ -110,6 +114,9 @@ module camera_chain
         .newest_valid(newest_valid), .newest_buffer(newest_buffer), .newest_frame(newest_frame),
         .evaluating(evaluating)
     );
+
+    // Ask the host port for the frame's factors as the frame starts
+    assign factor_request = pipeline_start;
 
     // Fork the pixel stream to extraction and the RGB writer through a register
     logic [1:0]  pixel_fork_valid;
@@ -166,7 +173,8 @@ module camera_chain
 
     pyramid_resampler #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) resampler (
         .clk(clk_sys), .rst(rst_sys_sync), .frame_start(pipeline_start), .abort(pipeline_abort),
-        .power_law(power_law),
+        .factor_write_valid(factor_write_valid), .factor_write_pair(factor_write_pair),
+        .factor_write_data(factor_write_data),
         .source_valid(cell_fork_valid[1]), .source_ready(source_ready),
         .source_level(cell_fork_data[100:97]), .source_cell_x(cell_fork_data[96:88]),
         .source_cell_y(cell_fork_data[87:80]), .source_cells(cell_fork_data[79:0]),

@@ -231,7 +231,12 @@ module detector_top #(
     logic [26:0]       config_threshold;
     logic [15:0]       config_deadline;
     logic [7:0]        config_set_number;
-    logic [79:0][15:0] config_power_law;
+    logic              config_factor_bank;
+    logic [1:0]        factor_request;
+    logic [1:0]        factor_request_bank;
+    logic [1:0]        factor_write_valid;
+    logic [5:0]        factor_write_pair;
+    logic [31:0]       factor_write_data;
     logic              model_write_valid;
     logic [10:0]       model_write_index;
     logic [207:0]      model_write_descriptor;
@@ -270,7 +275,9 @@ module detector_top #(
             .frame_drop(frame_drop[c]), .drop_reason(drop_reason[c]),
             .config_tree_count(config_tree_count), .config_threshold(config_threshold),
             .config_deadline(config_deadline), .config_set_number(config_set_number),
-            .config_power_law(config_power_law),
+            .config_factor_bank(config_factor_bank), .factor_request(factor_request[c]),
+            .factor_request_bank(factor_request_bank[c]), .factor_write_valid(factor_write_valid[c]),
+            .factor_write_pair(factor_write_pair), .factor_write_data(factor_write_data),
             .model_write_valid(model_write_valid), .model_write_index(model_write_index),
             .model_write_descriptor(model_write_descriptor),
             .record_read(record_read[c]), .record_hold(record_hold[c]), .record_word(record_word),
@@ -400,8 +407,10 @@ module detector_top #(
         .sensor_power_down(sensor_power_down), .reset_request(reset_request), .reset_busy(reset_busy),
         .display(display_select),
         .config_tree_count(config_tree_count), .config_detect_threshold(config_threshold),
-        .config_deadline(config_deadline), .config_power_law(config_power_law),
-        .config_number(config_set_number),
+        .config_deadline(config_deadline), .config_number(config_set_number),
+        .config_factor_bank(config_factor_bank), .factor_request(factor_request),
+        .factor_request_bank(factor_request_bank), .factor_write_valid(factor_write_valid),
+        .factor_write_pair(factor_write_pair), .factor_write_data(factor_write_data),
         .model_idle(!(|evaluating)), .model_write_valid(model_write_valid),
         .model_write_index(model_write_index), .model_write_descriptor(model_write_descriptor),
         .published(published), .published_unfinished(published_unfinished),

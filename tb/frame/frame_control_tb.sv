@@ -19,8 +19,8 @@ module frame_control_tb;
     logic [26:0]       config_threshold = 27'd100;
     logic [15:0]       config_deadline = 16'd30000;
     logic [7:0]        config_set_number = 8'd1;
-    logic [79:0][15:0] config_power_law;
-    logic [79:0][15:0] power_law;
+    logic              config_factor_bank = 1'b0;
+    logic              factor_bank;
     logic              pipeline_start;
     logic              pipeline_abort;
     logic              writer_start;
@@ -280,7 +280,6 @@ module frame_control_tb;
     endfunction
 
     initial begin
-        for (int i = 0; i < 80; i++) config_power_law[i] = 16'(4096 + i);
         for (int s = 0; s < 3; s++) core_slot[s] = CORE_NONE;
         tick(3);
         rst = 0;
@@ -289,8 +288,10 @@ module frame_control_tb;
         // Normal frames, each evaluated and published before the next
         $display("frame_control: three frames in turn");
         for (int f = 0; f < 3; f++) begin
+            config_factor_bank = f[0];
             capture(f, 0);
-            if (power_law[5] != 16'(4096 + 5)) fail("power-law factors not copied at frame start");
+            config_factor_bank = !f[0];
+            if (factor_bank != f[0]) fail("factor set not taken at frame start");
             finish(slot_of(f), 1);
             if (!newest_valid || newest_frame != 32'(f)) fail($sformatf("newest frame %0d, expected %0d", newest_frame, f));
         end

@@ -30,8 +30,13 @@ module host_port_tb;
     logic [11:0]   config_tree_count;
     logic [26:0]   config_detect_threshold;
     logic [15:0]   config_deadline;
-    logic [1279:0] config_power_law;
     logic [7:0]    config_number;
+    logic          config_factor_bank;
+    logic [1:0]    factor_request = '0;
+    logic [1:0]    factor_request_bank = '0;
+    logic [1:0]    factor_write_valid;
+    logic [5:0]    factor_write_pair;
+    logic [31:0]   factor_write_data;
     logic          model_idle = 1'b1;
     logic          model_write_valid;
     logic [10:0]   model_write_index;
@@ -184,6 +189,40 @@ module host_port_tb;
         end
     end
 
+    // Factor copies seen by each camera, checked for pair order
+    logic [15:0] camera_factors [2][80];
+    int          camera_beats [2] = '{0, 0};
+    int          copy_errors = 0;
+
+    always @(negedge clk_sys) begin
+        for (int camera = 0; camera < 2; camera++) begin
+            if (factor_write_valid[camera]) begin
+                if (int'(factor_write_pair) != camera_beats[camera] % 40) copy_errors++;
+                camera_factors[camera][2 * factor_write_pair]     = factor_write_data[15:0];
+                camera_factors[camera][2 * factor_write_pair + 1] = factor_write_data[31:16];
+                camera_beats[camera]++;
+            end
+        end
+    end
+
+    // Ask for a copy of a committed set as frame control does at a frame start, and wait for all of it
+    task automatic request_copy(input logic [1:0] cameras, input logic bank);
+        int target [2];
+        for (int camera = 0; camera < 2; camera++) target[camera] = camera_beats[camera] + (cameras[camera] ? 40 : 0);
+        @(posedge clk_sys);
+        #1 factor_request = cameras;
+        factor_request_bank = {2{bank}};
+        @(posedge clk_sys);
+        #1 factor_request = '0;
+        while (camera_beats[0] < target[0] || camera_beats[1] < target[1]) @(posedge clk_sys);
+    endtask
+
+    function automatic bit camera_has(input int camera, input logic [7:0] data [$]);
+        for (int entry = 0; entry < 80; entry++)
+            if (camera_factors[camera][entry] != {data[2 * entry + 1], data[2 * entry]}) return 1'b0;
+        return 1'b1;
+    endfunction
+
     // Model store writes seen
     logic [207:0] store_writes [$];
     logic [10:0]  store_indices [$];
@@ -248,6 +287,9 @@ module host_port_tb;
         logic [7:0] write_turnaround;
         logic [7:0] data [$];
         logic [7:0] bytes [$];
+        logic [7:0] previous [$];
+        logic [7:0] reset_set [$];
+        logic old_bank;
         logic [207:0] descriptors [$];
         int writes_before;
 
@@ -286,8 +328,10 @@ module host_port_tb;
         end
         check(display == 2'b10 && !detect_enable && camera_enable == 0 && sensor_reset == 0
               && sensor_power_down == 0 && spi_irq_n, "output reset values");
-        check(config_number == 0 && config_deadline == 30000 && config_power_law == {80{16'h1000}},
-              "committed set reset values");
+        reset_set = data;
+        request_copy(2'b11, config_factor_bank);
+        check(config_number == 0 && config_deadline == 30000 && camera_has(0, data) && camera_has(1, data),
+              "committed set reset values, copied to both cameras");
 
         $display("register writes and reads");
         write32(16'h0008, 32'h000000F7, turnaround);
@@ -319,22 +363,42 @@ module host_port_tb;
 
         $display("commit");
         check(config_number == 0 && config_tree_count == 0 && config_deadline == 30000, "set held before commit");
+        old_bank = config_factor_bank;
         write32(16'h0018, 32'h00000001, turnaround);
         expect32(16'h0018, 32'h00000001, "COMMIT reads the set number");
-        begin
-            bit same;
-            same = 1'b1;
-            for (int entry = 0; entry < 80; entry++)
-                if (config_power_law[16 * entry +: 16] != {bytes[2 * entry + 1], bytes[2 * entry]}) same = 1'b0;
-            check(same && config_tree_count == 12'd2048 && config_detect_threshold == 27'h4000123
-                  && config_deadline == 16'h1234, "committed set equals staging");
-        end
+        request_copy(2'b10, config_factor_bank);
+        check(camera_has(1, bytes) && config_factor_bank != old_bank && config_tree_count == 12'd2048
+              && config_detect_threshold == 27'h4000123 && config_deadline == 16'h1234,
+              "committed set equals staging");
+        request_copy(2'b01, old_bank);
+        check(camera_has(0, reset_set), "previous committed set kept for a frame that took it");
         write32(16'h0024, 32'h00004321, turnaround);
         check(config_deadline == 16'h1234, "staging write leaves the committed set");
         write32(16'h001C, 32'h00000FFF, turnaround);
         write32(16'h0018, 32'h00000000, turnaround);
         check(config_number == 2 && config_deadline == 16'h4321 && config_tree_count == 12'd2048,
               "second commit, tree count limited to 2048");
+
+        // A commit must not overwrite the set that a camera took just before the previous commit
+        $display("commit during a copy");
+        previous = bytes;
+        bytes = {};
+        for (int entry = 0; entry < 160; entry++) bytes.push_back(8'(entry * 13 + 5));
+        write_bytes(16'h0040, bytes, turnaround);
+        old_bank = config_factor_bank;
+        fork
+            write32(16'h0018, 32'h00000000, turnaround);
+            begin
+                wait (dut.byte_index == 2'd3 && dut.command == 8'h02 && dut.address == 16'h0018
+                      && dut.bit_count == 3'd7);
+                request_copy(2'b11, !old_bank);
+            end
+        join
+        check(camera_has(0, previous) && camera_has(1, previous), "copy taken ahead of the commit is whole");
+        request_copy(2'b01, config_factor_bank);
+        check(config_number == 3 && config_factor_bank == !old_bank && camera_has(0, bytes),
+              "commit completes after the copy");
+        check(copy_errors == 0, "copies arrive in pair order");
 
         $display("sticky status");
         write32(16'h000C, 32'hFFFFFFFF, turnaround);

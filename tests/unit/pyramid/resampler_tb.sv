@@ -11,7 +11,9 @@ module resampler_tb;
     logic              rst = 1'b1;
     logic              frame_start = 1'b0;
     logic              abort = 1'b0;
-    logic [79:0][15:0] power_law = '0;
+    logic              factor_write_valid = 1'b0;
+    logic [5:0]        factor_write_pair = '0;
+    logic [31:0]       factor_write_data = '0;
     logic              source_valid = 1'b0;
     logic              source_ready;
     logic [3:0]        source_level = '0;
@@ -55,6 +57,17 @@ module resampler_tb;
                       resampled_cells, cycle);
         resampled_ready <= ($urandom_range(99) >= stall_out);
     end
+
+    // Write a set as the host port does, two factors per cycle
+    task automatic load_factors(int set);
+        for (int pair = 0; pair < 40; pair++) begin
+            factor_write_valid = 1'b1;
+            factor_write_pair  = 6'(pair);
+            factor_write_data  = {factor_words[80 * set + 2 * pair + 1], factor_words[80 * set + 2 * pair]};
+            @(negedge clk);
+        end
+        factor_write_valid = 1'b0;
+    endtask
 
     task automatic wait_drained();
         @(negedge clk);
@@ -108,12 +121,13 @@ module resampler_tb;
             case (event_word[127:124])
                 4'd0: send_cell(event_word);
                 4'd1: begin
+                    // Load the next set while the last cells of the previous frame are still in the pipeline
+                    set = int'(event_word[7:0]);
+                    @(negedge clk);
+                    load_factors(set);
                     if (!just_reset)
                         wait_drained();
                     just_reset = 1'b0;
-                    set = int'(event_word[7:0]);
-                    for (int k = 0; k < 80; k++)
-                        power_law[k] = factor_words[80 * set + k];
                     $fdisplay(output_file, "F %0d %0d", set, cycle);
                     frame_start = 1'b1;
                     @(negedge clk);
