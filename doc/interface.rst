@@ -125,7 +125,11 @@ Bit   Name                 Set when
 Configuration sets
 ------------------
 
-``TREE_COUNT``, ``DETECT_THRESHOLD``, ``DEADLINE`` and ``POWER_LAW`` are staging registers. Writing any value to the byte at 0x0018 copies all of them, in one cycle, into the committed set and increments the set number that ``COMMIT`` reads. Writes to bytes 0x0019 to 0x001B do nothing. A camera takes the committed set at its next frame start, and the set number appears in the record header of every frame that used it. A ``TREE_COUNT`` above 2,048 reads back as written and is committed as 2,048. ``DISPLAY`` is not part of the set and reaches the monitor at its next frame start.
+``TREE_COUNT``, ``DETECT_THRESHOLD``, ``DEADLINE`` and ``POWER_LAW`` are staging registers. Writing any value to the byte at 0x0018 copies all of them into the committed set and increments the set number that ``COMMIT`` reads. Writes to bytes 0x0019 to 0x001B do nothing. A camera takes the committed set at its next frame start, and the set number appears in the record header of every frame that used it. A ``TREE_COUNT`` above 2,048 reads back as written and is committed as 2,048. ``DISPLAY`` is not part of the set and reaches the monitor at its next frame start.
+
+The power-law factors are kept in distributed RAM as 40 words of two factors: the staging set and two committed sets. A commit writes the staging factors into the committed set that is not current, 40 cycles, and makes it current, with the other registers of the set and the new number, in its first cycle. A camera that takes the set afterwards reads every word after the commit has written it. A commit waits while a camera still copies the set that it would overwrite, which is at most about 90 cycles, so the new set is current less than 1.3 us after the ``COMMIT`` byte. At 10 MHz you cannot write another staging byte or read ``COMMIT`` within that time. After a system reset all three sets are filled with 0x1000 in 80 cycles, again before any SPI access can reach them.
+
+At each frame start a camera asks for a copy of the set it has taken. The host port sends it two factors per cycle, one camera at a time, into the resampler's own factor memory, so the copy ends within 1 us of the frame start.
 
 Model window
 ------------

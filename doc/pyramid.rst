@@ -22,28 +22,34 @@ B         compare the cell with the next destination cell of its dependent level
 C         issue one destination cell per cycle, lowest level first, from a queue of up to three
 ========  ==========================================================================================
 
-The counters of the matched levels step as the cell leaves stage B. The arithmetic pipeline has twelve stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. Each lane reads its factor from ``power_law`` directly, through an eight-way selection by level. The resampler keeps no copy of the factors, so you must hold ``power_law`` for the whole frame. Frame control does that, because it copies the committed set once at the frame start and keeps it until the next one.
+The counters of the matched levels step as the cell leaves stage B. The arithmetic pipeline has twelve stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. Every multiplier is a ``MULT18X18D`` with its input and output registers on, so no fabric path passes through a multiplier.
+
+The factors are held in a distributed RAM of two banks, with one 160-bit word per resampled level that holds the ten channels' factors. A job reads the word of its level once for all ten lanes, so the lanes need no selection by level. At each frame start the host port writes the frame's set, two factors per cycle on the ``factor_write`` port, into the bank that the current frame does not use. The frame's first source cell switches to that bank. A cell (0, 0) of a source level that has already delivered its cell (0, 0) since the last switch marks that first cell, and ``abort`` makes the next cell (0, 0) of any level mark it. Every job carries its bank through the pipeline, so the last rows of a frame still use that frame's set when the next frame has already started. This matters because the extraction delivers a frame's last rows up to 91 us after its last pixel, while ``VSYNC`` may follow that pixel by one line (about 54 us).
+
+The source input is held while a set is written, so a cell can never switch to a half-written bank. In operation it never waits for that reason. A copy ends within 1 us of the frame start, while the frame's first job needs source row 1, which is at least five pixel lines after the frame start.
 
 The output queue holds 16 cells. A destination cell is issued only with a credit for it, so the pipeline never stalls and the queue never overflows. When you hold ``resampled_ready`` low, the queue fills, stage C stops issuing and the source input stops taking cells a few cycles later.
 
-========================  ======  =====================================================================
-Port                      Dir     Use
-========================  ======  =====================================================================
-``clk``, ``rst``          in      ``clk_sys`` and its synchronous reset
-``frame_start``           in      not used
-``abort``                 in      clears every stage, the queue and the level counters
-``power_law[79:0][15:0]`` in      factor ``10r + c`` for resampled level ``r`` (1, 2, 3, 5, 6, 7, 9, 10) and channel ``c``, held for the frame
-``source_valid/ready``    in/out  cell handshake of levels 0, 4 and 8
-``source_level[3:0]``     in      0, 4 or 8
-``source_cell_x[8:0]``    in      cell column
-``source_cell_y[7:0]``    in      cell row
-``source_cells[79:0]``    in      channel ``c`` in bits ``8c+7:8c``
-``resampled_valid/ready`` out/in  cell handshake of levels 1, 2, 3, 5, 6, 7, 9 and 10
-``resampled_level[3:0]``  out     level
-``resampled_cell_x[8:0]`` out     cell column
-``resampled_cell_y[7:0]`` out     cell row
-``resampled_cells[79:0]`` out     channel ``c`` in bits ``8c+7:8c``
-========================  ======  =====================================================================
+===========================  ======  =====================================================================
+Port                         Dir     Use
+===========================  ======  =====================================================================
+``clk``, ``rst``             in      ``clk_sys`` and its synchronous reset
+``frame_start``              in      not used
+``abort``                    in      clears every stage, the queue and the level counters
+``factor_write_valid``       in      one beat of a factor set, which is 40 beats in pair order
+``factor_write_pair[5:0]``   in      pair ``p``, factors ``2p`` and ``2p + 1``, where factor ``10r + c`` is for resampled level ``r`` (1, 2, 3, 5, 6, 7, 9, 10) and channel ``c``
+``factor_write_data[31:0]``  in      factor ``2p`` in bits 15:0, ``2p + 1`` in bits 31:16
+``source_valid/ready``       in/out  cell handshake of levels 0, 4 and 8
+``source_level[3:0]``        in      0, 4 or 8
+``source_cell_x[8:0]``       in      cell column
+``source_cell_y[7:0]``       in      cell row
+``source_cells[79:0]``       in      channel ``c`` in bits ``8c+7:8c``
+``resampled_valid/ready``    out/in  cell handshake of levels 1, 2, 3, 5, 6, 7, 9 and 10
+``resampled_level[3:0]``     out     level
+``resampled_cell_x[8:0]``    out     cell column
+``resampled_cell_y[7:0]``    out     cell row
+``resampled_cells[79:0]``    out     channel ``c`` in bits ``8c+7:8c``
+===========================  ======  =====================================================================
 
 The level counters of a source restart when its cell ``(0, 0)`` arrives, so you need no frame marker. Levels of one source arrive in raster order, and levels may be interleaved freely.
 
@@ -121,12 +127,12 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 =====================  ============  ==========  ===========  ======  ===========
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
-``pyramid_resampler``  4,116         5,765       66           5       40
+``pyramid_resampler``  3,464         4,438       106          5       40
 ``pyramid_writer``     1,422         1,009       34           5       0
 ``rgb_writer``         419           131         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. About 3,500 of its flip-flops are the lanes' pipeline registers.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Its factor memory takes 40 of the LUT RAMs, and most of its flip-flops are the lanes' pipeline registers.
 
 Timing
 ------
@@ -138,19 +144,19 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 =====================  =======  =======  =======  =======
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
-``pyramid_resampler``  146.89   148.43   129.58   147.36
+``pyramid_resampler``  150.35   149.14   148.06   164.07
 ``pyramid_writer``     134.14   143.58   150.69   150.01
 ``rgb_writer``         152.56   165.26   153.78   145.12
 =====================  =======  =======  =======  =======
 
-Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The resampler misses on seed 3, because the placer put one lane's power-law multiplier 21 rows away from both of its registers. Seeds 5 to 8 pass at 137 to 155 MHz. The multipliers' own input and output registers would remove these paths. The records of the runs are ``runs/pyramid-ooc-1`` and ``runs/area-1``.
+The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``.
 
 Verification
 ------------
 
 ``tests/unit/pyramid/run`` builds the testbenches with Verilator and runs them, printing one line per case and a closing ``N passed, M failed`` line. ``--full`` adds two long 640x480 cases.
 
-- The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked.
+- The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked. Each frame's set is written on the ``factor_write`` port as soon as the previous frame's last cell has been taken, while that frame's last jobs are still in the pipeline, so a job that read the new set would fail. The testbench reads the ``MULT18X18D`` model of ``tb/primitives/ecp5_models.sv``.
 - The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact.
 - The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
 - In each testbench one frame is cut by a reset of the unit, and the next frame starts in the first cycle after the reset and must be exact.
