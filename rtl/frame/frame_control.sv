@@ -101,8 +101,9 @@ module frame_control
     logic [1:0]    capture_buffer;
     logic          capture_has_buffer;
 
-    // Control messages wait in order, readable rows are sent behind them
+    // Control messages wait in order in distributed RAM, readable rows are sent behind them
     frame_message_t queue [QUEUE_DEPTH];
+    logic [1:0]    queue_head;
     logic [2:0]    queue_count;
     logic [10:0]   rows_pending;
     logic          pending_start;
@@ -255,7 +256,7 @@ module frame_control
                                    slot_frame[replay_slot], 2'd0, slot_long[replay_slot]);
             message.set_number = slot_set[replay_slot];
         end else if (queue_count != 0) begin
-            message = queue[0];
+            message = queue[queue_head];
         end else begin
             message = make_message(MESSAGE_ROWS, writer_slot, capture_frame, 2'd0, 1'b0);
             message.level = rows_level;
@@ -307,7 +308,7 @@ module frame_control
             end
             capture_buffer <= '0;
             capture_has_buffer <= 1'b0;
-            for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= '0;
+            queue_head <= '0;
             queue_count <= '0;
             rows_pending <= '0;
             pending_start <= 1'b0;
@@ -500,12 +501,14 @@ module frame_control
             end
 
             // Update the queue, emptying it when the core reset begins
-            if (queue_pop) begin
-                for (int i = 0; i < QUEUE_DEPTH - 1; i++) queue[i] <= queue[i + 1];
+            if (push) queue[queue_head + 2'(queue_count)] <= push_message;
+            if (core_reset_begins) begin
+                queue_head <= queue_head + 2'(queue_count);
+                queue_count <= push ? 3'd1 : 3'd0;
+            end else begin
+                if (queue_pop) queue_head <= queue_head + 2'd1;
+                queue_count <= queue_count + (push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
             end
-            if (push) queue[2'(queue_count - (queue_pop ? 3'd1 : 3'd0))] <= push_message;
-            if (core_reset_begins) queue_count <= push ? 3'd1 : 3'd0;
-            else queue_count <= queue_count + (push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
         end
     end
 
