@@ -105,6 +105,29 @@ Strips are handed out in level then strip order, a strip starting once the first
 
 A frame ends when all its windows are done after ``FRAME_COMPLETE``, at its deadline (``deadline`` x 125 cycles after ``FRAME_COMPLETE``), at ``ABORT`` or at ``FRAME_DROP``. Its engines are stopped, its slot is released once every read that the stopped loaders have asked for has come back, stale ones included, and its end of frame follows the last of its hits, in start order. A frame whose windows are all done has no read left in flight, so its slot is released at once. Every ``FRAME_START`` is answered by exactly one ``SLOT_FREE``. A message for a slot that is not being evaluated, such as an ``ABORT`` that crossed the slot's release, is ignored.
 
+Frame table
+~~~~~~~~~~~
+
+The dispatcher keeps each frame field where its readers need it. A field that an action reads for one entry is held in distributed RAM, and a field that a search tests for every entry in every cycle is held in flip-flops.
+
+===============================  ===============  =========================================
+Field                            Storage          Read by
+===============================  ===============  =========================================
+frame and set numbers            distributed RAM  end of frame
+tree count, threshold            distributed RAM  strip start, split, end of frame
+deadline                         distributed RAM  ``FRAME_COMPLETE``
+readable rows of all 11 levels   distributed RAM  strip start and split
+readable flag of each level      flip-flops       strip search (at least 24 rows)
+windows left, deadline expiry    flip-flops       end search
+state, slot, flags, next strip   flip-flops       message and strip searches
+===============================  ===============  =========================================
+
+Each engine keeps its own copy of the readable-row count of its frame and level. The copy is loaded from the table in the cycle after the engine starts, and every ``ROWS`` message for that frame and level updates it. The table is not cleared at ``FRAME_START``. This is safe because a strip starts only on a level whose readable flag a ``ROWS`` message of the same frame has set, so no word of an earlier frame is read.
+
+A deadline is kept as its time of expiry on a time base of microseconds and core cycles that all frames share. ``FRAME_COMPLETE`` adds the deadline to the microsecond count and keeps the cycle count, so the frame ends exactly ``deadline`` x 125 cycles after the message. The time base wraps after 65,536 us, which is longer than any deadline. A frame's count of windows left is held in the cycle in which the frame ends, so its end of frame reports the windows left before that cycle.
+
+A strip holds its group while a later strip of the same group is still to start. The hold is cleared when the last strip of the group starts, and it is never set again, because strips start in order.
+
 Band loading
 ------------
 

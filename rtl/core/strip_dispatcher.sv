@@ -68,36 +68,26 @@ module strip_dispatcher
         assign level_more[l]   = following_level(l) < LEVELS;
     end
 
-    // Scale the deadline to core cycles
-    function automatic logic [22:0] microseconds_to_cycles(input logic [15:0] microseconds);
-        return ({microseconds, 7'b0} - {6'b0, microseconds, 1'b0} - {7'b0, microseconds})
-             * 23'(CYCLES_PER_MICROSECOND / 125);
-    endfunction
-
     // Frame table in start order
     typedef enum logic [1:0] {ENTRY_FREE, ENTRY_RUNNING, ENTRY_ENDED} entry_state_t;
 
     entry_state_t entry_state [ENTRIES];
     logic [1:0]   entry_slot [ENTRIES];
-    logic [31:0]  entry_frame [ENTRIES];
-    logic [11:0]  entry_trees [ENTRIES];
-    logic [26:0]  entry_threshold [ENTRIES];
-    logic [7:0]   entry_set [ENTRIES];
-    logic [22:0]  entry_deadline [ENTRIES];
     logic         entry_complete [ENTRIES];
     logic         entry_long [ENTRIES];
     logic         entry_list [ENTRIES];
-    logic [7:0]   entry_rows [ENTRIES][LEVELS];
     logic [3:0]   entry_level [ENTRIES];
     logic [3:0]   entry_strip [ENTRIES];
     logic         entry_assigned [ENTRIES];
-    logic [16:0]  entry_done [ENTRIES];
+    logic [16:0]  entry_remaining [ENTRIES];
+    logic         entry_expired [ENTRIES];
+    logic [22:0]  entry_expiry [ENTRIES];
     logic         entry_kill [ENTRIES];
     logic         entry_aborted [ENTRIES];
     logic [1:0]   entry_reason [ENTRIES];
-    logic [16:0]  entry_unfinished [ENTRIES];
+    logic [LEVELS-1:0] entry_ready [ENTRIES];
 
-    logic [1:0]   head;
+    logic [1:0]   head, tail;
     logic [2:0]   count;
     logic         list_toggle;
 
@@ -107,17 +97,14 @@ module strip_dispatcher
     logic [ENGINES-1:0][3:0] engine_level;
     logic [ENGINES-1:0][3:0] engine_strip;
     logic [ENGINES-1:0]      engine_holdoff;
+    logic [ENGINES-1:0]      engine_group_waiting;
+    logic [ENGINES-1:0][7:0] engine_rows;
+    logic [ENGINES-1:0]      engine_rows_load;
     logic [2:0]              settle;
     logic                    release_pending;
     logic [1:0]              release_slot;
     logic [ENGINES-1:0]      release_wait;
     logic [1:0]              release_age;
-
-    // Choose the next action a cycle before doing it, so no action waits on the whole priority chain
-    typedef enum logic [2:0] {
-        ACTION_NONE, ACTION_MESSAGE, ACTION_ENDING, ACTION_EMIT, ACTION_START, ACTION_SPLIT
-    } action_t;
-    action_t action;
     logic                    split_wait;
     logic [1:0]              split_victim;
     logic [1:0]              split_engine;
@@ -156,6 +143,28 @@ module strip_dispatcher
         return '0;
     endfunction
 
+    // Actions, chosen one cycle ahead with the message already decoded
+    logic       acting;
+    logic       do_message, do_frame_start, do_rows, do_complete, do_drop, do_drop_unslotted, do_abort;
+    logic       do_ending, do_emit, do_start, do_split;
+    logic [1:0] message_target;
+
+    // Microsecond time base for the deadlines
+    logic [6:0]  time_cycle;
+    logic [15:0] time_microseconds;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            time_cycle        <= '0;
+            time_microseconds <= '0;
+        end else if (time_cycle == 7'(CYCLES_PER_MICROSECOND - 1)) begin
+            time_cycle        <= '0;
+            time_microseconds <= time_microseconds + 1'b1;
+        end else begin
+            time_cycle <= time_cycle + 1'b1;
+        end
+    end
+
     // Search for work into registers, so that every action starts from flops
     logic       ending, ending_cut;
     logic [1:0] ending_entry;
@@ -175,67 +184,42 @@ module strip_dispatcher
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            ending       <= 1'b0;
-            ending_cut   <= 1'b0;
-            ending_entry <= '0;
-            emit         <= 1'b0;
-            engine_free  <= 1'b0;
-            free_engine  <= '0;
-            sort_key     <= '0;
-            splittable   <= '0;
-            on_head      <= '0;
-            on_next      <= '0;
-            longer       <= '0;
-            eligible     <= '0;
+            ending              <= 1'b0;
+            emit                <= 1'b0;
+            engine_free         <= 1'b0;
+            splittable          <= '0;
+            eligible            <= '0;
             position_live       <= '0;
             position_unassigned <= '0;
             position_readable   <= '0;
-            live_late       <= '0;
-            entry_readable  <= '0;
-            unassigned_late <= '0;
-            readable_late   <= '0;
-            assign_new   <= 1'b0;
-            assign_split <= 1'b0;
-            assign_entry <= '0;
-            victim       <= '0;
+            live_late           <= '0;
+            entry_readable      <= '0;
+            unassigned_late     <= '0;
+            readable_late       <= '0;
+            assign_new          <= 1'b0;
+            assign_split        <= 1'b0;
         end else begin
             // Find an entry whose evaluation ends
             ending <= 1'b0;
-            for (int x = ENTRIES - 1; x >= 0; x--) begin
+            for (int x = 0; x < ENTRIES; x++)
                 if (entry_state[x] == ENTRY_RUNNING
-                    && (entry_kill[x] || (entry_complete[x]
-                        && (entry_done[x] == 17'(TOTAL_WINDOWS) || entry_deadline[x] == '0)))) begin
-                    ending       <= 1'b1;
-                    ending_entry <= 2'(x);
-                    ending_cut   <= entry_kill[x] || entry_done[x] != 17'(TOTAL_WINDOWS);
-                end
-            end
+                    && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x]))))
+                    ending <= 1'b1;
 
             // Emit the oldest ended frame once its hits have left
             emit <= count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]];
 
             // Find an idle engine
-            engine_free <= 1'b0;
-            for (int e = ENGINES - 1; e >= 0; e--) begin
-                if (!engine_running[e]) begin
-                    engine_free <= 1'b1;
-                    free_engine <= 2'(e);
-                end
-            end
+            engine_free <= !(&engine_running);
 
             // Check whether each frame's next strip can start
             for (int x = 0; x < ENTRIES; x++)
-                entry_readable[x] <= entry_rows[x][entry_level[x]] >= 8'(WINDOW_HEIGHT);
+                entry_readable[x] <= entry_ready[x][entry_level[x]];
 
-            // Measure the rows each running strip has left, ties going to the lower level, strip and engine
-            for (int e = 0; e < ENGINES; e++) begin
-                sort_key[e]   <= {engine_end_row[e] - engine_issue_row[e] - 7'd1,
-                                  ~engine_level[e], ~engine_strip[e], ~2'(e)};
+            // Measure the rows each running strip has left
+            for (int e = 0; e < ENGINES; e++)
                 splittable[e] <= engine_running[e] && engine_busy[e] && !engine_holdoff[e]
                               && engine_end_row[e] > engine_issue_row[e] + 7'd2;
-                on_head[e]    <= engine_entry[e] == head;
-                on_next[e]    <= engine_entry[e] == head + 2'd1;
-            end
             for (int p = 0; p < 2; p++) begin
                 position_live[p]       <= 3'(p) < count && entry_state[head + 2'(p)] == ENTRY_RUNNING
                                        && !entry_kill[head + 2'(p)];
@@ -243,9 +227,7 @@ module strip_dispatcher
                 position_readable[p]   <= entry_readable[head + 2'(p)];
             end
 
-            // Compare the strips pairwise
             for (int e = 0; e < ENGINES; e++) begin
-                for (int f = 0; f < ENGINES; f++) longer[e][f] <= sort_key[e] > sort_key[f];
                 eligible[0][e] <= splittable[e] && on_head[e];
                 eligible[1][e] <= splittable[e] && on_next[e];
             end
@@ -254,99 +236,236 @@ module strip_dispatcher
             readable_late   <= position_readable;
 
             // Start the next strip once its first window row is readable, else split the strip with most rows left
-            begin
-                logic [1:0][ENGINES-1:0] best;
-                for (int p = 0; p < 2; p++) begin
-                    for (int e = 0; e < ENGINES; e++) begin
-                        best[p][e] = eligible[p][e];
-                        for (int f = 0; f < ENGINES; f++)
-                            if (f != e && eligible[p][f] && !longer[e][f]) best[p][e] = 1'b0;
-                    end
+            assign_new   <= 1'b0;
+            assign_split <= 1'b0;
+            if (live_late[0] && unassigned_late[0]) begin
+                assign_new <= readable_late[0];
+            end else if (live_late[0] && eligible[0] != '0) begin
+                assign_split <= 1'b1;
+            end else if (live_late[1] && unassigned_late[1]) begin
+                assign_new <= readable_late[1];
+            end else if (live_late[1] && eligible[1] != '0) begin
+                assign_split <= 1'b1;
+            end
+        end
+    end
+
+    // Indices found by the search, which only the flags above qualify
+    always_ff @(posedge clk_core) begin
+        for (int x = ENTRIES - 1; x >= 0; x--) begin
+            if (entry_state[x] == ENTRY_RUNNING
+                && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x])))) begin
+                ending_entry <= 2'(x);
+                ending_cut   <= entry_kill[x] || entry_remaining[x] != '0;
+            end
+        end
+
+        for (int e = ENGINES - 1; e >= 0; e--)
+            if (!engine_running[e]) free_engine <= 2'(e);
+
+        // Rank the strips by rows left, ties going to the lower level, strip and engine
+        for (int e = 0; e < ENGINES; e++) begin
+            sort_key[e] <= {engine_end_row[e] - engine_issue_row[e] - 7'd1, ~engine_level[e], ~engine_strip[e], ~2'(e)};
+            on_head[e]  <= engine_entry[e] == head;
+            on_next[e]  <= engine_entry[e] == head + 2'd1;
+        end
+
+        // Compare each pair once, since the engine number makes every key distinct
+        for (int e = 0; e < ENGINES; e++) begin
+            longer[e][e] <= 1'b0;
+            for (int f = e + 1; f < ENGINES; f++) begin
+                longer[e][f] <= sort_key[e] > sort_key[f];
+                longer[f][e] <= sort_key[e] <= sort_key[f];
+            end
+        end
+
+        begin
+            logic [1:0][ENGINES-1:0] best;
+            for (int p = 0; p < 2; p++) begin
+                for (int e = 0; e < ENGINES; e++) begin
+                    best[p][e] = eligible[p][e];
+                    for (int f = 0; f < ENGINES; f++)
+                        if (f != e && eligible[p][f] && !longer[e][f]) best[p][e] = 1'b0;
                 end
-                assign_new   <= 1'b0;
-                assign_split <= 1'b0;
-                if (live_late[0] && unassigned_late[0]) begin
-                    assign_new   <= readable_late[0];
-                    assign_entry <= head;
-                end else if (live_late[0] && best[0] != '0) begin
-                    assign_split <= 1'b1;
-                    assign_entry <= head;
-                    victim       <= first_set(best[0]);
-                end else if (live_late[1] && unassigned_late[1]) begin
-                    assign_new   <= readable_late[1];
-                    assign_entry <= head + 2'd1;
-                end else if (live_late[1] && best[1] != '0) begin
-                    assign_split <= 1'b1;
-                    assign_entry <= head + 2'd1;
-                    victim       <= first_set(best[1]);
+            end
+            if (live_late[0] && unassigned_late[0]) begin
+                assign_entry <= head;
+            end else if (live_late[0] && eligible[0] != '0) begin
+                assign_entry <= head;
+                victim       <= first_set(best[0]);
+            end else if (live_late[1] && unassigned_late[1]) begin
+                assign_entry <= head + 2'd1;
+            end else if (live_late[1] && eligible[1] != '0) begin
+                assign_entry <= head + 2'd1;
+                victim       <= first_set(best[1]);
+            end
+        end
+    end
+
+    // Frame fields read at the end of frame
+    logic [39:0] number_memory [ENTRIES];
+    logic [39:0] number_read;
+    logic        number_write;
+
+    assign number_write = do_frame_start || do_drop_unslotted;
+
+    always_ff @(posedge clk_core) begin
+        if (number_write) number_memory[tail] <= {held.frame_number, held.set_number};
+    end
+
+    assign number_read = number_memory[head];
+
+    // Tree count and threshold, read by a strip start, a split or the end of frame
+    logic [38:0] setting_memory [ENTRIES];
+    logic [38:0] setting_read;
+    logic [1:0]  setting_entry;
+
+    always_ff @(posedge clk_core) begin
+        if (do_frame_start) setting_memory[tail] <= {held.tree_count, held.detect_threshold};
+    end
+
+    assign setting_entry = split_wait ? split_entry : do_emit ? head : assign_entry;
+    assign setting_read  = setting_memory[setting_entry];
+
+    // Deadline of each frame in microseconds, read at its FRAME_COMPLETE
+    logic [15:0] deadline_memory [ENTRIES];
+    logic [15:0] deadline_read;
+
+    always_ff @(posedge clk_core) begin
+        if (do_frame_start) deadline_memory[tail] <= held.deadline;
+    end
+
+    assign deadline_read = deadline_memory[message_target];
+
+    // Readable rows of every frame and level
+    logic [7:0] rows_memory [ENTRIES * 16];
+    logic [5:0] rows_address;
+    logic [7:0] rows_read;
+
+    always_ff @(posedge clk_core) begin
+        if (do_rows) rows_memory[{message_target, held.level}] <= held.rows;
+    end
+
+    assign rows_read = rows_memory[rows_address];
+
+    // Choose the next action a cycle before doing it, so no action waits on the whole priority chain
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            acting            <= 1'b0;
+            do_message        <= 1'b0;
+            do_frame_start    <= 1'b0;
+            do_rows           <= 1'b0;
+            do_complete       <= 1'b0;
+            do_drop           <= 1'b0;
+            do_drop_unslotted <= 1'b0;
+            do_abort          <= 1'b0;
+            do_ending         <= 1'b0;
+            do_emit           <= 1'b0;
+            do_start          <= 1'b0;
+            do_split          <= 1'b0;
+        end else begin
+            acting            <= 1'b0;
+            do_message        <= 1'b0;
+            do_frame_start    <= 1'b0;
+            do_rows           <= 1'b0;
+            do_complete       <= 1'b0;
+            do_drop           <= 1'b0;
+            do_drop_unslotted <= 1'b0;
+            do_abort          <= 1'b0;
+            do_ending         <= 1'b0;
+            do_emit           <= 1'b0;
+            do_start          <= 1'b0;
+            do_split          <= 1'b0;
+            if (!split_wait && settle == '0 && !acting) begin
+                if (held_valid && !(new_entry && count == 3'(ENTRIES))) begin
+                    acting            <= 1'b1;
+                    do_message        <= 1'b1;
+                    do_frame_start    <= held.kind == MESSAGE_FRAME_START;
+                    do_rows           <= held.kind == MESSAGE_ROWS && message_hit;
+                    do_complete       <= held.kind == MESSAGE_FRAME_COMPLETE && message_hit;
+                    do_drop           <= held.kind == MESSAGE_FRAME_DROP && held.slot != NO_SLOT && message_hit;
+                    do_drop_unslotted <= held.kind == MESSAGE_FRAME_DROP && held.slot == NO_SLOT;
+                    do_abort          <= held.kind == MESSAGE_ABORT && message_hit;
+                end else if (ending && !slot_free_valid && !release_pending) begin
+                    acting    <= 1'b1;
+                    do_ending <= 1'b1;
+                end else if (emit && !frame_end_valid) begin
+                    acting  <= 1'b1;
+                    do_emit <= 1'b1;
+                end else if (engine_free && assign_new) begin
+                    acting   <= 1'b1;
+                    do_start <= 1'b1;
+                end else if (engine_free && assign_split) begin
+                    acting   <= 1'b1;
+                    do_split <= 1'b1;
                 end
             end
         end
     end
 
-    logic [1:0] tail;
-    assign tail = head + count[1:0];
+    // Register the held message's entry, which stays valid because no action runs in the cycle of the choice
+    always_ff @(posedge clk_core) message_target <= message_entry;
+
+    // Count finished windows of each frame
+    logic [ENTRIES-1:0][1:0] finished;
+
+    always_comb begin
+        for (int x = 0; x < ENTRIES; x++) begin
+            finished[x] = '0;
+            for (int e = 0; e < ENGINES; e++)
+                if (engine_window_done[e] && engine_running[e] && engine_entry[e] == 2'(x)) finished[x] = finished[x] + 1'b1;
+        end
+    end
+
+    // Give up a strip's group hold once its group has no strip left to start
+    logic [3:0] start_level, start_strip;
+    logic       start_group_left;
+
+    assign start_level      = entry_level[assign_entry];
+    assign start_strip      = entry_strip[assign_entry];
+    assign start_group_left = start_strip + 1'b1 != level_strips[start_level]
+                           && start_strip % 4'(GROUP_STRIPS) != 4'(GROUP_STRIPS - 1);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             for (int x = 0; x < ENTRIES; x++) begin
-                entry_state[x]      <= ENTRY_FREE;
-                entry_slot[x]       <= '0;
-                entry_frame[x]      <= '0;
-                entry_trees[x]      <= '0;
-                entry_threshold[x]  <= '0;
-                entry_set[x]        <= '0;
-                entry_deadline[x]   <= '0;
-                entry_complete[x]   <= 1'b0;
-                entry_long[x]       <= 1'b0;
-                entry_list[x]       <= 1'b0;
-                entry_level[x]      <= '0;
-                entry_strip[x]      <= '0;
-                entry_assigned[x]   <= 1'b0;
-                entry_done[x]       <= '0;
-                entry_kill[x]       <= 1'b0;
-                entry_aborted[x]    <= 1'b0;
-                entry_reason[x]     <= '0;
-                entry_unfinished[x] <= '0;
-                for (int l = 0; l < LEVELS; l++) entry_rows[x][l] <= '0;
+                entry_state[x]    <= ENTRY_FREE;
+                entry_complete[x] <= 1'b0;
+                entry_assigned[x] <= 1'b0;
+                entry_expired[x]  <= 1'b0;
+                entry_kill[x]     <= 1'b0;
+                entry_ready[x]    <= '0;
             end
             head              <= '0;
+            tail              <= '0;
             count             <= '0;
             list_toggle       <= 1'b0;
             engine_running    <= '0;
             engine_entry      <= '0;
             engine_level      <= '0;
-            engine_strip      <= '0;
             engine_holdoff    <= '0;
+            engine_group_waiting <= '0;
+            engine_rows       <= '0;
+            engine_rows_load  <= '0;
             settle            <= '0;
             release_pending   <= 1'b0;
-            release_slot      <= '0;
             release_wait      <= '0;
             release_age       <= '0;
             split_wait        <= 1'b0;
-            split_victim      <= '0;
-            split_engine      <= '0;
-            split_entry       <= '0;
-            held              <= '0;
             held_valid        <= 1'b0;
             engine_start      <= '0;
             engine_stop       <= '0;
             engine_split      <= '0;
-            engine_assignment <= '0;
             slot_free_valid   <= 1'b0;
-            slot_free         <= '0;
             frame_end_valid   <= 1'b0;
-            frame_end         <= '0;
         end else begin
-            engine_start   <= '0;
-            engine_stop    <= '0;
-            engine_split   <= '0;
-            engine_holdoff <= '0;
+            engine_start     <= '0;
+            engine_stop      <= '0;
+            engine_split     <= '0;
+            engine_holdoff   <= '0;
+            engine_rows_load <= '0;
             if (settle != '0) settle <= settle - 1'b1;
-            if (message_valid && message_ready) begin
-                held       <= message;
-                held_valid <= 1'b1;
-            end
+            if (message_valid && message_ready) held_valid <= 1'b1;
             if (slot_free_valid && slot_free_ready) slot_free_valid <= 1'b0;
 
             // Release an ended frame's slot once the loaders it stopped have every read back
@@ -356,24 +475,27 @@ module strip_dispatcher
             if (release_pending && release_age == 2'd3 && (release_wait & ~engine_drained) == '0) begin
                 release_pending <= 1'b0;
                 slot_free_valid <= 1'b1;
-                slot_free       <= release_slot;
             end
             if (frame_end_valid && frame_end_ready) frame_end_valid <= 1'b0;
 
-            // Count finished windows and run the deadlines
-            for (int x = 0; x < ENTRIES; x++) begin
-                logic [2:0] finished;
-                finished = '0;
-                for (int e = 0; e < ENGINES; e++)
-                    if (engine_window_done[e] && engine_running[e] && engine_entry[e] == 2'(x)) finished = finished + 1'b1;
-                entry_done[x] <= entry_done[x] + 17'(finished);
-                if (entry_complete[x] && entry_deadline[x] != '0) entry_deadline[x] <= entry_deadline[x] - 1'b1;
-            end
+            // Run the deadlines
+            for (int x = 0; x < ENTRIES; x++)
+                if (entry_complete[x] && entry_expiry[x] == {time_microseconds, time_cycle}) entry_expired[x] <= 1'b1;
 
             // Release engines that finished their strips
             for (int e = 0; e < ENGINES; e++)
                 if (engine_running[e] && !engine_holdoff[e] && !engine_busy[e] && !engine_start[e])
                     engine_running[e] <= 1'b0;
+
+            // Follow the readable rows of each engine's own frame and level
+            for (int e = 0; e < ENGINES; e++) begin
+                if (engine_rows_load[e])
+                    engine_rows[e] <= rows_read;
+                else if (do_rows && engine_entry[e] == message_target && engine_level[e] == held.level)
+                    engine_rows[e] <= held.rows;
+                else if (do_frame_start && engine_entry[e] == tail)
+                    engine_rows[e] <= '0;
+            end
 
             if (split_wait) begin
                 // Start the idle engine on the rows the owner gave up
@@ -381,95 +503,50 @@ module strip_dispatcher
                     split_wait <= 1'b0;
                     settle     <= 3'd6;
                     if (engine_split_granted[split_victim]) begin
-                        engine_start[split_engine]   <= 1'b1;
-                        engine_running[split_engine] <= 1'b1;
-                        engine_holdoff[split_engine] <= 1'b1;
-                        engine_entry[split_engine]   <= split_entry;
-                        engine_level[split_engine]   <= engine_level[split_victim];
-                        engine_strip[split_engine]   <= engine_strip[split_victim];
-                        engine_assignment.slot             <= entry_slot[split_entry];
-                        engine_assignment.tree_count       <= entry_trees[split_entry];
-                        engine_assignment.detect_threshold <= entry_threshold[split_entry];
-                        engine_assignment.hit_list         <= entry_list[split_entry];
-                        engine_assignment.level            <= engine_level[split_victim];
-                        engine_assignment.strip            <= engine_strip[split_victim];
-                        engine_assignment.first_row        <= engine_split_first[split_victim];
-                        engine_assignment.end_row          <= engine_split_end[split_victim];
+                        engine_start[split_engine]         <= 1'b1;
+                        engine_running[split_engine]       <= 1'b1;
+                        engine_holdoff[split_engine]       <= 1'b1;
+                        engine_entry[split_engine]         <= split_entry;
+                        engine_level[split_engine]         <= engine_level[split_victim];
+                        engine_group_waiting[split_engine] <= engine_group_waiting[split_victim];
+                        engine_rows_load[split_engine]     <= 1'b1;
                     end
                 end
-            end else if (settle != '0 || action == ACTION_NONE) begin
-                // Let the searches see the last action, or wait for the next choice
-            end else if (action == ACTION_MESSAGE) begin
+            end else if (do_message) begin
                 // Take one frame message
                 held_valid <= 1'b0;
                 settle     <= 3'd6;
-                case (held.kind)
-                    MESSAGE_FRAME_START: begin
-                        entry_state[tail]      <= ENTRY_RUNNING;
-                        entry_slot[tail]       <= held.slot;
-                        entry_frame[tail]      <= held.frame_number;
-                        entry_trees[tail]      <= held.tree_count;
-                        entry_threshold[tail]  <= held.detect_threshold;
-                        entry_set[tail]        <= held.set_number;
-                        entry_deadline[tail]   <= microseconds_to_cycles(held.deadline);
-                        entry_complete[tail]   <= 1'b0;
-                        entry_long[tail]       <= held.long_flag;
-                        entry_list[tail]       <= list_toggle;
-                        entry_level[tail]      <= '0;
-                        entry_strip[tail]      <= '0;
-                        entry_assigned[tail]   <= 1'b0;
-                        entry_done[tail]       <= '0;
-                        entry_kill[tail]       <= 1'b0;
-                        entry_aborted[tail]    <= 1'b0;
-                        entry_reason[tail]     <= '0;
-                        entry_unfinished[tail] <= '0;
-                        for (int l = 0; l < LEVELS; l++) entry_rows[tail][l] <= '0;
-                        list_toggle <= !list_toggle;
-                        count <= count + 1'b1;
-                    end
-                    MESSAGE_ROWS: begin
-                        if (message_hit) entry_rows[message_entry][held.level] <= held.rows;
-                    end
-                    MESSAGE_FRAME_COMPLETE: begin
-                        if (message_hit) begin
-                            entry_complete[message_entry] <= 1'b1;
-                            entry_long[message_entry]     <= held.long_flag;
-                        end
-                    end
-                    MESSAGE_FRAME_DROP: begin
-                        if (held.slot == NO_SLOT) begin
-                            // Queue a frame dropped before it had a slot as already ended
-                            entry_state[tail]      <= ENTRY_ENDED;
-                            entry_frame[tail]      <= held.frame_number;
-                            entry_set[tail]        <= held.set_number;
-                            entry_long[tail]       <= held.long_flag;
-                            entry_list[tail]       <= list_toggle;
-                            entry_aborted[tail]    <= 1'b0;
-                            entry_reason[tail]     <= held.drop_reason;
-                            entry_unfinished[tail] <= '0;
-                            list_toggle <= !list_toggle;
-                            count <= count + 1'b1;
-                        end else if (message_hit) begin
-                            entry_kill[message_entry]   <= 1'b1;
-                            entry_reason[message_entry] <= held.drop_reason;
-                        end
-                    end
-                    MESSAGE_ABORT: begin
-                        if (message_hit) begin
-                            entry_kill[message_entry]    <= 1'b1;
-                            entry_aborted[message_entry] <= 1'b1;
-                        end
-                    end
-                    default: ;
-                endcase
-            end else if (action == ACTION_ENDING) begin
+                if (do_frame_start) begin
+                    entry_state[tail]    <= ENTRY_RUNNING;
+                    entry_complete[tail] <= 1'b0;
+                    entry_assigned[tail] <= 1'b0;
+                    entry_expired[tail]  <= 1'b0;
+                    entry_kill[tail]     <= 1'b0;
+                    entry_ready[tail]    <= '0;
+                    list_toggle <= !list_toggle;
+                    tail  <= tail + 1'b1;
+                    count <= count + 1'b1;
+                end
+                if (do_rows)
+                    for (int l = 0; l < LEVELS; l++)
+                        if (held.level == 4'(l)) entry_ready[message_target][l] <= held.rows >= 8'(WINDOW_HEIGHT);
+                if (do_complete) begin
+                    entry_complete[message_target] <= 1'b1;
+                    entry_expired[message_target]  <= deadline_read == '0;
+                end
+                if (do_drop_unslotted) begin
+                    // Queue a frame dropped before it had a slot as already ended
+                    entry_state[tail] <= ENTRY_ENDED;
+                    list_toggle <= !list_toggle;
+                    tail  <= tail + 1'b1;
+                    count <= count + 1'b1;
+                end
+                if (do_drop || do_abort) entry_kill[message_target] <= 1'b1;
+            end else if (do_ending) begin
                 // End a frame, stop its engines and free its slot
                 settle <= 3'd6;
                 entry_state[ending_entry] <= ENTRY_ENDED;
-                entry_unfinished[ending_entry] <= (entry_reason[ending_entry] != '0) ? 17'd0
-                                                : 17'(TOTAL_WINDOWS) - entry_done[ending_entry];
                 release_pending <= 1'b1;
-                release_slot    <= entry_slot[ending_entry];
                 release_wait    <= '0;
                 release_age     <= '0;
                 if (ending_cut) begin
@@ -481,78 +558,114 @@ module strip_dispatcher
                         end
                     end
                 end
-            end else if (action == ACTION_EMIT) begin
+            end else if (do_emit) begin
                 // Publish the end of the oldest frame
                 settle <= 3'd6;
-                frame_end_valid              <= 1'b1;
-                frame_end.hit_list           <= entry_list[head];
-                frame_end.frame_number       <= entry_frame[head];
-                frame_end.set_number         <= entry_set[head];
-                frame_end.detect_threshold   <= entry_threshold[head];
-                frame_end.unfinished         <= entry_unfinished[head];
-                frame_end.valid              <= entry_reason[head] == '0;
-                frame_end.aborted            <= entry_aborted[head];
-                frame_end.drop_reason        <= entry_reason[head];
-                frame_end.long_flag          <= entry_long[head];
+                frame_end_valid   <= 1'b1;
                 entry_state[head] <= ENTRY_FREE;
                 head  <= head + 1'b1;
                 count <= count - 1'b1;
-            end else if (action == ACTION_START) begin
+            end else if (do_start) begin
                 // Hand the next strip to the idle engine
                 settle <= 3'd6;
-                engine_start[free_engine]   <= 1'b1;
-                engine_running[free_engine] <= 1'b1;
-                engine_holdoff[free_engine] <= 1'b1;
-                engine_entry[free_engine]   <= assign_entry;
-                engine_assignment.slot             <= entry_slot[assign_entry];
-                engine_assignment.tree_count       <= entry_trees[assign_entry];
-                engine_assignment.detect_threshold <= entry_threshold[assign_entry];
-                engine_assignment.hit_list         <= entry_list[assign_entry];
-                begin
-                    engine_level[free_engine] <= entry_level[assign_entry];
-                    engine_strip[free_engine] <= entry_strip[assign_entry];
-                    engine_assignment.level     <= entry_level[assign_entry];
-                    engine_assignment.strip     <= entry_strip[assign_entry];
-                    engine_assignment.first_row <= '0;
-                    engine_assignment.end_row   <= level_rows[entry_level[assign_entry]];
-                    if (entry_strip[assign_entry] + 1'b1 != level_strips[entry_level[assign_entry]]) begin
-                        entry_strip[assign_entry] <= entry_strip[assign_entry] + 1'b1;
-                    end else if (level_more[entry_level[assign_entry]]) begin
-                        entry_strip[assign_entry] <= '0;
-                        entry_level[assign_entry] <= level_after[entry_level[assign_entry]];
-                    end else begin
-                        entry_assigned[assign_entry] <= 1'b1;
-                    end
-                end
-            end else if (action == ACTION_SPLIT && assign_split) begin
+                engine_start[free_engine]         <= 1'b1;
+                engine_running[free_engine]       <= 1'b1;
+                engine_holdoff[free_engine]       <= 1'b1;
+                engine_entry[free_engine]         <= assign_entry;
+                engine_level[free_engine]         <= start_level;
+                engine_rows_load[free_engine]     <= 1'b1;
+                for (int e = 0; e < ENGINES; e++)
+                    if (engine_entry[e] == assign_entry) engine_group_waiting[e] <= engine_group_waiting[e] && start_group_left;
+                engine_group_waiting[free_engine] <= start_group_left;
+                if (start_strip + 1'b1 == level_strips[start_level] && !level_more[start_level])
+                    entry_assigned[assign_entry] <= 1'b1;
+            end else if (do_split && assign_split) begin
                 // Ask the owner of the busiest strip to give up its lower rows
-                split_wait   <= 1'b1;
-                split_victim <= victim;
-                split_engine <= free_engine;
-                split_entry  <= assign_entry;
+                split_wait <= 1'b1;
                 engine_split[victim]   <= 1'b1;
                 engine_holdoff[victim] <= 1'b1;
             end
         end
     end
 
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            action <= ACTION_NONE;
-        end else if (split_wait || settle != '0 || action != ACTION_NONE) begin
-            action <= ACTION_NONE;
-        end else if (held_valid && !(new_entry && count == 3'(ENTRIES))) begin
-            action <= ACTION_MESSAGE;
-        end else if (ending && !slot_free_valid && !release_pending) begin
-            action <= ACTION_ENDING;
-        end else if (emit && !frame_end_valid) begin
-            action <= ACTION_EMIT;
-        end else if (engine_free && assign_new) begin
-            action <= ACTION_START;
-        end else if (engine_free && assign_split) begin
-            action <= ACTION_SPLIT;
-        end else begin
-            action <= ACTION_NONE;
+    // Frame and engine fields that every use qualifies with the state above
+    always_ff @(posedge clk_core) begin
+        if (message_valid && message_ready) held <= message;
+
+        if (release_pending && release_age == 2'd3 && (release_wait & ~engine_drained) == '0) slot_free <= release_slot;
+
+        // Count down the windows left, holding the count of a frame in the cycle it ends
+        for (int x = 0; x < ENTRIES; x++)
+            if (!(do_ending && ending_entry == 2'(x))) entry_remaining[x] <= entry_remaining[x] - 17'(finished[x]);
+
+        if (split_wait) begin
+            if (engine_split_answer[split_victim] && engine_split_granted[split_victim]) begin
+                engine_strip[split_engine]         <= engine_strip[split_victim];
+                rows_address                       <= {split_entry, engine_level[split_victim]};
+                engine_assignment.slot             <= entry_slot[split_entry];
+                engine_assignment.tree_count       <= setting_read[38:27];
+                engine_assignment.detect_threshold <= setting_read[26:0];
+                engine_assignment.hit_list         <= entry_list[split_entry];
+                engine_assignment.level            <= engine_level[split_victim];
+                engine_assignment.strip            <= engine_strip[split_victim];
+                engine_assignment.first_row        <= engine_split_first[split_victim];
+                engine_assignment.end_row          <= engine_split_end[split_victim];
+            end
+        end else if (do_frame_start) begin
+            entry_slot[tail]      <= held.slot;
+            entry_long[tail]      <= held.long_flag;
+            entry_list[tail]      <= list_toggle;
+            entry_level[tail]     <= '0;
+            entry_strip[tail]     <= '0;
+            entry_remaining[tail] <= 17'(TOTAL_WINDOWS);
+            entry_aborted[tail]   <= 1'b0;
+            entry_reason[tail]    <= '0;
+        end else if (do_complete) begin
+            entry_long[message_target]   <= held.long_flag;
+            entry_expiry[message_target] <= {time_microseconds + deadline_read, time_cycle};
+        end else if (do_drop_unslotted) begin
+            entry_long[tail]      <= held.long_flag;
+            entry_list[tail]      <= list_toggle;
+            entry_remaining[tail] <= '0;
+            entry_aborted[tail]   <= 1'b0;
+            entry_reason[tail]    <= held.drop_reason;
+        end else if (do_drop) begin
+            entry_reason[message_target] <= held.drop_reason;
+        end else if (do_abort) begin
+            entry_aborted[message_target] <= 1'b1;
+        end else if (do_ending) begin
+            release_slot <= entry_slot[ending_entry];
+        end else if (do_emit) begin
+            frame_end.hit_list         <= entry_list[head];
+            frame_end.frame_number     <= number_read[39:8];
+            frame_end.set_number       <= number_read[7:0];
+            frame_end.detect_threshold <= setting_read[26:0];
+            frame_end.unfinished       <= (entry_reason[head] != '0) ? 17'd0 : entry_remaining[head];
+            frame_end.valid            <= entry_reason[head] == '0;
+            frame_end.aborted          <= entry_aborted[head];
+            frame_end.drop_reason      <= entry_reason[head];
+            frame_end.long_flag        <= entry_long[head];
+        end else if (do_start) begin
+            engine_strip[free_engine]          <= start_strip;
+            rows_address                       <= {assign_entry, start_level};
+            engine_assignment.slot             <= entry_slot[assign_entry];
+            engine_assignment.tree_count       <= setting_read[38:27];
+            engine_assignment.detect_threshold <= setting_read[26:0];
+            engine_assignment.hit_list         <= entry_list[assign_entry];
+            engine_assignment.level            <= start_level;
+            engine_assignment.strip            <= start_strip;
+            engine_assignment.first_row        <= '0;
+            engine_assignment.end_row          <= level_rows[start_level];
+            if (start_strip + 1'b1 != level_strips[start_level]) begin
+                entry_strip[assign_entry] <= start_strip + 1'b1;
+            end else if (level_more[start_level]) begin
+                entry_strip[assign_entry] <= '0;
+                entry_level[assign_entry] <= level_after[start_level];
+            end
+        end else if (do_split && assign_split) begin
+            split_victim <= victim;
+            split_engine <= free_engine;
+            split_entry  <= assign_entry;
         end
     end
 
@@ -562,22 +675,14 @@ module strip_dispatcher
             engine_readable_rows <= '0;
         end else begin
             for (int e = 0; e < ENGINES; e++)
-                engine_readable_rows[e] <= entry_rows[engine_entry[e]][engine_level[e]];
+                engine_readable_rows[e] <= engine_rows_load[e] ? rows_read : engine_rows[e];
         end
     end
 
     // Hold a strip's first fetch while later strips of its group wait to start in the same frame and level
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            engine_hold <= '0;
-        end else begin
-            for (int e = 0; e < ENGINES; e++)
-                engine_hold[e] <= engine_running[e] && !entry_assigned[engine_entry[e]]
-                               && entry_level[engine_entry[e]] == engine_level[e]
-                               && entry_strip[engine_entry[e]] > engine_strip[e]
-                               && entry_strip[engine_entry[e]] / 4'(GROUP_STRIPS)
-                                  == engine_strip[e] / 4'(GROUP_STRIPS);
-        end
+        if (rst_core) engine_hold <= '0;
+        else          engine_hold <= engine_running & engine_group_waiting;
     end
 
     assign idle = (count == '0) && (engine_running == '0);
