@@ -48,17 +48,22 @@ module band_loader
     localparam int RETURN_CREDIT = RETURN_DEPTH - 8;
     localparam int HOLD_CYCLES = GROUP_HOLD_MICROSECONDS * CYCLES_PER_MICROSECOND;
 
+    // Count plane and slot bases in 512-word blocks, and row offsets within the largest plane
+    localparam int BLOCK_BITS = $clog2(PLANE_ALIGN_WORDS);
+    localparam int BASE_BITS = 23 - BLOCK_BITS;
+    localparam int OFFSET_BITS = $clog2(cells_x(FRAME_WIDTH, 0) * cells_y(FRAME_HEIGHT, 0) / 4 + 1);
+
     // Level tables
-    logic [8:0]  level_width [LEVELS];
-    logic [7:0]  level_height [LEVELS];
-    logic [22:0] level_first_plane [LEVELS];
-    logic [22:0] level_plane_size [LEVELS];
+    logic [8:0]           level_width [LEVELS];
+    logic [7:0]           level_height [LEVELS];
+    logic [BASE_BITS-1:0] level_first_plane [LEVELS];
+    logic [BASE_BITS-1:0] level_plane_size [LEVELS];
 
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
         assign level_width[l]       = 9'(cells_x(FRAME_WIDTH, l));
         assign level_height[l]      = 8'(cells_y(FRAME_HEIGHT, l));
-        assign level_first_plane[l] = 23'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 0));
-        assign level_plane_size[l]  = 23'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 1) - plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 0));
+        assign level_first_plane[l] = BASE_BITS'(plane_base(FRAME_WIDTH, FRAME_HEIGHT, l, 0) / PLANE_ALIGN_WORDS);
+        assign level_plane_size[l]  = BASE_BITS'(plane_stride(FRAME_WIDTH, FRAME_HEIGHT, l) / PLANE_ALIGN_WORDS);
     end
 
 
@@ -80,7 +85,7 @@ module band_loader
     logic [8:0]  remaining_width;
 
     // Step through the strip level's planes by adding the plane size, instead of a table of every plane
-    logic [22:0] first_plane, plane_size;
+    logic [BASE_BITS-1:0] first_plane, plane_size;
 
     always_ff @(posedge clk_core) begin
         first_plane <= level_first_plane[strip_level];
@@ -104,15 +109,15 @@ module band_loader
     logic [3:0]  base_channel;
     logic [3:0]  lookup_channel;
     logic        lookup_valid;
-    logic [22:0] plane_lookup;
-    logic [22:0] strip_offset;
+    logic [BASE_BITS-1:0] plane_lookup;
+    logic [BASE_BITS-1:0] strip_offset;
 
-    always_ff @(posedge clk_core) strip_offset <= slot_base(strip_slot);
-    logic [22:0] channel_base [CHANNELS];
-    logic [7:0]  fetch_row;
-    logic [3:0]  fetch_channel;
-    logic [22:0] row_offset;
-    logic [22:0] command_address;
+    always_ff @(posedge clk_core) strip_offset <= BASE_BITS'(slot_base(strip_slot) >> BLOCK_BITS);
+    logic [BASE_BITS-1:0]   channel_base [CHANNELS];
+    logic [7:0]             fetch_row;
+    logic [3:0]             fetch_channel;
+    logic [OFFSET_BITS-1:0] row_offset;
+    logic [22:0]            command_address;
     logic [22:0] push_address;
     logic [11:0] push_key;
     logic [RETURN_DEPTH_LOG2:0] outstanding;
@@ -128,7 +133,10 @@ module band_loader
     logic        word_pop;
 
     // Form the next request's address from registers, because it is used two cycles after a request at the earliest
-    always_ff @(posedge clk_core) command_address <= channel_base[fetch_channel] + row_offset;
+    always_ff @(posedge clk_core) begin
+        command_address[BLOCK_BITS-1:0] <= row_offset[BLOCK_BITS-1:0];
+        command_address[22:BLOCK_BITS]  <= channel_base[fetch_channel] + BASE_BITS'(row_offset >> BLOCK_BITS);
+    end
 
     // Register the row checks, which may lag because the limits only grow and a split only shortens the strip
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -171,26 +179,10 @@ module band_loader
             sequence_number <= '0;
             command_push    <= 1'b0;
             base_channel    <= '0;
-            lookup_channel  <= '0;
             lookup_valid    <= 1'b0;
-            plane_lookup    <= '0;
             fetch_row       <= '0;
             fetch_channel   <= '0;
-            row_offset      <= '0;
-            strip_level     <= '0;
-            strip_slot      <= '0;
-            byte_start      <= '0;
-            word_start      <= '0;
-            byte_offset     <= '0;
-            strip_width     <= '0;
-            row_words       <= '0;
-            stride          <= '0;
-            first_cell_row  <= '0;
             height          <= '0;
-            push_address    <= '0;
-            push_key        <= '0;
-            strip_number    <= '0;
-            strip_group     <= '0;
         end else begin
             if (command_push && command_ready) command_push <= 1'b0;
 
@@ -198,60 +190,38 @@ module band_loader
                 fetch_state <= FETCH_IDLE;
             end else if (start) begin
                 sequence_number <= sequence_number + 1'b1;
-                strip_level     <= level;
-                strip_slot      <= slot;
-                byte_start      <= strip_byte(strip);
-                strip_number    <= strip;
-                strip_group     <= 3'(strip / 4'd3);
-                word_start      <= 7'(strip_byte(strip) >> 2);
-                byte_offset     <= strip[0] ? 2'd2 : 2'd0;
-                stride          <= 7'(level_width[level] >> 2);
                 height          <= level_height[level];
-                first_cell_row  <= {first_row, 1'b0};
                 fetch_row       <= '0;
                 fetch_channel   <= '0;
-                row_offset      <= '0;
                 base_channel    <= 4'd15;
                 lookup_valid    <= 1'b0;
                 fetch_state     <= FETCH_SEEK;
             end else begin
                 case (fetch_state)
                     FETCH_SEEK: begin
-                        // Step to the first row and look up the channel bases, deriving the strip's width on the way
-                        strip_width <= (remaining_width > 9'd32) ? 6'd32 : 6'(remaining_width);
-                        row_words   <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
-                        if (fetch_row != first_cell_row) begin
-                            fetch_row  <= fetch_row + 1'b1;
-                            row_offset <= row_offset + 23'(stride);
-                        end
-                        // Step to the next plane in one cycle and add the strip's offset in the next
+                        // Step to the first row and through the channels, then start requesting
+                        if (fetch_row != first_cell_row) fetch_row <= fetch_row + 1'b1;
                         lookup_valid <= 1'b0;
                         if (base_channel == 4'd15) begin
-                            base_channel   <= '0;
+                            base_channel <= '0;
                         end else if (base_channel != 4'(CHANNELS)) begin
-                            plane_lookup   <= (base_channel == '0) ? first_plane : plane_lookup + plane_size;
-                            lookup_channel <= base_channel;
-                            lookup_valid   <= 1'b1;
-                            base_channel   <= base_channel + 1'b1;
+                            lookup_valid <= 1'b1;
+                            base_channel <= base_channel + 1'b1;
                         end
-                        if (lookup_valid) channel_base[lookup_channel] <= plane_lookup + strip_offset;
                         if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS) && !lookup_valid) begin
-                            fetch_state     <= FETCH_RUN;
+                            fetch_state <= FETCH_RUN;
                         end
                     end
 
                     FETCH_RUN: begin
                         // Request one plane row of one channel
                         if (issue_row) begin
-                            push_address <= command_address;
-                            push_key     <= {fetch_row, fetch_channel};
                             command_push <= 1'b1;
                             if (fetch_channel == 4'(CHANNELS - 1)) begin
-                                fetch_channel   <= '0;
-                                fetch_row       <= fetch_row + 1'b1;
-                                row_offset      <= row_offset + 23'(stride);
+                                fetch_channel <= '0;
+                                fetch_row     <= fetch_row + 1'b1;
                             end else begin
-                                fetch_channel   <= fetch_channel + 1'b1;
+                                fetch_channel <= fetch_channel + 1'b1;
                             end
                         end
                     end
@@ -259,6 +229,36 @@ module band_loader
                     default: ;
                 endcase
             end
+        end
+    end
+
+    // Keep the strip geometry and addresses without reset, because no request leaves before a start loads them
+    always_ff @(posedge clk_core) begin
+        if (start) begin
+            strip_level    <= level;
+            strip_slot     <= slot;
+            byte_start     <= strip_byte(strip);
+            strip_number   <= strip;
+            strip_group    <= 3'(strip / 4'd3);
+            word_start     <= 7'(strip_byte(strip) >> 2);
+            byte_offset    <= strip[0] ? 2'd2 : 2'd0;
+            stride         <= 7'(level_width[level] >> 2);
+            first_cell_row <= {first_row, 1'b0};
+            row_offset     <= '0;
+        end else if (fetch_state == FETCH_SEEK) begin
+            // Derive the strip's width on the way, and add the strip's slot to each plane a cycle after stepping to it
+            strip_width <= (remaining_width > 9'd32) ? 6'd32 : 6'(remaining_width);
+            row_words   <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
+            if (fetch_row != first_cell_row) row_offset <= row_offset + OFFSET_BITS'(stride);
+            if (base_channel != 4'd15 && base_channel != 4'(CHANNELS)) begin
+                plane_lookup   <= (base_channel == '0) ? first_plane : plane_lookup + plane_size;
+                lookup_channel <= base_channel;
+            end
+            if (lookup_valid) channel_base[lookup_channel] <= plane_lookup + strip_offset;
+        end else if (fetch_state == FETCH_RUN && issue_row) begin
+            push_address <= command_address;
+            push_key     <= {fetch_row, fetch_channel};
+            if (fetch_channel == 4'(CHANNELS - 1)) row_offset <= row_offset + OFFSET_BITS'(stride);
         end
     end
 
@@ -447,117 +447,113 @@ module band_loader
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            integrate_state   <= INTEGRATE_IDLE;
-            word              <= '0;
-            word_loaded       <= 1'b0;
-            word_byte         <= '0;
-            word_index        <= '0;
-            integrate_channel <= '0;
-            integrate_row     <= '0;
-            first_integral    <= 1'b0;
-            zero_column       <= '0;
-            zero_channel      <= '0;
-            prefix            <= '0;
-            stage_valid       <= 1'b0;
-            stage_channel     <= '0;
-            stage_column      <= '0;
-            stage_ring_row    <= '0;
-            stage_first       <= 1'b0;
-            stage_last        <= 1'b0;
-            stage_prefix      <= '0;
-            cell_column       <= '0;
-            column_zero       <= 1'b1;
-            cell_inside       <= 1'b0;
-            last_column       <= '0;
+            integrate_state <= INTEGRATE_IDLE;
+            word_loaded     <= 1'b0;
+            stage_valid     <= 1'b0;
         end else begin
             stage_valid <= 1'b0;
-            last_column <= 8'(signed'({2'b0, strip_width})) - 8'sd1;
 
             if (stop) begin
                 integrate_state <= INTEGRATE_IDLE;
                 word_loaded     <= 1'b0;
             end else if (start) begin
-                integrate_state   <= INTEGRATE_ZERO;
-                word_loaded       <= 1'b0;
-                word_byte         <= '0;
-                word_index        <= '0;
-                integrate_channel <= '0;
-                integrate_row     <= {first_row, 1'b0};
-                first_integral    <= 1'b1;
-                zero_column       <= '0;
-                zero_channel      <= '0;
-                cell_column       <= strip[0] ? -8'sd2 : 8'sd0;
-                column_zero       <= !strip[0];
-                cell_inside       <= !strip[0];
+                integrate_state <= INTEGRATE_ZERO;
+                word_loaded     <= 1'b0;
             end else begin
-                if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) begin
-                    word        <= return_word[31:0];
-                    word_loaded <= 1'b1;
-                end else if (step && word_byte == 2'd3) begin
-                    word_loaded <= 1'b0;
-                end
+                if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) word_loaded <= 1'b1;
+                else if (step && word_byte == 2'd3)                           word_loaded <= 1'b0;
 
                 case (integrate_state)
                     INTEGRATE_ZERO: begin
-                        // Clear the first integral row of every channel
                         if (queue_room) begin
-                            stage_valid    <= 1'b1;
-                            stage_channel  <= zero_channel;
-                            stage_column   <= zero_column;
-                            stage_ring_row <= integrate_row[4:0];
-                            stage_first    <= 1'b1;
-                            stage_prefix   <= '0;
-                            stage_last     <= (zero_channel == 4'(CHANNELS - 1)) && (zero_column == 5'd31);
-                            zero_column    <= zero_column + 1'b1;
-                            if (zero_column == 5'd31) begin
-                                zero_channel <= zero_channel + 1'b1;
-                                if (zero_channel == 4'(CHANNELS - 1)) integrate_state <= INTEGRATE_RUN;
-                            end
+                            stage_valid <= 1'b1;
+                            if (zero_column == 5'd31 && zero_channel == 4'(CHANNELS - 1)) integrate_state <= INTEGRATE_RUN;
                         end
                     end
 
                     INTEGRATE_RUN: begin
-                        // Add one cell to the row prefix and the previous integral
-                        if (step) begin
-                            if (cell_inside) begin
-                                stage_valid    <= 1'b1;
-                                stage_channel  <= integrate_channel;
-                                stage_column   <= cell_column[4:0];
-                                stage_ring_row <= 5'(integrate_row + 1'b1);
-                                stage_first    <= first_integral;
-                                stage_last     <= (integrate_channel == 4'(CHANNELS - 1))
-                                               && (cell_column == last_column);
-                                stage_prefix   <= (column_zero ? 18'd0 : prefix) + 18'(cell_value);
-                                prefix         <= (column_zero ? 18'd0 : prefix) + 18'(cell_value);
-                            end
-                            // Count the cell column along, restarting at each plane row
-                            word_byte   <= word_byte + 1'b1;
-                            cell_column <= cell_column + 8'sd1;
-                            column_zero <= cell_column == -8'sd1;
-                            cell_inside <= column_inside(cell_column + 8'sd1, last_column);
-                            if (word_byte == 2'd3) begin
-                                if (word_index == row_words - 1'b1) begin
-                                    word_index  <= '0;
-                                    cell_column <= -8'(signed'({6'b0, byte_offset}));
-                                    column_zero <= byte_offset == 2'd0;
-                                    cell_inside <= byte_offset == 2'd0;
-                                    if (integrate_channel == 4'(CHANNELS - 1)) begin
-                                        integrate_channel <= '0;
-                                        integrate_row     <= integrate_row + 1'b1;
-                                        first_integral    <= 1'b0;
-                                    end else begin
-                                        integrate_channel <= integrate_channel + 1'b1;
-                                    end
-                                end else begin
-                                    word_index <= word_index + 1'b1;
-                                end
-                            end
-                        end
+                        if (step && cell_inside) stage_valid <= 1'b1;
                     end
 
                     default: ;
                 endcase
             end
+        end
+    end
+
+    // Keep the integrator's counters and sums without reset, because a start loads every one that is read
+    always_ff @(posedge clk_core) begin
+        last_column <= 8'(signed'({2'b0, strip_width})) - 8'sd1;
+
+        if (start) begin
+            word_byte         <= '0;
+            word_index        <= '0;
+            integrate_channel <= '0;
+            integrate_row     <= {first_row, 1'b0};
+            first_integral    <= 1'b1;
+            zero_column       <= '0;
+            zero_channel      <= '0;
+            cell_column       <= strip[0] ? -8'sd2 : 8'sd0;
+            column_zero       <= !strip[0];
+            cell_inside       <= !strip[0];
+        end else if (!stop) begin
+            if (word_pop && integrate_state == INTEGRATE_RUN && word_fresh) word <= return_word[31:0];
+
+            case (integrate_state)
+                INTEGRATE_ZERO: begin
+                    // Clear the first integral row of every channel
+                    if (queue_room) begin
+                        stage_channel  <= zero_channel;
+                        stage_column   <= zero_column;
+                        stage_ring_row <= integrate_row[4:0];
+                        stage_first    <= 1'b1;
+                        stage_prefix   <= '0;
+                        stage_last     <= (zero_channel == 4'(CHANNELS - 1)) && (zero_column == 5'd31);
+                        zero_column    <= zero_column + 1'b1;
+                        if (zero_column == 5'd31) zero_channel <= zero_channel + 1'b1;
+                    end
+                end
+
+                INTEGRATE_RUN: begin
+                    // Add one cell to the row prefix and the previous integral
+                    if (step) begin
+                        if (cell_inside) begin
+                            stage_channel  <= integrate_channel;
+                            stage_column   <= cell_column[4:0];
+                            stage_ring_row <= 5'(integrate_row + 1'b1);
+                            stage_first    <= first_integral;
+                            stage_last     <= (integrate_channel == 4'(CHANNELS - 1))
+                                           && (cell_column == last_column);
+                            stage_prefix   <= (column_zero ? 18'd0 : prefix) + 18'(cell_value);
+                            prefix         <= (column_zero ? 18'd0 : prefix) + 18'(cell_value);
+                        end
+                        // Count the cell column along, restarting at each plane row
+                        word_byte   <= word_byte + 1'b1;
+                        cell_column <= cell_column + 8'sd1;
+                        column_zero <= cell_column == -8'sd1;
+                        cell_inside <= column_inside(cell_column + 8'sd1, last_column);
+                        if (word_byte == 2'd3) begin
+                            if (word_index == row_words - 1'b1) begin
+                                word_index  <= '0;
+                                cell_column <= -8'(signed'({6'b0, byte_offset}));
+                                column_zero <= byte_offset == 2'd0;
+                                cell_inside <= byte_offset == 2'd0;
+                                if (integrate_channel == 4'(CHANNELS - 1)) begin
+                                    integrate_channel <= '0;
+                                    integrate_row     <= integrate_row + 1'b1;
+                                    first_integral    <= 1'b0;
+                                end else begin
+                                    integrate_channel <= integrate_channel + 1'b1;
+                                end
+                            end else begin
+                                word_index <= word_index + 1'b1;
+                            end
+                        end
+                    end
+                end
+
+                default: ;
+            endcase
         end
     end
 

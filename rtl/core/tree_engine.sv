@@ -131,7 +131,6 @@ module tree_engine
 
     // Pipeline entries
     typedef struct packed {
-        logic        valid;
         logic        empty;
         logic [2:0]  serial;
         logic [10:0] tree;
@@ -142,6 +141,7 @@ module tree_engine
     } tag_t;
 
     tag_t        issue_tag, stage0_tag, stage1_tag, stage2_tag;
+    logic        stage0_valid, stage1_valid, stage2_valid, stage3_valid;
 
     // Carry the whole tag to the score stage although its position fields are unused there
     /* verilator lint_off UNUSEDSIGNAL */
@@ -203,11 +203,10 @@ module tree_engine
     logic more_rows;
     always_ff @(posedge clk_core) more_rows <= issue_row + 1'b1 != strip_end;
 
-    // Descriptor cache and buffer
+    // Descriptor cache and buffer, trees 0 and 1 in entries 0 and 1 and the prefetched pair in 2 and 3
     logic                 cache_valid [2];
     logic                 cache_asked [2];
-    descriptor_t          cache [2];
-    descriptor_t          buffer [2];
+    descriptor_t          descriptors [4];
     logic [10:0]          buffer_tag [2];
     logic                 buffer_valid [2];
     logic [10:0]          next_tree;
@@ -217,14 +216,11 @@ module tree_engine
     logic [10:0]          want;
     logic                 want_valid;
 
+    assign issue_descriptor = descriptors[{!issue_cached, issue_tree[0]}];
+
     always_comb begin
-        if (issue_cached) begin
-            descriptor_ready = cache_valid[issue_tree[0]];
-            issue_descriptor = cache[issue_tree[0]];
-        end else begin
-            descriptor_ready = buffer_valid[issue_tree[0]] && buffer_tag[issue_tree[0]] == issue_tree;
-            issue_descriptor = buffer[issue_tree[0]];
-        end
+        if (issue_cached) descriptor_ready = cache_valid[issue_tree[0]];
+        else              descriptor_ready = buffer_valid[issue_tree[0]] && buffer_tag[issue_tree[0]] == issue_tree;
         if (tree_count == '0) descriptor_ready = 1'b1;
     end
 
@@ -245,7 +241,6 @@ module tree_engine
                      && hits_room && !starved;
 
     always_comb begin
-        issue_tag.valid  = issue_fire;
         issue_tag.empty  = (tree_count == '0);
         issue_tag.serial = issue_serial;
         issue_tag.tree   = issue_tree;
@@ -288,7 +283,6 @@ module tree_engine
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             fetch_valid  <= 1'b0;
-            fetch_index  <= '0;
             cache_valid  <= '{default: 1'b0};
             cache_asked  <= '{default: 1'b0};
             buffer_valid <= '{default: 1'b0};
@@ -303,7 +297,6 @@ module tree_engine
             if (fetch_valid && fetch_taken) fetch_valid <= 1'b0;
             if ((!fetch_valid || fetch_taken) && want_valid) begin
                 fetch_valid <= 1'b1;
-                fetch_index <= want;
                 if (want_cache) begin
                     cache_asked[want[0]] <= 1'b1;
                 end else begin
@@ -321,12 +314,13 @@ module tree_engine
         end
     end
 
-    // Register the model fan-out
     always_ff @(posedge clk_core) begin
-        if (return_valid) begin
-            if (return_index < 11'd2) cache[return_index[0]] <= return_descriptor;
-            else                      buffer[return_index[0]] <= return_descriptor;
-        end
+        if ((!fetch_valid || fetch_taken) && want_valid) fetch_index <= want;
+    end
+
+    // Register the model fan-out in one small memory, which maps to distributed RAM read by one index
+    always_ff @(posedge clk_core) begin
+        if (return_valid) descriptors[{return_index >= 11'd2, return_index[0]}] <= return_descriptor;
     end
 
     // Score stage
@@ -341,66 +335,66 @@ module tree_engine
     logic        reject_now;
 
     // Work out both leaves of the next tree while its child test is still running, then pick one
-    assign base_next  = stage2_tag.first ? 27'd0 : (stage3_tag.valid ? score_sum : score);
+    assign base_next  = stage2_tag.first ? 27'd0 : (stage3_valid ? score_sum : score);
     assign reject_now = stage3_test ? reject_high : reject_low;
     always_ff @(posedge clk_core) if (phase == 2'd1) passed <= $signed(score_sum) >= $signed(detect_threshold);
 
+    // Keep the score arithmetic without reset, because a valid tree always finds it written by its window
+    always_ff @(posedge clk_core) begin
+        if (phase == 2'd2) begin
+            margin_next <= {stage2_reject[26], stage2_reject} - {base_next[26], base_next};
+            sum_low     <= base_next;
+            sum_high    <= base_next;
+        end
+        if (phase == 2'd3) begin
+            sum_low  <= sum_low + (stage2_tag.empty ? 27'd0 : {{11{stage2_leaves[15]}}, stage2_leaves[15:0]});
+            sum_high <= sum_high + (stage2_tag.empty ? 27'd0 : {{11{stage2_leaves[31]}}, stage2_leaves[31:16]});
+        end
+        if (phase == 2'd0) score_sum <= stage3_test ? sum_high : sum_low;
+        if (phase == 2'd2 && stage3_valid) score <= score_sum;
+    end
+
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            score       <= '0;
-            score_sum   <= '0;
-            margin_next <= '0;
             reject_low  <= 1'b0;
             reject_high <= 1'b0;
-            sum_low     <= '0;
-            sum_high    <= '0;
             rejected    <= 1'b0;
             redirect    <= 1'b0;
         end else begin
-            if (phase == 2'd2) begin
-                margin_next <= {stage2_reject[26], stage2_reject} - {base_next[26], base_next};
-                sum_low     <= base_next;
-                sum_high    <= base_next;
-            end
             if (phase == 2'd3) begin
                 reject_low  <= !stage2_tag.empty
                             && $signed({{12{stage2_leaves[15]}}, stage2_leaves[15:0]}) < $signed(margin_next);
                 reject_high <= !stage2_tag.empty
                             && $signed({{12{stage2_leaves[31]}}, stage2_leaves[31:16]}) < $signed(margin_next);
-                sum_low     <= sum_low + (stage2_tag.empty ? 27'd0 : {{11{stage2_leaves[15]}}, stage2_leaves[15:0]});
-                sum_high    <= sum_high + (stage2_tag.empty ? 27'd0 : {{11{stage2_leaves[31]}}, stage2_leaves[31:16]});
             end
             if (phase == 2'd0) begin
-                score_sum <= stage3_test ? sum_high : sum_low;
-                rejected  <= reject_now;
-                redirect  <= stage3_tag.valid && reject_now && stage3_tag.serial == issue_serial && !start && !stop;
+                rejected <= reject_now;
+                redirect <= stage3_valid && reject_now && stage3_tag.serial == issue_serial && !start && !stop;
             end
-            if (phase == 2'd2 && stage3_tag.valid) score <= score_sum;
         end
     end
 
     // Finish windows, redirect the issue and squash younger trees
-    assign complete = (phase == 2'd2) && stage3_tag.valid && (rejected || stage3_tag.last);
+    assign complete = (phase == 2'd2) && stage3_valid && (rejected || stage3_tag.last);
 
     logic [3:0] done_column;
     logic [6:0] done_row;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            squash        <= 1'b0;
-            squash_serial <= '0;
-            window_done   <= 1'b0;
-            hit_push      <= 1'b0;
-            hit_push_list <= 1'b0;
+            squash      <= 1'b0;
+            window_done <= 1'b0;
+            hit_push    <= 1'b0;
         end else begin
             window_done <= complete && busy && !stop;
             hit_push    <= complete && busy && !stop && !rejected && passed;
-            hit_push_list <= hit_list;
-            if (phase == 2'd2) begin
-                squash        <= complete && rejected;
-                squash_serial <= stage3_tag.serial;
-            end
+            if (phase == 2'd2) squash <= complete && rejected;
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        hit_push_list <= hit_list;
+        if (phase == 2'd2) squash_serial <= stage3_tag.serial;
     end
 
     // Keep the hits of this engine
@@ -566,26 +560,32 @@ module tree_engine
 
     assign end_row = strip_end;
 
-    // Shift the pipeline at the end of each beat
+    // Shift the pipeline at the end of each beat, clearing only the valid bits at a start or stop
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            stage0_tag <= '0;
-            stage1_tag <= '0;
-            stage2_tag <= '0;
-            stage3_tag <= '0;
+            stage0_valid <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
         end else if (stop || start) begin
-            stage0_tag <= '0;
-            stage1_tag <= '0;
-            stage2_tag <= '0;
-            stage3_tag <= '0;
+            stage0_valid <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
         end else if (phase == 2'd3) begin
+            stage0_valid <= issue_fire;
+            stage1_valid <= stage0_valid && !(squash && stage0_tag.serial == squash_serial);
+            stage2_valid <= stage1_valid && !(squash && stage1_tag.serial == squash_serial);
+            stage3_valid <= stage2_valid && !(squash && stage2_tag.serial == squash_serial);
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (phase == 2'd3) begin
             stage0_tag <= issue_tag;
             stage1_tag <= stage0_tag;
             stage2_tag <= stage1_tag;
             stage3_tag <= stage2_tag;
-            if (squash && stage0_tag.serial == squash_serial) stage1_tag.valid <= 1'b0;
-            if (squash && stage1_tag.serial == squash_serial) stage2_tag.valid <= 1'b0;
-            if (squash && stage2_tag.serial == squash_serial) stage3_tag.valid <= 1'b0;
         end
     end
 
@@ -618,41 +618,37 @@ module tree_engine
     logic        data_zero_a, data_zero_b;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            port_active    <= 1'b0;
-            port_channel   <= '0;
-            port_address_a <= '0;
-            port_address_b <= '0;
-            port_zero_a    <= 1'b0;
-            port_zero_b    <= 1'b0;
-        end else begin
-            case (phase)
-                2'd0: begin
-                    port_active    <= stage0_tag.valid && !stage0_tag.empty;
-                    port_channel   <= stage0_corners.channel;
-                    port_address_a <= {stage0_corners.row0, stage0_corners.column0};
-                    port_address_b <= {stage0_corners.row0, stage0_corners.column1};
-                    port_zero_a    <= stage0_corners.zero0;
-                    port_zero_b    <= stage0_corners.zero1;
-                end
-                2'd1: begin
-                    port_address_a <= {stage0_corners.row1, stage0_corners.column0};
-                    port_address_b <= {stage0_corners.row1, stage0_corners.column1};
-                end
-                2'd2: begin
-                    port_active    <= stage1_tag.valid && !stage1_tag.empty;
-                    port_channel   <= child.channel;
-                    port_address_a <= {child.row0, child.column0};
-                    port_address_b <= {child.row0, child.column1};
-                    port_zero_a    <= child.zero0;
-                    port_zero_b    <= child.zero1;
-                end
-                default: begin
-                    port_address_a <= {child.row1, child.column0};
-                    port_address_b <= {child.row1, child.column1};
-                end
-            endcase
-        end
+        if (rst_core)            port_active <= 1'b0;
+        else if (phase == 2'd0)  port_active <= stage0_valid && !stage0_tag.empty;
+        else if (phase == 2'd2)  port_active <= stage1_valid && !stage1_tag.empty;
+    end
+
+    // Load the corner addresses without reset, because the band memories ignore them while no node is active
+    always_ff @(posedge clk_core) begin
+        case (phase)
+            2'd0: begin
+                port_channel   <= stage0_corners.channel;
+                port_address_a <= {stage0_corners.row0, stage0_corners.column0};
+                port_address_b <= {stage0_corners.row0, stage0_corners.column1};
+                port_zero_a    <= stage0_corners.zero0;
+                port_zero_b    <= stage0_corners.zero1;
+            end
+            2'd1: begin
+                port_address_a <= {stage0_corners.row1, stage0_corners.column0};
+                port_address_b <= {stage0_corners.row1, stage0_corners.column1};
+            end
+            2'd2: begin
+                port_channel   <= child.channel;
+                port_address_a <= {child.row0, child.column0};
+                port_address_b <= {child.row0, child.column1};
+                port_zero_a    <= child.zero0;
+                port_zero_b    <= child.zero1;
+            end
+            default: begin
+                port_address_a <= {child.row1, child.column0};
+                port_address_b <= {child.row1, child.column1};
+            end
+        endcase
     end
 
     logic [3:0] read_channel;

@@ -10,6 +10,7 @@ SOURCES := rtl/core/core_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv 
 
 test: lint
 	$(PYTHON) run_tests.py
+	$(PYTHON) run_tests.py --random-init 1
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall --top-module detector_core $(SOURCES)

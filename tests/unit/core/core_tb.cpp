@@ -88,14 +88,17 @@ int main(int argc, char** argv) {
     uint64_t reset_core_until = 0, reset_sys_until = 0;
     srand(1);
 
-    // Reset both domains
-    top->rst_sys = 1;
-    top->rst_core = 1;
+    // Reset both domains with a rising edge, so that registers started at random values are reset too
+    top->rst_sys = 0;
+    top->rst_core = 0;
     top->clk_sys = 0;
     top->clk_core = 0;
     top->hit_ready = 1;
     top->frame_end_ready = 1;
     top->slot_free_ready = 1;
+    top->eval();
+    top->rst_sys = 1;
+    top->rst_core = 1;
     top->eval();
 
     bool finished = false;

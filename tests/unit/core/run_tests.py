@@ -25,6 +25,9 @@ SOURCES = ['rtl/core/core_pkg.sv', 'rtl/common/cdc_sync.sv', 'rtl/common/async_f
 CYCLES_PER_MICROSECOND = 125
 ENGINES = 3
 
+# Simulator options for every run, such as random initial register values
+RUN_OPTIONS = []
+
 
 def build(width, height):
     """Build the testbench for one frame geometry and return the binary."""
@@ -143,7 +146,7 @@ class Case:
         with open(self.path('script.txt'), 'w') as out:
             out.write('\n'.join(self.lines) + '\n')
         started = time.time()
-        result = subprocess.run([self.binary, self.path('script.txt'), self.path('log.txt')],
+        result = subprocess.run([self.binary, self.path('script.txt'), self.path('log.txt')] + RUN_OPTIONS,
                                 capture_output=True, text=True)
         if result.returncode != 0:
             raise RuntimeError('testbench failed: ' + result.stderr.strip()[-500:])
@@ -585,10 +588,15 @@ def main():
     parser.add_argument('--performance', action='store_true', help='measure whole frames instead of testing')
     parser.add_argument('--memory', default='20 0', help='latency in clk_sys cycles and percent of cycles with no word')
     parser.add_argument('--engines', type=int, default=ENGINES, help='engines per core')
+    parser.add_argument('--random-init', type=int, metavar='SEED',
+                        help='start every register and memory at a random value drawn from SEED')
     parser.add_argument('tests', nargs='*')
     arguments = parser.parse_args()
     width, height = arguments.width, arguments.height
     ENGINES = arguments.engines
+    if arguments.random_init is not None:
+        RUN_OPTIONS.extend(['+verilator+rand+reset+2', '+verilator+seed+%d' % arguments.random_init])
+        print('registers and memories start at random values, seed %d' % arguments.random_init)
     binary = build(width, height)
     if arguments.performance:
         results = performance(binary, width, height, arguments.memory)
