@@ -17,12 +17,18 @@ module hit_heap (
 
     output logic [8:0]  count,
     output logic [15:0] offered,
-    output logic        overflow
+    output logic        overflow,
+
+    output logic [7:0]  port_address,
+    output logic        port_write,
+    output logic [45:0] port_data,
+    input  logic [45:0] port_read
 );
 
     typedef enum logic [4:0] {
         IDLE,
         ADMIT,
+        ADMIT_DECIDE,
         UP_READ,
         UP_WAIT,
         UP_PAUSE,
@@ -34,49 +40,28 @@ module hit_heap (
         DOWN_WAIT,
         DOWN_COMPARE,
         DOWN_MOVE,
-        POP_READ,
+        POP_ROOT,
+        POP_LAST,
         POP_WAIT,
-        POP_PAUSE,
+        POP_TAKE_ROOT,
         POP_SWAP
     } state_t;
 
     state_t state;
 
-    (* no_rw_check *) logic [35:0] storage_high [256];
-    (* no_rw_check *) logic [9:0]  storage_low [256];
-    logic [7:0]  read_address;
-    logic [45:0] read_data;
-    logic        write_enable;
-    logic [7:0]  write_address;
-    logic [45:0] write_data;
-
-    logic [45:0] root;
     logic [45:0] value;
-    logic [45:0] left_key;
-    logic [45:0] right_key;
+    logic [45:0] child;
     logic [7:0]  hole;
     logic [8:0]  size;
     logic [7:0]  last_index;
     logic        hole_is_leaf;
     logic        sorting;
+    logic        sorted;
 
-    // Heap storage
-    // Never read an address in the cycle it is written, so the collision bypass is left out
-    always_ff @(posedge clk) begin
-        if (write_enable) begin
-            storage_high[write_address] <= write_data[45:10];
-            storage_low[write_address]  <= write_data[9:0];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        read_data <= {storage_high[read_address], storage_low[read_address]};
-    end
-
-    // Register every read, so that no logic follows the block RAM output
+    // Register the block RAM output, so that no logic follows it
     logic [45:0] read_register;
 
-    always_ff @(posedge clk) read_register <= read_data;
+    always_ff @(posedge clk) read_register <= port_read;
 
     assign read_key = read_register;
 
@@ -89,61 +74,50 @@ module hit_heap (
     assign right_index  = {hole, 1'b0} + 9'd2;
     assign parent_index = (hole - 8'd1) >> 1;
 
-    // Compare in one cycle and move in the next, to keep the key compares off the write path
-    // Each compare is split into halves so that no carry chain runs the full key.
-    function automatic logic [2:0] compare_halves(input logic [45:0] first, input logic [45:0] second);
-        return {first[45:23] < second[45:23], first[45:23] == second[45:23], first[22:0] < second[22:0]};
-    endfunction
+    // Compare the key just read with the value and with the kept child
+    logic read_below_value;
+    logic read_below_child;
+    logic left_below_value;
+    logic has_right;
+    logic take_right;
+    logic move_up;
 
-    function automatic logic below(input logic [2:0] halves);
-        return halves[2] || (halves[1] && halves[0]);
-    endfunction
+    always_ff @(posedge clk) begin
+        read_below_value <= read_register < value;
+        read_below_child <= read_register < child;
+    end
 
-    logic        has_right;
-    logic [2:0]  right_left;
-    logic [2:0]  left_value;
-    logic [2:0]  right_value;
-    logic [2:0]  value_parent;
-    logic        take_right;
-    logic        parent_above_value;
-    logic        move_up;
-    logic [7:0]  child_index;
-    logic [45:0] child_key;
+    // The right child stays in the read register while the move is decided
+    assign take_right = has_right && read_below_child;
+    assign move_up    = take_right ? read_below_value : left_below_value;
 
-    assign take_right         = has_right && below(right_left);
-    assign parent_above_value = below(value_parent);
-    assign move_up            = take_right ? below(right_value) : below(left_value);
-    assign child_index = take_right ? right_index[7:0] : left_index;
-    assign child_key   = take_right ? right_key : left_key;
+    // The root is read from the block RAM whenever the heap is idle and not sorted
+    // Admission waits until the last write of the previous operation has reached the read register.
+    logic [1:0] root_age;
+    logic       root_fresh;
 
+    assign root_fresh   = root_age == 2'd3;
     assign insert_ready = (state == IDLE) && !rst;
 
     // Register every block RAM input, so that reads and writes both land a cycle later
     logic        write_next;
-    logic [45:0] write_data_next;
-    logic [7:0]  read_next;
-
-    always_ff @(posedge clk) begin
-        read_address  <= read_next;
-        write_address <= hole;
-        write_data    <= write_data_next;
-    end
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) write_enable <= 1'b0;
-        else     write_enable <= write_next;
-    end
+    logic [7:0]  address_next;
+    logic [45:0] data_next;
 
     always_comb begin
-        read_next       = read_index;
-        write_next      = 1'b0;
-        write_data_next = value;
+        address_next = hole;
+        write_next   = 1'b0;
+        data_next    = value;
 
         case (state)
-            UP_READ:    read_next = parent_index;
-            DOWN_LEFT:  read_next = left_index;
-            DOWN_RIGHT: read_next = right_index[7:0];
-            POP_READ:   read_next = last_index;
+            IDLE:       address_next = sorted ? read_index : 8'd0;
+            UP_READ:    address_next = (hole == 8'd0) ? 8'd0 : parent_index;
+            DOWN_LEFT:  address_next = hole_is_leaf ? hole : left_index;
+            DOWN_RIGHT: address_next = right_index[7:0];
+            DOWN_PAUSE, DOWN_WAIT, DOWN_COMPARE: address_next = right_index[7:0];
+            UP_WAIT, UP_PAUSE, UP_COMPARE: address_next = parent_index;
+            POP_ROOT:   address_next = 8'd0;
+            POP_LAST, POP_WAIT, POP_TAKE_ROOT: address_next = last_index;
             default:    ;
         endcase
 
@@ -157,42 +131,34 @@ module hit_heap (
             end
             UP_MOVE: begin
                 write_next = 1'b1;
-                if (parent_above_value) write_data_next = left_key;
+                if (!read_below_value) data_next = read_register;
             end
             DOWN_LEFT: begin
                 if (hole_is_leaf) write_next = 1'b1;
             end
             DOWN_MOVE: begin
                 write_next = 1'b1;
-                if (move_up) write_data_next = child_key;
+                if (move_up) data_next = take_right ? read_register : child;
             end
             POP_SWAP: begin
                 write_next = 1'b1;
-                write_data_next = root;
+                data_next  = child;
             end
             default: ;
         endcase
     end
 
-    // Keep a copy of the root for the admission test
-    // The copy is updated a cycle after the write, which is early enough because every use of the
-    // root follows the last write of an operation by at least two cycles.
-    logic        root_write;
-    logic        root_pending;
-    logic [45:0] root_data;
-
-    assign root_write = write_next && hole == 8'd0;
+    always_ff @(posedge clk) begin
+        port_address <= address_next;
+        port_data    <= data_next;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) root_pending <= 1'b0;
-        else     root_pending <= root_write;
+        if (rst) port_write <= 1'b0;
+        else     port_write <= write_next;
     end
 
-    always_ff @(posedge clk) begin
-        root_data <= write_data_next;
-        if (root_pending) root <= root_data;
-    end
-
+    // Heap operations
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state     <= IDLE;
@@ -200,21 +166,14 @@ module hit_heap (
             offered   <= '0;
             overflow  <= 1'b0;
             sorting   <= 1'b0;
+            sorted    <= 1'b0;
             sort_done <= 1'b0;
-            hole      <= '0;
-            size      <= '0;
-            last_index <= '0;
-            hole_is_leaf <= 1'b0;
-            value     <= '0;
-            left_key  <= '0;
-            right_key <= '0;
-            has_right    <= 1'b0;
-            right_left   <= '0;
-            left_value   <= '0;
-            right_value  <= '0;
-            value_parent <= '0;
+            root_age  <= '0;
         end else begin
             sort_done <= 1'b0;
+
+            if (write_next || !(state == IDLE || state == ADMIT || state == ADMIT_DECIDE)) root_age <= '0;
+            else if (!root_fresh) root_age <= root_age + 2'd1;
 
             case (state)
                 IDLE: begin
@@ -222,123 +181,127 @@ module hit_heap (
                         count    <= '0;
                         offered  <= '0;
                         overflow <= 1'b0;
+                        sorted   <= 1'b0;
                     end else if (sort_start) begin
-                        size       <= count;
-                        last_index <= count[7:0] - 8'd1;
+                        sorted <= 1'b1;
                         if (count > 9'd1) begin
                             sorting <= 1'b1;
-                            state   <= POP_READ;
+                            state   <= POP_ROOT;
                         end else begin
                             sort_done <= 1'b1;
                         end
                     end else if (insert_valid) begin
                         if (offered != 16'hFFFF) offered <= offered + 16'd1;
-                        value <= insert_key;
-                        hole  <= '0;
                         state <= ADMIT;
                     end
                 end
 
                 ADMIT: begin
-                    state <= IDLE;
                     if (count == 9'd256) begin
-                        // Replace the least key only by a greater one
                         overflow <= 1'b1;
-                        if (value > root) begin
-                            hole         <= '0;
-                            hole_is_leaf <= 1'b0;
-                            size         <= 9'd256;
-                            state        <= DOWN_LEFT;
-                        end
+                        if (root_fresh) state <= ADMIT_DECIDE;
                     end else if (count != 9'd0) begin
-                        hole  <= count[7:0];
                         count <= count + 9'd1;
                         state <= UP_READ;
                     end else begin
                         count <= 9'd1;
-                    end
-                end
-
-                // Sift up after an insertion
-                UP_READ: begin
-                    if (hole == 8'd0) state <= IDLE;
-                    else              state <= UP_WAIT;
-                end
-                UP_WAIT:  state <= UP_PAUSE;
-                UP_PAUSE: state <= UP_COMPARE;
-                UP_COMPARE: begin
-                    left_key     <= read_register;
-                    value_parent <= compare_halves(value, read_register);
-                    state        <= UP_MOVE;
-                end
-                UP_MOVE: begin
-                    if (parent_above_value) begin
-                        hole  <= parent_index;
-                        state <= UP_READ;
-                    end else begin
                         state <= IDLE;
                     end
                 end
+
+                // Replace the least key only by a greater one
+                ADMIT_DECIDE: state <= read_below_value ? DOWN_LEFT : IDLE;
+
+                // Sift up after an insertion
+                UP_READ:    state <= (hole == 8'd0) ? IDLE : UP_WAIT;
+                UP_WAIT:    state <= UP_PAUSE;
+                UP_PAUSE:   state <= UP_COMPARE;
+                UP_COMPARE: state <= UP_MOVE;
+                UP_MOVE:    state <= read_below_value ? IDLE : UP_READ;
 
                 // Sift down from the hole
                 DOWN_LEFT: begin
                     if (!hole_is_leaf) state <= DOWN_RIGHT;
-                    else if (sorting)  state <= POP_READ;
+                    else if (sorting)  state <= POP_ROOT;
                     else               state <= IDLE;
                 end
-                DOWN_RIGHT: state <= DOWN_PAUSE;
-                DOWN_PAUSE: state <= DOWN_WAIT;
-                DOWN_WAIT: begin
-                    left_key <= read_register;
-                    state    <= DOWN_COMPARE;
-                end
-                DOWN_COMPARE: begin
-                    right_key   <= read_register;
-                    has_right   <= right_index < size;
-                    right_left  <= compare_halves(read_register, left_key);
-                    left_value  <= compare_halves(left_key, value);
-                    right_value <= compare_halves(read_register, value);
-                    state       <= DOWN_MOVE;
-                end
+                DOWN_RIGHT:   state <= DOWN_PAUSE;
+                DOWN_PAUSE:   state <= DOWN_WAIT;
+                DOWN_WAIT:    state <= DOWN_COMPARE;
+                DOWN_COMPARE: state <= DOWN_MOVE;
                 DOWN_MOVE: begin
-                    if (move_up) begin
-                        hole         <= child_index;
-                        hole_is_leaf <= {child_index, 1'b1} >= size;
-                        state        <= DOWN_LEFT;
-                    end else if (sorting) begin
-                        state <= POP_READ;
-                    end else begin
-                        state <= IDLE;
-                    end
+                    if (move_up)      state <= DOWN_LEFT;
+                    else if (sorting) state <= POP_ROOT;
+                    else              state <= IDLE;
                 end
 
                 // Move the least key behind the heap and sift the last one down
-                POP_READ: begin
+                POP_ROOT: begin
                     if (size <= 9'd1) begin
                         sorting   <= 1'b0;
                         sort_done <= 1'b1;
                         state     <= IDLE;
                     end else begin
-                        state <= POP_WAIT;
+                        state <= POP_LAST;
                     end
                 end
-                POP_WAIT: begin
-                    hole  <= last_index;
-                    state <= POP_PAUSE;
-                end
-                POP_PAUSE: state <= POP_SWAP;
-                POP_SWAP: begin
-                    value        <= read_register;
-                    hole_is_leaf <= size <= 9'd2;
-                    hole       <= '0;
-                    size       <= size - 9'd1;
-                    last_index <= last_index - 8'd1;
-                    state      <= DOWN_LEFT;
-                end
+                POP_LAST:      state <= POP_WAIT;
+                POP_WAIT:      state <= POP_TAKE_ROOT;
+                POP_TAKE_ROOT: state <= POP_SWAP;
+                POP_SWAP:      state <= DOWN_LEFT;
 
                 default: state <= IDLE;
             endcase
         end
+    end
+
+    // Positions and keys, which the state guards before any use
+    always_ff @(posedge clk) begin
+        case (state)
+            IDLE: begin
+                hole <= '0;
+                if (insert_valid) value <= insert_key;
+                if (sort_start) begin
+                    size       <= count;
+                    last_index <= count[7:0] - 8'd1;
+                end
+            end
+
+            ADMIT: begin
+                hole_is_leaf <= 1'b0;
+                size         <= 9'd256;
+                if (count != 9'd256) hole <= count[7:0];
+            end
+
+            UP_MOVE: if (!read_below_value) hole <= parent_index;
+
+            DOWN_WAIT: child <= read_register;
+
+            DOWN_COMPARE: begin
+                has_right        <= right_index < size;
+                left_below_value <= read_below_value;
+            end
+
+            DOWN_MOVE: begin
+                hole         <= take_right ? right_index[7:0] : left_index;
+                hole_is_leaf <= {take_right ? right_index[7:0] : left_index, 1'b1} >= size;
+            end
+
+            POP_TAKE_ROOT: begin
+                child <= read_register;
+                hole  <= last_index;
+            end
+
+            POP_SWAP: begin
+                value        <= read_register;
+                hole_is_leaf <= size <= 9'd2;
+                hole         <= '0;
+                size         <= size - 9'd1;
+                last_index   <= last_index - 8'd1;
+            end
+
+            default: ;
+        endcase
     end
 
 endmodule

@@ -40,7 +40,6 @@ module records (
     output logic        published_unfinished
 );
 
-    localparam int RECORD_LIMIT = 64;
     localparam int BOX_SHIFT = 13;
 
     typedef enum logic [4:0] {
@@ -49,12 +48,10 @@ module records (
         S_FETCH,
         S_FETCH_WAIT,
         S_FETCH_PAUSE,
-        S_LATCH,
-        S_DECODE,
+        S_SCALE,
         S_BOX,
         S_COMPARE,
         S_DECIDE,
-        S_WRITE,
         S_RELEASE_LIST,
         S_ZERO,
         S_HEADER,
@@ -66,6 +63,10 @@ module records (
     } state_t;
 
     state_t state;
+
+    // Hit key, greater is earlier in hit order
+    logic [45:0] hit_key;
+    assign hit_key = {~hit_score[26], hit_score[25:0], ~hit_level, ~hit_row, ~hit_column};
 
     // Hit list signals
     logic [1:0]  locked;
@@ -81,10 +82,6 @@ module records (
     logic        active_list;
     logic [8:0]  candidate;
 
-    // Hit key, greater is earlier in hit order
-    logic [45:0] hit_key;
-    assign hit_key = {~hit_score[26], hit_score[25:0], ~hit_level, ~hit_row, ~hit_column};
-
     // Buffer two hits and the end of frame so that both streams see a registered ready
     logic [46:0] hit_entry [2];
     logic [1:0]  hit_entries;
@@ -95,6 +92,34 @@ module records (
 
     assign {head_list, head_key} = hit_entry[0];
     assign hit_ready = (hit_entries != 2'd2) && !core_rst;
+
+    always_ff @(posedge clk_core or posedge core_rst) begin
+        if (core_rst) begin
+            hit_entries <= '0;
+        end else begin
+            case ({hit_valid && hit_ready, hit_take})
+                2'b10:   hit_entries <= hit_entries + 2'd1;
+                2'b01:   hit_entries <= hit_entries - 2'd1;
+                default: ;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        case ({hit_valid && hit_ready, hit_take})
+            2'b10: hit_entry[hit_entries[0]] <= {hit_list, hit_key};
+            2'b01: hit_entry[0] <= hit_entry[1];
+            2'b11: begin
+                if (hit_entries == 2'd1) begin
+                    hit_entry[0] <= {hit_list, hit_key};
+                end else begin
+                    hit_entry[0] <= hit_entry[1];
+                    hit_entry[1] <= {hit_list, hit_key};
+                end
+            end
+            default: ;
+        endcase
+    end
 
     logic        end_held;
     logic        held_list;
@@ -109,51 +134,20 @@ module records (
     assign end_ready = !end_held && !core_rst;
 
     always_ff @(posedge clk_core or posedge core_rst) begin
-        if (core_rst) begin
-            hit_entry[0]      <= '0;
-            hit_entry[1]      <= '0;
-            hit_entries       <= '0;
-            end_held          <= 1'b0;
-            held_list         <= 1'b0;
-            held_frame_number <= '0;
-            held_config_set   <= '0;
-            held_unfinished   <= '0;
-            held_aborted      <= 1'b0;
-            held_drop_reason  <= '0;
-            held_long         <= 1'b0;
-        end else begin
-            case ({hit_valid && hit_ready, hit_take})
-                2'b10: begin
-                    hit_entry[hit_entries[0]] <= {hit_list, hit_key};
-                    hit_entries               <= hit_entries + 2'd1;
-                end
-                2'b01: begin
-                    hit_entry[0] <= hit_entry[1];
-                    hit_entries  <= hit_entries - 2'd1;
-                end
-                2'b11: begin
-                    if (hit_entries == 2'd1) begin
-                        hit_entry[0] <= {hit_list, hit_key};
-                    end else begin
-                        hit_entry[0] <= hit_entry[1];
-                        hit_entry[1] <= {hit_list, hit_key};
-                    end
-                end
-                default: ;
-            endcase
+        if (core_rst)                  end_held <= 1'b0;
+        else if (end_valid && end_ready) end_held <= 1'b1;
+        else if (end_take)             end_held <= 1'b0;
+    end
 
-            if (end_valid && end_ready) begin
-                end_held          <= 1'b1;
-                held_list         <= end_list;
-                held_frame_number <= end_frame_number;
-                held_config_set   <= end_config_set;
-                held_unfinished   <= end_unfinished;
-                held_aborted      <= end_aborted;
-                held_drop_reason  <= end_drop_reason;
-                held_long         <= end_long;
-            end else if (end_take) begin
-                end_held <= 1'b0;
-            end
+    always_ff @(posedge clk_core) begin
+        if (end_valid && end_ready) begin
+            held_list         <= end_list;
+            held_frame_number <= end_frame_number;
+            held_config_set   <= end_config_set;
+            held_unfinished   <= end_unfinished;
+            held_aborted      <= end_aborted;
+            held_drop_reason  <= end_drop_reason;
+            held_long         <= end_long;
         end
     end
 
@@ -165,7 +159,20 @@ module records (
 
     assign end_take = (state == S_IDLE) && end_held && insert_ready[held_list] && !list_waiting[held_list];
 
-    // Two hit lists
+    // Two hit lists sharing one block RAM, one port each
+    logic [7:0]       list_address [2];
+    logic [1:0]       list_write;
+    logic [45:0]      list_write_data [2];
+    logic [1:0][45:0] list_read_data;
+
+    (* no_rw_check *) logic [45:0] list_memory [512];
+
+    always_ff @(posedge clk_core) begin
+        if (list_write[0]) list_memory[{1'b0, list_address[0]}] <= list_write_data[0];
+        if (list_write[1]) list_memory[{1'b1, list_address[1]}] <= list_write_data[1];
+        list_read_data[0] <= list_memory[{1'b0, list_address[0]}];
+        list_read_data[1] <= list_memory[{1'b1, list_address[1]}];
+    end
 
     for (genvar list = 0; list < 2; list++) begin : g_list
         assign insert_valid[list] = (hit_entries != 2'd0) && (head_list == list) && !locked[list];
@@ -185,11 +192,16 @@ module records (
             .read_key(list_key[list]),
             .count(list_count[list]),
             .offered(list_offered[list]),
-            .overflow(list_overflow[list])
+            .overflow(list_overflow[list]),
+            .port_address(list_address[list]),
+            .port_write(list_write[list]),
+            .port_data(list_write_data[list]),
+            .port_read(list_read_data[list])
         );
     end
 
-    assign hit_take = insert_valid[head_list] && insert_ready[head_list];
+    // Only the head's list can be offered the hit, so either list may take it
+    assign hit_take = |(insert_valid & insert_ready);
 
     // Frame being suppressed
     logic [31:0] frame_number;
@@ -203,15 +215,23 @@ module records (
     logic        record_overflow;
     logic [8:0]  candidate_limit;
 
-    // Candidate hit
+    // Candidate hit, read from the list for as long as the candidate index stays
+    // Box coordinates fit 10 bits, because a window's box lies inside the frame and the 8-bit column
+    // and 7-bit row of the hit stream leave room for frames of at most 960x520 pixels.
     logic [45:0] candidate_key;
     logic [26:0] score;
     logic [3:0]  level;
     logic [6:0]  row;
     logic [7:0]  column;
-    logic [13:0] x0, y0, x1, y1;
+    logic [9:0]  x0, y0, x1, y1;
     logic [15:0] area;
     logic        suppressed;
+
+    assign candidate_key = list_key[active_list];
+    assign score         = {~candidate_key[45], candidate_key[44:19]};
+    assign level         = ~candidate_key[18:15];
+    assign row           = ~candidate_key[14:8];
+    assign column        = ~candidate_key[7:0];
 
     // Box scale per level, coordinate = (k * scale) >> 13 equals (4 * k * q) // p for k < 512
     function automatic logic [17:0] box_scale(input logic [3:0] value);
@@ -234,19 +254,17 @@ module records (
     logic [2:0]  box_step;
     logic [8:0]  scale_operand;
     logic [17:0] scale;
-    logic [13:0] scale_product;
-    logic [8:0]  box_width;
-    logic [8:0]  box_height;
+    logic [9:0]  scale_product;
 
     always_ff @(posedge clk_core) begin
-        scale_product <= 14'(({18'd0, scale_operand} * {9'd0, scale}) >> BOX_SHIFT);
+        scale_product <= 10'(({18'd0, scale_operand} * {9'd0, scale}) >> BOX_SHIFT);
     end
 
     // Kept records
-    logic [71:0] kept_memory [RECORD_LIMIT];
+    (* ram_style = "distributed" *) logic [55:0] kept_memory [64];
     logic [6:0]  kept;
     logic [5:0]  kept_read;
-    logic [71:0] kept_entry;
+    logic [55:0] kept_entry;
 
     always_ff @(posedge clk_core) begin
         if (state == S_DECIDE && !suppressed && kept != 7'd64) kept_memory[kept[5:0]] <= {area, y1, x1, y0, x0};
@@ -255,10 +273,12 @@ module records (
     assign kept_entry = kept_memory[kept_read];
 
     // Overlap pipeline
+    // A first pass with the candidate alone takes its own box as the overlap, which gives its area.
     logic        stage1_valid, stage2_valid, stage3_valid, stage4_valid;
-    logic [71:0] stage1_entry;
-    logic [13:0] inner_x0, inner_y0, inner_x1, inner_y1;
-    logic [16:0] stage2_area_sum;
+    logic        stage1_self, stage2_self, stage3_self, stage4_self;
+    logic [55:0] stage1_entry;
+    logic [9:0]  inner_x0, inner_y0, inner_x1, inner_y1;
+    logic [15:0] stage2_area;
     logic [8:0]  overlap_width;
     logic [8:0]  overlap_height;
     logic [16:0] stage3_area_sum;
@@ -266,9 +286,9 @@ module records (
     logic [16:0] stage4_area_sum;
     logic [6:0]  issued;
 
-    logic signed [14:0] width_span;
-    logic signed [14:0] height_span;
-    logic [13:0] kept_x0, kept_y0, kept_x1, kept_y1;
+    logic signed [10:0] width_span;
+    logic signed [10:0] height_span;
+    logic [9:0]  kept_x0, kept_y0, kept_x1, kept_y1;
     logic [15:0] kept_area;
 
     assign {kept_area, kept_y1, kept_x1, kept_y0, kept_x0} = stage1_entry;
@@ -277,21 +297,21 @@ module records (
 
     always_ff @(posedge clk_core) begin
         stage1_entry    <= kept_entry;
-        inner_x0        <= (x0 > kept_x0) ? x0 : kept_x0;
-        inner_y0        <= (y0 > kept_y0) ? y0 : kept_y0;
-        inner_x1        <= (x1 < kept_x1) ? x1 : kept_x1;
-        inner_y1        <= (y1 < kept_y1) ? y1 : kept_y1;
-        stage2_area_sum <= {1'b0, area} + {1'b0, kept_area};
+        inner_x0        <= (stage1_self || x0 > kept_x0) ? x0 : kept_x0;
+        inner_y0        <= (stage1_self || y0 > kept_y0) ? y0 : kept_y0;
+        inner_x1        <= (stage1_self || x1 < kept_x1) ? x1 : kept_x1;
+        inner_y1        <= (stage1_self || y1 < kept_y1) ? y1 : kept_y1;
+        stage2_area     <= kept_area;
         overlap_width   <= (width_span <= 0) ? 9'd0 : width_span[8:0];
         overlap_height  <= (height_span <= 0) ? 9'd0 : height_span[8:0];
-        stage3_area_sum <= stage2_area_sum;
+        stage3_area_sum <= {1'b0, area} + {1'b0, stage2_area};
         stage4_inter    <= overlap_width * overlap_height;
         stage4_area_sum <= stage3_area_sum;
     end
 
     // Record memory, three sets written on the core clock and read on the system clock
     logic [31:0] record_memory [1024];
-    logic        record_write;
+    logic [1:0]  record_write;
     logic [9:0]  record_address;
     logic [31:0] record_data;
     logic [1:0]  writing_set;
@@ -299,33 +319,51 @@ module records (
     logic [7:0]  fill;
 
     always_ff @(posedge clk_core) begin
-        if (record_write) record_memory[record_address] <= record_data;
+        if (record_write[0]) record_memory[record_address][15:0]  <= record_data[15:0];
+        if (record_write[1]) record_memory[record_address][31:16] <= record_data[31:16];
     end
 
     logic [15:0] flags;
     assign flags = {7'd0, long_lines, drop_reason, 1'b0, aborted, (unfinished != 32'd0),
                     record_overflow, hit_overflow, (drop_reason == 2'd0)};
 
+    // Write each candidate into the next free record slot as its fields appear
+    // A suppressed candidate is overwritten by the next one or cleared with the unused slots.
     always_comb begin
-        record_write   = 1'b0;
-        record_address = {writing_set, kept[5:0], word};
+        record_write   = 2'b00;
+        record_address = {writing_set, kept[5:0], 2'd0};
         record_data    = '0;
         case (state)
-            S_WRITE: begin
-                record_write = 1'b1;
-                case (word)
-                    2'd0:    record_data = {2'b0, y0, 2'b0, x0};
-                    2'd1:    record_data = {2'b0, y1, 2'b0, x1};
-                    2'd2:    record_data = {{5{score[26]}}, score};
-                    default: record_data = {8'd0, 1'b0, row, column, 4'd0, level};
+            S_BOX: begin
+                if (kept != 7'd64) begin
+                    case (box_step)
+                        3'd1: record_write = 2'b01;
+                        3'd2: record_write = 2'b01;
+                        3'd3: record_write = 2'b10;
+                        3'd4: record_write = 2'b10;
+                        3'd5: record_write = 2'b11;
+                        3'd6: record_write = 2'b11;
+                        default: ;
+                    endcase
+                end
+                case (box_step)
+                    3'd5:    record_data = {{5{score[26]}}, score};
+                    3'd6:    record_data = {8'd0, 1'b0, row, column, 4'd0, level};
+                    default: record_data = {6'b0, scale_product, 6'b0, scale_product};
+                endcase
+                case (box_step)
+                    3'd2, 3'd4: record_address[1:0] = 2'd1;
+                    3'd5:       record_address[1:0] = 2'd2;
+                    3'd6:       record_address[1:0] = 2'd3;
+                    default:    ;
                 endcase
             end
             S_ZERO: begin
-                record_write   = 1'b1;
+                record_write   = 2'b11;
                 record_address = {writing_set, fill};
             end
             S_HEADER: begin
-                record_write   = 1'b1;
+                record_write   = 2'b11;
                 record_address = {2'b11, 4'd0, writing_set, word};
                 case (word)
                     2'd0:    record_data = frame_number;
@@ -339,9 +377,9 @@ module records (
     end
 
     // Publication handshake with the system clock side
-    logic publish_request;
-    logic publish_acknowledge;
-    logic acknowledge_core;
+    logic       publish_request;
+    logic       publish_acknowledge;
+    logic       acknowledge_core;
     logic [1:0] writing_set_sys;
 
     cdc_sync u_acknowledge (
@@ -359,41 +397,11 @@ module records (
             locked          <= '0;
             active_list     <= 1'b0;
             candidate       <= '0;
-            candidate_limit <= '0;
-            frame_number    <= '0;
-            config_set      <= '0;
-            unfinished      <= '0;
-            aborted         <= 1'b0;
-            drop_reason     <= '0;
-            long_lines      <= 1'b0;
-            hit_count       <= '0;
-            hit_overflow    <= 1'b0;
-            record_overflow <= 1'b0;
-            candidate_key   <= '0;
-            score           <= '0;
-            level           <= '0;
-            row             <= '0;
-            column          <= '0;
-            x0              <= '0;
-            y0              <= '0;
-            x1              <= '0;
-            y1              <= '0;
-            area            <= '0;
-            box_width       <= '0;
-            box_height      <= '0;
-            box_step        <= '0;
-            scale_operand   <= '0;
-            scale           <= '0;
-            suppressed      <= 1'b0;
             kept            <= '0;
-            kept_read       <= '0;
-            issued          <= '0;
             stage1_valid    <= 1'b0;
             stage2_valid    <= 1'b0;
             stage3_valid    <= 1'b0;
             stage4_valid    <= 1'b0;
-            word            <= '0;
-            fill            <= '0;
             publish_request <= 1'b0;
         end else begin
             stage1_valid <= 1'b0;
@@ -406,25 +414,10 @@ module records (
                     if (end_take) begin
                         locked[held_list] <= 1'b1;
                         active_list       <= held_list;
-                        frame_number      <= held_frame_number;
-                        config_set        <= held_config_set;
-                        unfinished        <= (held_drop_reason == 2'd0) ? held_unfinished : 32'd0;
-                        aborted           <= held_aborted;
-                        drop_reason       <= held_drop_reason;
-                        long_lines        <= held_long;
-                        kept             <= '0;
-                        record_overflow  <= 1'b0;
-                        candidate        <= '0;
-                        if (held_drop_reason != 2'd0) begin
-                            hit_count    <= '0;
-                            hit_overflow <= 1'b0;
-                            state        <= S_RELEASE_LIST;
-                        end else begin
-                            hit_count       <= list_offered[held_list];
-                            hit_overflow    <= list_overflow[held_list];
-                            candidate_limit <= list_count[held_list];
-                            state           <= S_SORT;
-                        end
+                        kept              <= '0;
+                        candidate         <= '0;
+                        if (held_drop_reason != 2'd0) state <= S_RELEASE_LIST;
+                        else                          state <= S_SORT;
                     end
                 end
 
@@ -438,83 +431,29 @@ module records (
                     else state <= S_FETCH_WAIT;
                 end
                 S_FETCH_WAIT:  state <= S_FETCH_PAUSE;
-                S_FETCH_PAUSE: state <= S_LATCH;
+                S_FETCH_PAUSE: state <= S_SCALE;
+                S_SCALE:       state <= S_BOX;
 
-                // Register the block RAM output before decoding it
-                S_LATCH: begin
-                    candidate_key <= list_key[active_list];
-                    state         <= S_DECODE;
-                end
-                S_DECODE: begin
-                    score         <= {~candidate_key[45], candidate_key[44:19]};
-                    level         <= ~candidate_key[18:15];
-                    row           <= ~candidate_key[14:8];
-                    column        <= ~candidate_key[7:0];
-                    scale         <= box_scale(~candidate_key[18:15]);
-                    scale_operand <= {1'b0, ~candidate_key[7:0]};
-                    box_step      <= '0;
-                    state         <= S_BOX;
-                end
-
-                // Scale the window corners to level 0 pixels
+                // Scale the window corners to level 0 pixels, then find the area
                 S_BOX: begin
-                    box_step <= box_step + 3'd1;
-                    case (box_step)
-                        3'd0: scale_operand <= {1'b0, column} + 9'd6;
-                        3'd1: begin
-                            scale_operand <= {2'b0, row};
-                            x0            <= scale_product;
-                        end
-                        3'd2: begin
-                            scale_operand <= {2'b0, row} + 9'd12;
-                            x1            <= scale_product;
-                        end
-                        3'd3: y0 <= scale_product;
-                        3'd4: begin
-                            y1         <= scale_product;
-                            box_width  <= x1[8:0] - x0[8:0];
-                            box_height <= scale_product[8:0] - y0[8:0];
-                        end
-                        default: begin
-                            area       <= 16'(box_width * box_height);
-                            suppressed <= 1'b0;
-                            kept_read  <= '0;
-                            issued     <= '0;
-                            state      <= S_COMPARE;
-                        end
-                    endcase
+                    if (box_step == 3'd4) stage1_valid <= 1'b1;
+                    if (box_step == 3'd6) state <= S_COMPARE;
                 end
 
                 // Compare with every kept record
                 S_COMPARE: begin
                     if (issued != kept) begin
                         stage1_valid <= 1'b1;
-                        issued       <= issued + 7'd1;
-                        kept_read    <= kept_read + 6'd1;
                     end else if (!stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid) begin
                         state <= S_DECIDE;
                     end
-                    if (stage4_valid && {stage4_inter, 1'b0} + {1'b0, stage4_inter} >= {3'd0, stage4_area_sum})
-                        suppressed <= 1'b1;
                 end
 
                 S_DECIDE: begin
-                    if (suppressed) begin
-                        candidate <= candidate + 9'd1;
-                        state     <= S_FETCH;
-                    end else if (kept == 7'd64) begin
-                        record_overflow <= 1'b1;
-                        state           <= S_RELEASE_LIST;
+                    if (!suppressed && kept == 7'd64) begin
+                        state <= S_RELEASE_LIST;
                     end else begin
-                        word  <= '0;
-                        state <= S_WRITE;
-                    end
-                end
-
-                S_WRITE: begin
-                    word <= word + 2'd1;
-                    if (word == 2'd3) begin
-                        kept      <= kept + 7'd1;
+                        if (!suppressed) kept <= kept + 7'd1;
                         candidate <= candidate + 9'd1;
                         state     <= S_FETCH;
                     end
@@ -523,18 +462,14 @@ module records (
                 // Free the hit list and clear the unused record slots
                 S_RELEASE_LIST: begin
                     locked[active_list] <= 1'b0;
-                    fill                <= {kept[5:0], 2'b00};
                     if (kept == 7'd64) state <= S_HEADER;
                     else               state <= S_ZERO;
-                    word                <= '0;
                 end
                 S_ZERO: begin
-                    fill <= fill + 8'd1;
                     if (fill == 8'd255) state <= S_HEADER;
                 end
 
                 S_HEADER: begin
-                    word <= word + 2'd1;
                     if (word == 2'd3) begin
                         publish_request <= 1'b1;
                         state           <= S_PUBLISH;
@@ -548,22 +483,16 @@ module records (
                     end
                 end
                 S_PUBLISH_END: begin
-                    if (!acknowledge_core) begin
-                        kept_read <= '0;
-                        state     <= S_BOX_FRAME;
-                    end
+                    if (!acknowledge_core) state <= S_BOX_FRAME;
                 end
 
                 // Send the boxes to the monitor
                 S_BOX_FRAME: begin
                     if (box_ready && kept == 7'd0) state <= S_BOX_EMPTY;
-                    else if (box_ready)       state <= S_BOX_RECORD;
+                    else if (box_ready)            state <= S_BOX_RECORD;
                 end
                 S_BOX_RECORD: begin
-                    if (box_ready) begin
-                        kept_read <= kept_read + 6'd1;
-                        if ({1'b0, kept_read} == kept - 7'd1) state <= S_IDLE;
-                    end
+                    if (box_ready && {1'b0, kept_read} == kept - 7'd1) state <= S_IDLE;
                 end
                 S_BOX_EMPTY: begin
                     if (box_ready) state <= S_IDLE;
@@ -572,6 +501,90 @@ module records (
                 default: state <= S_IDLE;
             endcase
         end
+    end
+
+    // Suppression data, which control state guards before any use
+    always_ff @(posedge clk_core) begin
+        case (state)
+            S_IDLE: begin
+                frame_number    <= held_frame_number;
+                config_set      <= held_config_set;
+                unfinished      <= (held_drop_reason == 2'd0) ? held_unfinished : 32'd0;
+                aborted         <= held_aborted;
+                drop_reason     <= held_drop_reason;
+                long_lines      <= held_long;
+                record_overflow <= 1'b0;
+                if (held_drop_reason != 2'd0) begin
+                    hit_count    <= '0;
+                    hit_overflow <= 1'b0;
+                end else begin
+                    hit_count       <= list_offered[held_list];
+                    hit_overflow    <= list_overflow[held_list];
+                    candidate_limit <= list_count[held_list];
+                end
+            end
+
+            S_SCALE: begin
+                scale         <= box_scale(level);
+                scale_operand <= {1'b0, column};
+                box_step      <= '0;
+            end
+
+            S_BOX: begin
+                box_step <= box_step + 3'd1;
+                case (box_step)
+                    3'd0: scale_operand <= {1'b0, column} + 9'd6;
+                    3'd1: begin
+                        scale_operand <= {2'b0, row};
+                        x0            <= scale_product;
+                    end
+                    3'd2: begin
+                        scale_operand <= {2'b0, row} + 9'd12;
+                        x1            <= scale_product;
+                    end
+                    3'd3: y0 <= scale_product;
+                    3'd4: y1 <= scale_product;
+                    default: ;
+                endcase
+                suppressed <= 1'b0;
+                kept_read  <= '0;
+                issued     <= '0;
+            end
+
+            S_COMPARE: begin
+                if (issued != kept) begin
+                    issued    <= issued + 7'd1;
+                    kept_read <= kept_read + 6'd1;
+                end
+            end
+
+            S_DECIDE: if (!suppressed && kept == 7'd64) record_overflow <= 1'b1;
+
+            S_RELEASE_LIST: begin
+                fill <= {kept[5:0], 2'b00};
+                word <= '0;
+            end
+
+            S_ZERO: fill <= fill + 8'd1;
+
+            S_HEADER: word <= word + 2'd1;
+
+            S_PUBLISH_END: kept_read <= '0;
+
+            S_BOX_RECORD: if (box_ready) kept_read <= kept_read + 6'd1;
+
+            default: ;
+        endcase
+
+        stage1_self <= state == S_BOX;
+        stage2_self <= stage1_self;
+        stage3_self <= stage2_self;
+        stage4_self <= stage3_self;
+
+        // Take the area from the first pass, and mark an overlap of at least half the union
+        if (stage4_valid && stage4_self) area <= stage4_inter[15:0];
+        if (stage4_valid && !stage4_self && {stage4_inter, 1'b0} + {1'b0, stage4_inter} >= {3'd0, stage4_area_sum})
+            suppressed <= 1'b1;
     end
 
     // Box stream
@@ -583,7 +596,7 @@ module records (
     always_comb begin
         if (state == S_BOX_FRAME) box_data = {31'd0, drop_reason == 2'd0, frame_number};
         else if (state == S_BOX_RECORD)
-            box_data = {2'b0, kept_entry[55:42], 2'b0, kept_entry[41:28], 2'b0, kept_entry[27:14], 2'b0, kept_entry[13:0]};
+            box_data = {6'b0, kept_entry[39:30], 6'b0, kept_entry[29:20], 6'b0, kept_entry[19:10], 6'b0, kept_entry[9:0]};
         else box_data = '0;
     end
 
@@ -608,18 +621,17 @@ module records (
         else                                         free_set = (writing_set_sys == 2'd2) ? 2'd0 : writing_set_sys + 2'd1;
     end
 
-    logic       read_pending;
-    logic       read_fetch;
-    logic [8:0] read_word;
-    logic       read_set_valid;
-    logic [1:0] read_set;
-    logic [9:0] read_address;
+    logic        read_pending;
+    logic [8:0]  read_word;
+    logic        read_set_valid;
+    logic [1:0]  read_set;
+    logic [9:0]  read_address;
     logic [31:0] read_data;
-    logic       fetch_valid;
+    logic        fetch_valid;
 
     always_ff @(posedge clk_sys or posedge sys_rst) begin
         if (sys_rst) begin
-            writing_set_sys     <= 2'd0;
+            writing_set_sys      <= 2'd0;
             newest               <= 2'd0;
             newest_valid         <= 1'b0;
             held                 <= 2'd0;
@@ -628,7 +640,6 @@ module records (
             published            <= 1'b0;
             published_unfinished <= 1'b0;
             read_pending         <= 1'b0;
-            read_word            <= '0;
         end else begin
             published            <= 1'b0;
             published_unfinished <= 1'b0;
@@ -640,7 +651,7 @@ module records (
                 published_unfinished <= unfinished_core;
                 newest               <= writing_set_sys;
                 newest_valid         <= 1'b1;
-                writing_set_sys     <= free_set;
+                writing_set_sys      <= free_set;
             end else if (!request_sys && publish_acknowledge) begin
                 publish_acknowledge <= 1'b0;
             end
@@ -659,19 +670,21 @@ module records (
             end
 
             read_pending <= host_read;
-            if (host_read) read_word <= host_word;
         end
+    end
+
+    always_ff @(posedge clk_sys) begin
+        if (host_read) read_word <= host_word;
     end
 
     // Read the held set, or the newest when none is held
     assign read_set_valid = held_valid || newest_valid;
     assign read_set       = held_valid ? held : newest;
-    assign read_fetch     = read_pending;
     assign read_address   = (read_word < 9'd4) ? {2'b11, 4'd0, read_set, read_word[1:0]}
                                                : {read_set, read_word[7:0] - 8'd4};
 
     always_ff @(posedge clk_sys) begin
-        if (read_fetch) read_data <= record_memory[read_address];
+        if (read_pending) read_data <= record_memory[read_address];
     end
 
     always_ff @(posedge clk_sys or posedge sys_rst) begin
@@ -679,7 +692,7 @@ module records (
             fetch_valid <= 1'b0;
             host_data   <= '0;
         end else begin
-            fetch_valid <= read_fetch && read_set_valid && (read_word < 9'd260);
+            fetch_valid <= read_pending && read_set_valid && (read_word < 9'd260);
             if (read_pending) host_data <= '0;
             else if (fetch_valid) host_data <= read_data;
         end

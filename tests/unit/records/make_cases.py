@@ -100,8 +100,17 @@ def main():
     cases.frame_end(spread_hits(rng, 6, 12))
     cases.frame_end(spread_hits(rng, 5, 10)[:300])
 
-    # Longest suppression: 64 records, each later candidate compared with all of them
+    # Exactly 64 records, followed by suppressed hits alone and then by one more record
     anchors = [(2000 + n, 0, i, j) for n, (i, j) in enumerate((i, j) for i in range(0, 150, 7) for j in range(0, 100, 13))][:64]
+    shadows = [(500 - n, 0, i + 1, j) for n, (score, level, i, j) in enumerate(anchors)]
+    cases.frame_end(anchors + shadows)
+    cases.frame_end(anchors + shadows + [(100, 0, 3, 100)])
+
+    # Exactly 256 hits, then 257
+    cases.frame_end(random_hits(rng, 256, -(1 << 20), 1 << 20))
+    cases.frame_end(random_hits(rng, 257, -(1 << 20), 1 << 20))
+
+    # Longest suppression: 64 records, each later candidate compared with all of them
     neighbours = [(500 - n, 0, i + di, j + dj) for n, (score, level, i, j) in enumerate(anchors)
                   for di, dj in ((1, 0), (0, 1), (1, 1))]
     fillers = random_hits(rng, 400, -5000, -1000)
