@@ -129,30 +129,24 @@ module channel_extract #(
         end
     end
 
-    // Pixel sources of the three levels
-    logic        source_valid [3];
-    logic        source_first [3];
+    // Pixel sources: the input for level 0, whole stored rows for levels 4 and 8
     logic        waiting [3];
     logic        waiting_first [3];
     logic        source_parity [3];
-    logic [15:0] source_pixel [3];
-    logic        queue_empty [1:2];
-    logic [17:0] queue_head [1:2];
-    logic        queue_pop [1:2];
-    logic        queue_push [1:2];
-    logic [17:0] queue_data [1:2];
+    logic        input_waiting, input_waiting_first;
     logic        frame_parity;
+    logic        row_ready [1:2], row_first [1:2], row_parity [1:2];
+    logic        row_pending [1:2], pending_first [1:2];
+    logic        row_taken [1:2];
 
     always_comb begin
-        source_valid[0]  = pixel_valid;
-        source_first[0]  = pixel_first;
+        waiting[0]       = input_waiting;
+        waiting_first[0] = input_waiting_first;
         source_parity[0] = !frame_parity;
-        source_pixel[0]  = pixel;
         for (int level = 1; level < 3; level++) begin
-            source_valid[level]  = !queue_empty[level];
-            source_first[level]  = queue_head[level][17];
-            source_parity[level] = queue_head[level][16];
-            source_pixel[level]  = queue_head[level][15:0];
+            waiting[level]       = row_ready[level];
+            waiting_first[level] = row_first[level];
+            source_parity[level] = row_parity[level];
         end
     end
 
@@ -165,6 +159,9 @@ module channel_extract #(
     logic       can_issue [3];
     logic       consumes [3];
     logic       discard [3];
+    logic       starts_row [3];
+    logic       owned;
+    logic [1:0] owner;
 
     logic       issue;
     logic [1:0] chosen;
@@ -175,7 +172,7 @@ module channel_extract #(
     operation_t issued;
 
     // Describe each level's next operation during the beat, so that phase 3 only chooses
-    logic in_level [3], makes_cell [3], row_done [3], level_done [3];
+    logic in_level [3], makes_cell [3], row_done [3], level_done [3], column_zero [3];
     logic column_inside [3], stores [3];
     logic [9:0] column_next [3];
     logic [8:0] row_next [3];
@@ -192,6 +189,7 @@ module channel_extract #(
             makes_cell[level] <= level_row[level][0] && level_row[level] >= 9'd3
                               && level_column[level][0] && level_column[level] >= 10'd3;
             row_done[level]   <= level_column[level] == width_of(2'(level)) + 10'd1;
+            column_zero[level] <= level_column[level] == 10'd0;
             level_done[level] <= level_row[level] == height_of(2'(level)) + 9'd1;
 
             // Column c-1 clamped to the level, and the cell column (c-2)/2
@@ -215,22 +213,25 @@ module channel_extract #(
         credit     <= 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
     end
 
-    // Sample the sources a cycle before the decision. A valid source holds its pixel until it
-    // is taken and pops happen only at the decision, so a sampled pixel is still there, except
-    // for a capture FIFO that is reset, which the decision checks.
+    // Sample the input a cycle before the decision. A valid source holds its pixel until it
+    // is taken and pixels are taken only at the decision, so a sampled pixel is still there,
+    // except for a capture FIFO that is reset, which the decision checks.
     always_ff @(posedge clk) begin
-        for (int level = 0; level < 3; level++) begin
-            waiting[level]       <= source_valid[level] && !beat_end;
-            waiting_first[level] <= source_first[level];
-        end
+        input_waiting       <= pixel_valid && !beat_end;
+        input_waiting_first <= pixel_first;
     end
 
+    // A level that starts a row step owns the pipeline until the step ends, so one set of
+    // contexts serves every level. Levels 4 and 8 start a row step only once the whole row is stored.
     always_comb begin
         for (int level = 0; level < 3; level++) begin
-            consumes[level]  = !level_active[level] || in_level[level];
-            can_issue[level] = level_active[level] ? (!in_level[level] || waiting[level])
-                                                   : (waiting[level] && waiting_first[level]);
-            discard[level]   = !level_active[level] && waiting[level] && !waiting_first[level];
+            consumes[level]   = !level_active[level] || in_level[level];
+            starts_row[level] = !level_active[level] || column_zero[level];
+            if (owned && int'(owner) != level) can_issue[level] = 1'b0;
+            else if (owned && level != 0) can_issue[level] = 1'b1;
+            else can_issue[level] = level_active[level] ? (!in_level[level] || waiting[level])
+                                                        : (waiting[level] && waiting_first[level]);
+            discard[level]    = !level_active[level] && waiting[level] && !waiting_first[level];
         end
     end
 
@@ -263,8 +264,8 @@ module channel_extract #(
 
     // Neither port moves a beat while the unit is in reset
     assign pixel_ready  = !rst && beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
-    assign queue_pop[1] = beat_end && ((issue && chosen == 2'd1 && consumes[1]) || discard[1]);
-    assign queue_pop[2] = beat_end && ((issue && chosen == 2'd2 && consumes[2]) || discard[2]);
+    assign row_taken[1] = (issue && chosen == 2'd1 && consumes[1] && starts_row[1]) || discard[1];
+    assign row_taken[2] = (issue && chosen == 2'd2 && consumes[2] && starts_row[2]) || discard[2];
 
     logic dead [2];
 
@@ -273,6 +274,7 @@ module channel_extract #(
             for (int level = 0; level < 3; level++) level_active[level] <= 1'b0;
             frame_parity <= 1'b0;
             input_open <= 1'b0;
+            owned <= 1'b0;
             dead[0] <= 1'b0;
             dead[1] <= 1'b0;
         end else if (aborting) begin
@@ -282,7 +284,12 @@ module channel_extract #(
             input_open <= 1'b0;
             for (int level = 1; level < 3; level++)
                 if (level_parity[level] == level_parity[0]) level_active[level] <= 1'b0;
+            if (owner == 2'd0 || level_parity[owner] == level_parity[0]) owned <= 1'b0;
         end else if (issue) begin
+            // Hold the pipeline for the chosen level until the last column of its row step
+            owned <= !(level_active[chosen] && row_done[chosen]);
+            owner <= chosen;
+
             // A frame is open at the input until its last pixel is taken
             if (chosen == 2'd0 && level_active[0] && last_pixel) input_open <= 1'b0;
 
@@ -308,35 +315,51 @@ module channel_extract #(
         end
     end
 
-    // Halved and quartered images feed the level 4 and 8 queues
+    // Halved and quartered images, stored row by row
     operation_t stage [LAST_STAGE + 1];
-    logic [15:0] issued_pixel;
-    logic        half_valid, half_first, quarter_valid, quarter_first;
-    logic [15:0] half_pixel, quarter_pixel;
+    logic [15:0] issued_pixel, fetched_pixel;
+    logic        row_done_pulse [1:2], row_done_first [1:2];
+    logic        fetch_quarter;
+    logic [9:0]  fetch_column;
 
     extract_halve #(.FRAME_WIDTH(FRAME_WIDTH)) halve (
         .clk, .rst, .phase,
         .accept(stage[0].valid && stage[0].level == 2'd0 && stage[0].has_pixel),
         .pixel(issued_pixel), .column(stage[0].column), .row(stage[0].row),
-        .half_valid, .half_pixel, .half_first,
-        .quarter_valid, .quarter_pixel, .quarter_first
+        .half_row_done(row_done_pulse[1]), .half_row_first(row_done_first[1]),
+        .quarter_row_done(row_done_pulse[2]), .quarter_row_first(row_done_first[2]),
+        .fetch_quarter, .fetch_column, .fetched_pixel
     );
 
-    assign queue_push[1] = half_valid;
-    assign queue_data[1] = {half_first, level_parity[0], half_pixel};
-    assign queue_push[2] = quarter_valid;
-    assign queue_data[2] = {quarter_first, level_parity[0], quarter_pixel};
+    // Fetch for the level that the decision will choose, which depends only on state held through the beat
+    assign fetch_quarter = owned ? owner == 2'd2 : can_issue[2];
+    assign fetch_column  = fetch_quarter ? (level_active[2] ? level_column[2] : 10'd0)
+                                         : (level_active[1] ? level_column[1] : 10'd0);
 
-    for (genvar level = 1; level < 3; level++) begin : g_queue
-        // The queues need no fill level
-        /* verilator lint_off PINCONNECTEMPTY */
-        extract_fifo #(.WIDTH(18), .DEPTH_LOG2(2)) queue (
-            .clk, .rst, .flush(aborting),
-            .push(queue_push[level]), .push_data(queue_data[level]),
-            .pop(queue_pop[level]), .empty(queue_empty[level]), .head(queue_head[level]),
-            .count()
-        );
-        /* verilator lint_on PINCONNECTEMPTY */
+    // Mark a finished row ready at the next beat end, so that readiness holds through each beat
+    always_ff @(posedge clk) begin
+        if (rst || aborting) begin
+            for (int level = 1; level < 3; level++) begin
+                row_ready[level]   <= 1'b0;
+                row_pending[level] <= 1'b0;
+            end
+        end else begin
+            for (int level = 1; level < 3; level++) begin
+                if (row_done_pulse[level]) begin
+                    row_pending[level]   <= 1'b1;
+                    pending_first[level] <= row_done_first[level];
+                end
+                if (beat_end) begin
+                    if (row_taken[level]) row_ready[level] <= 1'b0;
+                    if (row_pending[level]) begin
+                        row_ready[level]   <= 1'b1;
+                        row_first[level]   <= pending_first[level];
+                        row_parity[level]  <= level_parity[0];
+                        row_pending[level] <= 1'b0;
+                    end
+                end
+            end
+        end
     end
 
     // Operation pipeline
@@ -348,7 +371,7 @@ module channel_extract #(
             stage[0] <= issued;
             for (int index = 1; index <= LAST_STAGE; index++) stage[index] <= stage[index-1];
         end
-        if (issue) issued_pixel <= source_pixel[chosen];
+        if (issue) issued_pixel <= (chosen == 2'd0) ? pixel : fetched_pixel;
     end
 
     // Stages 0 to 5: colour conversion
@@ -438,7 +461,6 @@ module channel_extract #(
     operation_t gradient_operation;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [23:0] fresh, down;
-    logic [23:0] context_left [3], context_centre [3], context_up [3], context_oldest [3], context_down [3];
     logic [23:0] left, centre, up, oldest, below;
     logic signed [8:0] gradient_x [3], gradient_y [3];
     logic signed [8:0] next_gradient_x [3], next_gradient_y [3];
@@ -463,15 +485,7 @@ module channel_extract #(
 
     logic [9:0] colour_pipe [7:12][3];
 
-    // Read the level's context early in the beat, the results are taken at its end
-    always_ff @(posedge clk) begin
-        left   <= context_left[gradient_operation.level];
-        centre <= context_centre[gradient_operation.level];
-        up     <= context_up[gradient_operation.level];
-        oldest <= context_oldest[gradient_operation.level];
-        below  <= context_down[gradient_operation.level];
-    end
-
+    // Keep the last two columns of the row step in progress
     always_ff @(posedge clk) begin
         if (beat_end) begin
             gradient_x <= next_gradient_x;
@@ -479,11 +493,11 @@ module channel_extract #(
             colour_pipe[7] <= colour_sum;
             for (int index = 8; index <= 12; index++) colour_pipe[index] <= colour_pipe[index-1];
             if (gradient_operation.valid) begin
-                context_left[gradient_operation.level]   <= (gradient_operation.column == 10'd0) ? read_newest6 : centre;
-                context_centre[gradient_operation.level] <= read_newest6;
-                context_up[gradient_operation.level]     <= read_middle6;
-                context_oldest[gradient_operation.level] <= read_oldest6;
-                context_down[gradient_operation.level]   <= down;
+                left   <= (gradient_operation.column == 10'd0) ? read_newest6 : centre;
+                centre <= read_newest6;
+                up     <= read_middle6;
+                oldest <= read_oldest6;
+                below  <= down;
             end
         end
     end
@@ -636,7 +650,6 @@ module channel_extract #(
 
     // Stage 13: horizontal smoothing of column c-2
     logic [10:0] vertical [10];
-    logic [10:0] context_before [3][10], context_previous [3][10];
     logic [10:0] current_vertical [10];
     logic [8:0]  smoothed [10], smoothed14 [10];
     logic [12:0] weighted_sum;
@@ -663,8 +676,6 @@ module channel_extract #(
     logic last_column;
 
     always_ff @(posedge clk) begin
-        before_held   <= context_before[smooth_operation.level];
-        previous_held <= context_previous[smooth_operation.level];
         last_column <= smooth_operation.column == width_of(smooth_operation.level) + 10'd1;
     end
 
@@ -681,9 +692,8 @@ module channel_extract #(
         if (beat_end) begin
             smoothed14 <= smoothed;
             if (smooth_operation.valid) begin
-                context_previous[smooth_operation.level] <= current_vertical;
-                context_before[smooth_operation.level] <= (smooth_operation.column == 10'd1)
-                                                        ? current_vertical : previous_held;
+                previous_held <= current_vertical;
+                before_held   <= (smooth_operation.column == 10'd1) ? current_vertical : previous_held;
             end
         end
     end
@@ -713,8 +723,6 @@ module channel_extract #(
     operation_t cell_operation;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [8:0]  cell_column;
-    logic [8:0]  context_first [3][10];
-    logic [35:0] context_top [3];
     logic [35:0] top_middle;
     logic [9:0]  pair_sum [10];
     logic [99:0] pair_bits, top_bits;
@@ -731,11 +739,6 @@ module channel_extract #(
     logic [10:0] cell_total;
     logic [8:0]  first_held [10];
     logic [35:0] top_low;
-
-    always_ff @(posedge clk) begin
-        first_held <= context_first[cell_operation.level];
-        top_low    <= context_top[cell_operation.level];
-    end
 
     always_comb begin
         for (int channel = 0; channel < 10; channel++) begin
@@ -778,10 +781,10 @@ module channel_extract #(
     always_ff @(posedge clk) begin
         if (at[0] && aggregate_valid && cell_operation.row[0]) begin
             if (cell_operation.column[0]) top_middle <= cell_value;
-            else context_top[cell_operation.level] <= cell_value;
+            else top_low <= cell_value;
         end
         if (beat_end && aggregate_valid && !cell_operation.column[0])
-            context_first[cell_operation.level] <= smoothed14;
+            first_held <= smoothed14;
     end
 
     always_comb begin

@@ -134,6 +134,7 @@ module luv_convert #(
     logic        zero;
     logic signed [17:0] offset_operand;
     logic [7:0]  lightness_operand, lightness5;
+    logic [15:0] lightness_scaled;
 
     // Shift in two steps, by a multiple of four and then by the rest. u' and v' stay
     // below 2^17 for any pixel.
@@ -151,29 +152,28 @@ module luv_convert #(
             zero          <= length3 == 5'd0;
         end
         coarse <= product_uv >> {shift_length[4:2], 2'b00};
-        if (at[3]) lightness_operand <= lightness3;
+        if (at[3]) begin
+            lightness_operand <= lightness3;
+            lightness_scaled  <= (16'(lightness3) << 7) + (16'(lightness3) << 3) + 16'(lightness3);
+        end
         if (at[0]) offset_operand <= zero ? -18'sd3241 : $signed({1'b0, shifted}) - 18'sd3241;
         if (at[1]) offset_operand <= zero ? -18'sd7673 : $signed({1'b0, shifted}) - 18'sd7673;
     end
 
-    // Beat 4: scale u* and v* onto bytes, U one phase ahead of V, both done in phases 1 and 2 of beat 5
-    logic signed [26:0] weighted;
-    logic signed [38:0] partial_high, partial_low, partial_offset;
-    logic signed [38:0] partial_sum, partial_offset2, total;
+    // Beat 4: scale u* and v* onto bytes, U one phase ahead of V, both done in phases 0 and 1 of beat 5.
+    // The factor 1233 is split as 137 * 9: L8 * 137 enters the multiplier and the nine is two shifted terms.
+    logic signed [35:0] weighted;
+    logic signed [38:0] nine_weighted, total;
     logic signed [38:0] offset;
     logic [7:0]  clamped;
     logic [7:0]  u_held, v_held;
 
-    assign offset = at[2] ? 39'sd350690418 : 39'sd532909625;
+    assign offset = at[3] ? 39'sd350690418 : 39'sd532909625;
 
     always_ff @(posedge clk) begin
-        weighted        <= $signed({1'b0, lightness_operand}) * offset_operand;
-        partial_high    <= (39'(weighted) <<< 10) + (39'(weighted) <<< 7);
-        partial_low     <= (39'(weighted) <<< 6) + (39'(weighted) <<< 4);
-        partial_offset  <= 39'(weighted) + offset;
-        partial_sum     <= partial_high + partial_low;
-        partial_offset2 <= partial_offset;
-        total           <= partial_sum + partial_offset2;
+        weighted      <= $signed({2'b0, lightness_scaled}) * offset_operand;
+        nine_weighted <= (39'(weighted) <<< 3) + 39'(weighted);
+        total         <= nine_weighted + offset;
     end
 
     always_comb begin
@@ -184,8 +184,8 @@ module luv_convert #(
 
     always_ff @(posedge clk) begin
         if (at[3]) lightness5 <= lightness_operand;
-        if (at[1]) u_held <= clamped;
-        if (at[2]) v_held <= clamped;
+        if (at[0]) u_held <= clamped;
+        if (at[1]) v_held <= clamped;
         if (at[3]) begin
             lightness <= lightness5;
             u_value   <= u_held;

@@ -114,10 +114,16 @@ module pyramid_writer #(
         end
     end
 
-    // Gather position of each level
-    logic [14:0] word_count [11];
-    logic [2:0]  block_first [11];
-    logic        buffer [11];
+    // Gather position of each level, in distributed RAM with a valid bit that a frame start clears
+    typedef struct packed {
+        logic [14:0] word_count;
+        logic [2:0]  block_first;
+        logic        buffer;
+    } position_t;
+
+    position_t   position [11];
+    position_t   current_position;
+    logic [10:0] position_valid;
     logic [1:0]  busy [11];
     logic        clear_busy;
     logic [3:0]  clear_level;
@@ -193,16 +199,17 @@ module pyramid_writer #(
             s_go <= 1'b0;
         else
             s_go <= s_valid && !s_move && !aborting && !abort && !frame_start && !drained
-                 && !busy[s_level][buffer[s_level]];
+                 && !busy[s_level][current_position.buffer];
 
-        s_buffer        <= buffer[s_level];
-        s_position      <= word_count[s_level];
-        s_next_position <= word_count[s_level] + 1'b1;
-        s_first         <= block_first[s_level];
+        s_buffer        <= current_position.buffer;
+        s_position      <= current_position.word_count;
+        s_next_position <= current_position.word_count + 1'b1;
+        s_first         <= current_position.block_first;
         s_row_end       <= lookup_row_end;
     end
 
     assign s_block_end = (s_x[1:0] == 2'd3) && (s_position[2:0] == 3'd7 || s_row_end);
+    assign current_position = position_valid[s_level] ? position[s_level] : '0;
 
     // Entry stage, which writes even channels then odd channels
     logic [3:0]  entry_level;
@@ -245,27 +252,29 @@ module pyramid_writer #(
         end
     end
 
-    // Advance the gather position and mark a closed block busy
+    // Advance the gather position
+    always_ff @(posedge clk) begin
+        if (s_move) begin
+            position[s_level].word_count  <= (s_x[1:0] == 2'd3) ? s_next_position : s_position;
+            position[s_level].block_first <= s_block_end ? s_next_position[2:0] : s_first;
+            position[s_level].buffer      <= s_block_end ? !s_buffer : s_buffer;
+        end
+
+        if (rst || frame_start || drained)
+            position_valid <= '0;
+        else if (s_move)
+            position_valid[s_level] <= 1'b1;
+    end
+
+    // Mark a closed block busy until its last channel is read
     always_ff @(posedge clk) begin
         for (int l = 0; l < 11; l++) begin
-            if (s_move && s_level == 4'(l)) begin
-                if (s_x[1:0] == 2'd3)
-                    word_count[l] <= s_next_position;
-                if (s_block_end) begin
-                    buffer[l]          <= !s_buffer;
-                    busy[l][s_buffer]  <= 1'b1;
-                    block_first[l]     <= s_next_position[2:0];
-                end
-            end
+            if (s_move && s_level == 4'(l) && s_block_end)
+                busy[l][s_buffer] <= 1'b1;
 
             if (clear_busy && clear_level == 4'(l))
                 busy[l][clear_buffer] <= 1'b0;
 
-            if (rst || frame_start || drained) begin
-                word_count[l]  <= '0;
-                block_first[l] <= '0;
-                buffer[l]      <= 1'b0;
-            end
             if (rst || drained)
                 busy[l] <= '0;
         end
@@ -279,8 +288,10 @@ module pyramid_writer #(
 
     assign store_write_address = {entry_phase, entry_level, entry_buffer, entry_word};
 
+    // A buffer is read only while busy and written only while free, so a read never meets a
+    // write of its own word and the RAMs need no collision logic
     for (genvar m = 0; m < 5; m++) begin : store
-        logic [31:0] memory [512];
+        (* no_rw_check *) logic [31:0] memory [512];
         logic [7:0]  byte_in;
         logic [31:0] read_word;
         logic [31:0] read_register;
@@ -294,6 +305,11 @@ module pyramid_writer #(
                         memory[store_write_address][8*lane +: 8] <= byte_in;
             if (store_read)
                 read_word <= memory[store_read_address];
+`ifdef COLLISION_POISON
+            // Invert the data of a colliding read, so that a testbench sees any such read
+            if (store_read && entry_valid && store_read_address == store_write_address)
+                read_word <= ~memory[store_read_address];
+`endif
             read_register <= read_word;
         end
 

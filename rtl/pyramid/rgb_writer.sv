@@ -41,6 +41,8 @@ module rgb_writer #(
     localparam int FRAME_WORDS = FRAME_WIDTH * FRAME_HEIGHT / 2;
     localparam int WORD_BITS   = $clog2(FRAME_WORDS + 1);
     localparam int RUN         = 8;
+    localparam int FRAME_RUNS  = FRAME_WORDS / RUN;
+    localparam int RUN_BITS    = WORD_BITS - 3;
     localparam int DEPTH       = 32;
 
     // Frame state
@@ -49,8 +51,8 @@ module rgb_writer #(
     logic                 aborting;
     logic                 drained;
     logic [WORD_BITS-1:0] packed_words;
-    logic [WORD_BITS-1:0] issued_words;
-    logic [WORD_BITS-1:0] done_words;
+    logic [RUN_BITS-1:0]  issued_runs;
+    logic [RUN_BITS-1:0]  done_runs;
     logic                 half;
     logic [15:0]          left_pixel;
 
@@ -109,12 +111,10 @@ module rgb_writer #(
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    // Issue a run once its words are queued
-    logic [WORD_BITS-1:0] queued_words;
-
-    assign queued_words = packed_words - issued_words;
-    assign issue        = !cmd_valid && active && !aborting && !abort && (queued_words >= WORD_BITS'(RUN))
-                       && (pending < 6'd32);
+    // Issue a run once its words are queued. Runs are issued only when whole, so a run is
+    // queued exactly when the packed run count differs from the issued one.
+    assign issue        = !cmd_valid && active && !aborting && !abort
+                       && (packed_words[WORD_BITS-1:3] != issued_runs) && (pending < 6'd32);
     assign cmd_write    = 1'b1;
     assign cmd_length   = 6'(RUN);
     assign cmd_tag      = '0;
@@ -124,15 +124,15 @@ module rgb_writer #(
             cmd_valid <= 1'b0;
         end else if (issue) begin
             cmd_valid   <= 1'b1;
-            cmd_address <= 23'h240000 + 23'({buffer, 18'd0}) + 23'(issued_words);
+            cmd_address <= 23'h240000 + 23'({buffer, 18'd0}) + 23'({issued_runs, 3'd0});
         end else if (cmd_ready) begin
             cmd_valid <= 1'b0;
         end
 
         if (rst || frame_start || drained)
-            issued_words <= '0;
+            issued_runs <= '0;
         else if (issue)
-            issued_words <= issued_words + WORD_BITS'(RUN);
+            issued_runs <= issued_runs + 1'b1;
     end
 
     // Send only the words of accepted commands
@@ -155,9 +155,9 @@ module rgb_writer #(
             pending <= pending + 6'(cmd_valid && cmd_ready) - 6'(write_done && pending != '0);
 
         if (rst || frame_start || drained)
-            done_words <= '0;
+            done_runs <= '0;
         else if (write_done && pending != '0 && active)
-            done_words <= done_words + WORD_BITS'(RUN);
+            done_runs <= done_runs + 1'b1;
     end
 
     assign drained = aborting && !cmd_valid && (owed == '0) && (pending == '0);
@@ -173,7 +173,7 @@ module rgb_writer #(
             if (frame_start) begin
                 active <= 1'b1;
                 buffer <= frame_buffer;
-            end else if (active && done_words == WORD_BITS'(FRAME_WORDS)) begin
+            end else if (active && done_runs == RUN_BITS'(FRAME_RUNS)) begin
                 active        <= 1'b0;
                 frame_written <= 1'b1;
             end

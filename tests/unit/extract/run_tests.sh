@@ -54,14 +54,15 @@ build extract_gradient_tb --top-module extract_gradient_tb -GCASES="\"$out/gradi
     -GVECTORS="$(cat "$out/gradient/count.txt")" \
     tests/unit/extract/extract_gradient_tb.sv rtl/extract/extract_gradient.sv && run extract_gradient_tb
 
-# Whole frames: random, gradient, shapes and black and white edges
+# Whole frames: random, gradient, shapes and black and white edges. The line stores invert
+# the data of a read that meets a write of its own word, as a block RAM may return anything.
 frames() {
     width=$1 height=$2 count=$3 kinds=$4
     cases="$out/cases$width"
     python3 tests/unit/extract/make_frames.py --width "$width" --height "$height" --kinds "$kinds" \
         --seed "$width" --out "$cases" || exit 1
     build "channel_extract_tb" --top-module channel_extract_tb -GFRAME_WIDTH="$width" -GFRAME_HEIGHT="$height" \
-        -GFRAMES="$count" -GCASES="\"$cases\"" tests/unit/extract/channel_extract_tb.sv $sources
+        -GFRAMES="$count" -GCASES="\"$cases\"" +define+COLLISION_POISON tests/unit/extract/channel_extract_tb.sv $sources
 }
 
 frames 160 120 4 random,gradient,shapes,edges && {
@@ -77,7 +78,7 @@ frames 160 120 4 random,gradient,shapes,edges && {
     run channel_extract_tb +reset=1 +abort_frame=0 +abort_pixel=7 +seed=8
 }
 # Random initial state: nothing but the reset may decide what the unit does
-build channel_extract_random --top-module channel_extract_tb --x-assign unique --x-initial unique \
+build channel_extract_random --top-module channel_extract_tb --x-assign unique --x-initial unique +define+COLLISION_POISON \
     -GFRAME_WIDTH=160 -GFRAME_HEIGHT=120 -GFRAMES=4 -GCASES="\"$out/cases160\"" \
     tests/unit/extract/channel_extract_tb.sv $sources && {
     for seed in 1 2 3 4 5 6; do
