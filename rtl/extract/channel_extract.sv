@@ -118,14 +118,19 @@ module channel_extract #(
     logic beat_end;
     assign beat_end = at[3];
 
-    // Keep a one-hot copy of the phase for the wide multiplexers
+    // Keep a one-hot copy of the phase for the wide multiplexers, and a copy of the beat end
+    // for the issue decision, which is placed apart from the pipeline
+    (* keep *) logic decide;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            phase <= 2'd0;
-            at    <= 4'b0001;
+            phase  <= 2'd0;
+            at     <= 4'b0001;
+            decide <= 1'b0;
         end else begin
-            phase <= phase + 2'd1;
-            at    <= {at[2:0], at[3]};
+            phase  <= phase + 2'd1;
+            at     <= {at[2:0], at[3]};
+            decide <= at[2];
         end
     end
 
@@ -242,7 +247,7 @@ module channel_extract #(
         if (can_issue[2]) chosen = 2'd2;
         else if (can_issue[1]) chosen = 2'd1;
         // Cancel a level 0 operation whose pixel was withdrawn, as a FIFO reset does
-        issue = !rst && beat_end && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2])
+        issue = !rst && decide && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2])
              && !(chosen == 2'd0 && consumes[0] && !pixel_valid);
 
         issued.valid      = issue;
@@ -263,7 +268,7 @@ module channel_extract #(
     end
 
     // Neither port moves a beat while the unit is in reset
-    assign pixel_ready  = !rst && beat_end && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
+    assign pixel_ready  = !rst && decide && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
     assign row_taken[1] = (issue && chosen == 2'd1 && consumes[1] && starts_row[1]) || discard[1];
     assign row_taken[2] = (issue && chosen == 2'd2 && consumes[2] && starts_row[2]) || discard[2];
 
@@ -331,10 +336,16 @@ module channel_extract #(
         .fetch_quarter, .fetch_column, .fetched_pixel
     );
 
-    // Fetch for the level that the decision will choose, which depends only on state held through the beat
-    assign fetch_quarter = owned ? owner == 2'd2 : can_issue[2];
-    assign fetch_column  = fetch_quarter ? (level_active[2] ? level_column[2] : 10'd0)
-                                         : (level_active[1] ? level_column[1] : 10'd0);
+    // Choose the fetch in phase 0 from state that holds through the beat, as the decision does.
+    // Without an owner every level waits at column 0, so level 8 issues unless its row is
+    // inside the image and not yet stored.
+    always_comb begin
+        if (owned) fetch_quarter = owner == 2'd2;
+        else if (level_active[2]) fetch_quarter = level_row[2] >= height_of(2'd2) || row_ready[2];
+        else fetch_quarter = row_ready[2] && row_first[2];
+        fetch_column = fetch_quarter ? (level_active[2] ? level_column[2] : 10'd0)
+                                     : (level_active[1] ? level_column[1] : 10'd0);
+    end
 
     // Mark a finished row ready at the next beat end, so that readiness holds through each beat
     always_ff @(posedge clk) begin
@@ -797,10 +808,18 @@ module channel_extract #(
 
     assign output_push = at[1] && cell_operation.valid && cell_operation.makes_cell;
 
-    // Cells in flight hold a place in the output FIFO
+    // Cells in flight hold a place in the output FIFO. An issued cell is counted a cycle late,
+    // which the credit allows because the next decision is a beat away.
+    logic issued_cell;
+
     always_ff @(posedge clk) begin
-        if (rst) inflight <= '0;
-        else inflight <= inflight + 5'(issue && issued.makes_cell) - 5'(output_push);
+        if (rst) begin
+            issued_cell <= 1'b0;
+            inflight    <= '0;
+        end else begin
+            issued_cell <= issue && issued.makes_cell;
+            inflight    <= inflight + 5'(issued_cell) - 5'(output_push);
+        end
     end
 
     extract_fifo #(.WIDTH(100), .DEPTH_LOG2(OUTPUT_LOG2)) output_queue (

@@ -9,12 +9,12 @@ module extract_gradient (
     output logic [8:0]        theta
 );
 
-    // Copy the phase locally to keep its fanout low
-    (* keep *) logic [1:0] step_phase;
-    (* keep *) logic [3:0] at;
+    // Copy the phases this unit uses, to keep their fanout low
+    (* keep *) logic phase0, phase1, phase3;
     always_ff @(posedge clk) begin
-        step_phase <= phase + 2'd1;
-        at         <= 4'b0001 << (phase + 2'd1);
+        phase0 <= phase == 2'd3;
+        phase1 <= phase == 2'd0;
+        phase3 <= phase == 2'd2;
     end
 
     // Beat 0: square one channel per phase and keep the largest
@@ -33,8 +33,12 @@ module extract_gradient (
     assign folded_x  = flip ? -delayed_x : delayed_x;
     assign folded_up = flip ? 8'(-delayed_y) : 8'(delayed_y);
 
-    assign current_x = at[1] ? gradient_x[1] : at[2] ? gradient_x[2] : gradient_x[0];
-    assign current_y = at[1] ? gradient_y[1] : at[2] ? gradient_y[2] : gradient_y[0];
+    // Select the squared channel with its own phase copy, beside the multipliers
+    (* keep *) logic [2:1] square_at;
+    always_ff @(posedge clk) square_at <= 2'(3'b001 << phase);
+
+    assign current_x = square_at[1] ? gradient_x[1] : square_at[2] ? gradient_x[2] : gradient_x[0];
+    assign current_y = square_at[1] ? gradient_y[1] : square_at[2] ? gradient_y[2] : gradient_y[0];
     assign energy = {1'b0, square_x} + {1'b0, square_y};
 
     always_ff @(posedge clk) begin
@@ -44,7 +48,7 @@ module extract_gradient (
         delayed_y <= current_y;
 
         // Replace only on a strictly larger energy, so the lowest channel wins a tie
-        if (at[1] || (!at[0] && energy > best_energy)) begin
+        if (phase1 || (!phase0 && energy > best_energy)) begin
             best_energy <= energy;
             best_across <= (folded_x < 0) ? 8'(-folded_x) : 8'(folded_x);
             best_up     <= folded_up;
@@ -78,30 +82,45 @@ module extract_gradient (
         logic source_left;
         int step;
 
-        assign step = 4 * unit + int'(step_phase);
+        // Give each slice its own phase copies, one for the CORDIC and one for the root,
+        // because each drives about forty multiplexers
+        (* keep *) logic [1:0] slice_phase;
+        (* keep *) logic       cordic_load, root_load;
+        always_ff @(posedge clk) begin
+            slice_phase <= phase + 2'd1;
+            cordic_load <= phase == 2'd3;
+            root_load   <= phase == 2'd3;
+        end
+
+        assign step = 4 * unit + int'(slice_phase);
 
         always_comb begin
-            if (!at[0]) begin
-                source_x         = cordic_x[unit];
-                source_y         = cordic_y[unit];
-                source_z         = cordic_z[unit];
+            if (!cordic_load) begin
+                source_x    = cordic_x[unit];
+                source_y    = cordic_y[unit];
+                source_z    = cordic_z[unit];
+                source_left = left[unit];
+            end else if (unit == 0) begin
+                source_x    = {4'd0, best_across, 6'd0};
+                source_y    = {4'd0, best_up, 6'd0};
+                source_z    = '0;
+                source_left = best_left;
+            end else begin
+                source_x    = cordic_x[unit-1];
+                source_y    = cordic_y[unit-1];
+                source_z    = cordic_z[unit-1];
+                source_left = left[unit-1];
+            end
+
+            if (!root_load) begin
                 source_remainder = remainder[unit];
                 source_root      = root[unit];
-                source_left      = left[unit];
             end else if (unit == 0) begin
-                source_x         = {4'd0, best_across, 6'd0};
-                source_y         = {4'd0, best_up, 6'd0};
-                source_z         = '0;
                 source_remainder = best_energy;
                 source_root      = '0;
-                source_left      = best_left;
             end else begin
-                source_x         = cordic_x[unit-1];
-                source_y         = cordic_y[unit-1];
-                source_z         = cordic_z[unit-1];
                 source_remainder = remainder[unit-1];
                 source_root      = root[unit-1];
-                source_left      = left[unit-1];
             end
         end
 
@@ -160,11 +179,11 @@ module extract_gradient (
     end
 
     always_ff @(posedge clk) begin
-        if (at[0]) begin
+        if (phase0) begin
             magnitude_held <= root[2][8:0];
             theta_held     <= angle_value;
         end
-        if (at[3]) begin
+        if (phase3) begin
             magnitude <= magnitude_held;
             theta     <= theta_held;
         end

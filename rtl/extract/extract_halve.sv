@@ -19,7 +19,7 @@ module extract_halve #(
     output logic        quarter_row_done,
     output logic        quarter_row_first,
 
-    // Stored pixel of the level 4 or level 8 operation issued next, read in phase 1
+    // Stored pixel of the level 4 or level 8 operation issued next, chosen in phase 0
     input  logic        fetch_quarter,
     input  logic [9:0]  fetch_column,
     output logic [15:0] fetched_pixel
@@ -95,6 +95,11 @@ module extract_halve #(
     logic [15:0] half_pixel, quarter_pixel;
     logic       half_store, quarter_store;
 
+    // Register the fetch address chosen in phase 0 for the read in phase 1
+    logic [ADDRESS_BITS-1:0] fetch_address;
+    always_ff @(posedge clk)
+        fetch_address <= ADDRESS_BITS'(fetch_quarter ? QUARTER_BASE + int'(fetch_column) : int'(fetch_column));
+
     // Remember a quarter-image read issued in phase 2
     logic quarter_read;
     always_ff @(posedge clk) quarter_read <= at[2] && half_store && !half_column[0] && half_row[0];
@@ -114,7 +119,7 @@ module extract_halve #(
             write_address = ADDRESS_BITS'(input_column[9:1]);
             write_enable  = active && input_column[0] && !input_row[0];
         end else if (at[1]) begin
-            read_address  = ADDRESS_BITS'(fetch_quarter ? QUARTER_BASE + int'(fetch_column) : int'(fetch_column));
+            read_address  = fetch_address;
             write_address = ADDRESS_BITS'(QUARTER_BASE + int'(half_column[8:1]));
             write_enable  = half_valid && half_column[0] && !half_row[0];
             write_data    = '{pixel: '0, pair: quarter_pair};
