@@ -23,9 +23,9 @@ Stages        Work
 14            pair sums of the lower row or the cell, push into the output FIFO
 ============  =====================================================================
 
-The per-level state that links one column to the next (the 3x3 window, the vertical sums of two columns and the left half of a cell) is kept in small distributed RAMs indexed by level, so operations of different levels can follow each other in any order.
+A level that issues the first operation of a row step owns the pipeline until it has issued the last one, and no other level issues in between. The state that links one column to the next (the 3x3 window, the vertical sums of two columns and the left half of a cell) therefore exists once, in registers, and every row step starts it afresh at columns 0 and 1. While level 0 owns the pipeline, its row step goes at the pace of the arriving pixels.
 
-The halved image is formed while level 0 takes its pixels, and the quartered image while the halved pixels are formed (``extract_halve``). Their pixels wait in four-entry queues. The scheduler serves level 8 before level 4 and level 4 before level 0, so the queues never hold more than a few pixels.
+The halved image is formed while level 0 takes its pixels, and the quartered image while the halved pixels are formed (``extract_halve``). Their pixels are stored in the half store, in the entry whose upper-row pair sum they have just used, and a row of level 4 or 8 becomes ready when its last pixel is stored. A ready row is read back one pixel per beat during its row step. When no row step is in progress, the scheduler starts level 8 before level 4 and level 4 before level 0. A ready row of level 4 or 8 therefore runs as soon as the row step of level 0 that completed it has ended, before the next pixel row of level 0 can overwrite its entries.
 
 Interface
 ---------
@@ -61,53 +61,66 @@ Store                Content                                       Words x bits 
 LUV store            L8, U8, V8 of three rows per level            3,360 x 24    6 (4096x4)
 Gradient store       magnitude, angle of two rows, levels 0 and 4  1,920 x 18    2 (2048x9)
 Pair store           upper-row pair sums, level 8 gradients        2,000 x 36    4 (2048x9)
-Half store           upper-row pair sums for halving               480 x 19      1 (512x36)
+Half store           upper-row pair sums and rows of levels 4, 8   512 x 35      1 (512x36)
 lin and recip ROM    ``lin.hex`` at 0, ``recip.hex`` at 256        512 x 18      1
 lstar ROM            ``lstar.hex``                                 4,096 x 8     2
 ===================  ============================================  ============  ==========
 
-With ``W`` for ``FRAME_WIDTH``, the depths are ``21W/4`` for the LUV store, ``3W`` for the gradient store, ``25W/8`` for the pair store and ``3W/4`` for the half store. A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits for each of the ten channels. It is written on the upper row of a cell and read back on the lower row.
+With ``W`` for ``FRAME_WIDTH``, the depths are ``21W/4`` for the LUV store, ``3W`` for the gradient store, ``25W/8`` for the pair store and ``3W/4`` for the half store, rounded up to a power of two so that the read of a border column stays inside it. A pair sum is the sum of the smoothed values of two neighbouring pixels, 10 bits for each of the ten channels. It is written on the upper row of a cell and read back on the lower row.
+
+A half-store entry holds the 19-bit pair sum of a column pair of the upper row and the 16-bit pixel that the pair sum has just produced on the lower row. Each cycle of the beat has its own use of the two ports:
+
+=====  =================================  ===============================
+Phase  Read                               Write
+=====  =================================  ===============================
+0      pair sum of the half image         pair sum of the half image
+1      pixel of the next level 4 or 8 op  pair sum of the quarter image
+2      pair sum of the quarter image      pixel of the half image
+3      none                               pixel of the quarter image
+=====  =================================  ===============================
+
+The block RAMs are mapped without collision logic. A read that meets a write of its own word in the same cycle returns undefined data, and the schedule never uses such a read (the phase-0 read of the half store, for example, is used only on odd rows and the write happens only on even rows). The unit testbenches define ``COLLISION_POISON``, under which such a read returns the inverted word, so any use of it shows as a wrong cell.
 
 Resources
 ---------
 
-The figures come from the out-of-context runs recorded in ``runs/extract-ooc-1`` and ``runs/area-1``, which meet 133 MHz on four seeds (137 to 153 MHz).
+The figures come from the out-of-context runs recorded in ``runs/periph-area-1``, which meet 133 MHz on four seeds (147 to 150 MHz).
 
 ================  =======  ==========================================================
 Resource          Used     Note
 ================  =======  ==========================================================
-LUT4 (COMB)       6,269    including 153 distributed RAMs of 16x4
-Flip-flops        3,859
+Logic cells       5,382    3,024 LUT4, 826 carry cells, 25 distributed RAMs of 16x4
+Flip-flops        3,564
 EBR               16       line buffers and tables as above
 MULT18X18D        8        three for XYZ, one for u' and v', one for L x (u' - u'n),
                            two for the squares, one for the bin weights
 ================  =======  ==========================================================
 
-The LUT count is above the 4,500 planned per camera. A beat of four cycles is the longest that keeps up with the pixel rate of the three levels (a beat of eight cycles gives 12.5 million operations per second against about 17 million needed at 13 Mpixel/s), so the arithmetic of one operation cannot be shared further in time.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count. The LUV scaling multiplies ``L8`` by 137 before the multiplier and the product by 9 after it, which makes 1,233 with two adders instead of five. The count is still above the 4,500 planned per camera. A beat of four cycles is the longest that keeps up with the pixel rate of the three levels (a beat of eight cycles gives 12.5 million operations per second against about 17 million needed at 13 Mpixel/s). Within a beat, sharing the ten smoothing or cell adders between channels does not pay, because the operand multiplexers of a shared adder take about as many LUTs as the adders they replace.
 
 Output ordering
 ---------------
 
-Within a level, cells leave in raster order. The levels are interleaved: a row of level 4 cells leaves while level 0 rows are still in progress, and so on. The cell ``(x, y)`` of a level leaves about 60 cycles after the pixel ``(2x+3, 2y+3)`` of that level has been taken, or after the border operation that replaces it.
+Within a level, cells leave in raster order, and the levels are interleaved row by row. The cell ``(x, y)`` of level 0 leaves about 60 cycles after the pixel ``(2x+3, 2y+3)`` has been taken, or after the border operation that replaces it. A row of level 4 or 8 runs only after the row step of level 0 that completes it, so its cells leave after that row step has ended.
 
-After the last pixel of a frame, the two border row steps of each level take 2,252 operations, or about 9,000 cycles (90 us) at full output readiness. The unit produces them without waiting for the next frame. The first pixel of the next frame is taken only after level 0 has finished its border rows, so pixels that arrive earlier wait in the capture FIFO.
+After the last pixel of a frame, the last pixel rows of levels 4 and 8 and the two border row steps of each level take 2,736 operations, or about 11,000 cycles (110 us) at full output readiness. The unit produces them without waiting for the next frame. The first pixel of the next frame is taken only after level 0 has finished its border rows, so pixels that arrive earlier wait in the capture FIFO.
 
 Back-pressure
 -------------
 
 The cell stream has a 16-entry FIFO. An operation that will produce a cell is issued only while the FIFO has room for it and for every cell still in the pipeline, so the pipeline itself never stalls and no cell is lost. When you hold ``cell_ready`` low, the FIFO fills within a few beats and the unit stops taking pixels at once. The pixels then wait in the capture FIFO.
 
-At 13 Mpixel/s (26 MHz PCLK, 16 PCLK between lines) the unit keeps the capture FIFO at two pixels or fewer while the output is always ready. A hold of ``n`` cycles that starts in a row producing cells adds about ``n/8`` pixels to the capture FIFO:
+At 13 Mpixel/s (26 MHz PCLK, 16 PCLK between lines) the capture FIFO peaks at 245 pixels while the output is always ready. The peak comes after every fourth line, where level 0 waits while a row of level 4 and a row of level 8 run (484 operations, about 19 us). A hold of ``n`` cycles adds about ``n/8`` pixels to the capture FIFO, and more if it starts as those rows run:
 
-================  ===================
-Hold (cycles)     Capture FIFO peak
-================  ===================
-none              2 pixels
-4,000 (40 us)     490 pixels
-8,000 (80 us)     1,010 pixels
-================  ===================
+================  ==================================  ==================================
+Hold (cycles)     Peak, hold in a level 0 row step    Peak, hold as levels 4 and 8 run
+================  ==================================  ==================================
+none              245 pixels                          245 pixels
+4,000 (40 us)     479 pixels                          744 pixels
+8,000 (80 us)     991 pixels                          1,264 pixels
+================  ==================================  ==================================
 
-With a capture FIFO of ``D`` pixels you can therefore hold the output not ready for about ``8 D`` cycles at a time, for example 4,000 cycles with 512 pixels. A hold that starts in a row without cells is absorbed by the output FIFO for longer. After a hold the unit catches up with its spare capacity, because over a frame the pipeline runs at about half of what it can issue.
+With a capture FIFO of ``D`` pixels you can therefore hold the output not ready for about ``8 (D - 250)`` cycles at a time, for example 6,000 cycles with the 1,024 pixels of ``cam_capture``. After a hold the unit catches up with its spare capacity, because over a frame the pipeline runs at about half of what it can issue.
 
 Frame ends and aborts
 ---------------------

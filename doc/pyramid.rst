@@ -52,7 +52,11 @@ Pyramid writer
 
 A block is a run of cells of one level that fills one aligned 8-word span of a plane, or the part of such a span up to the end of a plane row. Every plane starts on a 512-word SDRAM row, so a block never crosses one. For each block the writer issues ten write commands, one per channel, each as long as the block (8 words, or 1 to 7 at the start or end of a row). A 272-cell row of level 1, for example, is written as eight 8-word runs and one 4-word run per channel.
 
-Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued.
+Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued. Each level's gather position (its word count, the first word of its open block and the buffer it fills) is kept in a small distributed RAM indexed by level, with a valid bit per level that ``frame_start`` and the end of an abort clear.
+
+A buffer is read only while it is busy and written only while it is free, so a read never meets a write of its own word. The block RAMs are therefore mapped without collision logic. The testbench defines ``COLLISION_POISON``, under which such a read would return the inverted word.
+
+The five block RAMs cannot be fewer at the present rate. The buffers hold 11 levels x 2 buffers x 8 words x 10 channels, 56,320 bits, which would fit in four block RAMs by size. Each cell writes one byte into each of the ten channels, however, and a block RAM takes one write per cycle, so five block RAMs are needed for a cell every two cycles. Four would need three cycles per cell, and with three channels in one block RAM its 528 words would not fit the 512 of the 36-bit mode.
 
 The plane address of a block is the slot base, plus the level base and the channel's plane stride (both fixed by ``FRAME_WIDTH`` and ``FRAME_HEIGHT``), plus the word offset of the block in the plane. The offset is a running count of the level's words, because planes are stored row after row.
 
@@ -122,8 +126,8 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
 ``pyramid_resampler``  4,116         5,765       66           5       40
-``pyramid_writer``     1,422         1,009       34           5       0
-``rgb_writer``         419           131         16           0       0
+``pyramid_writer``     1,119         714         39           5       0
+``rgb_writer``         395           131         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. About 3,500 of its flip-flops are the lanes' pipeline registers.
@@ -139,11 +143,11 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
 ``pyramid_resampler``  146.89   148.43   129.58   147.36
-``pyramid_writer``     134.14   143.58   150.69   150.01
-``rgb_writer``         152.56   165.26   153.78   145.12
+``pyramid_writer``     151.45   142.49   145.90   151.10
+``rgb_writer``         175.78   183.86   173.22   180.21
 =====================  =======  =======  =======  =======
 
-Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The resampler misses on seed 3, because the placer put one lane's power-law multiplier 21 rows away from both of its registers. Seeds 5 to 8 pass at 137 to 155 MHz. The multipliers' own input and output registers would remove these paths. The records of the runs are ``runs/pyramid-ooc-1`` and ``runs/area-1``.
+Every product of the resampler lands in a register of its own, and every factor passes a second register before its multiplier, so that the placer keeps both beside the multiplier, whose own delay is 3.46 ns. The resampler misses on seed 3, because the placer put one lane's power-law multiplier 21 rows away from both of its registers. Seeds 5 to 8 pass at 137 to 155 MHz. The multipliers' own input and output registers would remove these paths. The records of the runs are ``runs/pyramid-ooc-1`` and ``runs/area-1``, and ``runs/periph-area-1`` for the writers.
 
 Verification
 ------------
