@@ -45,6 +45,13 @@ tests/unit/pyramid/ooc pyramid_writer SEED
 tests/unit/pyramid/ooc rgb_writer SEED
 ```
 
+The whole design at 640x480 was synthesized with `make synth` (`flow/synth.tcl`) at the start and with these changes:
+
+| `detector_top` | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT18 | LUT equivalent |
+|---|---|---|---|---|---|---|---|
+| `a227fe7` | 43,224 | 7,369 | 1,768 | 51,972 | 190 | 102 | 65,034 |
+| final | 42,462 | 7,277 | 1,522 | 50,792 | 190 | 102 | 63,104 |
+
 ## Causes and fixes
 
 The extraction kept the state that links one column to the next (the 3x3 LUV window, two columns of vertical sums and the left half of a cell, 466 bits) once per level in 118 distributed RAMs, because operations of levels 0, 4 and 8 could follow each other in any order. A level now owns the pipeline for a whole row step, so the state is one set of registers. The halved and quartered pixels can then no longer wait in four-entry queues. They are stored in the 17 unused bits of the halver's block RAM, beside the pair sum that produced them, and a row of level 4 or 8 starts once its last pixel is stored. This removed 128 distributed RAMs (512 LUT equivalents).
