@@ -24,7 +24,7 @@ C         issue one destination cell per cycle, lowest level first, from a queue
 
 The counters of the matched levels step as the cell leaves stage B. The arithmetic pipeline has twelve stages and ten lanes, one per channel, with four multipliers per lane. It computes the specification's formulas in an equivalent form with one product per interpolation, ``top = 256 C(i0, j0) + (C(i1, j0) - C(i0, j0)) fx``, and ``v`` as ``(top + 128 + ((bottom - top) fy >> 8)) >> 8``. Adding 128 to both row values saves the rounding adder, and the power-law product is rounded and saturated from its bits 23:11. Every multiplier is a ``MULT18X18D`` with its input and output registers on, so no fabric path passes through a multiplier.
 
-The factors are held in a distributed RAM of two banks, with one 160-bit word per resampled level that holds the ten channels' factors. A job reads the word of its level once for all ten lanes, so the lanes need no selection by level. At each frame start the host port writes the frame's set, two factors per cycle on the ``factor_write`` port, into the bank that the current frame does not use. The frame's first source cell switches to that bank. A cell (0, 0) of a source level that has already delivered its cell (0, 0) since the last switch marks that first cell, and ``abort`` makes the next cell (0, 0) of any level mark it. Every job carries its bank through the pipeline, so the last rows of a frame still use that frame's set when the next frame has already started. This matters because the extraction delivers a frame's last rows up to 91 us after its last pixel, while ``VSYNC`` may follow that pixel by one line (about 54 us).
+The factors are held in a distributed RAM of two banks, with one 160-bit word per resampled level that holds the ten channels' factors. A job reads the word of its level once for all ten lanes, so the lanes need no selection by level. At each frame start the host port writes the frame's set, two factors per cycle on the ``factor_write`` port, into the bank that the current frame does not use. The frame's first source cell switches to that bank. A cell (0, 0) of a source level that has already delivered its cell (0, 0) since the last switch marks that first cell, and ``abort`` makes the next cell (0, 0) of any level mark it. Every job carries its bank through the pipeline, so the last rows of a frame still use that frame's set when the next frame has already started. This matters because the extraction delivers a frame's last rows up to 110 us after its last pixel, while ``VSYNC`` may follow that pixel by one line (about 54 us).
 
 The source input is held while a set is written, so a cell can never switch to a half-written bank. In operation it never waits for that reason. A copy ends within 1 us of the frame start, while the frame's first job needs source row 1, which is at least five pixel lines after the frame start.
 
@@ -58,7 +58,11 @@ Pyramid writer
 
 A block is a run of cells of one level that fills one aligned 8-word span of a plane, or the part of such a span up to the end of a plane row. Every plane starts on a 512-word SDRAM row, so a block never crosses one. For each block the writer issues ten write commands, one per channel, each as long as the block (8 words, or 1 to 7 at the start or end of a row). A 272-cell row of level 1, for example, is written as eight 8-word runs and one 4-word run per channel.
 
-Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued.
+Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued. Each level's gather position (its word count, the first word of its open block and the buffer it fills) is kept in a small distributed RAM indexed by level, with a valid bit per level that ``frame_start`` and the end of an abort clear.
+
+A buffer is read only while it is busy and written only while it is free, so a read never meets a write of its own word. The block RAMs are therefore mapped without collision logic. The testbench defines ``COLLISION_POISON``, under which such a read would return the inverted word.
+
+The five block RAMs cannot be fewer at the present rate. The buffers hold 11 levels x 2 buffers x 8 words x 10 channels, 56,320 bits, which would fit in four block RAMs by size. Each cell writes one byte into each of the ten channels, however, and a block RAM takes one write per cycle, so five block RAMs are needed for a cell every two cycles. Four would need three cycles per cell, and with three channels in one block RAM its 528 words would not fit the 512 of the 36-bit mode.
 
 The plane address of a block is the slot base, plus the level base and the channel's plane stride (both fixed by ``FRAME_WIDTH`` and ``FRAME_HEIGHT``), plus the word offset of the block in the plane. The offset is a running count of the level's words, because planes are stored row after row.
 
@@ -128,8 +132,8 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
 ``pyramid_resampler``  3,464         4,438       106          5       40
-``pyramid_writer``     1,422         1,009       34           5       0
-``rgb_writer``         419           131         16           0       0
+``pyramid_writer``     1,119         714         39           5       0
+``rgb_writer``         395           131         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Its factor memory takes 40 of the LUT RAMs, and most of its flip-flops are the lanes' pipeline registers.
@@ -145,11 +149,11 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
 ``pyramid_resampler``  150.35   149.14   148.06   164.07
-``pyramid_writer``     134.14   143.58   150.69   150.01
-``rgb_writer``         152.56   165.26   153.78   145.12
+``pyramid_writer``     151.45   142.49   145.90   151.10
+``rgb_writer``         175.78   183.86   173.22   180.21
 =====================  =======  =======  =======  =======
 
-The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``.
+The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``, and ``runs/periph-area-1`` for the writers.
 
 Verification
 ------------
