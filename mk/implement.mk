@@ -25,6 +25,9 @@ synth: | $(BUILD)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) --router router2
 ROUTE_THREADS ?= 4
 
+# Stop a routing run after two hours, because router2 can loop for ever on one overused wire
+ROUTE_LIMIT ?= 7200
+
 place: synth
 	@echo "place: grade 8, seed $(SEED)"
 	@mkdir -p $(SEED_DIR)
@@ -37,10 +40,11 @@ pnr: place
 	@echo "pnr: routing seed $(SEED) on $(ROUTE_THREADS) threads"
 	@mkdir -p $(SEED_DIR)/heatmap
 	@$(STAGE) --stamp $(SEED_DIR)/pnr.sha256 --log $(SEED_DIR)/nextpnr.log \
-	    --input $(SEED_DIR)/placed.json \
+	    --input $(SEED_DIR)/placed.json --input flow/route_clocks.py \
 	    --output $(SEED_DIR)/detector.config --output $(SEED_DIR)/report.json \
 	    --output $(SEED_DIR)/routed.json \
-	    -- $(NEXTPNR) --json $(SEED_DIR)/placed.json --no-place --threads $(ROUTE_THREADS) \
+	    -- timeout $(ROUTE_LIMIT) $(NEXTPNR) --json $(SEED_DIR)/placed.json --no-place --threads $(ROUTE_THREADS) \
+	    --pre-route flow/route_clocks.py \
 	    --router2-heatmap $(SEED_DIR)/heatmap/seed$(SEED) --textcfg $(SEED_DIR)/detector.config \
 	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json --seed $(SEED)
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
