@@ -27,7 +27,7 @@ Info:     iter=30 wires=1154592 overused=41 overuse=41 archfail=NA
 Info:     iter=49 wires=1154674 overused=0 overuse=0 archfail=0
 ```
 
-Seed 1 came down to one overused wire by the 60th iteration and then stayed there, fought over by two nets of engine 0's loader. It was stopped at iteration 165, and a second routing of the same placement with router seed 11 stopped in the same state at iteration 470. `make pnr` now stops a routing run after two hours (`ROUTE_LIMIT`). The configuration of seed 2 was packed by `ecppack --compress` into a 1.7 MB bitstream.
+Seed 1 came down to one overused wire by the 60th iteration and then stayed there, fought over by two nets of engine 0's loader. It was stopped at iteration 165, and a second routing of the same placement with router seed 11 stopped in the same state at iteration 470. Router1 on the same placement reached 77,000 iterations with 214,787 arcs left in 83 s and then printed nothing more for 20 minutes, when it was stopped. `make pnr` now stops a routing run after two hours (`ROUTE_LIMIT`). The configuration of seed 2 was packed by `ecppack --compress` into a 1.7 MB bitstream.
 
 ![Placement, seed 2](placement.png)
 
