@@ -65,11 +65,40 @@ module box_store (
         asked_frame <= request_frame;
     end
 
-    // Serve the two streams on alternate cycles, pausing while a request is answered
+    // Hold each camera's next box in a register beside the store, because the two records units
+    // are placed far apart and their last-box compare would otherwise run into the bank choice
+    logic [1:0]  slot_valid;
+    logic [1:0]  slot_frame;
+    logic [1:0]  slot_last;
+    logic [1:0]  slot_empty;
+    logic [63:0] slot_data [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_slot
+        assign box_ready[c] = !slot_valid[c];
+
+        always_ff @(posedge clk_core or posedge rst) begin
+            if (rst)
+                slot_valid[c] <= 1'b0;
+            else if (!slot_valid[c])
+                slot_valid[c] <= box_valid[c];
+            else if (take && grant == 1'(c))
+                slot_valid[c] <= 1'b0;
+        end
+
+        always_ff @(posedge clk_core) begin
+            if (!slot_valid[c]) begin
+                slot_frame[c] <= box_frame[c];
+                slot_last[c] <= box_last[c];
+                slot_empty[c] <= box_empty[c];
+                slot_data[c] <= box_data[c];
+            end
+        end
+    end
+
+    // Serve the two slots on alternate cycles, pausing while a request is answered
     assign answering = request_seen && !acknowledge;
-    assign box_ready = answering ? 2'b00 : (grant ? 2'b10 : 2'b01);
-    assign take = box_valid[grant] && !answering;
-    assign beat = box_data[grant];
+    assign take = slot_valid[grant] && !answering;
+    assign beat = slot_data[grant];
     assign packed_box = {beat[56:48], beat[41:32], beat[24:16], beat[9:0]};
 
     // Pick a bank that is neither the newest nor held
@@ -102,18 +131,18 @@ module box_store (
             grant <= !grant;
 
             // Open a set at its frame beat, close it at its last beat
-            if (take && box_frame[grant]) begin
+            if (take && slot_frame[grant]) begin
                 set_frame[grant] <= beat[31:0];
                 set_evaluated[grant] <= beat[32];
                 count[grant] <= '0;
                 fill[grant] <= next_fill;
                 tag_valid[grant][next_fill] <= 1'b0;
             end else if (take) begin
-                if (!box_empty[grant] && count[grant] != 7'd64) count[grant] <= count[grant] + 1'b1;
-                if (box_last[grant]) begin
+                if (!slot_empty[grant] && count[grant] != 7'd64) count[grant] <= count[grant] + 1'b1;
+                if (slot_last[grant]) begin
                     tag_valid[grant][fill[grant]] <= set_evaluated[grant];
                     tag_frame[grant][fill[grant]] <= set_frame[grant];
-                    tag_count[grant][fill[grant]] <= count[grant] + ((box_empty[grant] || count[grant] == 7'd64) ? 7'd0 : 7'd1);
+                    tag_count[grant][fill[grant]] <= count[grant] + ((slot_empty[grant] || count[grant] == 7'd64) ? 7'd0 : 7'd1);
                     newest[grant] <= fill[grant];
                 end
             end
@@ -122,7 +151,7 @@ module box_store (
 
     // Write each record into the bank being filled
     always_ff @(posedge clk_core) begin
-        if (take && !box_frame[grant] && !box_empty[grant] && count[grant] != 7'd64)
+        if (take && !slot_frame[grant] && !slot_empty[grant] && count[grant] != 7'd64)
             box_table[{grant, fill[grant], count[grant][5:0]}] <= packed_box;
     end
 
