@@ -79,7 +79,7 @@ Port                      Dir     Use
 ``idle``                  out     no cell, block, command or write outstanding
 ========================  ======  =====================================================================
 
-An ``abort`` stops the inputs, lets a presented command be accepted, sends the words that accepted commands are owed, and then clears the gather state and queues. Writes still in flight complete, but their ``write_done`` no longer advances any row count, and no count moves until the next ``frame_start``. Start the next frame only after the writer is ``idle`` or has begun its abort. A ``frame_start`` clears the per-level positions and the row counts, so a row of the previous frame whose ``write_done`` is still outstanding would never be reported. In normal operation the vertical blanking (2 ms) leaves far more time than the writer needs.
+An ``abort`` stops the inputs, lets a presented command be accepted, sends the words that accepted commands are owed, and then clears the gather state and queues. Writes still in flight complete, but their ``write_done`` no longer advances any row count, and no count moves until the next ``frame_start``. Start the next frame only after the writer is ``idle`` or has begun its abort. A ``frame_start`` clears the per-level positions and the row counts, so a row of the previous frame whose ``write_done`` is still outstanding would never be reported. Frame control therefore starts the writer for the next frame only when every row of every level of a complete frame has been reported, or when that frame has been dropped. ``VSYNC`` may follow the last line by one line, while the extraction delivers the last rows up to 91 us after it, so without this wait those rows would be counted as the next frame's.
 
 Service gap and buffer sizes
 ----------------------------

@@ -405,6 +405,25 @@
         wait_all(set_timeout_us);
     endtask
 
+    // Commit a new set during a frame and start the next frame one line after its last line, so that the
+    // extraction still delivers the last rows of the first frame after the second has started. The first HREF
+    // keeps its distance from the last one.
+    task automatic test_boundary();
+        start(CAM0_EN);
+        if (errors != 0) return;
+        cam0.first_line = cam0.first_line + cam0.tail_lines - 1;
+        cam0.tail_lines = 1;
+        fork
+            send_normal(0, 0);
+            begin
+                #(real'(frame_time_us) * 300.0);
+                commit_config(2);
+            end
+        join
+        send_normal(0, 1);
+        wait_all(set_timeout_us * 2);
+    endtask
+
     task automatic run_test(input string name);
         case (name)
             "smoke": test_smoke();
@@ -418,6 +437,7 @@
             "resets": test_resets();
             "hold": test_hold();
             "bandread": test_bandread();
+            "boundary": test_boundary();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -2,7 +2,9 @@
 
 module frame_control
     import core_pkg::*;
-(
+#(
+    parameter int FRAME_HEIGHT = 480
+) (
     input  logic              clk,
     input  logic              rst,
     input  logic              core_in_reset,
@@ -56,21 +58,20 @@ module frame_control
     typedef enum logic [1:0] {SLOT_FREE, SLOT_CAPTURE, SLOT_EVALUATE, SLOT_DRAIN} slot_state_t;
     typedef enum logic [1:0] {WRITER_IDLE, WRITER_WAIT, WRITER_CAPTURE} writer_state_t;
 
-    // Number frames modulo 64 and compare them by difference, because fewer than 32 are ever alive
+    // Number frames modulo 64, which tells them apart because fewer than 32 are ever alive
     typedef logic [5:0] sequence_t;
-
-    function automatic logic older(input sequence_t first, input sequence_t second);
-        return sequence_t'(first - second) >= 6'd32;
-    endfunction
 
     // A FRAME_DROP without a slot names slot 3, which does not exist
     localparam logic [1:0] NO_SLOT = 2'd3;
     localparam int QUEUE_DEPTH = 4;
 
+    // Plane rows of each level, the image ratio of level 0 being 1
+    typedef int level_table_t [11];
+
+    localparam level_table_t RATIO_P = '{1, 17, 7, 3, 1, 2, 7, 3, 1, 1, 3};
+    localparam level_table_t RATIO_Q = '{1, 20, 10, 5, 2, 5, 20, 10, 4, 5, 20};
+
     slot_state_t   slot_state [3];
-    sequence_t     freed_at [3];
-    sequence_t     free_count;
-    sequence_t     slot_sequence [3];
     logic [31:0]   slot_frame [3];
     logic [7:0]    slot_set [3];
     logic          slot_long [3];
@@ -119,6 +120,12 @@ module frame_control
     logic [1:0]    replay_slot;
     logic          replay_pop;
 
+    // Keep the order in which slots and buffers were taken or freed, a row older than a column, so that the
+    // searches below need no subtraction of sequence numbers
+    logic [2:0]    freed_before [3];
+    logic [2:0]    slot_before [3];
+    logic [3:0]    buffer_before [4];
+
     // Find the slot freed longest ago
     logic          slot_found;
     logic [1:0]    free_slot;
@@ -133,7 +140,7 @@ module frame_control
         evaluate_found = 1'b0;
         oldest_slot = '0;
         for (int s = 0; s < 3; s++) begin
-            if (slot_state[s] == SLOT_FREE && (!slot_found || older(freed_at[s], freed_at[free_slot]))) begin
+            if (slot_state[s] == SLOT_FREE && (!slot_found || freed_before[s][free_slot])) begin
                 slot_found = 1'b1;
                 free_slot = 2'(s);
             end
@@ -141,7 +148,7 @@ module frame_control
         end
         for (int s = 0; s < 3; s++) begin
             if (slot_state[s] == SLOT_EVALUATE
-                && (!evaluate_found || older(slot_sequence[s], slot_sequence[oldest_slot]))) begin
+                && (!evaluate_found || slot_before[s][oldest_slot])) begin
                 evaluate_found = 1'b1;
                 oldest_slot = 2'(s);
             end
@@ -152,7 +159,7 @@ module frame_control
     always_comb begin
         replay_slot = '0;
         for (int s = 2; s >= 0; s--) begin
-            if (replay[s] && (!replay[replay_slot] || older(slot_sequence[s], slot_sequence[replay_slot])))
+            if (replay[s] && (!replay[replay_slot] || slot_before[s][replay_slot]))
                 replay_slot = 2'(s);
         end
     end
@@ -193,7 +200,7 @@ module frame_control
         newest_index = '0;
         for (int b = 0; b < 4; b++) begin
             if (buffer_owned[b] && buffer_written[b] && buffer_published[b]
-                && (!newest_found || older(buffer_sequence[newest_index], buffer_sequence[b]))) begin
+                && (!newest_found || buffer_before[newest_index][b])) begin
                 newest_found = 1'b1;
                 newest_index = 2'(b);
             end
@@ -210,7 +217,7 @@ module frame_control
         victim = '0;
         for (int b = 0; b < 4; b++) begin
             if (buffer_owned[b] && !buffer_published[b] && !buffer_held[b]
-                && (!victim_found || older(buffer_sequence[b], buffer_sequence[victim]))) begin
+                && (!victim_found || buffer_before[b][victim])) begin
                 victim_found = 1'b1;
                 victim = 2'(b);
             end
@@ -242,6 +249,18 @@ module frame_control
 
     // Count rows only for a slot in capture or evaluation, so a late write of a dropped frame is never sent
     logic writer_owns_slot;
+
+    // Hold the writer for the next frame until every row of a complete frame is written. VSYNC may follow the
+    // last line by one line, while the extraction delivers the last rows up to 91 us after it, and a writer
+    // started earlier would count those rows as the next frame's.
+    logic rows_outstanding;
+    logic frame_written;
+
+    always_comb begin
+        frame_written = 1'b1;
+        for (int l = 0; l < 11; l++)
+            if (rows_readable[l] < 8'(FRAME_HEIGHT / 2 * RATIO_P[l] / RATIO_Q[l])) frame_written = 1'b0;
+    end
 
     assign writer_owns_slot = slot_state[writer_slot] == SLOT_CAPTURE || slot_state[writer_slot] == SLOT_EVALUATE;
     assign message_valid = !core_in_reset
@@ -279,13 +298,12 @@ module frame_control
         if (rst) begin
             for (int s = 0; s < 3; s++) begin
                 slot_state[s] <= SLOT_FREE;
-                slot_sequence[s] <= '0;
+                slot_before[s] <= '0;
                 slot_frame[s] <= '0;
                 slot_set[s] <= '0;
                 slot_long[s] <= 1'b0;
-                freed_at[s] <= sequence_t'(s);
+                freed_before[s] <= 3'b110 << s;
             end
-            free_count <= 6'd3;
             writer_state <= WRITER_IDLE;
             capture_slot <= '0;
             capture_frame <= '0;
@@ -304,6 +322,7 @@ module frame_control
             buffer_published <= '0;
             for (int b = 0; b < 4; b++) begin
                 buffer_sequence[b] <= '0;
+                buffer_before[b] <= '0;
                 buffer_frame[b] <= '0;
             end
             capture_buffer <= '0;
@@ -314,6 +333,7 @@ module frame_control
             pending_start <= 1'b0;
             writer_start <= 1'b0;
             writer_slot <= '0;
+            rows_outstanding <= 1'b0;
             pipeline_start <= 1'b0;
             pipeline_abort <= 1'b0;
             rgb_start <= 1'b0;
@@ -338,6 +358,8 @@ module frame_control
             // Keep the lines after a complete frame for the next frame start
             if (frame_long) long_pending <= 1'b1;
 
+            if (frame_written) rows_outstanding <= 1'b0;
+
             // Take the rows the writer has completed, only while its slot still holds the frame that wrote them
             if (rows_pop) rows_pending[rows_level] <= 1'b0;
             if (writer_owns_slot) begin
@@ -352,8 +374,8 @@ module frame_control
             if (slot_free_valid && !core_in_reset
                 && (slot_state[slot_free] == SLOT_EVALUATE || slot_state[slot_free] == SLOT_DRAIN)) begin
                 slot_state[slot_free] <= SLOT_FREE;
-                freed_at[slot_free] <= free_count;
-                free_count <= free_count + 1'b1;
+                for (int s = 0; s < 3; s++) freed_before[s][slot_free] <= s != int'(slot_free);
+                freed_before[slot_free] <= '0;
             end
 
             // Mark the next frame in order as published
@@ -391,7 +413,8 @@ module frame_control
                         waiting_placed = 1'b1;
                         lost[s] = 1'b1;
                         slot_state[s] <= SLOT_DRAIN;
-                        slot_sequence[s] <= capture_sequence;
+                        for (int other = 0; other < 3; other++) slot_before[other][s] <= other != s;
+                        slot_before[s] <= '0;
                         slot_frame[s] <= capture_frame;
                         slot_set[s] <= frame_set_number;
                         slot_long[s] <= capture_long;
@@ -406,6 +429,7 @@ module frame_control
                 if (writer_state != WRITER_IDLE) pipeline_abort <= 1'b1;
                 writer_state <= WRITER_IDLE;
                 rows_pending <= '0;
+                rows_outstanding <= 1'b0;
                 pending_start <= 1'b0;
                 for (int b = 0; b < 4; b++) if (!buffer_published[b]) buffer_owned[b] <= 1'b0;
                 capture_has_buffer <= 1'b0;
@@ -431,6 +455,8 @@ module frame_control
                 buffer_written[take_buffer] <= 1'b0;
                 buffer_published[take_buffer] <= 1'b0;
                 buffer_sequence[take_buffer] <= next_sequence;
+                for (int b = 0; b < 4; b++) buffer_before[b][take_buffer] <= b != int'(take_buffer);
+                buffer_before[take_buffer] <= '0;
                 buffer_frame[take_buffer] <= frame_number;
                 capture_buffer <= take_buffer;
                 capture_has_buffer <= 1'b1;
@@ -456,6 +482,7 @@ module frame_control
                 push = 1'b1;
                 push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, capture_long);
                 writer_state <= WRITER_IDLE;
+                rows_outstanding <= 1'b1;
             end else if (frame_drop || (frame_complete && writer_state == WRITER_WAIT)) begin
                 // Drop the frame, with its slot if it has one, and free its image
                 if (writer_state != WRITER_IDLE) begin
@@ -467,6 +494,7 @@ module frame_control
                     if (writer_state == WRITER_CAPTURE) slot_state[capture_slot] <= SLOT_DRAIN;
                     pipeline_abort <= 1'b1;
                     rows_pending <= '0;
+                    rows_outstanding <= 1'b0;
                     pending_start <= 1'b0;
                 end
                 if (capture_has_buffer && buffer_sequence[capture_buffer] == capture_sequence && !buffer_written[capture_buffer])
@@ -478,7 +506,8 @@ module frame_control
             // Start a granted frame once the rows of the previous one are sent
             if (grant) begin
                 slot_state[grant_slot] <= SLOT_CAPTURE;
-                slot_sequence[grant_slot] <= frame_start ? next_sequence : capture_sequence;
+                for (int s = 0; s < 3; s++) slot_before[s][grant_slot] <= s != int'(grant_slot);
+                slot_before[grant_slot] <= '0;
                 slot_frame[grant_slot] <= frame_start ? frame_number : capture_frame;
                 slot_set[grant_slot] <= frame_start ? config_set_number : frame_set_number;
                 slot_long[grant_slot] <= frame_start ? start_long : capture_long;
@@ -494,7 +523,7 @@ module frame_control
                 push_message.deadline = frame_start ? config_deadline : frame_deadline;
                 push_message.set_number = frame_start ? config_set_number : frame_set_number;
             end
-            if (pending_start && rows_pending == 0 && rows_changed == 0) begin
+            if (pending_start && !rows_outstanding && rows_pending == 0 && rows_changed == 0) begin
                 pending_start <= 1'b0;
                 writer_start <= 1'b1;
                 writer_slot <= capture_slot;

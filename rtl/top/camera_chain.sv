@@ -96,7 +96,7 @@ module camera_chain
     logic              slot_free_ready;
     logic [1:0]        slot_free;
 
-    frame_control control (
+    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) control (
         .clk(clk_sys), .rst(rst_sys), .core_in_reset(core_in_reset),
         .frame_start(frame_start), .frame_number(frame_number), .frame_complete(frame_complete),
         .frame_long(frame_long), .frame_drop(frame_drop), .drop_reason(drop_reason),

@@ -46,7 +46,11 @@ module frame_control_tb;
 
     int errors = 0;
 
-    frame_control dut (.*);
+    // Rows per level at a 40-line frame, as the writer reports them
+    localparam int FRAME_HEIGHT = 40;
+    localparam int LEVEL_ROWS [11] = '{20, 17, 14, 12, 10, 8, 7, 6, 5, 4, 3};
+
+    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*);
 
     always #5 clk = !clk;
 
@@ -74,6 +78,9 @@ module frame_control_tb;
     int          unslotted_set = -1;
 
     always @(posedge clk) if (writer_start) writer_started <= 1;
+
+    // The writer clears its row counts when it starts a frame
+    always @(posedge clk) if (writer_start) rows_readable <= '0;
     int          complete_slots [$];
     int          free_order [$] = '{0, 1, 2};
     logic        order_unknown = 0;
@@ -212,8 +219,17 @@ module frame_control_tb;
         signal = 0;
     endtask
 
+    // Report the rows written after the last line, up to every row of every level
+    task automatic write_last_rows();
+        @(negedge clk);
+        for (int l = 0; l < 11; l++) rows_readable[l] = 8'(LEVEL_ROWS[l]);
+        rows_changed = '1;
+        @(negedge clk);
+        rows_changed = '0;
+    endtask
+
     // Capture one frame: start, a few readable rows per level, then complete or drop
-    task automatic capture(input int number, input logic drop);
+    task automatic capture(input int number, input logic drop, input logic late_rows = 0);
         @(negedge clk);
         frame_number = number;
         frame_start = 1;
@@ -246,17 +262,19 @@ module frame_control_tb;
         end else begin
             pulse(frame_complete);
             tick(3);
+            if (!late_rows) write_last_rows();
             pulse(rgb_written);
         end
         tick(10);
+        if (late_rows) return;
 
         // Every completed row must reach the core before the frame is evaluated
         while (complete_slots.size() > 0) begin
             int slot;
             slot = complete_slots.pop_front();
-            if (rows_seen[slot][0] != 3 || rows_seen[slot][4] != 3)
-                fail($sformatf("slot %0d got %0d and %0d readable rows, expected 3 and 3",
-                               slot, rows_seen[slot][0], rows_seen[slot][4]));
+            if (rows_seen[slot][0] != LEVEL_ROWS[0] || rows_seen[slot][10] != LEVEL_ROWS[10])
+                fail($sformatf("slot %0d got %0d and %0d readable rows of levels 0 and 10, expected %0d and %0d",
+                               slot, rows_seen[slot][0], rows_seen[slot][10], LEVEL_ROWS[0], LEVEL_ROWS[10]));
         end
     endtask
 
@@ -387,6 +405,23 @@ module frame_control_tb;
         tick(5);
         if (evaluating) fail("slots still busy after the drop without a slot");
         if (newest_frame != 32'd31) fail($sformatf("newest frame %0d after the drops, expected 31", newest_frame));
+
+        // The next frame starts before the last rows of a complete frame are written, and its writer waits
+        $display("frame_control: next frame before the last rows");
+        capture(40, 0, 1);
+        @(negedge clk);
+        frame_number = 41;
+        frame_start = 1;
+        @(negedge clk);
+        frame_start = 0;
+        tick(50);
+        if (writer_started) fail("writer started for frame 41 before the last rows of frame 40");
+        write_last_rows();
+        tick(20);
+        if (!writer_started) fail("writer not started for frame 41 after the last rows of frame 40");
+        if (rows_seen[slot_of(40)][0] != LEVEL_ROWS[0]) fail("last rows of frame 40 not sent to its slot");
+        complete_slots.delete();
+        finish(slot_of(40), 1);
 
         $display("frame_control: %0d frames started, %0d drops, %0d aborts", started, drops, aborts);
         if (errors == 0) $display("frame_control: PASS");

@@ -26,7 +26,7 @@ from model import records, trees  # noqa: E402
 
 BUILD = ROOT / "build" / "tb"
 TESTS = ["smoke", "monitor", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets",
-         "hold", "bandread"]
+         "hold", "bandread", "boundary"]
 
 # Scenarios run by default: the monitor picture takes two monitor frames, so it runs on 320x240 only, and
 # frames wider than 160 take four times as long, so only three scenarios run on them
@@ -148,6 +148,10 @@ def prepare(test, directory, width, height, trees_wanted, case_name=None):
         factors = np.asarray(config["power_law"])
         factors[:, 0:3] = 4096 + 512
         other["power_law"] = factors.tolist()
+        write_config(directory, 2, other)
+    if test == "boundary":
+        other = dict(config)
+        other["power_law"] = np.zeros_like(np.asarray(config["power_law"])).tolist()
         write_config(directory, 2, other)
     if test == "model_refused":
         write_model(directory, 1, [trees.pack(models.filler_tree(np.random.default_rng(5), leaf_limit=30000))])

@@ -39,6 +39,7 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `resets` | `RESET_CAM0`, `RESET_CAM1`, `RESET_CORE` and `RESET_PIX` in mid-traffic, with accesses to the domain until the sequence ends and one at once after it, then bit-exact frames |
 | `hold` | a header read holds a set while the next frame is published, and the rest of the held set must not change |
 | `bandread` | one frame per camera, reporting fetched pyramid words over written pyramid words for each SDRAM |
+| `boundary` | a set with every factor 0 is committed during a frame, and the next frame starts one line after its last line, so the last rows of the first frame are resampled and written after the second has started, and both frames must be bit-exact with their own sets |
 
 The cameras send frames with 64 PCLK between lines, one line of VSYNC, and 280 us from the last HREF of a frame to the first HREF of the next, just above the specification's minimum of 261 us even with a clock 2% fast, so that short frames simulate quickly. Every scenario also fails on any SDRAM timing violation, any monitor timing error, a capture FIFO overflow, an SDRAM that was never initialized, a monitor that never drew a line, a time-out, or a simulation that stops before its end. The SPI host runs at 10 MHz and samples MISO 5 ns before each rising edge of SCLK, with SCLK high for 40% of the period in half of the scenarios and 60% in the others.
 
@@ -50,7 +51,7 @@ The cameras send frames with 64 PCLK between lines, one line of VSYNC, and 280 u
 | `models/sdram_model.sv` | 4 banks x 4,096 rows x 512 columns x 32 bits, CAS latency 2, bursts of 1, 2, 4, 8 and full page, auto precharge, byte masks and fetched-word counts |
 | `models/spi_host.sv` | SPI mode 0 host with a set SCLK period and duty cycle |
 | `models/monitor_checker.sv` | 800x521 timing with the specification's porches and syncs, black outside the image, and the capture of one frame |
-| `primitives/ecp5_models.sv` | `EHXPLLL`, `ODDRX1F`, the I/O registers and `BB` |
+| `primitives/ecp5_models.sv` | `EHXPLLL`, `ODDRX1F`, the I/O registers, `BB` and `MULT18X18D` with its input and output registers on `CLK0` |
 
 The SDRAM model checks tRCD, tRP, tRAS minimum and maximum, tRC, tRRD, tWR, tRFC, tMRD, the initialization sequence, the bank state of every command, bus contention at a WRITE, and the refresh rate. The refresh check allows at most 8 refreshes to be owed against one per 15.625 us since initialization, because a short run cannot observe the full 64 ms window. The input setup and hold times (1.5 ns and 0.8 ns) and the read data timing (tAC 6.0 ns, tOH 2.5 ns) are the assumed figures of a -6 part in `doc/sdram.rst`, since the specification does not give them. Between tOH and tAC the model drives inverted data, so a controller that samples there reads wrong words. The simulation has no wire delays, so the model delays its read data by the round trip from the FPGA's clock pin through the part and back, 3.0 ns in half of the scenarios and 6.1 ns in the others, the two ends of the SDRAM timing budget. Commands and write data need no such delay, because the budget gives them the same delay as the SDRAM clock.
 
