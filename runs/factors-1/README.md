@@ -40,14 +40,15 @@ Each unit alone, `synth_ecp5` at 640x480:
 
 The resampler and frame control are used twice. The committed sets first mapped to an EBR, because their read feeds a register, so they carry `ram_style = "distributed"`.
 
-The complete design, synthesized flat at 640x480 with `make synth`, before the frame control timing change:
+The complete design, synthesized flat at 640x480 with `make synth`:
 
 | `detector_top` | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT18 | LUT equivalent |
 |---|---|---|---|---|---|---|---|
 | before (`a227fe7`) | 43,224 | 7,369 | 1,768 | 51,972 | 190 | 102 | 65,034 |
-| after (`447c361`) | 39,823 | 7,391 | 1,950 | 43,178 | 190 | 102 | 62,405 |
+| factors and queue (`447c361`) | 39,823 | 7,391 | 1,950 | 43,178 | 190 | 102 | 62,405 |
+| with the frame control changes (`4c9880b`) | 40,119 | 7,518 | 1,950 | 43,141 | 190 | 102 | 62,955 |
 
-The LUT equivalent counts a carry cell as two and a distributed RAM as four, as in `runs/area-1`.
+The LUT equivalent counts a carry cell as two and a distributed RAM as four, as in `runs/area-1`. The last step adds eleven row comparisons per camera, but frame control alone shrank in it, so most of its 550 LUT equivalents are a different mapping of the rest of the design.
 
 Out of context on the LFE5U-85F, grade 8, against 133 MHz:
 
@@ -83,7 +84,7 @@ The "before" figures come from an export of `a227fe7`. The unit tables come from
 
 ## Checks
 
-`make lint` is clean. The unit testbenches pass (`tests/unit/pyramid/run`, 9 cases, `tests/unit/host/run.sh`, 124 checks, `tests/frame_control/run`), and the top-level testbench at 160x120 passes the ten earlier scenarios and `boundary`.
+`make test` passes all 23 checks in 14.8 minutes, the planted faults included (9 caught, 2 listed as equivalent). `make lint` is clean. The unit testbenches pass (`tests/unit/pyramid/run`, 9 cases, `tests/unit/host/run.sh`, 124 checks, `tests/frame_control/run`), and the top-level testbench at 160x120 passes the ten earlier scenarios and `boundary`.
 
 Each new check was seen to fail once:
 
@@ -96,7 +97,7 @@ The queue and order-bit changes were compared with the previous frame control cy
 
 ## Not checked and open
 
-- The `boundary` scenario does not show the factor fix at the top level. With a one-bank resampler inside the otherwise new design it still passes, because at 160x120 the rows resampled after the next frame's start belong to levels 9 and 10, which hold no window at that size. The factor fix is shown by the resampler testbench alone.
+- The `boundary` scenario does not show the factor fix at the top level. With a one-bank resampler inside the otherwise new design it still passes, so at 160x120 no window reads a cell that was resampled after the next frame's start. The row that the old writer lost was of level 9, which holds no window at that size. The factor fix is shown by the resampler testbench alone.
 - `tests/gate/ecp5_gate_models.sv` stops on any multiplier register, so the netlist smoke run will fail until it takes the `MULT18X18D` model of `tb/primitives/ecp5_models.sv`. The netlist run was not made.
 - The copies rely on the SPI timing. A commit reads the staging set for up to 130 cycles after the `COMMIT` byte, and the reset fill takes 80 cycles, while the host needs at least 320 cycles at 10 MHz to write another staging byte.
 - From the code, a frame dropped within 91 us of the previous frame's last pixel still aborts the resampler and the writer, so the previous frame's last rows are lost. This needs a camera to be unplugged in that window, and it was not simulated.
