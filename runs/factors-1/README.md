@@ -48,7 +48,7 @@ The complete design, synthesized flat at 640x480 with `make synth`:
 | factors and queue (`447c361`) | 39,823 | 7,391 | 1,950 | 43,178 | 190 | 102 | 62,405 |
 | with the frame control changes (`4c9880b`) | 40,119 | 7,518 | 1,950 | 43,141 | 190 | 102 | 62,955 |
 
-The LUT equivalent counts a carry cell as two and a distributed RAM as four, as in `runs/area-1`. The last step adds eleven row comparisons per camera, but frame control alone shrank in it, so most of its 550 LUT equivalents are a different mapping of the rest of the design.
+The LUT equivalent counts a carry cell as two and a distributed RAM as four, as in `runs/area-1`. The last step added 550 LUT equivalents although frame control alone shrank in it, and the cause was not traced.
 
 Out of context on the LFE5U-85F, grade 8, against 133 MHz:
 
