@@ -180,7 +180,13 @@ module strip_dispatcher
     logic [1:0][ENGINES-1:0]  eligible;
     logic [1:0]               position_live, position_unassigned, position_readable;
     logic [1:0]               live_late, unassigned_late, readable_late;
-    logic [ENTRIES-1:0]       entry_readable;
+    logic [ENTRIES-1:0]       entry_readable, entry_ending;
+
+    always_comb begin
+        for (int x = 0; x < ENTRIES; x++)
+            entry_ending[x] = entry_state[x] == ENTRY_RUNNING
+                           && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x])));
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -200,11 +206,7 @@ module strip_dispatcher
             assign_split        <= 1'b0;
         end else begin
             // Find an entry whose evaluation ends
-            ending <= 1'b0;
-            for (int x = 0; x < ENTRIES; x++)
-                if (entry_state[x] == ENTRY_RUNNING
-                    && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x]))))
-                    ending <= 1'b1;
+            ending <= entry_ending != '0;
 
             // Emit the oldest ended frame once its hits have left
             emit <= count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]];
@@ -250,11 +252,10 @@ module strip_dispatcher
         end
     end
 
-    // Indices found by the search, which only the flags above qualify
+    // Keep the indices of the search without reset, since only the flags above let an action use them
     always_ff @(posedge clk_core) begin
         for (int x = ENTRIES - 1; x >= 0; x--) begin
-            if (entry_state[x] == ENTRY_RUNNING
-                && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x])))) begin
+            if (entry_ending[x]) begin
                 ending_entry <= 2'(x);
                 ending_cut   <= entry_kill[x] || entry_remaining[x] != '0;
             end
@@ -338,6 +339,7 @@ module strip_dispatcher
     assign deadline_read = deadline_memory[message_target];
 
     // Readable rows of every frame and level
+    // The table is not cleared at FRAME_START, which is safe because a strip only starts on a level made readable by a ROWS message of its own frame
     logic [7:0] rows_memory [ENTRIES * 16];
     logic [5:0] rows_address;
     logic [7:0] rows_read;
@@ -417,14 +419,35 @@ module strip_dispatcher
         end
     end
 
-    // Give up a strip's group hold once its group has no strip left to start
-    logic [3:0] start_level, start_strip;
-    logic       start_group_left;
+    // Next strip of the chosen frame
+    logic [3:0] start_level, start_strip, start_next_level, start_next_strip;
+    logic [6:0] start_rows;
+    logic       start_group_left, start_last;
 
-    assign start_level      = entry_level[assign_entry];
-    assign start_strip      = entry_strip[assign_entry];
-    assign start_group_left = start_strip + 1'b1 != level_strips[start_level]
-                           && start_strip % 4'(GROUP_STRIPS) != 4'(GROUP_STRIPS - 1);
+    // Look up the chosen frame's next strip a cycle ahead of the start
+    // The entry cannot change in between, because no strip becomes splittable later than five cycles after an action
+    always_ff @(posedge clk_core) begin
+        logic [3:0] level, strip;
+        logic       level_left;
+
+        level      = entry_level[assign_entry];
+        strip      = entry_strip[assign_entry];
+        level_left = strip + 1'b1 != level_strips[level];
+
+        start_level      <= level;
+        start_strip      <= strip;
+        start_rows       <= level_rows[level];
+        start_group_left <= level_left && strip % 4'(GROUP_STRIPS) != 4'(GROUP_STRIPS - 1);
+        start_last       <= !level_left && !level_more[level];
+        start_next_level <= level;
+        start_next_strip <= strip;
+        if (level_left) begin
+            start_next_strip <= strip + 1'b1;
+        end else if (level_more[level]) begin
+            start_next_level <= level_after[level];
+            start_next_strip <= '0;
+        end
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -478,7 +501,7 @@ module strip_dispatcher
             end
             if (frame_end_valid && frame_end_ready) frame_end_valid <= 1'b0;
 
-            // Run the deadlines
+            // Expire a deadline when the time base reaches it, or at FRAME_COMPLETE below for a deadline of 0
             for (int x = 0; x < ENTRIES; x++)
                 if (entry_complete[x] && entry_expiry[x] == {time_microseconds, time_cycle}) entry_expired[x] <= 1'b1;
 
@@ -497,6 +520,7 @@ module strip_dispatcher
                     engine_rows[e] <= '0;
             end
 
+            // Decode each action alone, because the flags are one-hot and none is set during a split
             if (split_wait) begin
                 // Start the idle engine on the rows the owner gave up
                 if (engine_split_answer[split_victim]) begin
@@ -512,7 +536,9 @@ module strip_dispatcher
                         engine_rows_load[split_engine]     <= 1'b1;
                     end
                 end
-            end else if (do_message) begin
+            end
+
+            if (do_message) begin
                 // Take one frame message
                 held_valid <= 1'b0;
                 settle     <= 3'd6;
@@ -542,7 +568,9 @@ module strip_dispatcher
                     count <= count + 1'b1;
                 end
                 if (do_drop || do_abort) entry_kill[message_target] <= 1'b1;
-            end else if (do_ending) begin
+            end
+
+            if (do_ending) begin
                 // End a frame, stop its engines and free its slot
                 settle <= 3'd6;
                 entry_state[ending_entry] <= ENTRY_ENDED;
@@ -558,14 +586,18 @@ module strip_dispatcher
                         end
                     end
                 end
-            end else if (do_emit) begin
+            end
+
+            if (do_emit) begin
                 // Publish the end of the oldest frame
                 settle <= 3'd6;
                 frame_end_valid   <= 1'b1;
                 entry_state[head] <= ENTRY_FREE;
                 head  <= head + 1'b1;
                 count <= count - 1'b1;
-            end else if (do_start) begin
+            end
+
+            if (do_start) begin
                 // Hand the next strip to the idle engine
                 settle <= 3'd6;
                 engine_start[free_engine]         <= 1'b1;
@@ -574,12 +606,17 @@ module strip_dispatcher
                 engine_entry[free_engine]         <= assign_entry;
                 engine_level[free_engine]         <= start_level;
                 engine_rows_load[free_engine]     <= 1'b1;
-                for (int e = 0; e < ENGINES; e++)
-                    if (engine_entry[e] == assign_entry) engine_group_waiting[e] <= engine_group_waiting[e] && start_group_left;
                 engine_group_waiting[free_engine] <= start_group_left;
-                if (start_strip + 1'b1 == level_strips[start_level] && !level_more[start_level])
+
+                // Drop the group hold of this frame's strips once the last strip of their group starts, which is final because strips start in order
+                for (int e = 0; e < ENGINES; e++)
+                    if (engine_entry[e] == assign_entry && 2'(e) != free_engine)
+                        engine_group_waiting[e] <= engine_group_waiting[e] && start_group_left;
+                if (start_last)
                     entry_assigned[assign_entry] <= 1'b1;
-            end else if (do_split && assign_split) begin
+            end
+
+            if (do_split && assign_split) begin
                 // Ask the owner of the busiest strip to give up its lower rows
                 split_wait <= 1'b1;
                 engine_split[victim]   <= 1'b1;
@@ -594,7 +631,8 @@ module strip_dispatcher
 
         if (release_pending && release_age == 2'd3 && (release_wait & ~engine_drained) == '0) slot_free <= release_slot;
 
-        // Count down the windows left, holding the count of a frame in the cycle it ends
+        // Count down the windows left
+        // Hold a frame's count in the cycle it ends, because its end of frame reports the count from before that cycle
         for (int x = 0; x < ENTRIES; x++)
             if (!(do_ending && ending_entry == 2'(x))) entry_remaining[x] <= entry_remaining[x] - 17'(finished[x]);
 
@@ -611,7 +649,9 @@ module strip_dispatcher
                 engine_assignment.first_row        <= engine_split_first[split_victim];
                 engine_assignment.end_row          <= engine_split_end[split_victim];
             end
-        end else if (do_frame_start) begin
+        end
+
+        if (do_frame_start) begin
             entry_slot[tail]      <= held.slot;
             entry_long[tail]      <= held.long_flag;
             entry_list[tail]      <= list_toggle;
@@ -620,22 +660,35 @@ module strip_dispatcher
             entry_remaining[tail] <= 17'(TOTAL_WINDOWS);
             entry_aborted[tail]   <= 1'b0;
             entry_reason[tail]    <= '0;
-        end else if (do_complete) begin
+        end
+
+        if (do_complete) begin
             entry_long[message_target]   <= held.long_flag;
+            // Keep the cycle count, so the deadline runs exactly 125 cycles per microsecond from this cycle
             entry_expiry[message_target] <= {time_microseconds + deadline_read, time_cycle};
-        end else if (do_drop_unslotted) begin
+        end
+
+        if (do_drop_unslotted) begin
             entry_long[tail]      <= held.long_flag;
             entry_list[tail]      <= list_toggle;
             entry_remaining[tail] <= '0;
             entry_aborted[tail]   <= 1'b0;
             entry_reason[tail]    <= held.drop_reason;
-        end else if (do_drop) begin
+        end
+
+        if (do_drop) begin
             entry_reason[message_target] <= held.drop_reason;
-        end else if (do_abort) begin
+        end
+
+        if (do_abort) begin
             entry_aborted[message_target] <= 1'b1;
-        end else if (do_ending) begin
+        end
+
+        if (do_ending) begin
             release_slot <= entry_slot[ending_entry];
-        end else if (do_emit) begin
+        end
+
+        if (do_emit) begin
             frame_end.hit_list         <= entry_list[head];
             frame_end.frame_number     <= number_read[39:8];
             frame_end.set_number       <= number_read[7:0];
@@ -645,7 +698,9 @@ module strip_dispatcher
             frame_end.aborted          <= entry_aborted[head];
             frame_end.drop_reason      <= entry_reason[head];
             frame_end.long_flag        <= entry_long[head];
-        end else if (do_start) begin
+        end
+
+        if (do_start) begin
             engine_strip[free_engine]          <= start_strip;
             rows_address                       <= {assign_entry, start_level};
             engine_assignment.slot             <= entry_slot[assign_entry];
@@ -655,14 +710,12 @@ module strip_dispatcher
             engine_assignment.level            <= start_level;
             engine_assignment.strip            <= start_strip;
             engine_assignment.first_row        <= '0;
-            engine_assignment.end_row          <= level_rows[start_level];
-            if (start_strip + 1'b1 != level_strips[start_level]) begin
-                entry_strip[assign_entry] <= start_strip + 1'b1;
-            end else if (level_more[start_level]) begin
-                entry_strip[assign_entry] <= '0;
-                entry_level[assign_entry] <= level_after[start_level];
-            end
-        end else if (do_split && assign_split) begin
+            engine_assignment.end_row          <= start_rows;
+            entry_strip[assign_entry] <= start_next_strip;
+            entry_level[assign_entry] <= start_next_level;
+        end
+
+        if (do_split && assign_split) begin
             split_victim <= victim;
             split_engine <= free_engine;
             split_entry  <= assign_entry;
