@@ -124,6 +124,8 @@ state, slot, flags, next strip   flip-flops       message and strip searches
 
 Each engine keeps its own copy of the readable-row count of its frame and level. The copy is loaded from the table in the cycle after the engine starts, and every ``ROWS`` message for that frame and level updates it. The table is not cleared at ``FRAME_START``. This is safe because a strip starts only on a level whose readable flag a ``ROWS`` message of the same frame has set, so no word of an earlier frame is read.
 
+The tree count and threshold of a frame dropped before it had a slot are taken from its ``FRAME_DROP`` message, in which frame control sends them as 0, so its end of frame reports a threshold of 0.
+
 A deadline is kept as its time of expiry on a time base of microseconds and core cycles that all frames share. ``FRAME_COMPLETE`` adds the deadline to the microsecond count and keeps the cycle count, so the frame ends exactly ``deadline`` x 125 cycles after the message. The time base wraps after 65,536 us, which is longer than any deadline. A frame's count of windows left is held in the cycle in which the frame ends, so its end of frame reports the windows left before that cycle.
 
 A strip holds its group while a later strip of the same group is still to start. The hold is cleared when the last strip of the group starts, and it is never set again, because strips start in order.

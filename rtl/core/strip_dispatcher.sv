@@ -317,12 +317,13 @@ module strip_dispatcher
     assign number_read = number_memory[head];
 
     // Tree count and threshold, read by a strip start, a split or the end of frame
+    // Write them for a drop without a slot too, so that its end of frame never reports a field of an earlier frame
     logic [38:0] setting_memory [ENTRIES];
     logic [38:0] setting_read;
     logic [1:0]  setting_entry;
 
     always_ff @(posedge clk_core) begin
-        if (do_frame_start) setting_memory[tail] <= {held.tree_count, held.detect_threshold};
+        if (number_write) setting_memory[tail] <= {held.tree_count, held.detect_threshold};
     end
 
     assign setting_entry = split_wait ? split_entry : do_emit ? head : assign_entry;
