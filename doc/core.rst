@@ -17,9 +17,10 @@ Module                Content
 ``group_fetch``       the memory port on ``clk_sys``, which joins the requests of a group's strips into one
                       fetch and hands each loader the words of its own strip
 ``band_ram``          one 1,024 x 18 band memory, one read-write port and one read port
-``return_fifo``       dual-clock FIFO of a loader's returns, written by the group fetch without a full
-                      check because the loader's credit never lets it fill
-``tree_engine``       ten band memories, descriptor prefetch, the four-cycle tree pipeline and a hit queue
+``return_fifo``       dual-clock FIFO of a loader's returns in one block RAM with its read register, written
+                      by the group fetch without a full check because the loader's credit never lets it fill
+``tree_engine``       ten band memories, descriptor cache and prefetch, the four-cycle tree pipeline and a
+                      hit queue
 ``strip_dispatcher``  frame table, strip hand-out, split on idle, deadlines, slot release and frame ends
 ``detector_core``     the above, the frame-message and slot-release FIFOs and the hit merge
 ====================  =====================================================================================
@@ -114,7 +115,9 @@ Strips ``3g`` to ``3g+2`` of a level form group ``g``, which covers cells ``66g`
 
 A strip whose group has later strips not yet started in the same frame and level holds its first request for up to 50 us (6,250 cycles), so that the strips of a group start in step.
 
-Returns of an older sequence number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight.
+Returns of an older sequence number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight. The loader judges its credit a cycle ahead, counting the request being pushed, and takes each popped word off its count a cycle late. Both only overstate the words in flight, so the 56-word credit still holds and no adder lies on the path to the request decision.
+
+Each loader computes its row addresses in 512-word blocks, because every plane and slot starts on a block. It keeps the ten channels' bases of its strip's slot and level in a small distributed RAM and adds the row offset, which fits 15 bits at 640x480, to the block number.
 
 Each returned byte is added to the row prefix and to the integral of the row above, which the loader keeps in its own block RAM, and the sum is written into the ring at ``(y mod 32) * 32 + x``. The ring therefore holds the strip integral of the specification, which is also what subtracting one group integral at the strip's left edge gives (``model/throughput/group.py``). Each loader integrates its own words because one integrator for the group would have to produce a cell for three rings per cycle, while each ring's write port takes one. The first row of a strip or split is written as zeros. The loader requests cell row ``y`` only while ``y <= 2j + 30`` for the oldest unfinished window row ``j``, so no ring row is overwritten while a window needs it. It integrates one cell per cycle and writes the band through port A whenever the engine is not reading that channel. A write that has waited three cycles makes the engine skip its next root.
 
@@ -132,7 +135,14 @@ Beat   Work on one tree
 3      leaf chosen, score and reject compare, window done, hit, squash and redirect
 =====  ============================================================================
 
-A window's trees are issued ahead of its reject decision. When the score stage rejects a window, the three younger trees of that window are squashed and issue moves to the next window at the next beat, so a window that rejects at tree ``k`` costs ``4(k + 4)`` cycles. After a window's last tree, the next window follows in the next beat, so two windows can be in flight. Trees 0 and 1 are kept in registers for every window, and trees from 2 on are fetched two beats ahead from the model store. Band outputs and the loader's RAM outputs are registered before any logic, because the block RAM output without its own register takes 4.3 ns. A node test is the sign of the rectangle sum less the threshold, taken in 18 bits: both lie below 2^17, so the difference is exact although the integrals wrap.
+A window's trees are issued ahead of its reject decision. When the score stage rejects a window, the three younger trees of that window are squashed and issue moves to the next window at the next beat, so a window that rejects at tree ``k`` costs ``4(k + 4)`` cycles. After a window's last tree, the next window follows in the next beat, so two windows can be in flight. Trees 0 and 1 are kept for every window, and trees from 2 on are fetched two beats ahead from the model store into one of two buffer entries chosen by the tree's lowest bit. The four descriptors share one 4 x 208-bit distributed RAM (52 ``TRELLIS_DPR16X4``), read by the issue pointer into the first pipeline stage. Band outputs and the loader's RAM outputs are registered before any logic, because the block RAM output without its own register takes 4.3 ns. A band's output registers are cleared through their synchronous reset unless the band is the channel being read and the corner is not in column 0, so an OR of the ten registered outputs gives the corner without a 10-to-1 multiplexer. A node test is the sign of the rectangle sum less the threshold, taken in 18 bits: both lie below 2^17, so the difference is exact although the integrals wrap.
+
+Resets
+------
+
+The asynchronous resets reach only control state: valid bits, state machines, FIFO pointers, counters that must start at a value, and what the engines show the dispatcher (issue row, end row and the split answer). Pipeline tags, score sums, corner addresses, the strip's geometry and addresses, and the integrator's counters and sums have no reset. A strip start loads every one of them before it is read, and an entry without its valid bit never reaches a hit, a window count or a band write. In one engine with its loader, 360 of the 2,007 flip-flops have an asynchronous reset.
+
+Because a register that is read before it is written would still pass a testbench that starts every register at zero, the tests run a second time with every register and memory started at a random value (``run_tests.py --random-init 1``). The second run fails, for example, when the engine's hit count loses its reset.
 
 Measured figures
 ----------------
@@ -170,7 +180,7 @@ The engine, with its loader, band memories and model-store port, meets the targe
 Tests
 -----
 
-``make -C tests/unit/core`` lints the core and runs the testbench on 160x120 frames against ``model/trees.py``, with slots laid out by ``model/pyramid.py``. It prints one line per test and a closing count.
+``make -C tests/unit/core`` lints the core and runs the testbench on 160x120 frames against ``model/trees.py``, with slots laid out by ``model/pyramid.py``, once with registers started at zero and once at random values. It prints one line per test and a closing count.
 
 ================  ===================================================================================
 Test              Checks

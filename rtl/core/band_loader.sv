@@ -147,8 +147,15 @@ module band_loader
                                   && ({1'b0, fetch_row} <= {1'b0, done_row, 1'b0} + 9'd30);
     end
 
-    assign credit_ok = (outstanding + (RETURN_DEPTH_LOG2+1)'(row_words))
-                    <= (RETURN_DEPTH_LOG2+1)'(RETURN_CREDIT);
+    // Judge the credit a cycle ahead from the count and the push it is taking, which overstates the words in
+    // flight by the one word popped meanwhile, to keep the adder out of the issue decision
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) credit_ok <= 1'b0;
+        else          credit_ok <= (RETURN_DEPTH_LOG2+2)'(outstanding)
+                                 + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+2)'({row_words, 1'b0})
+                                                                    : (RETURN_DEPTH_LOG2+2)'(row_words))
+                                <= (RETURN_DEPTH_LOG2+2)'(RETURN_CREDIT);
+    end
 
     assign issue_row = (fetch_state == FETCH_RUN) && !command_push && row_allowed && credit_ok
                     && drained && !holding && !start && !stop;
@@ -262,12 +269,20 @@ module band_loader
         end
     end
 
-    // Count words pushed and not yet popped
+    // Count words pushed and not yet popped, taking each pop a cycle late so the count never waits on the
+    // integrator, which only overstates the words in flight
+    logic popped;
+
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) outstanding <= '0;
-        else          outstanding <= outstanding
-                                     + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(row_words) : '0)
-                                     - (RETURN_DEPTH_LOG2+1)'(word_pop);
+        if (rst_core) begin
+            popped      <= 1'b0;
+            outstanding <= '0;
+        end else begin
+            popped      <= word_pop;
+            outstanding <= outstanding
+                         + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(row_words) : '0)
+                         - (RETURN_DEPTH_LOG2+1)'(popped);
+        end
     end
 
     // Report when every requested word has come back, stale ones included
@@ -325,18 +340,17 @@ module band_loader
     logic        return_valid;
     logic [35:0] return_word;
     logic        fifo_valid, fifo_take;
-    logic [35:0] fifo_word;
+    logic [35:0] staged_word;
 
     return_fifo #(.WIDTH(36), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) u_return_fifo (
         .write_clk(clk_sys), .write_rst(rst_sys),
         .write_valid(return_write_valid), .write_data(return_write_data),
         .read_clk(clk_core), .read_rst(rst_core),
-        .read_valid(fifo_valid), .read_ready(fifo_take), .read_data(fifo_word)
+        .read_valid(fifo_valid), .read_ready(fifo_take), .read_data(staged_word)
     );
 
-    // Register the FIFO output twice, so the sequence check never waits on a slow RAM output
+    // Stage the FIFO's registered word once more, so the sequence check never waits on a slow RAM output
     logic        staged_valid, stage_move;
-    logic [35:0] staged_word;
 
     assign stage_move = staged_valid && (!return_valid || word_pop);
     // Refill the stage only when it or the word after it is empty, so the RAM's read enable never waits on the integrator
@@ -355,7 +369,6 @@ module band_loader
     end
 
     always_ff @(posedge clk_core) begin
-        if (fifo_take)  staged_word <= fifo_word;
         if (stage_move) return_word <= staged_word;
     end
 

@@ -44,7 +44,11 @@ module return_fifo #(
     );
 
     assign read_valid = (read_gray != write_gray_at_read) && !read_rst;
-    assign read_data  = storage[read_bin[DEPTH_LOG2-1:0]];
+
+    // Register the word taken, so the storage maps to one block RAM with its read register
+    always_ff @(posedge read_clk) begin
+        if (read_valid && read_ready) read_data <= storage[read_bin[DEPTH_LOG2-1:0]];
+    end
 
     always_ff @(posedge read_clk or posedge read_rst) begin
         if (read_rst) begin

@@ -614,8 +614,6 @@ module tree_engine
     logic [3:0]  port_channel;
     logic [9:0]  port_address_a, port_address_b;
     logic        port_zero_a, port_zero_b;
-    logic [3:0]  data_channel;
-    logic        data_zero_a, data_zero_b;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core)            port_active <= 1'b0;
@@ -651,16 +649,14 @@ module tree_engine
         endcase
     end
 
-    logic [3:0] read_channel;
-    logic       read_zero_a, read_zero_b;
+    // Mark the one band output that each port's read will keep, none for a corner in column 0
+    logic [CHANNELS-1:0] keep_a, keep_b;
 
     always_ff @(posedge clk_core) begin
-        read_channel <= port_channel;
-        read_zero_a  <= port_zero_a;
-        read_zero_b  <= port_zero_b;
-        data_channel <= read_channel;
-        data_zero_a  <= read_zero_a;
-        data_zero_b  <= read_zero_b;
+        for (int c = 0; c < CHANNELS; c++) begin
+            keep_a[c] <= port_channel == 4'(c) && !port_zero_a;
+            keep_b[c] <= port_channel == 4'(c) && !port_zero_b;
+        end
     end
 
     // Band loader
@@ -723,17 +719,26 @@ module tree_engine
     logic [17:0] difference;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Register the band outputs because the block RAM output is slow without its own register
+    // Register the band outputs because the block RAM output is slow without its own register, and clear every
+    // output but the one being read through the registers' synchronous reset, so that an OR selects the channel
     logic [17:0] band_a [CHANNELS];
     logic [17:0] band_b [CHANNELS];
 
     always_ff @(posedge clk_core) begin
-        band_a <= read_a;
-        band_b <= read_b;
+        for (int c = 0; c < CHANNELS; c++) begin
+            band_a[c] <= keep_a[c] ? read_a[c] : 18'd0;
+            band_b[c] <= keep_b[c] ? read_b[c] : 18'd0;
+        end
     end
 
-    assign value_a = data_zero_a ? 18'd0 : band_a[data_channel];
-    assign value_b = data_zero_b ? 18'd0 : band_b[data_channel];
+    always_comb begin
+        value_a = '0;
+        value_b = '0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            value_a = value_a | band_a[c];
+            value_b = value_b | band_b[c];
+        end
+    end
 
     always_ff @(posedge clk_core) begin
         if (phase[0]) begin
