@@ -12,14 +12,15 @@ module hit_heap (
     output logic        sort_done,
     input  logic        clear,
 
-    input  logic [7:0]  read_index,
+    input  logic [8:0]  read_index,
     output logic [45:0] read_key,
+    input  logic        store,
 
     output logic [8:0]  count,
     output logic [15:0] offered,
     output logic        overflow,
 
-    output logic [7:0]  port_address,
+    output logic [8:0]  port_address,
     output logic        port_write,
     output logic [45:0] port_data,
     input  logic [45:0] port_read
@@ -29,6 +30,7 @@ module hit_heap (
         IDLE,
         ADMIT,
         ADMIT_DECIDE,
+        STORE,
         UP_READ,
         UP_WAIT,
         UP_PAUSE,
@@ -92,6 +94,8 @@ module hit_heap (
     assign move_up    = take_right ? read_below_value : left_below_value;
 
     // The root is read from the block RAM whenever the heap is idle and not sorted
+    // Once sorted, the heap reads at the given index, and stores the insert key there on request.
+    // The index may lie beyond the heap.
     // Admission waits until the last write of the previous operation has reached the read register.
     logic [1:0] root_age;
     logic       root_fresh;
@@ -101,27 +105,28 @@ module hit_heap (
 
     // Register every block RAM input, so that reads and writes both land a cycle later
     logic        write_next;
-    logic [7:0]  address_next;
+    logic [8:0]  address_next;
     logic [45:0] data_next;
 
     always_comb begin
-        address_next = hole;
+        address_next = {1'b0, hole};
         write_next   = 1'b0;
         data_next    = value;
 
         case (state)
-            IDLE:       address_next = sorted ? read_index : 8'd0;
-            UP_READ:    address_next = (hole == 8'd0) ? 8'd0 : parent_index;
-            DOWN_LEFT:  address_next = hole_is_leaf ? hole : left_index;
-            DOWN_RIGHT: address_next = right_index[7:0];
-            DOWN_PAUSE, DOWN_WAIT, DOWN_COMPARE: address_next = right_index[7:0];
-            UP_WAIT, UP_PAUSE, UP_COMPARE: address_next = parent_index;
-            POP_ROOT:   address_next = 8'd0;
-            POP_LAST, POP_WAIT, POP_TAKE_ROOT: address_next = last_index;
+            IDLE:       address_next = sorted ? read_index : 9'd0;
+            UP_READ:    address_next = (hole == 8'd0) ? 9'd0 : {1'b0, parent_index};
+            DOWN_LEFT:  address_next = {1'b0, hole_is_leaf ? hole : left_index};
+            DOWN_RIGHT, DOWN_PAUSE, DOWN_WAIT, DOWN_COMPARE: address_next = {1'b0, right_index[7:0]};
+            UP_WAIT, UP_PAUSE, UP_COMPARE: address_next = {1'b0, parent_index};
+            STORE:      address_next = {1'b1, hole};
+            POP_ROOT:   address_next = 9'd0;
+            POP_LAST, POP_WAIT, POP_TAKE_ROOT: address_next = {1'b0, last_index};
             default:    ;
         endcase
 
         case (state)
+            STORE: write_next = 1'b1;
             ADMIT: begin
                 // Place the first key at once
                 if (count == 9'd0) write_next = 1'b1;
@@ -182,6 +187,8 @@ module hit_heap (
                         offered  <= '0;
                         overflow <= 1'b0;
                         sorted   <= 1'b0;
+                    end else if (store) begin
+                        state <= STORE;
                     end else if (sort_start) begin
                         sorted <= 1'b1;
                         if (count > 9'd1) begin
@@ -208,6 +215,8 @@ module hit_heap (
                         state <= IDLE;
                     end
                 end
+
+                STORE: state <= IDLE;
 
                 // Replace the least key only by a greater one
                 ADMIT_DECIDE: state <= read_below_value ? DOWN_LEFT : IDLE;
@@ -259,8 +268,8 @@ module hit_heap (
     always_ff @(posedge clk) begin
         case (state)
             IDLE: begin
-                hole <= '0;
-                if (insert_valid) value <= insert_key;
+                hole <= store ? read_index[7:0] : 8'd0;
+                if (insert_valid || store) value <= insert_key;
                 if (sort_start) begin
                     size       <= count;
                     last_index <= count[7:0] - 8'd1;

@@ -47,19 +47,20 @@ module records (
         S_SORT,
         S_FETCH,
         S_FETCH_WAIT,
-        S_FETCH_PAUSE,
         S_SCALE,
         S_BOX,
         S_COMPARE,
         S_DECIDE,
-        S_RELEASE_LIST,
+        S_CLOSE,
         S_ZERO,
         S_HEADER,
         S_PUBLISH,
         S_PUBLISH_END,
         S_BOX_FRAME,
+        S_BOX_READ,
         S_BOX_RECORD,
-        S_BOX_EMPTY
+        S_BOX_EMPTY,
+        S_RELEASE_LIST
     } state_t;
 
     state_t state;
@@ -81,6 +82,9 @@ module records (
     logic [1:0]  list_overflow;
     logic        active_list;
     logic [8:0]  candidate;
+    logic [8:0]  list_index;
+    logic [1:0]  store;
+    logic [45:0] insert_key;
 
     // Buffer two hits and the end of frame so that both streams see a registered ready
     logic [46:0] hit_entry [2];
@@ -160,22 +164,26 @@ module records (
     assign end_take = (state == S_IDLE) && end_held && insert_ready[held_list] && !list_waiting[held_list];
 
     // Two hit lists sharing one block RAM, one port each
-    logic [7:0]       list_address [2];
+    // The upper half of each list's space keeps the records of the frame that the list suppresses.
+    logic [8:0]       list_address [2];
     logic [1:0]       list_write;
     logic [45:0]      list_write_data [2];
-    logic [1:0][45:0] list_read_data;
+    logic [1:0][52:0] list_read_data;
+    logic [52:0]      kept_record;
 
-    (* no_rw_check *) logic [45:0] list_memory [512];
+    (* no_rw_check *) logic [52:0] list_memory [1024];
 
     always_ff @(posedge clk_core) begin
-        if (list_write[0]) list_memory[{1'b0, list_address[0]}] <= list_write_data[0];
-        if (list_write[1]) list_memory[{1'b1, list_address[1]}] <= list_write_data[1];
-        list_read_data[0] <= list_memory[{1'b0, list_address[0]}];
-        list_read_data[1] <= list_memory[{1'b1, list_address[1]}];
+        if (list_write[0])
+            list_memory[{list_address[0][8], 1'b0, list_address[0][7:0]}] <= {kept_record[52:46], list_write_data[0]};
+        if (list_write[1])
+            list_memory[{list_address[1][8], 1'b1, list_address[1][7:0]}] <= {kept_record[52:46], list_write_data[1]};
+        list_read_data[0] <= list_memory[{list_address[0][8], 1'b0, list_address[0][7:0]}];
+        list_read_data[1] <= list_memory[{list_address[1][8], 1'b1, list_address[1][7:0]}];
     end
 
     for (genvar list = 0; list < 2; list++) begin : g_list
-        assign insert_valid[list] = (hit_entries != 2'd0) && (head_list == list) && !locked[list];
+        assign insert_valid[list] = (hit_entries != 2'd0) && (head_list == list) && !locked[list] && state != S_DECIDE;
         assign sort_start[list]   = end_take && (held_list == list) && (held_drop_reason == 2'd0);
         assign list_clear[list]   = (state == S_RELEASE_LIST) && (active_list == list);
 
@@ -184,19 +192,20 @@ module records (
             .rst(core_rst),
             .insert_valid(insert_valid[list]),
             .insert_ready(insert_ready[list]),
-            .insert_key(head_key),
+            .insert_key(insert_key),
             .sort_start(sort_start[list]),
             .sort_done(sort_done[list]),
             .clear(list_clear[list]),
-            .read_index(candidate[7:0]),
+            .read_index(list_index),
             .read_key(list_key[list]),
+            .store(store[list]),
             .count(list_count[list]),
             .offered(list_offered[list]),
             .overflow(list_overflow[list]),
             .port_address(list_address[list]),
             .port_write(list_write[list]),
             .port_data(list_write_data[list]),
-            .port_read(list_read_data[list])
+            .port_read(list_read_data[list][45:0])
         );
     end
 
@@ -260,53 +269,92 @@ module records (
         scale_product <= 10'(({18'd0, scale_operand} * {9'd0, scale}) >> BOX_SHIFT);
     end
 
-    // Kept records
-    (* ram_style = "distributed" *) logic [55:0] kept_memory [64];
+    // Kept records, stored as x0, y0, width, height and area in the list being suppressed
     logic [6:0]  kept;
     logic [5:0]  kept_read;
-    logic [55:0] kept_entry;
+    logic [7:0]  box_width;
+    logic [8:0]  box_height;
+    logic [52:0] kept_word;
+    logic [6:0]  kept_high [2];
 
+    // Store a kept record through its list's insert path, which holds back hits for that cycle
+    // The upper bits go straight to the block RAM, because the record stays unchanged until the next box.
+    assign kept_record = {area, box_height, box_width, y0, x0};
+    assign store       = {active_list, !active_list} & {2{state == S_DECIDE && !suppressed && kept != 7'd64}};
+    assign insert_key  = (state == S_DECIDE) ? kept_record[45:0] : head_key;
+
+    // Register the upper bits of both lists, so that no logic follows the block RAM output
     always_ff @(posedge clk_core) begin
-        if (state == S_DECIDE && !suppressed && kept != 7'd64) kept_memory[kept[5:0]] <= {area, y1, x1, y0, x0};
+        kept_high[0] <= list_read_data[0][52:46];
+        kept_high[1] <= list_read_data[1][52:46];
     end
 
-    assign kept_entry = kept_memory[kept_read];
+    assign kept_word = {kept_high[active_list], candidate_key};
+
+    // Read the kept records from the list, or the candidate while its box is built
+    always_comb begin
+        case (state)
+            S_COMPARE, S_DECIDE, S_PUBLISH_END, S_BOX_FRAME, S_BOX_READ, S_BOX_RECORD:
+                list_index = {3'b100, kept_read};
+            default: list_index = {1'b0, candidate[7:0]};
+        endcase
+    end
 
     // Overlap pipeline
-    // A first pass with the candidate alone takes its own box as the overlap, which gives its area.
-    logic        stage1_valid, stage2_valid, stage3_valid, stage4_valid;
-    logic        stage1_self, stage2_self, stage3_self, stage4_self;
-    logic [55:0] stage1_entry;
+    // A first pass with the candidate alone takes its own box as the overlap, which gives its size.
+    logic [2:0]  fetching;
+    logic [6:1]  stage_valid;
+    logic [6:1]  stage_self;
+    logic [9:0]  kept_x0, kept_y0, kept_x1, kept_y1;
+    logic [15:0] kept_area;
     logic [9:0]  inner_x0, inner_y0, inner_x1, inner_y1;
     logic [15:0] stage2_area;
     logic [8:0]  overlap_width;
     logic [8:0]  overlap_height;
-    logic [16:0] stage3_area_sum;
-    logic [17:0] stage4_inter;
+    logic [15:0] stage3_area;
+    logic [8:0]  factor_width;
+    logic [8:0]  factor_height;
     logic [16:0] stage4_area_sum;
+    logic [17:0] stage5_inter;
+    logic [16:0] stage5_area_sum;
+    logic [17:0] stage6_inter;
+    logic [16:0] stage6_area_sum;
     logic [6:0]  issued;
 
     logic signed [10:0] width_span;
     logic signed [10:0] height_span;
-    logic [9:0]  kept_x0, kept_y0, kept_x1, kept_y1;
-    logic [15:0] kept_area;
 
-    assign {kept_area, kept_y1, kept_x1, kept_y0, kept_x0} = stage1_entry;
     assign width_span  = $signed({1'b0, inner_x1}) - $signed({1'b0, inner_x0});
     assign height_span = $signed({1'b0, inner_y1}) - $signed({1'b0, inner_y0});
 
     always_ff @(posedge clk_core) begin
-        stage1_entry    <= kept_entry;
-        inner_x0        <= (stage1_self || x0 > kept_x0) ? x0 : kept_x0;
-        inner_y0        <= (stage1_self || y0 > kept_y0) ? y0 : kept_y0;
-        inner_x1        <= (stage1_self || x1 < kept_x1) ? x1 : kept_x1;
-        inner_y1        <= (stage1_self || y1 < kept_y1) ? y1 : kept_y1;
+        kept_x0         <= kept_word[9:0];
+        kept_y0         <= kept_word[19:10];
+        kept_x1         <= kept_word[9:0] + 10'(kept_word[27:20]);
+        kept_y1         <= kept_word[19:10] + 10'(kept_word[36:28]);
+        kept_area       <= kept_word[52:37];
+
+        inner_x0        <= (stage_self[1] || x0 > kept_x0) ? x0 : kept_x0;
+        inner_y0        <= (stage_self[1] || y0 > kept_y0) ? y0 : kept_y0;
+        inner_x1        <= (stage_self[1] || x1 < kept_x1) ? x1 : kept_x1;
+        inner_y1        <= (stage_self[1] || y1 < kept_y1) ? y1 : kept_y1;
         stage2_area     <= kept_area;
+
         overlap_width   <= (width_span <= 0) ? 9'd0 : width_span[8:0];
         overlap_height  <= (height_span <= 0) ? 9'd0 : height_span[8:0];
-        stage3_area_sum <= {1'b0, area} + {1'b0, stage2_area};
-        stage4_inter    <= overlap_width * overlap_height;
-        stage4_area_sum <= stage3_area_sum;
+        stage3_area     <= stage2_area;
+
+        // Pass the factors through a register of their own and the product through a second one,
+        // so that the placer can keep the registers on both sides beside the multiplier.
+        factor_width    <= overlap_width;
+        factor_height   <= overlap_height;
+        stage4_area_sum <= {1'b0, area} + {1'b0, stage3_area};
+
+        stage5_inter    <= factor_width * factor_height;
+        stage5_area_sum <= stage4_area_sum;
+
+        stage6_inter    <= stage5_inter;
+        stage6_area_sum <= stage5_area_sum;
     end
 
     // Record memory, three sets written on the core clock and read on the system clock
@@ -334,27 +382,26 @@ module records (
         record_address = {writing_set, kept[5:0], 2'd0};
         record_data    = '0;
         case (state)
+            S_SCALE: begin
+                if (kept != 7'd64) record_write = 2'b11;
+                record_address[1:0] = 2'd2;
+                record_data         = {{5{score[26]}}, score};
+            end
             S_BOX: begin
                 if (kept != 7'd64) begin
                     case (box_step)
-                        3'd1: record_write = 2'b01;
-                        3'd2: record_write = 2'b01;
-                        3'd3: record_write = 2'b10;
-                        3'd4: record_write = 2'b10;
-                        3'd5: record_write = 2'b11;
-                        3'd6: record_write = 2'b11;
-                        default: ;
+                        3'd0:       record_write = 2'b11;
+                        3'd1, 3'd2: record_write = 2'b01;
+                        default:    record_write = 2'b10;
                     endcase
                 end
                 case (box_step)
-                    3'd5:    record_data = {{5{score[26]}}, score};
-                    3'd6:    record_data = {8'd0, 1'b0, row, column, 4'd0, level};
+                    3'd0:    record_data = {8'd0, 1'b0, row, column, 4'd0, level};
                     default: record_data = {6'b0, scale_product, 6'b0, scale_product};
                 endcase
                 case (box_step)
+                    3'd0:       record_address[1:0] = 2'd3;
                     3'd2, 3'd4: record_address[1:0] = 2'd1;
-                    3'd5:       record_address[1:0] = 2'd2;
-                    3'd6:       record_address[1:0] = 2'd3;
                     default:    ;
                 endcase
             end
@@ -398,16 +445,12 @@ module records (
             active_list     <= 1'b0;
             candidate       <= '0;
             kept            <= '0;
-            stage1_valid    <= 1'b0;
-            stage2_valid    <= 1'b0;
-            stage3_valid    <= 1'b0;
-            stage4_valid    <= 1'b0;
+            fetching        <= '0;
+            stage_valid     <= '0;
             publish_request <= 1'b0;
         end else begin
-            stage1_valid <= 1'b0;
-            stage2_valid <= stage1_valid;
-            stage3_valid <= stage2_valid;
-            stage4_valid <= stage3_valid;
+            fetching    <= {fetching[1:0], 1'b0};
+            stage_valid <= {stage_valid[5:1], fetching[2]};
 
             case (state)
                 S_IDLE: begin
@@ -416,7 +459,7 @@ module records (
                         active_list       <= held_list;
                         kept              <= '0;
                         candidate         <= '0;
-                        if (held_drop_reason != 2'd0) state <= S_RELEASE_LIST;
+                        if (held_drop_reason != 2'd0) state <= S_CLOSE;
                         else                          state <= S_SORT;
                     end
                 end
@@ -425,33 +468,34 @@ module records (
                     if (sort_done[active_list]) state <= S_FETCH;
                 end
 
-                // Read the next candidate in hit order
+                // Read the next candidate in hit order, after the store of the last record
                 S_FETCH: begin
-                    if (candidate == candidate_limit) state <= S_RELEASE_LIST;
+                    if (candidate == candidate_limit) state <= S_CLOSE;
                     else state <= S_FETCH_WAIT;
                 end
-                S_FETCH_WAIT:  state <= S_FETCH_PAUSE;
-                S_FETCH_PAUSE: state <= S_SCALE;
-                S_SCALE:       state <= S_BOX;
+                S_FETCH_WAIT: if (box_step == 3'd2) state <= S_SCALE;
+                S_SCALE:      state <= S_BOX;
 
-                // Scale the window corners to level 0 pixels, then find the area
+                // Scale the window corners to level 0 pixels, then pass the box alone for its size
                 S_BOX: begin
-                    if (box_step == 3'd4) stage1_valid <= 1'b1;
-                    if (box_step == 3'd6) state <= S_COMPARE;
+                    if (box_step == 3'd4) begin
+                        stage_valid[1] <= 1'b1;
+                        state          <= S_COMPARE;
+                    end
                 end
 
                 // Compare with every kept record
                 S_COMPARE: begin
                     if (issued != kept) begin
-                        stage1_valid <= 1'b1;
-                    end else if (!stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid) begin
+                        fetching[0] <= 1'b1;
+                    end else if (fetching == 3'd0 && stage_valid == 6'd0) begin
                         state <= S_DECIDE;
                     end
                 end
 
                 S_DECIDE: begin
                     if (!suppressed && kept == 7'd64) begin
-                        state <= S_RELEASE_LIST;
+                        state <= S_CLOSE;
                     end else begin
                         if (!suppressed) kept <= kept + 7'd1;
                         candidate <= candidate + 9'd1;
@@ -459,9 +503,8 @@ module records (
                     end
                 end
 
-                // Free the hit list and clear the unused record slots
-                S_RELEASE_LIST: begin
-                    locked[active_list] <= 1'b0;
+                // Clear the unused record slots
+                S_CLOSE: begin
                     if (kept == 7'd64) state <= S_HEADER;
                     else               state <= S_ZERO;
                 end
@@ -486,16 +529,26 @@ module records (
                     if (!acknowledge_core) state <= S_BOX_FRAME;
                 end
 
-                // Send the boxes to the monitor
+                // Send the boxes to the monitor, each once it has come through the read stages
                 S_BOX_FRAME: begin
                     if (box_ready && kept == 7'd0) state <= S_BOX_EMPTY;
-                    else if (box_ready)            state <= S_BOX_RECORD;
+                    else if (box_ready)            state <= S_BOX_READ;
+                end
+                S_BOX_READ: begin
+                    if (box_step == 3'd3) state <= S_BOX_RECORD;
                 end
                 S_BOX_RECORD: begin
-                    if (box_ready && {1'b0, kept_read} == kept - 7'd1) state <= S_IDLE;
+                    if (box_ready && {1'b0, kept_read} == kept - 7'd1) state <= S_RELEASE_LIST;
+                    else if (box_ready)                                state <= S_BOX_READ;
                 end
                 S_BOX_EMPTY: begin
-                    if (box_ready) state <= S_IDLE;
+                    if (box_ready) state <= S_RELEASE_LIST;
+                end
+
+                // Free the hit list for its next frame
+                S_RELEASE_LIST: begin
+                    locked[active_list] <= 1'b0;
+                    state               <= S_IDLE;
                 end
 
                 default: state <= S_IDLE;
@@ -523,6 +576,10 @@ module records (
                     candidate_limit <= list_count[held_list];
                 end
             end
+
+            S_FETCH: box_step <= '0;
+
+            S_FETCH_WAIT: box_step <= box_step + 3'd1;
 
             S_SCALE: begin
                 scale         <= box_scale(level);
@@ -560,7 +617,7 @@ module records (
 
             S_DECIDE: if (!suppressed && kept == 7'd64) record_overflow <= 1'b1;
 
-            S_RELEASE_LIST: begin
+            S_CLOSE: begin
                 fill <= {kept[5:0], 2'b00};
                 word <= '0;
             end
@@ -571,19 +628,28 @@ module records (
 
             S_PUBLISH_END: kept_read <= '0;
 
-            S_BOX_RECORD: if (box_ready) kept_read <= kept_read + 6'd1;
+            S_BOX_FRAME: box_step <= '0;
+
+            S_BOX_READ: box_step <= box_step + 3'd1;
+
+            S_BOX_RECORD: begin
+                box_step <= '0;
+                if (box_ready) kept_read <= kept_read + 6'd1;
+            end
 
             default: ;
         endcase
 
-        stage1_self <= state == S_BOX;
-        stage2_self <= stage1_self;
-        stage3_self <= stage2_self;
-        stage4_self <= stage3_self;
+        stage_self <= {stage_self[5:1], state == S_BOX};
 
-        // Take the area from the first pass, and mark an overlap of at least half the union
-        if (stage4_valid && stage4_self) area <= stage4_inter[15:0];
-        if (stage4_valid && !stage4_self && {stage4_inter, 1'b0} + {1'b0, stage4_inter} >= {3'd0, stage4_area_sum})
+        // Take the size from the first pass, and mark an overlap of at least half the union
+        if (stage_valid[2] && stage_self[2]) begin
+            box_width  <= width_span[7:0];
+            box_height <= height_span[8:0];
+        end
+        if (stage_valid[6] && stage_self[6]) area <= stage6_inter[15:0];
+        if (stage_valid[6] && !stage_self[6]
+            && {stage6_inter, 1'b0} + {1'b0, stage6_inter} >= {3'd0, stage6_area_sum})
             suppressed <= 1'b1;
     end
 
@@ -596,7 +662,7 @@ module records (
     always_comb begin
         if (state == S_BOX_FRAME) box_data = {31'd0, drop_reason == 2'd0, frame_number};
         else if (state == S_BOX_RECORD)
-            box_data = {6'b0, kept_entry[39:30], 6'b0, kept_entry[29:20], 6'b0, kept_entry[19:10], 6'b0, kept_entry[9:0]};
+            box_data = {6'b0, kept_y1, 6'b0, kept_x1, 6'b0, kept_y0, 6'b0, kept_x0};
         else box_data = '0;
     end
 
