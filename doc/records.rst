@@ -1,0 +1,105 @@
+Suppression and records
+=======================
+
+``records`` keeps the hits of one camera's frames, runs non-maximum suppression once a frame's evaluation has ended, writes the frame's record set and hands it to the host side and to the monitor. Two instances are used, one per camera. Everything except the host read side runs on ``clk_core``. The results are those of the specification's section Suppression and records, and they equal ``model/records.py`` bit for bit.
+
+Structure
+---------
+
+==============  ===================================================================================
+Module          Content
+==============  ===================================================================================
+``hit_heap``    the controller of one hit list: admission, sift-up, sift-down and the in-place sort
+``records``     the hit and end-of-frame buffers, the hit-list block RAM shared by both heaps, the
+                suppression sequence, the overlap pipeline, the record memory and its publication
+==============  ===================================================================================
+
+Each camera has two hit lists, used by alternate frames, so the hits of the next frame can arrive while the previous frame is suppressed. A list is a binary min-heap of 46-bit keys. The key is ``{~score[26], score[25:0], ~level, ~row, ~column}``, so the unsigned order of keys is the hit order and the root is the last hit kept. Once a list holds 256 hits, a new hit replaces the root only if its key is greater, and ``HIT_OVERFLOW`` is set.
+
+Hit-list memory
+---------------
+
+Both lists share one block RAM of 1,024 x 53 bits, which maps to three EBRs in the 1,024 x 18 mode. Port A belongs to list 0 and port B to list 1. A heap never needs to read and write in the same cycle, so one port per heap is enough, and the two heaps run at the same time.
+
+===========  =========  ===========  =================================================================
+Address 9    Address 8  Address 7:0  Content
+===========  =========  ===========  =================================================================
+0            list       index        heap of the list, 256 keys in bits 45:0
+1            list       slot         kept records of the frame that the list is suppressing (slot < 64)
+===========  =========  ===========  =================================================================
+
+Every read passes the block RAM's output latch and one register in the heap before any logic, so a read takes three cycles. The heap reads address 0 whenever it is idle and unsorted, so a full list compares each new hit with the root without holding a copy of it. A hit that arrives within four cycles of the heap's last write waits until that write has reached the read register.
+
+===============================================  =================================================
+Operation                                        ``clk_core`` cycles
+===============================================  =================================================
+hit into a list of fewer than 256                2, then 5 for each level that the key rises
+hit not greater than the root of a full list     3
+hit that replaces the root of a full list        3, then 6 for each level that the key sinks (up to 8)
+sort, for each hit                               5, then 6 for each level
+===============================================  =================================================
+
+Suppression
+-----------
+
+The end of a frame is taken once every hit of its list has entered the list. The list is then locked and sorted in place: the root is moved behind the heap and the last key is sifted down from the root, until index 0 holds the first hit in hit order. A dropped frame skips the sort and is published as a header alone.
+
+Each hit in order is read from the list (5 cycles), and its corners are scaled to level-0 pixels by one multiplier, one corner per cycle (5 cycles). The box then passes the overlap pipeline alone, which gives its width, height and area without a multiplier of its own. After that pass every kept record is read from the list and compared, one per cycle. A hit that no kept record suppresses is stored as the next kept record. With 64 records kept, the next such hit sets ``RECORD_OVERFLOW`` and ends suppression.
+
+=====  =====================================================================================
+Stage  Work
+=====  =====================================================================================
+1      kept record from the list, with its right and bottom edges as ``x0 + width``, ``y0 + height``
+2      edges of the intersection
+3      width and height of the intersection, zero when negative
+4      factor registers beside the multiplier, sum of both areas
+5      intersection area
+6      copy of the area, ``3 * inter >= area_a + area_b`` marks the hit as suppressed
+=====  =====================================================================================
+
+A kept record is stored as follows. Its coordinates fit 10 bits because a window's box lies inside the frame, and the 8-bit column and 7-bit row of the hit stream allow frames of at most 960 x 520 pixels. The largest box (level 10) is 160 x 320 pixels, so its area is below 2^16.
+
+=====  ======
+Bits   Field
+=====  ======
+9:0    x0
+19:10  y0
+27:20  width
+36:28  height
+52:37  area
+=====  ======
+
+The four words of a hit's record are written into the next free slot of the record set while its box is built, before the decision. A suppressed hit's words are overwritten by the next hit or cleared with the other unused slots, and nothing is written once 64 records are kept.
+
+Publication
+-----------
+
+The record memory is 1,024 x 32 bits in two EBRs, written on ``clk_core`` and read on ``clk_sys``. It holds three sets: the one being written, the newest published set and the one that the host holds. After the last hit, the unused slots are cleared, the header is written and the set is published through a request and acknowledge pair. The boxes are then sent to the monitor, each read again from the list. The list is released for its next frame only after the last box, about 3 us after publication for 64 records, and hits of that list wait in the hit buffer until then.
+
+From the end of a frame to its publication, the worst case is 64 records kept first and every later hit compared with all of them. That case takes 238.8 us in the unit testbench, against the 0.3 ms that the specification allows for suppression.
+
+Resources
+---------
+
+Out of context on the LFE5U-85F, speed grade 8, with ``tests/unit/records/ooc.sh SEED``. The run and its comparison with the previous design are recorded in ``runs/records-area-1``.
+
+==============================  ====================================
+Resource                        Used
+==============================  ====================================
+LUT4                            1,537
+CCU2C                           289
+Distributed RAM (16x4)          0
+Flip-flops                      1,341
+EBR                             5 (3 hit lists, 2 record memory)
+MULT18X18D                      2 (corner scaling, intersection)
+Logic cells placed              2,293
+``clk_core``, seeds 1 to 4      172.6, 168.9, 170.5, 169.2 MHz
+``clk_sys``, seeds 1 to 4       172.8, 168.9, 181.2, 166.6 MHz
+==============================  ====================================
+
+The critical path of seeds 1 to 3 runs from a hit-list EBR output to a heap's read register, 4.26 ns of clock-to-output and 1.5 to 1.8 ns of routing. On seed 4 it runs from the intersection area through the compare into the suppression flag.
+
+Verification
+------------
+
+``tests/unit/records/run.sh`` generates the cases with ``make_cases.py`` and the model, and compares every published record set and box stream word for word: ordinary frames, more than 256 hits in rising order and with ties, exactly 256 and 257 hits, more than 64 records, exactly 64 records followed by suppressed hits alone and then by one more record, dropped frames behind a frame in suppression, hits of the next frame during suppression, a core reset during suppression, and random frames under random back-pressure. It then runs the elaborated RTL in Icarus with four-state values through a full list, a sort, publication, the box stream and a host read, and fails on any unknown output, and on a run with a planted unknown score that is not caught.
