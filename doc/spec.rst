@@ -206,7 +206,7 @@ and likewise ``j0``, ``fy``, ``j1`` from ``y`` and ``Hs``. Then, channel by chan
    v      = (top * (256 - fy) + bottom * fy + 2**15) >> 16
    out    = min(255, (v * F + 2048) >> 12)
 
-For the allowed geometries the clamps of ``i1`` and ``j1`` never act, and the factors are latched at frame start. ``F`` is the power-law factor of the level and channel, an unsigned 16-bit value with 12 fractional bits (4,096 is 1.0). The 80 factors are registers of the configuration set, in the order of levels 1, 2, 3, 5, 6, 7, 9, 10 and, within a level, channels 0 to 9.
+For the allowed geometries the clamps of ``i1`` and ``j1`` never act. The factors are those of the configuration set that the frame took at its start, also for rows resampled after the next frame has started. ``F`` is the power-law factor of the level and channel, an unsigned 16-bit value with 12 fractional bits (4,096 is 1.0). The 80 factors are registers of the configuration set, in the order of levels 1, 2, 3, 5, 6, 7, 9, 10 and, within a level, channels 0 to 9.
 
 Pyramid slots in SDRAM
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -392,7 +392,7 @@ The record memory of a camera holds three sets. One is written by suppression, o
 Configuration sets
 ------------------
 
-Tree count, detection threshold, deadline and the power-law factors are written by the host into staging registers. A write to ``COMMIT`` copies the staging registers into the committed set and increments the 8-bit configuration set number. At each frame start a camera copies the committed set, with its number, through one handshake. The copy travels with the frame's slot, and the resampler, dispatcher, engines and suppression use the set of the frame they are processing. One frame therefore never mixes two sets, and a set half-written by the host is never used.
+Tree count, detection threshold, deadline and the power-law factors are written by the host into staging registers. A write to ``COMMIT`` copies the staging registers into the committed set and increments the 8-bit configuration set number. At each frame start a camera copies the committed set, with its number, through one handshake. The copy travels with the frame's slot, and the resampler, dispatcher, engines and suppression use the set of the frame they are processing. One frame therefore never mixes two sets, and a set half-written by the host is never used. A commit takes effect within 1.3 us of the ``COMMIT`` byte.
 
 Display select is not part of the set. It crosses to ``clk_pix`` by its own handshake and takes effect at the monitor's next frame start.
 
@@ -453,7 +453,7 @@ evaluate  a complete frame, read by the core until its evaluation ends
 drain     ``FRAME_DROP`` or ``ABORT`` sent, ``SLOT_FREE`` not yet back
 ========  ============================================================
 
-At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer, and it does, because the core answers within the drain of its loaders' outstanding reads, a few microseconds, while the first cell row follows VSYNC by many lines.
+At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer, and it does, because the core answers within the drain of its loaders' outstanding reads, a few microseconds, while the first cell row follows VSYNC by many lines. Frame control starts the pyramid writer on a frame only after every plane row of the previous complete frame has been written, or that frame was dropped, because VSYNC may follow the last line by one line while the extraction delivers the last rows up to 110 us later.
 
 The core sends ``SLOT_FREE`` for a slot only when its evaluation has ended and every loader read of that slot has returned, stale returns included. A new frame therefore never writes a slot while a read for the old frame may still be executed. A dropped frame ends at once, but its slot still waits for this drain.
 
