@@ -305,7 +305,7 @@ module TRELLIS_IO #(
 
 endmodule
 
-// Multiplier without pipeline registers, the only form that Yosys maps to
+// Multiplier with optional input and output registers on CLK0, as the design instantiates it
 module MULT18X18D #(
     parameter REG_INPUTA_CLK = "NONE",
     parameter REG_INPUTA_CE = "CE0",
@@ -351,19 +351,55 @@ module MULT18X18D #(
 
     wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-    wire [35:0] wide_a = {{18{SIGNEDA & a[17]}}, a};
-    wire [35:0] wide_b = {{18{SIGNEDB & b[17]}}, b};
+    reg  [17:0] a_reg, b_reg;
+    reg         signed_a_reg, signed_b_reg;
+    reg  [35:0] product_reg;
 
+    // Refuse the settings this model does not cover
     initial begin
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-            REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE") begin
-            $display("MULT18X18D: pipeline registers are not modelled");
+        if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") ||
+            (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0") ||
+            (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") ||
+            REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" || RESETMODE != "SYNC" ||
+            REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_OUTPUT_CE != "CE0" ||
+            REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0" || REG_OUTPUT_RST != "RST0") begin
+            $display("MULT18X18D: only CLK0, CE0, RST0, synchronous reset and no pipeline register are modelled");
             $finish(1);
         end
     end
 
-    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = wide_a * wide_b;
-    assign SIGNEDP = SIGNEDA | SIGNEDB;
+    // Input registers, which also hold the sign controls
+    always @(posedge CLK0) begin
+        if (RST0) begin
+            a_reg <= 18'd0;
+            b_reg <= 18'd0;
+            signed_a_reg <= 1'b0;
+            signed_b_reg <= 1'b0;
+        end else if (CE0) begin
+            a_reg <= a;
+            b_reg <= b;
+            signed_a_reg <= SIGNEDA;
+            signed_b_reg <= SIGNEDB;
+        end
+    end
+
+    wire [17:0] a_used = REG_INPUTA_CLK == "CLK0" ? a_reg : a;
+    wire [17:0] b_used = REG_INPUTB_CLK == "CLK0" ? b_reg : b;
+    wire        signed_a = REG_INPUTA_CLK == "CLK0" ? signed_a_reg : SIGNEDA;
+    wire        signed_b = REG_INPUTB_CLK == "CLK0" ? signed_b_reg : SIGNEDB;
+    wire [35:0] product = {{18{signed_a & a_used[17]}}, a_used} * {{18{signed_b & b_used[17]}}, b_used};
+
+    // Output register
+    always @(posedge CLK0) begin
+        if (RST0)
+            product_reg <= 36'd0;
+        else if (CE0)
+            product_reg <= product;
+    end
+
+    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} =
+        REG_OUTPUT_CLK == "CLK0" ? product_reg : product;
+    assign SIGNEDP = signed_a | signed_b;
     assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a;
     assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b;
     assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;
