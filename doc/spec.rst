@@ -321,7 +321,7 @@ Suppression and records
 Hits
 ~~~~
 
-A hit is ``(score, level, i, j)``. The engines apply the detection threshold, so every hit that reaches suppression counts. The core never sends hits to a list before the end of frame of that list's previous frame, and suppression holds the hit stream of a list while it suppresses it. Hits are ordered by score descending, then level, ``j`` and ``i`` ascending. This order is total, so the kept set does not depend on the order in which the engines finish. The best 256 hits of a frame are kept. If more than 256 hits occur, the ``HIT_OVERFLOW`` flag is set. Each camera has two hit lists used by alternate frames.
+A hit is ``(score, level, i, j)``. The engines apply the detection threshold, so every hit that reaches suppression counts. The core never sends hits to a list before the end of frame of that list's previous frame, and suppression holds the hit stream of a list while it suppresses it and until the frame's boxes have been sent to the monitor. The 8-bit window column and 7-bit window row of the hit stream limit the frame to 960x520 pixels. Hits are ordered by score descending, then level, ``j`` and ``i`` ascending. This order is total, so the kept set does not depend on the order in which the engines finish. The best 256 hits of a frame are kept. If more than 256 hits occur, the ``HIT_OVERFLOW`` flag is set. Each camera has two hit lists used by alternate frames.
 
 Boxes
 ~~~~~
