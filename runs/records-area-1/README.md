@@ -52,6 +52,13 @@ With the hierarchy kept, the parts compare as follows (per instance):
 | heap of list 1 | 602 | 345 | 135 | 92 | 378 | 275 |
 | rest of the unit | 988 | 840 | 117 | 105 | 836 | 783 |
 
+The complete design, synthesized flat at 640x480 with `flow/synth.tcl` (before from an export of `a227fe7`, after by `make test` on this branch), changes by the two units' difference:
+
+| Complete design | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT18 | LUT equivalent |
+|---|---|---|---|---|---|---|---|
+| before, `a227fe7` | 43,224 | 7,369 | 1,768 | 51,972 | 190 | 102 | 65,034 |
+| after | 42,189 | 7,173 | 1,624 | 51,454 | 188 | 100 | 63,031 |
+
 The worst publication latency in the unit testbench, from the end of a frame to its publication, went from 230.5 us to 238.8 us on the same cases. Its worst case keeps 64 records first and compares each of the 192 later hits with all of them, after a sort of 256 hits. The specification allows 0.3 ms.
 
 The critical paths after the change are the EBR clock-to-output into a heap's read register (seeds 1 to 3) and the suppression compare after the multiplier (seed 4):
@@ -76,4 +83,4 @@ tests/unit/records/run.sh
 
 ## Not checked
 
-The figures come from the unit alone. The complete design was not synthesized, placed or routed with this unit, so its effect on the device total is the difference above times two, about 2,000 LUT equivalents, and that is an estimate. The top-level testbench ran at 160x120 only, where no scenario overflows the hit list or the record set. Those cases, and a core reset during suppression, are covered by the unit testbench alone. The EBR-to-register path remains at the mercy of placement, because the block RAM's own output register is not used by the inferred memory.
+The complete design was synthesized but not placed or routed with this unit, so its effect on the placed logic cells of the device is an estimate. Placed alone, the two units take 2,376 fewer logic cells than before. The top-level testbench ran at 160x120 only, where no scenario overflows the hit list or the record set. Those cases, and a core reset during suppression, are covered by the unit testbench alone. The EBR-to-register path remains at the mercy of placement, because the block RAM's own output register is not used by the inferred memory.
