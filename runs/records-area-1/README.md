@@ -83,4 +83,4 @@ tests/unit/records/run.sh
 
 ## Not checked
 
-The complete design was synthesized but not placed or routed with this unit, so its effect on the placed logic cells of the device is an estimate. Placed alone, the two units take 2,376 fewer logic cells than before. The top-level testbench ran at 160x120 only, where no scenario overflows the hit list or the record set. Those cases, and a core reset during suppression, are covered by the unit testbench alone. The EBR-to-register path remains at the mercy of placement, because the block RAM's own output register is not used by the inferred memory.
+The complete design was synthesized but not placed or routed with this unit, so its effect on the placed logic cells of the device is an estimate. Placed alone, the two units take 2,376 fewer logic cells than before. The top-level testbench ran at 160x120 and 320x240 (`make test`, 23 checks passed), where no scenario overflows the hit list or the record set. Those cases, and a core reset during suppression, are covered by the unit testbench alone. The EBR-to-register path remains at the mercy of placement, because the block RAM's own output register is not used by the inferred memory.
