@@ -308,7 +308,7 @@ An engine issues one node every two cycles. It reads the four corners of a node 
 Evaluation deadline
 ~~~~~~~~~~~~~~~~~~~
 
-The evaluation of a frame ends when all its windows are done or at its deadline, ``DEADLINE`` microseconds after the frame completes (default 30,000). Windows not evaluated by then are counted as unfinished in the header. The deadline counts 125 ``clk_core`` cycles per microsecond from the arrival of ``FRAME_COMPLETE`` in the core, and a dropped frame has no unfinished window. Records are required within one frame period (33.3 ms) of the last line. The deadline of 30.0 ms, suppression of 256 hits (at most 0.3 ms at 125 MHz) and the host's read of 1,040 bytes at 10 MHz SPI (0.84 ms) add up to 31.1 ms.
+The evaluation of a frame ends when all its windows are done or at its deadline, ``DEADLINE`` microseconds after the frame completes (default 30,000). Windows not evaluated by then are counted as unfinished in the header, and so is a window that completes in the cycle its frame ends. The deadline counts 125 ``clk_core`` cycles per microsecond from the arrival of ``FRAME_COMPLETE`` in the core, and a dropped frame has no unfinished window. Records are required within one frame period (33.3 ms) of the last line. The deadline of 30.0 ms, suppression of 256 hits (at most 0.3 ms at 125 MHz) and the host's read of 1,040 bytes at 10 MHz SPI (0.84 ms) add up to 31.1 ms.
 
 Core clock
 ~~~~~~~~~~
@@ -387,7 +387,7 @@ Offset  Bytes  Field
 15      1      zero
 ======  =====  ====================
 
-The record memory of a camera holds three sets. One is written by suppression, one is the newest published set, and one can be held by the host while it reads. When suppression finishes, its set becomes the newest, and the previous newest set, if the host does not hold it, becomes the next to be written. Record slots past the record count read as zero. The host holds the newest set by reading its header (offset 0 of the camera's record window) and releases it by writing ``RECORD_RELEASE`` or by reading a header again. Sets are published in frame order. A dropped frame is published as a header alone, at once if suppression is idle, otherwise after the frame being suppressed. Its header carries the configuration set number copied at its frame start, and its record, hit and unfinished counts are 0.
+The record memory of a camera holds three sets. One is written by suppression, one is the newest published set, and one can be held by the host while it reads. When suppression finishes, its set becomes the newest, and the previous newest set, if the host does not hold it, becomes the next to be written. Record slots past the record count read as zero. The host holds the newest set by reading its header (offset 0 of the camera's record window) and releases it by writing ``RECORD_RELEASE`` or by reading a header again. Sets are published in frame order. A dropped frame is published as a header alone, at once if suppression is idle, otherwise after the frame being suppressed. Its header carries the configuration set number copied at its frame start, and its record, hit and unfinished counts are 0. The core's end of frame of a frame dropped before it had a slot reports detection threshold 0.
 
 Configuration sets
 ------------------

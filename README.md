@@ -18,9 +18,9 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist and plants the faults of `tests/mutants.tsv`.
+It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 2 (`PNR_SEED` changes it) before it checks the timing of every clock.
 
-The test command does not place, route or pack. Synthesis of the production geometry takes about 8 minutes, a place and route of the partial design took 11 to 21 minutes more (`runs/top-pnr-2`, `runs/top-pnr-3`), and the complete design does not route yet (`runs/top-pnr-5`), so no bitstream can be packed. For a release, `make pnr-seeds` and `make pack` check every clock and the SDRAM I/O registers and pack the bitstream of seed 1. The checks run six at a time (`TEST_JOBS` changes that). A top-level scenario that fails on the current design stays in the suite as a listed miss in `tests/top/known_misses.tsv`, with its reason, and is reported as `MISS`. The command ends with a line `N passed, M failed` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
+The checks run six at a time (`TEST_JOBS` changes that). Synthesis takes about 10 minutes, placement 15 to 20 and routing 7 to 15 more, so the test command takes about 50 minutes in all, well beyond the 20 it aims at. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A listed check that passes fails the run until its line is removed. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
 A unit testbench joins the test command through an executable `run`, `run.sh` or `run_tests.sh` in its folder under `tests/` or `tests/unit/`, or else a Makefile there with a `test` target. It must print its progress and exit non-zero on failure.
 
@@ -32,10 +32,12 @@ You can run the stages alone:
 | `make pins` | regenerates `constraints/detector.lpf` and `doc/pins.rst` from `flow/pins.py` |
 | `make pins-check` | checks that the committed pin files match the generator and the device database |
 | `make synth` | synthesizes `detector_top` at 640x480 into `build/top/detector.json` |
-| `make pnr SEED=n` | places and routes on grade 8 into `build/top/seed<n>/`, then checks timing and I/O registers |
+| `make place SEED=n` | places on grade 8 into `build/top/seed<n>/placed.json` |
+| `make route SEED=n` | routes the placed seed with router2 on four threads, with congestion heatmaps in `heatmap/` |
+| `make pnr SEED=n` | routes, then checks the timing of every clock and the SDRAM I/O registers |
 | `make pnr-seeds` | runs seeds 1 to 4, two at a time, and reports all four |
 | `make timing-report SEED=n` | checks the report of an earlier run again |
-| `make pack` | packs the routed design of seed 1 into `build/top/seed1/detector.bit` |
+| `make pack SEED=n` | packs the routed design into `build/top/seed<n>/detector.bit`; a release needs `make pnr` to pass as well |
 | `make model` | runs the Murphi models (needs `rumur`, not part of CI) |
 | `make coverage` | runs the top-level scenarios with line coverage and reports it per RTL file (not part of CI) |
 
