@@ -13,6 +13,11 @@ LOG_DIR = os.path.join(ROOT, "build", "top", "tests")
 TOP_GEOMETRIES = [(160, 120), (320, 240)]
 JOBS = int(os.environ.get("TEST_JOBS", "6"))
 
+# The seed that the test command places, routes and packs, and the routing time limit there
+PNR_SEED = os.environ.get("PNR_SEED", "2")
+ROUTE_LIMIT = os.environ.get("ROUTE_LIMIT", "2700")
+MISSES = os.path.join(ROOT, "tests", "known_misses.tsv")
+
 
 def has_test_target(makefile):
     with open(makefile) as handle:
@@ -58,8 +63,24 @@ def checks():
         ("constraints", [python, "flow/check_constraints.py", "build/top/detector.json",
                          "constraints/detector.lpf"], {}),
         ("planted faults", [python, "flow/mutate.py", "--check"], {}),
+        ("place, route and pack 640x480", ["make", "--no-print-directory", "pack", f"SEED={PNR_SEED}",
+                                           f"ROUTE_LIMIT={ROUTE_LIMIT}"], {}),
+        ("timing 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}"], {}),
     ]
     return listed
+
+
+def listed_misses():
+    misses = {}
+    with open(MISSES) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[1].strip():
+                sys.exit(f"tests: {MISSES} line {number} needs a check name and a reason")
+            misses[fields[0]] = fields[1]
+    return misses
 
 
 def run_check(name, command, environment):
@@ -89,14 +110,21 @@ def run_check(name, command, environment):
 def main():
     os.chdir(ROOT)
     os.makedirs(LOG_DIR, exist_ok=True)
-    passed, failed, absent = [], [], []
+    passed, failed, absent, missed = [], [], [], []
     start = time.time()
     listed = checks()
+    misses = listed_misses()
+    unknown = set(misses) - {c[0] for c in listed}
+    if unknown:
+        sys.exit(f"tests: {MISSES} lists checks that do not exist: {', '.join(sorted(unknown))}")
 
-    # Checks that need the synthesized netlist wait for it; the rest run six at a time
-    after_synthesis = {"constraints", "planted faults"}
-    first = [c for c in listed if c[0] not in after_synthesis]
+    # Checks that need the synthesized netlist wait for it, the timing waits for the routed design,
+    # and the rest run six at a time
+    after_synthesis = {"constraints", "planted faults", "place, route and pack 640x480"}
+    after_routing = {"timing 640x480"}
+    first = [c for c in listed if c[0] not in after_synthesis | after_routing]
     second = [c for c in listed if c[0] in after_synthesis]
+    third = [c for c in listed if c[0] in after_routing]
     # Start the longest checks first
     longest = ["synthesis 640x480", "top testbench 160x120", "top testbench 320x240"]
     first.sort(key=lambda c: longest.index(c[0]) if c[0] in longest else len(longest))
@@ -106,9 +134,19 @@ def main():
         if code is None:
             print(f"ABSENT {name}: its script is not written yet", flush=True)
             absent.append(name)
+        elif code == 0 and name in misses:
+            print(f"FAIL   {name} ({seconds:.0f} s): passes but is listed as a miss in "
+                  f"{os.path.relpath(MISSES, ROOT)}; remove its line", flush=True)
+            failed.append(name)
         elif code == 0:
             print(f"PASS   {name} ({seconds:.0f} s)", flush=True)
             passed.append(name)
+        elif name in misses:
+            print(f"MISS   {name} ({seconds:.0f} s, exit {code}), listed: {misses[name]}", flush=True)
+            with open(log_path, errors="replace") as log:
+                for line in log.readlines()[-12:]:
+                    print(f"       {line.rstrip()}")
+            missed.append(name)
         else:
             print(f"FAIL   {name} ({seconds:.0f} s, exit {code}), last lines of "
                   f"{os.path.relpath(log_path, ROOT)}:", flush=True)
@@ -138,11 +176,21 @@ def main():
                             continue
                         print(f"RUN    {name}", flush=True)
                         pending.add(pool.submit(run_check, name, command, environment))
+                if outcome[0] == "place, route and pack 640x480":
+                    for name, command, environment in third:
+                        if outcome[1] != 0:
+                            print(f"FAIL   {name}: the design was not routed, so it cannot run", flush=True)
+                            failed.append(name)
+                            continue
+                        print(f"RUN    {name}", flush=True)
+                        pending.add(pool.submit(run_check, name, command, environment))
 
     print(f"tests: {time.time() - start:.0f} s in all")
     if absent:
         print(f"tests: not yet written, listed in the README's known issues: {', '.join(absent)}")
-    print(f"{len(passed)} passed, {len(failed)} failed")
+    if missed:
+        print(f"tests: listed misses, each in the README's known issues: {', '.join(missed)}")
+    print(f"{len(passed)} passed, {len(failed)} failed, {len(missed)} listed misses")
     sys.exit(1 if failed else 0)
 
 

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# Routing run
+
+import re
+import subprocess
+import sys
+
+# Accept a routed design whose only errors are missed clock frequencies, so that routing and timing
+# are judged apart; flow/timing_report.py fails the timing afterwards from the same report
+TIMING_ERROR = re.compile(r"^ERROR: Max frequency for clock .* MHz \(FAIL at [0-9.]+ MHz\)$")
+
+
+def main():
+    command = sys.argv[1:]
+    if not command:
+        sys.exit("route: no command given")
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    errors = []
+    legal = False
+    for line in process.stdout:
+        sys.stdout.write(line)
+        if line.startswith("ERROR:"):
+            errors.append(line.rstrip("\n"))
+        if line.startswith("Info: Router1 time") or line.startswith("Info: Routing complete."):
+            legal = True
+    code = process.wait()
+    sys.stdout.flush()
+
+    # Judge the run
+    if code == 0:
+        print("route: routed, every clock met")
+        return
+    if code == 124:
+        sys.exit("route: the routing run was stopped at its time limit")
+    other = [error for error in errors if not TIMING_ERROR.match(error)]
+    if not errors or other or not legal:
+        sys.exit(f"route: nextpnr failed with exit {code}" + "".join(f"\n  {error}" for error in other))
+    print(f"route: routed, {len(errors)} clock(s) missed, left to the timing report")
+
+
+if __name__ == "__main__":
+    main()
