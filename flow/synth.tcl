@@ -22,3 +22,6 @@ synth_ecp5 -top detector_top -json $json
 
 # Report the cells
 tee -q -o $report stat
+
+# Keep the global reset networks on flip-flop reset and clock pins alone
+exec python3 flow/split_resets.py $json >@ stdout

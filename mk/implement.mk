@@ -13,7 +13,7 @@ synth: | $(BUILD)
 	RTL_SOURCES="$(RTL_SOURCES)" \
 	$(STAGE) --stamp $(BUILD)/synth.sha256 --log $(BUILD)/synth.log \
 	    --environment FRAME_WIDTH --environment FRAME_HEIGHT --environment SYNTH_JSON \
-	    $(addprefix --input ,$(RTL_SOURCES) $(RTL_DATA) flow/synth.tcl flow/ecp5_cells.sv) \
+	    $(addprefix --input ,$(RTL_SOURCES) $(RTL_DATA) flow/synth.tcl flow/ecp5_cells.sv flow/split_resets.py) \
 	    --output $(SYNTH_JSON) --output $(BUILD)/utilization.txt \
 	    -- yosys -c flow/synth.tcl
 	@grep -A3 "Number of cells\|cells$$" $(BUILD)/utilization.txt | head -4 || true
