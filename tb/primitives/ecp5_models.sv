@@ -229,8 +229,9 @@ module MULT18X18D #(
 
     // Refuse the settings this model does not cover
     initial begin
-        if (!(REG_INPUTA_CLK inside {"NONE", "CLK0"}) || !(REG_INPUTB_CLK inside {"NONE", "CLK0"})
-            || !(REG_OUTPUT_CLK inside {"NONE", "CLK0"}) || REG_PIPELINE_CLK != "NONE"
+        if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0")
+            || (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0")
+            || (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") || REG_PIPELINE_CLK != "NONE"
             || REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_OUTPUT_CE != "CE0"
             || REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0" || REG_OUTPUT_RST != "RST0"
             || RESETMODE != "SYNC")
