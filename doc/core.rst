@@ -111,7 +111,7 @@ Band loading
 
 Each loader requests one plane row of one channel at a time, the 8 or 9 words that cover its strip's 32 cells, and passes the request to the group fetch through a dual-clock FIFO. The request names the row's address, the strip's first word and word count, the strip's 4-bit sequence number, and the slot, level, strip, row and channel.
 
-Strips ``3g`` to ``3g+2`` of a level form group ``g``, which covers cells ``66g`` to ``66g+75``. The group fetch serves the loaders in turn. When it serves a request, it joins every other loader's waiting request for the same row and channel of the same frame and level from another strip of the group, and it fetches the words from the first strip's start to the last strip's end once (19 words for an even group and 20 for an odd one when all three strips join). A request waits while a partner of its group has an older request waiting, or while a partner's last request was the one just before it and that loader will request again soon. It waits at most 32 ``clk_sys`` cycles, so a strip that falls behind lets its group go on alone. A fetch that would cross a 512-word SDRAM row is split in two. Every fetch is queued with the word range and sequence number of each loader it serves, and each returned word is written into the return FIFO of every loader whose range holds it. A loader therefore receives exactly its own strip's words in request order, whichever fetch brought them.
+Strips ``3g`` to ``3g+2`` of a level form group ``g``, which covers cells ``66g`` to ``66g+75``. The group fetch serves the loaders in turn. When it serves a request, it joins every other loader's waiting request for the same row and channel of the same frame and level from another strip of the group, and it fetches the words from the first strip's start to the last strip's end once (19 words for an even group and 20 for an odd one when all three strips join). A request waits while a partner of its group has an older request waiting, or while a partner's last request was the one just before it and that loader will request again soon. It waits at most 32 ``clk_sys`` cycles, so a strip that falls behind lets its group go on alone. A fetch that would cross a 512-word SDRAM row is split in two. The group fetch compares every pair of waiting requests into registers, whether they join, which waits for which and whose words start first and end last, so the choice and the span of a fetch are taken from registered comparisons in separate cycles. Every fetch is queued with the word range and sequence number of each loader it serves, and each returned word is written into the return FIFO of every loader whose range holds it. A loader therefore receives exactly its own strip's words in request order, whichever fetch brought them.
 
 A strip whose group has later strips not yet started in the same frame and level holds its first request for up to 50 us (6,250 cycles), so that the strips of a group start in step.
 
@@ -137,10 +137,12 @@ Beat   Work on one tree
 
 A window's trees are issued ahead of its reject decision. When the score stage rejects a window, the three younger trees of that window are squashed and issue moves to the next window at the next beat, so a window that rejects at tree ``k`` costs ``4(k + 4)`` cycles. After a window's last tree, the next window follows in the next beat, so two windows can be in flight. Trees 0 and 1 are kept for every window, and trees from 2 on are fetched two beats ahead from the model store into one of two buffer entries chosen by the tree's lowest bit. The four descriptors share one 4 x 208-bit distributed RAM (52 ``TRELLIS_DPR16X4``), read by the issue pointer into the first pipeline stage. Band outputs and the loader's RAM outputs are registered before any logic, because the block RAM output without its own register takes 4.3 ns. A band's output registers are cleared through their synchronous reset unless the band is the channel being read and the corner is not in column 0, so an OR of the ten registered outputs gives the corner without a 10-to-1 multiplexer. A node test is the sign of the rectangle sum less the threshold, taken in 18 bits: both lie below 2^17, so the difference is exact although the integrals wrap.
 
+The detector core takes the engines' hits in turn. It grants an engine its turn a cycle before it takes that engine's hit, so that the choice never reaches another engine's queue pointer in the same cycle, and it passes at most one hit every two cycles. An engine whose queue holds four hits stops issuing until the merge has taken some.
+
 Resets
 ------
 
-The asynchronous resets reach only control state: valid bits, state machines, FIFO pointers, counters that must start at a value, and what the engines show the dispatcher (issue row, end row and the split answer). Pipeline tags, score sums, corner addresses, the strip's geometry and addresses, and the integrator's counters and sums have no reset. A strip start loads every one of them before it is read, and an entry without its valid bit never reaches a hit, a window count or a band write. In one engine with its loader, 360 of the 2,007 flip-flops have an asynchronous reset.
+The asynchronous resets reach only control state: valid bits, state machines, FIFO pointers, counters that must start at a value, and what the engines show the dispatcher (issue row, end row and the split answer). Pipeline tags, score sums, corner addresses, the strip's geometry and addresses, and the integrator's counters and sums have no reset. A strip start loads every one of them before it is read, and an entry without its valid bit never reaches a hit, a window count or a band write. In one engine with its loader, 362 of the 2,009 flip-flops have an asynchronous reset.
 
 Because a register that is read before it is written would still pass a testbench that starts every register at zero, the tests run a second time with every register and memory started at a random value (``run_tests.py --random-init 1``). The second run fails, for example, when the engine's hit count loses its reset.
 
@@ -165,7 +167,7 @@ In the top-level ``smoke`` scenario at 160x120 (``tests/top/run --tests smoke``)
 Timing
 ------
 
-Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1`` and, for the core with the group fetch, ``runs/core-ooc-2``.
+Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, and for the smaller engine under ``runs/engine-area-1``.
 
 ==================  ===============  ===============  ==========================================
 Top                 ``clk_core``     ``clk_sys``      Note
@@ -173,9 +175,12 @@ Top                 ``clk_core``     ``clk_sys``      Note
 ``tree_engine``     170.0 and 170.9  above 300 MHz    met on two seeds
 ``detector_core``   135.1            168.4            not met, engines interleaved when placed
 ``detector_core``   119.7 and 113.5  120.7 and 119.3  with the group fetch, seeds 1 and 2, not met
+``tree_engine``     151.9 to 169.9   above 300 MHz    smaller engine, seeds 1, 2, 24 and 25,
+                                                      met on seed 25 only
+``detector_core``   127.1 and 118.9  141.9 and 130.9  smaller engines, seeds 1 and 2, not met
 ==================  ===============  ===============  ==========================================
 
-The engine, with its loader, band memories and model-store port, meets the target. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step. With the group fetch the core loses 8 to 18 MHz on ``clk_core`` against the previous core on the same seeds (127.9 and 131.2 MHz), and ``clk_sys`` no longer meets 133 MHz, because the group fetch joins loaders that are placed apart.
+The smaller engine reaches 151.9, 164.4, 165.0 and 169.9 MHz on seeds 1, 2, 24 and 25, against 161.4, 145.7, 160.5 and 165.4 MHz for the engine before it, so neither meets the target on every seed. The engine of ``runs/core-ooc-1`` met it on two seeds at commit ``3d5ab5d``, before the group fetch changed the loader. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step. With the group fetch the core loses 8 to 18 MHz on ``clk_core`` against the previous core on the same seeds (127.9 and 131.2 MHz), and ``clk_sys`` no longer meets 133 MHz, because the group fetch joins loaders that are placed apart.
 
 Tests
 -----

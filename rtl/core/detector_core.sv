@@ -144,10 +144,13 @@ module detector_core
         );
     end
 
-    // Merge the engines' hits in turn
-    logic [1:0] turn;
-    logic       take;
-    logic [1:0] chosen;
+    // Merge the engines' hits in turn, granting an engine a cycle before its hit is taken, so that no path runs
+    // from one engine's queue through the choice into another engine's pointer
+    logic [1:0]             turn;
+    logic                   take;
+    logic [1:0]             chosen;
+    logic [NUM_ENGINES-1:0] grant;
+    logic [1:0]             granted;
 
     always_comb begin
         take = 1'b0;
@@ -160,24 +163,34 @@ module detector_core
                 chosen = candidate;
             end
         end
-        if (hit_valid && !hit_ready) take = 1'b0;
-        engine_hit_ready = '0;
-        engine_hit_ready[chosen] = take;
+        if ((hit_valid && !hit_ready) || grant != '0) take = 1'b0;
     end
+
+    assign engine_hit_ready = grant;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
+            grant     <= '0;
             hit_valid <= 1'b0;
             hit       <= '0;
             turn      <= '0;
         end else begin
-            if (hit_valid && hit_ready) hit_valid <= 1'b0;
+            grant <= '0;
             if (take) begin
+                grant[chosen] <= 1'b1;
+                turn          <= (chosen == 2'(NUM_ENGINES - 1)) ? 2'd0 : chosen + 1'b1;
+            end
+            if (grant != '0) begin
                 hit_valid <= 1'b1;
-                hit       <= engine_hit[chosen];
-                turn      <= (chosen == 2'(NUM_ENGINES - 1)) ? 2'd0 : chosen + 1'b1;
+                hit       <= engine_hit[granted];
+            end else if (hit_valid && hit_ready) begin
+                hit_valid <= 1'b0;
             end
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (take) granted <= chosen;
     end
 
     // Count hits of each list not yet handed to suppression

@@ -123,6 +123,18 @@ module group_fetch
     logic [ENGINES-1:0][ENGINES-1:0] joins;
     logic [ENGINES-1:0]              held_back;
 
+    // Order the heads' word ranges in the same snapshot, because a chosen head holds its fields from before the choice
+    logic [ENGINES-1:0][ENGINES-1:0] starts_before, ends_after;
+
+    always_ff @(posedge clk_sys) begin
+        for (int e = 0; e < ENGINES; e++) begin
+            for (int f = 0; f < ENGINES; f++) begin
+                starts_before[e][f] <= head_first[e] < head_first[f];
+                ends_after[e][f]    <= head_end[e] > head_end[f];
+            end
+        end
+    end
+
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             seen      <= '0;
@@ -263,15 +275,31 @@ module group_fetch
         end
     end
 
-    // Take the chosen heads' words and find their span
+    // Take the chosen heads' words and find their span from the ordered pairs
     always_ff @(posedge clk_sys) begin
         if (fetch_state == FETCH_SPAN) begin
             logic [6:0] low, high;
-            low  = 7'd127;
-            high = '0;
+            logic       found_low, found_high;
+            low        = '0;
+            high       = '0;
+            found_low  = 1'b0;
+            found_high = 1'b0;
             for (int e = 0; e < ENGINES; e++) begin
-                if (chosen_mask[e] && head_first[e] < low) low = head_first[e];
-                if (chosen_mask[e] && head_end[e] > high) high = head_end[e];
+                logic lowest, highest;
+                lowest  = chosen_mask[e];
+                highest = chosen_mask[e];
+                for (int f = 0; f < ENGINES; f++) begin
+                    if (f != e && chosen_mask[f] && starts_before[f][e]) lowest = 1'b0;
+                    if (f != e && chosen_mask[f] && ends_after[f][e])    highest = 1'b0;
+                end
+                if (lowest && !found_low) begin
+                    low       = head_first[e];
+                    found_low = 1'b1;
+                end
+                if (highest && !found_high) begin
+                    high       = head_end[e];
+                    found_high = 1'b1;
+                end
             end
             span_first     <= low;
             span_end       <= high;
