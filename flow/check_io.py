@@ -19,11 +19,18 @@ def main():
     except (OSError, ValueError, StopIteration) as error:
         sys.exit(f"io: {args.routed} cannot be read: {error}")
 
-    # Name every pad net after its port bit
+    # Name every pad net after its port bit. A netlist routed from a placed netlist lists no ports, so
+    # top-level net names stand in for them there.
     net_to_port = {}
-    for name, port in module["ports"].items():
+    for name, port in module.get("ports", {}).items():
         for index, bit in enumerate(port["bits"]):
             net_to_port[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+    if not net_to_port:
+        for name, net in module.get("netnames", {}).items():
+            if "." in name or "$" in name:
+                continue
+            for index, bit in enumerate(net["bits"]):
+                net_to_port.setdefault(bit, name if len(net["bits"]) == 1 else f"{name}[{index}]")
 
     # Index the I/O logic cells by site
     logic_at = {}
