@@ -18,7 +18,7 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 2 (`PNR_SEED` changes it) before it checks the timing of every clock.
+It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 3 (`PNR_SEED` changes it) before it checks the timing of every clock.
 
 The checks run six at a time (`TEST_JOBS` changes that). Synthesis takes about 10 minutes, placement 15 to 20 and routing 7 to 15 more, so the test command takes about 50 minutes in all, well beyond the 20 it aims at. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A listed check that passes fails the run until its line is removed. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
@@ -102,21 +102,27 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- The complete design does not route. It fills 88% of the logic cells and 91% of the EBRs, router2 diverges and router1 makes little progress, after either placer (`runs/top-pnr-5`, `runs/top-pnr-6`). No clock has a routed figure, and the placement estimates miss `clk_sys` and `clk_core` by half. `runs/area-1` shows where the cells go and proposes the first reductions.
-- The detector core misses its out-of-context targets since the group fetch (119.7 MHz on `clk_core` against 167, 120.7 MHz on its `clk_sys` side against 133). The core before the group fetch reached 135.5 MHz on `clk_core`, also below 167 (`runs/core-ooc-1`, `runs/core-ooc-2`).
-- The resampler misses 133 MHz out of context on seed 3 (129.6 MHz) since it reads the factors from frame control. Its paths run from a register through a multiplier placed far away. The multipliers' own registers would remove them (`runs/area-1`).
+- Timing is not met on the complete design. The design routes at 68 to 72% of the logic cells, but `clk_sys` and `clk_core` reach 67.4 and 78.3 MHz against 100 and 125 MHz (`runs/top-pnr-8`, seed 2). The worst paths run through frame control's choice of the newest buffer and from a records unit into the monitor's box store; both were changed since (frame control's searches now read stored order bits, and the box store registers its inputs), and the test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Router2 can loop on one overused wire for ever: seed 1 of run 8 did so twice. A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command), and the test command routes seed 3, which routed in `runs/top-pnr-10`.
+- The detector core misses its out-of-context targets of 167 MHz on `clk_core` and 133 MHz on its `clk_sys` side. The hit merge was the limit, and granting a hit a cycle early lifted the core to 127.1 and 118.9 MHz on `clk_core` (seeds 1 and 2).
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
-- The test command does not place, route or pack, because the complete design does not route and a place and route takes longer than the test command's aim. So CI synthesizes the production geometry but does not pack a bitstream.
-- At 640x480 only the smoke scenario has run, one frame per camera (`runs/top-sim-1`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run. The four-state run (`make -C tests/gate four-state`) passed once during the integration fixes and was not run again after the group fetch.
-- The engines' EBR count is 11 each (ten bands and one loader FIFO) against 10 planned, each records unit uses 6 EBRs against 3, and the dispatchers, frame control and the writers had no line in the resource estimate.
+- The test command takes about 50 minutes, because it places, routes and packs the complete design, against the 20 minutes it aims at.
+- At 640x480 only the smoke scenario has run, one frame per camera (`runs/top-sim-2`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run.
+- The multipliers of the resampler and of the records unit use their own registers, and nextpnr does not time the multiply inside the `MULT18X18D` between them. The delay there was not checked against the device data sheet.
+- Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
-- The top-level scenarios never reject a window early in the tree engine, never overload the slots (slot preemption, a drop with no slot free) and never overflow the hit list or the record set. The unit testbenches cover these, but an error in how the units meet there would go unseen. Coverage counts lines only (`runs/coverage-1`).
+- From reading the code, not from a simulation: a frame dropped within about 110 us of the previous frame's last pixel clears the resampler and the writer, so the previous frame's last rows are lost.
+- The capture FIFO covers a writer hold of about 6,000 `clk_sys` cycles when the hold starts as the rows of levels 4 and 8 run. A longer hold drops the frame (`DROP_LINE`).
+- The resampler's factor banks are shown to keep a frame's last rows on its own set only by the resampler testbench. The top-level `boundary` scenario also passes with one bank, because at 160x120 the late rows fall in levels without windows.
+- The dispatcher starts a strip from an entry chosen a cycle earlier, which is correct only because no strip becomes splittable later than five cycles after an action while the next choice waits seven. Lockstep runs against the previous dispatcher found no difference, but they are not committed, and there is neither a proof nor an assertion. Its readable-row memory is never cleared, which is safe because a strip starts on a level only after a `ROWS` message of the same frame has set that level's flag.
+- The block RAMs of the extraction and the writers are built without collision logic (`no_rw_check`), because no read whose data is used meets a write to the same word. The `COLLISION_POISON` check of the unit builds was seen to fail only on a standalone memory test.
+- A commit reads the staging set for up to about 130 `clk_sys` cycles after the `COMMIT` byte, and the host port relies on the SPI timing for no staging write to land in that time.
+- The top-level scenarios never reject a window early in the tree engine, never overload the slots (slot preemption, a drop with no slot free) and never overflow the hit list or the record set. The unit testbenches cover these, but an error in how the units meet there would go unseen. Coverage counts lines only (`runs/coverage-1`, measured before the area work).
 - The testbench checks only the `ABORTED` bit of the headers that a core reset produces, not their unfinished count or record count.
 - An SPI access cannot land in the first `clk_sys` cycle after a requested reset ends, because a command takes 24 SCLK periods. The scenarios access the port from mid-sequence, so the first access after the release is decided in the cycle the port sees it.
 - The SDRAM I/O timing is on paper (`doc/sdram.rst`), with assumed board and part figures. The testbench delays read data by the budget's round trip, and its model ignores input changes in the instant it releases the bus.
 - The Murphi models run at two slots and three RGB buffers, because the production sizes ran past five minutes. They leave out resets, split on idle, the second camera and display select.
-- nextpnr 0.11 printed no hold report in any run, so hold is unchecked.
-- The resampler and the records unit use names before declaring them. Synthesis accepts this through `--allow-use-before-declare`.
+- nextpnr 0.11 printed no hold report in any run, so hold is unchecked. No bitstream was run on a board.
+- The resampler uses names before declaring them. Synthesis accepts this through `--allow-use-before-declare`.
 - `DETECT_EN` is read by the host port only. Frames are evaluated whether it is set or not.
 - Capture registers the camera inputs again in fabric flops behind the I/O-cell registers, which adds one PCLK of latency.
-- A frame's last cell rows may be resampled with the next frame's factors if the host commits a new set in the one line between a frame's last pixel and the next VSYNC, because frame control replaces its copy at VSYNC while the extraction still delivers the last rows.
