@@ -47,40 +47,43 @@ The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N 
 
 ## Status
 
-Each figure names the run or command that made it and the commit it was made at. Merge commit `3bb596c` brought the group fetch into main.
+Each figure names the run or command that made it and the commit it was made at. The RTL of the figures marked `56e1523` is unchanged up to `41d7b1b`.
 
 ### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 10 of 10 pass | `.ci/run` on `ca0388a` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | same run |
-| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact with the 2,048-tree case (header alone, no record in that case) and with the `detections` case (11 records per camera) | `runs/top-sim-1`, commit `ca0388a` |
-| Unit testbenches | all pass | 11 of 11 folders pass | same run |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 11 of 11 pass | `tests/top/run` at 160x120 on `56e1523` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `.ci/run` on `ca0388a`; see the clean-checkout row for the current commit |
+| Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact with the 2,048-tree case (header alone, no record in that case) and with the `detections` case (11 records per camera) | `runs/top-sim-2`, commit `d3b508b` |
+| Unit testbenches | all pass | every folder passes | `make test` on `41d7b1b` (clean-checkout row) |
+| Four-state run of the elaborated RTL | no unknown control output after reset, planted unknown caught | passes | `make -C tests/gate four-state` on `dfb656e` |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame, 130 tests pass | `python3 -m pytest tests/model` |
 | Murphi models | finish without error within 5 minutes each | 4 runs pass, 12 to 104 s | `make model`, `runs/model-2` |
-| Band-read factor | at most 1.5 | 1.455 at 640x480, 1.06 at 160x120 with the group fetch | `runs/top-sim-1`; top-level `smoke` at 160x120, `runs/core-ooc-2` |
-| Engine cycles, 640x480 frame, fast memory | within 3.75 M cycles (30 ms at 125 MHz) | uniform 2.74 M, skewed 3.16 M, concentrated strip 3.63 M, none unfinished | `make -C tests/unit/core performance`, `runs/core-ooc-2` |
+| Band-read factor | at most 1.5 | 1.455 at 640x480 | `runs/top-sim-2` |
+| Engine cycles, 640x480 frame, fast memory | within 3.75 M cycles (30 ms at 125 MHz) | uniform 2.74 M, skewed 3.16 M, concentrated strip 3.63 M, none unfinished | `make -C tests/unit/core performance` on `56e1523` |
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
 | SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
-| Line coverage of the RTL by the top-level testbench | 90% | 95.8% (3,988 of 4,163 lines) | `make coverage`, `runs/coverage-1`, commit `ca0388a` |
-| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, run before the commit that drew M12 and M13 was made, on its tree |
-| Test command on a clean checkout | under 20 minutes | 15.5 min of tests after the installs, 23 passed, 0 failed | `.ci/run` on `4b0ba04` (12 min on `ca0388a` on a quieter machine) |
+| Line coverage of the RTL by the top-level testbench | 90% | 95.8% (3,988 of 4,163 lines), before the area work | `make coverage`, `runs/coverage-1`, commit `ca0388a` |
+| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check` in `make test` |
+| Test command on a clean checkout | under 20 minutes | see below | `.ci/run` |
 
 ### Implementation
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, runs 1 to 3 |
-| Logic cells | about 48,000 LUTs estimated | 74,052 of 83,640 placed (88%) | `runs/top-pnr-6`, commit `a8e34d9` |
-| EBR | 172 estimated | 190 of 208 (91%) | `runs/top-pnr-6` |
-| Multipliers | 100 estimated | 102 of 156 | `runs/top-pnr-5` |
-| Complete design routed | routes | missed, router2 and router1 do not converge | `runs/top-pnr-4` to `runs/top-pnr-6` |
-| `clk_sys` | 100 MHz | 51.4 MHz placement estimate, missed | `runs/top-pnr-6` (HeAP placer) |
-| `clk_core` | 125 MHz | 50.4 MHz placement estimate, missed | `runs/top-pnr-6` (HeAP placer) |
-| `clk_pix`, camera clocks | 25 and 26 MHz | 74.7, 97.2 and 89.8 MHz placement estimates | `runs/top-pnr-6` (HeAP placer) |
-| Seeds 2 to 4, hold, bitstream | release items | not run | |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-10` |
+| Logic cells | about 48,000 LUTs estimated | 57,770 of 83,640 placed (69%) | `runs/top-pnr-10`, commit `56e1523` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-10` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-10` |
+| Complete design routed | routes | seed 3 routes; seeds 1, 2 and 4 did not converge in the time given | `runs/top-pnr-10` |
+| `clk_sys` | 100 MHz | 72.78 MHz, missed | `runs/top-pnr-10`, seed 3 |
+| `clk_core` | 125 MHz | 83.32 MHz, missed | `runs/top-pnr-10`, seed 3 |
+| `clk_pix` | 25 MHz | 65.85 MHz | `runs/top-pnr-10`, seed 3 |
+| Camera clocks | 26 MHz | 98.72 and 102.09 MHz | `runs/top-pnr-10`, seed 3 |
+| Bitstream | packs | packed by the test command from seed 3 | `make pack SEED=3` |
+| Hold | met | not reported by nextpnr 0.11 | |
 
 ### Units out of context
 
@@ -88,17 +91,19 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 | Unit | Target (MHz) | Seeds 1 to 4 (MHz) | Source |
 |---|---|---|---|
-| Channel extraction | 133 | 146.5, 143.0, 137.0, 152.7 | `runs/area-1`, `runs/extract-ooc-1` |
-| Pyramid resampler | 133 | 146.9, 148.4, 129.6 (missed), 147.4 | `runs/area-1` |
-| Pyramid writer | 133 | 134.1, 143.6, 150.7, 150.0 | `runs/pyramid-ooc-1` |
-| RGB writer | 133 | 152.6, 165.3, 153.8, 145.1 | `runs/pyramid-ooc-1` |
+| Channel extraction | 133 | 147.4, 148.0, 148.2, 149.7 | `runs/periph-area-1` |
+| Pyramid resampler | 133 | 150.4, 149.1, 148.1, 164.1 (seeds 5 to 8: 154.7, 152.5, 152.2, 160.4) | `runs/factors-1` |
+| Pyramid writer | 133 | 151.5, 142.5, 145.9, 151.1 | `runs/periph-area-1` |
+| RGB writer | 133 | 175.8, 183.9, 173.2, 180.2 | `runs/periph-area-1` |
+| Frame control | 133 | 133.2, 134.3 (seeds 1, 2) | `runs/factors-1` |
+| Host port | 133 | 179.0, 168.8 (seeds 1, 2) | `runs/factors-1` |
 | SDRAM channel | 133 | 139.1, 136.2, 137.8, 138.0 | `runs/sdram-ooc-1` |
-| Host port | 133 | met on four seeds | `runs/periph-ooc-2` |
 | Camera capture | 133 | 192.2, 200.0, 199.2, 198.9 | `runs/periph-ooc-1` |
-| Suppression and records | 167 | 172.8, 167.8, 169.0, 168.2 | `runs/periph-ooc-1` |
-| Tree engine with loader and bands | 167 | 170.9, 170.0 (seeds 24, 25) | `runs/core-ooc-1` |
-| Detector core, `clk_core` | 167 | 119.7, 113.5 (seeds 1, 2), missed | `runs/core-ooc-2` |
-| Detector core, `clk_sys` side | 133 | 120.7, 119.3 (seeds 1, 2), missed | `runs/core-ooc-2` |
+| Suppression and records, `clk_core` | 167 | 172.6, 168.9, 170.5, 169.2 | `runs/records-area-1` |
+| Suppression and records, `clk_sys` side | 133 | 172.8, 168.9, 181.2, 166.6 | `runs/records-area-1` |
+| Strip dispatcher alone | 167 | 179.5, 176.6, 191.0, 177.7 | `runs/dispatch-1` |
+| Detector core, `clk_core` | 167 | 127.1, 118.9 (seeds 1, 2), missed | commit `b752eb6` |
+| Detector core, `clk_sys` side | 133 | 141.9, 130.9 (seeds 1, 2), missed on seed 2 | commit `b752eb6` |
 
 ## Known issues
 
