@@ -115,7 +115,7 @@ Strips ``3g`` to ``3g+2`` of a level form group ``g``, which covers cells ``66g`
 
 A strip whose group has later strips not yet started in the same frame and level holds its first request for up to 50 us (6,250 cycles), so that the strips of a group start in step.
 
-Returns of an older sequence number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight. The loader judges its credit a cycle ahead, counting the request being pushed, and takes each popped word off its count a cycle late. Both only overstate the words in flight, so the 56-word credit still holds and no adder lies on the path to the request decision.
+Returns of an older sequence number are dropped, and a new strip's requests wait until the old strip's returns have all come back, so a number is never reused while words of it are in flight. The loader compares its count of words in flight with a limit set at the strip start, the 56-word credit less the row's words, so that no adder lies on the path to the request decision.
 
 Each loader computes its row addresses in 512-word blocks, because every plane and slot starts on a block. It keeps the ten channels' bases of its strip's slot and level in a small distributed RAM and adds the row offset, which fits 15 bits at 640x480, to the block number.
 
@@ -175,12 +175,11 @@ Top                 ``clk_core``     ``clk_sys``      Note
 ``tree_engine``     170.0 and 170.9  above 300 MHz    met on two seeds
 ``detector_core``   135.1            168.4            not met, engines interleaved when placed
 ``detector_core``   119.7 and 113.5  120.7 and 119.3  with the group fetch, seeds 1 and 2, not met
-``tree_engine``     151.9 to 169.9   above 300 MHz    smaller engine, seeds 1, 2, 24 and 25,
-                                                      met on seed 25 only
-``detector_core``   127.1 and 118.9  141.9 and 130.9  smaller engines, seeds 1 and 2, not met
+``tree_engine``     170.6 and 169.9  above 300 MHz    smaller engine, seeds 1 and 2, met
+``detector_core``   127.0 and 123.6  135.9 and 130.0  smaller engines, seeds 1 and 2, not met
 ==================  ===============  ===============  ==========================================
 
-The smaller engine reaches 151.9, 164.4, 165.0 and 169.9 MHz on seeds 1, 2, 24 and 25, against 161.4, 145.7, 160.5 and 165.4 MHz for the engine before it, so neither meets the target on every seed. The engine of ``runs/core-ooc-1`` met it on two seeds at commit ``3d5ab5d``, before the group fetch changed the loader. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step. With the group fetch the core loses 8 to 18 MHz on ``clk_core`` against the previous core on the same seeds (127.9 and 131.2 MHz), and ``clk_sys`` no longer meets 133 MHz, because the group fetch joins loaders that are placed apart.
+The smaller engine, with its loader, band memories and model-store port, meets the target on seeds 1 and 2, where the engine before it reached 161.4 and 145.7 MHz, limited by the loader's credit check. The whole core does not, because the three engines are placed over each other's band memories and its paths run between them. A floorplan that keeps each engine over its own band memories is the next step. With the group fetch the core loses 8 to 18 MHz on ``clk_core`` against the previous core on the same seeds (127.9 and 131.2 MHz), and ``clk_sys`` no longer meets 133 MHz, because the group fetch joins loaders that are placed apart.
 
 Tests
 -----

@@ -147,15 +147,13 @@ module band_loader
                                   && ({1'b0, fetch_row} <= {1'b0, done_row, 1'b0} + 9'd30);
     end
 
-    // Judge the credit a cycle ahead from the count and the push it is taking, which overstates the words in
-    // flight by the one word popped meanwhile, to keep the adder out of the issue decision
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) credit_ok <= 1'b0;
-        else          credit_ok <= (RETURN_DEPTH_LOG2+2)'(outstanding)
-                                 + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+2)'({row_words, 1'b0})
-                                                                    : (RETURN_DEPTH_LOG2+2)'(row_words))
-                                <= (RETURN_DEPTH_LOG2+2)'(RETURN_CREDIT);
-    end
+    // Compare the count with the credit left for one more row, which changes only at a strip start, so that no
+    // adder lies ahead of the issue decision
+    logic [RETURN_DEPTH_LOG2:0] row_limit;
+
+    always_ff @(posedge clk_core) row_limit <= (RETURN_DEPTH_LOG2+1)'(RETURN_CREDIT) - (RETURN_DEPTH_LOG2+1)'(row_words);
+
+    assign credit_ok = outstanding <= row_limit;
 
     assign issue_row = (fetch_state == FETCH_RUN) && !command_push && row_allowed && credit_ok
                     && drained && !holding && !start && !stop;
@@ -269,20 +267,12 @@ module band_loader
         end
     end
 
-    // Count words pushed and not yet popped, taking each pop a cycle late so the count never waits on the
-    // integrator, which only overstates the words in flight
-    logic popped;
-
+    // Count words pushed and not yet popped
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            popped      <= 1'b0;
-            outstanding <= '0;
-        end else begin
-            popped      <= word_pop;
-            outstanding <= outstanding
-                         + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(row_words) : '0)
-                         - (RETURN_DEPTH_LOG2+1)'(popped);
-        end
+        if (rst_core) outstanding <= '0;
+        else          outstanding <= outstanding
+                                     + ((command_push && command_ready) ? (RETURN_DEPTH_LOG2+1)'(row_words) : '0)
+                                     - (RETURN_DEPTH_LOG2+1)'(word_pop);
     end
 
     // Report when every requested word has come back, stale ones included
