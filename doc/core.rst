@@ -142,7 +142,7 @@ The detector core takes the engines' hits in turn. It grants an engine its turn 
 Resets
 ------
 
-The asynchronous resets reach only control state: valid bits, state machines, FIFO pointers, counters that must start at a value, and what the engines show the dispatcher (issue row, end row and the split answer). Pipeline tags, score sums, corner addresses, the strip's geometry and addresses, and the integrator's counters and sums have no reset. A strip start loads every one of them before it is read, and an entry without its valid bit never reaches a hit, a window count or a band write. In one engine with its loader, 362 of the 2,009 flip-flops have an asynchronous reset.
+The asynchronous resets reach only control state: valid bits, state machines, FIFO pointers, counters that must start at a value, and what the engines show the dispatcher (issue row, end row and the split answer). Pipeline tags, score sums, corner addresses, the strip's geometry and addresses, and the integrator's counters and sums have no reset. A strip start loads every one of them before it is read, and an entry without its valid bit never reaches a hit, a window count or a band write. In one engine with its loader, 360 of the 2,012 flip-flops have an asynchronous reset.
 
 Because a register that is read before it is written would still pass a testbench that starts every register at zero, the tests run a second time with every register and memory started at a random value (``run_tests.py --random-init 1``). The second run fails, for example, when the engine's hit count loses its reset.
 
