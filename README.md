@@ -102,14 +102,15 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 | Suppression and records, `clk_core` | 167 | 172.6, 168.9, 170.5, 169.2 | `runs/records-area-1` |
 | Suppression and records, `clk_sys` side | 133 | 172.8, 168.9, 181.2, 166.6 | `runs/records-area-1` |
 | Strip dispatcher alone | 167 | 179.5, 176.6, 191.0, 177.7 | `runs/dispatch-1` |
-| Detector core, `clk_core` | 167 | 127.1, 118.9 (seeds 1, 2), missed | commit `b752eb6` |
-| Detector core, `clk_sys` side | 133 | 141.9, 130.9 (seeds 1, 2), missed on seed 2 | commit `b752eb6` |
+| Tree engine with loader and bands | 167 | 170.6, 169.9, 168.5, 171.8 (seeds 1, 2, 24, 25) | `runs/engine-area-1` |
+| Detector core, `clk_core` | 167 | 127.0, 123.6 (seeds 1, 2), missed | `runs/engine-area-1` |
+| Detector core, `clk_sys` side | 133 | 135.9, 130.0 (seeds 1, 2), missed on seed 2 | `runs/engine-area-1` |
 
 ## Known issues
 
 - Timing is not met on the complete design. The design routes at 68 to 72% of the logic cells, but `clk_sys` and `clk_core` reach 67.4 and 78.3 MHz against 100 and 125 MHz (`runs/top-pnr-8`, seed 2). The worst paths run through frame control's choice of the newest buffer and from a records unit into the monitor's box store; both were changed since (frame control's searches now read stored order bits, and the box store registers its inputs), and the test command lists the timing check as a miss (`tests/known_misses.tsv`).
 - Router2 can loop on one overused wire for ever: seed 1 of run 8 did so twice. A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command), and the test command routes seed 3, which routed in `runs/top-pnr-10`.
-- The detector core misses its out-of-context targets of 167 MHz on `clk_core` and 133 MHz on its `clk_sys` side. The hit merge was the limit, and granting a hit a cycle early lifted the core to 127.1 and 118.9 MHz on `clk_core` (seeds 1 and 2).
+- The detector core misses its out-of-context targets of 167 MHz on `clk_core` and 133 MHz on its `clk_sys` side. Granting a hit a cycle early and taking the loader's credit off the request decision lifted the core to 127.0 and 123.6 MHz on `clk_core` and 135.9 and 130.0 MHz on `clk_sys` (seeds 1 and 2, `runs/engine-area-1`). The worst `clk_core` path now runs inside the dispatcher.
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
 - The test command takes about 50 minutes, because it places, routes and packs the complete design, against the 20 minutes it aims at.
 - At 640x480 only the smoke scenario has run, one frame per camera (`runs/top-sim-2`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run.
