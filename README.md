@@ -123,6 +123,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The dispatcher starts a strip from an entry chosen a cycle earlier, which is correct only because no strip becomes splittable later than five cycles after an action while the next choice waits seven. Lockstep runs against the previous dispatcher found no difference, but they are not committed, and there is neither a proof nor an assertion. Its readable-row memory is never cleared, which is safe because a strip starts on a level only after a `ROWS` message of the same frame has set that level's flag.
 - The block RAMs of the extraction and the writers are built without collision logic (`no_rw_check`), because no read whose data is used meets a write to the same word. The `COLLISION_POISON` check of the unit builds was seen to fail only on a standalone memory test.
 - A commit reads the staging set for up to about 130 `clk_sys` cycles after the `COMMIT` byte, and the host port relies on the SPI timing for no staging write to land in that time.
+- The core's hit merge passes at most one hit every two cycles, and an engine with four hits queued stops issuing until the merge takes one. What this costs in a frame where nearly every window is a hit was not measured.
 - The top-level scenarios never reject a window early in the tree engine, never overload the slots (slot preemption, a drop with no slot free) and never overflow the hit list or the record set. The unit testbenches cover these, but an error in how the units meet there would go unseen. Coverage counts lines only (`runs/coverage-1`, measured before the area work).
 - The testbench checks only the `ABORTED` bit of the headers that a core reset produces, not their unfinished count or record count.
 - An SPI access cannot land in the first `clk_sys` cycle after a requested reset ends, because a command takes 24 SCLK periods. The scenarios access the port from mid-sequence, so the first access after the release is decided in the cycle the port sees it.
