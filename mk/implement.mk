@@ -50,11 +50,11 @@ route: place
 	    --router2-heatmap $(SEED_DIR)/heatmap/seed$(SEED) --textcfg $(SEED_DIR)/detector.config \
 	    --write $(SEED_DIR)/routed.json --report $(SEED_DIR)/report.json --seed $(SEED)
 	@tail -n 1 $(SEED_DIR)/nextpnr.log
+	$(PYTHON) flow/check_io.py $(SEED_DIR)/routed.json
 
-# Check every clock and the SDRAM I/O registers of a routed seed
+# Check every clock of a routed seed
 pnr: route
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
-	$(PYTHON) flow/check_io.py $(SEED_DIR)/routed.json
 
 # Run the four seeds two at a time, because nextpnr runs on one core
 PNR_JOBS ?= 2
@@ -67,7 +67,6 @@ pnr-seed-%:
 
 timing-report:
 	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
-	$(PYTHON) flow/check_io.py $(SEED_DIR)/routed.json
 
 pack: route
 	@$(STAGE) --stamp $(SEED_DIR)/pack.sha256 --log $(SEED_DIR)/ecppack.log \

@@ -33,8 +33,8 @@ You can run the stages alone:
 | `make pins-check` | checks that the committed pin files match the generator and the device database |
 | `make synth` | synthesizes `detector_top` at 640x480 into `build/top/detector.json` |
 | `make place SEED=n` | places on grade 8 into `build/top/seed<n>/placed.json` |
-| `make route SEED=n` | routes the placed seed with router2 on four threads, with congestion heatmaps in `heatmap/` |
-| `make pnr SEED=n` | routes, then checks the timing of every clock and the SDRAM I/O registers |
+| `make route SEED=n` | routes the placed seed with router2 on four threads, with congestion heatmaps in `heatmap/`, and checks the SDRAM I/O registers |
+| `make pnr SEED=n` | routes, then checks the timing of every clock |
 | `make pnr-seeds` | runs seeds 1 to 4, two at a time, and reports all four |
 | `make timing-report SEED=n` | checks the report of an earlier run again |
 | `make pack SEED=n` | packs the routed design into `build/top/seed<n>/detector.bit`; a release needs `make pnr` to pass as well |
