@@ -19,7 +19,7 @@ Camera 0 is green and camera 1 red.
 | Free placement (run 10) | 72.78 | 83.32 | 65.85 | 95 iterations, 260 s |
 | Halves | 69.47 | 82.64 | 68.44 | 155 iterations, 485 s |
 
-The placement estimates rose (seed 3 from 57.28 to 66.96 MHz on `clk_sys`, seed 1 from 57.05 to 63.78 MHz), but the routed figures did not. Seed 1 with the floorplan was still routing at the time of this record.
+The placement estimates rose (seed 3 from 57.28 to 66.96 MHz on `clk_sys`, seed 1 from 57.05 to 63.78 MHz), but the routed figures did not. Seed 1 with the floorplan had 1,117 overused wires at iteration 45, after 641 at iteration 30, and was stopped.
 
 ## Cause
 
