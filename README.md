@@ -18,7 +18,7 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 3 (`PNR_SEED` changes it) before it checks the timing of every clock.
+It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 4 (`PNR_SEED` changes it) before it checks the timing of every clock.
 
 The checks run six at a time (`TEST_JOBS` changes that). Synthesis takes about 10 minutes, placement 15 to 20 and routing 7 to 15 more, so the test command takes about 50 minutes in all, well beyond the 20 it aims at. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A listed check that passes fails the run until its line is removed. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
@@ -47,7 +47,7 @@ The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N 
 
 ## Status
 
-Each figure names the run or command that made it and the commit it was made at. The RTL of the figures marked `56e1523` is unchanged up to `41d7b1b`.
+Each figure names the run or command that made it and the commit it was made at. The RTL of the figures marked `b0723d5` is that of the commit the test command was last run on.
 
 ### Function
 
@@ -73,16 +73,16 @@ Each figure names the run or command that made it and the commit it was made at.
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-10` |
-| Logic cells | about 48,000 LUTs estimated | 57,770 of 83,640 placed (69%) | `runs/top-pnr-10`, commit `56e1523` |
-| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-10` |
-| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-10` |
-| Complete design routed | routes | seed 3 routes; seeds 1, 2 and 4 did not converge in the time given | `runs/top-pnr-10` |
-| `clk_sys` | 100 MHz | 72.78 MHz, missed | `runs/top-pnr-10`, seed 3 |
-| `clk_core` | 125 MHz | 83.32 MHz, missed | `runs/top-pnr-10`, seed 3 |
-| `clk_pix` | 25 MHz | 65.85 MHz | `runs/top-pnr-10`, seed 3 |
-| Camera clocks | 26 MHz | 98.72 and 102.09 MHz | `runs/top-pnr-10`, seed 3 |
-| Bitstream | packs | packed by the test command from seed 3 | `make pack SEED=3` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-12` |
+| Logic cells | about 48,000 LUTs estimated | 58,617 of 83,640 placed (70%) | `runs/top-pnr-12`, commit `b0723d5` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-12` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-12` |
+| Complete design routed | routes | seed 4 routes; seeds 1 to 3 did not converge in the time given | `runs/top-pnr-12` |
+| `clk_sys` | 100 MHz | 72.50 MHz, missed | `runs/top-pnr-12`, seed 4 |
+| `clk_core` | 125 MHz | 90.69 MHz, missed | `runs/top-pnr-12`, seed 4 |
+| `clk_pix` | 25 MHz | 65.40 MHz | `runs/top-pnr-12`, seed 4 |
+| Camera clocks | 26 MHz | 103.03 and 100.32 MHz | `runs/top-pnr-12`, seed 4 |
+| Bitstream | packs | packed by the test command from seed 4 | `make pack SEED=4` |
 | Hold | met | not reported by nextpnr 0.11 | |
 
 ### Units out of context
@@ -108,8 +108,8 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- Timing is not met on the complete design. The design routes at 68 to 72% of the logic cells, but `clk_sys` and `clk_core` reach 67.4 and 78.3 MHz against 100 and 125 MHz (`runs/top-pnr-8`, seed 2). The worst paths run through frame control's choice of the newest buffer and from a records unit into the monitor's box store; both were changed since (frame control's searches now read stored order bits, and the box store registers its inputs), and the test command lists the timing check as a miss (`tests/known_misses.tsv`).
-- Router2 can loop on one overused wire for ever: seed 1 of run 8 did so twice. A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command), and the test command routes seed 3, which routed in `runs/top-pnr-10`.
+- Timing is not met on the complete design. The design routes at 70% of the logic cells, but `clk_sys` and `clk_core` reach 72.50 and 90.69 MHz against 100 and 125 MHz (`runs/top-pnr-12`, seed 4). In runs 10 to 12 the worst paths are reset and control registers that serve units far apart (a camera's cell-fork reset, the reset sequencer's core-busy signal to both cameras), the capture FIFO's read into the pixel fork, the box store's request match and local congestion inside an engine; most of each path's delay is routing. Keeping each camera in its own half of the device did not help while those shared registers remain (`runs/top-pnr-11`). The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Router2 can loop on one overused wire for ever: seed 1 of run 8 did so twice. A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command), and the test command routes seed 4, which routed in `runs/top-pnr-12`.
 - The detector core misses its out-of-context targets of 167 MHz on `clk_core` and 133 MHz on its `clk_sys` side. Granting a hit a cycle early and taking the loader's credit off the request decision lifted the core to 127.0 and 123.6 MHz on `clk_core` and 135.9 and 130.0 MHz on `clk_sys` (seeds 1 and 2, `runs/engine-area-1`). The worst `clk_core` path now runs inside the dispatcher.
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
 - The test command takes about 50 minutes, because it places, routes and packs the complete design, against the 20 minutes it aims at.
