@@ -77,7 +77,7 @@ Resets
 
 The reset pin and PLL lock reset every domain at once. Each reset is asserted asynchronously and released through a three-stage synchronizer on its own clock, so every domain leaves reset on a clock edge of its own. The sequencer on ``clk_sys`` waits for each domain to leave reset before it opens that domain's ports, because the slower clocks release last.
 
-The system reset and each chain's two core reset copies leave their synchronizers through a global buffer (``reset_buffer``, a ``DCCA``), so that their thousands of flip-flop loads do not take fabric routing. After synthesis, ``flow/split_resets.py`` moves every other load of these resets, such as a LUT input, back to the synchronizer's output, because nextpnr's global router takes the wires into a LUT that a neighbouring input then cannot reach. The release of such a reset is timed like any other path of its clock.
+The system reset and each chain's two core reset copies leave their synchronizers through a global buffer (``reset_buffer``, a ``DCCA``), so that their thousands of flip-flop loads do not take fabric routing. After synthesis, ``flow/split_resets.py`` moves every other load of these resets, such as a LUT input, back to the synchronizer's output, because nextpnr's global router takes the wires into a LUT that a neighbouring input then cannot reach.
 
 A domain can also be reset alone. The sequencer in ``reset_control`` runs these steps for it:
 
