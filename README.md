@@ -20,7 +20,7 @@ make test
 
 It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 4 (`PNR_SEED` changes it) before it checks the timing of every clock.
 
-The checks run six at a time (`TEST_JOBS` changes that). Synthesis takes about 10 minutes, placement 15 to 20 and routing 7 to 15 more, so the test command takes about 50 minutes in all, well beyond the 20 it aims at. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A listed check that passes fails the run until its line is removed. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
+The checks run six at a time (`TEST_JOBS` changes that). Synthesis takes about 6 to 9 minutes, and placement, routing and packing 15 to 18 more, so the test command took 22 minutes on a clean checkout (`.ci/run` on `d16df35`), beyond the 20 it aims at. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A listed check that passes fails the run until its line is removed. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
 A unit testbench joins the test command through an executable `run`, `run.sh` or `run_tests.sh` in its folder under `tests/` or `tests/unit/`, or else a Makefile there with a `test` target. It must print its progress and exit non-zero on failure.
 
@@ -47,17 +47,17 @@ The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N 
 
 ## Status
 
-Each figure names the run or command that made it and the commit it was made at. The RTL of the figures marked `b0723d5` is that of the commit the test command was last run on.
+Each figure names the run or command that made it and the commit it was made at. The RTL of the figures marked `b0723d5` is that of `d16df35`, the commit the test command was last run on.
 
 ### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 11 of 11 pass | `tests/top/run` at 160x120 on `56e1523` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `.ci/run` on `ca0388a`; see the clean-checkout row for the current commit |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 11 of 11 pass | `.ci/run` on `d16df35` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `.ci/run` on `d16df35` |
 | Top-level testbench, 640x480 | full frames of both cameras, 2,048-tree model | one frame per camera bit-exact with the 2,048-tree case (header alone, no record in that case) and with the `detections` case (11 records per camera) | `runs/top-sim-2`, commit `d3b508b` |
-| Unit testbenches | all pass | every folder passes | `make test` on `41d7b1b` (clean-checkout row) |
-| Four-state run of the elaborated RTL | no unknown control output after reset, planted unknown caught | passes | `make -C tests/gate four-state` on `dfb656e` |
+| Unit testbenches | all pass | 11 of 11 folders pass | `.ci/run` on `d16df35` |
+| Four-state run of the elaborated RTL | no unknown control output after reset, planted unknown caught | passes, 62,320 samples of 20 outputs | `make -C tests/gate four-state` on `0b28c6b` |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame, 130 tests pass | `python3 -m pytest tests/model` |
 | Murphi models | finish without error within 5 minutes each | 4 runs pass, 12 to 104 s | `make model`, `runs/model-2` |
 | Band-read factor | at most 1.5 | 1.455 at 640x480 | `runs/top-sim-2` |
@@ -65,8 +65,8 @@ Each figure names the run or command that made it and the commit it was made at.
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
 | SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
 | Line coverage of the RTL by the top-level testbench | 90% | 95.8% (3,988 of 4,163 lines), before the area work | `make coverage`, `runs/coverage-1`, commit `ca0388a` |
-| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check` in `make test` |
-| Test command on a clean checkout | under 20 minutes | see below | `.ci/run` |
+| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, `.ci/run` on `d16df35` |
+| Test command on a clean checkout | under 20 minutes, every check passing or listed | 21.7 min of tests after the installs, 24 passed, 0 failed, 1 listed miss (the timing of the complete design) | `.ci/run` on `d16df35` |
 
 ### Implementation
 
@@ -112,7 +112,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - Router2 can loop on one overused wire for ever: seed 1 of run 8 did so twice. A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command), and the test command routes seed 4, which routed in `runs/top-pnr-12`.
 - The detector core misses its out-of-context targets of 167 MHz on `clk_core` and 133 MHz on its `clk_sys` side. Granting a hit a cycle early and taking the loader's credit off the request decision lifted the core to 127.0 and 123.6 MHz on `clk_core` and 135.9 and 130.0 MHz on `clk_sys` (seeds 1 and 2, `runs/engine-area-1`). The worst `clk_core` path now runs inside the dispatcher.
 - Clustered work (review S1) is not met. With 780 windows at 2,048 trees in the last strips dispatched and the rest at one tree, the throughput model leaves 465 windows unfinished. The group fetch is built. The 80% SDRAM efficiency it also needs is not shown with the new plane layout, and the faster core it needs (150 MHz, or four engines, which fail at a 2% faster camera clock) is not built (`doc/throughput.rst`).
-- The test command takes about 50 minutes, because it places, routes and packs the complete design, against the 20 minutes it aims at.
+- The test command took 22 minutes on a clean checkout, because it places, routes and packs the complete design, against the 20 minutes it aims at.
 - At 640x480 only the smoke scenario has run, one frame per camera (`runs/top-sim-2`). The monitor, drift and band-read scenarios of `make -C tb full` and the gate-level smoke test on the current netlist were not run.
 - The multipliers of the resampler and of the records unit use their own registers, and nextpnr does not time the multiply inside the `MULT18X18D` between them. The delay there was not checked against the device data sheet.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
