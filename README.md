@@ -9,6 +9,8 @@ This repository holds the production FPGA image of a two-camera pedestrian detec
 | `doc/pins.rst` | pin and bank plan (generated) |
 | `doc/clocks.rst` | clock, crossing and reset plan |
 | `doc/design_review.rst` | design review findings and the tests that cover them |
+| `doc/throughput.rst` | throughput model of the engines and the SDRAM |
+| `doc/extract.rst`, `doc/pyramid.rst`, `doc/core.rst`, `doc/records.rst`, `doc/sdram.rst` | guides to the units: structure, timing, resources and tests |
 
 ## Building and testing
 
