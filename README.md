@@ -66,7 +66,7 @@ Each figure names the run or command that made it and the commit it was made at.
 | Engine cycles, 640x480 frame, fast memory | within 3.75 M cycles (30 ms at 125 MHz) | uniform 2.74 M, skewed 3.16 M, concentrated strip 3.63 M, none unfinished | `make -C tests/unit/core performance` on `56e1523` |
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | missed, 465 windows in the throughput model | `python3 -m model.throughput`, `doc/throughput.rst` |
 | SDRAM efficiency under the traffic mix | 70% assumed by the board | 84.1% (old plane layout) | `tests/unit/sdram/run efficiency`, `doc/sdram.rst` |
-| Line coverage of the RTL by the top-level testbench | 90% | 95.8% (3,988 of 4,163 lines), before the area work | `make coverage`, `runs/coverage-1`, commit `ca0388a` |
+| Line coverage of the RTL by the top-level testbench | 90% | 96.1% (4,155 of 4,325 lines) | `make coverage`, `runs/coverage-2`, commit `630d145` |
 | Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, `.ci/run` on `d16df35` |
 | Test command on a clean checkout | under 20 minutes, every check passing or listed | 21.7 min of tests after the installs, 24 passed, 0 failed, 1 listed miss (the timing of the complete design) | `.ci/run` on `d16df35` |
 
@@ -126,7 +126,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The block RAMs of the extraction and the writers are built without collision logic (`no_rw_check`), because no read whose data is used meets a write to the same word. The `COLLISION_POISON` check of the unit builds was seen to fail only on a standalone memory test.
 - A commit reads the staging set for up to about 130 `clk_sys` cycles after the `COMMIT` byte, and the host port relies on the SPI timing for no staging write to land in that time.
 - The core's hit merge passes at most one hit every two cycles, and an engine with four hits queued stops issuing until the merge takes one. What this costs in a frame where nearly every window is a hit was not measured.
-- The top-level scenarios never reject a window early in the tree engine, never overload the slots (slot preemption, a drop with no slot free) and never overflow the hit list or the record set. The unit testbenches cover these, but an error in how the units meet there would go unseen. Coverage counts lines only (`runs/coverage-1`, measured before the area work).
+- The top-level scenarios never reject a window early in the tree engine, never overload the slots (slot preemption, a drop with no slot free) and never overflow the hit list or the record set. The unit testbenches cover these, but an error in how the units meet there would go unseen. Coverage counts lines only (`runs/coverage-2`).
 - The testbench checks only the `ABORTED` bit of the headers that a core reset produces, not their unfinished count or record count.
 - An SPI access cannot land in the first `clk_sys` cycle after a requested reset ends, because a command takes 24 SCLK periods. The scenarios access the port from mid-sequence, so the first access after the release is decided in the cycle the port sees it.
 - The SDRAM I/O timing is on paper (`doc/sdram.rst`), with assumed board and part figures. The testbench delays read data by the budget's round trip, and its model ignores input changes in the instant it releases the bus.

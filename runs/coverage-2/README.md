@@ -1,6 +1,6 @@
 # Line coverage after the area work
 
-The units were reworked for area and timing after `runs/coverage-1`, so the coverage of the top-level testbench was measured again with `make coverage` on commit `630d145`. The scenarios are the eleven at 160x120, now with `boundary`, and `smoke`, `monitor` and `drift` at 320x240, run four to six at a time (`COVERAGE_JOBS`). All fourteen passed with coverage built in.
+The units were reworked for area and timing after `runs/coverage-1`, so the coverage of the top-level testbench was measured again with `make coverage` on commit `630d145`. The scenarios are the eleven at 160x120, now with `boundary`, and `smoke`, `monitor` and `drift` at 320x240, run six at a time (`COVERAGE_JOBS=6`). All fourteen passed with coverage built in.
 
 ```
 total: 4155 of 4325 RTL lines covered, 96.1% against a target of 90%
