@@ -30,7 +30,7 @@ First HREF    line 17
 Frame period  33.32 ms (30.01 frames/s)
 ============  =================================
 
-Every frame is fully evaluated at up to 32 trees per window (section Core clock) when its period is at least 33.317 ms, which is the nominal timing with the camera's oscillator within 100 ppm of 24 MHz (an assumed tolerance, to be replaced by the camera module's figure). The design also accepts a PCLK up to 26 MHz that drifts slowly, and any blanking that keeps at least 16 PCLK between lines, 1 line between the last HREF and VSYNC, and 4 lines (261 us) between the last HREF of a frame and the first HREF of the next. At such a clock or blanking nothing stalls, a frame may end with unfinished windows, which its header counts, and its records still leave within one frame period of its last line (section Evaluation deadline). The extraction delivers a frame's last cell rows up to about 110 us after its last pixel and takes the next frame's first pixel only then. The testbench drifts each camera clock by up to 2% around 24 MHz, independently.
+Every frame is fully evaluated at up to 32 trees per window (section Core clock) when its period is at least 33.317 ms, which is the nominal timing with the camera's oscillator within 100 ppm of 24 MHz (an assumed tolerance, to be replaced by the camera module's figure). The design also accepts a PCLK up to 26 MHz that drifts slowly, and any blanking that keeps at least 16 PCLK between lines, 1 line between the last HREF and VSYNC, and at least 261 us (4 lines of the nominal timing) between the last HREF of a frame and the first HREF of the next, at every frame size. At such a clock or blanking nothing stalls, a frame may end with unfinished windows, which its header counts, and its records still leave within one frame period of its last line (section Evaluation deadline). The extraction delivers a frame's last cell rows up to about 110 us after its last pixel and takes the next frame's first pixel only then. The testbench drifts each camera clock by up to 2% around 24 MHz, independently.
 
 Frame start is the rising edge of ``VSYNC``. A frame is complete when its 480th line (``H`` in general) of exactly 1,280 bytes (``2W``) has ended, and its records are then produced. A frame is dropped when any of these happens before it is complete:
 
