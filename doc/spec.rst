@@ -727,4 +727,4 @@ The top module is ``detector_top`` with parameters ``FRAME_WIDTH`` and ``FRAME_H
 Monitor
 -------
 
-``mon_pclk`` is ``clk_pix`` inverted, so the outputs change at its falling edge and a monitor samples them at its rising edge. The monitor runs 640x480 at 25.000 MHz with 800 clocks per line and 521 lines per frame (59.98 Hz): horizontal active 640, front porch 16, sync 96, back porch 48; vertical active 480, front porch 10, sync 2, back porch 29. Syncs are active low. The shown camera's image is drawn at the top left, one pixel per pixel, RGB565 expanded as in colour expansion, and black outside it. With boxes enabled, the one-pixel outline of each record box of the shown frame is drawn in green (0x00FF00), clipped to the image. The monitor shows the newest frame of the selected camera whose records are published, with those boxes, and shows black until the camera's first publication. It asks for its next frame at the start of line 480, the first blanking line, or later if the previous image has not yet been fetched from the SDRAM. The camera and boxes bits of display select and the newest frame are read at that moment, within a few ``clk_sys`` cycles, and apply to the frame that starts 41 lines later. A change of display select during the 41 blanking lines therefore takes effect one frame later.
+``mon_pclk`` is ``clk_pix`` inverted, so the outputs change at its falling edge and a monitor samples them at its rising edge. The monitor runs 640x480 at 25.000 MHz with 800 clocks per line and 521 lines per frame (59.98 Hz): horizontal active 640, front porch 16, sync 96, back porch 48; vertical active 480, front porch 10, sync 2, back porch 29. ``mon_vsync`` falls at the start of line 490 and rises at the start of line 492, in the clock period of a line's first pixel. Syncs are active low. The shown camera's image is drawn at the top left, one pixel per pixel, RGB565 expanded as in colour expansion, and black outside it. With boxes enabled, the one-pixel outline of each record box of the shown frame is drawn in green (0x00FF00), clipped to the image. The monitor shows the newest frame of the selected camera whose records are published, with those boxes, and shows black until the camera's first publication. It asks for its next frame at the start of line 480, the first blanking line, or later if the previous image has not yet been fetched from the SDRAM. The camera and boxes bits of display select and the newest frame are read at that moment, within a few ``clk_sys`` cycles, and apply to the frame that starts 41 lines later. A change of display select during the 41 blanking lines therefore takes effect one frame later.
