@@ -48,7 +48,7 @@ Cameras
 Host port
 ~~~~~~~~~
 
-The SPI inputs are oversampled on ``clk_sys`` and need no setup or hold at the pins beyond the SPI timing below. ``spi_miso`` is always driven. It is low while ``spi_cs_n`` is high and never goes to high impedance, so no other device can share the MISO line. ``spi_irq_n`` is a level, low while any ``STATUS`` bit 13:0 is set with its ``IRQ_ENABLE`` bit, and follows the register one ``clk_sys`` cycle later.
+The SPI inputs are oversampled on ``clk_sys`` and need no setup or hold at the pins beyond the SPI timing below. ``spi_miso`` is always driven. It is low while ``spi_cs_n`` is high, from at most 50 ns after ``spi_cs_n`` rises, and never goes to high impedance, so no other device can share the MISO line. ``spi_irq_n`` is a level, low while any ``STATUS`` bit 13:0 is set with its ``IRQ_ENABLE`` bit, and follows the register one ``clk_sys`` cycle later.
 
 Monitor
 ~~~~~~~
