@@ -281,7 +281,7 @@ Cameras
 
 A frame starts at a rising ``VSYNC`` edge while its camera is enabled, and frame numbers count the frame starts, dropped frames included, from 0 after the system reset or a requested camera reset, also one requested while the clock is lost. A clock loss alone does not restart them, so you can count the frames missed during the loss. Clearing ``CAMN_EN`` lets the frame in progress run to its end and starts no new one. A ``VSYNC`` edge during a frame drops that frame with ``DROP_SHORT`` and, if the camera is still enabled, starts the next frame one ``clk_sys`` cycle later.
 
-A frame is complete when its last line of exactly ``2W`` bytes ends (the specification's Camera interface). Lines after that set ``LONGN`` and the ``LONG`` flag of the next frame's header. A dropped frame sets ``DROPN`` when the drop reaches ``clk_sys`` and is published as a header alone with its drop reason.
+A frame is complete when its last line of exactly ``2W`` bytes ends (the specification's Camera interface). Lines after that set ``LONGN`` and the ``LONG`` flag of the next frame's header. A ``LONG`` flag still waiting for its header is kept through a camera reset. A dropped frame sets ``DROPN`` when the drop reaches ``clk_sys`` and is published as a header alone with its drop reason.
 
 A camera clock is lost when no edge has been seen for 2.0 us. ``PRESENT`` then clears, ``LOST`` is set, the frame in progress is dropped with ``DROP_LOST``, and ``FRAME_COUNTN`` is refused. The clock is present again after 100 us of steady edges, and capture resumes at the next rising ``VSYNC`` edge after the sequence ends. A ``VSYNC`` that is already high then is not a frame start. ``LOST`` is not set at power-up for a camera whose clock has never been present. A requested camera reset drops the frame in progress with ``DROP_LOST`` as well.
 

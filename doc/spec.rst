@@ -660,7 +660,7 @@ Message             Fields
 ``DEADLINE_CUT``    slot, microseconds by which the deadline comes forward (16 bits, in the deadline field)
 ==================  =======================================================================================================
 
-The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. The hit list alternates at every ``FRAME_START``, dropped frames included, and only the two oldest frames not yet ended are evaluated, so the two hit lists are never shared. ``ROWS``, ``ABORT``, ``DEADLINE_CUT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored, except a ``FRAME_DROP`` without a slot, which the core queues as an ended frame so that its header is published in frame order. ``LONG`` is the flag of lines that arrived after the previous frame completed, and it goes into the header of the next frame started after them, whether that frame completes, is dropped or is aborted. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
+The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. The hit list alternates at every ``FRAME_START``, dropped frames included, and only the two oldest frames not yet ended are evaluated, so the two hit lists are never shared. ``ROWS``, ``ABORT``, ``DEADLINE_CUT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored, except a ``FRAME_DROP`` without a slot, which the core queues as an ended frame so that its header is published in frame order. ``LONG`` is the flag of lines that arrived after the previous frame completed, and it goes into the header of the next frame started after them, whether that frame completes, is dropped or is aborted. A ``LONG`` flag still waiting for its header is kept through a camera reset. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
 
 End of frame (detector core to suppression, ``clk_core``): hit list (1 bit), frame number, configuration set number, detection threshold, unfinished window count, flags (``ABORTED``, drop reason, ``LONG``). It follows the last hit of the frame. Frames are ended in frame order, dropped frames included.
 
