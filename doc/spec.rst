@@ -472,7 +472,7 @@ pix     ``CONTROL.RESET_PIX``               monitor restarts at its next frame
 sys     reset pin or PLL lock only          everything
 ======  ==================================  ==============================================================
 
-A core reset loses every frame that the core holds. Once the core is out of reset, frame control announces each frame that was in capture or in evaluation again, oldest first, as ``FRAME_START`` followed at once by ``ABORT``, so the core publishes its header in frame order ahead of every later frame. That header has ``VALID``, ``ABORTED`` and ``UNFINISHED`` set, carries the frame's configuration set number and ``LONG`` flag, and has no record and no hit. Its unfinished count is every window of the frame (51,841 at 640x480), because no result of the frame survives the reset. The frame in capture is dropped from the pyramid and is never shown. A frame that was already dropped or preempted, and whose header suppression had not yet published, is lost with the core and publishes no header.
+A core reset loses every frame that the core holds. Once the core is out of reset, frame control announces each frame that was in capture or in evaluation again, oldest first, as ``FRAME_START`` followed at once by ``ABORT``, so the core publishes its header in frame order ahead of every later frame. That header has ``VALID``, ``ABORTED`` and ``UNFINISHED`` set, carries the frame's configuration set number and ``LONG`` flag, and has no record and no hit. Its unfinished count is every window of the frame (51,841 at 640x480), because no result of the frame survives the reset. The frame in capture is dropped from the pyramid and is never shown. Its remaining cell rows may still be written into its own slot, and into no other. A frame that was already dropped or preempted, and whose header suppression had not yet published, is lost with the core and publishes no header.
 
 A frame that starts while the core is in reset is not lost, and this includes a frame whose start reaches ``clk_sys`` in the cycle in which the reset begins. It waits for a slot that the reset leaves free, is captured and evaluated as usual, and its ``FRAME_START`` follows the announcements of the lost frames.
 
