@@ -375,7 +375,10 @@ Clock lost in the middle of a frame                   the frame is dropped with 
 Clock lost during a ``FRAME_COUNTN`` read             bytes fetched after the loss read 0x00 with ``HOST_ERR``        none
 ``RESET_CAMN`` while that camera has no clock         the domain stays in reset until the clock is present again,     ``tests/reset_control``
                                                       and the next frame is number 0
-``VSYNC`` edge during a camera reset                  ignored, and the first edge after the sequence starts a frame   none
+``VSYNC`` edge during a camera reset                  ignored, and the first edge after the sequence starts a frame.  none
+                                                      A ``VSYNC`` edge less than 2 us after the ``RESET_CAMN`` byte
+                                                      may still start a frame, which the reset then drops with
+                                                      ``DROP_LOST``.
 ``RESET_CORE`` while frames are evaluated             each is published as aborted, oldest first, ahead of later      ``resets``
                                                       frames
 Frame start in the cycle in which a core reset        the frame is captured and evaluated as usual, after the         ``tests/frame_control``
