@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test runner
 
+import argparse
 import concurrent.futures
 import glob
 import os
@@ -36,8 +37,10 @@ def has_test_target(makefile):
         return any(line.startswith("test:") for line in handle)
 
 
-def checks():
+def checks(seed_dir=None):
     python = sys.executable
+    # Point the checks of the routed design at another run's folder when one is given
+    routed = [f"SEED_DIR={seed_dir}"] if seed_dir else []
     listed = [
         ("pin plan", [python, "flow/pins.py", "--check"], {}),
         ("crossing inventory", [python, "flow/check_crossings.py"], {}),
@@ -79,8 +82,9 @@ def checks():
         # Pack with the same routing options, so that make finds the routed stage up to date
         ("pack 640x480", ["make", "--no-print-directory", "pack", f"SEED={PNR_SEED}",
                           f"ROUTE_LIMIT={ROUTE_LIMIT}"], {}),
-        ("timing 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}"], {}),
-        ("crossings 640x480", ["make", "--no-print-directory", "crossing-report", f"SEED={PNR_SEED}"], {}),
+        ("timing 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}", *routed], {}),
+        ("crossings 640x480", ["make", "--no-print-directory", "crossing-report", f"SEED={PNR_SEED}",
+                               *routed], {}),
     ]
     return listed
 
@@ -117,15 +121,15 @@ def split_parts(outcome):
     return outcomes
 
 
-def listed_misses():
+def listed_misses(path):
     misses = {}
-    with open(MISSES) as handle:
+    with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 2 or not fields[1].strip():
-                sys.exit(f"tests: {MISSES} line {number} needs a check name and a reason")
+                sys.exit(f"tests: {path} line {number} needs a check name and a reason")
             misses[fields[0]] = fields[1]
     return misses
 
@@ -147,9 +151,9 @@ def last_lines(name, log_path, count):
     return lines[-count:]
 
 
-def run_check(name, command, environment):
+def run_check(name, command, environment, log_dir):
     log_name = name.replace(" ", "_").replace("/", "_").replace(",", "") + ".log"
-    log_path = os.path.join(LOG_DIR, log_name)
+    log_path = os.path.join(log_dir, log_name)
 
     # Report a part that is not written yet apart from the checks
     if command[0].startswith("tests/") and not os.path.exists(command[0]):
@@ -173,23 +177,42 @@ def run_check(name, command, environment):
             log.write(f"cannot run {command[0]}: {error}\n")
             code = 127
             processor = 0.0
-    with TIMES_LOCK, open(os.path.join(LOG_DIR, "times.tsv"), "a") as times:
+    with TIMES_LOCK, open(os.path.join(log_dir, "times.tsv"), "a") as times:
         times.write(f"{name}\t{began - START:.0f}\t{time.time() - began:.0f}\t{processor:.0f}\n")
     return name, code, time.time() - began, log_path
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Run every check of the design")
+    parser.add_argument("--only", action="append", metavar="CHECK",
+                        help="run only this check, taking the outputs of the checks before it as they are")
+    parser.add_argument("--misses", default=MISSES, help="list of known misses")
+    parser.add_argument("--log-dir", default=LOG_DIR, help="folder of the logs")
+    parser.add_argument("--seed-dir", help="routed seed folder that the checks of the routed design read")
+    args = parser.parse_args()
+    misses_path = os.path.abspath(args.misses)
+    log_dir = os.path.abspath(args.log_dir)
+    seed_dir = os.path.abspath(args.seed_dir) if args.seed_dir else None
+
     os.chdir(ROOT)
-    os.makedirs(LOG_DIR, exist_ok=True)
-    with open(os.path.join(LOG_DIR, "times.tsv"), "w") as times:
+    os.makedirs(log_dir, exist_ok=True)
+    with open(os.path.join(log_dir, "times.tsv"), "w") as times:
         times.write("check\tstart (s)\twall (s)\tprocessor (s)\n")
     passed, failed, absent, missed = [], [], [], []
     start = time.time()
-    listed = checks()
-    misses = listed_misses()
+    listed = checks(seed_dir)
+    misses = listed_misses(misses_path)
     unknown = set(misses) - {c[0] for c in listed} - {part for parts in PARTS.values() for part in parts}
     if unknown:
-        sys.exit(f"tests: {MISSES} lists checks that do not exist: {', '.join(sorted(unknown))}")
+        sys.exit(f"tests: {misses_path} lists checks that do not exist: {', '.join(sorted(unknown))}")
+
+    # Keep the chosen checks
+    if args.only:
+        strange = set(args.only) - {c[0] for c in listed}
+        if strange:
+            sys.exit(f"tests: no such check: {', '.join(sorted(strange))}")
+        listed = [c for c in listed if c[0] in args.only]
+    chosen = {c[0] for c in listed}
 
     # The chain of synthesis, place and route and the checks of the routed design runs on its own
     # workers from the start, so it never waits for a slot behind the simulations. The checks that
@@ -201,6 +224,7 @@ def main():
         "synthesis 640x480": ["constraints", "planted faults", "place and route 640x480"],
         "place and route 640x480": ["pack 640x480", "timing 640x480", "crossings 640x480"],
     }
+    after = {name: [n for n in names if n in chosen] for name, names in after.items() if name in chosen}
     waiting = set(name for names in after.values() for name in names)
     by_name = {c[0]: c for c in listed}
     first = [c for c in listed if c[0] not in waiting]
@@ -219,7 +243,7 @@ def main():
             absent.append(name)
         elif code == 0 and name in misses:
             print(f"FAIL   {name} ({seconds:.0f} s): passes but is listed as a miss in "
-                  f"{os.path.relpath(MISSES, ROOT)}; remove its line", flush=True)
+                  f"{os.path.relpath(misses_path, ROOT)}; remove its line", flush=True)
             failed.append(name)
         elif code == 0:
             print(f"PASS   {name} ({seconds:.0f} s)", flush=True)
@@ -245,10 +269,10 @@ def main():
             name, command, environment = check
             print(f"RUN    {name}", flush=True)
             if name in chain:
-                return heavy.submit(run_check, name, command, environment)
+                return heavy.submit(run_check, name, command, environment, log_dir)
             if name in PARTS:
-                return top.submit(run_check, name, command, environment)
-            return pool.submit(run_check, name, command, environment)
+                return top.submit(run_check, name, command, environment, log_dir)
+            return pool.submit(run_check, name, command, environment, log_dir)
 
         pending = {submit(check) for check in first}
         while pending:
