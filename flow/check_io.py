@@ -16,8 +16,9 @@ def main():
         with open(args.routed) as handle:
             netlist = json.load(handle)
         module = next(iter(netlist["modules"].values()))
-    except (OSError, ValueError, StopIteration) as error:
-        sys.exit(f"io: {args.routed} cannot be read: {error}")
+        cells = list(module["cells"].values())
+    except (OSError, ValueError, StopIteration, KeyError, TypeError, AttributeError) as error:
+        sys.exit(f"io: FAIL {args.routed} cannot be read as a routed netlist: {error!r}")
 
     # Name every pad net after its port bit. A netlist routed from a placed netlist lists no ports, so
     # top-level net names stand in for them there.
@@ -34,14 +35,15 @@ def main():
 
     # Index the I/O logic cells by site
     logic_at = {}
-    for cell in module["cells"].values():
+    for cell in cells:
         if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
-            bel = cell["attributes"].get("NEXTPNR_BEL", "")
-            logic_at[re.sub(r"S?IOLOGIC", "PIO", bel)] = cell
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            if bel:
+                logic_at[re.sub(r"S?IOLOGIC", "PIO", bel)] = cell
 
     errors = []
     checked = 0
-    for cell in module["cells"].values():
+    for cell in cells:
         if cell["type"] != "TRELLIS_IO":
             continue
         pad = cell["connections"].get("B", [])
@@ -49,9 +51,15 @@ def main():
         if port is None or not port.startswith("sdram_"):
             continue
         checked += 1
-        logic = logic_at.get(cell["attributes"].get("NEXTPNR_BEL", ""))
-        parameters = cell["parameters"]
-        logic_parameters = logic["parameters"] if logic else {}
+
+        # Fail an unplaced pin, which would otherwise take any unplaced I/O logic cell as its own
+        site = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        if not site:
+            errors.append(f"{port} is not placed")
+            continue
+        logic = logic_at.get(site)
+        parameters = cell.get("parameters", {})
+        logic_parameters = logic.get("parameters", {}) if logic else {}
         base = port.split("[")[0]
 
         # Check the cell that drives each kind of pin

@@ -312,6 +312,13 @@ def judge(rows, syncs, rams, periods):
                 problems.append(f"'{row['name']}': {sync['instance']} has no timed path into its first flop")
                 lines.append((row["name"], sync["instance"], "-", "-", "-", "NO PATH"))
                 continue
+
+            # Fail a bit without a timed path, because its delay would otherwise go unjudged
+            untimed = [bit["flop"] for bit in sync["bits"] if not bit["entries"]]
+            if untimed and sync["kind"] != "fifo":
+                problems.append(f"'{row['name']}': {len(untimed)} of {len(sync['bits'])} bits of {sync['instance']} "
+                                f"have no timed path, {untimed[0]} first")
+                lines.append((row["name"], f"{sync['instance']}, {len(untimed)} bits", "-", "-", "-", "NO PATH"))
             launch = entries[0][1]
             worst = max(e[4] for e in entries)
             bound = bound_of(launch, capture) if launch != ASYNC else periods.get(capture)

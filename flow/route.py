@@ -6,10 +6,10 @@ import subprocess
 import sys
 
 # Accept a routed design whose only errors are missed clock frequencies or hold violations, so that
-# routing and timing are judged apart; flow/timing_report.py fails the timing afterwards from the same
-# report
-TIMING_ERROR = re.compile(r"^ERROR: (Max frequency for clock .* MHz \(FAIL at [0-9.]+ MHz\)"
-                          r"|Hold/min time violation for (clock|path) .*:)$")
+# routing and timing are judged apart. The timing checks of flow/timing_report.py fail them afterwards
+# from the same log, hold in a part of its own.
+FREQUENCY_ERROR = re.compile(r"^ERROR: Max frequency for clock .* MHz \(FAIL at [0-9.]+ MHz\)$")
+HOLD_ERROR = re.compile(r"^ERROR: Hold/min time violation for (clock|path) .*:$")
 
 
 def main():
@@ -34,10 +34,13 @@ def main():
         return
     if code == 124:
         sys.exit("route: the routing run was stopped at its time limit")
-    other = [error for error in errors if not TIMING_ERROR.match(error)]
+    frequency = [error for error in errors if FREQUENCY_ERROR.match(error)]
+    hold = [error for error in errors if HOLD_ERROR.match(error)]
+    other = [error for error in errors if error not in frequency and error not in hold]
     if not errors or other or not legal:
         sys.exit(f"route: nextpnr failed with exit {code}" + "".join(f"\n  {error}" for error in other))
-    print(f"route: routed, {len(errors)} timing error(s), left to the timing report")
+    print(f"route: routed, {len(errors)} timing error(s) left to the timing checks: {len(frequency)} missed "
+          f"clock(s), {len(hold)} hold violation(s), which the hold check fails")
 
 
 if __name__ == "__main__":

@@ -32,6 +32,13 @@ START = time.time()
 TIMES_LOCK = threading.Lock()
 
 
+# Folders under tests/ that hold no check of the test command
+NOT_RUN = {
+    "tests/cases": "the test inputs",
+    "tests/gate": "the netlist testbenches, which make release and make evidence run",
+}
+
+
 def has_test_target(makefile):
     with open(makefile) as handle:
         return any(line.startswith("test:") for line in handle)
@@ -49,22 +56,26 @@ def checks(seed_dir=None):
     ]
 
     # Collect the Python tests of the model and any other folder
-    python_folders = sorted({os.path.dirname(p) for p in glob.glob("tests/*/test_*.py")} - {"tests/flow"})
+    python_folders = sorted({os.path.dirname(p) for p in glob.glob("tests/*/test_*.py") + glob.glob("tests/unit/*/test_*.py")}
+                            - {"tests/flow"})
     for folder in python_folders:
         listed.append((f"python {folder}", [python, "-m", "pytest", "-q", folder], {}))
 
-    # Run every unit testbench: a run script in its folder, or else a Makefile with a test target
+    # Run every unit testbench: a run script in its folder, or else a Makefile with a test target. A
+    # folder with neither fails on its missing run script.
     folders = sorted(glob.glob("tests/*/") + glob.glob("tests/unit/*/"))
     for folder in folders:
         folder = folder.rstrip("/")
-        if folder in ("tests/top", "tests/unit"):
+        if folder in ("tests/top", "tests/unit", "tests/flow") or folder in python_folders or folder in NOT_RUN:
             continue
         scripts = [os.path.join(folder, name) for name in ("run", "run.sh", "run_tests.sh")]
-        script = next((path for path in scripts if os.access(path, os.X_OK)), None)
+        script = next((path for path in scripts if os.path.exists(path)), None)
         if script:
             listed.append((f"testbench {folder}", [script], {}))
         elif os.path.exists(os.path.join(folder, "Makefile")) and has_test_target(os.path.join(folder, "Makefile")):
             listed.append((f"testbench {folder}", ["make", "--no-print-directory", "-C", folder, "test"], {}))
+        else:
+            listed.append((f"testbench {folder}", [scripts[0]], {}))
 
     # Run the testbench models' self-tests, then the top-level testbench on both short geometries in one pool
     listed.append(("testbench models", ["make", "--no-print-directory", "-C", "tb", "selftest"], {}))
@@ -82,7 +93,14 @@ def checks(seed_dir=None):
         # Pack with the same routing options, so that make finds the routed stage up to date
         ("pack 640x480", ["make", "--no-print-directory", "pack", f"SEED={PNR_SEED}",
                           f"ROUTE_LIMIT={ROUTE_LIMIT}"], {}),
-        ("timing 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}", *routed], {}),
+        # Judge the frequencies, hold and the clocks related through fabric logic apart, so that a
+        # listed frequency miss never stands for the others
+        ("timing 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}",
+                            "TIMING_PARTS=frequency", *routed], {}),
+        ("hold 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}",
+                          "TIMING_PARTS=hold", *routed], {}),
+        ("clock relations 640x480", ["make", "--no-print-directory", "timing-report", f"SEED={PNR_SEED}",
+                                     "TIMING_PARTS=relations", *routed], {}),
         ("crossings 640x480", ["make", "--no-print-directory", "crossing-report", f"SEED={PNR_SEED}",
                                *routed], {}),
     ]
@@ -128,10 +146,33 @@ def listed_misses(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 2 or not fields[1].strip():
-                sys.exit(f"tests: {path} line {number} needs a check name and a reason")
-            misses[fields[0]] = fields[1]
+            causes = [cause.strip() for cause in fields[1].split(",")] if len(fields) == 3 else []
+            if len(fields) != 3 or not all(causes) or not fields[2].strip():
+                sys.exit(f"tests: {path} line {number} needs a check name, its causes and a reason")
+            misses[fields[0]] = (causes, fields[2])
     return misses
+
+
+# A failure line of a check: "<script>: FAIL <cause>: <details>"
+FAILURE = re.compile(r"^\w+: FAIL (.+)$")
+
+
+def unmatched(log_path, causes):
+    # Give the failures of a listed check that its causes do not name, and the causes it no longer fails on
+    seen = set()
+    others = []
+    with open(log_path, errors="replace") as log:
+        for line in log:
+            found = FAILURE.match(line.rstrip("\n"))
+            if not found:
+                continue
+            cause = found.group(1).split(": ", 1)[0]
+            seen.add(cause)
+            if cause not in causes:
+                others.append(line.rstrip("\n"))
+    if not seen:
+        others.append("no failure line, so its cause is unknown")
+    return others, [cause for cause in causes if cause not in seen]
 
 
 def last_lines(name, log_path, count):
@@ -155,8 +196,10 @@ def run_check(name, command, environment, log_dir):
     log_name = name.replace(" ", "_").replace("/", "_").replace(",", "") + ".log"
     log_path = os.path.join(log_dir, log_name)
 
-    # Report a part that is not written yet apart from the checks
+    # Fail a check whose script is missing
     if command[0].startswith("tests/") and not os.path.exists(command[0]):
+        with open(log_path, "w") as log:
+            log.write(f"{command[0]} does not exist\n")
         return name, None, 0.0, log_path
 
     # Run a guarded sequence after the script it names has been found
@@ -177,6 +220,15 @@ def run_check(name, command, environment, log_dir):
             log.write(f"cannot run {command[0]}: {error}\n")
             code = 127
             processor = 0.0
+
+    # Fail a Python check that skipped a test, because a test that cannot run is never a pass
+    if code == 0 and command[1:3] == ["-m", "pytest"]:
+        with open(log_path, errors="replace") as log:
+            closing = ([line for line in log if line.strip()] or [""])[-1]
+        if re.search(r"\d+ (skipped|xfailed|xpassed|deselected)", closing):
+            with open(log_path, "a") as log:
+                log.write("tests: a test was skipped or expected to fail, so the check fails\n")
+            code = 1
     with TIMES_LOCK, open(os.path.join(log_dir, "times.tsv"), "a") as times:
         times.write(f"{name}\t{began - START:.0f}\t{time.time() - began:.0f}\t{processor:.0f}\n")
     return name, code, time.time() - began, log_path
@@ -198,7 +250,7 @@ def main():
     os.makedirs(log_dir, exist_ok=True)
     with open(os.path.join(log_dir, "times.tsv"), "w") as times:
         times.write("check\tstart (s)\twall (s)\tprocessor (s)\n")
-    passed, failed, absent, missed = [], [], [], []
+    passed, failed, missed = [], [], []
     start = time.time()
     listed = checks(seed_dir)
     misses = listed_misses(misses_path)
@@ -218,11 +270,11 @@ def main():
     # workers from the start, so it never waits for a slot behind the simulations. The checks that
     # need the netlist or the routed design start as soon as it is there, the top-level testbench
     # runs its scenarios on its own share of the cores, and the rest run OTHER_JOBS at a time.
-    chain = {"synthesis 640x480", "place and route 640x480", "pack 640x480", "timing 640x480",
-             "crossings 640x480"}
+    routed = ["pack 640x480", "timing 640x480", "hold 640x480", "clock relations 640x480", "crossings 640x480"]
+    chain = {"synthesis 640x480", "place and route 640x480", *routed}
     after = {
         "synthesis 640x480": ["constraints", "planted faults", "place and route 640x480"],
-        "place and route 640x480": ["pack 640x480", "timing 640x480", "crossings 640x480"],
+        "place and route 640x480": routed,
     }
     after = {name: [n for n in names if n in chosen] for name, names in after.items() if name in chosen}
     waiting = set(name for names in after.values() for name in names)
@@ -239,8 +291,9 @@ def main():
                 report(part)
             return
         if code is None:
-            print(f"ABSENT {name}: its script is not written yet", flush=True)
-            absent.append(name)
+            with open(log_path, errors="replace") as log:
+                print(f"FAIL   {name}: cannot run, {log.read().strip()}", flush=True)
+            failed.append(name)
         elif code == 0 and name in misses:
             print(f"FAIL   {name} ({seconds:.0f} s): passes but is listed as a miss in "
                   f"{os.path.relpath(misses_path, ROOT)}; remove its line", flush=True)
@@ -249,7 +302,19 @@ def main():
             print(f"PASS   {name} ({seconds:.0f} s)", flush=True)
             passed.append(name)
         elif name in misses:
-            print(f"MISS   {name} ({seconds:.0f} s, exit {code}), listed: {misses[name]}", flush=True)
+            causes, reason = misses[name]
+            others, stale = unmatched(log_path, causes)
+            if others or stale:
+                print(f"FAIL   {name} ({seconds:.0f} s, exit {code}), listed only for {', '.join(causes)} in "
+                      f"{os.path.relpath(misses_path, ROOT)}:", flush=True)
+                for line in others:
+                    print(f"       not listed: {line}")
+                for cause in stale:
+                    print(f"       listed but no longer failing, remove it: {cause}")
+                failed.append(name)
+                return
+            print(f"MISS   {name} ({seconds:.0f} s, exit {code}) on {', '.join(causes)}, listed: {reason}",
+                  flush=True)
             for line in last_lines(name, log_path, 12):
                 print(f"       {line}")
             missed.append(name)
@@ -260,6 +325,9 @@ def main():
                 print(f"       {line}")
             failed.append(name)
 
+    for folder, holds in NOT_RUN.items():
+        if os.path.isdir(folder) and not args.only:
+            print(f"tests: {folder} holds {holds}, no check of this command")
     print(f"tests: {CORES} cores, {CHAIN_CORES} kept for synthesis, placement and routing, {TOP_JOBS} for the "
           f"top-level testbench and {OTHER_JOBS} for the other checks", flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=OTHER_JOBS) as pool, \
@@ -288,8 +356,6 @@ def main():
                     pending.add(submit(by_name[name]))
 
     print(f"tests: {time.time() - start:.0f} s in all")
-    if absent:
-        print(f"tests: not yet written, listed in the README's known issues: {', '.join(absent)}")
     if missed:
         print(f"tests: listed misses, each in the README's known issues: {', '.join(missed)}")
     print(f"{len(passed)} passed, {len(failed)} failed, {len(missed)} listed misses")

@@ -31,6 +31,12 @@ RESOURCES = [
 ]
 
 
+# Parts of the check that can be run alone
+PARTS = ("frequency", "hold", "relations")
+
+HOLD_LINE = re.compile(r"(?:ERROR|Warning): Hold(?:/min)? time violation for (?:clock|path) (.*):$")
+
+
 class ReportError(Exception):
     pass
 
@@ -63,31 +69,35 @@ def clocks_of(report, path):
     return found
 
 
-def check_log(path):
+def check_log(path, parts):
+    # Give every problem a cause, the clock or kind of check it concerns, so that a listed miss
+    # can name the causes it stands for
     problems = []
     hold = {"violations": 0, "worst": None, "pairs": []}
     try:
         with open(path, errors="replace") as handle:
             text = handle.read()
     except OSError as error:
-        return [f"{path}: cannot be read: {error}"], None
+        return [("log", f"{path} cannot be read: {error}")], None
     # Judge only the analysis after routing, because the placer's estimate may fail first
     routed = text.rsplit("Routing complete", 1)
     if len(routed) < 2 or "Max frequency for clock" not in routed[1]:
-        return [f"{path}: no routed timing analysis, the run did not finish"], None
+        return [("log", f"{path} has no routed timing analysis, the run did not finish")], None
     if "Program finished normally" not in routed[1]:
-        problems.append(f"{path}: nextpnr did not finish normally")
+        problems.append(("log", f"{path}: nextpnr did not finish normally"))
 
     # Take the hold section of the last analysis only, because nextpnr prints its paths twice
     lines = routed[1].splitlines()
     in_hold = False
+    counted = 0
     for line in lines:
         count = re.match(r"Info: (\d+) Hold/min time violations", line)
         if count:
-            hold = {"violations": int(count.group(1)), "worst": None, "pairs": []}
+            counted = int(count.group(1))
+            hold = {"violations": 0, "worst": None, "pairs": []}
             in_hold = True
             continue
-        pair = re.match(r"(?:ERROR|Warning): Hold/min time violation for (?:clock|path) (.*):$", line)
+        pair = HOLD_LINE.match(line)
         if pair:
             hold["pairs"].append(pair.group(1))
             continue
@@ -99,21 +109,35 @@ def check_log(path):
         if line.startswith("Info: Max frequency for clock"):
             in_hold = False
 
+    # Count the violations printed when the count line is missing or short, so none passes unseen
+    hold["violations"] = max(counted, len(hold["pairs"]))
+
+    # Sort the errors and failures of the log by cause
+    for line in lines:
+        if HOLD_LINE.match(line):
+            continue
+        clock = re.search(r"Max frequency for clock +'([^']+)'.*\(FAIL at", line)
+        related = re.search(r"Max frequency for \S+ \S+ +-> .*\(FAIL at", line)
+        if clock:
+            if "frequency" in parts:
+                problems.append((f"{clock_name(clock.group(1))} frequency", line.strip()))
+        elif related:
+            if "relations" in parts:
+                problems.append(("clock relation", line.strip()))
+        elif line.startswith("ERROR") or re.search(r"\(FAIL at", line):
+            problems.append(("nextpnr", line.strip()))
+
     # Clocks that nextpnr relates through fabric logic get the clock-to-clock delay with the wrong
     # sign in its hold check (tests/flow/test_hold_planted.py), so any such pair fails here
-    for line in lines:
-        if line.startswith("Info: Clock to clock delay"):
-            problems.append(f"{path}: clocks related through fabric logic, hold not judged: "
-                            f"{line[len('Info: '):].strip()}")
-    for line in lines:
-        if line.startswith("ERROR") and "Hold/min time violation" not in line:
-            problems.append(f"{path}: {line.strip()}")
-        elif re.search(r"\(FAIL at", line) and not line.startswith("ERROR"):
-            problems.append(f"{path}: {line.strip()}")
-    if hold["violations"]:
+    if "relations" in parts:
+        for line in lines:
+            if line.startswith("Info: Clock to clock delay"):
+                problems.append(("clock relation", "clocks related through fabric logic, hold not judged: "
+                                 + line[len("Info: "):].strip()))
+    if "hold" in parts and hold["violations"]:
         worst = f", worst path total {hold['worst']:.2f} ns" if hold["worst"] is not None else ""
-        problems.append(f"{path}: {hold['violations']} hold violation(s) reported{worst}: "
-                        + "; ".join(sorted(set(hold["pairs"]))))
+        problems.append(("hold", f"{hold['violations']} hold violation(s) reported{worst}: "
+                         + "; ".join(sorted(set(hold["pairs"])))))
     return problems, hold
 
 
@@ -125,48 +149,61 @@ def print_hold(hold):
     if hold is None:
         print("  hold: NOT CHECKED, the log has no routed analysis")
     elif hold["violations"]:
-        print(f"  hold: FAILED, {hold['violations']} violation(s), worst path total {hold['worst']:.2f} ns")
+        worst = f", worst path total {hold['worst']:.2f} ns" if hold["worst"] is not None else ""
+        print(f"  hold: FAILED, {hold['violations']} violation(s){worst}")
     else:
         print("  hold: no hold violation reported")
 
 
-def check(report_path, log_path, clocks=None):
+def check_frequencies(report_path, plan):
     problems = []
-    plan = clocks if clocks is not None else CLOCKS
     report = load(report_path)
     found = clocks_of(report, report_path)
 
     print(f"timing: {report_path}")
-    print(f"  {'clock':<12} {'Fmax MHz':>9} {'target':>8}  result")
+    print(f"  {'clock':<15} {'Fmax MHz':>9} {'target':>8}  result")
     for clock, target in plan.items():
         if clock not in found:
-            problems.append(f"clock {clock} has no timing figure")
-            print(f"  {clock:<12} {'-':>9} {target:>8.1f}  MISSING")
+            problems.append((f"{clock} missing", "the report has no timing figure for it"))
+            print(f"  {clock:<15} {'-':>9} {target:>8.1f}  MISSING")
             continue
         achieved, constraint = found[clock]
         verdict = "met"
         if abs(constraint - target) > 0.01 * target:
-            problems.append(f"clock {clock} is constrained at {constraint:.2f} MHz, the plan says {target:.1f}")
+            problems.append((f"{clock} constraint", f"constrained at {constraint:.2f} MHz, the plan says {target:.1f}"))
             verdict = "WRONG CONSTRAINT"
         elif achieved < constraint:
-            problems.append(f"clock {clock} reaches {achieved:.2f} MHz against {constraint:.2f}")
+            problems.append((f"{clock} frequency", f"reaches {achieved:.2f} MHz against {constraint:.2f}"))
             verdict = "MISSED"
-        print(f"  {clock:<12} {achieved:>9.2f} {constraint:>8.1f}  {verdict}")
+        print(f"  {clock:<15} {achieved:>9.2f} {constraint:>8.1f}  {verdict}")
+
+    # Show an optional clock without a figure, because it then has no timed path at all
+    for clock, target in OPTIONAL_CLOCKS.items():
+        if clock not in found:
+            print(f"  {clock:<15} {'-':>9} {target:>8.1f}  no timed path")
     for clock in sorted(set(found) - set(plan)):
         achieved, constraint = found[clock]
-        if clock in OPTIONAL_CLOCKS and abs(constraint - OPTIONAL_CLOCKS[clock]) <= 0.01 * constraint:
-            if achieved < constraint:
-                problems.append(f"clock {clock} reaches {achieved:.2f} MHz against {constraint:.2f}")
-            print(f"  {clock:<12} {achieved:>9.2f} {constraint:>8.1f}  {'met' if achieved >= constraint else 'MISSED'}")
+        if clock in OPTIONAL_CLOCKS:
+            verdict = "met"
+            if abs(constraint - OPTIONAL_CLOCKS[clock]) > 0.01 * OPTIONAL_CLOCKS[clock]:
+                problems.append((f"{clock} constraint", f"constrained at {constraint:.2f} MHz, "
+                                 f"the plan says {OPTIONAL_CLOCKS[clock]:.1f}"))
+                verdict = "WRONG CONSTRAINT"
+            elif achieved < constraint:
+                problems.append((f"{clock} frequency", f"reaches {achieved:.2f} MHz against {constraint:.2f}"))
+                verdict = "MISSED"
+            print(f"  {clock:<15} {achieved:>9.2f} {constraint:>8.1f}  {verdict}")
             continue
-        problems.append(f"clock {clock} ({achieved:.2f} MHz against {constraint:.2f}) is not in the clock plan")
+        problems.append((f"{clock} unplanned", f"{achieved:.2f} MHz against {constraint:.2f}, "
+                         "not in the clock plan"))
+        print(f"  {clock:<15} {achieved:>9.2f} {constraint:>8.1f}  NOT PLANNED")
 
     print(f"  {'resource':<10} {'used':>7} {'of':>7}")
     utilization = report["utilization"]
     for label, cell in RESOURCES:
         figures = utilization.get(cell)
         if figures is None:
-            problems.append(f"utilization of {cell} is missing")
+            problems.append(("utilization", f"{cell} is missing from the report"))
             continue
         print(f"  {label:<10} {figures['used']:>7} {figures['available']:>7}")
 
@@ -182,10 +219,25 @@ def check(report_path, log_path, clocks=None):
                         shortest[clock] = (low, f"{endpoint['cell']}.{endpoint['port']}")
         for clock, (low, where) in sorted(shortest.items()):
             print(f"  shortest {clock:<12} {low:5.2f} ns to {where}")
+    return found, problems
+
+
+def check(report_path, log_path, clocks=None, parts=PARTS):
+    problems = []
+    found = {}
+    plan = clocks if clocks is not None else CLOCKS
+    if "frequency" in parts:
+        try:
+            found, problems = check_frequencies(report_path, plan)
+        except ReportError as error:
+            problems.append(("report", str(error)))
     hold = None
-    if log_path:
-        log_problems, hold = check_log(log_path)
+    if not log_path:
+        problems.append(("log", "no nextpnr log given, so the routed analysis is unchecked"))
+    else:
+        log_problems, hold = check_log(log_path, parts)
         problems.extend(log_problems)
+    if "hold" in parts:
         print_hold(hold)
     return found, problems, hold
 
@@ -194,12 +246,9 @@ def summary(paths):
     results = []
     for path in paths:
         log_path = os.path.join(os.path.dirname(path), "nextpnr.log")
-        try:
-            found, problems, hold = check(path, log_path)
-        except ReportError as error:
-            found, problems, hold = {}, [str(error)], None
-        for problem in problems:
-            print(f"timing: FAIL {problem}")
+        found, problems, hold = check(path, log_path)
+        for cause, text in problems:
+            print(f"timing: FAIL {cause}: {text}")
         results.append((path, found, problems, hold))
 
     print("seeds:")
@@ -230,6 +279,9 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--clock", action="append", metavar="NAME:MHZ",
                         help="check these clocks instead of the clock plan (for small test designs)")
+    parser.add_argument("--part", action="append", choices=PARTS,
+                        help="check only this part: clock frequencies, hold, or clocks related through "
+                             "fabric logic (default all)")
     parser.add_argument("rest", nargs="*", help="nextpnr log, or further reports with --summary")
     args = parser.parse_args()
     clocks = None
@@ -238,20 +290,18 @@ def main():
             clocks = {name: float(mhz) for name, mhz in (item.split(":") for item in args.clock)}
         except ValueError:
             sys.exit(f"timing: cannot read --clock {args.clock}")
+    parts = tuple(args.part) if args.part else PARTS
 
     if args.summary:
         sys.exit(summary([args.report] + args.rest))
-    try:
-        _found, problems, _hold = check(args.report, args.rest[0] if args.rest else None, clocks)
-    except ReportError as error:
-        problems = [str(error)]
-    if not args.rest:
-        problems.append("no nextpnr log given, hold results unchecked")
-    for problem in problems:
-        print(f"timing: FAIL {problem}")
+    _found, problems, _hold = check(args.report, args.rest[0] if args.rest else None, clocks, parts)
+    for cause, text in problems:
+        print(f"timing: FAIL {cause}: {text}")
     if problems:
         sys.exit(1)
-    print("timing: every clock met, no hold violation reported")
+    judged = {"frequency": "every clock met", "hold": "no hold violation reported",
+              "relations": "no clocks related through fabric logic"}
+    print("timing: " + ", ".join(judged[part] for part in PARTS if part in parts))
 
 
 if __name__ == "__main__":

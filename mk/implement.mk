@@ -38,8 +38,8 @@ place: synth
 	    -- $(NEXTPNR) --json $(SYNTH_JSON) --write $(SEED_DIR)/placed.json \
 	    --placer static --seed $(SEED) --no-route --pre-place flow/floorplan.py
 
-# Route a placed seed. A run whose only errors are missed clocks counts as routed here, and the
-# timing check below fails it.
+# Route a placed seed. A run whose only errors are missed clocks or hold violations counts as routed
+# here, and the timing checks below fail it.
 route: place
 	@echo "route: seed $(SEED) on $(ROUTE_THREADS) threads"
 	@mkdir -p $(SEED_DIR)/heatmap
@@ -76,8 +76,10 @@ pnr-seeds: synth
 pnr-seed-%:
 	-$(MAKE) pnr SEED=$*
 
+# Check every part of the timing unless TIMING_PARTS names some of frequency, hold and relations
+TIMING_PARTS ?= frequency hold relations
 timing-report:
-	$(PYTHON) flow/timing_report.py $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
+	$(PYTHON) flow/timing_report.py $(addprefix --part ,$(TIMING_PARTS)) $(SEED_DIR)/report.json $(SEED_DIR)/nextpnr.log
 
 crossing-report:
 	$(PYTHON) flow/crossing_report.py $(SEED_DIR)/routed.json $(SEED_DIR)/report.json

@@ -56,3 +56,19 @@ def test_unregistered_pin_fails(tmp_path):
     result = run(tmp_path, netlist(registered=False))
     assert result.returncode == 1
     assert "sdram_b_addr[3] output is not registered" in result.stdout
+
+
+def test_unplaced_pin_fails(tmp_path):
+    data = netlist()
+    cells = data["modules"]["top"]["cells"]
+    del cells["sdram_a_dq[5]"]["attributes"]["NEXTPNR_BEL"]
+    del cells["sdram_a_dq[5]$IOL"]["attributes"]["NEXTPNR_BEL"]
+    result = run(tmp_path, data)
+    assert result.returncode == 1
+    assert "sdram_a_dq[5] is not placed" in result.stdout
+
+
+def test_netlist_without_cells_fails(tmp_path):
+    result = run(tmp_path, {"modules": {"top": {"ports": {}}}})
+    assert result.returncode == 1
+    assert "cannot be read as a routed netlist" in result.stderr

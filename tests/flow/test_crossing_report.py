@@ -84,3 +84,19 @@ def test_report_without_detail_fails(routed, tmp_path):
     result = run(routed, report=path)
     assert result.returncode == 1
     assert "no detailed_net_timings" in result.stdout
+
+
+def test_synchronizer_bit_without_timed_path_fails():
+    # Judge every bit of a wide synchronizer, not only those that have a path
+    sys.path.insert(0, str(ROOT / "flow"))
+    import crossing_report
+
+    rows = [{"name": "Flags", "from": "clk_a", "to": "clk_b", "form": "two-flop synchronizer",
+             "places": {"crossing_planted"}}]
+    bits = [{"flop": "flags.meta_TRELLIS_FF_Q", "capture": "clk_b",
+             "entries": [("M", "clk_a", "clk_b", 0.4, 1.2)]},
+            {"flop": "flags.meta_TRELLIS_FF_Q_1", "capture": "clk_b", "entries": []}]
+    syncs = [{"instance": "flags", "kind": "sync", "modules": ["crossing_planted", "cdc_sync"], "bits": bits}]
+    lines, problems = crossing_report.judge(rows, syncs, [], {"clk_a": 10.0, "clk_b": 8.0})
+    assert any("1 of 2 bits of flags have no timed path" in problem for problem in problems), problems
+    assert any(line[-1] == "NO PATH" for line in lines)

@@ -21,7 +21,7 @@ def test_missed_clock_alone_counts_as_routed(tmp_path):
     result = run_fake(tmp_path, ["Info: Router1 time 10.86s",
                                  "ERROR: Max frequency for clock '$glbnet$clk_sys': 67.39 MHz (FAIL at 100.00 MHz)"], 1)
     assert result.returncode == 0
-    assert "1 timing error(s)" in result.stdout
+    assert "1 timing error(s) left to the timing checks: 1 missed clock(s), 0 hold" in result.stdout
 
 
 def test_routing_error_fails(tmp_path):
@@ -45,7 +45,10 @@ def test_time_limit_fails(tmp_path):
 
 
 def test_hold_violation_counts_as_routed(tmp_path):
+    # A legal route with hold violations is routed, and the test command's hold check fails it
     result = run_fake(tmp_path, ["Info: Router1 time 10.86s",
+                                 "ERROR: Hold/min time violation for clock '$glbnet$clk_sys':",
+                                 "ERROR: Hold/min time violation for clock '$glbnet$clk_sys':",
                                  "ERROR: Hold/min time violation for clock '$glbnet$clk_sys':"], 1)
     assert result.returncode == 0
-    assert "1 timing error(s)" in result.stdout
+    assert "3 hold violation(s), which the hold check fails" in result.stdout
