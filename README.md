@@ -25,7 +25,7 @@ make test
 
 It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 3 (`PNR_SEED` changes it) before it checks the timing of every clock, hold, and the routed delay of every clock crossing.
 
-The test command uses the cores that `TEST_JOBS` gives, every core of the machine by default. Two are kept for synthesis, placement and routing, which form its longest path. A quarter of the rest runs the unit testbenches and the other checks, and the remainder runs the top-level testbench, whose scenarios of both geometries share one pool, longest first, each geometry's starting as soon as its simulator is built. The simulator builds in about two minutes, because Verilator turns the scenarios into one coroutine of about 100,000 lines, which is compiled at `-O0` while the RTL is compiled at `-O1`. With `TEST_JOBS=10` on a machine shared with other runs (load 20 to 31), the test command took 50.6 minutes (`6277a31`): synthesis 912 s, then placement and routing 2,117 s, with the top-level testbench ending 566 s before them. On an idle 15-core machine that path is about 30 minutes, beyond the 20 it aims at. Each check's wall and processor time is logged in `build/top/tests/times.tsv`. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A listed check that passes fails the run until its line is removed. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
+The test command uses the cores that `TEST_JOBS` gives, every core of the machine by default. Two are kept for synthesis, placement and routing, which form its longest path. A quarter of the rest runs the unit testbenches and the other checks, and the remainder runs the top-level testbench, whose scenarios of both geometries share one pool, longest first, each geometry's starting as soon as its simulator is built. The simulator builds in about two minutes, because Verilator turns the scenarios into one coroutine of about 100,000 lines, which is compiled at `-O0` while the RTL is compiled at `-O1`. With `TEST_JOBS=10` on a machine shared with other runs (load 20 to 31), the test command took 50.6 minutes (`6277a31`): synthesis 912 s, then placement and routing 2,117 s, with the top-level testbench ending 566 s before them. On an idle 15-core machine that path is about 30 minutes, beyond the 20 it aims at. Each check's wall and processor time is logged in `build/top/tests/times.tsv`. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A check there is listed with the causes it fails on (for example `clk_sys frequency`), and it fails the run on any other cause in its log, on a listed cause that no longer fails, or when it passes, until its line is changed. Hold and the clocks related through fabric logic are checks of their own, never covered by the listed timing miss. A check whose script is missing or cannot be started, a `tests/` folder without a run script, and a skipped Python test fail the run. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
 A unit testbench joins the test command through an executable `run`, `run.sh` or `run_tests.sh` in its folder under `tests/` or `tests/unit/`, or else a Makefile there with a `test` target. It must print its progress and exit non-zero on failure.
 
