@@ -11,11 +11,13 @@ module channel_extract #(
     /* verilator lint_off SYMRSVDWORD */
     input  logic        abort,
     /* verilator lint_on SYMRSVDWORD */
+    input  logic        frame_start,
 
     input  logic        pixel_valid,
     output logic        pixel_ready,
     input  logic [15:0] pixel,
     input  logic        pixel_first,
+    input  logic [1:0]  pixel_frame,
     // Rows are counted from FRAME_WIDTH, so the line marker is not needed
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        pixel_line_end,
@@ -138,7 +140,8 @@ module channel_extract #(
     logic        waiting [3];
     logic        waiting_first [3];
     logic        source_parity [3];
-    logic        input_waiting, input_waiting_first;
+    logic        input_waiting, input_waiting_first, input_dropped;
+    logic [1:0]  input_frame;
     logic        frame_parity;
     logic        row_ready [1:2], row_first [1:2], row_parity [1:2];
     logic        row_pending [1:2], pending_first [1:2];
@@ -186,7 +189,6 @@ module channel_extract #(
     logic [8:0] pair [3];
     logic [2:0] top [3];
     logic       left_edge [3];
-    logic input_open, last_pixel;
 
     always_ff @(posedge clk) begin
         for (int level = 0; level < 3; level++) begin
@@ -214,16 +216,35 @@ module channel_extract #(
             slot_next[level]   <= next_slot(level_slot[level]);
         end
 
-        last_pixel <= level_row[0] == 9'(FRAME_HEIGHT - 1) && level_column[0] == 10'(FRAME_WIDTH - 1);
         credit     <= 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
+    end
+
+    // Count frame starts modulo 4. A pixel carries the count of its own frame, and an abort is
+    // always for the newest frame started, so its pixels are known even before they arrive.
+    logic [1:0] start_count;
+    logic [3:0] dropped, dropped_next;
+
+    always_comb begin
+        dropped_next = dropped;
+        if (frame_start) dropped_next[start_count + 2'd1] = 1'b0;
+        if (abort) dropped_next[start_count] = 1'b1;
+        if (rst) dropped_next = '0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) start_count <= '0;
+        else     start_count <= start_count + 2'(frame_start);
+        dropped <= dropped_next;
     end
 
     // Sample the input a cycle before the decision. A valid source holds its pixel until it
     // is taken and pixels are taken only at the decision, so a sampled pixel is still there,
     // except for a capture FIFO that is reset, which the decision checks.
     always_ff @(posedge clk) begin
-        input_waiting       <= pixel_valid && !beat_end;
+        input_waiting       <= pixel_valid && !beat_end && !dropped_next[pixel_frame];
+        input_dropped       <= pixel_valid && !beat_end && dropped_next[pixel_frame];
         input_waiting_first <= pixel_first;
+        input_frame         <= pixel_frame;
     end
 
     // A level that starts a row step owns the pipeline until the step ends, so one set of
@@ -238,16 +259,27 @@ module channel_extract #(
                                                         : (waiting[level] && waiting_first[level]);
             discard[level]    = !level_active[level] && waiting[level] && !waiting_first[level];
         end
+        discard[0] = discard[0] || input_dropped;
     end
 
-    assign aborting = abort && input_open;
+    // Kill an aborted frame inside the unit only if it is the last one opened at the input and no
+    // frame has started since. Otherwise it has not arrived yet, and its pixels are dropped.
+    logic current;
+
+    always_ff @(posedge clk) begin
+        if (rst) current <= 1'b0;
+        else if (issue && chosen == 2'd0 && !level_active[0]) current <= input_frame == start_count + 2'(frame_start);
+        else if (frame_start) current <= 1'b0;
+    end
+
+    assign aborting = abort && current;
 
     always_comb begin
         chosen = 2'd0;
         if (can_issue[2]) chosen = 2'd2;
         else if (can_issue[1]) chosen = 2'd1;
         // Cancel a level 0 operation whose pixel was withdrawn, as a FIFO reset does
-        issue = !rst && decide && credit && !aborting && (can_issue[0] || can_issue[1] || can_issue[2])
+        issue = !rst && decide && credit && !abort && (can_issue[0] || can_issue[1] || can_issue[2])
              && !(chosen == 2'd0 && consumes[0] && !pixel_valid);
 
         issued.valid      = issue;
@@ -268,7 +300,7 @@ module channel_extract #(
     end
 
     // Neither port moves a beat while the unit is in reset
-    assign pixel_ready  = !rst && decide && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !aborting));
+    assign pixel_ready  = !rst && decide && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !abort));
     assign row_taken[1] = (issue && chosen == 2'd1 && consumes[1] && starts_row[1]) || discard[1];
     assign row_taken[2] = (issue && chosen == 2'd2 && consumes[2] && starts_row[2]) || discard[2];
 
@@ -278,25 +310,21 @@ module channel_extract #(
         if (rst) begin
             for (int level = 0; level < 3; level++) level_active[level] <= 1'b0;
             frame_parity <= 1'b0;
-            input_open <= 1'b0;
             owned <= 1'b0;
             dead[0] <= 1'b0;
             dead[1] <= 1'b0;
         end else if (aborting) begin
-            // Drop the frame whose pixels are arriving, keep the flush of an earlier one
-            dead[level_parity[0]] <= 1'b1;
+            // Drop the newest frame, whether its pixels are still arriving or only its last rows are
+            // left, and keep the last rows of an earlier one
+            dead[frame_parity] <= 1'b1;
             level_active[0] <= 1'b0;
-            input_open <= 1'b0;
             for (int level = 1; level < 3; level++)
-                if (level_parity[level] == level_parity[0]) level_active[level] <= 1'b0;
-            if (owner == 2'd0 || level_parity[owner] == level_parity[0]) owned <= 1'b0;
+                if (level_parity[level] == frame_parity) level_active[level] <= 1'b0;
+            if (owner == 2'd0 || level_parity[owner] == frame_parity) owned <= 1'b0;
         end else if (issue) begin
             // Hold the pipeline for the chosen level until the last column of its row step
             owned <= !(level_active[chosen] && row_done[chosen]);
             owner <= chosen;
-
-            // A frame is open at the input until its last pixel is taken
-            if (chosen == 2'd0 && level_active[0] && last_pixel) input_open <= 1'b0;
 
             if (!level_active[chosen]) begin
                 level_active[chosen] <= 1'b1;
@@ -305,7 +333,6 @@ module channel_extract #(
                 level_slot[chosen]   <= 2'd0;
                 level_parity[chosen] <= source_parity[chosen];
                 if (chosen == 2'd0) begin
-                    input_open <= 1'b1;
                     frame_parity <= !frame_parity;
                     dead[!frame_parity] <= 1'b0;
                 end
@@ -355,8 +382,9 @@ module channel_extract #(
                 row_pending[level] <= 1'b0;
             end
         end else begin
+            // Ignore a row that a killed frame completes after its abort, which could otherwise open a level
             for (int level = 1; level < 3; level++) begin
-                if (row_done_pulse[level]) begin
+                if (row_done_pulse[level] && !dead[frame_parity]) begin
                     row_pending[level]   <= 1'b1;
                     pending_first[level] <= row_done_first[level];
                 end
@@ -830,9 +858,10 @@ module channel_extract #(
         .pop(output_pop), .empty(output_empty), .head(output_head), .count(output_count)
     );
 
-    // Discard cells of a dropped frame at the head
-    assign cell_valid = !rst && !output_empty && !dead[output_head[99]];
-    assign output_pop = !output_empty && (dead[output_head[99]] || cell_ready);
+    // Discard cells of a dropped frame at the head. Hold the output in the cycle of an abort, whose
+    // frame is marked dead only at its end.
+    assign cell_valid = !rst && !abort && !output_empty && !dead[output_head[99]];
+    assign output_pop = !output_empty && (dead[output_head[99]] || (cell_ready && !abort));
     assign cell_level = {output_head[98:97], 2'b00};
     assign cell_x     = output_head[96:88];
     assign cell_y     = output_head[87:80];

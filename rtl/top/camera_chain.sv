@@ -186,16 +186,28 @@ module camera_chain
     // Ask the host port for the frame's factors as the frame starts
     assign factor_request = pipeline_start;
 
+    // Number each pixel with the count of frame starts, modulo 4, up to its own. Capture sends a frame's
+    // start before its first pixel, and the extraction counts the same starts from frame control.
+    logic [1:0] pixel_frame_count;
+    logic [1:0] pixel_frame;
+
+    always_ff @(posedge clk_sys) begin
+        if (pixel_fork_rst) pixel_frame_count <= '0;
+        else                pixel_frame_count <= pixel_frame;
+    end
+
+    assign pixel_frame = pixel_frame_count + 2'(frame_start);
+
     // Fork the pixel stream to extraction and the RGB writer through a register
     logic [1:0]  pixel_fork_valid;
     logic [1:0]  pixel_fork_ready;
-    logic [1:0][17:0] pixel_fork_data;
+    logic [1:0][19:0] pixel_fork_data;
     logic        extract_pixel_ready;
     logic        rgb_pixel_ready;
 
-    stream_fork #(.WIDTH(18), .BRANCH_BUFFERS(1'b1)) pixel_fork (
+    stream_fork #(.WIDTH(20), .BRANCH_BUFFERS(1'b1)) pixel_fork (
         .clk(clk_sys), .rst(pixel_fork_rst),
-        .in_valid(pixel_valid), .in_ready(pixel_ready), .in_data({pixel_first, pixel_line_end, pixel}),
+        .in_valid(pixel_valid), .in_ready(pixel_ready), .in_data({pixel_frame, pixel_first, pixel_line_end, pixel}),
         .out_valid(pixel_fork_valid), .out_ready(pixel_fork_ready), .out_data(pixel_fork_data)
     );
 
@@ -210,14 +222,17 @@ module camera_chain
     logic [79:0] cells;
 
     channel_extract #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) extract (
-        .clk(clk_sys), .rst(extract_rst), .abort(pipeline_abort),
+        .clk(clk_sys), .rst(extract_rst), .abort(pipeline_abort), .frame_start(pipeline_start),
         .pixel_valid(pixel_fork_valid[0]), .pixel_ready(extract_pixel_ready),
         .pixel(pixel_fork_data[0][15:0]), .pixel_first(pixel_fork_data[0][17]), .pixel_line_end(pixel_fork_data[0][16]),
+        .pixel_frame(pixel_fork_data[0][19:18]),
         .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_level(cell_level),
         .cell_x(cell_x), .cell_y(cell_y), .cells(cells)
     );
 
-    // Fork the computed cells to the writer and the resampler through a register
+    // Fork the computed cells to the writer and the resampler through a register. Empty it at the
+    // pyramid abort, because any cell it then holds is of the aborted frame: frame control withholds
+    // that abort while a complete frame's rows are still to be written.
     logic [1:0]   cell_fork_valid;
     logic [1:0]   cell_fork_ready;
     logic [1:0][100:0] cell_fork_data;
@@ -225,7 +240,7 @@ module camera_chain
     logic         source_ready;
 
     stream_fork #(.WIDTH(101)) cell_fork (
-        .clk(clk_sys), .rst(cell_fork_rst),
+        .clk(clk_sys), .rst(cell_fork_rst || pyramid_abort),
         .in_valid(cell_valid), .in_ready(cell_ready), .in_data({cell_level, cell_x, cell_y, cells}),
         .out_valid(cell_fork_valid), .out_ready(cell_fork_ready), .out_data(cell_fork_data)
     );

@@ -14,11 +14,20 @@ module channel_extract_tb #(
     int READY_PERCENT = 70;
     int LONG_STALLS = 1;
     int SEED = 1;
-    // +abort_frame=k +abort_pixel=p drops frame k after p pixels, +idle_abort=1 aborts between frames,
-    // +reset=1 resets the unit for six cycles there instead of aborting
+    // +abort_frame=k +abort_pixel=p aborts frame k once p of its pixels are taken. With p = 0 the abort
+    // follows the frame's start and comes before its first pixel, with p = W*H it follows the last pixel
+    // and comes before the next start. +abort_delay=d waits d cycles at that point first.
+    // +abort_keep=1 sends the rest of the aborted frame all the same, as capture does through a core reset.
+    // +abort_with_start=1 starts the next frame in the cycle of the abort, +early_start=1 right after it.
+    // +start_ahead=n starts each frame while n pixels of the one before are still to be taken.
+    // +reset=1 resets the unit for six cycles at the abort point instead of aborting.
     int ABORT_FRAME = -1;
     int ABORT_PIXEL = 0;
-    int IDLE_ABORT = 0;
+    int ABORT_DELAY = 0;
+    int ABORT_KEEP = 0;
+    int ABORT_WITH_START = 0;
+    int EARLY_START = 0;
+    int START_AHEAD = 0;
     int RESET_INSTEAD = 0;
     // +withdraw=1 lets the source drop a pixel that was not taken, as a capture FIFO in reset does
     int WITHDRAW = 0;
@@ -29,7 +38,11 @@ module channel_extract_tb #(
     initial begin
         void'($value$plusargs("abort_frame=%d", ABORT_FRAME));
         void'($value$plusargs("abort_pixel=%d", ABORT_PIXEL));
-        void'($value$plusargs("idle_abort=%d", IDLE_ABORT));
+        void'($value$plusargs("abort_delay=%d", ABORT_DELAY));
+        void'($value$plusargs("abort_keep=%d", ABORT_KEEP));
+        void'($value$plusargs("abort_with_start=%d", ABORT_WITH_START));
+        void'($value$plusargs("early_start=%d", EARLY_START));
+        void'($value$plusargs("start_ahead=%d", START_AHEAD));
         void'($value$plusargs("reset=%d", RESET_INSTEAD));
         void'($value$plusargs("withdraw=%d", WITHDRAW));
         void'($value$plusargs("hold=%d", HOLD));
@@ -54,8 +67,10 @@ module channel_extract_tb #(
     assign rst = start_reset || reset_count > 0;
     always #5 clk = !clk;
 
+    logic        frame_start;
     logic        pixel_valid, pixel_ready, pixel_first, pixel_line_end;
     logic [15:0] pixel;
+    logic [1:0]  pixel_frame;
     logic        cell_valid, cell_ready;
     logic [3:0]  cell_level;
     logic [8:0]  cell_x;
@@ -63,8 +78,8 @@ module channel_extract_tb #(
     logic [79:0] cells;
 
     channel_extract #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) dut (
-        .clk, .rst, .abort(abort_frame),
-        .pixel_valid, .pixel_ready, .pixel, .pixel_first, .pixel_line_end,
+        .clk, .rst, .abort(abort_frame), .frame_start,
+        .pixel_valid, .pixel_ready, .pixel, .pixel_first, .pixel_line_end, .pixel_frame,
         .cell_valid, .cell_ready, .cell_level, .cell_x, .cell_y, .cells
     );
 
@@ -96,28 +111,58 @@ module channel_extract_tb #(
     int line_total = FRAME_WIDTH + FRAME_WIDTH / 80;
     int frame_lines = FRAME_HEIGHT + 30;
 
+    // Frame starts, each numbered like the unit's count of them, which a reset clears
+    int started = 0;
+    int sent_frame;
+    logic [1:0] start_count = '0;
+    logic [1:0] frame_number [FRAMES];
+    logic abort_done = 1'b0;
+    logic at_point;
+    int point_wait = 0;
+
     always_comb begin
+        sent_frame     = sent / FRAME_PIXELS;
         pixel          = frame_pixels[sent % PIXELS];
         pixel_first    = sent % (FRAME_WIDTH * FRAME_HEIGHT) == 0;
         pixel_line_end = sent % FRAME_WIDTH == FRAME_WIDTH - 1;
+        pixel_frame    = frame_number[sent_frame < FRAMES ? sent_frame : FRAMES - 1];
+
+        // Stop at the abort point, before frame k's first pixel when p = 0
+        at_point = ABORT_FRAME >= 0 && !abort_done && started == ABORT_FRAME + 1
+                && (ABORT_PIXEL == 0 ? sent <= ABORT_FRAME * FRAME_PIXELS
+                                     : sent == ABORT_FRAME * FRAME_PIXELS + ABORT_PIXEL);
+        drop_point = !rst && at_point && point_wait >= ABORT_DELAY;
+
+        // Start a frame once the one before is taken, never before the abort that precedes it
+        frame_start = !rst && started < FRAMES && sent >= started * FRAME_PIXELS - START_AHEAD;
+        if (ABORT_FRAME >= 0 && started == ABORT_FRAME + 1 && !abort_done) frame_start = 1'b0;
+        if (ABORT_FRAME >= 0 && started == ABORT_FRAME + 1 && !rst && started < FRAMES
+            && ((drop_point && ABORT_WITH_START != 0) || (abort_done && EARLY_START != 0))) frame_start = 1'b1;
     end
+    assign abort_frame = drop_point && RESET_INSTEAD == 0;
 
     logic random_valid;
-    assign pixel_valid = !rst && sent < PIXELS && (CAMERA != 0 ? sent < produced : random_valid);
+    assign pixel_valid = !rst && sent < PIXELS && started > sent_frame
+                      && !(at_point && (ABORT_PIXEL != 0 || sent_frame == ABORT_FRAME))
+                      && (CAMERA != 0 ? sent < produced : random_valid);
 
-    // Abort a frame in mid-stream and skip the rest of its pixels
-    logic idle_pending = 1'b1;
-    assign drop_point  = !rst && ((sent == ABORT_FRAME * FRAME_PIXELS + ABORT_PIXEL && ABORT_FRAME >= 0)
-                                  || (IDLE_ABORT != 0 && sent == FRAME_PIXELS && idle_pending));
-    assign abort_frame = drop_point && RESET_INSTEAD == 0;
+    always_ff @(posedge clk) begin
+        if (rst) start_count <= '0;
+        else if (frame_start) start_count <= start_count + 2'd1;
+        if (frame_start) begin
+            frame_number[started] <= start_count + 2'd1;
+            started <= started + 1;
+        end
+        point_wait <= at_point ? point_wait + 1 : 0;
+    end
 
     always_ff @(posedge clk) begin
         // Hold a presented pixel until it is taken
         if (!pixel_valid || pixel_ready || WITHDRAW != 0) random_valid <= (next_random() % 100) < 85;
-        if (drop_point && IDLE_ABORT != 0) idle_pending <= 1'b0;
+        if (drop_point) abort_done <= 1'b1;
         if (drop_point && RESET_INSTEAD != 0) reset_count <= 6;
         else if (reset_count > 0) reset_count <= reset_count - 1;
-        if (drop_point && ABORT_FRAME >= 0) sent <= (ABORT_FRAME + 1) * FRAME_PIXELS;
+        if (drop_point && ABORT_KEEP == 0) sent <= (ABORT_FRAME + 1) * FRAME_PIXELS;
         else if (!rst && pixel_valid && pixel_ready) sent <= sent + 1;
 
         // Camera at 13 Mpixel/s: 26 MHz PCLK, 16 PCLK between lines, 30 blank lines
@@ -158,10 +203,11 @@ module channel_extract_tb #(
     int last_cell_cycle = 0;
     int cycle = 0;
 
-    // Cells of an aborted frame that left before the abort match it, the rest never come
+    // Cells of an aborted frame that left before the abort match it, the rest never come, not even
+    // in the cycle of the abort
     int position;
     function automatic int skipped(input int index, input int per_frame);
-        if (skip_pending && index >= ABORT_FRAME * per_frame && index < (ABORT_FRAME + 1) * per_frame)
+        if ((skip_pending || abort_frame) && index >= ABORT_FRAME * per_frame && index < (ABORT_FRAME + 1) * per_frame)
             return (ABORT_FRAME + 1) * per_frame;
         return index;
     endfunction
@@ -181,9 +227,10 @@ module channel_extract_tb #(
 
     always_ff @(posedge clk) begin
         cycle <= cycle + 1;
-        if (drop_point && ABORT_FRAME >= 0) begin
-            $display("%s of frame %0d after %0d pixels at cycle %0d", RESET_INSTEAD != 0 ? "reset" : "abort",
-                     ABORT_FRAME, ABORT_PIXEL, cycle);
+        if (drop_point) begin
+            $display("%s of frame %0d after %0d pixels at cycle %0d%s%s", RESET_INSTEAD != 0 ? "reset" : "abort",
+                     ABORT_FRAME, ABORT_PIXEL, cycle, frame_start ? ", with the next start" : "",
+                     ABORT_KEEP != 0 ? ", its pixels still sent" : "");
             skip_pending <= 1'b1;
         end
 

@@ -72,7 +72,15 @@ frames 160 120 4 random,gradient,shapes,edges && {
     run channel_extract_tb +abort_frame=1 +abort_pixel=5000
     run channel_extract_tb +abort_frame=2 +abort_pixel=1 +seed=4
     run channel_extract_tb +abort_frame=1 +abort_pixel=19199 +seed=5
-    run channel_extract_tb +idle_abort=1 +seed=6
+    # Aborts of a frame not yet arrived, one whose last pixel is in, and one started with the next frame
+    run channel_extract_tb +abort_frame=1 +abort_pixel=0 +seed=6
+    run channel_extract_tb +abort_frame=1 +abort_pixel=0 +abort_keep=1 +abort_delay=300 +seed=10
+    run channel_extract_tb +abort_frame=1 +abort_pixel=0 +abort_keep=1 +start_ahead=3000 +seed=11
+    run channel_extract_tb +abort_frame=1 +abort_pixel=0 +abort_keep=1 +early_start=1 +seed=12
+    run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +seed=13
+    run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +abort_delay=1500 +seed=14
+    run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +abort_with_start=1 +seed=15
+    run channel_extract_tb +abort_frame=1 +abort_pixel=9000 +abort_with_start=1 +seed=16
     run channel_extract_tb +withdraw=1 +seed=9
     run channel_extract_tb +reset=1 +abort_frame=1 +abort_pixel=5000 +seed=7
     run channel_extract_tb +reset=1 +abort_frame=0 +abort_pixel=7 +seed=8
