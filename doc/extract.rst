@@ -34,10 +34,12 @@ Interface
 Port                   Dir     Use
 =====================  ======  ==============================================================
 ``clk``, ``rst``       in      ``clk_sys`` and its synchronous reset
-``abort``              in      drops the frame whose pixels are arriving
+``abort``              in      drops the newest frame started
+``frame_start``        in      a frame has started, one pulse per frame
 ``pixel_valid/ready``  in/out  pixel handshake, ready is high only in the last cycle of a beat
 ``pixel[15:0]``        in      RGB565
 ``pixel_first``        in      first pixel of a frame
+``pixel_frame[1:0]``   in      number of frame starts up to the pixel's own, modulo 4
 ``pixel_line_end``     in      last pixel of a line, not used
 ``cell_valid/ready``   out/in  cell handshake
 ``cell_level[3:0]``    out     0, 4 or 8
@@ -125,7 +127,9 @@ With a capture FIFO of ``D`` pixels you can therefore hold the output not ready 
 Frame ends and aborts
 ---------------------
 
-A frame is open from its ``pixel_first`` until its last pixel has been taken. ``abort`` drops the open frame: its pixels still in the unit are discarded, the cells of it that are still in the unit are removed from the output, and the unit discards pixels until the next ``pixel_first``. Cells already delivered are not recalled. An ``abort`` while no frame is open is ignored, so the border rows of a complete frame are always finished. The capture unit must not deliver pixels of a frame after its abort.
+The unit counts ``frame_start`` pulses modulo 4, and every pixel carries in ``pixel_frame`` the count that includes its own frame's start. The start of a frame must reach the unit before its first pixel is taken. It may come much earlier, while up to three earlier frames are still arriving or finishing their border rows.
+
+``abort`` always drops the newest frame started. A ``frame_start`` in the same cycle belongs to the next frame, which is kept. If the dropped frame is the last one that level 0 has opened, its pixels and its cells still in the unit are discarded, also when its last pixel has been taken and only its last rows are left, and none of its cells leaves the unit from the cycle of the abort on. Cells delivered earlier are not recalled. Every pixel that carries the dropped frame's number is discarded, first pixel included, so a frame aborted before it arrives is dropped whole, while the last rows of an earlier frame are finished. The mark is cleared when the fourth later start reuses the number. ``cell_valid`` is low in every cycle in which ``abort`` is high.
 
 While ``rst`` is high, ``pixel_ready`` and ``cell_valid`` stay low, and a reset discards every frame in the unit, including the border rows of a complete one. The first pixel after a reset must carry ``pixel_first``.
 
@@ -141,7 +145,7 @@ The testbenches compare against the bit-exact model in ``model/channels.py``. To
    tests/unit/extract/run_tests.sh        # lint, LUV and gradient units, 160x120 and 320x240 frames
    tests/unit/extract/run_tests.sh full   # adds two 640x480 frames, also at camera pace
 
-The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points, aborts between frames and resets the unit in mid-frame, and then checks that the following frames are exact. One build starts every register from a random value, so that only the reset decides what the unit does. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
+The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points and resets the unit in mid-frame, and then checks that the following frames are exact. The aborts cover a frame whose pixels are arriving, one whose last pixel is in (at once and during its border rows), one not yet arrived whose pixels are still sent (also while the frame before it is still arriving, and with the next frame started before them), and a start in the same cycle as the abort. No cell of the dropped frame may leave the unit in or after the abort cycle. One build starts every register from a random value, so that only the reset decides what the unit does. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
 
 To build the unit out of context and place it at 133 MHz, type:
 

@@ -625,7 +625,7 @@ Signal      Bits  Meaning
 ``cells``   80    channel ``c`` in bits ``8c+7:8c``
 ==========  ====  =================================
 
-Within a level, cells arrive in raster order. Levels are interleaved freely. A stream source holds ``valid`` and its data until the beat is taken. An ``abort`` input clears the unit at a dropped frame: it drops the open frame with its pixels and undelivered cells, and is ignored when no frame is open, so the last rows of a complete frame are always delivered. Cells of a dropped frame delivered before the abort are discarded by the pyramid writer.
+Within a level, cells arrive in raster order. Levels are interleaved freely. A stream source holds ``valid`` and its data until the beat is taken. An ``abort`` input drops the newest frame started, with its pixels and its undelivered cells, whether the frame has not yet reached the unit, is arriving, or has only its last rows left. A frame start in the same cycle as the abort belongs to the next frame. The last rows of an earlier complete frame are always delivered. Cells of a dropped frame delivered before the abort are discarded by the pyramid writer, and the register between the extraction and the resampler and writer is emptied by the pyramid abort, so no cell of the dropped frame reaches either after it.
 
 Memory port (requesters to arbiter, ``clk_sys``):
 
