@@ -217,4 +217,36 @@ module detector_core
 
     assign hits_pending = {pending[1] != '0, pending[0] != '0};
 
+`ifndef SYNTHESIS
+    // Check that an evaluated frame has no more hits than finished windows
+    // A list's count restarts at its frame's end, which comes before the first hit of the next frame on that list
+    localparam int TOTAL_WINDOWS = windows_in_frame(FRAME_WIDTH, FRAME_HEIGHT);
+
+    logic [17:0] frame_hits [2];
+    logic        end_seen;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            frame_hits <= '{default: '0};
+            end_seen   <= 1'b0;
+        end else begin
+            end_seen <= frame_end_valid;
+            for (int list = 0; list < 2; list++) begin
+                logic [2:0] pushed;
+                pushed = '0;
+                for (int e = 0; e < NUM_ENGINES; e++)
+                    if (engine_hit_push[e] && engine_hit_list[e] == 1'(list)) pushed = pushed + 1'b1;
+                if (frame_end_valid && !end_seen && frame_end.hit_list == 1'(list)) begin
+                    assert (!frame_end.valid || frame_hits[list] + 18'(frame_end.unfinished) <= 18'(TOTAL_WINDOWS))
+                        else $fatal(1, "frame %0d has %0d hits and %0d unfinished windows of %0d",
+                                    frame_end.frame_number, frame_hits[list], frame_end.unfinished, TOTAL_WINDOWS);
+                    frame_hits[list] <= 18'(pushed);
+                end else begin
+                    frame_hits[list] <= frame_hits[list] + 18'(pushed);
+                end
+            end
+        end
+    end
+`endif
+
 endmodule

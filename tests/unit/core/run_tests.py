@@ -366,6 +366,67 @@ def test_deadline_cut(binary, width, height):
           % (ended, deadline, cut, len(expected)))
 
 
+def test_end_cycle(binary, width, height):
+    """Frames ended at every cycle of a window's evaluation never count a window as both a hit and unfinished."""
+    pyramid = standard_pyramid(width, height, 36)
+    trees = reference.random_trees(24, np.random.default_rng(37))
+    threshold = reference.NEVER_REJECT
+    total = sum(g[2] * g[3] for g in reference.levels(width, height))
+    expected, _ = evaluate(pyramid, trees, 24, threshold)
+    check(len(expected) == total, 'the reference has %d hits of %d windows' % (len(expected), total))
+    scores = {(level, column, row): score for score, level, column, row in expected}
+
+    # End each frame a clk_sys cycle later than the one before, by its deadline, a cut or an abort, counting from
+    # the frame's last ROWS message
+    offsets = 80
+    ways = []
+    case = Case('end_cycle', width, height, binary)
+    case.lines += ['memory 20 0']
+    case.model(trees)
+    for slot in range(3):
+        case.load(slot, pyramid)
+    for index in range(2 * offsets):
+        slot, number, offset = index % 3, 100 + index, index % offsets
+        way = 'abort' if index >= offsets else ('cut' if offset % 2 else 'deadline')
+        ways.append(way)
+        case.frame(slot, number, 24, threshold, complete=False)
+        case.lines.append('wait %d' % (400 + offset))
+        if way == 'deadline':
+            case.lines.append('complete %d 0 138' % slot)
+        elif way == 'cut':
+            case.lines += ['complete %d 0 300' % slot, 'cut %d 162' % slot]
+        else:
+            case.lines += ['wait 13800', 'abort %d' % slot]
+        case.lines += ['waitend %d' % (index + 1), 'waitfree %d' % (index + 1), 'waitidle']
+    log = case.run()
+    check(len(log.ends) == 2 * offsets, 'expected %d frame ends, got %d' % (2 * offsets, len(log.ends)))
+
+    # Take each frame's hits from those logged since the end of the frame before
+    failures = []
+    position = 0
+    for index, end in enumerate(log.ends):
+        frame = []
+        while position < len(log.hits) and log.hits[position][0] <= end[0]:
+            frame.append(log.hits[position])
+            position += 1
+        unfinished = end[5]
+        windows = {(h[3], h[4], h[5]) for h in frame}
+        aborted = ways[index] == 'abort'
+        check(end[6] == 1 and end[7] == int(aborted) and 0 < unfinished < total,
+              'frame %d (%s) end %s' % (index, ways[index], end))
+        check(all(h[1] == end[1] for h in frame), 'frame %d has hits on the other list' % index)
+        check(len(windows) == len(frame), 'frame %d has a window with two hits' % index)
+        check(all(scores.get((h[3], h[4], h[5])) == h[2] for h in frame),
+              'frame %d has a hit that the reference lacks' % index)
+        if len(frame) + unfinished != total:
+            failures.append('%s %d: %d hits + %d unfinished' % (ways[index], index, len(frame), unfinished))
+    check(position == len(log.hits), 'hits after the last frame end')
+    check(not failures, '%d of %d frames do not add up to %d windows (%s)' % (
+        len(failures), len(log.ends), total, ', '.join(failures[:6])))
+    print('  %d frames ended by deadline, cut or abort at %d clk_sys offsets, every hit and unfinished window '
+          'adds up to %d' % (len(log.ends), offsets, total))
+
+
 def test_split(binary, width, height):
     """Idle engines split a heavy strip and the frame stays bit-exact."""
     rng = np.random.default_rng(40)
@@ -632,7 +693,8 @@ def main():
         print('%d frames within the deadline and exact, %d not' % (len(results) - len(failed), len(failed)))
         return 1 if failed else 0
     tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
-             ('deadline', test_deadline), ('deadline_cut', test_deadline_cut), ('split', test_split), ('drop', test_drop),
+             ('deadline', test_deadline), ('deadline_cut', test_deadline_cut), ('end_cycle', test_end_cycle),
+             ('split', test_split), ('drop', test_drop),
              ('drop_without_slot', test_drop_without_slot),
              ('empty_model', test_empty_model), ('progressive', test_progressive),
              ('core_reset', test_core_reset), ('group_fetch', test_group_fetch),
