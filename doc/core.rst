@@ -130,6 +130,8 @@ The dispatcher chooses its next action from registered searches and performs it 
 
 A frame ends when all its windows are done after ``FRAME_COMPLETE``, at its deadline (``deadline`` x 125 cycles after ``FRAME_COMPLETE``), at ``ABORT`` or at ``FRAME_DROP``. Its engines are stopped, its slot is released once every read that the stopped loaders have asked for has come back, stale ones included, and its end of frame follows the last of its hits, in start order. A frame whose windows are all done has no read left in flight, so its slot is released at once. Every ``FRAME_START`` is answered by exactly one ``SLOT_FREE``. A message for a slot that is not being evaluated, such as an ``ABORT`` that crossed the slot's release, is ignored.
 
+An engine reports a finished window and pushes its hit in the same cycle, and the dispatcher counts every window that an engine reports. The stop takes effect in an engine two cycles after its frame ends, so the engine can still report a window in the cycle the frame ends and in the two after it. These windows count as done and keep their hits. A window that completes once the stop has taken effect is dropped with its hit and stays unfinished. Each window of a frame is therefore either done, with its hit if it passed, or unfinished without one, and this holds for a deadline, a cut, ``ABORT`` and ``FRAME_DROP`` alike, since each ends the frame through the same stop. A core reset clears the hit queues together with the count, and the frames it loses are announced again with every window unfinished. The end of frame comes no earlier than the eighth cycle after the frame ends, when the count is final. The core checks in simulation that no window is counted for a frame after its end of frame and that no evaluated frame has more hits than finished windows. In a copy of the tree, the first check stops ``end_cycle`` with ``engine 1 finished a window of frame entry 0 after its end of frame`` if the dispatcher does not wait after the action that ends a frame, and the second stops it with ``frame 100 has 360 hits and 1146 unfinished windows of 1505`` if the dispatcher leaves out a window reported in the cycle its frame ends.
+
 Frame table
 ~~~~~~~~~~~
 
@@ -354,6 +356,9 @@ Test              Checks
                   come back, the next frame exact
 ``deadline``      a frame cut at 150 us counts its unfinished windows, its hits are the model's,
                   and the next frame is exact
+``end_cycle``     160 frames of 24 trees that make every evaluated window a hit, ended by a deadline,
+                  a cut or an abort one ``clk_sys`` cycle later each over 80 cycles, hits and unfinished
+                  windows adding up to the frame's windows in every frame
 ``split``         idle engines split a heavy strip, the frame exact
 ``drop``          a dropped frame ends without evaluation, the next frame exact
 ``empty_model``   a tree count of 0 makes every window a hit of score 0

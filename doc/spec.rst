@@ -322,7 +322,7 @@ Frame control uses the nominal period of 33,320 us instead of the measured one i
 
 A frame's true period is known only at the next frame start. If it is shorter than the one that set ``D``, because the blanking was shortened or the camera clock runs faster, the records would leave late. Frame control therefore measures the period again at the next frame start of the same camera, ``S(n+1) - S(n)``, and if that period less ``R`` is below the ``D`` sent for frame ``n`` while frame ``n`` is still evaluated, it sends ``DEADLINE_CUT`` with the difference. The core brings the frame's deadline forward by that many microseconds. Only the frame completed last is cut, and a cut that reaches the core after its frame has ended is ignored. This also corrects a nominal ``D`` that was too long. The cut is never late, because the next start follows ``FRAME_COMPLETE`` by the period less the frame's start-to-completion time ``T``, so the new deadline lies ``T - R`` after the cut. ``T`` covers at least 480 lines, 23.9 ms at 26 MHz with the shortest lines, so the core needs no check for a deadline that has already passed. A spurious ``VSYNC`` between a frame's completion and the real start cuts that frame's deadline by the time it comes early.
 
-Windows not evaluated by the deadline are counted as unfinished in the header, and so is a window that completes in the cycle its frame ends. The deadline counts 125 ``clk_core`` cycles per microsecond, and a dropped frame has no unfinished window.
+Windows not evaluated by the deadline are counted as unfinished in the header, and so is a window that completes in the cycle in which the stop of its frame reaches its engine. An unfinished window yields no hit, so the hits and unfinished windows of a frame never add up to more than its windows. The deadline counts 125 ``clk_core`` cycles per microsecond, and a dropped frame has no unfinished window.
 
 Records are required within one frame period of the last line. ``R`` covers the steps from the last line to the host's last byte when both cameras' full record sets become ready together, which can happen because the cameras are not synchronized:
 

@@ -323,9 +323,7 @@ module strip_dispatcher
             split_answer <= engine_split_answer;
             busy         <= engine_busy;
             drained      <= engine_drained;
-            for (int e = 0; e < ENGINES; e++)
-                done_counted[e] <= engine_window_done[e] && engine_running[e]
-                                && !(do_ending && engine_entry[e] == ending_entry);
+            done_counted <= engine_window_done;
             holdoff_late <= engine_holdoff;
             holdoff_last <= holdoff_late;
         end
@@ -442,7 +440,9 @@ module strip_dispatcher
     // Register the held message's entry, which stays valid because no action runs in the cycle of the choice
     always_ff @(posedge clk_core) message_target <= message_entry;
 
-    // Count finished windows of each frame
+    // Count every window that an engine reports, because the engine pushes the window's hit in the same cycle
+    // A stopped engine can still report a window in the cycle its frame ends and in the two after, and the count takes
+    // it two cycles later, well before the end of frame reads the count in the eighth cycle after the frame ends
     logic [ENTRIES-1:0][1:0] finished;
 
     always_comb begin
@@ -667,8 +667,6 @@ module strip_dispatcher
         if (release_pending && release_age == 3'd5 && (release_wait & ~drained) == '0) slot_free <= release_slot;
 
         // Count down the windows left
-        // Leave out a window that finishes in the cycle its frame ends, because its end of frame reports the count
-        // from before that cycle
         for (int x = 0; x < ENTRIES; x++)
             entry_remaining[x] <= entry_remaining[x] - 17'(finished[x]);
 
@@ -801,6 +799,15 @@ module strip_dispatcher
                 assert (!(splittable[e] && !splittable_before[e]) || action_age <= 3'd5)
                     else $fatal(1, "strip of engine %0d became splittable %0d cycles after an action", e, action_age);
         end
+    end
+
+    // Check that no window is counted for a frame whose end of frame has already read the count
+    always_ff @(posedge clk_core) begin
+        for (int e = 0; e < ENGINES; e++)
+            if (done_counted[e])
+                assert (entry_state[done_entry[e]] != ENTRY_FREE && !(do_emit && done_entry[e] == head))
+                    else $fatal(1, "engine %0d finished a window of frame entry %0d after its end of frame", e,
+                                done_entry[e]);
     end
 
     // Check that a start hands out exactly the next strip of its own frame
