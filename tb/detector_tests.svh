@@ -518,6 +518,390 @@
         expect_status(DROP_SHIFT, 1'b1, "DROP0");
     endtask
 
+    // Camera 0's pyramid port against the slot layout. A write must land in a plane row, and once the newest
+    // frame has written its own slot, no other slot is written until the next frame start. A band read must
+    // find every word written since its slot's frame started. Frames are matched to slots at the FRAME_START
+    // messages, and an ABORT of the newest frame's slot ends the second rule until the next start.
+    localparam int PLANE_BLOCK = 512;
+    localparam int REPORTED_PER_RULE = 3;
+
+    bit     pyramid_watch = 1'b0;
+    int     plane_base [11];
+    int     plane_stride [11];
+    int     plane_row_words [11];
+    int     plane_rows [11];
+    int     slot_words = 0;
+    int     plane_words_total = 0;
+    int     word_epoch [];
+    int     slot_epoch [3] = '{0, 0, 0};
+    int     slot_filled [3] = '{0, 0, 0};
+    int     frame_slot [longint];
+    int     owner_slot = -1;
+    longint owner_frame = -1;
+    bit     owner_written = 1'b0;
+    int     stray_writes = 0;
+    int     foreign_writes = 0;
+    int     early_reads = 0;
+
+    // Lay out a slot's planes: level after level, ten channels each, every plane an odd number of 2 KB blocks
+    task automatic watch_pyramid();
+        int ratio_p [11] = '{1, 17, 7, 3, 1, 2, 7, 3, 1, 1, 3};
+        int ratio_q [11] = '{1, 20, 10, 5, 2, 5, 20, 10, 4, 5, 20};
+        int address;
+        address = 0;
+        for (int l = 0; l < 11; l++) begin
+            plane_row_words[l] = FRAME_WIDTH / 2 * ratio_p[l] / ratio_q[l] / 4;
+            plane_rows[l] = FRAME_HEIGHT / 2 * ratio_p[l] / ratio_q[l];
+            plane_stride[l] = ((plane_row_words[l] * plane_rows[l] + PLANE_BLOCK - 1) / PLANE_BLOCK | 1) * PLANE_BLOCK;
+            plane_base[l] = address;
+            plane_words_total += 10 * plane_row_words[l] * plane_rows[l];
+            address += 10 * plane_stride[l];
+        end
+        slot_words = address;
+        word_epoch = new[3 * slot_words];
+        pyramid_watch = 1'b1;
+        note($sformatf("pyramid port watched: %0d words per slot, %0d of them in plane rows", slot_words,
+                       plane_words_total));
+    endtask
+
+    // Find the plane and row of a slot offset, and whether the word lies in a plane row
+    function automatic bit locate(input int offset, output int level, output int channel, output int row);
+        level = 0;
+        channel = 0;
+        row = 0;
+        for (int l = 10; l >= 0; l--) begin
+            if (offset >= plane_base[l]) begin
+                level = l;
+                channel = (offset - plane_base[l]) / plane_stride[l];
+                row = (offset - plane_base[l]) % plane_stride[l] / plane_row_words[l];
+                return offset < slot_words && row < plane_rows[l];
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic check_pyramid_write(input int address, input int length);
+        int slot;
+        int offset;
+        int level;
+        int channel;
+        int row;
+        bit in_rows;
+        writes_since_vsync++;
+        slot = address / int'(SLOT_WORDS);
+        offset = address % int'(SLOT_WORDS);
+
+        // Keep every word inside the frame's buffers
+        in_rows = slot <= 2;
+        for (int index = length - 1; index >= 0 && in_rows; index--)
+            in_rows = locate(offset + index, level, channel, row);
+        if (!in_rows) begin
+            stray_writes++;
+            if (stray_writes <= REPORTED_PER_RULE)
+                fail($sformatf("pyramid write of %0d words at 0x%06x lies outside the plane rows of slot %0d (level %0d channel %0d row %0d of %0d), so it is written outside the frame's buffers",
+                               length, address, slot, level, channel, row, plane_rows[level]));
+            return;
+        end
+
+        // Keep one frame's writes from following another's
+        if (slot == owner_slot) begin
+            owner_written = 1'b1;
+        end else if (owner_written) begin
+            foreign_writes++;
+            if (foreign_writes <= REPORTED_PER_RULE)
+                fail($sformatf("pyramid write at 0x%06x (slot %0d level %0d channel %0d row %0d) after frame %0d began writing its own slot %0d",
+                               address, slot, level, channel, row, owner_frame, owner_slot));
+        end
+        for (int index = 0; index < length; index++) begin
+            if (word_epoch[slot * slot_words + offset + index] != slot_epoch[slot]) slot_filled[slot]++;
+            word_epoch[slot * slot_words + offset + index] = slot_epoch[slot];
+        end
+    endtask
+
+    task automatic check_band_read(input int address, input int length);
+        int slot;
+        int offset;
+        int level;
+        int channel;
+        int row;
+        slot = address / int'(SLOT_WORDS);
+        offset = address % int'(SLOT_WORDS);
+        if (slot > 2) return;
+        for (int index = 0; index < length; index++) begin
+            if (offset + index >= slot_words || word_epoch[slot * slot_words + offset + index] != slot_epoch[slot]) begin
+                early_reads++;
+                if (early_reads <= REPORTED_PER_RULE) begin
+                    void'(locate(offset + index, level, channel, row));
+                    fail($sformatf("band read of slot %0d level %0d channel %0d row %0d (word 0x%06x) before its frame wrote the row",
+                                   slot, level, channel, row, address + index));
+                end
+                return;
+            end
+        end
+    endtask
+
+    // Events of camera 0's chain: frame starts and aborts sent to the core, first pixels taken, publications
+    int      vsync_count = 0;
+    realtime vsync_time = 0.0;
+    int      writes_since_vsync = 0;
+    int      first_pixels = 0;
+    int      publications = 0;
+    longint  newest_started = -1;
+
+    // The same, and the unwritten plane words of each slot, as each core reset begins
+    int      core_resets = 0;
+    realtime reset_time = 0.0;
+    int      reset_first_pixels = 0;
+    int      reset_publications = 0;
+    longint  reset_newest_started = -1;
+    int      reset_unwritten [3] = '{0, 0, 0};
+    int      reset_writes = 0;
+
+    always @(posedge cam0_vsync) begin
+        vsync_count++;
+        vsync_time = $realtime;
+        writes_since_vsync = 0;
+    end
+
+`ifndef NETLIST
+    logic core_busy_before = 1'b1;
+
+    always @(posedge dut.clk_sys) begin
+        if (dut.cameras[0].chain.core_busy && !core_busy_before) begin
+            core_resets++;
+            reset_time = $realtime;
+            reset_first_pixels = first_pixels;
+            reset_publications = publications;
+            reset_newest_started = newest_started;
+            reset_writes = writes_since_vsync;
+            for (int s = 0; s < 3; s++) reset_unwritten[s] = plane_words_total - slot_filled[s];
+        end
+        core_busy_before = dut.cameras[0].chain.core_busy;
+
+        if (dut.cameras[0].chain.pixel_valid && dut.cameras[0].chain.pixel_ready && dut.cameras[0].chain.pixel_first)
+            first_pixels++;
+        if (dut.cameras[0].chain.published) publications++;
+
+        if (dut.cameras[0].chain.message_valid && dut.cameras[0].chain.message_ready) begin
+            if (dut.cameras[0].chain.message.kind == core_pkg::MESSAGE_FRAME_START) begin
+                newest_started = longint'(dut.cameras[0].chain.message.frame_number);
+                frame_slot[newest_started] = int'(dut.cameras[0].chain.message.slot);
+                if (pyramid_watch) begin
+                    owner_slot = int'(dut.cameras[0].chain.message.slot);
+                    owner_frame = newest_started;
+                    owner_written = 1'b0;
+                    slot_epoch[owner_slot]++;
+                    slot_filled[owner_slot] = 0;
+                end
+            end else if (dut.cameras[0].chain.message.kind == core_pkg::MESSAGE_ABORT
+                         && int'(dut.cameras[0].chain.message.slot) == owner_slot) begin
+                owner_slot = -1;
+            end
+        end
+
+        if (pyramid_watch && dut.cameras[0].chain.cmd_valid[0] && dut.cameras[0].chain.cmd_ready[0]
+            && dut.cameras[0].chain.cmd_write[0])
+            check_pyramid_write(int'(dut.cameras[0].chain.cmd_address[0]), int'(dut.cameras[0].chain.cmd_length[0]));
+        if (pyramid_watch && dut.cameras[0].chain.cmd_valid[2] && dut.cameras[0].chain.cmd_ready[2]
+            && !dut.cameras[0].chain.cmd_write[2])
+            check_band_read(int'(dut.cameras[0].chain.cmd_address[2]), int'(dut.cameras[0].chain.cmd_length[2]));
+    end
+`endif
+
+    // Summarize the pyramid port
+    task automatic report_pyramid();
+        note($sformatf("pyramid port: %0d writes outside the plane rows, %0d writes into another frame's slot, %0d band reads before the row was written",
+                       stray_writes, foreign_writes, early_reads));
+    endtask
+
+    // Dump the slot that a camera 0 frame took, for comparison with the model's pyramid of that frame
+    task automatic dump_frame_slot(input longint number);
+        string name;
+        if (!frame_slot.exists(number)) begin
+            fail($sformatf("no FRAME_START of camera 0 frame %0d was seen, so its slot is not compared", number));
+            return;
+        end
+        name = $sformatf("sdram_a_frame%0d.hex", number);
+        sdram_a.dump($sformatf("%s/%s", cases, name), frame_slot[number] * int'(SLOT_WORDS), slot_words);
+        $fdisplay(events, "slotdump 0 %0d %0d %s", number, frame_slot[number], name);
+    endtask
+
+    // Fail when camera 0's sets are read against frame order
+    task automatic watch_set_order();
+        longint seen;
+        seen = last_frame_read[0];
+        forever begin
+            wait (last_frame_read[0] != seen);
+            if (last_frame_read[0] < seen)
+                fail($sformatf("set of frame %0d read after the set of frame %0d, against frame order",
+                               last_frame_read[0], seen));
+            seen = last_frame_read[0];
+        end
+    endtask
+
+    // Send with 16 PCLK between lines and VSYNC one line after the last HREF, keeping 261 us from the last HREF
+    // to the next first HREF with the clock 2% fast
+    task automatic use_tight_blanking();
+        int line_total;
+        line_total = 2 * FRAME_WIDTH + 16;
+        cam0.line_blank = 16;
+        cam0.vsync_lines = 1;
+        cam0.tail_lines = 1;
+        cam0.first_line = int'($ceil((261.0 * 24.0 * 1.02 - 16.0) / real'(line_total))) - 1;
+    endtask
+
+    // Request RESET_CORE so that the CONTROL byte carrying it ends a set time after the first VSYNC past a
+    // count. Keep the host until the sequence ends, because the record window refuses reads during it.
+    task automatic reset_core_after_vsync(input int after_vsyncs, input real delay_ns);
+        logic [31:0] value;
+        int          reads;
+        lock();
+        host.hold_edge = 39;
+        fork
+            host.write32(CONTROL, control_value | (32'(1) << (RESET_SHIFT + 2)));
+            begin
+                wait (host.holding);
+                wait (vsync_count > after_vsyncs);
+                if ($realtime > vsync_time + delay_ns - host.setup_time)
+                    fail($sformatf("the CONTROL byte was ready %0.2f us after VSYNC, later than the %0.2f us wanted",
+                                   ($realtime - vsync_time) / 1000.0, delay_ns / 1000.0));
+                else #(vsync_time + delay_ns - host.setup_time - $realtime);
+                host.holding = 1'b0;
+            end
+        join
+        value = 32'hFFFF_FFFF;
+        reads = 0;
+        while (value[RESET_SHIFT + 2] && reads < 100) begin
+            host.read32(CONTROL, value);
+            reads++;
+        end
+        unlock();
+        if (value[RESET_SHIFT + 2]) fail($sformatf("CONTROL.RESET_CORE still set after %0d reads", reads));
+    endtask
+
+    // Check where the last core reset began: after the FRAME_START of the frame in capture, before its first
+    // pixel, and with the previous frame's pyramid still short of words, or with no pyramid write since VSYNC
+    task automatic check_reset_point(input int resets, input longint capture, input longint previous,
+                                     input bit rows_outstanding);
+        int unwritten;
+        if (core_resets != resets) begin
+            fail($sformatf("%0d core resets seen, expected %0d", core_resets, resets));
+            return;
+        end
+        unwritten = frame_slot.exists(previous) ? reset_unwritten[frame_slot[previous]] : -1;
+        note($sformatf("core reset began %0.2f us after frame %0d's VSYNC, newest FRAME_START frame %0d, %0d first pixels taken, frame %0d's slot %0d words short, %0d pyramid writes since VSYNC",
+                       (reset_time - vsync_time) / 1000.0, capture, reset_newest_started, reset_first_pixels,
+                       previous, unwritten, reset_writes));
+        if (reset_newest_started != capture)
+            fail($sformatf("core reset began with frame %0d the newest started, not frame %0d", reset_newest_started,
+                           capture));
+        if (reset_first_pixels != int'(capture))
+            fail($sformatf("core reset began after frame %0d's first pixel had been taken", capture));
+        if (rows_outstanding && unwritten <= 0)
+            fail($sformatf("core reset began after frame %0d's pyramid was written", previous));
+        if (!rows_outstanding && reset_writes != 0)
+            fail($sformatf("core reset began after %0d pyramid writes since VSYNC, while frame %0d's rows were still written",
+                           reset_writes, previous));
+    endtask
+
+    // Reset the core between a frame's start and its first pixel: first at once after VSYNC while the previous
+    // frame's last rows are still written, then once they are done, each time followed by a frame whose VSYNC
+    // comes one line after the last HREF, which must be captured into its own slot and evaluated bit for bit
+    task automatic test_reset_before_pixels();
+        start(CAM0_EN);
+        if (errors != 0) return;
+`ifdef NETLIST
+        fail("the reset_before_pixels scenario follows camera 0's chain and runs on the RTL only");
+        return;
+`endif
+        use_tight_blanking();
+        watch_pyramid();
+        fork
+            watch_set_order();
+        join_none
+
+        // End the CONTROL byte 0.5 us after frame 1's VSYNC, with frame 0's rows outstanding
+        $fdisplay(events, "aborted 0 0");
+        $fdisplay(events, "aborted 0 1");
+        fork
+            begin
+                send_normal(0, 0);
+                send_normal(0, 1);
+                send_normal(0, 2);
+            end
+            begin
+                wait (vsync_count == 1 && lines_seen[0] == FRAME_HEIGHT);
+                reset_core_after_vsync(1, 500.0);
+                check_reset_point(1, 1, 0, 1'b1);
+                if (reset_publications != 0) fail("frame 0 was published before the core reset");
+            end
+        join
+        wait_all(set_timeout_us);
+        #200000;
+        dump_frame_slot(2);
+
+        // End it 100 us after frame 3's VSYNC, once frame 2 is read and its rows are long written
+        $fdisplay(events, "aborted 0 3");
+        fork
+            begin
+                send_normal(0, 3);
+                send_normal(0, 4);
+            end
+            begin
+                reset_core_after_vsync(vsync_count, 100000.0);
+                check_reset_point(2, 3, 2, 1'b0);
+            end
+        join
+        wait_all(set_timeout_us);
+        #200000;
+        dump_frame_slot(4);
+        report_pyramid();
+    endtask
+
+    // Send a frame of camera 0 whose last line is too long, dropped with DROP_LINE as that line ends
+    task automatic send_long_last_line(input int frame_file, input int bytes);
+        $fdisplay(events, "frame 0 %0d %0d %0d %0d %0d", frame_number[0], frame_file, committed_set, DROP_LINE,
+                  long_pending[0]);
+        last_sent[0] = frame_number[0];
+        frame_number[0]++;
+        long_pending[0] = 1'b0;
+        cam0.load($sformatf("%s/frame_%0d.hex", cases, frame_file));
+        cam0.send_frame(FRAME_HEIGHT, FRAME_HEIGHT - 1, bytes);
+    endtask
+
+    // Drop a frame at its last line of 2W + 1 to 2W + 40 bytes, with VSYNC one or two lines later, and follow it
+    // with a normal frame, whose slot and records must match the model
+    task automatic test_drop_last_line();
+        int lines_after [3] = '{1, 2, 1};
+        int extra_bytes [3] = '{1, 1, 40};
+        int gap_lines;
+        start(CAM0_EN);
+        if (errors != 0) return;
+`ifdef NETLIST
+        fail("the drop_last_line scenario follows camera 0's chain and runs on the RTL only");
+        return;
+`endif
+        use_tight_blanking();
+        watch_pyramid();
+        fork
+            watch_set_order();
+        join_none
+        gap_lines = cam0.first_line + cam0.tail_lines;
+        for (int index = 0; index < 3; index++) begin
+            note($sformatf("last line of %0d bytes, VSYNC %0d lines after it", 2 * FRAME_WIDTH + extra_bytes[index],
+                           lines_after[index]));
+            cam0.tail_lines = lines_after[index];
+            cam0.first_line = gap_lines - lines_after[index];
+            send_long_last_line(2 * index, 2 * FRAME_WIDTH + extra_bytes[index]);
+            send_normal(0, 2 * index + 1);
+            wait_all(set_timeout_us * 2);
+            #200000;
+            dump_frame_slot(last_sent[0]);
+        end
+        expect_status(DROP_SHIFT, 1'b1, "DROP0");
+        report_pyramid();
+    endtask
+
     // Probe each release: the first clk_sys cycle with the host port's reset flag clear, the first PCLK edge out of
     // a camera's reset, the first pixel clock out of the pix reset, and what is accessed in that cycle. The release
     // delay is counted from the domain's own reset seen on clk_sys to the port's flag, for placing the next access.
@@ -1105,6 +1489,8 @@
             "blanking": test_blanking();
             "detect_enable": test_detect_enable();
             "drop_tail": test_drop_tail();
+            "reset_before_pixels": test_reset_before_pixels();
+            "drop_last_line": test_drop_last_line();
             "first_cycle": test_first_cycle();
             "display_switch": test_display_switch();
             "full_length": test_full_length();

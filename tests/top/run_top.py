@@ -31,6 +31,7 @@ BUILD = ROOT / "build" / "tb"
 TESTS = ["smoke", "monitor", "drift", "malformed", "unplug", "commit", "model_refused", "descriptor_range", "resets",
          "hold", "bandread", "boundary", "blanking", "detect_enable", "drop_tail", "first_cycle",
          "display_switch"]
+TESTS += ["reset_before_pixels", "drop_last_line"]
 
 # Scenarios that take a catalogue case, its frames written in order
 CASE_TESTS = {"cascade": "cascade", "overflow": "dense", "overload": "overload"}
@@ -534,10 +535,11 @@ class Checker:
         else:
             self.notes.append(f"monitor: camera {camera} frame {number} shown with its boxes, pixel-exact")
 
-    # Compare the first frame of camera 0, which slot 0 holds, with the model's pyramid of the set it took
-    def check_slot(self):
-        path = self.directory / "sdram_a_slot0.hex"
-        frame = self.first_frame
+    # Compare a camera 0 frame's pyramid slot with the model's pyramid of the set it took, by default the first
+    # frame, which slot 0 holds
+    def check_slot(self, frame=None, name="sdram_a_slot0.hex", slot=0):
+        path = self.directory / name
+        frame = frame or self.first_frame
         if frame is None:
             self.problems.append("slot check: camera 0 sent no frame")
             return
@@ -565,7 +567,7 @@ class Checker:
                 self.problems.append(f"slot check: frame {frame['number']} level {level} differs from the model "
                                      f"in {len(rows)} rows, {min(rows)} to {max(rows)}")
         else:
-            self.notes.append(f"slot check: frame {frame['number']} pyramid in slot 0 matches the model with "
+            self.notes.append(f"slot check: frame {frame['number']} pyramid in slot {slot} matches the model with "
                               f"configuration set {frame['set']}, cell for cell")
 
     def check(self, events_text):
@@ -619,6 +621,13 @@ class Checker:
                     self.problems.append(f"monitor: camera {camera} frame {number} was never read")
             elif kind == "bandread":
                 bandread = [int(word) for word in words[1:5]]
+            elif kind == "slotdump":
+                camera, number, slot = map(int, words[1:4])
+                matches = [f for f in frames_sent if f["camera"] == camera and f["number"] == number]
+                if matches:
+                    self.check_slot(matches[-1], words[4], slot)
+                else:
+                    self.problems.append(f"slot check: camera {camera} frame {number} was never sent")
             elif kind == "error":
                 self.problems.append("testbench: " + " ".join(words[1:]))
             elif kind == "end":
@@ -786,6 +795,7 @@ SIMULATED_MS = {
                 "descriptor_range": 3, "smoke": 3},
     "320x240": {"monitor": 34, "drift": 25, "smoke": 10},
 }
+SIMULATED_MS["160x120"].update({"reset_before_pixels": 11, "drop_last_line": 14})
 
 
 def wall_limit(limit, simulated_ms):
