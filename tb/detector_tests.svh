@@ -820,6 +820,280 @@
         expect_status(LOST_SHIFT + 1, 1'b0, "LOST1");
     endtask
 
+    // Read record sets by the interface's procedure: read STATUS, clear the READY bits seen, read the header and
+    // records, release, and repeat while READY is set. Every new set must come in frame order.
+    int procedure_frames [$];
+
+    task automatic read_by_procedure(input int camera);
+        logic [31:0] value;
+        longint      previous;
+        int          rounds;
+        rounds = 0;
+        forever begin
+            read_register(STATUS, value);
+            status_seen |= value;
+            if (!value[READY_SHIFT + camera]) break;
+            if (rounds == 16) begin
+                fail($sformatf("READY%0d still set after %0d rounds of the read procedure", camera, rounds));
+                break;
+            end
+            write_register(STATUS, value & 32'h3);
+            previous = last_frame_read[camera];
+            read_set(camera);
+            if (last_frame_read[camera] != previous) begin
+                procedure_frames.push_back(int'(last_frame_read[camera]));
+                if (last_frame_read[camera] < previous)
+                    fail($sformatf("camera %0d: set of frame %0d read after frame %0d, out of frame order", camera,
+                                   last_frame_read[camera], previous));
+            end
+            rounds++;
+        end
+    endtask
+
+    // Answer every interrupt 50 us after spi_irq_n falls, closing the given time
+    task automatic answer_interrupts(input int camera, input realtime closing);
+        while ($realtime < closing) begin
+            if (!spi_irq_n) begin
+                #50000;
+                read_by_procedure(camera);
+            end else begin
+                #1000;
+            end
+        end
+    endtask
+
+    // Check that the procedure read exactly the given frames, in this order
+    task automatic expect_procedure_frames(input int first, input int last, input string rule);
+        string text;
+        bit    wrong;
+        text = "";
+        foreach (procedure_frames[index]) text = {text, $sformatf(" %0d", procedure_frames[index])};
+        wrong = procedure_frames.size() != last - first + 1;
+        for (int index = 0; index < procedure_frames.size() && !wrong; index++)
+            if (procedure_frames[index] != first + index) wrong = 1'b1;
+        if (wrong)
+            fail($sformatf("%s: the read procedure returned frames%s, expected %0d to %0d in frame order", rule,
+                           text == "" ? " none" : text, first, last));
+        else note($sformatf("read procedure returned frames %0d to %0d in frame order", first, last));
+        procedure_frames.delete();
+    endtask
+
+`ifndef NETLIST
+    // Publish frame 0's set during frame 1's capture, lose camera 0's clock at that moment, so that frame 1's drop
+    // header follows at once, and answer 50 us later by the read procedure. Then reset the core with frame 2 in
+    // evaluation and frame 3 in capture, and read both aborted headers the same way.
+    realtime capture_started = 0.0;
+
+    task automatic test_publish_then_drop();
+        realtime limit;
+        int      live;
+        start(CAM0_EN);
+        if (errors != 0) return;
+        serving = 1'b0;
+        cam0.first_line = cam0.first_line + cam0.tail_lines - 1;
+        cam0.tail_lines = 1;
+
+        // Publish frame 0 while frame 1 is captured, and pull the clock at the interrupt
+        fork
+            begin
+                send_normal(0, 0);
+                send_frame(0, 1, FRAME_HEIGHT, -1, DROP_LOST);
+            end
+            begin
+                limit = $realtime + set_timeout_us * 1000.0;
+                while (spi_irq_n && $realtime < limit) #100;
+                if (spi_irq_n) begin
+                    fail("frame 0's set was never published");
+                    finish();
+                end
+                if (!(cam0.busy && cam0.frames_sent == 1)) fail("frame 0's set was published outside frame 1's capture");
+                else note("frame 0's set published during frame 1's capture, camera 0 unplugged");
+                cam0.unplug();
+                fork
+                    begin
+                        #200000;
+                        cam0.replug();
+                    end
+                    answer_interrupts(0, $realtime + 400000.0);
+                join
+            end
+        join
+        expect_procedure_frames(0, 1, "a drop header hid the set published before it");
+
+        // Reset the core once frame 2's rows are written, while it is still evaluated and frame 3 is captured
+        commit_config(2);
+        $fdisplay(events, "aborted 0 %0d", frame_number[0]);
+        $fdisplay(events, "aborted 0 %0d", frame_number[0] + 1);
+        fork
+            begin
+                send_normal(0, 2);
+                capture_started = $realtime;
+                send_normal(0, 3);
+            end
+            begin
+                wait (capture_started > 0.0);
+                #300000;
+                live = 0;
+                for (int slot = 0; slot < 3; slot++)
+                    if (dut.cameras[0].chain.control.slot_state[slot] == 2'd1
+                        || dut.cameras[0].chain.control.slot_state[slot] == 2'd2) live++;
+                if (live != 2) fail($sformatf("%0d frames in capture or evaluation at the core reset, 2 wanted", live));
+                if (dut.cameras[0].chain.control.rows_outstanding) fail("frame 2's rows still outstanding at the core reset");
+                note($sformatf("core reset with %0d frames in capture or evaluation", live));
+                write_register(CONTROL, control_value | (32'(1) << (RESET_SHIFT + 2)));
+                wait_reset_end(2, "CORE");
+                answer_interrupts(0, $realtime + 1000000.0);
+            end
+        join
+        expect_procedure_frames(2, 3, "a core reset's aborted headers were lost");
+    endtask
+
+    // Follow camera 0's window completions and frame ends in its core. A window is finished when it completes
+    // before the cycle in which the dispatcher ends its frame.
+    typedef struct packed {
+        longint     cycle;
+        logic [1:0] engine;
+        logic [3:0] level;
+        logic [7:0] column;
+        logic [6:0] row;
+    } edge_window_t;
+
+    bit           edge_logging = 1'b0;
+    bit           edge_dump = 1'b0;
+    longint       edge_cycle = 0;
+    longint       edge_complete [2] = '{-1, -1};
+    longint       edge_end [2] = '{-1, -1};
+    int           edge_aligned [2] = '{0, 0};
+    int           edge_aligned_total = 0;
+    int           edge_frames_ended = 0;
+    longint       edge_last_offset = -1;
+    edge_window_t edge_windows [2][$];
+
+    task automatic edge_window(input int engine, input bit list, input logic [3:0] level, input logic [7:0] column,
+                               input logic [6:0] row, input bit at_end);
+        edge_window_t window;
+        window.cycle = edge_cycle;
+        window.engine = 2'(engine);
+        window.level = level;
+        window.column = column;
+        window.row = row;
+        edge_windows[list].push_back(window);
+        if (at_end) edge_aligned[list]++;
+    endtask
+
+    task automatic edge_report(input bit list, input longint number);
+        int     finished;
+        int     file;
+        edge_window_t window;
+        finished = 0;
+        if (edge_dump) file = $fopen($sformatf("%s/windows_%0d.txt", cases, number), "w");
+        while (edge_windows[list].size() != 0) begin
+            window = edge_windows[list].pop_front();
+            if (edge_dump)
+                $fdisplay(file, "%0d %0d %0d %0d %0d", window.cycle - edge_complete[list], window.engine, window.level,
+                          window.column, window.row);
+            if (edge_end[list] >= 0 && window.cycle < edge_end[list]) begin
+                $fdisplay(events, "finished 0 %0d %0d %0d %0d", number, window.level, window.column, window.row);
+                finished++;
+            end
+        end
+        if (edge_dump) $fclose(file);
+        edge_last_offset = edge_end[list] - edge_complete[list];
+        $fdisplay(events, "ended 0 %0d %0d %0d %0d", number, finished, edge_aligned[list], edge_last_offset);
+        note($sformatf("camera 0 frame %0d ended %0d cycles after FRAME_COMPLETE with %0d windows finished, %0d completing in its last cycle",
+                       number, edge_last_offset, finished, edge_aligned[list]));
+        edge_aligned_total += edge_aligned[list];
+        edge_aligned[list] = 0;
+        edge_end[list] = -1;
+        edge_frames_ended++;
+    endtask
+
+    always @(posedge dut.clk_core) begin
+        if (edge_logging) begin
+            edge_cycle++;
+            if (dut.cameras[0].chain.core.u_dispatcher.do_complete)
+                edge_complete[dut.cameras[0].chain.core.u_dispatcher.entry_list[dut.cameras[0].chain.core.u_dispatcher.message_target]] = edge_cycle;
+            if (dut.cameras[0].chain.core.u_dispatcher.do_ending)
+                edge_end[dut.cameras[0].chain.core.u_dispatcher.entry_list[dut.cameras[0].chain.core.u_dispatcher.ending_entry]] = edge_cycle;
+            if (dut.cameras[0].chain.core.g_engine[0].u_engine.window_done)
+                edge_window(0, dut.cameras[0].chain.core.g_engine[0].u_engine.hit_list,
+                            dut.cameras[0].chain.core.g_engine[0].u_engine.strip_level,
+                            8'(dut.cameras[0].chain.core.g_engine[0].u_engine.column_base
+                               + 8'(dut.cameras[0].chain.core.g_engine[0].u_engine.done_column)),
+                            dut.cameras[0].chain.core.g_engine[0].u_engine.done_row,
+                            dut.cameras[0].chain.core.u_dispatcher.do_ending
+                            && dut.cameras[0].chain.core.u_dispatcher.engine_running[0]
+                            && dut.cameras[0].chain.core.u_dispatcher.engine_entry[0]
+                               == dut.cameras[0].chain.core.u_dispatcher.ending_entry);
+            if (dut.cameras[0].chain.core.g_engine[1].u_engine.window_done)
+                edge_window(1, dut.cameras[0].chain.core.g_engine[1].u_engine.hit_list,
+                            dut.cameras[0].chain.core.g_engine[1].u_engine.strip_level,
+                            8'(dut.cameras[0].chain.core.g_engine[1].u_engine.column_base
+                               + 8'(dut.cameras[0].chain.core.g_engine[1].u_engine.done_column)),
+                            dut.cameras[0].chain.core.g_engine[1].u_engine.done_row,
+                            dut.cameras[0].chain.core.u_dispatcher.do_ending
+                            && dut.cameras[0].chain.core.u_dispatcher.engine_running[1]
+                            && dut.cameras[0].chain.core.u_dispatcher.engine_entry[1]
+                               == dut.cameras[0].chain.core.u_dispatcher.ending_entry);
+            if (dut.cameras[0].chain.core.g_engine[2].u_engine.window_done)
+                edge_window(2, dut.cameras[0].chain.core.g_engine[2].u_engine.hit_list,
+                            dut.cameras[0].chain.core.g_engine[2].u_engine.strip_level,
+                            8'(dut.cameras[0].chain.core.g_engine[2].u_engine.column_base
+                               + 8'(dut.cameras[0].chain.core.g_engine[2].u_engine.done_column)),
+                            dut.cameras[0].chain.core.g_engine[2].u_engine.done_row,
+                            dut.cameras[0].chain.core.u_dispatcher.do_ending
+                            && dut.cameras[0].chain.core.u_dispatcher.engine_running[2]
+                            && dut.cameras[0].chain.core.u_dispatcher.engine_entry[2]
+                               == dut.cameras[0].chain.core.u_dispatcher.ending_entry);
+            if (dut.cameras[0].chain.core.u_dispatcher.frame_end_valid
+                && dut.cameras[0].chain.core.u_dispatcher.frame_end_ready)
+                edge_report(dut.cameras[0].chain.core.u_dispatcher.frame_end.hit_list,
+                            longint'(dut.cameras[0].chain.core.u_dispatcher.frame_end.frame_number));
+        end
+    end
+
+    // Commit the staged set with a new deadline
+    task automatic commit_deadline(input int deadline_us);
+        logic [31:0] value;
+        lock();
+        host.write32(DEADLINE, 32'(deadline_us));
+        host.write32(COMMIT, 32'h1);
+        read_unlocked(COMMIT, value);
+        unlock();
+        if (value[7:0] != 8'(committed_set + 1))
+            fail($sformatf("COMMIT reads set %0d, expected %0d", value[7:0], committed_set + 1));
+        committed_set = int'(value[7:0]);
+        $fdisplay(events, "commit %0d 1", committed_set);
+        note($sformatf("DEADLINE %0d us committed as set %0d", deadline_us, committed_set));
+    endtask
+
+    task automatic test_deadline_edge();
+        int frames;
+        if (!$value$plusargs("edge_frames=%d", frames)) frames = 6;
+        edge_dump = $test$plusargs("edge_dump");
+        cam0.drifting = 1'b0;
+        start(CAM0_EN);
+        if (errors != 0) return;
+        write_register(DISPLAY, 32'h3);
+        edge_logging = 1'b1;
+        for (int index = 0; index < frames; index++) begin
+            $fdisplay(events, "edge 0 %0d", frame_number[0]);
+            send_normal(0, 0);
+        end
+        wait_all(set_timeout_us);
+        if (edge_aligned_total == 0)
+            fail("no window completed in the cycle its frame ended, so the deadline's last window was not tested");
+    endtask
+`else
+    task automatic test_publish_then_drop();
+        fail("the publish_then_drop scenario probes the RTL and cannot run on a netlist");
+    endtask
+
+    task automatic test_deadline_edge();
+        fail("the deadline_edge scenario probes the RTL and cannot run on a netlist");
+    endtask
+`endif
+
     // Follow camera 0's slot and buffer rules at the ports of its frame control: a preemption is an ABORT
     // outside a core reset, a drop without a slot names slot 3, and a buffer is taken from another frame when
     // its owner was neither dropped nor published
@@ -1102,6 +1376,8 @@
             "cascade": test_cascade();
             "overflow": test_overflow();
             "overload": test_overload();
+            "publish_then_drop": test_publish_then_drop();
+            "deadline_edge": test_deadline_edge();
             "blanking": test_blanking();
             "detect_enable": test_detect_enable();
             "drop_tail": test_drop_tail();

@@ -35,6 +35,7 @@ TESTS = ["smoke", "monitor", "drift", "malformed", "unplug", "commit", "model_re
 # Scenarios that take a catalogue case, its frames written in order
 CASE_TESTS = {"cascade": "cascade", "overflow": "dense", "overload": "overload"}
 TESTS += list(CASE_TESTS)
+TESTS += ["publish_then_drop", "deadline_edge"]
 
 # Scenarios run by default: the monitor picture takes two monitor frames, so it runs on 320x240 only, and
 # frames wider than 160 take four times as long, so only three scenarios run on them
@@ -207,7 +208,48 @@ def prepare(test, directory, width, height, trees_wanted, case_name=None):
         bad = bad_descriptors()
         write_model(directory, 2, bad)
         plus["bad_descriptors"] = len(bad)
+    if test == "publish_then_drop":
+        plus.update(prepare_publish(directory, width, height, model, config, rng))
+    if test == "deadline_edge":
+        plus.update(prepare_deadline_edge(directory, width, height, config))
     return plus
+
+
+# Twelve trees with about 20 hits on frame 0, then enough never-rejecting trees in a second set to keep a frame in
+# evaluation well into the next frame's capture
+PUBLISH_TREES = 12
+PUBLISH_HITS = 20
+PUBLISH_LONG_TREES = 128
+
+
+def prepare_publish(directory, width, height, model, config, rng):
+    model = model[:PUBLISH_TREES]
+    image = detector.read_frame(directory / "frame_0.rgb565", width, height)
+    levels = pyramid.pyramid(image, np.asarray(config["power_law"], dtype=np.int64))
+    hits, _ = trees.evaluate(levels, model, PUBLISH_TREES, -(1 << 26))
+    scores = np.array([hit[0] for hit in hits])
+    threshold = int(min(np.unique(scores), key=lambda value: abs(int((scores >= value).sum()) - PUBLISH_HITS)))
+    while len(model) < PUBLISH_LONG_TREES:
+        model.append(trees.pack(models.filler_tree(rng, leaf_limit=20)))
+    short = dict(config, tree_count=PUBLISH_TREES, detect_threshold=threshold)
+    write_model(directory, 0, model)
+    write_config(directory, 1, short)
+    write_config(directory, 2, dict(short, tree_count=PUBLISH_LONG_TREES))
+    return {"model_trees": len(model)}
+
+
+# 24 never-rejecting trees and the lowest threshold, so every window that finishes is a hit
+EDGE_TREES = 24
+EDGE_PROBE_DEADLINE_US = 200
+
+
+def prepare_deadline_edge(directory, width, height, config):
+    rng = np.random.default_rng(24)
+    model = [trees.pack(models.filler_tree(rng, leaf_limit=1000)) for _ in range(EDGE_TREES)]
+    write_model(directory, 0, model)
+    write_config(directory, 1, dict(config, tree_count=EDGE_TREES, detect_threshold=-(1 << 26),
+                                    deadline_us=EDGE_PROBE_DEADLINE_US))
+    return {"model_trees": EDGE_TREES}
 
 
 def prepare_case(test, directory, width, height):
@@ -345,6 +387,8 @@ class Checker:
         self.cache = {}
         self.sets = {}
         self.first_frame = None
+        self.finished = {}
+        self.ends = {}
 
     def model_memory(self, frame_file, config_file, set_number, number):
         key = (frame_file, config_file, set_number, number)
@@ -445,6 +489,9 @@ class Checker:
         if frame["unevaluated"]:
             self.compare_unevaluated(label, frame, data)
             return
+        if frame["edge"]:
+            self.compare_edge(label, camera, frame, data)
+            return
         if frame["aborted"]:
             expected = self.expected_reset(frame)
             if data != expected:
@@ -475,6 +522,33 @@ class Checker:
             self.describe(label, data, expected)
         else:
             self.notes.append(f"{label}: {header['count']} records, flags 0x{header['flags']:04x}, bit-exact")
+
+    # A frame ended by its deadline: its hits are those of the windows that finished before the cycle in which the
+    # core ended it, and every other window is unfinished
+    def compare_edge(self, label, camera, frame, data):
+        header = parse_header(data)
+        windows = pyramid.window_count(self.width, self.height)
+        if header["hits"] + header["unfinished"] > windows:
+            self.problems.append(f"{label}: {header['hits']} hits and {header['unfinished']} unfinished windows "
+                                 f"exceed the frame's {windows} windows, so a window counted as unfinished has a hit")
+        if (camera, frame["number"]) not in self.ends:
+            self.problems.append(f"{label}: the core's end of frame was not logged")
+            return
+        finished = self.finished.get((camera, frame["number"]), set())
+        config = json.loads((self.directory / f"config_{self.config_of(frame['set'])}.json").read_text())
+        image = detector.read_frame(self.directory / f"frame_{frame['file']}.rgb565", self.width, self.height)
+        result = detector.run_frame(image, detector.read_model(self.directory / "model_0.trees"), config)
+        hits = [hit for hit in result["hits"] if (hit[1], hit[2], hit[3]) in finished]
+        fields, kept = records.frame_records(hits, frame["number"], frame["set"] & 0xFF,
+                                             unfinished=windows - len(finished), long_lines=bool(frame["long"]))
+        expected = records.record_set_bytes(fields, kept)
+        if data != expected:
+            self.problems.append(f"{label}: record set differs from the model's over the {len(finished)} windows "
+                                 f"finished before the frame ended")
+            self.describe(label, data, expected)
+        else:
+            self.notes.append(f"{label}: {len(finished)} windows finished, {header['unfinished']} unfinished, "
+                              f"{header['count']} records, bit-exact")
 
     # A frame completed while DETECT_EN is clear: aborted, every window unfinished, no hit and no record
     def compare_unevaluated(self, label, frame, data):
@@ -581,7 +655,8 @@ class Checker:
             kind = words[0]
             if kind == "commit":
                 self.commits[int(words[1])] = int(words[2])
-            elif kind in ("skip", "aborted", "preempted", "disabled", "deadline", "unevaluated", "late"):
+            elif kind in ("skip", "aborted", "preempted", "disabled", "deadline", "unevaluated", "late", "edge") \
+                    and len(words) == 3:
                 annotations[(int(words[1]), int(words[2]))] = kind
             elif kind == "frame":
                 camera, number, file, set_number, drop, long_flag = map(int, words[1:7])
@@ -592,6 +667,7 @@ class Checker:
                          "preempted": annotations.get((camera, number)) in ("preempted", "disabled"),
                          "deadline": annotations.get((camera, number)) == "deadline",
                          "late": annotations.get((camera, number)) == "late",
+                         "edge": annotations.get((camera, number)) == "edge",
                          "unevaluated": annotations.get((camera, number)) == "unevaluated"}
                 annotations.pop((camera, number), None)
                 frames_sent.append(frame)
@@ -617,6 +693,12 @@ class Checker:
                     self.monitor(camera, number, matches[-1])
                 else:
                     self.problems.append(f"monitor: camera {camera} frame {number} was never read")
+            elif kind == "finished":
+                camera, number, level, column, row = map(int, words[1:6])
+                self.finished.setdefault((camera, number), set()).add((level, column, row))
+            elif kind == "ended":
+                camera, number, finished, aligned, offset = map(int, words[1:6])
+                self.ends[(camera, number)] = (finished, aligned, offset)
             elif kind == "bandread":
                 bandread = [int(word) for word in words[1:5]]
             elif kind == "error":
@@ -783,7 +865,7 @@ SIMULATED_MS = {
     "160x120": {"overload": 45, "blanking": 28, "display_switch": 22, "first_cycle": 22, "resets": 20,
                 "malformed": 15, "detect_enable": 10, "unplug": 10, "drift": 8, "model_refused": 7, "hold": 6,
                 "boundary": 5, "commit": 5, "drop_tail": 5, "cascade": 4, "overflow": 4, "bandread": 3,
-                "descriptor_range": 3, "smoke": 3},
+                "descriptor_range": 3, "smoke": 3, "deadline_edge": 15, "publish_then_drop": 11},
     "320x240": {"monitor": 34, "drift": 25, "smoke": 10},
 }
 
