@@ -43,7 +43,7 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `blanking` | three frames of camera 0 with the nominal blanking, then three with the shortest, a 384-tree model that no frame finishes and `DEADLINE` at 65,535, so the period ends every evaluation; every set must be read within its frame's period of its last line, and match the model apart from the unfinished count |
 | `detect_enable` | a frame completed with `DETECT_EN` clear must end aborted with every window unfinished and no record, after which `MODEL_IDLE` must be set; a frame during which `DETECT_EN` is set must be evaluated whole, and one during which it is cleared must end aborted |
 | `drop_tail` | a frame whose VSYNC comes one line after the previous frame's last line is dropped 32 PCLK later, while the previous frame's last rows are still resampled and written; the previous frame's pyramid in slot 0 must equal the model's cell for cell, because the dropped frame's header replaces its record set before the host can read it, and the next frame must be bit-exact |
-| `reset_before_pixels` | with 16 PCLK between lines and VSYNC one line after the last HREF, a core reset begins 2 us after a VSYNC, while the previous frame's last rows are still written, and later one begins 100 us after a VSYNC, once they are written, both after the frame's `FRAME_START` and before its first pixel, as the testbench confirms at camera 0's chain; the frames that a reset hits must be published as aborted in frame order, and the frame after each reset must fill its own slot exactly and be bit-exact, while every pyramid write must land in a plane row of its slot, no other slot may be written once the newest frame writes its own, and no band read may come before its row is written |
+| `reset_before_pixels` | with 16 PCLK between lines and VSYNC one line after the last HREF, a core reset begins 0.5 us after a VSYNC, while the previous frame's last rows are still written, and later one begins 100 us after a VSYNC, once they are written, both after the frame's `FRAME_START` and before its first pixel, as the testbench confirms at camera 0's chain; the frames that a reset hits must be published as aborted in frame order, and the frame after each reset must fill its own slot exactly and be bit-exact, while every pyramid write must land in a plane row of its slot, no other slot may be written once the newest frame writes its own, and no band read may come before its row is written |
 | `drop_last_line` | with the blanking of `reset_before_pixels`, three frames whose 120th line carries 2W + 1 or 2W + 40 bytes, with VSYNC one or two lines later, must be published as `DROP_LINE` with no record, and the normal frame after each must fill its own slot exactly and be bit-exact, with the pyramid port watched as in `reset_before_pixels` |
 | `first_cycle` | an access in the first cycle after each reset ends: camera 0's next frame starts at the first PCLK edge out of `RESET_CAM0`, a `FRAME_COUNT1` read is decided in the first `clk_sys` cycle after camera 1's clock-loss reset, camera 0's frame message is taken in the first cycle after `RESET_CORE`, and `RESET_PIX` ends in the cycle where the monitor asks for its next frame, whose image must show the newest frame with its boxes |
 | `display_switch` | camera 0, which `DISPLAY` shows, loses its clock, `DISPLAY` is switched to camera 1, and the monitor's next frame must show camera 1's newest frame with its boxes, pixel for pixel |
