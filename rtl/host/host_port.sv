@@ -38,6 +38,7 @@ module host_port (
 
     input  logic [1:0]    published,
     input  logic [1:0]    published_unfinished,
+    input  logic [1:0]    unread_left,
     input  logic [1:0]    camera_lost,
     input  logic [1:0]    camera_present,
     input  logic [1:0]    frame_drop,
@@ -508,7 +509,7 @@ module host_port (
 
     always_comb begin
         status_set = '0;
-        status_set[1:0]   = published;
+        status_set[1:0]   = published | unread_left;
         status_set[3:2]   = camera_lost & ~camera_lost_last;
         status_set[5:4]   = frame_drop;
         status_set[7:6]   = frame_long;

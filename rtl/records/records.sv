@@ -37,7 +37,8 @@ module records (
     output logic [31:0] host_data,
     input  logic        host_release,
     output logic        published,
-    output logic        published_unfinished
+    output logic        published_unfinished,
+    output logic        unread_left
 );
 
     localparam int BOX_SHIFT = 13;
@@ -384,12 +385,13 @@ module records (
         stage6_area_sum <= stage5_area_sum;
     end
 
-    // Record memory, three sets written on the core clock and read on the system clock
+    // Record memory, three record sets and eight header slots, written on the core clock and read on the system clock
     logic [31:0] record_memory [1024];
     logic [1:0]  record_write;
     logic [9:0]  record_address;
     logic [31:0] record_data;
     logic [1:0]  writing_set;
+    logic [2:0]  writing_slot;
     logic [1:0]  word;
     logic [7:0]  fill;
 
@@ -451,7 +453,7 @@ module records (
             end
             S_HEADER: begin
                 record_write   = 2'b11;
-                record_address = {2'b11, 4'd0, writing_set, word};
+                record_address = {2'b11, 3'd0, writing_slot, word};
                 case (word)
                     2'd0:    record_data = frame_number;
                     2'd1:    record_data = {config_set, 1'b0, kept, flags};
@@ -468,13 +470,16 @@ module records (
     logic       publish_acknowledge;
     logic       acknowledge_core;
     logic [1:0] writing_set_sys;
+    logic [2:0] writing_slot_sys;
 
     cdc_sync u_acknowledge (
         .clk(clk_core), .rst(core_rst), .data_in(publish_acknowledge), .data_out(acknowledge_core)
     );
 
-    cdc_sync #(.WIDTH(2)) u_writing_set (
-        .clk(clk_core), .rst(core_rst), .data_in(writing_set_sys), .data_out(writing_set)
+    // Both change only while the core waits for the acknowledge, and are used from the next frame
+    cdc_sync #(.WIDTH(5)) u_writing (
+        .clk(clk_core), .rst(core_rst), .data_in({writing_slot_sys, writing_set_sys}),
+        .data_out({writing_slot, writing_set})
     );
 
     // Suppression sequence
@@ -546,10 +551,11 @@ module records (
                     end
                 end
 
-                // Clear the unused record slots
+                // Clear the unused record slots, none when the set has no record, because it is published as a header
+                // alone and its records read as zero without a record set
                 S_CLOSE: begin
-                    if (kept == 7'd64) state <= S_HEADER;
-                    else               state <= S_ZERO;
+                    if (kept == 7'd64 || kept == 7'd0) state <= S_HEADER;
+                    else                               state <= S_ZERO;
                 end
                 S_ZERO: begin
                     if (fill == 8'd255) state <= S_HEADER;
@@ -711,99 +717,208 @@ module records (
         else box_data = '0;
     end
 
-    // Record sets on the system clock: writing, newest and held
+    // Published sets on the system clock
+    // Each set has a header slot and, if it has records, a record set. Sets not yet held wait in a queue, oldest
+    // first, and the last set held stays shown while none waits.
+    localparam int QUEUE_DEPTH = 6;
+
+    typedef struct packed {
+        logic [2:0] slot;
+        logic [1:0] set;
+        logic       records;
+    } entry_t;
+
+    typedef enum logic [1:0] {
+        P_IDLE,
+        P_CHOOSE,
+        P_ACKNOWLEDGE
+    } publish_t;
+
+    publish_t   publish_state;
     logic       request_sys;
     logic       unfinished_core;
-    logic [1:0] newest;
-    logic       newest_valid;
-    logic [1:0] held;
-    logic       held_valid;
-    logic [1:0] free_set;
+    logic       records_core;
+    entry_t     queue [QUEUE_DEPTH];
+    logic [2:0] queue_count;
+    entry_t     last;
+    logic       last_valid;
+    logic       last_held;
+    logic       last_live;
+    logic       hold;
+    entry_t     shown;
+    logic       shown_valid;
 
     assign unfinished_core = unfinished != 32'd0;
+    assign records_core    = kept != 7'd0;
 
     cdc_sync u_request (
         .clk(clk_sys), .rst(sys_rst), .data_in(publish_request), .data_out(request_sys)
     );
 
+    // A header read takes the cycle, and a publication waits for the next one
+    assign hold = host_read && host_hold;
+
+    // The last set held needs its slot and record set only while it is held or no set waits
+    assign last_live = last_valid && (last_held || queue_count == 3'd0);
+
+    // Pick a free header slot and record set for the next set to be written
+    logic [7:0] slot_used;
+    logic [2:0] set_used;
+    logic [2:0] free_slot;
+    logic [1:0] free_set;
+    logic       set_found;
+    logic [2:0] record_oldest;
+
     always_comb begin
-        if (held_valid && held != writing_set_sys) free_set = 2'd3 - writing_set_sys - held;
-        else if (newest_valid)                       free_set = newest;
-        else                                         free_set = (writing_set_sys == 2'd2) ? 2'd0 : writing_set_sys + 2'd1;
+        slot_used = '0;
+        set_used  = '0;
+        if (last_live) begin
+            slot_used[last.slot] = 1'b1;
+            if (last.records) set_used[last.set] = 1'b1;
+        end
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            if (3'(index) < queue_count) begin
+                slot_used[queue[index].slot] = 1'b1;
+                if (queue[index].records) set_used[queue[index].set] = 1'b1;
+            end
+        end
+
+        free_slot = '0;
+        for (int index = 7; index >= 0; index--) if (!slot_used[index]) free_slot = 3'(index);
+
+        free_set  = '0;
+        set_found = 1'b0;
+        for (int index = 2; index >= 0; index--) begin
+            if (!set_used[index]) begin
+                free_set  = 2'(index);
+                set_found = 1'b1;
+            end
+        end
+
+        record_oldest = 3'(QUEUE_DEPTH - 1);
+        for (int index = QUEUE_DEPTH - 1; index >= 0; index--)
+            if (3'(index) < queue_count && queue[index].records) record_oldest = 3'(index);
     end
 
+    always_ff @(posedge clk_sys or posedge sys_rst) begin
+        if (sys_rst) begin
+            publish_state        <= P_IDLE;
+            publish_acknowledge  <= 1'b0;
+            writing_set_sys      <= 2'd0;
+            writing_slot_sys     <= 3'd0;
+            for (int index = 0; index < QUEUE_DEPTH; index++) queue[index] <= '0;
+            queue_count          <= '0;
+            last                 <= '0;
+            last_valid           <= 1'b0;
+            last_held            <= 1'b0;
+            published            <= 1'b0;
+            published_unfinished <= 1'b0;
+            unread_left          <= 1'b0;
+        end else begin
+            published            <= 1'b0;
+            published_unfinished <= 1'b0;
+            unread_left          <= 1'b0;
+
+            if (hold) begin
+                // Hold the oldest waiting set, else the last one again, and report a set still waiting
+                if (queue_count != 3'd0) begin
+                    last        <= queue[0];
+                    last_valid  <= 1'b1;
+                    last_held   <= 1'b1;
+                    unread_left <= queue_count > 3'd1;
+                    for (int index = 0; index < QUEUE_DEPTH - 1; index++) queue[index] <= queue[index + 1];
+                    queue_count <= queue_count - 3'd1;
+                end else begin
+                    last_held <= last_valid;
+                end
+            end else begin
+                case (publish_state)
+                    // Queue the written set, and lose the oldest waiting set when the queue is full
+                    P_IDLE: begin
+                        if (request_sys && !publish_acknowledge) begin
+                            published            <= 1'b1;
+                            published_unfinished <= unfinished_core;
+                            if (queue_count == 3'(QUEUE_DEPTH)) begin
+                                for (int index = 0; index < QUEUE_DEPTH - 1; index++) queue[index] <= queue[index + 1];
+                                queue[QUEUE_DEPTH - 1] <= '{slot: writing_slot_sys, set: writing_set_sys,
+                                                            records: records_core};
+                            end else begin
+                                queue[queue_count] <= '{slot: writing_slot_sys, set: writing_set_sys,
+                                                       records: records_core};
+                                queue_count        <= queue_count + 3'd1;
+                            end
+                            publish_state <= P_CHOOSE;
+                        end
+                    end
+
+                    // Write the next set into a free slot, and into a free record set if this one took its own.
+                    // With none free, the oldest waiting set with records is lost and gives up its record set.
+                    P_CHOOSE: begin
+                        writing_slot_sys <= free_slot;
+                        if (records_core) begin
+                            if (set_found) begin
+                                writing_set_sys <= free_set;
+                            end else begin
+                                writing_set_sys <= queue[record_oldest].set;
+                                for (int index = 0; index < QUEUE_DEPTH - 1; index++)
+                                    if (3'(index) >= record_oldest) queue[index] <= queue[index + 1];
+                                queue_count <= queue_count - 3'd1;
+                            end
+                        end
+                        publish_acknowledge <= 1'b1;
+                        publish_state       <= P_ACKNOWLEDGE;
+                    end
+
+                    P_ACKNOWLEDGE: begin
+                        if (!request_sys) begin
+                            publish_acknowledge <= 1'b0;
+                            publish_state       <= P_IDLE;
+                        end
+                    end
+
+                    default: publish_state <= P_IDLE;
+                endcase
+            end
+
+            if (host_release && !hold) last_held <= 1'b0;
+        end
+    end
+
+    // Show the held set, else the oldest waiting set, else the last one held
+    assign shown       = (last_held || queue_count == 3'd0) ? last : queue[0];
+    assign shown_valid = last_held || queue_count != 3'd0 || last_valid;
+
+    // Host reads
     logic        read_pending;
     logic [8:0]  read_word;
-    logic        read_set_valid;
-    logic [1:0]  read_set;
     logic [9:0]  read_address;
     logic [31:0] read_data;
     logic        fetch_valid;
 
     always_ff @(posedge clk_sys or posedge sys_rst) begin
-        if (sys_rst) begin
-            writing_set_sys      <= 2'd0;
-            newest               <= 2'd0;
-            newest_valid         <= 1'b0;
-            held                 <= 2'd0;
-            held_valid           <= 1'b0;
-            publish_acknowledge  <= 1'b0;
-            published            <= 1'b0;
-            published_unfinished <= 1'b0;
-            read_pending         <= 1'b0;
-        end else begin
-            published            <= 1'b0;
-            published_unfinished <= 1'b0;
-
-            // Publish the written set and pick the next one to write
-            if (request_sys && !publish_acknowledge) begin
-                publish_acknowledge  <= 1'b1;
-                published            <= 1'b1;
-                published_unfinished <= unfinished_core;
-                newest               <= writing_set_sys;
-                newest_valid         <= 1'b1;
-                writing_set_sys      <= free_set;
-            end else if (!request_sys && publish_acknowledge) begin
-                publish_acknowledge <= 1'b0;
-            end
-
-            // Hold the newest set at a header read, release on request
-            if (host_read && host_hold) begin
-                if (request_sys && !publish_acknowledge) begin
-                    held       <= writing_set_sys;
-                    held_valid <= 1'b1;
-                end else begin
-                    held       <= newest;
-                    held_valid <= newest_valid;
-                end
-            end else if (host_release) begin
-                held_valid <= 1'b0;
-            end
-
-            read_pending <= host_read;
-        end
+        if (sys_rst) read_pending <= 1'b0;
+        else         read_pending <= host_read;
     end
 
     always_ff @(posedge clk_sys) begin
         if (host_read) read_word <= host_word;
     end
 
-    // Read the held set, or the newest when none is held
-    assign read_set_valid = held_valid || newest_valid;
-    assign read_set       = held_valid ? held : newest;
-    assign read_address   = (read_word < 9'd4) ? {2'b11, 4'd0, read_set, read_word[1:0]}
-                                               : {read_set, read_word[7:0] - 8'd4};
+    assign read_address = (read_word < 9'd4) ? {2'b11, 3'd0, shown.slot, read_word[1:0]}
+                                             : {shown.set, read_word[7:0] - 8'd4};
 
     always_ff @(posedge clk_sys) begin
         if (read_pending) read_data <= record_memory[read_address];
     end
 
+    // Return zero for a set without records past its header, and past the set
     always_ff @(posedge clk_sys or posedge sys_rst) begin
         if (sys_rst) begin
             fetch_valid <= 1'b0;
             host_data   <= '0;
         end else begin
-            fetch_valid <= read_pending && read_set_valid && (read_word < 9'd260);
+            fetch_valid <= read_pending && shown_valid
+                           && (read_word < 9'd4 || (shown.records && read_word < 9'd260));
             if (read_pending) host_data <= '0;
             else if (fetch_valid) host_data <= read_data;
         end

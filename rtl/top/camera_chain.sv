@@ -48,6 +48,7 @@ module camera_chain
     output logic [31:0]       record_data,
     output logic              published,
     output logic              published_unfinished,
+    output logic              unread_left,
     output logic              evaluating,
 
     // Memory ports: 0 pyramid writes, 1 RGB writes, 2 to 4 band reads
@@ -353,7 +354,7 @@ module camera_chain
         .clk_sys(clk_sys), .sys_rst(records_sys_rst),
         .host_read(record_read), .host_hold(record_hold), .host_word(record_word),
         .host_data(record_data), .host_release(record_release),
-        .published(published), .published_unfinished(published_unfinished)
+        .published(published), .published_unfinished(published_unfinished), .unread_left(unread_left)
     );
 
 endmodule

@@ -260,6 +260,7 @@ module detector_top #(
     logic [31:0]       record_data [2];
     logic [1:0]        published;
     logic [1:0]        published_unfinished;
+    logic [1:0]        unread_left;
     logic [1:0]        evaluating;
     logic [4:0]        chain_cmd_valid [2];
     logic [4:0]        chain_cmd_ready [2];
@@ -297,6 +298,7 @@ module detector_top #(
             .record_read(record_read[c]), .record_hold(record_hold[c]), .record_word(record_word),
             .record_release(record_release[c]), .record_data(record_data[c]),
             .published(published[c]), .published_unfinished(published_unfinished[c]),
+            .unread_left(unread_left[c]),
             .evaluating(evaluating[c]),
             .cmd_valid(chain_cmd_valid[c]), .cmd_ready(chain_cmd_ready[c]), .cmd_write(chain_cmd_write[c]),
             .cmd_address(chain_cmd_address[c]), .cmd_length(chain_cmd_length[c]), .cmd_tag(chain_cmd_tag[c]),
@@ -460,7 +462,7 @@ module detector_top #(
         .factor_write_pair(factor_write_pair), .factor_write_data(factor_write_data),
         .model_idle(!(|evaluating)), .model_write_valid(model_write_valid),
         .model_write_index(model_write_index), .model_write_descriptor(model_write_descriptor),
-        .published(published), .published_unfinished(published_unfinished),
+        .published(published), .published_unfinished(published_unfinished), .unread_left(unread_left),
         .camera_lost(camera_lost), .camera_present(camera_present), .frame_drop(frame_drop),
         .frame_long(frame_long), .capture_overflow(capture_overflow),
         .frame_count0(frame_number[0]), .frame_count1(frame_number[1]),

@@ -43,6 +43,7 @@ module host_port_tb;
     logic [207:0]  model_write_descriptor;
     logic [1:0]    published;
     logic [1:0]    published_unfinished;
+    logic [1:0]    unread_left;
     logic [1:0]    camera_lost = '0;
     logic [1:0]    camera_present = 2'b11;
     logic [1:0]    frame_drop = '0;
@@ -86,7 +87,8 @@ module host_port_tb;
             .clk_sys(clk_sys), .sys_rst(rst),
             .host_read(record_read[camera]), .host_hold(record_hold[camera]), .host_word(record_word),
             .host_data(record_data[camera]), .host_release(record_release[camera]),
-            .published(published[camera]), .published_unfinished(published_unfinished[camera])
+            .published(published[camera]), .published_unfinished(published_unfinished[camera]),
+            .unread_left(unread_left[camera])
         );
     end
 
@@ -567,8 +569,21 @@ module host_port_tb;
         check(data[0] == 8'd100, "held set survives two publications");
         write_bytes(16'h0030, {8'h01}, turnaround);
         read_bytes(16'h1007, 1, turnaround, data);
-        check(data[0] == 8'd102, "release shows the newest set");
+        check(data[0] == 8'd101, "release shows the oldest unread set");
+
+        // Take the unread sets in order, with READY set again while one is left
+        write32(16'h000C, 32'h00000003, turnaround);
         read_bytes(16'h1000, 4, turnaround, data);
+        check(data[0] == 8'd101, "a header read holds the oldest unread set");
+        read32(16'h000C, value, turnaround);
+        check(value[1:0] == 2'b01, "READY0 set again by a header read that leaves a set unread");
+        write32(16'h000C, 32'h00000001, turnaround);
+        read_bytes(16'h1000, 4, turnaround, data);
+        check(data[0] == 8'd102, "the next header read releases and holds the next unread set");
+        read32(16'h000C, value, turnaround);
+        check(value[1:0] == 2'b00, "READY0 stays clear with no set unread");
+        read_bytes(16'h1000, 4, turnaround, data);
+        check(data[0] == 8'd102, "a header read with no set unread holds the newest again");
         publish(0, 103);
         repeat (2000) @(posedge clk_sys);
         read_bytes(16'h1000, 4, turnaround, data);

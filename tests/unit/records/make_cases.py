@@ -36,6 +36,19 @@ def random_hits(rng, count, score_low, score_high):
     return hits
 
 
+def unread_after(entries, depth=6, sets=3):
+    # Replay the window's queue for sets that nobody reads: the oldest unread set goes when the queue is full,
+    # and the oldest unread set with records goes when a set with records leaves no record set to write
+    queue = []
+    for frame, has_records in entries:
+        if len(queue) == depth:
+            queue.pop(0)
+        queue.append((frame, has_records))
+        if has_records and sum(flag for _, flag in queue) == sets:
+            queue.pop(next(index for index, (_, flag) in enumerate(queue) if flag))
+    return {frame for frame, _ in queue}
+
+
 def spread_hits(rng, step_i, step_j):
     columns, rows = windows(0)
     hits = [(rng.randint(-1000, 1000), 0, i, j) for i in range(0, columns, step_i) for j in range(0, rows, step_j)]
@@ -47,6 +60,7 @@ class Cases:
     def __init__(self):
         self.commands = []
         self.expected = []
+        self.published = []
         self.frame = 0
 
     def frame_end(self, hits, drop=0, aborted=False, long_lines=False, unfinished=0, config=0, wait=True,
@@ -64,6 +78,7 @@ class Cases:
         image = records.memory_image(header, kept)
         words = struct.unpack("<260I", image)
         self.expected.append(f"X {self.frame:x} " + " ".join(f"{word:x}" for word in words))
+        self.published.append((self.frame, len(kept) > 0))
         boxes = " ".join(f"{x0:x} {y0:x} {x1:x} {y1:x}" for x0, y0, x1, y1 in (record["box"] for record in kept))
         self.expected.append(f"B {self.frame:x} {int(drop == 0)} {len(kept)} {boxes}".rstrip())
         if wait:
@@ -142,6 +157,38 @@ def main():
     cases.commands.append("R 20")
     cases.frame += 1
     cases.frame_end(random_hits(rng, 40, -1000, 1000))
+
+    # Record set followed within microseconds by a drop header, read 50 us after READY
+    cases.commands.append("D 50000")
+    cases.frame_end(random_hits(rng, 20, -1000, 1000), wait=False)
+    cases.frame_end([], drop=3)
+
+    # Three aborted headers in a row, as a core reset announces them, then a normal set
+    for _ in range(3):
+        cases.frame_end([], aborted=True, unfinished=51841, wait=False)
+    cases.frame_end(random_hits(rng, 30, -1000, 1000))
+    cases.commands.append("D 0")
+
+    # Sets left unread beyond the queue and the record sets
+    cases.commands.append("O 0")
+    first = len(cases.published)
+    cases.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
+    cases.frame_end([], drop=1, wait=False)
+    cases.frame_end([], drop=2, wait=False)
+    cases.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
+    cases.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
+    for drop in (3, 1, 2):
+        cases.frame_end([], drop=drop, wait=False)
+    burst = cases.published[first:]
+    kept = unread_after(burst)
+    for frame, _ in burst:
+        if frame not in kept:
+            cases.expected.append(f"L {frame:x}")
+    cases.commands.append(f"K {cases.frame - 1:x}")
+    cases.commands.append("O 1")
+    cases.commands.append(f"P {cases.frame - 1:x}")
+    print(f"records cases: frames {burst[0][0]} to {burst[-1][0]} left unread, "
+          f"{len(burst) - len(kept)} lost to the pile-up")
 
     # Random frames at random back-pressure
     for _ in range(6):

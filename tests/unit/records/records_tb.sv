@@ -43,6 +43,7 @@ module records_tb;
     logic        host_release = 1'b0;
     logic        published;
     logic        published_unfinished;
+    logic        unread_left;
 
     records dut (.*);
 
@@ -61,6 +62,7 @@ module records_tb;
     logic [31:0] expected_words [int][$];
     int          expected_boxes [int][$];
     bit          expected_valid [int];
+    bit          expected_lost [int];
     bit          set_checked [int];
     bit          boxes_checked [int];
     time         latency_worst = 0;
@@ -75,7 +77,9 @@ module records_tb;
         while ($fgets(line, file)) begin
             if ($sscanf(line, "%s %h", kind, frame) != 2) continue;
             position = 0;
-            if (kind == "X") begin
+            if (kind == "L") begin
+                expected_lost[frame] = 1'b1;
+            end else if (kind == "X") begin
                 // Skip the kind and frame fields
                 for (int field = 0; field < 2; field++) begin
                     while (position < line.len() && line[position] != " ") position++;
@@ -114,14 +118,19 @@ module records_tb;
         $display("loaded %0d expected record sets", expected_words.num());
     end
 
-    // Read each published set through the host side
-    int published_count = 0;
-    int handled_count = 0;
-    int last_frame = -1;
+    // Host side: answer READY after a delay, clear it, then read the set that the header read holds
+    int  published_count = 0;
+    int  last_frame = -1;
+    bit  ready = 1'b0;
+    bit  host_on = 1'b1;
+    time host_delay = 0;
 
     // Sample the design's outputs at the falling edge, clear of its updates
     always @(negedge clk_sys) begin
         if (published) published_count++;
+        if (published || unread_left) ready = 1'b1;
+        if (published && (host_delay > 0 || !host_on))
+            $display("publication %0d at %0.1f us while the host waits", published_count, $realtime / 1000.0);
     end
 
     task automatic host_word_read(input int index, input bit hold, output logic [31:0] data);
@@ -145,8 +154,17 @@ module records_tb;
         int mismatches;
         wait (!sys_rst);
         forever begin
-            wait (published_count > handled_count);
-            handled_count = published_count;
+            wait (ready && host_on);
+            if (host_delay > 0) begin
+                #(host_delay);
+                wait (host_on);
+            end
+
+            // Clear READY, so that a publication or a set left unread sets it again
+            @(posedge clk_sys);
+            #1;
+            ready = 1'b0;
+
             host_word_read(0, 1'b1, words[0]);
             for (int index = 1; index < 260; index++) host_word_read(index, 1'b0, words[index]);
             frame = int'(words[0]);
@@ -162,7 +180,7 @@ module records_tb;
                         mismatches++;
                     end
                 check(mismatches == 0, $sformatf("record set of frame %0d, %0d words differ", frame, mismatches));
-                check(frame > last_frame, $sformatf("frame %0d published after frame %0d", frame, last_frame));
+                check(frame > last_frame, $sformatf("frame %0d read after frame %0d", frame, last_frame));
                 $display("frame %0d checked: %0d records, flags %04x", frame, words[1][23:16], words[1][15:0]);
                 set_checked[frame] = 1'b1;
                 last_frame = frame;
@@ -288,6 +306,18 @@ module records_tb;
                     end
                 join_any
                 disable fork;
+            end else if (kind == "K") begin
+                // Wait until the frame is published, which its box stream follows
+                void'($sscanf(line, "%s %h", kind, frame));
+                wait (boxes_checked.exists(frame));
+            end else if (kind == "D") begin
+                void'($sscanf(line, "%s %d", kind, value));
+                host_delay = value * 1ns;
+                $display("host answers READY after %0d ns", value);
+            end else if (kind == "O") begin
+                void'($sscanf(line, "%s %d", kind, value));
+                host_on = value[0];
+                $display("host %0s", host_on ? "reads" : "stops reading");
             end else if (kind == "S") begin
                 void'($sscanf(line, "%s %d", kind, value));
                 repeat (value) @(posedge clk_core);
@@ -309,7 +339,9 @@ module records_tb;
 
         // Every expected frame must have been seen
         foreach (expected_words[frame]) begin
-            check(set_checked.exists(frame), $sformatf("record set of frame %0d observed", frame));
+            if (expected_lost.exists(frame))
+                check(!set_checked.exists(frame), $sformatf("record set of frame %0d lost to the pile-up", frame));
+            else check(set_checked.exists(frame), $sformatf("record set of frame %0d observed", frame));
             check(boxes_checked.exists(frame), $sformatf("box stream of frame %0d observed", frame));
         end
         check(latency_worst <= 300us, $sformatf("publication latency %0t", latency_worst));
