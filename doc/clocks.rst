@@ -58,7 +58,7 @@ Band read commands             ``clk_core``      ``clk_sys``       async FIFO, 8
 Band read data                 ``clk_sys``       ``clk_core``      Gray-pointer FIFO without full flag   ``band_loader``, ``return_fifo``
 Loader activity                ``clk_core``      ``clk_sys``       two-flop synchronizer, one bit each   ``group_fetch``
 Record publication             ``clk_core``      ``clk_sys``       dual-clock block RAM and handshake    ``records``
-Set being written              ``clk_sys``       ``clk_core``      two-flop synchronizer, 2 bits         ``records``
+Set being written              ``clk_sys``       ``clk_core``      two-flop synchronizer, 5 bits         ``records``
 Monitor pixels                 ``clk_sys``       ``clk_pix``       async FIFO, 128 words                 ``monitor``
 Monitor frame request          ``clk_pix``       ``clk_sys``       four-phase handshake                  ``monitor``, ``monitor_reader``
 Monitor box bank request       ``clk_pix``       ``clk_core``      four-phase handshake                  ``monitor``, ``box_store``

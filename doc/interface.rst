@@ -213,8 +213,8 @@ Bits 7:0 are written by byte 0 and the reset requests by byte 1, so you write ``
 ====  ===================  ======================================================
 Bit   Name                 Set when
 ====  ===================  ======================================================
-0     ``READY0``           camera 0 published a record set
-1     ``READY1``           camera 1 published a record set
+0     ``READY0``           camera 0 published a record set, or a header read left one unread
+1     ``READY1``           camera 1 published a record set, or a header read left one unread
 2     ``LOST0``            camera 0 clock lost after it had been present
 3     ``LOST1``            camera 1 clock lost after it had been present
 4     ``DROP0``            camera 0 frame dropped, for any reason
@@ -260,21 +260,23 @@ A frame holds a pyramid slot from its start until its evaluation ends, and evalu
 Record windows
 --------------
 
-Each camera's record memory holds three record sets: one being written by suppression, the newest published set and one that you hold while you read it. The window at ``RECORDS0`` or ``RECORDS1`` shows one set in the specification's layout (a 16-byte header, then 64 records of 16 bytes). Records past the record count read as zero, and window offsets 1,040 to 2,047 read as zero. Sets are published in frame order, dropped frames included, and every publication sets ``READY0`` or ``READY1``.
+The window at ``RECORDS0`` or ``RECORDS1`` shows one set in the specification's layout (a 16-byte header, then 64 records of 16 bytes). Records past the record count read as zero, and window offsets 1,040 to 2,047 read as zero. Sets are published in frame order, dropped frames included, and every publication sets ``READY0`` or ``READY1``. A published set is unread until a header read holds it.
 
-Fetching the header's first byte (window offset 0) holds the newest set. The set stays held, and every read of that window returns it, until you write its bit of ``RECORD_RELEASE`` or offset 0 is fetched again, which holds the newest set at that moment. Without a hold, reads return the newest set, which can change between two bytes. A header whose flags are all zero (``VALID`` clear and no drop reason) means that nothing is published: before the camera's first publication and after a core reset until the next one.
+Fetching the header's first byte (window offset 0) holds the oldest unread set, or the newest set when none is unread. The set stays held, and every read of that window returns it, until you write its bit of ``RECORD_RELEASE`` or offset 0 is fetched again. A header read that leaves another set unread sets ``READY`` again. Without a hold, reads return the oldest unread set, else the newest, which can change between two bytes. A header whose flags are all zero (``VALID`` clear and no drop reason) means that nothing is published: before the camera's first publication and after a core reset until the next one.
 
-Because reads are fetched two bytes ahead, a read transaction holds the newest set when its last clocked byte is 0x0FFE or 0x0FFF, when it reads only the turnaround at 0x0FFF, and when its address is 0x1000 even if it stops before the turnaround. The same holds for ``RECORDS1`` at 0x17FE and 0x17FF, so a read of camera 0's window that runs to its end holds camera 1's newest set.
+Each camera keeps up to six unread sets, and three record sets are shared by the set being written, the held set and the unread sets with records. A publication that finds six sets unread loses the oldest of them, and a publication with records that finds no record set free loses the oldest unread set with records. A lost set is never shown, and the frame numbers of the sets that you read show the gap. In normal operation a frame's evaluation ends at least the specification's reserve before the next frame's, so sets with records are published at least that far apart, and a host that reads each set within the reserve loses none. Sets without records (drops and aborts) take no record set, so a burst of them never replaces an unread set.
+
+Because reads are fetched two bytes ahead, a read transaction holds a set, as a header read does, when its last clocked byte is 0x0FFE or 0x0FFF, when it reads only the turnaround at 0x0FFF, and when its address is 0x1000 even if it stops before the turnaround. The same holds for ``RECORDS1`` at 0x17FE and 0x17FF, so a read of camera 0's window that runs to its end holds camera 1's oldest unread set.
 
 To read a camera's records after an interrupt:
 
 #. Read ``STATUS``.
 #. Write the ``READY`` bits that you saw back to ``STATUS`` to clear them.
-#. Read the 16-byte header from offset 0, which holds the newest set.
+#. Read the 16-byte header from offset 0, which holds the oldest unread set.
 #. Read the records that the header counts from offset 16, or read all 1,040 bytes from offset 0 in one transaction instead of steps 3 and 4.
 #. Write the camera's bit of ``RECORD_RELEASE``.
 
-A set published after step 2 sets ``READY`` again, so none is missed. You can then read a set that you already have, which its frame number shows. A full set takes 1,044 bytes, 0.84 ms at 10 MHz.
+Repeat the steps while ``READY`` is set. A set published after step 2, or left unread by step 3, sets ``READY`` again, so none is missed. With no set unread, step 3 holds the newest set again, which its frame number shows. A full set takes 1,044 bytes, 0.84 ms at 10 MHz.
 
 Cameras
 -------
@@ -324,10 +326,18 @@ Case                                                  Outcome                   
 ====================================================  ==============================================================  ============================
 Set published while you read a held set               the held set is kept and read whole                             ``hold``,
                                                                                                                       ``tests/unit/host``
-Set published while you read without a hold           bytes fetched after the publication come from the new set       none
-Header fetched in the cycle of a publication          the set being published is held                                 none
-Header fetched while a set is held                    the held set is released and the newest is held                 ``tests/unit/host``
-``RECORD_RELEASE`` in the cycle of a publication      both take effect, and reads then return the newest set          none
+Set published while you read without a hold           bytes fetched after the publication come from the new set if    none
+                                                      no other set was unread
+Header fetched in the cycle of a publication          the hold takes effect first, and the publication follows one    none
+                                                      cycle later and leaves its set unread
+Header fetched while a set is held                    the held set is released and the oldest unread set, else the    ``tests/unit/host``
+                                                      newest, is held
+Header fetch leaves another set unread                ``READY`` is set again                                          ``tests/unit/host``,
+                                                                                                                      ``tests/unit/records``
+Set published within microseconds of the previous     both stay unread, and header reads hold them in frame order     ``tests/unit/records``
+Sets left unread beyond six, or beyond the record     the oldest unread set (with records) is lost                    ``tests/unit/records``
+sets
+``RECORD_RELEASE`` in the cycle of a publication      both take effect, and reads then return the new set             none
 Both cameras publish in the same cycle                ``READY0`` and ``READY1`` are both set, and you may read        none
                                                       either set first
 Sticky bit set in the cycle of your clear             the bit stays set                                               ``tests/unit/host``

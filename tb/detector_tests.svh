@@ -500,8 +500,8 @@
         start(CAM0_EN);
         if (errors != 0) return;
 
-        // End the first frame with VSYNC one line after its last line. The dropped frame's header replaces its
-        // record set at once, before the host can read it, so its pyramid is compared instead.
+        // End the first frame with VSYNC one line after its last line, and compare its pyramid in slot 0 rather
+        // than its record set
         cam0.first_line = cam0.first_line + cam0.tail_lines - 1;
         cam0.tail_lines = 1;
         log_skip(0, frame_number[0]);
@@ -978,8 +978,7 @@
         $fdisplay(events, "late 0 %0d", frame_number[0]);
         send_period(1, middle_us);
 
-        // The set of the frame just ahead of the dropped one is published a moment before the drop's header, so
-        // the host only ever sees the newer one
+        // Leave the set of the frame just ahead of the dropped one out of the comparison
         log_skip(0, frame_number[0]);
         send_normal(0, 2);
         send_pulse_frame();

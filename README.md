@@ -146,7 +146,6 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The I/O budgets use assumed board, part and FPGA pin figures, each marked in `doc/io_budget.rst`, because no data-sheet table could be cited. The multiply inside each `MULT18X18D` between its own registers is not timed by nextpnr; the budget relies on 2.31 to 3.05 ns from the Trellis speed-8 timing database, not the data sheet.
 - The netlist smoke test runs at 160x120 only (`runs/release-1`, about 50 minutes to build the netlist simulator); it has never run at 640x480. The gate-level block RAM model had registered the low half of a 36-bit word on port A's clock, which the netlist of the loader's return FIFO would have mis-simulated, until `489abf2`. The 36-bit mode with output registers rests on nextpnr's timing model and Lattice's `PDPW16KD` primitive, not on silicon.
 - A core reset leaves the previous frame's last rows to be written, and a frame started during the reset waits for them, so the pyramid writer is not aborted while those rows are outstanding (`tests/frame_control/events_tb.sv`).
-- A frame's dropped header replaces the previous frame's record set at once, so a host cannot read the set of a frame followed within microseconds by a drop; it sees the gap in the frame numbers.
 - The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.

@@ -42,7 +42,7 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `boundary` | a set with every factor 0 is committed during a frame, and the next frame starts one line after its last line, so the last rows of the first frame are resampled and written after the second has started, and both frames must be bit-exact with their own sets |
 | `blanking` | three frames of camera 0 with the nominal blanking, then three with the shortest, a 384-tree model that no frame finishes and `DEADLINE` at 65,535, so the period ends every evaluation; every set must be read within its frame's period of its last line, and match the model apart from the unfinished count |
 | `detect_enable` | a frame completed with `DETECT_EN` clear must end aborted with every window unfinished and no record, after which `MODEL_IDLE` must be set; a frame during which `DETECT_EN` is set must be evaluated whole, and one during which it is cleared must end aborted |
-| `drop_tail` | a frame whose VSYNC comes one line after the previous frame's last line is dropped 32 PCLK later, while the previous frame's last rows are still resampled and written; the previous frame's pyramid in slot 0 must equal the model's cell for cell, because the dropped frame's header replaces its record set before the host can read it, and the next frame must be bit-exact |
+| `drop_tail` | a frame whose VSYNC comes one line after the previous frame's last line is dropped 32 PCLK later, while the previous frame's last rows are still resampled and written; the previous frame's pyramid in slot 0 must equal the model's cell for cell, and the next frame must be bit-exact |
 | `first_cycle` | an access in the first cycle after each reset ends: camera 0's next frame starts at the first PCLK edge out of `RESET_CAM0`, a `FRAME_COUNT1` read is decided in the first `clk_sys` cycle after camera 1's clock-loss reset, camera 0's frame message is taken in the first cycle after `RESET_CORE`, and `RESET_PIX` ends in the cycle where the monitor asks for its next frame, whose image must show the newest frame with its boxes |
 | `display_switch` | camera 0, which `DISPLAY` shows, loses its clock, `DISPLAY` is switched to camera 1, and the monitor's next frame must show camera 1's newest frame with its boxes, pixel for pixel |
 
