@@ -37,4 +37,4 @@ Out of context with `tests/unit/records/ooc.sh`, 167 MHz on `clk_core` and 133 M
 
 Seeds 3 and 4 were not run. The complete design was not placed and routed with this change.
 
-The top-level testbench at 160x120 (`python3 tests/top/run_top.py --width 160 --height 120 --parallel 4`) was still running when this record was written. These scenarios had passed: `display_switch`, `first_cycle`, `blanking`, `unplug`, `malformed` and `resets`. `overload`, `detect_enable` and the remaining eleven had not finished, so they are unchecked with this change. No scenario's host procedure was changed, because the testbench's host already clears `READY` before it reads and serves again while the interrupt is asserted.
+The top-level testbench at 160x120 (`python3 tests/top/run_top.py --width 160 --height 120 --parallel 4`) was still running when this record was written. These scenarios had passed: `display_switch`, `first_cycle`, `blanking`, `unplug`, `malformed`, `resets` and `overload`. `detect_enable` and the remaining eleven had not finished, so they are unchecked with this change. No scenario's host procedure was changed, because the testbench's host already clears `READY` before it reads and serves again while the interrupt is asserted.
