@@ -39,6 +39,7 @@ module frame_control
     input  logic              rgb_written,
 
     // Detector core
+    input  logic              core_reset_next,
     output logic              message_valid,
     input  logic              message_ready,
     output frame_message_t    message,
@@ -298,27 +299,71 @@ module frame_control
     end
 
     assign writer_owns_slot = slot_state[writer_slot] == SLOT_CAPTURE || slot_state[writer_slot] == SLOT_EVALUATE;
+
+    // Choose the next message. A lost frame's announcement waits for an empty stage, because its next step is
+    // taken only when the core accepts it.
+    logic           next_valid;
+    frame_message_t next_message;
+    logic           stage_held;
+    logic           spare_held;
+    frame_message_t spare_message;
+    logic           stage_load;
+    logic           stage_free;
+
     // Hold back the rows of a frame in capture while detection is disabled, so the core evaluates none of it
-    assign message_valid = !core_in_reset
-                           && (replay != 0 || queue_count != 0
-                               || (rows_pending != 0 && writer_owns_slot
-                                   && (detect_enable || slot_state[writer_slot] != SLOT_CAPTURE)));
+    assign next_valid = replay != 0 ? !stage_held && !spare_held
+                        : queue_count != 0
+                          || (rows_pending != 0 && writer_owns_slot
+                              && (detect_enable || slot_state[writer_slot] != SLOT_CAPTURE));
+    assign stage_load = next_valid && !spare_held && !core_reset_begins;
     assign replay_pop = message_ready && message_valid && replay != 0;
-    assign queue_pop = message_ready && message_valid && replay == 0 && queue_count != 0;
-    assign rows_pop = message_ready && message_valid && replay == 0 && queue_count == 0;
+    assign queue_pop = stage_load && replay == 0 && queue_count != 0;
+    assign rows_pop = stage_load && replay == 0 && queue_count == 0;
 
     always_comb begin
         if (replay != 0) begin
-            message = make_message(replay_started ? MESSAGE_ABORT : MESSAGE_FRAME_START, replay_slot,
-                                   slot_frame[replay_slot], 2'd0, slot_long[replay_slot]);
-            message.set_number = slot_set[replay_slot];
+            next_message = make_message(replay_started ? MESSAGE_ABORT : MESSAGE_FRAME_START, replay_slot,
+                                        slot_frame[replay_slot], 2'd0, slot_long[replay_slot]);
+            next_message.set_number = slot_set[replay_slot];
         end else if (queue_count != 0) begin
-            message = queue[queue_head];
+            next_message = queue[queue_head];
         end else begin
-            message = make_message(MESSAGE_ROWS, writer_slot, capture_frame, 2'd0, 1'b0);
-            message.level = rows_level;
-            message.rows = rows_readable[rows_level];
+            next_message = make_message(MESSAGE_ROWS, writer_slot, capture_frame, 2'd0, 1'b0);
+            next_message.level = rows_level;
+            next_message.rows = rows_readable[rows_level];
         end
+    end
+
+    // Send from an output register with a spare behind it, so that the core's port sees only flops and the queue
+    // never waits on the core's ready. The valid is registered from the sequencer's busy flag, a cycle ahead of
+    // core_in_reset, so that it is low exactly while the core is in reset and high in the first cycle after it
+    // with a message loaded during the reset.
+    assign stage_free = !stage_held || (message_valid && message_ready);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stage_held <= 1'b0;
+            spare_held <= 1'b0;
+            message_valid <= 1'b0;
+        end else if (core_reset_begins) begin
+            // Drop what the core has not taken, with the queue
+            stage_held <= 1'b0;
+            spare_held <= 1'b0;
+            message_valid <= 1'b0;
+        end else begin
+            if (stage_free) begin
+                stage_held <= spare_held || stage_load;
+                spare_held <= 1'b0;
+            end else if (stage_load) begin
+                spare_held <= 1'b1;
+            end
+            message_valid <= (!stage_free || spare_held || stage_load) && !core_reset_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_free) message <= spare_held ? spare_message : next_message;
+        if (stage_load) spare_message <= next_message;
     end
 
     assign slot_free_ready = 1'b1;
@@ -726,6 +771,12 @@ module frame_control
     end
 
 `ifndef SYNTHESIS
+    // Check that no message is offered to a core in reset, which would follow from a busy flag not a cycle ahead
+    always_ff @(posedge clk) begin
+        if (!rst) assert (!(message_valid && core_in_reset))
+            else $fatal(1, "frame message offered while the core is in reset");
+    end
+
     // Check that the queue never overflows, which would lose a control message without a trace
     always_ff @(posedge clk or posedge rst) begin
         if (!rst && !core_reset_begins)

@@ -108,7 +108,8 @@ module camera_chain
         .clk(clk_sys), .rst_in(core_sys_reset), .rst_out(records_sys_rst)
     );
 
-    // Register the core reset state at this chain
+    // Register the core reset state at this chain. Frame control also takes the sequencer's flag itself, into the
+    // register of its message valid alone, so that the valid follows this copy without a gate behind it.
     logic core_busy;
 
     (* keep *) always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -175,6 +176,7 @@ module camera_chain
         .writer_start(writer_start), .writer_slot(writer_slot),
         .rows_readable(rows_readable), .rows_changed(rows_changed),
         .rgb_start(rgb_start), .rgb_buffer(rgb_buffer), .rgb_written(rgb_written),
+        .core_reset_next(core_in_reset),
         .message_valid(message_valid), .message_ready(message_ready), .message(message),
         .slot_free_valid(slot_free_valid), .slot_free_ready(slot_free_ready), .slot_free(slot_free),
         .published(published),

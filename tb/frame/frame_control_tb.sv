@@ -52,7 +52,13 @@ module frame_control_tb;
     localparam int FRAME_HEIGHT = 40;
     localparam int LEVEL_ROWS [11] = '{20, 17, 14, 12, 10, 8, 7, 6, 5, 4, 3};
 
-    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*);
+    // Drive the sequencer's busy flag. Frame control sees it a cycle later through the chain's register, and
+    // at once in the register of its message valid.
+    logic core_busy = 0;
+
+    always @(posedge clk) core_busy <= core_in_reset;
+
+    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*, .core_in_reset(core_busy), .core_reset_next(core_in_reset));
 
     always #5 clk = !clk;
 
@@ -276,7 +282,7 @@ module frame_control_tb;
             if (!late_rows) write_last_rows();
             pulse(rgb_written);
         end
-        tick(10);
+        tick(11);
         if (late_rows) return;
 
         // Every completed row must reach the core before the frame is evaluated
@@ -307,13 +313,14 @@ module frame_control_tb;
     task automatic start_at_core_reset(input int number, input int lost [$]);
         string expected [$];
         @(negedge clk);
-        frame_number = number;
-        frame_start = 1;
         core_in_reset = 1;
         order_unknown = 1;
         for (int s = 0; s < 3; s++) core_slot[s] = CORE_NONE;
         announced.delete();
         complete_slots.delete();
+        @(negedge clk);
+        frame_number = number;
+        frame_start = 1;
         @(negedge clk);
         frame_start = 0;
         tick(20);

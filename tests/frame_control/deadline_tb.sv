@@ -50,7 +50,13 @@ module deadline_tb;
     logic [31:0]       newest_frame;
     logic              evaluating;
 
-    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*);
+    // Drive the sequencer's busy flag. Frame control sees it a cycle later through the chain's register, and
+    // at once in the register of its message valid.
+    logic core_busy = 0;
+
+    always @(posedge clk) core_busy <= core_in_reset;
+
+    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*, .core_in_reset(core_busy), .core_reset_next(core_in_reset));
 
     always #5 clk = !clk;
 

@@ -49,7 +49,13 @@ module events_tb;
     logic [31:0]       newest_frame;
     logic              evaluating;
 
-    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*);
+    // Drive the sequencer's busy flag. Frame control sees it a cycle later through the chain's register, and
+    // at once in the register of its message valid.
+    logic core_busy = 0;
+
+    always @(posedge clk) core_busy <= core_in_reset;
+
+    frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) dut (.*, .core_in_reset(core_busy), .core_reset_next(core_in_reset));
 
     always #5 clk = !clk;
 
@@ -315,9 +321,9 @@ module events_tb;
             finish(40);
             frame_number = 32'd41;
             frame_start = 1;
+            core_in_reset = 1;
             tick(1);
             frame_start = 0;
-            core_in_reset = 1;
             tick(10);
             core_in_reset = 0;
             for (int s = 0; s < 3; s++) core_frame[s] = -1;
