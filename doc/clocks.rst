@@ -113,6 +113,7 @@ System reset, 2 stages            ``rst_sys``                  each fork, extrac
 Core sys half reset, 2 stages     ``sys_half_reset[2]``        each chain's detector core and suppression, separately
 Pix sys half reset, 2 stages      ``sys_half_reset[3]``        monitor, and each monitor port beside its SDRAM channel
 Core busy, registered             ``reset_busy[2]``            each chain's frame control
+Core busy, message valid          ``reset_busy[2]``            each chain's frame control, one gate before its message valid register
 Port closes, registered           ``ports_closed[3:2]``        each SDRAM channel, monitor
 Idle flags, registered            ``ports_idle``               sequencer
 ================================  ===========================  ==============================================================

@@ -509,7 +509,7 @@ The core ends a frame when all its strips are done after ``FRAME_COMPLETE``, at 
 
 A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. A frame whose last line ends while it still waits has no cell in the pyramid, so it is dropped in the same way with the reason ``DROP_SHORT``.
 
-Frame control queues its other messages in four entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``), and a preempting frame adds its ``FRAME_START`` once the slot has drained. Frame events are at least a line apart, so four entries hold every burst as long as the core takes a message within a line. A core reset empties the queue.
+Frame control queues its other messages in four entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``), and a preempting frame adds its ``FRAME_START`` once the slot has drained. Frame events are at least a line apart, so four entries hold every burst as long as the core takes a message within a line. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
 
 Band loader requests
 ~~~~~~~~~~~~~~~~~~~~

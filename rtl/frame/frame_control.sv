@@ -772,7 +772,7 @@ module frame_control
 
 `ifndef SYNTHESIS
     // Check that no message is offered to a core in reset, which would follow from a busy flag not a cycle ahead
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk or posedge rst) begin
         if (!rst) assert (!(message_valid && core_in_reset))
             else $fatal(1, "frame message offered while the core is in reset");
     end
