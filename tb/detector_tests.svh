@@ -1378,7 +1378,8 @@
             // Count the windows completing from the ending cycle until the engines' stop arrives two cycles later
             if (edge_end[list] >= 0 && window.cycle >= edge_end[list] && window.cycle <= edge_end[list] + 2)
                 edge_aligned[list]++;
-            if (edge_end[list] >= 0 && window.cycle < edge_end[list]) begin
+            // Count every window an engine reported, because an engine reports nothing once its frame's stop arrives
+            if (edge_end[list] >= 0) begin
                 $fdisplay(events, "finished 0 %0d %0d %0d %0d", number, window.level, window.column, window.row);
                 finished++;
             end

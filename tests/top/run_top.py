@@ -524,8 +524,8 @@ class Checker:
         else:
             self.notes.append(f"{label}: {header['count']} records, flags 0x{header['flags']:04x}, bit-exact")
 
-    # A frame ended by its deadline: its hits are those of the windows that finished before the cycle in which the
-    # core ended it, and every other window is unfinished
+    # A frame ended by its deadline: its hits are those of the windows that its engines reported before the frame's
+    # stop reached them, and every other window is unfinished
     def compare_edge(self, label, camera, frame, data):
         header = parse_header(data)
         windows = pyramid.window_count(self.width, self.height)
@@ -545,7 +545,7 @@ class Checker:
         expected = records.record_set_bytes(fields, kept)
         if data != expected:
             self.problems.append(f"{label}: record set differs from the model's over the {len(finished)} windows "
-                                 f"finished before the frame ended")
+                                 f"reported before the frame's stop")
             self.describe(label, data, expected)
         else:
             self.notes.append(f"{label}: {len(finished)} windows finished, {header['unfinished']} unfinished, "

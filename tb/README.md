@@ -48,7 +48,7 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `first_cycle` | an access in the first cycle after each reset ends: camera 0's next frame starts at the first PCLK edge out of `RESET_CAM0`, a `FRAME_COUNT1` read is decided in the first `clk_sys` cycle after camera 1's clock-loss reset, camera 0's frame message is taken in the first cycle after `RESET_CORE`, and `RESET_PIX` ends in the cycle where the monitor asks for its next frame, whose image must show the newest frame with its boxes |
 | `display_switch` | camera 0, which `DISPLAY` shows, loses its clock, `DISPLAY` is switched to camera 1, and the monitor's next frame must show camera 1's newest frame with its boxes, pixel for pixel |
 | `publish_then_drop` | frame 0's set (12 trees, about 20 hits) is published during frame 1's capture, and camera 0 loses its clock at that interrupt for 200 us, so frame 1's `DROP_LOST` header follows about 2 us later; the host answers 50 us after the interrupt by the interface's read procedure, repeated while `READY0` is set, and must read frame 0's set bit-exact and then frame 1's header; a core reset then comes with frame 2 in evaluation (128 trees) and frame 3 in capture, checked through frame control's slot states, and both aborted headers must be read the same way, oldest first |
-| `deadline_edge` | six frames with 24 never-rejecting trees, a threshold of -2^26 and `DEADLINE` at 200 us; the core's window completions and frame ends are followed through its hierarchy, every header must keep hits plus unfinished windows within 1,505, and the records must match the model over the windows finished before the cycle in which the dispatcher ended the frame; the scenario fails if no window completed in that cycle or the two after it, before the engines stop, because the alignment is not placed but found in the frames' own schedule |
+| `deadline_edge` | six frames with 24 never-rejecting trees, a threshold of -2^26 and `DEADLINE` at 200 us; the core's window completions and frame ends are followed through its hierarchy, every header must keep hits plus unfinished windows within 1,505, and the records must match the model over the windows that the engines reported before the frame's stop reached them; the scenario fails if no window completed in that cycle or the two after it, before the engines stop, because the alignment is not placed but found in the frames' own schedule |
 
 The cameras send frames with 64 PCLK between lines, one line of VSYNC, and 280 us from the last HREF of a frame to the first HREF of the next, just above the specification's minimum of 261 us even with a clock 2% fast, so that short frames simulate quickly. Every scenario also fails on any SDRAM timing violation, any monitor timing error, a capture FIFO overflow, an SDRAM that was never initialized, a monitor that never drew a line, a time-out, or a simulation that stops before its end. The SPI host runs at 10 MHz and samples MISO 5 ns before each rising edge of SCLK, with SCLK high for 40% of the period in half of the scenarios and 60% in the others.
 
