@@ -60,14 +60,14 @@ Each figure names the run or command that made it and the commit it was made at.
 
 **Release 1.0 is commit `e5cd607`** (grade 8). Its release runs (`make release` on a clean clone, `runs/release-1`) pass except the seeds: `clk_sys` reaches 82.97 MHz against 100 and `clk_core` 98.44 MHz against 125 on the committed seed 3, which four different attempts have not closed, so those two targets are not met in this release (known issues). Every other clock, hold as far as nextpnr checks it, the crossings, the netlist smoke test, the four-state run, line coverage (97.1%), the bitstream and the eight full-length runs pass.
 
-Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-22`): the SDRAM write take from a register, a registered port beside each channel for the monitor, the core's frame messages through a registered FIFO port, the FIFOs' redundant reset terms removed, the box store's and the records unit's decisions from registers, the model store's read index registered beside its memories, and the engines' band select in pairs. On the committed seed 3 `clk_sys` reaches 87.37 MHz and `clk_core` 100.66 MHz, and 93.18 and 108.11 MHz at best on seed 1 (`runs/top-pnr-22`). Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
+Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-23`) and for four faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, and a test command that passed hold violations and missing scripts. On the committed seed 3 of `runs/top-pnr-23` (`654bb87`) `clk_sys` reaches 87.90 MHz and `clk_core` 97.90 MHz, and 89.63 and 109.93 MHz at best on seed 4. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
 
 ### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 19 of 19 pass | `.ci/run` on `367ea68` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `.ci/run` on `367ea68` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 22 of 23 pass; `deadline_edge` failed on a check that compared the records over the windows before the dispatcher's ending cycle, since changed to the windows that the core counts as done (see known issues) | `python3 tests/top/run_top.py` on `654bb87` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `python3 tests/top/run_top.py` on `654bb87` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
 | Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on `367ea68` |
@@ -76,7 +76,7 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame | `python3 -m pytest tests/model` |
 | Murphi models | finish without error within 5 minutes each | 6 runs pass, 11 to 102 s | `make model`, `runs/model-4` |
 | Band-read factor | at most 1.5 | 1.461 at most over the five full-length cases, 1.459 in `drift` | `runs/release-1` |
-| Engine cycles, 640x480 frame, memory at peak | within the deadline | uniform 2,641,995, skewed 2,805,107, concentrated strip 3,091,854 cycles, none unfinished | `make -C tests/unit/core performance` with the registered read index, `runs/core-ooc-8` |
+| Engine cycles, 640x480 frame, memory at peak | within the deadline | uniform 2,641,995, skewed 2,805,067, concentrated strip 3,091,854 cycles, none unfinished | `make -C tests/unit/core performance` with the registered read index, `runs/core-ooc-8` |
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | met: `clustered` (31.80 trees per window) and `latest` (32.00) finish every window of 5 frames per camera, records 28.73 and 29.42 ms after the last line at worst | `runs/release-1`, `runs/top-sim-4` |
 | SDRAM efficiency under the production traffic | 90% after a frame's last line | 92.0% with group rows, 88.2% with strip rows in the unit testbench | `tests/unit/sdram/run efficiency efficiency_strips`, `runs/sdram-3` |
 | Line coverage of the RTL by the top-level testbench | 90% | 97.1% of the release RTL (4,562 of 4,696 lines), 19 scenarios at 160x120 and 3 at 320x240, all passing; not run on the later RTL | `make coverage` on a clean clone of `e5cd607`, `runs/release-1` |
@@ -85,24 +85,24 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 
 ### Implementation
 
-The figures are those of the committed seed 3 of `runs/top-pnr-22` (the current RTL), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
+The figures are those of the committed seed 3 of `runs/top-pnr-23` (the current RTL), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-22` |
-| Logic cells | about 48,000 LUTs estimated | 62,914 of 83,640 placed (75%), 43,384 flip-flops | `runs/top-pnr-22` |
-| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-22` |
-| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-22` |
-| Complete design routed | routes | 4 of 4 seeds, 325 to 461 s of routing | `runs/top-pnr-22` |
-| `clk_sys` | 100 MHz | 87.37 MHz (85.32 to 93.18), missed | `runs/top-pnr-22` |
-| `clk_core` | 125 MHz | 100.66 MHz (98.03 to 108.11), missed | `runs/top-pnr-22` |
-| `clk_pix` | 25 MHz | 78.75 MHz (72.11 to 78.75) | `runs/top-pnr-22` |
-| Camera clocks | 26 MHz | 103.50 and 109.88 MHz (100.85 at least) | `runs/top-pnr-22` |
-| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-22` |
-| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-22` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-23` |
+| Logic cells | about 48,000 LUTs estimated | 63,616 of 83,640 placed (76%), 43,992 flip-flops | `runs/top-pnr-23` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-23` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-23` |
+| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-23` |
+| `clk_sys` | 100 MHz | 87.90 MHz (86.50 to 89.63), missed | `runs/top-pnr-23` |
+| `clk_core` | 125 MHz | 97.90 MHz (97.57 to 109.93), missed | `runs/top-pnr-23` |
+| `clk_pix` | 25 MHz | 80.87 MHz (76.74 to 80.87) | `runs/top-pnr-23` |
+| Camera clocks | 26 MHz | 109.88 and 110.24 MHz (94.66 at least) | `runs/top-pnr-23` |
+| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-23` |
+| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-23` |
 | External interfaces | a timing budget each | SDRAM, cameras, monitor and SPI budgeted, with assumed figures marked | `doc/io_budget.rst` |
-| Bitstream | packs | packed by the test command from seed 3 | `make pack SEED=3`, `.ci/run` on `367ea68` |
+| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-23` |
 
 ### Units out of context
 
@@ -129,7 +129,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 87.37 MHz against 100 and `clk_core` 100.66 MHz against 125, and 93.18 and 108.11 MHz at best on seed 1 (`runs/top-pnr-22`). Five attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), and the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`). What limits each clock now: on `clk_sys` frame control's message queue, read through two or more levels of logic into the core's registered message port, whose stage takes the valid in the same cycle; on `clk_core` the loaders' row state into the engines' issue and hold logic, about 3 ns of routing and six levels, because each engine's logic spreads over most of its camera's half of the die (90% of one engine's LUTs between columns 8 and 98, its block RAMs at 49 to 75). Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 87.90 MHz against 100 and `clk_core` 97.90 MHz against 125, and 89.63 and 109.93 MHz at best on seed 4 (`runs/top-pnr-23`). Run 22, before the fault mends and frame control's registered message output, gave 87.37 and 100.66 MHz on seed 3 and 93.18 and 108.11 MHz on seed 1. Five attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), and the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`). What limits each clock now (`runs/top-pnr-23`): on `clk_sys` the extraction's own decision logic, which now also takes the abort's frame number, and capture's frame events into frame control, since frame control's messages leave it from registers; on `clk_core` the loaders' row state into the engines' issue and hold logic, about 3 ns of routing and six levels, because each engine's logic spreads over most of its camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The test command lists the timing check as a miss (`tests/known_misses.tsv`).
 - The suppression and records unit misses 167 MHz out of context on seed 4 by 12 ps (166.7 MHz), on a path from a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output and 1.74 ns of routing (`runs/periph-ooc-3`). Seeds 1 to 3 meet it. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
@@ -145,7 +145,14 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - nextpnr 0.11.1 adds the clock-to-clock delay of related clocks to the hold slack with the wrong sign, so it misses a real hold violation between clocks that it traces to one net (`tests/flow/test_hold_planted.py`); the timing check fails any run with such a pair. nextpnr gives the global clock networks no delay, so their skew is not checked: the shortest same-clock path is 0.41 ns against a largest hold time of 0.32 ns, which covers only about 0.09 ns of skew. Hold at the pins is in the I/O budgets only (`doc/io_budget.rst`).
 - The I/O budgets use assumed board, part and FPGA pin figures, each marked in `doc/io_budget.rst`, because no data-sheet table could be cited. The multiply inside each `MULT18X18D` between its own registers is not timed by nextpnr; the budget relies on 2.31 to 3.05 ns from the Trellis speed-8 timing database, not the data sheet.
 - The netlist smoke test runs at 160x120 only (`runs/release-1`, about 50 minutes to build the netlist simulator); it has never run at 640x480. The gate-level block RAM model had registered the low half of a 36-bit word on port A's clock, which the netlist of the loader's return FIFO would have mis-simulated, until `489abf2`. The 36-bit mode with output registers rests on nextpnr's timing model and Lattice's `PDPW16KD` primitive, not on silicon.
-- A core reset leaves the previous frame's last rows to be written, and a frame started during the reset waits for them, so the pyramid writer is not aborted while those rows are outstanding (`tests/frame_control/events_tb.sv`).
+- The specification's rule on a window that completes as its frame ends now names the cycle in which the frame's stop reaches the engine, two `clk_core` cycles after the dispatcher ends the frame. A window that an engine reports before then counts as done and keeps its hit, so hits and unfinished windows always add up to the frame's windows (`tests/unit/core` `end_cycle`, 160 frames). The `deadline_edge` scenario finds a window completing in those cycles in its own schedule rather than placing it, and fails if none does. Its run on `654bb87` compared the records over the windows before the dispatcher's ending cycle and failed on that comparison alone (frames 2 and 3 one hit over the model with hits and unfinished windows adding up to 1,505); the comparison now uses the windows that the core counts as done.
+- The extraction tells frames apart by their start count modulo 4 on each pixel. A pixel of an aborted frame still waiting in the pixel fork when the fourth later start reuses its number would not be dropped, which needs frames without pixels while the extraction's output is held. The pyramid writer takes the next frame's cells as the previous frame's rows if they arrive before those rows are reported written, which the 261 us blanking against the extraction's 110 us keeps from happening, with no check in the RTL.
+- A frame whose evaluation has ended but whose record set suppression has not yet published is in neither list that a core reset announces again, so it publishes no header.
+- Each camera's record window queues up to six unread sets. A read that runs past the end of camera 0's window fetches camera 1's offset 0 and so takes camera 1's oldest unread set out of its queue. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it.
+- Frame control takes the core reset sequencer's busy flag through one gate into its message valid register, an exception to the rule that control bits between units are registered at the receiver (`doc/clocks.rst`). The core's `message_ready` still crosses the die into the enable of frame control's 115-bit output register. Out of context the spare register's enable is frame control's worst path on seed 2 (146.6 MHz, `runs/frame-ooc-2`).
+- A `VSYNC` edge in the first two PCLK periods after a camera domain's release is ignored, although the interface says the first edge after the sequence starts a frame. A `LONG` event still in the capture FIFO when a camera reset flushes it is lost with its `LONGN` bit; only a flag that has reached `clk_sys` is kept. The SCLK-to-MISO range of the interface counts a metastable period twice, so its figures are safe but loose.
+- nextpnr prints nothing about hold when it finds no violation, so its log cannot show that hold was analysed. `flow/check_io.py` checks the SDRAM output and output-enable registers but not the DQ input registers. `tests/gate` runs only in `make release` and `make evidence`, never in the test command.
+- The record window's oldest-unread rule, the extraction's abort by frame number and frame control's registered message output have not had the independent review that `doc/design_review.rst` records for the plan's earlier changes, unless that document has a section on them.
 - The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
