@@ -66,7 +66,7 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 22 of 23 pass; `deadline_edge` failed on a check that compared the records over the windows before the dispatcher's ending cycle, since changed to the windows that the core counts as done (see known issues) | `python3 tests/top/run_top.py` on `654bb87` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 23 of 23 pass: 22 on `654bb87`, and `deadline_edge` with its comparison over the windows that the core counts as done on `8ea5978` | `python3 tests/top/run_top.py` |
 | Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `python3 tests/top/run_top.py` on `654bb87` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
@@ -145,7 +145,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - nextpnr 0.11.1 adds the clock-to-clock delay of related clocks to the hold slack with the wrong sign, so it misses a real hold violation between clocks that it traces to one net (`tests/flow/test_hold_planted.py`); the timing check fails any run with such a pair. nextpnr gives the global clock networks no delay, so their skew is not checked: the shortest same-clock path is 0.41 ns against a largest hold time of 0.32 ns, which covers only about 0.09 ns of skew. Hold at the pins is in the I/O budgets only (`doc/io_budget.rst`).
 - The I/O budgets use assumed board, part and FPGA pin figures, each marked in `doc/io_budget.rst`, because no data-sheet table could be cited. The multiply inside each `MULT18X18D` between its own registers is not timed by nextpnr; the budget relies on 2.31 to 3.05 ns from the Trellis speed-8 timing database, not the data sheet.
 - The netlist smoke test runs at 160x120 only (`runs/release-1`, about 50 minutes to build the netlist simulator); it has never run at 640x480. The gate-level block RAM model had registered the low half of a 36-bit word on port A's clock, which the netlist of the loader's return FIFO would have mis-simulated, until `489abf2`. The 36-bit mode with output registers rests on nextpnr's timing model and Lattice's `PDPW16KD` primitive, not on silicon.
-- The specification's rule on a window that completes as its frame ends now names the cycle in which the frame's stop reaches the engine, two `clk_core` cycles after the dispatcher ends the frame. A window that an engine reports before then counts as done and keeps its hit, so hits and unfinished windows always add up to the frame's windows (`tests/unit/core` `end_cycle`, 160 frames). The `deadline_edge` scenario finds a window completing in those cycles in its own schedule rather than placing it, and fails if none does. Its run on `654bb87` compared the records over the windows before the dispatcher's ending cycle and failed on that comparison alone (frames 2 and 3 one hit over the model with hits and unfinished windows adding up to 1,505); the comparison now uses the windows that the core counts as done.
+- The specification's rule on a window that completes as its frame ends now names the cycle in which the frame's stop reaches the engine, two `clk_core` cycles after the dispatcher ends the frame. A window that an engine reports before then counts as done and keeps its hit, so hits and unfinished windows always add up to the frame's windows (`tests/unit/core` `end_cycle`, 160 frames). The `deadline_edge` scenario finds a window completing in those cycles in its own schedule rather than placing it, and fails if none does. Its run on `654bb87` compared the records over the windows before the dispatcher's ending cycle and failed on that comparison alone (frames 2 and 3 one hit over the model with hits and unfinished windows adding up to 1,505); over the windows that the core counts as done it passes on `8ea5978`.
 - The extraction tells frames apart by their start count modulo 4 on each pixel. A pixel of an aborted frame still waiting in the pixel fork when the fourth later start reuses its number would not be dropped, which needs frames without pixels while the extraction's output is held. The pyramid writer takes the next frame's cells as the previous frame's rows if they arrive before those rows are reported written, which the 261 us blanking against the extraction's 110 us keeps from happening, with no check in the RTL.
 - A frame whose evaluation has ended but whose record set suppression has not yet published is in neither list that a core reset announces again, so it publishes no header.
 - Each camera's record window queues up to six unread sets. A read that runs past the end of camera 0's window fetches camera 1's offset 0 and so takes camera 1's oldest unread set out of its queue. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it.
