@@ -100,7 +100,7 @@ A second reading of the plan against the requirements found the cases below.
    * - S6
      - moderate
      - A dropped frame publishes while the host reads the last set, and the host reads half of each.
-     - Three record sets per camera. A header read holds the newest set until released. Sets publish in frame order.
+     - Three record sets per camera. A header read holds the newest set until released. Sets publish in frame order. After release 1.0 the rule became the oldest unread set, which rows T1 and T2 review.
      - ``tests/unit/records``; ``tests/unit/host``; ``tests/top`` ``hold``
 
 Review of the throughput change
@@ -162,3 +162,53 @@ The chosen change of ``doc/throughput.rst`` (deadline from the frame period, two
      - The core clock paragraph charged 4 cycles per tree. At the measured 4.23 the average load takes 18.7 ms, not 17.7.
      - Restated in the specification (Core clock).
      - ``tests/model/test_throughput.py`` full-issue frame at 4.23 cycles per tree (18.71 ms)
+
+Review of the interface changes after release 1.0
+-------------------------------------------------
+
+The changes made after release 1.0 were reviewed against the requirements and the specification from ``doc/spec.rst``, ``doc/interface.rst``, ``doc/clocks.rst``, ``doc/core.rst``, ``doc/records.rst``, ``doc/extract.rst`` and ``doc/sdram.rst`` and the RTL files ``rtl/records/records.sv``, ``rtl/extract/channel_extract.sv``, ``rtl/top/camera_chain.sv``, ``rtl/top/detector_top.sv``, ``rtl/frame/frame_control.sv``, ``rtl/monitor/monitor_port.sv``, ``rtl/core/model_store.sv``, ``rtl/core/tree_engine.sv`` and ``rtl/core/strip_dispatcher.sv``. The cases were worked by hand, and no simulation or placement was run for this review. The changes are the queue of unread record sets, the abort rule of the extraction, frame control's message output register, the monitor port beside each SDRAM channel, the model store's four-slot rotation and the count of windows reported as a frame ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - moderate
+     - Frame 100 has 12 records and is still evaluated 14 ms after its last line (the average load takes 18.7 ms). In those 14 ms ``VSYNC`` rises seven times 2 ms apart, so frames 101 to 106 are each dropped with ``DROP_SHORT`` and frame 107 is captured. The core ends frames in order, so the six drop headers wait behind frame 100 and follow its set within a few microseconds, each taking some tens of ``clk_core`` cycles in the records unit. The header of frame 106 finds six sets unread (100 to 105), and the queue rule loses frame 100, long before the 90 us that the specification allows the host to respond. The records of a complete frame never leave, against the requirement that they leave within one frame period. The interface's sentence that a burst of header-only sets never replaces an unread set is false from six on.
+     - A publication that finds six sets unread loses the oldest unread set without records. At most three of the seven sets involved have records, because three record sets are shared by the writer, the held set and the unread ones, so a header-only set is always there to lose. A record set is then lost only through the record-set rule, and the frame numbers still show the gap.
+     - Not built. ``tests/unit/records`` checks the present rule (eight unread publications, of which two are lost). A case of one set with records followed by six drop headers is needed. ``tests/top`` ``publish_then_drop`` is still listed as a miss with the reason of the former rule, and no run with the queue is recorded.
+   * - T2
+     - low
+     - Camera 1 publishes frame 200 with records and, 1 us later, the drop header of frame 201. Before the interrupt is served, you read the whole 2,048-byte window of camera 0 in one transaction. The fetch two bytes ahead reaches 0x1800 and holds frame 200, which leaves the queue. Your header read of ``RECORDS1`` then releases frame 200 and holds frame 201, so the records of frame 200 are never read. Under the former rule the same read held only the newest set, which the next header read held again, so nothing was lost.
+     - Stop the address of a read burst at the last byte of a record window, as at ``MODEL_DATA``, and do not advance a burst into a window from below it, so that a fetch ahead never holds a set. A transaction addressed at offset 0 that stops before the turnaround still holds, as documented.
+     - Not built
+   * - T3
+     - none
+     - The abort rule of the extraction was checked for a frame aborted before it arrives, while it arrives and with only its last rows left, and for a start in the abort cycle. The number of a dropped frame is reused only at the fourth later start, and that start cannot pass the dropped frame's pixels, because starts travel in order with the pixels through the capture FIFO. A later start clears ``current``, so an abort never reaches the last rows of an earlier complete frame. The pixel numbers and the extraction count the same starts from the same reset, and the pyramid abort is withheld while a complete frame's rows are outstanding. No failing case was found.
+     - No change.
+     - ``tests/unit/extract`` abort cases
+   * - T4
+     - none
+     - Frame control's output register with a spare was checked around a core reset. The busy flag rises at the first step of the sequence, before the core enters reset, so ``message_valid`` falls early and a message that the core takes in the cycle the flag rises stays taken. Replay messages load only into an empty register and step only when taken. ``message_valid`` rises one cycle after busy clears, three cycles after the core's ``message_ready`` rises. A ``ROWS`` count sampled a few cycles early is followed by another, because the pending flag is set again by every change. No failing case was found. The busy flag's path from the sequencer into each chain's valid register has not been timed, because the complete design has not been placed and routed with the output register (``runs/frame-ooc-2``).
+     - No change.
+     - ``tests/frame_control`` ``stage_tb``; ``tests/top`` ``first_cycle``
+   * - T5
+     - none
+     - The monitor port was checked at a pixel reset. The port's ``open`` and the channel's port enable come from the same register, so no command is taken after the port stops counting its credits as busy, and ``in_flight`` covers every accepted burst until its last word. The reader grants at most 4 bursts (128 words), within the port's 7 credits, and the address restarts only at a frame's first grant, after the previous image has been fetched. With the five added cycles a burst needs 415 cycles, within the 760 that the FIFO covers. No failing case was found.
+     - No change.
+     - ``tests/monitor`` (close after a grant and with 60 words in flight)
+   * - T6
+     - none
+     - The four-slot rotation was checked for one to four engines. Only one engine owns consecutive slots, and there every cycle is its slot, so a request loaded after a repeated acknowledgement is still read in its own cycle. With three engines the unused fourth slot keeps engine 0 from that case. All slot counters and beat phases are reset from the same ``rst_core``. A tree is written in cycle S + 5 for its issue in S + 6, model writes need ``MODEL_IDLE``, and a return that lands after a strip start cannot match the cleared tags. No failing case was found.
+     - No change.
+     - ``tests/unit/core`` ``throughput`` (4.17 cycles per window-tree) and the bit-exact frame tests
+   * - T7
+     - low
+     - The count rule is stated three ways. The specification and the paragraph on reported windows in ``doc/core.rst`` count a window reported in the cycle its frame ends, or in the two after, as done with its hit, while the Frame table section of ``doc/core.rst`` still says that such a window is not counted. The top-level scenario ``deadline_edge`` compares the records with the model over the windows finished before the ending cycle only, and its line in ``tests/top/known_misses.tsv`` gives the former behaviour as its reason. With every window of that scenario a hit, any window reported in the three cycles is a hit in the design and missing from the scenario's model, so the scenario can fail on its own expectation and never leave the list.
+     - Remove the Frame table sentence. Let ``deadline_edge`` model the windows reported before the stop reaches the engine (up to two cycles after the ending cycle), and change or remove its listed miss once it has run.
+     - Not built. The rule itself is covered by ``tests/unit/core`` ``end_cycle`` (hits and unfinished windows add up to 1,505 in each of 160 frames).
