@@ -184,7 +184,7 @@ The changes made after release 1.0 were reviewed against the requirements and th
      - Not built. ``tests/unit/records`` checks the present rule (eight unread publications, of which two are lost). A case of one set with records followed by six drop headers is needed. ``tests/top`` ``publish_then_drop`` is still listed as a miss with the reason of the former rule, and no run with the queue is recorded.
    * - T2
      - low
-     - Camera 1 publishes frame 200 with records and, 1 us later, the drop header of frame 201. Before the interrupt is served, you read the whole 2,048-byte window of camera 0 in one transaction. The fetch two bytes ahead reaches 0x1800 and holds frame 200, which leaves the queue. Your header read of ``RECORDS1`` then releases frame 200 and holds frame 201, so the records of frame 200 are never read. Under the former rule the same read held only the newest set, which the next header read held again, so nothing was lost.
+     - Camera 1 publishes frame 200 with records and, 1 us later, the drop header of frame 201. Before the interrupt is served, you read the whole 2,048-byte window of camera 0 in one transaction. The fetch two bytes ahead reaches 0x1800 and holds frame 200, which leaves the queue. Your header read of ``RECORDS1`` then releases frame 200 and holds frame 201, so the records of frame 200 are never read. Under the former rule such a read held only the newest set, which the next header read held again, so the read itself lost nothing.
      - Stop the address of a read burst at the last byte of a record window, as at ``MODEL_DATA``, and do not advance a burst into a window from below it, so that a fetch ahead never holds a set. A transaction addressed at offset 0 that stops before the turnaround still holds, as documented.
      - Not built
    * - T3
