@@ -153,7 +153,7 @@ Each engine keeps its own copy of the readable-row count of its frame and level.
 
 The tree count and threshold of a frame dropped before it had a slot are taken from its ``FRAME_DROP`` message, in which frame control sends them as 0, so its end of frame reports a threshold of 0.
 
-A deadline is kept as its time of expiry on a time base of microseconds and core cycles that all frames share. ``FRAME_COMPLETE`` adds the deadline to the microsecond count and keeps the cycle count, so the frame ends exactly ``deadline`` x 125 cycles after the message. The time base wraps after 65,536 us, which is longer than any deadline. A window that an engine finishes in the cycle in which its frame ends is not counted, so the end of frame reports the windows left before that cycle.
+A deadline is kept as its time of expiry on a time base of microseconds and core cycles that all frames share. ``FRAME_COMPLETE`` adds the deadline to the microsecond count and keeps the cycle count, so the frame ends exactly ``deadline`` x 125 cycles after the message. The time base wraps after 65,536 us, which is longer than any deadline. Windows that the engines report until the stop reaches them are counted, as the section on frame ends describes.
 
 A strip holds its group while a later strip of the same group is still to start. The hold is cleared when the last strip of the group starts, and it is never set again, because strips start in order.
 

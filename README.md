@@ -152,7 +152,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - Frame control takes the core reset sequencer's busy flag through one gate into its message valid register, an exception to the rule that control bits between units are registered at the receiver (`doc/clocks.rst`). The core's `message_ready` still crosses the die into the enable of frame control's 115-bit output register. Out of context the spare register's enable is frame control's worst path on seed 2 (146.6 MHz, `runs/frame-ooc-2`).
 - A `VSYNC` edge in the first two PCLK periods after a camera domain's release is ignored, although the interface says the first edge after the sequence starts a frame. A `LONG` event still in the capture FIFO when a camera reset flushes it is lost with its `LONGN` bit; only a flag that has reached `clk_sys` is kept. The SCLK-to-MISO range of the interface counts a metastable period twice, so its figures are safe but loose.
 - nextpnr prints nothing about hold when it finds no violation, so its log cannot show that hold was analysed. `flow/check_io.py` checks the SDRAM output and output-enable registers but not the DQ input registers. `tests/gate` runs only in `make release` and `make evidence`, never in the test command.
-- The record window's oldest-unread rule, the extraction's abort by frame number and frame control's registered message output have not had the independent review that `doc/design_review.rst` records for the plan's earlier changes, unless that document has a section on them.
+- The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only. Two of its faults are not built. T1: a frame with records followed within microseconds by six drop headers is lost from the full unread queue before the host can answer; the proposed fix drops the oldest set without records instead. T2: reading camera 0's whole window fetches two bytes ahead into camera 1's offset 0 and takes camera 1's oldest unread set out of its queue; the proposed fix stops a read burst's address at the end of a record window. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
 - The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
