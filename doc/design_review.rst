@@ -211,4 +211,4 @@ The changes made after release 1.0 were reviewed against the requirements and th
      - low
      - The count rule is stated three ways. The specification and the paragraph on reported windows in ``doc/core.rst`` count a window reported in the cycle its frame ends, or in the two after, as done with its hit, while the Frame table section of ``doc/core.rst`` still says that such a window is not counted. The top-level scenario ``deadline_edge`` compares the records with the model over the windows finished before the ending cycle only, and its line in ``tests/top/known_misses.tsv`` gives the former behaviour as its reason. With every window of that scenario a hit, any window reported in the three cycles is a hit in the design and missing from the scenario's model, so the scenario can fail on its own expectation and never leave the list.
      - Remove the Frame table sentence. Let ``deadline_edge`` model the windows reported before the stop reaches the engine (up to two cycles after the ending cycle), and change or remove its listed miss once it has run.
-     - Not built. The rule itself is covered by ``tests/unit/core`` ``end_cycle`` (hits and unfinished windows add up to 1,505 in each of 160 frames).
+     - Built: the Frame table sentence now defers to the section on frame ends, ``deadline_edge`` compares the records over every window the engines reported and passes on ``8ea5978``, and its listed miss is removed. The rule is also covered by ``tests/unit/core`` ``end_cycle`` (hits and unfinished windows add up to 1,505 in each of 160 frames).
