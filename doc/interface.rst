@@ -283,7 +283,7 @@ Cameras
 
 A frame starts at a rising ``VSYNC`` edge while its camera is enabled, and frame numbers count the frame starts, dropped frames included, from 0 after the system reset or a requested camera reset, also one requested while the clock is lost. A clock loss alone does not restart them, so you can count the frames missed during the loss. Clearing ``CAMN_EN`` lets the frame in progress run to its end and starts no new one. A ``VSYNC`` edge during a frame drops that frame with ``DROP_SHORT`` and, if the camera is still enabled, starts the next frame one ``clk_sys`` cycle later.
 
-A frame is complete when its last line of exactly ``2W`` bytes ends (the specification's Camera interface). Lines after that set ``LONGN`` and the ``LONG`` flag of the next frame's header. A ``LONG`` flag still waiting for its header is kept through a camera reset. A dropped frame sets ``DROPN`` when the drop reaches ``clk_sys`` and is published as a header alone with its drop reason.
+A frame is complete when its last line of exactly ``2W`` bytes ends (the specification's Camera interface). Lines after that set ``LONGN`` and the ``LONG`` flag of the next frame's header. A ``LONG`` flag still waiting for its header is kept through a camera reset. A dropped frame sets ``DROPN`` when the drop reaches ``clk_sys`` and is published as a header alone with its drop reason. A frame that still waits for a pyramid slot when its first cell row reaches the pyramid writer is dropped with ``DROP_SHORT`` as well, and no cell of it is written to any pyramid slot (the specification's Pyramid slots).
 
 A camera clock is lost when no edge has been seen for 2.0 us. ``PRESENT`` then clears, ``LOST`` is set, the frame in progress is dropped with ``DROP_LOST``, and ``FRAME_COUNTN`` is refused. The clock is present again after 100 us of steady edges, and capture resumes at the next rising ``VSYNC`` edge after the sequence ends. A ``VSYNC`` that is already high then is not a frame start. ``LOST`` is not set at power-up for a camera whose clock has never been present. A requested camera reset drops the frame in progress with ``DROP_LOST`` as well.
 
@@ -422,8 +422,9 @@ Case                                                  Outcome                   
 Frame starts while every slot of its camera is        the oldest frame in evaluation is preempted and published with  ``overload``
 evaluated                                             ``VALID``, ``ABORTED`` and ``UNFINISHED``
 Frame starts while no slot is free but one drains     the frame waits for that slot and preempts nothing, and if its  ``overload``,
-                                                      last line ends first it is dropped with ``DROP_SHORT`` and      ``tests/frame_control``
-                                                      published as a header alone
+                                                      first cell row reaches the pyramid writer first it is dropped   ``tests/frame_control``,
+                                                      with ``DROP_SHORT``, published as a header alone and written    ``tests/unit/pyramid``
+                                                      into no slot
 Frame ends in the cycle in which a slot becomes free  the frame is dropped without a slot, and the slot stays free    ``tests/frame_control``
 for it                                                for the next frame
 ====================================================  ==============================================================  ============================

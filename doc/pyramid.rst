@@ -60,6 +60,8 @@ A block is a run of cells of one level that fills one aligned 8-word span of a p
 
 Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued. Each level's gather position (its word count, the first word of its open block and the buffer it fills) is kept in a small distributed RAM indexed by level, with a valid bit per level that ``frame_start`` and the end of an abort clear.
 
+The writer keeps a level's cells from its cell (0, 0) after ``frame_start`` up to the next cell (0, 0) of that level, which belongs to the next frame. Every other cell is taken, discarded and reported on ``cell_discarded``: a cell before the first ``frame_start`` or after an ``abort``, a cell of a level whose cell (0, 0) passed before the start, and a cell after the level's last one. A frame is therefore never written into the slot of another frame's start, nor from a wrong row. Frame control drops the newest frame on such a report, because that frame has lost a cell.
+
 A buffer is read only while it is busy and written only while it is free, so a read never meets a write of its own word. The block RAMs are therefore mapped without collision logic. The testbench defines ``COLLISION_POISON``, under which such a read would return the inverted word.
 
 The five block RAMs cannot be fewer at the present rate. The buffers hold 11 levels x 2 buffers x 8 words x 10 channels, 56,320 bits, which would fit in four block RAMs by size. Each cell writes one byte into each of the ten channels, however, and a block RAM takes one write per cycle, so five block RAMs are needed for a cell every two cycles. Four would need three cycles per cell, and with three channels in one block RAM its 528 words would not fit the 512 of the 36-bit mode.
@@ -80,6 +82,7 @@ Port                      Dir     Use
 ``cmd_*``, ``write_*``    out/in  memory port, writes only, ``cmd_tag`` is 0
 ``rows_readable[10:0]``   out     8-bit row count per level
 ``rows_changed[10:0]``    out     pulse per level when its count advances
+``cell_discarded``        out     pulse per cell discarded without a start for its frame
 ``idle``                  out     no cell, block, command or write outstanding
 ========================  ======  =====================================================================
 
@@ -161,6 +164,6 @@ Verification
 ``tests/unit/pyramid/run`` builds the testbenches with Verilator and runs them, printing one line per case and a closing ``N passed, M failed`` line. ``--full`` adds two long 640x480 cases.
 
 - The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked. Each frame's set is written on the ``factor_write`` port as soon as the previous frame's last cell has been taken, while that frame's last jobs are still in the pipeline, so a job that read the new set would fail. The testbench reads the ``MULT18X18D`` model of ``tb/primitives/ecp5_models.sv``.
-- The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact.
+- The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact. Another case sends frames without a start (after reset, after a complete frame and after an abort) and one frame started after its first cells. None of them may change a word of any slot, except words of the late frame's own slot that equal its expected values, and every cell sent without a start must be reported on ``cell_discarded``.
 - The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
 - In each testbench one frame is cut by a reset of the unit, and the next frame starts in the first cycle after the reset and must be exact.

@@ -499,7 +499,7 @@ evaluate  a complete frame, read by the core until its evaluation ends
 drain     ``FRAME_DROP`` or ``ABORT`` sent, ``SLOT_FREE`` not yet back
 ========  ============================================================
 
-At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer, and it does, because the core answers within the drain of its loaders' outstanding reads, a few microseconds, while the first cell row follows VSYNC by many lines. Frame control starts the pyramid writer on a frame only after every plane row of the previous complete frame has been written, or that frame was dropped, because VSYNC may follow the last line by one line while the extraction delivers the last rows up to 110 us later. A core reset does not change this: the resampler and the writer finish those rows, and a frame that starts during the reset waits for them like any other.
+At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer, and it does, because the core answers within the drain of its loaders' outstanding reads, a few microseconds, while the first cell row follows VSYNC by many lines. A frame that still waits when its first cell row arrives is dropped, as described below. Frame control starts the pyramid writer on a frame only after every plane row of the previous complete frame has been written, or that frame was dropped, because VSYNC may follow the last line by one line while the extraction delivers the last rows up to 110 us later. A core reset does not change this: the resampler and the writer finish those rows, and a frame that starts during the reset waits for them like any other.
 
 The core sends ``SLOT_FREE`` for a slot only when its evaluation has ended and every loader read of that slot has returned, stale returns included. A new frame therefore never writes a slot while a read for the old frame may still be executed. A dropped frame ends at once, but its slot still waits for this drain.
 
@@ -507,7 +507,7 @@ The core sends ``SLOT_FREE`` for a slot only when its evaluation has ended and e
 
 The core ends a frame when all its strips are done after ``FRAME_COMPLETE``, at its deadline (armed by ``FRAME_COMPLETE`` and brought forward by ``DEADLINE_CUT``), or on ``FRAME_DROP`` or ``ABORT``. It never ends a frame in capture on its own. Messages may cross, so the core ignores ``ROWS``, ``ABORT`` and ``DEADLINE_CUT`` for a slot whose frame has already ended. Because the FIFO keeps order, such a message always belongs to the ended frame, and no frame number is needed in it. Any other message that does not fit the slot's state (``FRAME_START`` on a busy slot, ``FRAME_COMPLETE`` or ``FRAME_DROP`` on a slot that is not in capture) is a design error.
 
-A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. A frame whose last line ends while it still waits has no cell in the pyramid, so it is dropped in the same way with the reason ``DROP_SHORT``.
+A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. The pyramid writer writes a level's cells from its cell (0, 0) after a frame start up to the next cell (0, 0), and discards every other cell, such as one that arrives before the start, after an abort or after the level's last cell. It reports each discard to frame control, which then drops the newest frame started with the reason ``DROP_SHORT`` and aborts its pipeline. The frame goes without a slot while it still waits, and with its slot if the slot was granted after its first cell had passed. A discard that reaches frame control in the cycle after an abort belongs to the frame just dropped and is ignored. A frame whose last line ends while it still waits is dropped in the same way.
 
 Frame control queues its other messages in four entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``), and a preempting frame adds its ``FRAME_START`` once the slot has drained. Frame events are at least a line apart, so four entries hold every burst as long as the core takes a message within a line. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
 

@@ -34,6 +34,7 @@ module frame_control
     output logic [1:0]        writer_slot,
     input  logic [10:0][7:0]  rows_readable,
     input  logic [10:0]       rows_changed,
+    input  logic              cell_discarded,
     output logic              rgb_start,
     output logic [1:0]        rgb_buffer,
     input  logic              rgb_written,
@@ -88,6 +89,18 @@ module frame_control
     logic [26:0]   frame_threshold;
     logic [15:0]   frame_deadline;
     logic [7:0]    frame_set_number;
+
+    // Drop the newest frame when the writer discards one of its cells, because the frame can no longer be written
+    // from its first row. A report in the cycle after an abort still belongs to the frame just dropped.
+    logic          missed;
+    logic          frame_missed;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) missed <= 1'b0;
+        else     missed <= cell_discarded && !pipeline_abort;
+    end
+
+    assign frame_missed = missed && writer_state != WRITER_IDLE;
 
     // Lines after a complete frame go in the header of the next frame started
     logic          long_pending;
@@ -378,7 +391,8 @@ module frame_control
 
     // Use the nominal period when the measured one is unknown, saturated or not longer than this frame's own
     // capture, as after a reset, a clock loss or a spurious VSYNC
-    assign completing = frame_complete && writer_state == WRITER_CAPTURE && !core_reset_begins && !frame_start;
+    assign completing = frame_complete && writer_state == WRITER_CAPTURE && !core_reset_begins && !frame_start
+                        && !missed;
     assign completion_deadline = (period_usable && !period_passed) ? deadline_from_period : deadline_nominal;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -655,10 +669,11 @@ module frame_control
                     push_message = make_message(MESSAGE_ABORT, oldest_slot, 32'd0, 2'd0, 1'b0);
                     writer_state <= WRITER_WAIT;
                 end
-            end else if (writer_state == WRITER_WAIT && slot_found && !frame_drop && !frame_complete) begin
-                // An end of frame in the cycle of the grant drops the frame below, and the slot stays free
+            end else if (writer_state == WRITER_WAIT && slot_found && !frame_drop && !frame_complete && !missed) begin
+                // An end of frame or a discarded cell in the cycle of the grant drops the frame below, and the
+                // slot stays free
                 grant = 1'b1;
-            end else if (frame_complete && writer_state == WRITER_CAPTURE && !detect_enable) begin
+            end else if (frame_complete && writer_state == WRITER_CAPTURE && !missed && !detect_enable) begin
                 // End a frame completed with detection disabled as aborted, keeping its image for the monitor and
                 // the writer on its last rows
                 slot_state[capture_slot] <= SLOT_DRAIN;
@@ -666,15 +681,16 @@ module frame_control
                 push_message = make_message(MESSAGE_ABORT, capture_slot, capture_frame, 2'd0, capture_long);
                 writer_state <= WRITER_IDLE;
                 rows_outstanding <= 1'b1;
-            end else if (frame_complete && writer_state == WRITER_CAPTURE) begin
+            end else if (frame_complete && writer_state == WRITER_CAPTURE && !missed) begin
                 slot_state[capture_slot] <= SLOT_EVALUATE;
                 push = 1'b1;
                 push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, capture_long);
                 push_message.deadline = completion_deadline;
                 writer_state <= WRITER_IDLE;
                 rows_outstanding <= 1'b1;
-            end else if (frame_drop || (frame_complete && writer_state == WRITER_WAIT)) begin
-                // Drop the frame, with its slot if it has one, and free its image
+            end else if (frame_drop || frame_missed || (frame_complete && writer_state == WRITER_WAIT)) begin
+                // Drop the frame, with its slot if it has one, and free its image. A frame that has lost a cell,
+                // or completes while it waits, is dropped as cut short.
                 if (writer_state != WRITER_IDLE) begin
                     push = 1'b1;
                     push_message = make_message(MESSAGE_FRAME_DROP,

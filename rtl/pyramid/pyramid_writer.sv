@@ -40,6 +40,7 @@ module pyramid_writer #(
 
     output logic [10:0][7:0]  rows_readable,
     output logic [10:0]       rows_changed,
+    output logic              cell_discarded,
     output logic              idle
 );
 
@@ -135,6 +136,8 @@ module pyramid_writer #(
     logic        s_valid;
     logic        s_go;
     logic        s_move;
+    logic        s_write;
+    logic        s_keep;
     logic        pick_resampled;
     logic        prefer_resampled;
     logic        entry_valid;
@@ -146,6 +149,7 @@ module pyramid_writer #(
     logic [79:0] s_cells;
 
     assign s_move          = s_go && take;
+    assign s_write         = s_move && s_keep;
     assign s_load          = !rst && !aborting && !abort && (!s_valid || s_move);
     assign pick_resampled  = resampled_valid && (prefer_resampled || !computed_valid);
     assign computed_ready  = s_load && !pick_resampled;
@@ -185,6 +189,7 @@ module pyramid_writer #(
     logic        s_row_end;
     logic        s_block_end;
     logic        lookup_row_end;
+    logic        lookup_keep;
 
     // Compare with every level's last column, which is faster than selecting the width first
     always_comb begin
@@ -192,6 +197,34 @@ module pyramid_writer #(
         for (int l = 0; l < 11; l++)
             if (s_level == 4'(l) && s_x == 9'(CELL_WIDTH[l] - 1))
                 lookup_row_end = 1'b1;
+    end
+
+    // Keep a level's cells from its cell (0, 0) after a frame start up to the next cell (0, 0). A cell with no
+    // start for its frame is discarded, because it would land in the slot of another frame or in the wrong row.
+    logic [10:0] level_armed;
+    logic [10:0] level_open;
+
+    assign lookup_keep = (s_x == '0 && s_y == '0) ? level_armed[s_level] : level_open[s_level];
+
+    always_ff @(posedge clk) begin
+        if (rst || abort) begin
+            level_armed <= '0;
+            level_open  <= '0;
+        end else if (frame_start) begin
+            level_armed <= '1;
+            level_open  <= '0;
+        end else if (s_move) begin
+            level_armed[s_level] <= 1'b0;
+            level_open[s_level]  <= s_keep;
+        end
+    end
+
+    // Report each discarded cell, so that frame control drops the frame it belongs to
+    always_ff @(posedge clk) begin
+        if (rst)
+            cell_discarded <= 1'b0;
+        else
+            cell_discarded <= s_move && !s_keep && !abort;
     end
 
     always_ff @(posedge clk) begin
@@ -206,6 +239,7 @@ module pyramid_writer #(
         s_next_position <= current_position.word_count + 1'b1;
         s_first         <= current_position.block_first;
         s_row_end       <= lookup_row_end;
+        s_keep          <= lookup_keep;
     end
 
     assign s_block_end = (s_x[1:0] == 2'd3) && (s_position[2:0] == 3'd7 || s_row_end);
@@ -227,7 +261,7 @@ module pyramid_writer #(
     always_ff @(posedge clk) begin
         if (rst || abort || drained)
             entry_valid <= 1'b0;
-        else if (s_move)
+        else if (s_write)
             entry_valid <= 1'b1;
         else if (entry_phase)
             entry_valid <= 1'b0;
@@ -237,7 +271,7 @@ module pyramid_writer #(
         else if (entry_valid)
             entry_phase <= !entry_phase;
 
-        if (s_move) begin
+        if (s_write) begin
             entry_level     <= s_level;
             entry_lane      <= s_x[1:0];
             entry_word      <= s_position[2:0];
@@ -254,7 +288,7 @@ module pyramid_writer #(
 
     // Advance the gather position
     always_ff @(posedge clk) begin
-        if (s_move) begin
+        if (s_write) begin
             position[s_level].word_count  <= (s_x[1:0] == 2'd3) ? s_next_position : s_position;
             position[s_level].block_first <= s_block_end ? s_next_position[2:0] : s_first;
             position[s_level].buffer      <= s_block_end ? !s_buffer : s_buffer;
@@ -262,14 +296,14 @@ module pyramid_writer #(
 
         if (rst || frame_start || drained)
             position_valid <= '0;
-        else if (s_move)
+        else if (s_write)
             position_valid[s_level] <= 1'b1;
     end
 
     // Mark a closed block busy until its last channel is read
     always_ff @(posedge clk) begin
         for (int l = 0; l < 11; l++) begin
-            if (s_move && s_level == 4'(l) && s_block_end)
+            if (s_write && s_level == 4'(l) && s_block_end)
                 busy[l][s_buffer] <= 1'b1;
 
             if (clear_busy && clear_level == 4'(l))

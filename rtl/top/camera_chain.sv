@@ -126,6 +126,7 @@ module camera_chain
     logic [1:0]        writer_slot;
     logic [10:0][7:0]  rows_readable;
     logic [10:0]       rows_changed;
+    logic              cell_discarded;
     logic              rgb_start;
     logic [1:0]        rgb_buffer;
     logic              rgb_written;
@@ -175,7 +176,7 @@ module camera_chain
         .config_factor_bank(config_factor_bank), .factor_bank(factor_request_bank),
         .pipeline_start(pipeline_start), .pipeline_abort(pipeline_abort), .pyramid_abort(pyramid_abort),
         .writer_start(writer_start), .writer_slot(writer_slot),
-        .rows_readable(rows_readable), .rows_changed(rows_changed),
+        .rows_readable(rows_readable), .rows_changed(rows_changed), .cell_discarded(cell_discarded),
         .rgb_start(rgb_start), .rgb_buffer(rgb_buffer), .rgb_written(rgb_written),
         .core_reset_next(core_in_reset),
         .message_valid(message_valid), .message_ready(message_ready), .message(message),
@@ -284,7 +285,7 @@ module camera_chain
         .cmd_address(cmd_address[0]), .cmd_length(cmd_length[0]), .cmd_tag(cmd_tag[0]),
         .write_data(write_data[0]), .write_valid(write_valid[0]), .write_ready(write_ready[0]),
         .write_done(write_done[0]),
-        .rows_readable(rows_readable), .rows_changed(rows_changed), .idle()
+        .rows_readable(rows_readable), .rows_changed(rows_changed), .cell_discarded(cell_discarded), .idle()
     );
 
     rgb_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) rgb (

@@ -33,6 +33,7 @@ module deadline_tb;
     logic [1:0]        writer_slot;
     logic [10:0][7:0]  rows_readable = '0;
     logic [10:0]       rows_changed = '0;
+    logic              cell_discarded = 0;
     logic              rgb_start;
     logic [1:0]        rgb_buffer;
     logic              rgb_written = 0;

@@ -32,6 +32,7 @@ module events_tb;
     logic [1:0]        writer_slot;
     logic [10:0][7:0]  rows_readable = '0;
     logic [10:0]       rows_changed = '0;
+    logic              cell_discarded = 0;
     logic              rgb_start;
     logic [1:0]        rgb_buffer;
     logic              rgb_written = 0;
@@ -75,7 +76,10 @@ module events_tb;
     string received [$];
     int    writer_starts = 0;
 
+    int    pipeline_aborts = 0;
+
     always @(posedge clk) begin
+        if (pipeline_abort) pipeline_aborts++;
         if (writer_start) begin
             writer_starts++;
             rows_readable <= '0;
@@ -222,6 +226,60 @@ module events_tb;
         if (evaluating) fail("a slot is still held after every frame was freed");
     endtask
 
+
+    // Report cells discarded by the writer, one every two cycles as it takes them
+    task automatic discard_cells(input int count);
+        repeat (count) begin
+            cell_discarded = 1;
+            tick(1);
+            cell_discarded = 0;
+            tick(1);
+        end
+    endtask
+
+    // Fill the three slots and start a frame that preempts the oldest, so that it waits for that slot
+    task automatic wait_for_slot(input int first, output int preempted_slot);
+        string expected [$];
+        capture(first, 1);
+        capture(first + 1, 1);
+        capture(first + 2, 1);
+        pulse_start(first + 3);
+        tick(10);
+        preempted_slot = slot_of(first);
+        for (int f = first; f < first + 3; f++) begin
+            expected.push_back($sformatf("start %0d", f));
+            expected.push_back($sformatf("complete %0d", f));
+        end
+        expected.push_back($sformatf("abort %0d", first));
+        expect_messages($sformatf("frame %0d waits for the slot of frame %0d", first + 3, first), expected);
+    endtask
+
+    task automatic free_slot(input int slot);
+        slot_free = 2'(slot);
+        slot_free_valid = 1;
+        tick(1);
+        slot_free_valid = 0;
+        core_frame[slot] = -1;
+    endtask
+
+    // Publish the preempted frame and the two after it, as the core does in frame order
+    task automatic publish_in_order(input int first);
+        published = 1;
+        tick(1);
+        published = 0;
+        for (int f = first + 1; f < first + 3; f++) finish(f);
+    endtask
+
+    // Check that the next frame gets the free slot at its start and is captured as usual
+    task automatic capture_after(input int number);
+        capture(number, 1);
+        expect_messages($sformatf("frame %0d after the case", number),
+                        '{$sformatf("start %0d", number), $sformatf("complete %0d", number)});
+        finish(number);
+        tick(5);
+        if (evaluating) fail("a slot is still held after every frame was freed");
+    endtask
+
     initial begin
         tick(3);
         rst = 0;
@@ -334,6 +392,111 @@ module events_tb;
             for (int b = 0; b < 4; b++)
                 if (dut.buffer_owned[b] && dut.buffer_frame[b] == 32'd41)
                     fail($sformatf("buffer %0d still held for frame 41, whose image is never written", b));
+        end
+
+        // A waiting frame whose first cell row reaches the writer before its slot is free is dropped without a
+        // slot, its pipeline is aborted, and the slot that comes free later stays free
+        $display("events: first cell row before the grant");
+        begin
+            int slot;
+            int aborts;
+            int starts;
+            wait_for_slot(50, slot);
+            aborts = pipeline_aborts;
+            starts = writer_starts;
+            discard_cells(3);
+            tick(10);
+            expect_messages("frame 53 loses its first cells", '{"drop 53 without slot, reason 2"});
+            if (pipeline_aborts != aborts + 1) fail($sformatf("%0d pipeline aborts for frame 53, expected 1",
+                                                              pipeline_aborts - aborts));
+            if (dut.writer_state != 2'd0) fail("frame 53 still waits after losing its first cells");
+            free_slot(slot);
+            tick(20);
+            expect_messages("the slot of frame 50 comes free", '{});
+            if (writer_starts != starts) fail("writer started after frame 53 was dropped");
+            if (dut.slot_state[slot] != 2'd0) fail($sformatf("slot %0d not left free", slot));
+            publish_in_order(50);
+            published = 1;
+            tick(1);
+            published = 0;
+            capture_after(54);
+        end
+
+        // A grant before the first cell row starts the writer as usual
+        $display("events: grant before the first cell row");
+        begin
+            int slot;
+            int starts;
+            wait_for_slot(60, slot);
+            starts = writer_starts;
+            free_slot(slot);
+            tick(10);
+            expect_messages("frame 63 granted", '{"start 63"});
+            if (writer_starts != starts + 1) fail("writer not started for frame 63");
+            else if (writer_slot != 2'(slot)) fail("frame 63 written into another slot than its own");
+            frame_complete = 1;
+            tick(1);
+            frame_complete = 0;
+            tick(3);
+            write_last_rows();
+            tick(20);
+            expect_messages("frame 63 completes", '{"complete 63"});
+            publish_in_order(60);
+            finish(63);
+            capture_after(64);
+        end
+
+        // A cell discarded in the cycle of the grant still drops the frame, now with its slot, since the writer
+        // started after its first cell
+        $display("events: first cell discarded in the cycle of the grant");
+        begin
+            int slot;
+            wait_for_slot(70, slot);
+            free_slot(slot);
+            discard_cells(1);
+            tick(10);
+            expect_messages("frame 73 loses its first cell as it is granted", '{"start 73", "drop 73, reason 2"});
+            if (dut.slot_state[slot] != 2'd3) fail($sformatf("slot %0d of frame 73 not draining", slot));
+            publish_in_order(70);
+            finish(73);
+            capture_after(74);
+        end
+
+        // A discard still reported as a waiting frame is cut short by the next VSYNC belongs to the dropped
+        // frame, not to the next one
+        $display("events: discard reported as the next frame starts");
+        begin
+            int slot;
+            wait_for_slot(80, slot);
+            drop_reason = 2'd2;
+            frame_drop = 1;
+            cell_discarded = 1;
+            tick(1);
+            frame_drop = 0;
+            frame_number = 32'd84;
+            frame_start = 1;
+            tick(1);
+            frame_start = 0;
+            cell_discarded = 0;
+            tick(10);
+            expect_messages("frame 83 cut short while it waits", '{"drop 83 without slot, reason 2"});
+            if (dut.writer_state != 2'd1) fail("frame 84 does not wait for a slot");
+            free_slot(slot);
+            tick(10);
+            expect_messages("frame 84 granted", '{"start 84"});
+            frame_complete = 1;
+            tick(1);
+            frame_complete = 0;
+            tick(3);
+            write_last_rows();
+            tick(20);
+            expect_messages("frame 84 completes", '{"complete 84"});
+            publish_in_order(80);
+            published = 1;
+            tick(1);
+            published = 0;
+            finish(84);
+            capture_after(85);
         end
 
         if (errors == 0) $display("events: PASS");

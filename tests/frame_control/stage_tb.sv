@@ -32,6 +32,7 @@ module stage_tb;
     logic [1:0]        writer_slot;
     logic [10:0][7:0]  rows_readable = '0;
     logic [10:0]       rows_changed = '0;
+    logic              cell_discarded = 0;
     logic              rgb_start;
     logic [1:0]        rgb_buffer;
     logic              rgb_written = 0;
@@ -68,7 +69,7 @@ module stage_tb;
         .frame_start, .frame_number, .frame_complete, .frame_long, .frame_drop, .drop_reason,
         .config_tree_count, .config_threshold, .config_deadline, .config_set_number, .config_factor_bank,
         .factor_bank(), .pipeline_start(), .pipeline_abort(), .pyramid_abort(),
-        .writer_start(reference_writer_start), .writer_slot(), .rows_readable, .rows_changed,
+        .writer_start(reference_writer_start), .writer_slot(), .rows_readable, .rows_changed, .cell_discarded,
         .rgb_start(), .rgb_buffer(), .rgb_written,
         .message_valid(reference_valid), .message_ready(1'b1), .message(reference_message),
         .slot_free_valid, .slot_free_ready(), .slot_free, .published,

@@ -41,6 +41,7 @@ module writer_tb;
     logic              write_done = 1'b0;
     logic [10:0][7:0]  rows_readable;
     logic [10:0]       rows_changed;
+    logic              cell_discarded;
     logic              idle;
 
     always #5 clk = !clk;
@@ -55,6 +56,7 @@ module writer_tb;
     logic [127:0] resampled_words [0:MAX_CELLS-1];
     logic [31:0]  expected [0:SLOT_WORDS-1];
     logic [31:0]  memory [0:MEMORY_WORDS-1];
+    logic [31:0]  memory_before [0:MEMORY_WORDS-1];
     int           layout [0:43];
     string        case_path;
 
@@ -68,6 +70,9 @@ module writer_tb;
     logic   frame_open = 1'b0;
     int     slot_base = 0;
     int     reported [11];
+    logic   started = 1'b0;
+    int     discarded = 0;
+    int     driven = 0;
 
     always @(posedge clk)
         cycle <= cycle + 1;
@@ -104,6 +109,8 @@ module writer_tb;
 
         // Accept commands and check their bounds
         if (cmd_valid && cmd_ready) begin
+            if (!started)
+                error($sformatf("command at %h for a frame that was never started", cmd_address));
             if (!cmd_write)
                 error("read command from the writer");
             if (cmd_length == 0 || cmd_length > 32)
@@ -171,6 +178,8 @@ module writer_tb;
                     rows = int'(rows_readable[l]);
                     if (aborted_delay[1])
                         error($sformatf("level %0d row report after the abort", l));
+                    if (!started)
+                        error($sformatf("level %0d row report for a frame that was never started", l));
                     if (rows <= reported[l] || rows > layout[4*l + 3])
                         error($sformatf("level %0d reports %0d rows after %0d", l, rows, reported[l]));
                     for (int c = 0; c < 10; c++)
@@ -189,6 +198,10 @@ module writer_tb;
         end
     end
 
+    always @(posedge clk)
+        if (!rst && cell_discarded)
+            discarded++;
+
     // Drive one cell stream, stopping at an abort
     task automatic drive_computed(int first, int count);
         for (int i = first; i < first + count && !aborted; i++) begin
@@ -204,6 +217,8 @@ module writer_tb;
                 @(negedge clk);
                 #1;
             end
+            if (computed_ready)
+                driven++;
             @(negedge clk);
             computed_valid = 1'b0;
         end
@@ -223,9 +238,30 @@ module writer_tb;
                 @(negedge clk);
                 #1;
             end
+            if (resampled_ready)
+                driven++;
             @(negedge clk);
             resampled_valid = 1'b0;
         end
+    endtask
+
+    // Start the frame late, once some of its cells have gone by without a start
+    task automatic start_after(int first, int count);
+        int target;
+        target = first + count;
+        while (1) begin
+            @(negedge clk);
+            #2;
+            if (computed_valid && computed_ready)
+                first++;
+            if (first >= target)
+                break;
+        end
+        @(negedge clk);
+        started     = 1'b1;
+        frame_start = 1'b1;
+        @(negedge clk);
+        frame_start = 1'b0;
     endtask
 
     task automatic abort_after(int first, int count, int mode);
@@ -295,17 +331,27 @@ module writer_tb;
             foreach (reported[l])
                 reported[l] = 0;
             frame_slot  = 2'(slot);
-            frame_start = 1'b1;
-            @(negedge clk);
-            frame_start = 1'b0;
-            if (rows_readable != '0)
-                error("rows not cleared at frame start");
+            memory_before      = memory;
+            discarded   = 0;
+            driven      = 0;
+
+            // Modes 3 and 4 send a frame without a start, or start it after its first cells
+            started = mode < 3;
+            if (started) begin
+                frame_start = 1'b1;
+                @(negedge clk);
+                frame_start = 1'b0;
+                if (rows_readable != '0)
+                    error("rows not cleared at frame start");
+            end
 
             fork
                 drive_computed(computed_first, computed_count);
                 drive_resampled(resampled_first, resampled_count);
-                if (abort_at >= 0)
+                if (abort_at >= 0 && mode < 3)
                     abort_after(computed_first, abort_at, mode);
+                if (mode == 4)
+                    start_after(computed_first, abort_at);
             join
 
             // Wait for the writer, except after a reset, when the next frame starts at once
@@ -314,14 +360,32 @@ module writer_tb;
                 while (!idle)
                     @(negedge clk);
 
-                // Let the row check see the last report before the slot changes
-                repeat (2) @(negedge clk);
+                // Let the row check see the last report before the slot changes, and the last discard
+                repeat (mode >= 3 ? 8 : 2) @(negedge clk);
             end
-            $display("writer_tb: frame %0d slot %0d %0s after %0d cycles", frames, slot,
-                     mode == 2 ? "reset" : aborted ? "aborted" : "written", cycle - began);
+            $display("writer_tb: frame %0d slot %0d %0s after %0d cycles, %0d of %0d cells discarded", frames, slot,
+                     mode == 4 ? "started late" : mode == 3 ? "never started" : mode == 2 ? "reset"
+                     : aborted ? "aborted" : "written", cycle - began, discarded, driven);
+
+            // A frame without a start writes nothing anywhere and has every cell discarded. A late start writes
+            // only the levels whose first cell came after it, and discards the others.
+            if (mode >= 3) begin
+                for (int w = 0; w < MEMORY_WORDS; w++)
+                    if (memory[w] !== memory_before[w]
+                        && !(mode == 4 && w >= slot_base && w < slot_base + SLOT_WORDS
+                             && memory[w] === expected[w - slot_base]))
+                        error($sformatf("frame without a timely start wrote %h to %h, which held %h", memory[w], w,
+                                        memory_before[w]));
+                if (mode == 3 ? discarded != driven : discarded == 0)
+                    error($sformatf("%0d of %0d cells discarded", discarded, driven));
+            end else if (discarded != 0) begin
+                error($sformatf("%0d cells of a started frame discarded", discarded));
+            end
+            if (mode >= 3)
+                $display("writer_tb: frame %0d checked, %0d errors so far", frames, errors);
 
             // Check the whole slot, gaps included
-            for (int w = 0; w < SLOT_WORDS; w++) begin
+            for (int w = 0; w < SLOT_WORDS && mode < 3; w++) begin
                 logic [31:0] word;
                 word = memory[slot_base + w];
                 if (aborted) begin
@@ -332,7 +396,7 @@ module writer_tb;
                     error($sformatf("word %h is %h, expected %h", slot_base + w, word, expected[w]));
                 end
             end
-            if (!aborted)
+            if (!aborted && mode < 3)
                 for (int l = 0; l < 11; l++)
                     if (int'(rows_readable[l]) != layout[4*l + 3])
                         error($sformatf("level %0d ends with %0d rows readable, expected %0d", l,
