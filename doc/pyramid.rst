@@ -100,7 +100,7 @@ The block queue has 32 entries, more than the 22 blocks that can be closed at on
 RGB writer
 ----------
 
-``rgb_writer`` packs two pixels per word, the left pixel in the low half, into a 32-word queue and writes 8-word runs to ``0x240000 + 0x40000 k`` for the buffer ``k`` given with ``frame_start``. A frame is ``W H / 2`` words, a multiple of 8, so every run is full and aligned. ``frame_written`` pulses when ``write_done`` has returned for the last run. ``abort`` stops new runs, finishes the words owed to accepted commands, waits for their ``write_done`` and then pulses ``frame_aborted``. Pixels before the first ``frame_start`` and beyond ``W H`` are dropped, and ``pixel_first`` restarts the pairing.
+``rgb_writer`` packs two pixels per word, the left pixel in the low half, into a 32-word queue and writes 8-word runs to ``0x240000 + 0x40000 k`` for the buffer ``k`` given with ``frame_start``. A frame is ``W H / 2`` words, a multiple of 8, so every run is full and aligned. ``frame_written`` pulses when ``write_done`` has returned for the last run. ``abort`` stops new runs, finishes the words owed to accepted commands, waits for their ``write_done`` and then pulses ``frame_aborted``. Pixels before the first ``frame_start`` and beyond ``W H`` are dropped, and ``pixel_first`` restarts the pairing. The writer counts ``frame_start`` pulses modulo 4 and drops every pixel whose ``pixel_frame`` differs from that count, because a few pixels of a dropped frame can still wait in front of it after the next frame's start.
 
 ======================  ======  =======================================================
 Port                    Dir     Use
@@ -112,6 +112,7 @@ Port                    Dir     Use
 ``pixel_valid/ready``   in/out  pixel handshake
 ``pixel[15:0]``         in      RGB565
 ``pixel_first``         in      first pixel of a frame
+``pixel_frame[1:0]``    in      frame starts up to the pixel's own, modulo 4
 ``pixel_line_end``      in      not used
 ``cmd_*``, ``write_*``  out/in  memory port, writes of 8 words
 ``frame_written``       out     pulse when the whole frame is in the SDRAM
@@ -165,5 +166,5 @@ Verification
 
 - The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked. Each frame's set is written on the ``factor_write`` port as soon as the previous frame's last cell has been taken, while that frame's last jobs are still in the pipeline, so a job that read the new set would fail. The testbench reads the ``MULT18X18D`` model of ``tb/primitives/ecp5_models.sv``.
 - The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact. Another case sends frames without a start (after reset, after a complete frame and after an abort) and one frame started after its first cells. None of them may change a word of any slot, except words of the late frame's own slot that equal its expected values, and every cell sent without a start must be reported on ``cell_discarded``.
-- The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
+- The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses. A third case sends three pixels of the previous frame after each start, which must not be written.
 - In each testbench one frame is cut by a reset of the unit, and the next frame starts in the first cycle after the reset and must be exact.

@@ -17,6 +17,7 @@ module rgb_writer #(
     output logic        pixel_ready,
     input  logic [15:0] pixel,
     input  logic        pixel_first,
+    input  logic [1:0]  pixel_frame,
     // Lines need no marker because the buffer holds the frame row after row
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        pixel_line_end,
@@ -60,12 +61,35 @@ module rgb_writer #(
     logic                 accept;
     logic                 word_push;
     logic [31:0]          word_in;
-    logic                 fifo_full;
     logic                 fifo_empty;
+    logic [5:0]           fifo_count;
+    logic                 word_room;
+    logic                 filling;
 
-    assign pixel_ready = !rst && !aborting && !abort && !fifo_full;
-    assign accept      = pixel_valid && pixel_ready;
-    assign word_push   = accept && active && half && !pixel_first && (packed_words != WORD_BITS'(FRAME_WORDS));
+    // Count the frame starts modulo 4 as the pixel stream does, and take only the pixels of the frame last
+    // started. A pixel of a dropped frame can still wait in front of the writer after the next start.
+    logic [1:0]           start_count;
+    logic                 frame_pixel;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            start_count <= '0;
+        else if (frame_start)
+            start_count <= start_count + 1'b1;
+    end
+
+    // Keep a place spare and register the room, so that the queue's count stays off the ready path
+    always_ff @(posedge clk) begin
+        if (rst)
+            word_room <= 1'b0;
+        else
+            word_room <= fifo_count < 6'(DEPTH - 1);
+    end
+
+    assign pixel_ready = !rst && !aborting && !abort && word_room;
+    assign accept      = pixel_valid && pixel_ready && frame_pixel;
+    assign frame_pixel = pixel_frame == start_count;
+    assign word_push   = accept && filling && half && !pixel_first;
     assign word_in     = {pixel, left_pixel};
 
     always_ff @(posedge clk) begin
@@ -73,17 +97,26 @@ module rgb_writer #(
             half         <= 1'b0;
             packed_words <= '0;
         end else if (accept) begin
-            if (pixel_first) begin
-                half       <= 1'b1;
-                left_pixel <= pixel;
-            end else begin
-                half <= !half;
-                if (!half)
-                    left_pixel <= pixel;
-            end
+            half <= pixel_first || !half;
             if (word_push)
                 packed_words <= packed_words + 1'b1;
         end
+    end
+
+    // Mark a started frame still short of its words, a register ahead of the push
+    always_ff @(posedge clk) begin
+        if (rst || abort)
+            filling <= 1'b0;
+        else if (frame_start)
+            filling <= 1'b1;
+        else if (word_push && packed_words == WORD_BITS'(FRAME_WORDS - 1))
+            filling <= 1'b0;
+    end
+
+    // Load the left pixel without the clears, because the pixel after a clear always loads it again
+    always_ff @(posedge clk) begin
+        if (accept && (pixel_first || !half))
+            left_pixel <= pixel;
     end
 
     // Word queue
@@ -104,11 +137,11 @@ module rgb_writer #(
         .pop       (data_pop),
         .pop_data  (write_data),
         .empty     (fifo_empty),
-        .full      (fifo_full),
-        // Leave the count open because the run test uses the words not yet issued
+        // Leave full open because a pixel is taken only with a place spare
         /* verilator lint_off PINCONNECTEMPTY */
-        .count     ()
+        .full      (),
         /* verilator lint_on PINCONNECTEMPTY */
+        .count     (fifo_count)
     );
 
     // Issue a run once its words are queued. Runs are issued only when whole, so a run is
@@ -160,7 +193,13 @@ module rgb_writer #(
             done_runs <= done_runs + 1'b1;
     end
 
-    assign drained = aborting && !cmd_valid && (owed == '0) && (pending == '0);
+    // Register the end of an abort, because it clears most of the unit
+    always_ff @(posedge clk) begin
+        if (rst)
+            drained <= 1'b0;
+        else
+            drained <= aborting && !drained && !cmd_valid && (owed == '0) && (pending == '0);
+    end
 
     always_ff @(posedge clk) begin
         frame_written <= 1'b0;

@@ -191,7 +191,8 @@ module camera_chain
     assign factor_request = pipeline_start;
 
     // Number each pixel with the count of frame starts, modulo 4, up to its own. Capture sends a frame's
-    // start before its first pixel, and the extraction counts the same starts from frame control.
+    // start before its first pixel, and the extraction and the RGB writer count the same starts from frame
+    // control.
     logic [1:0] pixel_frame_count;
     logic [1:0] pixel_frame;
 
@@ -293,6 +294,7 @@ module camera_chain
         .abort(pipeline_abort),
         .pixel_valid(pixel_fork_valid[1]), .pixel_ready(rgb_pixel_ready),
         .pixel(pixel_fork_data[1][15:0]), .pixel_first(pixel_fork_data[1][17]), .pixel_line_end(pixel_fork_data[1][16]),
+        .pixel_frame(pixel_fork_data[1][19:18]),
         .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd_write(cmd_write[1]),
         .cmd_address(cmd_address[1]), .cmd_length(cmd_length[1]), .cmd_tag(cmd_tag[1]),
         .write_data(write_data[1]), .write_valid(write_valid[1]), .write_ready(write_ready[1]),

@@ -22,6 +22,7 @@ module rgb_tb;
     logic        pixel_ready;
     logic [15:0] pixel = '0;
     logic        pixel_first = 1'b0;
+    logic [1:0]  pixel_frame = '0;
     logic        pixel_line_end = 1'b0;
     logic        cmd_valid;
     logic        cmd_ready = 1'b0;
@@ -185,6 +186,24 @@ module rgb_tb;
             @(negedge clk);
             frame_start = 1'b0;
 
+            // Mode 3 first sends three pixels of the frame before, as a dropped frame can leave them waiting in
+            // front of the writer, and they must not be written
+            if (mode == 3) begin
+                for (int i = 0; i < 3; i++) begin
+                    pixel_valid = 1'b1;
+                    pixel       = 16'(16'hA5A5 + i);
+                    pixel_first = 1'b0;
+                    #1;
+                    while (!pixel_ready) begin
+                        @(negedge clk);
+                        #1;
+                    end
+                    @(negedge clk);
+                    pixel_valid = 1'b0;
+                end
+            end
+            pixel_frame = pixel_frame + 1'b1;
+
             // Send the pixels, two bytes of camera time apart at most
             for (int i = 0; i < count; i++) begin
                 if (abort_at >= 0 && i == abort_at) begin
@@ -192,6 +211,7 @@ module rgb_tb;
                         rst = 1'b1;
                         repeat (3) @(negedge clk);
                         rst = 1'b0;
+                        pixel_frame = '0;
                     end else begin
                         abort = 1'b1;
                         @(negedge clk);
