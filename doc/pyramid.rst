@@ -136,8 +136,8 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
 ``pyramid_resampler``  3,464         4,438       106          5       40
-``pyramid_writer``     1,119         714         39           5       0
-``rgb_writer``         395           131         16           0       0
+``pyramid_writer``     1,170         738         39           5       0
+``rgb_writer``         389           136         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Its factor memory takes 40 of the LUT RAMs, and most of its flip-flops are the lanes' pipeline registers.
@@ -153,11 +153,11 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
 ``pyramid_resampler``  150.35   149.14   148.06   164.07
-``pyramid_writer``     151.45   142.49   145.90   151.10
-``rgb_writer``         175.78   183.86   173.22   180.21
+``pyramid_writer``     158.93   152.46   160.10   160.54
+``rgb_writer``         191.90   195.24   182.95   207.30
 =====================  =======  =======  =======  =======
 
-The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``, and ``runs/periph-area-1`` for the writers.
+The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``, and ``runs/periph-area-1`` and ``runs/frame-ooc-3`` for the writers.
 
 Verification
 ------------
