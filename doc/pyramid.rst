@@ -60,7 +60,7 @@ A block is a run of cells of one level that fills one aligned 8-word span of a p
 
 Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued. Each level's gather position (its word count, the first word of its open block and the buffer it fills) is kept in a small distributed RAM indexed by level, with a valid bit per level that ``frame_start`` and the end of an abort clear.
 
-The writer keeps a level's cells from its cell (0, 0) after ``frame_start`` up to the next cell (0, 0) of that level, which belongs to the next frame. Every other cell is taken, discarded and reported on ``cell_discarded``: a cell before the first ``frame_start`` or after an ``abort``, a cell of a level whose cell (0, 0) passed before the start, and a cell after the level's last one. A frame is therefore never written into the slot of another frame's start, nor from a wrong row. Frame control drops the newest frame on such a report, because that frame has lost a cell.
+The writer keeps a level's cells from its cell (0, 0) after ``frame_start`` up to the next cell (0, 0) of that level, which belongs to the next frame. Every other cell is taken, discarded and reported on ``cell_discarded``: a cell before the first ``frame_start`` or after an ``abort``, a cell of a level whose cell (0, 0) passed before the start, and a cell after the level's last one. A frame is therefore never written into the slot of another frame's start, nor from a wrong row. Frame control drops the frame that waits for a slot or is being captured on such a report, because that frame has lost a cell.
 
 A buffer is read only while it is busy and written only while it is free, so a read never meets a write of its own word. The block RAMs are therefore mapped without collision logic. The testbench defines ``COLLISION_POISON``, under which such a read would return the inverted word.
 

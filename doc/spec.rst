@@ -507,7 +507,7 @@ The core sends ``SLOT_FREE`` for a slot only when its evaluation has ended and e
 
 The core ends a frame when all its strips are done after ``FRAME_COMPLETE``, at its deadline (armed by ``FRAME_COMPLETE`` and brought forward by ``DEADLINE_CUT``), or on ``FRAME_DROP`` or ``ABORT``. It never ends a frame in capture on its own. Messages may cross, so the core ignores ``ROWS``, ``ABORT`` and ``DEADLINE_CUT`` for a slot whose frame has already ended. Because the FIFO keeps order, such a message always belongs to the ended frame, and no frame number is needed in it. Any other message that does not fit the slot's state (``FRAME_START`` on a busy slot, ``FRAME_COMPLETE`` or ``FRAME_DROP`` on a slot that is not in capture) is a design error.
 
-A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. The pyramid writer writes a level's cells from its cell (0, 0) after a frame start up to the next cell (0, 0), and discards every other cell, such as one that arrives before the start, after an abort or after the level's last cell. It reports each discard to frame control, which then drops the newest frame started with the reason ``DROP_SHORT`` and aborts its pipeline. The frame goes without a slot while it still waits, and with its slot if the slot was granted after its first cell had passed. A report that reaches frame control in the cycle in which its abort reaches the pipeline belongs to the frame just dropped and is ignored. A frame whose last line ends while it still waits is dropped in the same way.
+A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. The pyramid writer writes a level's cells from its cell (0, 0) after a frame start up to the next cell (0, 0), and discards every other cell, such as one that arrives before the start, after an abort or after the level's last cell. It reports each discard to frame control, which then drops the frame that waits for a slot or is being captured, with the reason ``DROP_SHORT``, and aborts its pipeline. The frame goes without a slot while it still waits, and with its slot if the slot was granted after its first cell had passed. A report that reaches frame control in the cycle in which its abort reaches the pipeline belongs to the frame just dropped and is ignored. A frame whose last line ends while it still waits is dropped in the same way.
 
 Frame control queues its other messages in four entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``), and a preempting frame adds its ``FRAME_START`` once the slot has drained. Frame events are at least a line apart, so four entries hold every burst as long as the core takes a message within a line. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
 
