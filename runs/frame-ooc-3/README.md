@@ -37,6 +37,10 @@ The first version of the RGB writer only added the frame match to its accept, an
 | `pyramid_writer` | 1,119 | 1,170 | 714 | 738 |
 | `rgb_writer` | 395 | 389 | 131 | 136 |
 
+## Tests
+
+The four frame control testbenches pass (`tests/frame_control/run`), among them four new cases in `events_tb`, and so do the ten pyramid unit cases (`tests/unit/pyramid/run`), among them `writer_160x120_unstarted` and `rgb_160x120_stray`. The new writer and RGB cases fail on commit `2f41710`, and so do the events cases of a first cell row before the grant and of a discard in the grant cycle. The case of a report as the next frame starts fails with the abort mask removed. All 23 scenarios of the top-level testbench pass at 160x120 (`tests/top/run --parallel 3`).
+
 ## Not checked
 
-The ports are unconstrained out of context, so the new path from the writer's `cell_discarded` register to frame control's register, which crosses the chain, was not timed. The complete design was not placed and routed, so the `clk_sys` figure of the top level with this change is not known.
+The ports are unconstrained out of context, so the new path from the writer's `cell_discarded` register to frame control's register, which crosses the chain, was not timed. The complete design was not placed and routed, so the `clk_sys` figure of the top level with this change is not known. The 320x240 scenarios and the `--full` pyramid cases were not run, and no top-level scenario sends short frames while a frame is evaluated.
