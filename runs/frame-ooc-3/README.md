@@ -39,7 +39,7 @@ The first version of the RGB writer only added the frame match to its accept, an
 
 ## Tests
 
-The four frame control testbenches pass (`tests/frame_control/run`), among them four new cases in `events_tb`, and so do the ten pyramid unit cases (`tests/unit/pyramid/run`), among them `writer_160x120_unstarted` and `rgb_160x120_stray`. The new writer and RGB cases fail on commit `2f41710`, and so do the events cases of a first cell row before the grant and of a discard in the grant cycle. The case of a report as the next frame starts fails with the abort mask removed. All 23 scenarios of the top-level testbench pass at 160x120 (`tests/top/run --parallel 3`).
+The four frame control testbenches pass (`tests/frame_control/run`), among them four new cases in `events_tb`, and so do the eleven pyramid unit cases (`tests/unit/pyramid/run`), among them `writer_160x120_unstarted` and `rgb_160x120_stray`. The new writer and RGB cases fail on commit `2f41710`, and so do the events cases of a first cell row before the grant and of a discard in the grant cycle. The case of a report as the next frame starts fails with the abort mask removed. All 23 scenarios of the top-level testbench pass at 160x120 (`tests/top/run --parallel 3`).
 
 ## Not checked
 
