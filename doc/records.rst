@@ -80,7 +80,7 @@ Publication
 
 The record memory is 1,024 x 32 bits in two EBRs, written on ``clk_core`` and read on ``clk_sys``. It holds three record sets of 256 words and, at ``{2'b11, 3'b000, slot, word}``, eight header slots. After the last hit, the unused slots are cleared, the header is written and the set is published through a request and acknowledge pair. A set without records skips the clearing and takes no record set, because its records read as zero.
 
-On ``clk_sys`` a published set enters a queue of six unread sets, each a header slot and a record set if it has records. A header read takes the oldest from the queue as the held set, and pulses ``unread_left`` (ORed into ``READY`` by the host port) when another set is still queued. With the queue empty, the last held set stays shown and a header read holds it again. The set being written needs a free header slot and, after a set with records, a free record set. Eight slots cover the queue, the held set and the set being written, so a slot is always found. If the queue is full, the oldest queued set is lost, and if no record set is free, the oldest queued set with records is lost and its record set is written next. This keeps three record sets enough, because a host that reads within the specification's reserve holds at most one set while one more with records waits, and the sys side never waits for the host. A header read takes its cycle, and a publication in the same cycle is queued one cycle later. The boxes are then sent to the monitor, each read again from the list. The list is released for its next frame only after the last box, about 3 us after publication for 64 records, and hits of that list wait in the hit buffer until then.
+On ``clk_sys`` a published set enters a queue of six unread sets, each a header slot and a record set if it has records. A header read takes the oldest from the queue as the held set, and pulses ``unread_left`` (ORed into ``READY`` by the host port) when another set is still queued. With the queue empty, the last held set stays shown and a header read holds it again. The set being written needs a free header slot and, after a set with records, a free record set. Eight slots cover the queue, the held set and the set being written, so a slot is always found. If the queue is full, the oldest queued set without records is lost. The queue always holds one, because the set being written keeps one of the three record sets and at most two queued sets can have records. If no record set is free after a set with records, the oldest queued set with records is lost and its record set is written next. Assertions in simulation check that a full queue holds such a set and that the second rule never takes the set just published. This keeps three record sets enough, because a host that reads within the specification's reserve holds at most one set while one more with records waits, and the sys side never waits for the host. A header read takes its cycle, and a publication in the same cycle is queued one cycle later. The boxes are then sent to the monitor, each read again from the list. The list is released for its next frame only after the last box, about 3 us after publication for 64 records, and hits of that list wait in the hit buffer until then.
 
 From the end of a frame to its publication, the worst case is 64 records kept first and every later hit compared with all of them. That case takes 238.8 us in the unit testbench, against the 0.3 ms that the specification allows for suppression.
 
@@ -110,4 +110,11 @@ On every seed the critical path runs from a hit-list EBR output to a heap's read
 Verification
 ------------
 
-``tests/unit/records/run.sh`` generates the cases with ``make_cases.py`` and the model, and compares every published record set and box stream word for word: ordinary frames, more than 256 hits in rising order and with ties, exactly 256 and 257 hits, more than 64 records, exactly 64 records followed by suppressed hits alone and then by one more record, dropped frames behind a frame in suppression, hits of the next frame during suppression, a core reset during suppression, and random frames under random back-pressure. Its host answers ``READY`` by the interface's read procedure. Three cases delay that answer or stop it: a set with records followed 1 us later by a drop header and read 50 us after ``READY``, three aborted headers in a row and then a set with records, and eight publications that nobody reads, of which the two that the queue rule loses must never be read and the other six must be read in order. It then runs the elaborated RTL in Icarus with four-state values through a full list, a sort, publication, the box stream and a host read, and fails on any unknown output, and on a run with a planted unknown score that is not caught.
+``tests/unit/records/run.sh`` generates the cases with ``make_cases.py`` and the model, and compares every published record set and box stream word for word: ordinary frames, more than 256 hits in rising order and with ties, exactly 256 and 257 hits, more than 64 records, exactly 64 records followed by suppressed hits alone and then by one more record, dropped frames behind a frame in suppression, hits of the next frame during suppression, a core reset during suppression, and random frames under random back-pressure. Its host answers ``READY`` by the interface's read procedure. Other cases delay that answer or stop it:
+
+- a set with records followed 1 us later by a drop header, read 50 us after ``READY``
+- three aborted headers in a row, then a set with records
+- a set with records followed within 2 us by seven drop headers, read 50 us after ``READY``
+- bursts that nobody reads until the last set is published: eight publications of records and drops, two sets with records and six drop headers, one set with records among fifteen drop headers, and four random mixes of 14 publications
+
+In the last two kinds the testbench replays the queue rules to find the sets that must be lost. A lost set must never be read, and every other set must be read in order. The script then runs the elaborated RTL in Icarus with four-state values through a full list, a sort, publication, the box stream and a host read, and fails on any unknown output, and on a run with a planted unknown score that is not caught.

@@ -800,6 +800,18 @@ module records (
             if (3'(index) < queue_count && queue[index].records) record_oldest = 3'(index);
     end
 
+    // Mark the waiting sets from the oldest one without records onwards, which a full queue moves up by one
+    logic [QUEUE_DEPTH - 1:0] header_reached;
+
+    always_comb begin
+        logic reached;
+        reached = 1'b0;
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            reached               = reached || !queue[index].records;
+            header_reached[index] = reached;
+        end
+    end
+
     always_ff @(posedge clk_sys or posedge sys_rst) begin
         if (sys_rst) begin
             publish_state        <= P_IDLE;
@@ -833,13 +845,16 @@ module records (
                 end
             end else begin
                 case (publish_state)
-                    // Queue the written set, and lose the oldest waiting set when the queue is full
+                    // Queue the written set, and lose the oldest waiting set without records when the queue is full
+                    // A full queue holds at most two sets with records, because the set being written keeps the
+                    // third record set, so a set without records is always there to lose.
                     P_IDLE: begin
                         if (request_sys && !publish_acknowledge) begin
                             published            <= 1'b1;
                             published_unfinished <= unfinished_core;
                             if (queue_count == 3'(QUEUE_DEPTH)) begin
-                                for (int index = 0; index < QUEUE_DEPTH - 1; index++) queue[index] <= queue[index + 1];
+                                for (int index = 0; index < QUEUE_DEPTH - 1; index++)
+                                    if (header_reached[index]) queue[index] <= queue[index + 1];
                                 queue[QUEUE_DEPTH - 1] <= '{slot: writing_slot_sys, set: writing_set_sys,
                                                             records: records_core};
                             end else begin
@@ -883,6 +898,20 @@ module records (
             if (host_release && !hold) last_held <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // Check that a full queue has a set without records to lose, and that a record set is never taken from the set
+    // just published
+    always_ff @(posedge clk_sys or posedge sys_rst) begin
+        if (!sys_rst && !hold && publish_state == P_IDLE && request_sys && !publish_acknowledge
+            && queue_count == 3'(QUEUE_DEPTH))
+            assert (header_reached[QUEUE_DEPTH - 1])
+                else $fatal(1, "records: a full queue of unread sets has no set without records");
+        if (!sys_rst && !hold && publish_state == P_CHOOSE && records_core && !set_found)
+            assert (record_oldest < queue_count - 3'd1 && queue[record_oldest].records)
+                else $fatal(1, "records: no older unread set with records gives up its record set");
+    end
+`endif
 
     // Show the held set, else the oldest waiting set, else the last one held
     assign shown       = (last_held || queue_count == 3'd0) ? last : queue[0];

@@ -37,12 +37,12 @@ def random_hits(rng, count, score_low, score_high):
 
 
 def unread_after(entries, depth=6, sets=3):
-    # Replay the window's queue for sets that nobody reads: the oldest unread set goes when the queue is full,
-    # and the oldest unread set with records goes when a set with records leaves no record set to write
+    # Replay the window's queue for sets that nobody reads: a full queue loses its oldest set without records,
+    # and a set with records that leaves no record set to write loses the oldest unread set with records
     queue = []
     for frame, has_records in entries:
         if len(queue) == depth:
-            queue.pop(0)
+            queue.pop(next(index for index, (_, flag) in enumerate(queue) if not flag))
         queue.append((frame, has_records))
         if has_records and sum(flag for _, flag in queue) == sets:
             queue.pop(next(index for index, (_, flag) in enumerate(queue) if flag))
@@ -88,6 +88,32 @@ class Cases:
 
     def hit_lines(self, hits, frame_list):
         return [f"H {frame_list} {score & 0x7FFFFFF:x} {level} {i} {j}" for score, level, i, j in hits]
+
+    def expect_lost(self, burst):
+        kept = unread_after(burst)
+        lost = [frame for frame, _ in burst if frame not in kept]
+        for frame in lost:
+            self.expected.append(f"L {frame:x}")
+        return lost
+
+    def unread_burst(self, rng, pattern, name):
+        # Publish sets with records (R) and drop headers (D) while the host reads nothing, then read what is left
+        self.commands.append("O 0")
+        first = len(self.published)
+        drops = 0
+        for kind in pattern:
+            if kind == "R":
+                self.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
+            else:
+                self.frame_end([], drop=1 + drops % 3, wait=False)
+                drops += 1
+        burst = self.published[first:]
+        lost = self.expect_lost(burst)
+        self.commands.append(f"K {self.frame - 1:x}")
+        self.commands.append("O 1")
+        self.commands.append(f"P {self.frame - 1:x}")
+        print(f"records cases: {name}, frames {burst[0][0]} to {burst[-1][0]} ({pattern}) left unread, "
+              f"{' '.join(str(frame) for frame in lost) or 'none'} lost")
 
 
 def main():
@@ -169,26 +195,25 @@ def main():
     cases.frame_end(random_hits(rng, 30, -1000, 1000))
     cases.commands.append("D 0")
 
-    # Sets left unread beyond the queue and the record sets
-    cases.commands.append("O 0")
+    # Record set followed within microseconds by seven drop headers, read 50 us after READY
+    cases.commands.append("D 50000")
     first = len(cases.published)
-    cases.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
-    cases.frame_end([], drop=1, wait=False)
-    cases.frame_end([], drop=2, wait=False)
-    cases.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
-    cases.frame_end(random_hits(rng, 10, -1000, 1000), wait=False)
-    for drop in (3, 1, 2):
-        cases.frame_end([], drop=drop, wait=False)
-    burst = cases.published[first:]
-    kept = unread_after(burst)
-    for frame, _ in burst:
-        if frame not in kept:
-            cases.expected.append(f"L {frame:x}")
-    cases.commands.append(f"K {cases.frame - 1:x}")
-    cases.commands.append("O 1")
+    cases.frame_end(random_hits(rng, 20, -1000, 1000), wait=False)
+    for _ in range(7):
+        cases.frame_end([], drop=2, wait=False)
+    lost = cases.expect_lost(cases.published[first:])
     cases.commands.append(f"P {cases.frame - 1:x}")
-    print(f"records cases: frames {burst[0][0]} to {burst[-1][0]} left unread, "
-          f"{len(burst) - len(kept)} lost to the pile-up")
+    cases.commands.append("D 0")
+    print(f"records cases: record set of frame {cases.published[first][0]} and seven drop headers, "
+          f"{' '.join(str(frame) for frame in lost)} lost")
+
+    # Sets left unread beyond the queue and the record sets
+    cases.unread_burst(rng, "RDDRRDDD", "records and drops")
+    cases.unread_burst(rng, "RRDDDDDD", "two record sets and six drop headers")
+    cases.unread_burst(rng, "DDDDDDDDRDDDDDDD", "a record set inside a burst of drop headers")
+    for index in range(4):
+        pattern = "".join(rng.choice("RDD") for _ in range(14))
+        cases.unread_burst(rng, pattern, f"random burst {index}")
 
     # Random frames at random back-pressure
     for _ in range(6):
