@@ -473,10 +473,11 @@ module host_port (
                 fetch_step <= fetch_step + 3'd1;
                 case (fetch_step)
                     3'd0: begin
-                        // Read a record word, and hold the newest set at its header
+                        // Read a record word, and hold a set only for a read addressed at its header
+                        // A burst fetches two bytes ahead, so its fetch can reach offset 0 of the next window.
                         if (fetch_record && fetch_load && !fetched_refused) begin
                             record_read[fetch_camera] <= 1'b1;
-                            record_hold[fetch_camera] <= (record_offset == 16'd0);
+                            record_hold[fetch_camera] <= fetch_first && (record_offset == 16'd0);
                             record_word               <= record_offset[10:2];
                         end
                     end

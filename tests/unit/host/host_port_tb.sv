@@ -613,6 +613,45 @@ module host_port_tb;
         read32(16'h000C, value, turnaround);
         check(value[1:0] == 2'b11, "READY bits set by publication");
 
+        $display("reads that run into the next window");
+        publish(0, 105);
+        publish(1, 8);
+        publish(1, 9);
+        repeat (2000) @(posedge clk_sys);
+        read_bytes(16'h17F0, 16, turnaround, data);
+        check(turnaround == 8'hA0 && zeros(data, 16), "last 16 bytes of camera 0's window read 0");
+        read_bytes(16'h17FF, 0, turnaround, data);
+        read_bytes(16'h17FC, 8, turnaround, data);
+        check(zeros(data[0:3], 4) && data[4] == 8'd7, "a burst into camera 1's window reads its held set");
+        read_bytes(16'h0FF0, 16, turnaround, data);
+        check(turnaround == 8'hA0 && zeros(data, 16), "last 16 bytes below camera 0's window read 0");
+        read_bytes(16'h0FFF, 0, turnaround, data);
+        read_bytes(16'h0FFC, 8, turnaround, data);
+        check(zeros(data[0:3], 4) && data[4] == 8'd103, "a burst into camera 0's window reads its held set");
+        read_bytes(16'h1FF0, 16, turnaround, data);
+        check(turnaround == 8'hA0 && zeros(data, 16), "last 16 bytes of camera 1's window read 0");
+
+        // Check that none of these reads held a set
+        read_bytes(16'h1800, 4, turnaround, data);
+        check(data[0] == 8'd8, "camera 1's oldest unread set held after reads run past camera 0's window");
+        read_bytes(16'h1800, 4, turnaround, data);
+        check(data[0] == 8'd9, "camera 1's next header read holds the next set");
+        read_bytes(16'h1000, 4, turnaround, data);
+        check(data[0] == 8'd104, "camera 0's oldest unread set held after reads run into its window");
+        read_bytes(16'h1000, 4, turnaround, data);
+        check(data[0] == 8'd105, "camera 0's next header read holds the next set");
+
+        // Hold with a read that stops before the turnaround
+        publish(1, 10);
+        publish(1, 11);
+        repeat (2000) @(posedge clk_sys);
+        begin
+            logic [7:0] in_bytes [$];
+            transfer({8'h03, 8'h18, 8'h00}, in_bytes);
+        end
+        read_bytes(16'h1800, 4, turnaround, data);
+        check(data[0] == 8'd11, "a read of offset 0 that stops before the turnaround holds a set");
+
         $display("frame count read in one piece");
         fork
             read32(16'h0034, value, turnaround);
