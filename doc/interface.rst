@@ -113,7 +113,7 @@ Registers are little-endian, and the address increments by one after every data 
 
 A written byte takes effect within 40 ns of the rising SCLK edge of its last bit. Every register is written byte by byte as its bytes arrive, so a word written in one transaction takes effect over four bytes.
 
-The port fetches each read byte two bytes before it sends it, so the first data byte is fetched when the address is complete. The value returned is the one at the fetch. A 32-bit register is taken whole into a snapshot when the fetch reaches the first byte of the transaction or byte 0 of the register, so a read that starts at a register's byte 0 returns all four bytes from one ``clk_sys`` cycle. A read transaction fetches two bytes beyond the last byte that you clock, which matters only at the record windows (section Record windows).
+The port fetches each read byte two bytes before it sends it, so the first data byte is fetched when the address is complete. The value returned is the one at the fetch. A 32-bit register is taken whole into a snapshot when the fetch reaches the first byte of the transaction or byte 0 of the register, so a read that starts at a register's byte 0 returns all four bytes from one ``clk_sys`` cycle. A read transaction fetches two bytes beyond the last byte that you clock, and those fetches have no effect, at the record windows too (section Record windows).
 
 Turnaround and refusal
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -262,11 +262,11 @@ Record windows
 
 The window at ``RECORDS0`` or ``RECORDS1`` shows one set in the specification's layout (a 16-byte header, then 64 records of 16 bytes). Records past the record count read as zero, and window offsets 1,040 to 2,047 read as zero. Sets are published in frame order, dropped frames included, and every publication sets ``READY0`` or ``READY1``. A published set is unread until a header read holds it.
 
-Fetching the header's first byte (window offset 0) holds the oldest unread set, or the newest set when none is unread. The set stays held, and every read of that window returns it, until you write its bit of ``RECORD_RELEASE`` or offset 0 is fetched again. A header read that leaves another set unread sets ``READY`` again. Without a hold, reads return the oldest unread set, else the newest, which can change between two bytes. A header whose flags are all zero (``VALID`` clear and no drop reason) means that nothing is published: before the camera's first publication and after a core reset until the next one.
+A header read, which is a read transaction whose address is window offset 0, holds the oldest unread set, or the newest set when none is unread, even if it stops before the turnaround. The set stays held, and every read of that window returns it, until you write its bit of ``RECORD_RELEASE`` or start the next header read. A header read that leaves another set unread sets ``READY`` again. Without a hold, reads return the oldest unread set, else the newest, which can change between two bytes. A header whose flags are all zero (``VALID`` clear and no drop reason) means that nothing is published: before the camera's first publication and after a core reset until the next one.
 
-Each camera keeps up to six unread sets, and three record sets are shared by the set being written, the held set and the unread sets with records. A publication that finds six sets unread loses the oldest of them, and a publication with records that finds no record set free loses the oldest unread set with records. A lost set is never shown, and the frame numbers of the sets that you read show the gap. In normal operation a frame's evaluation ends at least the specification's reserve before the next frame's, so sets with records are published at least that far apart, and a host that reads each set within the reserve loses none. Sets without records (drops and aborts) take no record set, so a burst of them never replaces an unread set.
+Each camera keeps up to six unread sets, and three record sets are shared by the set being written, the held set and the unread sets with records. A publication that finds six sets unread loses the oldest unread set without records. There always is one, because the set being written keeps one of the three record sets and at most two unread sets can have records. A publication with records that finds no record set free loses the oldest unread set with records. A lost set is never shown, and the frame numbers of the sets that you read show the gap. In normal operation a frame's evaluation ends at least the specification's reserve before the next frame's, so sets with records are published at least that far apart, and a host that reads each set within the reserve loses none. Sets without records (drops and aborts) take no record set, so a burst of them never replaces an unread set with records, only the oldest unread sets without records.
 
-Because reads are fetched two bytes ahead, a read transaction holds a set, as a header read does, when its last clocked byte is 0x0FFE or 0x0FFF, when it reads only the turnaround at 0x0FFF, and when its address is 0x1000 even if it stops before the turnaround. The same holds for ``RECORDS1`` at 0x17FE and 0x17FF, so a read of camera 0's window that runs to its end holds camera 1's oldest unread set.
+A burst that runs into a window from a lower address, for example from the end of ``RECORDS0`` into ``RECORDS1``, reads that window without a hold, and so do the two bytes fetched ahead at the end of every read. A read that runs past the end of a window therefore never holds or releases a set of the next one.
 
 To read a camera's records after an interrupt:
 
@@ -335,8 +335,10 @@ Header fetched while a set is held                    the held set is released a
 Header fetch leaves another set unread                ``READY`` is set again                                          ``tests/unit/host``,
                                                                                                                       ``tests/unit/records``
 Set published within microseconds of the previous     both stay unread, and header reads hold them in frame order     ``tests/unit/records``
-Sets left unread beyond six, or beyond the record     the oldest unread set (with records) is lost                    ``tests/unit/records``
-sets
+Set published while six sets are unread               the oldest unread set without records is lost                   ``tests/unit/records``
+Set with records published with no record set free    the oldest unread set with records is lost                      ``tests/unit/records``
+Read runs past the end of a window into the next      the next window is read without a hold, and no set is held or   ``tests/unit/host``
+                                                      released
 ``RECORD_RELEASE`` in the cycle of a publication      both take effect, and reads then return the new set             none
 Both cameras publish in the same cycle                ``READY0`` and ``READY1`` are both set, and you may read        none
                                                       either set first

@@ -431,7 +431,7 @@ Offset  Bytes  Field
 15      1      zero
 ======  =====  ====================
 
-The record memory of a camera holds three record sets and eight headers. A published set is unread until the host holds it, and up to six sets stay unread, in frame order. A set without records takes a header alone. The host holds the oldest unread set, or the newest set when none is unread, by reading its header (offset 0 of the camera's record window), and releases it by writing ``RECORD_RELEASE`` or by reading a header again. A header read that leaves another set unread sets ``READY`` again. A publication that finds six sets unread loses the oldest, and one with records that finds no record set free loses the oldest unread set with records, so suppression never waits for the host. Record slots past the record count read as zero. Sets are published in frame order. A dropped frame is published as a header alone, at once if suppression is idle, otherwise after the frame being suppressed. Its header carries the configuration set number copied at its frame start, and its record, hit and unfinished counts are 0. The core's end of frame of a frame dropped before it had a slot reports detection threshold 0.
+The record memory of a camera holds three record sets and eight headers. A published set is unread until the host holds it, and up to six sets stay unread, in frame order. A set without records takes a header alone. The host holds the oldest unread set, or the newest set when none is unread, by a read transaction addressed at offset 0 of the camera's record window (a header read), and releases it by writing ``RECORD_RELEASE`` or by the next header read. A read that runs into the window from a lower address holds nothing. A header read that leaves another set unread sets ``READY`` again. A publication that finds six sets unread loses the oldest unread set without records, which always exists, because the set being written keeps one of the three record sets and at most two unread sets can have records. A publication with records that finds no record set free loses the oldest unread set with records, so suppression never waits for the host. Record slots past the record count read as zero. Sets are published in frame order. A dropped frame is published as a header alone, at once if suppression is idle, otherwise after the frame being suppressed. Its header carries the configuration set number copied at its frame start, and its record, hit and unfinished counts are 0. The core's end of frame of a frame dropped before it had a slot reports detection threshold 0.
 
 Configuration sets
 ------------------
