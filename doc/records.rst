@@ -115,6 +115,6 @@ Verification
 - a set with records followed 1 us later by a drop header, read 50 us after ``READY``
 - three aborted headers in a row, then a set with records
 - a set with records followed within 2 us by seven drop headers, read 50 us after ``READY``
-- bursts that nobody reads until the last set is published: eight publications of records and drops, two sets with records and six drop headers, one set with records among fifteen drop headers, and four random mixes of 14 publications
+- bursts that nobody reads until the last set is published: eight publications of records and drops, two sets with records and six drop headers, one set with records among fifteen drop headers, eight sets with records, and four random mixes of 14 publications
 
 In the last two kinds the testbench replays the queue rules to find the sets that must be lost. A lost set must never be read, and every other set must be read in order. The script then runs the elaborated RTL in Icarus with four-state values through a full list, a sort, publication, the box stream and a host read, and fails on any unknown output, and on a run with a planted unknown score that is not caught.

@@ -211,6 +211,7 @@ def main():
     cases.unread_burst(rng, "RDDRRDDD", "records and drops")
     cases.unread_burst(rng, "RRDDDDDD", "two record sets and six drop headers")
     cases.unread_burst(rng, "DDDDDDDDRDDDDDDD", "a record set inside a burst of drop headers")
+    cases.unread_burst(rng, "RRRRRRRR", "sets with records alone")
     for index in range(4):
         pattern = "".join(rng.choice("RDD") for _ in range(14))
         cases.unread_burst(rng, pattern, f"random burst {index}")
