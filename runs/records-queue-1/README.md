@@ -63,7 +63,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed N --json
 
 It reached 166.33 and 161.47 MHz before and 152.30 and 165.07 MHz after on seeds 1 and 2. The worst path of all four runs is the copy of the power-law factors from the staging memory into the committed memory, which the change does not touch.
 
-The top-level scenarios `smoke`, `hold` and `publish_then_drop` pass at 160x120 on `40763aa`, which has the RTL of `fe00bae`.
+All 23 top-level scenarios at 160x120 pass on `b323470` (`python3 tests/top/run_top.py --geometry 160x120 --parallel 3`, 23 passed, 0 failed). The scenarios at 320x240 were not run.
 
 ## Not run
 
