@@ -47,6 +47,7 @@ module strip_dispatcher
 );
 
     localparam int ENTRIES = 4;
+    localparam int HEADERS = 16;
     localparam int TOTAL_WINDOWS = windows_in_frame(FRAME_WIDTH, FRAME_HEIGHT);
 
     // Level tables
@@ -69,7 +70,7 @@ module strip_dispatcher
     end
 
     // Frame table in start order
-    typedef enum logic [1:0] {ENTRY_FREE, ENTRY_RUNNING, ENTRY_ENDED} entry_state_t;
+    typedef enum logic [1:0] {ENTRY_FREE, ENTRY_RUNNING, ENTRY_ENDED, ENTRY_PUBLISHED} entry_state_t;
 
     entry_state_t entry_state [ENTRIES];
     logic [1:0]   entry_slot [ENTRIES];
@@ -86,10 +87,15 @@ module strip_dispatcher
     logic         entry_aborted [ENTRIES];
     logic [1:0]   entry_reason [ENTRIES];
     logic [LEVELS-1:0] entry_ready [ENTRIES];
+    logic [4:0]   entry_following [ENTRIES];
 
-    logic [1:0]   head, tail;
+    logic [1:0]   head, tail, youngest;
     logic [2:0]   count;
     logic         list_toggle;
+
+    // Headers of dropped frames that follow a table entry in frame order
+    logic [3:0]   header_write, header_read;
+    logic [4:0]   header_count;
 
     // Engine table
     logic [ENGINES-1:0]      engine_running;
@@ -123,10 +129,15 @@ module strip_dispatcher
     assign message_ready = !held_valid;
 
     // Frame control names slot 3 in a drop of a frame that never had a slot
+    // Decode a message that takes a table entry as it is taken, to keep the decode out of the action choice
     localparam logic [1:0] NO_SLOT = 2'd3;
     logic new_entry;
 
-    assign new_entry = held.kind == MESSAGE_FRAME_START || (held.kind == MESSAGE_FRAME_DROP && held.slot == NO_SLOT);
+    always_ff @(posedge clk_core) begin
+        if (message_valid && message_ready)
+            new_entry <= message.kind == MESSAGE_FRAME_START
+                      || (message.kind == MESSAGE_FRAME_DROP && message.slot == NO_SLOT);
+    end
 
     // Find the running entry of the held message's slot
     logic       message_hit;
@@ -152,7 +163,7 @@ module strip_dispatcher
     // Actions, chosen one cycle ahead with the message already decoded
     logic       acting;
     logic       do_message, do_frame_start, do_rows, do_complete, do_drop, do_drop_unslotted, do_abort;
-    logic       do_ending, do_emit, do_start, do_split;
+    logic       do_ending, do_collapse, do_emit, do_emit_header, do_start, do_split;
     logic [1:0] message_target;
     logic       do_cut;
 
@@ -175,7 +186,8 @@ module strip_dispatcher
     // Search for work into registers, so that every action starts from flops
     logic       ending, ending_cut;
     logic [1:0] ending_entry;
-    logic       emit;
+    logic       collapse, entry_wait;
+    logic       publish, emit, emit_header, emit_alone, header_last;
     logic       engine_free;
     logic [1:0] free_engine;
     logic       assign_new, assign_split;
@@ -188,6 +200,7 @@ module strip_dispatcher
     logic [1:0]               position_live, position_unassigned, position_readable;
     logic [1:0]               live_late, unassigned_late, readable_late;
     logic [ENTRIES-1:0]       entry_readable, entry_ending;
+    logic                     youngest_dropped, collapse_ready;
 
     always_comb begin
         for (int x = 0; x < ENTRIES; x++)
@@ -195,10 +208,23 @@ module strip_dispatcher
                            && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x])));
     end
 
+    // A dropped frame is always the youngest, and once ended it can leave the table if an older entry remains
+    always_comb begin
+        youngest_dropped = count != '0 && entry_reason[youngest] != '0;
+        collapse_ready   = youngest_dropped && count >= 3'd2 && entry_state[youngest] == ENTRY_ENDED
+                        && entry_following[youngest] == '0 && header_count != 5'(HEADERS);
+    end
+
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             ending              <= 1'b0;
+            collapse            <= 1'b0;
+            entry_wait          <= 1'b0;
+            publish             <= 1'b0;
             emit                <= 1'b0;
+            emit_header         <= 1'b0;
+            emit_alone          <= 1'b0;
+            header_last         <= 1'b0;
             engine_free         <= 1'b0;
             splittable          <= '0;
             eligible            <= '0;
@@ -215,8 +241,18 @@ module strip_dispatcher
             // Find an entry whose evaluation ends
             ending <= entry_ending != '0;
 
-            // Emit the oldest ended frame once its hits have left
-            emit <= count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]];
+            // Move an ended drop into the header queue, and keep new frames out of the table until it has left
+            collapse   <= collapse_ready;
+            entry_wait <= count == 3'(ENTRIES) || (youngest_dropped && entry_state[youngest] == ENTRY_RUNNING)
+                       || collapse_ready;
+
+            // Emit the oldest ended frame once its hits have left, then the drops that follow it on the other list
+            emit        <= count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]];
+            emit_header <= count != '0 && entry_state[head] == ENTRY_PUBLISHED && !hits_pending[!entry_list[head]];
+            publish     <= count != '0 && ((entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]])
+                        || (entry_state[head] == ENTRY_PUBLISHED && !hits_pending[!entry_list[head]]));
+            emit_alone  <= entry_following[head] == '0;
+            header_last <= entry_following[head] == 5'd1;
 
             // Find an idle engine
             engine_free <= !(&engine_running);
@@ -229,9 +265,10 @@ module strip_dispatcher
             for (int e = 0; e < ENGINES; e++)
                 splittable[e] <= engine_running[e] && busy[e] && !settling[e]
                               && end_row[e] > issue_row[e] + 7'd2;
+            // Keep the second frame idle while drops wait behind the first, because it has their hit list
             for (int p = 0; p < 2; p++) begin
                 position_live[p]       <= 3'(p) < count && entry_state[head + 2'(p)] == ENTRY_RUNNING
-                                       && !entry_kill[head + 2'(p)];
+                                       && !entry_kill[head + 2'(p)] && (p == 0 || entry_following[head] == '0);
                 position_unassigned[p] <= !entry_assigned[head + 2'(p)];
                 position_readable[p]   <= entry_readable[head + 2'(p)];
             end
@@ -367,6 +404,27 @@ module strip_dispatcher
     assign setting_entry = split_wait ? split_entry : do_emit ? head : assign_entry;
     assign setting_read  = setting_memory[setting_entry];
 
+    // Header queue of dropped frames, in frame order
+    typedef struct packed {
+        logic [31:0] frame_number;
+        logic [7:0]  set_number;
+        logic [26:0] detect_threshold;
+        logic        aborted;
+        logic [1:0]  drop_reason;
+        logic        long_flag;
+    } header_t;
+
+    header_t header_memory [HEADERS];
+    header_t drop_header, header_out;
+
+    // Read the youngest entry's header and the queue's oldest a cycle ahead, since no action follows another sooner
+    always_ff @(posedge clk_core) begin
+        drop_header <= {number_memory[youngest], setting_memory[youngest][26:0], entry_aborted[youngest],
+                        entry_reason[youngest], entry_long[youngest]};
+        header_out  <= header_memory[header_read];
+        if (do_collapse) header_memory[header_write] <= drop_header;
+    end
+
     // Readable rows of every frame and level
     // The table is not cleared at FRAME_START, which is safe because a strip only starts on a level made readable by a ROWS message of its own frame
     logic [7:0] rows_memory [ENTRIES * 16];
@@ -391,7 +449,9 @@ module strip_dispatcher
             do_drop_unslotted <= 1'b0;
             do_abort          <= 1'b0;
             do_ending         <= 1'b0;
+            do_collapse       <= 1'b0;
             do_emit           <= 1'b0;
+            do_emit_header    <= 1'b0;
             do_start          <= 1'b0;
             do_split          <= 1'b0;
             do_cut            <= 1'b0;
@@ -405,12 +465,14 @@ module strip_dispatcher
             do_drop_unslotted <= 1'b0;
             do_abort          <= 1'b0;
             do_ending         <= 1'b0;
+            do_collapse       <= 1'b0;
             do_emit           <= 1'b0;
+            do_emit_header    <= 1'b0;
             do_start          <= 1'b0;
             do_split          <= 1'b0;
             do_cut            <= 1'b0;
             if (!split_wait && settle == '0 && !acting) begin
-                if (held_valid && !(new_entry && count == 3'(ENTRIES))) begin
+                if (held_valid && !(new_entry && entry_wait)) begin
                     acting            <= 1'b1;
                     do_message        <= 1'b1;
                     do_frame_start    <= held.kind == MESSAGE_FRAME_START;
@@ -423,9 +485,13 @@ module strip_dispatcher
                 end else if (ending && !slot_free_valid && !release_pending) begin
                     acting    <= 1'b1;
                     do_ending <= 1'b1;
-                end else if (emit && !frame_end_valid) begin
-                    acting  <= 1'b1;
-                    do_emit <= 1'b1;
+                end else if (collapse) begin
+                    acting      <= 1'b1;
+                    do_collapse <= 1'b1;
+                end else if (publish && !frame_end_valid) begin
+                    acting         <= 1'b1;
+                    do_emit        <= emit;
+                    do_emit_header <= emit_header;
                 end else if (engine_free && assign_new) begin
                     acting   <= 1'b1;
                     do_start <= 1'b1;
@@ -493,10 +559,16 @@ module strip_dispatcher
                 entry_kill[x]     <= 1'b0;
                 entry_ready[x]    <= '0;
             end
+            for (int x = 0; x < ENTRIES; x++)
+                entry_following[x] <= '0;
             head              <= '0;
             tail              <= '0;
+            youngest          <= 2'(ENTRIES - 1);
             count             <= '0;
             list_toggle       <= 1'b0;
+            header_write      <= '0;
+            header_read       <= '0;
+            header_count      <= '0;
             engine_running    <= '0;
             engine_entry      <= '0;
             engine_level      <= '0;
@@ -585,8 +657,9 @@ module strip_dispatcher
                     entry_kill[tail]     <= 1'b0;
                     entry_ready[tail]    <= '0;
                     list_toggle <= !list_toggle;
-                    tail  <= tail + 1'b1;
-                    count <= count + 1'b1;
+                    tail     <= tail + 1'b1;
+                    youngest <= tail;
+                    count    <= count + 1'b1;
                 end
                 if (do_rows)
                     for (int l = 0; l < LEVELS; l++)
@@ -599,8 +672,9 @@ module strip_dispatcher
                     // Queue a frame dropped before it had a slot as already ended
                     entry_state[tail] <= ENTRY_ENDED;
                     list_toggle <= !list_toggle;
-                    tail  <= tail + 1'b1;
-                    count <= count + 1'b1;
+                    tail     <= tail + 1'b1;
+                    youngest <= tail;
+                    count    <= count + 1'b1;
                 end
                 if (do_drop || do_abort) entry_kill[message_target] <= 1'b1;
             end
@@ -623,13 +697,44 @@ module strip_dispatcher
                 end
             end
 
-            if (do_emit) begin
-                // Publish the end of the oldest frame
+            if (do_collapse) begin
+                // Queue the ended drop's header behind the entry before it, and give back its entry and hit list
                 settle <= 3'd6;
-                frame_end_valid   <= 1'b1;
-                entry_state[head] <= ENTRY_FREE;
-                head  <= head + 1'b1;
-                count <= count - 1'b1;
+                entry_state[youngest] <= ENTRY_FREE;
+                entry_following[youngest - 1'b1] <= entry_following[youngest - 1'b1] + 1'b1;
+                header_write <= header_write + 1'b1;
+                header_count <= header_count + 1'b1;
+                list_toggle  <= !list_toggle;
+                tail     <= youngest;
+                youngest <= youngest - 1'b1;
+                count    <= count - 1'b1;
+            end
+
+            if (do_emit) begin
+                // Publish the end of the oldest frame, and keep its entry while drops follow it
+                settle <= 3'd6;
+                frame_end_valid <= 1'b1;
+                if (emit_alone) begin
+                    entry_state[head] <= ENTRY_FREE;
+                    head  <= head + 1'b1;
+                    count <= count - 1'b1;
+                end else begin
+                    entry_state[head] <= ENTRY_PUBLISHED;
+                end
+            end
+
+            if (do_emit_header) begin
+                // Publish the next queued drop and free the entry after its last one
+                settle <= 3'd6;
+                frame_end_valid <= 1'b1;
+                header_read  <= header_read + 1'b1;
+                header_count <= header_count - 1'b1;
+                entry_following[head] <= entry_following[head] - 1'b1;
+                if (header_last) begin
+                    entry_state[head] <= ENTRY_FREE;
+                    head  <= head + 1'b1;
+                    count <= count - 1'b1;
+                end
             end
 
             if (do_start) begin
@@ -740,6 +845,18 @@ module strip_dispatcher
             frame_end.long_flag        <= entry_long[head];
         end
 
+        if (do_emit_header) begin
+            frame_end.hit_list         <= !entry_list[head];
+            frame_end.frame_number     <= header_out.frame_number;
+            frame_end.set_number       <= header_out.set_number;
+            frame_end.detect_threshold <= header_out.detect_threshold;
+            frame_end.unfinished       <= '0;
+            frame_end.valid            <= 1'b0;
+            frame_end.aborted          <= header_out.aborted;
+            frame_end.drop_reason      <= header_out.drop_reason;
+            frame_end.long_flag        <= header_out.long_flag;
+        end
+
         if (do_start) begin
             engine_strip[free_engine]          <= start_strip;
             rows_address                       <= {assign_entry, start_level};
@@ -805,9 +922,20 @@ module strip_dispatcher
     always_ff @(posedge clk_core) begin
         for (int e = 0; e < ENGINES; e++)
             if (done_counted[e])
-                assert (entry_state[done_entry[e]] != ENTRY_FREE && !(do_emit && done_entry[e] == head))
+                assert (entry_state[done_entry[e]] != ENTRY_FREE && !(do_emit && done_entry[e] == head)
+                        && !(do_collapse && done_entry[e] == youngest))
                     else $fatal(1, "engine %0d finished a window of frame entry %0d after its end of frame", e,
                                 done_entry[e]);
+    end
+
+    // Check that a new entry has no drop queued behind it and that the header queue never overruns
+    always_ff @(posedge clk_core) begin
+        if (do_frame_start || do_drop_unslotted)
+            assert (entry_following[tail] == '0)
+                else $fatal(1, "frame entry %0d taken with %0d drops still queued behind it", tail, entry_following[tail]);
+        if (do_collapse)
+            assert (header_count != 5'(HEADERS) && entry_state[youngest - 1'b1] != ENTRY_FREE)
+                else $fatal(1, "drop queued with %0d headers held behind a free entry", header_count);
     end
 
     // Check that a start hands out exactly the next strip of its own frame

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import copy
 import os
 import subprocess
 import sys
@@ -504,6 +505,111 @@ def test_drop_without_slot(binary, width, height):
     print('  drop without a slot published between frames 20 and 22, %d hits exact in each' % len(expected))
 
 
+def test_drop_burst(binary, width, height):
+    """Drops one line apart behind a long frame free their slots at once and publish their headers in frame order."""
+    # Make the one-row level of frame 40 run every tree, so that its last strip holds an engine long after the
+    # other strips, and the idle engines would take the next frame if nothing held it
+    table = reference.levels(width, height)
+    level = max(index for index, geometry in enumerate(table) if geometry[2])
+    first = sum(g[2] * g[3] for g in table[:level])
+    pyramids = [standard_pyramid(width, height, 57), standard_pyramid(width, height, 58)]
+    pyramids[0], trees = reference.mark_windows(pyramids[0], reference.random_trees(2048, np.random.default_rng(59)),
+                                                width, height, range(first, first + table[level][2] * table[level][3]),
+                                                2048)
+    line = 1400
+    bound = 5 * CYCLES_PER_MICROSECOND
+    case = Case('drop_burst', width, height, binary)
+    case.lines += ['memory 30 10']
+    case.model(trees)
+    case.load(0, pyramids[0])
+    case.load(1, pyramids[1])
+    case.load(2, pyramids[1])
+
+    # Keep frame 40 in evaluation past the burst, ended by its deadline
+    case.frame(0, 40, 2048, 0, deadline=1500)
+    case.lines.append('wait 2000')
+
+    # Drop ten frames one line apart, seven with a slot and three still waiting for one
+    drops = []
+    reused = 0
+    slots = [1, 2, 3, 1, 2, 3, 1, 2, 1, 3]
+    for index, slot in enumerate(slots):
+        number, reason, long_flag = 41 + index, 1 + index % 3, index % 2
+        if slot == 3:
+            drops.append((number, slot, reason, 200 + index, 0, long_flag))
+            case.lines += ['wait %d' % line, 'mark drop%d' % number,
+                           'drop 3 %d %d %d %d' % (number, reason, 200 + index, long_flag)]
+            continue
+        if index >= 2:
+            reused += 1
+            case.lines.append('waitfree %d' % reused)
+        threshold = -100 * (index + 1)
+        drops.append((number, slot, reason, number & 255, threshold, long_flag))
+        case.lines += ['start %d %d 16 %d 0 %d %d' % (slot, number, threshold & ((1 << 27) - 1), number & 255,
+                                                        long_flag),
+                       'wait %d' % line, 'mark drop%d' % number, 'drop %d %d %d' % (slot, number, reason)]
+    case.lines.append('waitfree %d' % (reused + 2))
+
+    # Capture the next frame into a drained slot while frame 40 is still evaluated
+    case.lines.append('mark good')
+    case.frame(1, 51, 16, -2000)
+    case.lines += ['waitend 12', 'waitfree 9', 'waitidle']
+
+    # Queue three more drops behind a long frame and reset the core before they publish
+    case.frame(0, 60, 2048, 0, deadline=1500)
+    case.lines.append('wait 2000')
+    for number, slot in ((61, 2), (62, 3), (63, 1)):
+        if slot == 3:
+            case.lines += ['wait %d' % line, 'drop 3 %d 2 %d 1' % (number, number)]
+        else:
+            case.lines += ['start %d %d 16 0 0 %d' % (slot, number, number), 'wait %d' % line,
+                           'drop %d %d 2' % (slot, number)]
+    case.lines += ['wait %d' % line, 'reset 20']
+    case.frame(2, 64, 16, -2000)
+    case.lines += ['waitend 13', 'waitidle']
+    log = case.run()
+
+    # Check the slot releases against the drops
+    delays = {}
+    for number, slot, _, _, _, _ in drops:
+        if slot != 3:
+            dropped = log.marks['drop%d' % number]
+            released = [f[0] for f in log.frees if f[1] == slot and f[0] >= dropped]
+            delays[number] = released[0] - dropped if released else None
+    late = ['%d after %s cycles' % (n, d) for n, d in delays.items() if d is None or d > bound]
+    check(not late, 'slots of dropped frames released later than %d cycles after the drop: %s' % (
+        bound, ', '.join(late)))
+
+    # Check the headers in frame order with the fields of their messages
+    numbers = [end[2] for end in log.ends]
+    check(numbers == list(range(40, 52)) + [64], 'frames ended in the order %s' % numbers)
+    first = log.ends[0]
+    check(first[6] == 1 and first[0] > log.marks['drop50'], 'frame 40 end %s, expected after the last drop' % (first,))
+    for end, (number, slot, reason, set_number, threshold, long_flag) in zip(log.ends[1:11], drops):
+        check(end[3:] == (set_number, threshold, 0, 0, 0, reason, long_flag),
+              'drop %d end %s, expected set %d, threshold %d, reason %d, LONG %d' % (
+                  number, end, set_number, threshold, reason, long_flag))
+        check(end[1] != first[1], 'drop %d on the list of frame 40' % number)
+    good, after_reset = log.ends[11], log.ends[12]
+    check(good[6] == 1 and good[5] == 0, 'frame 51 end %s' % (good,))
+    check(after_reset[6] == 1 and after_reset[5] == 0 and after_reset[0] > log.marks['released'],
+          'frame 64 end %s' % (after_reset,))
+
+    # Check the evaluated frames against the model
+    full, _ = evaluate(pyramids[0], trees, 2048, 0)
+    before = copy.copy(log)
+    before.hits = [h for h in log.hits if h[0] <= good[0]]
+    before.ends = log.ends[:12]
+    frames = before.frame_hits()
+    check(set(frames[0]) <= set(full), 'frame 40 has a hit the reference lacks')
+    expected, _ = evaluate(pyramids[1], trees, 16, -2000)
+    compare_hits(frames[11], expected, 'frame 51')
+    compare_hits(sorted((h[2], h[3], h[4], h[5]) for h in log.hits if h[0] > log.marks['released']), expected,
+                 'frame 64 after the reset')
+    print('  %d drops, every slot released within %d cycles of its drop, headers in frame order, frames 51 and 64 '
+          '%d hits exact, the queued drops gone with the reset' % (len(drops), max(delays.values()), len(expected)))
+
+
 def test_empty_model(binary, width, height):
     """A tree count of 0 makes every window a hit with score 0."""
     pyramid = standard_pyramid(width, height, 60)
@@ -695,7 +801,7 @@ def main():
     tests = [('frames', test_frames), ('unaligned', None), ('abort_stale', test_abort_stale),
              ('deadline', test_deadline), ('deadline_cut', test_deadline_cut), ('end_cycle', test_end_cycle),
              ('split', test_split), ('drop', test_drop),
-             ('drop_without_slot', test_drop_without_slot),
+             ('drop_without_slot', test_drop_without_slot), ('drop_burst', test_drop_burst),
              ('empty_model', test_empty_model), ('progressive', test_progressive),
              ('core_reset', test_core_reset), ('group_fetch', test_group_fetch),
              ('throughput', test_throughput)]
