@@ -199,21 +199,30 @@ module strip_dispatcher
     logic [1:0][ENGINES-1:0]  eligible;
     logic [1:0]               position_live, position_unassigned, position_readable;
     logic [1:0]               live_late, unassigned_late, readable_late;
-    logic [ENTRIES-1:0]       entry_readable, entry_ending;
-    logic                     youngest_dropped, collapse_ready;
+    logic [ENTRIES-1:0]       entry_readable, entry_ending, entry_none_left, entry_dropping, entry_collapsible;
+    logic                     collapse_ready;
+
+    // Register the zero test of the window counts, which delays only the end of a frame whose windows are all done
+    always_ff @(posedge clk_core) begin
+        for (int x = 0; x < ENTRIES; x++)
+            entry_none_left[x] <= entry_remaining[x] == '0;
+    end
 
     always_comb begin
         for (int x = 0; x < ENTRIES; x++)
             entry_ending[x] = entry_state[x] == ENTRY_RUNNING
-                           && (entry_kill[x] || (entry_complete[x] && (entry_remaining[x] == '0 || entry_expired[x])));
+                           && (entry_kill[x] || (entry_complete[x] && (entry_none_left[x] || entry_expired[x])));
     end
 
     // A dropped frame is always the youngest, and once ended it can leave the table if an older entry remains
-    always_comb begin
-        youngest_dropped = count != '0 && entry_reason[youngest] != '0;
-        collapse_ready   = youngest_dropped && count >= 3'd2 && entry_state[youngest] == ENTRY_ENDED
-                        && entry_following[youngest] == '0 && header_count != 5'(HEADERS);
+    always_ff @(posedge clk_core) begin
+        for (int x = 0; x < ENTRIES; x++) begin
+            entry_dropping[x]    <= entry_state[x] == ENTRY_RUNNING && entry_reason[x] != '0;
+            entry_collapsible[x] <= entry_state[x] == ENTRY_ENDED && entry_reason[x] != '0 && entry_following[x] == '0;
+        end
     end
+
+    assign collapse_ready = count >= 3'd2 && entry_collapsible[youngest] && header_count != 5'(HEADERS);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -243,8 +252,7 @@ module strip_dispatcher
 
             // Move an ended drop into the header queue, and keep new frames out of the table until it has left
             collapse   <= collapse_ready;
-            entry_wait <= count == 3'(ENTRIES) || (youngest_dropped && entry_state[youngest] == ENTRY_RUNNING)
-                       || collapse_ready;
+            entry_wait <= count == 3'(ENTRIES) || (count != '0 && entry_dropping[youngest]) || collapse_ready;
 
             // Emit the oldest ended frame once its hits have left, then the drops that follow it on the other list
             emit        <= count != '0 && entry_state[head] == ENTRY_ENDED && !hits_pending[entry_list[head]];
@@ -301,7 +309,7 @@ module strip_dispatcher
         for (int x = ENTRIES - 1; x >= 0; x--) begin
             if (entry_ending[x]) begin
                 ending_entry <= 2'(x);
-                ending_cut   <= entry_kill[x] || entry_remaining[x] != '0;
+                ending_cut   <= entry_kill[x] || !entry_none_left[x];
             end
         end
 
