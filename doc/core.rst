@@ -105,7 +105,24 @@ Fields are listed from the most significant bit. A field that a message does not
 Frames
 ------
 
-The dispatcher keeps up to four frames in start order. Only the two oldest are evaluated, so the two hit lists are never shared. Each ``FRAME_START`` takes the other hit list from the one before, dropped frames included, and the end of frame names the list. Suppression must clear a list whose end of frame has ``valid`` low, because hits of a frame may leave before the frame is dropped.
+The dispatcher keeps up to four frames in start order in its frame table, and the headers of up to 16 dropped frames in a header queue behind them. Only the two oldest frames of the table are evaluated, so the two hit lists are never shared. Each frame that enters the table takes the other hit list from the one before it, and the end of frame names the list. Suppression must clear a list whose end of frame has ``valid`` low, because hits of a frame may leave before the frame is dropped.
+
+Dropped frames
+~~~~~~~~~~~~~~
+
+A frame is dropped only while it is the youngest, so its header must wait for every older frame to be published. It waits in the header queue instead of the table, so that a long evaluation ahead of it never fills the table and the core keeps taking frame messages. Once a dropped frame has ended, which stops its engines and starts its slot release, and an older frame is still in the table, the dispatcher moves the frame's header into the queue and gives back its table entry. The older frame's count of following drops goes up by one, and the hit-list toggle goes back, so the next frame takes the list of the dropped one. A ``FRAME_DROP`` without a slot enters the table as an ended frame and leaves it the same way. While the youngest frame has been dropped and has not yet left the table, a new frame (``FRAME_START`` or a ``FRAME_DROP`` without a slot) waits in the dispatcher. The wait lasts until the frame's ending, which follows the release of the slot ended before it, so it takes a few microseconds.
+
+The end of frame of the oldest frame is published first, then the headers that follow it, each once its list has no hit pending, and only then is its entry freed. Every header that follows a frame names the other list from that frame. The second frame of the table is not evaluated while drops follow the first, because it holds their list. A header carries the same fields as the end of frame of a dropped frame published from the table (``unfinished`` 0, ``valid`` low), so suppression cannot tell the two apart.
+
+==================================  ===============  =====================================
+Field                               Storage          Use
+==================================  ===============  =====================================
+header queue, 16 x 71 bits          distributed RAM  frame and set numbers, threshold,
+                                                     ``ABORTED``, drop reason, ``LONG``
+drops following each entry          flip-flops       emission order, second-frame hold
+==================================  ===============  =====================================
+
+When the queue is full, a dropped frame keeps its table entry as an ended frame and is published from there. The core stops taking frame messages only when a new frame finds all four entries taken. With one frame in evaluation, 16 drops fill the queue and three more the table, and the ``FRAME_START`` of the next frame then waits until the oldest frame ends. A core reset empties the queue and the counts together with the table, so the queued drops publish no header.
 
 Strips are handed out in level then strip order, a strip starting once the first 24 plane rows of its level are readable. When the older frame has no strip left to start, an idle engine asks the engine with the most window rows not yet started (the lowest level, strip and engine number on a tie) for the lower half of them. The owner works out a split row in every cycle from its own issue row and answers a request with the one from the cycle before, keeping the rows above it. That row lies at least two rows past the issue row it came from, and the issue row moves by at most one row a cycle, so a split never hands out a row already begun. A strip needs three rows not yet started, counted from that issue row, to be split (the current row and at least two more). Only then does the dispatcher go on to the newer frame.
 
@@ -361,6 +378,11 @@ Test              Checks
                   windows adding up to the frame's windows in every frame
 ``split``         idle engines split a heavy strip, the frame exact
 ``drop``          a dropped frame ends without evaluation, the next frame exact
+``drop_burst``    a frame evaluated for 1.2 ms, its last strip alone for most of that time, ten frames
+                  dropped one line apart behind it (seven with a slot, three without), every slot
+                  released within 5 us of its drop, the headers in frame order with their fields, the
+                  next frame exact, and three more drops queued behind a long frame that a core reset
+                  removes
 ``empty_model``   a tree count of 0 makes every window a hit of score 0
 ``progressive``   rows become readable an eighth at a time, strips start before the frame completes,
                   and two frames are exact
@@ -371,7 +393,7 @@ Test              Checks
 ``throughput``    every window runs 512 trees, engine cycles per window-tree below 4.4
 ================  ===================================================================================
 
-The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads. Every test also runs the dispatcher's two checks of the strip lookup and the engine's check that an issue decided ahead has the room, rows and band ports of the issue phase, which stop the testbench at the first failure and print the failed check on its output. Without the hit queue's room in the decision, ``empty_model`` stops with ``tree 0 issued at row 0 column 10 without room, rows or band ports``.
+The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads. ``drop_burst`` fails when dropped frames keep their table entries, because the fourth drop's ``FRAME_START`` then waits for the first frame to end, and it fails with ``frame 51: 2 hits, expected 754`` when the second frame is evaluated while drops follow the first. Every test also runs the dispatcher's two checks of the strip lookup and the engine's check that an issue decided ahead has the room, rows and band ports of the issue phase, which stop the testbench at the first failure and print the failed check on its output. Without the hit queue's room in the decision, ``empty_model`` stops with ``tree 0 issued at row 0 column 10 without room, rows or band ports``.
 
 The same command runs ``run_loader.py``, which places one band loader at 640x480 between a memory model and an engine model, checks every band write against the strip integral of ``model/trees.py`` and every ready-row count against the writes before it, and repeats this with random start values.
 
