@@ -283,7 +283,7 @@ In the top-level ``smoke`` scenario at 160x120 (``tests/top/run --tests smoke``)
 Timing
 ------
 
-Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, for the smaller engine under ``runs/engine-area-1``, for the registered controls and fan-out under ``runs/core-ooc-3``, for the engine with two loader lanes under ``runs/lanes-1``, for the fetch choice and the block RAM output registers under ``runs/core-ooc-4``, for the registered loader returns, the issue decided ahead and the registered hit ready under ``runs/core-ooc-5``, for the registered message input under ``runs/core-ooc-7``, for the model store's registered read index under ``runs/core-ooc-8``, and for the band select in pairs under ``runs/core-ooc-6``. The script's third argument selects the placer (``heap`` by default, ``static`` as in the complete design's flow), and the runs of ``runs/core-ooc-8`` use the static placer. With ``floorplan`` as the fourth argument (``run.sh TOP SEED PLACER floorplan``), ``flow/floorplan.py`` binds the core's block RAMs to camera 0's sites of the complete design. With ``span`` as the fourth argument (``run.sh TOP SEED PLACER span``), ``rtl/core/ooc/span.py`` binds the block RAMs before placement to camera 0's sites of ``flow/floorplan.py``, and an engine alone to the sites of engine 1, so that every engine's ten bands lie on consecutive sites of one row as in the complete design. Every run writes nextpnr's detailed timing report, so ``flow/path_report.py`` can time each of its endpoints.
+Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, for the smaller engine under ``runs/engine-area-1``, for the registered controls and fan-out under ``runs/core-ooc-3``, for the engine with two loader lanes under ``runs/lanes-1``, for the fetch choice and the block RAM output registers under ``runs/core-ooc-4``, for the registered loader returns, the issue decided ahead and the registered hit ready under ``runs/core-ooc-5``, for the registered message input under ``runs/core-ooc-7``, for the model store's registered read index under ``runs/core-ooc-8``, for the band select in pairs under ``runs/core-ooc-6``, and for the header queue of dropped frames under ``runs/dispatch-2``. The script's third argument selects the placer (``heap`` by default, ``static`` as in the complete design's flow), and the runs of ``runs/core-ooc-8`` use the static placer. With ``floorplan`` as the fourth argument (``run.sh TOP SEED PLACER floorplan``), ``flow/floorplan.py`` binds the core's block RAMs to camera 0's sites of the complete design. With ``span`` as the fourth argument (``run.sh TOP SEED PLACER span``), ``rtl/core/ooc/span.py`` binds the block RAMs before placement to camera 0's sites of ``flow/floorplan.py``, and an engine alone to the sites of engine 1, so that every engine's ten bands lie on consecutive sites of one row as in the complete design. Every run writes nextpnr's detailed timing report, so ``flow/path_report.py`` can time each of its endpoints.
 
 ==================  ======================  ======================  ==========================================
 Top                 ``clk_core``            ``clk_sys``             Note
