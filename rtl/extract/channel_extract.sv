@@ -121,7 +121,7 @@ module channel_extract #(
     assign beat_end = at[3];
 
     // Keep a one-hot copy of the phase for the wide multiplexers, and a copy of the beat end
-    // for the issue decision, which is placed apart from the pipeline
+    // for the pixel handshake, which is placed apart from the pipeline
     logic decide;
 
     (* keep *) always_ff @(posedge clk) begin
@@ -141,7 +141,6 @@ module channel_extract #(
     logic        waiting_first [3];
     logic        source_parity [3];
     logic        input_waiting, input_waiting_first, input_dropped;
-    logic [1:0]  input_frame;
     logic        frame_parity;
     logic        row_ready [1:2], row_first [1:2], row_parity [1:2];
     logic        row_pending [1:2], pending_first [1:2];
@@ -172,12 +171,11 @@ module channel_extract #(
     logic [1:0] owner;
 
     logic       issue;
-    logic [1:0] chosen;
+    logic [1:0] choice, chosen;
     logic [4:0] inflight;
     logic [OUTPUT_LOG2:0] output_count;
-    logic       credit;
     logic       aborting;
-    operation_t issued;
+    operation_t choice_operation, upcoming, issued;
 
     // Describe each level's next operation during the beat, so that phase 3 only chooses
     logic in_level [3], makes_cell [3], row_done [3], level_done [3], column_zero [3];
@@ -215,16 +213,15 @@ module channel_extract #(
             row_next[level]    <= level_row[level] + 9'd1;
             slot_next[level]   <= next_slot(level_slot[level]);
         end
-
-        credit     <= 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
     end
 
     // Count frame starts modulo 4. A pixel carries the count of its own frame, and an abort is
     // always for the newest frame started, so its pixels are known even before they arrive.
-    logic [1:0] start_count;
+    logic [1:0] start_count, start_next;
     logic [3:0] dropped, dropped_next;
 
     always_comb begin
+        start_next = rst ? 2'd0 : start_count + 2'(frame_start);
         dropped_next = dropped;
         if (frame_start) dropped_next[start_count + 2'd1] = 1'b0;
         if (abort) dropped_next[start_count] = 1'b1;
@@ -232,9 +229,8 @@ module channel_extract #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) start_count <= '0;
-        else     start_count <= start_count + 2'(frame_start);
-        dropped <= dropped_next;
+        start_count <= start_next;
+        dropped     <= dropped_next;
     end
 
     // Sample the input a cycle before the decision. A valid source holds its pixel until it
@@ -244,11 +240,12 @@ module channel_extract #(
         input_waiting       <= pixel_valid && !beat_end && !dropped_next[pixel_frame];
         input_dropped       <= pixel_valid && !beat_end && dropped_next[pixel_frame];
         input_waiting_first <= pixel_first;
-        input_frame         <= pixel_frame;
     end
 
     // A level that starts a row step owns the pipeline until the step ends, so one set of
     // contexts serves every level. Levels 4 and 8 start a row step only once the whole row is stored.
+    logic zero_blocked, zero_free, zero_pixel, zero_opens;
+
     always_comb begin
         for (int level = 0; level < 3; level++) begin
             consumes[level]   = !level_active[level] || in_level[level];
@@ -260,51 +257,91 @@ module channel_extract #(
             discard[level]    = !level_active[level] && waiting[level] && !waiting_first[level];
         end
         discard[0] = discard[0] || input_dropped;
+
+        // Level 0 depends on the pixel sampled in the last cycle, so only its cases are prepared
+        zero_blocked = owned && owner != 2'd0;
+        zero_free    = !zero_blocked && level_active[0] && !in_level[0];
+        zero_pixel   = !zero_blocked && level_active[0] && in_level[0];
+        zero_opens   = !zero_blocked && !level_active[0];
+    end
+
+    // Prepare the decision and the operation in the cycle before it. The state they read changes
+    // only at a decision, an abort or a reset, so an abort or a reset in that cycle skips a beat.
+    always_comb begin
+        choice = 2'd0;
+        if (can_issue[2]) choice = 2'd2;
+        else if (can_issue[1]) choice = 2'd1;
+
+        choice_operation.valid      = 1'b0;
+        choice_operation.level      = choice;
+        choice_operation.parity     = level_active[choice] ? level_parity[choice] : source_parity[choice];
+        choice_operation.column     = level_active[choice] ? level_column[choice] : 10'd0;
+        choice_operation.row        = level_active[choice] ? level_row[choice] : 9'd0;
+        choice_operation.slot       = level_active[choice] ? level_slot[choice] : 2'd0;
+        choice_operation.has_pixel  = consumes[choice];
+        choice_operation.makes_cell = level_active[choice] && makes_cell[choice];
+        choice_operation.column_inside = !level_active[choice] || column_inside[choice];
+        choice_operation.bottom     = level_active[choice] && level_done[choice];
+        choice_operation.stores     = level_active[choice] && stores[choice];
+        choice_operation.back       = level_active[choice] ? back[choice] : 10'd0;
+        choice_operation.pair       = pair[choice];
+        choice_operation.top        = level_active[choice] ? top[choice] : 3'b111;
+        choice_operation.left_edge  = !level_active[choice] || left_edge[choice];
+    end
+
+    logic ready_ahead, issues_anyway, needs_pixel, needs_first;
+    logic takes_pixel, opens_frame, keeps_owner;
+    logic chosen_active, chosen_row_done, chosen_level_done;
+    logic takes_row [1:2];
+
+    always_ff @(posedge clk) begin
+        ready_ahead   <= at[2] && !rst && !abort && 32'(output_count) + 32'(inflight) < (1 << OUTPUT_LOG2);
+        chosen        <= choice;
+        upcoming      <= choice_operation;
+        issues_anyway <= can_issue[1] || can_issue[2] || zero_free;
+        needs_pixel   <= zero_pixel;
+        needs_first   <= zero_opens;
+        takes_pixel   <= choice == 2'd0 && consumes[0];
+        opens_frame   <= choice == 2'd0 && !level_active[0];
+        keeps_owner   <= !(level_active[choice] && row_done[choice]);
+        chosen_active     <= level_active[choice];
+        chosen_row_done   <= row_done[choice];
+        chosen_level_done <= level_done[choice];
+        for (int level = 1; level < 3; level++)
+            takes_row[level] <= choice == 2'(level) && consumes[level] && starts_row[level];
     end
 
     // Kill an aborted frame inside the unit only if it is the last one opened at the input and no
     // frame has started since. Otherwise it has not arrived yet, and its pixels are dropped.
-    logic current;
+    // The sampled pixel's frame is compared a cycle early with the count and the count after it.
+    logic current, pixel_newest, pixel_after;
 
     always_ff @(posedge clk) begin
+        pixel_newest <= pixel_frame == start_next;
+        pixel_after  <= pixel_frame == start_next + 2'd1;
         if (rst) current <= 1'b0;
-        else if (issue && chosen == 2'd0 && !level_active[0]) current <= input_frame == start_count + 2'(frame_start);
+        else if (issue && opens_frame) current <= frame_start ? pixel_after : pixel_newest;
         else if (frame_start) current <= 1'b0;
     end
 
     assign aborting = abort && current;
 
+    // Cancel a level 0 operation whose pixel was withdrawn, as a FIFO reset does
     always_comb begin
-        chosen = 2'd0;
-        if (can_issue[2]) chosen = 2'd2;
-        else if (can_issue[1]) chosen = 2'd1;
-        // Cancel a level 0 operation whose pixel was withdrawn, as a FIFO reset does
-        issue = !rst && decide && credit && !abort && (can_issue[0] || can_issue[1] || can_issue[2])
-             && !(chosen == 2'd0 && consumes[0] && !pixel_valid);
-
-        issued.valid      = issue;
-        issued.level      = chosen;
-        issued.parity     = level_active[chosen] ? level_parity[chosen] : source_parity[chosen];
-        issued.column     = level_active[chosen] ? level_column[chosen] : 10'd0;
-        issued.row        = level_active[chosen] ? level_row[chosen] : 9'd0;
-        issued.slot       = level_active[chosen] ? level_slot[chosen] : 2'd0;
-        issued.has_pixel  = consumes[chosen];
-        issued.makes_cell = level_active[chosen] && makes_cell[chosen];
-        issued.column_inside = !level_active[chosen] || column_inside[chosen];
-        issued.bottom     = level_active[chosen] && level_done[chosen];
-        issued.stores     = level_active[chosen] && stores[chosen];
-        issued.back       = level_active[chosen] ? back[chosen] : 10'd0;
-        issued.pair       = pair[chosen];
-        issued.top        = level_active[chosen] ? top[chosen] : 3'b111;
-        issued.left_edge  = !level_active[chosen] || left_edge[chosen];
+        issue = !rst && ready_ahead && !abort
+             && (issues_anyway || (input_waiting && pixel_valid && (needs_pixel || (needs_first && input_waiting_first))));
+        issued = upcoming;
+        issued.valid = issue;
     end
 
     // Neither port moves a beat while the unit is in reset
-    assign pixel_ready  = !rst && decide && ((issue && chosen == 2'd0 && consumes[0]) || (discard[0] && !abort));
-    assign row_taken[1] = (issue && chosen == 2'd1 && consumes[1] && starts_row[1]) || discard[1];
-    assign row_taken[2] = (issue && chosen == 2'd2 && consumes[2] && starts_row[2]) || discard[2];
+    assign pixel_ready  = !rst && decide && ((issue && takes_pixel) || (discard[0] && !abort));
+    assign row_taken[1] = (issue && takes_row[1]) || discard[1];
+    assign row_taken[2] = (issue && takes_row[2]) || discard[2];
 
+    // Copy the state of the frame last opened, so that a completed row need not select it
     logic dead [2];
+    logic opened_live;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -313,34 +350,37 @@ module channel_extract #(
             owned <= 1'b0;
             dead[0] <= 1'b0;
             dead[1] <= 1'b0;
+            opened_live <= 1'b1;
         end else if (aborting) begin
             // Drop the newest frame, whether its pixels are still arriving or only its last rows are
             // left, and keep the last rows of an earlier one
             dead[frame_parity] <= 1'b1;
+            opened_live <= 1'b0;
             level_active[0] <= 1'b0;
             for (int level = 1; level < 3; level++)
                 if (level_parity[level] == frame_parity) level_active[level] <= 1'b0;
             if (owner == 2'd0 || level_parity[owner] == frame_parity) owned <= 1'b0;
         end else if (issue) begin
             // Hold the pipeline for the chosen level until the last column of its row step
-            owned <= !(level_active[chosen] && row_done[chosen]);
+            owned <= keeps_owner;
             owner <= chosen;
 
-            if (!level_active[chosen]) begin
+            if (!chosen_active) begin
                 level_active[chosen] <= 1'b1;
                 level_column[chosen] <= 10'd1;
                 level_row[chosen]    <= 9'd0;
                 level_slot[chosen]   <= 2'd0;
-                level_parity[chosen] <= source_parity[chosen];
+                level_parity[chosen] <= upcoming.parity;
                 if (chosen == 2'd0) begin
                     frame_parity <= !frame_parity;
                     dead[!frame_parity] <= 1'b0;
+                    opened_live <= 1'b1;
                 end
-            end else if (row_done[chosen]) begin
+            end else if (chosen_row_done) begin
                 level_column[chosen] <= 10'd0;
                 level_row[chosen]    <= row_next[chosen];
                 level_slot[chosen]   <= slot_next[chosen];
-                if (level_done[chosen]) level_active[chosen] <= 1'b0;
+                if (chosen_level_done) level_active[chosen] <= 1'b0;
             end else begin
                 level_column[chosen] <= column_next[chosen];
             end
@@ -384,7 +424,7 @@ module channel_extract #(
         end else begin
             // Ignore a row that a killed frame completes after its abort, which could otherwise open a level
             for (int level = 1; level < 3; level++) begin
-                if (row_done_pulse[level] && !dead[frame_parity]) begin
+                if (row_done_pulse[level] && opened_live) begin
                     row_pending[level]   <= 1'b1;
                     pending_first[level] <= row_done_first[level];
                 end
