@@ -129,7 +129,7 @@ Frame ends and aborts
 
 The unit counts ``frame_start`` pulses modulo 4, and every pixel carries in ``pixel_frame`` the count that includes its own frame's start. The start of a frame must reach the unit before its first pixel is taken. It may come much earlier, while up to three earlier frames are still arriving or finishing their border rows.
 
-``abort`` always drops the newest frame started. A ``frame_start`` in the same cycle belongs to the next frame, which is kept. If the dropped frame is the last one that level 0 has opened, its pixels and its cells still in the unit are discarded, also when its last pixel has been taken and only its last rows are left, and none of its cells leaves the unit from the cycle of the abort on. Cells delivered earlier are not recalled. Every pixel that carries the dropped frame's number is discarded, first pixel included, so a frame aborted before it arrives is dropped whole, while the last rows of an earlier frame are finished. The mark is cleared when the fourth later start reuses the number. ``cell_valid`` is low in every cycle in which ``abort`` is high.
+``abort`` always drops the newest frame started. A ``frame_start`` in the same cycle belongs to the next frame, which is kept. If the dropped frame is the last one that level 0 has opened, its pixels and its cells still in the unit are discarded, also when its last pixel has been taken and only its last rows are left, and none of its cells leaves the unit from the cycle of the abort on. Cells delivered earlier are not recalled. Every pixel that carries the dropped frame's number is discarded, first pixel included, so a frame aborted before it arrives is dropped whole, while the last rows of an earlier frame are finished. The mark is cleared when the fourth later start reuses the number. ``cell_valid`` is low in every cycle in which ``abort`` is high. The scheduler prepares each decision in the cycle before it, so no operation is issued at a decision that follows an abort or a reset by one cycle.
 
 While ``rst`` is high, ``pixel_ready`` and ``cell_valid`` stay low, and a reset discards every frame in the unit, including the border rows of a complete one. The first pixel after a reset must carry ``pixel_first``.
 
@@ -145,7 +145,7 @@ The testbenches compare against the bit-exact model in ``model/channels.py``. To
    tests/unit/extract/run_tests.sh        # lint, LUV and gradient units, 160x120 and 320x240 frames
    tests/unit/extract/run_tests.sh full   # adds two 640x480 frames, also at camera pace
 
-The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points and resets the unit in mid-frame, and then checks that the following frames are exact. The aborts cover a frame whose pixels are arriving, one whose last pixel is in (at once and during its border rows), one not yet arrived whose pixels are still sent (also while the frame before it is still arriving, and with the next frame started before them), and a start in the same cycle as the abort. No cell of the dropped frame may leave the unit in or after the abort cycle. One build starts every register from a random value, so that only the reset decides what the unit does. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
+The LUV testbench checks all 65,536 RGB565 values. The gradient testbench checks every gradient of one channel in [-255, 255] squared and 60,000 random channel triples, a third of them with ties. The frame testbench feeds random, gradient, shape and black-and-white edge frames with random input gaps and output back-pressure, and checks every cell of levels 0, 4 and 8. It also drops frames at several points and resets the unit in mid-frame, and then checks that the following frames are exact. The aborts cover a frame whose pixels are arriving, one whose last pixel is in (at once and during its border rows), one not yet arrived whose pixels are still sent (also while the frame before it is still arriving, and with the next frame started before them), and a start in the same cycle as the abort. No cell of the dropped frame may leave the unit in or after the abort cycle. The testbench also makes every decision again from the unit's state in the cycle of the decision and counts each one that differs as a failure. One build starts every register from a random value, so that only the reset decides what the unit does. Each run ends with a line ``N passed, M failed``, and the script ends with the sum of all runs. A tool that is missing, a testbench that does not build and a run without its closing line all count as failures.
 
 To build the unit out of context and place it at 133 MHz, type:
 

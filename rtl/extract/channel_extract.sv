@@ -163,7 +163,7 @@ module channel_extract #(
     logic [8:0] level_row [3];
     logic [1:0] level_slot [3];
     logic       level_parity [3];
-    logic       can_issue [3];
+    logic       can_issue [1:2];
     logic       consumes [3];
     logic       discard [3];
     logic       starts_row [3];
@@ -250,13 +250,15 @@ module channel_extract #(
         for (int level = 0; level < 3; level++) begin
             consumes[level]   = !level_active[level] || in_level[level];
             starts_row[level] = !level_active[level] || column_zero[level];
-            if (owned && int'(owner) != level) can_issue[level] = 1'b0;
-            else if (owned && level != 0) can_issue[level] = 1'b1;
-            else can_issue[level] = level_active[level] ? (!in_level[level] || waiting[level])
-                                                        : (waiting[level] && waiting_first[level]);
             discard[level]    = !level_active[level] && waiting[level] && !waiting_first[level];
         end
         discard[0] = discard[0] || input_dropped;
+
+        for (int level = 1; level < 3; level++) begin
+            if (owned) can_issue[level] = int'(owner) == level;
+            else can_issue[level] = level_active[level] ? (!in_level[level] || waiting[level])
+                                                        : (waiting[level] && waiting_first[level]);
+        end
 
         // Level 0 depends on the pixel sampled in the last cycle, so only its cases are prepared
         zero_blocked = owned && owner != 2'd0;

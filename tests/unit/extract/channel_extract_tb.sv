@@ -263,6 +263,45 @@ module channel_extract_tb #(
         end
     end
 
+    // Remake every decision from the state of its own cycle, as the unit made it before it prepared
+    // the decision a cycle early. Beats after an abort or a reset in that cycle are skipped.
+    logic early_credit, early_settled;
+    logic live_can [3];
+    logic [1:0] live_chosen;
+    logic live_issue;
+    int decision_failed = 0;
+
+    always_ff @(posedge clk) begin
+        early_credit  <= 32'(dut.output_count) + 32'(dut.inflight) < 16;
+        early_settled <= !rst && !abort_frame;
+    end
+
+    always_comb begin
+        for (int level = 0; level < 3; level++) begin
+            if (dut.owned && int'(dut.owner) != level) live_can[level] = 1'b0;
+            else if (dut.owned && level != 0) live_can[level] = 1'b1;
+            else live_can[level] = dut.level_active[level] ? (!dut.in_level[level] || dut.waiting[level])
+                                                           : (dut.waiting[level] && dut.waiting_first[level]);
+        end
+        live_chosen = live_can[2] ? 2'd2 : (live_can[1] ? 2'd1 : 2'd0);
+        live_issue = !rst && dut.decide && early_credit && early_settled && !abort_frame
+                  && (live_can[0] || live_can[1] || live_can[2])
+                  && !(live_chosen == 2'd0 && dut.consumes[0] && !pixel_valid);
+    end
+
+    always_ff @(posedge clk) begin
+        if (dut.issue !== live_issue
+            || (live_issue && (dut.chosen !== live_chosen || dut.upcoming !== dut.choice_operation
+                               || dut.chosen_active !== dut.level_active[live_chosen]
+                               || dut.chosen_row_done !== dut.row_done[live_chosen]
+                               || dut.chosen_level_done !== dut.level_done[live_chosen]))) begin
+            if (decision_failed < 10)
+                $display("MISMATCH decision at cycle %0d: issue %b, expected %b, level %0d, expected %0d",
+                         cycle, dut.issue, live_issue, dut.chosen, live_chosen);
+            decision_failed <= decision_failed + 1;
+        end
+    end
+
     // Progress and the closing line
     int last_frame_reported = 0;
     always_ff @(posedge clk) begin
@@ -288,14 +327,15 @@ module channel_extract_tb #(
         if (CAMERA != 0) $display("capture FIFO peak %0d pixels", fifo_peak);
         if (skipped(index0, FRAME_PIXELS / 4) != CELLS0 || skipped(index4, FRAME_PIXELS / 16) != CELLS0 / 4
             || skipped(index8, FRAME_PIXELS / 64) != CELLS0 / 16) failed++;
-        $display("%0d passed, %0d failed", passed, failed);
+        if (decision_failed != 0) $display("%0d decisions differ from the reference", decision_failed);
+        $display("%0d passed, %0d failed", passed, failed + decision_failed);
         $finish;
     end
 
     initial begin
         #(64'd400 * PIXELS);
         $display("TIMEOUT after %0d cells of level 0, %0d of level 4, %0d of level 8", index0, index4, index8);
-        $display("%0d passed, %0d failed", passed, failed + 1);
+        $display("%0d passed, %0d failed", passed, failed + decision_failed + 1);
         $finish;
     end
 

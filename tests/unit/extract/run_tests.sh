@@ -79,6 +79,8 @@ frames 160 120 4 random,gradient,shapes,edges && {
     run channel_extract_tb +abort_frame=1 +abort_pixel=0 +abort_keep=1 +early_start=1 +seed=12
     run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +seed=13
     run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +abort_delay=1500 +seed=14
+    # An abort in the cycle before a decision, while border rows are issued
+    run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +abort_delay=1502 +seed=14
     run channel_extract_tb +abort_frame=0 +abort_pixel=19200 +abort_with_start=1 +seed=15
     run channel_extract_tb +abort_frame=1 +abort_pixel=9000 +abort_with_start=1 +seed=16
     run channel_extract_tb +withdraw=1 +seed=9
