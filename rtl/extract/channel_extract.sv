@@ -136,6 +136,13 @@ module channel_extract #(
         end
     end
 
+    // Give the gradient unit and the bin operands their own copies of the phase, equal to it in
+    // every cycle, because the counter's own net spans the whole unit
+    logic [1:0] gradient_phase, bin_phase;
+
+    (* keep *) always_ff @(posedge clk) gradient_phase <= rst ? 2'd0 : phase + 2'd1;
+    (* keep *) always_ff @(posedge clk) bin_phase <= rst ? 2'd0 : phase + 2'd1;
+
     // Pixel sources: the input for level 0, whole stored rows for levels 4 and 8
     logic        waiting [3];
     logic        waiting_first [3];
@@ -588,7 +595,7 @@ module channel_extract #(
     logic [8:0] magnitude, theta;
 
     extract_gradient gradient (
-        .clk, .phase, .gradient_x, .gradient_y, .magnitude, .theta
+        .clk, .phase(gradient_phase), .gradient_x, .gradient_y, .magnitude, .theta
     );
 
     // Stage 11: read the stored gradients of rows t-3 and t-2
@@ -693,7 +700,7 @@ module channel_extract #(
 
     // Pick the multiplier operands one cycle ahead: rows t-3, t-2, t-1 in phases 0, 1, 2
     always_comb begin
-        case (phase)
+        case (bin_phase)
             2'd3: bin_source = stored_oldest11;
             2'd0: bin_source = stored_middle12;
             default: bin_source = newest_gradient;

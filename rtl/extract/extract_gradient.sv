@@ -11,15 +11,17 @@ module extract_gradient (
 
     // Copy the phases this unit uses, to keep their fanout low. The keep on each block stops
     // synthesis from merging copies that compute the same value.
-    logic phase0, phase1, phase3;
+    logic phase2, phase3;
     (* keep *) always_ff @(posedge clk) begin
-        phase0 <= phase == 2'd3;
-        phase1 <= phase == 2'd0;
+        phase2 <= phase == 2'd1;
         phase3 <= phase == 2'd2;
     end
 
-    // Beat 0: square one channel per phase and keep the largest
-    logic signed [8:0] current_x, current_y, delayed_x, delayed_y;
+    // Beat 0: square one channel per phase and keep the largest. The multipliers may be placed far
+    // from the channel registers and from the comparison, so operands, squares and energy are
+    // registered and a channel is compared three cycles after it is selected: channel 0 in phase 3,
+    // channels 1 and 2 in phases 0 and 1 of the next beat.
+    logic signed [8:0] current_x, current_y, operand_x, operand_y, delayed_x, delayed_y;
     logic [16:0] square_x, square_y;
     logic [17:0] energy;
     logic [17:0] best_energy;
@@ -30,6 +32,8 @@ module extract_gradient (
     logic flip;
     logic signed [8:0] folded_x;
     logic [7:0] folded_up;
+    logic [7:0] fold_across, fold_up;
+    logic       fold_left;
     assign flip      = delayed_y < 0 || (delayed_y == 0 && delayed_x < 0);
     assign folded_x  = flip ? -delayed_x : delayed_x;
     assign folded_up = flip ? 8'(-delayed_y) : 8'(delayed_y);
@@ -40,24 +44,36 @@ module extract_gradient (
 
     assign current_x = square_at[1] ? gradient_x[1] : square_at[2] ? gradient_x[2] : gradient_x[0];
     assign current_y = square_at[1] ? gradient_y[1] : square_at[2] ? gradient_y[2] : gradient_y[0];
-    assign energy = {1'b0, square_x} + {1'b0, square_y};
+
+    // Load the first channel in phase 3 and hold in phase 2, whose energy is of the old gradients
+    logic best_load, best_hold;
+    (* keep *) always_ff @(posedge clk) begin
+        best_load <= phase == 2'd2;
+        best_hold <= phase == 2'd1;
+    end
 
     always_ff @(posedge clk) begin
-        square_x  <= 17'(current_x * current_x);
-        square_y  <= 17'(current_y * current_y);
-        delayed_x <= current_x;
-        delayed_y <= current_y;
+        operand_x <= current_x;
+        operand_y <= current_y;
+        square_x  <= 17'(operand_x * operand_x);
+        square_y  <= 17'(operand_y * operand_y);
+        delayed_x <= operand_x;
+        delayed_y <= operand_y;
+        energy      <= {1'b0, square_x} + {1'b0, square_y};
+        fold_across <= (folded_x < 0) ? 8'(-folded_x) : 8'(folded_x);
+        fold_up     <= folded_up;
+        fold_left   <= folded_x < 0;
 
         // Replace only on a strictly larger energy, so the lowest channel wins a tie
-        if (phase1 || (!phase0 && energy > best_energy)) begin
+        if (best_load || (!best_hold && energy > best_energy)) begin
             best_energy <= energy;
-            best_across <= (folded_x < 0) ? 8'(-folded_x) : 8'(folded_x);
-            best_up     <= folded_up;
-            best_left   <= folded_x < 0;
+            best_across <= fold_across;
+            best_up     <= fold_up;
+            best_left   <= fold_left;
         end
     end
 
-    // Beats 1 to 3: four CORDIC and square-root steps per beat
+    // Beats 1 to 3: four CORDIC and square-root steps per beat, each slice from phase 2 to phase 1
     logic signed [17:0] cordic_x [3], cordic_y [3];
     logic signed [13:0] cordic_z [3];
     logic [17:0] remainder [3];
@@ -88,10 +104,10 @@ module extract_gradient (
         logic [1:0] slice_phase;
         logic       cordic_load, angle_load, root_load;
         (* keep *) always_ff @(posedge clk) begin
-            slice_phase <= phase + 2'd1;
-            cordic_load <= phase == 2'd3;
-            angle_load  <= phase == 2'd3;
-            root_load   <= phase == 2'd3;
+            slice_phase <= phase + 2'd3;
+            cordic_load <= phase == 2'd1;
+            angle_load  <= phase == 2'd1;
+            root_load   <= phase == 2'd1;
         end
 
         assign step = 4 * unit + int'(slice_phase);
@@ -132,7 +148,7 @@ module extract_gradient (
         end
 
         // Register the square-root bit of the next step, there are nine steps
-        assign next_step = 4 * unit + int'(2'(phase + 2'd1));
+        assign next_step = 4 * unit + int'(2'(phase + 2'd3));
         always_ff @(posedge clk) begin
             bit_value <= (next_step < 9) ? 18'(1) << (16 - 2 * next_step) : '0;
             root_idle <= next_step >= 9;
@@ -186,7 +202,7 @@ module extract_gradient (
     end
 
     always_ff @(posedge clk) begin
-        if (phase0) begin
+        if (phase2) begin
             magnitude_held <= root[2][8:0];
             theta_held     <= angle_value;
         end
