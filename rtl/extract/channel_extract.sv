@@ -298,9 +298,10 @@ module channel_extract #(
         choice_operation.left_edge  = !level_active[choice] || left_edge[choice];
     end
 
-    logic ready_ahead, issues_anyway, needs_pixel, needs_first;
+    logic ready_ahead, issues_anyway, zero_takes;
     logic takes_pixel, opens_frame, keeps_owner;
-    logic chosen_active, chosen_row_done, chosen_level_done;
+    logic chosen_active, chosen_row_done;
+    logic toggles_active [3];
     logic takes_row [1:2];
 
     always_ff @(posedge clk) begin
@@ -308,14 +309,15 @@ module channel_extract #(
         chosen        <= choice;
         upcoming      <= choice_operation;
         issues_anyway <= can_issue[1] || can_issue[2] || zero_free;
-        needs_pixel   <= zero_pixel;
-        needs_first   <= zero_opens;
+        zero_takes    <= zero_pixel || (zero_opens && pixel_first);
         takes_pixel   <= choice == 2'd0 && consumes[0];
         opens_frame   <= choice == 2'd0 && !level_active[0];
         keeps_owner   <= !(level_active[choice] && row_done[choice]);
-        chosen_active     <= level_active[choice];
-        chosen_row_done   <= row_done[choice];
-        chosen_level_done <= level_done[choice];
+        chosen_active   <= level_active[choice];
+        chosen_row_done <= row_done[choice];
+        for (int level = 0; level < 3; level++)
+            toggles_active[level] <= choice == 2'(level)
+                                  && (!level_active[level] || (row_done[level] && level_done[level]));
         for (int level = 1; level < 3; level++)
             takes_row[level] <= choice == 2'(level) && consumes[level] && starts_row[level];
     end
@@ -337,8 +339,7 @@ module channel_extract #(
 
     // Cancel a level 0 operation whose pixel was withdrawn, as a FIFO reset does
     always_comb begin
-        issue = !rst && ready_ahead && !abort
-             && (issues_anyway || (input_waiting && pixel_valid && (needs_pixel || (needs_first && input_waiting_first))));
+        issue = !rst && ready_ahead && !abort && (issues_anyway || (input_waiting && pixel_valid && zero_takes));
         issued = upcoming;
         issued.valid = issue;
     end
@@ -374,13 +375,16 @@ module channel_extract #(
             owned <= keeps_owner;
             owner <= chosen;
 
+            // Open a level at its first operation and close it after its last row step
+            for (int level = 0; level < 3; level++)
+                if (toggles_active[level]) level_active[level] <= !level_active[level];
+
             if (!chosen_active) begin
-                level_active[chosen] <= 1'b1;
                 level_column[chosen] <= 10'd1;
                 level_row[chosen]    <= 9'd0;
                 level_slot[chosen]   <= 2'd0;
                 level_parity[chosen] <= upcoming.parity;
-                if (chosen == 2'd0) begin
+                if (opens_frame) begin
                     frame_parity <= !frame_parity;
                     dead[!frame_parity] <= 1'b0;
                     opened_live <= 1'b1;
@@ -389,7 +393,6 @@ module channel_extract #(
                 level_column[chosen] <= 10'd0;
                 level_row[chosen]    <= row_next[chosen];
                 level_slot[chosen]   <= slot_next[chosen];
-                if (chosen_level_done) level_active[chosen] <= 1'b0;
             end else begin
                 level_column[chosen] <= column_next[chosen];
             end

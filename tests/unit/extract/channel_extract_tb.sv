@@ -294,7 +294,8 @@ module channel_extract_tb #(
             || (live_issue && (dut.chosen !== live_chosen || dut.upcoming !== dut.choice_operation
                                || dut.chosen_active !== dut.level_active[live_chosen]
                                || dut.chosen_row_done !== dut.row_done[live_chosen]
-                               || dut.chosen_level_done !== dut.level_done[live_chosen]))) begin
+                               || dut.toggles_active[live_chosen] !== (!dut.level_active[live_chosen]
+                                  || (dut.row_done[live_chosen] && dut.level_done[live_chosen]))))) begin
             if (decision_failed < 10)
                 $display("MISMATCH decision at cycle %0d: issue %b, expected %b, level %0d, expected %0d",
                          cycle, dut.issue, live_issue, dut.chosen, live_chosen);
