@@ -45,7 +45,7 @@ module extract_gradient (
     assign current_x = square_at[1] ? gradient_x[1] : square_at[2] ? gradient_x[2] : gradient_x[0];
     assign current_y = square_at[1] ? gradient_y[1] : square_at[2] ? gradient_y[2] : gradient_y[0];
 
-    // Load the first channel in phase 3 and hold in phase 2, whose energy is of the old gradients
+    // Load channel 0 in phase 3 and hold in phase 2, whose energy repeats channel 0
     logic best_load, best_hold;
     (* keep *) always_ff @(posedge clk) begin
         best_load <= phase == 2'd2;
