@@ -1469,6 +1469,358 @@
     endtask
 `endif
 
+    // Follow each camera's pyramid writer against its starts. A write must land in the slot of the writer's last
+    // start, before that frame is aborted and before every plane row of it is written, and the first write after
+    // a start must be a row 0 of level 0. A write of a frame that never got a slot breaks the first two rules.
+    // The writer still completes a command that waits for the channel as the abort comes, so that one command
+    // may follow the abort.
+`ifndef NETLIST
+    int writer_faults [2] = '{0, 0};
+
+    function automatic int level_plane_rows(input int level);
+        int ratio_p [11] = '{1, 17, 7, 3, 1, 2, 7, 3, 1, 1, 3};
+        int ratio_q [11] = '{1, 20, 10, 5, 2, 5, 20, 10, 4, 5, 20};
+        return FRAME_HEIGHT / 2 * ratio_p[level] / ratio_q[level];
+    endfunction
+
+    task automatic writer_fault(input int camera, input string message);
+        writer_faults[camera]++;
+        if (writer_faults[camera] <= REPORTED_PER_RULE) fail($sformatf("camera %0d: %s", camera, message));
+    endtask
+
+    for (genvar camera = 0; camera < 2; camera++) begin : writer_grants
+        localparam int ROW_WORDS = FRAME_WIDTH / 2 / 4;
+        localparam int PLANE_WORDS = ((ROW_WORDS * FRAME_HEIGHT / 2 + PLANE_BLOCK - 1) / PLANE_BLOCK | 1) * PLANE_BLOCK;
+
+        bit      live = 1'b0;
+        bit      waiting_at_abort = 1'b0;
+        bit      first_pending = 1'b0;
+        int      slot = -1;
+        string   ended = "before the writer's first start";
+        realtime started = 0.0;
+
+        always @(posedge dut.clk_sys) begin
+            int address;
+            int offset;
+            bit written;
+            bit accepted;
+
+            // Check the write accepted in this cycle
+            accepted = dut.cameras[camera].chain.cmd_valid[0] && dut.cameras[camera].chain.cmd_ready[0]
+                       && dut.cameras[camera].chain.cmd_write[0];
+            if (accepted) begin
+                address = int'(dut.cameras[camera].chain.cmd_address[0]);
+                offset = address % int'(SLOT_WORDS);
+                if (!live && waiting_at_abort && address / int'(SLOT_WORDS) == slot)
+                    waiting_at_abort = 1'b0;
+                else if (!live)
+                    writer_fault(camera, $sformatf("pyramid write at 0x%06x (slot %0d) %s, so no frame owns it",
+                                                   address, address / int'(SLOT_WORDS), ended));
+                else if (address / int'(SLOT_WORDS) != slot)
+                    writer_fault(camera, $sformatf("pyramid write at 0x%06x lands in slot %0d, while the writer was started on slot %0d at %0.1f us",
+                                                   address, address / int'(SLOT_WORDS), slot, started / 1000.0));
+                else if (first_pending && (offset >= 10 * PLANE_WORDS || offset % PLANE_WORDS >= ROW_WORDS))
+                    writer_fault(camera, $sformatf("first pyramid write after the start on slot %0d at %0.1f us lands at offset 0x%05x, not in row 0 of level 0",
+                                                   slot, started / 1000.0, offset));
+                first_pending = 1'b0;
+            end
+
+            // End the grant at an abort or once every plane row is written, and open it at a start
+            written = 1'b1;
+            for (int level = 0; level < 11; level++)
+                if (int'(dut.cameras[camera].chain.rows_readable[level]) < level_plane_rows(level)) written = 1'b0;
+            if (live && written) begin
+                live = 1'b0;
+                ended = $sformatf("after every plane row of the frame started on slot %0d was written", slot);
+            end
+            if (!dut.cameras[camera].chain.cmd_valid[0]) waiting_at_abort = 1'b0;
+            if (dut.cameras[camera].chain.pyramid_abort) begin
+                waiting_at_abort = live && dut.cameras[camera].chain.cmd_valid[0] && !accepted;
+                live = 1'b0;
+                ended = $sformatf("after the writer's frame on slot %0d was aborted at %0.1f us", slot,
+                                  $realtime / 1000.0);
+            end
+            if (dut.cameras[camera].chain.writer_start) begin
+                live = 1'b1;
+                waiting_at_abort = 1'b0;
+                first_pending = 1'b1;
+                slot = int'(dut.cameras[camera].chain.writer_slot);
+                started = $realtime;
+            end
+        end
+    end
+`endif
+
+    // One camera at 24 MHz with 336 PCLK a line and VSYNC high for one line
+    task automatic use_line_timing(input int first_line);
+        cam0.drifting = 1'b0;
+        cam0.line_blank = 16;
+        cam0.vsync_lines = 1;
+        cam0.first_line = first_line;
+        cam0.tail_lines = 1;
+    endtask
+
+    // Answer each interrupt after the next of the given delays by the read procedure
+    int answer_delays_us [$] = '{0};
+
+    task automatic answer_after_delays(input int camera);
+        int turn;
+        turn = 0;
+        forever begin
+            wait (!spi_irq_n);
+            #(real'(answer_delays_us[turn % answer_delays_us.size()]) * 1000.0);
+            turn++;
+            read_by_procedure(camera);
+        end
+    endtask
+
+    // Send frames without a line, each a VSYNC pulse of 16 PCLK and dropped by the next edge, whose header a
+    // burst of publications may lose under the six-unread rule
+    task automatic send_lineless(input int count, input int lines_apart);
+        for (int index = 0; index < count; index++) begin
+            $fdisplay(events, "spare 0 %0d", frame_number[0]);
+            send_vsync_only(0, 16, lines_apart * (2 * FRAME_WIDTH + cam0.line_blank) - 17);
+        end
+    endtask
+
+    // Fail unless the first set that the read procedure returned is frame 0's
+    task automatic expect_first_read(input string rule);
+        if (procedure_frames.size() == 0 || procedure_frames[0] != 0)
+            fail($sformatf("%s: the read procedure returned frame %0d first, and frame 0's set was never read", rule,
+                           procedure_frames.size() == 0 ? -1 : procedure_frames[0]));
+        else note("read procedure returned frame 0's set first");
+    endtask
+
+`ifndef NETLIST
+    realtime burst_vsync = 0.0;
+    realtime burst_last_line = 0.0;
+
+    // Send frame 0 and note its VSYNC and last line
+    task automatic send_burst_frame(input int frame_file);
+        int earlier;
+        earlier = vsync_count;
+        fork
+            send_normal(0, frame_file);
+            begin
+                wait (vsync_count > earlier);
+                burst_vsync = vsync_time;
+                wait (lines_seen[0] == FRAME_HEIGHT);
+                burst_last_line = $realtime;
+            end
+        join
+    endtask
+
+    // Fail unless frame 0 is still evaluated, as the drops of the burst must wait behind it
+    task automatic expect_frame0_evaluated(input string when);
+        if (edge_frames_ended != 0) fail($sformatf("frame 0 ended before %s, so no burst waits behind it", when));
+        else note($sformatf("frame 0 still evaluated %0.1f us after its last line, %s", ($realtime - burst_last_line) / 1000.0, when));
+    endtask
+
+    // Frame 0 under a heavy set with DEADLINE 3,000 us, a light set committed during its capture for the frames
+    // after it, and frame 1's VSYNC 3.8 ms after frame 0's, so that no deadline cut comes forward
+    task automatic start_heavy_burst();
+        start(CAM0_EN);
+        if (errors != 0) return;
+        serving = 1'b0;
+        write_register(IRQ_ENABLE, 32'h1);
+        edge_logging = 1'b1;
+        use_line_timing(18);
+        answer_delays_us = '{20, 80, 50, 35, 65};
+        fork
+            answer_after_delays(0);
+        join_none
+        $fdisplay(events, "edge 0 0");
+        fork
+            send_burst_frame(0);
+            begin
+                wait (vsync_count > 0);
+                #500000;
+                commit_config(2);
+            end
+        join
+        note($sformatf("frame 0 sent, VSYNC at %0.1f us, last line at %0.1f us", burst_vsync / 1000.0,
+                       burst_last_line / 1000.0));
+        #(burst_vsync + 3800000.0 - $realtime);
+    endtask
+
+    // Frame 0 under a few never-rejecting trees, evaluated for some hundred microseconds after its last line,
+    // with frame 1's VSYNC one line after that line and every interrupt answered at once
+    task automatic start_light_burst();
+        start(CAM0_EN);
+        if (errors != 0) return;
+        serving = 1'b0;
+        write_register(IRQ_ENABLE, 32'h1);
+        edge_logging = 1'b1;
+        use_line_timing(3);
+        answer_delays_us = '{0};
+        fork
+            answer_after_delays(0);
+        join_none
+        send_burst_frame(0);
+    endtask
+
+    // Send the good frame once frame 0 has ended and its set is published, then wait for the good frame's set
+    task automatic send_after_frame0(input int frame_file);
+        wait (edge_frames_ended > 0);
+        wait (!spi_irq_n);
+        note($sformatf("frame 0 ended, first publication %0.1f us after its last line",
+                       ($realtime - burst_last_line) / 1000.0));
+        #100000;
+        cam0.first_line = 3;
+        send_normal(0, frame_file);
+        wait_all(set_timeout_us);
+    endtask
+
+    // Seven frames without a line follow a frame still evaluated 3 ms after its last line, so that six drop
+    // headers are published within microseconds of its set, and the host answers 20 to 80 us after each
+    // interrupt. Frame 0's set has records and must be read, and so must the good frame's after it.
+    task automatic test_drop_burst_records();
+        start_heavy_burst();
+        if (errors != 0) return;
+        send_lineless(7, 1);
+        expect_frame0_evaluated("the seventh frame without a line started");
+        send_after_frame0(1);
+        expect_first_read("a burst of drop headers lost an unread set with records");
+    endtask
+
+    // The same with a few trees: frame 0 is evaluated for some hundred microseconds after its last line, seven
+    // frames without a line come two lines apart in that time, and the host answers every interrupt at once
+    task automatic test_drop_burst_light();
+        start_light_burst();
+        if (errors != 0) return;
+        send_lineless(7, 2);
+        expect_frame0_evaluated("the seventh frame without a line started");
+        send_after_frame0(1);
+        expect_first_read("a burst of drop headers lost an unread set with records");
+    endtask
+
+    // Check the good frame after the burst: evaluated, its slot must hold its own pyramid; dropped, its header
+    // alone is checked, and the writer checks above catch any cell of it written
+    task automatic check_waiting_frame(input longint number);
+        logic [15:0] flags;
+        flags = {held[5], held[4]};
+        if (longint'({held[3], held[2], held[1], held[0]}) != number) begin
+            fail($sformatf("the last set read is not frame %0d's", number));
+            return;
+        end
+        if (flags[7:6] != 2'd0) begin
+            note($sformatf("frame %0d dropped with reason %0d after waiting for a slot", number, flags[7:6]));
+            return;
+        end
+        if (!frame_slot.exists(number)) begin
+            fail($sformatf("frame %0d was evaluated, but no FRAME_START of it was seen", number));
+            return;
+        end
+        #200000;
+        sdram_a.dump($sformatf("%s/sdram_a_frame%0d.hex", cases, number), frame_slot[number] * int'(SLOT_WORDS),
+                     int'(SLOT_WORDS));
+        $fdisplay(events, "slotdump 0 %0d %0d sdram_a_frame%0d.hex", number, frame_slot[number], number);
+    endtask
+
+    // Six frames without a line, one line apart, make frames wait for a slot while frame 0 is evaluated, and the
+    // good frame 7 follows them. Frame 7 must be written only into a slot that it owns, from its first row, and
+    // match the model, or be dropped with no cell of it written.
+    task automatic test_short_frames_slot();
+        start_heavy_burst();
+        if (errors != 0) return;
+        send_lineless(6, 1);
+        expect_frame0_evaluated("the good frame started");
+        cam0.first_line = 3;
+        $fdisplay(events, "either 0 %0d", frame_number[0]);
+        send_normal(0, 1);
+        wait_all(set_timeout_us);
+        check_waiting_frame(7);
+        note($sformatf("pyramid writer: %0d writes outside its grants", writer_faults[0]));
+    endtask
+
+    // The same with a few trees and seven frames without a line, two lines apart, within frame 0's evaluation
+    task automatic test_short_frames_light();
+        start_light_burst();
+        if (errors != 0) return;
+        send_lineless(7, 2);
+        expect_frame0_evaluated("the good frame started");
+        $fdisplay(events, "either 0 %0d", frame_number[0]);
+        send_normal(0, 1);
+        wait_all(set_timeout_us);
+        check_waiting_frame(8);
+        note($sformatf("pyramid writer: %0d writes outside its grants", writer_faults[0]));
+    endtask
+
+`else
+    task automatic test_drop_burst_records();
+        fail("the drop_burst_records scenario probes the RTL and cannot run on a netlist");
+    endtask
+
+    task automatic test_drop_burst_light();
+        fail("the drop_burst_light scenario probes the RTL and cannot run on a netlist");
+    endtask
+
+    task automatic test_short_frames_slot();
+        fail("the short_frames_slot scenario probes the RTL and cannot run on a netlist");
+    endtask
+
+    task automatic test_short_frames_light();
+        fail("the short_frames_light scenario probes the RTL and cannot run on a netlist");
+    endtask
+`endif
+
+    // Camera 1 publishes frame 0 during frame 1's capture. Before the interrupt is answered, the host reads the
+    // last 16 bytes of camera 0's window, camera 1's clock stops for 200 us, and the host answers 50 us after
+    // the interrupt by the read procedure, which must return frame 0's set and then frame 1's header.
+    task automatic test_read_past_window();
+        realtime limit;
+        realtime interrupt;
+        bit      nonzero;
+        start(CAM1_EN);
+        if (errors != 0) return;
+        serving = 1'b0;
+        cam1.first_line = cam1.first_line + cam1.tail_lines - 1;
+        cam1.tail_lines = 1;
+        fork
+            begin
+                send_normal(1, 0);
+                send_frame(1, 1, FRAME_HEIGHT, -1, DROP_LOST);
+            end
+            begin
+                limit = $realtime + set_timeout_us * 1000.0;
+                while (spi_irq_n && $realtime < limit) #100;
+                if (spi_irq_n) begin
+                    fail("frame 0's set was never published");
+                    finish();
+                end
+                interrupt = $realtime;
+                if (!(cam1.busy && cam1.frames_sent == 1)) fail("frame 0's set was published outside frame 1's capture");
+                else note("frame 0's set published during frame 1's capture");
+
+                // Read to the end of camera 0's window
+                lock();
+                host.read_bytes(RECORDS1 - 16'd16, 16);
+                unlock();
+                nonzero = 1'b0;
+                for (int index = 0; index < 16; index++) if (host.payload[index] != 8'h00) nonzero = 1'b1;
+                if (host.turnaround != ACCEPTED || nonzero)
+                    fail($sformatf("bytes 0x%04x to 0x%04x read with turnaround 0x%02x and not all zero", RECORDS1 - 16'd16,
+                                   RECORDS1 - 16'd1, host.turnaround));
+                else note($sformatf("bytes 0x%04x to 0x%04x read as zero, camera 1 unplugged", RECORDS1 - 16'd16,
+                                    RECORDS1 - 16'd1));
+                cam1.unplug();
+                fork
+                    begin
+                        #200000;
+                        cam1.replug();
+                    end
+                    begin
+                        #(interrupt + 50000.0 - $realtime);
+                        read_by_procedure(1);
+                        answer_interrupts(1, $realtime + 400000.0);
+                    end
+                join
+            end
+        join
+        expect_procedure_frames(0, 1, "a read past camera 0's window took frame 0's set from the host");
+        wait_all(set_timeout_us);
+    endtask
+
     // Follow camera 0's slot and buffer rules at the ports of its frame control: a preemption is an ABORT
     // outside a core reset, a drop without a slot names slot 3, and a buffer is taken from another frame when
     // its owner was neither dropped nor published
@@ -1752,6 +2104,11 @@
             "overload": test_overload();
             "publish_then_drop": test_publish_then_drop();
             "deadline_edge": test_deadline_edge();
+            "drop_burst_records": test_drop_burst_records();
+            "drop_burst_light": test_drop_burst_light();
+            "read_past_window": test_read_past_window();
+            "short_frames_slot": test_short_frames_slot();
+            "short_frames_light": test_short_frames_light();
             "blanking": test_blanking();
             "detect_enable": test_detect_enable();
             "drop_tail": test_drop_tail();

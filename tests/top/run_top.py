@@ -37,6 +37,7 @@ TESTS += ["reset_before_pixels", "drop_last_line"]
 CASE_TESTS = {"cascade": "cascade", "overflow": "dense", "overload": "overload"}
 TESTS += list(CASE_TESTS)
 TESTS += ["publish_then_drop", "deadline_edge"]
+TESTS += ["drop_burst_records", "drop_burst_light", "read_past_window", "short_frames_slot", "short_frames_light"]
 
 # Scenarios run by default: the monitor picture takes two monitor frames, so it runs on 320x240 only, and
 # frames wider than 160 take four times as long, so only three scenarios run on them
@@ -213,6 +214,11 @@ def prepare(test, directory, width, height, trees_wanted, case_name=None):
         plus.update(prepare_publish(directory, width, height, model, config, rng))
     if test == "deadline_edge":
         plus.update(prepare_deadline_edge(directory, width, height, config))
+    if test == "read_past_window":
+        plus.update(prepare_publish(directory, width, height, model, config, rng))
+        plus["model_trees"] = PUBLISH_TREES
+    if test in BURST_TESTS:
+        plus.update(prepare_burst(directory, width, height, config, BURST_TESTS[test]))
     return plus
 
 
@@ -251,6 +257,43 @@ def prepare_deadline_edge(directory, width, height, config):
     write_config(directory, 1, dict(config, tree_count=EDGE_TREES, detect_threshold=-(1 << 26),
                                     deadline_us=EDGE_PROBE_DEADLINE_US))
     return {"model_trees": EDGE_TREES}
+
+
+# A heavy set of never-rejecting trees that keeps frame 0 in evaluation until its DEADLINE of 3,000 us, with every
+# finished window a hit, and a light set of its first trees for the frames after it; or a few never-rejecting
+# trees alone, which evaluate frame 0 for some hundred microseconds after its last line
+BURST_TESTS = {"drop_burst_records": True, "short_frames_slot": True, "drop_burst_light": False,
+               "short_frames_light": False}
+BURST_TREES = 800
+BURST_DEADLINE_US = 3000
+BURST_LIGHT_TREES = 8
+BURST_FEW_TREES = 20
+BURST_HITS = 20
+
+
+def burst_threshold(directory, width, height, model, config, frame_file, tree_count):
+    # Take the threshold that gives about BURST_HITS hits on the frame
+    image = detector.read_frame(directory / f"frame_{frame_file}.rgb565", width, height)
+    levels = pyramid.pyramid(image, np.asarray(config["power_law"], dtype=np.int64))
+    hits, _ = trees.evaluate(levels, model, tree_count, -(1 << 26))
+    scores = np.array([hit[0] for hit in hits])
+    return int(min(np.unique(scores), key=lambda value: abs(int((scores >= value).sum()) - BURST_HITS)))
+
+
+def prepare_burst(directory, width, height, config, heavy):
+    rng = np.random.default_rng(36)
+    count = BURST_TREES if heavy else BURST_FEW_TREES
+    model = [trees.pack(models.filler_tree(rng, leaf_limit=1000)) for _ in range(count)]
+    write_model(directory, 0, model)
+    if heavy:
+        write_config(directory, 1, dict(config, tree_count=BURST_TREES, detect_threshold=-(1 << 26),
+                                        deadline_us=BURST_DEADLINE_US))
+        light = burst_threshold(directory, width, height, model, config, 1, BURST_LIGHT_TREES)
+        write_config(directory, 2, dict(config, tree_count=BURST_LIGHT_TREES, detect_threshold=light))
+    else:
+        few = burst_threshold(directory, width, height, model, config, 0, BURST_FEW_TREES)
+        write_config(directory, 1, dict(config, tree_count=BURST_FEW_TREES, detect_threshold=few))
+    return {"model_trees": count}
 
 
 def prepare_case(test, directory, width, height):
@@ -493,6 +536,16 @@ class Checker:
         if frame["edge"]:
             self.compare_edge(label, camera, frame, data)
             return
+        if frame["either"] and header["flags"] >> 6 & 3:
+            # A frame that may be dropped for want of a slot shows its drop header alone
+            reason = header["flags"] >> 6 & 3
+            expected = self.expected_drop(frame["number"], reason, frame["set"], frame["long"])
+            if data != expected:
+                self.problems.append(f"{label}: header of the frame dropped with reason {reason} differs")
+                self.describe(label, data, expected)
+            else:
+                self.notes.append(f"{label}: dropped with reason {reason} before it had a slot")
+            return
         if frame["aborted"]:
             expected = self.expected_reset(frame)
             if data != expected:
@@ -657,8 +710,8 @@ class Checker:
             kind = words[0]
             if kind == "commit":
                 self.commits[int(words[1])] = int(words[2])
-            elif kind in ("skip", "aborted", "preempted", "disabled", "deadline", "unevaluated", "late", "edge") \
-                    and len(words) == 3:
+            elif kind in ("skip", "aborted", "preempted", "disabled", "deadline", "unevaluated", "late", "edge",
+                          "spare", "either") and len(words) == 3:
                 annotations[(int(words[1]), int(words[2]))] = kind
             elif kind == "frame":
                 camera, number, file, set_number, drop, long_flag = map(int, words[1:7])
@@ -670,6 +723,8 @@ class Checker:
                          "deadline": annotations.get((camera, number)) == "deadline",
                          "late": annotations.get((camera, number)) == "late",
                          "edge": annotations.get((camera, number)) == "edge",
+                         "spare": annotations.get((camera, number)) == "spare",
+                         "either": annotations.get((camera, number)) == "either",
                          "unevaluated": annotations.get((camera, number)) == "unevaluated"}
                 annotations.pop((camera, number), None)
                 frames_sent.append(frame)
@@ -715,7 +770,10 @@ class Checker:
             elif kind == "end":
                 ended = True
         for frame in frames_sent:
-            if not frame["read"] and not frame["skip"]:
+            if not frame["read"] and frame["spare"]:
+                self.notes.append(f"camera {frame['camera']} frame {frame['number']}: header not read, which a "
+                                  f"publication finding six sets unread may lose")
+            elif not frame["read"] and not frame["skip"]:
                 self.problems.append(f"camera {frame['camera']} frame {frame['number']}: no record set read")
         if not ended:
             self.problems.append("the simulation did not reach its end")
@@ -878,6 +936,8 @@ SIMULATED_MS = {
     "320x240": {"monitor": 34, "drift": 25, "smoke": 10},
 }
 SIMULATED_MS["160x120"].update({"reset_before_pixels": 11, "drop_last_line": 14})
+SIMULATED_MS["160x120"].update({"drop_burst_records": 25, "short_frames_slot": 24, "drop_burst_light": 6,
+                                "short_frames_light": 6, "read_past_window": 4})
 
 
 def wall_limit(limit, simulated_ms):
