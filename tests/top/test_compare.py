@@ -118,3 +118,26 @@ def test_monitor_picture(case):
     lines[WIDTH * 5 + 7] = "123456"
     (directory / "monitor.hex").write_text("\n".join(lines) + "\n")
     assert any("monitor" in problem for problem in check(directory, text).problems)
+
+
+def test_spare_header_may_be_missing(case):
+    directory, _ = case
+    checker = check(directory, events("spare 0 4", "frame 0 4 0 1 2 0"))
+    assert checker.problems == []
+    assert any("header not read" in note for note in checker.notes)
+    wrong = struct.pack("<IHBBIHH", 4, 1 << 6, 0, 1, 0, 0, 0)
+    assert check(directory, events("spare 0 4", "frame 0 4 0 1 2 0", f"set 0 {wrong.hex()}")).problems != []
+
+
+def test_waiting_frame_evaluated_or_dropped(case):
+    directory, data = case
+    assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0", f"set 0 {data.hex()}")).problems == []
+    dropped = struct.pack("<IHBBIHH", 3, 2 << 6, 0, 1, 0, 0, 0)
+    assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0", f"set 0 {dropped.hex()}")).problems == []
+    assert check(directory, events("frame 0 3 2 1 0 0", f"set 0 {dropped.hex()}")).problems != []
+    counted = struct.pack("<IHBBIHH", 3, 2 << 6, 1, 1, 0, 1, 0)
+    assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0", f"set 0 {counted.hex()}")).problems != []
+    changed = bytearray(data)
+    changed[16 + 8] ^= 1
+    assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0", f"set 0 {changed.hex()}")).problems != []
+    assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0")).problems != []
