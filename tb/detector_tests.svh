@@ -1675,10 +1675,12 @@
     // headers are published within microseconds of its set, and the host answers 20 to 80 us after each
     // interrupt. Frame 0's set has records and must be read, and so must the good frame's after it.
     task automatic test_drop_burst_records();
+        int count;
+        if (!$value$plusargs("lineless=%d", count)) count = 7;
         start_heavy_burst();
         if (errors != 0) return;
-        send_lineless(7, 1);
-        expect_frame0_evaluated("the seventh frame without a line started");
+        send_lineless(count, 1);
+        expect_frame0_evaluated("the last frame without a line started");
         send_after_frame0(1);
         expect_first_read("a burst of drop headers lost an unread set with records");
     endtask
@@ -1686,10 +1688,12 @@
     // The same with a few trees: frame 0 is evaluated for some hundred microseconds after its last line, seven
     // frames without a line come two lines apart in that time, and the host answers every interrupt at once
     task automatic test_drop_burst_light();
+        int count;
+        if (!$value$plusargs("lineless=%d", count)) count = 7;
         start_light_burst();
         if (errors != 0) return;
-        send_lineless(7, 2);
-        expect_frame0_evaluated("the seventh frame without a line started");
+        send_lineless(count, 2);
+        expect_frame0_evaluated("the last frame without a line started");
         send_after_frame0(1);
         expect_first_read("a burst of drop headers lost an unread set with records");
     endtask

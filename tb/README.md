@@ -49,7 +49,7 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `display_switch` | camera 0, which `DISPLAY` shows, loses its clock, `DISPLAY` is switched to camera 1, and the monitor's next frame must show camera 1's newest frame with its boxes, pixel for pixel |
 | `publish_then_drop` | frame 0's set (12 trees, about 20 hits) is published during frame 1's capture, and camera 0 loses its clock at that interrupt for 200 us, so frame 1's `DROP_LOST` header follows about 2 us later; the host answers 50 us after the interrupt by the interface's read procedure, repeated while `READY0` is set, and must read frame 0's set bit-exact and then frame 1's header; a core reset then comes with frame 2 in evaluation (128 trees) and frame 3 in capture, checked through frame control's slot states, and both aborted headers must be read the same way, oldest first |
 | `deadline_edge` | six frames with 24 never-rejecting trees, a threshold of -2^26 and `DEADLINE` at 200 us; the core's window completions and frame ends are followed through its hierarchy, every header must keep hits plus unfinished windows within 1,505, and the records must match the model over the windows that the engines reported before the frame's stop reached them; the scenario fails if no window completed in that cycle or the two after it, before the engines stop, because the alignment is not placed but found in the frames' own schedule |
-| `drop_burst_records` | camera 0 runs at 24 MHz with 336 PCLK a line; 800 never-rejecting trees, every finished window a hit and `DEADLINE` at 3,000 us keep frame 0 in evaluation until 3 ms after its last line, and an 8-tree set is committed for the frames after it; frame 1's VSYNC comes 3.8 ms after frame 0's, so no deadline cut comes forward, and frames 1 to 7 carry no line, their VSYNC edges one line (14 us) apart; a normal frame follows once frame 0 has ended; `IRQ_ENABLE` holds `READY0` alone and the host answers 20 to 80 us after each interrupt by the read procedure; frame 0's set must be the first one read and match the model over the windows that the engines reported, and the last frame must be bit-exact |
+| `drop_burst_records` | camera 0 runs at 24 MHz with 336 PCLK a line; 800 never-rejecting trees, every finished window a hit and `DEADLINE` at 3,000 us keep frame 0 in evaluation until 3 ms after its last line, and an 8-tree set is committed for the frames after it; frame 1's VSYNC comes 3.8 ms after frame 0's, so no deadline cut comes forward, and frames 1 to 7 carry no line, their VSYNC edges one line (14 us) apart; a normal frame follows once frame 0 has ended; `IRQ_ENABLE` holds `READY0` alone and the host answers 20 to 80 us after each interrupt by the read procedure; frame 0's set must be the first one read and match the model over the windows that the engines reported, and the last frame must be bit-exact; the plusarg `+lineless=N` sends N frames without a line instead of seven |
 | `drop_burst_light` | the same with 20 never-rejecting trees, which evaluate frame 0 for about 500 us after its last line, frame 1's VSYNC one line after that line, seven frames without a line two lines apart, and the host answering every interrupt at once; frame 0's set must be the first one read and be bit-exact |
 | `read_past_window` | camera 1 alone is enabled and publishes frame 0 (12 trees, about 20 hits) during frame 1's capture; at that interrupt the host reads 0x17F0 to 0x17FF, which must read as zero, camera 1 then loses its clock for 200 us, and the host answers 50 us after the interrupt by the read procedure, which must return frame 0's set bit-exact and then frame 1's `DROP_LOST` header |
 | `short_frames_slot` | frame 0 and the 8-tree set as in `drop_burst_records`, then six frames without a line one line apart from 3.8 ms after frame 0's VSYNC, and a normal frame 7 whose VSYNC comes about 1.9 ms after frame 0's last line, while frame 0 still holds its slot; frame 7 must be bit-exact and its slot must hold its pyramid cell for cell, or it must be dropped with its header alone, and no pyramid write may land outside the writer's grants (below) |
