@@ -115,6 +115,7 @@ module band_loader
     always_ff @(posedge clk_core) strip_offset <= BASE_BITS'(slot_base(strip_slot) >> BLOCK_BITS);
     logic [BASE_BITS-1:0]   channel_base [CHANNELS];
     logic [7:0]             fetch_row;
+    logic                   seek_rows;
     logic [3:0]             fetch_channel;
     logic                   channel_last;
     logic [OFFSET_BITS-1:0] row_offset;
@@ -205,6 +206,7 @@ module band_loader
             base_channel    <= '0;
             lookup_valid    <= 1'b0;
             fetch_row       <= '0;
+            seek_rows       <= 1'b0;
             fetch_channel   <= '0;
             channel_last    <= 1'b0;
             height          <= '0;
@@ -217,6 +219,7 @@ module band_loader
                 sequence_number <= sequence_number + 1'b1;
                 height          <= level_height[level];
                 fetch_row       <= '0;
+                seek_rows       <= first_row != '0;
                 fetch_channel   <= '0;
                 channel_last    <= 1'b0;
                 base_channel    <= 4'd15;
@@ -226,7 +229,11 @@ module band_loader
                 case (fetch_state)
                     FETCH_SEEK: begin
                         // Step to the first row and through the channels, then start requesting
-                        if (fetch_row != first_cell_row) fetch_row <= fetch_row + 1'b1;
+                        // Keep whether the row is short of the first row in a flag, so that the row's enable has no compare
+                        if (seek_rows) begin
+                            fetch_row <= fetch_row + 1'b1;
+                            seek_rows <= fetch_row + 8'd1 != first_cell_row;
+                        end
                         lookup_valid <= 1'b0;
                         if (base_channel == 4'd15) begin
                             base_channel <= '0;
@@ -234,7 +241,7 @@ module band_loader
                             lookup_valid <= 1'b1;
                             base_channel <= base_channel + 1'b1;
                         end
-                        if (fetch_row == first_cell_row && base_channel == 4'(CHANNELS) && !lookup_valid) begin
+                        if (!seek_rows && base_channel == 4'(CHANNELS) && !lookup_valid) begin
                             fetch_state <= FETCH_RUN;
                         end
                     end
@@ -260,6 +267,15 @@ module band_loader
         end
     end
 
+`ifndef SYNTHESIS
+    // Check the row flag against the compare that it replaces
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (!rst_core && !start && fetch_state == FETCH_SEEK)
+            assert (seek_rows == (fetch_row != first_cell_row))
+                else $fatal(1, "seek flag %0d at row %0d of %0d", seek_rows, fetch_row, first_cell_row);
+    end
+`endif
+
     // Keep the strip geometry and addresses without reset, because no request leaves before a start loads them
     always_ff @(posedge clk_core) begin
         if (start) begin
@@ -277,7 +293,7 @@ module band_loader
             // Derive the strip's width on the way, and add the strip's slot to each plane a cycle after stepping to it
             strip_width <= (remaining_width > 9'd32) ? 6'd32 : 6'(remaining_width);
             row_words   <= 4'((last_byte >> 2) - 9'(word_start) + 9'd1);
-            if (fetch_row != first_cell_row) row_offset <= row_offset + OFFSET_BITS'(stride);
+            if (seek_rows) row_offset <= row_offset + OFFSET_BITS'(stride);
             if (base_channel != 4'd15 && base_channel != 4'(CHANNELS)) begin
                 plane_lookup   <= (base_channel == '0) ? first_plane : plane_lookup + plane_size;
                 lookup_channel <= base_channel;
@@ -433,6 +449,7 @@ module band_loader
     logic [LANES-1:0][31:0] word;
     logic        word_loaded;
     logic [1:0]  word_byte;
+    logic        byte_last;
     logic [3:0]  word_index;
     logic        word_last;
     logic [2:0]  integrate_pair;
@@ -492,6 +509,12 @@ module band_loader
             if (pop)  word[l] <= buffer[buffer_head];
         end
 
+        // Work out both neighbours of the count from its register, so that push and pop only select one
+        logic [4:0] count_up, count_down;
+
+        assign count_up   = buffer_count + 5'd1;
+        assign count_down = buffer_count - 5'd1;
+
         always_ff @(posedge clk_core or posedge rst_core) begin
             if (rst_core) begin
                 buffer_head  <= '0;
@@ -504,7 +527,8 @@ module band_loader
             end else begin
                 if (push) buffer_tail <= buffer_tail + 1'b1;
                 if (pop)  buffer_head <= buffer_head + 1'b1;
-                buffer_count <= buffer_count + 5'(push) - 5'(pop);
+                if (push && !pop)      buffer_count <= count_up;
+                else if (pop && !push) buffer_count <= count_down;
             end
         end
 
@@ -525,7 +549,7 @@ module band_loader
 
     assign step      = (integrate_state == INTEGRATE_RUN) && word_loaded && queue_room;
     assign pair_load = (integrate_state == INTEGRATE_RUN) && (&lane_ready)
-                    && (!word_loaded || (step && word_byte == 2'd3));
+                    && (!word_loaded || (step && byte_last));
 
     for (genvar l = 0; l < LANES; l++) begin : g_prefix
         assign prefix_next[l] = (column_zero ? 18'd0 : prefix[l]) + 18'(word[l][8*word_byte +: 8]);
@@ -593,7 +617,7 @@ module band_loader
                 word_loaded     <= 1'b0;
             end else begin
                 if (pair_load)                      word_loaded <= 1'b1;
-                else if (step && word_byte == 2'd3) word_loaded <= 1'b0;
+                else if (step && byte_last)         word_loaded <= 1'b0;
 
                 case (integrate_state)
                     INTEGRATE_ZERO: begin
@@ -613,12 +637,22 @@ module band_loader
         end
     end
 
+`ifndef SYNTHESIS
+    // Check the last-byte flag against the byte count that it stands for
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (!rst_core && !start && integrate_state == INTEGRATE_RUN)
+            assert (byte_last == (word_byte == 2'd3))
+                else $fatal(1, "last byte flag %0d at byte %0d", byte_last, word_byte);
+    end
+`endif
+
     // Keep the integrator's counters and sums without reset, because a start loads every one that is read
     always_ff @(posedge clk_core) begin
         last_column <= 8'(signed'({2'b0, strip_width})) - 8'sd1;
 
         if (start) begin
             word_byte      <= '0;
+            byte_last      <= 1'b0;
             word_index     <= '0;
             word_last      <= 1'b0;
             integrate_pair <= '0;
@@ -660,13 +694,14 @@ module band_loader
                         end
                         // Count the cell column along, restarting at each plane row
                         word_byte   <= word_byte + 1'b1;
+                        byte_last   <= word_byte == 2'd2;
                         cell_column <= cell_column + 8'sd1;
                         column_zero <= cell_column == -8'sd1;
                         // Enter the strip after column -1 and leave it after its last column, which needs equality
                         // compares only, because the column steps by one
                         if (cell_column == -8'sd1)           cell_inside <= 1'b1;
                         else if (cell_column == last_column) cell_inside <= 1'b0;
-                        if (word_byte == 2'd3) begin
+                        if (byte_last) begin
                             // Step the plane row and the pair from flags kept with their counters, so that the
                             // counters' enables need no compare
                             if (word_last) begin
@@ -720,6 +755,12 @@ module band_loader
             if (queue_take) {write_last[l], write_channel[l], write_address[l], write_data[l]} <= queue[queue_head];
         end
 
+        // Select the count's next value like the lane buffers do, because the take hangs on the engine's port
+        logic [3:0] count_up, count_down;
+
+        assign count_up   = queue_count[l] + 4'd1;
+        assign count_down = queue_count[l] - 4'd1;
+
         always_ff @(posedge clk_core or posedge rst_core) begin
             if (rst_core) begin
                 queue_head     <= '0;
@@ -736,7 +777,8 @@ module band_loader
                 if (queue_take)    queue_head <= queue_head + 1'b1;
                 if (queue_take)             write_valid[l] <= 1'b1;
                 else if (write_accept[l])   write_valid[l] <= 1'b0;
-                queue_count[l] <= queue_count[l] + 4'(queue_push[l]) - 4'(queue_take);
+                if (queue_push[l] && !queue_take)      queue_count[l] <= count_up;
+                else if (queue_take && !queue_push[l]) queue_count[l] <= count_down;
             end
         end
 

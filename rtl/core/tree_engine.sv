@@ -228,7 +228,7 @@ module tree_engine
     logic        stage3_test;
 
     // Issue pointer
-    logic        complete, rejected, passed, redirect;
+    logic        complete, rejected, passed, redirect, redirect_move;
     logic [3:0]  issue_column;
     logic [10:0] issue_tree;
     logic [2:0]  issue_serial;
@@ -291,7 +291,7 @@ module tree_engine
             redirected       <= 1'b0;
         end else begin
             descriptor_early <= descriptor_ready && !start;
-            redirected       <= child_phase && redirect;
+            redirected       <= redirect_move;
         end
     end
 
@@ -351,6 +351,11 @@ module tree_engine
         end
     end
 
+    // Test for trees 0 and 1 without a carry chain, because the returned index arrives late from the model store
+    logic return_cached;
+
+    assign return_cached = return_index[10:1] == '0;
+
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             fetch_valid     <= 1'b0;
@@ -384,7 +389,7 @@ module tree_engine
                 end
             end
             if (return_notice) begin
-                if (return_index < 11'd2 && cache_asked[return_index[0]]) begin
+                if (return_cached && cache_asked[return_index[0]]) begin
                     cache_valid[return_index[0]] <= 1'b1;
                 end else if (buffer_tag[return_index[0]] == return_index) begin
                     buffer_valid[return_index[0]] <= 1'b1;
@@ -421,7 +426,7 @@ module tree_engine
     end
 
     always_ff @(posedge clk_core) begin
-        landing_entry <= {return_index >= 11'd2, return_index[0]};
+        landing_entry <= {!return_cached, return_index[0]};
         if (return_landing) descriptors[landing_entry] <= return_descriptor;
     end
 
@@ -475,6 +480,22 @@ module tree_engine
             end
         end
     end
+
+    // Decode a redirect's move of the issue pointer a cycle ahead into its own register, so that the pointer's enables
+    // do not wait on the child phase, whose net reaches the whole score stage
+    // The redirect flag loads in phase 0 only, so in phase 1 it already holds the value of the child phase.
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) redirect_move <= 1'b0;
+        else          redirect_move <= phase == 2'd1 && redirect;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (!rst_core)
+            assert (redirect_move == (child_phase && redirect))
+                else $fatal(1, "redirect move %0d in phase %0d with redirect %0d", redirect_move, phase, redirect);
+    end
+`endif
 
     // Finish windows, redirect the issue and squash younger trees
     assign complete = child_phase && stage3_valid && (rejected || stage3_tag.last);
@@ -543,6 +564,41 @@ module tree_engine
         split_point <= strip_end - ((strip_end - issue_row - 7'd1) >> 1);
     end
 
+    // Compare the issue column with the strip's last column a cycle early, and correct the result for a move of the
+    // column at the last clock edge, so that the issue pointer's enables need no compare
+    logic column_same, column_next, column_first, column_moved, column_wrapped, column_last;
+
+    always_ff @(posedge clk_core) begin
+        column_same  <= issue_column == last_column;
+        column_next  <= issue_column + 1'b1 == last_column;
+        column_first <= last_column == '0;
+    end
+
+    assign column_last = column_moved ? (column_wrapped ? column_first : column_next) : column_same;
+
+    // Compare the finished window's position a cycle early too, because it moves at most once a beat
+    // A split moves the strip's end to two rows or more past the issue row, so a compare with the old end gives the same
+    // answer for the window that finishes in the cycle after it.
+    logic done_last_column, done_last_row;
+
+    always_ff @(posedge clk_core) begin
+        done_last_column <= done_column == last_column;
+        done_last_row    <= done_row + 1'b1 == strip_end;
+    end
+
+`ifndef SYNTHESIS
+    // Check the early compares wherever they are used
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (!rst_core && !start && !stop && (redirect_move || (issue_phase && issue_fire)))
+            assert (column_last == (issue_column == last_column))
+                else $fatal(1, "last column flag %0d at column %0d of %0d", column_last, issue_column, last_column);
+        if (!rst_core && !start && !stop && window_done)
+            assert (done_last_column == (done_column == last_column) && done_last_row == (done_row + 1'b1 == strip_end))
+                else $fatal(1, "finished window flags %0d %0d at row %0d column %0d", done_last_row, done_last_column,
+                            done_row, done_column);
+    end
+`endif
+
     // Strip and issue pointer
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -557,6 +613,8 @@ module tree_engine
             next_tree        <= 11'd1;
             after_tree       <= 11'd2;
             moved            <= 1'b0;
+            column_moved     <= 1'b1;
+            column_wrapped   <= 1'b1;
             issue_last       <= 1'b1;
             current_fetch    <= 1'b0;
             next_fetch       <= 1'b0;
@@ -566,6 +624,7 @@ module tree_engine
         end else if (stop) begin
             busy <= 1'b0;
             moved <= 1'b0;
+            column_moved <= 1'b0;
             split_answer <= split;
             split_granted <= 1'b0;
         end else if (start) begin
@@ -581,6 +640,8 @@ module tree_engine
             next_tree        <= 11'd1;
             after_tree       <= 11'd2;
             moved            <= 1'b0;
+            column_moved     <= 1'b1;
+            column_wrapped   <= 1'b1;
             issue_last       <= assignment.tree_count <= 12'd1;
             current_fetch    <= 1'b0;
             next_fetch       <= 1'b0;
@@ -594,8 +655,9 @@ module tree_engine
             end
 
             // Advance the issue pointer, or move on after a reject
-            moved <= 1'b0;
-            if (child_phase && redirect) begin
+            moved        <= 1'b0;
+            column_moved <= 1'b0;
+            if (redirect_move) begin
                 issue_tree    <= '0;
                 issue_cached  <= 1'b1;
                 next_tree     <= 11'd1;
@@ -604,13 +666,16 @@ module tree_engine
                 current_fetch <= 1'b0;
                 next_fetch    <= 1'b0;
                 issue_serial  <= issue_serial + 1'b1;
-                if (issue_column == last_column) begin
-                    issue_column <= '0;
-                    issue_row    <= issue_row + 1'b1;
-                    issue_need   <= issue_need + 8'd2;
-                    rows_left    <= more_rows;
+                column_moved  <= 1'b1;
+                if (column_last) begin
+                    issue_column   <= '0;
+                    column_wrapped <= 1'b1;
+                    issue_row      <= issue_row + 1'b1;
+                    issue_need     <= issue_need + 8'd2;
+                    rows_left      <= more_rows;
                 end else begin
-                    issue_column <= issue_column + 1'b1;
+                    issue_column   <= issue_column + 1'b1;
+                    column_wrapped <= 1'b0;
                 end
             end else if (issue_phase && issue_fire) begin
                 if (issue_tag.last) begin
@@ -622,13 +687,16 @@ module tree_engine
                     current_fetch <= 1'b0;
                     next_fetch    <= 1'b0;
                     issue_serial  <= issue_serial + 1'b1;
-                    if (issue_column == last_column) begin
-                        issue_column <= '0;
-                        issue_row    <= issue_row + 1'b1;
-                        issue_need   <= issue_need + 8'd2;
-                        rows_left    <= more_rows;
+                    column_moved  <= 1'b1;
+                    if (column_last) begin
+                        issue_column   <= '0;
+                        column_wrapped <= 1'b1;
+                        issue_row      <= issue_row + 1'b1;
+                        issue_need     <= issue_need + 8'd2;
+                        rows_left      <= more_rows;
                     end else begin
-                        issue_column <= issue_column + 1'b1;
+                        issue_column   <= issue_column + 1'b1;
+                        column_wrapped <= 1'b0;
                     end
                 end else begin
                     // Track the flags of the following tree instead of comparing the pointer each cycle
@@ -644,7 +712,7 @@ module tree_engine
             end
 
             // End the strip with its last window
-            if (window_done && done_column == last_column && done_row + 1'b1 == strip_end) busy <= 1'b0;
+            if (window_done && done_last_column && done_last_row) busy <= 1'b0;
         end
     end
 
@@ -669,7 +737,7 @@ module tree_engine
 
             // Count finished windows in order
             if (window_done) begin
-                if (done_column == last_column) begin
+                if (done_last_column) begin
                     done_column <= '0;
                     done_row    <= done_row + 1'b1;
                 end else begin
@@ -824,7 +892,7 @@ module tree_engine
     // older than the issue, which can only delay an issue, because the ready rows never fall within a strip.
     logic row_step, issue_go, hits_room_ahead;
 
-    assign row_step        = child_phase && redirect && issue_column == last_column;
+    assign row_step        = redirect_move && column_last;
     assign hits_room_ahead = hit_count < 4'd4 || (hit_count == 4'd4 && hit_ready);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
