@@ -59,8 +59,16 @@ module box_store (
         asked_frame <= request_frame;
     end
 
-    // Hold each camera's next box in a register beside the store, because the two records units
-    // are placed far apart and their last-box compare would otherwise run into the bank choice
+    // Land each camera's next box in a register of its own, then move it to a slot beside the store
+    // The two records units are placed far apart, and with one register the slots sat near them, so
+    // the takes crossed the device to the tags. The landing stage holds the route from each records
+    // unit, and a box moves on only into an empty slot, so every register's enable is local.
+    logic [1:0]  land_valid;
+    logic [1:0]  land_frame;
+    logic [1:0]  land_last;
+    logic [1:0]  land_empty;
+    logic [63:0] land_data [2];
+
     logic [1:0]  slot_valid;
     logic [1:0]  slot_frame;
     logic [1:0]  slot_last;
@@ -68,23 +76,41 @@ module box_store (
     logic [63:0] slot_data [2];
 
     for (genvar c = 0; c < 2; c++) begin : g_slot
-        assign box_ready[c] = !slot_valid[c];
+        assign box_ready[c] = !land_valid[c];
+
+        always_ff @(posedge clk_core or posedge rst) begin
+            if (rst)
+                land_valid[c] <= 1'b0;
+            else if (!land_valid[c])
+                land_valid[c] <= box_valid[c];
+            else if (!slot_valid[c])
+                land_valid[c] <= 1'b0;
+        end
+
+        always_ff @(posedge clk_core) begin
+            if (!land_valid[c]) begin
+                land_frame[c] <= box_frame[c];
+                land_last[c] <= box_last[c];
+                land_empty[c] <= box_empty[c];
+                land_data[c] <= box_data[c];
+            end
+        end
 
         always_ff @(posedge clk_core or posedge rst) begin
             if (rst)
                 slot_valid[c] <= 1'b0;
             else if (!slot_valid[c])
-                slot_valid[c] <= box_valid[c];
+                slot_valid[c] <= land_valid[c];
             else if (take[c])
                 slot_valid[c] <= 1'b0;
         end
 
         always_ff @(posedge clk_core) begin
             if (!slot_valid[c]) begin
-                slot_frame[c] <= box_frame[c];
-                slot_last[c] <= box_last[c];
-                slot_empty[c] <= box_empty[c];
-                slot_data[c] <= box_data[c];
+                slot_frame[c] <= land_frame[c];
+                slot_last[c] <= land_last[c];
+                slot_empty[c] <= land_empty[c];
+                slot_data[c] <= land_data[c];
             end
         end
     end
