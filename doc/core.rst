@@ -266,7 +266,7 @@ In the top-level ``smoke`` scenario at 160x120 (``tests/top/run --tests smoke``)
 Timing
 ------
 
-Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, for the smaller engine under ``runs/engine-area-1``, for the registered controls and fan-out under ``runs/core-ooc-3``, for the engine with two loader lanes under ``runs/lanes-1``, for the fetch choice and the block RAM output registers under ``runs/core-ooc-4``, for the registered loader returns, the issue decided ahead and the registered hit ready under ``runs/core-ooc-5``, for the registered message input under ``runs/core-ooc-7``, for the model store's registered read index under ``runs/core-ooc-8``, and for the band select in pairs under ``runs/core-ooc-6``. The script's third argument selects the placer (``heap`` by default, ``static`` as in the complete design's flow), and the runs of ``runs/core-ooc-8`` use the static placer. With ``floorplan`` as the fourth argument (``run.sh TOP SEED PLACER floorplan``), ``flow/floorplan.py`` binds the core's block RAMs to camera 0's sites of the complete design. With ``span`` as the fourth argument (``run.sh TOP SEED PLACER span``), ``rtl/core/ooc/span.py`` binds the block RAMs before placement to camera 0's sites of ``flow/floorplan.py``, and an engine alone to the sites of engine 1, so that every engine's ten bands lie on consecutive sites of one row as in the complete design. Every run writes nextpnr's detailed timing report, so ``flow/path_report.py`` can time each of its endpoints.
+Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, for the smaller engine under ``runs/engine-area-1``, for the registered controls and fan-out under ``runs/core-ooc-3``, for the engine with two loader lanes under ``runs/lanes-1``, for the fetch choice and the block RAM output registers under ``runs/core-ooc-4``, for the registered loader returns, the issue decided ahead and the registered hit ready under ``runs/core-ooc-5``, for the registered message input under ``runs/core-ooc-7``, for the model store's registered read index under ``runs/core-ooc-8``, for the band select in pairs under ``runs/core-ooc-6``, and for the flags that replace the compares on the issue pointer's and the loader's enables under ``runs/core-ooc-9``. The script's third argument selects the placer (``heap`` by default, ``static`` as in the complete design's flow), and the runs of ``runs/core-ooc-8`` use the static placer. With ``floorplan`` as the fourth argument (``run.sh TOP SEED PLACER floorplan``), ``flow/floorplan.py`` binds the core's block RAMs to camera 0's sites of the complete design. With ``span`` as the fourth argument (``run.sh TOP SEED PLACER span``), ``rtl/core/ooc/span.py`` binds the block RAMs before placement to camera 0's sites of ``flow/floorplan.py``, and an engine alone to the sites of engine 1, so that every engine's ten bands lie on consecutive sites of one row as in the complete design. Every run writes nextpnr's detailed timing report, so ``flow/path_report.py`` can time each of its endpoints.
 
 ==================  ======================  ======================  ==========================================
 Top                 ``clk_core``            ``clk_sys``             Note
@@ -314,6 +314,11 @@ Top                 ``clk_core``            ``clk_sys``             Note
 ``detector_core``   154.1 and 154.6         174.4 and 167.4         registered read index, seeds 1 and 2,
                                                                     ``clk_sys`` met, ``clk_core`` not met
 ``detector_core``   145.2 and 141.9         161.7 and 162.4         the same with the floorplan, not met
+``detector_core``   144.7 and 142.0         167.4 and 165.1         floorplan, before the flags, seeds 1 and 2,
+                                                                    ``clk_sys`` met, ``clk_core`` not met
+``detector_core``   155.0 and 144.8         166.9 and 172.1         flags instead of compares, floorplan, seeds
+                                                                    1 and 2, ``clk_sys`` met, ``clk_core`` not
+                                                                    met
 ==================  ======================  ======================  ==========================================
 
 The band memories and the model store are read through the output register of the ``DP16KD`` (``REGMODE`` ``OUTREG``), which gives the word 0.72 ns after the clock instead of 4.09 ns (speed grade 8, Trellis timing database). It takes the place of the fabric register that used to follow each memory, so a read still takes two cycles and the tree pipeline is unchanged. The primitive is declared for synthesis in ``flow/ecp5_cells.sv``, and every RTL testbench of the core needs ``tb/primitives/ecp5_models.sv``, which models 9 and 18-bit ports written through port A and 36-bit words written through port A and read through port B, and refuses other settings.
@@ -339,6 +344,8 @@ Before the read index was registered, the worst address path ran from an engine'
 The paths that ``runs/core-ooc-4`` left in the core are cut. The loader reads its returns through the block RAM's registers into a fabric register and judges its requests from registers a cycle ahead, the engine decides its issue a cycle ahead, each engine gets its own copy of the returned tree number, and the loader keeps its integrator's steps and its sequence check in flags (``runs/core-ooc-5``). Each change removed the path it aimed at. On ``clk_core`` the core now reaches 138.1 to 148.5 MHz on four seeds, against 132.6 to 151.1 before, a mean of 144.5 against 139.7 MHz, and it still misses 167 MHz. Its ``clk_sys`` side fell on every seed, to 127.9 to 145.0 MHz against 153.4 to 168.1, and misses 133 MHz on seeds 2 and 3, through the frame-message FIFO's write side, whose logic did not change. The next worst paths are of the same kind as the ones removed: a loader's lane push and lane-buffer count, its band write queue into the lanes' sequence flag, the dispatcher's assignment and, on ``clk_sys``, the write side of the frame-message FIFO. They carry 1.1 to 2.1 ns of logic and 4.4 to 5.9 ns of routing between cells 15 to 25 columns apart, so placement, not logic depth, now limits the core, and its figures move by up to 15 MHz between seeds and between steps that change a few registers. For the complete design, a floorplan that puts each engine's return FIFO and row memory between its bands (bands 0 to 4, the loader's two block RAMs, bands 5 to 9) would shorten the lanes' write routes, which reach all ten bands from the loader. Note that ``keep`` on a register only stops synthesis from removing it, and an equal register without ``keep`` is still merged into it, so every copy of a duplicated control needs the attribute (the engine's start and stop as well as the loader's).
 
 The frame-message FIFO now takes its input through its registered write port, so ``message_ready`` is a register and the write enable is one gate from flops (``runs/core-ooc-7``). The ``clk_sys`` side meets 133 MHz on seeds 1 to 4 with both placers, at 162.2 to 165.2 MHz with the heap placer against 127.9 and 131.2 MHz on seeds 2 and 3 before, and at 161.0 to 179.7 MHz with the static placer. Its worst path is now the group fetch's choice mask, about 2.4 ns of logic and 3.7 ns of routing within three columns.
+
+The enables of the engine's issue pointer and of the loader's fetch and integration counters are taken from flags instead of compares, because in the complete design each level of logic on them adds a route across the engine's spread (``runs/core-ooc-9``). The engine decodes a redirect's move of the issue pointer a cycle ahead. It keeps the issue column's compare with the strip's last column in three registers, for the current column, the next one and column 0, and a flag set at the last clock edge picks one after a move, as the buffer tags are corrected. The finished window moves at most once a beat, so its last-column and last-row compares are simply a cycle old. A split can move the strip's end in the cycle before a window finishes, but the new end lies at least two rows past the issue row, so the old and the new end give the same answer for that window. The loader keeps in flags whether the seek row is still short of the strip's first row and whether the lanes are at a word's last byte, and its lane buffers and write queues select their count's next value from both neighbours of the register. None of these changes moves a cycle: the ``throughput`` test and the 640x480 frames of ``performance`` take exactly the cycles they took before. Each flag is checked in simulation (outside ``SYNTHESIS``) against the compare it stands for wherever it is read, and ``runs/core-ooc-9`` lists the message with which each check stops ``run_tests.py frames split`` in a copy of the tree whose flag is computed wrongly.
 
 Tests
 -----
