@@ -60,9 +60,9 @@ module box_store (
     end
 
     // Land each camera's next box in a register of its own, then move it to a slot beside the store
-    // The two records units are placed far apart, and with one register the slots sat near them, so
-    // the takes crossed the device to the tags. The landing stage holds the route from each records
-    // unit, and a box moves on only into an empty slot, so every register's enable is local.
+    // The two records units are placed far apart, so the landing registers take the routes from them
+    // and the slots can sit beside the tags. A box moves on only into an empty slot, which keeps every
+    // enable local.
     logic [1:0]  land_valid;
     logic [1:0]  land_frame;
     logic [1:0]  land_last;
