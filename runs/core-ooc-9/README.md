@@ -61,7 +61,7 @@ Placed cells on seed 1: 14,167 `TRELLIS_COMB`, 8,437 `TRELLIS_FF`, 436 `TRELLIS_
 
 ## Function and cycles
 
-The core's unit tests pass after every step (`make -C tests/unit/core test`: lint, 14 of 14 tests at zero and at random start values, the loader's 3 tests twice). `tests/monitor/run` passes with the landing stage, and the top-level `smoke` scenario at 160x120 passes with both cameras' records bit-exact (`tests/top/run_top.py --geometry 160x120 --tests smoke`). The cycle counts equal those of `2f41710`, exported and run from its own folder:
+The core's unit tests pass after every step (`make -C tests/unit/core test`: lint, 14 of 14 tests at zero and at random start values, the loader's 3 tests twice). `tests/monitor/run` passes with the landing stage, the top-level `smoke` scenario at 160x120 passes with both cameras' records bit-exact (`tests/top/run_top.py --geometry 160x120 --tests smoke`), and the `monitor` scenario at 320x240 passes with its records bit-exact and the frame shown with its boxes pixel-exact (1,265 s). `make lint` is clean and `flow/check_crossings.py` finds all 13 modules with crossings listed. The cycle counts equal those of `2f41710`, exported and run from its own folder:
 
 | Measure | Before (`2f41710`) | After |
 |---|---|---|
