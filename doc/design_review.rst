@@ -181,12 +181,12 @@ The changes made after release 1.0 were reviewed against the requirements and th
      - moderate
      - Frame 100 has 12 records and is still evaluated 14 ms after its last line (the average load takes 18.7 ms). In those 14 ms ``VSYNC`` rises seven times 2 ms apart, so frames 101 to 106 are each dropped with ``DROP_SHORT`` and frame 107 is captured. The core ends frames in order, so the six drop headers wait behind frame 100 and follow its set within a few microseconds, each taking some tens of ``clk_core`` cycles in the records unit. The header of frame 106 finds six sets unread (100 to 105), and the queue rule loses frame 100, long before the 90 us that the specification allows the host to respond. The records of a complete frame never leave, against the requirement that they leave within one frame period. The interface's sentence that a burst of header-only sets never replaces an unread set is false from six on.
      - A publication that finds six sets unread loses the oldest unread set without records. At most three of the seven sets involved have records, because three record sets are shared by the writer, the held set and the unread ones, so a header-only set is always there to lose. A record set is then lost only through the record-set rule, and the frame numbers still show the gap.
-     - Not built. ``tests/unit/records`` checks the present rule (eight unread publications, of which two are lost). A case of one set with records followed by six drop headers is needed. ``tests/top`` ``publish_then_drop`` is still listed as a miss with the reason of the former rule, and no run with the queue is recorded.
+     - Built: a full queue loses its oldest unread set without records. ``tests/unit/records`` (bursts of drop headers after a set with records, and eight sets with records), ``tests/top`` ``drop_burst_records`` and ``drop_burst_light`` (``runs/records-queue-1``).
    * - T2
      - low
      - Camera 1 publishes frame 200 with records and, 1 us later, the drop header of frame 201. Before the interrupt is served, you read the whole 2,048-byte window of camera 0 in one transaction. The fetch two bytes ahead reaches 0x1800 and holds frame 200, which leaves the queue. Your header read of ``RECORDS1`` then releases frame 200 and holds frame 201, so the records of frame 200 are never read. Under the former rule such a read held only the newest set, which the next header read held again, so the read itself lost nothing.
      - Stop the address of a read burst at the last byte of a record window, as at ``MODEL_DATA``, and do not advance a burst into a window from below it, so that a fetch ahead never holds a set. A transaction addressed at offset 0 that stops before the turnaround still holds, as documented.
-     - Not built
+     - Built: a set is held only by a read transaction whose first address is window offset 0, so a burst or the fetch ahead that enters a window from below reads it without a hold. ``tests/unit/host`` (reads of 0x17F0 to 0x17FF and bursts across both windows), ``tests/top`` ``read_past_window``.
    * - T3
      - none
      - The abort rule of the extraction was checked for a frame aborted before it arrives, while it arrives and with only its last rows left, and for a start in the abort cycle. The number of a dropped frame is reused only at the fourth later start, and that start cannot pass the dropped frame's pixels, because starts travel in order with the pixels through the capture FIFO. A later start clears ``current``, so an abort never reaches the last rows of an earlier complete frame. The pixel numbers and the extraction count the same starts from the same reset, and the pyramid abort is withheld while a complete frame's rows are outstanding. No failing case was found.
