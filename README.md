@@ -60,7 +60,7 @@ Each figure names the run or command that made it and the commit it was made at.
 
 **Release 1.0 is commit `e5cd607`** (grade 8). Its release runs (`make release` on a clean clone, `runs/release-1`) pass except the seeds: `clk_sys` reaches 82.97 MHz against 100 and `clk_core` 98.44 MHz against 125 on the committed seed 3, which four different attempts have not closed, so those two targets are not met in this release (known issues). Every other clock, hold as far as nextpnr checks it, the crossings, the netlist smoke test, the four-state run, line coverage (97.1%), the bitstream and the eight full-length runs pass.
 
-Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-23`) and for four faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, and a test command that passed hold violations and missing scripts. On the committed seed 3 of `runs/top-pnr-23` (`654bb87`) `clk_sys` reaches 87.90 MHz and `clk_core` 97.90 MHz, and 89.63 and 109.93 MHz at best on seed 4. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
+Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-24`) and for these faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, a test command that passed hold violations and missing scripts, a set with records lost to a burst of drop headers or taken by a read past the end of the other camera's window, and a frame written into a slot it did not own after short frames, while the core kept dropped slots until an older frame ended. On the committed seed 3 of `runs/top-pnr-24` (`963aafb`) `clk_sys` reaches 89.84 MHz and `clk_core` 115.71 MHz, and 93.01 and 115.82 MHz at best on seed 1. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
 
 ### Function
 
@@ -85,24 +85,24 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 
 ### Implementation
 
-The figures are those of the committed seed 3 of `runs/top-pnr-23` (the current RTL), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
+The figures are those of the committed seed 3 of `runs/top-pnr-24` (the current RTL, `963aafb`), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-23` |
-| Logic cells | about 48,000 LUTs estimated | 63,616 of 83,640 placed (76%), 43,992 flip-flops | `runs/top-pnr-23` |
-| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-23` |
-| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-23` |
-| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-23` |
-| `clk_sys` | 100 MHz | 87.90 MHz (86.50 to 89.63), missed | `runs/top-pnr-23` |
-| `clk_core` | 125 MHz | 97.90 MHz (97.57 to 109.93), missed | `runs/top-pnr-23` |
-| `clk_pix` | 25 MHz | 80.87 MHz (76.74 to 80.87) | `runs/top-pnr-23` |
-| Camera clocks | 26 MHz | 109.88 and 110.24 MHz (94.66 at least) | `runs/top-pnr-23` |
-| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-23` |
-| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-23` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-24` |
+| Logic cells | about 48,000 LUTs estimated | 64,631 of 83,640 placed (77%), 44,768 flip-flops | `runs/top-pnr-24` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-24` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-24` |
+| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-24` |
+| `clk_sys` | 100 MHz | 89.84 MHz (84.92 to 93.01), missed | `runs/top-pnr-24` |
+| `clk_core` | 125 MHz | 115.71 MHz (107.01 to 115.82), missed | `runs/top-pnr-24` |
+| `clk_pix` | 25 MHz | 81.64 MHz (78.37 to 81.64) | `runs/top-pnr-24` |
+| Camera clocks | 26 MHz | 113.79 and 107.75 MHz (105.50 at least) | `runs/top-pnr-24` |
+| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-24` |
+| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-24` |
 | External interfaces | a timing budget each | SDRAM, cameras, monitor and SPI budgeted, with assumed figures marked | `doc/io_budget.rst` |
-| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-23` |
+| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-24` |
 
 ### Units out of context
 
@@ -129,7 +129,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 87.90 MHz against 100 and `clk_core` 97.90 MHz against 125, and 89.63 and 109.93 MHz at best on seed 4 (`runs/top-pnr-23`). Run 22, before the fault mends and frame control's registered message output, gave 87.37 and 100.66 MHz on seed 3 and 93.18 and 108.11 MHz on seed 1. Five attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), and the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`). What limits each clock now (`runs/top-pnr-23`): on `clk_sys` the extraction's own decision logic, which now also takes the abort's frame number, and capture's frame events into frame control, since frame control's messages leave it from registers; on `clk_core` the loaders' row state into the engines' issue and hold logic, about 3 ns of routing and six levels, because each engine's logic spreads over most of its camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
 - The suppression and records unit misses 167 MHz out of context on seed 4 by 12 ps (166.7 MHz), on a path from a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output and 1.74 ns of routing (`runs/periph-ooc-3`). Seeds 1 to 3 meet it. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
@@ -148,11 +148,16 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The specification's rule on a window that completes as its frame ends now names the cycle in which the frame's stop reaches the engine, two `clk_core` cycles after the dispatcher ends the frame. A window that an engine reports before then counts as done and keeps its hit, so hits and unfinished windows always add up to the frame's windows (`tests/unit/core` `end_cycle`, 160 frames). The `deadline_edge` scenario finds a window completing in those cycles in its own schedule rather than placing it, and fails if none does. Its run on `654bb87` compared the records over the windows before the dispatcher's ending cycle and failed on that comparison alone (frames 2 and 3 one hit over the model with hits and unfinished windows adding up to 1,505); over the windows that the core counts as done it passes on `8ea5978`.
 - The extraction tells frames apart by their start count modulo 4 on each pixel. A pixel of an aborted frame still waiting in the pixel fork when the fourth later start reuses its number would not be dropped, which needs frames without pixels while the extraction's output is held. The pyramid writer takes the next frame's cells as the previous frame's rows if they arrive before those rows are reported written, which the 261 us blanking against the extraction's 110 us keeps from happening, with no check in the RTL.
 - A frame whose evaluation has ended but whose record set suppression has not yet published is in neither list that a core reset announces again, so it publishes no header.
-- Each camera's record window queues up to six unread sets. A read that runs past the end of camera 0's window fetches camera 1's offset 0 and so takes camera 1's oldest unread set out of its queue. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it.
+- Each camera's record window queues up to six unread sets, and a full queue loses its oldest unread set without records, so a burst of drop headers (as in `drop_burst_records`) loses headers of dropped frames that the host cannot read within microseconds; the frame numbers show the gap. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it. The records testbench's host always releases a set after reading it, so a set held across a burst of publications is not tested, and the queue's rules are checked by simulation assertions only. A read burst that runs into a window from a lower address reads it without a hold, so its bytes can come from two sets (documented in `doc/interface.rst`).
 - Frame control takes the core reset sequencer's busy flag through one gate into its message valid register, an exception to the rule that control bits between units are registered at the receiver (`doc/clocks.rst`). The core's `message_ready` still crosses the die into the enable of frame control's 115-bit output register. Out of context the spare register's enable is frame control's worst path on seed 2 (146.6 MHz, `runs/frame-ooc-2`).
 - A `VSYNC` edge in the first two PCLK periods after a camera domain's release is ignored, although the interface says the first edge after the sequence starts a frame. A `LONG` event still in the capture FIFO when a camera reset flushes it is lost with its `LONGN` bit; only a flag that has reached `clk_sys` is kept. The SCLK-to-MISO range of the interface counts a metastable period twice, so its figures are safe but loose.
 - nextpnr prints nothing about hold when it finds no violation, so its log cannot show that hold was analysed. `flow/check_io.py` checks the SDRAM output and output-enable registers but not the DQ input registers. `tests/gate` runs only in `make release` and `make evidence`, never in the test command.
-- The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only. Two of its faults are not built. T1: a frame with records followed within microseconds by six drop headers is lost from the full unread queue before the host can answer; the proposed fix drops the oldest set without records instead. T2: reading camera 0's whole window fetches two bytes ahead into camera 1's offset 0 and takes camera 1's oldest unread set out of its queue; the proposed fix stops a read burst's address at the end of a record window. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
+- The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only; its fixes T1 and T2 are built and covered by the scenarios it names. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
+- The dispatcher moves an ended drop into a header queue of 16 entries, so that the core takes every frame message within microseconds while older frames are evaluated. With one frame in evaluation, 19 dropped frames can wait behind it; the next frame's `FRAME_START` then waits until that frame ends, so a slot that drains meanwhile may not come free in time, and that frame is dropped with `DROP_SHORT` if its first cell row reaches the writer before its slot. Every drop queued behind a frame takes the other hit list, and the next frame is held from evaluation until those headers are published. The queue adds about 390 LUTs per camera (`runs/dispatch-2`).
+- The pyramid writer writes a level only from its cell (0, 0) after a frame start until the next cell (0, 0), discards every other cell, and reports the discard, which frame control charges to the frame waiting for a slot or being captured. A stray report therefore drops a good frame, which is safe but costs a frame. A frame granted its slot after its first cell row passed is dropped with its slot, and the levels whose cell (0, 0) came after the grant are still written into that slot, which it owns. When a frame is dropped while the previous frame's last rows are still written, the abort of the cell fork and resampler is withheld as before, and a stray cell (0, 0) of the dropped frame arriving after the next frame's start would be written as that frame's first cell before the discard report drops it; this needs blanking shorter than the specification's 261 us minimum (`runs/frame-ooc-3`).
+- Reading the records unit's code shows a possible race with no test: a hit can enter a list while that list's end of frame is held but not yet taken, because the insert ignores the held end, and a drop header's end would then clear the newer frame's hit. The dispatcher's hold of the frame after queued drops keeps it from happening through the dispatcher.
+- The extraction takes a frame start one cycle before the frame's first pixel can be taken, so any added delay on frame events would break it. A decision that comes one cycle after an abort or a reset is skipped (`doc/extract.rst`, `runs/extract-ooc-2`).
+- The scenarios `drop_burst_records` and `short_frames_slot` load a model of 800 trees over SPI and take about 18 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
 - The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
