@@ -129,7 +129,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, whose depth comes from the end-of-frame take that starts the heap's sort and is worked out in the same cycle from the hit buffer, the arrival register and both heaps' idle states, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
 - The suppression and records unit misses 167 MHz out of context on seed 4 by 12 ps (166.7 MHz), on a path from a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output and 1.74 ns of routing (`runs/periph-ooc-3`). Seeds 1 to 3 meet it. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
