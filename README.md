@@ -66,8 +66,8 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 23 of 23 pass: 22 on `654bb87`, and `deadline_edge` with its comparison over the windows that the core counts as done on `8ea5978` | `python3 tests/top/run_top.py` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `python3 tests/top/run_top.py` on `654bb87` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 28 of 28 pass on `172c9a7` (the RTL of `963aafb`), among them `drop_burst_records`, `drop_burst_light`, `read_past_window`, `short_frames_slot` and `short_frames_light`, which failed before the repairs | `python3 tests/top/run_top.py` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `172c9a7` | `python3 tests/top/run_top.py` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
 | Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on `367ea68` |
