@@ -110,33 +110,33 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 | Unit | Target (MHz) | Seeds 1 to 4 (MHz) | Source |
 |---|---|---|---|
-| Channel extraction | 133 | 144.7, 150.6 (seeds 1, 2) | `runs/sysctl-1` |
+| Channel extraction | 133 | 156.25, 161.84, 153.33, 158.93 | `runs/extract-ooc-2` |
 | Pyramid resampler | 133 | 150.4, 149.1, 148.1, 164.1 (seeds 5 to 8: 154.7, 152.5, 152.2, 160.4) | `runs/factors-1` |
-| Pyramid writer | 133 | 151.5, 142.5, 145.9, 151.1 | `runs/periph-area-1` |
-| RGB writer | 133 | 175.8, 183.9, 173.2, 180.2 | `runs/periph-area-1` |
-| Frame control | 133 | 146.1, 166.4, 157.7, 156.0 | `runs/frame-ooc-1` |
+| Pyramid writer | 133 | 158.93, 152.46, 160.10, 160.54 | `runs/frame-ooc-3` |
+| RGB writer | 133 | 191.90, 195.24, 182.95, 207.30 | `runs/frame-ooc-3` |
+| Frame control | 133 | 150.67, 158.38, 165.18, 157.33 | `runs/frame-ooc-3` |
 | Host port | 133 | 179.0, 168.8 (seeds 1, 2) | `runs/factors-1` |
 | SDRAM channel, registered write take and per-command flags | 133 | 163.6, 175.3 (seeds 1, 2) | `runs/sdram-4` |
 | Monitor with a registered port beside each channel, `clk_sys` | 133 | 165.0, 168.2, 177.8 (seeds 1 to 3) | `runs/monitor-ooc-1` |
 | Camera capture | 133 | 159.0, 156.4 (seeds 1, 2) | `runs/sysctl-1` |
 | Box store, `clk_core` | 167 | 232.0, 219.1, 255.6, 233.4 | `runs/periph-ooc-3` |
-| Suppression and records, `clk_core` | 167 | 173.9, 173.9, 172.6, 166.7, missed on seed 4 | `runs/periph-ooc-3` |
-| Suppression and records, `clk_sys` side | 133 | 163.9, 183.1, 181.5, 180.3 | `runs/periph-ooc-3` |
+| Suppression and records, `clk_core` | 167 | 170.04, 173.49, 173.94, 172.59 | `runs/records-queue-1` |
+| Suppression and records, `clk_sys` side | 133 | 181.29, 184.26, 183.39, 179.99 | `runs/records-queue-1` |
 | Strip dispatcher alone | 167 | 177.6, 173.0 (seeds 1, 2) | `runs/core-ooc-3` |
 | Tree engine with loader and bands, band select in pairs | 167 | 182.4, 166.0 (seeds 1, 2, static placer); 187.2, 173.5 with its bands on the floorplan's sites | `runs/core-ooc-6` |
-| Detector core, `clk_core` | 167 | 139.7, 155.0, 146.2, 148.5 with the registered message port; 154.1, 154.6 (seeds 1, 2, static placer) with the model store's registered read index; missed | `runs/core-ooc-7`, `runs/core-ooc-8` |
+| Detector core, `clk_core` | 167 | 154.97, 144.76 (seeds 1, 2, static placer, block RAMs on the floorplan's sites) with the loaders' and issue pointers' flags; 144.80, 150.15, 151.58, 146.24 with the dispatcher's header queue, before those flags; missed | `runs/core-ooc-9`, `runs/dispatch-2` |
 | Detector core, `clk_sys` side | 133 | 163.9, 164.1, 162.2, 165.2 (static placer: 179.7, 161.0, 167.4, 178.6) | `runs/core-ooc-7` |
 
 ## Known issues
 
 - Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, whose depth comes from the end-of-frame take that starts the heap's sort and is worked out in the same cycle from the hit buffer, the arrival register and both heaps' idle states, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
-- The suppression and records unit misses 167 MHz out of context on seed 4 by 12 ps (166.7 MHz), on a path from a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output and 1.74 ns of routing (`runs/periph-ooc-3`). Seeds 1 to 3 meet it. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
+- The suppression and records unit meets 167 MHz out of context on seeds 1 to 4 of `runs/records-queue-1` (170.04 MHz at worst), but its critical path is still a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output, which missed on seed 4 of `runs/periph-ooc-3` by 12 ps. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
 - The model store's read index is registered in six copies beside its memories. Out of context the path it removes was never the core's worst, even with the block RAMs on the floorplan's sites, so only the complete design's runs show its effect (`runs/core-ooc-8`, `runs/top-pnr-22`).
 - The monitor's registered ports beside the channels and the model store's four-slot rotation with staggered engine beats change how units meet, and neither has had the independent review that `doc/design_review.rst` records for the plan's changes.
 - The block RAM's output-register reset was not used as the engines' band select, because Yosys's description of the `DP16KD` marks that reset as blocking the port's write in the same cycle, and no Lattice document at hand settles whether it clears the register or the latch before it. Both simulation models refuse a reset of a port with its output register (`runs/core-ooc-6`).
-- The detector core misses its out-of-context target of 167 MHz on `clk_core` (139.7 to 155.0 MHz on seeds 1 to 4, `runs/core-ooc-7`). Its worst paths lie in the band loaders, with 1.5 to 1.8 ns of logic and 4.7 to 5.7 ns of routing. Its `clk_sys` side meets 133 MHz on every seed since the frame-message FIFO's write port is registered. The tree engine alone meets 167 MHz.
+- The detector core misses its out-of-context target of 167 MHz on `clk_core` (154.97 and 144.76 MHz on seeds 1 and 2 with the loaders' and issue pointers' flags, `runs/core-ooc-9`; the core with both those flags and the dispatcher's header queue was not timed alone). Its worst paths lie in the band loaders and engines, with two or three levels of logic and most of the delay in routing. Its `clk_sys` side meets 133 MHz on every seed since the frame-message FIFO's write port is registered. The tree engine alone meets 167 MHz.
 - Clustered work (review S1) is met in the full-length runs of release 1.0 (`runs/release-1`) and of `d982b51` (`runs/top-sim-4`), with 3.9 ms to spare in the `latest` case. The fix keeps three engines at 125 MHz, with a deadline taken from the measured frame period (`runs/throughput-2`), two integration lanes per band loader (`runs/lanes-1`) and the controller at about 90% of peak on the traffic after a frame's last line (90.3% and 90.5% over the `latest` run). Full evaluation is promised for a frame period of at least 33.317 ms, the nominal timing with an assumed camera oscillator tolerance of 100 ppm; at a 2% faster clock or 26 MHz unfinished windows are flagged. The throughput model leaves 220 windows unfinished at the requirements' 70% efficiency, so the margin rests on the controller's measured figure.
 - The full-length runs take about 2 hours at eight simulations side by side on a shared machine (`runs/release-1`). Their figures come from the RTL's hierarchy, so no netlist run gives them.
 - The `overload` scenario reaches a slot preemption and a drop without a slot only with a camera whose frame period shortens abruptly, each period shorter than the one before by more than the deadline's reserve. Frames ended by their deadline behind an older frame are checked against the model's hits only, not bit for bit. Its margins (about 600 us before the preempted frame's deadline) depend on the 160x120 case, and it takes about 1,250 s.
