@@ -136,7 +136,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The model store's read index is registered in six copies beside its memories. Out of context the path it removes was never the core's worst, even with the block RAMs on the floorplan's sites, so only the complete design's runs show its effect (`runs/core-ooc-8`, `runs/top-pnr-22`).
 - The monitor's registered ports beside the channels and the model store's four-slot rotation with staggered engine beats change how units meet, and neither has had the independent review that `doc/design_review.rst` records for the plan's changes.
 - The block RAM's output-register reset was not used as the engines' band select, because Yosys's description of the `DP16KD` marks that reset as blocking the port's write in the same cycle, and no Lattice document at hand settles whether it clears the register or the latch before it. Both simulation models refuse a reset of a port with its output register (`runs/core-ooc-6`).
-- The detector core misses its out-of-context target of 167 MHz on `clk_core` (154.97 and 144.76 MHz on seeds 1 and 2 with the loaders' and issue pointers' flags, `runs/core-ooc-9`; the core with both those flags and the dispatcher's header queue was not timed alone). Its worst paths lie in the band loaders and engines, with two or three levels of logic and most of the delay in routing. Its `clk_sys` side meets 133 MHz on every seed since the frame-message FIFO's write port is registered. The tree engine alone meets 167 MHz.
+- The detector core misses its out-of-context target of 167 MHz on `clk_core` (154.97 and 144.76 MHz on seeds 1 and 2 with the loaders' and issue pointers' flags, `runs/core-ooc-9`; the core with both those flags and the dispatcher's header queue was not timed alone). Its worst paths lie in the band loaders and the engines' issue logic, six or seven levels with 1.5 to 1.7 ns of logic and 4.8 to 5.4 ns of routing. Its `clk_sys` side meets 133 MHz on every seed since the frame-message FIFO's write port is registered. The tree engine alone meets 167 MHz.
 - Clustered work (review S1) is met in the full-length runs of release 1.0 (`runs/release-1`) and of `d982b51` (`runs/top-sim-4`), with 3.9 ms to spare in the `latest` case. The fix keeps three engines at 125 MHz, with a deadline taken from the measured frame period (`runs/throughput-2`), two integration lanes per band loader (`runs/lanes-1`) and the controller at about 90% of peak on the traffic after a frame's last line (90.3% and 90.5% over the `latest` run). Full evaluation is promised for a frame period of at least 33.317 ms, the nominal timing with an assumed camera oscillator tolerance of 100 ppm; at a 2% faster clock or 26 MHz unfinished windows are flagged. The throughput model leaves 220 windows unfinished at the requirements' 70% efficiency, so the margin rests on the controller's measured figure.
 - The full-length runs take about 2 hours at eight simulations side by side on a shared machine (`runs/release-1`). Their figures come from the RTL's hierarchy, so no netlist run gives them.
 - The `overload` scenario reaches a slot preemption and a drop without a slot only with a camera whose frame period shortens abruptly, each period shorter than the one before by more than the deadline's reserve. Frames ended by their deadline behind an older frame are checked against the model's hits only, not bit for bit. Its margins (about 600 us before the preempted frame's deadline) depend on the 160x120 case, and it takes about 1,250 s.
