@@ -70,7 +70,7 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 | Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `172c9a7` | `python3 tests/top/run_top.py` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
-| Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on `367ea68` |
+| Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on a clean clone of `61864a0` |
 | Four-state run of the elaborated RTL | no unknown control output after reset, planted unknown caught | passes, 62,320 samples of 30 outputs (the SDRAM clocks and data masks among them), none unknown; the planted unknown on `spi_irq_n` is caught | `make release` on `e5cd607`, `runs/release-1` |
 | Netlist smoke test | the synthesized netlist bit-exact | 160x120 netlist bit-exact | `make release` on `e5cd607`, `runs/release-1` |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame | `python3 -m pytest tests/model` |
@@ -80,8 +80,8 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | met: `clustered` (31.80 trees per window) and `latest` (32.00) finish every window of 5 frames per camera, records 28.73 and 29.42 ms after the last line at worst | `runs/release-1`, `runs/top-sim-4` |
 | SDRAM efficiency under the production traffic | 90% after a frame's last line | 92.0% with group rows, 88.2% with strip rows in the unit testbench | `tests/unit/sdram/run efficiency efficiency_strips`, `runs/sdram-3` |
 | Line coverage of the RTL by the top-level testbench | 90% | 97.1% of the release RTL (4,562 of 4,696 lines), 19 scenarios at 160x120 and 3 at 320x240, all passing; not run on the later RTL | `make coverage` on a clean clone of `e5cd607`, `runs/release-1` |
-| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, `.ci/run` on `367ea68` |
-| Test command on a clean checkout | under 20 minutes, every check passing or listed | 65.5 min of tests after the installs with `TEST_JOBS=8`, on a machine shared with four place-and-route runs; 27 passed, 0 failed, 1 listed miss (the timing of the complete design) | `.ci/run` on `367ea68` |
+| Planted faults | every row caught or shown equivalent | every row caught or shown equivalent (check passes) | `python3 flow/mutate.py --check`, `.ci/run` on a clean clone of `61864a0` |
+| Test command on a clean checkout | under 20 minutes, every check passing or listed | 5,009 s (83.5 min) of tests after the installs with `TEST_JOBS=8`, on a machine shared with other simulations; 29 passed, 0 failed, 1 listed miss (the timing of the complete design). The top-level testbench at 160x120 was its longest path (5,009 s), against synthesis (836 s) and placement and routing (1,801 s) | `CI=true .ci/run` on a clean clone of `61864a0` |
 
 ### Implementation
 
@@ -140,7 +140,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - Clustered work (review S1) is met in the full-length runs of release 1.0 (`runs/release-1`) and of `d982b51` (`runs/top-sim-4`), with 3.9 ms to spare in the `latest` case. The fix keeps three engines at 125 MHz, with a deadline taken from the measured frame period (`runs/throughput-2`), two integration lanes per band loader (`runs/lanes-1`) and the controller at about 90% of peak on the traffic after a frame's last line (90.3% and 90.5% over the `latest` run). Full evaluation is promised for a frame period of at least 33.317 ms, the nominal timing with an assumed camera oscillator tolerance of 100 ppm; at a 2% faster clock or 26 MHz unfinished windows are flagged. The throughput model leaves 220 windows unfinished at the requirements' 70% efficiency, so the margin rests on the controller's measured figure.
 - The full-length runs take about 2 hours at eight simulations side by side on a shared machine (`runs/release-1`). Their figures come from the RTL's hierarchy, so no netlist run gives them.
 - The `overload` scenario reaches a slot preemption and a drop without a slot only with a camera whose frame period shortens abruptly, each period shorter than the one before by more than the deadline's reserve. Frames ended by their deadline behind an older frame are checked against the model's hits only, not bit for bit. Its margins (about 600 us before the preempted frame's deadline) depend on the 160x120 case, and it takes about 1,250 s.
-- The test command misses its aim of 20 minutes. Its longest path is synthesis (about 500 s of processor time) followed by placement (the static placer and about 540 to 1,040 s of simulated-annealing refinement on one core) and routing (about 420 s on two threads), about 30 minutes on an idle machine. The simulations take about 17 minutes beside it. nextpnr's `--parallel-refine` has no effect with the static placer (the refinement's figures were identical to run 16's), and the HeAP placer with four refinement threads took 1,123 s on the run 16 netlist under load, with 35% more wire than the static placer, so it was not taken.
+- The test command misses its aim of 20 minutes. On `61864a0` its longest path was the top-level testbench at 160x120 (5,009 s on the cores that `TEST_JOBS=8` leaves it), which now holds two scenarios that load a model of 800 trees over SPI. Without them the longest path is synthesis (about 500 s of processor time) followed by placement (the static placer and about 540 to 1,040 s of simulated-annealing refinement on one core) and routing (about 420 s on two threads), about 30 minutes on an idle machine. The simulations take about 17 minutes beside it. nextpnr's `--parallel-refine` has no effect with the static placer (the refinement's figures were identical to run 16's), and the HeAP placer with four refinement threads took 1,123 s on the run 16 netlist under load, with 35% more wire than the static placer, so it was not taken.
 - Router2 can loop on one overused wire for ever, and placed freely the netlist with the reset copies had not converged after an hour on seeds 1, 2 and 4 (`runs/top-pnr-14`). A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command).
 - nextpnr 0.11.1 adds the clock-to-clock delay of related clocks to the hold slack with the wrong sign, so it misses a real hold violation between clocks that it traces to one net (`tests/flow/test_hold_planted.py`); the timing check fails any run with such a pair. nextpnr gives the global clock networks no delay, so their skew is not checked: the shortest same-clock path is 0.41 ns against a largest hold time of 0.32 ns, which covers only about 0.09 ns of skew. Hold at the pins is in the I/O budgets only (`doc/io_budget.rst`).
 - The I/O budgets use assumed board, part and FPGA pin figures, each marked in `doc/io_budget.rst`, because no data-sheet table could be cited. The multiply inside each `MULT18X18D` between its own registers is not timed by nextpnr; the budget relies on 2.31 to 3.05 ns from the Trellis speed-8 timing database, not the data sheet.
