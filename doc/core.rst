@@ -105,7 +105,24 @@ Fields are listed from the most significant bit. A field that a message does not
 Frames
 ------
 
-The dispatcher keeps up to four frames in start order. Only the two oldest are evaluated, so the two hit lists are never shared. Each ``FRAME_START`` takes the other hit list from the one before, dropped frames included, and the end of frame names the list. Suppression must clear a list whose end of frame has ``valid`` low, because hits of a frame may leave before the frame is dropped.
+The dispatcher keeps up to four frames in start order in its frame table, and the headers of up to 16 dropped frames in a header queue behind them. Only the two oldest frames of the table are evaluated, so the two hit lists are never shared. Each frame that enters the table takes the other hit list from the one before it, and the end of frame names the list. Suppression must clear a list whose end of frame has ``valid`` low, because hits of a frame may leave before the frame is dropped.
+
+Dropped frames
+~~~~~~~~~~~~~~
+
+A frame is dropped only while it is the youngest, so its header must wait for every older frame to be published. It waits in the header queue instead of the table, so that a long evaluation ahead of it never fills the table and the core keeps taking frame messages. Once a dropped frame has ended, which stops its engines and starts its slot release, and an older frame is still in the table, the dispatcher moves the frame's header into the queue and gives back its table entry. The older frame's count of following drops goes up by one, and the hit-list toggle goes back, so the next frame takes the list of the dropped one. A ``FRAME_DROP`` without a slot enters the table as an ended frame and leaves it the same way. While the youngest frame has been dropped and has not yet left the table, a new frame (``FRAME_START`` or a ``FRAME_DROP`` without a slot) waits in the dispatcher. The wait lasts until the frame's ending, which follows the release of the slot ended before it, so it takes a few microseconds.
+
+The end of frame of the oldest frame is published first, then the headers that follow it, each once its list has no hit pending, and only then is its entry freed. Every header that follows a frame names the other list from that frame. The second frame of the table is not evaluated while drops follow the first, because it holds their list. A header carries the same fields as the end of frame of a dropped frame published from the table (``unfinished`` 0, ``valid`` low), so suppression cannot tell the two apart.
+
+==================================  ===============  =====================================
+Field                               Storage          Use
+==================================  ===============  =====================================
+header queue, 16 x 71 bits          distributed RAM  frame and set numbers, threshold,
+                                                     ``ABORTED``, drop reason, ``LONG``
+drops following each entry          flip-flops       emission order, second-frame hold
+==================================  ===============  =====================================
+
+When the queue is full, a dropped frame keeps its table entry as an ended frame and is published from there. The core stops taking frame messages only when a new frame finds all four entries taken. With one frame in evaluation, 16 drops fill the queue and three more the table, and the ``FRAME_START`` of the next frame then waits until the oldest frame ends. A core reset empties the queue and the counts together with the table, so the queued drops publish no header.
 
 Strips are handed out in level then strip order, a strip starting once the first 24 plane rows of its level are readable. When the older frame has no strip left to start, an idle engine asks the engine with the most window rows not yet started (the lowest level, strip and engine number on a tie) for the lower half of them. The owner works out a split row in every cycle from its own issue row and answers a request with the one from the cycle before, keeping the rows above it. That row lies at least two rows past the issue row it came from, and the issue row moves by at most one row a cycle, so a split never hands out a row already begun. A strip needs three rows not yet started, counted from that issue row, to be split (the current row and at least two more). Only then does the dispatcher go on to the newer frame.
 
@@ -266,7 +283,7 @@ In the top-level ``smoke`` scenario at 160x120 (``tests/top/run --tests smoke``)
 Timing
 ------
 
-Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, for the smaller engine under ``runs/engine-area-1``, for the registered controls and fan-out under ``runs/core-ooc-3``, for the engine with two loader lanes under ``runs/lanes-1``, for the fetch choice and the block RAM output registers under ``runs/core-ooc-4``, for the registered loader returns, the issue decided ahead and the registered hit ready under ``runs/core-ooc-5``, for the registered message input under ``runs/core-ooc-7``, for the model store's registered read index under ``runs/core-ooc-8``, and for the band select in pairs under ``runs/core-ooc-6``. The script's third argument selects the placer (``heap`` by default, ``static`` as in the complete design's flow), and the runs of ``runs/core-ooc-8`` use the static placer. With ``floorplan`` as the fourth argument (``run.sh TOP SEED PLACER floorplan``), ``flow/floorplan.py`` binds the core's block RAMs to camera 0's sites of the complete design. With ``span`` as the fourth argument (``run.sh TOP SEED PLACER span``), ``rtl/core/ooc/span.py`` binds the block RAMs before placement to camera 0's sites of ``flow/floorplan.py``, and an engine alone to the sites of engine 1, so that every engine's ten bands lie on consecutive sites of one row as in the complete design. Every run writes nextpnr's detailed timing report, so ``flow/path_report.py`` can time each of its endpoints.
+Each unit is placed and routed out of context with ``rtl/core/ooc/run.sh TOP SEED``, which synthesizes with ``synth_ecp5`` and runs nextpnr for the LFE5U-85F, CABGA554, speed grade 8 at 167 MHz on ``clk_core`` and 133 MHz on ``clk_sys``. The runs and their figures are recorded under ``runs/core-ooc-1``, for the core with the group fetch under ``runs/core-ooc-2``, for the smaller engine under ``runs/engine-area-1``, for the registered controls and fan-out under ``runs/core-ooc-3``, for the engine with two loader lanes under ``runs/lanes-1``, for the fetch choice and the block RAM output registers under ``runs/core-ooc-4``, for the registered loader returns, the issue decided ahead and the registered hit ready under ``runs/core-ooc-5``, for the registered message input under ``runs/core-ooc-7``, for the model store's registered read index under ``runs/core-ooc-8``, for the band select in pairs under ``runs/core-ooc-6``, for the header queue of dropped frames under ``runs/dispatch-2``, and for the flags that replace the compares on the issue pointer's and the loader's enables under ``runs/core-ooc-9``. The script's third argument selects the placer (``heap`` by default, ``static`` as in the complete design's flow), and the runs of ``runs/core-ooc-8`` use the static placer. With ``floorplan`` as the fourth argument (``run.sh TOP SEED PLACER floorplan``), ``flow/floorplan.py`` binds the core's block RAMs to camera 0's sites of the complete design. With ``span`` as the fourth argument (``run.sh TOP SEED PLACER span``), ``rtl/core/ooc/span.py`` binds the block RAMs before placement to camera 0's sites of ``flow/floorplan.py``, and an engine alone to the sites of engine 1, so that every engine's ten bands lie on consecutive sites of one row as in the complete design. Every run writes nextpnr's detailed timing report, so ``flow/path_report.py`` can time each of its endpoints.
 
 ==================  ======================  ======================  ==========================================
 Top                 ``clk_core``            ``clk_sys``             Note
@@ -314,6 +331,11 @@ Top                 ``clk_core``            ``clk_sys``             Note
 ``detector_core``   154.1 and 154.6         174.4 and 167.4         registered read index, seeds 1 and 2,
                                                                     ``clk_sys`` met, ``clk_core`` not met
 ``detector_core``   145.2 and 141.9         161.7 and 162.4         the same with the floorplan, not met
+``detector_core``   144.7 and 142.0         167.4 and 165.1         floorplan, before the flags, seeds 1 and 2,
+                                                                    ``clk_sys`` met, ``clk_core`` not met
+``detector_core``   155.0 and 144.8         166.9 and 172.1         flags instead of compares, floorplan, seeds
+                                                                    1 and 2, ``clk_sys`` met, ``clk_core`` not
+                                                                    met
 ==================  ======================  ======================  ==========================================
 
 The band memories and the model store are read through the output register of the ``DP16KD`` (``REGMODE`` ``OUTREG``), which gives the word 0.72 ns after the clock instead of 4.09 ns (speed grade 8, Trellis timing database). It takes the place of the fabric register that used to follow each memory, so a read still takes two cycles and the tree pipeline is unchanged. The primitive is declared for synthesis in ``flow/ecp5_cells.sv``, and every RTL testbench of the core needs ``tb/primitives/ecp5_models.sv``, which models 9 and 18-bit ports written through port A and 36-bit words written through port A and read through port B, and refuses other settings.
@@ -340,6 +362,8 @@ The paths that ``runs/core-ooc-4`` left in the core are cut. The loader reads it
 
 The frame-message FIFO now takes its input through its registered write port, so ``message_ready`` is a register and the write enable is one gate from flops (``runs/core-ooc-7``). The ``clk_sys`` side meets 133 MHz on seeds 1 to 4 with both placers, at 162.2 to 165.2 MHz with the heap placer against 127.9 and 131.2 MHz on seeds 2 and 3 before, and at 161.0 to 179.7 MHz with the static placer. Its worst path is now the group fetch's choice mask, about 2.4 ns of logic and 3.7 ns of routing within three columns.
 
+The enables of the engine's issue pointer and of the loader's fetch and integration counters are taken from flags instead of compares, because in the complete design each level of logic on them adds a route across the engine's spread (``runs/core-ooc-9``). The engine decodes a redirect's move of the issue pointer a cycle ahead. It keeps the issue column's compare with the strip's last column in three registers, for the current column, the next one and column 0, and a flag set at the last clock edge picks one after a move, as the buffer tags are corrected. The finished window moves at most once a beat, so its last-column and last-row compares are simply a cycle old. A split can move the strip's end in the cycle before a window finishes, but the new end lies at least two rows past the issue row, so the old and the new end give the same answer for that window. The loader keeps in flags whether the seek row is still short of the strip's first row and whether the lanes are at a word's last byte, and its lane buffers and write queues select their count's next value from both neighbours of the register. None of these changes moves a cycle: the ``throughput`` test and the 640x480 frames of ``performance`` take exactly the cycles they took before. Each flag is checked in simulation (outside ``SYNTHESIS``) against the compare it stands for wherever it is read, and ``runs/core-ooc-9`` lists the message with which each check stops ``run_tests.py frames split`` in a copy of the tree whose flag is computed wrongly.
+
 Tests
 -----
 
@@ -361,6 +385,11 @@ Test              Checks
                   windows adding up to the frame's windows in every frame
 ``split``         idle engines split a heavy strip, the frame exact
 ``drop``          a dropped frame ends without evaluation, the next frame exact
+``drop_burst``    a frame evaluated for 1.2 ms, its last strip alone for most of that time, ten frames
+                  dropped one line apart behind it (seven with a slot, three without), every slot
+                  released within 5 us of its drop, the headers in frame order with their fields, the
+                  next frame exact, and three more drops queued behind a long frame that a core reset
+                  removes
 ``empty_model``   a tree count of 0 makes every window a hit of score 0
 ``progressive``   rows become readable an eighth at a time, strips start before the frame completes,
                   and two frames are exact
@@ -371,7 +400,7 @@ Test              Checks
 ``throughput``    every window runs 512 trees, engine cycles per window-tree below 4.4
 ================  ===================================================================================
 
-The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads. Every test also runs the dispatcher's two checks of the strip lookup and the engine's check that an issue decided ahead has the room, rows and band ports of the issue phase, which stop the testbench at the first failure and print the failed check on its output. Without the hit queue's room in the decision, ``empty_model`` stops with ``tree 0 issued at row 0 column 10 without room, rows or band ports``.
+The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads. ``drop_burst`` fails when dropped frames keep their table entries, because the fourth drop's ``FRAME_START`` then waits for the first frame to end, and it fails with ``frame 51: 2 hits, expected 754`` when the second frame is evaluated while drops follow the first. Every test also runs the dispatcher's two checks of the strip lookup and the engine's check that an issue decided ahead has the room, rows and band ports of the issue phase, which stop the testbench at the first failure and print the failed check on its output. Without the hit queue's room in the decision, ``empty_model`` stops with ``tree 0 issued at row 0 column 10 without room, rows or band ports``.
 
 The same command runs ``run_loader.py``, which places one band loader at 640x480 between a memory model and an engine model, checks every band write against the strip integral of ``model/trees.py`` and every ready-row count against the writes before it, and repeats this with random start values.
 

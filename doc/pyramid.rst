@@ -60,6 +60,8 @@ A block is a run of cells of one level that fills one aligned 8-word span of a p
 
 Cells are gathered in five block RAMs (512 x 32), each holding two channels. A cell takes two cycles, in which it writes the byte lane ``x mod 4`` of its word in every channel, even channels first. Each level has two gather buffers per channel. While one block is written to the SDRAM, the next one fills the other buffer. A cell waits only if its buffer is still being written. The read side reads one word per cycle into a 16-word data queue and presents a command once all its words are queued. Each level's gather position (its word count, the first word of its open block and the buffer it fills) is kept in a small distributed RAM indexed by level, with a valid bit per level that ``frame_start`` and the end of an abort clear.
 
+The writer keeps a level's cells from its cell (0, 0) after ``frame_start`` up to the next cell (0, 0) of that level, which belongs to the next frame. Every other cell is taken, discarded and reported on ``cell_discarded``: a cell before the first ``frame_start`` or after an ``abort``, a cell of a level whose cell (0, 0) passed before the start, and a cell after the level's last one. A frame is therefore never written into the slot of another frame's start, nor from a wrong row. Frame control drops the frame that waits for a slot or is being captured on such a report, because that frame has lost a cell.
+
 A buffer is read only while it is busy and written only while it is free, so a read never meets a write of its own word. The block RAMs are therefore mapped without collision logic. The testbench defines ``COLLISION_POISON``, under which such a read would return the inverted word.
 
 The five block RAMs cannot be fewer at the present rate. The buffers hold 11 levels x 2 buffers x 8 words x 10 channels, 56,320 bits, which would fit in four block RAMs by size. Each cell writes one byte into each of the ten channels, however, and a block RAM takes one write per cycle, so five block RAMs are needed for a cell every two cycles. Four would need three cycles per cell, and with three channels in one block RAM its 528 words would not fit the 512 of the 36-bit mode.
@@ -80,6 +82,7 @@ Port                      Dir     Use
 ``cmd_*``, ``write_*``    out/in  memory port, writes only, ``cmd_tag`` is 0
 ``rows_readable[10:0]``   out     8-bit row count per level
 ``rows_changed[10:0]``    out     pulse per level when its count advances
+``cell_discarded``        out     pulse per cell discarded without a start for its frame
 ``idle``                  out     no cell, block, command or write outstanding
 ========================  ======  =====================================================================
 
@@ -97,7 +100,7 @@ The block queue has 32 entries, more than the 22 blocks that can be closed at on
 RGB writer
 ----------
 
-``rgb_writer`` packs two pixels per word, the left pixel in the low half, into a 32-word queue and writes 8-word runs to ``0x240000 + 0x40000 k`` for the buffer ``k`` given with ``frame_start``. A frame is ``W H / 2`` words, a multiple of 8, so every run is full and aligned. ``frame_written`` pulses when ``write_done`` has returned for the last run. ``abort`` stops new runs, finishes the words owed to accepted commands, waits for their ``write_done`` and then pulses ``frame_aborted``. Pixels before the first ``frame_start`` and beyond ``W H`` are dropped, and ``pixel_first`` restarts the pairing.
+``rgb_writer`` packs two pixels per word, the left pixel in the low half, into a 32-word queue and writes 8-word runs to ``0x240000 + 0x40000 k`` for the buffer ``k`` given with ``frame_start``. A frame is ``W H / 2`` words, a multiple of 8, so every run is full and aligned. ``frame_written`` pulses when ``write_done`` has returned for the last run. ``abort`` stops new runs, finishes the words owed to accepted commands, waits for their ``write_done`` and then pulses ``frame_aborted``. Pixels before the first ``frame_start`` and beyond ``W H`` are dropped, and ``pixel_first`` restarts the pairing. The writer counts ``frame_start`` pulses modulo 4 and drops every pixel whose ``pixel_frame`` differs from that count, because a few pixels of a dropped frame can still wait in front of it after the next frame's start.
 
 ======================  ======  =======================================================
 Port                    Dir     Use
@@ -109,6 +112,7 @@ Port                    Dir     Use
 ``pixel_valid/ready``   in/out  pixel handshake
 ``pixel[15:0]``         in      RGB565
 ``pixel_first``         in      first pixel of a frame
+``pixel_frame[1:0]``    in      frame starts up to the pixel's own, modulo 4
 ``pixel_line_end``      in      not used
 ``cmd_*``, ``write_*``  out/in  memory port, writes of 8 words
 ``frame_written``       out     pulse when the whole frame is in the SDRAM
@@ -132,8 +136,8 @@ The figures are for one camera at 640x480, from ``synth_ecp5`` and from nextpnr-
 Unit                   Logic cells   Flip-flops  LUT RAM      EBR     Multipliers
 =====================  ============  ==========  ===========  ======  ===========
 ``pyramid_resampler``  3,464         4,438       106          5       40
-``pyramid_writer``     1,119         714         39           5       0
-``rgb_writer``         395           131         16           0       0
+``pyramid_writer``     1,170         738         39           5       0
+``rgb_writer``         389           136         16           0       0
 =====================  ============  ==========  ===========  ======  ===========
 
 Logic cells are nextpnr's ``TRELLIS_COMB`` count, LUT4s and carry halves together. The resampler's row buffer is 560 x 80 bits (five EBRs as 1024 x 18) and holds one row each of levels 0, 4 and 8. Its factor memory takes 40 of the LUT RAMs, and most of its flip-flops are the lanes' pipeline registers.
@@ -149,11 +153,11 @@ The units are placed and routed out of context on the LFE5U-85F, speed grade 8, 
 Unit (MHz)             Seed 1   Seed 2   Seed 3   Seed 4
 =====================  =======  =======  =======  =======
 ``pyramid_resampler``  150.35   149.14   148.06   164.07
-``pyramid_writer``     151.45   142.49   145.90   151.10
-``rgb_writer``         175.78   183.86   173.22   180.21
+``pyramid_writer``     158.93   152.46   160.10   160.54
+``rgb_writer``         191.90   195.24   182.95   207.30
 =====================  =======  =======  =======  =======
 
-The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``, and ``runs/periph-area-1`` for the writers.
+The resampler's multipliers use their own input and output registers, so the multiplier's delay (3.46 ns) lies between two registers inside the ``MULT18X18D``, where nextpnr does not time it. Every fabric path to or from a multiplier is then routing alone, and the placer no longer has to keep fabric registers beside it. Seeds 5 to 8 give 154.66, 152.53, 152.16 and 160.38 MHz. The worst paths are now the issue control of stage C. The records of the runs are ``runs/pyramid-ooc-1``, ``runs/area-1`` and ``runs/factors-1``, and ``runs/periph-area-1`` and ``runs/frame-ooc-3`` for the writers.
 
 Verification
 ------------
@@ -161,6 +165,6 @@ Verification
 ``tests/unit/pyramid/run`` builds the testbenches with Verilator and runs them, printing one line per case and a closing ``N passed, M failed`` line. ``--full`` adds two long 640x480 cases.
 
 - The resampler testbench feeds random cells of levels 0, 4 and 8, interleaved at random, with random factors and back-pressure on both sides, at 160x120, 320x240 and 640x480, and one frame aborted in the middle. Every resampled cell is compared with ``model.pyramid.resample``, and its level order is checked. Each frame's set is written on the ``factor_write`` port as soon as the previous frame's last cell has been taken, while that frame's last jobs are still in the pipeline, so a job that read the new set would fail. The testbench reads the ``MULT18X18D`` model of ``tb/primitives/ecp5_models.sv``.
-- The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact.
-- The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses.
+- The writer testbench feeds random cells of all levels into both inputs and serves the port from a behavioural memory that stalls at random, pauses for 200-cycle gaps and returns ``write_done`` late. Every command is checked for its length, its SDRAM row and its slot. On every row report the testbench checks that each word of the reported rows is already complete in the memory, and after each frame it compares every word of the slot, gaps included. One frame is aborted in the middle, and the next frames must be exact. Another case sends frames without a start (after reset, after a complete frame and after an abort) and one frame started after its first cells. None of them may change a word of any slot, except words of the late frame's own slot that equal its expected values, and every cell sent without a start must be reported on ``cell_discarded``.
+- The RGB testbench writes five and two frames, one of them aborted, and checks every word of every buffer and the report pulses. A third case sends three pixels of the previous frame after each start, which must not be written.
 - In each testbench one frame is cut by a reset of the unit, and the next frame starts in the first cycle after the reset and must be exact.

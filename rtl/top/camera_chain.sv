@@ -126,6 +126,7 @@ module camera_chain
     logic [1:0]        writer_slot;
     logic [10:0][7:0]  rows_readable;
     logic [10:0]       rows_changed;
+    logic              cell_discarded;
     logic              rgb_start;
     logic [1:0]        rgb_buffer;
     logic              rgb_written;
@@ -175,7 +176,7 @@ module camera_chain
         .config_factor_bank(config_factor_bank), .factor_bank(factor_request_bank),
         .pipeline_start(pipeline_start), .pipeline_abort(pipeline_abort), .pyramid_abort(pyramid_abort),
         .writer_start(writer_start), .writer_slot(writer_slot),
-        .rows_readable(rows_readable), .rows_changed(rows_changed),
+        .rows_readable(rows_readable), .rows_changed(rows_changed), .cell_discarded(cell_discarded),
         .rgb_start(rgb_start), .rgb_buffer(rgb_buffer), .rgb_written(rgb_written),
         .core_reset_next(core_in_reset),
         .message_valid(message_valid), .message_ready(message_ready), .message(message),
@@ -190,7 +191,8 @@ module camera_chain
     assign factor_request = pipeline_start;
 
     // Number each pixel with the count of frame starts, modulo 4, up to its own. Capture sends a frame's
-    // start before its first pixel, and the extraction counts the same starts from frame control.
+    // start before its first pixel, and the extraction and the RGB writer count the same starts from frame
+    // control.
     logic [1:0] pixel_frame_count;
     logic [1:0] pixel_frame;
 
@@ -284,7 +286,7 @@ module camera_chain
         .cmd_address(cmd_address[0]), .cmd_length(cmd_length[0]), .cmd_tag(cmd_tag[0]),
         .write_data(write_data[0]), .write_valid(write_valid[0]), .write_ready(write_ready[0]),
         .write_done(write_done[0]),
-        .rows_readable(rows_readable), .rows_changed(rows_changed), .idle()
+        .rows_readable(rows_readable), .rows_changed(rows_changed), .cell_discarded(cell_discarded), .idle()
     );
 
     rgb_writer #(.FRAME_WIDTH(FRAME_WIDTH), .FRAME_HEIGHT(FRAME_HEIGHT)) rgb (
@@ -292,6 +294,7 @@ module camera_chain
         .abort(pipeline_abort),
         .pixel_valid(pixel_fork_valid[1]), .pixel_ready(rgb_pixel_ready),
         .pixel(pixel_fork_data[1][15:0]), .pixel_first(pixel_fork_data[1][17]), .pixel_line_end(pixel_fork_data[1][16]),
+        .pixel_frame(pixel_fork_data[1][19:18]),
         .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd_write(cmd_write[1]),
         .cmd_address(cmd_address[1]), .cmd_length(cmd_length[1]), .cmd_tag(cmd_tag[1]),
         .write_data(write_data[1]), .write_valid(write_valid[1]), .write_ready(write_ready[1]),

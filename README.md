@@ -60,17 +60,17 @@ Each figure names the run or command that made it and the commit it was made at.
 
 **Release 1.0 is commit `e5cd607`** (grade 8). Its release runs (`make release` on a clean clone, `runs/release-1`) pass except the seeds: `clk_sys` reaches 82.97 MHz against 100 and `clk_core` 98.44 MHz against 125 on the committed seed 3, which four different attempts have not closed, so those two targets are not met in this release (known issues). Every other clock, hold as far as nextpnr checks it, the crossings, the netlist smoke test, the four-state run, line coverage (97.1%), the bitstream and the eight full-length runs pass.
 
-Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-23`) and for four faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, and a test command that passed hold violations and missing scripts. On the committed seed 3 of `runs/top-pnr-23` (`654bb87`) `clk_sys` reaches 87.90 MHz and `clk_core` 97.90 MHz, and 89.63 and 109.93 MHz at best on seed 4. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
+Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-24`) and for these faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, a test command that passed hold violations and missing scripts, a set with records lost to a burst of drop headers or taken by a read past the end of the other camera's window, and a frame written into a slot it did not own after short frames, while the core kept dropped slots until an older frame ended. On the committed seed 3 of `runs/top-pnr-24` (`963aafb`) `clk_sys` reaches 89.84 MHz and `clk_core` 115.71 MHz, and 93.01 and 115.82 MHz at best on seed 1. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
 
 ### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 23 of 23 pass: 22 on `654bb87`, and `deadline_edge` with its comparison over the windows that the core counts as done on `8ea5978` | `python3 tests/top/run_top.py` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass | `python3 tests/top/run_top.py` on `654bb87` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 28 of 28 pass on `172c9a7` (the RTL of `963aafb`), among them `drop_burst_records`, `drop_burst_light`, `read_past_window`, `short_frames_slot` and `short_frames_light`, which failed before the repairs | `python3 tests/top/run_top.py` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `172c9a7` | `python3 tests/top/run_top.py` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
-| Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on `367ea68` |
+| Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on a clean clone of `61864a0` |
 | Four-state run of the elaborated RTL | no unknown control output after reset, planted unknown caught | passes, 62,320 samples of 30 outputs (the SDRAM clocks and data masks among them), none unknown; the planted unknown on `spi_irq_n` is caught | `make release` on `e5cd607`, `runs/release-1` |
 | Netlist smoke test | the synthesized netlist bit-exact | 160x120 netlist bit-exact | `make release` on `e5cd607`, `runs/release-1` |
 | Bit-exact model | full 640x480 frame, 2,048 trees | 13.1 s per frame | `python3 -m pytest tests/model` |
@@ -80,29 +80,29 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 | Clustered work (review S1) | no unfinished window at 32 trees or fewer | met: `clustered` (31.80 trees per window) and `latest` (32.00) finish every window of 5 frames per camera, records 28.73 and 29.42 ms after the last line at worst | `runs/release-1`, `runs/top-sim-4` |
 | SDRAM efficiency under the production traffic | 90% after a frame's last line | 92.0% with group rows, 88.2% with strip rows in the unit testbench | `tests/unit/sdram/run efficiency efficiency_strips`, `runs/sdram-3` |
 | Line coverage of the RTL by the top-level testbench | 90% | 97.1% of the release RTL (4,562 of 4,696 lines), 19 scenarios at 160x120 and 3 at 320x240, all passing; not run on the later RTL | `make coverage` on a clean clone of `e5cd607`, `runs/release-1` |
-| Planted faults | every row caught or shown equivalent | 9 caught, 2 equivalent | `python3 flow/mutate.py --check`, `.ci/run` on `367ea68` |
-| Test command on a clean checkout | under 20 minutes, every check passing or listed | 65.5 min of tests after the installs with `TEST_JOBS=8`, on a machine shared with four place-and-route runs; 27 passed, 0 failed, 1 listed miss (the timing of the complete design) | `.ci/run` on `367ea68` |
+| Planted faults | every row caught or shown equivalent | every row caught or shown equivalent (check passes) | `python3 flow/mutate.py --check`, `.ci/run` on a clean clone of `61864a0` |
+| Test command on a clean checkout | under 20 minutes, every check passing or listed | 5,009 s (83.5 min) of tests after the installs with `TEST_JOBS=8`, on a machine shared with other simulations; 29 passed, 0 failed, 1 listed miss (the timing of the complete design). The top-level testbench at 160x120 was its longest path (5,009 s), against synthesis (836 s) and placement and routing (1,801 s) | `CI=true .ci/run` on a clean clone of `61864a0` |
 
 ### Implementation
 
-The figures are those of the committed seed 3 of `runs/top-pnr-23` (the current RTL), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
+The figures are those of the committed seed 3 of `runs/top-pnr-24` (the current RTL, `963aafb`), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-23` |
-| Logic cells | about 48,000 LUTs estimated | 63,616 of 83,640 placed (76%), 43,992 flip-flops | `runs/top-pnr-23` |
-| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-23` |
-| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-23` |
-| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-23` |
-| `clk_sys` | 100 MHz | 87.90 MHz (86.50 to 89.63), missed | `runs/top-pnr-23` |
-| `clk_core` | 125 MHz | 97.90 MHz (97.57 to 109.93), missed | `runs/top-pnr-23` |
-| `clk_pix` | 25 MHz | 80.87 MHz (76.74 to 80.87) | `runs/top-pnr-23` |
-| Camera clocks | 26 MHz | 109.88 and 110.24 MHz (94.66 at least) | `runs/top-pnr-23` |
-| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-23` |
-| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-23` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-24` |
+| Logic cells | about 48,000 LUTs estimated | 64,631 of 83,640 placed (77%), 44,768 flip-flops | `runs/top-pnr-24` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-24` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-24` |
+| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-24` |
+| `clk_sys` | 100 MHz | 89.84 MHz (84.92 to 93.01), missed | `runs/top-pnr-24` |
+| `clk_core` | 125 MHz | 115.71 MHz (107.01 to 115.82), missed | `runs/top-pnr-24` |
+| `clk_pix` | 25 MHz | 81.64 MHz (78.37 to 81.64) | `runs/top-pnr-24` |
+| Camera clocks | 26 MHz | 113.79 and 107.75 MHz (105.50 at least) | `runs/top-pnr-24` |
+| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-24` |
+| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-24` |
 | External interfaces | a timing budget each | SDRAM, cameras, monitor and SPI budgeted, with assumed figures marked | `doc/io_budget.rst` |
-| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-23` |
+| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-24` |
 
 ### Units out of context
 
@@ -110,37 +110,37 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 | Unit | Target (MHz) | Seeds 1 to 4 (MHz) | Source |
 |---|---|---|---|
-| Channel extraction | 133 | 144.7, 150.6 (seeds 1, 2) | `runs/sysctl-1` |
+| Channel extraction | 133 | 156.25, 161.84, 153.33, 158.93 | `runs/extract-ooc-2` |
 | Pyramid resampler | 133 | 150.4, 149.1, 148.1, 164.1 (seeds 5 to 8: 154.7, 152.5, 152.2, 160.4) | `runs/factors-1` |
-| Pyramid writer | 133 | 151.5, 142.5, 145.9, 151.1 | `runs/periph-area-1` |
-| RGB writer | 133 | 175.8, 183.9, 173.2, 180.2 | `runs/periph-area-1` |
-| Frame control | 133 | 146.1, 166.4, 157.7, 156.0 | `runs/frame-ooc-1` |
+| Pyramid writer | 133 | 158.93, 152.46, 160.10, 160.54 | `runs/frame-ooc-3` |
+| RGB writer | 133 | 191.90, 195.24, 182.95, 207.30 | `runs/frame-ooc-3` |
+| Frame control | 133 | 150.67, 158.38, 165.18, 157.33 | `runs/frame-ooc-3` |
 | Host port | 133 | 179.0, 168.8 (seeds 1, 2) | `runs/factors-1` |
 | SDRAM channel, registered write take and per-command flags | 133 | 163.6, 175.3 (seeds 1, 2) | `runs/sdram-4` |
 | Monitor with a registered port beside each channel, `clk_sys` | 133 | 165.0, 168.2, 177.8 (seeds 1 to 3) | `runs/monitor-ooc-1` |
 | Camera capture | 133 | 159.0, 156.4 (seeds 1, 2) | `runs/sysctl-1` |
 | Box store, `clk_core` | 167 | 232.0, 219.1, 255.6, 233.4 | `runs/periph-ooc-3` |
-| Suppression and records, `clk_core` | 167 | 173.9, 173.9, 172.6, 166.7, missed on seed 4 | `runs/periph-ooc-3` |
-| Suppression and records, `clk_sys` side | 133 | 163.9, 183.1, 181.5, 180.3 | `runs/periph-ooc-3` |
+| Suppression and records, `clk_core` | 167 | 170.04, 173.49, 173.94, 172.59 | `runs/records-queue-1` |
+| Suppression and records, `clk_sys` side | 133 | 181.29, 184.26, 183.39, 179.99 | `runs/records-queue-1` |
 | Strip dispatcher alone | 167 | 177.6, 173.0 (seeds 1, 2) | `runs/core-ooc-3` |
 | Tree engine with loader and bands, band select in pairs | 167 | 182.4, 166.0 (seeds 1, 2, static placer); 187.2, 173.5 with its bands on the floorplan's sites | `runs/core-ooc-6` |
-| Detector core, `clk_core` | 167 | 139.7, 155.0, 146.2, 148.5 with the registered message port; 154.1, 154.6 (seeds 1, 2, static placer) with the model store's registered read index; missed | `runs/core-ooc-7`, `runs/core-ooc-8` |
+| Detector core, `clk_core` | 167 | 154.97, 144.76 (seeds 1, 2, static placer, block RAMs on the floorplan's sites) with the loaders' and issue pointers' flags; 144.80, 150.15, 151.58, 146.24 with the dispatcher's header queue, before those flags; missed | `runs/core-ooc-9`, `runs/dispatch-2` |
 | Detector core, `clk_sys` side | 133 | 163.9, 164.1, 162.2, 165.2 (static placer: 179.7, 161.0, 167.4, 178.6) | `runs/core-ooc-7` |
 
 ## Known issues
 
-- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 87.90 MHz against 100 and `clk_core` 97.90 MHz against 125, and 89.63 and 109.93 MHz at best on seed 4 (`runs/top-pnr-23`). Run 22, before the fault mends and frame control's registered message output, gave 87.37 and 100.66 MHz on seed 3 and 93.18 and 108.11 MHz on seed 1. Five attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), and the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`). What limits each clock now (`runs/top-pnr-23`): on `clk_sys` the extraction's own decision logic, which now also takes the abort's frame number, and capture's frame events into frame control, since frame control's messages leave it from registers; on `clk_core` the loaders' row state into the engines' issue and hold logic, about 3 ns of routing and six levels, because each engine's logic spreads over most of its camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The test command lists the timing check as a miss (`tests/known_misses.tsv`).
-- The suppression and records unit misses 167 MHz out of context on seed 4 by 12 ps (166.7 MHz), on a path from a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output and 1.74 ns of routing (`runs/periph-ooc-3`). Seeds 1 to 3 meet it. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
+- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, whose depth comes from the end-of-frame take that starts the heap's sort and is worked out in the same cycle from the hit buffer, the arrival register and both heaps' idle states, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- The suppression and records unit meets 167 MHz out of context on seeds 1 to 4 of `runs/records-queue-1` (170.04 MHz at worst), but its critical path is still a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output, which missed on seed 4 of `runs/periph-ooc-3` by 12 ps. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
 - The model store's read index is registered in six copies beside its memories. Out of context the path it removes was never the core's worst, even with the block RAMs on the floorplan's sites, so only the complete design's runs show its effect (`runs/core-ooc-8`, `runs/top-pnr-22`).
 - The monitor's registered ports beside the channels and the model store's four-slot rotation with staggered engine beats change how units meet, and neither has had the independent review that `doc/design_review.rst` records for the plan's changes.
 - The block RAM's output-register reset was not used as the engines' band select, because Yosys's description of the `DP16KD` marks that reset as blocking the port's write in the same cycle, and no Lattice document at hand settles whether it clears the register or the latch before it. Both simulation models refuse a reset of a port with its output register (`runs/core-ooc-6`).
-- The detector core misses its out-of-context target of 167 MHz on `clk_core` (139.7 to 155.0 MHz on seeds 1 to 4, `runs/core-ooc-7`). Its worst paths lie in the band loaders, with 1.5 to 1.8 ns of logic and 4.7 to 5.7 ns of routing. Its `clk_sys` side meets 133 MHz on every seed since the frame-message FIFO's write port is registered. The tree engine alone meets 167 MHz.
+- The detector core misses its out-of-context target of 167 MHz on `clk_core` (154.97 and 144.76 MHz on seeds 1 and 2 with the loaders' and issue pointers' flags, `runs/core-ooc-9`; the core with both those flags and the dispatcher's header queue was not timed alone). Its worst paths lie in the band loaders and the engines' issue logic, six or seven levels with 1.5 to 1.7 ns of logic and 4.8 to 5.4 ns of routing. Its `clk_sys` side meets 133 MHz on every seed since the frame-message FIFO's write port is registered. The tree engine alone meets 167 MHz.
 - Clustered work (review S1) is met in the full-length runs of release 1.0 (`runs/release-1`) and of `d982b51` (`runs/top-sim-4`), with 3.9 ms to spare in the `latest` case. The fix keeps three engines at 125 MHz, with a deadline taken from the measured frame period (`runs/throughput-2`), two integration lanes per band loader (`runs/lanes-1`) and the controller at about 90% of peak on the traffic after a frame's last line (90.3% and 90.5% over the `latest` run). Full evaluation is promised for a frame period of at least 33.317 ms, the nominal timing with an assumed camera oscillator tolerance of 100 ppm; at a 2% faster clock or 26 MHz unfinished windows are flagged. The throughput model leaves 220 windows unfinished at the requirements' 70% efficiency, so the margin rests on the controller's measured figure.
 - The full-length runs take about 2 hours at eight simulations side by side on a shared machine (`runs/release-1`). Their figures come from the RTL's hierarchy, so no netlist run gives them.
 - The `overload` scenario reaches a slot preemption and a drop without a slot only with a camera whose frame period shortens abruptly, each period shorter than the one before by more than the deadline's reserve. Frames ended by their deadline behind an older frame are checked against the model's hits only, not bit for bit. Its margins (about 600 us before the preempted frame's deadline) depend on the 160x120 case, and it takes about 1,250 s.
-- The test command misses its aim of 20 minutes. Its longest path is synthesis (about 500 s of processor time) followed by placement (the static placer and about 540 to 1,040 s of simulated-annealing refinement on one core) and routing (about 420 s on two threads), about 30 minutes on an idle machine. The simulations take about 17 minutes beside it. nextpnr's `--parallel-refine` has no effect with the static placer (the refinement's figures were identical to run 16's), and the HeAP placer with four refinement threads took 1,123 s on the run 16 netlist under load, with 35% more wire than the static placer, so it was not taken.
+- The test command misses its aim of 20 minutes. On `61864a0` its longest path was the top-level testbench at 160x120 (5,009 s on the cores that `TEST_JOBS=8` leaves it), which now holds two scenarios that load a model of 800 trees over SPI. Without them the longest path is synthesis (about 500 s of processor time) followed by placement (the static placer and about 540 to 1,040 s of simulated-annealing refinement on one core) and routing (about 420 s on two threads), about 30 minutes on an idle machine. The simulations take about 17 minutes beside it. nextpnr's `--parallel-refine` has no effect with the static placer (the refinement's figures were identical to run 16's), and the HeAP placer with four refinement threads took 1,123 s on the run 16 netlist under load, with 35% more wire than the static placer, so it was not taken.
 - Router2 can loop on one overused wire for ever, and placed freely the netlist with the reset copies had not converged after an hour on seeds 1, 2 and 4 (`runs/top-pnr-14`). A routing run stops after two hours (`ROUTE_LIMIT`, 45 minutes in the test command).
 - nextpnr 0.11.1 adds the clock-to-clock delay of related clocks to the hold slack with the wrong sign, so it misses a real hold violation between clocks that it traces to one net (`tests/flow/test_hold_planted.py`); the timing check fails any run with such a pair. nextpnr gives the global clock networks no delay, so their skew is not checked: the shortest same-clock path is 0.41 ns against a largest hold time of 0.32 ns, which covers only about 0.09 ns of skew. Hold at the pins is in the I/O budgets only (`doc/io_budget.rst`).
 - The I/O budgets use assumed board, part and FPGA pin figures, each marked in `doc/io_budget.rst`, because no data-sheet table could be cited. The multiply inside each `MULT18X18D` between its own registers is not timed by nextpnr; the budget relies on 2.31 to 3.05 ns from the Trellis speed-8 timing database, not the data sheet.
@@ -148,11 +148,16 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The specification's rule on a window that completes as its frame ends now names the cycle in which the frame's stop reaches the engine, two `clk_core` cycles after the dispatcher ends the frame. A window that an engine reports before then counts as done and keeps its hit, so hits and unfinished windows always add up to the frame's windows (`tests/unit/core` `end_cycle`, 160 frames). The `deadline_edge` scenario finds a window completing in those cycles in its own schedule rather than placing it, and fails if none does. Its run on `654bb87` compared the records over the windows before the dispatcher's ending cycle and failed on that comparison alone (frames 2 and 3 one hit over the model with hits and unfinished windows adding up to 1,505); over the windows that the core counts as done it passes on `8ea5978`.
 - The extraction tells frames apart by their start count modulo 4 on each pixel. A pixel of an aborted frame still waiting in the pixel fork when the fourth later start reuses its number would not be dropped, which needs frames without pixels while the extraction's output is held. The pyramid writer takes the next frame's cells as the previous frame's rows if they arrive before those rows are reported written, which the 261 us blanking against the extraction's 110 us keeps from happening, with no check in the RTL.
 - A frame whose evaluation has ended but whose record set suppression has not yet published is in neither list that a core reset announces again, so it publishes no header.
-- Each camera's record window queues up to six unread sets. A read that runs past the end of camera 0's window fetches camera 1's offset 0 and so takes camera 1's oldest unread set out of its queue. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it.
+- Each camera's record window queues up to six unread sets, and a full queue loses its oldest unread set without records, so a burst of drop headers (as in `drop_burst_records`) loses headers of dropped frames that the host cannot read within microseconds; the frame numbers show the gap. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it. The records testbench's host always releases a set after reading it, so a set held across a burst of publications is not tested, and the queue's rules are checked by simulation assertions only. A read burst that runs into a window from a lower address reads it without a hold, so its bytes can come from two sets (documented in `doc/interface.rst`).
 - Frame control takes the core reset sequencer's busy flag through one gate into its message valid register, an exception to the rule that control bits between units are registered at the receiver (`doc/clocks.rst`). The core's `message_ready` still crosses the die into the enable of frame control's 115-bit output register. Out of context the spare register's enable is frame control's worst path on seed 2 (146.6 MHz, `runs/frame-ooc-2`).
 - A `VSYNC` edge in the first two PCLK periods after a camera domain's release is ignored, although the interface says the first edge after the sequence starts a frame. A `LONG` event still in the capture FIFO when a camera reset flushes it is lost with its `LONGN` bit; only a flag that has reached `clk_sys` is kept. The SCLK-to-MISO range of the interface counts a metastable period twice, so its figures are safe but loose.
 - nextpnr prints nothing about hold when it finds no violation, so its log cannot show that hold was analysed. `flow/check_io.py` checks the SDRAM output and output-enable registers but not the DQ input registers. `tests/gate` runs only in `make release` and `make evidence`, never in the test command.
-- The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only. Two of its faults are not built. T1: a frame with records followed within microseconds by six drop headers is lost from the full unread queue before the host can answer; the proposed fix drops the oldest set without records instead. T2: reading camera 0's whole window fetches two bytes ahead into camera 1's offset 0 and takes camera 1's oldest unread set out of its queue; the proposed fix stops a read burst's address at the end of a record window. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
+- The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only; its fixes T1 and T2 are built and covered by the scenarios it names. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
+- The dispatcher moves an ended drop into a header queue of 16 entries, so that the core takes every frame message within microseconds while older frames are evaluated. With one frame in evaluation, 19 dropped frames can wait behind it; the next frame's `FRAME_START` then waits until that frame ends, so a slot that drains meanwhile may not come free in time, and that frame is dropped with `DROP_SHORT` if its first cell row reaches the writer before its slot. Every drop queued behind a frame takes the other hit list, and the next frame is held from evaluation until those headers are published. The queue adds about 390 LUTs per camera (`runs/dispatch-2`).
+- The pyramid writer writes a level only from its cell (0, 0) after a frame start until the next cell (0, 0), discards every other cell, and reports the discard, which frame control charges to the frame waiting for a slot or being captured. A stray report therefore drops a good frame, which is safe but costs a frame. A frame granted its slot after its first cell row passed is dropped with its slot, and the levels whose cell (0, 0) came after the grant are still written into that slot, which it owns. When a frame is dropped while the previous frame's last rows are still written, the abort of the cell fork and resampler is withheld as before, and a stray cell (0, 0) of the dropped frame arriving after the next frame's start would be written as that frame's first cell before the discard report drops it; this needs blanking shorter than the specification's 261 us minimum (`runs/frame-ooc-3`).
+- Reading the records unit's code shows a possible race with no test: a hit can enter a list while that list's end of frame is held but not yet taken, because the insert ignores the held end, and a drop header's end would then clear the newer frame's hit. The dispatcher's hold of the frame after queued drops keeps it from happening through the dispatcher.
+- The extraction takes a frame start one cycle before the frame's first pixel can be taken, so any added delay on frame events would break it. A decision that comes one cycle after an abort or a reset is skipped (`doc/extract.rst`, `runs/extract-ooc-2`).
+- The scenarios `drop_burst_records` and `short_frames_slot` load a model of 800 trees over SPI and take about 18 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
 - The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
