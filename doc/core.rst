@@ -122,7 +122,9 @@ header queue, 16 x 71 bits          distributed RAM  frame and set numbers, thre
 drops following each entry          flip-flops       emission order, second-frame hold
 ==================================  ===============  =====================================
 
-When the queue is full, a dropped frame keeps its table entry as an ended frame and is published from there. The core stops taking frame messages only when a new frame finds all four entries taken. With one frame in evaluation, 16 drops fill the queue and three more the table, and the ``FRAME_START`` of the next frame then waits until the oldest frame ends. A core reset empties the queue and the counts together with the table, so the queued drops publish no header.
+A dropped frame that finds the queue full gives back its table entry in the same way, but its header is lost and no end of frame is published for it. The host sees the gap in the frame numbers, as for a set lost from the records' queue of unread sets. Such a frame was never evaluated, because the queue is full only while drops follow an older frame, so it left no hit that its end of frame would have had to clear. Drops therefore never fill the table, however many of them follow a long evaluation. A core reset empties the queue and the counts together with the table, so the queued drops publish no header.
+
+The dispatcher takes a frame message within a few microseconds. Messages come before every other action, and a new frame waits only for a dropped youngest frame to end and leave the table, or, when the table holds four frames, for the oldest of them to be published. The table fills only when every slot is taken and an ended frame waits behind an older one in evaluation. The oldest frame's end of frame can then wait for suppression of the set before it, up to about 270 us for a full list (the cycle counts of ``doc/records.rst``).
 
 Strips are handed out in level then strip order, a strip starting once the first 24 plane rows of its level are readable. When the older frame has no strip left to start, an idle engine asks the engine with the most window rows not yet started (the lowest level, strip and engine number on a tie) for the lower half of them. The owner works out a split row in every cycle from its own issue row and answers a request with the one from the cycle before, keeping the rows above it. That row lies at least two rows past the issue row it came from, and the issue row moves by at most one row a cycle, so a split never hands out a row already begun. A strip needs three rows not yet started, counted from that issue row, to be split (the current row and at least two more). Only then does the dispatcher go on to the newer frame.
 

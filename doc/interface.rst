@@ -264,7 +264,7 @@ The window at ``RECORDS0`` or ``RECORDS1`` shows one set in the specification's 
 
 A header read, which is a read transaction whose address is window offset 0, holds the oldest unread set, or the newest set when none is unread, even if it stops before the turnaround. The set stays held, and every read of that window returns it, until you write its bit of ``RECORD_RELEASE`` or start the next header read. A header read that leaves another set unread sets ``READY`` again. Without a hold, reads return the oldest unread set, else the newest, which can change between two bytes. A header whose flags are all zero (``VALID`` clear and no drop reason) means that nothing is published: before the camera's first publication and after a core reset until the next one.
 
-Each camera keeps up to six unread sets, and three record sets are shared by the set being written, the held set and the unread sets with records. A publication that finds six sets unread loses the oldest unread set without records. There always is one, because the set being written keeps one of the three record sets and at most two unread sets can have records. A publication with records that finds no record set free loses the oldest unread set with records. A lost set is never shown, and the frame numbers of the sets that you read show the gap. In normal operation a frame's evaluation ends at least the specification's reserve before the next frame's, so sets with records are published at least that far apart, and a host that reads each set within the reserve loses no set with records. Sets without records (drops and aborts) take no record set, so a burst of them never replaces an unread set with records, only the oldest unread sets without records.
+Each camera keeps up to six unread sets, and three record sets are shared by the set being written, the held set and the unread sets with records. A publication that finds six sets unread loses the oldest unread set without records. There always is one, because the set being written keeps one of the three record sets and at most two unread sets can have records. A publication with records that finds no record set free loses the oldest unread set with records. A lost set is never shown, and the frame numbers of the sets that you read show the gap. In normal operation a frame's evaluation ends at least the specification's reserve before the next frame's, so sets with records are published at least that far apart, and a host that reads each set within the reserve loses no set with records. Sets without records (drops and aborts) take no record set, so a burst of them never replaces an unread set with records, only the oldest unread sets without records. Sets are published in frame order, so the headers of frames dropped while an older frame is evaluated wait for that frame's set. Up to 16 of them wait, and a further drop in that time loses its header, which the frame numbers show as well.
 
 A burst that runs into a window from a lower address, for example from the end of ``RECORDS0`` into ``RECORDS1``, reads that window without a hold, and so do the two bytes fetched ahead at the end of every read. A read that runs past the end of a window therefore never holds or releases a set of the next one.
 

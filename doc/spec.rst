@@ -499,7 +499,7 @@ evaluate  a complete frame, read by the core until its evaluation ends
 drain     ``FRAME_DROP`` or ``ABORT`` sent, ``SLOT_FREE`` not yet back
 ========  ============================================================
 
-At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer. The core takes each frame message within a few microseconds and sends ``SLOT_FREE`` for a dropped or preempted frame once its loaders' outstanding reads have drained, a few microseconds more, while the first cell row follows VSYNC by many lines. This holds however long the older frames are evaluated, as long as the dropped frames that wait for publication fit the core's header queue of 16 and its table of four frames. With one frame in evaluation, 19 dropped frames can wait behind it. The ``FRAME_START`` of the next frame then waits in the core until the oldest frame ends, and so do the messages behind it, so a slot that drains meanwhile may not come free in time. A frame that still waits when its first cell row arrives is dropped, as described below. Frame control starts the pyramid writer on a frame only after every plane row of the previous complete frame has been written, or that frame was dropped, because VSYNC may follow the last line by one line while the extraction delivers the last rows up to 110 us later. A core reset does not change this: the resampler and the writer finish those rows, and a frame that starts during the reset waits for them like any other.
+At frame start the writer takes the oldest free slot and sends ``FRAME_START``. If no slot is free but one is draining, the writer waits for that slot and preempts nothing. Only when every slot is in evaluation does it send ``ABORT`` to the oldest of them, and it then waits for that slot's ``SLOT_FREE``. The wait must end before the frame's first cell row reaches the pyramid writer. The core takes each frame message within a few microseconds and sends ``SLOT_FREE`` for a dropped or preempted frame once its loaders' outstanding reads have drained, a few microseconds more, while the first cell row follows VSYNC by many lines. This holds however long the older frames are evaluated, because a dropped frame leaves the core's table of four frames for its header queue of 16, and a drop that finds the queue full loses its header (``doc/core.rst``, section Dropped frames). The table fills only when every slot is taken and an ended frame waits behind an older one in evaluation. A ``FRAME_START`` then waits in the core until the oldest frame has been published, up to about 270 us, and so do the messages behind it, so a slot that drains meanwhile may not come free in time. A frame that still waits when its first cell row arrives is dropped, as described below. Frame control starts the pyramid writer on a frame only after every plane row of the previous complete frame has been written, or that frame was dropped, because VSYNC may follow the last line by one line while the extraction delivers the last rows up to 110 us later. A core reset does not change this: the resampler and the writer finish those rows, and a frame that starts during the reset waits for them like any other.
 
 The core sends ``SLOT_FREE`` for a slot only when its evaluation has ended and every loader read of that slot has returned, stale returns included. A new frame therefore never writes a slot while a read for the old frame may still be executed. A dropped frame ends at once, but its slot still waits for this drain.
 
@@ -509,7 +509,7 @@ The core ends a frame when all its strips are done after ``FRAME_COMPLETE``, at 
 
 A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. The pyramid writer writes a level's cells from its cell (0, 0) after a frame start up to the next cell (0, 0), and discards every other cell, such as one that arrives before the start, after an abort or after the level's last cell. It reports each discard to frame control, which then drops the frame that waits for a slot or is being captured, with the reason ``DROP_SHORT``, and aborts its pipeline. The frame goes without a slot while it still waits, and with its slot if the slot was granted after its first cell had passed. A report that reaches frame control in the cycle in which its abort reaches the pipeline belongs to the frame just dropped and is ignored. A frame whose last line ends while it still waits is dropped in the same way.
 
-Frame control queues its other messages in four entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``), and a preempting frame adds its ``FRAME_START`` once the slot has drained. Frame events are at least a line apart, so four entries hold every burst as long as the core takes a message within a line. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
+Frame control queues its other messages in eight entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``). One more can follow for the frame it starts: the ``FRAME_START`` of a frame that waited for a slot, or the ``FRAME_DROP`` of a frame whose cell was discarded. Capture passes frame control the next frame event only while the queue is empty and at least 12 ``clk_sys`` cycles after the previous one, and keeps it in the capture FIFO, with the pixels behind it, until then. The event reaches frame control two cycles after it is passed, so up to three messages pushed in the cycles around that moment are not yet seen. The queue therefore never holds more than seven messages, however long the core takes. The core takes each message within a few microseconds except in the case above, so frame events a line apart never wait. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
 
 Band loader requests
 ~~~~~~~~~~~~~~~~~~~~
@@ -660,7 +660,7 @@ Message             Fields
 ``DEADLINE_CUT``    slot, microseconds by which the deadline comes forward (16 bits, in the deadline field)
 ==================  =======================================================================================================
 
-The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. Each frame in the core's table of four takes the other hit list from the frame before it, and only the two oldest frames of the table are evaluated, so the two hit lists are never shared. A dropped frame that ends behind an older frame leaves the table for the header queue (``doc/core.rst``, section Dropped frames). Its header names the other list from that older frame, and the next frame takes the same list and is evaluated only after the headers queued behind that older frame have been published. ``ROWS``, ``ABORT``, ``DEADLINE_CUT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored, except a ``FRAME_DROP`` without a slot, which the core queues as an ended frame so that its header is published in frame order. ``LONG`` is the flag of lines that arrived after the previous frame completed, and it goes into the header of the next frame started after them, whether that frame completes, is dropped or is aborted. A ``LONG`` flag still waiting for its header is kept through a camera reset. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
+The detector core answers with ``SLOT_FREE`` (slot) when a frame's evaluation has ended, through a FIFO the other way. Every ``FRAME_START`` gets exactly one ``SLOT_FREE``, at once for a dropped frame once its reads have drained. Each frame in the core's table of four takes the other hit list from the frame before it, and only the two oldest frames of the table are evaluated, so the two hit lists are never shared. A dropped frame that ends behind an older frame leaves the table for the header queue, or loses its header when the queue is full (``doc/core.rst``, section Dropped frames). Its header names the other list from that older frame, and the next frame takes the same list and is evaluated only after the headers queued behind that older frame have been published. ``ROWS``, ``ABORT``, ``DEADLINE_CUT`` or ``FRAME_DROP`` for a slot that is not being evaluated is ignored, except a ``FRAME_DROP`` without a slot, which the core queues as an ended frame so that its header is published in frame order. ``LONG`` is the flag of lines that arrived after the previous frame completed, and it goes into the header of the next frame started after them, whether that frame completes, is dropped or is aborted. A ``LONG`` flag still waiting for its header is kept through a camera reset. The bit layouts of the messages are in ``doc/core.rst``. A slot is never reused before its ``SLOT_FREE``, except by preemption, which sends ``ABORT`` first and waits for ``SLOT_FREE``.
 
 End of frame (detector core to suppression, ``clk_core``): hit list (1 bit), frame number, configuration set number, detection threshold, unfinished window count, flags (``ABORTED``, drop reason, ``LONG``). It follows the last hit of the frame. Frames are ended in frame order, dropped frames included.
 

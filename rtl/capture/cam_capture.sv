@@ -28,6 +28,7 @@ module cam_capture #(
     output logic        pixel_first,
     output logic        pixel_line_end,
 
+    input  logic        event_ready,
     output logic        frame_start,
     output logic [31:0] frame_number,
     output logic        frame_complete,
@@ -316,11 +317,25 @@ module cam_capture #(
     assign fifo_event      = stage_data[0][17] && stage_data[0][16];
     assign fifo_kind       = stage_data[0][2:0];
 
+    // Pass an event only when frame control has room for its messages, and at most one every EVENT_GAP cycles,
+    // so that frame control's ready already counts the messages of the event before
+    localparam int EVENT_GAP = 12;
+
+    logic [3:0] event_wait;
+    logic       event_take;
+
+    assign event_take      = stage_valid && fifo_event && !short_pending && event_ready && event_wait == '0;
     assign pixel_valid     = stage_valid && !fifo_event && !short_pending;
     assign pixel           = stage_data[0][15:0];
     assign pixel_first     = stage_data[0][17];
     assign pixel_line_end  = stage_data[0][16];
-    assign stage_take      = stage_valid && !short_pending && (fifo_event || pixel_ready);
+    assign stage_take      = event_take || (pixel_valid && pixel_ready);
+
+    always_ff @(posedge clk_sys or posedge camera_held) begin
+        if (camera_held)     event_wait <= '0;
+        else if (event_take) event_wait <= 4'(EVENT_GAP - 1);
+        else if (event_wait != '0) event_wait <= event_wait - 1'b1;
+    end
 
     always_ff @(posedge clk_sys or posedge sys_rst) begin
         if (sys_rst) begin
@@ -360,7 +375,7 @@ module cam_capture #(
                 frame_number      <= next_number;
                 next_number       <= next_number + 32'd1;
                 frame_in_progress <= 1'b1;
-            end else if (stage_valid && fifo_event) begin
+            end else if (event_take) begin
                 case (fifo_kind)
                     EVENT_START: begin
                         frame_start       <= 1'b1;

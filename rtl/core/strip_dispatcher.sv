@@ -222,7 +222,7 @@ module strip_dispatcher
         end
     end
 
-    assign collapse_ready = count >= 3'd2 && entry_collapsible[youngest] && header_count != 5'(HEADERS);
+    assign collapse_ready = count >= 3'd2 && entry_collapsible[youngest];
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -424,13 +424,15 @@ module strip_dispatcher
 
     header_t header_memory [HEADERS];
     header_t drop_header, header_out;
+    logic    header_full;
 
     // Read the youngest entry's header and the queue's oldest a cycle ahead, since no action follows another sooner
     always_ff @(posedge clk_core) begin
         drop_header <= {number_memory[youngest], setting_memory[youngest][26:0], entry_aborted[youngest],
                         entry_reason[youngest], entry_long[youngest]};
         header_out  <= header_memory[header_read];
-        if (do_collapse) header_memory[header_write] <= drop_header;
+        header_full <= header_count == 5'(HEADERS);
+        if (do_collapse && !header_full) header_memory[header_write] <= drop_header;
     end
 
     // Readable rows of every frame and level
@@ -706,12 +708,16 @@ module strip_dispatcher
             end
 
             if (do_collapse) begin
-                // Queue the ended drop's header behind the entry before it, and give back its entry and hit list
+                // Queue the ended drop's header behind the entry before it, and give back its entry and hit list.
+                // A drop that finds the queue full loses its header, so that the table never fills with drops and
+                // the core keeps taking frame messages. Such a drop was never evaluated, so it left no hit to clear.
                 settle <= 3'd6;
                 entry_state[youngest] <= ENTRY_FREE;
-                entry_following[youngest - 1'b1] <= entry_following[youngest - 1'b1] + 1'b1;
-                header_write <= header_write + 1'b1;
-                header_count <= header_count + 1'b1;
+                if (!header_full) begin
+                    entry_following[youngest - 1'b1] <= entry_following[youngest - 1'b1] + 1'b1;
+                    header_write <= header_write + 1'b1;
+                    header_count <= header_count + 1'b1;
+                end
                 list_toggle  <= !list_toggle;
                 tail     <= youngest;
                 youngest <= youngest - 1'b1;
@@ -936,14 +942,31 @@ module strip_dispatcher
                                 done_entry[e]);
     end
 
-    // Check that a new entry has no drop queued behind it and that the header queue never overruns
+    // Check that a new entry has no drop queued behind it and that a drop queues only behind a live entry
     always_ff @(posedge clk_core) begin
         if (do_frame_start || do_drop_unslotted)
             assert (entry_following[tail] == '0)
                 else $fatal(1, "frame entry %0d taken with %0d drops still queued behind it", tail, entry_following[tail]);
         if (do_collapse)
-            assert (header_count != 5'(HEADERS) && entry_state[youngest - 1'b1] != ENTRY_FREE)
+            assert (entry_state[youngest - 1'b1] != ENTRY_FREE)
                 else $fatal(1, "drop queued with %0d headers held behind a free entry", header_count);
+    end
+
+    // Check that a drop losing its header never had a strip started, because no end of frame clears its hits
+    logic [ENTRIES-1:0] entry_evaluated;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            entry_evaluated <= '0;
+        end else begin
+            if (do_start) entry_evaluated[assign_entry] <= 1'b1;
+            if (split_wait && split_answer[split_victim] && split_granted[split_victim])
+                entry_evaluated[split_entry] <= 1'b1;
+            if (do_frame_start || do_drop_unslotted) entry_evaluated[tail] <= 1'b0;
+            if (do_collapse && header_full)
+                assert (!entry_evaluated[youngest])
+                    else $fatal(1, "frame entry %0d lost its header after a strip of it was evaluated", youngest);
+        end
     end
 
     // Check that a start hands out exactly the next strip of its own frame

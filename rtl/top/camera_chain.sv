@@ -26,6 +26,7 @@ module camera_chain
     input  logic              frame_long,
     input  logic              frame_drop,
     input  logic [1:0]        drop_reason,
+    output logic              event_ready,
 
     // Host port
     input  logic [11:0]       config_tree_count,
@@ -170,7 +171,7 @@ module camera_chain
         .clk(clk_sys), .rst(rst_sys), .core_in_reset(core_busy), .detect_enable(detect_enable),
         .frame_start(control_frame_start), .frame_number(control_frame_number),
         .frame_complete(control_frame_complete), .frame_long(control_frame_long),
-        .frame_drop(control_frame_drop), .drop_reason(control_drop_reason),
+        .frame_drop(control_frame_drop), .drop_reason(control_drop_reason), .event_ready(event_ready),
         .config_tree_count(config_tree_count), .config_threshold(config_threshold),
         .config_deadline(config_deadline), .config_set_number(config_set_number),
         .config_factor_bank(config_factor_bank), .factor_bank(factor_request_bank),

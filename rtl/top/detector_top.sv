@@ -239,6 +239,7 @@ module detector_top #(
     logic [1:0]        frame_complete;
     logic [1:0]        frame_long;
     logic [1:0]        frame_drop;
+    logic [1:0]        event_ready;
     logic [1:0]        drop_reason [2];
     logic [11:0]       config_tree_count;
     logic [26:0]       config_threshold;
@@ -287,7 +288,7 @@ module detector_top #(
             .pixel_first(pixel_first[c]), .pixel_line_end(pixel_line_end[c]),
             .frame_start(frame_start[c]), .frame_number(frame_number[c]),
             .frame_complete(frame_complete[c]), .frame_long(frame_long[c]),
-            .frame_drop(frame_drop[c]), .drop_reason(drop_reason[c]),
+            .frame_drop(frame_drop[c]), .drop_reason(drop_reason[c]), .event_ready(event_ready[c]),
             .config_tree_count(config_tree_count), .config_threshold(config_threshold),
             .config_deadline(config_deadline), .config_set_number(config_set_number),
             .config_factor_bank(config_factor_bank), .factor_request(factor_request[c]),
@@ -424,7 +425,7 @@ module detector_top #(
         .capture_enable(camera_enable[0]), .sensor_reset(sensor_reset[0]),
         .sensor_power_down(sensor_power_down[0]),
         .pixel_valid(pixel_valid[0]), .pixel_ready(pixel_ready[0]), .pixel(pixel[0]),
-        .pixel_first(pixel_first[0]), .pixel_line_end(pixel_line_end[0]),
+        .pixel_first(pixel_first[0]), .pixel_line_end(pixel_line_end[0]), .event_ready(event_ready[0]),
         .frame_start(frame_start[0]), .frame_number(frame_number[0]), .frame_complete(frame_complete[0]),
         .frame_drop(frame_drop[0]), .frame_drop_reason(drop_reason[0]), .frame_long(frame_long[0]),
         .capture_overflow(capture_overflow[0]), .camera_present(camera_present[0]),
@@ -439,7 +440,7 @@ module detector_top #(
         .capture_enable(camera_enable[1]), .sensor_reset(sensor_reset[1]),
         .sensor_power_down(sensor_power_down[1]),
         .pixel_valid(pixel_valid[1]), .pixel_ready(pixel_ready[1]), .pixel(pixel[1]),
-        .pixel_first(pixel_first[1]), .pixel_line_end(pixel_line_end[1]),
+        .pixel_first(pixel_first[1]), .pixel_line_end(pixel_line_end[1]), .event_ready(event_ready[1]),
         .frame_start(frame_start[1]), .frame_number(frame_number[1]), .frame_complete(frame_complete[1]),
         .frame_drop(frame_drop[1]), .frame_drop_reason(drop_reason[1]), .frame_long(frame_long[1]),
         .capture_overflow(capture_overflow[1]), .camera_present(camera_present[1]),

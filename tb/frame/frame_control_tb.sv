@@ -46,6 +46,7 @@ module frame_control_tb;
     logic [1:0]        newest_buffer;
     logic [31:0]       newest_frame;
     logic              evaluating;
+    logic              event_ready;
 
     int errors = 0;
 

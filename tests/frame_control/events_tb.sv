@@ -49,6 +49,7 @@ module events_tb;
     logic [1:0]        newest_buffer;
     logic [31:0]       newest_frame;
     logic              evaluating;
+    logic              event_ready;
 
     // Drive the sequencer's busy flag. Frame control sees it a cycle later through the chain's register, and
     // at once in the register of its message valid.

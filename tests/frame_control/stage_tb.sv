@@ -49,6 +49,7 @@ module stage_tb;
     logic [1:0]        newest_buffer;
     logic [31:0]       newest_frame;
     logic              evaluating;
+    logic              event_ready;
 
     // Drive the sequencer's busy flag and register the chain's copy
     logic core_busy = 0;
@@ -66,7 +67,7 @@ module stage_tb;
     /* verilator lint_off PINCONNECTEMPTY */
     frame_control #(.FRAME_HEIGHT(FRAME_HEIGHT)) reference (
         .clk, .rst, .core_in_reset(core_busy), .core_reset_next(core_in_reset), .detect_enable,
-        .frame_start, .frame_number, .frame_complete, .frame_long, .frame_drop, .drop_reason,
+        .frame_start, .frame_number, .frame_complete, .frame_long, .frame_drop, .drop_reason, .event_ready(),
         .config_tree_count, .config_threshold, .config_deadline, .config_set_number, .config_factor_bank,
         .factor_bank(), .pipeline_start(), .pipeline_abort(), .pyramid_abort(),
         .writer_start(reference_writer_start), .writer_slot(), .rows_readable, .rows_changed, .cell_discarded,

@@ -43,6 +43,7 @@ module cam_capture_tb;
     logic [15:0] pixel;
     logic        pixel_first;
     logic        pixel_line_end;
+    logic        event_ready = 1'b1;
     logic        frame_start;
     logic [31:0] frame_number;
     logic        frame_complete;
