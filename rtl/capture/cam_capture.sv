@@ -323,8 +323,14 @@ module cam_capture #(
 
     logic [3:0] event_wait;
     logic       event_take;
+    logic       event_room;
 
-    assign event_take      = stage_valid && fifo_event && !short_pending && event_ready && event_wait == '0;
+    always_ff @(posedge clk_sys or posedge camera_held) begin
+        if (camera_held) event_room <= 1'b0;
+        else             event_room <= event_ready;
+    end
+
+    assign event_take      = stage_valid && fifo_event && !short_pending && event_room && event_wait == '0;
     assign pixel_valid     = stage_valid && !fifo_event && !short_pending;
     assign pixel           = stage_data[0][15:0];
     assign pixel_first     = stage_data[0][17];

@@ -68,7 +68,7 @@ module frame_control
 
     // A FRAME_DROP without a slot names slot 3, which does not exist
     localparam logic [1:0] NO_SLOT = 2'd3;
-    localparam int QUEUE_DEPTH = 8;
+    localparam int QUEUE_DEPTH = 16;
 
     // Plane rows of each level, the image ratio of level 0 being 1
     typedef int level_table_t [11];
@@ -150,8 +150,8 @@ module frame_control
 
     // Control messages wait in order in distributed RAM, readable rows are sent behind them
     frame_message_t queue [QUEUE_DEPTH];
-    logic [2:0]    queue_head;
-    logic [3:0]    queue_count;
+    logic [3:0]    queue_head;
+    logic [4:0]    queue_count;
     logic [10:0]   rows_pending;
     logic          rows_outstanding;
     logic          pending_start;
@@ -758,20 +758,20 @@ module frame_control
             // write enable, and empty the queue when the core reset begins, with the message still on its way
             queue_push <= push;
             queue_message <= push_message;
-            if (queue_push && !core_reset_begins) queue[queue_head + 3'(queue_count)] <= queue_message;
+            if (queue_push && !core_reset_begins) queue[queue_head + 4'(queue_count)] <= queue_message;
             if (core_reset_begins) begin
-                queue_head <= queue_head + 3'(queue_count);
+                queue_head <= queue_head + 4'(queue_count);
                 queue_count <= '0;
             end else begin
-                if (queue_pop) queue_head <= queue_head + 3'd1;
-                queue_count <= queue_count + (queue_push ? 4'd1 : 4'd0) - (queue_pop ? 4'd1 : 4'd0);
+                if (queue_pop) queue_head <= queue_head + 4'd1;
+                queue_count <= queue_count + (queue_push ? 5'd1 : 5'd0) - (queue_pop ? 5'd1 : 5'd0);
             end
         end
     end
 
-    // Let capture pass the next frame event only while the queue is empty. The event reaches this unit two
-    // cycles after capture takes it, so up to three pushes of the cycles around the take go uncounted, and the
-    // event adds at most four more for its frames, which leaves the queue of eight never full.
+    // Let capture pass the next frame event only while the queue is empty. Capture registers the ready again,
+    // and the event reaches this unit two cycles after capture takes it, so up to four pushes of the cycles
+    // around the take go uncounted, and the event adds at most four more for its frames.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) event_ready <= 1'b0;
         else     event_ready <= queue_count == '0 && !queue_push;
@@ -805,7 +805,7 @@ module frame_control
     // Check that the queue never overflows, which would lose a control message without a trace
     always_ff @(posedge clk or posedge rst) begin
         if (!rst && !core_reset_begins)
-            assert (!(queue_push && !queue_pop && queue_count == 4'(QUEUE_DEPTH)))
+            assert (!(queue_push && !queue_pop && queue_count == 5'(QUEUE_DEPTH)))
                 else $fatal(1, "frame message queue overflow: a message of kind %0d lost", queue_message.kind);
     end
 `endif

@@ -153,12 +153,12 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - A `VSYNC` edge in the first two PCLK periods after a camera domain's release is ignored, although the interface says the first edge after the sequence starts a frame. A `LONG` event still in the capture FIFO when a camera reset flushes it is lost with its `LONGN` bit; only a flag that has reached `clk_sys` is kept. The SCLK-to-MISO range of the interface counts a metastable period twice, so its figures are safe but loose.
 - nextpnr prints nothing about hold when it finds no violation, so its log cannot show that hold was analysed. `flow/check_io.py` checks the SDRAM output and output-enable registers but not the DQ input registers. `tests/gate` runs only in `make release` and `make evidence`, never in the test command.
 - The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only; its fixes T1 and T2 are built and covered by the scenarios it names. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
-- The dispatcher moves an ended drop into a header queue of 16 entries, so that the core takes every frame message within microseconds while older frames are evaluated. With one frame in evaluation, 19 dropped frames can wait behind it; the next frame's `FRAME_START` then waits until that frame ends, so a slot that drains meanwhile may not come free in time, and that frame is dropped with `DROP_SHORT` if its first cell row reaches the writer before its slot. Every drop queued behind a frame takes the other hit list, and the next frame is held from evaluation until those headers are published. The queue adds about 390 LUTs per camera (`runs/dispatch-2`).
+- The dispatcher moves an ended drop into a header queue of 16 entries, so that the core takes every frame message within microseconds while older frames are evaluated. A drop that finds the queue full loses its header, so the host reads at most the first 16 drops behind a frame in evaluation, and of those only the ones that the records' queue of six unread sets keeps. That such a drop was never evaluated, and so left no hit for a header to clear, rests on reasoning and a simulation assertion. The core still stops taking frame messages when a `FRAME_START` finds four frames in its table, which needs every slot taken and an ended frame behind an older one in evaluation, for up to about 270 us of suppression. Every drop queued behind a frame takes the other hit list, and the next frame is held from evaluation until those headers are published. The queue adds about 390 LUTs per camera (`runs/dispatch-2`).
 - The pyramid writer writes a level only from its cell (0, 0) after a frame start until the next cell (0, 0), discards every other cell, and reports the discard, which frame control charges to the frame waiting for a slot or being captured. A stray report therefore drops a good frame, which is safe but costs a frame. A frame granted its slot after its first cell row passed is dropped with its slot, and the levels whose cell (0, 0) came after the grant are still written into that slot, which it owns. When a frame is dropped while the previous frame's last rows are still written, the abort of the cell fork and resampler is withheld as before, and a stray cell (0, 0) of the dropped frame arriving after the next frame's start would be written as that frame's first cell before the discard report drops it; this needs blanking shorter than the specification's 261 us minimum (`runs/frame-ooc-3`).
 - Reading the records unit's code shows a possible race with no test: a hit can enter a list while that list's end of frame is held but not yet taken, because the insert ignores the held end, and a drop header's end would then clear the newer frame's hit. The dispatcher's hold of the frame after queued drops keeps it from happening through the dispatcher.
 - The extraction takes a frame start one cycle before the frame's first pixel can be taken, so any added delay on frame events would break it. A decision that comes one cycle after an abort or a reset is skipped (`doc/extract.rst`, `runs/extract-ooc-2`).
 - The scenarios `drop_burst_records` and `short_frames_slot` load a model of 800 trees over SPI and take about 18 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
-- The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
+- The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. Frame control's message queue (16 entries) cannot overflow because capture passes a frame event only while the queue is empty and at least 12 cycles after the previous one. The bound of eight messages rests on counting the messages that each event can cause, checked by a simulation assertion and the unit testbench, not by a proof. While the queue is busy, events and the pixels behind them wait in the capture FIFO, so a core that stops taking messages for longer than the FIFO covers drops the frame in capture with `DROP_LINE`.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
 - The capture FIFO covers a writer hold of about 6,000 `clk_sys` cycles when the hold starts as the rows of levels 4 and 8 run. A longer hold drops the frame (`DROP_LINE`).
