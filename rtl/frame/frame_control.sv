@@ -158,6 +158,11 @@ module frame_control
     logic          queue_pop;
     logic          queue_push;
     frame_message_t queue_message;
+    message_kind_t pushed_kind;
+    logic [1:0]    pushed_slot;
+    logic [1:0]    pushed_reason;
+    logic          pushed_numbered;
+    logic [15:0]   pushed_cut;
     logic          rows_pop;
     logic [3:0]    rows_level;
     logic          core_reset_seen;
@@ -492,7 +497,10 @@ module frame_control
             capture_has_buffer <= 1'b0;
             buffer_claim <= 1'b0;
             queue_push <= 1'b0;
-            queue_message <= '0;
+            pushed_kind <= MESSAGE_FRAME_START;
+            pushed_slot <= '0;
+            pushed_reason <= '0;
+            pushed_numbered <= 1'b0;
             queue_head <= '0;
             queue_count <= '0;
             rows_pending <= '0;
@@ -511,13 +519,19 @@ module frame_control
             cut_slot <= '0;
             cut_pending_amount <= '0;
         end else begin
-            frame_message_t push_message;
+            message_kind_t push_kind;
+            logic [1:0] push_slot;
+            logic [1:0] push_reason;
+            logic push_numbered;
             logic push;
             logic [1:0] grant_slot;
             logic grant;
 
             push = 1'b0;
-            push_message = '0;
+            push_kind = MESSAGE_FRAME_START;
+            push_slot = '0;
+            push_reason = '0;
+            push_numbered = 1'b0;
             grant = 1'b0;
             grant_slot = free_slot;
             writer_start <= 1'b0;
@@ -667,7 +681,8 @@ module frame_control
                     slot_state[oldest_slot] <= SLOT_DRAIN;
                     if (oldest_slot == writer_slot) rows_pending <= '0;
                     push = 1'b1;
-                    push_message = make_message(MESSAGE_ABORT, oldest_slot, 32'd0, 2'd0, 1'b0);
+                    push_kind = MESSAGE_ABORT;
+                    push_slot = oldest_slot;
                     writer_state <= WRITER_WAIT;
                 end
             end else if (writer_state == WRITER_WAIT && slot_found && !frame_drop && !frame_complete && !missed) begin
@@ -679,14 +694,17 @@ module frame_control
                 // the writer on its last rows
                 slot_state[capture_slot] <= SLOT_DRAIN;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_ABORT, capture_slot, capture_frame, 2'd0, capture_long);
+                push_kind = MESSAGE_ABORT;
+                push_slot = capture_slot;
+                push_numbered = 1'b1;
                 writer_state <= WRITER_IDLE;
                 rows_outstanding <= 1'b1;
             end else if (frame_complete && writer_state == WRITER_CAPTURE && !missed) begin
                 slot_state[capture_slot] <= SLOT_EVALUATE;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, capture_long);
-                push_message.deadline = completion_deadline;
+                push_kind = MESSAGE_FRAME_COMPLETE;
+                push_slot = capture_slot;
+                push_numbered = 1'b1;
                 writer_state <= WRITER_IDLE;
                 rows_outstanding <= 1'b1;
             end else if (frame_drop || frame_missed || (frame_complete && writer_state == WRITER_WAIT)) begin
@@ -694,10 +712,10 @@ module frame_control
                 // or completes while it waits, is dropped as cut short.
                 if (writer_state != WRITER_IDLE) begin
                     push = 1'b1;
-                    push_message = make_message(MESSAGE_FRAME_DROP,
-                                                writer_state == WRITER_CAPTURE ? capture_slot : NO_SLOT,
-                                                capture_frame, frame_drop ? drop_reason : 2'd2, capture_long);
-                    push_message.set_number = frame_set_number;
+                    push_kind = MESSAGE_FRAME_DROP;
+                    push_slot = writer_state == WRITER_CAPTURE ? capture_slot : NO_SLOT;
+                    push_reason = frame_drop ? drop_reason : 2'd2;
+                    push_numbered = 1'b1;
                     if (writer_state == WRITER_CAPTURE) slot_state[capture_slot] <= SLOT_DRAIN;
                     pipeline_abort <= 1'b1;
                     pending_start <= 1'b0;
@@ -729,12 +747,9 @@ module frame_control
                 writer_state <= WRITER_CAPTURE;
                 pending_start <= 1'b1;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_FRAME_START, grant_slot,
-                                            frame_start ? frame_number : capture_frame, 2'd0,
-                                            frame_start ? start_long : capture_long);
-                push_message.tree_count = frame_start ? config_tree_count : frame_tree_count;
-                push_message.detect_threshold = frame_start ? config_threshold : frame_threshold;
-                push_message.set_number = frame_start ? config_set_number : frame_set_number;
+                push_kind = MESSAGE_FRAME_START;
+                push_slot = grant_slot;
+                push_numbered = 1'b1;
             end
             if (pending_start && !rows_outstanding && rows_pending == 0 && rows_changed == 0) begin
                 pending_start <= 1'b0;
@@ -749,15 +764,18 @@ module frame_control
                 cut_pending <= 1'b0;
                 if (slot_state[cut_slot] == SLOT_EVALUATE) begin
                     push = 1'b1;
-                    push_message = make_message(MESSAGE_DEADLINE_CUT, cut_slot, 32'd0, 2'd0, 1'b0);
-                    push_message.deadline = cut_pending_amount;
+                    push_kind = MESSAGE_DEADLINE_CUT;
+                    push_slot = cut_slot;
                 end
             end
 
             // Write a message into the queue a cycle after it is made, to keep the slot search off the queue's
             // write enable, and empty the queue when the core reset begins, with the message still on its way
             queue_push <= push;
-            queue_message <= push_message;
+            pushed_kind <= push_kind;
+            pushed_slot <= push_slot;
+            pushed_reason <= push_reason;
+            pushed_numbered <= push_numbered;
             if (queue_push && !core_reset_begins) queue[queue_head + 4'(queue_count)] <= queue_message;
             if (core_reset_begins) begin
                 queue_head <= queue_head + 4'(queue_count);
@@ -767,6 +785,29 @@ module frame_control
                 queue_count <= queue_count + (queue_push ? 5'd1 : 5'd0) - (queue_pop ? 5'd1 : 5'd0);
             end
         end
+    end
+
+    // Form the queued message a cycle after its push from the frame's registers, which by then hold the frame
+    // the message names, so that the event decode drives only the kind, slot and reason
+    always_ff @(posedge clk) pushed_cut <= cut_pending_amount;
+
+    always_comb begin
+        queue_message = '0;
+        queue_message.kind = pushed_kind;
+        queue_message.slot = pushed_slot;
+        queue_message.drop_reason = pushed_reason;
+        if (pushed_numbered) begin
+            queue_message.frame_number = capture_frame;
+            queue_message.long_flag = capture_long;
+        end
+        if (pushed_kind == MESSAGE_FRAME_START || pushed_kind == MESSAGE_FRAME_DROP)
+            queue_message.set_number = frame_set_number;
+        if (pushed_kind == MESSAGE_FRAME_START) begin
+            queue_message.tree_count = frame_tree_count;
+            queue_message.detect_threshold = frame_threshold;
+        end
+        if (pushed_kind == MESSAGE_FRAME_COMPLETE) queue_message.deadline = sent_deadline;
+        if (pushed_kind == MESSAGE_DEADLINE_CUT) queue_message.deadline = pushed_cut;
     end
 
     // Let capture pass the next frame event only while the queue is empty. Capture registers the ready again,
