@@ -52,6 +52,8 @@ You can run the stages alone:
 
 Every stage is keyed by the sha256 of its input files and options, stored in a `.sha256` stamp next to its outputs, so a stage reruns when the content of its inputs changes and never because of file dates. The design files are the ones git tracks under `rtl/`.
 
+The scripts kept under `runs/` (out-of-context runs, floorplan and region trials, sweeps and the frame control miter) made their own run records and are part of neither the flow, the test command nor CI. Each runs at the commit that its record names, and those of `runs/periph-ooc-1`, `runs/sdram-ooc-1` and `runs/throughput-1`, which name none, at the commits that added them (`cea9039`, `aa09dca`, `bf62c34`). Later RTL may no longer build with them.
+
 The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N --pool rtl|constraints` and checked by `python3 flow/mutate.py --check`, which plants each one in a copy of the tree and runs lint and the unit's testbench, or the constraint check. Rows are only appended, and a row leaves only when its mutant no longer builds or its line is gone.
 
 ## Status
