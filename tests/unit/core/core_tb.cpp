@@ -52,6 +52,7 @@ static uint64_t get_bits(const Wide& wide, int low, int width) {
 struct Message {
     int kind, slot, level, rows;
     uint32_t frame, trees, threshold, deadline, set, reason, long_flag;
+    uint64_t pushed;
 };
 
 int main(int argc, char** argv) {
@@ -141,7 +142,13 @@ int main(int argc, char** argv) {
                 fprintf(log, "mark %llu released\n", (unsigned long long)core_cycles);
             }
 
-            if (message_taken) messages.pop_front();
+            // Log each message's wait from the script line that sent it
+            if (message_taken) {
+                const Message& m = messages.front();
+                fprintf(log, "take %llu %d %d %llu\n", (unsigned long long)core_cycles, m.kind, m.slot,
+                        (unsigned long long)(sys_cycles - m.pushed));
+                messages.pop_front();
+            }
             if (free_taken) {
                 frees++;
                 fprintf(log, "free %llu %u\n", (unsigned long long)core_cycles, free_slot);
@@ -204,7 +211,11 @@ int main(int argc, char** argv) {
                 set_bits(top->message, 112, 3, m.kind);
             }
 
-            // Run the script
+            // Run the script, stamping each message with the cycle that sends it
+            auto send = [&](Message& m) {
+                m.pushed = sys_cycles;
+                messages.push_back(m);
+            };
             while (line_index < lines.size()) {
                 if (wait_kind == 1 && sys_cycles < wait_until) break;
                 if (wait_kind == 2 && ends < wait_count) break;
@@ -252,31 +263,31 @@ int main(int argc, char** argv) {
                     m.threshold &= (1u << 27) - 1;
                     // Take the LONG flag of the previous frame when the script gives it
                     if (!(words >> m.long_flag)) m.long_flag = 0;
-                    messages.push_back(m);
+                    send(m);
                 } else if (verb == "rows") {
                     Message m{}; m.kind = 1;
                     words >> m.slot >> m.level >> m.rows;
-                    messages.push_back(m);
+                    send(m);
                 } else if (verb == "complete") {
                     Message m{}; m.kind = 2;
                     words >> m.slot >> m.long_flag;
                     // Take the deadline when the script gives it
                     if (!(words >> m.deadline)) m.deadline = 30000;
-                    messages.push_back(m);
+                    send(m);
                 } else if (verb == "cut") {
                     Message m{}; m.kind = 5;
                     words >> m.slot >> m.deadline;
-                    messages.push_back(m);
+                    send(m);
                 } else if (verb == "drop") {
                     Message m{}; m.kind = 3;
                     words >> m.slot >> m.frame >> m.reason;
                     // Take the set number and LONG flag of a drop without a slot when the script gives them
                     if (!(words >> m.set >> m.long_flag)) { m.set = 0; m.long_flag = 0; }
-                    messages.push_back(m);
+                    send(m);
                 } else if (verb == "abort") {
                     Message m{}; m.kind = 4;
                     words >> m.slot;
-                    messages.push_back(m);
+                    send(m);
                 } else if (verb == "wait") {
                     uint64_t cycles; words >> cycles;
                     wait_until = sys_cycles + cycles; wait_kind = 1;

@@ -68,7 +68,7 @@ class Log:
     """Parsed testbench log."""
 
     def __init__(self, path):
-        self.hits, self.ends, self.frees, self.commands, self.marks = [], [], [], [], {}
+        self.hits, self.ends, self.frees, self.commands, self.takes, self.marks = [], [], [], [], [], {}
         self.cycles = None
         with open(path) as log:
             for line in log:
@@ -84,6 +84,8 @@ class Log:
                     self.frees.append(tuple(int(v) for v in values))
                 elif kind == 'cmd':
                     self.commands.append(tuple(int(v) for v in values))
+                elif kind == 'take':
+                    self.takes.append(tuple(int(v) for v in values))
                 elif kind == 'mark':
                     self.marks[values[1]] = int(values[0])
                 elif kind == 'cycles':
@@ -610,6 +612,117 @@ def test_drop_burst(binary, width, height):
           '%d hits exact, the queued drops gone with the reset' % (len(drops), max(delays.values()), len(expected)))
 
 
+def test_drop_flood(binary, width, height):
+    """Forty drops behind a long frame keep every message taken, and only the first 16 headers are published."""
+    # Make levels 4 and 5 of frame 40 run every tree, so that it is evaluated long after the last drop
+    table = reference.levels(width, height)
+    first = sum(g[2] * g[3] for g in table[:4])
+    last = sum(g[2] * g[3] for g in table[:6])
+    pyramids = [standard_pyramid(width, height, 63), standard_pyramid(width, height, 64)]
+    pyramids[0], trees = reference.mark_windows(pyramids[0], reference.random_trees(2048, np.random.default_rng(65)),
+                                                width, height, range(first, last), 2048)
+    line = 1400
+    headers = 16
+
+    # Allow every message and every release of a dropped slot 8 us, in cycles of the 100 MHz message port and of
+    # the core
+    wait_bound = 800
+    bound = 8 * CYCLES_PER_MICROSECOND
+    case = Case('drop_flood', width, height, binary)
+
+    # Stop a core that hangs long before the default limit, since the run ends near 390,000 core cycles
+    case.lines += ['memory 30 10', 'limit 1000000']
+    case.model(trees)
+    case.load(0, pyramids[0])
+    case.load(1, pyramids[1])
+    case.load(2, pyramids[1])
+
+    # Keep frame 40 in evaluation with a deadline far past the burst
+    case.frame(0, 40, 2048, 0, deadline=3000)
+    case.lines.append('wait 2000')
+
+    # Drop 40 frames one line apart, in slots 1 and 2 or without a slot. The script does not wait for a slot's
+    # release before it reuses the slot, so that a core that stops taking messages fills its message FIFO. The
+    # release check below shows that every slot was free again long before its next start.
+    slots = [int(s) for s in np.random.default_rng(66).choice([1, 2, 3], size=40)]
+    check(slots.count(3) and slots.count(1) and slots.count(2), 'slot mix %s lacks a kind' % slots)
+    drops = []
+    slotted = 0
+    last_use = {1: None, 2: None}
+    for index, slot in enumerate(slots):
+        number, reason, long_flag = 41 + index, 1 + index % 3, index % 2
+        if slot == 3:
+            drops.append((number, slot, reason, 100 + index, 0, long_flag))
+            case.lines += ['wait %d' % line, 'mark drop%d' % number,
+                           'drop 3 %d %d %d %d' % (number, reason, 100 + index, long_flag)]
+            continue
+        last_use[slot] = slotted
+        slotted += 1
+        threshold = -10 * (index + 1)
+        drops.append((number, slot, reason, number & 255, threshold, long_flag))
+        case.lines += ['start %d %d 16 %d 0 %d %d' % (slot, number, threshold & ((1 << 27) - 1), number & 255,
+                                                        long_flag),
+                       'wait %d' % line, 'mark drop%d' % number, 'drop %d %d %d' % (slot, number, reason)]
+
+    # Capture a good frame into the slot freed longest ago while frame 40 is still evaluated
+    good_slot = min((1, 2), key=lambda s: -1 if last_use[s] is None else last_use[s])
+    case.lines += ['wait %d' % line, 'mark good']
+    case.frame(good_slot, 81, 16, -2000)
+    case.lines += ['waitend %d' % (headers + 2), 'waitfree %d' % (slotted + 2), 'waitidle']
+    log = case.run()
+    print('  %d drops, %d with a slot, frame 81 in slot %d' % (len(drops), slotted, good_slot))
+
+    # Check that the core took every message within the bound
+    sent = sum(1 for text in case.lines if text.split()[0] in ('start', 'rows', 'complete', 'drop', 'cut', 'abort'))
+    check(len(log.takes) == sent, '%d messages taken of %d sent' % (len(log.takes), sent))
+    longest = max(log.takes, key=lambda t: t[3])
+    late = [t for t in log.takes if t[3] > wait_bound]
+    check(not late, '%d messages waited longer than %d clk_sys cycles, the first taken at cycle %d, the longest a '
+          'message of kind %d for slot %d that waited %d' % (len(late), wait_bound, late[0][0] if late else 0,
+                                                             longest[1], longest[2], longest[3]))
+
+    # Check that every slot came back, each dropped one within the bound
+    starts = {slot: slots.count(slot) for slot in (1, 2)}
+    starts[0] = 1
+    starts[good_slot] += 1
+    freed = {slot: sum(1 for f in log.frees if f[1] == slot) for slot in (0, 1, 2)}
+    check(freed == starts, 'slot releases per slot %s, expected %s' % (freed, starts))
+    delays = {}
+    for number, slot, _, _, _, _ in drops:
+        if slot != 3:
+            dropped = log.marks['drop%d' % number]
+            released = [f[0] for f in log.frees if f[1] == slot and f[0] >= dropped]
+            delays[number] = released[0] - dropped if released else None
+    late = ['%d after %s cycles' % (n, d) for n, d in delays.items() if d is None or d > bound]
+    check(not late, 'slots of dropped frames released later than %d cycles after the drop: %s' % (
+        bound, ', '.join(late)))
+
+    # Check that frame 40's end is followed by exactly the first 16 headers, then frame 81
+    numbers = [end[2] for end in log.ends]
+    check(numbers == [40] + list(range(41, 41 + headers)) + [81], 'frames ended in the order %s' % numbers)
+    first = log.ends[0]
+    check(first[6] == 1 and first[5] == 0 and first[0] > log.marks['good'],
+          'frame 40 end %s, expected complete after the good frame was sent' % (first,))
+    for end, (number, slot, reason, set_number, threshold, long_flag) in zip(log.ends[1:1 + headers], drops):
+        check(end[3:] == (set_number, threshold, 0, 0, 0, reason, long_flag),
+              'drop %d end %s, expected set %d, threshold %d, reason %d, LONG %d' % (
+                  number, end, set_number, threshold, reason, long_flag))
+        check(end[1] != first[1], 'drop %d on the list of frame 40' % number)
+    good = log.ends[-1]
+    check(good[6] == 1 and good[5] == 0, 'frame 81 end %s' % (good,))
+
+    # Check both evaluated frames against the model
+    frames = log.frame_hits()
+    full, _ = evaluate(pyramids[0], trees, 2048, 0)
+    compare_hits(frames[0], full, 'frame 40')
+    expected, _ = evaluate(pyramids[1], trees, 16, -2000)
+    compare_hits(frames[-1], expected, 'frame 81')
+    print('  %d messages taken, longest wait %d clk_sys cycles, slots released within %d cycles of their drop, '
+          'headers of frames 41 to %d published, frames 40 and 81 %d and %d hits exact' % (
+              len(log.takes), longest[3], max(delays.values()), 40 + headers, len(full),
+              len(expected)))
+
+
 def test_empty_model(binary, width, height):
     """A tree count of 0 makes every window a hit with score 0."""
     pyramid = standard_pyramid(width, height, 60)
@@ -802,6 +915,7 @@ def main():
              ('deadline', test_deadline), ('deadline_cut', test_deadline_cut), ('end_cycle', test_end_cycle),
              ('split', test_split), ('drop', test_drop),
              ('drop_without_slot', test_drop_without_slot), ('drop_burst', test_drop_burst),
+             ('drop_flood', test_drop_flood),
              ('empty_model', test_empty_model), ('progressive', test_progressive),
              ('core_reset', test_core_reset), ('group_fetch', test_group_fetch),
              ('throughput', test_throughput)]
