@@ -111,6 +111,31 @@ module cam_capture_tb;
         frame_id++;
     endtask
 
+    // Raise VSYNC for the given PCLK cycles, then hold it low
+    task automatic camera_vsync(input int high, input int low);
+        @(negedge cam_pclk);
+        cam_vsync = 1'b1;
+        repeat (high) @(negedge cam_pclk);
+        cam_vsync = 1'b0;
+        repeat (low) @(negedge cam_pclk);
+    endtask
+
+    // Send lines of the current frame without a VSYNC edge
+    task automatic camera_lines(input int first, input int lines, input int blank = 16);
+        for (int y = first; y < first + lines; y++) begin
+            for (int index = 0; index < 2 * WIDTH; index++) begin
+                logic [15:0] value;
+                value = pattern(frame_id, index / 2, y);
+                @(negedge cam_pclk);
+                cam_href = 1'b1;
+                cam_data = (index % 2 == 0) ? value[15:8] : value[7:0];
+            end
+            @(negedge cam_pclk);
+            cam_href = 1'b0;
+            repeat (blank - 1) @(negedge cam_pclk);
+        end
+    endtask
+
     // Frame events seen on the system clock
     string events [$];
     int    pixels_in_frame = 0;
@@ -121,9 +146,15 @@ module cam_capture_tb;
     bit    random_stall = 1'b1;
     bit    long_stall = 1'b0;
 
+    longint sys_cycle = 0;
+    longint drop_cycles [$];
+
+    always @(posedge clk_sys) sys_cycle <= sys_cycle + 1;
+
     always @(negedge clk_sys) begin
         pixel_ready = long_stall ? 1'b0 : (random_stall ? ($urandom_range(3) != 0) : 1'b1);
         #1;
+        if (frame_drop) drop_cycles.push_back(sys_cycle);
         if (frame_start) begin
             events.push_back($sformatf("start %0d", frame_number));
             pixels_in_frame = 0;
@@ -264,6 +295,49 @@ module cam_capture_tb;
         camera_frame(HEIGHT);
         #(2us);
         expect_events('{"start 1", "complete 307200"}, "frame skipped while disabled");
+
+        // Hold a VSYNC edge's event while event_ready is low. The pixels ahead of it pass, and its drop, its start
+        // and the next frame's first line wait behind it.
+        $display("events held while event_ready is low");
+        camera_vsync(16, 64);
+        wait (events.size() == 1);
+        event_ready = 1'b0;
+        camera_lines(0, 3);
+        frame_id++;
+        camera_vsync(16, 16);
+        camera_lines(0, 1);
+        #(20us);
+        check(pixels_in_frame == 3 * WIDTH && current_id == frame_id - 1,
+              $sformatf("%0d pixels of frame %0d passed ahead of the held edge, expected %0d of frame %0d",
+                        pixels_in_frame, current_id, 3 * WIDTH, frame_id - 1));
+        expect_events('{"start 2"}, "event held with event_ready low");
+        event_ready = 1'b1;
+        #(20us);
+        check(pixels_in_frame == WIDTH && current_id == frame_id,
+              $sformatf("%0d pixels of frame %0d after the held edge, expected %0d of frame %0d", pixels_in_frame,
+                        current_id, WIDTH, frame_id));
+        expect_events('{"drop 2", "start 3"}, "held edge released with event_ready high");
+
+        // Queue two VSYNC edges two PCLK cycles apart behind a stalled line, then let them go at once
+        $display("events queued back to back");
+        long_stall = 1'b1;
+        camera_lines(1, 1);
+        camera_vsync(1, 1);
+        frame_id++;
+        camera_vsync(1, 64);
+        frame_id++;
+        drop_cycles = {};
+        long_stall = 1'b0;
+        #(20us);
+        expect_events('{"drop 2", "start 4", "drop 2", "start 5"}, "two edges queued back to back");
+        check(drop_cycles.size() == 2 && drop_cycles[1] - drop_cycles[0] >= 12,
+              $sformatf("events of back-to-back edges left %0d clk_sys cycles apart, expected at least 12",
+                        drop_cycles.size() == 2 ? drop_cycles[1] - drop_cycles[0] : -1));
+        if (drop_cycles.size() == 2)
+            $display("back-to-back edges left %0d clk_sys cycles apart", drop_cycles[1] - drop_cycles[0]);
+        camera_frame(HEIGHT);
+        #(2us);
+        expect_events('{"drop 2", "start 6", "complete 307200"}, "frame after the held events");
 
         sensor_reset = 1'b1;
         sensor_power_down = 1'b1;
