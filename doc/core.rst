@@ -392,6 +392,10 @@ Test              Checks
                   released within 5 us of its drop, the headers in frame order with their fields, the
                   next frame exact, and three more drops queued behind a long frame that a core reset
                   removes
+``drop_flood``    a frame evaluated for 3 ms and 40 frames dropped one line apart behind it (22 with a
+                  slot, 18 without), every message taken and every slot released within 8 us, the
+                  headers of the first 16 drops published in frame order and no later one, the next
+                  frame exact
 ``empty_model``   a tree count of 0 makes every window a hit of score 0
 ``progressive``   rows become readable an eighth at a time, strips start before the frame completes,
                   and two frames are exact
@@ -402,7 +406,7 @@ Test              Checks
 ``throughput``    every window runs 512 trees, engine cycles per window-tree below 4.4
 ================  ===================================================================================
 
-The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads. ``drop_burst`` fails when dropped frames keep their table entries, because the fourth drop's ``FRAME_START`` then waits for the first frame to end, and it fails with ``frame 51: 2 hits, expected 754`` when the second frame is evaluated while drops follow the first. Every test also runs the dispatcher's two checks of the strip lookup and the engine's check that an issue decided ahead has the room, rows and band ports of the issue phase, which stop the testbench at the first failure and print the failed check on its output. Without the hit queue's room in the decision, ``empty_model`` stops with ``tree 0 issued at row 0 column 10 without room, rows or band ports``.
+The ``group_fetch`` test fails when the group fetch never joins requests, and ``abort_stale`` fails when the slot is released without waiting for the stopped loaders' reads. ``drop_burst`` fails when dropped frames keep their table entries, because the fourth drop's ``FRAME_START`` then waits for the first frame to end, and it fails with ``frame 51: 2 hits, expected 754`` when the second frame is evaluated while drops follow the first. ``drop_flood`` fails with ``27 messages waited longer than 800 clk_sys cycles`` when a drop that finds the header queue full keeps its table entry. Every test also runs the dispatcher's two checks of the strip lookup and the engine's check that an issue decided ahead has the room, rows and band ports of the issue phase, which stop the testbench at the first failure and print the failed check on its output. Without the hit queue's room in the decision, ``empty_model`` stops with ``tree 0 issued at row 0 column 10 without room, rows or band ports``.
 
 The same command runs ``run_loader.py``, which places one band loader at 640x480 between a memory model and an engine model, checks every band write against the strip integral of ``model/trees.py`` and every ready-row count against the writes before it, and repeats this with random start values.
 

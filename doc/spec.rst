@@ -509,7 +509,7 @@ The core ends a frame when all its strips are done after ``FRAME_COMPLETE``, at 
 
 A frame dropped while the writer still waits for a slot is sent as ``FRAME_DROP`` without a slot, and the core publishes its header in frame order like any other dropped frame. This includes a drop in the cycle in which a slot becomes free for the waiting frame, and that slot stays free for the next one. The pyramid writer writes a level's cells from its cell (0, 0) after a frame start up to the next cell (0, 0), and discards every other cell, such as one that arrives before the start, after an abort or after the level's last cell. It reports each discard to frame control, which then drops the frame that waits for a slot or is being captured, with the reason ``DROP_SHORT``, and aborts its pipeline. The frame goes without a slot while it still waits, and with its slot if the slot was granted after its first cell had passed. A report that reaches frame control in the cycle in which its abort reaches the pipeline belongs to the frame just dropped and is ignored. A frame whose last line ends while it still waits is dropped in the same way.
 
-Frame control queues its other messages in 16 entries, and sends ``ROWS`` only when the queue is empty. One frame event adds at most three messages within a few cycles (``FRAME_DROP`` of a frame cut short by ``VSYNC``, then ``FRAME_START`` or a preempting ``ABORT``, then ``DEADLINE_CUT``). One more can follow for the frame it starts: the ``FRAME_START`` of a frame that waited for a slot, or the ``FRAME_DROP`` of a frame whose cell was discarded. Capture passes frame control the next frame event only while the queue is empty and at least 12 ``clk_sys`` cycles after the previous one, and keeps it in the capture FIFO, with the pixels behind it, until then. Capture registers frame control's ready, and the event reaches frame control two cycles after it is passed, so up to four messages pushed in the cycles around that moment are not yet seen. The queue therefore never holds more than eight messages, however long the core takes. The core takes each message within a few microseconds except in the case above, so frame events a line apart never wait. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
+Frame control queues its other messages in 16 entries, and sends ``ROWS`` only when the queue is empty. One frame event and the frame it starts cause at most four messages: the ``FRAME_DROP`` of a frame cut short by ``VSYNC`` or a preempting ``ABORT``, the new frame's ``FRAME_START``, at once or once its slot has drained, the ``DEADLINE_CUT``, and a ``FRAME_DROP`` of the new frame when its cell is discarded or its camera clock is lost. Capture passes frame control the next frame event only while the queue is empty and at least 12 ``clk_sys`` cycles after the previous one, and keeps it in the capture FIFO, with the pixels behind it, until then. Capture registers frame control's ready, and the event reaches frame control two cycles after it is passed, so up to four messages pushed in the cycles around that moment are not yet seen. The queue therefore never holds more than eight messages, however long the core takes. The core takes each message within a few microseconds except in the case above, so frame events a line apart never wait. Messages leave the queue through an output register with one spare entry, so the core's port sees only flops, and a ``ROWS`` message carries the readable-row count of the cycle in which it enters that register. A core reset empties the queue and the register, and a message that the core took before the reset began stays taken.
 
 Band loader requests
 ~~~~~~~~~~~~~~~~~~~~
