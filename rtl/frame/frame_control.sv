@@ -247,6 +247,8 @@ module frame_control
     logic [3:0]    buffer_free;
     logic          newest_found;
     logic [1:0]    newest_index;
+    logic          newest_search_found;
+    logic [1:0]    newest_search_index;
     logic [1:0]    take_buffer;
     logic          victim_found;
     logic [1:0]    victim;
@@ -263,6 +265,7 @@ module frame_control
         end
         for (int b = 0; b < 4; b++) begin
             buffer_held[b] = (hold_seen && hold_seen_buffer == 2'(b))
+                             || (newest_search_found && newest_search_index == 2'(b))
                              || (newest_valid && newest_buffer == 2'(b))
                              || (newest_delayed && newest_delayed_buffer == 2'(b));
             buffer_free[b] = !buffer_owned[b]
@@ -818,16 +821,21 @@ module frame_control
         else     event_ready <= queue_count == '0 && !queue_push;
     end
 
-    // Show the newest published image
+    // Show the newest published image. Register the search before the frame number is read, because the monitor's
+    // registers lie across the die, and hold the buffer found in between like the one shown.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            newest_search_found <= 1'b0;
+            newest_search_index <= '0;
             newest_valid <= 1'b0;
             newest_buffer <= '0;
             newest_frame <= '0;
         end else begin
-            newest_valid <= newest_found;
-            newest_buffer <= newest_index;
-            newest_frame <= buffer_frame[newest_index];
+            newest_search_found <= newest_found;
+            newest_search_index <= newest_index;
+            newest_valid <= newest_search_found;
+            newest_buffer <= newest_search_index;
+            newest_frame <= buffer_frame[newest_search_index];
         end
     end
 
