@@ -385,7 +385,9 @@ module frame_control
 
     always_ff @(posedge clk) begin
         if (stage_free) message <= spare_held ? spare_message : next_message;
-        if (stage_load) spare_message <= next_message;
+        // Load the spare whenever it is empty, because its content counts only once it is held, and the load
+        // then needs no enable from the queue
+        if (!spare_held) spare_message <= next_message;
     end
 
     assign slot_free_ready = 1'b1;
