@@ -1206,7 +1206,8 @@
 
     // Read record sets by the interface's procedure: read STATUS, clear the READY bits seen, read the header and
     // records, release, and repeat while READY is set. Every new set must come in frame order.
-    int procedure_frames [$];
+    int          procedure_frames [$];
+    logic [15:0] procedure_flags [longint];
 
     task automatic read_by_procedure(input int camera);
         logic [31:0] value;
@@ -1226,6 +1227,7 @@
             read_set(camera);
             if (last_frame_read[camera] != previous) begin
                 procedure_frames.push_back(int'(last_frame_read[camera]));
+                procedure_flags[last_frame_read[camera]] = {held[5], held[4]};
                 if (last_frame_read[camera] < previous)
                     fail($sformatf("camera %0d: set of frame %0d read after frame %0d, out of frame order", camera,
                                    last_frame_read[camera], previous));
@@ -1551,6 +1553,252 @@
     end
 `endif
 
+    // Follow each camera's frame messages into its core against the capture's frame starts. Every frame started
+    // must reach the core once and in frame order, by its FRAME_START or by a FRAME_DROP without a slot, and every
+    // slot message must fit the slot states that the messages taken and the SLOT_FREE returns give. A core reset
+    // makes every slot unknown, and a frame whose message the reset emptied from the queue may then be missing.
+    // The frames that the reset lost come back as FRAME_START followed at once by ABORT.
+`ifndef NETLIST
+    localparam int SLOT_IS_FREE = 0;
+    localparam int SLOT_IS_CAPTURE = 1;
+    localparam int SLOT_IS_EVALUATE = 2;
+    localparam int SLOT_IS_DRAIN = 3;
+    localparam int SLOT_IS_UNKNOWN = 4;
+    localparam int MESSAGE_FAULTS_REPORTED = 8;
+
+    int message_faults [2] = '{0, 0};
+    int messages_taken [2] = '{0, 0};
+    int frames_announced [2] = '{0, 0};
+    int frames_replayed [2] = '{0, 0};
+
+    function automatic string slot_state_name(input int state);
+        case (state)
+            SLOT_IS_FREE: return "free";
+            SLOT_IS_CAPTURE: return "in capture";
+            SLOT_IS_EVALUATE: return "in evaluation";
+            SLOT_IS_DRAIN: return "draining";
+            default: return "unknown";
+        endcase
+    endfunction
+
+    task automatic message_fault(input int camera, input string message);
+        message_faults[camera]++;
+        if (message_faults[camera] <= MESSAGE_FAULTS_REPORTED)
+            fail($sformatf("camera %0d frame messages: %s", camera, message));
+    endtask
+
+    for (genvar camera = 0; camera < 2; camera++) begin : message_order
+        longint pending [$];
+        bit     optional [$];
+        int     state [3] = '{SLOT_IS_FREE, SLOT_IS_FREE, SLOT_IS_FREE};
+        longint owner [3] = '{-1, -1, -1};
+        int     capture = -1;
+        bit     replaying = 1'b0;
+        bit     deferred = 1'b0;
+        int     deferred_slot = 0;
+        longint deferred_frame = 0;
+        longint last_replayed = -1;
+        bit     busy_before = 1'b1;
+
+        // Match an announced frame with the oldest frame start still due, passing over those that a core reset
+        // may have lost
+        task automatic announce(input longint number, input string how);
+            int found;
+            while (pending.size() != 0 && pending[0] != number && optional[0]) begin
+                void'(pending.pop_front());
+                void'(optional.pop_front());
+            end
+            frames_announced[camera]++;
+            if (pending.size() != 0 && pending[0] == number) begin
+                void'(pending.pop_front());
+                void'(optional.pop_front());
+                return;
+            end
+            found = -1;
+            foreach (pending[index]) if (found < 0 && pending[index] == number) found = index;
+            if (found < 0) begin
+                message_fault(camera, $sformatf("%s of frame %0d, which has no frame start left to announce, so it was sent twice or out of order",
+                                                how, number));
+                return;
+            end
+            message_fault(camera, $sformatf("%s of frame %0d while frame %0d was due, so a message was lost or reordered",
+                                            how, number, pending[0]));
+            for (int index = 0; index <= found; index++) begin
+                void'(pending.pop_front());
+                void'(optional.pop_front());
+            end
+        endtask
+
+        task automatic start_frame(input int slot, input longint number);
+            if (capture >= 0)
+                message_fault(camera, $sformatf("FRAME_START of frame %0d on slot %0d while frame %0d is still in capture on slot %0d",
+                                                number, slot, owner[capture], capture));
+            if (state[slot] != SLOT_IS_FREE && state[slot] != SLOT_IS_UNKNOWN)
+                message_fault(camera, $sformatf("FRAME_START of frame %0d on slot %0d, which is %s with frame %0d",
+                                                number, slot, slot_state_name(state[slot]), owner[slot]));
+            announce(number, "FRAME_START");
+            state[slot] = SLOT_IS_CAPTURE;
+            owner[slot] = number;
+            capture = slot;
+        endtask
+
+        task automatic take(input core_pkg::frame_message_t message);
+            int     slot;
+            int     found;
+            longint number;
+            slot = int'(message.slot);
+            number = longint'(message.frame_number);
+            messages_taken[camera]++;
+
+            // Settle a FRAME_START that followed a core reset: an ABORT of its slot at once makes it the
+            // announcement of a lost frame, unless the frame started after the reset began
+            if (deferred) begin
+                deferred = 1'b0;
+                found = -1;
+                foreach (pending[index]) if (found < 0 && pending[index] == deferred_frame && !optional[index]) found = index;
+                if (message.kind == core_pkg::MESSAGE_ABORT && slot == deferred_slot && found < 0) begin
+                    if (deferred_frame <= last_replayed)
+                        message_fault(camera, $sformatf("lost frame %0d announced after frame %0d, against frame order",
+                                                        deferred_frame, last_replayed));
+                    last_replayed = deferred_frame;
+                    frames_replayed[camera]++;
+                    found = -1;
+                    foreach (pending[index]) if (found < 0 && pending[index] == deferred_frame && optional[index]) found = index;
+                    for (int index = 0; index <= found; index++) begin
+                        void'(pending.pop_front());
+                        void'(optional.pop_front());
+                    end
+                    state[slot] = SLOT_IS_DRAIN;
+                    owner[slot] = deferred_frame;
+                    return;
+                end
+                replaying = 1'b0;
+                start_frame(deferred_slot, deferred_frame);
+            end
+
+            case (message.kind)
+                core_pkg::MESSAGE_FRAME_START: begin
+                    if (slot > 2) begin
+                        message_fault(camera, $sformatf("FRAME_START of frame %0d without a slot", number));
+                    end else if (replaying) begin
+                        deferred = 1'b1;
+                        deferred_slot = slot;
+                        deferred_frame = number;
+                    end else begin
+                        start_frame(slot, number);
+                    end
+                end
+                core_pkg::MESSAGE_FRAME_COMPLETE: begin
+                    replaying = 1'b0;
+                    if (capture != slot) begin
+                        message_fault(camera, $sformatf("FRAME_COMPLETE on slot %0d, which is %s", slot,
+                                                        slot > 2 ? "no slot" : slot_state_name(state[slot])));
+                    end else begin
+                        state[slot] = SLOT_IS_EVALUATE;
+                        capture = -1;
+                    end
+                end
+                core_pkg::MESSAGE_FRAME_DROP: begin
+                    replaying = 1'b0;
+                    if (slot == 3) begin
+                        if (capture >= 0)
+                            message_fault(camera, $sformatf("FRAME_DROP of frame %0d without a slot while frame %0d is in capture on slot %0d",
+                                                            number, owner[capture], capture));
+                        announce(number, "FRAME_DROP without a slot");
+                    end else if (capture != slot || owner[slot] != number) begin
+                        message_fault(camera, $sformatf("FRAME_DROP of frame %0d on slot %0d, which is %s with frame %0d",
+                                                        number, slot, slot_state_name(state[slot]), owner[slot]));
+                    end else begin
+                        state[slot] = SLOT_IS_DRAIN;
+                        capture = -1;
+                    end
+                end
+                core_pkg::MESSAGE_ABORT: begin
+                    // Accept an ABORT that crossed its slot's release, and one that ends a frame completed with
+                    // detection disabled
+                    replaying = 1'b0;
+                    if (slot > 2 || state[slot] == SLOT_IS_DRAIN) begin
+                        message_fault(camera, $sformatf("ABORT on slot %0d, which is %s", slot,
+                                                        slot > 2 ? "no slot" : slot_state_name(state[slot])));
+                    end else if (state[slot] == SLOT_IS_CAPTURE || state[slot] == SLOT_IS_EVALUATE) begin
+                        if (capture == slot) capture = -1;
+                        state[slot] = SLOT_IS_DRAIN;
+                    end
+                end
+                core_pkg::MESSAGE_ROWS, core_pkg::MESSAGE_DEADLINE_CUT: begin
+                    replaying = 1'b0;
+                end
+                default: message_fault(camera, $sformatf("message of unknown kind %0d", message.kind));
+            endcase
+        endtask
+
+        task automatic release_slot(input int slot);
+            if (state[slot] == SLOT_IS_FREE || state[slot] == SLOT_IS_CAPTURE)
+                message_fault(camera, $sformatf("SLOT_FREE of slot %0d, which is %s with frame %0d", slot,
+                                                slot_state_name(state[slot]), owner[slot]));
+            state[slot] = SLOT_IS_FREE;
+        endtask
+
+        always @(posedge dut.clk_sys) begin
+            // Make every slot unknown as a core reset begins
+            if (dut.cameras[camera].chain.core_busy && !busy_before) begin
+                if (deferred) begin
+                    deferred = 1'b0;
+                    start_frame(deferred_slot, deferred_frame);
+                end
+                for (int s = 0; s < 3; s++) state[s] = SLOT_IS_UNKNOWN;
+                capture = -1;
+                foreach (optional[index]) optional[index] = 1'b1;
+                replaying = 1'b1;
+                last_replayed = -1;
+            end
+            busy_before = dut.cameras[camera].chain.core_busy;
+
+            if (dut.cameras[camera].chain.frame_start) begin
+                pending.push_back(longint'(dut.cameras[camera].chain.frame_number));
+                optional.push_back(1'b0);
+            end
+
+            // Take the message before the release of the same cycle, which frame control could not yet have seen
+            if (dut.cameras[camera].chain.message_valid && dut.cameras[camera].chain.message_ready)
+                take(dut.cameras[camera].chain.message);
+            if (dut.cameras[camera].chain.slot_free_valid && dut.cameras[camera].chain.slot_free_ready)
+                release_slot(int'(dut.cameras[camera].chain.slot_free));
+        end
+
+        // Fail half a cycle ahead of frame control's own check of a push into its full queue, which stops the run
+        always @(negedge dut.clk_sys) begin
+            if (!dut.cameras[camera].chain.control.core_reset_begins && dut.cameras[camera].chain.control.queue_push
+                && !dut.cameras[camera].chain.control.queue_pop
+                && int'(dut.cameras[camera].chain.control.queue_count) >= dut.cameras[camera].chain.control.QUEUE_DEPTH)
+                message_fault(camera, $sformatf("frame control pushes a message of kind %0d into its full queue of %0d",
+                                                dut.cameras[camera].chain.control.queue_message.kind,
+                                                dut.cameras[camera].chain.control.QUEUE_DEPTH));
+        end
+
+        // Fail on frames started whose announcement has not reached the core
+        task automatic check_announced();
+            if (deferred) begin
+                deferred = 1'b0;
+                start_frame(deferred_slot, deferred_frame);
+            end
+            while (optional.size() != 0 && optional[0]) begin
+                void'(pending.pop_front());
+                void'(optional.pop_front());
+            end
+            if (pending.size() != 0)
+                message_fault(camera, $sformatf("%0d frames started but never announced to the core, the first frame %0d",
+                                                pending.size(), pending[0]));
+            if (capture >= 0)
+                message_fault(camera, $sformatf("frame %0d still in capture on slot %0d at the end", owner[capture],
+                                                capture));
+            note($sformatf("camera %0d: %0d frame messages taken, %0d frames announced in frame order, %0d lost frames announced again, %0d faults",
+                           camera, messages_taken[camera], frames_announced[camera], frames_replayed[camera],
+                           message_faults[camera]));
+        endtask
+    end
+`endif
+
     // One camera at 24 MHz with 336 PCLK a line and VSYNC high for one line
     task automatic use_line_timing(input int first_line);
         cam0.drifting = 1'b0;
@@ -1574,12 +1822,12 @@
         end
     endtask
 
-    // Send frames without a line, each a VSYNC pulse of 16 PCLK and dropped by the next edge, whose header a
-    // burst of publications may lose under the six-unread rule
-    task automatic send_lineless(input int count, input int lines_apart);
+    // Send frames without a line, each a VSYNC pulse of 16 PCLK unless given and dropped by the next edge, whose
+    // header a burst of publications may lose under the six-unread rule
+    task automatic send_lineless(input int count, input int lines_apart, input int high_clocks = 16);
         for (int index = 0; index < count; index++) begin
             $fdisplay(events, "spare 0 %0d", frame_number[0]);
-            send_vsync_only(0, 16, lines_apart * (2 * FRAME_WIDTH + cam0.line_blank) - 17);
+            send_vsync_only(0, high_clocks, lines_apart * (2 * FRAME_WIDTH + cam0.line_blank) - high_clocks - 1);
         end
     endtask
 
@@ -1750,9 +1998,100 @@
         note($sformatf("pyramid writer: %0d writes outside its grants", writer_faults[0]));
     endtask
 
+
+    // Dump the slot of a good frame evaluated after a burst, for comparison with the model's pyramid
+    task automatic dump_good_slot(input longint number);
+        string name;
+        if (!frame_slot.exists(number)) begin
+            fail($sformatf("frame %0d was evaluated, but no FRAME_START of it was seen", number));
+            return;
+        end
+        name = $sformatf("sdram_a_frame%0d.hex", number);
+        sdram_a.dump($sformatf("%s/%s", cases, name), frame_slot[number] * int'(SLOT_WORDS), int'(SLOT_WORDS));
+        $fdisplay(events, "slotdump 0 %0d %0d %s", number, frame_slot[number], name);
+    endtask
+
+    // Dump the slot of an evaluated frame as soon as its set is read, before a later frame may reuse the slot
+    task automatic dump_when_read(input longint number);
+        logic [15:0] flags;
+        wait (last_frame_read[0] >= number);
+        flags = {held[5], held[4]};
+        if (last_frame_read[0] == number && flags[7:6] == 2'd0) dump_good_slot(number);
+    endtask
+
+    // Check a good frame after the burst by the header that the procedure read: dropped for want of a slot where
+    // allowed, else evaluated
+    task automatic check_good_frame(input longint number, input bit may_wait);
+        logic [15:0] flags;
+        if (!procedure_flags.exists(number)) begin
+            fail($sformatf("the read procedure never returned the header of good frame %0d", number));
+            return;
+        end
+        flags = procedure_flags[number];
+        if (flags[7:6] == 2'd0) note($sformatf("good frame %0d evaluated, flags 0x%04x", number, flags));
+        else if (may_wait && flags[7:6] == 2'(DROP_SHORT))
+            note($sformatf("good frame %0d dropped with DROP_SHORT after waiting for a slot", number));
+        else fail($sformatf("good frame %0d dropped with reason %0d, where it must be evaluated%s", number,
+                            flags[7:6], may_wait ? " or dropped with DROP_SHORT" : ""));
+    endtask
+
+    // Fail unless every header that the procedure returned comes later in frame order than the one before
+    task automatic expect_increasing_reads();
+        string text;
+        bit    wrong;
+        text = "";
+        wrong = 1'b0;
+        foreach (procedure_frames[index]) begin
+            text = {text, $sformatf(" %0d", procedure_frames[index])};
+            if (index > 0 && procedure_frames[index] <= procedure_frames[index - 1]) wrong = 1'b1;
+        end
+        if (wrong) fail($sformatf("headers read out of frame order or twice:%s", text));
+        else note($sformatf("%0d headers read in frame order:%s", procedure_frames.size(), text));
+    endtask
+
+    // Fifty frames without a line, their VSYNC edges one line apart and each high for half a line, follow a frame
+    // still evaluated 3 ms after its last line, so the drops outnumber what the core's header queue and table
+    // hold. Two good frames follow with 280 us from last HREF to first HREF. Every frame must reach the core in
+    // frame order, every header must be read in frame order, and the second good frame must be bit-exact.
+    task automatic test_drop_flood();
+        int     count;
+        longint first_good;
+        if (!$value$plusargs("lineless=%d", count)) count = 50;
+        start_heavy_burst();
+        if (errors != 0) return;
+        send_lineless(count, 1, (2 * FRAME_WIDTH + cam0.line_blank) / 2);
+        expect_frame0_evaluated("the last frame without a line started");
+
+        // Send the good frames with the usual blanking
+        cam0.first_line = 3;
+        cam0.tail_lines = int'($ceil(280.0 * 24.0 / real'(2 * FRAME_WIDTH + cam0.line_blank))) - cam0.first_line;
+        first_good = frame_number[0];
+        $fdisplay(events, "either 0 %0d", first_good);
+        fork
+            dump_when_read(first_good);
+        join_none
+        send_normal(0, 1);
+        send_normal(0, 2);
+        wait_all(set_timeout_us);
+
+        // Check the reads, the good frames and the messages
+        expect_first_read("the burst lost or reordered frame 0's set");
+        expect_increasing_reads();
+        check_good_frame(first_good, 1'b1);
+        check_good_frame(first_good + 1, 1'b0);
+        if (procedure_flags.exists(first_good + 1) && procedure_flags[first_good + 1][7:6] == 2'd0)
+            dump_good_slot(first_good + 1);
+        message_order[0].check_announced();
+        note($sformatf("pyramid writer: %0d writes outside its grants", writer_faults[0]));
+    endtask
+
 `else
     task automatic test_drop_burst_records();
         fail("the drop_burst_records scenario probes the RTL and cannot run on a netlist");
+    endtask
+
+    task automatic test_drop_flood();
+        fail("the drop_flood scenario probes the RTL and cannot run on a netlist");
     endtask
 
     task automatic test_drop_burst_light();
@@ -2113,6 +2452,7 @@
             "read_past_window": test_read_past_window();
             "short_frames_slot": test_short_frames_slot();
             "short_frames_light": test_short_frames_light();
+            "drop_flood": test_drop_flood();
             "blanking": test_blanking();
             "detect_enable": test_detect_enable();
             "drop_tail": test_drop_tail();

@@ -38,6 +38,7 @@ CASE_TESTS = {"cascade": "cascade", "overflow": "dense", "overload": "overload"}
 TESTS += list(CASE_TESTS)
 TESTS += ["publish_then_drop", "deadline_edge"]
 TESTS += ["drop_burst_records", "drop_burst_light", "read_past_window", "short_frames_slot", "short_frames_light"]
+TESTS += ["drop_flood"]
 
 # Scenarios run by default: the monitor picture takes two monitor frames, so it runs on 320x240 only, and
 # frames wider than 160 take four times as long, so only three scenarios run on them
@@ -263,7 +264,7 @@ def prepare_deadline_edge(directory, width, height, config):
 # finished window a hit, and a light set of its first trees for the frames after it; or a few never-rejecting
 # trees alone, which evaluate frame 0 for some hundred microseconds after its last line
 BURST_TESTS = {"drop_burst_records": True, "short_frames_slot": True, "drop_burst_light": False,
-               "short_frames_light": False}
+               "short_frames_light": False, "drop_flood": True}
 BURST_TREES = 800
 BURST_DEADLINE_US = 3000
 BURST_LIGHT_TREES = 8
@@ -788,6 +789,10 @@ def check_again(test, directory, width, height, began):
     bandread = checker.check(events.read_text() if events.exists() else "")
     return test, checker.problems, checker.notes, bandread, time.time() - began
 
+# Lines of the simulator's own fatal errors and stops, some led by the time in brackets
+SIMULATOR_STOP = re.compile(r"^(\[\d+\] )?%(Fatal|Error)")
+
+
 def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, case_name, spi_high, nominal, gate,
              coverage=False):
     directory = (SCENARIO_ROOT or BUILD) / (f"gate_{width}x{height}" if gate else f"{width}x{height}") / test
@@ -820,6 +825,11 @@ def run_test(binary, test, width, height, trees_wanted, limit_ms, wall_limit, ca
     checker = Checker(directory, width, height)
     events = directory / "events.txt"
     bandread = checker.check(events.read_text() if events.exists() else "")
+    log_path = directory / "sim.log"
+    if log_path.exists():
+        stops = [line.strip() for line in log_path.read_text(errors="replace").splitlines()
+                 if SIMULATOR_STOP.match(line)]
+        checker.problems += [f"simulator: {line}" for line in stops[:5]]
     if test in SLOT_CHECKS:
         checker.check_slot()
     if code is None:
@@ -938,6 +948,7 @@ SIMULATED_MS = {
 SIMULATED_MS["160x120"].update({"reset_before_pixels": 11, "drop_last_line": 14})
 SIMULATED_MS["160x120"].update({"drop_burst_records": 25, "short_frames_slot": 24, "drop_burst_light": 6,
                                 "short_frames_light": 6, "read_past_window": 4})
+SIMULATED_MS["160x120"].update({"drop_flood": 27})
 
 
 def wall_limit(limit, simulated_ms):

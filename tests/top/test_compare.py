@@ -141,3 +141,10 @@ def test_waiting_frame_evaluated_or_dropped(case):
     changed[16 + 8] ^= 1
     assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0", f"set 0 {changed.hex()}")).problems != []
     assert check(directory, events("either 0 3", "frame 0 3 2 1 0 0")).problems != []
+
+
+def test_simulator_stops_are_found():
+    assert run_top.SIMULATOR_STOP.match("[21275644000] %Fatal: frame_control.sv:800: Assertion failed in top")
+    assert run_top.SIMULATOR_STOP.match("%Error: frame_control.sv:800: Verilog $stop")
+    assert not run_top.SIMULATOR_STOP.match("tb: 21275.6 us: ERROR: camera 0 frame messages: lost")
+    assert not run_top.SIMULATOR_STOP.match("%Warning-ZERODLY: detector_tests.svh:117:25: delay")

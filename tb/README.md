@@ -54,10 +54,13 @@ You can run single scenarios with `python3 tests/top/run_top.py --tests smoke,ho
 | `read_past_window` | camera 1 alone is enabled and publishes frame 0 (12 trees, about 20 hits) during frame 1's capture; at that interrupt the host reads 0x17F0 to 0x17FF, which must read as zero, camera 1 then loses its clock for 200 us, and the host answers 50 us after the interrupt by the read procedure, which must return frame 0's set bit-exact and then frame 1's `DROP_LOST` header |
 | `short_frames_slot` | frame 0 and the 8-tree set as in `drop_burst_records`, then six frames without a line one line apart from 3.8 ms after frame 0's VSYNC, and a normal frame 7 whose VSYNC comes about 1.9 ms after frame 0's last line, while frame 0 still holds its slot; frame 7 must be bit-exact and its slot must hold its pyramid cell for cell, or it must be dropped with its header alone, and no pyramid write may land outside the writer's grants (below) |
 | `short_frames_light` | the same with the frames of `drop_burst_light`, the normal frame 8 following the seventh frame without a line by two lines |
+| `drop_flood` | frame 0 and the 8-tree set as in `drop_burst_records`, then 50 frames without a line from 3.8 ms after frame 0's VSYNC, their VSYNC edges one line apart and each high for half a line, so that the drops outnumber what the core's header queue and table hold while frame 0 is evaluated; two normal frames follow with 280 us from last HREF to first HREF, and the host answers every interrupt by the read procedure as in `drop_burst_records`; frame 0's set must be the first one read and match the model over the windows that the engines reported, every header read must come later in frame order than the one before, the first normal frame must be bit-exact with its own slot matching the model cell for cell, or be dropped with `DROP_SHORT` and its header alone, and the second must be bit-exact with its slot matching; every frame started must reach the core as below; the plusarg `+lineless=N` sends N frames without a line instead of 50 |
 
 The cameras send frames with 64 PCLK between lines, one line of VSYNC, and 280 us from the last HREF of a frame to the first HREF of the next, just above the specification's minimum of 261 us even with a clock 2% fast, so that short frames simulate quickly. Every scenario also fails on any SDRAM timing violation, any monitor timing error, a capture FIFO overflow, an SDRAM that was never initialized, a monitor that never drew a line, a time-out, or a simulation that stops before its end. The SPI host runs at 10 MHz and samples MISO 5 ns before each rising edge of SCLK, with SCLK high for 40% of the period in half of the scenarios and 60% in the others.
 
 Every scenario on the RTL also follows each camera's pyramid writer against its starts. A pyramid write must land in the slot of the writer's last start, before that frame is aborted and before every plane row of it has been written, and the first write after a start must lie in row 0 of level 0. A frame that writes cells before it has a slot breaks the first two rules. The scenarios that send frames without a line mark those frames' headers as ones that may be missing, because a publication that finds six sets unread may lose a set without records.
+
+Every scenario on the RTL also follows each camera's frame messages at the port of its detector core against the capture's frame starts. Every frame started must reach the core once and in frame order, by its `FRAME_START` or by a `FRAME_DROP` without a slot. A `FRAME_START` must find its slot free and no other frame in capture, `FRAME_COMPLETE` and a `FRAME_DROP` with a slot must end the frame in capture on that slot, an `ABORT` must not hit a draining slot, and `SLOT_FREE` must not come for a free slot or a slot in capture. A core reset makes the slots unknown until their next `FRAME_START`, lets a frame whose message the reset emptied from frame control's queue go unannounced, and takes each `FRAME_START` followed at once by an `ABORT` of its slot as the announcement of a lost frame. The same watch fails as soon as frame control pushes a message into its full queue, half a cycle before frame control's own check stops the run. `drop_flood` also fails if any frame started is still unannounced at its end. The runner reports every `%Fatal` and `%Error` line of the simulator's log.
 
 ## Models
 
@@ -83,7 +86,7 @@ The four-state run elaborates the RTL in Yosys without mapping it (`proc`), so e
 
 An SPI access needs 24 SCLK periods of command and address after the `CONTROL` write that requests a reset, while a requested sequence ends within about a microsecond, so no host access can be decided in the first `clk_sys` cycle after a requested reset. The `resets` scenario therefore starts its accesses as soon as the `CONTROL` write ends, repeats them until the reset bit reads 0, and accesses once more at once. The `first_cycle` scenario decides its host read in the first cycle after a camera's clock-loss reset instead, whose sequence lasts until the clock has been present for 100 us. The SPI host stops with SCLK low before the 24th rising edge and lets it rise one cycle before the port's reset flag falls, so that the port detects it, two synchronizer stages later, in the first cycle after the release. The first cycle after each requested reset is reached at the domain's other port: the camera pins, the frame messages of the core and the monitor's frame request. The delays from a domain's own reset release to the end of its sequence are measured on a first reset of each domain in the same run.
 
-The `first_cycle`, `drop_tail`, `reset_before_pixels`, `drop_last_line`, `publish_then_drop`, `deadline_edge`, `drop_burst_records`, `drop_burst_light`, `short_frames_slot` and `short_frames_light` scenarios read internal signals of the RTL to place their accesses and to check where they land (the domain resets, the host port's decision cycle, the monitor raster, the frame messages, the outstanding rows of frame control, the detector core's window reports, the pyramid writer's starts and aborts, and the pixel, memory and message ports of camera 0's chain), so they fail on a netlist.
+The `first_cycle`, `drop_tail`, `reset_before_pixels`, `drop_last_line`, `publish_then_drop`, `deadline_edge`, `drop_burst_records`, `drop_burst_light`, `short_frames_slot`, `short_frames_light` and `drop_flood` scenarios read internal signals of the RTL to place their accesses and to check where they land (the domain resets, the host port's decision cycle, the monitor raster, the frame messages, the outstanding rows and message queue of frame control, the detector core's window reports, the pyramid writer's starts and aborts, and the pixel, memory and message ports of camera 0's chain), so they fail on a netlist.
 
 A frame during which `DETECT_EN` is cleared ends aborted with the records of the windows evaluated before the clear. The model does not predict them, so only its `ABORTED` flag is checked.
 
