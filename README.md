@@ -159,7 +159,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The pyramid writer writes a level only from its cell (0, 0) after a frame start until the next cell (0, 0), discards every other cell, and reports the discard, which frame control charges to the frame waiting for a slot or being captured. A stray report therefore drops a good frame, which is safe but costs a frame. A frame granted its slot after its first cell row passed is dropped with its slot, and the levels whose cell (0, 0) came after the grant are still written into that slot, which it owns. When a frame is dropped while the previous frame's last rows are still written, the abort of the cell fork and resampler is withheld as before, and a stray cell (0, 0) of the dropped frame arriving after the next frame's start would be written as that frame's first cell before the discard report drops it; this needs blanking shorter than the specification's 261 us minimum (`runs/frame-ooc-3`).
 - Reading the records unit's code shows a possible race with no test: a hit can enter a list while that list's end of frame is held but not yet taken, because the insert ignores the held end, and a drop header's end would then clear the newer frame's hit. The dispatcher's hold of the frame after queued drops keeps it from happening through the dispatcher.
 - The extraction takes a frame start one cycle before the frame's first pixel can be taken, so any added delay on frame events would break it. A decision that comes one cycle after an abort or a reset is skipped (`doc/extract.rst`, `runs/extract-ooc-2`).
-- The scenarios `drop_burst_records` and `short_frames_slot` load a model of 800 trees over SPI and take about 18 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
+- The scenarios `drop_burst_records`, `short_frames_slot` and `drop_flood` load a model of 800 trees over SPI and take about 18 to 23 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
 - The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. Frame control's message queue (16 entries) cannot overflow because capture passes a frame event only while the queue is empty and at least 12 cycles after the previous one. The bound of eight messages rests on counting the messages that each event can cause, checked by a simulation assertion and the unit testbench, not by a proof. While the queue is busy, events and the pixels behind them wait in the capture FIFO, so a core that stops taking messages for longer than the FIFO covers drops the frame in capture with `DROP_LINE`.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
