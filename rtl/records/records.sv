@@ -184,7 +184,18 @@ module records (
                                     || (hit_arrived && arrived_entry[46] == list);
     end
 
-    assign end_take = (state == S_IDLE) && end_held && insert_ready[held_list] && !list_waiting[held_list];
+    // Decide the take a cycle ahead into a flop, because its terms come from the hit buffer and both heaps and it
+    // starts the sort. Nothing can change the terms in between: no hit of the held list is in the buffer, so
+    // none is inserted into it, and the state leaves idle only through the take.
+    logic end_take_next;
+
+    assign end_take_next = (state == S_IDLE) && end_held && insert_ready[held_list] && !list_waiting[held_list]
+                           && !end_take;
+
+    always_ff @(posedge clk_core or posedge core_rst) begin
+        if (core_rst) end_take <= 1'b0;
+        else          end_take <= end_take_next;
+    end
 
     // Two hit lists sharing one block RAM, one port each
     // The upper half of each list's space keeps the records of the frame that the list suppresses.
@@ -952,5 +963,14 @@ module records (
             else if (fetch_valid) host_data <= read_data;
         end
     end
+
+`ifndef SYNTHESIS
+    // Check that the take decided a cycle ahead still finds the held end, the idle state and a ready heap
+    always_ff @(posedge clk_core) begin
+        if (!core_rst && end_take)
+            assert (state == S_IDLE && end_held && insert_ready[held_list])
+                else $fatal(1, "end of frame taken without its held end, the idle state or a ready heap");
+    end
+`endif
 
 endmodule
