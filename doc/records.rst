@@ -44,7 +44,7 @@ sort, for each hit                               5, then 6 for each level
 Suppression
 -----------
 
-The end of a frame is taken once every hit of its list has entered the list. The list is then locked and sorted in place: the root is moved behind the heap and the last key is sifted down from the root, until index 0 holds the first hit in hit order. A dropped frame skips the sort and is published as a header alone.
+The end of a frame is taken once every hit of its list has entered the list. The take is decided a cycle ahead into a flop, because its terms come from the hit buffer and both heaps, and nothing can change them in that cycle: no hit of the held list is in the buffer, and only the take leaves the idle state. The list is then locked and sorted in place: the root is moved behind the heap and the last key is sifted down from the root, until index 0 holds the first hit in hit order. A dropped frame skips the sort and is published as a header alone.
 
 Each hit in order is read from the list (5 cycles), and its corners are scaled to level-0 pixels by one multiplier, one corner per cycle (5 cycles). The box then passes the overlap pipeline alone, which gives its width, height and area without a multiplier of its own. After that pass every kept record is read from the list and compared, one per cycle. A hit that no kept record suppresses is stored as the next kept record. With 64 records kept, the next such hit sets ``RECORD_OVERFLOW`` and ends suppression.
 

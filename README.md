@@ -116,13 +116,13 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 | Pyramid resampler | 133 | 150.4, 149.1, 148.1, 164.1 (seeds 5 to 8: 154.7, 152.5, 152.2, 160.4) | `runs/factors-1` |
 | Pyramid writer | 133 | 158.93, 152.46, 160.10, 160.54 | `runs/frame-ooc-3` |
 | RGB writer | 133 | 191.90, 195.24, 182.95, 207.30 | `runs/frame-ooc-3` |
-| Frame control | 133 | 150.67, 158.38, 165.18, 157.33 | `runs/frame-ooc-3` |
+| Frame control, 16-entry queue, message formed after its push, newest-image search registered | 133 | 141.88, 134.72, 145.37, 148.81 | `runs/frame-ooc-4` |
 | Host port | 133 | 179.0, 168.8 (seeds 1, 2) | `runs/factors-1` |
 | SDRAM channel, registered write take and per-command flags | 133 | 163.6, 175.3 (seeds 1, 2) | `runs/sdram-4` |
 | Monitor with a registered port beside each channel, `clk_sys` | 133 | 165.0, 168.2, 177.8 (seeds 1 to 3) | `runs/monitor-ooc-1` |
 | Camera capture | 133 | 159.0, 156.4 (seeds 1, 2) | `runs/sysctl-1` |
 | Box store, `clk_core` | 167 | 232.0, 219.1, 255.6, 233.4 | `runs/periph-ooc-3` |
-| Suppression and records, `clk_core` | 167 | 170.04, 173.49, 173.94, 172.59 | `runs/records-queue-1` |
+| Suppression and records, `clk_core`, end-of-frame take decided a cycle ahead | 167 | 167.90, 173.49, 172.62, 171.73 | `tests/unit/records/ooc.sh` on `95749f7`, `runs/top-pnr-27` |
 | Suppression and records, `clk_sys` side | 133 | 181.29, 184.26, 183.39, 179.99 | `runs/records-queue-1` |
 | Strip dispatcher alone | 167 | 177.6, 173.0 (seeds 1, 2) | `runs/core-ooc-3` |
 | Tree engine with loader and bands, band select in pairs | 167 | 182.4, 166.0 (seeds 1, 2, static placer); 187.2, 173.5 with its bands on the floorplan's sites | `runs/core-ooc-6` |

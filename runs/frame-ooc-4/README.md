@@ -14,14 +14,15 @@ After about 19 frames without a line behind a frame in evaluation the core stopp
 | `b7330ba`, 16 entries, ready registered in capture | 144.03 | 139.76 | 158.88 | 140.11 |
 | `2488e96`, message formed after the push | 151.84 | 149.50 | 155.21 | 151.65 |
 | `33f042d` (the same change on eight entries, not kept) | 167.03 | 163.61 | 150.31 | 152.04 |
+| `16a0a83`, newest-image search registered, spare loaded while empty | 141.88 | 134.72 | 145.37 | 148.81 |
 
-Every run meets 133 MHz. The last step uses 2,252 LUTs and 933 flip-flops against 2,404 and 1,012 before it. Its worst paths now end in the output stage, 1.5 to 1.7 ns of logic and 4.9 to 5.2 ns of routing:
+Every run meets 133 MHz. The step of `2488e96` uses 2,252 LUTs and 933 flip-flops against 2,404 and 1,012 before it. Its worst paths now end in the output stage, 1.5 to 1.7 ns of logic and 4.9 to 5.2 ns of routing:
 
 ```
 seed 2: Info: 1.49 ns logic, 5.20 ns routing   (sink message_TRELLIS_FF_Q_*.M)
 ```
 
-The figures of one step spread by up to 19 MHz over the seeds, and every worst path is mostly routing, so the steps cannot be ranked from these runs. The queue's depth was set by the bound, not by these figures.
+The figures of one step spread by up to 19 MHz over the seeds, and every worst path is mostly routing, so the steps cannot be ranked from these runs. The two changes of `16a0a83` came from the complete design (`runs/top-pnr-25`), where they remove frame control's two worst groups. Alone, its worst path (1.7 ns of logic, 5.7 ns of routing) runs from the pushed slot into the message register, and seed 2 leaves 0.7 ns above 133 MHz. The queue's depth was set by the bound, not by these figures.
 
 ## Miter
 
