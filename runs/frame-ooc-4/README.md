@@ -22,7 +22,7 @@ Every run meets 133 MHz. The step of `2488e96` uses 2,252 LUTs and 933 flip-flop
 seed 2: Info: 1.49 ns logic, 5.20 ns routing   (sink message_TRELLIS_FF_Q_*.M)
 ```
 
-The figures of one step spread by up to 19 MHz over the seeds, and every worst path is mostly routing, so the steps cannot be ranked from these runs. The two changes of `16a0a83` came from the complete design (`runs/top-pnr-25`), where they remove frame control's two worst groups. Alone, its worst path (1.7 ns of logic, 5.7 ns of routing) runs from the pushed slot into the message register, and seed 2 leaves 0.7 ns above 133 MHz. The queue's depth was set by the bound, not by these figures.
+The figures of one step spread by up to 19 MHz over the seeds, and every worst path is mostly routing, so the steps cannot be ranked from these runs. The two changes of `16a0a83` came from the complete design (`runs/top-pnr-25`), where they remove frame control's two worst groups. Alone, its worst path (1.7 ns of logic, 5.7 ns of routing) runs from the pushed slot into the message register, and seed 2 meets 133 MHz by only 1.7 MHz. The queue's depth was set by the bound, not by these figures.
 
 ## Miter
 
