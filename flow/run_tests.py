@@ -23,7 +23,7 @@ OTHER_JOBS = max(2, (CORES - CHAIN_CORES) // 4)
 TOP_JOBS = max(1, CORES - CHAIN_CORES - OTHER_JOBS)
 
 # The seed that the test command places, routes and packs, and the routing time limit there
-PNR_SEED = os.environ.get("PNR_SEED", "3")
+PNR_SEED = os.environ.get("PNR_SEED", "6")
 ROUTE_LIMIT = os.environ.get("ROUTE_LIMIT", "2700")
 MISSES = os.path.join(ROOT, "tests", "known_misses.tsv")
 

@@ -67,7 +67,7 @@ pnr: route
 # Run the four seeds two at a time, because nextpnr runs on one core, and report the committed seed
 # first
 PNR_JOBS ?= 2
-COMMITTED_SEED ?= 3
+COMMITTED_SEED ?= 6
 SEEDS := $(COMMITTED_SEED) $(filter-out $(COMMITTED_SEED),1 2 3 4)
 pnr-seeds: synth
 	-$(MAKE) -j$(PNR_JOBS) $(addprefix pnr-seed-,$(SEEDS))

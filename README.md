@@ -23,7 +23,7 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 3 (`PNR_SEED` changes it) before it checks the timing of every clock, hold, and the routed delay of every clock crossing.
+It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 6 (`PNR_SEED` changes it) before it checks the timing of every clock, hold, and the routed delay of every clock crossing.
 
 The test command uses the cores that `TEST_JOBS` gives, every core of the machine by default. Two are kept for synthesis, placement and routing, which form its longest path. A quarter of the rest runs the unit testbenches and the other checks, and the remainder runs the top-level testbench, whose scenarios of both geometries share one pool, longest first, each geometry's starting as soon as its simulator is built. The simulator builds in about two minutes, because Verilator turns the scenarios into one coroutine of about 100,000 lines, which is compiled at `-O0` while the RTL is compiled at `-O1`. With `TEST_JOBS=10` on a machine shared with other runs (load 20 to 31), the test command took 50.6 minutes (`6277a31`): synthesis 912 s, then placement and routing 2,117 s, with the top-level testbench ending 566 s before them. On an idle 15-core machine that path is about 30 minutes, beyond the 20 it aims at. Each check's wall and processor time is logged in `build/top/tests/times.tsv`. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A check there is listed with the causes it fails on (for example `clk_sys frequency`), and it fails the run on any other cause in its log, on a listed cause that no longer fails, or when it passes, until its line is changed. Hold and the clocks related through fabric logic are checks of their own, never covered by the listed timing miss. A check whose script is missing or cannot be started, a `tests/` folder without a run script, and a skipped Python test fail the run. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
@@ -40,7 +40,7 @@ You can run the stages alone:
 | `make place SEED=n` | places on grade 8 into `build/top/seed<n>/placed.json`, with the core's block RAMs fixed by `flow/floorplan.py` |
 | `make route SEED=n` | routes the placed seed with router2 on four threads, with congestion heatmaps in `heatmap/`, and checks the SDRAM I/O registers |
 | `make pnr SEED=n` | routes, then checks the timing of every clock |
-| `make pnr-seeds` | runs seeds 1 to 4, two at a time, and reports all four |
+| `make pnr-seeds` | runs the committed seed 6 and seeds 1 to 4, two at a time (`SEEDS` and `PNR_JOBS` change them), and reports every one |
 | `make timing-report SEED=n` | checks the report of an earlier run again |
 | `make crossing-report SEED=n` | checks the routed delay of every listed clock crossing against its bound |
 | `make pack SEED=n` | packs the routed design into `build/top/seed<n>/detector.bit`; a release needs `make pnr` to pass as well |
@@ -62,14 +62,14 @@ Each figure names the run or command that made it and the commit it was made at.
 
 **Release 1.0 is commit `e5cd607`** (grade 8). Its release runs (`make release` on a clean clone, `runs/release-1`) pass except the seeds: `clk_sys` reaches 82.97 MHz against 100 and `clk_core` 98.44 MHz against 125 on the committed seed 3, which four different attempts have not closed, so those two targets are not met in this release (known issues). Every other clock, hold as far as nextpnr checks it, the crossings, the netlist smoke test, the four-state run, line coverage (97.1%), the bitstream and the eight full-length runs pass.
 
-Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-24`) and for these faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, a test command that passed hold violations and missing scripts, a set with records lost to a burst of drop headers or taken by a read past the end of the other camera's window, and a frame written into a slot it did not own after short frames, while the core kept dropped slots until an older frame ended. On the committed seed 3 of `runs/top-pnr-24` (`963aafb`) `clk_sys` reaches 89.84 MHz and `clk_core` 115.71 MHz, and 93.01 and 115.82 MHz at best on seed 1. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
+Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-24`) and for these faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, a test command that passed hold violations and missing scripts, a set with records lost to a burst of drop headers or taken by a read past the end of the other camera's window, and a frame written into a slot it did not own after short frames, while the core kept dropped slots until an older frame ended, and frame messages lost, reordered or sent twice when many frames without a line followed a frame in evaluation. On the committed seed 6 of `runs/top-pnr-27` (`95749f7`) `clk_sys` reaches 94.48 MHz and `clk_core` 116.13 MHz. Seed 2 reaches 101.03 MHz on `clk_sys` and seed 4 125.93 MHz on `clk_core`, but no seed meets both, so neither target is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`. The test command itself has not been run on a clean clone of `95749f7`. Its parts that the RTL changes touch were run alone: the top-level testbench on both geometries, lint, and the testbenches of `tests/frame_control`, `tests/unit/capture`, `tests/unit/records` and `tests/monitor`, all passing, and `tests/unit/core` on the dispatcher of `d272dd7`, which is unchanged since.
 
 ### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 28 of 28 pass on `172c9a7` (the RTL of `963aafb`), among them `drop_burst_records`, `drop_burst_light`, `read_past_window`, `short_frames_slot` and `short_frames_light`, which failed before the repairs | `python3 tests/top/run_top.py` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `172c9a7` | `python3 tests/top/run_top.py` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 29 of 29 pass on `95749f7`, among them `drop_flood`, which failed before the repair of the frame messages, with the frame-message watch in every scenario | `python3 tests/top/run_top.py` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `95749f7` | `python3 tests/top/run_top.py` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
 | Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on a clean clone of `61864a0` |
@@ -87,24 +87,24 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 
 ### Implementation
 
-The figures are those of the committed seed 3 of `runs/top-pnr-24` (the current RTL, `963aafb`), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
+The figures are those of the committed seed 6 of `runs/top-pnr-27` (the current RTL, `95749f7`), with the range over its ten seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-24` |
-| Logic cells | about 48,000 LUTs estimated | 64,631 of 83,640 placed (77%), 44,768 flip-flops | `runs/top-pnr-24` |
-| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-24` |
-| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-24` |
-| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-24` |
-| `clk_sys` | 100 MHz | 89.84 MHz (84.92 to 93.01), missed | `runs/top-pnr-24` |
-| `clk_core` | 125 MHz | 115.71 MHz (107.01 to 115.82), missed | `runs/top-pnr-24` |
-| `clk_pix` | 25 MHz | 81.64 MHz (78.37 to 81.64) | `runs/top-pnr-24` |
-| Camera clocks | 26 MHz | 113.79 and 107.75 MHz (105.50 at least) | `runs/top-pnr-24` |
-| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-24` |
-| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-24` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-27` |
+| Logic cells | about 48,000 LUTs estimated | 64,343 of 83,640 placed (76%), 44,640 flip-flops | `runs/top-pnr-27` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-27` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-27` |
+| Complete design routed | routes | 10 of 10 seeds | `runs/top-pnr-27` |
+| `clk_sys` | 100 MHz | 94.48 MHz (81.77 to 101.03), missed | `runs/top-pnr-27` |
+| `clk_core` | 125 MHz | 116.13 MHz (88.50 to 125.93), missed | `runs/top-pnr-27` |
+| `clk_pix` | 25 MHz | 80.39 MHz (79.01 to 83.19) | `runs/top-pnr-27` |
+| Camera clocks | 26 MHz | 101.35 and 105.56 MHz (91.87 at least) | `runs/top-pnr-27` |
+| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-27` |
+| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-27` |
 | External interfaces | a timing budget each | SDRAM, cameras, monitor and SPI budgeted, with assumed figures marked | `doc/io_budget.rst` |
-| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-24` |
+| Bitstream | packs | seed 6 packs | `make pack SEED=6`, `runs/top-pnr-27` |
 
 ### Units out of context
 
@@ -131,7 +131,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, whose depth comes from the end-of-frame take that starts the heap's sort and is worked out in the same cycle from the hit buffer, the arrival register and both heaps' idle states, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Timing is not met on the complete design. On the committed seed 6 `clk_sys` reaches 94.48 MHz against 100 and `clk_core` 116.13 MHz against 125 (`runs/top-pnr-27`). Over its ten seeds each clock meets its target once, `clk_sys` on seed 2 (101.03 MHz) and `clk_core` on seed 4 (125.93 MHz), never both on one seed, and the worst seed gives 81.77 and 88.50 MHz. Runs 25 and 26 of the frame-message repair gave no seed with both figures of run 24 (89.84 and 115.71 MHz) until frame control's newest-image search and spare register and the records unit's end-of-frame take were registered (`runs/top-pnr-25`, `runs/top-pnr-26`). Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limited each clock in the path reports of runs 25 and 26: on `clk_sys` frame control's output stage and message queue, then frame control into the monitor and the RGB writer; on `clk_core` the engines' loaders, whose write-queue logic takes the engine's issue registers over 3 to 5 ns nets, the records unit's hit buffer into its heaps, and routing within engines whose logic spreads over their camera's half of the die. The path report of run 27 was not made. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 37 MHz on `clk_core`, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
 - The suppression and records unit meets 167 MHz out of context on seeds 1 to 4 of `runs/records-queue-1` (170.04 MHz at worst), but its critical path is still a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output, which missed on seed 4 of `runs/periph-ooc-3` by 12 ps. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
