@@ -16,7 +16,7 @@ The complete design at `95749f7`: the RTL of `runs/top-pnr-26` with the records 
 | 10 | 86.63 | 115.92 | 79.01 | 105.82 | 112.92 |
 | run 24, seed 3 | 89.84 | 115.71 | 81.64 | 113.79 | 107.75 |
 
-Seed 2 meets 100 MHz on `clk_sys` and seed 4 meets 125 MHz on `clk_core`, each on one clock only, so neither target is met by the design. Against run 26, five of ten seeds reach 115.71 MHz on `clk_core` (none of eight there), which follows the records unit's registered take, whose path was the worst on two seeds of run 26. Seed 6 uses 64,343 LUT4 and 44,640 flip-flops, 188 EBR and 100 multipliers. Its crossing report finds all 24 listed crossings within their bounds, and nextpnr reports no hold violation on any of the ten seeds.
+Seed 2 meets 100 MHz on `clk_sys` and seed 4 meets 125 MHz on `clk_core`, each on one clock only, so neither target is met by the design. Against run 26, five of ten seeds reach 115.71 MHz on `clk_core` (none of eight there), which follows the records unit's registered take, whose path was the worst on two seeds of run 26. Seed 6 uses 64,343 LUT4 and 44,640 flip-flops, 188 EBR and 100 multipliers. Its crossing report finds all 24 listed crossings within their bounds, nextpnr reports no hold violation on any of the ten seeds, `timing-report` with `TIMING_PARTS="hold relations"` finds no clocks related through fabric logic on seed 6, and seed 6 packs.
 
 ```
 seed 6: timing: FAIL clk_sys frequency: reaches 94.48 MHz against 100.00
