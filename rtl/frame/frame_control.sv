@@ -17,6 +17,7 @@ module frame_control
     input  logic              frame_long,
     input  logic              frame_drop,
     input  logic [1:0]        drop_reason,
+    output logic              event_ready,
 
     // Committed configuration set from the host port
     input  logic [11:0]       config_tree_count,
@@ -67,7 +68,7 @@ module frame_control
 
     // A FRAME_DROP without a slot names slot 3, which does not exist
     localparam logic [1:0] NO_SLOT = 2'd3;
-    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_DEPTH = 16;
 
     // Plane rows of each level, the image ratio of level 0 being 1
     typedef int level_table_t [11];
@@ -149,14 +150,19 @@ module frame_control
 
     // Control messages wait in order in distributed RAM, readable rows are sent behind them
     frame_message_t queue [QUEUE_DEPTH];
-    logic [1:0]    queue_head;
-    logic [2:0]    queue_count;
+    logic [3:0]    queue_head;
+    logic [4:0]    queue_count;
     logic [10:0]   rows_pending;
     logic          rows_outstanding;
     logic          pending_start;
     logic          queue_pop;
     logic          queue_push;
     frame_message_t queue_message;
+    message_kind_t pushed_kind;
+    logic [1:0]    pushed_slot;
+    logic [1:0]    pushed_reason;
+    logic          pushed_numbered;
+    logic [15:0]   pushed_cut;
     logic          rows_pop;
     logic [3:0]    rows_level;
     logic          core_reset_seen;
@@ -241,6 +247,8 @@ module frame_control
     logic [3:0]    buffer_free;
     logic          newest_found;
     logic [1:0]    newest_index;
+    logic          newest_search_found;
+    logic [1:0]    newest_search_index;
     logic [1:0]    take_buffer;
     logic          victim_found;
     logic [1:0]    victim;
@@ -257,6 +265,7 @@ module frame_control
         end
         for (int b = 0; b < 4; b++) begin
             buffer_held[b] = (hold_seen && hold_seen_buffer == 2'(b))
+                             || (newest_search_found && newest_search_index == 2'(b))
                              || (newest_valid && newest_buffer == 2'(b))
                              || (newest_delayed && newest_delayed_buffer == 2'(b));
             buffer_free[b] = !buffer_owned[b]
@@ -376,7 +385,9 @@ module frame_control
 
     always_ff @(posedge clk) begin
         if (stage_free) message <= spare_held ? spare_message : next_message;
-        if (stage_load) spare_message <= next_message;
+        // Load the spare whenever it is empty, because its content counts only once it is held, and the load
+        // then needs no enable from the queue
+        if (!spare_held) spare_message <= next_message;
     end
 
     assign slot_free_ready = 1'b1;
@@ -491,7 +502,10 @@ module frame_control
             capture_has_buffer <= 1'b0;
             buffer_claim <= 1'b0;
             queue_push <= 1'b0;
-            queue_message <= '0;
+            pushed_kind <= MESSAGE_FRAME_START;
+            pushed_slot <= '0;
+            pushed_reason <= '0;
+            pushed_numbered <= 1'b0;
             queue_head <= '0;
             queue_count <= '0;
             rows_pending <= '0;
@@ -510,13 +524,19 @@ module frame_control
             cut_slot <= '0;
             cut_pending_amount <= '0;
         end else begin
-            frame_message_t push_message;
+            message_kind_t push_kind;
+            logic [1:0] push_slot;
+            logic [1:0] push_reason;
+            logic push_numbered;
             logic push;
             logic [1:0] grant_slot;
             logic grant;
 
             push = 1'b0;
-            push_message = '0;
+            push_kind = MESSAGE_FRAME_START;
+            push_slot = '0;
+            push_reason = '0;
+            push_numbered = 1'b0;
             grant = 1'b0;
             grant_slot = free_slot;
             writer_start <= 1'b0;
@@ -666,7 +686,8 @@ module frame_control
                     slot_state[oldest_slot] <= SLOT_DRAIN;
                     if (oldest_slot == writer_slot) rows_pending <= '0;
                     push = 1'b1;
-                    push_message = make_message(MESSAGE_ABORT, oldest_slot, 32'd0, 2'd0, 1'b0);
+                    push_kind = MESSAGE_ABORT;
+                    push_slot = oldest_slot;
                     writer_state <= WRITER_WAIT;
                 end
             end else if (writer_state == WRITER_WAIT && slot_found && !frame_drop && !frame_complete && !missed) begin
@@ -678,14 +699,17 @@ module frame_control
                 // the writer on its last rows
                 slot_state[capture_slot] <= SLOT_DRAIN;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_ABORT, capture_slot, capture_frame, 2'd0, capture_long);
+                push_kind = MESSAGE_ABORT;
+                push_slot = capture_slot;
+                push_numbered = 1'b1;
                 writer_state <= WRITER_IDLE;
                 rows_outstanding <= 1'b1;
             end else if (frame_complete && writer_state == WRITER_CAPTURE && !missed) begin
                 slot_state[capture_slot] <= SLOT_EVALUATE;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_FRAME_COMPLETE, capture_slot, capture_frame, 2'd0, capture_long);
-                push_message.deadline = completion_deadline;
+                push_kind = MESSAGE_FRAME_COMPLETE;
+                push_slot = capture_slot;
+                push_numbered = 1'b1;
                 writer_state <= WRITER_IDLE;
                 rows_outstanding <= 1'b1;
             end else if (frame_drop || frame_missed || (frame_complete && writer_state == WRITER_WAIT)) begin
@@ -693,10 +717,10 @@ module frame_control
                 // or completes while it waits, is dropped as cut short.
                 if (writer_state != WRITER_IDLE) begin
                     push = 1'b1;
-                    push_message = make_message(MESSAGE_FRAME_DROP,
-                                                writer_state == WRITER_CAPTURE ? capture_slot : NO_SLOT,
-                                                capture_frame, frame_drop ? drop_reason : 2'd2, capture_long);
-                    push_message.set_number = frame_set_number;
+                    push_kind = MESSAGE_FRAME_DROP;
+                    push_slot = writer_state == WRITER_CAPTURE ? capture_slot : NO_SLOT;
+                    push_reason = frame_drop ? drop_reason : 2'd2;
+                    push_numbered = 1'b1;
                     if (writer_state == WRITER_CAPTURE) slot_state[capture_slot] <= SLOT_DRAIN;
                     pipeline_abort <= 1'b1;
                     pending_start <= 1'b0;
@@ -728,12 +752,9 @@ module frame_control
                 writer_state <= WRITER_CAPTURE;
                 pending_start <= 1'b1;
                 push = 1'b1;
-                push_message = make_message(MESSAGE_FRAME_START, grant_slot,
-                                            frame_start ? frame_number : capture_frame, 2'd0,
-                                            frame_start ? start_long : capture_long);
-                push_message.tree_count = frame_start ? config_tree_count : frame_tree_count;
-                push_message.detect_threshold = frame_start ? config_threshold : frame_threshold;
-                push_message.set_number = frame_start ? config_set_number : frame_set_number;
+                push_kind = MESSAGE_FRAME_START;
+                push_slot = grant_slot;
+                push_numbered = 1'b1;
             end
             if (pending_start && !rows_outstanding && rows_pending == 0 && rows_changed == 0) begin
                 pending_start <= 1'b0;
@@ -748,36 +769,75 @@ module frame_control
                 cut_pending <= 1'b0;
                 if (slot_state[cut_slot] == SLOT_EVALUATE) begin
                     push = 1'b1;
-                    push_message = make_message(MESSAGE_DEADLINE_CUT, cut_slot, 32'd0, 2'd0, 1'b0);
-                    push_message.deadline = cut_pending_amount;
+                    push_kind = MESSAGE_DEADLINE_CUT;
+                    push_slot = cut_slot;
                 end
             end
 
             // Write a message into the queue a cycle after it is made, to keep the slot search off the queue's
             // write enable, and empty the queue when the core reset begins, with the message still on its way
             queue_push <= push;
-            queue_message <= push_message;
-            if (queue_push && !core_reset_begins) queue[queue_head + 2'(queue_count)] <= queue_message;
+            pushed_kind <= push_kind;
+            pushed_slot <= push_slot;
+            pushed_reason <= push_reason;
+            pushed_numbered <= push_numbered;
+            if (queue_push && !core_reset_begins) queue[queue_head + 4'(queue_count)] <= queue_message;
             if (core_reset_begins) begin
-                queue_head <= queue_head + 2'(queue_count);
+                queue_head <= queue_head + 4'(queue_count);
                 queue_count <= '0;
             end else begin
-                if (queue_pop) queue_head <= queue_head + 2'd1;
-                queue_count <= queue_count + (queue_push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
+                if (queue_pop) queue_head <= queue_head + 4'd1;
+                queue_count <= queue_count + (queue_push ? 5'd1 : 5'd0) - (queue_pop ? 5'd1 : 5'd0);
             end
         end
     end
 
-    // Show the newest published image
+    // Form the queued message a cycle after its push from the frame's registers, which by then hold the frame
+    // the message names, so that the event decode drives only the kind, slot and reason
+    always_ff @(posedge clk) pushed_cut <= cut_pending_amount;
+
+    always_comb begin
+        queue_message = '0;
+        queue_message.kind = pushed_kind;
+        queue_message.slot = pushed_slot;
+        queue_message.drop_reason = pushed_reason;
+        if (pushed_numbered) begin
+            queue_message.frame_number = capture_frame;
+            queue_message.long_flag = capture_long;
+        end
+        if (pushed_kind == MESSAGE_FRAME_START || pushed_kind == MESSAGE_FRAME_DROP)
+            queue_message.set_number = frame_set_number;
+        if (pushed_kind == MESSAGE_FRAME_START) begin
+            queue_message.tree_count = frame_tree_count;
+            queue_message.detect_threshold = frame_threshold;
+        end
+        if (pushed_kind == MESSAGE_FRAME_COMPLETE) queue_message.deadline = sent_deadline;
+        if (pushed_kind == MESSAGE_DEADLINE_CUT) queue_message.deadline = pushed_cut;
+    end
+
+    // Let capture pass the next frame event only while the queue is empty. Capture registers the ready again,
+    // and the event reaches this unit two cycles after capture takes it, so up to four pushes of the cycles
+    // around the take go uncounted, and the event adds at most four more for its frames.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) event_ready <= 1'b0;
+        else     event_ready <= queue_count == '0 && !queue_push;
+    end
+
+    // Show the newest published image. Register the search before the frame number is read, because the monitor's
+    // registers lie across the die, and hold the buffer found in between like the one shown.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            newest_search_found <= 1'b0;
+            newest_search_index <= '0;
             newest_valid <= 1'b0;
             newest_buffer <= '0;
             newest_frame <= '0;
         end else begin
-            newest_valid <= newest_found;
-            newest_buffer <= newest_index;
-            newest_frame <= buffer_frame[newest_index];
+            newest_search_found <= newest_found;
+            newest_search_index <= newest_index;
+            newest_valid <= newest_search_found;
+            newest_buffer <= newest_search_index;
+            newest_frame <= buffer_frame[newest_search_index];
         end
     end
 
@@ -796,7 +856,7 @@ module frame_control
     // Check that the queue never overflows, which would lose a control message without a trace
     always_ff @(posedge clk or posedge rst) begin
         if (!rst && !core_reset_begins)
-            assert (!(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)))
+            assert (!(queue_push && !queue_pop && queue_count == 5'(QUEUE_DEPTH)))
                 else $fatal(1, "frame message queue overflow: a message of kind %0d lost", queue_message.kind);
     end
 `endif

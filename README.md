@@ -23,7 +23,7 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 make test
 ```
 
-It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 3 (`PNR_SEED` changes it) before it checks the timing of every clock, hold, and the routed delay of every clock crossing.
+It checks the pin plan and the crossing inventory, lints the whole design from `detector_top`, runs the Python tests of the model and the flow scripts, runs every unit testbench, runs the top-level testbench on 160x120 and 320x240 frames side by side, synthesizes the production geometry (640x480), checks the constraints against the netlist, plants the faults of `tests/mutants.tsv`, and places, routes and packs the production geometry on seed 6 (`PNR_SEED` changes it) before it checks the timing of every clock, hold, and the routed delay of every clock crossing.
 
 The test command uses the cores that `TEST_JOBS` gives, every core of the machine by default. Two are kept for synthesis, placement and routing, which form its longest path. A quarter of the rest runs the unit testbenches and the other checks, and the remainder runs the top-level testbench, whose scenarios of both geometries share one pool, longest first, each geometry's starting as soon as its simulator is built. The simulator builds in about two minutes, because Verilator turns the scenarios into one coroutine of about 100,000 lines, which is compiled at `-O0` while the RTL is compiled at `-O1`. With `TEST_JOBS=10` on a machine shared with other runs (load 20 to 31), the test command took 50.6 minutes (`6277a31`): synthesis 912 s, then placement and routing 2,117 s, with the top-level testbench ending 566 s before them. On an idle 15-core machine that path is about 30 minutes, beyond the 20 it aims at. Each check's wall and processor time is logged in `build/top/tests/times.tsv`. A routing run in the test command stops after 45 minutes (`ROUTE_LIMIT`). A check that fails on the current design stays in the suite as a listed miss, with its reason: a top-level scenario in `tests/top/known_misses.tsv`, reported as `MISS` by the testbench, and a check of the test command in `tests/known_misses.tsv`, reported as `MISS` by the runner. A check there is listed with the causes it fails on (for example `clk_sys frequency`), and it fails the run on any other cause in its log, on a listed cause that no longer fails, or when it passes, until its line is changed. Hold and the clocks related through fabric logic are checks of their own, never covered by the listed timing miss. A check whose script is missing or cannot be started, a `tests/` folder without a run script, and a skipped Python test fail the run. The command ends with a line `N passed, M failed, K listed misses` and exits non-zero if any check fails or cannot run. Logs go to `build/top/tests/`.
 
@@ -40,7 +40,7 @@ You can run the stages alone:
 | `make place SEED=n` | places on grade 8 into `build/top/seed<n>/placed.json`, with the core's block RAMs fixed by `flow/floorplan.py` |
 | `make route SEED=n` | routes the placed seed with router2 on four threads, with congestion heatmaps in `heatmap/`, and checks the SDRAM I/O registers |
 | `make pnr SEED=n` | routes, then checks the timing of every clock |
-| `make pnr-seeds` | runs seeds 1 to 4, two at a time, and reports all four |
+| `make pnr-seeds` | runs the committed seed 6 and seeds 1 to 4, two at a time (`SEEDS` and `PNR_JOBS` change them), and reports every one |
 | `make timing-report SEED=n` | checks the report of an earlier run again |
 | `make crossing-report SEED=n` | checks the routed delay of every listed clock crossing against its bound |
 | `make pack SEED=n` | packs the routed design into `build/top/seed<n>/detector.bit`; a release needs `make pnr` to pass as well |
@@ -52,6 +52,8 @@ You can run the stages alone:
 
 Every stage is keyed by the sha256 of its input files and options, stored in a `.sha256` stamp next to its outputs, so a stage reruns when the content of its inputs changes and never because of file dates. The design files are the ones git tracks under `rtl/`.
 
+The scripts kept under `runs/` (out-of-context runs, floorplan and region trials, sweeps and the frame control miter) made their own run records and are part of neither the flow, the test command nor CI. Each runs at the commit that its record names, and those of `runs/periph-ooc-1`, `runs/sdram-ooc-1` and `runs/throughput-1`, which name none, at the commits that added them (`cea9039`, `aa09dca`, `bf62c34`). Later RTL may no longer build with them.
+
 The faults in `tests/mutants.tsv` are drawn by `python3 flow/mutate.py --draw N --pool rtl|constraints` and checked by `python3 flow/mutate.py --check`, which plants each one in a copy of the tree and runs lint and the unit's testbench, or the constraint check. Rows are only appended, and a row leaves only when its mutant no longer builds or its line is gone.
 
 ## Status
@@ -60,14 +62,14 @@ Each figure names the run or command that made it and the commit it was made at.
 
 **Release 1.0 is commit `e5cd607`** (grade 8). Its release runs (`make release` on a clean clone, `runs/release-1`) pass except the seeds: `clk_sys` reaches 82.97 MHz against 100 and `clk_core` 98.44 MHz against 125 on the committed seed 3, which four different attempts have not closed, so those two targets are not met in this release (known issues). Every other clock, hold as far as nextpnr checks it, the crossings, the netlist smoke test, the four-state run, line coverage (97.1%), the bitstream and the eight full-length runs pass.
 
-Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-24`) and for these faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, a test command that passed hold violations and missing scripts, a set with records lost to a burst of drop headers or taken by a read past the end of the other camera's window, and a frame written into a slot it did not own after short frames, while the core kept dropped slots until an older frame ended. On the committed seed 3 of `runs/top-pnr-24` (`963aafb`) `clk_sys` reaches 89.84 MHz and `clk_core` 115.71 MHz, and 93.01 and 115.82 MHz at best on seed 1. Neither clock is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`.
+Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top-pnr-24`) and for these faults: an abort that the extraction ignored when its frame had not yet arrived or had only its last rows left, a record set hidden by the publication after it, a window counted both as a hit and as unfinished at the end of its frame, a test command that passed hold violations and missing scripts, a set with records lost to a burst of drop headers or taken by a read past the end of the other camera's window, and a frame written into a slot it did not own after short frames, while the core kept dropped slots until an older frame ended, and frame messages lost, reordered or sent twice when many frames without a line followed a frame in evaluation. On the committed seed 6 of `runs/top-pnr-27` (`95749f7`) `clk_sys` reaches 94.48 MHz and `clk_core` 116.13 MHz. Seed 2 reaches 101.03 MHz on `clk_sys` and seed 4 125.93 MHz on `clk_core`, but no seed meets both, so neither target is met. The full-length runs, the netlist smoke test, the four-state run and coverage have not been run on this RTL, so the release evidence below is that of `e5cd607`. The test command itself has not been run on a clean clone of `95749f7`. Its parts that the RTL changes touch were run alone: the top-level testbench on both geometries, lint, and the testbenches of `tests/frame_control`, `tests/unit/capture`, `tests/unit/records` and `tests/monitor`, all passing, and `tests/unit/core` on the dispatcher of `d272dd7`, which is unchanged since.
 
 ### Function
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
-| Top-level testbench, 160x120 | every scenario bit-exact against the model | 28 of 28 pass on `172c9a7` (the RTL of `963aafb`), among them `drop_burst_records`, `drop_burst_light`, `read_past_window`, `short_frames_slot` and `short_frames_light`, which failed before the repairs | `python3 tests/top/run_top.py` |
-| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `172c9a7` | `python3 tests/top/run_top.py` |
+| Top-level testbench, 160x120 | every scenario bit-exact against the model | 29 of 29 pass on `95749f7`, among them `drop_flood`, which failed before the repair of the frame messages, with the frame-message watch in every scenario | `python3 tests/top/run_top.py` |
+| Top-level testbench, 320x240 | smoke, monitor and drift | 3 of 3 pass on `95749f7` | `python3 tests/top/run_top.py` |
 | Top-level testbench, 640x480 | full frames of both cameras | every frame of the five full-length cases bit-exact | `runs/release-1` (`e5cd607`), `runs/top-sim-4` (`d982b51`) |
 | Full-length runs, 640x480 | five cases, five frames per camera, no unfinished window, records within one frame period | 8 of 8 runs pass: 50 of 50 frames bit-exact, none unfinished, records at most 29.42 ms after the last line against 33.32 ms | `make release` on `e5cd607`, `runs/release-1` |
 | Unit testbenches | all pass | 12 of 12 folders and the testbench models pass | `.ci/run` on a clean clone of `61864a0` |
@@ -85,24 +87,24 @@ Since release 1.0 the RTL has changed for timing (`runs/top-pnr-19` to `runs/top
 
 ### Implementation
 
-The figures are those of the committed seed 3 of `runs/top-pnr-24` (the current RTL, `963aafb`), with the range over the four seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
+The figures are those of the committed seed 6 of `runs/top-pnr-27` (the current RTL, `95749f7`), with the range over its ten seeds where it differs. Release 1.0's are in `runs/top-pnr-17` and `runs/release-1`.
 
 | Item | Target | Figure | Source |
 |---|---|---|---|
 | Pins | 179 ports placed and checked against the database | met | `make pins-check` |
-| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-24` |
-| Logic cells | about 48,000 LUTs estimated | 64,631 of 83,640 placed (77%), 44,768 flip-flops | `runs/top-pnr-24` |
-| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-24` |
-| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-24` |
-| Complete design routed | routes | 4 of 4 seeds | `runs/top-pnr-24` |
-| `clk_sys` | 100 MHz | 89.84 MHz (84.92 to 93.01), missed | `runs/top-pnr-24` |
-| `clk_core` | 125 MHz | 115.71 MHz (107.01 to 115.82), missed | `runs/top-pnr-24` |
-| `clk_pix` | 25 MHz | 81.64 MHz (78.37 to 81.64) | `runs/top-pnr-24` |
-| Camera clocks | 26 MHz | 113.79 and 107.75 MHz (105.50 at least) | `runs/top-pnr-24` |
-| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-24` |
-| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-24` |
+| SDRAM I/O registers | every SDRAM pin in its I/O cell | 114 of 114 | `flow/check_io.py`, `runs/top-pnr-27` |
+| Logic cells | about 48,000 LUTs estimated | 64,343 of 83,640 placed (76%), 44,640 flip-flops | `runs/top-pnr-27` |
+| EBR | 172 estimated | 188 of 208 (90%) | `runs/top-pnr-27` |
+| Multipliers | 100 estimated | 100 of 156 | `runs/top-pnr-27` |
+| Complete design routed | routes | 10 of 10 seeds | `runs/top-pnr-27` |
+| `clk_sys` | 100 MHz | 94.48 MHz (81.77 to 101.03), missed | `runs/top-pnr-27` |
+| `clk_core` | 125 MHz | 116.13 MHz (88.50 to 125.93), missed | `runs/top-pnr-27` |
+| `clk_pix` | 25 MHz | 80.39 MHz (79.01 to 83.19) | `runs/top-pnr-27` |
+| Camera clocks | 26 MHz | 101.35 and 105.56 MHz (91.87 at least) | `runs/top-pnr-27` |
+| Hold | met | no violation reported on any seed; global clock skew and pins not checked by nextpnr (known issues) | `flow/timing_report.py`, `runs/top-pnr-27` |
+| Clock crossings | every crossing within its bound in the routed delays | 24 of 24 on every seed | `make crossing-report`, `runs/top-pnr-27` |
 | External interfaces | a timing budget each | SDRAM, cameras, monitor and SPI budgeted, with assumed figures marked | `doc/io_budget.rst` |
-| Bitstream | packs | seed 3 packs | `make pack SEED=3`, `runs/top-pnr-24` |
+| Bitstream | packs | seed 6 packs | `make pack SEED=6`, `runs/top-pnr-27` |
 
 ### Units out of context
 
@@ -114,13 +116,13 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 | Pyramid resampler | 133 | 150.4, 149.1, 148.1, 164.1 (seeds 5 to 8: 154.7, 152.5, 152.2, 160.4) | `runs/factors-1` |
 | Pyramid writer | 133 | 158.93, 152.46, 160.10, 160.54 | `runs/frame-ooc-3` |
 | RGB writer | 133 | 191.90, 195.24, 182.95, 207.30 | `runs/frame-ooc-3` |
-| Frame control | 133 | 150.67, 158.38, 165.18, 157.33 | `runs/frame-ooc-3` |
+| Frame control, 16-entry queue, message formed after its push, newest-image search registered | 133 | 141.88, 134.72, 145.37, 148.81 | `runs/frame-ooc-4` |
 | Host port | 133 | 179.0, 168.8 (seeds 1, 2) | `runs/factors-1` |
 | SDRAM channel, registered write take and per-command flags | 133 | 163.6, 175.3 (seeds 1, 2) | `runs/sdram-4` |
 | Monitor with a registered port beside each channel, `clk_sys` | 133 | 165.0, 168.2, 177.8 (seeds 1 to 3) | `runs/monitor-ooc-1` |
 | Camera capture | 133 | 159.0, 156.4 (seeds 1, 2) | `runs/sysctl-1` |
 | Box store, `clk_core` | 167 | 232.0, 219.1, 255.6, 233.4 | `runs/periph-ooc-3` |
-| Suppression and records, `clk_core` | 167 | 170.04, 173.49, 173.94, 172.59 | `runs/records-queue-1` |
+| Suppression and records, `clk_core`, end-of-frame take decided a cycle ahead | 167 | 167.90, 173.49, 172.62, 171.73 | `tests/unit/records/ooc.sh` on `95749f7`, `runs/top-pnr-27` |
 | Suppression and records, `clk_sys` side | 133 | 181.29, 184.26, 183.39, 179.99 | `runs/records-queue-1` |
 | Strip dispatcher alone | 167 | 177.6, 173.0 (seeds 1, 2) | `runs/core-ooc-3` |
 | Tree engine with loader and bands, band select in pairs | 167 | 182.4, 166.0 (seeds 1, 2, static placer); 187.2, 173.5 with its bands on the floorplan's sites | `runs/core-ooc-6` |
@@ -129,7 +131,7 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 
 ## Known issues
 
-- Timing is not met on the complete design. On the committed seed 3 `clk_sys` reaches 89.84 MHz against 100 and `clk_core` 115.71 MHz against 125, and 93.01 and 115.82 MHz at best on seed 1, while seed 4 gives 84.92 and 107.01 MHz (`runs/top-pnr-24`). Run 23, before this session's repairs, gave 87.90 and 97.90 MHz on seed 3. Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limits each clock now (`runs/top-pnr-24`): on `clk_sys` frame control, from its pyramid abort register into the capture frame number (7 levels, 9.5 ns of routing) and through its output stage's load into the queue (9 levels), then frame control into the host port and the monitor reader into its pixel FIFO; on `clk_core` an engine's next-match register into its loader's write logic (7 levels, 7.0 ns of routing) in camera 1's core, the records unit's hit buffer into the heap's insert, whose depth comes from the end-of-frame take that starts the heap's sort and is worked out in the same cycle from the hit buffer, the arrival register and both heaps' idle states, and routing within engines whose logic spreads over their camera's half of the die. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 8 MHz, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
+- Timing is not met on the complete design. On the committed seed 6 `clk_sys` reaches 94.48 MHz against 100 and `clk_core` 116.13 MHz against 125 (`runs/top-pnr-27`). Over its ten seeds each clock meets its target once, `clk_sys` on seed 2 (101.03 MHz) and `clk_core` on seed 4 (125.93 MHz), never both on one seed, and the worst seed gives 81.77 and 88.50 MHz. Runs 25 and 26 of the frame-message repair gave no seed with both figures of run 24 (89.84 and 115.71 MHz) until frame control's newest-image search and spare register and the records unit's end-of-frame take were registered (`runs/top-pnr-25`, `runs/top-pnr-26`). Six attempts have each moved the figures without closing them: the area reduction that let the design route (`runs/top-pnr-12`, 72.50 and 90.69 MHz), each unit's own reset copy and registered controls at both ends of the core's interfaces, once synthesis was kept from merging the copies (`runs/sysctl-1`, `runs/core-ooc-3`; 77.23 and 89.37 MHz in `runs/top-pnr-15`), the floorplan of the core's block RAMs (`runs/top-pnr-14`, `runs/top-pnr-16`), the registered unit boundaries found by the path report (`runs/top-pnr-17`, release 1.0, 82.97 and 98.44 MHz), the registered paths across the die that runs 17 to 21 named, from the SDRAM write take to the model store's read index (`runs/top-pnr-19` to `runs/top-pnr-22`), and the extraction's decision made a cycle ahead with registered flags in place of the loaders' and issue pointers' compares (`runs/extract-ooc-2`, `runs/core-ooc-9`, `runs/top-pnr-24`). What limited each clock in the path reports of runs 25 and 26: on `clk_sys` frame control's output stage and message queue, then frame control into the monitor and the RGB writer; on `clk_core` the engines' loaders, whose write-queue logic takes the engine's issue registers over 3 to 5 ns nets, the records unit's hit buffer into its heaps, and routing within engines whose logic spreads over their camera's half of the die. The path report of run 27 was not made. Region constraints that keep an engine's logic around its block RAMs could not be legalized by either placer, and router2's timing-driven rip-up did not converge (`runs/top-pnr-19`). The seeds spread by up to 37 MHz on `clk_core`, so a figure of one seed is one sample. The test command lists the timing check as a miss (`tests/known_misses.tsv`).
 - The suppression and records unit meets 167 MHz out of context on seeds 1 to 4 of `runs/records-queue-1` (170.04 MHz at worst), but its critical path is still a hit-list block RAM output straight into a register, 4.26 ns of clock-to-output, which missed on seed 4 of `runs/periph-ooc-3` by 12 ps. The block RAM's own output register in place of the heap's read register gave 154.6 and 163.8 MHz on seeds 1 and 2, because the logic after the read then starts at the block RAM, and keeping both registers would add a cycle to every hit-list read.
 - The monitor alone misses 167 MHz on `clk_core` (149.1 to 156.2 MHz on seeds 1 to 3) in its box store, measured before the box store's registered takes, which alone reach 219.1 to 255.6 MHz. The monitor with both changes was not timed alone. Each camera's newest-frame signals still pass through the display select into the reader's registers in the same cycle (two or three levels), because frame control's buffer hold depends on that cycle (`runs/monitor-ooc-1`).
 - The FIFO's registered write port holds a spare word for the cycle in which the FIFO has no room. The core's tests never fill the frame-message FIFO, so that path is covered only by the FIFO's own testbench (`tests/async_fifo`). The crossing table's row for the message FIFO still reads as a plain 16-entry FIFO, and the registered port is described in the text below it (`doc/clocks.rst`).
@@ -149,16 +151,16 @@ Each unit is closed alone at a third above its clock: 133 MHz for `clk_sys` unit
 - The extraction tells frames apart by their start count modulo 4 on each pixel. A pixel of an aborted frame still waiting in the pixel fork when the fourth later start reuses its number would not be dropped, which needs frames without pixels while the extraction's output is held. The pyramid writer takes the next frame's cells as the previous frame's rows if they arrive before those rows are reported written, which the 261 us blanking against the extraction's 110 us keeps from happening, with no check in the RTL.
 - A frame whose evaluation has ended but whose record set suppression has not yet published is in neither list that a core reset announces again, so it publishes no header.
 - Each camera's record window queues up to six unread sets, and a full queue loses its oldest unread set without records, so a burst of drop headers (as in `drop_burst_records`) loses headers of dropped frames that the host cannot read within microseconds; the frame numbers show the gap. That three record sets suffice for a host within the specification rests on reasoning (sets with records are published at least the deadline's reserve apart), not on a top-level test, and preemption under overload was not analysed against it. The records testbench's host always releases a set after reading it, so a set held across a burst of publications is not tested, and the queue's rules are checked by simulation assertions only. A read burst that runs into a window from a lower address reads it without a hold, so its bytes can come from two sets (documented in `doc/interface.rst`).
-- Frame control takes the core reset sequencer's busy flag through one gate into its message valid register, an exception to the rule that control bits between units are registered at the receiver (`doc/clocks.rst`). The core's `message_ready` still crosses the die into the enable of frame control's 115-bit output register. Out of context the spare register's enable is frame control's worst path on seed 2 (146.6 MHz, `runs/frame-ooc-2`).
+- Frame control takes the core reset sequencer's busy flag through one gate into its message valid register, an exception to the rule that control bits between units are registered at the receiver (`doc/clocks.rst`). The core's `message_ready` still crosses the die into the enable of frame control's 115-bit output register. Out of context frame control meets 133 MHz on seed 2 by only 1.7 MHz, its worst path running from the pushed slot into the message register (`runs/frame-ooc-4`).
 - A `VSYNC` edge in the first two PCLK periods after a camera domain's release is ignored, although the interface says the first edge after the sequence starts a frame. A `LONG` event still in the capture FIFO when a camera reset flushes it is lost with its `LONGN` bit; only a flag that has reached `clk_sys` is kept. The SCLK-to-MISO range of the interface counts a metastable period twice, so its figures are safe but loose.
 - nextpnr prints nothing about hold when it finds no violation, so its log cannot show that hold was analysed. `flow/check_io.py` checks the SDRAM output and output-enable registers but not the DQ input registers. `tests/gate` runs only in `make release` and `make evidence`, never in the test command.
 - The review of the interface changes after release 1.0 (`doc/design_review.rst`, T1 to T7) was done by reading only; its fixes T1 and T2 are built and covered by the scenarios it names. A possible hazard in the engine's descriptor buffer (a return notice and a reload of the same entry in one cycle) was not shown to happen and has no assertion.
-- The dispatcher moves an ended drop into a header queue of 16 entries, so that the core takes every frame message within microseconds while older frames are evaluated. With one frame in evaluation, 19 dropped frames can wait behind it; the next frame's `FRAME_START` then waits until that frame ends, so a slot that drains meanwhile may not come free in time, and that frame is dropped with `DROP_SHORT` if its first cell row reaches the writer before its slot. Every drop queued behind a frame takes the other hit list, and the next frame is held from evaluation until those headers are published. The queue adds about 390 LUTs per camera (`runs/dispatch-2`).
+- The dispatcher moves an ended drop into a header queue of 16 entries, so that the core takes every frame message within microseconds while older frames are evaluated. A drop that finds the queue full loses its header, so the host reads at most the first 16 drops behind a frame in evaluation, and of those only the ones that the records' queue of six unread sets keeps. That such a drop was never evaluated, and so left no hit for a header to clear, rests on reasoning and a simulation assertion. The core still stops taking frame messages when a `FRAME_START` finds four frames in its table, which needs every slot taken and an ended frame behind an older one in evaluation, for up to about 270 us of suppression. Every drop queued behind a frame takes the other hit list, and the next frame is held from evaluation until those headers are published. The queue adds about 390 LUTs per camera (`runs/dispatch-2`).
 - The pyramid writer writes a level only from its cell (0, 0) after a frame start until the next cell (0, 0), discards every other cell, and reports the discard, which frame control charges to the frame waiting for a slot or being captured. A stray report therefore drops a good frame, which is safe but costs a frame. A frame granted its slot after its first cell row passed is dropped with its slot, and the levels whose cell (0, 0) came after the grant are still written into that slot, which it owns. When a frame is dropped while the previous frame's last rows are still written, the abort of the cell fork and resampler is withheld as before, and a stray cell (0, 0) of the dropped frame arriving after the next frame's start would be written as that frame's first cell before the discard report drops it; this needs blanking shorter than the specification's 261 us minimum (`runs/frame-ooc-3`).
 - Reading the records unit's code shows a possible race with no test: a hit can enter a list while that list's end of frame is held but not yet taken, because the insert ignores the held end, and a drop header's end would then clear the newer frame's hit. The dispatcher's hold of the frame after queued drops keeps it from happening through the dispatcher.
 - The extraction takes a frame start one cycle before the frame's first pixel can be taken, so any added delay on frame events would break it. A decision that comes one cycle after an abort or a reset is skipped (`doc/extract.rst`, `runs/extract-ooc-2`).
-- The scenarios `drop_burst_records` and `short_frames_slot` load a model of 800 trees over SPI and take about 18 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
-- The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. The frame message queue (four entries) is bounded in the specification, as long as the core takes a message within one line, and checked by a simulation assertion only.
+- The scenarios `drop_burst_records`, `short_frames_slot` and `drop_flood` load a model of 800 trees over SPI and take about 18 to 23 minutes each, and they and `drop_burst_light`, `short_frames_light` allow the headers of the lineless frames to go unread. The writer check of the top-level testbench reads the camera chains' internal signals, so it runs on the RTL only, and a grant in the middle of a capture is caught by the slot and record comparisons, not by the write addresses.
+- The deadline cut relies on frame control's timing guarantee, with no assertion. A spurious VSYNC after a frame completes shortens that frame's deadline, and with `CAMn_EN` cleared no frame starts, so no cut is sent. Frame control's message queue (16 entries) cannot overflow because capture passes a frame event only while the queue is empty and at least 12 cycles after the previous one. The bound of eight messages rests on counting the messages that each event can cause, checked by a simulation assertion and the unit testbench, not by a proof. While the queue is busy, events and the pixels behind them wait in the capture FIFO, so a core that stops taking messages for longer than the FIFO covers drops the frame in capture with `DROP_LINE`.
 - Each records unit uses 5 EBRs against the 3 planned. The dispatchers, frame control and the writers had no line in the resource estimate.
 - A frame already dropped or preempted whose header was not yet published when a core reset hits is lost without a header. A second core reset during the re-announcement of frames can lose a frame that waits for a slot.
 - The capture FIFO covers a writer hold of about 6,000 `clk_sys` cycles when the hold starts as the rows of levels 4 and 8 run. A longer hold drops the frame (`DROP_LINE`).
